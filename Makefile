@@ -1,0 +1,56 @@
+BUILD := build
+BINS ?= 48
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+PYTHON ?= python3
+
+NH_img32 := 4
+NH_img64 := 8
+IMAGES := img32 img64
+
+.PHONY: test lint model-test unit top-short synth pack pnr ooc accuracy model cases top-long
+
+test: lint model-test unit top-short synth pack
+
+lint:
+	syn/lint.sh 4 $(BINS)
+	syn/lint.sh 8 $(BINS)
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+unit:
+	tb/run.sh unit engine 8 $(BINS)
+	tb/run.sh unit engine 4 $(BINS)
+	tb/run.sh unit transforms 8 $(BINS)
+	tb/run.sh unit transforms 4 $(BINS)
+
+top-short:
+	tb/run.sh top smoke 4 $(BINS)
+	tb/run.sh top smoke 8 $(BINS)
+
+synth:
+	$(foreach i,$(IMAGES),syn/synth.sh $(BUILD)/syn/$(i)-$(BINS) $(NH_$(i)) $(BINS) && ) true
+
+pack: synth
+	$(foreach i,$(IMAGES),syn/pnr.sh $(BUILD)/syn/$(i)-$(BINS) $(SEED) --pack-only && ) true
+
+pnr: synth
+	syn/pnr_all.sh $(BUILD)/syn "$(IMAGES)" $(BINS) "$(SEEDS)"
+
+ooc:
+	syn/ooc.sh $(BUILD)/ooc/engine adp_engine_domain 123 $(SEED) "NH=8 BINS=$(BINS)" rtl/adp_tables_pkg.sv rtl/engine/*.sv
+	syn/ooc.sh $(BUILD)/ooc/transforms adp_transforms 163 $(SEED) "NH=8 BINS=$(BINS)" rtl/adp_tables_pkg.sv rtl/transform/*.sv
+
+accuracy:
+	$(PYTHON) model/accuracy.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+model:
+	model/ordering/run.sh
+
+top-long:
+	tb/run.sh top pacing 8 $(BINS)
+	tb/run.sh top pacing 4 $(BINS)

@@ -1,0 +1,182 @@
+module adp_top #(
+  parameter int NH = 8,
+  parameter int BINS = 48
+) (
+  input  wire       ref_clk,
+  input  wire       rst_n,
+  output wire       irq_n,
+  input  wire       rx_clk_p,
+  input  wire [3:0] rx_lane_p,
+  output wire       tx_clk_p,
+  output wire [3:0] tx_lane_p,
+  input  wire       qspi_sck,
+  input  wire       qspi_cs_n,
+  inout  wire [3:0] qspi_io
+);
+
+  localparam int GRID_WIDTH = 2 + 11 + 4 + 144 + 4 + 5;
+  localparam int LIST_WIDTH = 2 + 64;
+
+  logic tx_eclk, core_clk, engine_clk, bus_clk, pll_lock;
+  logic board_core_rst, core_rst, engine_rst, bus_rst, rx_reset_request;
+  logic rx_soft_reset, core_soft_reset, engine_soft_reset;
+
+  // clocks and resets
+  adp_clocks clocks (
+    .ref_clk, .rst_n,
+    .rx_soft_reset, .core_soft_reset, .engine_soft_reset,
+    .tx_eclk, .core_clk, .engine_clk, .bus_clk, .pll_lock,
+    .board_core_rst, .core_rst, .engine_rst, .bus_rst, .rx_reset_request
+  );
+
+  // ingress link
+  logic        rx_valid;
+  logic [2:0]  rx_kind;
+  logic [63:0] rx_data;
+  logic        rx_alive, rx_aligned, rx_in_reset;
+
+  adp_link_rx link_rx (
+    .rx_clk_p, .rx_lane_p,
+    .core_clk, .core_rst, .rx_reset_request,
+    .rx_valid, .rx_kind, .rx_data,
+    .rx_alive, .rx_aligned, .rx_in_reset
+  );
+
+  // report order and report buffer
+  logic        rep_valid, rep_ready, rep_buffer;
+  logic [3:0]  rep_slot;
+  logic        rb_read, rb_buffer, rb_release, rb_release_buffer;
+  logic [10:0] rb_addr;
+  logic [63:0] rb_data;
+  logic        grid_started;
+  logic [3:0]  grid_started_slot;
+  logic        engine_flush;
+  logic        pl_valid, pl_ready, pl_first, pl_last;
+  logic [63:0] pl_data;
+  logic        job_valid, job_ready, job_last;
+  logic [63:0] job_data;
+  logic [31:0] frames, results_normal, header_errors, crc_errors, truncated, size_errors;
+  logic [31:0] refused, lost, junk_runs, early_starts, merged, results_sent;
+  logic [15:0] next_sequence;
+
+  adp_order #(.NH(NH), .BINS(BINS)) order (
+    .clk(core_clk), .rst(core_rst), .board_rst(board_core_rst),
+    .rx_valid, .rx_kind, .rx_data,
+    .rep_valid, .rep_ready, .rep_buffer, .rep_slot,
+    .rb_read, .rb_buffer, .rb_addr, .rb_data, .rb_release, .rb_release_buffer,
+    .grid_started, .grid_started_slot,
+    .engine_flush,
+    .pl_valid, .pl_ready, .pl_first, .pl_last, .pl_data,
+    .job_valid, .job_ready, .job_last, .job_data,
+    .frames, .results_normal, .header_errors, .crc_errors, .truncated, .size_errors,
+    .refused, .lost, .junk_runs, .early_starts, .merged, .next_sequence
+  );
+
+  // transforms
+  logic         g_valid, g_ready, g_first, g_last;
+  logic [10:0]  g_addr;
+  logic [3:0]   g_col, g_slot;
+  logic [143:0] g_data;
+  logic [4:0]   g_exponent;
+  logic [1:0]   transform_busy;
+
+  adp_transforms #(.NH(NH), .BINS(BINS)) transforms (
+    .clk(core_clk), .rst(core_rst),
+    .rep_valid, .rep_ready, .rep_buffer, .rep_slot,
+    .rb_read, .rb_buffer, .rb_addr, .rb_data, .rb_release, .rb_release_buffer,
+    .g_valid, .g_ready, .g_first, .g_last, .g_addr, .g_col, .g_data, .g_slot, .g_exponent,
+    .abort(engine_flush), .busy(transform_busy),
+    .grid_started, .grid_started_slot
+  );
+
+  // grid crossing
+  logic                  eg_valid, eg_ready;
+  logic [GRID_WIDTH-1:0] eg_word;
+  logic                  grid_wr_flushing, grid_rd_flushing;
+
+  adp_afifo #(.WIDTH(GRID_WIDTH), .DEPTH_LOG2(4)) grid_fifo (
+    .wr_clk(core_clk), .wr_rst(core_rst),
+    .wr_valid(g_valid), .wr_ready(g_ready),
+    .wr_data({g_first, g_last, g_addr, g_col, g_data, g_slot, g_exponent}),
+    .rd_clk(engine_clk), .rd_rst(engine_rst),
+    .rd_valid(eg_valid), .rd_ready(eg_ready), .rd_data(eg_word),
+    .wr_flushing(grid_wr_flushing), .rd_flushing(grid_rd_flushing)
+  );
+
+  // engine domain
+  logic        el_valid, el_ready, el_first, el_last;
+  logic [63:0] el_data;
+  logic        list_wr_flushing, list_rd_flushing;
+  logic [5:0]  stop_shift, stop_shift_engine;
+  logic [2:0]  engine_busy;
+  logic [3:0]  grid_busy;
+  logic [31:0] last_report_cycles;
+  logic        last_report_done;
+
+  adp_sync #(.WIDTH(6)) stop_shift_sync (.clk(engine_clk), .d(stop_shift), .q(stop_shift_engine));
+
+  adp_engine_domain #(.NH(NH), .BINS(BINS)) engines (
+    .clk(engine_clk), .rst(engine_rst),
+    .drop(grid_rd_flushing | list_wr_flushing),
+    .stop_shift(stop_shift_engine),
+    .g_valid(eg_valid), .g_ready(eg_ready),
+    .g_first(eg_word[GRID_WIDTH-1]), .g_last(eg_word[GRID_WIDTH-2]),
+    .g_addr(eg_word[GRID_WIDTH-3 -: 11]), .g_col(eg_word[GRID_WIDTH-14 -: 4]),
+    .g_data(eg_word[GRID_WIDTH-18 -: 144]), .g_slot(eg_word[8:5]), .g_exponent(eg_word[4:0]),
+    .pl_valid(el_valid), .pl_ready(el_ready), .pl_first(el_first), .pl_last(el_last),
+    .pl_data(el_data),
+    .engine_busy, .grid_busy, .last_report_cycles, .last_report_done
+  );
+
+  // pair-list crossing
+  adp_afifo #(.WIDTH(LIST_WIDTH), .DEPTH_LOG2(4)) list_fifo (
+    .wr_clk(engine_clk), .wr_rst(engine_rst),
+    .wr_valid(el_valid), .wr_ready(el_ready), .wr_data({el_first, el_last, el_data}),
+    .rd_clk(core_clk), .rd_rst(core_rst),
+    .rd_valid(pl_valid), .rd_ready(pl_ready), .rd_data({pl_first, pl_last, pl_data}),
+    .wr_flushing(list_wr_flushing), .rd_flushing(list_rd_flushing)
+  );
+
+  assign engine_flush = grid_wr_flushing | list_rd_flushing;
+
+  // results
+  logic        tx_valid, tx_ready;
+  logic [1:0]  tx_kind;
+  logic [63:0] tx_data;
+
+  adp_result #(.NH(NH), .BINS(BINS)) result (
+    .clk(core_clk), .rst(core_rst),
+    .job_valid, .job_ready, .job_last, .job_data,
+    .tx_valid, .tx_ready, .tx_kind, .tx_data
+  );
+
+  always_ff @(posedge core_clk or posedge board_core_rst)
+    if (board_core_rst) results_sent <= '0;
+    else if (tx_valid && tx_ready && tx_kind == 2'd2) results_sent <= results_sent + 1'b1;
+
+  // egress link
+  adp_link_tx link_tx (
+    .tx_eclk, .core_clk, .core_rst,
+    .tx_valid, .tx_ready, .tx_kind, .tx_data,
+    .tx_clk_p, .tx_lane_p
+  );
+
+  // host port and registers
+  logic [3:0] qspi_io_out;
+  logic       qspi_io_oe;
+
+  adp_bus #(.NH(NH), .BINS(BINS)) bus (
+    .bus_clk, .bus_rst,
+    .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out, .qspi_io_oe,
+    .irq_n,
+    .rx_soft_reset, .core_soft_reset, .engine_soft_reset, .stop_shift,
+    .core_in_reset(core_rst), .engine_in_reset(engine_rst), .rx_in_reset,
+    .rx_alive, .rx_aligned, .pll_lock,
+    .core_clk, .core_rst,
+    .core_counters({results_sent, merged, early_starts, junk_runs, lost, refused,
+                    size_errors, truncated, crc_errors, header_errors, results_normal, frames})
+  );
+
+  assign qspi_io = qspi_io_oe ? qspi_io_out : 4'bz;
+
+endmodule
