@@ -97,7 +97,7 @@ def generate(nh, bins, rng, snr_db=20.0, paths=None, backoff_db=None, noise=True
         hc = hc + sigma * (rng.standard_normal(hc.shape) + 1j * rng.standard_normal(hc.shape))
 
     if backoff_db is None:
-        backoff_db = float(rng.uniform(-1.0, 40.0))
+        backoff_db = float(rng.uniform(-1.0, 50.0))
     largest = max(np.abs(hc.real).max(), np.abs(hc.imag).max())
     scale = fixed.SAMPLE_MAX * 10 ** (-backoff_db / 20) / largest if largest > 0 else 0.0
     hc = hc * scale
