@@ -62,6 +62,7 @@ def run_image(nh, bins, reports, snr_db, processes):
             "set_rate": float(match.mean()),
             "median_db": float(np.median(power_db)),
             "worst_db": float(power_db.min()),
+            "worst_match_db": float(power_db[match].min()),
             "p1_db": float(np.percentile(power_db, 1)),
             "misses": int((~match).sum()),
             "misses_weak": int((~match & weak).sum()),
@@ -91,7 +92,7 @@ def rst_table(header, rows):
     return lines + [rule, ""]
 
 
-def write_record(path, results, command, commit, dirty, seconds):
+def write_record(path, results, command, commit, dirty, seconds, snr_db):
     state = "with uncommitted changes under model/" if dirty else "with a clean model/ tree"
     lines = [
         "Accuracy run",
@@ -109,12 +110,23 @@ def write_record(path, results, command, commit, dirty, seconds):
         "weights against the reference's with exact weights. The targets are a set match",
         "in at least 97% of reports and a median within 0.3 dB.",
         "",
+        "Every report has 4 to 12 paths clustered around one direction, with an",
+        "exponential power delay profile over the first 24 of the 32 kept delay bins,",
+        f"separate random phases per polarization and complex Gaussian noise at {snr_db:g} dB",
+        "SNR. The largest I or Q part of a report lies between 1 dB above and 50 dB",
+        "below full scale before quantization, so the strongest users are clipped.",
+        "",
     ]
     rows = [(f"{8 * r['nh']}-element", r["bins"], r["reports"], f"{100 * r['set_rate']:.2f}%",
-             f"{r['median_db']:+.4f}", f"{r['p1_db']:+.4f}", f"{r['worst_db']:+.4f}",
+             f"{r['median_db']:+.5f}", f"{r['p1_db']:+.5f}", f"{r['worst_db']:+.3f}",
              "met" if passed(r) else "missed") for r in results]
     lines += rst_table(("Image", "BINS", "Reports", "Set match", "Median dB", "1% dB", "Worst dB", "Targets"),
                        rows)
+    worst_match = min(r["worst_match_db"] for r in results)
+    lines += ["The model's pairs carry table weights within 1e-4 of the exact ones, so a report",
+              "whose set matches loses almost no power and the median sits near 0 dB. The",
+              f"worst report whose set matches is at {worst_match:+.4f} dB, so the larger losses",
+              "above all come from set misses.", ""]
     lines += ["The reports whose sets differ are counted below by likely cause. A weak user",
               "is more than 30 dB below full scale, and a close edge means that the",
               "reference's eighth and ninth picks are within 0.5 dB of each other.", ""]
@@ -136,6 +148,7 @@ def main(argv=None):
     if not 1 <= args.processes <= 4:
         parser.error("use 1 to 4 processes")
 
+    commit, dirty = git_state()
     start = time.time()
     results = []
     for nh in (int(n) for n in args.images.split(",")):
@@ -147,9 +160,8 @@ def main(argv=None):
               f"{'met' if passed(figures) else 'MISSED'}", flush=True)
 
     if args.record:
-        commit, dirty = git_state()
         command = "python3 model/accuracy.py " + " ".join(argv if argv is not None else sys.argv[1:])
-        write_record(args.record, results, command, commit, dirty, time.time() - start)
+        write_record(args.record, results, command, commit, dirty, time.time() - start, args.snr)
     return 0 if all(passed(r) for r in results) else 1
 
 

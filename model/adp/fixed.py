@@ -30,10 +30,6 @@ class Sizes:
         return 2 * self.bins
 
     @property
-    def delays(self):
-        return ND
-
-    @property
     def beams_h(self):
         return 2 * self.nh
 
@@ -56,9 +52,6 @@ class Sizes:
     @property
     def size_code(self):
         return (int(self.bins == 52) << 1) | int(self.nh == 8)
-
-    def element(self, p, v, h):
-        return (p * NV + v) * self.nh + h
 
 
 def check_sizes(nh, bins):
