@@ -1,0 +1,119 @@
+module adp_afifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst,
+  input  logic             wr_valid,
+  output logic             wr_ready,
+  input  logic [WIDTH-1:0] wr_data,
+  input  logic             rd_clk,
+  input  logic             rd_rst,
+  output logic             rd_valid,
+  input  logic             rd_ready,
+  output logic [WIDTH-1:0] rd_data,
+  output logic             wr_flushing,
+  output logic             rd_flushing
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  typedef logic [DEPTH_LOG2:0] pointer_t;
+
+  function automatic pointer_t to_gray(pointer_t value);
+    return value ^ (value >> 1);
+  endfunction
+
+  // flush handshakes, one per side that can be reset
+  logic wr_request, rd_request, wr_acknowledge, rd_acknowledge;
+  logic wr_request_at_rd, rd_acknowledge_at_wr;
+  logic rd_request_at_wr, wr_acknowledge_at_rd;
+
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) wr_request <= 1'b1;
+    else if (rd_acknowledge_at_wr) wr_request <= 1'b0;
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) rd_request <= 1'b1;
+    else if (wr_acknowledge_at_rd) rd_request <= 1'b0;
+
+  // acknowledges only follow the request, so a reset never cuts a handshake short
+  always_ff @(posedge rd_clk) rd_acknowledge <= wr_request_at_rd;
+  always_ff @(posedge wr_clk) wr_acknowledge <= rd_request_at_wr;
+
+  adp_sync #(.WIDTH(2)) to_rd (
+    .clk(rd_clk), .d({wr_request, wr_acknowledge}), .q({wr_request_at_rd, wr_acknowledge_at_rd})
+  );
+
+  adp_sync #(.WIDTH(2)) to_wr (
+    .clk(wr_clk), .d({rd_request, rd_acknowledge}), .q({rd_request_at_wr, rd_acknowledge_at_wr})
+  );
+
+  assign wr_flushing = wr_request | rd_acknowledge_at_wr | rd_request_at_wr | wr_acknowledge;
+  assign rd_flushing = rd_request | wr_acknowledge_at_rd | wr_request_at_rd | rd_acknowledge;
+
+  // storage
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  // write side
+  pointer_t wr_binary, wr_gray, rd_binary, rd_gray;
+  (* async_reg = "true" *) pointer_t rd_gray_meta, rd_gray_at_wr;
+  logic full, write;
+
+  assign full = wr_gray == {~rd_gray_at_wr[DEPTH_LOG2 -: 2], rd_gray_at_wr[DEPTH_LOG2-2:0]};
+  assign wr_ready = !wr_flushing && !full;
+  assign write = wr_valid && wr_ready;
+
+  // pointers clear only on a clock edge, so a stopped clock cannot move a pointer under the other side
+  always_ff @(posedge wr_clk)
+    if (wr_flushing) begin
+      wr_binary <= '0;
+      wr_gray <= '0;
+      rd_gray_meta <= '0;
+      rd_gray_at_wr <= '0;
+    end else begin
+      rd_gray_meta <= rd_gray;
+      rd_gray_at_wr <= rd_gray_meta;
+      if (write) begin
+        wr_binary <= wr_binary + 1'b1;
+        wr_gray <= to_gray(wr_binary + 1'b1);
+      end
+    end
+
+  always_ff @(posedge wr_clk)
+    if (write) memory[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+
+  // read side
+  (* async_reg = "true" *) pointer_t wr_gray_meta, wr_gray_at_rd;
+  logic empty, fetch, held;
+
+  assign empty = rd_gray == wr_gray_at_rd;
+  assign fetch = !rd_flushing && !empty && (!held || rd_ready);
+
+  always_ff @(posedge rd_clk)
+    if (rd_flushing) begin
+      rd_binary <= '0;
+      rd_gray <= '0;
+      wr_gray_meta <= '0;
+      wr_gray_at_rd <= '0;
+    end else begin
+      wr_gray_meta <= wr_gray;
+      wr_gray_at_rd <= wr_gray_meta;
+      if (fetch) begin
+        rd_binary <= rd_binary + 1'b1;
+        rd_gray <= to_gray(rd_binary + 1'b1);
+      end
+    end
+
+  always_ff @(posedge rd_clk)
+    if (fetch) rd_data <= memory[rd_binary[DEPTH_LOG2-1:0]];
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) held <= 1'b0;
+    else if (rd_flushing) held <= 1'b0;
+    else if (fetch) held <= 1'b1;
+    else if (rd_ready) held <= 1'b0;
+
+  assign rd_valid = held && !rd_flushing;
+
+endmodule
