@@ -66,8 +66,11 @@ comes from a CLKDIVF set to 2.0 on that edge clock. The first bit of a lane
 word is its bit 15.
 
 On ingress the forwarded clock pin drives the bank 6 edge clock directly, with
-no PLL in the path. Each lane passes a DELAYG in ``ECLK_CENTERED`` mode, which
-matches the data path to the edge clock insertion delay.
+no PLL in the path. Each lane passes a DELAYG of 11 taps, the value that
+nextpnr-ecp5 gives the ``ECLK_CENTERED`` preset, which matches the data path to
+the edge clock insertion delay. The tap count is set in ``USER_DEFINED`` mode,
+because the synthesized cell carries a default ``DEL_VALUE`` of 0 that would
+otherwise replace the preset.
 
 On egress the forwarded clock is an ODDRX2F sending the pattern 1, 0, 1, 0,
 followed by a DELAYG of 41 taps in ``USER_DEFINED`` mode. The delay shifts the

@@ -71,8 +71,12 @@ module adp_link_rx (
   logic [3:0] lane_delayed;
   logic [3:0] lane_bits [4];
 
+  // the tap count of the ECLK_CENTERED preset is given directly, because the open flow
+  // exports the default DEL_VALUE of 0 with the cell and that overrides the preset
+  localparam int CENTERED_TAPS = 11;
+
   for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
-    DELAYG #(.DEL_MODE("ECLK_CENTERED")) lane_delay (
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(CENTERED_TAPS)) lane_delay (
       .A(rx_lane_p[lane]),
       .Z(lane_delayed[lane])
     );
