@@ -306,7 +306,8 @@ total                                                                      570 n
 The FIFO flush completes in about ten cycles while the lanes align. The sender
 sends at least 10 us of idle words after its clock starts, so the link is
 aligned long before the first frame, and the 100 us limit holds with a large
-margin. The loopback bench measured 0.47 us from the clock's return to
+margin. A loopback simulation of the two links with the models in
+``sim/ecp5`` and a 20 us clock stop measured 0.47 us from the clock's return to
 ``rx_aligned``.
 
 Shell ports
