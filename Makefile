@@ -8,13 +8,16 @@ NH_img32 := 4
 NH_img64 := 8
 IMAGES := img32 img64
 
-.PHONY: test lint model-test unit top-short synth pack pnr ooc accuracy model cases top-long
+.PHONY: test pins lint model-test unit top-short synth pack pnr ooc accuracy model cases top-long
 
-test: lint model-test unit top-short synth pack
+test: lint pins model-test unit top-short synth pack
 
 lint:
 	syn/lint.sh 4 $(BINS)
 	syn/lint.sh 8 $(BINS)
+
+pins:
+	$(PYTHON) syn/check_pins.py syn/adp.lpf rtl/adp_top.sv
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model

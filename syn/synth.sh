@@ -5,13 +5,15 @@ set -euo pipefail
 out=$1 nh=$2 bins=$3
 mkdir -p "$out"
 files=$(syn/files.sh | tr '\n' ' ')
+# the ecp5 primitives are black boxes from the tool's own library
+cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 
 stamp=$( (echo "$nh $bins"; cat $files syn/synth.sh; yosys -V) | sha256sum | cut -c1-16)
 if [ -f "$out/adp_top.json" ] && [ "$(cat "$out/inputs.sha" 2>/dev/null)" = "$stamp" ]; then
   echo "synth: $out is up to date"
 else
   rm -f "$out/inputs.sha"
-  yosys -q -l "$out/synth.log" -p "read_slang -G NH=$nh -G BINS=$bins $files --top adp_top; \
+  yosys -q -l "$out/synth.log" -p "read_slang -G NH=$nh -G BINS=$bins $files -v $cells --top adp_top; \
     synth_ecp5 -top adp_top -nowidelut -json $out/adp_top.json; tee -q -o $out/stat.txt stat"
   echo "$stamp" > "$out/inputs.sha"
 fi
