@@ -1,0 +1,650 @@
+module adp_order #(
+  parameter int NH = 8,
+  parameter int BINS = 48
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        board_rst,
+
+  input  logic        rx_valid,
+  input  logic [2:0]  rx_kind,
+  input  logic [63:0] rx_data,
+
+  output logic        rep_valid,
+  input  logic        rep_ready,
+  output logic        rep_buffer,
+  output logic [3:0]  rep_slot,
+
+  input  logic        rb_read,
+  input  logic        rb_buffer,
+  input  logic [10:0] rb_addr,
+  output logic [63:0] rb_data,
+  input  logic        rb_release,
+  input  logic        rb_release_buffer,
+
+  input  logic        grid_started,
+  input  logic [3:0]  grid_started_slot,
+  input  logic        engine_flush,
+
+  input  logic        pl_valid,
+  output logic        pl_ready,
+  input  logic        pl_first,
+  input  logic        pl_last,
+  input  logic [63:0] pl_data,
+
+  output logic        job_valid,
+  input  logic        job_ready,
+  output logic        job_last,
+  output logic [63:0] job_data,
+
+  output logic [31:0] frames,
+  output logic [31:0] results_normal,
+  output logic [31:0] header_errors,
+  output logic [31:0] crc_errors,
+  output logic [31:0] truncated,
+  output logic [31:0] size_errors,
+  output logic [31:0] refused,
+  output logic [31:0] lost,
+  output logic [31:0] junk_runs,
+  output logic [31:0] early_starts,
+  output logic [31:0] merged,
+  output logic [15:0] next_sequence
+);
+
+  localparam int NE = 8 * NH;
+  localparam int REPORT_WORDS = NE * BINS / 2;
+  localparam logic [7:0] IMAGE_SIZE_CODE = {6'd0, BINS == 52, NH == 8};
+  localparam int SLOTS = 16;
+
+  // a frame is accepted only with three queue entries free, for a close in the same cycle, for its
+  // own entry and for one error behind it, so a full queue always ends in an error entry
+  localparam int QUEUE_ROOM = 61;
+
+  // one report interval at 122.88 MHz less 200 ppm
+  localparam int REPORT_CYCLES = 2560 * NH;
+  localparam int EARLY_LIMIT = REPORT_CYCLES - REPORT_CYCLES / 5000;
+
+  localparam logic [2:0] KIND_SYNC = 3'd1;
+  localparam logic [2:0] KIND_HDR_OK = 3'd2;
+  localparam logic [2:0] KIND_HDR_BAD = 3'd3;
+  localparam logic [2:0] KIND_DATA = 3'd4;
+  localparam logic [2:0] KIND_EOF = 3'd5;
+  localparam logic [2:0] KIND_JUNK = 3'd6;
+  localparam logic [2:0] KIND_STOP = 3'd7;
+
+  localparam logic [2:0] STATUS_NORMAL = 3'd0;
+  localparam logic [2:0] STATUS_HEADER = 3'd1;
+  localparam logic [2:0] STATUS_CRC = 3'd2;
+  localparam logic [2:0] STATUS_TRUNCATED = 3'd3;
+  localparam logic [2:0] STATUS_SIZE = 3'd4;
+  localparam logic [2:0] STATUS_REFUSED = 3'd5;
+  localparam logic [2:0] STATUS_LOST = 3'd6;
+  localparam logic [2:0] STATUS_JUNK = 3'd7;
+
+  typedef enum logic [1:0] {FRAME_IDLE, FRAME_HEADER, FRAME_PAYLOAD, FRAME_JUNK} frame_state_t;
+  typedef enum logic [2:0] {SLOT_FREE, SLOT_FILLING, SLOT_WAITING, SLOT_LISTED, SLOT_LOST} slot_state_t;
+  typedef enum logic [1:0] {JOB_HEADER, JOB_INFO, JOB_DESCRIPTORS, JOB_DONE} job_phase_t;
+
+  job_phase_t job_phase;
+
+  // core reset seen from the board domain
+  // the board-domain bookkeeping acts on a registered copy of rst, and the receive stream is
+  // registered once in the data path, so a word in the first cycle after the reset is kept
+  logic core_in_reset;
+  logic datapath_reset;
+
+  always_ff @(posedge clk or posedge board_rst)
+    if (board_rst) core_in_reset <= 1'b1;
+    else core_in_reset <= rst;
+
+  assign datapath_reset = rst | board_rst;
+
+  logic        word_valid;
+  logic [2:0]  word_kind;
+  logic [63:0] word_data;
+
+  always_ff @(posedge clk or posedge datapath_reset)
+    if (datapath_reset) word_valid <= 1'b0;
+    else word_valid <= rx_valid;
+
+  always_ff @(posedge clk) begin
+    word_kind <= rx_kind;
+    word_data <= rx_data;
+  end
+
+  // receive stream decode
+  logic        rx_take;
+  logic        rx_sync, rx_header_ok, rx_header_bad, rx_payload, rx_end, rx_junk, rx_stop;
+  logic [15:0] header_tag, header_user;
+  logic [7:0]  header_size_code;
+
+  assign rx_take = word_valid && !core_in_reset;
+  assign rx_sync = rx_take && word_kind == KIND_SYNC;
+  assign rx_header_ok = rx_take && word_kind == KIND_HDR_OK;
+  assign rx_header_bad = rx_take && word_kind == KIND_HDR_BAD;
+  assign rx_payload = rx_take && word_kind == KIND_DATA;
+  assign rx_end = rx_take && word_kind == KIND_EOF;
+  assign rx_junk = rx_take && word_kind == KIND_JUNK;
+  assign rx_stop = rx_take && word_kind == KIND_STOP;
+  assign header_tag = word_data[63:48];
+  assign header_user = word_data[47:32];
+  assign header_size_code = word_data[31:24];
+
+  // open frame record, board domain
+  frame_state_t frame_state;
+  logic [15:0]  frame_sequence, frame_tag, frame_user;
+  logic [7:0]   frame_size_code;
+  logic         frame_owned, frame_buffer;
+  logic [3:0]   frame_slot;
+  logic [10:0]  frame_words;
+
+  // frame close
+  logic        close, close_report, close_tag_valid, close_from_header;
+  logic [2:0]  close_status;
+  logic [15:0] close_tag, close_user;
+  logic [7:0]  close_size_code;
+  logic        frame_cut;
+
+  assign frame_cut = rx_sync || rx_junk || rx_stop;
+
+  always_comb begin
+    close = 1'b0;
+    close_report = 1'b0;
+    close_status = STATUS_TRUNCATED;
+    close_tag_valid = 1'b0;
+    close_from_header = 1'b0;
+
+    case (frame_state)
+      FRAME_JUNK: begin
+        close = 1'b1;
+        close_status = STATUS_JUNK;
+      end
+
+      FRAME_HEADER: begin
+        if (core_in_reset || frame_cut) begin
+          close = 1'b1;
+          close_status = core_in_reset ? STATUS_LOST : frame_owned ? STATUS_TRUNCATED : STATUS_REFUSED;
+        end else if (rx_header_bad) begin
+          close = 1'b1;
+          close_status = frame_owned ? STATUS_HEADER : STATUS_REFUSED;
+        end else if (rx_header_ok) begin
+          if (!frame_owned) begin
+            close = 1'b1;
+            close_status = STATUS_REFUSED;
+            close_tag_valid = 1'b1;
+            close_from_header = 1'b1;
+          end else if (header_size_code > 8'd3) begin
+            close = 1'b1;
+            close_status = STATUS_HEADER;
+          end else if (header_size_code != IMAGE_SIZE_CODE) begin
+            close = 1'b1;
+            close_status = STATUS_SIZE;
+            close_tag_valid = 1'b1;
+            close_from_header = 1'b1;
+          end
+        end
+      end
+
+      FRAME_PAYLOAD: begin
+        close_tag_valid = 1'b1;
+        if (core_in_reset) begin
+          close = 1'b1;
+          close_status = STATUS_LOST;
+        end else if (frame_cut) begin
+          close = 1'b1;
+        end else if (rx_end) begin
+          close = 1'b1;
+          if (!word_data[0]) begin
+            close_status = STATUS_CRC;
+          end else if (frame_words == 11'(REPORT_WORDS)) begin
+            close_status = STATUS_NORMAL;
+            close_report = 1'b1;
+          end
+        end
+      end
+
+      default: ;
+    endcase
+  end
+
+  // a tag that was never read is sent as zero, together with the user and size code
+  always_comb begin
+    close_tag = close_from_header ? header_tag : frame_tag;
+    close_user = close_from_header ? header_user : frame_user;
+    close_size_code = close_from_header ? header_size_code : frame_size_code;
+    if (!close_tag_valid) begin
+      close_tag = '0;
+      close_user = '0;
+      close_size_code = '0;
+    end
+  end
+
+  // buffer and slot allocation
+  slot_state_t slot_state [SLOTS];
+  logic [1:0]  buffer_busy;
+  logic        slot_found;
+  logic [3:0]  free_slot;
+  logic        free_buffer;
+  logic [6:0]  queue_used;
+  logic        accept, release_frame, report_done;
+
+  always_comb begin
+    slot_found = 1'b0;
+    free_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (slot_state[s] == SLOT_FREE) begin
+        slot_found = 1'b1;
+        free_slot = 4'(s);
+      end
+  end
+
+  assign free_buffer = buffer_busy[0];
+  assign accept = rx_sync && slot_found && !(&buffer_busy) && queue_used <= 7'(QUEUE_ROOM);
+  assign release_frame = close && !close_report && frame_owned;
+  assign report_done = close && close_report;
+
+  // frame record and sync spacing
+  logic [14:0] since_sync;
+  logic        sync_seen;
+
+  always_ff @(posedge clk or posedge board_rst)
+    if (board_rst) begin
+      frame_state <= FRAME_IDLE;
+      frame_sequence <= '0;
+      frame_tag <= '0;
+      frame_user <= '0;
+      frame_size_code <= '0;
+      frame_owned <= 1'b0;
+      frame_buffer <= 1'b0;
+      frame_slot <= '0;
+      frame_words <= '0;
+      next_sequence <= '0;
+      since_sync <= '0;
+      sync_seen <= 1'b0;
+    end else begin
+      if (close) frame_state <= FRAME_IDLE;
+
+      if (frame_state == FRAME_HEADER && rx_header_ok && !close) begin
+        frame_state <= FRAME_PAYLOAD;
+        frame_tag <= header_tag;
+        frame_user <= header_user;
+        frame_size_code <= header_size_code;
+        frame_words <= '0;
+      end
+
+      if (frame_state == FRAME_PAYLOAD && rx_payload && frame_words != '1)
+        frame_words <= frame_words + 11'd1;
+
+      if (rx_sync || rx_junk) begin
+        frame_state <= rx_sync ? FRAME_HEADER : FRAME_JUNK;
+        frame_sequence <= next_sequence;
+        frame_owned <= accept;
+        frame_buffer <= free_buffer;
+        frame_slot <= free_slot;
+        next_sequence <= next_sequence + 16'd1;
+      end
+
+      if (rx_sync) since_sync <= 15'd1;
+      else if (since_sync != '1) since_sync <= since_sync + 15'd1;
+      if (rx_sync) sync_seen <= 1'b1;
+    end
+
+  // report buffer
+  adp_report_buffer #(.WORDS(REPORT_WORDS)) report_buffer (
+    .clk,
+    .write(frame_state == FRAME_PAYLOAD && rx_payload && frame_words < 11'(REPORT_WORDS)),
+    .write_buffer(frame_buffer),
+    .write_address(frame_words),
+    .write_data(word_data),
+    .read(rb_read),
+    .read_buffer(rb_buffer),
+    .read_address(rb_addr),
+    .read_data(rb_data)
+  );
+
+  // sequence queue
+  logic        queue_merge;
+  logic        head_valid, head_tag_valid, head_report, head_lost;
+  logic [15:0] head_sequence, head_tag, head_user;
+  logic [2:0]  head_status;
+  logic [10:0] head_count;
+  logic [7:0]  head_size_code;
+  logic [3:0]  head_slot;
+  logic        retire;
+
+  adp_sequence_queue queue (
+    .clk,
+    .board_rst,
+    .core_in_reset,
+    .push(close),
+    .push_sequence(frame_sequence),
+    .push_tag(close_tag),
+    .push_tag_valid(close_tag_valid),
+    .push_status(close_status),
+    .push_user(close_user),
+    .push_size_code(close_size_code),
+    .push_report(close_report),
+    .push_slot(frame_slot),
+    .merge(queue_merge),
+    .used(queue_used),
+    .head_valid,
+    .head_sequence,
+    .head_tag,
+    .head_tag_valid,
+    .head_status,
+    .head_count,
+    .head_user,
+    .head_size_code,
+    .head_report,
+    .head_slot,
+    .head_lost,
+    .retire
+  );
+
+  // report offers, at most one per buffer half
+  logic [1:0] offer_count;
+  logic [1:0] offer_buffer;
+  logic [3:0] offer_slot [2];
+  logic       offer_take, offer_index;
+
+  assign rep_valid = offer_count != 2'd0;
+  assign rep_buffer = offer_buffer[0];
+  assign rep_slot = offer_slot[0];
+  assign offer_take = rep_valid && rep_ready;
+  assign offer_index = offer_count[0] && !offer_take;
+
+  always_ff @(posedge clk or posedge datapath_reset)
+    if (datapath_reset) begin
+      offer_count <= '0;
+      offer_buffer <= '0;
+      offer_slot <= '{default: '0};
+    end else begin
+      if (offer_take) begin
+        offer_buffer[0] <= offer_buffer[1];
+        offer_slot[0] <= offer_slot[1];
+      end
+      if (report_done) begin
+        offer_buffer[offer_index] <= frame_buffer;
+        offer_slot[offer_index] <= frame_slot;
+      end
+      offer_count <= offer_count + {1'b0, report_done} - {1'b0, offer_take};
+    end
+
+  // pair lists
+  logic        pl_alive, pl_take;
+  logic        list_active, list_store;
+  logic [3:0]  list_slot;
+  logic [4:0]  list_pairs, list_pairs_next;
+  logic [4:0]  list_exponent;
+  logic        list_write, list_finish;
+  logic [3:0]  finish_slot;
+  logic [4:0]  finish_pairs, finish_exponent;
+  logic        first_store;
+
+  assign pl_ready = pl_alive && !engine_flush;
+  assign pl_take = pl_valid && pl_ready;
+  assign first_store = slot_state[pl_data[3:0]] == SLOT_WAITING;
+  assign list_write = pl_take && !pl_first && list_active && list_store && !list_pairs[4];
+  assign list_pairs_next = list_pairs + {4'd0, list_write};
+
+  // a list for a slot that is not waiting is drained and dropped
+  always_comb begin
+    list_finish = 1'b0;
+    finish_slot = list_slot;
+    finish_pairs = list_pairs_next;
+    finish_exponent = list_exponent;
+    if (pl_take && pl_first && pl_last) begin
+      list_finish = first_store;
+      finish_slot = pl_data[3:0];
+      finish_pairs = '0;
+      finish_exponent = pl_data[13:9];
+    end else if (pl_take && !pl_first && pl_last && list_active) begin
+      list_finish = list_store;
+    end
+  end
+
+  always_ff @(posedge clk or posedge datapath_reset)
+    if (datapath_reset) begin
+      pl_alive <= 1'b0;
+      list_active <= 1'b0;
+      list_store <= 1'b0;
+      list_slot <= '0;
+      list_pairs <= '0;
+      list_exponent <= '0;
+    end else begin
+      pl_alive <= 1'b1;
+      if (engine_flush) begin
+        list_active <= 1'b0;
+      end else if (pl_take && pl_first) begin
+        list_active <= !pl_last;
+        list_store <= first_store;
+        list_slot <= pl_data[3:0];
+        list_pairs <= '0;
+        list_exponent <= pl_data[13:9];
+      end else if (pl_take && list_active) begin
+        list_pairs <= list_pairs_next;
+        if (pl_last) list_active <= 1'b0;
+      end
+    end
+
+  // result jobs
+  logic        job_take, job_load;
+  logic        job_normal, job_free, job_counts_lost, job_wait;
+  logic [3:0]  job_slot;
+  logic [4:0]  job_pairs, job_index;
+  logic [63:0] reorder_word;
+  logic [63:0] reorder [SLOTS * 16];
+
+  logic        head_ready, head_normal, head_free, head_counts_lost;
+  logic [2:0]  head_result_status;
+  logic [10:0] head_result_count;
+  logic [4:0]  slot_pairs [SLOTS];
+  logic [4:0]  slot_exponent [SLOTS];
+
+  always_ff @(posedge clk) begin
+    if (list_write) reorder[{list_slot, list_pairs[3:0]}] <= pl_data;
+    reorder_word <= reorder[{job_slot, job_index[3:0]}];
+  end
+
+  // what the head entry yields
+  // a queued report whose slot is neither listed nor lost was cut off by a core reset
+  always_comb begin
+    head_ready = 1'b0;
+    head_normal = 1'b0;
+    head_free = 1'b0;
+    head_counts_lost = 1'b0;
+    head_result_status = head_status;
+    head_result_count = head_count;
+    if (head_valid) begin
+      if (!head_report) begin
+        head_ready = 1'b1;
+      end else if (!head_lost && slot_state[head_slot] == SLOT_LISTED) begin
+        head_ready = 1'b1;
+        head_normal = 1'b1;
+        head_free = 1'b1;
+        head_result_status = STATUS_NORMAL;
+        head_result_count = {6'd0, slot_pairs[head_slot]};
+      end else if (head_lost || slot_state[head_slot] != SLOT_WAITING) begin
+        head_ready = 1'b1;
+        head_free = !head_lost && slot_state[head_slot] == SLOT_LOST;
+        head_counts_lost = 1'b1;
+        head_result_status = STATUS_LOST;
+        head_result_count = 11'd1;
+      end
+    end
+  end
+
+  // head view, registered for timing
+  // the view lags the queue by a cycle, so it is only used when the head did not change in the
+  // cycle before. a slot that turns listed or lost is then seen a cycle late, which only delays.
+  logic        view_fresh, view_ready, view_normal, view_free, view_counts_lost;
+  logic [63:0] view_header;
+  logic [15:0] view_user;
+  logic [7:0]  view_size_code;
+  logic [3:0]  view_slot;
+  logic [4:0]  view_pairs;
+
+  assign job_take = job_valid && job_ready;
+  assign job_load = !job_valid || job_ready;
+  assign retire = job_take && job_last;
+
+  always_ff @(posedge clk or posedge datapath_reset)
+    if (datapath_reset) begin
+      view_fresh <= 1'b0;
+      view_ready <= 1'b0;
+      view_normal <= 1'b0;
+      view_free <= 1'b0;
+      view_counts_lost <= 1'b0;
+      view_header <= '0;
+      view_user <= '0;
+      view_size_code <= '0;
+      view_slot <= '0;
+      view_pairs <= '0;
+    end else begin
+      view_fresh <= !retire && !(close && queue_used == 7'd0);
+      view_ready <= head_ready;
+      view_normal <= head_normal;
+      view_free <= head_free;
+      view_counts_lost <= head_counts_lost;
+      view_header <= {head_tag, head_sequence, 1'b0, head_result_status, head_tag_valid,
+                      head_result_count, 16'd0};
+      view_user <= head_user;
+      view_size_code <= head_size_code;
+      view_slot <= head_slot;
+      view_pairs <= head_normal ? slot_pairs[head_slot] : 5'd0;
+    end
+
+  always_ff @(posedge clk or posedge datapath_reset)
+    if (datapath_reset) begin
+      job_phase <= JOB_HEADER;
+      job_valid <= 1'b0;
+      job_last <= 1'b0;
+      job_data <= '0;
+      job_normal <= 1'b0;
+      job_free <= 1'b0;
+      job_counts_lost <= 1'b0;
+      job_wait <= 1'b0;
+      job_slot <= '0;
+      job_pairs <= '0;
+      job_index <= '0;
+    end else begin
+      if (job_take) job_valid <= 1'b0;
+      job_wait <= 1'b0;
+
+      case (job_phase)
+        JOB_HEADER:
+          if (job_load && view_fresh && view_ready) begin
+            job_valid <= 1'b1;
+            job_last <= 1'b0;
+            job_data <= view_header;
+            job_normal <= view_normal;
+            job_free <= view_free;
+            job_counts_lost <= view_counts_lost;
+            job_slot <= view_slot;
+            job_pairs <= view_pairs;
+            job_index <= '0;
+            job_phase <= JOB_INFO;
+          end
+
+        JOB_INFO:
+          if (job_load) begin
+            job_valid <= 1'b1;
+            job_last <= job_pairs == 5'd0;
+            job_data <= {view_user,
+                         job_normal ? {{3{slot_exponent[job_slot][4]}}, slot_exponent[job_slot]} : 8'd0,
+                         view_size_code, 32'd0};
+            job_phase <= job_pairs == 5'd0 ? JOB_DONE : JOB_DESCRIPTORS;
+          end
+
+        // the reorder table read takes a cycle, so a descriptor is loaded every other cycle
+        JOB_DESCRIPTORS:
+          if (job_load && !job_wait) begin
+            job_valid <= 1'b1;
+            job_last <= job_index == job_pairs - 5'd1;
+            job_data <= reorder_word;
+            job_index <= job_index + 5'd1;
+            job_wait <= 1'b1;
+            if (job_index == job_pairs - 5'd1) job_phase <= JOB_DONE;
+          end
+
+        JOB_DONE:
+          if (retire) job_phase <= JOB_HEADER;
+
+        default: ;
+      endcase
+    end
+
+  // slot bookkeeping
+  logic [SLOTS-1:0] slot_grid_started;
+
+  always_ff @(posedge clk or posedge datapath_reset)
+    if (datapath_reset) begin
+      buffer_busy <= '0;
+      slot_state <= '{default: SLOT_FREE};
+      slot_grid_started <= '0;
+      slot_pairs <= '{default: '0};
+      slot_exponent <= '{default: '0};
+    end else begin
+      if (accept) buffer_busy[free_buffer] <= 1'b1;
+      if (release_frame) buffer_busy[frame_buffer] <= 1'b0;
+      if (rb_release) buffer_busy[rb_release_buffer] <= 1'b0;
+
+      for (int s = 0; s < SLOTS; s++) begin
+        if (accept && free_slot == 4'(s)) begin
+          slot_state[s] <= SLOT_FILLING;
+          slot_grid_started[s] <= 1'b0;
+        end else begin
+          if (grid_started && grid_started_slot == 4'(s)) slot_grid_started[s] <= 1'b1;
+
+          if (release_frame && frame_slot == 4'(s)) begin
+            slot_state[s] <= SLOT_FREE;
+          end else if (report_done && frame_slot == 4'(s)) begin
+            slot_state[s] <= SLOT_WAITING;
+          end else if (list_finish && finish_slot == 4'(s)) begin
+            slot_state[s] <= SLOT_LISTED;
+            slot_pairs[s] <= finish_pairs;
+            slot_exponent[s] <= finish_exponent;
+          end else if (retire && job_free && job_slot == 4'(s)) begin
+            slot_state[s] <= SLOT_FREE;
+          end else if (engine_flush && slot_state[s] == SLOT_WAITING &&
+                       (slot_grid_started[s] || (grid_started && grid_started_slot == 4'(s)))) begin
+            slot_state[s] <= SLOT_LOST;
+          end
+        end
+      end
+    end
+
+  // statistics
+  logic closed_as [8];
+
+  always_comb
+    for (int i = 0; i < 8; i++) closed_as[i] = close && close_status == 3'(i);
+
+  always_ff @(posedge clk or posedge board_rst)
+    if (board_rst) begin
+      frames <= '0;
+      results_normal <= '0;
+      header_errors <= '0;
+      crc_errors <= '0;
+      truncated <= '0;
+      size_errors <= '0;
+      refused <= '0;
+      lost <= '0;
+      junk_runs <= '0;
+      early_starts <= '0;
+      merged <= '0;
+    end else begin
+      if (rx_sync || rx_junk) frames <= frames + 32'd1;
+      if (retire && job_normal) results_normal <= results_normal + 32'd1;
+      if (closed_as[STATUS_HEADER]) header_errors <= header_errors + 32'd1;
+      if (closed_as[STATUS_CRC]) crc_errors <= crc_errors + 32'd1;
+      if (closed_as[STATUS_TRUNCATED]) truncated <= truncated + 32'd1;
+      if (closed_as[STATUS_SIZE]) size_errors <= size_errors + 32'd1;
+      if (closed_as[STATUS_REFUSED]) refused <= refused + 32'd1;
+      lost <= lost + 32'(closed_as[STATUS_LOST]) + 32'(retire && job_counts_lost);
+      if (closed_as[STATUS_JUNK]) junk_runs <= junk_runs + 32'd1;
+      if (rx_sync && sync_seen && since_sync < 15'(EARLY_LIMIT)) early_starts <= early_starts + 32'd1;
+      if (queue_merge) merged <= merged + 32'd1;
+    end
+
+endmodule
