@@ -1,0 +1,99 @@
+module adp_ramp_gen #(
+  parameter int NH = 8,
+  parameter int BINS = 48
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        start,
+  input  logic [4:0]  delay,
+  output logic        ramp_valid,
+  input  logic        ramp_ready,
+  output logic        ramp_last,
+  output logic [63:0] ramp_data
+);
+  import adp_tables_pkg::*;
+
+  localparam int PHASES = 8 * BINS;
+  localparam int PW = $clog2(PHASES);
+  localparam int WORDS = BINS;
+  localparam int CW = $clog2(WORDS);
+
+  typedef logic [31:0] table_t [PHASES];
+
+  function automatic table_t build_table();
+    table_t t;
+    for (int m = 0; m < PHASES; m++) begin
+      if (NH == 8 && BINS == 52)
+        t[m] = {RAMP_COS_8_52[m], RAMP_SIN_8_52[m]};
+      else if (NH == 8)
+        t[m] = {RAMP_COS_8_48[m], RAMP_SIN_8_48[m]};
+      else if (BINS == 52)
+        t[m] = {RAMP_COS_4_52[m], RAMP_SIN_4_52[m]};
+      else
+        t[m] = {RAMP_COS_4_48[m], RAMP_SIN_4_48[m]};
+    end
+    return t;
+  endfunction
+
+  localparam table_t RAMP_TABLE = build_table();
+
+  function automatic logic [PW-1:0] wrap_add(logic [PW-1:0] a, logic [PW-1:0] b);
+    logic [PW:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    if (sum >= (PW+1)'(PHASES))
+      sum = sum - (PW+1)'(PHASES);
+    return sum[PW-1:0];
+  endfunction
+
+  // phase of prb f is (2f + 1) d + 2 BINS ((-d) mod 4), since the
+  // -PRBS d term only depends on d mod 4; the start never needs a wrap
+  logic [PW-1:0] step;
+  logic [PW-1:0] phase;
+  logic [PW-1:0] phase_odd;
+  logic [PW-1:0] start_phase;
+  logic [1:0]    quarter;
+  logic [CW-1:0] count;
+  logic          busy;
+  logic          advance;
+
+  assign quarter = 2'(-delay[1:0]);
+  assign start_phase = PW'(delay) + PW'(quarter) * PW'(2 * BINS);
+  assign phase_odd = wrap_add(phase, step);
+  assign advance = !ramp_valid || ramp_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      busy <= 1'b0;
+      count <= '0;
+      step <= '0;
+      phase <= '0;
+      ramp_valid <= 1'b0;
+      ramp_last <= 1'b0;
+    end else begin
+      if (start) begin
+        busy <= 1'b1;
+        count <= '0;
+        step <= PW'({delay, 1'b0});
+        phase <= start_phase;
+      end else if (advance && busy) begin
+        busy <= (count != CW'(WORDS - 1));
+        count <= count + 1'b1;
+        phase <= wrap_add(phase_odd, step);
+      end
+
+      if (advance) begin
+        ramp_valid <= busy;
+        ramp_last <= (count == CW'(WORDS - 1));
+      end
+    end
+  end
+
+  // table read registers double as the output register, so they must
+  // only load on the same advance as ramp_valid
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      ramp_data[63:32] <= RAMP_TABLE[phase];
+      ramp_data[31:0] <= RAMP_TABLE[phase_odd];
+    end
+  end
+endmodule

@@ -1,0 +1,106 @@
+module adp_result_buffer #(
+  parameter int DEPTH = 3072
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        write_valid,
+  output logic        write_ready,
+  input  logic [1:0]  write_kind,
+  input  logic [63:0] write_data,
+  output logic        tx_valid,
+  input  logic        tx_ready,
+  output logic [1:0]  tx_kind,
+  output logic [63:0] tx_data
+);
+  localparam int AW = $clog2(DEPTH);
+  localparam int CW = $clog2(DEPTH + 1);
+  localparam logic [1:0] KIND_LAST = 2'd2;
+
+  logic [65:0] memory [DEPTH];
+  logic [65:0] read_word;
+
+  logic [AW-1:0] write_address;
+  logic [AW-1:0] read_address;
+  logic [CW-1:0] used;
+  logic [CW-1:0] open_words;
+  logic [CW-1:0] committed;
+  logic          write;
+  logic          issue;
+  logic          in_flight;
+  logic          pop;
+  logic [1:0]    held;
+  logic [65:0]   head;
+  logic [65:0]   tail;
+
+  assign write_ready = (used != CW'(DEPTH));
+  assign write = write_valid && write_ready;
+  assign pop = tx_valid && tx_ready;
+
+  // keep at most two words held or in flight, so the ram needs no stall
+  assign issue = (committed != '0) && ({1'b0, held} + {2'b0, in_flight} - {2'b0, pop} < 3'd2);
+
+  // ring storage
+  always_ff @(posedge clk) begin
+    if (write)
+      memory[write_address] <= {write_kind, write_data};
+    if (issue)
+      read_word <= memory[read_address];
+  end
+
+  // ring pointers and word counts
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_address <= '0;
+      read_address <= '0;
+      used <= '0;
+      open_words <= '0;
+      committed <= '0;
+    end else begin
+      if (write)
+        write_address <= (write_address == AW'(DEPTH - 1)) ? '0 : write_address + 1'b1;
+      if (issue)
+        read_address <= (read_address == AW'(DEPTH - 1)) ? '0 : read_address + 1'b1;
+
+      used <= used + CW'(write) - CW'(issue);
+
+      // a result becomes readable only once its last word is stored
+      if (write && write_kind == KIND_LAST) begin
+        open_words <= '0;
+        committed <= committed + open_words + 1'b1 - CW'(issue);
+      end else begin
+        if (write)
+          open_words <= open_words + 1'b1;
+        committed <= committed - CW'(issue);
+      end
+    end
+  end
+
+  // output queue
+  logic [1:0] remaining;
+
+  assign remaining = held - 2'(pop);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      in_flight <= 1'b0;
+      held <= '0;
+      head <= '0;
+      tail <= '0;
+    end else begin
+      in_flight <= issue;
+      held <= remaining + 2'(in_flight);
+      if (pop && held == 2'd2)
+        head <= tail;
+      if (in_flight) begin
+        if (remaining == 2'd0)
+          head <= read_word;
+        else
+          tail <= read_word;
+      end
+    end
+  end
+
+  assign tx_valid = (held != '0);
+  assign tx_kind = head[65:64];
+  assign tx_data = head[63:0];
+endmodule

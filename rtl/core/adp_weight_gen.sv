@@ -1,0 +1,127 @@
+module adp_weight_gen #(
+  parameter int NH = 8,
+  parameter int BINS = 48
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        start,
+  input  logic [3:0]  beam_h,
+  input  logic [2:0]  beam_v,
+  output logic        weight_valid,
+  input  logic        weight_ready,
+  output logic        weight_last,
+  output logic [63:0] weight_data
+);
+  import adp_tables_pkg::*;
+
+  localparam int NV = 4;
+  localparam int PAIRS = NH / 2;
+  localparam int JW = $clog2(PAIRS);
+  localparam int UNIT = 8 / NH;
+
+  typedef logic [31:0] table_t [32];
+
+  function automatic table_t build_table();
+    table_t t;
+    for (int m = 0; m < 32; m++) begin
+      if (NH == 8 && BINS == 52)
+        t[m] = {WEIGHT_COS_8_52[m], WEIGHT_SIN_8_52[m]};
+      else if (NH == 8)
+        t[m] = {WEIGHT_COS_8_48[m], WEIGHT_SIN_8_48[m]};
+      else if (BINS == 52)
+        t[m] = {WEIGHT_COS_4_52[m], WEIGHT_SIN_4_52[m]};
+      else
+        t[m] = {WEIGHT_COS_4_48[m], WEIGHT_SIN_4_48[m]};
+    end
+    return t;
+  endfunction
+
+  localparam table_t WEIGHT_TABLE = build_table();
+
+  // phase offsets of the pair's beam, modulo 32
+  logic [4:0] offset_h;
+  logic [4:0] offset_v;
+  logic [4:0] start_h;
+  logic [4:0] start_v;
+
+  assign offset_h = 5'(beam_h) - 5'(NH);
+  assign offset_v = 5'(beam_v) - 5'(NV);
+  assign start_h = 5'(offset_h * 5'(UNIT * (1 - NH)));
+  assign start_v = 5'(offset_v * 5'(-2 * (NV - 1)));
+
+  // accumulators
+  logic [4:0]    step_h;
+  logic [4:0]    step_v;
+  logic [4:0]    first_phase;
+  logic [4:0]    row_phase;
+  logic [4:0]    phase;
+  logic [4:0]    phase_odd;
+  logic [JW-1:0] column;
+  logic [1:0]    row;
+  logic          polarization;
+  logic          busy;
+  logic          advance;
+  logic          row_end;
+  logic          done;
+
+  assign phase_odd = phase + step_h;
+  assign row_end = (column == JW'(PAIRS - 1));
+  assign done = row_end && (row == 2'(NV - 1)) && polarization;
+  assign advance = !weight_valid || weight_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      busy <= 1'b0;
+      step_h <= '0;
+      step_v <= '0;
+      first_phase <= '0;
+      row_phase <= '0;
+      phase <= '0;
+      column <= '0;
+      row <= '0;
+      polarization <= 1'b0;
+      weight_valid <= 1'b0;
+      weight_last <= 1'b0;
+    end else begin
+      if (start) begin
+        busy <= 1'b1;
+        step_h <= 5'(offset_h * 5'(2 * UNIT));
+        step_v <= 5'(offset_v * 5'd4);
+        first_phase <= start_h + start_v;
+        row_phase <= start_h + start_v;
+        phase <= start_h + start_v;
+        column <= '0;
+        row <= '0;
+        polarization <= 1'b0;
+      end else if (advance && busy) begin
+        column <= column + 1'b1;
+        phase <= phase_odd + step_h;
+        if (row_end) begin
+          column <= '0;
+          row <= row + 1'b1;
+          row_phase <= row_phase + step_v;
+          phase <= row_phase + step_v;
+          if (row == 2'(NV - 1)) begin
+            polarization <= 1'b1;
+            row_phase <= first_phase;
+            phase <= first_phase;
+          end
+        end
+        if (done)
+          busy <= 1'b0;
+      end
+
+      if (advance) begin
+        weight_valid <= busy;
+        weight_last <= done;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      weight_data[63:32] <= WEIGHT_TABLE[phase];
+      weight_data[31:0] <= WEIGHT_TABLE[phase_odd];
+    end
+  end
+endmodule
