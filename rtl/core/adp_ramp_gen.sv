@@ -57,7 +57,14 @@ module adp_ramp_gen #(
   logic          advance;
 
   assign quarter = 2'(-delay[1:0]);
-  assign start_phase = PW'(delay) + PW'(quarter) * PW'(2 * BINS);
+  always_comb begin
+    case (quarter)
+      2'd0: start_phase = PW'(delay);
+      2'd1: start_phase = PW'(delay) + PW'(2 * BINS);
+      2'd2: start_phase = PW'(delay) + PW'(4 * BINS);
+      default: start_phase = PW'(delay) + PW'(6 * BINS);
+    endcase
+  end
   assign phase_odd = wrap_add(phase, step);
   assign advance = !ramp_valid || ramp_ready;
 

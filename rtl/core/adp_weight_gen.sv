@@ -38,16 +38,24 @@ module adp_weight_gen #(
 
   localparam table_t WEIGHT_TABLE = build_table();
 
-  // phase offsets of the pair's beam, modulo 32
-  logic [4:0] offset_h;
-  logic [4:0] offset_v;
-  logic [4:0] start_h;
-  logic [4:0] start_v;
+  // start phase and step of each beam index, modulo 32
+  typedef logic [4:0] phase_table_t [16];
 
-  assign offset_h = 5'(beam_h) - 5'(NH);
-  assign offset_v = 5'(beam_v) - 5'(NV);
-  assign start_h = 5'(offset_h * 5'(UNIT * (1 - NH)));
-  assign start_v = 5'(offset_v * 5'(-2 * (NV - 1)));
+  function automatic phase_table_t build_phases(int size, int scale, int first);
+    phase_table_t t;
+    for (int b = 0; b < 16; b++)
+      t[b] = 5'((first * (b - size) * scale) % 32 + 32);
+    return t;
+  endfunction
+
+  localparam phase_table_t START_H = build_phases(NH, UNIT, 1 - NH);
+  localparam phase_table_t STEP_H = build_phases(NH, UNIT, 2);
+  localparam phase_table_t START_V = build_phases(NV, 2, 1 - NV);
+  localparam phase_table_t STEP_V = build_phases(NV, 2, 2);
+
+  logic [4:0] start_phase;
+
+  assign start_phase = START_H[beam_h] + START_V[{1'b0, beam_v}];
 
   // accumulators
   logic [4:0]    step_h;
@@ -85,11 +93,11 @@ module adp_weight_gen #(
     end else begin
       if (start) begin
         busy <= 1'b1;
-        step_h <= 5'(offset_h * 5'(2 * UNIT));
-        step_v <= 5'(offset_v * 5'd4);
-        first_phase <= start_h + start_v;
-        row_phase <= start_h + start_v;
-        phase <= start_h + start_v;
+        step_h <= STEP_H[beam_h];
+        step_v <= STEP_V[{1'b0, beam_v}];
+        first_phase <= start_phase;
+        row_phase <= start_phase;
+        phase <= start_phase;
         column <= '0;
         row <= '0;
         polarization <= 1'b0;

@@ -1,0 +1,54 @@
+module adp_bus_snapshot #(
+  parameter int COUNTERS = 12,
+  parameter int FIRST_ERROR = 2,
+  parameter int LAST_ERROR = 10
+) (
+  input  logic                     core_clk,
+  input  logic                     core_rst,
+  input  logic [32*COUNTERS-1:0]   core_counters,
+  input  logic                     request,
+  output logic                     acknowledge,
+  output logic [32*COUNTERS-1:0]   snapshot,
+  output logic                     errors_changed
+);
+  logic request_core;
+  logic capture;
+  logic valid;
+  logic changed;
+
+  adp_sync request_sync (.clk(core_clk), .d(request), .q(request_core));
+
+  assign capture = request_core && !acknowledge;
+
+  // an error counter that returns to zero was reset, not incremented
+  always_comb begin
+    changed = 1'b0;
+    for (int i = FIRST_ERROR; i <= LAST_ERROR; i++)
+      if (core_counters[32*i +: 32] != snapshot[32*i +: 32] && core_counters[32*i +: 32] != '0)
+        changed = 1'b1;
+  end
+
+  // four-phase handshake
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      acknowledge <= 1'b0;
+      valid <= 1'b0;
+    end else begin
+      if (capture) begin
+        acknowledge <= 1'b1;
+        valid <= 1'b1;
+      end else if (!request_core) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // the snapshot has no reset, so a core reset cannot disturb a word that
+  // bus_clk is copying; it is read only while acknowledge is high
+  always_ff @(posedge core_clk) begin
+    if (capture) begin
+      snapshot <= core_counters;
+      errors_changed <= valid && changed;
+    end
+  end
+endmodule
