@@ -18,7 +18,10 @@ module adp_top #(
   localparam int LIST_WIDTH = 2 + 64;
 
   logic tx_eclk, core_clk, engine_clk, bus_clk, pll_lock;
+  // core_rst is also sampled as data by the status synchronizers of the bus
+  // verilator lint_off SYNCASYNCNET
   logic board_core_rst, core_rst, engine_rst, bus_rst, rx_reset_request;
+  // verilator lint_on SYNCASYNCNET
   logic rx_soft_reset, core_soft_reset, engine_soft_reset;
 
   // clocks and resets
@@ -170,13 +173,18 @@ module adp_top #(
     .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out, .qspi_io_oe,
     .irq_n,
     .rx_soft_reset, .core_soft_reset, .engine_soft_reset, .stop_shift,
-    .core_in_reset(core_rst), .engine_in_reset(engine_rst), .rx_in_reset,
-    .rx_alive, .rx_aligned, .pll_lock,
+    .core_in_reset(core_rst), .engine_in_reset(engine_rst),
+    .rx_in_reset, .rx_alive, .rx_aligned, .pll_lock,
     .core_clk, .core_rst,
     .core_counters({results_sent, merged, early_starts, junk_runs, lost, refused,
                     size_errors, truncated, crc_errors, header_errors, results_normal, frames})
   );
 
   assign qspi_io = qspi_io_oe ? qspi_io_out : 4'bz;
+
+  // observed in simulation only
+  logic unused;
+  assign unused = &{1'b0, next_sequence, transform_busy, engine_busy, grid_busy,
+                    last_report_cycles, last_report_done};
 
 endmodule
