@@ -1,0 +1,228 @@
+Registers and host port
+=======================
+
+The radio's control processor reaches the extractor through a quad-SPI slave
+that is sampled in bus_clk (61.44 MHz). Each transaction carries one register
+access. The registers live in bus_clk, except the counters, which are kept in
+core_clk and read as snapshots under a request and acknowledge handshake. Every
+access is answered with a status byte, and an access that cannot complete is
+answered with an error status and the fixed value 0xDEADDEAD, so the bus never
+waits on a domain that is in reset or has no clock.
+
+Quad-SPI protocol
+-----------------
+
+The port uses SPI mode 0 with all four data lines in every phase. SCK idles
+low, the host changes ``qspi_io`` after a falling edge, and both sides sample
+on the rising edge. Values go most significant nibble first, with ``io[3]`` as
+the most significant bit of a nibble. Cycles are counted from the first rising
+edge after ``qspi_cs_n`` falls.
+
+==========  ===========  ===========  ==============================
+Cycles      Read         Write        Driven by
+==========  ===========  ===========  ==============================
+0 to 1      0x0B         0x02         host (command)
+2 to 5      address      address      host (byte address 15:0)
+6 to 9      dummy        data 31:16   none for a read, host for a write
+10 to 11    status byte  data 15:8    slave for a read, host for a write
+12 to 13    data 31:24   data 7:0     slave for a read, host for a write
+14 to 17    data 23:8    dummy        slave for a read, none for a write
+18 to 19    data 7:0     status byte  slave
+==========  ===========  ===========  ==============================
+
+Both transactions take 20 cycles. The slave drives ``qspi_io`` from the
+falling edge before its first nibble to the falling edge after its last one,
+and the host must release the lines by the falling edge of cycle 5 (read) or
+13 (write). A read is issued on the rising edge of cycle 5, and a write is
+performed on the rising edge of cycle 13. Any other command makes the slave
+ignore the transaction and leave the lines undriven. ``qspi_cs_n`` must stay
+high for at least 100 ns between transactions. A transaction counts only if
+the slave saw ``qspi_cs_n`` high before it, so a transaction that is running
+when the bus reset ends is ignored.
+
+The status byte is 0xA0 plus the code below. The fixed upper nibble lets the
+host tell a driven status from floating lines.
+
+====  ============  ===========================================================
+Code  Name          Meaning
+====  ============  ===========================================================
+0     OK            access done
+1     DOMAIN        the core domain is in reset or the PLL is unlocked
+2     TIMEOUT       the counter snapshot did not arrive within 24 bus_clk cycles
+3     ADDRESS       no register at this address
+4     READ_ONLY     write to a read-only register, ignored
+====  ============  ===========================================================
+
+Every read with a nonzero code returns 0xDEADDEAD. A write with a nonzero code
+changes nothing.
+
+SCK limit
+---------
+
+Every pin passes a two-flop synchronizer in bus_clk, with period T = 16.28 ns.
+An SCK edge is detected when the second stage differs from a third register,
+and the data nibble is taken from the same stage as SCK. The nibble is thus
+the one present at the pins when the first stage caught SCK high, which is
+within T of the rising edge. The host holds its data until the next falling
+edge, so each SCK level must last longer than T plus the skew between SCK and
+the data lines.
+
+The output path sets the limit. After an SCK falling edge the first stage
+samples it within T, the second stage follows T later, and the detected edge
+loads the output register one more T later. The slave's nibble is therefore
+valid at most 3T plus the output delay after the falling edge, and it must
+reach the host before the next rising edge.
+
+=======================================  ===========  ========
+Term                                     Value        Source
+=======================================  ===========  ========
+synchronizer and output register, 3T     48.8 ns      design
+output register to pad, LVCMOS33         7 ns         assumed
+board trace                              1 ns         assumed
+host setup time                          5 ns         assumed
+required SCK low time                    61.8 ns
+SCK low time at 4T                       65.1 ns
+=======================================  ===========  ========
+
+SCK high and low times must each be at least 4T (65.1 ns), so the highest SCK
+rate is bus_clk / 8 = 7.68 MHz at 50% duty cycle. The slave changes its output
+at least 2T after a falling edge, well after the host's hold time.
+
+The four dummy cycles give the register bus time to answer a counter read.
+The read is issued when the rising edge of cycle 5 is detected, and the status
+byte is loaded when the falling edge before cycle 10 is detected. Both pass the
+same synchronizer, so the gap is 4.5 SCK periods, 36 bus_clk cycles at the
+highest rate. The timeout of 24 cycles plus one cycle for the answer fits in
+that gap. If the host runs SCK faster than the limit and the answer is not
+ready when the status byte starts, the slave sends TIMEOUT and 0xDEADDEAD.
+
+Register map
+------------
+
+Registers are 32 bits wide at byte addresses that are multiples of 4. Bits not
+listed read as 0 and are ignored on write.
+
+=========  ==========  =====  ===================  ======  ==========  ======================================
+Address    Register    Bits   Field                Access  Reset       Effect
+=========  ==========  =====  ===================  ======  ==========  ======================================
+0x0000     ID          31:0   identification       RO      0x41445058  "ADPX" in ASCII
+0x0004     CONFIG      7:0    NH                   RO      4 or 8      image parameter
+\          \           15:8   BINS                 RO      48 or 52    image parameter
+\          \           17:16  size code            RO      0 to 3      ``{BINS == 52, NH == 8}``
+\          \           31:24  version              RO      1
+0x0008     CONTROL     0      rx_soft_reset        RW      0           holds the ingress domain in reset
+\          \           1      core_soft_reset      RW      0           holds the core domain in reset
+\          \           2      engine_soft_reset    RW      0           holds the engine domain in reset
+\          \           13:8   stop_shift           RW      16          engine stop rule
+0x000C     STATUS      0      rx_in_reset          RO      \-          ingress domain in reset
+\          \           1      core_in_reset        RO      \-          core domain in reset
+\          \           2      engine_in_reset      RO      \-          engine domain in reset
+\          \           3      rx_alive             RO      \-          sender's clock running
+\          \           4      rx_aligned           RO      \-          every ingress lane aligned
+\          \           5      pll_lock             RO      \-          PLL locked
+0x0010     IRQ_STATUS  0      error count          RW1C    0           an error counter changed
+\          \           1      clock stop           RW1C    0           ``rx_alive`` fell
+\          \           2      link aligned         RW1C    0           ``rx_aligned`` rose
+\          \           3      alignment lost       RW1C    0           ``rx_aligned`` fell
+0x0014     IRQ_ENABLE  3:0    enable               RW      0           one bit per IRQ_STATUS bit
+0x0040     counters    31:0   see below            RO      \-          core domain, read as a snapshot
+=========  ==========  =====  ===================  ======  ==========  ======================================
+
+The soft reset bits are levels, so a domain stays in reset until the host
+writes the bit back to 0. STATUS bits are synchronized into bus_clk and lag
+the domains by two or three bus_clk cycles. ``irq_n`` is low while any bit is
+set in both IRQ_STATUS and IRQ_ENABLE, one bus_clk cycle after the bit is set.
+Every register is reset by the bus reset, which the board reset and the PLL
+lock drive.
+
+The counters sit at 0x0040 plus four times their index. Addresses 0x0070 to
+0x007C and every other address outside the table answer ADDRESS.
+
+=====  =======  ==============  ========================
+Index  Address  Counter         Raises ``error count``
+=====  =======  ==============  ========================
+0      0x0040   frames          no
+1      0x0044   results_normal  no
+2      0x0048   header_errors   yes
+3      0x004C   crc_errors      yes
+4      0x0050   truncated       yes
+5      0x0054   size_errors     yes
+6      0x0058   refused         yes
+7      0x005C   lost            yes
+8      0x0060   junk_runs       yes
+9      0x0064   early_starts    yes
+10     0x0068   merged          yes
+11     0x006C   results_sent    no
+=====  =======  ==============  ========================
+
+Counter snapshots
+-----------------
+
+The register bus requests snapshots back to back while the core domain is out
+of reset and the PLL is locked. Each request is a four-phase handshake. The
+core side captures all twelve counters on one core_clk edge and raises its
+acknowledge, and bus_clk copies the word it needs in the cycle where the
+synchronized acknowledge is first seen. A round trip takes about ten bus_clk
+cycles. A counter read is answered from the first snapshot requested after
+the read was issued, so the value is never older than the read.
+
+On every capture the core side compares each error counter with its value in
+the previous snapshot. A change to a nonzero value sets ``error count`` in
+IRQ_STATUS when the snapshot arrives. A counter that returns to zero was reset
+and raises nothing, and the first snapshot after a core reset raises nothing.
+
+An access to the counters is answered DOMAIN at once while STATUS shows the
+core domain in reset or the PLL unlocked. A read that is waiting when either
+happens ends with DOMAIN, and a read that gets no snapshot within 24 bus_clk
+cycles ends with TIMEOUT. The core side drops its acknowledge on its reset.
+
+The snapshot registers have no reset and change only on a capture, which
+happens only while the request is high and the acknowledge is low. bus_clk
+reads them while the acknowledge is high, at least two bus_clk cycles after
+the capture. The routed delay of these 385 paths from core_clk to bus_clk
+must stay below one bus_clk period (16.3 ns).
+
+Requests that meet
+------------------
+
+A counter read while the counter increments returns the value from just
+before or just after the increment, and the order is free. The 32 bits are
+always from one core_clk edge. Two reads of different counters come from
+different snapshots, so they are not taken at the same instant.
+
+A soft reset and an access to the same domain can meet when the host sets a
+soft reset bit and then reads a counter before STATUS shows the reset. The
+read then either completes with OK and a value from before the reset, or ends
+with DOMAIN, and the order is free. After STATUS shows ``core_in_reset``, every
+counter access answers DOMAIN at once. The ingress and engine domains have no
+registers behind the bus, so only their STATUS bits and interrupts change.
+
+An access in the first cycle after a reset ends behaves as follows.
+
+==========  ===============================================================
+Reset       First access after its release
+==========  ===============================================================
+core        Counter reads answer DOMAIN until ``core_in_reset`` has passed
+            the synchronizer, two or three bus_clk cycles later. The next
+            read waits for a snapshot and answers OK.
+bus         A transaction that spans the release is ignored and never driven.
+            The first transaction that starts with ``qspi_cs_n`` high after
+            the release completes normally, with every register at its reset
+            value.
+ingress     STATUS shows the new state two or three bus_clk cycles after it
+            changes. No access waits on the ingress domain.
+engine      Same as ingress.
+==========  ===============================================================
+
+A write of 1 to an IRQ_STATUS bit in the same cycle as a new event of that bit
+leaves the bit set, so no event is lost.
+
+A change of ``stop_shift`` reaches engine_clk through a synchronizer a few
+cycles after the write. A report already in the engines may use the old or
+the new value. To switch at a defined report, the host writes ``stop_shift``
+while ``engine_soft_reset`` is set.
+
+A new transaction while a counter read from the previous one still waits
+abandons the old read. Within the SCK limit this cannot happen, because a read
+is answered within 25 bus_clk cycles of its issue and the next read is issued
+at least 20 SCK periods (160 bus_clk cycles) later.
