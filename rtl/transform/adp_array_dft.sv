@@ -1,0 +1,500 @@
+module adp_array_dft #(
+  parameter int NH = 8,
+  localparam int EW = $clog2(8 * NH)
+) (
+  input  logic          clk,
+  input  logic          rst,
+
+  input  logic          ct_ready,
+  input  logic [3:0]    ct_slot,
+  input  logic [4:0]    ct_exponent,
+  output logic          ct_read,
+  output logic [EW-1:0] ct_element,
+  output logic [4:0]    ct_delay,
+  input  logic          ct_read_valid,
+  input  logic [35:0]   ct_read_data,
+  output logic          ct_release,
+
+  output logic          g_valid,
+  input  logic          g_ready,
+  output logic          g_first,
+  output logic          g_last,
+  output logic [10:0]   g_addr,
+  output logic [3:0]    g_col,
+  output logic [143:0]  g_data,
+  output logic [3:0]    g_slot,
+  output logic [4:0]    g_exponent,
+
+  input  logic          abort,
+  output logic          grid_started,
+  output logic [3:0]    grid_started_slot,
+  output logic          busy
+);
+  localparam int NE = 8 * NH;
+  localparam int BH = 2 * NH;
+  localparam int HB = $clog2(BH);
+  localparam int NB = 8 * BH;
+  localparam int BW = $clog2(NB);
+  localparam int GROUPS = NH / 4;
+  localparam int SHIFT_H = 16 + $clog2(NH);
+  localparam int SHIFT_V = 18;
+
+  if (NH != 4 && NH != 8) begin : check_columns
+    $error("NH must be 4 or 8");
+  end
+
+  // phasor tables, conjugated in the multiply
+  function automatic logic [35:0] horizontal_phasor(int h, int beam);
+    int m;
+    m = ((2 * h - NH + 1) * (beam - NH)) % (4 * NH);
+    if (m < 0)
+      m += 4 * NH;
+    return NH == 8 ? {adp_tables_pkg::HORIZ_COS_8_48[m], adp_tables_pkg::HORIZ_SIN_8_48[m]}
+                   : {adp_tables_pkg::HORIZ_COS_4_48[m % 16], adp_tables_pkg::HORIZ_SIN_4_48[m % 16]};
+  endfunction
+
+  function automatic logic [35:0] vertical_phasor(int v, int beam);
+    int m;
+    m = ((2 * v - 3) * (beam - 4)) % 16;
+    if (m < 0)
+      m += 16;
+    return {adp_tables_pkg::VERT_COS_8_48[m], adp_tables_pkg::VERT_SIN_8_48[m]};
+  endfunction
+
+  typedef logic [35:0] horizontal_rom_t [2 * BH];
+  typedef logic [35:0] vertical_rom_t [8];
+
+  function automatic horizontal_rom_t horizontal_rom(int lane);
+    horizontal_rom_t rom;
+    for (int group = 0; group < 2; group++)
+      for (int beam = 0; beam < BH; beam++)
+        rom[group * BH + beam] = group < GROUPS ? horizontal_phasor(4 * group + lane, beam) : '0;
+    return rom;
+  endfunction
+
+  function automatic vertical_rom_t vertical_rom(int lane);
+    vertical_rom_t rom;
+    for (int beam = 0; beam < 8; beam++)
+      rom[beam] = vertical_phasor(lane, beam);
+    return rom;
+  endfunction
+
+  logic alive, active, streaming, finish, abort_drop, dropping, start, starting;
+  logic out_valid;
+  logic [3:0] slot_tag;
+  logic [4:0] exponent;
+  logic [2:0] in_flight;
+
+  // reads of a dropped report may still be in the corner turn pipeline
+  assign start = alive && !active && ct_ready && in_flight == 3'd0;
+  assign busy = active;
+  assign g_slot = slot_tag;
+  assign g_exponent = exponent;
+  assign g_col = 4'b1111;
+
+  // the stream holds for the cycle in which a drop is taken, so that no word
+  // can finish a report that is being dropped
+  assign g_valid = out_valid && !dropping;
+  assign grid_started = g_valid && g_ready && g_first;
+  assign grid_started_slot = slot_tag;
+  assign finish = g_valid && g_ready && g_last;
+  assign abort_drop = abort && streaming && !finish;
+  assign ct_release = finish || dropping;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      alive <= 1'b0;
+      in_flight <= '0;
+      active <= 1'b0;
+      streaming <= 1'b0;
+      starting <= 1'b0;
+      dropping <= 1'b0;
+      slot_tag <= '0;
+      exponent <= '0;
+    end else begin
+      alive <= 1'b1;
+      in_flight <= in_flight + 3'(ct_read) - 3'(ct_read_valid);
+      starting <= start;
+      dropping <= abort_drop;
+
+      if (start) begin
+        active <= 1'b1;
+        slot_tag <= ct_slot;
+        exponent <= ct_exponent;
+      end else if (finish || dropping) begin
+        active <= 1'b0;
+      end
+
+      if (finish || abort_drop)
+        streaming <= 1'b0;
+      else if (grid_started)
+        streaming <= 1'b1;
+    end
+  end
+
+  // sequencer state
+  typedef enum logic [1:0] {SEQ_IDLE, SEQ_WAIT, SEQ_HORIZONTAL, SEQ_VERTICAL} sequence_state_t;
+
+  typedef struct packed {
+    logic          valid;
+    logic          vertical;
+    logic          first;
+    logic          last;
+    logic          mark;
+    logic          half;
+    logic          odd;
+    logic [1:0]    row;
+    logic [HB-1:0] beam_h;
+    logic [2:0]    beam_v;
+  } control_t;
+
+  sequence_state_t state;
+  logic [4:0]    delay;
+  logic [HB-1:0] beam_h;
+  logic [2:0]    beam_v;
+  logic [1:0]    row;
+  logic          column_group;
+  logic          horizontal_end, vertical_end, horizontal_done, pair_ready;
+  logic [1:0]    half_full;
+
+  control_t command;
+  logic     command_bank, command_column_group;
+  control_t control [1:8];
+
+  // loader, one delay bin of every element per bank
+  logic [1:0] bank_used, bank_full;
+  logic       load_run, load_go;
+  logic [4:0] load_delay;
+  logic [EW-1:0] load_element, return_element;
+  logic       return_bank;
+
+  assign load_go = load_run && (load_element != '0 || !bank_used[load_delay[0]]);
+  assign ct_read = load_go;
+  assign ct_element = load_element;
+  assign ct_delay = load_delay;
+
+  assign horizontal_end = beam_h == HB'(BH - 1) && row == 2'd3 && column_group == 1'(GROUPS - 1);
+  assign vertical_end = beam_h == HB'(BH - 1) && beam_v == 3'd7;
+  assign horizontal_done = state == SEQ_HORIZONTAL && horizontal_end;
+  assign pair_ready = bank_full[delay[0]] && (delay[0] || !half_full[delay[1]]);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      load_run <= 1'b0;
+      load_delay <= '0;
+      load_element <= '0;
+      return_element <= '0;
+      return_bank <= 1'b0;
+      bank_used <= '0;
+      bank_full <= '0;
+    end else if (starting || dropping) begin
+      load_run <= starting;
+      load_delay <= '0;
+      load_element <= '0;
+      return_element <= '0;
+      return_bank <= 1'b0;
+      bank_used <= '0;
+      bank_full <= '0;
+    end else begin
+      if (load_go) begin
+        load_element <= load_element + EW'(1);
+        if (load_element == '0)
+          bank_used[load_delay[0]] <= 1'b1;
+        if (load_element == EW'(NE - 1)) begin
+          load_delay <= load_delay + 5'd1;
+          if (load_delay == 5'd31)
+            load_run <= 1'b0;
+        end
+      end
+
+      if (ct_read_valid && active) begin
+        return_element <= return_element + EW'(1);
+        if (return_element == EW'(NE - 1)) begin
+          bank_full[return_bank] <= 1'b1;
+          return_bank <= !return_bank;
+        end
+      end
+
+      if (horizontal_done) begin
+        bank_used[delay[0]] <= 1'b0;
+        bank_full[delay[0]] <= 1'b0;
+      end
+    end
+  end
+
+  // horizontal pass beam-major so that the vertical pass finds its first rows early
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state <= SEQ_IDLE;
+      delay <= '0;
+      beam_h <= '0;
+      beam_v <= '0;
+      row <= '0;
+      column_group <= 1'b0;
+      command <= '0;
+      command_bank <= 1'b0;
+      command_column_group <= 1'b0;
+    end else if (starting || dropping) begin
+      state <= starting ? SEQ_WAIT : SEQ_IDLE;
+      delay <= '0;
+      beam_h <= '0;
+      beam_v <= '0;
+      row <= '0;
+      column_group <= 1'b0;
+      command <= '0;
+    end else begin
+      command.valid <= 1'b0;
+      case (state)
+        SEQ_WAIT:
+          if (pair_ready)
+            state <= SEQ_HORIZONTAL;
+
+        SEQ_HORIZONTAL: begin
+          command <= '{valid: 1'b1, vertical: 1'b0, first: column_group == 1'b0,
+                       last: column_group == 1'(GROUPS - 1), mark: 1'b0, half: delay[1],
+                       odd: delay[0], row: row, beam_h: beam_h, beam_v: beam_v};
+          command_bank <= delay[0];
+          command_column_group <= column_group;
+          if (column_group != 1'(GROUPS - 1)) begin
+            column_group <= 1'b1;
+          end else begin
+            column_group <= 1'b0;
+            row <= row + 2'd1;
+            if (row == 2'd3) begin
+              beam_h <= beam_h + HB'(1);
+              if (beam_h == HB'(BH - 1))
+                state <= SEQ_VERTICAL;
+            end
+          end
+        end
+
+        SEQ_VERTICAL: begin
+          command <= '{valid: 1'b1, vertical: 1'b1, first: 1'b1, last: 1'b1,
+                       mark: delay[0] && vertical_end, half: delay[1], odd: delay[0],
+                       row: row, beam_h: beam_h, beam_v: beam_v};
+          beam_v <= beam_v + 3'd1;
+          if (beam_v == 3'd7) begin
+            beam_h <= beam_h + HB'(1);
+            if (beam_h == HB'(BH - 1)) begin
+              delay <= delay + 5'd1;
+              state <= delay == 5'd31 ? SEQ_IDLE : SEQ_WAIT;
+            end
+          end
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int n = 1; n <= 8; n++)
+        control[n] <= '0;
+    end else if (starting || dropping) begin
+      for (int n = 1; n <= 8; n++)
+        control[n] <= '0;
+    end else begin
+      control[1] <= command;
+      for (int n = 2; n <= 8; n++)
+        control[n] <= control[n-1];
+    end
+  end
+
+  // phasors, shared by both polarizations
+  for (genvar i = 0; i < 4; i++) begin : lane
+    localparam horizontal_rom_t HORIZONTAL = horizontal_rom(i);
+    localparam vertical_rom_t VERTICAL = vertical_rom(i);
+
+    logic signed [17:0] c, s;
+
+    always_ff @(posedge clk)
+      {c, s} <= command.vertical ? VERTICAL[command.beam_v]
+                                 : HORIZONTAL[{command_column_group, command.beam_h}];
+  end
+
+  // element placement in the row buffers
+  logic [1:0] return_row, return_lane;
+  logic       return_polarization, return_column_group;
+
+  assign return_polarization = return_element[EW-1];
+  assign return_row = return_element[EW-2 -: 2];
+  assign return_lane = return_element[1:0];
+  assign return_column_group = NH == 8 ? return_element[2] : 1'b0;
+
+  logic t_write, out_write;
+
+  assign t_write = control[8].valid && control[8].last && !control[8].vertical;
+  assign out_write = control[8].valid && control[8].vertical;
+
+  // eight complex multiply-accumulates a clock
+  for (genvar p = 0; p < 2; p++) begin : polarization
+    logic signed [37:0] re_low, re_high, im_low, im_high;
+    logic signed [38:0] re_sum, im_sum;
+    logic signed [39:0] acc_i, acc_q;
+    logic signed [17:0] result_i, result_q;
+
+    for (genvar i = 0; i < 4; i++) begin : mac
+      logic [35:0] a_memory [16];
+      logic [35:0] t_memory [16];
+      logic signed [17:0] x_i, x_q;
+      logic signed [35:0] ic, qs, qc, is;
+      logic signed [36:0] re, im;
+
+      always_ff @(posedge clk) begin
+        if (ct_read_valid && active && return_polarization == 1'(p) && return_lane == 2'(i))
+          a_memory[{return_bank, return_row, return_column_group}] <= ct_read_data;
+        if (t_write && control[8].row == 2'(i))
+          t_memory[4'(control[8].beam_h)] <= {result_i, result_q};
+      end
+
+      always_ff @(posedge clk)
+        {x_i, x_q} <= command.vertical ? t_memory[4'(command.beam_h)]
+                                       : a_memory[{command_bank, command.row, command_column_group}];
+
+      adp_multiplier multiply_ic (.clk, .a(x_i), .b(lane[i].c), .product(ic));
+      adp_multiplier multiply_qs (.clk, .a(x_q), .b(lane[i].s), .product(qs));
+      adp_multiplier multiply_qc (.clk, .a(x_q), .b(lane[i].c), .product(qc));
+      adp_multiplier multiply_is (.clk, .a(x_i), .b(lane[i].s), .product(is));
+
+      always_ff @(posedge clk) begin
+        re <= 37'(ic) + 37'(qs);
+        im <= 37'(qc) - 37'(is);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      re_low <= 38'(mac[0].re) + 38'(mac[1].re);
+      re_high <= 38'(mac[2].re) + 38'(mac[3].re);
+      im_low <= 38'(mac[0].im) + 38'(mac[1].im);
+      im_high <= 38'(mac[2].im) + 38'(mac[3].im);
+
+      re_sum <= 39'(re_low) + 39'(re_high);
+      im_sum <= 39'(im_low) + 39'(im_high);
+
+      acc_i <= (control[6].first ? round_half(control[6].vertical) : acc_i) + 40'(re_sum);
+      acc_q <= (control[6].first ? round_half(control[6].vertical) : acc_q) + 40'(im_sum);
+
+      result_i <= 18'(acc_i >>> (control[7].vertical ? SHIFT_V : SHIFT_H));
+      result_q <= 18'(acc_q >>> (control[7].vertical ? SHIFT_V : SHIFT_H));
+    end
+  end
+
+  function automatic logic signed [39:0] round_half(logic vertical);
+    return vertical ? 40'sd1 <<< (SHIFT_V - 1) : 40'sd1 <<< (SHIFT_H - 1);
+  endfunction
+
+  // grid words of two delay bins, double buffered by delay bin pair
+  logic [71:0] even_memory [2 * NB];
+  logic [71:0] odd_memory [2 * NB];
+  logic [71:0] even_read, odd_read;
+  logic [BW:0] out_address;
+  logic [71:0] out_cells;
+
+  logic          stream_run, stream_issue;
+  logic [3:0]    stream_pair;
+  logic [BW-1:0] stream_beam;
+  logic [2:1]    fetch_valid, fetch_first, fetch_last;
+  logic [10:0]   fetch_address [1:2];
+  logic [143:0]  fetch_data;
+  logic          skid_valid, skid_first, skid_last;
+  logic [10:0]   skid_address;
+  logic [143:0]  skid_data;
+
+  assign out_address = {control[8].half, control[8].beam_v, control[8].beam_h};
+  assign out_cells = {polarization[0].result_i, polarization[0].result_q,
+                      polarization[1].result_i, polarization[1].result_q};
+
+  always_ff @(posedge clk) begin
+    if (out_write && !control[8].odd)
+      even_memory[out_address] <= out_cells;
+    if (out_write && control[8].odd)
+      odd_memory[out_address] <= out_cells;
+    even_read <= even_memory[{stream_pair[0], stream_beam}];
+    odd_read <= odd_memory[{stream_pair[0], stream_beam}];
+  end
+
+  // the output and skid registers take two words, in flight or held
+  assign stream_issue = stream_run && half_full[stream_pair[0]]
+                        && 3'(out_valid) + 3'(skid_valid) + 3'(fetch_valid[1]) + 3'(fetch_valid[2]) < 3'd2;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      half_full <= '0;
+      stream_run <= 1'b0;
+      stream_pair <= '0;
+      stream_beam <= '0;
+      fetch_valid <= '0;
+    end else if (starting || dropping) begin
+      half_full <= '0;
+      stream_run <= starting;
+      stream_pair <= '0;
+      stream_beam <= '0;
+      fetch_valid <= '0;
+    end else begin
+      if (control[8].valid && control[8].mark)
+        half_full[control[8].half] <= 1'b1;
+
+      fetch_valid <= {fetch_valid[1], stream_issue};
+      if (stream_issue) begin
+        stream_beam <= stream_beam + BW'(1);
+        if (stream_beam == BW'(NB - 1)) begin
+          half_full[stream_pair[0]] <= 1'b0;
+          stream_pair <= stream_pair + 4'd1;
+          if (stream_pair == 4'd15)
+            stream_run <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // block ram output registered before the output multiplexer
+  always_ff @(posedge clk) begin
+    fetch_first <= {fetch_first[1], stream_pair == 4'd0 && stream_beam == '0};
+    fetch_last <= {fetch_last[1], stream_pair == 4'd15 && stream_beam == BW'(NB - 1)};
+    fetch_address[1] <= 11'({stream_beam, stream_pair});
+    fetch_address[2] <= fetch_address[1];
+    fetch_data <= {even_read, odd_read};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      g_first <= 1'b0;
+      g_last <= 1'b0;
+      g_addr <= '0;
+      skid_valid <= 1'b0;
+      skid_first <= 1'b0;
+      skid_last <= 1'b0;
+      skid_address <= '0;
+    end else if (starting || dropping) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!out_valid || g_ready) begin
+      out_valid <= skid_valid || fetch_valid[2];
+      skid_valid <= skid_valid && fetch_valid[2];
+      if (skid_valid) begin
+        {g_first, g_last, g_addr} <= {skid_first, skid_last, skid_address};
+        {skid_first, skid_last, skid_address} <= {fetch_first[2], fetch_last[2], fetch_address[2]};
+      end else begin
+        {g_first, g_last, g_addr} <= {fetch_first[2], fetch_last[2], fetch_address[2]};
+      end
+    end else if (fetch_valid[2]) begin
+      skid_valid <= 1'b1;
+      {skid_first, skid_last, skid_address} <= {fetch_first[2], fetch_last[2], fetch_address[2]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_valid || g_ready) begin
+      if (skid_valid) begin
+        g_data <= skid_data;
+        skid_data <= fetch_data;
+      end else begin
+        g_data <= fetch_data;
+      end
+    end else if (fetch_valid[2]) begin
+      skid_data <= fetch_data;
+    end
+  end
+endmodule

@@ -1,0 +1,127 @@
+module adp_corner_turn #(
+  parameter int NH = 8,
+  localparam int EW = $clog2(8 * NH)
+) (
+  input  logic          clk,
+  input  logic          rst,
+
+  output logic          free,
+  input  logic          write,
+  input  logic [EW-1:0] write_element,
+  input  logic [4:0]    write_delay,
+  input  logic [47:0]   write_data,
+  input  logic          done,
+  input  logic [3:0]    done_slot,
+
+  output logic          ready,
+  output logic [3:0]    ready_slot,
+  output logic [4:0]    ready_exponent,
+  input  logic          read,
+  input  logic [EW-1:0] read_element,
+  input  logic [4:0]    read_delay,
+  output logic          read_valid,
+  output logic [35:0]   read_data,
+  input  logic          release_slot,
+
+  output logic          holding
+);
+  localparam int AW = 1 + EW + 5;
+
+  logic [1:0] filled;
+  logic       write_slot, read_slot;
+  logic [3:0] slot_tag [2];
+  logic [4:0] slot_bits [2];
+  logic [23:0] peak;
+
+  assign free = !filled[write_slot];
+  assign ready = filled[read_slot];
+  assign ready_slot = slot_tag[read_slot];
+  assign ready_exponent = slot_bits[read_slot] - 5'd16;
+  assign holding = |filled;
+
+  function automatic logic [23:0] magnitude(logic [23:0] value);
+    return value[23] ? -value : value;
+  endfunction
+
+  function automatic logic [4:0] bit_length(logic [23:0] value);
+    logic [4:0] length;
+    length = '0;
+    for (int n = 0; n < 24; n++)
+      if (value[n])
+        length = 5'(n + 1);
+    return length;
+  endfunction
+
+  // slot bookkeeping
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      filled <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      peak <= '0;
+      slot_tag[0] <= '0;
+      slot_tag[1] <= '0;
+      slot_bits[0] <= '0;
+      slot_bits[1] <= '0;
+    end else begin
+      if (write)
+        peak <= peak | magnitude(write_data[47:24]) | magnitude(write_data[23:0]);
+
+      if (done) begin
+        filled[write_slot] <= 1'b1;
+        slot_tag[write_slot] <= done_slot;
+        slot_bits[write_slot] <= bit_length(peak);
+        write_slot <= !write_slot;
+        peak <= '0;
+      end
+
+      if (release_slot) begin
+        filled[read_slot] <= 1'b0;
+        read_slot <= !read_slot;
+      end
+    end
+  end
+
+  // two report slots of 24-bit I and Q
+  logic [47:0] memory [2 ** AW];
+  logic [47:0] stored;
+
+  always_ff @(posedge clk) begin
+    if (write)
+      memory[{write_slot, write_element, write_delay}] <= write_data;
+    stored <= memory[{read_slot, read_element, read_delay}];
+  end
+
+  // block scaling on the way out
+  logic [4:0] valid_pipe;
+  logic [4:0] shift;
+  logic [39:0] round_constant;
+  logic signed [23:0] held_i, held_q;
+  logic signed [39:0] rounded_i, rounded_q, coarse_i, coarse_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      valid_pipe <= '0;
+    else
+      valid_pipe <= {valid_pipe[3:0], read};
+  end
+
+  assign read_valid = valid_pipe[4];
+
+  always_ff @(posedge clk) begin
+    shift <= slot_bits[read_slot];
+    round_constant <= shift == 5'd0 ? 40'd0 : 40'd1 << (shift - 5'd1);
+
+    held_i <= stored[47:24];
+    held_q <= stored[23:0];
+
+    rounded_i <= {held_i, 16'd0} + round_constant;
+    rounded_q <= {held_q, 16'd0} + round_constant;
+
+    coarse_i <= rounded_i >>> {shift[4:3], 3'd0};
+    coarse_q <= rounded_q >>> {shift[4:3], 3'd0};
+
+    read_data[35:18] <= 18'(coarse_i >>> shift[2:0]);
+    read_data[17:0] <= 18'(coarse_q >>> shift[2:0]);
+  end
+endmodule

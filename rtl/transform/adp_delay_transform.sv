@@ -1,0 +1,432 @@
+// the lanes belong with their sequencer
+/* verilator lint_off DECLFILENAME */
+module adp_delay_lane (
+  input  logic               clk,
+  input  logic               load_write,
+  input  logic [6:0]         load_address,
+  input  logic [31:0]        load_sample,
+  input  logic [6:0]         read_address,
+  input  logic               first,
+  input  logic signed [17:0] cos0,
+  input  logic signed [17:0] sin0,
+  input  logic signed [17:0] cos1,
+  input  logic signed [17:0] sin1,
+  output logic signed [23:0] y0_i,
+  output logic signed [23:0] y0_q,
+  output logic signed [23:0] y1_i,
+  output logic signed [23:0] y1_q
+);
+  localparam logic signed [39:0] HALF = 40'sd1 <<< 14;
+
+  logic [31:0] buffer [128];
+  logic [31:0] sample_raw, sample;
+  logic signed [17:0] x_i, x_q;
+  logic signed [35:0] ic0, qs0, is0, qc0, ic1, qs1, is1, qc1;
+  logic signed [35:0] re0, im0, re1, im1;
+  logic signed [39:0] acc0_i, acc0_q, acc1_i, acc1_q;
+  logic [5:1] first_pipe;
+
+  // lane buffer
+  always_ff @(posedge clk) begin
+    if (load_write)
+      buffer[load_address] <= load_sample;
+    sample_raw <= buffer[read_address];
+    sample <= sample_raw;
+  end
+
+  assign x_i = 18'(signed'(sample[31:16]));
+  assign x_q = 18'(signed'(sample[15:0]));
+
+  adp_multiplier multiply_ic0 (.clk, .a(x_i), .b(cos0), .product(ic0));
+  adp_multiplier multiply_qs0 (.clk, .a(x_q), .b(sin0), .product(qs0));
+  adp_multiplier multiply_is0 (.clk, .a(x_i), .b(sin0), .product(is0));
+  adp_multiplier multiply_qc0 (.clk, .a(x_q), .b(cos0), .product(qc0));
+  adp_multiplier multiply_ic1 (.clk, .a(x_i), .b(cos1), .product(ic1));
+  adp_multiplier multiply_qs1 (.clk, .a(x_q), .b(sin1), .product(qs1));
+  adp_multiplier multiply_is1 (.clk, .a(x_i), .b(sin1), .product(is1));
+  adp_multiplier multiply_qc1 (.clk, .a(x_q), .b(cos1), .product(qc1));
+
+  always_ff @(posedge clk) begin
+    first_pipe <= {first_pipe[4:1], first};
+
+    re0 <= ic0 - qs0;
+    im0 <= is0 + qc0;
+    re1 <= ic1 - qs1;
+    im1 <= is1 + qc1;
+
+    // rounding half enters with the first bin
+    acc0_i <= (first_pipe[5] ? HALF : acc0_i) + 40'(re0);
+    acc0_q <= (first_pipe[5] ? HALF : acc0_q) + 40'(im0);
+    acc1_i <= (first_pipe[5] ? HALF : acc1_i) + 40'(re1);
+    acc1_q <= (first_pipe[5] ? HALF : acc1_q) + 40'(im1);
+  end
+
+  assign y0_i = acc0_i[38:15];
+  assign y0_q = acc0_q[38:15];
+  assign y1_i = acc1_i[38:15];
+  assign y1_q = acc1_q[38:15];
+endmodule
+/* verilator lint_on DECLFILENAME */
+
+module adp_delay_transform #(
+  parameter int NH = 8,
+  parameter int BINS = 48,
+  localparam int EW = $clog2(8 * NH)
+) (
+  input  logic          clk,
+  input  logic          rst,
+
+  input  logic          rep_valid,
+  output logic          rep_ready,
+  input  logic          rep_buffer,
+  input  logic [3:0]    rep_slot,
+
+  output logic          rb_read,
+  output logic          rb_buffer,
+  output logic [10:0]   rb_addr,
+  input  logic [63:0]   rb_data,
+  output logic          rb_release,
+  output logic          rb_release_buffer,
+
+  input  logic          ct_free,
+  output logic          ct_write,
+  output logic [EW-1:0] ct_element,
+  output logic [4:0]    ct_delay,
+  output logic [47:0]   ct_data,
+  output logic          ct_done,
+  output logic [3:0]    ct_slot,
+
+  output logic          busy
+);
+  localparam int NE = 8 * NH;
+  localparam int GROUPS = NE / 4;
+  localparam int GW = $clog2(GROUPS);
+  localparam int WORDS = BINS / 2;
+  localparam int PHASES = 4 * BINS;
+  localparam logic [7:0] ODD_START = 8'(3 * BINS + 1);
+  localparam logic [7:0] BIN_STEP = 8'(2 * BINS + 2);
+
+  if (BINS != 48 && BINS != 52) begin : check_bins
+    $error("BINS must be 48 or 52");
+  end
+
+  typedef logic [35:0] phasor_rom_t [PHASES];
+
+  function automatic phasor_rom_t phasor_rom();
+    phasor_rom_t rom;
+    for (int m = 0; m < PHASES; m++)
+      rom[m] = BINS == 52 ? {adp_tables_pkg::DELAY_COS_8_52[m % 208], adp_tables_pkg::DELAY_SIN_8_52[m % 208]}
+                          : {adp_tables_pkg::DELAY_COS_8_48[m % 192], adp_tables_pkg::DELAY_SIN_8_48[m % 192]};
+    return rom;
+  endfunction
+
+  localparam phasor_rom_t PHASOR = phasor_rom();
+
+  function automatic logic [7:0] add_phase(logic [7:0] a, logic [7:0] b);
+    logic [8:0] sum;
+    sum = 9'(a) + 9'(b);
+    return sum >= 9'(PHASES) ? 8'(sum - 9'(PHASES)) : sum[7:0];
+  endfunction
+
+  logic alive, active;
+  logic [3:0] slot_tag;
+  logic start;
+
+  // report handoff
+  assign rep_ready = alive && !active && ct_free;
+  assign start = rep_valid && rep_ready;
+  assign busy = active;
+  assign ct_slot = slot_tag;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      alive <= 1'b0;
+      active <= 1'b0;
+      rb_buffer <= 1'b0;
+      slot_tag <= '0;
+    end else begin
+      alive <= 1'b1;
+      if (start) begin
+        active <= 1'b1;
+        rb_buffer <= rep_buffer;
+        slot_tag <= rep_slot;
+      end else if (ct_done) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  // lane buffer banks
+  logic [1:0] bank_used, bank_full;
+  logic       load_run, load_phase, load_bank;
+  logic [1:0] load_lane;
+  logic [4:0] load_pair;
+  logic       load_issue, load_group_end, load_report_end;
+
+  logic       compute_run, compute_bank, compute_go, compute_bin_end, compute_group_end;
+  logic [GW-1:0] compute_group;
+  logic [3:0] compute_pair;
+  logic [5:0] compute_bin;
+  logic [7:0] phase_start, phase0, phase1, phase_step;
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] lane;
+    logic [4:0] pair;
+    logic       bank;
+    logic       group_end;
+    logic       report_end;
+  } load_tag_t;
+
+  load_tag_t load_tag1, load_tag2, load_tag3, load_tag4;
+  logic [63:0] load_data;
+
+  assign load_issue = load_run && !load_phase && (load_lane != 2'd0 || load_pair != 5'd0 || !bank_used[load_bank]);
+  assign load_group_end = load_lane == 2'd3 && load_pair == 5'(WORDS - 1);
+  assign load_report_end = load_group_end && rb_addr == 11'(NE * WORDS - 1);
+  assign rb_read = load_issue;
+
+  assign compute_go = compute_run && bank_full[compute_bank];
+  assign compute_bin_end = compute_bin == 6'(BINS - 1);
+  assign compute_group_end = compute_bin_end && compute_pair == 4'd15;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bank_used <= '0;
+      bank_full <= '0;
+      load_run <= 1'b0;
+      load_phase <= 1'b0;
+      load_bank <= 1'b0;
+      load_lane <= '0;
+      load_pair <= '0;
+      rb_addr <= '0;
+      load_tag1 <= '0;
+      load_tag2 <= '0;
+      load_tag3 <= '0;
+      load_tag4 <= '0;
+      rb_release <= 1'b0;
+      rb_release_buffer <= 1'b0;
+      compute_run <= 1'b0;
+    end else begin
+      rb_release <= 1'b0;
+
+      // loader
+      if (start) begin
+        load_run <= 1'b1;
+        load_phase <= 1'b0;
+        load_bank <= 1'b0;
+        load_lane <= '0;
+        load_pair <= '0;
+        rb_addr <= '0;
+        compute_run <= 1'b1;
+      end else if (load_run) begin
+        if (load_issue) begin
+          load_phase <= 1'b1;
+          rb_addr <= rb_addr + 11'd1;
+          if (load_lane == 2'd0 && load_pair == 5'd0)
+            bank_used[load_bank] <= 1'b1;
+          if (load_pair == 5'(WORDS - 1)) begin
+            load_pair <= '0;
+            load_lane <= load_lane + 2'd1;
+          end else begin
+            load_pair <= load_pair + 5'd1;
+          end
+          if (load_group_end)
+            load_bank <= !load_bank;
+          if (load_report_end)
+            load_run <= 1'b0;
+        end else begin
+          load_phase <= 1'b0;
+        end
+      end
+
+      load_tag1 <= '{load_issue, load_lane, load_pair, load_bank, load_group_end, load_report_end};
+      load_tag2 <= load_tag1;
+      load_tag3 <= load_tag2;
+      load_tag4 <= load_tag3;
+
+      if (load_tag4.valid && load_tag4.group_end)
+        bank_full[load_tag4.bank] <= 1'b1;
+      if (load_tag4.valid && load_tag4.report_end) begin
+        rb_release <= 1'b1;
+        rb_release_buffer <= rb_buffer;
+      end
+
+      // compute releases a bank after its last read
+      if (compute_go && compute_group_end) begin
+        bank_used[compute_bank] <= 1'b0;
+        bank_full[compute_bank] <= 1'b0;
+        if (compute_group == GW'(GROUPS - 1))
+          compute_run <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (load_tag2.valid)
+      load_data <= rb_data;
+
+  // phase indices of delay bins 2j and 2j+1
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      compute_bank <= 1'b0;
+      compute_group <= '0;
+      compute_pair <= '0;
+      compute_bin <= '0;
+      phase_start <= '0;
+      phase0 <= '0;
+      phase1 <= ODD_START;
+      phase_step <= '0;
+    end else if (start) begin
+      compute_bank <= 1'b0;
+      compute_group <= '0;
+      compute_pair <= '0;
+      compute_bin <= '0;
+      phase_start <= '0;
+      phase0 <= '0;
+      phase1 <= ODD_START;
+      phase_step <= '0;
+    end else if (compute_go) begin
+      if (!compute_bin_end) begin
+        compute_bin <= compute_bin + 6'd1;
+        phase0 <= add_phase(phase0, phase_step);
+        phase1 <= add_phase(phase1, phase_step + 8'd2);
+      end else if (compute_pair != 4'd15) begin
+        compute_bin <= '0;
+        compute_pair <= compute_pair + 4'd1;
+        phase_start <= add_phase(phase_start, BIN_STEP);
+        phase0 <= add_phase(phase_start, BIN_STEP);
+        phase1 <= add_phase(add_phase(phase_start, BIN_STEP), ODD_START);
+        phase_step <= phase_step + 8'd4;
+      end else begin
+        compute_bin <= '0;
+        compute_pair <= '0;
+        phase_start <= '0;
+        phase0 <= '0;
+        phase1 <= ODD_START;
+        phase_step <= '0;
+        compute_bank <= !compute_bank;
+        compute_group <= compute_group + GW'(1);
+      end
+    end
+  end
+
+  // phasor table
+  logic [35:0] phasor0_raw, phasor1_raw;
+  logic signed [17:0] cos0, sin0, cos1, sin1;
+
+  always_ff @(posedge clk) begin
+    phasor0_raw <= PHASOR[phase0];
+    phasor1_raw <= PHASOR[phase1];
+    cos0 <= phasor0_raw[35:18];
+    sin0 <= phasor0_raw[17:0];
+    cos1 <= phasor1_raw[35:18];
+    sin1 <= phasor1_raw[17:0];
+  end
+
+  // lanes
+  logic        lane_write;
+  logic [1:0]  lane_write_lane;
+  logic [6:0]  lane_write_address;
+  logic [31:0] lane_write_sample;
+  logic signed [23:0] y0_i [4], y0_q [4], y1_i [4], y1_q [4];
+
+  assign lane_write = load_tag3.valid || load_tag4.valid;
+  assign lane_write_lane = load_tag3.valid ? load_tag3.lane : load_tag4.lane;
+  assign lane_write_address = load_tag3.valid ? {load_tag3.bank, load_tag3.pair, 1'b0}
+                                              : {load_tag4.bank, load_tag4.pair, 1'b1};
+  assign lane_write_sample = load_tag3.valid ? load_data[63:32] : load_data[31:0];
+
+  for (genvar l = 0; l < 4; l++) begin : lane
+    adp_delay_lane delay_lane (
+      .clk,
+      .load_write   (lane_write && lane_write_lane == 2'(l)),
+      .load_address (lane_write_address),
+      .load_sample  (lane_write_sample),
+      .read_address ({compute_bank, compute_bin}),
+      .first        (compute_bin == 6'd0),
+      .cos0,
+      .sin0,
+      .cos1,
+      .sin1,
+      .y0_i         (y0_i[l]),
+      .y0_q         (y0_q[l]),
+      .y1_i         (y1_i[l]),
+      .y1_q         (y1_q[l])
+    );
+  end
+
+  // sweep ends travel with the lane pipeline
+  logic [6:1] sweep_end;
+  logic [6:1] sweep_final;
+  logic [GW-1:0] sweep_group [1:6];
+  logic [3:0]    sweep_pair [1:6];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sweep_end <= '0;
+      sweep_final <= '0;
+    end else begin
+      sweep_end <= {sweep_end[5:1], compute_go && compute_bin_end};
+      sweep_final <= {sweep_final[5:1], compute_go && compute_group_end && compute_group == GW'(GROUPS - 1)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sweep_group[1] <= compute_group;
+    sweep_pair[1] <= compute_pair;
+    for (int n = 2; n <= 6; n++) begin
+      sweep_group[n] <= sweep_group[n-1];
+      sweep_pair[n] <= sweep_pair[n-1];
+    end
+  end
+
+  // corner turn writes, eight per sweep
+  logic [47:0] result [8];
+  logic [3:0]  result_count;
+  logic [2:0]  result_index;
+  logic        result_final;
+  logic [GW-1:0] result_group;
+  logic [3:0]  result_pair;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      result_count <= '0;
+      result_index <= '0;
+      result_final <= 1'b0;
+      ct_write <= 1'b0;
+      ct_done <= 1'b0;
+    end else begin
+      ct_done <= ct_write && result_count == 4'd0 && result_final;
+      ct_write <= 1'b0;
+      if (sweep_end[6]) begin
+        result_count <= 4'd8;
+        result_index <= '0;
+        result_final <= sweep_final[6];
+      end else if (result_count != 4'd0) begin
+        ct_write <= 1'b1;
+        result_count <= result_count - 4'd1;
+        result_index <= result_index + 3'd1;
+      end else if (ct_done) begin
+        result_final <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_end[6]) begin
+      for (int l = 0; l < 4; l++) begin
+        result[2*l] <= {y0_i[l], y0_q[l]};
+        result[2*l+1] <= {y1_i[l], y1_q[l]};
+      end
+      result_group <= sweep_group[6];
+      result_pair <= sweep_pair[6];
+    end else if (result_count != 4'd0) begin
+      for (int n = 0; n < 7; n++)
+        result[n] <= result[n+1];
+    end
+    ct_element <= {result_group, result_index[2:1]};
+    ct_delay <= {result_pair, result_index[0]};
+    ct_data <= result[0];
+  end
+endmodule
