@@ -2,10 +2,15 @@
 # usage: syn/pnr.sh OUTDIR SEED [--pack-only]
 # OUTDIR holds adp_top.json from syn/synth.sh
 set -euo pipefail
-out=$1 seed=$2
-shift 2
+out=$1 seed=$2 mode=${3:-route}
+device=(--85k --package CABGA554 --speed 8 --lpf syn/adp.lpf --json "$out/adp_top.json")
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf syn/adp.lpf \
-  --json "$out/adp_top.json" --placer static --seed "$seed" \
+if [ "$mode" = --pack-only ]; then
+  nextpnr-ecp5 "${device[@]}" --pack-only --log "$out/pack.log" -q
+  grep -A12 "Device utilisation" "$out/pack.log" | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO|EHXPLLL"
+  exit 0
+fi
+
+nextpnr-ecp5 "${device[@]}" --placer static --seed "$seed" \
   --report "$out/report-$seed.json" --placed-svg "$out/placed-$seed.svg" \
-  --textcfg "$out/adp_top-$seed.config" --log "$out/pnr-$seed.log" -q "$@"
+  --textcfg "$out/adp_top-$seed.config" --log "$out/pnr-$seed.log" -q
