@@ -56,9 +56,9 @@ module adp_order #(
   localparam logic [7:0] IMAGE_SIZE_CODE = {6'd0, BINS == 52, NH == 8};
   localparam int SLOTS = 16;
 
-  // a frame is accepted only with three queue entries free, for a close in the same cycle, for its
-  // own entry and for one error behind it, so a full queue always ends in an error entry
-  localparam int QUEUE_ROOM = 61;
+  // a frame is accepted only with four queue entries free, for a push still in flight, a close in
+  // the same cycle, its own entry and one error behind it, so a full queue always ends in an error
+  localparam int QUEUE_ROOM = 60;
 
   // one report interval at 122.88 MHz less 200 ppm
   localparam int REPORT_CYCLES = 2560 * NH;
@@ -137,6 +137,7 @@ module adp_order #(
   logic         frame_owned, frame_buffer;
   logic [3:0]   frame_slot;
   logic [10:0]  frame_words;
+  logic         frame_complete;
 
   // frame close
   logic        close, close_report, close_tag_valid, close_from_header;
@@ -196,7 +197,7 @@ module adp_order #(
           close = 1'b1;
           if (!word_data[0]) begin
             close_status = STATUS_CRC;
-          end else if (frame_words == 11'(REPORT_WORDS)) begin
+          end else if (frame_complete) begin
             close_status = STATUS_NORMAL;
             close_report = 1'b1;
           end
@@ -258,6 +259,7 @@ module adp_order #(
       frame_buffer <= 1'b0;
       frame_slot <= '0;
       frame_words <= '0;
+      frame_complete <= 1'b0;
       next_sequence <= '0;
       since_sync <= '0;
       sync_seen <= 1'b0;
@@ -270,13 +272,17 @@ module adp_order #(
         frame_user <= header_user;
         frame_size_code <= header_size_code;
         frame_words <= '0;
+        frame_complete <= 1'b0;
       end
 
-      if (frame_state == FRAME_PAYLOAD && rx_payload && frame_words != '1)
+      if (frame_state == FRAME_PAYLOAD && rx_payload && frame_words != '1) begin
         frame_words <= frame_words + 11'd1;
+        frame_complete <= frame_words == 11'(REPORT_WORDS - 1);
+      end
 
       if (rx_sync || rx_junk) begin
-        frame_state <= rx_sync ? FRAME_HEADER : FRAME_JUNK;
+        if (rx_sync) frame_state <= FRAME_HEADER;
+        else frame_state <= FRAME_JUNK;
         frame_sequence <= next_sequence;
         frame_owned <= accept;
         frame_buffer <= free_buffer;
@@ -303,7 +309,7 @@ module adp_order #(
   );
 
   // sequence queue
-  logic        queue_merge;
+  logic        queue_merge, queue_head_change;
   logic        head_valid, head_tag_valid, head_report, head_lost;
   logic [15:0] head_sequence, head_tag, head_user;
   logic [2:0]  head_status;
@@ -327,6 +333,7 @@ module adp_order #(
     .push_slot(frame_slot),
     .merge(queue_merge),
     .used(queue_used),
+    .head_change(queue_head_change),
     .head_valid,
     .head_sequence,
     .head_tag,
@@ -357,7 +364,8 @@ module adp_order #(
     if (datapath_reset) begin
       offer_count <= '0;
       offer_buffer <= '0;
-      offer_slot <= '{default: '0};
+      offer_slot[0] <= '0;
+      offer_slot[1] <= '0;
     end else begin
       if (offer_take) begin
         offer_buffer[0] <= offer_buffer[1];
@@ -475,9 +483,10 @@ module adp_order #(
   end
 
   // head view, registered for timing
-  // the view lags the queue by a cycle, so it is only used when the head did not change in the
-  // cycle before. a slot that turns listed or lost is then seen a cycle late, which only delays.
-  logic        view_fresh, view_ready, view_normal, view_free, view_counts_lost;
+  // the view trails the queue pointers by three cycles, so it is used only once three cycles have
+  // passed since the head last changed. a slot that turns listed or lost is seen late, which only delays.
+  logic [1:0]  view_age;
+  logic        view_ready, view_normal, view_free, view_counts_lost;
   logic [63:0] view_header;
   logic [15:0] view_user;
   logic [7:0]  view_size_code;
@@ -490,7 +499,7 @@ module adp_order #(
 
   always_ff @(posedge clk or posedge datapath_reset)
     if (datapath_reset) begin
-      view_fresh <= 1'b0;
+      view_age <= 2'd3;
       view_ready <= 1'b0;
       view_normal <= 1'b0;
       view_free <= 1'b0;
@@ -501,7 +510,8 @@ module adp_order #(
       view_slot <= '0;
       view_pairs <= '0;
     end else begin
-      view_fresh <= !retire && !(close && queue_used == 7'd0);
+      if (queue_head_change) view_age <= 2'd3;
+      else if (view_age != 2'd0) view_age <= view_age - 2'd1;
       view_ready <= head_ready;
       view_normal <= head_normal;
       view_free <= head_free;
@@ -533,7 +543,7 @@ module adp_order #(
 
       case (job_phase)
         JOB_HEADER:
-          if (job_load && view_fresh && view_ready) begin
+          if (job_load && view_age == 2'd0 && view_ready) begin
             job_valid <= 1'b1;
             job_last <= 1'b0;
             job_data <= view_header;
@@ -553,7 +563,8 @@ module adp_order #(
             job_data <= {view_user,
                          job_normal ? {{3{slot_exponent[job_slot][4]}}, slot_exponent[job_slot]} : 8'd0,
                          view_size_code, 32'd0};
-            job_phase <= job_pairs == 5'd0 ? JOB_DONE : JOB_DESCRIPTORS;
+            if (job_pairs == 5'd0) job_phase <= JOB_DONE;
+            else job_phase <= JOB_DESCRIPTORS;
           end
 
         // the reorder table read takes a cycle, so a descriptor is loaded every other cycle
@@ -580,10 +591,12 @@ module adp_order #(
   always_ff @(posedge clk or posedge datapath_reset)
     if (datapath_reset) begin
       buffer_busy <= '0;
-      slot_state <= '{default: SLOT_FREE};
       slot_grid_started <= '0;
-      slot_pairs <= '{default: '0};
-      slot_exponent <= '{default: '0};
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_state[s] <= SLOT_FREE;
+        slot_pairs[s] <= '0;
+        slot_exponent[s] <= '0;
+      end
     end else begin
       if (accept) buffer_busy[free_buffer] <= 1'b1;
       if (release_frame) buffer_busy[frame_buffer] <= 1'b0;
@@ -614,11 +627,26 @@ module adp_order #(
       end
     end
 
-  // statistics
-  logic closed_as [8];
+  // statistics, one cycle behind the events
+  logic [7:0] closed_as;
+  logic       counted_frame, counted_normal, counted_lost, counted_early, counted_merge;
 
-  always_comb
-    for (int i = 0; i < 8; i++) closed_as[i] = close && close_status == 3'(i);
+  always_ff @(posedge clk or posedge board_rst)
+    if (board_rst) begin
+      closed_as <= '0;
+      counted_frame <= 1'b0;
+      counted_normal <= 1'b0;
+      counted_lost <= 1'b0;
+      counted_early <= 1'b0;
+      counted_merge <= 1'b0;
+    end else begin
+      for (int i = 0; i < 8; i++) closed_as[i] <= close && close_status == 3'(i);
+      counted_frame <= rx_sync || rx_junk;
+      counted_normal <= retire && job_normal;
+      counted_lost <= retire && job_counts_lost;
+      counted_early <= rx_sync && sync_seen && since_sync < 15'(EARLY_LIMIT);
+      counted_merge <= queue_merge;
+    end
 
   always_ff @(posedge clk or posedge board_rst)
     if (board_rst) begin
@@ -634,17 +662,18 @@ module adp_order #(
       early_starts <= '0;
       merged <= '0;
     end else begin
-      if (rx_sync || rx_junk) frames <= frames + 32'd1;
-      if (retire && job_normal) results_normal <= results_normal + 32'd1;
+      if (counted_frame) frames <= frames + 32'd1;
+      if (counted_normal) results_normal <= results_normal + 32'd1;
       if (closed_as[STATUS_HEADER]) header_errors <= header_errors + 32'd1;
       if (closed_as[STATUS_CRC]) crc_errors <= crc_errors + 32'd1;
       if (closed_as[STATUS_TRUNCATED]) truncated <= truncated + 32'd1;
       if (closed_as[STATUS_SIZE]) size_errors <= size_errors + 32'd1;
       if (closed_as[STATUS_REFUSED]) refused <= refused + 32'd1;
-      lost <= lost + 32'(closed_as[STATUS_LOST]) + 32'(retire && job_counts_lost);
+      if (closed_as[STATUS_LOST] || counted_lost)
+        lost <= lost + (closed_as[STATUS_LOST] && counted_lost ? 32'd2 : 32'd1);
       if (closed_as[STATUS_JUNK]) junk_runs <= junk_runs + 32'd1;
-      if (rx_sync && sync_seen && since_sync < 15'(EARLY_LIMIT)) early_starts <= early_starts + 32'd1;
-      if (queue_merge) merged <= merged + 32'd1;
+      if (counted_early) early_starts <= early_starts + 32'd1;
+      if (counted_merge) merged <= merged + 32'd1;
     end
 
 endmodule

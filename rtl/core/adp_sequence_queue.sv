@@ -14,6 +14,7 @@ module adp_sequence_queue (
   input  logic [3:0]  push_slot,
   output logic        merge,
   output logic [6:0]  used,
+  output logic        head_change,
 
   output logic        head_valid,
   output logic [15:0] head_sequence,
@@ -44,11 +45,13 @@ module adp_sequence_queue (
     logic [3:0]  slot;
   } entry_t;
 
+  (* ram_style = "distributed" *)
   entry_t      entries [DEPTH];
   entry_t      newest;
   entry_t      incoming;
   entry_t      write_entry;
-  entry_t      head_entry;
+  entry_t      head_read;
+  logic        head_read_valid, head_read_lost, head_final;
   logic [6:0]  head, tail, lost_until;
   logic        lost_pending;
   logic [15:0] emitted;
@@ -57,13 +60,20 @@ module adp_sequence_queue (
   logic        full, pop;
 
   assign full = used == 7'(DEPTH);
-  assign pop = retire && remaining <= MAX_COUNT;
+  assign pop = retire && head_final;
 
-  always_comb begin
-    incoming = '{sequence_number: push_sequence, tag: push_tag, tag_valid: push_tag_valid,
-                 status: push_status, count: 16'd1, user: push_user, size_code: push_size_code,
-                 report: push_report, slot: push_slot};
-  end
+  // pushes are registered once, so used does not count the push in flight
+  logic pushing;
+
+  always_ff @(posedge clk or posedge board_rst)
+    if (board_rst) begin
+      pushing <= 1'b0;
+      incoming <= '0;
+    end else begin
+      pushing <= push;
+      incoming <= {push_sequence, push_tag, push_tag_valid, push_status, 16'd1, push_user,
+                   push_size_code, push_report, push_slot};
+    end
 
   // merge into the newest entry
   // a full queue that finds no run of tags merges all the same and drops the tag, which only a
@@ -72,10 +82,11 @@ module adp_sequence_queue (
   logic open_newest, untagged_run, tagged_run;
 
   assign open_newest = used >= 7'd2;
-  assign untagged_run = !newest.report && !newest.tag_valid && !push_report && !push_tag_valid;
-  assign tagged_run = !newest.report && newest.tag_valid && !push_report && push_tag_valid &&
-                      push_status == newest.status && push_tag == newest.tag + newest.count;
-  assign merge = push && open_newest && (untagged_run || full);
+  assign untagged_run = !newest.report && !newest.tag_valid && !incoming.report && !incoming.tag_valid;
+  assign tagged_run = !newest.report && newest.tag_valid && !incoming.report && incoming.tag_valid &&
+                      incoming.status == newest.status && incoming.tag == newest.tag + newest.count;
+  assign merge = pushing && open_newest && (untagged_run || full);
+  assign head_change = retire || (pushing && used == 7'd0);
 
   always_comb begin
     write_entry = incoming;
@@ -91,22 +102,46 @@ module adp_sequence_queue (
   end
 
   always_ff @(posedge clk)
-    if (push) entries[write_address] <= write_entry;
+    if (pushing) entries[write_address] <= write_entry;
 
   // head, split into results of at most 2047 reports
-  assign head_entry = entries[head[5:0]];
-  assign remaining = head_entry.count - emitted;
-  assign head_valid = used != 7'd0;
-  assign head_sequence = head_entry.sequence_number + emitted;
-  assign head_tag = head_entry.tag_valid ? head_entry.tag + emitted : head_entry.tag;
-  assign head_tag_valid = head_entry.tag_valid;
-  assign head_status = head_entry.status;
-  assign head_count = remaining > MAX_COUNT ? MAX_COUNT[10:0] : remaining[10:0];
-  assign head_user = head_entry.user;
-  assign head_size_code = head_entry.size_code;
-  assign head_report = head_entry.report;
-  assign head_slot = head_entry.slot;
-  assign head_lost = lost_pending && head != lost_until;
+  // the read and the split are registered, so the head outputs trail the pointers by two cycles
+  always_ff @(posedge clk) head_read <= entries[head[5:0]];
+
+  assign remaining = head_read.count - emitted;
+
+  always_ff @(posedge clk or posedge board_rst)
+    if (board_rst) begin
+      head_read_valid <= 1'b0;
+      head_read_lost <= 1'b0;
+      head_valid <= 1'b0;
+      head_sequence <= '0;
+      head_tag <= '0;
+      head_tag_valid <= 1'b0;
+      head_status <= '0;
+      head_count <= '0;
+      head_user <= '0;
+      head_size_code <= '0;
+      head_report <= 1'b0;
+      head_slot <= '0;
+      head_lost <= 1'b0;
+      head_final <= 1'b0;
+    end else begin
+      head_read_valid <= used != 7'd0;
+      head_read_lost <= lost_pending && head != lost_until;
+      head_valid <= head_read_valid;
+      head_sequence <= head_read.sequence_number + emitted;
+      head_tag <= head_read.tag_valid ? head_read.tag + emitted : head_read.tag;
+      head_tag_valid <= head_read.tag_valid;
+      head_status <= head_read.status;
+      head_count <= remaining > MAX_COUNT ? MAX_COUNT[10:0] : remaining[10:0];
+      head_final <= remaining <= MAX_COUNT;
+      head_user <= head_read.user;
+      head_size_code <= head_read.size_code;
+      head_report <= head_read.report;
+      head_slot <= head_read.slot;
+      head_lost <= head_read_lost;
+    end
 
   always_ff @(posedge clk or posedge board_rst)
     if (board_rst) begin
@@ -118,7 +153,7 @@ module adp_sequence_queue (
       lost_until <= '0;
       lost_pending <= 1'b0;
     end else begin
-      if (push) begin
+      if (pushing) begin
         newest <= write_entry;
         if (!merge) tail <= tail + 7'd1;
       end
@@ -130,11 +165,11 @@ module adp_sequence_queue (
         emitted <= emitted + MAX_COUNT;
       end
 
-      used <= used + 7'(push && !merge) - 7'(pop);
+      used <= used + 7'(pushing && !merge) - 7'(pop);
 
       // report entries queued before a core reset leave with status 6
       if (core_in_reset) begin
-        lost_until <= push && !merge ? tail + 7'd1 : tail;
+        lost_until <= pushing && !merge ? tail + 7'd1 : tail;
         lost_pending <= 1'b1;
       end else if (lost_pending && head == lost_until) begin
         lost_pending <= 1'b0;
