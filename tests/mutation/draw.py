@@ -193,10 +193,10 @@ def check_for(path):
     return 'tb/run.sh top smoke 4 48'
 
 
-def read_table():
-    if not table_path.exists():
+def read_table(path=table_path):
+    if not path.exists():
         return []
-    with open(table_path, newline='') as f:
+    with open(path, newline='') as f:
         return list(csv.DictReader(f))
 
 

@@ -1,11 +1,10 @@
-import csv, difflib, shlex, shutil, subprocess, sys
+import csv, difflib, re, shlex, shutil, subprocess, sys
 from pathlib import Path
 
-from draw import is_design, kind, mutate, normal, read_table, root
+from draw import is_design, kind, mutate, normal, read_table, root, table_path
 
 work = root / 'build' / 'mutation'
-equivalent_path = Path(__file__).with_name('equivalent.csv')
-time_limit = 900
+time_limit = 300
 
 
 def copy_tree(files, dest):
@@ -17,14 +16,17 @@ def copy_tree(files, dest):
 
 
 def run_check(command, where):
+    log = where / ('check-' + re.sub(r'\W+', '-', command).strip('-') + '.log')
     try:
         done = subprocess.run(shlex.split(command), cwd=where, capture_output=True, text=True, timeout=time_limit)
     except subprocess.TimeoutExpired:
+        log.write_text(f'timed out after {time_limit} s\n')
         return 'timeout', ''
     except OSError as error:
+        log.write_text(f'{error}\n')
         return 'error', str(error)
     output = done.stdout + done.stderr
-    (where / 'check.log').write_text(output)
+    log.write_text(output)
     if done.returncode == 0:
         return 'passed', output
     if 'tb: FAIL build of' in output:
@@ -54,7 +56,9 @@ def find_line(dest, row, files):
 
 
 def main():
-    rows = read_table()
+    table = Path(sys.argv[1]).resolve() if len(sys.argv) > 1 else table_path
+    rows = read_table(table)
+    equivalent_path = table.with_name('equivalent.csv')
     equivalent = {}
     if equivalent_path.exists():
         with open(equivalent_path, newline='') as f:
@@ -98,7 +102,7 @@ def main():
                 if (dest / path).read_bytes() == (root / path).read_bytes():
                     status = 'unchanged'
                 elif baseline[row['check']] != 'passed':
-                    status = 'check broken'
+                    status = 'base fails'
                 else:
                     result, _ = run_check(row['check'], dest)
                     status = {'failed': 'caught', 'passed': 'missed'}.get(result, result)
