@@ -1,3 +1,5 @@
+// verilator lint_off UNUSEDPARAM
+// verilator lint_off UNUSEDSIGNAL
 // behavioural model of the registered signed multiply used by adp_mult18:
 // input registers and output register on CLK0, no pipeline register, and
 // no ports for the cascade and C inputs that adp_mult18 leaves open
