@@ -159,7 +159,7 @@ module adp_array_dft #(
 
   control_t command;
   logic     command_bank, command_column_group;
-  control_t control [1:8];
+  control_t control [1:9];
 
   // loader, one delay bin of every element per bank
   logic [1:0] bank_used, bank_full;
@@ -289,14 +289,14 @@ module adp_array_dft #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      for (int n = 1; n <= 8; n++)
+      for (int n = 1; n <= 9; n++)
         control[n] <= '0;
     end else if (starting || dropping) begin
-      for (int n = 1; n <= 8; n++)
+      for (int n = 1; n <= 9; n++)
         control[n] <= '0;
     end else begin
       control[1] <= command;
-      for (int n = 2; n <= 8; n++)
+      for (int n = 2; n <= 9; n++)
         control[n] <= control[n-1];
     end
   end
@@ -324,8 +324,8 @@ module adp_array_dft #(
 
   logic t_write, out_write;
 
-  assign t_write = control[8].valid && control[8].last && !control[8].vertical;
-  assign out_write = control[8].valid && control[8].vertical;
+  assign t_write = control[9].valid && control[9].last && !control[9].vertical;
+  assign out_write = control[9].valid && control[9].vertical;
 
   // eight complex multiply-accumulates a clock
   for (genvar p = 0; p < 2; p++) begin : polarization
@@ -338,26 +338,29 @@ module adp_array_dft #(
       logic [35:0] a_memory [16];
       logic [35:0] t_memory [16];
       logic signed [17:0] x_i, x_q;
+      logic signed [35:0] ic_raw, qs_raw, qc_raw, is_raw;
       logic signed [35:0] ic, qs, qc, is;
       logic signed [36:0] re, im;
 
       always_ff @(posedge clk) begin
         if (ct_read_valid && active && return_polarization == 1'(p) && return_lane == 2'(i))
           a_memory[{return_bank, return_row, return_column_group}] <= ct_read_data;
-        if (t_write && control[8].row == 2'(i))
-          t_memory[4'(control[8].beam_h)] <= {result_i, result_q};
+        if (t_write && control[9].row == 2'(i))
+          t_memory[4'(control[9].beam_h)] <= {result_i, result_q};
       end
 
       always_ff @(posedge clk)
         {x_i, x_q} <= command.vertical ? t_memory[4'(command.beam_h)]
                                        : a_memory[{command_bank, command.row, command_column_group}];
 
-      adp_multiplier multiply_ic (.clk, .a(x_i), .b(lane[i].c), .product(ic));
-      adp_multiplier multiply_qs (.clk, .a(x_q), .b(lane[i].s), .product(qs));
-      adp_multiplier multiply_qc (.clk, .a(x_q), .b(lane[i].c), .product(qc));
-      adp_multiplier multiply_is (.clk, .a(x_i), .b(lane[i].s), .product(is));
+      adp_mult18 multiply_ic (.clk, .a(x_i), .b(lane[i].c), .p(ic_raw));
+      adp_mult18 multiply_qs (.clk, .a(x_q), .b(lane[i].s), .p(qs_raw));
+      adp_mult18 multiply_qc (.clk, .a(x_q), .b(lane[i].c), .p(qc_raw));
+      adp_mult18 multiply_is (.clk, .a(x_i), .b(lane[i].s), .p(is_raw));
 
+      // products leave the multiplier rows in their own cycle
       always_ff @(posedge clk) begin
+        {ic, qs, qc, is} <= {ic_raw, qs_raw, qc_raw, is_raw};
         re <= 37'(ic) + 37'(qs);
         im <= 37'(qc) - 37'(is);
       end
@@ -372,11 +375,11 @@ module adp_array_dft #(
       re_sum <= 39'(re_low) + 39'(re_high);
       im_sum <= 39'(im_low) + 39'(im_high);
 
-      acc_i <= (control[6].first ? round_half(control[6].vertical) : acc_i) + 40'(re_sum);
-      acc_q <= (control[6].first ? round_half(control[6].vertical) : acc_q) + 40'(im_sum);
+      acc_i <= (control[7].first ? round_half(control[7].vertical) : acc_i) + 40'(re_sum);
+      acc_q <= (control[7].first ? round_half(control[7].vertical) : acc_q) + 40'(im_sum);
 
-      result_i <= 18'(acc_i >>> (control[7].vertical ? SHIFT_V : SHIFT_H));
-      result_q <= 18'(acc_q >>> (control[7].vertical ? SHIFT_V : SHIFT_H));
+      result_i <= 18'(acc_i >>> (control[8].vertical ? SHIFT_V : SHIFT_H));
+      result_q <= 18'(acc_q >>> (control[8].vertical ? SHIFT_V : SHIFT_H));
     end
   end
 
@@ -401,14 +404,14 @@ module adp_array_dft #(
   logic [10:0]   skid_address;
   logic [143:0]  skid_data;
 
-  assign out_address = {control[8].half, control[8].beam_v, control[8].beam_h};
+  assign out_address = {control[9].half, control[9].beam_v, control[9].beam_h};
   assign out_cells = {polarization[0].result_i, polarization[0].result_q,
                       polarization[1].result_i, polarization[1].result_q};
 
   always_ff @(posedge clk) begin
-    if (out_write && !control[8].odd)
+    if (out_write && !control[9].odd)
       even_memory[out_address] <= out_cells;
-    if (out_write && control[8].odd)
+    if (out_write && control[9].odd)
       odd_memory[out_address] <= out_cells;
     even_read <= even_memory[{stream_pair[0], stream_beam}];
     odd_read <= odd_memory[{stream_pair[0], stream_beam}];
@@ -432,8 +435,8 @@ module adp_array_dft #(
       stream_beam <= '0;
       fetch_valid <= '0;
     end else begin
-      if (control[8].valid && control[8].mark)
-        half_full[control[8].half] <= 1'b1;
+      if (control[9].valid && control[9].mark)
+        half_full[control[9].half] <= 1'b1;
 
       fetch_valid <= {fetch_valid[1], stream_issue};
       if (stream_issue) begin

@@ -33,7 +33,6 @@ module adp_corner_turn #(
   logic [4:0] slot_bits [2];
   logic [23:0] peak;
 
-  assign free = !filled[write_slot];
   assign ready = filled[read_slot];
   assign ready_slot = slot_tag[read_slot];
   assign ready_exponent = slot_bits[read_slot] - 5'd16;
@@ -43,14 +42,34 @@ module adp_corner_turn #(
     return value[23] ? -value : value;
   endfunction
 
-  function automatic logic [4:0] bit_length(logic [23:0] value);
+  // bit length of the peak in two steps, by nibble and then within the top nibble
+  logic [1:0]  closing;
+  logic [23:0] closing_peak;
+  logic [3:0]  closing_tag;
+  logic [5:0]  nibble_set;
+  logic [1:0]  nibble_top [6];
+
+  function automatic logic [1:0] top_bit(logic [3:1] upper);
+    return upper[3] ? 2'd3 : upper[2] ? 2'd2 : upper[1] ? 2'd1 : 2'd0;
+  endfunction
+
+  function automatic logic [4:0] bit_length(logic [5:0] set, logic [1:0] top [6]);
     logic [4:0] length;
     length = '0;
-    for (int n = 0; n < 24; n++)
-      if (value[n])
-        length = 5'(n + 1);
+    for (int n = 0; n < 6; n++)
+      if (set[n])
+        length = 5'(4 * n + 1) + 5'(top[n]);
     return length;
   endfunction
+
+  assign free = !filled[write_slot] && closing == 2'b00;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 6; n++) begin
+      nibble_set[n] <= |closing_peak[4*n +: 4];
+      nibble_top[n] <= top_bit(closing_peak[4*n+1 +: 3]);
+    end
+  end
 
   // slot bookkeeping
   always_ff @(posedge clk or posedge rst) begin
@@ -59,20 +78,29 @@ module adp_corner_turn #(
       write_slot <= 1'b0;
       read_slot <= 1'b0;
       peak <= '0;
+      closing <= '0;
+      closing_peak <= '0;
+      closing_tag <= '0;
       slot_tag[0] <= '0;
       slot_tag[1] <= '0;
       slot_bits[0] <= '0;
       slot_bits[1] <= '0;
     end else begin
-      if (write)
-        peak <= peak | magnitude(write_data[47:24]) | magnitude(write_data[23:0]);
+      closing <= {closing[0], done};
 
       if (done) begin
-        filled[write_slot] <= 1'b1;
-        slot_tag[write_slot] <= done_slot;
-        slot_bits[write_slot] <= bit_length(peak);
-        write_slot <= !write_slot;
+        closing_peak <= peak;
+        closing_tag <= done_slot;
         peak <= '0;
+      end else if (write) begin
+        peak <= peak | magnitude(write_data[47:24]) | magnitude(write_data[23:0]);
+      end
+
+      if (closing[1]) begin
+        filled[write_slot] <= 1'b1;
+        slot_tag[write_slot] <= closing_tag;
+        slot_bits[write_slot] <= bit_length(nibble_set, nibble_top);
+        write_slot <= !write_slot;
       end
 
       if (release_slot) begin

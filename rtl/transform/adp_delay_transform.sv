@@ -21,10 +21,11 @@ module adp_delay_lane (
   logic [31:0] buffer [128];
   logic [31:0] sample_raw, sample;
   logic signed [17:0] x_i, x_q;
+  logic signed [35:0] ic0_raw, qs0_raw, is0_raw, qc0_raw, ic1_raw, qs1_raw, is1_raw, qc1_raw;
   logic signed [35:0] ic0, qs0, is0, qc0, ic1, qs1, is1, qc1;
   logic signed [35:0] re0, im0, re1, im1;
   logic signed [39:0] acc0_i, acc0_q, acc1_i, acc1_q;
-  logic [5:1] first_pipe;
+  logic [6:1] first_pipe;
 
   // lane buffer
   always_ff @(posedge clk) begin
@@ -37,17 +38,21 @@ module adp_delay_lane (
   assign x_i = 18'(signed'(sample[31:16]));
   assign x_q = 18'(signed'(sample[15:0]));
 
-  adp_multiplier multiply_ic0 (.clk, .a(x_i), .b(cos0), .product(ic0));
-  adp_multiplier multiply_qs0 (.clk, .a(x_q), .b(sin0), .product(qs0));
-  adp_multiplier multiply_is0 (.clk, .a(x_i), .b(sin0), .product(is0));
-  adp_multiplier multiply_qc0 (.clk, .a(x_q), .b(cos0), .product(qc0));
-  adp_multiplier multiply_ic1 (.clk, .a(x_i), .b(cos1), .product(ic1));
-  adp_multiplier multiply_qs1 (.clk, .a(x_q), .b(sin1), .product(qs1));
-  adp_multiplier multiply_is1 (.clk, .a(x_i), .b(sin1), .product(is1));
-  adp_multiplier multiply_qc1 (.clk, .a(x_q), .b(cos1), .product(qc1));
+  adp_mult18 multiply_ic0 (.clk, .a(x_i), .b(cos0), .p(ic0_raw));
+  adp_mult18 multiply_qs0 (.clk, .a(x_q), .b(sin0), .p(qs0_raw));
+  adp_mult18 multiply_is0 (.clk, .a(x_i), .b(sin0), .p(is0_raw));
+  adp_mult18 multiply_qc0 (.clk, .a(x_q), .b(cos0), .p(qc0_raw));
+  adp_mult18 multiply_ic1 (.clk, .a(x_i), .b(cos1), .p(ic1_raw));
+  adp_mult18 multiply_qs1 (.clk, .a(x_q), .b(sin1), .p(qs1_raw));
+  adp_mult18 multiply_is1 (.clk, .a(x_i), .b(sin1), .p(is1_raw));
+  adp_mult18 multiply_qc1 (.clk, .a(x_q), .b(cos1), .p(qc1_raw));
 
+  // products leave the multiplier rows in their own cycle
   always_ff @(posedge clk) begin
-    first_pipe <= {first_pipe[4:1], first};
+    first_pipe <= {first_pipe[5:1], first};
+
+    {ic0, qs0, is0, qc0} <= {ic0_raw, qs0_raw, is0_raw, qc0_raw};
+    {ic1, qs1, is1, qc1} <= {ic1_raw, qs1_raw, is1_raw, qc1_raw};
 
     re0 <= ic0 - qs0;
     im0 <= is0 + qc0;
@@ -55,10 +60,10 @@ module adp_delay_lane (
     im1 <= is1 + qc1;
 
     // rounding half enters with the first bin
-    acc0_i <= (first_pipe[5] ? HALF : acc0_i) + 40'(re0);
-    acc0_q <= (first_pipe[5] ? HALF : acc0_q) + 40'(im0);
-    acc1_i <= (first_pipe[5] ? HALF : acc1_i) + 40'(re1);
-    acc1_q <= (first_pipe[5] ? HALF : acc1_q) + 40'(im1);
+    acc0_i <= (first_pipe[6] ? HALF : acc0_i) + 40'(re0);
+    acc0_q <= (first_pipe[6] ? HALF : acc0_q) + 40'(im0);
+    acc1_i <= (first_pipe[6] ? HALF : acc1_i) + 40'(re1);
+    acc1_q <= (first_pipe[6] ? HALF : acc1_q) + 40'(im1);
   end
 
   assign y0_i = acc0_i[38:15];
@@ -103,8 +108,11 @@ module adp_delay_transform #(
   localparam int GW = $clog2(GROUPS);
   localparam int WORDS = BINS / 2;
   localparam int PHASES = 4 * BINS;
-  localparam logic [7:0] ODD_START = 8'(3 * BINS + 1);
   localparam logic [7:0] BIN_STEP = 8'(2 * BINS + 2);
+  localparam logic signed [8:0] BIN_BACK = 9'(2 - 2 * BINS);
+  localparam logic [7:0] PHASE_FIRST [2] = '{8'd0, 8'(3 * BINS + 1)};
+  localparam logic [7:0] STEP_FIRST [2] = '{8'd0, 8'd2};
+  localparam logic signed [8:0] BACK_FIRST [2] = '{-9'(PHASES), 9'(2 - PHASES)};
 
   if (BINS != 48 && BINS != 52) begin : check_bins
     $error("BINS must be 48 or 52");
@@ -122,10 +130,11 @@ module adp_delay_transform #(
 
   localparam phasor_rom_t PHASOR = phasor_rom();
 
-  function automatic logic [7:0] add_phase(logic [7:0] a, logic [7:0] b);
-    logic [8:0] sum;
-    sum = 9'(a) + 9'(b);
-    return sum >= 9'(PHASES) ? 8'(sum - 9'(PHASES)) : sum[7:0];
+  // a + b modulo the table, with back = b minus the table length
+  function automatic logic [7:0] add_phase(logic [7:0] a, logic [7:0] b, logic signed [8:0] back);
+    logic signed [9:0] wrapped;
+    wrapped = 10'(signed'({1'b0, a})) + 10'(back);
+    return wrapped < 0 ? a + b : wrapped[7:0];
   endfunction
 
   logic alive, active;
@@ -167,7 +176,8 @@ module adp_delay_transform #(
   logic [GW-1:0] compute_group;
   logic [3:0] compute_pair;
   logic [5:0] compute_bin;
-  logic [7:0] phase_start, phase0, phase1, phase_step;
+  logic [7:0] phase [2], phase_start [2], phase_step [2], next_start [2], next_step [2];
+  logic signed [8:0] phase_back [2], next_back [2];
 
   typedef struct packed {
     logic       valid;
@@ -273,41 +283,50 @@ module adp_delay_transform #(
       compute_group <= '0;
       compute_pair <= '0;
       compute_bin <= '0;
-      phase_start <= '0;
-      phase0 <= '0;
-      phase1 <= ODD_START;
-      phase_step <= '0;
+      phase <= PHASE_FIRST;
+      phase_start <= PHASE_FIRST;
+      phase_step <= STEP_FIRST;
+      phase_back <= BACK_FIRST;
     end else if (start) begin
       compute_bank <= 1'b0;
       compute_group <= '0;
       compute_pair <= '0;
       compute_bin <= '0;
-      phase_start <= '0;
-      phase0 <= '0;
-      phase1 <= ODD_START;
-      phase_step <= '0;
+      phase <= PHASE_FIRST;
+      phase_start <= PHASE_FIRST;
+      phase_step <= STEP_FIRST;
+      phase_back <= BACK_FIRST;
     end else if (compute_go) begin
       if (!compute_bin_end) begin
         compute_bin <= compute_bin + 6'd1;
-        phase0 <= add_phase(phase0, phase_step);
-        phase1 <= add_phase(phase1, phase_step + 8'd2);
+        for (int n = 0; n < 2; n++)
+          phase[n] <= add_phase(phase[n], phase_step[n], phase_back[n]);
       end else if (compute_pair != 4'd15) begin
         compute_bin <= '0;
         compute_pair <= compute_pair + 4'd1;
-        phase_start <= add_phase(phase_start, BIN_STEP);
-        phase0 <= add_phase(phase_start, BIN_STEP);
-        phase1 <= add_phase(add_phase(phase_start, BIN_STEP), ODD_START);
-        phase_step <= phase_step + 8'd4;
+        phase <= next_start;
+        phase_start <= next_start;
+        phase_step <= next_step;
+        phase_back <= next_back;
       end else begin
         compute_bin <= '0;
         compute_pair <= '0;
-        phase_start <= '0;
-        phase0 <= '0;
-        phase1 <= ODD_START;
-        phase_step <= '0;
+        phase <= PHASE_FIRST;
+        phase_start <= PHASE_FIRST;
+        phase_step <= STEP_FIRST;
+        phase_back <= BACK_FIRST;
         compute_bank <= !compute_bank;
         compute_group <= compute_group + GW'(1);
       end
+    end
+  end
+
+  // the next pair's phases settle during the current pair, which lasts BINS cycles
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 2; n++) begin
+      next_start[n] <= add_phase(phase_start[n], BIN_STEP, BIN_BACK);
+      next_step[n] <= phase_step[n] + 8'd4;
+      next_back[n] <= phase_back[n] + 9'sd4;
     end
   end
 
@@ -316,8 +335,8 @@ module adp_delay_transform #(
   logic signed [17:0] cos0, sin0, cos1, sin1;
 
   always_ff @(posedge clk) begin
-    phasor0_raw <= PHASOR[phase0];
-    phasor1_raw <= PHASOR[phase1];
+    phasor0_raw <= PHASOR[phase[0]];
+    phasor1_raw <= PHASOR[phase[1]];
     cos0 <= phasor0_raw[35:18];
     sin0 <= phasor0_raw[17:0];
     cos1 <= phasor1_raw[35:18];
@@ -357,25 +376,25 @@ module adp_delay_transform #(
   end
 
   // sweep ends travel with the lane pipeline
-  logic [6:1] sweep_end;
-  logic [6:1] sweep_final;
-  logic [GW-1:0] sweep_group [1:6];
-  logic [3:0]    sweep_pair [1:6];
+  logic [7:1] sweep_end;
+  logic [7:1] sweep_final;
+  logic [GW-1:0] sweep_group [1:7];
+  logic [3:0]    sweep_pair [1:7];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       sweep_end <= '0;
       sweep_final <= '0;
     end else begin
-      sweep_end <= {sweep_end[5:1], compute_go && compute_bin_end};
-      sweep_final <= {sweep_final[5:1], compute_go && compute_group_end && compute_group == GW'(GROUPS - 1)};
+      sweep_end <= {sweep_end[6:1], compute_go && compute_bin_end};
+      sweep_final <= {sweep_final[6:1], compute_go && compute_group_end && compute_group == GW'(GROUPS - 1)};
     end
   end
 
   always_ff @(posedge clk) begin
     sweep_group[1] <= compute_group;
     sweep_pair[1] <= compute_pair;
-    for (int n = 2; n <= 6; n++) begin
+    for (int n = 2; n <= 7; n++) begin
       sweep_group[n] <= sweep_group[n-1];
       sweep_pair[n] <= sweep_pair[n-1];
     end
@@ -399,10 +418,10 @@ module adp_delay_transform #(
     end else begin
       ct_done <= ct_write && result_count == 4'd0 && result_final;
       ct_write <= 1'b0;
-      if (sweep_end[6]) begin
+      if (sweep_end[7]) begin
         result_count <= 4'd8;
         result_index <= '0;
-        result_final <= sweep_final[6];
+        result_final <= sweep_final[7];
       end else if (result_count != 4'd0) begin
         ct_write <= 1'b1;
         result_count <= result_count - 4'd1;
@@ -414,13 +433,13 @@ module adp_delay_transform #(
   end
 
   always_ff @(posedge clk) begin
-    if (sweep_end[6]) begin
+    if (sweep_end[7]) begin
       for (int l = 0; l < 4; l++) begin
         result[2*l] <= {y0_i[l], y0_q[l]};
         result[2*l+1] <= {y1_i[l], y1_q[l]};
       end
-      result_group <= sweep_group[6];
-      result_pair <= sweep_pair[6];
+      result_group <= sweep_group[7];
+      result_pair <= sweep_pair[7];
     end else if (result_count != 4'd0) begin
       for (int n = 0; n < 7; n++)
         result[n] <= result[n+1];
