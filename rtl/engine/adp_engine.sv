@@ -43,7 +43,7 @@ module adp_engine #(
   localparam int CELL_MAX = 131071;
 
   // reads go out this many steps after the beam factor launch of beam 0
-  localparam int ISSUE_OFFSET = 5;
+  localparam int ISSUE_OFFSET = 8;
 
   // stage numbers, counted from the read address register
   localparam int CELL_STAGE = 7;
@@ -147,47 +147,62 @@ module adp_engine #(
   // beam factors
   logic           launch;
   logic [WB-5:0]  launch_beam;
-  logic [7:1]     phase;
+  logic [BHB-1:0] launch_bh;
+  logic [2:0]     launch_bv;
+  logic [10:1]    phase;
   logic           factor_parity;
+  value_t         kernel_h_value;
+  value_t         kernel_v_value;
   value_t         operand_a;
   value_t         operand_b;
   product_t       factor_product;
+  product_t       factor_product_late;
   value_t         factor_partial [3];
   value_t         factor_bank [2][4];
 
-  assign launch = state == SWEEP && step[3:0] == 4'd0 && (step >> 4) < STEP_BITS'(NB);
-  assign launch_beam = step[WB-1:4];
+  // beam 0 of the next pass is launched in the decide cycle from the new pick itself,
+  // which saves the cycle that the pick registers would take to load
+  assign launch = decide || (state == SWEEP && step[3:0] == 4'd0 && (step >> 4) < STEP_BITS'(NB));
+  assign launch_beam = decide ? '0 : step[WB-1:4];
+  assign launch_bh = decide ? best_address[BHB+4:5] : pick_bh;
+  assign launch_bv = decide ? best_address[BHB+7:BHB+5] : pick_bv;
 
+  // one multiplier forms kb and then the four factors of the beam
   always_ff @(posedge clk) begin
-    phase <= {phase[6:1], launch};
+    phase <= {phase[9:1], launch};
     if (launch) begin
       factor_parity <= launch_beam[0];
-      operand_a <= KERNEL_H[KHB'(launch_beam[BHB-1:0]) - KHB'(pick_bh) + KHB'(2 * NH - 1)];
-      operand_b <= KERNEL_V[4'(launch_beam[BHB+2:BHB]) - 4'(pick_bv) + 4'd7];
+      kernel_h_value <= KERNEL_H[KHB'(launch_beam[BHB-1:0]) - KHB'(launch_bh) + KHB'(2 * NH - 1)];
+      kernel_v_value <= KERNEL_V[4'(launch_beam[BHB+2:BHB]) - 4'(launch_bv) + 4'd7];
     end
-    if (phase[2]) begin
-      operand_b <= round_16(factor_product);
+    if (phase[1]) begin
+      operand_a <= kernel_h_value;
+      operand_b <= kernel_v_value;
+    end
+    if (phase[4]) begin
+      operand_b <= round_16(factor_product_late);
       operand_a <= pick_cell[0];
     end
-    if (phase[3])
+    if (phase[5])
       operand_a <= pick_cell[1];
-    if (phase[4]) begin
-      operand_a <= pick_cell[2];
-      factor_partial[0] <= round_16(factor_product);
-    end
-    if (phase[5]) begin
-      operand_a <= pick_cell[3];
-      factor_partial[1] <= round_16(factor_product);
-    end
     if (phase[6])
-      factor_partial[2] <= round_16(factor_product);
+      operand_a <= pick_cell[2];
     if (phase[7]) begin
+      operand_a <= pick_cell[3];
+      factor_partial[0] <= round_16(factor_product_late);
+    end
+    if (phase[8])
+      factor_partial[1] <= round_16(factor_product_late);
+    if (phase[9])
+      factor_partial[2] <= round_16(factor_product_late);
+    if (phase[10]) begin
       factor_bank[factor_parity][0] <= cancel_enable ? factor_partial[0] : '0;
       factor_bank[factor_parity][1] <= cancel_enable ? factor_partial[1] : '0;
       factor_bank[factor_parity][2] <= cancel_enable ? factor_partial[2] : '0;
-      factor_bank[factor_parity][3] <= cancel_enable ? round_16(factor_product) : '0;
+      factor_bank[factor_parity][3] <= cancel_enable ? round_16(factor_product_late) : '0;
     end
     factor_product <= operand_a * operand_b;
+    factor_product_late <= factor_product;
   end
 
   // read issue and stage bookkeeping
@@ -414,8 +429,6 @@ module adp_engine #(
 
   assign busy = state != IDLE;
   assign pl_valid = state == EMIT;
-  assign pl_first = emit_index == 5'd0;
-  assign pl_last = emit_index == pick_count;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -430,6 +443,8 @@ module adp_engine #(
       compare_phase <= 1'b0;
       release_grid <= 1'b0;
       emit_index <= '0;
+      pl_first <= 1'b0;
+      pl_last <= 1'b0;
       report_cycles <= '0;
     end else begin
       settled <= stage_valid[CANDIDATE_STAGE] && stage_last[CANDIDATE_STAGE] && !drop;
@@ -458,8 +473,9 @@ module adp_engine #(
         report_cycles <= '0;
       end
 
+      // the decide cycle counts as step 0 of the next pass
       if (decide && state == SWEEP && !finish) begin
-        step <= '0;
+        step <= STEP_BITS'(1);
         pass_number <= pass_number + 5'd1;
         cancel_enable <= 1'b1;
       end
@@ -469,9 +485,14 @@ module adp_engine #(
       if (begin_emit) begin
         state <= EMIT;
         emit_index <= '0;
+        pl_first <= 1'b1;
+        pl_last <= pick_count == 5'd0;
       end
-      if (advance)
+      if (advance) begin
         emit_index <= emit_index + 5'd1;
+        pl_first <= 1'b0;
+        pl_last <= emit_index + 5'd1 == pick_count;
+      end
       if (state == EMIT && pl_ready && pl_last)
         state <= IDLE;
 
@@ -482,13 +503,14 @@ module adp_engine #(
     end
   end
 
+  // the pick registers load on every decision, a stop leaves them unused
   always_ff @(posedge clk) begin
     if (state == IDLE && start) begin
       slot <= start_slot;
       exponent <= start_exponent;
     end
 
-    if (take) begin
+    if (decide) begin
       pick_address <= best_address;
       pick_cell <= best_cell;
       picked_address[pick_count[3:0]] <= best_address;

@@ -150,24 +150,43 @@ module adp_grid_pool #(
   end
 
   // fill write register
-  logic          fill_valid;
-  logic [1:0]    fill_target;
-  logic [3:0]    fill_col;
+  logic [3:0]    fill_enable [GRIDS];
   logic [WB-1:0] fill_addr;
   logic [143:0]  fill_data;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      fill_valid <= 1'b0;
-    else
-      fill_valid <= accept;
+    if (rst) begin
+      for (int g = 0; g < GRIDS; g++)
+        fill_enable[g] <= '0;
+    end else begin
+      for (int g = 0; g < GRIDS; g++)
+        fill_enable[g] <= accept && fill_grid == 2'(g) ? g_col : 4'd0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    fill_target <= fill_grid;
-    fill_col <= g_col;
     fill_addr <= g_addr[WB-1:0];
     fill_data <= g_data;
+  end
+
+  // crossbar selects, one-hot and registered, follow the grid state a cycle late
+  logic [ENGINES-1:0] grid_select [GRIDS];
+  logic [GRIDS-1:0]   engine_select [ENGINES];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int g = 0; g < GRIDS; g++)
+        grid_select[g] <= '0;
+      for (int e = 0; e < ENGINES; e++)
+        engine_select[e] <= '0;
+    end else begin
+      for (int g = 0; g < GRIDS; g++)
+        for (int e = 0; e < ENGINES; e++)
+          grid_select[g][e] <= grid_state[g] == OWNED && grid_owner[g] == EB'(e);
+      for (int e = 0; e < ENGINES; e++)
+        for (int g = 0; g < GRIDS; g++)
+          engine_select[e][g] <= engine_grid[e] == 2'(g);
+    end
   end
 
   // crossbar, registered on the grid side
@@ -179,28 +198,40 @@ module adp_grid_pool #(
   logic [143:0]  bank_rd_data [GRIDS];
 
   for (genvar g = 0; g < GRIDS; g++) begin : grid
-    logic owned;
+    logic          engine_write;
+    logic [WB-1:0] engine_wr_word;
+    logic [143:0]  engine_wr_word_data;
+    logic [WB-1:0] engine_rd_word;
 
-    assign owned = grid_state[g] == OWNED;
-    // a grid held ready for the next fill counts as busy once its first word is in
-    assign grid_busy[g] = grid_state[g] == FULL || owned
-                          || (grid_state[g] == FILL && (fill_started || fill_valid));
+    assign grid_busy[g] = grid_state[g] == FULL || grid_state[g] == OWNED
+                          || (grid_state[g] == FILL && (fill_started || fill_enable[g] != 4'd0));
+
+    always_comb begin
+      engine_write = 1'b0;
+      engine_wr_word = '0;
+      engine_wr_word_data = '0;
+      engine_rd_word = '0;
+      for (int e = 0; e < ENGINES; e++) begin
+        engine_write |= grid_select[g][e] && engine_wr_valid[e];
+        engine_wr_word |= {WB{grid_select[g][e]}} & engine_wr_addr[e][WB-1:0];
+        engine_wr_word_data |= {144{grid_select[g][e]}} & engine_wr_data[e];
+        engine_rd_word |= {WB{grid_select[g][e]}} & engine_rd_addr[e][WB-1:0];
+      end
+    end
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst)
         bank_wr_enable[g] <= '0;
       else if (drop)
         bank_wr_enable[g] <= '0;
-      else if (owned)
-        bank_wr_enable[g] <= {4{engine_wr_valid[grid_owner[g]]}};
       else
-        bank_wr_enable[g] <= fill_valid && fill_target == 2'(g) ? fill_col : 4'd0;
+        bank_wr_enable[g] <= fill_enable[g] | {4{engine_write}};
     end
 
     always_ff @(posedge clk) begin
-      bank_wr_addr[g] <= owned ? engine_wr_addr[grid_owner[g]][WB-1:0] : fill_addr;
-      bank_wr_data[g] <= owned ? engine_wr_data[grid_owner[g]] : fill_data;
-      bank_rd_addr[g] <= engine_rd_addr[grid_owner[g]][WB-1:0];
+      bank_wr_addr[g] <= |grid_select[g] ? engine_wr_word : fill_addr;
+      bank_wr_data[g] <= |grid_select[g] ? engine_wr_word_data : fill_data;
+      bank_rd_addr[g] <= engine_rd_word;
       bank_rd_data[g] <= bank_rd_raw[g];
     end
 
@@ -214,8 +245,12 @@ module adp_grid_pool #(
     );
   end
 
-  for (genvar e = 0; e < ENGINES; e++) begin : engine
-    assign engine_rd_data[e] = bank_rd_data[engine_grid[e]];
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_rd_data[e] = '0;
+      for (int g = 0; g < GRIDS; g++)
+        engine_rd_data[e] |= {144{engine_select[e][g]}} & bank_rd_data[g];
+    end
   end
 
 endmodule
