@@ -39,15 +39,16 @@ module adp_ramp_gen #(
 
   function automatic logic [PW-1:0] wrap_add(logic [PW-1:0] a, logic [PW-1:0] b);
     logic [PW:0] sum;
+    logic [PW:0] wrapped;
     sum = {1'b0, a} + {1'b0, b};
-    if (sum >= (PW+1)'(PHASES))
-      sum = sum - (PW+1)'(PHASES);
-    return sum[PW-1:0];
+    wrapped = sum - (PW+1)'(PHASES);
+    return wrapped[PW] ? sum[PW-1:0] : wrapped[PW-1:0];
   endfunction
 
   // phase of prb f is (2f + 1) d + 2 BINS ((-d) mod 4), since the
   // -PRBS d term only depends on d mod 4; the start never needs a wrap
   logic [PW-1:0] step;
+  logic [PW-1:0] double_step;
   logic [PW-1:0] phase;
   logic [PW-1:0] phase_odd;
   logic [PW-1:0] start_phase;
@@ -73,6 +74,7 @@ module adp_ramp_gen #(
       busy <= 1'b0;
       count <= '0;
       step <= '0;
+      double_step <= '0;
       phase <= '0;
       ramp_valid <= 1'b0;
       ramp_last <= 1'b0;
@@ -81,11 +83,12 @@ module adp_ramp_gen #(
         busy <= 1'b1;
         count <= '0;
         step <= PW'({delay, 1'b0});
+        double_step <= PW'({delay, 2'b0});
         phase <= start_phase;
       end else if (advance && busy) begin
         busy <= (count != CW'(WORDS - 1));
         count <= count + 1'b1;
-        phase <= wrap_add(phase_odd, step);
+        phase <= wrap_add(phase, double_step);
       end
 
       if (advance) begin

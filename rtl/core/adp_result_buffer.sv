@@ -12,12 +12,11 @@ module adp_result_buffer #(
   output logic [1:0]  tx_kind,
   output logic [63:0] tx_data
 );
+  localparam int BANK = 512;
+  localparam int BANKS = DEPTH / BANK;
   localparam int AW = $clog2(DEPTH);
   localparam int CW = $clog2(DEPTH + 1);
   localparam logic [1:0] KIND_LAST = 2'd2;
-
-  logic [65:0] memory [DEPTH];
-  logic [65:0] read_word;
 
   logic [AW-1:0] write_address;
   logic [AW-1:0] read_address;
@@ -26,7 +25,9 @@ module adp_result_buffer #(
   logic [CW-1:0] committed;
   logic          write;
   logic          issue;
+  logic          reading;
   logic          in_flight;
+  logic [65:0]   read_word;
   logic          pop;
   logic [1:0]    held;
   logic [65:0]   head;
@@ -36,16 +37,40 @@ module adp_result_buffer #(
   assign write = write_valid && write_ready;
   assign pop = tx_valid && tx_ready;
 
-  // keep at most two words held or in flight, so the ram needs no stall
-  assign issue = (committed != '0) && ({1'b0, held} + {2'b0, in_flight} - {2'b0, pop} < 3'd2);
+  // keep at most two words held or in flight, so the ram needs no stall;
+  // the bank registers are there for timing and lower the read rate to two
+  // words in three cycles, still well above the link's one in four
+  assign issue = (committed != '0)
+                 && ({1'b0, held} + {2'b0, reading} + {2'b0, in_flight} - {2'b0, pop} < 3'd2);
 
-  // ring storage
-  always_ff @(posedge clk) begin
-    if (write)
-      memory[write_address] <= {write_kind, write_data};
-    if (issue)
-      read_word <= memory[read_address];
+  // ring storage in banks of 512 words; a bank that is not addressed
+  // clears its output, so the read mux is a plain or after a register
+  // placed beside each bank
+  logic [65:0] merged [BANKS+1];
+
+  assign merged[0] = '0;
+
+  for (genvar b = 0; b < BANKS; b++) begin : banks
+    // a committed word is never written in the cycle it is read, so yosys
+    // may drop its read-during-write bypass
+    (* no_rw_check *) logic [65:0] storage [BANK];
+    logic [65:0] word;
+    logic [65:0] word_held;
+
+    always_ff @(posedge clk) begin
+      if (write && write_address[AW-1:9] == (AW-9)'(b))
+        storage[write_address[8:0]] <= {write_kind, write_data};
+      if (read_address[AW-1:9] != (AW-9)'(b))
+        word <= '0;
+      else
+        word <= storage[read_address[8:0]];
+      word_held <= word;
+    end
+
+    assign merged[b+1] = merged[b] | word_held;
   end
+
+  assign read_word = merged[BANKS];
 
   // ring pointers and word counts
   always_ff @(posedge clk or posedge rst) begin
@@ -82,12 +107,14 @@ module adp_result_buffer #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      reading <= 1'b0;
       in_flight <= 1'b0;
       held <= '0;
       head <= '0;
       tail <= '0;
     end else begin
-      in_flight <= issue;
+      reading <= issue;
+      in_flight <= reading;
       held <= remaining + 2'(in_flight);
       if (pop && held == 2'd2)
         head <= tail;
