@@ -1,0 +1,570 @@
+module adp_tb_link #(
+  parameter int NH = 8,
+  parameter int BINS = 48
+);
+  import adp_tb_case_pkg::*;
+
+  localparam logic [63:0] IDLE = 64'h3C5A_3C5A_3C5A_3C5A;
+  localparam logic [63:0] SYNC = 64'h8000_8000_8000_8000;
+  localparam real CORE_PERIOD = 8138.0;
+  localparam real BIT_TIME = CORE_PERIOD / 4.0;
+
+  localparam logic [2:0] KIND_SYNC = 3'd1;
+  localparam logic [2:0] KIND_HDR_OK = 3'd2;
+  localparam logic [2:0] KIND_HDR_BAD = 3'd3;
+  localparam logic [2:0] KIND_DATA = 3'd4;
+  localparam logic [2:0] KIND_EOF = 3'd5;
+  localparam logic [2:0] KIND_JUNK = 3'd6;
+  localparam logic [2:0] KIND_STOP = 3'd7;
+
+  typedef logic [63:0] words_t[$];
+
+  typedef struct {
+    logic [2:0] kind;
+    logic [63:0] data;
+    logic [63:0] mask;
+    bit cut;
+    string what;
+  } rx_expect_t;
+
+  // clocks, tx_eclk 245.76 MHz with core_clk as its divided clock
+
+  logic tx_eclk = 0;
+  logic core_clk = 0;
+  logic core_rst = 0;
+
+  initial forever begin
+    #2034 tx_eclk = 1;
+    #2035 tx_eclk = 0;
+  end
+
+  always @(posedge tx_eclk) core_clk <= ~core_clk;
+
+  longint cycle = 0;
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // design
+
+  logic rx_clk_p = 0;
+  logic [3:0] rx_lane_p = '0;
+  logic rx_reset_request = 0;
+  logic rx_valid;
+  logic [2:0] rx_kind;
+  logic [63:0] rx_data;
+  logic rx_alive, rx_aligned, rx_in_reset;
+
+  logic tx_valid = 0;
+  logic tx_ready;
+  logic [1:0] tx_kind = '0;
+  logic [63:0] tx_data = '0;
+  logic tx_clk_p;
+  logic [3:0] tx_lane_p;
+
+  adp_link_rx receiver (
+    .rx_clk_p, .rx_lane_p, .core_clk, .core_rst, .rx_reset_request,
+    .rx_valid, .rx_kind, .rx_data, .rx_alive, .rx_aligned, .rx_in_reset
+  );
+
+  adp_link_tx transmitter (
+    .tx_eclk, .core_clk, .core_rst, .tx_valid, .tx_ready, .tx_kind, .tx_data,
+    .tx_clk_p, .tx_lane_p
+  );
+
+  bit flip_expected = $test$plusargs("flip_expected");
+
+  // checks
+
+  function automatic logic [15:0] crc16(logic [47:0] data);
+    logic [15:0] crc = 16'hFFFF;
+    for (int i = 47; i >= 0; i--) crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ data[i]) ? 16'h1021 : 16'h0);
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] crc32(words_t words);
+    logic [31:0] crc = 32'hFFFF_FFFF;
+    foreach (words[n])
+      for (int i = 63; i >= 0; i--)
+        crc = {crc[30:0], 1'b0} ^ ((crc[31] ^ words[n][i]) ? 32'h04C1_1DB7 : 32'h0);
+    return crc;
+  endfunction
+
+  function automatic logic [63:0] with_check(logic [63:0] header);
+    return {header[63:16], crc16(header[63:16])};
+  endfunction
+
+  // cases, the image's own and one report of every other size
+
+  words_t reports[$];
+  string report_names[$];
+  words_t results[$];
+  string result_names[$];
+
+  function automatic string parent_folder(string path);
+    for (int i = path.len() - 1; i > 0; i--)
+      if (path[i] == "/") return path.substr(0, i - 1);
+    return ".";
+  endfunction
+
+  function automatic bit load_words(string path, output words_t words);
+    logic [143:0] raw[$];
+    words.delete();
+    if (read_hex(path, raw) < 4) begin
+      fail_check($sformatf("%s holds no frame", path));
+      return 0;
+    end
+    foreach (raw[i]) words.push_back(raw[i][63:0]);
+    return 1;
+  endfunction
+
+  // the bench's own checks must agree with the model's frames
+  function automatic void check_frame_checks(words_t frame, string what);
+    words_t body;
+    for (int i = 1; i < frame.size() - 1; i++) body.push_back(frame[i]);
+    check(frame[0] == SYNC, $sformatf("%s does not start with a sync word", what));
+    check(crc16(frame[1][63:16]) == frame[1][15:0],
+          $sformatf("%s: bench header check %h, model %h", what, crc16(frame[1][63:16]), frame[1][15:0]));
+    check({crc32(body), 32'h0} == frame[frame.size() - 1],
+          $sformatf("%s: bench crc %h, model %h", what, crc32(body), frame[frame.size() - 1]));
+  endfunction
+
+  function automatic void load_cases();
+    string listed[$];
+    string folder;
+    words_t words;
+    string others[4] = '{"nh4_bins48/zero", "nh8_bins48/zero", "nh4_bins52/wide", "nh8_bins52/wide"};
+    case_names(listed);
+    foreach (listed[i]) begin
+      if (!load_words({case_path(listed[i]), "/report.hex"}, words)) continue;
+      check_frame_checks(words, {listed[i], " report"});
+      reports.push_back(words);
+      report_names.push_back(listed[i]);
+      if (!load_words({case_path(listed[i]), "/result.hex"}, words)) continue;
+      check_frame_checks(words, {listed[i], " result"});
+      results.push_back(words);
+      result_names.push_back(listed[i]);
+    end
+    folder = parent_folder(case_path("x"));
+    folder = parent_folder(folder);
+    foreach (others[i]) begin
+      string path = {folder, "/", others[i], "/report.hex"};
+      if (!file_exists(path)) continue;
+      if (!load_words(path, words)) continue;
+      check_frame_checks(words, {others[i], " report"});
+      reports.push_back(words);
+      report_names.push_back(others[i]);
+    end
+  endfunction
+
+  // sender model, its own clock with an offset in ppm against core_clk
+
+  real sender_ppm = 0.0;
+  bit sender_stop = 0;
+  bit sender_stopped = 0;
+  realtime sender_restart = 0;
+  logic [63:0] send_queue[$];
+  longint words_sent = 0;
+
+  task automatic sender_wait(inout real edge_time);
+    edge_time += BIT_TIME / 2.0 / (1.0 + sender_ppm * 1.0e-6);
+    /* verilator lint_off ZERODLY */
+    #(longint'(edge_time) - longint'($time));
+    /* verilator lint_on ZERODLY */
+  endtask
+
+  initial begin : sender
+    automatic real edge_time = 0.0;
+    automatic logic [63:0] word;
+    forever begin
+      word = send_queue.size() > 0 ? send_queue.pop_front() : IDLE;
+      words_sent++;
+      for (int j = 0; j < 16; j++) begin
+        for (int lane = 0; lane < 4; lane++) rx_lane_p[lane] = word[16 * lane + 15 - j];
+        sender_wait(edge_time);
+        rx_clk_p = ~rx_clk_p;
+        sender_wait(edge_time);
+
+        // a reboot freezes clock and lanes and loses the frame in progress
+        if (sender_stop) begin
+          sender_stopped = 1;
+          send_queue.delete();
+          wait (!sender_stop);
+          sender_stopped = 0;
+          sender_restart = $realtime;
+          edge_time = $realtime;
+          break;
+        end
+      end
+    end
+  end
+
+  task automatic send_words(words_t words);
+    foreach (words[i]) send_queue.push_back(words[i]);
+  endtask
+
+  task automatic wait_sent();
+    longint start = cycle;
+    longint limit = 5 * (longint'(send_queue.size()) + 100);
+    while (send_queue.size() > 0 && cycle - start < limit) @(posedge core_clk);
+    if (send_queue.size() > 0) fail_check("sender queue did not drain");
+  endtask
+
+  task automatic send_idle(int words);
+    for (int i = 0; i < words; i++) send_queue.push_back(IDLE);
+  endtask
+
+  // receive stream scoreboard
+
+  rx_expect_t rx_expected[$];
+  int rx_words = 0;
+  bit stop_seen = 0;
+  bit rx_flipped = 0;
+
+  function automatic void expect_rx(logic [2:0] kind, logic [63:0] data, logic [63:0] mask, bit cut,
+                                    string what);
+    rx_expect_t e = '{kind: kind, data: data, mask: mask, cut: cut, what: what};
+    if (flip_expected && !rx_flipped && kind == KIND_HDR_OK) begin
+      rx_flipped = 1;
+      e.data[16] = ~e.data[16];
+      $display("tb: bit 16 of the first expected header flipped");
+    end
+    rx_expected.push_back(e);
+  endfunction
+
+  function automatic void expect_frame(words_t frame, string what);
+    int last = frame.size() - 1;
+    expect_rx(KIND_SYNC, '0, '0, 0, what);
+    expect_rx(KIND_HDR_OK, frame[1], '1, 0, what);
+    for (int i = 2; i < last; i++) expect_rx(KIND_DATA, frame[i], '1, 0, $sformatf("%s word %0d", what, i));
+    expect_rx(KIND_EOF, 64'd1, 64'd1, 0, what);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst && rx_valid) begin
+      rx_words++;
+      if (rx_kind == KIND_STOP) stop_seen <= 1;
+
+      // words of a frame cut by a clock stop may be lost up to the stop word
+      if (rx_kind == KIND_STOP)
+        while (rx_expected.size() > 0 && rx_expected[0].cut) void'(rx_expected.pop_front());
+
+      if (rx_expected.size() == 0) begin
+        fail_check($sformatf("unexpected receive word kind %0d data %h", rx_kind, rx_data));
+      end else begin
+        automatic rx_expect_t e = rx_expected.pop_front();
+        check(rx_kind == e.kind && (rx_data & e.mask) == (e.data & e.mask),
+              $sformatf("%s: received kind %0d data %h, expected kind %0d data %h mask %h", e.what,
+                        rx_kind, rx_data, e.kind, e.data, e.mask));
+      end
+    end
+  end
+
+  task automatic wait_rx_done(int limit_us, string what);
+    longint start = cycle;
+    while (rx_expected.size() > 0 && cycle - start < longint'(limit_us) * 123) @(posedge core_clk);
+    if (rx_expected.size() > 0) begin
+      fail_check($sformatf("%s: %0d receive words missing, next %s kind %0d", what, rx_expected.size(),
+                           rx_expected[0].what, rx_expected[0].kind));
+      rx_expected.delete();
+    end else pass_check();
+  endtask
+
+  // receive scenarios
+
+  function automatic words_t corrupt(words_t frame, int index, int bit_index);
+    words_t copy = frame;
+    copy[index][bit_index] = ~copy[index][bit_index];
+    return copy;
+  endfunction
+
+  task automatic good_frame(int n, string label);
+    words_t frame = reports[n % reports.size()];
+    expect_frame(frame, {label, " ", report_names[n % reports.size()]});
+    send_words(frame);
+    send_idle($urandom_range(2, 12));
+  endtask
+
+  task automatic rx_scenarios();
+    words_t frame, junk;
+    int cut;
+
+    // every loaded size
+    foreach (reports[i]) good_frame(i, "good");
+
+    // crc error in the payload and in the crc word
+    frame = corrupt(reports[0], 2 + $urandom_range(reports[0].size() - 4), $urandom_range(63));
+    expect_frame(frame, "payload bit error");
+    rx_expected[rx_expected.size() - 1].data = 64'd0;
+    send_words(frame);
+    send_idle(4);
+    frame = corrupt(reports[0], reports[0].size() - 1, 40);
+    expect_frame(frame, "crc word error");
+    rx_expected[rx_expected.size() - 1].data = 64'd0;
+    send_words(frame);
+    send_idle(4);
+
+    // header check error, then an unknown size code with a good check
+    frame = corrupt(reports[0], 1, 50);
+    expect_rx(KIND_SYNC, '0, '0, 0, "header error");
+    expect_rx(KIND_HDR_BAD, frame[1], '1, 0, "header error");
+    send_words(frame);
+    send_idle(4);
+    frame = reports[0];
+    frame[1] = with_check({frame[1][63:32], 8'd7, frame[1][23:0]});
+    expect_rx(KIND_SYNC, '0, '0, 0, "unknown size code");
+    expect_rx(KIND_HDR_BAD, frame[1], '1, 0, "unknown size code");
+    send_words(frame);
+    send_idle(4);
+    good_frame(1, "after header errors");
+
+    // junk runs, one ended by idle and one by a sync word
+    junk = '{64'h0123_4567_89AB_CDEF, 64'hFEDC_BA98_7654_3210, 64'h3C5A_3C5A_3C5A_3C5B};
+    expect_rx(KIND_JUNK, junk[0], '1, 0, "junk run ended by idle");
+    send_words(junk);
+    send_idle(3);
+    junk = '{64'h5555_AAAA_5555_AAAA};
+    expect_rx(KIND_JUNK, junk[0], '1, 0, "junk run ended by sync");
+    send_words(junk);
+    good_frame(2, "after junk");
+
+    // sync inside the header and in mid-payload
+    send_words('{SYNC});
+    expect_rx(KIND_SYNC, '0, '0, 0, "sync in place of the header");
+    good_frame(3, "after sync in the header");
+    frame = reports[0];
+    cut = $urandom_range(3, frame.size() - 3);
+    expect_rx(KIND_SYNC, '0, '0, 0, "cut by sync");
+    expect_rx(KIND_HDR_OK, frame[1], '1, 0, "cut by sync");
+    for (int i = 2; i < cut; i++) expect_rx(KIND_DATA, frame[i], '1, 0, $sformatf("cut by sync word %0d", i));
+    for (int i = 0; i < cut; i++) send_queue.push_back(frame[i]);
+    good_frame(4, "after sync in the payload");
+  endtask
+
+  // clock stop in mid-payload, relock and a good frame
+
+  realtime relock_time;
+
+  task automatic clock_stop(int stop_us);
+    words_t frame = reports[0];
+    int cut = $urandom_range(frame.size() / 4, frame.size() * 3 / 4);
+    longint start;
+    bit alive_dropped = 0;
+
+    wait_sent();
+    wait_rx_done(50, "before the clock stop");
+    check(rx_aligned && rx_alive, "link not aligned and alive before the clock stop");
+    expect_rx(KIND_SYNC, '0, '0, 1, "clock stop");
+    expect_rx(KIND_HDR_OK, frame[1], '1, 1, "clock stop");
+    for (int i = 2; i < frame.size(); i++)
+      expect_rx(KIND_DATA, frame[i], '1, 1, $sformatf("clock stop word %0d", i));
+    expect_rx(KIND_STOP, '0, '0, 0, "clock stop");
+    stop_seen = 0;
+    send_words(frame);
+    while (send_queue.size() > frame.size() - cut) @(posedge core_clk);
+    sender_stop = 1;
+    wait (sender_stopped);
+
+    // stop word within the detection bound, link down while the clock is away
+    start = cycle;
+    while (!stop_seen && cycle - start < 128) @(posedge core_clk);
+    check(stop_seen, "no stop word within 128 core cycles of the clock stop");
+    $display("tb: stop word %0d core cycles after the clock stopped", cycle - start);
+    while (cycle - start < longint'(stop_us) * 123) begin
+      @(posedge core_clk);
+      if (!rx_alive) alive_dropped = 1;
+    end
+    check(alive_dropped && !rx_alive, "rx_alive did not fall while the clock was stopped");
+    check(!rx_aligned && rx_in_reset, "rx_aligned high or rx_in_reset low while the clock was stopped");
+
+    // 10 us of idle words after the clock returns, then a frame
+    sender_stop = 0;
+    wait (!sender_stopped);
+    send_idle(330);
+    start = cycle;
+    while (!rx_aligned && cycle - start < 100 * 123) @(posedge core_clk);
+    relock_time = $realtime;
+    check(rx_aligned && rx_alive, "no relock within 100 us of the clock's return");
+    $display("tb: relock %0d ns after the clock returned", longint'((relock_time - sender_restart) / 1000.0));
+    good_frame(5, "after the clock stop");
+    good_frame(6, "second after the clock stop");
+  endtask
+
+  // transmit side, frames fed as the core sends them
+
+  words_t tx_expected[$];
+  string tx_names[$];
+  int tx_frames = 0;
+
+  function automatic words_t error_frame(logic [15:0] tag, logic [15:0] serial, logic [3:0] status,
+                                         bit tag_valid, logic [10:0] count);
+    words_t body;
+    logic [63:0] header = {tag, serial, status, tag_valid, count, 16'h0};
+    body = '{with_check(header), 64'h0};
+    return '{SYNC, body[0], body[1], {crc32(body), 32'h0}};
+  endfunction
+
+  // inputs change on the falling edge, so the rising edge sees them settled
+  bit tx_moved = 0;
+
+  always @(posedge core_clk) tx_moved <= tx_valid && tx_ready;
+
+  task automatic send_result(words_t frame, string what, int gap);
+    int last = frame.size() - 2;
+    tx_expected.push_back(frame);
+    tx_names.push_back(what);
+    @(negedge core_clk);
+    for (int i = 1; i <= last; i++) begin
+      while (gap > 0 && $urandom_range(99) < gap) begin
+        tx_valid = 0;
+        @(negedge core_clk);
+      end
+      tx_valid = 1;
+      tx_kind = i == 1 ? 2'd0 : i == last ? 2'd2 : 2'd1;
+      tx_data = i == 1 ? {frame[1][63:16], 16'h0} : frame[i];
+      do @(negedge core_clk); while (!tx_moved);
+    end
+    tx_valid = 0;
+  endtask
+
+  task automatic tx_scenarios();
+    foreach (results[i]) send_result(results[i], result_names[i], i % 2 == 0 ? 0 : 30);
+    for (int status = 1; status < 8; status++) begin
+      bit tag_valid = !(status == 1 || status == 7);
+      send_result(error_frame(16'(4096 + status), 16'(100 + status), 4'(status), tag_valid,
+                              11'(status == 7 ? 3 : 1)), $sformatf("error status %0d", status), 20);
+    end
+    send_result(results[0], {result_names[0], " again"}, 50);
+  endtask
+
+  // transmit pin decoder
+
+  logic [15:0] lane_bits[4];
+  int tx_bit = 0;
+  int tx_phase = -1;
+  int idle_run = 0;
+  int frame_word = -1;
+  realtime last_data_change = 0, last_clock_edge = 0;
+  int tx_idle_words = 0;
+
+  always @(tx_lane_p) begin
+    if (tx_phase >= 0 && $realtime - last_clock_edge < BIT_TIME / 4.0)
+      fail_check($sformatf("lane changed %0t after a clock edge", $realtime - last_clock_edge));
+    last_data_change = $realtime;
+  end
+
+  always @(tx_clk_p) begin
+    if (tx_phase >= 0 && $realtime - last_data_change < BIT_TIME / 4.0)
+      fail_check($sformatf("clock edge %0t after a lane change", $realtime - last_data_change));
+    last_clock_edge = $realtime;
+    for (int lane = 0; lane < 4; lane++) lane_bits[lane] = {lane_bits[lane][14:0], tx_lane_p[lane]};
+    tx_bit++;
+    if (tx_phase < 0) begin
+      if (lane_bits[0] == IDLE[15:0] && lane_bits[1] == IDLE[15:0] && lane_bits[2] == IDLE[15:0]
+          && lane_bits[3] == IDLE[15:0]) begin
+        tx_phase = tx_bit % 16;
+        idle_run = 1;
+      end
+    end else if (tx_bit % 16 == tx_phase) begin
+      tx_word({lane_bits[3], lane_bits[2], lane_bits[1], lane_bits[0]});
+    end
+  end
+
+  function automatic void tx_word(logic [63:0] word);
+    if (frame_word < 0) begin
+      if (word == IDLE) begin
+        idle_run++;
+        tx_idle_words++;
+      end else if (word == SYNC) begin
+        check(idle_run >= 2, $sformatf("only %0d idle words before a result frame", idle_run));
+        if (tx_expected.size() == 0) begin
+          fail_check("result frame with none expected");
+          frame_word = 1 << 20;
+        end else frame_word = 1;
+      end else begin
+        fail_check($sformatf("word %h between result frames", word));
+      end
+    end else if (frame_word >= 1 << 20) begin
+      if (word == IDLE) begin
+        frame_word = -1;
+        idle_run = 1;
+      end
+    end else begin
+      automatic logic [63:0] expected = tx_expected[0][frame_word];
+      if (flip_expected && tx_frames == 0 && frame_word == 1) expected[0] = ~expected[0];
+      check(word == expected, $sformatf("%s word %0d on the pins is %h, expected %h", tx_names[0],
+                                        frame_word, word, expected));
+      frame_word++;
+      if (frame_word == tx_expected[0].size()) begin
+        void'(tx_expected.pop_front());
+        void'(tx_names.pop_front());
+        tx_frames++;
+        frame_word = -1;
+        idle_run = 0;
+      end
+    end
+  endfunction
+
+  task automatic wait_tx_done(int limit_us);
+    longint start = cycle;
+    while (tx_expected.size() > 0 && cycle - start < longint'(limit_us) * 123) @(posedge core_clk);
+    if (tx_expected.size() > 0) begin
+      fail_check($sformatf("%0d result frames missing on the pins, next %s at word %0d", tx_expected.size(),
+                           tx_names[0], frame_word));
+    end else pass_check();
+  endtask
+
+  // plan
+
+  task automatic run_plan();
+    longint start;
+    load_cases();
+    if (reports.size() == 0 || results.size() == 0) fail_check("no cases given");
+    if (failed > 0) finish_bench();
+    $display("tb: %0d report frames, %0d result frames", reports.size(), results.size());
+
+    #1 core_rst = 1;
+    repeat (16) @(posedge core_clk);
+    core_rst <= 0;
+
+    // sender idles at least 10 us after its clock starts
+    start = cycle;
+    while (!rx_aligned && cycle - start < 100 * 123) @(posedge core_clk);
+    check(rx_aligned, "link not aligned 100 us after start");
+    $display("tb: aligned after %0d core cycles", cycle - start);
+    repeat (1300) @(posedge core_clk);
+
+    fork
+      tx_scenarios();
+      begin
+        for (int i = 0; i < 3; i++) begin
+          automatic real ppm = i == 0 ? 0.0 : i == 1 ? 100.0 : -100.0;
+          sender_ppm = ppm;
+          $display("tb: sender clock at %0.0f ppm", ppm);
+          if (i == 0) rx_scenarios();
+          else begin
+            good_frame(i, "paced");
+            send_idle(2600);
+            good_frame(i + 1, "paced");
+            send_idle(2600);
+          end
+          clock_stop(i == 0 ? 5 : 20);
+          wait_sent();
+          wait_rx_done(100, $sformatf("at %0.0f ppm", ppm));
+        end
+      end
+    join
+    wait_tx_done(200);
+    check(tx_idle_words > 0, "no idle words decoded on the transmit pins");
+    $display("tb: %0d receive words and %0d result frames checked", rx_words, tx_frames);
+    finish_bench();
+  endtask
+
+  initial run_plan();
+
+  initial begin
+    #(64'd20_000_000_000);
+    fail_check("bench timeout");
+    finish_bench();
+  end
+
+endmodule
