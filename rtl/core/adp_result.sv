@@ -50,10 +50,10 @@ module adp_result #(
 
   // word source for the buffer
   assign from_job = (state == HEADER) || (state == INFO) || (state == DESCRIPTOR);
-  assign job_ready = from_job && write_ready;
+  assign job_ready = from_job && write_ready && !rst;
   assign weight_ready = (state == WEIGHTS) && write_ready;
   assign ramp_ready = (state == RAMP) && write_ready;
-  assign start = (state == DESCRIPTOR) && job_valid && write_ready;
+  assign start = (state == DESCRIPTOR) && job_valid && job_ready;
 
   always_comb begin
     write_valid = job_valid;
