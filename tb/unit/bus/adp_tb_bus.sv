@@ -1,0 +1,270 @@
+module adp_tb_bus #(
+  parameter int NH = 8,
+  parameter int BINS = 48
+);
+  import adp_tb_case_pkg::*;
+
+  localparam int BUS_HALF = 8138;
+  localparam int CORE_HALF = 4069;
+  localparam int SCK_HALF = 66000;
+  localparam logic [31:0] ERROR_VALUE = 32'hDEAD_DEAD;
+
+  localparam logic [7:0] OK = 8'hA0;
+  localparam logic [7:0] DOMAIN = 8'hA1;
+  localparam logic [7:0] ADDRESS = 8'hA3;
+  localparam logic [7:0] READ_ONLY = 8'hA4;
+
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] CONFIG = 16'h0004;
+  localparam logic [15:0] CONTROL = 16'h0008;
+  localparam logic [15:0] STATUS = 16'h000C;
+  localparam logic [15:0] IRQ_STATUS = 16'h0010;
+  localparam logic [15:0] IRQ_ENABLE = 16'h0014;
+  localparam logic [15:0] COUNTERS = 16'h0040;
+
+  logic bus_clk = 0, core_clk = 0;
+  logic bus_rst = 0, core_rst = 0;
+  logic qspi_sck = 0, qspi_cs_n = 1;
+  logic [3:0] qspi_io_in;
+  logic [3:0] qspi_io_out;
+  logic qspi_io_oe;
+  logic irq_n;
+  logic rx_soft_reset, core_soft_reset, engine_soft_reset;
+  logic [5:0] stop_shift;
+  logic core_in_reset = 0, engine_in_reset = 0, rx_in_reset = 0;
+  logic rx_alive = 1, rx_aligned = 1, pll_lock = 1;
+  logic [31:0] counters[12];
+  logic [383:0] core_counters;
+
+  adp_bus #(.NH(NH), .BINS(BINS)) dut (
+    .bus_clk, .bus_rst, .qspi_sck, .qspi_cs_n, .qspi_io_in, .qspi_io_out, .qspi_io_oe, .irq_n,
+    .rx_soft_reset, .core_soft_reset, .engine_soft_reset, .stop_shift,
+    .core_in_reset, .engine_in_reset, .rx_in_reset, .rx_alive, .rx_aligned, .pll_lock,
+    .core_clk, .core_rst, .core_counters
+  );
+
+  always #(BUS_HALF) bus_clk = ~bus_clk;
+  always #(CORE_HALF) core_clk = ~core_clk;
+
+  for (genvar i = 0; i < 12; i++) begin : gen_counters
+    assign core_counters[32 * i +: 32] = counters[i];
+  end
+
+  bit flip_expected = $test$plusargs("flip_expected");
+
+  // pins, with pull-ups where nobody drives
+
+  logic host_oe = 0;
+  logic [3:0] host_io = '0;
+
+  assign qspi_io_in = host_oe ? host_io : qspi_io_oe ? qspi_io_out : 4'hF;
+
+  always @(posedge bus_clk)
+    if (host_oe && qspi_io_oe) fail_check("host and slave drive qspi_io together");
+
+  // host, one 20-cycle transaction in spi mode 0
+
+  int transfers = 0;
+
+  task automatic transfer(bit write, logic [15:0] address, logic [31:0] data, output logic [7:0] status,
+                          output logic [31:0] value);
+    logic [3:0] nibbles[20];
+    logic [3:0] seen[20];
+    logic [7:0] command = write ? 8'h02 : 8'h0B;
+    int host_cycles = write ? 14 : 6;
+
+    nibbles[0] = command[7:4];
+    nibbles[1] = command[3:0];
+    for (int i = 0; i < 4; i++) nibbles[2 + i] = address[15 - 4 * i -: 4];
+    for (int i = 0; i < 8; i++) nibbles[6 + i] = write ? data[31 - 4 * i -: 4] : 4'h0;
+
+    qspi_cs_n = 0;
+    host_oe = 1;
+    host_io = nibbles[0];
+    #(SCK_HALF);
+    for (int c = 0; c < 20; c++) begin
+      seen[c] = qspi_io_in;
+      qspi_sck = 1;
+      #(SCK_HALF);
+      qspi_sck = 0;
+      if (c + 1 < host_cycles) host_io = nibbles[c + 1];
+      else host_oe = 0;
+      #(SCK_HALF);
+    end
+    qspi_cs_n = 1;
+    #(120000);
+    transfers++;
+
+    if (write) begin
+      status = {seen[18], seen[19]};
+      value = '0;
+    end else begin
+      status = {seen[10], seen[11]};
+      value = {seen[12], seen[13], seen[14], seen[15], seen[16], seen[17], seen[18], seen[19]};
+    end
+  endtask
+
+  task automatic read_check(logic [15:0] address, logic [7:0] status, logic [31:0] value, string what);
+    logic [7:0] got_status;
+    logic [31:0] got;
+    transfer(0, address, '0, got_status, got);
+    if (flip_expected && transfers == 1) value[0] = ~value[0];
+    check(got_status == status && got == value, $sformatf("%s: read %h gave status %h value %h, expected %h %h",
+                                                           what, address, got_status, got, status, value));
+  endtask
+
+  task automatic write_check(logic [15:0] address, logic [31:0] data, logic [7:0] status, string what);
+    logic [7:0] got_status;
+    logic [31:0] got;
+    transfer(1, address, data, got_status, got);
+    check(got_status == status, $sformatf("%s: write %h to %h gave status %h, expected %h", what, data, address,
+                                          got_status, status));
+  endtask
+
+  task automatic bus_cycles(int n);
+    repeat (n) @(posedge bus_clk);
+  endtask
+
+  // counters move in core_clk
+
+  bit counting = 0;
+
+  always @(posedge core_clk) if (counting) counters[0] <= counters[0] + 1;
+
+  task automatic core_reset_alone();
+    logic [7:0] status;
+    logic [31:0] value;
+
+    // reads while the core domain is in reset answer at once
+    @(posedge core_clk);
+    core_rst <= 1;
+    core_in_reset <= 1;
+    bus_cycles(4);
+    read_check(STATUS, OK, 32'h0000_003A, "status in core reset");
+    for (int i = 0; i < 12; i += 5)
+      read_check(COUNTERS + 16'(4 * i), DOMAIN, ERROR_VALUE, $sformatf("counter %0d in core reset", i));
+
+    // the read is issued on the rising edge of cycle 5, timed to the cycle the reset ends
+    fork
+      transfer(0, COUNTERS + 16'd12, '0, status, value);
+      begin
+        #(SCK_HALF + 5 * 2 * SCK_HALF);
+        @(posedge bus_clk);
+        core_rst <= 0;
+        core_in_reset <= 0;
+      end
+    join
+    check((status == DOMAIN && value == ERROR_VALUE) || (status == OK && value == counters[3]),
+          $sformatf("read in the first cycle after core reset gave status %h value %h", status, value));
+    read_check(COUNTERS + 16'd12, OK, counters[3], "counter 3 after core reset");
+  endtask
+
+  task automatic run_plan();
+    logic [7:0] status;
+    logic [31:0] value;
+    logic [31:0] low_value, high_value;
+    logic [31:0] config_word = {8'd1, 6'd0, BINS == 52, NH == 8, 8'(BINS), 8'(NH)};
+
+    foreach (counters[i]) counters[i] = 32'h1000_0000 * (i % 16) + 32'(i * 1111);
+
+    #1 bus_rst = 1;
+    core_rst = 1;
+    bus_cycles(8);
+    bus_rst <= 0;
+    core_rst <= 0;
+    bus_cycles(8);
+
+    // identification, configuration and reset values
+    read_check(ID, OK, 32'h4144_5058, "identification");
+    read_check(CONFIG, OK, config_word, "configuration");
+    read_check(CONTROL, OK, 32'h0000_1000, "control after reset");
+    check(!rx_soft_reset && !core_soft_reset && !engine_soft_reset && stop_shift == 6'd16,
+          "soft resets or stop_shift wrong after bus reset");
+    read_check(STATUS, OK, 32'h0000_0038, "status");
+    read_check(IRQ_ENABLE, OK, 32'h0, "irq enable after reset");
+    read_check(16'h0018, ADDRESS, ERROR_VALUE, "unmapped address");
+    read_check(16'h0070, ADDRESS, ERROR_VALUE, "address past the counters");
+    write_check(ID, 32'h1234_5678, READ_ONLY, "write to identification");
+    read_check(ID, OK, 32'h4144_5058, "identification after a refused write");
+
+    // every counter once, then one that moves during the read
+    for (int i = 0; i < 12; i++)
+      read_check(COUNTERS + 16'(4 * i), OK, counters[i], $sformatf("counter %0d", i));
+    counting = 1;
+    low_value = counters[0];
+    transfer(0, COUNTERS, '0, status, value);
+    high_value = counters[0];
+    counting = 0;
+    check(status == OK && value >= low_value && value <= high_value,
+          $sformatf("moving counter read %h status %h, expected within %h .. %h", value, status, low_value,
+                    high_value));
+
+    // soft reset bits and stop_shift
+    write_check(CONTROL, 32'h0000_1407, OK, "set every soft reset");
+    bus_cycles(2);
+    check(rx_soft_reset && core_soft_reset && engine_soft_reset && stop_shift == 6'd20,
+          $sformatf("control outputs %b%b%b stop_shift %0d after setting", rx_soft_reset, core_soft_reset,
+                    engine_soft_reset, stop_shift));
+    read_check(CONTROL, OK, 32'h0000_1407, "control read back");
+    for (int b = 0; b < 3; b++) begin
+      write_check(CONTROL, 32'h0000_1000 | (32'h1 << b), OK, $sformatf("soft reset bit %0d alone", b));
+      bus_cycles(2);
+      check({engine_soft_reset, core_soft_reset, rx_soft_reset} == 3'(1 << b) && stop_shift == 6'd16,
+            $sformatf("soft reset bit %0d alone gave %b%b%b", b, engine_soft_reset, core_soft_reset,
+                      rx_soft_reset));
+    end
+    write_check(CONTROL, 32'h0000_1000, OK, "clear soft resets");
+    bus_cycles(2);
+    check(!rx_soft_reset && !core_soft_reset && !engine_soft_reset, "soft resets still set after clearing");
+
+    // clock stop interrupt, raised and cleared
+    write_check(IRQ_ENABLE, 32'h2, OK, "enable clock stop interrupt");
+    write_check(IRQ_STATUS, 32'hF, OK, "clear interrupts");
+    check(irq_n, "irq_n low with only a cleared interrupt enabled");
+    rx_alive = 0;
+    bus_cycles(6);
+    check(!irq_n, "irq_n high after the sender's clock stopped");
+    transfer(0, IRQ_STATUS, '0, status, value);
+    check(status == OK && value[1], $sformatf("irq status %h status %h, expected bit 1", value, status));
+    rx_alive = 1;
+    write_check(IRQ_STATUS, 32'h2, OK, "clear clock stop");
+    bus_cycles(2);
+    check(irq_n, "irq_n low after clearing the clock stop");
+    write_check(IRQ_ENABLE, 32'h0, OK, "disable interrupts");
+
+    // core reset alone
+    core_reset_alone();
+
+    // bus reset in mid-transaction, then a transaction in the first cycle high_value release
+    write_check(CONTROL, 32'h0000_1002, OK, "core soft reset before bus reset");
+    fork
+      transfer(0, ID, '0, status, value);
+      begin
+        #(SCK_HALF + 8 * 2 * SCK_HALF);
+        @(posedge bus_clk);
+        bus_rst <= 1;
+      end
+    join
+    check(status == 8'hFF && value == 32'hFFFF_FFFF,
+          $sformatf("transaction cut by bus reset was driven, status %h value %h", status, value));
+    bus_cycles(2);
+    check(!qspi_io_oe && !core_soft_reset, "slave drives or core soft reset held during bus reset");
+    @(posedge bus_clk);
+    bus_rst <= 0;
+    @(posedge bus_clk);
+    read_check(CONTROL, OK, 32'h0000_1000, "control in the first transaction after bus reset");
+    read_check(ID, OK, 32'h4144_5058, "identification after bus reset");
+
+    $display("tb: %0d transactions", transfers);
+    finish_bench();
+  endtask
+
+  initial run_plan();
+
+  initial begin
+    #(64'd20_000_000_000);
+    fail_check("bench timeout");
+    finish_bench();
+  end
+
+endmodule
