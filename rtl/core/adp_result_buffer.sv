@@ -24,6 +24,9 @@ module adp_result_buffer #(
   logic [CW-1:0] open_words;
   logic [CW-1:0] committed;
   logic          write;
+  logic          stage_valid;
+  logic [1:0]    stage_kind;
+  logic [63:0]   stage_data;
   logic          issue;
   logic          reading;
   logic          in_flight;
@@ -36,6 +39,22 @@ module adp_result_buffer #(
   assign write_ready = (used != CW'(DEPTH));
   assign write = write_valid && write_ready;
   assign pop = tx_valid && tx_ready;
+
+  // accepted words are registered before the ram, because the ramp table
+  // output has no register of its own; space is taken at acceptance
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      stage_kind <= write_kind;
+      stage_data <= write_data;
+    end
+  end
 
   // keep at most two words held or in flight, so the ram needs no stall;
   // the bank registers are there for timing and lower the read rate to two
@@ -58,8 +77,8 @@ module adp_result_buffer #(
     logic [65:0] word_held;
 
     always_ff @(posedge clk) begin
-      if (write && write_address[AW-1:9] == (AW-9)'(b))
-        storage[write_address[8:0]] <= {write_kind, write_data};
+      if (stage_valid && write_address[AW-1:9] == (AW-9)'(b))
+        storage[write_address[8:0]] <= {stage_kind, stage_data};
       if (read_address[AW-1:9] != (AW-9)'(b))
         word <= '0;
       else
@@ -81,7 +100,7 @@ module adp_result_buffer #(
       open_words <= '0;
       committed <= '0;
     end else begin
-      if (write)
+      if (stage_valid)
         write_address <= (write_address == AW'(DEPTH - 1)) ? '0 : write_address + 1'b1;
       if (issue)
         read_address <= (read_address == AW'(DEPTH - 1)) ? '0 : read_address + 1'b1;
@@ -89,11 +108,11 @@ module adp_result_buffer #(
       used <= used + CW'(write) - CW'(issue);
 
       // a result becomes readable only once its last word is stored
-      if (write && write_kind == KIND_LAST) begin
+      if (stage_valid && stage_kind == KIND_LAST) begin
         open_words <= '0;
         committed <= committed + open_words + 1'b1 - CW'(issue);
       end else begin
-        if (write)
+        if (stage_valid)
           open_words <= open_words + 1'b1;
         committed <= committed - CW'(issue);
       end
