@@ -162,9 +162,10 @@ The register bus requests snapshots back to back while the core domain is out
 of reset and the PLL is locked. Each request is a four-phase handshake. The
 core side captures all twelve counters on one core_clk edge and raises its
 acknowledge, and bus_clk copies the word it needs in the cycle where the
-synchronized acknowledge is first seen. A round trip takes about ten bus_clk
-cycles. A counter read is answered from the first snapshot requested after
-the read was issued, so the value is never older than the read.
+synchronized acknowledge is first seen. A full handshake takes about eight
+bus_clk cycles. A counter read is answered from the first snapshot requested
+after the read was issued, so the value is never older than the read, and the
+answer comes within about two handshakes.
 
 On every capture the core side compares each error counter with its value in
 the previous snapshot. A change to a nonzero value sets ``error count`` in
