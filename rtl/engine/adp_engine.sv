@@ -133,7 +133,10 @@ module adp_engine #(
   logic                 settled;
   logic                 decide;
 
-  // current pick
+  // best position of the pass and the current pick
+  power_t        best_power;
+  logic [AB-1:0] best_address;
+  value_t        best_cell [4];
   logic [AB-1:0] pick_address;
   value_t        pick_cell [4];
   logic [BHB-1:0] pick_bh;
@@ -351,9 +354,6 @@ module adp_engine #(
   logic [AB-1:0] runner_address;
   value_t        runner_cell [4];
   logic          runner_wins;
-  power_t        best_power;
-  logic [AB-1:0] best_address;
-  value_t        best_cell [4];
   logic          odd_wins;
   logic          candidate_wins;
 
