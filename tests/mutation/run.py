@@ -1,10 +1,10 @@
-import csv, difflib, re, shlex, shutil, subprocess, sys
+import csv, difflib, os, re, shlex, shutil, signal, subprocess, sys
 from pathlib import Path
 
 from draw import is_design, kind, mutate, normal, read_table, root, table_path
 
 work = root / 'build' / 'mutation'
-time_limit = 300
+time_limit = int(os.environ.get('MUTATION_TIME_LIMIT', 300))
 
 
 def copy_tree(files, dest):
@@ -18,16 +18,22 @@ def copy_tree(files, dest):
 def run_check(command, where):
     log = where / ('check-' + re.sub(r'\W+', '-', command).strip('-') + '.log')
     try:
-        done = subprocess.run(shlex.split(command), cwd=where, capture_output=True, text=True, timeout=time_limit)
-    except subprocess.TimeoutExpired:
-        log.write_text(f'timed out after {time_limit} s\n')
-        return 'timeout', ''
+        process = subprocess.Popen(shlex.split(command), cwd=where, stdout=subprocess.PIPE,
+                                   stderr=subprocess.STDOUT, text=True, start_new_session=True)
     except OSError as error:
         log.write_text(f'{error}\n')
         return 'error', str(error)
-    output = done.stdout + done.stderr
+
+    # the benches leave compilers behind unless the whole group is stopped
+    try:
+        output, _ = process.communicate(timeout=time_limit)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
+        log.write_text(f'timed out after {time_limit} s\n')
+        return 'timeout', ''
     log.write_text(output)
-    if done.returncode == 0:
+    if process.returncode == 0:
         return 'passed', output
     if 'tb: FAIL build of' in output:
         return 'no build', output
