@@ -219,6 +219,7 @@ module adp_tb_link #(
   int rx_words = 0;
   bit stop_seen = 0;
   bit rx_flipped = 0;
+  bit stop_allowed = 0;
 
   function automatic void expect_rx(logic [2:0] kind, logic [63:0] data, logic [63:0] mask, bit cut,
                                     string what);
@@ -248,7 +249,9 @@ module adp_tb_link #(
       if (rx_kind == KIND_STOP)
         while (rx_expected.size() > 0 && rx_expected[0].cut) void'(rx_expected.pop_front());
 
-      if (rx_expected.size() == 0) begin
+      if (rx_expected.size() == 0 && rx_kind == KIND_STOP && stop_allowed) begin
+        stop_allowed <= 0;
+      end else if (rx_expected.size() == 0) begin
         fail_check($sformatf("unexpected receive word kind %0d data %h", rx_kind, rx_data));
       end else begin
         automatic rx_expect_t e = rx_expected.pop_front();
@@ -340,6 +343,33 @@ module adp_tb_link #(
     good_frame(4, "after sync in the payload");
   endtask
 
+  // ingress reset in mid-payload while the sender goes on, the rest of the frame must vanish
+  task automatic ingress_reset();
+    words_t frame = reports[0];
+    int cut = $urandom_range(frame.size() / 4, frame.size() * 3 / 4);
+    longint start;
+
+    wait_sent();
+    wait_rx_done(50, "before the ingress reset");
+    expect_rx(KIND_SYNC, '0, '0, 1, "ingress reset");
+    expect_rx(KIND_HDR_OK, frame[1], '1, 1, "ingress reset");
+    for (int i = 2; i < frame.size(); i++)
+      expect_rx(KIND_DATA, frame[i], '1, 1, $sformatf("ingress reset word %0d", i));
+    expect_rx(KIND_STOP, '0, '0, 0, "ingress reset");
+    send_words(frame);
+    send_idle(40);
+    while (send_queue.size() > frame.size() - cut + 40) @(posedge core_clk);
+    @(negedge core_clk);
+    rx_reset_request = 1;
+    start = cycle;
+    while (!rx_in_reset && cycle - start < 64) @(posedge core_clk);
+    check(rx_in_reset, "rx_in_reset low 64 core cycles after the reset request");
+    repeat (30) @(posedge core_clk);
+    @(negedge core_clk);
+    rx_reset_request = 0;
+    good_frame(1, "after the ingress reset");
+  endtask
+
   // clock stop in mid-payload, relock and a good frame
 
   realtime relock_time;
@@ -392,6 +422,7 @@ module adp_tb_link #(
   // transmit side, frames fed as the core sends them
 
   words_t tx_expected[$];
+  bit tx_may_cut[$];
   string tx_names[$];
   int tx_frames = 0;
 
@@ -405,15 +436,18 @@ module adp_tb_link #(
 
   // inputs change on the falling edge, so the rising edge sees them settled
   bit tx_moved = 0;
+  bit tx_now = 0;
 
   always @(posedge core_clk) tx_moved <= tx_valid && tx_ready;
 
-  task automatic send_result(words_t frame, string what, int gap);
+  task automatic send_result(words_t frame, string what, int gap, bit may_cut = 0);
     int last = frame.size() - 2;
     tx_expected.push_back(frame);
+    tx_may_cut.push_back(may_cut);
     tx_names.push_back(what);
-    @(negedge core_clk);
-    for (int i = 1; i <= last; i++) begin
+    if (!tx_now) @(negedge core_clk);
+    tx_now = 0;
+    for (int i = 1; i <= last && !core_rst; i++) begin
       while (gap > 0 && $urandom_range(99) < gap) begin
         tx_valid = 0;
         @(negedge core_clk);
@@ -421,7 +455,7 @@ module adp_tb_link #(
       tx_valid = 1;
       tx_kind = i == 1 ? 2'd0 : i == last ? 2'd2 : 2'd1;
       tx_data = i == 1 ? {frame[1][63:16], 16'h0} : frame[i];
-      do @(negedge core_clk); while (!tx_moved);
+      do @(negedge core_clk); while (!tx_moved && !core_rst);
     end
     tx_valid = 0;
   endtask
@@ -488,6 +522,13 @@ module adp_tb_link #(
         frame_word = -1;
         idle_run = 1;
       end
+    end else if (word == IDLE && tx_may_cut[0]) begin
+      $display("tb: %s cut after %0d words on the pins", tx_names[0], frame_word);
+      void'(tx_expected.pop_front());
+      void'(tx_may_cut.pop_front());
+      void'(tx_names.pop_front());
+      frame_word = -1;
+      idle_run = 1;
     end else begin
       automatic logic [63:0] expected = tx_expected[0][frame_word];
       if (flip_expected && tx_frames == 0 && frame_word == 1) expected[0] = ~expected[0];
@@ -496,6 +537,7 @@ module adp_tb_link #(
       frame_word++;
       if (frame_word == tx_expected[0].size()) begin
         void'(tx_expected.pop_front());
+        void'(tx_may_cut.pop_front());
         void'(tx_names.pop_front());
         tx_frames++;
         frame_word = -1;
@@ -512,6 +554,27 @@ module adp_tb_link #(
                            tx_names[0], frame_word));
     end else pass_check();
   endtask
+
+  // transmit frames run beside the receive scenarios
+  bit tx_go = 0, tx_done = 0;
+
+  initial begin
+    wait (tx_go);
+    tx_scenarios();
+    tx_done = 1;
+  end
+
+  // core reset once a result is 20 words out on the pins
+  bit cut_request = 0;
+
+  initial forever begin
+    wait (cut_request);
+    while (frame_word < 20) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst = 1;
+    stop_allowed = 1;
+    cut_request = 0;
+  end
 
   // plan
 
@@ -533,26 +596,40 @@ module adp_tb_link #(
     $display("tb: aligned after %0d core cycles", cycle - start);
     repeat (1300) @(posedge core_clk);
 
-    fork
-      tx_scenarios();
-      begin
-        for (int i = 0; i < 3; i++) begin
-          automatic real ppm = i == 0 ? 0.0 : i == 1 ? 100.0 : -100.0;
-          sender_ppm = ppm;
-          $display("tb: sender clock at %0.0f ppm", ppm);
-          if (i == 0) rx_scenarios();
-          else begin
-            good_frame(i, "paced");
-            send_idle(2600);
-            good_frame(i + 1, "paced");
-            send_idle(2600);
-          end
-          clock_stop(i == 0 ? 5 : 20);
-          wait_sent();
-          wait_rx_done(100, $sformatf("at %0.0f ppm", ppm));
-        end
+    tx_go = 1;
+    for (int i = 0; i < 3; i++) begin
+      automatic real ppm = i == 0 ? 0.0 : i == 1 ? 100.0 : -100.0;
+      sender_ppm = ppm;
+      $display("tb: sender clock at %0.0f ppm", ppm);
+      if (i == 0) begin
+        rx_scenarios();
+        ingress_reset();
+      end else begin
+        good_frame(i, "paced");
+        send_idle(2600);
+        good_frame(i + 1, "paced");
+        send_idle(2600);
       end
-    join
+      clock_stop(i == 0 ? 5 : 20);
+      wait_sent();
+      wait_rx_done(100, $sformatf("at %0.0f ppm", ppm));
+    end
+    wait (tx_done);
+    wait_tx_done(200);
+
+    // core reset with a result half on the pins, then a result in the first cycle after release
+    cut_request = 1;
+    send_result(results[0], {result_names[0], " cut by core reset"}, 0, 1);
+    wait (!cut_request);
+    repeat (10) @(negedge core_clk);
+    check(!tx_ready && !rx_valid, "tx_ready or rx_valid high in core reset");
+    core_rst = 0;
+    tx_now = 1;
+    send_result(results[results.size() - 1], {result_names[results.size() - 1], " after core reset"}, 0);
+    send_idle(40);
+    good_frame(0, "after core reset");
+    wait_sent();
+    wait_rx_done(100, "after core reset");
     wait_tx_done(200);
     check(tx_idle_words > 0, "no idle words decoded on the transmit pins");
     $display("tb: %0d receive words and %0d result frames checked", rx_words, tx_frames);

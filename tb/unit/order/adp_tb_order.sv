@@ -188,10 +188,13 @@ module adp_tb_order #(
     int newest = entries.size() - 1;
     count(status_counter(status));
 
-    // untagged errors join an untagged newest entry that has not been issued, which is certain only
-    // with two entries ahead of it, and in a full queue every error joins the newest entry
+    // untagged errors join an untagged newest entry that has not been issued, which is certain with two
+    // entries or a report still without its list ahead, and in a full queue every error joins the newest
     if (newest >= 0 && !entries[newest].report) begin
-      if (!tag_valid && !entries[newest].tag_valid && newest < 2 && entries.size() < QUEUE) begin
+      bit blocked = newest >= 2;
+      for (int i = 0; i < newest; i++)
+        if (entries[i].report && !report_listed[entries[i].first] && !report_lost[entries[i].first]) blocked = 1;
+      if (!tag_valid && !entries[newest].tag_valid && !blocked && entries.size() < QUEUE) begin
         e.optional_join = 1;
       end else if ((!tag_valid && !entries[newest].tag_valid) || entries.size() >= QUEUE) begin
         bit like = !tag_valid && !entries[newest].tag_valid
@@ -587,8 +590,8 @@ module adp_tb_order #(
     pairs = e.status == NORMAL ? cases[e.case_index].pairs.size() - 1 : e.count;
     check(head[31:28] == 4'(e.status) && head[27] == e.tag_valid && head[26:16] == 11'(pairs)
           && (!e.tag_valid || head[63:48] == e.tag) && head[15:0] == 16'h0,
-          $sformatf("%s: header %h is status %0d tag valid %0d tag %h count %0d, expected status %0d tag valid %0d tag %h count %0d",
-                    what, head, head[31:28], head[27], head[63:48], head[26:16], e.status, e.tag_valid, e.tag, pairs));
+          $sformatf("%s: header %h is status %0d tag valid %0d tag %h count %0d, expected %0d %0d %h %0d", what,
+                    head, head[31:28], head[27], head[63:48], head[26:16], e.status, e.tag_valid, e.tag, pairs));
     if (e.status == NORMAL) begin
       order_case_t c = cases[e.case_index];
       logic [63:0] info = {e.user, 8'(c.shift), e.code, 31'h0, flip_expected && e.case_index == 0};
@@ -928,6 +931,16 @@ module adp_tb_order #(
     add(CRC_BAD, zero_case);
     add(GOOD, single_case);
     add(DRAIN, 1, 400000, "errors behind a waiting report");
+
+    // a junk flood while a report waits, then a tagged error
+    add(LIST_DELAY, 0, 6000);
+    add(GOOD, multipath_case);
+    add(WAIT_LISTED);
+    add(LIST_DELAY, 0, -1);
+    for (int i = 0; i < 70; i++) add(JUNK_RUN);
+    add(CRC_BAD, weak_case);
+    add(GOOD, single_case);
+    add(DRAIN, 1, 400000, "junk flood");
 
     // engine flush with grids started, a list half sent and reports still waiting
     add(PL_GAP, 0, 60);
