@@ -2,6 +2,6 @@
 # prints the synthesizable sources in compile order
 cd "$(dirname "$0")/.."
 ls rtl/adp_tables_pkg.sv rtl/*_pkg.sv 2>/dev/null | sort -u
-ls rtl/shell/*.sv rtl/core/*.sv rtl/bus/*.sv rtl/transform/*.sv rtl/engine/*.sv 2>/dev/null | grep -v '_pkg.sv$' || true
+ls rtl/common/*.sv rtl/shell/*.sv rtl/core/*.sv rtl/bus/*.sv rtl/transform/*.sv rtl/engine/*.sv 2>/dev/null | grep -v '_pkg.sv$' || true
 ls rtl/*/*_pkg.sv 2>/dev/null || true
 echo rtl/adp_top.sv
