@@ -115,7 +115,11 @@ def decode_report(words, nh=None, bins=None):
         return Report(tag, user, size_code, status=STATUS_HEADER, reason="unknown size code")
     report = Report(tag, user, size_code)
 
+    # the receiver decides a size mismatch at the header, ahead of the rest
     sizes = report.sizes
+    if nh is not None and bins is not None and fixed.check_sizes(nh, bins) != sizes:
+        report.status, report.reason = STATUS_SIZE, "size code differs from the image"
+        return report
     length = sizes.elements * sizes.bins // 2
     body = words[2:]
     # an idle word is a legal payload word, so only a sync word cuts a frame
@@ -126,9 +130,6 @@ def decode_report(words, nh=None, bins=None):
         return report
     if frame_crc([header] + body[:length]) << 32 != body[length]:
         report.status, report.reason = STATUS_CRC, "frame crc failed"
-        return report
-    if nh is not None and bins is not None and fixed.check_sizes(nh, bins) != sizes:
-        report.status, report.reason = STATUS_SIZE, "size code differs from the image"
         return report
 
     halves = []

@@ -214,7 +214,7 @@ module adp_tb_order #(
   typedef enum {R_IDLE, R_HEADER, R_PAYLOAD, R_SKIP} receive_t;
   receive_t receive = R_IDLE;
   int open_serial;
-  bit open_accepted, open_tagged, open_size_wrong, open_crc_good;
+  bit open_accepted, open_tagged, open_size_wrong;
   logic [15:0] open_tag, open_user;
   logic [7:0] open_code;
   int open_case;
@@ -237,7 +237,6 @@ module adp_tb_order #(
         open_accepted = unit_halves < 2 && unit_slots < SLOTS && entries.size() + 2 <= QUEUE;
         open_tagged = 0;
         open_case = case_index;
-        open_crc_good = frame_crc_good;
         if (open_accepted) begin
           unit_halves++;
           unit_slots++;
@@ -251,8 +250,8 @@ module adp_tb_order #(
         open_code = data[31:24];
         open_size_wrong = data[31:24] != SIZE_CODE;
 
-        // a wrong size with a good crc ends the same at the header or at the end
-        if (open_accepted && !(open_size_wrong && open_crc_good)) receive = R_PAYLOAD;
+        // a wrong size is decided at the header, whatever the crc
+        if (open_accepted && !open_size_wrong) receive = R_PAYLOAD;
         else begin
           close_frame(open_accepted ? SIZE_ERROR : REFUSED);
           receive = R_SKIP;
@@ -262,7 +261,6 @@ module adp_tb_order #(
       KIND_EOF: begin
         if (receive == R_SKIP) receive = R_IDLE;
         else if (!data[0]) close_frame(CRC_ERROR);
-        else if (open_size_wrong) close_frame(SIZE_ERROR);
         else begin
           entries.push_back('{first: open_serial, count: 1, status: NORMAL, tag_valid: 1, tag: open_tag,
                               user: open_user, code: open_code, known: 1, optional_join: 0, report: 1,
@@ -289,7 +287,6 @@ module adp_tb_order #(
 
   int rx_gap = 0;
   bit rx_now = 0;
-  bit frame_crc_good = 1;
   logic [15:0] next_tag = 16'hFFC0;
 
   typedef struct {
@@ -821,7 +818,6 @@ module adp_tb_order #(
             words = '{'{KIND_STOP, '0, -1}};
           end else begin
             frame_words(steps[0].kind, steps[0].case_index, words);
-            frame_crc_good = !(steps[0].kind inside {CRC_BAD, SIZE_WRONG_CRC_BAD});
             if (steps[0].kind == REFUSE) begin
               if (unit_halves < 2 && unit_slots < SLOTS) fail_check("bench: refusal step found resources free");
             end else if (!rx_now) begin
