@@ -139,7 +139,7 @@ module adp_delay_transform #(
 
   logic alive, active;
   logic [3:0] slot_tag;
-  logic start;
+  logic start, starting;
 
   // report handoff
   assign rep_ready = alive && !active && ct_free;
@@ -151,10 +151,12 @@ module adp_delay_transform #(
     if (rst) begin
       alive <= 1'b0;
       active <= 1'b0;
+      starting <= 1'b0;
       rb_buffer <= 1'b0;
       slot_tag <= '0;
     end else begin
       alive <= 1'b1;
+      starting <= start;
       if (start) begin
         active <= 1'b1;
         rb_buffer <= rep_buffer;
@@ -221,7 +223,7 @@ module adp_delay_transform #(
       rb_release <= 1'b0;
 
       // loader
-      if (start) begin
+      if (starting) begin
         load_run <= 1'b1;
         load_phase <= 1'b0;
         load_bank <= 1'b0;
@@ -287,7 +289,7 @@ module adp_delay_transform #(
       phase_start <= PHASE_FIRST;
       phase_step <= STEP_FIRST;
       phase_back <= BACK_FIRST;
-    end else if (start) begin
+    end else if (starting) begin
       compute_bank <= 1'b0;
       compute_group <= '0;
       compute_pair <= '0;
