@@ -99,33 +99,40 @@ module adp_order #(
 
   assign datapath_reset = rst | board_rst;
 
-  logic        word_valid;
-  logic [2:0]  word_kind;
-  logic [63:0] word_data;
-
-  always_ff @(posedge clk or posedge datapath_reset)
-    if (datapath_reset) word_valid <= 1'b0;
-    else word_valid <= rx_valid;
-
-  always_ff @(posedge clk) begin
-    word_kind <= rx_kind;
-    word_data <= rx_data;
-  end
-
-  // receive stream decode
-  logic        rx_take;
+  // receive word, decoded as it is registered
+  // rst clears the flags directly and needs no later gate, so a word in the first cycle after the
+  // reset is kept
   logic        rx_sync, rx_header_ok, rx_header_bad, rx_payload, rx_end, rx_junk, rx_stop;
+  logic [63:0] word_data;
+  logic        header_size_known, header_size_match;
   logic [15:0] header_tag, header_user;
   logic [7:0]  header_size_code;
 
-  assign rx_take = word_valid && !core_in_reset;
-  assign rx_sync = rx_take && word_kind == KIND_SYNC;
-  assign rx_header_ok = rx_take && word_kind == KIND_HDR_OK;
-  assign rx_header_bad = rx_take && word_kind == KIND_HDR_BAD;
-  assign rx_payload = rx_take && word_kind == KIND_DATA;
-  assign rx_end = rx_take && word_kind == KIND_EOF;
-  assign rx_junk = rx_take && word_kind == KIND_JUNK;
-  assign rx_stop = rx_take && word_kind == KIND_STOP;
+  always_ff @(posedge clk or posedge datapath_reset)
+    if (datapath_reset) begin
+      rx_sync <= 1'b0;
+      rx_header_ok <= 1'b0;
+      rx_header_bad <= 1'b0;
+      rx_payload <= 1'b0;
+      rx_end <= 1'b0;
+      rx_junk <= 1'b0;
+      rx_stop <= 1'b0;
+    end else begin
+      rx_sync <= rx_valid && rx_kind == KIND_SYNC;
+      rx_header_ok <= rx_valid && rx_kind == KIND_HDR_OK;
+      rx_header_bad <= rx_valid && rx_kind == KIND_HDR_BAD;
+      rx_payload <= rx_valid && rx_kind == KIND_DATA;
+      rx_end <= rx_valid && rx_kind == KIND_EOF;
+      rx_junk <= rx_valid && rx_kind == KIND_JUNK;
+      rx_stop <= rx_valid && rx_kind == KIND_STOP;
+    end
+
+  always_ff @(posedge clk) begin
+    word_data <= rx_data;
+    header_size_known <= rx_data[31:24] <= 8'd3;
+    header_size_match <= rx_data[31:24] == IMAGE_SIZE_CODE;
+  end
+
   assign header_tag = word_data[63:48];
   assign header_user = word_data[47:32];
   assign header_size_code = word_data[31:24];
@@ -174,10 +181,10 @@ module adp_order #(
             close_status = STATUS_REFUSED;
             close_tag_valid = 1'b1;
             close_from_header = 1'b1;
-          end else if (header_size_code > 8'd3) begin
+          end else if (!header_size_known) begin
             close = 1'b1;
             close_status = STATUS_HEADER;
-          end else if (header_size_code != IMAGE_SIZE_CODE) begin
+          end else if (!header_size_match) begin
             close = 1'b1;
             close_status = STATUS_SIZE;
             close_tag_valid = 1'b1;
@@ -221,26 +228,36 @@ module adp_order #(
   end
 
   // buffer and slot allocation
-  slot_state_t slot_state [SLOTS];
-  logic [1:0]  buffer_busy;
-  logic        slot_found;
-  logic [3:0]  free_slot;
-  logic        free_buffer;
-  logic [6:0]  queue_used;
-  logic        accept, release_frame, report_done;
+  // slot and buffer changes are registered and land a cycle late, so the free view below adds
+  // the changes in flight and finds the same slot and half as the state they lead to
+  slot_state_t      slot_state [SLOTS];
+  logic [SLOTS-1:0] slot_free, slot_allocated, slot_released, slot_retired;
+  logic [SLOTS-1:0] free_now, lowest_free, frame_slot_onehot;
+  logic [1:0]       buffer_busy, buffer_free;
+  logic             release_pending, release_buffer;
+  logic             slot_found;
+  logic             free_buffer;
+  logic [6:0]       queue_used;
+  logic             accept, release_frame, report_done;
 
-  always_comb begin
-    slot_found = 1'b0;
-    free_slot = '0;
-    for (int s = SLOTS - 1; s >= 0; s--)
-      if (slot_state[s] == SLOT_FREE) begin
-        slot_found = 1'b1;
-        free_slot = 4'(s);
-      end
+  function automatic logic [3:0] slot_number(logic [SLOTS-1:0] onehot);
+    logic [3:0] number = '0;
+    for (int s = 0; s < SLOTS; s++)
+      if (onehot[s]) number = number | 4'(s);
+    return number;
+  endfunction
+
+  assign free_now = (slot_free & ~slot_allocated) | slot_released | slot_retired;
+  assign lowest_free = free_now & (~free_now + 16'd1);
+  assign slot_found = |free_now;
+  assign frame_slot = slot_number(frame_slot_onehot);
+
+  for (genvar b = 0; b < 2; b++) begin : gen_buffer_free
+    assign buffer_free[b] = !buffer_busy[b] || (release_pending && release_buffer == 1'(b));
   end
 
-  assign free_buffer = buffer_busy[0];
-  assign accept = rx_sync && slot_found && !(&buffer_busy) && queue_used <= 7'(QUEUE_ROOM);
+  assign free_buffer = !buffer_free[0];
+  assign accept = rx_sync && slot_found && (|buffer_free) && queue_used <= 7'(QUEUE_ROOM);
   assign release_frame = close && !close_report && frame_owned;
   assign report_done = close && close_report;
 
@@ -257,7 +274,7 @@ module adp_order #(
       frame_size_code <= '0;
       frame_owned <= 1'b0;
       frame_buffer <= 1'b0;
-      frame_slot <= '0;
+      frame_slot_onehot <= '0;
       frame_words <= '0;
       frame_complete <= 1'b0;
       next_sequence <= '0;
@@ -286,7 +303,7 @@ module adp_order #(
         frame_sequence <= next_sequence;
         frame_owned <= accept;
         frame_buffer <= free_buffer;
-        frame_slot <= free_slot;
+        frame_slot_onehot <= lowest_free;
         next_sequence <= next_sequence + 16'd1;
       end
 
@@ -349,6 +366,8 @@ module adp_order #(
   );
 
   // report offers, at most one per buffer half
+  logic       done_pending, done_buffer;
+  logic [3:0] done_slot;
   logic [1:0] offer_count;
   logic [1:0] offer_buffer;
   logic [3:0] offer_slot [2];
@@ -362,37 +381,67 @@ module adp_order #(
 
   always_ff @(posedge clk or posedge datapath_reset)
     if (datapath_reset) begin
+      done_pending <= 1'b0;
+      done_buffer <= 1'b0;
+      done_slot <= '0;
       offer_count <= '0;
       offer_buffer <= '0;
       offer_slot[0] <= '0;
       offer_slot[1] <= '0;
     end else begin
+      done_pending <= report_done;
+      done_buffer <= frame_buffer;
+      done_slot <= frame_slot;
       if (offer_take) begin
         offer_buffer[0] <= offer_buffer[1];
         offer_slot[0] <= offer_slot[1];
       end
-      if (report_done) begin
-        offer_buffer[offer_index] <= frame_buffer;
-        offer_slot[offer_index] <= frame_slot;
+      if (done_pending) begin
+        offer_buffer[offer_index] <= done_buffer;
+        offer_slot[offer_index] <= done_slot;
       end
-      offer_count <= offer_count + {1'b0, report_done} - {1'b0, offer_take};
+      offer_count <= offer_count + {1'b0, done_pending} - {1'b0, offer_take};
     end
 
-  // pair lists
-  logic        pl_alive, pl_take;
-  logic        list_active, list_store;
-  logic [3:0]  list_slot;
-  logic [4:0]  list_pairs, list_pairs_next;
-  logic [4:0]  list_exponent;
-  logic        list_write, list_finish;
-  logic [3:0]  finish_slot;
-  logic [4:0]  finish_pairs, finish_exponent;
-  logic        first_store;
+  // pair lists, registered once as they arrive
+  logic             pl_alive, pl_take;
+  logic             list_valid, list_first, list_last;
+  logic [63:0]      list_data;
+  logic [SLOTS-1:0] list_target, slot_waiting;
+  logic             list_active, list_store;
+  logic [3:0]       list_slot;
+  logic [4:0]       list_pairs, list_pairs_next;
+  logic [4:0]       list_exponent;
+  logic             list_write, list_finish;
+  logic [3:0]       finish_slot;
+  logic [4:0]       finish_pairs, finish_exponent;
+  logic             first_store;
 
   assign pl_ready = pl_alive && !engine_flush;
   assign pl_take = pl_valid && pl_ready;
-  assign first_store = slot_state[pl_data[3:0]] == SLOT_WAITING;
-  assign list_write = pl_take && !pl_first && list_active && list_store && !list_pairs[4];
+
+  always_ff @(posedge clk or posedge datapath_reset)
+    if (datapath_reset) begin
+      list_valid <= 1'b0;
+      list_first <= 1'b0;
+      list_last <= 1'b0;
+    end else begin
+      list_valid <= pl_take;
+      list_first <= pl_first;
+      list_last <= pl_last;
+    end
+
+  always_ff @(posedge clk) begin
+    list_data <= pl_data;
+    for (int s = 0; s < SLOTS; s++) list_target[s] <= pl_data[3:0] == 4'(s);
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : gen_slot_waiting
+    assign slot_waiting[s] = slot_state[s] == SLOT_WAITING;
+  end
+
+  assign first_store = |(slot_waiting & list_target);
+  assign list_write = list_valid && !list_first && list_active && list_store && !list_pairs[4];
   assign list_pairs_next = list_pairs + {4'd0, list_write};
 
   // a list for a slot that is not waiting is drained and dropped
@@ -401,12 +450,12 @@ module adp_order #(
     finish_slot = list_slot;
     finish_pairs = list_pairs_next;
     finish_exponent = list_exponent;
-    if (pl_take && pl_first && pl_last) begin
+    if (list_valid && list_first && list_last) begin
       list_finish = first_store;
-      finish_slot = pl_data[3:0];
+      finish_slot = list_data[3:0];
       finish_pairs = '0;
-      finish_exponent = pl_data[13:9];
-    end else if (pl_take && !pl_first && pl_last && list_active) begin
+      finish_exponent = list_data[13:9];
+    end else if (list_valid && !list_first && list_last && list_active) begin
       list_finish = list_store;
     end
   end
@@ -423,24 +472,26 @@ module adp_order #(
       pl_alive <= 1'b1;
       if (engine_flush) begin
         list_active <= 1'b0;
-      end else if (pl_take && pl_first) begin
-        list_active <= !pl_last;
+      end else if (list_valid && list_first) begin
+        list_active <= !list_last;
         list_store <= first_store;
-        list_slot <= pl_data[3:0];
+        list_slot <= list_data[3:0];
         list_pairs <= '0;
-        list_exponent <= pl_data[13:9];
-      end else if (pl_take && list_active) begin
+        list_exponent <= list_data[13:9];
+      end else if (list_valid && list_active) begin
         list_pairs <= list_pairs_next;
-        if (pl_last) list_active <= 1'b0;
+        if (list_last) list_active <= 1'b0;
       end
     end
 
   // result jobs
   logic        job_take, job_load;
-  logic        job_normal, job_free, job_counts_lost, job_wait;
+  logic        job_normal, job_free, job_counts_lost;
+  logic [1:0]  job_wait;
   logic [3:0]  job_slot;
-  logic [4:0]  job_pairs, job_index;
-  logic [63:0] reorder_word;
+  logic [4:0]  job_pairs, job_index, job_exponent;
+  logic [63:0] reorder_read, reorder_word;
+  (* no_rw_check *)
   logic [63:0] reorder [SLOTS * 16];
 
   logic        head_ready, head_normal, head_free, head_counts_lost;
@@ -449,9 +500,22 @@ module adp_order #(
   logic [4:0]  slot_pairs [SLOTS];
   logic [4:0]  slot_exponent [SLOTS];
 
+  // the table output is registered once in the fabric, because the block ram takes most of the
+  // cycle to drive it
   always_ff @(posedge clk) begin
-    if (list_write) reorder[{list_slot, list_pairs[3:0]}] <= pl_data;
-    reorder_word <= reorder[{job_slot, job_index[3:0]}];
+    if (list_write) reorder[{list_slot, list_pairs[3:0]}] <= list_data;
+    reorder_read <= reorder[{job_slot, job_index[3:0]}];
+    reorder_word <= reorder_read;
+  end
+
+  // slot of the head entry, registered once before the head decision
+  slot_state_t head_slot_state;
+  logic [4:0]  head_slot_pairs, head_slot_exponent;
+
+  always_ff @(posedge clk) begin
+    head_slot_state <= slot_state[head_slot];
+    head_slot_pairs <= slot_pairs[head_slot];
+    head_slot_exponent <= slot_exponent[head_slot];
   end
 
   // what the head entry yields
@@ -466,15 +530,15 @@ module adp_order #(
     if (head_valid) begin
       if (!head_report) begin
         head_ready = 1'b1;
-      end else if (!head_lost && slot_state[head_slot] == SLOT_LISTED) begin
+      end else if (!head_lost && head_slot_state == SLOT_LISTED) begin
         head_ready = 1'b1;
         head_normal = 1'b1;
         head_free = 1'b1;
         head_result_status = STATUS_NORMAL;
-        head_result_count = {6'd0, slot_pairs[head_slot]};
-      end else if (head_lost || slot_state[head_slot] != SLOT_WAITING) begin
+        head_result_count = {6'd0, head_slot_pairs};
+      end else if (head_lost || head_slot_state != SLOT_WAITING) begin
         head_ready = 1'b1;
-        head_free = !head_lost && slot_state[head_slot] == SLOT_LOST;
+        head_free = !head_lost && head_slot_state == SLOT_LOST;
         head_counts_lost = 1'b1;
         head_result_status = STATUS_LOST;
         head_result_count = 11'd1;
@@ -483,15 +547,15 @@ module adp_order #(
   end
 
   // head view, registered for timing
-  // the view trails the queue pointers by three cycles, so it is used only once three cycles have
+  // the view trails the queue pointers by four cycles, so it is used only once four cycles have
   // passed since the head last changed. a slot that turns listed or lost is seen late, which only delays.
-  logic [1:0]  view_age;
+  logic [2:0]  view_age;
   logic        view_ready, view_normal, view_free, view_counts_lost;
   logic [63:0] view_header;
   logic [15:0] view_user;
   logic [7:0]  view_size_code;
   logic [3:0]  view_slot;
-  logic [4:0]  view_pairs;
+  logic [4:0]  view_pairs, view_exponent;
 
   assign job_take = job_valid && job_ready;
   assign job_load = !job_valid || job_ready;
@@ -499,7 +563,7 @@ module adp_order #(
 
   always_ff @(posedge clk or posedge datapath_reset)
     if (datapath_reset) begin
-      view_age <= 2'd3;
+      view_age <= 3'd4;
       view_ready <= 1'b0;
       view_normal <= 1'b0;
       view_free <= 1'b0;
@@ -509,9 +573,10 @@ module adp_order #(
       view_size_code <= '0;
       view_slot <= '0;
       view_pairs <= '0;
+      view_exponent <= '0;
     end else begin
-      if (queue_head_change) view_age <= 2'd3;
-      else if (view_age != 2'd0) view_age <= view_age - 2'd1;
+      if (queue_head_change) view_age <= 3'd4;
+      else if (view_age != 3'd0) view_age <= view_age - 3'd1;
       view_ready <= head_ready;
       view_normal <= head_normal;
       view_free <= head_free;
@@ -521,7 +586,8 @@ module adp_order #(
       view_user <= head_user;
       view_size_code <= head_size_code;
       view_slot <= head_slot;
-      view_pairs <= head_normal ? slot_pairs[head_slot] : 5'd0;
+      view_pairs <= head_normal ? head_slot_pairs : 5'd0;
+      view_exponent <= head_slot_exponent;
     end
 
   always_ff @(posedge clk or posedge datapath_reset)
@@ -533,17 +599,18 @@ module adp_order #(
       job_normal <= 1'b0;
       job_free <= 1'b0;
       job_counts_lost <= 1'b0;
-      job_wait <= 1'b0;
+      job_wait <= '0;
       job_slot <= '0;
       job_pairs <= '0;
       job_index <= '0;
+      job_exponent <= '0;
     end else begin
       if (job_take) job_valid <= 1'b0;
-      job_wait <= 1'b0;
+      if (job_wait != 2'd0) job_wait <= job_wait - 2'd1;
 
       case (job_phase)
         JOB_HEADER:
-          if (job_load && view_age == 2'd0 && view_ready) begin
+          if (job_load && view_age == 3'd0 && view_ready) begin
             job_valid <= 1'b1;
             job_last <= 1'b0;
             job_data <= view_header;
@@ -552,6 +619,7 @@ module adp_order #(
             job_counts_lost <= view_counts_lost;
             job_slot <= view_slot;
             job_pairs <= view_pairs;
+            job_exponent <= view_normal ? view_exponent : 5'd0;
             job_index <= '0;
             job_phase <= JOB_INFO;
           end
@@ -560,21 +628,20 @@ module adp_order #(
           if (job_load) begin
             job_valid <= 1'b1;
             job_last <= job_pairs == 5'd0;
-            job_data <= {view_user,
-                         job_normal ? {{3{slot_exponent[job_slot][4]}}, slot_exponent[job_slot]} : 8'd0,
-                         view_size_code, 32'd0};
+            job_data <= {view_user, {{3{job_exponent[4]}}, job_exponent}, view_size_code, 32'd0};
+            job_wait <= 2'd1;
             if (job_pairs == 5'd0) job_phase <= JOB_DONE;
             else job_phase <= JOB_DESCRIPTORS;
           end
 
-        // the reorder table read takes a cycle, so a descriptor is loaded every other cycle
+        // the reorder table read takes two cycles, so a descriptor is loaded every third cycle
         JOB_DESCRIPTORS:
-          if (job_load && !job_wait) begin
+          if (job_load && job_wait == 2'd0) begin
             job_valid <= 1'b1;
             job_last <= job_index == job_pairs - 5'd1;
             job_data <= reorder_word;
             job_index <= job_index + 5'd1;
-            job_wait <= 1'b1;
+            job_wait <= 2'd2;
             if (job_index == job_pairs - 5'd1) job_phase <= JOB_DONE;
           end
 
@@ -585,42 +652,84 @@ module adp_order #(
       endcase
     end
 
-  // slot bookkeeping
+  // slot bookkeeping, one cycle behind the events
+  logic             listed_pending;
+  logic [3:0]       listed_slot;
+  logic [4:0]       listed_pairs, listed_exponent;
+  logic [SLOTS-1:0] slot_done;
+  logic             flush_pending, grid_pending;
+  logic [3:0]       grid_pending_slot;
   logic [SLOTS-1:0] slot_grid_started;
+
+  always_ff @(posedge clk or posedge datapath_reset)
+    if (datapath_reset) begin
+      slot_allocated <= '0;
+      slot_released <= '0;
+      slot_retired <= '0;
+      slot_done <= '0;
+      release_pending <= 1'b0;
+      release_buffer <= 1'b0;
+      listed_pending <= 1'b0;
+      listed_slot <= '0;
+      listed_pairs <= '0;
+      listed_exponent <= '0;
+      flush_pending <= 1'b0;
+      grid_pending <= 1'b0;
+      grid_pending_slot <= '0;
+    end else begin
+      slot_allocated <= accept ? lowest_free : '0;
+      slot_released <= release_frame ? frame_slot_onehot : '0;
+      slot_done <= report_done ? frame_slot_onehot : '0;
+      for (int s = 0; s < SLOTS; s++) slot_retired[s] <= retire && job_free && job_slot == 4'(s);
+      release_pending <= release_frame;
+      release_buffer <= frame_buffer;
+      listed_pending <= list_finish;
+      listed_slot <= finish_slot;
+      listed_pairs <= finish_pairs;
+      listed_exponent <= finish_exponent;
+      flush_pending <= engine_flush;
+      grid_pending <= grid_started;
+      grid_pending_slot <= grid_started_slot;
+    end
 
   always_ff @(posedge clk or posedge datapath_reset)
     if (datapath_reset) begin
       buffer_busy <= '0;
       slot_grid_started <= '0;
+      slot_free <= '1;
       for (int s = 0; s < SLOTS; s++) begin
         slot_state[s] <= SLOT_FREE;
         slot_pairs[s] <= '0;
         slot_exponent[s] <= '0;
       end
     end else begin
-      if (accept) buffer_busy[free_buffer] <= 1'b1;
-      if (release_frame) buffer_busy[frame_buffer] <= 1'b0;
-      if (rb_release) buffer_busy[rb_release_buffer] <= 1'b0;
+      for (int b = 0; b < 2; b++)
+        if (rb_release && rb_release_buffer == 1'(b)) buffer_busy[b] <= 1'b0;
+        else if (accept && free_buffer == 1'(b)) buffer_busy[b] <= 1'b1;
+        else if (release_pending && release_buffer == 1'(b)) buffer_busy[b] <= 1'b0;
 
       for (int s = 0; s < SLOTS; s++) begin
-        if (accept && free_slot == 4'(s)) begin
+        if (slot_allocated[s]) begin
           slot_state[s] <= SLOT_FILLING;
+          slot_free[s] <= 1'b0;
           slot_grid_started[s] <= 1'b0;
         end else begin
-          if (grid_started && grid_started_slot == 4'(s)) slot_grid_started[s] <= 1'b1;
+          if (grid_pending && grid_pending_slot == 4'(s)) slot_grid_started[s] <= 1'b1;
 
-          if (release_frame && frame_slot == 4'(s)) begin
+          if (slot_released[s]) begin
             slot_state[s] <= SLOT_FREE;
-          end else if (report_done && frame_slot == 4'(s)) begin
+            slot_free[s] <= 1'b1;
+          end else if (slot_done[s]) begin
             slot_state[s] <= SLOT_WAITING;
-          end else if (list_finish && finish_slot == 4'(s)) begin
+          end else if (listed_pending && listed_slot == 4'(s)) begin
             slot_state[s] <= SLOT_LISTED;
-            slot_pairs[s] <= finish_pairs;
-            slot_exponent[s] <= finish_exponent;
-          end else if (retire && job_free && job_slot == 4'(s)) begin
+            slot_pairs[s] <= listed_pairs;
+            slot_exponent[s] <= listed_exponent;
+          end else if (slot_retired[s]) begin
             slot_state[s] <= SLOT_FREE;
-          end else if (engine_flush && slot_state[s] == SLOT_WAITING &&
-                       (slot_grid_started[s] || (grid_started && grid_started_slot == 4'(s)))) begin
+            slot_free[s] <= 1'b1;
+          end else if (flush_pending && slot_state[s] == SLOT_WAITING &&
+                       (slot_grid_started[s] || (grid_pending && grid_pending_slot == 4'(s)))) begin
             slot_state[s] <= SLOT_LOST;
           end
         end

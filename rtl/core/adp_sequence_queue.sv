@@ -53,26 +53,31 @@ module adp_sequence_queue (
   entry_t      head_read;
   logic        head_read_valid, head_read_lost, head_final;
   logic [6:0]  head, tail, lost_until;
+  logic [5:0]  newest_address;
+  logic [15:0] newest_end;
   logic        lost_pending;
   logic [15:0] emitted;
   logic [15:0] remaining;
   logic [5:0]  write_address;
   logic        full, pop;
 
-  assign full = used == 7'(DEPTH);
+  assign full = used[6];
   assign pop = retire && head_final;
 
   // pushes are registered once, so used does not count the push in flight
-  logic pushing;
+  logic        pushing;
+  logic [15:0] incoming_end;
 
   always_ff @(posedge clk or posedge board_rst)
     if (board_rst) begin
       pushing <= 1'b0;
       incoming <= '0;
+      incoming_end <= '0;
     end else begin
       pushing <= push;
       incoming <= {push_sequence, push_tag, push_tag_valid, push_status, 16'd1, push_user,
                    push_size_code, push_report, push_slot};
+      incoming_end <= push_tag + 16'd1;
     end
 
   // merge into the newest entry
@@ -81,10 +86,10 @@ module adp_sequence_queue (
   // the sequencer reads it a cycle late.
   logic open_newest, untagged_run, tagged_run;
 
-  assign open_newest = used >= 7'd2;
+  assign open_newest = |used[6:1];
   assign untagged_run = !newest.report && !newest.tag_valid && !incoming.report && !incoming.tag_valid;
   assign tagged_run = !newest.report && newest.tag_valid && !incoming.report && incoming.tag_valid &&
-                      incoming.status == newest.status && incoming.tag == newest.tag + newest.count;
+                      incoming.status == newest.status && incoming.tag == newest_end;
   assign merge = pushing && open_newest && (untagged_run || full);
   assign head_change = retire || (pushing && used == 7'd0);
 
@@ -93,7 +98,7 @@ module adp_sequence_queue (
     write_address = tail[5:0];
     if (merge) begin
       write_entry = newest;
-      write_address = tail[5:0] - 6'd1;
+      write_address = newest_address;
       if (newest.count != 16'hffff)
         write_entry.count = newest.count + 16'd1;
       if (!untagged_run && !tagged_run)
@@ -149,13 +154,19 @@ module adp_sequence_queue (
       tail <= '0;
       used <= '0;
       newest <= '0;
+      newest_address <= '0;
+      newest_end <= '0;
       emitted <= '0;
       lost_until <= '0;
       lost_pending <= 1'b0;
     end else begin
+      // newest_end is the tag that would extend the newest entry's run
       if (pushing) begin
         newest <= write_entry;
+        newest_address <= write_address;
         if (!merge) tail <= tail + 7'd1;
+        if (!merge) newest_end <= incoming_end;
+        else if (newest.count != 16'hffff) newest_end <= newest_end + 16'd1;
       end
 
       if (pop) begin

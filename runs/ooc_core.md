@@ -1,0 +1,85 @@
+# Order unit out of context
+
+The order unit (`adp_order` with its sequence queue and report buffer) must
+reach 163 MHz alone, a third above core_clk, because the full device takes
+that margin back. Every run below used the 64-element image at 48 bins and two
+seeds side by side:
+
+```
+syn/ooc.sh OUT adp_order 163 SEED "NH=8 BINS=48" rtl/adp_tables_pkg.sv \
+  rtl/core/adp_order.sv rtl/core/adp_sequence_queue.sv rtl/core/adp_report_buffer.sv
+```
+
+The static placer never converged on this unit. After 6,800 iterations in four
+minutes its RAM overlap still stood at 28.6% (4 of 14 block RAMs), so both
+baseline runs were stopped, and every run here used the heap placer with
+otherwise the same options as `syn/ooc.sh`.
+
+| Run | Change | Seed 1 MHz | Seed 2 MHz | LUT4 | FF | DP16KD |
+|---|---|---|---|---|---|---|
+| base | commit 7c362ab | 124.21 | 132.98 | 1,570 | 1,672 | 14 |
+| r1 | registered receive events, slot and buffer changes a cycle late, registered pair-list words | 139.88 | 135.89 | 1,589 | 1,904 | 14 |
+| r2 | report buffer in one block RAM per slice of the word | 146.99 | 147.49 | 1,451 | 1,979 | 18 |
+| r3 | reorder table output registered in the fabric | 156.35 | 148.77 | 1,477 | 2,044 | 18 |
+| r4 | no read-write bypass on the reorder table, queue merge flags without carry chains | 167.79 | 172.95 | 1,439 | 1,944 | 18 |
+
+## Causes and fixes
+
+In the baseline the worst paths all ended in the slot bookkeeping. The close
+of a frame, the accept of a sync word and the pair-list lookup each decided a
+slot or buffer change in the same cycle as the registered receive word, ten
+LUT levels with 6 ns of routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core_in_reset_TRELLIS_FF_Q.Q
+Info:    routing  1.25  5.30 Net close (35,11) -> (52,12)
+Info:      setup  0.00  8.05 Source reorder.0.1_DOA7_..._TRELLIS_FF_Q_1.CE
+Info: 1.84 ns logic, 6.22 ns routing
+```
+
+The receive kinds and the size-code compares are now decoded as the word is
+registered. Slot and buffer changes are registered and applied one cycle later,
+and the free-slot search looks at the registered state with the changes still
+in flight applied, so it finds the same slot as before. Pair-list words are
+registered once before the slot lookup, and the head's slot state one cycle
+before the head decision.
+
+With the logic shortened, the block RAM outputs came next. A DP16KD drives its
+output 4.26 ns after the clock, which leaves no room for the depth multiplexer
+of the report buffer:
+
+```
+Info:   clk-to-q  4.26  4.26 Source report_buffer.memory.0.7.DOB9
+Info:      setup  0.00  7.15 Source report_buffer.read_data_TRELLIS_FF_Q_57.DI
+Info: 4.80 ns logic, 2.35 ns routing
+```
+
+The report buffer is now one block RAM for each 4-bit slice (8-bit in the
+32-element image), with the two halves on a power of two so that no adder sits
+in front of the address pins. This costs 16 DP16KD instead of 12 in the
+64-element image and 8 instead of 6 in the 32-element one. The reorder table
+output is registered once in the fabric, and its descriptors are loaded every
+third cycle, which the result assembler never notices because it spends more
+than 60 cycles on each pair. Yosys had also placed a read-write bypass behind
+the reorder table, which `no_rw_check` removes because a list is never read
+while it is written.
+
+After r4 the worst paths are a block RAM output routed straight to its
+register and the queue's merge decision into the distributed RAM write enable:
+
+```
+Info:   clk-to-q  4.26  4.26 Source reorder.0.0.DOB6
+Info:    routing  1.70  5.96 Net reorder_read[24] (49,22) -> (49,2)
+Info:      setup  0.00  5.96 Source reorder_word_TRELLIS_FF_Q_10.M
+```
+
+```
+Info:   clk-to-q  0.40  0.40 Source queue.merge_LUT4_Z_B_TRELLIS_FF_Q.Q
+Info:      setup  0.27  5.78 Source queue.entries.0.58$DPRAM_COMB3.WRE
+Info: 1.74 ns logic, 4.04 ns routing
+```
+
+The scratch order benches passed in all four sizes before and after each
+change, and the unit order bench gave the same 966 passed and 3 failed checks
+on the baseline and on r4 (the three failures are in its queue overflow
+scenario). The 32-element image and 52 bins were not run out of context.
