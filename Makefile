@@ -8,9 +8,9 @@ NH_img32 := 4
 NH_img64 := 8
 IMAGES := img32 img64
 
-.PHONY: test pins lint model-test unit top-short synth pack pnr ooc accuracy model cases top-long
+.PHONY: test pins mutation lint model-test unit top-short synth pack pnr ooc accuracy model cases top-long
 
-test: lint pins model-test unit top-short synth pack
+test: lint pins model-test unit top-short synth pack mutation
 
 lint:
 	syn/lint.sh 4 $(BINS)
@@ -18,15 +18,18 @@ lint:
 
 pins:
 	$(PYTHON) syn/check_pins.py syn/adp.lpf rtl/adp_top.sv
+	$(PYTHON) syn/check_constraints.py
+
+mutation:
+	$(PYTHON) tests/mutation/run.py
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
+UNITS := engine transforms order result link bus
+
 unit:
-	tb/run.sh unit engine 8 $(BINS)
-	tb/run.sh unit engine 4 $(BINS)
-	tb/run.sh unit transforms 8 $(BINS)
-	tb/run.sh unit transforms 4 $(BINS)
+	$(foreach u,$(UNITS),tb/run.sh unit $(u) 4 $(BINS) && tb/run.sh unit $(u) 8 $(BINS) && ) true
 
 top-short:
 	tb/run.sh top smoke 4 $(BINS)
