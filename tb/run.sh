@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# usage: tb/run.sh unit <engine|transforms> NH BINS
+#        tb/run.sh top <scenario> NH BINS
+# extra plusargs for the simulation can be passed in TB_PLUSARGS
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+fail() { echo "tb: FAIL $*" >&2; exit 1; }
+
+[ $# -eq 4 ] || fail "usage: tb/run.sh unit|top NAME NH BINS"
+kind=$1 name=$2 nh=$3 bins=$4
+case "$nh" in 4|8) ;; *) fail "NH must be 4 or 8" ;; esac
+case "$bins" in 48|52) ;; *) fail "BINS must be 48 or 52" ;; esac
+command -v verilator >/dev/null || fail "verilator not found"
+
+packages() { ls rtl/adp_tables_pkg.sv "$@" 2>/dev/null | grep '_pkg\.sv$' | awk '!seen[$0]++'; }
+sources() { ls "$@" 2>/dev/null | grep -v '_pkg\.sv$'; }
+
+case "$kind/$name" in
+  unit/engine)
+    top=adp_tb_engine time_limit=1800
+    files="$(packages rtl/*_pkg.sv rtl/engine/*_pkg.sv) $(sources rtl/engine/*.sv) tb/common/adp_tb_case_pkg.sv tb/unit/engine/adp_tb_engine.sv"
+    [ -n "$(sources rtl/engine/*.sv)" ] || fail "no sources in rtl/engine"
+    ;;
+  unit/transforms)
+    top=adp_tb_transforms time_limit=1800
+    files="$(packages rtl/*_pkg.sv rtl/transform/*_pkg.sv) $(sources rtl/transform/*.sv) tb/common/adp_tb_case_pkg.sv tb/unit/transforms/adp_tb_transforms.sv"
+    [ -n "$(sources rtl/transform/*.sv)" ] || fail "no sources in rtl/transform"
+    ;;
+  unit/result)
+    top=adp_tb_result time_limit=600
+    files="$(packages rtl/*_pkg.sv rtl/core/*_pkg.sv) rtl/core/adp_result.sv tb/common/adp_tb_case_pkg.sv tb/unit/result/adp_tb_result.sv"
+    ;;
+  unit/link)
+    top=adp_tb_link time_limit=600
+    [ -n "$(ls sim/ecp5/*.v 2>/dev/null)" ] || fail "no simulation models in sim/ecp5"
+    files="$(packages rtl/*_pkg.sv rtl/shell/*_pkg.sv) rtl/shell/adp_link_rx.sv rtl/shell/adp_link_tx.sv tb/common/adp_tb_case_pkg.sv tb/unit/link/adp_tb_link.sv"
+    ;;
+  unit/order)
+    top=adp_tb_order time_limit=600
+    files="$(packages rtl/*_pkg.sv rtl/core/*_pkg.sv) rtl/core/adp_order.sv tb/common/adp_tb_case_pkg.sv tb/unit/order/adp_tb_order.sv"
+    ;;
+  unit/bus)
+    top=adp_tb_bus time_limit=600
+    files="$(packages rtl/*_pkg.sv rtl/bus/*_pkg.sv) rtl/bus/adp_bus.sv tb/common/adp_tb_case_pkg.sv tb/unit/bus/adp_tb_bus.sv"
+    ;;
+  top/*)
+    top=adp_tb_top time_limit=3600
+    [ -x syn/files.sh ] || fail "syn/files.sh missing"
+    [ -n "$(ls sim/ecp5/*.v 2>/dev/null)" ] || fail "no simulation models in sim/ecp5"
+    files="$(syn/files.sh) $(ls sim/ecp5/*.v) tb/common/adp_tb_case_pkg.sv $(ls tb/top/*.sv | grep -v adp_tb_top.sv) tb/top/adp_tb_top.sv"
+    ;;
+  *) fail "unknown bench $kind/$name" ;;
+esac
+
+for f in $files; do [ -f "$f" ] || fail "missing source $f"; done
+
+cases=tests/cases/nh${nh}_bins${bins}
+[ -d "$cases" ] || fail "no case folder $cases"
+case_list=$(cd "$cases" && ls -d */ 2>/dev/null | tr -d / | paste -sd, -)
+[ -n "$case_list" ] || fail "no cases in $cases"
+
+work=build/tb/$kind-$name-$nh-$bins
+mkdir -p "$work"
+library=""
+for d in rtl/*/ sim/ecp5/; do [ -d "$d" ] && library="$library -y $d"; done
+
+# bench-only warnings, the design itself must build with none
+echo "tb: building $work"
+verilator --binary --timing --timescale-override 1ps/1ps -j 2 -O3 -CFLAGS -O2 --x-assign unique --x-initial unique \
+  -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-INITIALDLY \
+  --top-module "$top" -GNH="$nh" -GBINS="$bins" +libext+.sv+.v $library \
+  --Mdir "$work/obj" -o sim $files >"$work/build.log" 2>&1 \
+  || { tail -40 "$work/build.log"; fail "build of $top"; }
+
+echo "tb: running $kind $name NH=$nh BINS=$bins"
+timeout "$time_limit" "$work/obj/sim" +cases="$cases" +case_list="$case_list" +scenario="$name" +verilator+seed+1 +verilator+rand+reset+2 \
+  ${TB_PLUSARGS:-} >"$work/sim.log" 2>&1
+status=$?
+grep -E '^(tb|ERROR|FAIL|PASS|%)|passed, [0-9]+ failed' "$work/sim.log" | tail -60
+[ $status -eq 124 ] && fail "$kind $name timed out after $time_limit s"
+[ $status -eq 0 ] || fail "$kind $name exited with status $status"
+
+summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$work/sim.log" | tail -1)
+[ -n "$summary" ] || fail "$kind $name printed no summary"
+passed=${summary%% passed*}
+failed=${summary#*, }; failed=${failed%% failed}
+[ "$passed" -gt 0 ] || fail "$kind $name compared nothing"
+[ "$failed" -eq 0 ] || fail "$kind $name: $summary"
+grep -qx "PASS" "$work/sim.log" || fail "$kind $name printed no PASS line"
+echo "tb: PASS $kind $name NH=$nh BINS=$bins ($summary)"
