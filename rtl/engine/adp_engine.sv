@@ -156,8 +156,6 @@ module adp_engine #(
   logic           factor_parity;
   value_t         kernel_h_value;
   value_t         kernel_v_value;
-  value_t         operand_a;
-  value_t         operand_b;
   product_t       factor_product;
   product_t       factor_product_late;
   value_t         factor_partial [3];
@@ -171,6 +169,29 @@ module adp_engine #(
   assign launch_bv = decide ? best_address[BHB+7:BHB+5] : pick_bv;
 
   // one multiplier forms kb and then the four factors of the beam
+  value_t kernel_b;
+  value_t factor_a;
+  value_t factor_b;
+
+  always_comb begin
+    factor_a = pick_cell[3];
+    if (phase[1])
+      factor_a = kernel_h_value;
+    else if (phase[4])
+      factor_a = pick_cell[0];
+    else if (phase[5])
+      factor_a = pick_cell[1];
+    else if (phase[6])
+      factor_a = pick_cell[2];
+    factor_b = kernel_b;
+    if (phase[1])
+      factor_b = kernel_v_value;
+    else if (phase[4])
+      factor_b = round_16(factor_product_late);
+  end
+
+  adp_mult18 factor_multiplier (.clk, .a(factor_a), .b(factor_b), .p(factor_product));
+
   always_ff @(posedge clk) begin
     phase <= {phase[9:1], launch};
     if (launch) begin
@@ -178,22 +199,10 @@ module adp_engine #(
       kernel_h_value <= KERNEL_H[KHB'(launch_beam[BHB-1:0]) - KHB'(launch_bh) + KHB'(2 * NH - 1)];
       kernel_v_value <= KERNEL_V[4'(launch_beam[BHB+2:BHB]) - 4'(launch_bv) + 4'd7];
     end
-    if (phase[1]) begin
-      operand_a <= kernel_h_value;
-      operand_b <= kernel_v_value;
-    end
-    if (phase[4]) begin
-      operand_b <= round_16(factor_product_late);
-      operand_a <= pick_cell[0];
-    end
-    if (phase[5])
-      operand_a <= pick_cell[1];
-    if (phase[6])
-      operand_a <= pick_cell[2];
-    if (phase[7]) begin
-      operand_a <= pick_cell[3];
+    if (phase[4])
+      kernel_b <= round_16(factor_product_late);
+    if (phase[7])
       factor_partial[0] <= round_16(factor_product_late);
-    end
     if (phase[8])
       factor_partial[1] <= round_16(factor_product_late);
     if (phase[9])
@@ -204,7 +213,6 @@ module adp_engine #(
       factor_bank[factor_parity][2] <= cancel_enable ? factor_partial[2] : '0;
       factor_bank[factor_parity][3] <= cancel_enable ? round_16(factor_product_late) : '0;
     end
-    factor_product <= operand_a * operand_b;
     factor_product_late <= factor_product;
   end
 
@@ -264,26 +272,27 @@ module adp_engine #(
   // delay kernel lookup and cancel products
   logic [5:0] kernel_index [2];
   value_t     kernel_lookup [2];
-  value_t     factor_operand [8];
-  value_t     kernel_operand [8];
+  value_t     factor_word [4];
   product_t   product [8];
   product_t   product_late [8];
 
-  // each multiplier gets its own operand and product registers, so that both can sit
-  // beside the MULT18X18D; the operand enable keeps yosys from merging the copies
+  assign factor_word = factor_bank[stage_word[2][4]];
+
   always_ff @(posedge clk) begin
     kernel_index[0] <= {stage_word[0][3:0], 1'b0} - 6'(pick_d) + 6'd31;
     kernel_index[1] <= {stage_word[0][3:0], 1'b1} - 6'(pick_d) + 6'd31;
     kernel_lookup[0] <= KERNEL_D[kernel_index[0]];
     kernel_lookup[1] <= KERNEL_D[kernel_index[1]];
-    for (int k = 0; k < 8; k++) begin
-      if (stage_valid[2]) begin
-        factor_operand[k] <= factor_bank[stage_word[2][4]][2 * ((k / 2) % 2) + k % 2];
-        kernel_operand[k] <= kernel_lookup[k / 4];
-      end
-      product[k] <= factor_operand[k] * kernel_operand[k];
-      product_late[k] <= product[k];
-    end
+    product_late <= product;
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : cancel
+    adp_mult18 multiplier (
+      .clk,
+      .a(factor_word[2 * ((k / 2) % 2) + k % 2]),
+      .b(kernel_lookup[k / 4]),
+      .p(product[k])
+    );
   end
 
   // cancel, saturate and write back
@@ -291,7 +300,6 @@ module adp_engine #(
   value_t             residual_late [8];
   logic signed [19:0] difference [8];
   value_t             updated [8];
-  value_t             square_operand [8];
   logic signed [20:0] difference_sum [8];
 
   always_comb begin
@@ -306,8 +314,6 @@ module adp_engine #(
       residual_late[k] <= residual[k];
       difference[k] <= difference_sum[k][20:1];
       updated[k] <= saturate(difference[k]);
-      if (stage_valid[CELL_STAGE-1])
-        square_operand[k] <= saturate(difference[k]);
     end
   end
 
@@ -325,17 +331,23 @@ module adp_engine #(
   end
 
   // position power
-  logic [34:0] square [8];
   logic [34:0] square_late [8];
   logic [35:0] cell_power [4];
   power_t      position_power [2];
   value_t      cell_delay [4][8];
+  product_t    square_product [8];
+
+  for (genvar k = 0; k < 8; k++) begin : power
+    value_t saturated;
+
+    assign saturated = saturate(difference[k]);
+
+    adp_mult18 multiplier (.clk, .a(saturated), .b(saturated), .p(square_product[k]));
+  end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      square[k] <= 35'(square_operand[k] * square_operand[k]);
-      square_late[k] <= square[k];
-    end
+    for (int k = 0; k < 8; k++)
+      square_late[k] <= square_product[k][34:0];
     for (int c = 0; c < 4; c++)
       cell_power[c] <= 36'(square_late[2 * c]) + 36'(square_late[2 * c + 1]);
     position_power[0] <= stage_exclude_even[POWER_STAGE-1] ? '0
