@@ -38,8 +38,10 @@ S1 to S3 from the review of the ordering protocol and the engine search.
      - Every asynchronous FIFO has a paired flush. A reset on either side
        clears both pointers and both synchronizer chains, and neither port
        accepts a transfer until both sides have acknowledged the flush.
-     - model/ordering (ingress_reset, core_reset, engine_reset,
-       mixed_resets), tb/top reset_rx, reset_core and reset_engine
+     - model/ordering (ingress_reset, core_reset, engine_reset and
+       mixed_resets must pass, framer_keeps_alignment and
+       separate_engine_flushes must fail), tb/top reset_rx, reset_core and
+       reset_engine
      - open
    * - R3
      - The host reads an ingress register while rx_clk is stopped, or an engine
@@ -61,8 +63,9 @@ S1 to S3 from the review of the ordering protocol and the engine search.
      - A sequence number is given at every frame start, a sync word or the
        first non-idle word outside a frame. A failed or cut header yields an
        error result with an invalid tag.
-     - model/ordering (every configuration), tb/top clock_stop with the stop
-       inside the header, tb/top header_error
+     - model/ordering (every configuration, and open_frame_in_receiver must
+       fail), tb/top clock_stop with the stop inside the header, tb/top
+       header_error
      - open
    * - R5
      - Under overload, refused reports 11 and 12 both wait when report 10

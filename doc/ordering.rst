@@ -116,7 +116,8 @@ above. Each asynchronous FIFO is a channel whose flush is requested by one
 side, seen by the other, and acknowledged once both domains are out of reset.
 The side that has not yet seen a flush can still read words written before it
 and write words that the flush will clear. The two engine-side FIFOs share one
-flush, as the rule above makes them behave. A message that a state does not
+flush, as the rule above makes them behave, except in the configuration that
+checks the earlier rule. A message that a state does not
 expect is an error.
 
 ======================================  ==========  ==========
@@ -165,27 +166,28 @@ Runs
 Each configuration is a copy of the model with some constants changed. The run
 script builds it with rumur, compiles it with ``cc -O2 -mcx16`` and runs it on
 two threads with a limit of 300 s. A configuration passes only if the checker
-reports no error. The four configurations with earlier rules must report the
+reports no error. The five configurations with earlier rules must report the
 named error instead.
 
 Every configuration has two slots and FIFOs one word deep. The figures below
-come from runs of ``model/ordering/run.sh`` on two threads. A configuration
-that must fail stops at its first counterexample, so its state count depends
-on the thread schedule.
+come from one run of ``model/ordering/run.sh`` on two threads. A
+configuration that must fail stops at its first counterexample, so its state
+count depends on the thread schedule.
 
-========================  ========================  =========  ==========  ======  ==========================================
+========================  ========================  =========  ==========  ======  =====================================================
 Configuration             Resets                    In flight  States      Time    Outcome
-========================  ========================  =========  ==========  ======  ==========================================
-nominal                   none                      4          4,755,328   55 s    no error
+========================  ========================  =========  ==========  ======  =====================================================
+nominal                   none                      4          4,755,328   58 s    no error
 ingress_reset             ingress, two held         3          4,186,034   55 s    no error
-core_reset                core, one held            3          9,143,902   107 s   no error
-engine_reset              engine, two held          3          2,056,074   21 s    no error
-mixed_resets              any domain, two pulses    2          3,532,982   43 s    no error
-table_by_sequence         none                      3          5,609       0 s     reorder table entry shared by two reports
-merge_as_written          none, queue of 3          4          13,185      0 s     merged error hides the tag of a failed report
-open_frame_in_receiver    core, one held            3          78,338      1 s     result out of sequence order
-framer_keeps_alignment    core, one held            3          10,693      0 s     receiver idle: unexpected word
-========================  ========================  =========  ==========  ======  ==========================================
+core_reset                core, one held            3          9,143,902   103 s   no error
+engine_reset              engine, two held          3          2,056,074   24 s    no error
+mixed_resets              any domain, two pulses    2          3,532,982   45 s    no error
+table_by_sequence         none                      3          7,607       0 s     reorder table entry shared by two reports
+merge_as_written          none, queue of 3          4          22,977      0 s     merged error hides the tag of a failed report
+open_frame_in_receiver    core, one held            3          46,329      1 s     result out of sequence order
+framer_keeps_alignment    core, one held            3          4,792       0 s     receiver idle: unexpected word
+separate_engine_flushes   engine, one held          3          219,255     2 s     table: pair list for a slot that does not wait for one
+========================  ========================  =========  ==========  ======  =====================================================
 
 The in-flight column is the pacing limit on sequence numbers waiting for their
 results. The core reset configuration holds one reset, because two took longer
@@ -207,7 +209,7 @@ result link's framing and the split of long merged entries are left out.
 Findings and decisions
 ----------------------
 
-Four earlier rules fail in the model. Each is kept behind a constant, and its
+Five earlier rules fail in the model. Each is kept behind a constant, and its
 configuration must report the failure named in the runs table.
 
 ===========================  ==================================================
@@ -226,34 +228,35 @@ open_frame_in_receiver       The open frame is held by the receiver. A core
 framer_keeps_alignment       The framer keeps its place across a flush that
                              the core requested. The header of a frame whose
                              sync word was flushed reaches an idle receiver.
+separate_engine_flushes      The core marks slots lost when the grid FIFO
+                             flush arrives and handles the pair-list FIFO
+                             flush on its own. A pair list written before the
+                             engine reset is then read for a lost slot.
 ===========================  ==================================================
 
 The rule that merged only into a full queue also has no answer when the newest
 entry of a full queue is a report, because a report cannot be merged into. The
 acceptance limit above removes that case.
 
-Three further rules follow from the model's structure, and every configuration
+Two further rules follow from the model's structure, and every configuration
 passes with them. A merge joins only the newest entry, because any other entry
-would cover sequence numbers that belong to later entries. The core side treats
-a flush of either engine-side FIFO as a flush of both. If it marked slots lost
-on the grid FIFO flush alone, a pair list still waiting in the pair-list FIFO
-would arrive for a lost slot, and a report whose first grid word entered after
-the marking would never be marked. An entry leaves the queue only when its
-result has left the link, so a result cut by a core reset is sent again and no
-result is sent twice.
+would cover sequence numbers that belong to later entries. An entry leaves the
+queue only when its result has left the link, so a result cut by a core reset
+is sent again and no result is sent twice.
 
 Cases for the testbench
 -----------------------
 
 Each case is a sequence of events on the ingress link and the reset register,
-with the results that must leave in order. The first four come from the
+with the results that must leave in order. The first five come from the
 failures above.
 
-#. Table entry reuse. Send one junk run, then frame A (good, all 16 picks),
-   frame B cut short by the sync word of frame C, and frame C (good, stops
-   after two passes). The results are the junk run (status 7, tag invalid), A
-   (normal), B (status 3, tag of B) and C (normal), and C's pair list must not
-   replace A's.
+#. Table entry reuse. Send frame A (good, all 16 picks), then 14 junk runs
+   and frame B cut short by the sync word of frame C, and frame C (good, stops
+   after two passes) while A is still in its engine. The results are A
+   (normal, with its own pairs), the junk runs (status 7, tag invalid), B
+   (status 3, tag of B) and C (normal). C's sequence number is 16 above A's,
+   and C's pair list must never replace A's.
 #. Junk flood before a tagged error. While frame A waits for its engine, send
    70 junk runs of one word, each followed by an idle word, then frame B whose
    CRC fails. The junk runs leave as untagged results with status 7 whose
@@ -267,14 +270,17 @@ failures above.
    sync word of frame A is in the elastic FIFO and keep the sender going. A
    produces no word at the receiver and no result, and the next frame after an
    idle word takes the next sequence number and is normal.
+#. Engine reset with a pair list in its FIFO. Reset the engine domain just
+   after an engine has written the first word of frame A's pair list, and let
+   the grid FIFO flush reach the core first. A leaves with status 6 or normal,
+   never with another report's list, and a frame sent after the reset is
+   normal.
 #. Core reset during a result. Reset the core while the result of frame A is
    on the link and frame B waits for its pair list. A is sent again whole with
    status 6, exactly once, and B follows with status 6 and its tag.
-#. Engine reset with a list in flight. Reset the engine domain when frame A's
-   pair list has been written into the pair-list FIFO and frame B's grid is
-   being written. A leaves normal or with status 6, depending on whether its
-   list was read before the flush reached the core, B leaves with status 6,
-   and a frame sent after the reset is normal.
+#. Engine reset with a grid in flight. Reset the engine domain while frame
+   B's grid is being written. B leaves with status 6, and a frame sent after
+   the reset is normal.
 #. Ingress reset inside a frame. Reset the ingress while frame A is in its
    payload, and keep the sender going. A leaves with status 3 and its tag, the
    rest of A produces nothing, and the next frame after an idle word is normal.

@@ -30,6 +30,7 @@ const
   MERGE_AS_WRITTEN: false;
   OPEN_FRAME_IN_RECEIVER: false;
   FRAMER_KEEPS_ALIGNMENT: false;
+  SEPARATE_ENGINE_FLUSHES: false;
 
   -- every frame fails its CRC, so that only errors reach the queue
   ERRORS_ONLY: false;
@@ -197,6 +198,8 @@ var
 
   -- engine FIFO pair
   engine_flush: flush_t;
+  grid_flush_seen: boolean;
+  list_flush_seen: boolean;
   grid_fifo: stream_t;
   list_fifo: stream_t;
 
@@ -641,6 +644,8 @@ begin
   list_active := false;
   result_count := 0;
   engine_flush := OPEN;
+  grid_flush_seen := false;
+  list_flush_seen := false;
   grid_fifo.count := 0;
   list_fifo.count := 0;
   clear_engine_domain();
@@ -807,6 +812,8 @@ begin
     engine_flush := CLEARED;
   else
   end;
+  grid_flush_seen := false;
+  list_flush_seen := false;
 
   if !HELD_RESETS then
     core_reset := false;
@@ -885,11 +892,53 @@ begin
 end;
 
 rule "core sees engine flush"
-  engine_flush = FROM_FAR & !core_reset
+  engine_flush = FROM_FAR & !core_reset & !SEPARATE_ENGINE_FLUSHES
 ==>
 begin
   core_sees_engine_flush();
   engine_flush := CLEARED;
+end;
+
+-- the earlier rule: each engine-side FIFO flush reaches the core on its
+-- own, and slots are marked lost when the grid FIFO flush arrives
+rule "core sees grid flush"
+  engine_flush = FROM_FAR & !core_reset & SEPARATE_ENGINE_FLUSHES & !grid_flush_seen
+==>
+begin
+  undefine grid_fifo;
+  grid_fifo.count := 0;
+  for s: slot_t do
+    if slots[s].state = T_GRID | slots[s].state = T_FILLING then
+      slots[s].state := T_LOST;
+      undefine slots[s].list;
+    end;
+  end;
+  if transform.state = X_WRITTEN then
+    undefine transform;
+    transform.state := X_IDLE;
+  end;
+  grid_flush_seen := true;
+  if list_flush_seen then
+    grid_flush_seen := false;
+    list_flush_seen := false;
+    engine_flush := CLEARED;
+  end;
+end;
+
+rule "core sees pair-list flush"
+  engine_flush = FROM_FAR & !core_reset & SEPARATE_ENGINE_FLUSHES & !list_flush_seen
+==>
+begin
+  undefine list_fifo;
+  list_fifo.count := 0;
+  list_active := false;
+  undefine list_slot;
+  list_flush_seen := true;
+  if grid_flush_seen then
+    grid_flush_seen := false;
+    list_flush_seen := false;
+    engine_flush := CLEARED;
+  end;
 end;
 
 rule "engine flush acknowledge"
@@ -930,13 +979,23 @@ begin
   return !core_reset & (engine_flush = OPEN | engine_flush = FROM_FAR);
 end;
 
+function core_grid_port(): boolean;
+begin
+  return core_engine_port() & !grid_flush_seen;
+end;
+
+function core_list_port(): boolean;
+begin
+  return core_engine_port() & !list_flush_seen;
+end;
+
 function engine_core_port(): boolean;
 begin
   return !engine_reset & (engine_flush = OPEN | engine_flush = FROM_CORE);
 end;
 
 rule "transform first grid word"
-  transform.state = X_WRITE & core_engine_port() & grid_fifo.count < FIFO_DEPTH
+  transform.state = X_WRITE & core_grid_port() & grid_fifo.count < FIFO_DEPTH
 ==>
 begin
   assert slots[transform.slot].state = T_WAIT "grid for a report that is not waiting";
@@ -946,7 +1005,7 @@ begin
 end;
 
 rule "transform last grid word"
-  transform.state = X_WRITTEN & core_engine_port() & grid_fifo.count < FIFO_DEPTH
+  transform.state = X_WRITTEN & core_grid_port() & grid_fifo.count < FIFO_DEPTH
 ==>
 begin
   push_stream(grid_fifo, LAST, 0, false);
@@ -1032,7 +1091,7 @@ end;
 
 -- reorder table
 rule "table list word"
-  core_engine_port() & list_fifo.count > 0
+  core_list_port() & list_fifo.count > 0
 ==>
 var s: slot_t;
 begin

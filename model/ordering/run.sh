@@ -110,6 +110,8 @@ run open_frame_in_receiver "result out of sequence order" \
     $small PACE=3 INGRESS_RESETS=false ENGINE_RESETS=false RESET_BUDGET=1 OPEN_FRAME_IN_RECEIVER=true
 run framer_keeps_alignment "receiver idle: unexpected word" \
     $small PACE=3 INGRESS_RESETS=false ENGINE_RESETS=false RESET_BUDGET=1 FRAMER_KEEPS_ALIGNMENT=true
+run separate_engine_flushes "table: pair list for a slot that does not wait for one" \
+    $small PACE=3 INGRESS_RESETS=false CORE_RESETS=false RESET_BUDGET=1 SEPARATE_ENGINE_FLUSHES=true
 
 if [ "$failures" -ne 0 ]; then
     echo "model: $failures configuration(s) failed"
