@@ -1,0 +1,81 @@
+module adp_tb_host (
+  output logic       qspi_sck,
+  output logic       qspi_cs_n,
+  inout  wire  [3:0] qspi_io
+);
+
+  // 7.5 MHz, just under the port's limit of 7.68 MHz
+  localparam int SCK_HALF = 66_667;
+  localparam int CS_HIGH = 120_000;
+
+  logic       host_oe = 0;
+  logic [3:0] host_io = '0;
+  bit         busy = 0;
+  int         transfers = 0;
+
+  assign qspi_io = host_oe ? host_io : 4'bz;
+
+  // weak pull-ups show undriven lines as ones
+  pullup (qspi_io[0]);
+  pullup (qspi_io[1]);
+  pullup (qspi_io[2]);
+  pullup (qspi_io[3]);
+
+  initial begin
+    qspi_sck = 0;
+    qspi_cs_n = 1;
+  end
+
+  // one 20-cycle transaction in mode 0, data changes after each falling edge
+  task automatic transfer(bit write, logic [15:0] address, logic [31:0] data, output logic [7:0] status,
+                          output logic [31:0] value);
+    logic [3:0] nibbles[20];
+    logic [3:0] seen[20];
+    logic [7:0] command = write ? 8'h02 : 8'h0B;
+    int host_cycles = write ? 14 : 6;
+
+    wait (!busy);
+    busy = 1;
+    nibbles[0] = command[7:4];
+    nibbles[1] = command[3:0];
+    for (int i = 0; i < 4; i++) nibbles[2 + i] = address[15 - 4 * i -: 4];
+    for (int i = 0; i < 8; i++) nibbles[6 + i] = write ? data[31 - 4 * i -: 4] : 4'h0;
+    for (int i = 14; i < 20; i++) nibbles[i] = 4'h0;
+
+    qspi_cs_n = 0;
+    host_oe = 1;
+    host_io = nibbles[0];
+    #(SCK_HALF);
+    for (int c = 0; c < 20; c++) begin
+      qspi_sck = 1;
+      seen[c] = qspi_io;
+      #(SCK_HALF);
+      qspi_sck = 0;
+      if (c + 1 < host_cycles) host_io = nibbles[c + 1];
+      else host_oe = 0;
+      #(SCK_HALF);
+    end
+    qspi_cs_n = 1;
+    #(CS_HIGH);
+    transfers++;
+    busy = 0;
+
+    if (write) begin
+      status = {seen[18], seen[19]};
+      value = '0;
+    end else begin
+      status = {seen[10], seen[11]};
+      value = {seen[12], seen[13], seen[14], seen[15], seen[16], seen[17], seen[18], seen[19]};
+    end
+  endtask
+
+  task automatic read(logic [15:0] address, output logic [7:0] status, output logic [31:0] value);
+    transfer(0, address, '0, status, value);
+  endtask
+
+  task automatic write(logic [15:0] address, logic [31:0] data, output logic [7:0] status);
+    logic [31:0] unused;
+    transfer(1, address, data, status, unused);
+  endtask
+
+endmodule

@@ -1,0 +1,151 @@
+module adp_tb_sender (
+  output logic       rx_clk_p,
+  output logic [3:0] rx_lane_p
+);
+  import adp_tb_frames_pkg::*;
+
+  // 491.52 Mb/s from the 30.72 MHz reference period of 32,552 ps used by the bench
+  localparam real BIT_TIME = 32552.0 / 16.0;
+  localparam real PI = 3.14159265358979;
+
+  class frame_t;
+    words_t words;
+    int id;
+    int gap;
+    int stop_word = -1;
+    int stop_bit = 0;
+    real stop_us = 0.0;
+  endclass
+
+  // clock offset, a slow sine drift around it, and the initial phase
+  real ppm = 0.0;
+  real drift_ppm = 2.0;
+  real drift_period_us = 700.0;
+  real phase_ps = 0.0;
+
+  bit enable = 0;
+  bit stopped = 0;
+  frame_t frames[$];
+
+  // restart and between-frame idle, in link words
+  int restart_idle = 330;
+  int min_idle = 2;
+
+  realtime start_time[int];
+  realtime end_time[int];
+  realtime restart_time = 0;
+  longint words_sent = 0;
+  int current_id = -1;
+  int current_word = -1;
+  int stops = 0;
+
+  initial begin
+    rx_clk_p = 0;
+    rx_lane_p = '0;
+  end
+
+  // frame ids of queued frames are the caller's, -1 for junk runs
+  function automatic void queue_frame(words_t words, int id, int gap, int stop_word = -1, int stop_bit = 0,
+                                      real stop_us = 0.0);
+    frame_t f = new;
+    f.words = words;
+    f.id = id;
+    f.gap = gap;
+    f.stop_word = stop_word;
+    f.stop_bit = stop_bit;
+    f.stop_us = stop_us;
+    frames.push_back(f);
+  endfunction
+
+  function automatic bit idle_now();
+    return frames.size() == 0 && current_id == -1 && current_word < 0;
+  endfunction
+
+  real edge_time = 0.0;
+  real half_bit = BIT_TIME / 2.0;
+
+  // delays computed at run time, zero only where a wait ends on the spot
+  /* verilator lint_off ZERODLY */
+  task automatic half_wait();
+    edge_time += half_bit;
+    #(longint'(edge_time) - longint'($realtime));
+  endtask
+
+  task automatic wait_ps(real delay);
+    #(delay);
+  endtask
+  /* verilator lint_on ZERODLY */
+
+  function automatic real offset_now();
+    return ppm + drift_ppm * $sin(2.0 * PI * $realtime / (drift_period_us * 1.0e6));
+  endfunction
+
+  initial begin : sender
+    automatic frame_t current = null;
+    automatic int index = 0;
+    automatic int since_start = 1 << 30;
+    automatic int idle_run = 0;
+    automatic int idle_needed;
+    automatic logic [63:0] word;
+    automatic bit cut;
+
+    wait (enable);
+    wait_ps(phase_ps);
+    edge_time = $realtime;
+    restart_time = $realtime;
+    idle_needed = restart_idle;
+    forever begin
+      half_bit = BIT_TIME / 2.0 / (1.0 + offset_now() * 1.0e-6);
+
+      // next word, a frame starts only after its gap and the idle words owed
+      if (current == null && frames.size() > 0 && since_start >= frames[0].gap && idle_run >= idle_needed) begin
+        current = frames.pop_front();
+        index = 0;
+        since_start = 0;
+        idle_needed = min_idle;
+        if (current.id >= 0) start_time[current.id] = $realtime;
+      end
+      word = current != null ? current.words[index] : IDLE;
+      current_id = current != null ? current.id : -1;
+      current_word = current != null ? index : -1;
+
+      // bits most significant first, clock edge in the middle of each bit
+      cut = 0;
+      for (int j = 0; j < 16 && !cut; j++) begin
+        for (int lane = 0; lane < 4; lane++) rx_lane_p[lane] = word[16 * lane + 15 - j];
+        half_wait();
+        rx_clk_p = ~rx_clk_p;
+        half_wait();
+
+        // a reboot freezes clock and lanes and loses the rest of the frame
+        if (current != null && index == current.stop_word && j == current.stop_bit) begin
+          stopped = 1;
+          stops++;
+          wait_ps(current.stop_us * 1.0e6);
+          stopped = 0;
+          edge_time = $realtime;
+          restart_time = $realtime;
+          current = null;
+          idle_run = 0;
+          idle_needed = restart_idle;
+          cut = 1;
+        end
+      end
+      if (cut) continue;
+
+      words_sent++;
+      since_start++;
+      if (current != null) begin
+        index++;
+        if (index == current.words.size()) begin
+          if (current.id >= 0) end_time[current.id] = $realtime;
+          current = null;
+          idle_run = 0;
+        end
+      end else begin
+        idle_run++;
+      end
+    end
+  end
+
+endmodule
