@@ -19,6 +19,7 @@ lint:
 pins:
 	$(PYTHON) syn/check_pins.py syn/adp.lpf rtl/adp_top.sv
 	$(PYTHON) syn/check_constraints.py
+	$(PYTHON) syn/check_shell.py
 
 mutation:
 	$(PYTHON) tests/mutation/run.py

@@ -58,6 +58,7 @@ module adp_top #(
   logic [63:0] pl_data;
   logic        job_valid, job_ready, job_last;
   logic [63:0] job_data;
+  logic        frame_sent;
   logic [31:0] frames, results_normal, header_errors, crc_errors, truncated, size_errors;
   logic [31:0] refused, lost, junk_runs, early_starts, merged, results_sent;
   logic [15:0] next_sequence;
@@ -71,6 +72,7 @@ module adp_top #(
     .engine_flush,
     .pl_valid, .pl_ready, .pl_first, .pl_last, .pl_data,
     .job_valid, .job_ready, .job_last, .job_data,
+    .result_sent(frame_sent),
     .frames, .results_normal, .header_errors, .crc_errors, .truncated, .size_errors,
     .refused, .lost, .junk_runs, .early_starts, .merged, .next_sequence
   );
@@ -161,6 +163,7 @@ module adp_top #(
   adp_link_tx link_tx (
     .tx_eclk, .core_clk, .core_rst,
     .tx_valid, .tx_ready, .tx_kind, .tx_data,
+    .frame_sent,
     .tx_clk_p, .tx_lane_p
   );
 
@@ -168,13 +171,15 @@ module adp_top #(
   logic [3:0] qspi_io_out;
   logic       qspi_io_oe;
 
-  adp_bus #(.NH(NH), .BINS(BINS)) bus (
+  // the image reaches the shell as constant ports, so the shell's own logic is the same in every image
+  adp_bus bus (
     .bus_clk, .bus_rst,
     .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out, .qspi_io_oe,
     .irq_n,
     .rx_soft_reset, .core_soft_reset, .engine_soft_reset, .stop_shift,
     .core_in_reset(core_rst), .engine_in_reset(engine_rst),
     .rx_in_reset, .rx_alive, .rx_aligned, .pll_lock,
+    .image_nh(8'(NH)), .image_bins(8'(BINS)),
     .core_clk, .core_rst,
     .core_counters({results_sent, merged, early_starts, junk_runs, lost, refused,
                     size_errors, truncated, crc_errors, header_errors, results_normal, frames})

@@ -1,7 +1,4 @@
-module adp_bus #(
-  parameter int NH = 8,
-  parameter int BINS = 48
-) (
+module adp_bus (
   input  logic         bus_clk,
   input  logic         bus_rst,
   input  logic         qspi_sck,
@@ -20,13 +17,14 @@ module adp_bus #(
   input  logic         rx_alive,
   input  logic         rx_aligned,
   input  logic         pll_lock,
+  input  logic [7:0]   image_nh,
+  input  logic [7:0]   image_bins,
   input  logic         core_clk,
   input  logic         core_rst,
   input  logic [383:0] core_counters
 );
   localparam logic [31:0] IDENTIFICATION = 32'h4144_5058;
   localparam logic [7:0] VERSION = 8'd1;
-  localparam logic [1:0] SIZE_CODE = {BINS == 52, NH == 8};
   localparam logic [31:0] ERROR_VALUE = 32'hDEAD_DEAD;
   localparam int TIMEOUT = 24;
 
@@ -183,7 +181,7 @@ module adp_bus #(
     register_writable = 1'b0;
     case (request_address)
       ADDRESS_ID: register_value = IDENTIFICATION;
-      ADDRESS_CONFIG: register_value = {VERSION, 6'd0, SIZE_CODE, 8'(BINS), 8'(NH)};
+      ADDRESS_CONFIG: register_value = {VERSION, 6'd0, image_bins == 8'd52, image_nh == 8'd8, image_bins, image_nh};
       ADDRESS_CONTROL: begin
         register_value = {18'd0, stop_shift, 5'd0, soft_reset};
         register_writable = 1'b1;

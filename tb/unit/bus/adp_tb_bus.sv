@@ -36,10 +36,11 @@ module adp_tb_bus #(
   logic [31:0] counters[12];
   logic [383:0] core_counters;
 
-  adp_bus #(.NH(NH), .BINS(BINS)) dut (
+  adp_bus dut (
     .bus_clk, .bus_rst, .qspi_sck, .qspi_cs_n, .qspi_io_in, .qspi_io_out, .qspi_io_oe, .irq_n,
     .rx_soft_reset, .core_soft_reset, .engine_soft_reset, .stop_shift,
     .core_in_reset, .engine_in_reset, .rx_in_reset, .rx_alive, .rx_aligned, .pll_lock,
+    .image_nh(8'(NH)), .image_bins(8'(BINS)),
     .core_clk, .core_rst, .core_counters
   );
 
