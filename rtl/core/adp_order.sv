@@ -36,6 +36,7 @@ module adp_order #(
   input  logic        job_ready,
   output logic        job_last,
   output logic [63:0] job_data,
+  input  logic        result_sent,
 
   output logic [31:0] frames,
   output logic [31:0] results_normal,
@@ -362,7 +363,8 @@ module adp_order #(
     .head_report,
     .head_slot,
     .head_lost,
-    .retire
+    .retire,
+    .result_sent
   );
 
   // report offers, at most one per buffer half
@@ -547,7 +549,7 @@ module adp_order #(
   end
 
   // head view, registered for timing
-  // the view trails the queue pointers by four cycles, so it is used only once four cycles have
+  // the view trails the queue pointers by five cycles, so it is used only once five cycles have
   // passed since the head last changed. a slot that turns listed or lost is seen late, which only delays.
   logic [2:0]  view_age;
   logic        view_ready, view_normal, view_free, view_counts_lost;
@@ -563,7 +565,7 @@ module adp_order #(
 
   always_ff @(posedge clk or posedge datapath_reset)
     if (datapath_reset) begin
-      view_age <= 3'd4;
+      view_age <= 3'd5;
       view_ready <= 1'b0;
       view_normal <= 1'b0;
       view_free <= 1'b0;
@@ -575,7 +577,7 @@ module adp_order #(
       view_pairs <= '0;
       view_exponent <= '0;
     end else begin
-      if (queue_head_change) view_age <= 3'd4;
+      if (queue_head_change) view_age <= 3'd5;
       else if (view_age != 3'd0) view_age <= view_age - 3'd1;
       view_ready <= head_ready;
       view_normal <= head_normal;

@@ -27,11 +27,16 @@ module adp_sequence_queue (
   output logic        head_report,
   output logic [3:0]  head_slot,
   output logic        head_lost,
-  input  logic        retire
+  input  logic        retire,
+  input  logic        result_sent
 );
 
   localparam int DEPTH = 64;
   localparam logic [15:0] MAX_COUNT = 16'd2047;
+
+  // results issued and not yet sent, one being assembled and two in the result buffer. the limit
+  // also keeps a full queue from ending in an issued entry, which could take no merge.
+  localparam int UNSENT_LIMIT = 3;
 
   typedef struct packed {
     logic [15:0] sequence_number;
@@ -52,17 +57,21 @@ module adp_sequence_queue (
   entry_t      write_entry;
   entry_t      head_read;
   logic        head_read_valid, head_read_lost, head_final;
-  logic [6:0]  head, tail, lost_until;
+  logic [6:0]  head, tail, sent, lost_until;
+  logic [6:0]  pending;
   logic [5:0]  newest_address;
   logic [15:0] newest_end;
   logic        lost_pending;
-  logic [15:0] emitted;
+  logic [15:0] emitted, sent_emitted;
   logic [15:0] remaining;
   logic [5:0]  write_address;
-  logic        full, pop;
+  logic [1:0]  unsent;
+  logic        full, pop, sent_now, sent_final, sent_pop;
 
   assign full = used[6];
   assign pop = retire && head_final;
+  assign sent_now = result_sent && unsent != 2'd0 && !core_in_reset;
+  assign sent_pop = sent_now && sent_final;
 
   // pushes are registered once, so used does not count the push in flight
   logic        pushing;
@@ -86,12 +95,12 @@ module adp_sequence_queue (
   // the sequencer reads it a cycle late.
   logic open_newest, untagged_run, tagged_run;
 
-  assign open_newest = |used[6:1];
+  assign open_newest = |pending[6:1];
   assign untagged_run = !newest.report && !newest.tag_valid && !incoming.report && !incoming.tag_valid;
   assign tagged_run = !newest.report && newest.tag_valid && !incoming.report && incoming.tag_valid &&
                       incoming.status == newest.status && incoming.tag == newest_end;
   assign merge = pushing && open_newest && (untagged_run || full);
-  assign head_change = retire || (pushing && used == 7'd0);
+  assign head_change = retire || (pushing && pending == 7'd0) || core_in_reset;
 
   always_comb begin
     write_entry = incoming;
@@ -106,11 +115,36 @@ module adp_sequence_queue (
     end
   end
 
+  // a second copy of the counts is read at the oldest unsent entry
+  (* ram_style = "distributed" *)
+  logic [15:0] counts [DEPTH];
+  logic [15:0] sent_count;
+
+  // the ram write is registered once more, which the head view's wait covers
+  logic        storing;
+  logic [5:0]  store_address;
+  entry_t      store_entry;
+
+  always_ff @(posedge clk or posedge board_rst)
+    if (board_rst) storing <= 1'b0;
+    else storing <= pushing;
+
+  always_ff @(posedge clk) begin
+    store_address <= write_address;
+    store_entry <= write_entry;
+  end
+
   always_ff @(posedge clk)
-    if (pushing) entries[write_address] <= write_entry;
+    if (storing) begin
+      entries[store_address] <= store_entry;
+      counts[store_address] <= store_entry.count;
+    end
+
+  always_ff @(posedge clk) sent_count <= counts[sent[5:0]];
 
   // head, split into results of at most 2047 reports
-  // the read and the split are registered, so the head outputs trail the pointers by two cycles
+  // the read and the split are registered, so the head outputs trail the pointers by two cycles and
+  // a push into an empty queue by three
   always_ff @(posedge clk) head_read <= entries[head[5:0]];
 
   assign remaining = head_read.count - emitted;
@@ -132,7 +166,7 @@ module adp_sequence_queue (
       head_lost <= 1'b0;
       head_final <= 1'b0;
     end else begin
-      head_read_valid <= used != 7'd0;
+      head_read_valid <= pending != 7'd0 && unsent != 2'(UNSENT_LIMIT);
       head_read_lost <= lost_pending && head != lost_until;
       head_valid <= head_read_valid;
       head_sequence <= head_read.sequence_number + emitted;
@@ -152,7 +186,12 @@ module adp_sequence_queue (
     if (board_rst) begin
       head <= '0;
       tail <= '0;
+      sent <= '0;
       used <= '0;
+      pending <= '0;
+      sent_emitted <= '0;
+      sent_final <= 1'b0;
+      unsent <= '0;
       newest <= '0;
       newest_address <= '0;
       newest_end <= '0;
@@ -169,14 +208,32 @@ module adp_sequence_queue (
         else if (newest.count != 16'hffff) newest_end <= newest_end + 16'd1;
       end
 
-      if (pop) begin
+      // a core reset drops every result not yet sent, so the head goes back to the oldest of them
+      if (core_in_reset) begin
+        emitted <= sent_emitted;
+        head <= sent;
+      end else if (pop) begin
         emitted <= '0;
         head <= head + 7'd1;
       end else if (retire) begin
         emitted <= emitted + MAX_COUNT;
       end
 
-      used <= used + 7'(pushing && !merge) - 7'(pop);
+      // an entry leaves once its last result has been sent
+      if (sent_pop) begin
+        sent_emitted <= '0;
+        sent <= sent + 7'd1;
+      end else if (sent_now) begin
+        sent_emitted <= sent_emitted + MAX_COUNT;
+      end
+      sent_final <= (sent_count - sent_emitted) <= MAX_COUNT;
+
+      if (core_in_reset) unsent <= '0;
+      else unsent <= unsent + 2'(retire) - 2'(sent_now);
+
+      used <= used + 7'(pushing && !merge) - 7'(sent_pop);
+      if (core_in_reset) pending <= used + 7'(pushing && !merge);
+      else pending <= pending + 7'(pushing && !merge) - 7'(pop);
 
       // report entries queued before a core reset leave with status 6
       if (core_in_reset) begin

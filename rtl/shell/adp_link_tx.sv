@@ -6,6 +6,7 @@ module adp_link_tx (
   output logic        tx_ready,
   input  logic [1:0]  tx_kind,
   input  logic [63:0] tx_data,
+  output logic        frame_sent,
   output logic        tx_clk_p,
   output logic [3:0]  tx_lane_p
 );
@@ -147,7 +148,10 @@ module adp_link_tx (
       last_sent <= 1'b0;
       check <= '0;
       crc <= '0;
+      frame_sent <= 1'b0;
     end else begin
+      frame_sent <= state == SEND_CHECK && boundary;
+
       if (state == SEND_SYNC && phase != 2'd3)
         check <= crc16_step(phase == 2'd0 ? 16'hFFFF : check, head_data[63 - 16 * phase -: 16]);
 
