@@ -55,7 +55,9 @@ module adp_ramp_gen #(
   logic [1:0]    quarter;
   logic [CW-1:0] count;
   logic          busy;
-  logic          advance;
+  logic          advance, fetch;
+  logic          table_valid, table_last;
+  logic [63:0]   table_word;
 
   assign quarter = 2'(-delay[1:0]);
   always_comb begin
@@ -68,6 +70,7 @@ module adp_ramp_gen #(
   end
   assign phase_odd = wrap_add(phase, step);
   assign advance = !ramp_valid || ramp_ready;
+  assign fetch = !table_valid || advance;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -76,6 +79,8 @@ module adp_ramp_gen #(
       step <= '0;
       double_step <= '0;
       phase <= '0;
+      table_valid <= 1'b0;
+      table_last <= 1'b0;
       ramp_valid <= 1'b0;
       ramp_last <= 1'b0;
     end else begin
@@ -85,25 +90,28 @@ module adp_ramp_gen #(
         step <= PW'({delay, 1'b0});
         double_step <= PW'({delay, 2'b0});
         phase <= start_phase;
-      end else if (advance && busy) begin
+      end else if (fetch && busy) begin
         busy <= (count != CW'(WORDS - 1));
         count <= count + 1'b1;
         phase <= wrap_add(phase, double_step);
       end
 
+      if (fetch) begin
+        table_valid <= busy;
+        table_last <= (count == CW'(WORDS - 1));
+      end
+
       if (advance) begin
-        ramp_valid <= busy;
-        ramp_last <= (count == CW'(WORDS - 1));
+        ramp_valid <= table_valid;
+        ramp_last <= table_last;
       end
     end
   end
 
-  // table read registers double as the output register, so they must
-  // only load on the same advance as ramp_valid
+  // the table sits in block ram, whose output comes too late in the cycle for the
+  // result buffer's input multiplexer, so it is copied into ramp_data first
   always_ff @(posedge clk) begin
-    if (advance) begin
-      ramp_data[63:32] <= RAMP_TABLE[phase];
-      ramp_data[31:0] <= RAMP_TABLE[phase_odd];
-    end
+    if (fetch) table_word <= {RAMP_TABLE[phase], RAMP_TABLE[phase_odd]};
+    if (advance) ramp_data <= table_word;
   end
 endmodule
