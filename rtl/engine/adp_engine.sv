@@ -334,7 +334,7 @@ module adp_engine #(
   logic [34:0] square_late [8];
   logic [35:0] cell_power [4];
   power_t      position_power [2];
-  value_t      cell_delay [4][8];
+  value_t      cell_delay [5][8];
   product_t    square_product [8];
 
   for (genvar k = 0; k < 8; k++) begin : power
@@ -355,28 +355,30 @@ module adp_engine #(
     position_power[1] <= stage_exclude_odd[POWER_STAGE-1] ? '0
                          : POWER_BITS'(cell_power[2]) + POWER_BITS'(cell_power[3]);
     cell_delay[0] <= updated;
-    for (int i = 1; i < 4; i++)
+    for (int i = 1; i < 5; i++)
       cell_delay[i] <= cell_delay[i-1];
   end
 
   // running maximum, ties to the lower address
-  power_t        candidate_power;
-  logic [AB-1:0] candidate_address;
-  value_t        candidate_cell [4];
-  logic [AB-1:0] runner_address;
-  value_t        runner_cell [4];
-  logic          runner_wins;
-  logic          odd_wins;
-  logic          candidate_wins;
+  power_t                candidate_power;
+  logic [AB-1:0]         candidate_address;
+  logic [AB-1:0]         runner_address;
+  value_t                runner_cell [4];
+  logic                  runner_wins;
+  logic                  odd_wins;
+  logic                  candidate_wins;
+  logic [POWER_BITS:0]   odd_margin;
+  logic [POWER_BITS:0]   best_margin;
 
-  assign odd_wins = position_power[1] > position_power[0];
-  assign candidate_wins = stage_valid[CANDIDATE_STAGE] && candidate_power > best_power;
+  // both compares are written as subtractions so that they map to carry chains
+  assign odd_margin = {1'b0, position_power[0]} - {1'b0, position_power[1]};
+  assign odd_wins = odd_margin[POWER_BITS];
+  assign best_margin = {1'b0, best_power} - {1'b0, candidate_power};
+  assign candidate_wins = stage_valid[CANDIDATE_STAGE] && best_margin[POWER_BITS];
 
   always_ff @(posedge clk) begin
     candidate_power <= odd_wins ? position_power[1] : position_power[0];
     candidate_address <= {stage_word[POWER_STAGE], odd_wins};
-    for (int k = 0; k < 4; k++)
-      candidate_cell[k] <= odd_wins ? cell_delay[3][k + 4] : cell_delay[3][k];
   end
 
   // only the power closes the loop, the address and cells follow a cycle later
@@ -387,7 +389,8 @@ module adp_engine #(
       best_power <= candidate_power;
     runner_wins <= candidate_wins;
     runner_address <= candidate_address;
-    runner_cell <= candidate_cell;
+    for (int k = 0; k < 4; k++)
+      runner_cell[k] <= candidate_address[0] ? cell_delay[4][k + 4] : cell_delay[4][k];
     if (runner_wins) begin
       best_address <= runner_address;
       best_cell <= runner_cell;
