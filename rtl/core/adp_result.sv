@@ -33,6 +33,7 @@ module adp_result #(
   logic   last_pair;
   logic   from_job;
   logic   start;
+  logic   running;
 
   logic        weight_valid;
   logic        weight_ready;
@@ -48,15 +49,20 @@ module adp_result #(
   logic [1:0]  write_kind;
   logic [63:0] write_data;
 
+  // ready follows a local register of the reset, so the far reset net never feeds logic
+  always_ff @(posedge clk or posedge rst)
+    if (rst) running <= 1'b0;
+    else running <= 1'b1;
+
   // word source for the buffer
   assign from_job = (state == HEADER) || (state == INFO) || (state == DESCRIPTOR);
-  assign job_ready = from_job && write_ready && !rst;
+  assign job_ready = from_job && write_ready && running;
   assign weight_ready = (state == WEIGHTS) && write_ready;
   assign ramp_ready = (state == RAMP) && write_ready;
   assign start = (state == DESCRIPTOR) && job_valid && job_ready;
 
   always_comb begin
-    write_valid = job_valid;
+    write_valid = job_valid && running;
     write_data = job_data;
     write_kind = KIND_DATA;
     case (state)

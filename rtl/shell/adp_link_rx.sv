@@ -121,6 +121,9 @@ module adp_link_rx (
   logic [3:0]  lane_time [4];
   logic [3:0]  lane_skew [4];
   logic        skew_ok;
+  logic        lanes_done, skew_good;
+  logic [4:0]  extract_next [4];
+  logic [1:0]  word_cycle_next;
   logic        aligned;
   logic [1:0]  word_cycle;
   logic [4:0]  extract [4];
@@ -146,6 +149,23 @@ module adp_link_rx (
     end
   end
 
+  // the alignment decision is taken from registered copies, a cycle late. offsets no longer
+  // change once a lane counts, and a decision repeated in that cycle changes nothing.
+  always_ff @(posedge rx_clk or posedge rx_rst)
+    if (rx_rst) begin
+      lanes_done <= 1'b0;
+      skew_good <= 1'b0;
+    end else begin
+      lanes_done <= &lane_done;
+      skew_good <= skew_ok;
+    end
+
+  always_ff @(posedge rx_clk) begin
+    word_cycle_next <= lane_offset[0][3:2] + 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      extract_next[lane] <= 5'(4'({2'b00, lane_offset[0][1:0]} + 4'd4 - lane_skew[lane]));
+  end
+
   always_ff @(posedge rx_clk or posedge rx_rst)
     if (rx_rst) begin
       cycle <= '0;
@@ -159,12 +179,11 @@ module adp_link_rx (
     end else begin
       cycle <= cycle + 1'b1;
       if (!aligned) begin
-        if (&lane_done) begin
-          if (skew_ok) begin
+        if (lanes_done) begin
+          if (skew_good) begin
             aligned <= 1'b1;
-            word_cycle <= lane_offset[0][3:2] + 1'b1;
-            for (int lane = 0; lane < 4; lane++)
-              extract[lane] <= 5'(4'({2'b00, lane_offset[0][1:0]} + 4'd4 - lane_skew[lane]));
+            word_cycle <= word_cycle_next;
+            extract <= extract_next;
           end else begin
             for (int lane = 0; lane < 4; lane++) lane_count[lane] <= '0;
           end
@@ -201,21 +220,26 @@ module adp_link_rx (
   logic [15:0] header_check;
   logic [31:0] crc;
   logic [10:0] remaining;
-  logic [15:0] chunk;
+  logic [63:0] chunks;
   logic        is_sync, is_idle, header_good;
   logic        event_valid;
   logic [2:0]  event_kind;
   logic [63:0] event_data;
 
-  assign chunk = word[63 - 16 * slot -: 16];
-  assign is_sync = word == SYNC_WORD;
-  assign is_idle = word == IDLE_WORD;
   assign header_good = header_check == word[15:0] && word[31:26] == '0;
+
+  // the word's kind is registered while its chunks are checked, and is only used in slot 3.
+  // chunks is a copy of the word that shifts, so the checks take their chunk without a multiplexer.
+  always_ff @(posedge rx_clk) begin
+    is_sync <= word == SYNC_WORD;
+    is_idle <= word == IDLE_WORD;
+  end
 
   always_ff @(posedge rx_clk or posedge rx_rst)
     if (rx_rst) begin
       state <= OUTSIDE;
       word <= '0;
+      chunks <= '0;
       slot <= '0;
       word_pending <= 1'b0;
       header_check <= '0;
@@ -227,12 +251,14 @@ module adp_link_rx (
     end else begin
       event_valid <= 1'b0;
       slot <= slot + 1'b1;
+      chunks <= {chunks[47:0], 16'h0};
 
       if (word_pending && slot != 2'd3)
-        header_check <= crc16_step(slot == 2'd0 ? 16'hFFFF : header_check, chunk);
+        header_check <= crc16_step(slot == 2'd0 ? 16'hFFFF : header_check, chunks[63:48]);
 
-      if (word_pending && (state == HEADER || state == PAYLOAD) && !is_sync)
-        crc <= crc32_step(crc, chunk);
+      // a sync word's chunks pass through the crc too, which its reset in slot 3 overrides
+      if (word_pending && (state == HEADER || state == PAYLOAD))
+        crc <= crc32_step(crc, chunks[63:48]);
 
       if (word_pending && slot == 2'd3) begin
         word_pending <= 1'b0;
@@ -281,6 +307,7 @@ module adp_link_rx (
 
       if (word_valid) begin
         word <= link_word;
+        chunks <= link_word;
         slot <= '0;
         word_pending <= 1'b1;
       end

@@ -42,7 +42,14 @@ module adp_link_tx (
   logic [1:0]         head_kind;
   logic [63:0]        head_data;
 
-  assign tx_ready = !core_rst && fill != (FIFO_LOG2 + 1)'(1 << FIFO_LOG2);
+  // ready follows a local register of the reset, so the far core_rst net never feeds logic
+  logic running;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) running <= 1'b0;
+    else running <= 1'b1;
+
+  assign tx_ready = running && fill != (FIFO_LOG2 + 1)'(1 << FIFO_LOG2);
   assign push = tx_valid && tx_ready;
   assign advance = stage_valid && (!head_valid || pop);
   assign fetch = write_address != read_address && (!stage_valid || advance);
@@ -86,6 +93,7 @@ module adp_link_tx (
   /* verilator lint_off PROCASSINIT */
   logic [1:0]  phase = '0;
   logic [63:0] word = IDLE_WORD;
+  logic [63:0] chunks = IDLE_WORD;
   /* verilator lint_on PROCASSINIT */
 
   logic        boundary;
@@ -94,14 +102,19 @@ module adp_link_tx (
   logic        last_sent, next_last_sent;
   logic [15:0] check;
   logic [31:0] crc, crc_next;
-  logic [15:0] chunk;
-  logic        start;
+  logic        start, start_ready;
 
   assign boundary = phase == 2'd3;
-  assign chunk = word[63 - 16 * phase -: 16];
-  assign crc_next = crc32_step(crc, chunk);
-  assign start = head_valid && head_kind == KIND_HEADER &&
-                 (frames_queued != '0 || fill >= (FIFO_LOG2 + 1)'(START_WORDS));
+  assign crc_next = crc32_step(crc, chunks[63:48]);
+  assign start = head_valid && head_kind == KIND_HEADER && start_ready;
+
+  // the start condition is registered a cycle ahead of the boundary that uses it, which is exact
+  // because nothing is popped except on a boundary
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) start_ready <= 1'b0;
+    else start_ready <= frames_queued != '0 || (push && tx_kind == KIND_LAST) ||
+                        fill >= (FIFO_LOG2 + 1)'(START_WORDS) ||
+                        (push && fill == (FIFO_LOG2 + 1)'(START_WORDS - 1));
 
   // a stray data word outside a frame, or the rest of a frame cut short by underflow, is dropped
   always_comb begin
@@ -167,9 +180,11 @@ module adp_link_tx (
     end
 
   // the word shifter has no reset, so the link carries idle words while the core is reset
+  // chunks is a copy of the word that shifts, so the crc takes its chunk without a multiplexer
   always_ff @(posedge core_clk) begin
     phase <= phase + 1'b1;
     if (boundary) word <= next_word;
+    chunks <= boundary ? next_word : {chunks[47:0], 16'h0};
   end
 
   // gearing, four bits a lane a core cycle with d0 sent first
