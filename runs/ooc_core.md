@@ -82,4 +82,91 @@ Info: 1.74 ns logic, 4.04 ns routing
 The scratch order benches passed in all four sizes before and after each
 change, and the unit order bench gave the same 966 passed and 3 failed checks
 on the baseline and on r4 (the three failures are in its queue overflow
-scenario). The 32-element image and 52 bins were not run out of context.
+scenario).
+
+## Sent results and the other sizes
+
+Entries now leave the sequence queue when the transmitter reports their result
+frame sent, which adds a second pointer, a copy of the entry counts and a
+limit of three unsent results (r6). Run on seed 1 in the other sizes, r4 missed,
+because the merge decision drove the distributed RAM write enable through
+three more LUTs:
+
+```
+Info:   clk-to-q  0.40  0.40 Source queue.merge_..._TRELLIS_FF_Q.Q
+Info:    routing  1.15  6.31 Net queue.entries.0.0_WRE[0] (48,4)
+Info:      setup  0.27  6.57 Source queue.entries.0.2$DPRAM_COMB3.WRE
+```
+
+The queue RAM write is now registered once more, and the head view waits five
+cycles instead of four after the head changes.
+
+| Run | NH, BINS | Seed 1 MHz | Seed 2 MHz |
+|---|---|---|---|
+| r4 | 8, 52 | 158.33 | not run |
+| r4 | 4, 48 | 152.16 | not run |
+| r6 | 8, 48 | 178.03 | 172.77 |
+| r6 | 8, 52 | 168.29 | not run |
+| r6 | 4, 48 | 172.09 | not run |
+
+r6 takes 1,530 LUT4, 2,081 FF, 100 distributed RAM cells and 18 DP16KD in the
+64-element image at 48 bins.
+
+## Result assembler
+
+`adp_result` ran with `syn/ooc.sh` itself, whose static placer converged on it.
+
+| Run | Change | Seed 1 MHz | Seed 2 MHz |
+|---|---|---|---|
+| base | commit 38035e4 | 160.95 | 162.81 |
+| r1 | ramp table output registered in the fabric | 179.86 | 174.76 |
+| r2 | job_ready from a local register of the reset | 174.34 | 170.56 |
+
+The baseline path ran from the ramp table's block RAM output through the result
+buffer's input multiplexer:
+
+```
+Info:   clk-to-q  4.26  4.26 Source ramp_gen.ramp_data_DP16KD_DOB9_1.DOB3
+Info:    routing  0.12  6.21 Net write_data[53] (53,47)
+Info:      setup  0.00  6.21 Source buffer.stage_data_TRELLIS_FF_Q_53.DI
+```
+
+The ramp generator now reads its table one stage ahead of `ramp_data`, which
+adds one cycle per pair to the result assembly and nothing to its output.
+r2 followed the second full place and route of the 32-element image, whose
+worst core_clk path started at the far core_rst register and entered the
+order unit through `job_ready`, which used the reset as data.
+
+## Link units
+
+`adp_link_rx` and `adp_link_tx` cannot be placed out of context, because
+nextpnr packs DELAYG, IDDRX2F and ODDRX2F only next to top-level pins:
+
+```
+ERROR: DELAYG 'clock_delay' must be connected directly to top level input or output
+ERROR: Packing design failed.
+```
+
+Their fabric was therefore placed with stand-ins for the I/O cells, one
+register stage for each gearing cell and wires for the delays and clock cells,
+with the static placer and otherwise the options of `syn/ooc.sh`. This times
+the fabric paths of both units, rx_clk at the same 163 MHz as core_clk, except
+the few that end only at the clock cells, which the stand-ins leave unused. The
+deepest logic was also counted on the netlists with the real cells as black
+boxes: 7 LUT levels in both units before the changes, 6 in link_tx and 5 in
+link_rx after them.
+
+| Unit | Clock | Before, seed 1 MHz | After, seed 1 MHz | After, seed 2 MHz |
+|---|---|---|---|---|
+| link_tx | core_clk | 165.04 | 181.49 | 178.28 |
+| link_rx | core_clk | 187.30 | 186.43 | 186.46 |
+| link_rx | rx_clk | 161.19 | 204.83 | 190.33 |
+
+In link_rx the alignment decision (all lanes counted, skew within one bit)
+was taken from the lane counters through seven LUTs, and the frame CRC chose
+its 16-bit chunk of the word with a multiplexer ahead of the CRC network. Both
+now start from registers: the decision from copies taken a cycle earlier, and
+the CRC from a copy of the word that shifts by one chunk a cycle. link_tx got
+the same shifting copy for its CRC word, and its frame start condition is
+registered a cycle before the word boundary that uses it. The before column of
+the link units was run on seed 1 only.
