@@ -61,14 +61,13 @@ module adp_array_dft #(
     return {adp_tables_pkg::VERT_COS_8_48[m], adp_tables_pkg::VERT_SIN_8_48[m]};
   endfunction
 
-  typedef logic [35:0] horizontal_rom_t [2 * BH];
+  typedef logic [35:0] horizontal_rom_t [BH];
   typedef logic [35:0] vertical_rom_t [8];
 
-  function automatic horizontal_rom_t horizontal_rom(int lane);
+  function automatic horizontal_rom_t horizontal_rom(int lane, int group);
     horizontal_rom_t rom;
-    for (int group = 0; group < 2; group++)
-      for (int beam = 0; beam < BH; beam++)
-        rom[group * BH + beam] = group < GROUPS ? horizontal_phasor(4 * group + lane, beam) : '0;
+    for (int beam = 0; beam < BH; beam++)
+      rom[beam] = group < GROUPS ? horizontal_phasor(4 * group + lane, beam) : '0;
     return rom;
   endfunction
 
@@ -79,7 +78,7 @@ module adp_array_dft #(
     return rom;
   endfunction
 
-  logic alive, active, streaming, finish, abort_drop, dropping, start, starting;
+  logic alive, active, streaming, finish, finished, abort_drop, dropping, start, starting;
   logic out_valid;
   logic [3:0] slot_tag;
   logic [4:0] exponent;
@@ -99,12 +98,13 @@ module adp_array_dft #(
   assign grid_started_slot = slot_tag;
   assign finish = g_valid && g_ready && g_last;
   assign abort_drop = abort && streaming && !finish;
-  assign ct_release = finish || dropping;
+  assign ct_release = finished || dropping;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       alive <= 1'b0;
       in_flight <= '0;
+      finished <= 1'b0;
       active <= 1'b0;
       streaming <= 1'b0;
       starting <= 1'b0;
@@ -115,13 +115,14 @@ module adp_array_dft #(
       alive <= 1'b1;
       in_flight <= in_flight + 3'(ct_read) - 3'(ct_read_valid);
       starting <= start;
+      finished <= finish;
       dropping <= abort_drop;
 
       if (start) begin
         active <= 1'b1;
         slot_tag <= ct_slot;
         exponent <= ct_exponent;
-      end else if (finish || dropping) begin
+      end else if (finished || dropping) begin
         active <= 1'b0;
       end
 
@@ -163,13 +164,11 @@ module adp_array_dft #(
 
   // loader, one delay bin of every element per bank
   logic [1:0] bank_used, bank_full;
-  logic       load_run, load_go;
+  logic       load_run, load_first, load_element_end, load_report_end;
   logic [4:0] load_delay;
   logic [EW-1:0] load_element, return_element;
   logic       return_bank;
 
-  assign load_go = load_run && (load_element != '0 || !bank_used[load_delay[0]]);
-  assign ct_read = load_go;
   assign ct_element = load_element;
   assign ct_delay = load_delay;
 
@@ -178,9 +177,15 @@ module adp_array_dft #(
   assign horizontal_done = state == SEQ_HORIZONTAL && horizontal_end;
   assign pair_ready = bank_full[delay[0]] && (delay[0] || !half_full[delay[1]]);
 
+  // ct_read is decided a cycle ahead from registered element flags, so the
+  // corner turn read port and its counters see a register
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       load_run <= 1'b0;
+      load_first <= 1'b0;
+      load_element_end <= 1'b0;
+      load_report_end <= 1'b0;
+      ct_read <= 1'b0;
       load_delay <= '0;
       load_element <= '0;
       return_element <= '0;
@@ -189,6 +194,10 @@ module adp_array_dft #(
       bank_full <= '0;
     end else if (starting || dropping) begin
       load_run <= starting;
+      load_first <= 1'b1;
+      load_element_end <= 1'b0;
+      load_report_end <= 1'b0;
+      ct_read <= 1'b0;
       load_delay <= '0;
       load_element <= '0;
       return_element <= '0;
@@ -196,15 +205,22 @@ module adp_array_dft #(
       bank_used <= '0;
       bank_full <= '0;
     end else begin
-      if (load_go) begin
+      if (ct_read)
+        ct_read <= !load_element_end || (!load_report_end && !bank_used[!load_delay[0]]);
+      else
+        ct_read <= load_run && (!load_first || !bank_used[load_delay[0]]);
+
+      if (ct_read) begin
         load_element <= load_element + EW'(1);
-        if (load_element == '0)
+        load_first <= load_element_end;
+        load_element_end <= load_element == EW'(NE - 2);
+        load_report_end <= load_element == EW'(NE - 2) && load_delay == 5'd31;
+        if (load_first)
           bank_used[load_delay[0]] <= 1'b1;
-        if (load_element == EW'(NE - 1)) begin
+        if (load_element_end)
           load_delay <= load_delay + 5'd1;
-          if (load_delay == 5'd31)
-            load_run <= 1'b0;
-        end
+        if (load_report_end)
+          load_run <= 1'b0;
       end
 
       if (ct_read_valid && active) begin
@@ -302,15 +318,33 @@ module adp_array_dft #(
   end
 
   // phasors, shared by both polarizations
+  // each table is read from the sequencer counters into a register beside the
+  // command and selected a cycle later, which keeps every stage to a few
+  // inputs. the tables stay in logic, because a block ram would put its clock
+  // to output delay in front of the long route to the multipliers.
   for (genvar i = 0; i < 4; i++) begin : lane
-    localparam horizontal_rom_t HORIZONTAL = horizontal_rom(i);
-    localparam vertical_rom_t VERTICAL = vertical_rom(i);
-
+    (* rom_style = "logic" *)
+    logic [35:0] horizontal_low_table [BH];
+    (* rom_style = "logic" *)
+    logic [35:0] horizontal_high_table [BH];
+    (* rom_style = "logic" *)
+    logic [35:0] vertical_table [8];
+    logic [35:0] horizontal_low, horizontal_high, vertical;
     logic signed [17:0] c, s;
 
-    always_ff @(posedge clk)
-      {c, s} <= command.vertical ? VERTICAL[command.beam_v]
-                                 : HORIZONTAL[{command_column_group, command.beam_h}];
+    initial begin
+      horizontal_low_table = horizontal_rom(i, 0);
+      horizontal_high_table = horizontal_rom(i, 1);
+      vertical_table = vertical_rom(i);
+    end
+
+    always_ff @(posedge clk) begin
+      horizontal_low <= horizontal_low_table[beam_h];
+      horizontal_high <= horizontal_high_table[beam_h];
+      vertical <= vertical_table[beam_v];
+
+      {c, s} <= command.vertical ? vertical : command_column_group ? horizontal_high : horizontal_low;
+    end
   end
 
   // element placement in the row buffers
@@ -394,7 +428,7 @@ module adp_array_dft #(
   logic [BW:0] out_address;
   logic [71:0] out_cells;
 
-  logic          stream_run, stream_issue;
+  logic          stream_run, stream_issue, stream_first, stream_beam_end, stream_pair_end;
   logic [3:0]    stream_pair;
   logic [BW-1:0] stream_beam;
   logic [2:1]    fetch_valid, fetch_first, fetch_last;
@@ -427,12 +461,18 @@ module adp_array_dft #(
       stream_run <= 1'b0;
       stream_pair <= '0;
       stream_beam <= '0;
+      stream_first <= 1'b0;
+      stream_beam_end <= 1'b0;
+      stream_pair_end <= 1'b0;
       fetch_valid <= '0;
     end else if (starting || dropping) begin
       half_full <= '0;
       stream_run <= starting;
       stream_pair <= '0;
       stream_beam <= '0;
+      stream_first <= 1'b1;
+      stream_beam_end <= 1'b0;
+      stream_pair_end <= 1'b0;
       fetch_valid <= '0;
     end else begin
       if (control[9].valid && control[9].mark)
@@ -441,10 +481,13 @@ module adp_array_dft #(
       fetch_valid <= {fetch_valid[1], stream_issue};
       if (stream_issue) begin
         stream_beam <= stream_beam + BW'(1);
-        if (stream_beam == BW'(NB - 1)) begin
+        stream_first <= 1'b0;
+        stream_beam_end <= stream_beam == BW'(NB - 2);
+        if (stream_beam_end) begin
           half_full[stream_pair[0]] <= 1'b0;
           stream_pair <= stream_pair + 4'd1;
-          if (stream_pair == 4'd15)
+          stream_pair_end <= stream_pair == 4'd14;
+          if (stream_pair_end)
             stream_run <= 1'b0;
         end
       end
@@ -453,8 +496,8 @@ module adp_array_dft #(
 
   // block ram output registered before the output multiplexer
   always_ff @(posedge clk) begin
-    fetch_first <= {fetch_first[1], stream_pair == 4'd0 && stream_beam == '0};
-    fetch_last <= {fetch_last[1], stream_pair == 4'd15 && stream_beam == BW'(NB - 1)};
+    fetch_first <= {fetch_first[1], stream_first};
+    fetch_last <= {fetch_last[1], stream_pair_end && stream_beam_end};
     fetch_address[1] <= 11'({stream_beam, stream_pair});
     fetch_address[2] <= fetch_address[1];
     fetch_data <= {even_read, odd_read};
@@ -463,19 +506,29 @@ module adp_array_dft #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       out_valid <= 1'b0;
-      g_first <= 1'b0;
-      g_last <= 1'b0;
-      g_addr <= '0;
       skid_valid <= 1'b0;
-      skid_first <= 1'b0;
-      skid_last <= 1'b0;
-      skid_address <= '0;
     end else if (starting || dropping) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (!out_valid || g_ready) begin
       out_valid <= skid_valid || fetch_valid[2];
       skid_valid <= skid_valid && fetch_valid[2];
+    end else if (fetch_valid[2]) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  // word tags move regardless of a start or drop, because out_valid hides
+  // them, and g_ready then reaches their enables through one level
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      g_first <= 1'b0;
+      g_last <= 1'b0;
+      g_addr <= '0;
+      skid_first <= 1'b0;
+      skid_last <= 1'b0;
+      skid_address <= '0;
+    end else if (!out_valid || g_ready) begin
       if (skid_valid) begin
         {g_first, g_last, g_addr} <= {skid_first, skid_last, skid_address};
         {skid_first, skid_last, skid_address} <= {fetch_first[2], fetch_last[2], fetch_address[2]};
@@ -483,7 +536,6 @@ module adp_array_dft #(
         {g_first, g_last, g_addr} <= {fetch_first[2], fetch_last[2], fetch_address[2]};
       end
     end else if (fetch_valid[2]) begin
-      skid_valid <= 1'b1;
       {skid_first, skid_last, skid_address} <= {fetch_first[2], fetch_last[2], fetch_address[2]};
     end
   end

@@ -42,33 +42,37 @@ module adp_corner_turn #(
     return value[23] ? -value : value;
   endfunction
 
-  // bit length of the peak in two steps, by nibble and then within the top nibble
-  logic [1:0]  closing;
+  // bit length of the peak in three steps, by nibble, by byte and then overall
+  logic [2:0]  closing;
   logic [23:0] closing_peak;
   logic [3:0]  closing_tag;
   logic [5:0]  nibble_set;
   logic [1:0]  nibble_top [6];
+  logic [2:1]  byte_set;
+  logic [3:0]  byte_length [3];
 
   function automatic logic [1:0] top_bit(logic [3:1] upper);
     return upper[3] ? 2'd3 : upper[2] ? 2'd2 : upper[1] ? 2'd1 : 2'd0;
   endfunction
 
-  function automatic logic [4:0] bit_length(logic [5:0] set, logic [1:0] top [6]);
-    logic [4:0] length;
-    length = '0;
-    for (int n = 0; n < 6; n++)
-      if (set[n])
-        length = 5'(4 * n + 1) + 5'(top[n]);
-    return length;
+  function automatic logic [4:0] bit_length(logic [2:1] set, logic [3:0] length [3]);
+    return set[2] ? 5'd16 + 5'(length[2]) : set[1] ? 5'd8 + 5'(length[1]) : 5'(length[0]);
   endfunction
 
-  assign free = !filled[write_slot] && closing == 2'b00;
+  assign free = !filled[write_slot] && closing == 3'b000;
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 6; n++) begin
       nibble_set[n] <= |closing_peak[4*n +: 4];
       nibble_top[n] <= top_bit(closing_peak[4*n+1 +: 3]);
     end
+
+    for (int k = 1; k < 3; k++)
+      byte_set[k] <= nibble_set[2*k+1] || nibble_set[2*k];
+
+    for (int k = 0; k < 3; k++)
+      byte_length[k] <= nibble_set[2*k+1] ? 4'd5 + 4'(nibble_top[2*k+1])
+                      : nibble_set[2*k] ? 4'd1 + 4'(nibble_top[2*k]) : 4'd0;
   end
 
   // slot bookkeeping
@@ -86,7 +90,7 @@ module adp_corner_turn #(
       slot_bits[0] <= '0;
       slot_bits[1] <= '0;
     end else begin
-      closing <= {closing[0], done};
+      closing <= {closing[1:0], done};
 
       if (done) begin
         closing_peak <= peak;
@@ -96,10 +100,10 @@ module adp_corner_turn #(
         peak <= peak | magnitude(write_data[47:24]) | magnitude(write_data[23:0]);
       end
 
-      if (closing[1]) begin
+      if (closing[2]) begin
         filled[write_slot] <= 1'b1;
         slot_tag[write_slot] <= closing_tag;
-        slot_bits[write_slot] <= bit_length(nibble_set, nibble_top);
+        slot_bits[write_slot] <= bit_length(byte_set, byte_length);
         write_slot <= !write_slot;
       end
 

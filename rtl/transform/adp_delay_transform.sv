@@ -137,25 +137,26 @@ module adp_delay_transform #(
     return wrapped < 0 ? a + b : wrapped[7:0];
   endfunction
 
-  logic alive, active;
+  logic active;
   logic [3:0] slot_tag;
   logic start, starting;
 
   // report handoff
-  assign rep_ready = alive && !active && ct_free;
+  // rep_ready is registered and stays low for the cycle after every accepted
+  // report, which keeps the receive core's offer logic off the corner turn
   assign start = rep_valid && rep_ready;
   assign busy = active;
   assign ct_slot = slot_tag;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      alive <= 1'b0;
+      rep_ready <= 1'b0;
       active <= 1'b0;
       starting <= 1'b0;
       rb_buffer <= 1'b0;
       slot_tag <= '0;
     end else begin
-      alive <= 1'b1;
+      rep_ready <= !active && !start && ct_free;
       starting <= start;
       if (start) begin
         active <= 1'b1;
@@ -169,12 +170,13 @@ module adp_delay_transform #(
 
   // lane buffer banks
   logic [1:0] bank_used, bank_full;
-  logic       load_run, load_phase, load_bank;
+  logic       load_run, load_bank;
   logic [1:0] load_lane;
   logic [4:0] load_pair;
-  logic       load_issue, load_group_end, load_report_end;
+  logic       load_first, load_group_end, load_report_end;
 
   logic       compute_run, compute_bank, compute_go, compute_bin_end, compute_group_end;
+  logic       compute_pair_end, compute_report_end;
   logic [GW-1:0] compute_group;
   logic [3:0] compute_pair;
   logic [5:0] compute_bin;
@@ -193,24 +195,21 @@ module adp_delay_transform #(
   load_tag_t load_tag1, load_tag2, load_tag3, load_tag4;
   logic [63:0] load_data;
 
-  assign load_issue = load_run && !load_phase && (load_lane != 2'd0 || load_pair != 5'd0 || !bank_used[load_bank]);
-  assign load_group_end = load_lane == 2'd3 && load_pair == 5'(WORDS - 1);
-  assign load_report_end = load_group_end && rb_addr == 11'(NE * WORDS - 1);
-  assign rb_read = load_issue;
-
   assign compute_go = compute_run && bank_full[compute_bank];
-  assign compute_bin_end = compute_bin == 6'(BINS - 1);
-  assign compute_group_end = compute_bin_end && compute_pair == 4'd15;
+  assign compute_group_end = compute_bin_end && compute_pair_end;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       bank_used <= '0;
       bank_full <= '0;
       load_run <= 1'b0;
-      load_phase <= 1'b0;
       load_bank <= 1'b0;
       load_lane <= '0;
       load_pair <= '0;
+      load_first <= 1'b0;
+      load_group_end <= 1'b0;
+      load_report_end <= 1'b0;
+      rb_read <= 1'b0;
       rb_addr <= '0;
       load_tag1 <= '0;
       load_tag2 <= '0;
@@ -223,19 +222,25 @@ module adp_delay_transform #(
       rb_release <= 1'b0;
 
       // loader
+      // reads are decided a cycle ahead from registered word flags, because the
+      // report buffer sits far from the lane buffers in the full device
       if (starting) begin
         load_run <= 1'b1;
-        load_phase <= 1'b0;
         load_bank <= 1'b0;
         load_lane <= '0;
         load_pair <= '0;
+        load_first <= 1'b1;
+        load_group_end <= 1'b0;
+        load_report_end <= 1'b0;
+        rb_read <= 1'b0;
         rb_addr <= '0;
         compute_run <= 1'b1;
-      end else if (load_run) begin
-        if (load_issue) begin
-          load_phase <= 1'b1;
+      end else begin
+        rb_read <= load_run && !rb_read && !(load_first && bank_used[load_bank]);
+
+        if (rb_read) begin
           rb_addr <= rb_addr + 11'd1;
-          if (load_lane == 2'd0 && load_pair == 5'd0)
+          if (load_first)
             bank_used[load_bank] <= 1'b1;
           if (load_pair == 5'(WORDS - 1)) begin
             load_pair <= '0;
@@ -243,16 +248,17 @@ module adp_delay_transform #(
           end else begin
             load_pair <= load_pair + 5'd1;
           end
+          load_first <= load_group_end;
+          load_group_end <= load_lane == 2'd3 && load_pair == 5'(WORDS - 2);
+          load_report_end <= rb_addr == 11'(NE * WORDS - 2);
           if (load_group_end)
             load_bank <= !load_bank;
           if (load_report_end)
             load_run <= 1'b0;
-        end else begin
-          load_phase <= 1'b0;
         end
       end
 
-      load_tag1 <= '{load_issue, load_lane, load_pair, load_bank, load_group_end, load_report_end};
+      load_tag1 <= '{rb_read, load_lane, load_pair, load_bank, load_group_end, load_report_end};
       load_tag2 <= load_tag1;
       load_tag3 <= load_tag2;
       load_tag4 <= load_tag3;
@@ -268,7 +274,7 @@ module adp_delay_transform #(
       if (compute_go && compute_group_end) begin
         bank_used[compute_bank] <= 1'b0;
         bank_full[compute_bank] <= 1'b0;
-        if (compute_group == GW'(GROUPS - 1))
+        if (compute_report_end)
           compute_run <= 1'b0;
       end
     end
@@ -278,13 +284,16 @@ module adp_delay_transform #(
     if (load_tag2.valid)
       load_data <= rb_data;
 
-  // phase indices of delay bins 2j and 2j+1
+  // phase indices of delay bins 2j and 2j+1, with the sweep ends kept as flags
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       compute_bank <= 1'b0;
       compute_group <= '0;
       compute_pair <= '0;
       compute_bin <= '0;
+      compute_bin_end <= 1'b0;
+      compute_pair_end <= 1'b0;
+      compute_report_end <= 1'b0;
       phase <= PHASE_FIRST;
       phase_start <= PHASE_FIRST;
       phase_step <= STEP_FIRST;
@@ -294,18 +303,23 @@ module adp_delay_transform #(
       compute_group <= '0;
       compute_pair <= '0;
       compute_bin <= '0;
+      compute_bin_end <= 1'b0;
+      compute_pair_end <= 1'b0;
+      compute_report_end <= 1'b0;
       phase <= PHASE_FIRST;
       phase_start <= PHASE_FIRST;
       phase_step <= STEP_FIRST;
       phase_back <= BACK_FIRST;
     end else if (compute_go) begin
+      compute_bin_end <= !compute_bin_end && compute_bin == 6'(BINS - 2);
       if (!compute_bin_end) begin
         compute_bin <= compute_bin + 6'd1;
         for (int n = 0; n < 2; n++)
           phase[n] <= add_phase(phase[n], phase_step[n], phase_back[n]);
-      end else if (compute_pair != 4'd15) begin
+      end else if (!compute_pair_end) begin
         compute_bin <= '0;
         compute_pair <= compute_pair + 4'd1;
+        compute_pair_end <= compute_pair == 4'd14;
         phase <= next_start;
         phase_start <= next_start;
         phase_step <= next_step;
@@ -313,12 +327,14 @@ module adp_delay_transform #(
       end else begin
         compute_bin <= '0;
         compute_pair <= '0;
+        compute_pair_end <= 1'b0;
         phase <= PHASE_FIRST;
         phase_start <= PHASE_FIRST;
         phase_step <= STEP_FIRST;
         phase_back <= BACK_FIRST;
         compute_bank <= !compute_bank;
         compute_group <= compute_group + GW'(1);
+        compute_report_end <= compute_group == GW'(GROUPS - 2);
       end
     end
   end
@@ -389,7 +405,7 @@ module adp_delay_transform #(
       sweep_final <= '0;
     end else begin
       sweep_end <= {sweep_end[6:1], compute_go && compute_bin_end};
-      sweep_final <= {sweep_final[6:1], compute_go && compute_group_end && compute_group == GW'(GROUPS - 1)};
+      sweep_final <= {sweep_final[6:1], compute_go && compute_group_end && compute_report_end};
     end
   end
 
