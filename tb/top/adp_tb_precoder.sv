@@ -23,6 +23,7 @@ module adp_tb_precoder #(
     bit [7:0] allowed;
     bit optional = 0;
     bit may_cut = 0;
+    bit merge = 0;
   endclass
 
   expect_t expected[$];
@@ -38,12 +39,14 @@ module adp_tb_precoder #(
   realtime result_time[int];
   logic [3:0] result_status[int];
 
-  function automatic expect_t expect_normal(string name, int id, logic [15:0] tag, words_t frame);
+  // info is what an error result in its place may carry
+  function automatic expect_t expect_normal(string name, int id, logic [15:0] tag, words_t frame, logic [63:0] info);
     expect_t e = new;
     e.name = name;
     e.id = id;
     e.tag = tag;
     e.frame = frame;
+    e.info = info;
     e.allowed = 8'b1;
     expected.push_back(e);
     return e;
@@ -61,6 +64,21 @@ module adp_tb_precoder #(
     e.allowed = 8'b1 << status;
     expected.push_back(e);
     return e;
+  endfunction
+
+  // widens the newest expectation: more statuses, no result at all, or a cut and a resend
+  function automatic void relax_last(bit [7:0] also_allowed, bit optional = 0, bit may_cut = 0);
+    expect_t e = expected[expected.size() - 1];
+    e.allowed |= also_allowed;
+    e.optional |= optional;
+    e.may_cut |= may_cut;
+  endfunction
+
+  // untagged errors of one status whose counts add up to count, in one or more results
+  function automatic void expect_merged(string name, logic [3:0] status, int count);
+    expect_t e = expect_error(name, -1, '0, 0, status);
+    e.count = count;
+    e.merge = 1;
   endfunction
 
   function automatic bit pending();
@@ -146,6 +164,10 @@ module adp_tb_precoder #(
       in_frame = 0;
       idle_run = 0;
     end
+  endfunction
+
+  function automatic bit in_result(int words);
+    return in_frame && frame_words.size() >= words;
   endfunction
 
   // scoreboard
@@ -237,6 +259,13 @@ module adp_tb_precoder #(
         end
       end
       if (wrong > 0) $display("tb: %s: %0d of %0d words differ", e.name, wrong, model.size());
+    end else if (e.merge) begin
+      error_results++;
+      check(int'(header[26:16]) >= 1 && int'(header[26:16]) <= e.count,
+            $sformatf("%s: result %s, expected a count up to %0d", e.name, describe(header), e.count));
+      check(words.size() == 4, $sformatf("%s: error result of %0d words", e.name, words.size()));
+      e.count -= int'(header[26:16]);
+      if (e.count > 0) expected.push_front(e);
     end else begin
       error_results++;
       check(int'(header[26:16]) == e.count, $sformatf("%s: result %s, expected count %0d", e.name, describe(header),

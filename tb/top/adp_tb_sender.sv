@@ -12,6 +12,7 @@ module adp_tb_sender (
     words_t words;
     int id;
     int gap;
+    int idle_before;
     int stop_word = -1;
     int stop_bit = 0;
     real stop_us = 0.0;
@@ -27,9 +28,8 @@ module adp_tb_sender (
   bit stopped = 0;
   frame_t frames[$];
 
-  // restart and between-frame idle, in link words
+  // idle words owed after the clock starts, a little over 10 us
   int restart_idle = 330;
-  int min_idle = 2;
 
   realtime start_time[int];
   realtime end_time[int];
@@ -38,6 +38,8 @@ module adp_tb_sender (
   int current_id = -1;
   int current_word = -1;
   int stops = 0;
+  realtime clock_start = 0;
+  realtime stopped_time = 0;
 
   initial begin
     rx_clk_p = 0;
@@ -45,12 +47,13 @@ module adp_tb_sender (
   end
 
   // frame ids of queued frames are the caller's, -1 for junk runs
-  function automatic void queue_frame(words_t words, int id, int gap, int stop_word = -1, int stop_bit = 0,
-                                      real stop_us = 0.0);
+  function automatic void queue_frame(words_t words, int id, int gap, int idle_before = 2, int stop_word = -1,
+                                      int stop_bit = 0, real stop_us = 0.0);
     frame_t f = new;
     f.words = words;
     f.id = id;
     f.gap = gap;
+    f.idle_before = idle_before;
     f.stop_word = stop_word;
     f.stop_bit = stop_bit;
     f.stop_us = stop_us;
@@ -76,6 +79,13 @@ module adp_tb_sender (
   endtask
   /* verilator lint_on ZERODLY */
 
+  // mean offset of the words sent so far against the nominal rate
+  function automatic real measured_ppm();
+    realtime running = $realtime - clock_start - stopped_time;
+    if (words_sent == 0 || running <= 0) return 0.0;
+    return (real'(words_sent) * 16.0 * BIT_TIME / running - 1.0) * 1.0e6;
+  endfunction
+
   function automatic real offset_now();
     return ppm + drift_ppm * $sin(2.0 * PI * $realtime / (drift_period_us * 1.0e6));
   endfunction
@@ -85,7 +95,7 @@ module adp_tb_sender (
     automatic int index = 0;
     automatic int since_start = 1 << 30;
     automatic int idle_run = 0;
-    automatic int idle_needed;
+    automatic int restart_owed;
     automatic logic [63:0] word;
     automatic bit cut;
 
@@ -93,16 +103,18 @@ module adp_tb_sender (
     wait_ps(phase_ps);
     edge_time = $realtime;
     restart_time = $realtime;
-    idle_needed = restart_idle;
+    clock_start = $realtime;
+    restart_owed = restart_idle;
     forever begin
       half_bit = BIT_TIME / 2.0 / (1.0 + offset_now() * 1.0e-6);
 
       // next word, a frame starts only after its gap and the idle words owed
-      if (current == null && frames.size() > 0 && since_start >= frames[0].gap && idle_run >= idle_needed) begin
+      if (current == null && frames.size() > 0 && since_start >= frames[0].gap
+          && idle_run >= frames[0].idle_before && idle_run >= restart_owed) begin
         current = frames.pop_front();
         index = 0;
         since_start = 0;
-        idle_needed = min_idle;
+        restart_owed = 0;
         if (current.id >= 0) start_time[current.id] = $realtime;
       end
       word = current != null ? current.words[index] : IDLE;
@@ -122,12 +134,13 @@ module adp_tb_sender (
           stopped = 1;
           stops++;
           wait_ps(current.stop_us * 1.0e6);
+          stopped_time += current.stop_us * 1.0e6;
           stopped = 0;
           edge_time = $realtime;
           restart_time = $realtime;
           current = null;
           idle_run = 0;
-          idle_needed = restart_idle;
+          restart_owed = restart_idle;
           cut = 1;
         end
       end

@@ -73,17 +73,72 @@ module adp_tb_top #(
     return 0;
   endfunction
 
-  // frames
+  // frames, tags counted by the sender as a real one does
 
-  function automatic int send_report(string name, int gap = INTERVAL_WORDS);
-    words_t frame;
+  bit paced[int];
+
+  function automatic words_t case_frame(string name);
+    if (!have_case(name)) return '{};
+    return retag_report(cases[name].report, next_tag);
+  endfunction
+
+  function automatic logic [63:0] known_info(words_t frame);
+    return {frame[1][47:32], 8'h0, frame[1][31:24], 32'h0};
+  endfunction
+
+  function automatic int queue(words_t frame, int gap, bit is_paced, int idle_before = 2, int stop_word = -1,
+                               int stop_bit = 0, real stop_us = 0.0);
     int id = next_id++;
-    if (!have_case(name)) return -1;
-    frame = retag_report(cases[name].report, next_tag);
-    sender.queue_frame(frame, id, gap);
-    void'(precoder.expect_normal($sformatf("%s tag %h", name, next_tag), id, next_tag, cases[name].result));
+    sender.queue_frame(frame, id, gap, idle_before, stop_word, stop_bit, stop_us);
+    if (is_paced) paced[id] = 1;
     next_tag++;
     return id;
+  endfunction
+
+  function automatic int send_report(string name, int gap = INTERVAL_WORDS, bit is_paced = 1);
+    words_t frame = case_frame(name);
+    logic [15:0] tag = next_tag;
+    int id;
+    if (frame.size() == 0) return -1;
+    id = queue(frame, gap, is_paced);
+    void'(precoder.expect_normal($sformatf("%s tag %h", name, tag), id, tag, cases[name].result, known_info(frame)));
+    return id;
+  endfunction
+
+  // a report frame that must end as an error result of the given status
+  function automatic int send_failing(string what, words_t frame, logic [3:0] status, bit tag_valid,
+                                      int gap = INTERVAL_WORDS, int stop_word = -1, int stop_bit = 0,
+                                      real stop_us = 0.0);
+    logic [15:0] tag = next_tag;
+    int id = queue(frame, gap, 1, 2, stop_word, stop_bit, stop_us);
+    void'(precoder.expect_error($sformatf("%s tag %h", what, tag), id, tag, tag_valid, status, known_info(frame)));
+    return id;
+  endfunction
+
+  function automatic words_t flip_bit(words_t frame, int index, int bit_index);
+    words_t copy = frame;
+    copy[index][bit_index] = ~copy[index][bit_index];
+    return copy;
+  endfunction
+
+  // a frame of the other image's size with zero samples and good checks
+  function automatic words_t other_size_frame();
+    words_t frame;
+    int columns = NH == 4 ? 8 : 4;
+    logic [7:0] code = size_code(columns, BINS);
+    frame.push_back(SYNC);
+    frame.push_back(with_check({next_tag, 16'h0777, code, 24'h0}));
+    for (int i = 0; i < columns * 8 * BINS / 2; i++) frame.push_back(64'h0);
+    frame.push_back({crc32(frame, 1, frame.size() - 1), 32'h0});
+    return frame;
+  endfunction
+
+  function automatic void send_junk(int runs, int words, int idle_before = 2);
+    for (int run = 0; run < runs; run++) begin
+      words_t junk;
+      for (int i = 0; i < words; i++) junk.push_back(64'h0123_4567_89AB_CDEF ^ 64'(run * 64'h1_0001_0001) ^ 64'(i));
+      sender.queue_frame(junk, -1, 0, idle_before);
+    end
   endfunction
 
   // host access
@@ -133,12 +188,21 @@ module adp_tb_top #(
     realtime start = $realtime;
     while ((precoder.pending() || !sender.idle_now()) && $realtime - start < limit_us * 1.0e6) wait_us(1.0);
     if (precoder.pending()) begin
-      fail_check($sformatf("%s: %0d results missing after %0.0f us, next %s", what, precoder.expected.size(), limit_us,
-                           precoder.expected[0].name));
+      fail_check($sformatf("%s: %0d results missing after %0.0f us, next %s", what, precoder.expected.size(),
+                           limit_us, precoder.expected[0].name));
       precoder.expected.delete();
     end else begin
       pass_check();
     end
+  endtask
+
+  task automatic wait_sent(int id);
+    while (!sender.end_time.exists(id)) wait_us(0.1);
+  endtask
+
+  task automatic wait_word(int id, int word);
+    while (!(sender.current_id == id && sender.current_word >= word) && !sender.end_time.exists(id)) wait_us(0.05);
+    check(!sender.end_time.exists(id), $sformatf("frame %0d ended before its word %0d was seen", id, word));
   endtask
 
   realtime worst_latency = 0;
@@ -146,7 +210,7 @@ module adp_tb_top #(
   function automatic void check_latency();
     foreach (precoder.result_time[id]) begin
       realtime latency;
-      if (!sender.end_time.exists(id)) continue;
+      if (!sender.end_time.exists(id) || !paced.exists(id)) continue;
       latency = precoder.result_time[id] - sender.end_time[id];
       if (latency > worst_latency) worst_latency = latency;
       check(latency < LATENCY_LIMIT, $sformatf("frame %0d: result %0.1f us after its last input word", id,
@@ -155,9 +219,63 @@ module adp_tb_top #(
     precoder.result_time.delete();
   endfunction
 
+  // registers
+
+  task automatic read_status(output logic [31:0] value);
+    logic [7:0] status;
+    host.read(STATUS, status, value);
+    check(status == OK, $sformatf("status read gave status %h", status));
+  endtask
+
+  // polls STATUS until the masked bits read as wanted, returns the time taken in us
+  task automatic wait_status(logic [31:0] mask, logic [31:0] wanted, real limit_us, string what, output real taken);
+    realtime start = $realtime;
+    logic [31:0] value;
+    do read_status(value);
+    while ((value & mask) != wanted && $realtime - start < limit_us * 1.0e6);
+    taken = ($realtime - start) / 1.0e6;
+    check((value & mask) == wanted, $sformatf("%s: STATUS %h after %0.1f us", what, value, taken));
+  endtask
+
+  function automatic logic [31:0] control(bit rx, bit core, bit engine);
+    return {18'h0, 6'd16, 5'h0, engine, core, rx};
+  endfunction
+
+  // a soft reset held for hold_us, with accesses during it and in the first cycle after it
+  task automatic soft_reset(int domain, real hold_us);
+    logic [31:0] value;
+    logic [7:0] status;
+    real taken;
+    string name = domain == 0 ? "rx" : domain == 1 ? "core" : "engine";
+    logic [31:0] in_reset = 32'(1) << domain;
+
+    write_check(CONTROL, control(domain == 0, domain == 1, domain == 2), {name, " soft reset"});
+    $display("tb: %s soft reset at %0.1f us", name, $realtime / 1.0e6);
+    wait_status(in_reset, in_reset, 10.0, {name, " in reset"}, taken);
+    if (domain == 1) read_check(COUNTERS, DOMAIN, 32'hDEAD_DEAD, "counter read in core reset");
+    wait_us(hold_us);
+    write_check(CONTROL, control(0, 0, 0), {name, " soft reset release"});
+
+    // first access after the release
+    if (domain == 1) begin
+      host.read(COUNTERS, status, value);
+      check(status == OK || status == DOMAIN && value == 32'hDEAD_DEAD,
+            $sformatf("first counter read after the core reset gave %h %h", status, value));
+    end else begin
+      read_status(value);
+    end
+    wait_status(in_reset, 32'h0, 10.0, {name, " out of reset"}, taken);
+    if (domain == 1) begin
+      host.read(COUNTERS, status, value);
+      check(status == OK, $sformatf("counter read after the core reset gave status %h", status));
+    end
+    if (domain != 2) wait_status(32'h18, 32'h18, 100.0, {name, " reset relock"}, taken);
+  endtask
+
   // start-up, the sender's clock comes up after the board reset
 
   task automatic start_up();
+    real taken;
     load_cases();
     if (cases.num() == 0) fail_check("no cases loaded");
     wait_us(1.0);
@@ -166,27 +284,204 @@ module adp_tb_top #(
     wait_us(1.0);
     sender.enable = 1;
     identify();
+    wait_status(32'h18, 32'h18, 20.0, "start-up alignment", taken);
   endtask
 
   // scenarios
+
+  real latency_us = NH == 4 ? 400.0 : 700.0;
+  real interval_us = NH == 4 ? 83.34 : 166.67;
 
   task automatic smoke();
     void'(send_report("multipath"));
     void'(send_report("single"));
     void'(send_report("zero"));
-    wait_results(NH == 4 ? 800.0 : 1500.0, "smoke");
+    wait_results(2 * interval_us + latency_us, "smoke");
     counter_check(FRAMES, 3, "frames");
     counter_check(RESULTS_NORMAL, 3, "results_normal");
     counter_check(RESULTS_SENT, 3, "results_sent");
   endtask
 
+  task automatic early_stop();
+    void'(send_report("multipath"));
+    for (int i = 0; i < 3; i++) void'(send_report("single"));
+    wait_results(3 * interval_us + latency_us, "early_stop");
+  endtask
+
+  task automatic crc_error();
+    words_t frame;
+    void'(send_report("multipath"));
+    frame = case_frame("weak");
+    void'(send_failing("payload bit error", flip_bit(frame, 2 + frame.size() / 3, 17), CRC, 1));
+    void'(send_report("single"));
+    frame = case_frame("saturated");
+    void'(send_failing("crc word error", flip_bit(frame, frame.size() - 1, 40), CRC, 1));
+    void'(send_report("zero"));
+    wait_results(4 * interval_us + latency_us, "crc_error");
+    counter_check(CRC_ERRORS, 2, "crc_errors");
+  endtask
+
+  task automatic header_error();
+    words_t frame;
+    void'(send_report("multipath"));
+    void'(send_failing("header check error", flip_bit(case_frame("weak"), 1, 50), HEADER, 0));
+    void'(send_report("single"));
+    frame = case_frame("edges");
+    frame[1] = with_check({frame[1][63:32], 8'h07, frame[1][23:0]});
+    void'(send_failing("unknown size code", frame, HEADER, 0));
+    void'(send_report("zero"));
+    void'(send_failing("other image size", other_size_frame(), SIZE, 1));
+    void'(send_report("close"));
+    send_junk(1, 3);
+    void'(precoder.expect_error("junk run", -1, '0, 0, JUNK));
+    void'(send_report("single"));
+    wait_results(8 * interval_us + latency_us, "header_error");
+    counter_check(HEADER_ERRORS, 2, "header_errors");
+  endtask
+
+  task automatic clock_stop();
+    real taken;
+    int id;
+    void'(send_report("multipath"));
+
+    // stop inside the header, then in mid-payload
+    for (int n = 0; n < 2; n++) begin
+      words_t frame = case_frame(n == 0 ? "weak" : "saturated");
+      int stop_word = n == 0 ? 1 : FRAME_WORDS / 2;
+      id = send_failing(n == 0 ? "clock stop in the header" : "clock stop in the payload", frame, TRUNCATED, n == 1,
+                        INTERVAL_WORDS, stop_word, 7, n == 0 ? 20.0 : 50.0);
+
+      // a sync word still in the rx_clk gearing when the clock stops never reaches the core, so it takes no number
+      if (n == 0) precoder.relax_last(8'h0, 1);
+      while (!sender.stopped) wait_us(0.1);
+      wait_status(32'h09, 32'h01, 5.0, "clock stop seen", taken);
+      $display("tb: clock stop seen in STATUS %0.1f us after the stop", taken);
+      while (sender.stopped) wait_us(0.1);
+      wait_status(32'h19, 32'h18, 100.0, "relock", taken);
+      $display("tb: relock seen in STATUS %0.1f us after the clock returned", taken);
+      void'(send_report(n == 0 ? "single" : "zero"));
+    end
+    void'(send_report("close"));
+    wait_results(3 * interval_us + latency_us + 100.0, "clock_stop");
+    counter_check(TRUNCATED_COUNT, 32'(precoder.error_results), "truncated");
+  endtask
+
+  task automatic reset_rx();
+    int id;
+    void'(send_report("multipath"));
+    id = send_failing("ingress reset in the payload", case_frame("weak"), TRUNCATED, 1);
+    wait_word(id, FRAME_WORDS / 4);
+    soft_reset(0, 5.0);
+    void'(send_report("single"));
+    void'(send_report("zero"));
+    wait_results(2 * interval_us + latency_us, "reset_rx");
+
+    // a reset with no frame on the link ends nothing
+    soft_reset(0, 2.0);
+    void'(send_report("close"));
+    wait_results(latency_us, "reset_rx while idle");
+  endtask
+
+  task automatic reset_core();
+    int id;
+
+    // a report in its engine
+    id = send_failing("core reset in the engine", case_frame("multipath"), LOST, 1);
+    wait_sent(id);
+    wait_us(1.8 * interval_us);
+    soft_reset(1, 5.0);
+    wait_us(10.0);
+
+    // a result on the pins and a report waiting for its pair list
+    void'(send_report("multipath"));
+    precoder.relax_last(8'h0, 0, 1);
+    id = send_failing("core reset behind a cut result", case_frame("weak"), LOST, 1);
+    while (!precoder.in_result(2)) wait_us(0.1);
+    soft_reset(1, 5.0);
+    wait_us(10.0);
+    void'(send_report("single"));
+    void'(send_report("zero"));
+    wait_results(2 * interval_us + latency_us, "reset_core");
+  endtask
+
+  task automatic reset_engine();
+    int id;
+    id = send_failing("engine reset in the engine", case_frame("multipath"), LOST, 1);
+    wait_sent(id);
+    wait_us(1.8 * interval_us);
+    soft_reset(2, 5.0);
+
+    // the grid may or may not have started, both outcomes are allowed
+    void'(send_report("saturated"));
+    precoder.relax_last(8'b1 << LOST);
+    wait_sent(id + 1);
+    wait_us(0.75 * interval_us);
+    soft_reset(2, 2.0);
+    void'(send_report("single"));
+    void'(send_report("zero"));
+    wait_results(2 * interval_us + latency_us, "reset_engine");
+  endtask
+
+  task automatic burst();
+    int refused_seen = 0;
+    logic [31:0] value;
+
+    // five frames two idle words apart, the third finds both buffer halves taken
+    for (int i = 0; i < 5; i++) begin
+      words_t frame = case_frame(i % 2 == 0 ? "multipath" : "weak");
+      logic [15:0] tag = next_tag;
+      int id = queue(frame, i == 0 ? INTERVAL_WORDS : 0, 0);
+      if (i == 2) begin
+        void'(precoder.expect_error($sformatf("burst frame %0d tag %h", i, tag), id, tag, 1, REFUSED,
+                                    known_info(frame)));
+      end else begin
+        void'(precoder.expect_normal($sformatf("burst frame %0d tag %h", i, tag), id, tag,
+                                     cases[i % 2 == 0 ? "multipath" : "weak"].result, known_info(frame)));
+        if (i > 2) precoder.relax_last(8'b1 << REFUSED);
+      end
+    end
+    wait_results(3 * latency_us, "burst");
+    foreach (precoder.result_status[id]) if (precoder.result_status[id] == REFUSED) refused_seen++;
+    $display("tb: %0d of 5 burst frames refused", refused_seen);
+    counter_check(REFUSED_COUNT, 32'(refused_seen), "refused");
+    counter_check(EARLY_STARTS, 4, "early_starts");
+
+    // paced again afterwards
+    void'(send_report("single", 2 * INTERVAL_WORDS));
+    void'(send_report("zero"));
+    wait_results(2 * interval_us + latency_us, "after the burst");
+  endtask
+
+  // reports at the pacing limit, every case of the image in turn
+  task automatic pacing(int reports);
+    string names[$];
+    foreach (cases[name]) names.push_back(name);
+    for (int i = 0; i < reports; i++) void'(send_report(names[i % names.size()]));
+    wait_results(reports * interval_us + latency_us, "pacing");
+    check(paced.num() == reports, "pacing sent the wrong number of reports");
+  endtask
+
   task automatic run();
-    realtime wall;
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "smoke";
     $display("tb: scenario %s NH=%0d BINS=%0d", scenario, NH, BINS);
+    case (scenario)
+      "drift_plus": sender.ppm = 100.0;
+      "drift_minus": sender.ppm = -100.0;
+      default: sender.ppm = 0.0;
+    endcase
     start_up();
     case (scenario)
       "smoke": smoke();
+      "early_stop": early_stop();
+      "crc_error": crc_error();
+      "header_error": header_error();
+      "clock_stop": clock_stop();
+      "reset_rx": reset_rx();
+      "reset_core": reset_core();
+      "reset_engine": reset_engine();
+      "burst": burst();
+      "pacing": pacing(12);
+      "drift_plus", "drift_minus", "drift_zero": pacing(16);
       default: fail_check($sformatf("unknown scenario %s", scenario));
     endcase
     check_latency();
@@ -194,9 +489,11 @@ module adp_tb_top #(
     // nothing more may leave once every expected result is in
     wait_us(20.0);
     check(precoder.results > 0, "no result decoded");
-    $display("tb: %0d results (%0d normal, %0d error, %0d cut), worst latency %0.1f us, %0.1f us simulated",
-             precoder.results, precoder.normal_results, precoder.error_results, precoder.cuts, worst_latency / 1.0e6,
-             $realtime / 1.0e6);
+    $display("tb: %0d results (%0d normal, %0d error, %0d cut), worst paced latency %0.1f us, %0.1f us simulated",
+             precoder.results, precoder.normal_results, precoder.error_results, precoder.cuts,
+             worst_latency / 1.0e6, $realtime / 1.0e6);
+    $display("tb: sender clock set to %0.1f ppm, measured %0.1f ppm over %0d words", sender.ppm,
+             sender.measured_ppm(), sender.words_sent);
     finish_bench();
   endtask
 
