@@ -93,13 +93,13 @@ module adp_sequence_queue (
   // a full queue that finds no run of tags merges all the same and drops the tag, which only a
   // sender that breaks the pacing rule can cause. the head entry is never merged into, because
   // the sequencer reads it a cycle late.
-  logic open_newest, untagged_run, tagged_run;
+  logic open_newest, untagged_run, tagged_run, grow;
 
-  assign open_newest = |pending[6:1];
   assign untagged_run = !newest.report && !newest.tag_valid && !incoming.report && !incoming.tag_valid;
   assign tagged_run = !newest.report && newest.tag_valid && !incoming.report && incoming.tag_valid &&
                       incoming.status == newest.status && incoming.tag == newest_end;
   assign merge = pushing && open_newest && (untagged_run || full);
+  assign grow = pushing && !merge;
   assign head_change = retire || (pushing && pending == 7'd0) || core_in_reset;
 
   always_comb begin
@@ -189,6 +189,7 @@ module adp_sequence_queue (
       sent <= '0;
       used <= '0;
       pending <= '0;
+      open_newest <= 1'b0;
       sent_emitted <= '0;
       sent_final <= 1'b0;
       unsent <= '0;
@@ -203,8 +204,8 @@ module adp_sequence_queue (
       if (pushing) begin
         newest <= write_entry;
         newest_address <= write_address;
-        if (!merge) tail <= tail + 7'd1;
-        if (!merge) newest_end <= incoming_end;
+        if (grow) tail <= tail + 7'd1;
+        if (grow) newest_end <= incoming_end;
         else if (newest.count != 16'hffff) newest_end <= newest_end + 16'd1;
       end
 
@@ -231,13 +232,23 @@ module adp_sequence_queue (
       if (core_in_reset) unsent <= '0;
       else unsent <= unsent + 2'(retire) - 2'(sent_now);
 
-      used <= used + 7'(pushing && !merge) - 7'(sent_pop);
-      if (core_in_reset) pending <= used + 7'(pushing && !merge);
-      else pending <= pending + 7'(pushing && !merge) - 7'(pop);
+      // the counts step by one, so the sums are formed ahead of the merge decision
+      if (grow && !sent_pop) used <= used + 7'd1;
+      else if (sent_pop && !grow) used <= used - 7'd1;
+
+      if (core_in_reset) pending <= grow ? used + 7'd1 : used;
+      else if (grow && !pop) pending <= pending + 7'd1;
+      else if (pop && !grow) pending <= pending - 7'd1;
+
+      // open_newest is pending >= 2
+      if (core_in_reset) open_newest <= grow ? used >= 7'd1 : used >= 7'd2;
+      else if (grow && !pop) open_newest <= pending >= 7'd1;
+      else if (pop && !grow) open_newest <= pending >= 7'd3;
+      else open_newest <= pending >= 7'd2;
 
       // report entries queued before a core reset leave with status 6
       if (core_in_reset) begin
-        lost_until <= pushing && !merge ? tail + 7'd1 : tail;
+        lost_until <= grow ? tail + 7'd1 : tail;
         lost_pending <= 1'b1;
       end else if (lost_pending && head == lost_until) begin
         lost_pending <= 1'b0;
