@@ -46,8 +46,8 @@ pnr: synth
 	syn/pnr_all.sh $(BUILD)/syn "$(IMAGES)" $(BINS) "$(SEEDS)"
 
 ooc:
-	syn/ooc.sh $(BUILD)/ooc/engine adp_engine_domain 123 $(SEED) "NH=8 BINS=$(BINS)" rtl/adp_tables_pkg.sv rtl/engine/*.sv
-	syn/ooc.sh $(BUILD)/ooc/transforms adp_transforms 163 $(SEED) "NH=8 BINS=$(BINS)" rtl/adp_tables_pkg.sv rtl/transform/*.sv
+	syn/ooc.sh $(BUILD)/ooc/engine adp_engine_domain 123 $(SEED) "NH=8 BINS=$(BINS)" rtl/adp_tables_pkg.sv rtl/common/*.sv rtl/engine/*.sv
+	syn/ooc.sh $(BUILD)/ooc/transforms adp_transforms 163 $(SEED) "NH=8 BINS=$(BINS)" rtl/adp_tables_pkg.sv rtl/common/*.sv rtl/transform/*.sv
 
 accuracy:
 	$(PYTHON) model/accuracy.py

@@ -9,7 +9,8 @@ mkdir -p "$out"
 generics=""
 for p in $params; do generics="$generics -G $p"; done
 
-yosys -q -l "$out/synth.log" -p "read_slang $generics $* --top $top; synth_ecp5 -top $top -nowidelut -json $out/$top.json; tee -o $out/stat.txt stat"
+cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
+yosys -q -l "$out/synth.log" -p "read_slang $generics $* -v $cells --top $top; synth_ecp5 -top $top -nowidelut -json $out/$top.json; tee -o $out/stat.txt stat"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
   --json "$out/$top.json" --freq "$freq" --seed "$seed" \
