@@ -62,6 +62,10 @@ case_list=$(cd "$cases" && ls -d */ 2>/dev/null | tr -d / | paste -sd, -)
 
 work=build/tb/$kind-$name-$nh-$bins
 mkdir -p "$work"
+
+# runs of one bench and size share a folder, so they take turns
+exec 9>"$work/lock"
+flock 9 || fail "cannot lock $work"
 library=""
 for d in rtl/*/ sim/ecp5/; do [ -d "$d" ] && library="$library -y $d"; done
 
