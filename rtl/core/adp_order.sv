@@ -284,7 +284,9 @@ module adp_order #(
     end else begin
       if (close) frame_state <= FRAME_IDLE;
 
-      if (frame_state == FRAME_HEADER && rx_header_ok && !close) begin
+      // a good header that closes nothing, spelled out so it does not wait for close
+      if (frame_state == FRAME_HEADER && rx_header_ok && !core_in_reset && frame_owned &&
+          header_size_match) begin
         frame_state <= FRAME_PAYLOAD;
         frame_tag <= header_tag;
         frame_user <= header_user;

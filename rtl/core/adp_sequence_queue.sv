@@ -74,25 +74,22 @@ module adp_sequence_queue (
   assign sent_pop = sent_now && sent_final;
 
   // pushes are registered once, so used does not count the push in flight
-  logic        pushing;
-  logic [15:0] incoming_end;
+  logic pushing;
 
   always_ff @(posedge clk or posedge board_rst)
     if (board_rst) begin
       pushing <= 1'b0;
       incoming <= '0;
-      incoming_end <= '0;
     end else begin
       pushing <= push;
       incoming <= {push_sequence, push_tag, push_tag_valid, push_status, 16'd1, push_user,
                    push_size_code, push_report, push_slot};
-      incoming_end <= push_tag + 16'd1;
     end
 
   // merge into the newest entry
   // a full queue that finds no run of tags merges all the same and drops the tag, which only a
-  // sender that breaks the pacing rule can cause. the head entry is never merged into, because
-  // the sequencer reads it a cycle late.
+  // sender that breaks the pacing rule can cause. only an entry behind the head is merged into,
+  // because the sequencer reads the head late and an issued entry may have to be sent again.
   logic open_newest, untagged_run, tagged_run, grow;
 
   assign untagged_run = !newest.report && !newest.tag_valid && !incoming.report && !incoming.tag_valid;
@@ -115,12 +112,11 @@ module adp_sequence_queue (
     end
   end
 
+  // the ram write is registered once more, which the head view's wait covers
   // a second copy of the counts is read at the oldest unsent entry
   (* ram_style = "distributed" *)
   logic [15:0] counts [DEPTH];
   logic [15:0] sent_count;
-
-  // the ram write is registered once more, which the head view's wait covers
   logic        storing;
   logic [5:0]  store_address;
   entry_t      store_entry;
@@ -205,7 +201,7 @@ module adp_sequence_queue (
         newest <= write_entry;
         newest_address <= write_address;
         if (grow) tail <= tail + 7'd1;
-        if (grow) newest_end <= incoming_end;
+        if (grow) newest_end <= incoming.tag + 16'd1;
         else if (newest.count != 16'hffff) newest_end <= newest_end + 16'd1;
       end
 
