@@ -112,6 +112,44 @@ cycles instead of four after the head changes.
 r6 takes 1,530 LUT4, 2,081 FF, 100 distributed RAM cells and 18 DP16KD in the
 64-element image at 48 bins.
 
+## With the static placer
+
+From r6 on, the static placer of `syn/ooc.sh` converged on the unit, so the
+remaining runs used the script unchanged. It gave r6 160.62 and 162.13 MHz,
+below the heap placer's figures. The worst paths ran from the merge decision
+of the sequence queue through its count adders and its entry multiplexer, and
+in the other sizes from the close decision into the payload counter enable and
+into the next run tag.
+
+| Run | Change | NH, BINS | Seed 1 MHz | Seed 2 MHz |
+|---|---|---|---|---|
+| r6 | as above | 8, 48 | 160.62 | 162.13 |
+| r7 | pending >= 2 kept as a register | 8, 48 | 155.67 | 169.95 |
+| r8 | queue counts step from sums formed ahead of the merge | 8, 48 | 176.71 | 174.92 |
+| r8 | | 8, 52 | 152.35 | not run |
+| r8 | | 4, 48 | 161.94 | not run |
+| r9 | payload opened without the close decision, run tag added after the queue input register | 8, 48 | 182.92 | 184.06 |
+| r9 | | 8, 52 | 180.73 | not run |
+| r9 | | 4, 48 | 185.87 | not run |
+
+The r8 paths in the other sizes:
+
+```
+Info:   clk-to-q  0.40  0.40 Source release_frame_LUT4_Z_B_TRELLIS_FF_Q.Q
+Info:    routing  0.83  4.39 Net close (68,48)
+Info:      setup  0.00  6.56 Source frame_words_TRELLIS_FF_Q_6.CE
+```
+
+```
+Info:    routing  0.85  5.02 Net close_tag[0] (63,50)
+Info:      setup  0.00  6.18 Source queue.push_tag_..._CCU2C_..._TRELLIS_FF_Q.DI
+```
+
+The queue invariants (pending equal to tail less head, used equal to tail less
+sent, the merge flag equal to pending of two or more) were checked in every
+cycle of the scratch order bench with r8 and r9 in a simulation-only copy of
+the queue, and fired when the check was deliberately set wrong.
+
 ## Result assembler
 
 `adp_result` ran with `syn/ooc.sh` itself, whose static placer converged on it.
