@@ -422,7 +422,10 @@ module adp_array_dft #(
   endfunction
 
   // grid words of two delay bins, double buffered by delay bin pair
+  // a read that meets a write is never used, so no collision logic is needed
+  (* no_rw_check *)
   logic [71:0] even_memory [2 * NB];
+  (* no_rw_check *)
   logic [71:0] odd_memory [2 * NB];
   logic [71:0] even_read, odd_read;
   logic [BW:0] out_address;

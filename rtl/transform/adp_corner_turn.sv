@@ -115,6 +115,8 @@ module adp_corner_turn #(
   end
 
   // two report slots of 24-bit I and Q
+  // a read that meets a write is never used, so no collision logic is needed
+  (* no_rw_check *)
   logic [47:0] memory [2 ** AW];
   logic [47:0] stored;
 

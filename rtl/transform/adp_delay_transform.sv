@@ -18,6 +18,8 @@ module adp_delay_lane (
 );
   localparam logic signed [39:0] HALF = 40'sd1 <<< 14;
 
+  // a read that meets a write is never used, so no collision logic is needed
+  (* no_rw_check *)
   logic [31:0] buffer [128];
   logic [31:0] sample_raw, sample;
   logic signed [17:0] x_i, x_q;
