@@ -58,6 +58,7 @@ module adp_tb_link #(
   logic tx_ready;
   logic [1:0] tx_kind = '0;
   logic [63:0] tx_data = '0;
+  logic frame_sent;
   logic tx_clk_p;
   logic [3:0] tx_lane_p;
 
@@ -68,7 +69,7 @@ module adp_tb_link #(
 
   adp_link_tx transmitter (
     .tx_eclk, .core_clk, .core_rst, .tx_valid, .tx_ready, .tx_kind, .tx_data,
-    .tx_clk_p, .tx_lane_p
+    .frame_sent, .tx_clk_p, .tx_lane_p
   );
 
   bit flip_expected = $test$plusargs("flip_expected");
@@ -470,6 +471,47 @@ module adp_tb_link #(
     send_result(results[0], {result_names[0], " again"}, 50);
   endtask
 
+  // frame_sent pulses paired in order with the frames decoded on the pins
+  // the gearing puts the pulse a cycle or so off the decoder's last bit, so the two are paired
+  // within one word slot and a pulse left without a complete frame after that is an extra one
+  localparam longint SENT_WINDOW = 4;
+
+  longint sent_pulses[$];
+  longint frames_ended[$];
+  string ended_names[$];
+  int sent_count = 0;
+  int sent_paired = 0;
+  longint sent_lag_low = 0, sent_lag_high = 0;
+
+  always @(posedge core_clk) begin
+    if (frame_sent) begin
+      sent_pulses.push_back(cycle);
+      sent_count++;
+    end
+
+    while (sent_pulses.size() > 0 && frames_ended.size() > 0) begin
+      automatic longint lag = frames_ended[0] - sent_pulses[0];
+      check(lag >= -SENT_WINDOW && lag <= SENT_WINDOW,
+            $sformatf("%s: frame_sent %0d cycles from the end of the frame on the pins", ended_names[0], lag));
+      if (sent_paired == 0 || lag < sent_lag_low) sent_lag_low = lag;
+      if (sent_paired == 0 || lag > sent_lag_high) sent_lag_high = lag;
+      sent_paired++;
+      void'(sent_pulses.pop_front());
+      void'(frames_ended.pop_front());
+      void'(ended_names.pop_front());
+    end
+
+    if (sent_pulses.size() > 0 && cycle - sent_pulses[0] > SENT_WINDOW) begin
+      fail_check($sformatf("frame_sent at cycle %0d with no complete frame on the pins", sent_pulses[0]));
+      void'(sent_pulses.pop_front());
+    end
+    if (frames_ended.size() > 0 && cycle - frames_ended[0] > SENT_WINDOW) begin
+      fail_check($sformatf("%s: no frame_sent for the complete frame", ended_names[0]));
+      void'(frames_ended.pop_front());
+      void'(ended_names.pop_front());
+    end
+  end
+
   // transmit pin decoder
 
   logic [15:0] lane_bits[4];
@@ -536,6 +578,8 @@ module adp_tb_link #(
                                         frame_word, word, expected));
       frame_word++;
       if (frame_word == tx_expected[0].size()) begin
+        frames_ended.push_back(cycle);
+        ended_names.push_back(tx_names[0]);
         void'(tx_expected.pop_front());
         void'(tx_may_cut.pop_front());
         void'(tx_names.pop_front());
@@ -632,6 +676,10 @@ module adp_tb_link #(
     wait_rx_done(100, "after core reset");
     wait_tx_done(200);
     check(tx_idle_words > 0, "no idle words decoded on the transmit pins");
+    repeat (int'(2 * SENT_WINDOW)) @(posedge core_clk);
+    check(sent_count == tx_frames, $sformatf("%0d frame_sent pulses for %0d complete result frames", sent_count,
+                                             tx_frames));
+    $display("tb: frame_sent %0d to %0d cycles ahead of the decoded frame end", sent_lag_low, sent_lag_high);
     $display("tb: %0d receive words and %0d result frames checked", rx_words, tx_frames);
     finish_bench();
   endtask
