@@ -78,6 +78,7 @@ module adp_tb_order #(
   logic job_valid, job_last;
   logic job_ready = 0;
   logic [63:0] job_data;
+  logic result_sent = 0;
   logic [31:0] frames, results_normal, header_errors, crc_errors, truncated, size_errors, refused, lost,
                junk_runs, early_starts, merged;
   logic [15:0] next_sequence;
@@ -89,7 +90,7 @@ module adp_tb_order #(
     .rb_read, .rb_buffer, .rb_addr, .rb_data, .rb_release, .rb_release_buffer,
     .grid_started, .grid_started_slot, .engine_flush,
     .pl_valid, .pl_ready, .pl_first, .pl_last, .pl_data,
-    .job_valid, .job_ready, .job_last, .job_data,
+    .job_valid, .job_ready, .job_last, .job_data, .result_sent,
     .frames, .results_normal, .header_errors, .crc_errors, .truncated, .size_errors, .refused, .lost,
     .junk_runs, .early_starts, .merged, .next_sequence
   );
@@ -144,6 +145,7 @@ module adp_tb_order #(
   // expected job queue and counters, following the receive rules word by word
 
   entry_t entries[$];
+  entry_t issued[$];
   int next_serial = 0;
   int totals[string];
   int report_case[int];
@@ -181,6 +183,11 @@ module adp_tb_order #(
     endcase
   endfunction
 
+  // the unit's queue also holds every result issued and not yet sent
+  function automatic int queue_used();
+    return entries.size() + issued.size();
+  endfunction
+
   function automatic void push_error(int serial, int status, bit tag_valid, logic [15:0] tag,
                                      logic [15:0] user = 0, logic [7:0] code = 0);
     entry_t e = '{first: serial, count: 1, status: status, tag_valid: tag_valid, tag: tag, user: user,
@@ -194,9 +201,9 @@ module adp_tb_order #(
       bit blocked = newest >= 2;
       for (int i = 0; i < newest; i++)
         if (entries[i].report && !report_listed[entries[i].first] && !report_lost[entries[i].first]) blocked = 1;
-      if (!tag_valid && !entries[newest].tag_valid && !blocked && entries.size() < QUEUE) begin
+      if (!tag_valid && !entries[newest].tag_valid && !blocked && queue_used() < QUEUE) begin
         e.optional_join = 1;
-      end else if ((!tag_valid && !entries[newest].tag_valid) || entries.size() >= QUEUE) begin
+      end else if ((!tag_valid && !entries[newest].tag_valid) || queue_used() >= QUEUE) begin
         bit like = !tag_valid && !entries[newest].tag_valid
                    || (tag_valid && entries[newest].tag_valid && entries[newest].status == status
                        && 16'(entries[newest].tag + entries[newest].count) == tag);
@@ -206,7 +213,7 @@ module adp_tb_order #(
         return;
       end
     end
-    if (entries.size() >= QUEUE) fail_check("bench: queue full behind a report");
+    if (queue_used() >= QUEUE) fail_check("bench: queue full behind a report");
     entries.push_back(e);
   endfunction
 
@@ -234,7 +241,7 @@ module adp_tb_order #(
         if (last_start >= 0 && cycle - last_start < longint'(INTERVAL)) count("early_starts");
         last_start = cycle;
         open_serial = next_serial++;
-        open_accepted = unit_halves < 2 && unit_slots < SLOTS && entries.size() + 2 <= QUEUE;
+        open_accepted = unit_halves < 2 && unit_slots < SLOTS && queue_used() + 2 <= QUEUE;
         open_tagged = 0;
         open_case = case_index;
         if (open_accepted) begin
@@ -317,8 +324,9 @@ module adp_tb_order #(
   // frames and the other steps of a scenario
   typedef enum {GOOD, CRC_BAD, SIZE_WRONG, SIZE_WRONG_CRC_BAD, HEADER_BAD, CUT_HEADER_SYNC, CUT_HEADER_STOP,
                 CUT_PAYLOAD_SYNC, CUT_PAYLOAD_STOP, REFUSE, OPEN_TAGGED, OPEN_HALF, JUNK_RUN, STOP_WORD,
-                SKIP_TAGS, TRANSFORMS, ENGINES, READY, RX_GAP, PL_GAP, LIST_DELAY, DELAY, WAIT_OFFERS,
-                WAIT_LISTED, WAIT_ENGINE, WAIT_JOB, FLUSH, WAIT_FLUSH, CORE_RESET, DRAIN} step_kind_t;
+                SKIP_TAGS, TRANSFORMS, ENGINES, READY, RX_GAP, PL_GAP, LIST_DELAY, SENT_DELAY, DELAY, WAIT_OFFERS,
+                WAIT_LISTED, WAIT_ENGINE, WAIT_JOB, WAIT_ISSUED, FLUSH, WAIT_FLUSH, CORE_RESET, REISSUED,
+                DRAIN} step_kind_t;
 
   typedef struct {
     step_kind_t kind;
@@ -568,6 +576,8 @@ module adp_tb_order #(
     end
     if (entries.size() == 0 || 16'(entries[0].first) != 16'(serial)) begin
       fail_check($sformatf("job %h for sequence %0d, which expects none now", head, serial));
+      e.first = -1;
+      issued.push_back(e);
       return;
     end
 
@@ -608,6 +618,7 @@ module adp_tb_order #(
                       job_words.size(), job_words.size() > 1 ? job_words[1] : 64'h0, info));
     end
     retire(e);
+    issued.push_back(e);
   endfunction
 
   always @(posedge clk) begin
@@ -625,8 +636,48 @@ module adp_tb_order #(
         if (job_last) begin
           check_job();
           job_words.delete();
+          schedule_sent();
         end
       end
+    end
+  end
+
+  // result link, one result_sent pulse per issued job in order
+  // the unit takes a pulse only when it was out of reset in the cycle before, and the issued list follows
+  // that rule. pulses still waiting when rst rises are dropped.
+  localparam longint SENT_SPACING = 8;
+  localparam int UNSENT_LIMIT = 3;
+
+  longint send_at[$];
+  longint last_pulse = -SENT_SPACING;
+  int sent_low = 8, sent_high = 400;
+  int unsent_most = 0;
+  int sent_pulses = 0;
+  bit core_in_reset = 1;
+
+  function automatic void schedule_sent();
+    send_at.push_back(cycle + longint'($urandom_range(sent_low, sent_high)));
+    if (issued.size() > unsent_most) unsent_most = issued.size();
+    check(issued.size() <= UNSENT_LIMIT, $sformatf("%0d results issued and not sent", issued.size()));
+  endfunction
+
+  always @(posedge clk) begin
+    if (result_sent && !core_in_reset) begin
+      sent_pulses++;
+      if (issued.size() == 0) fail_check("bench: result_sent with no result issued");
+      else void'(issued.pop_front());
+    end
+    core_in_reset <= rst || board_rst;
+
+    if (rst || board_rst) begin
+      send_at.delete();
+      result_sent <= 0;
+    end else if (send_at.size() > 0 && send_at[0] <= cycle && cycle - last_pulse >= SENT_SPACING) begin
+      void'(send_at.pop_front());
+      last_pulse = cycle;
+      result_sent <= 1;
+    end else begin
+      result_sent <= 0;
     end
   end
 
@@ -637,6 +688,18 @@ module adp_tb_order #(
 
   // resets and flushes
 
+  int reissued = 0;
+
+  // a report that comes back, issued or not, leaves with status 6 and its own tag
+  function automatic entry_t lost_report(entry_t e);
+    e.report = 0;
+    e.status = LOST;
+    e.count = 1;
+    e.optional_join = 0;
+    count("lost");
+    return e;
+  endfunction
+
   task automatic core_reset(int length);
     @(negedge clk);
     rst = 1;
@@ -645,21 +708,28 @@ module adp_tb_order #(
     lists.delete();
     held_slot.delete();
     waiting_offer.delete();
+    rb_read = 0;
+    rb_release = 0;
+    grid_started = 0;
+
+    // a result_sent pulse in the cycle rst rises still counts, so the queue is read a cycle later
+    @(negedge clk);
     foreach (entries[i])
-      if (entries[i].report) begin
-        entries[i].report = 0;
-        entries[i].status = LOST;
-        count("lost");
-      end
+      if (entries[i].report) entries[i] = lost_report(entries[i]);
+    reissued = 0;
+    while (issued.size() > 0) begin
+      entry_t e = issued.pop_back();
+      if (e.first < 0) continue;
+      e.optional_join = 0;
+      entries.push_front(e.report ? lost_report(e) : e);
+      reissued++;
+    end
     if (receive == R_HEADER || receive == R_PAYLOAD)
       push_error(open_serial, LOST, open_tagged, open_tag, open_user, open_code);
     receive = R_IDLE;
     unit_halves = 0;
     unit_slots = 0;
-    rb_read = 0;
-    rb_release = 0;
-    grid_started = 0;
-    repeat (length) @(negedge clk);
+    repeat (length - 1) @(negedge clk);
   endtask
 
   // the unit frees the slots of lost reports only as their jobs leave
@@ -721,7 +791,8 @@ module adp_tb_order #(
 
   task automatic drain(string scenario, int limit, bit early = 1);
     int n = 0;
-    while ((entries.size() > 0 || lists.size() > 0 || waiting_offer.size() > 0) && n < limit) begin
+    while ((entries.size() > 0 || lists.size() > 0 || waiting_offer.size() > 0 || issued.size() > 0) && n < limit)
+    begin
       @(posedge clk);
       n++;
     end
@@ -773,6 +844,7 @@ module adp_tb_order #(
       WAIT_LISTED: condition <= lists.size() > 0;
       WAIT_ENGINE: condition <= engine_busy;
       WAIT_JOB: condition <= job_words.size() > 0;
+      WAIT_ISSUED: condition <= issued.size() >= steps[0].value;
       WAIT_FLUSH: condition <= flush_length == 0;
       default: condition <= (unit_halves < 2 && unit_slots < SLOTS && cycle - resource_changed >= 8)
                            || (steps.size() > 0 && steps[0].kind == REFUSE);
@@ -790,10 +862,14 @@ module adp_tb_order #(
         RX_GAP: rx_gap = steps[0].value;
         PL_GAP: pl_gap = steps[0].value;
         LIST_DELAY: list_delay = steps[0].value;
+        SENT_DELAY: begin
+          sent_low = steps[0].case_index;
+          sent_high = steps[0].value;
+        end
         SKIP_TAGS: next_tag += 16'(steps[0].value);
         FLUSH: flush_length = steps[0].value;
         DELAY: repeat (steps[0].value) @(posedge clk);
-        WAIT_OFFERS, WAIT_LISTED, WAIT_ENGINE, WAIT_FLUSH: begin
+        WAIT_OFFERS, WAIT_LISTED, WAIT_ENGINE, WAIT_ISSUED, WAIT_FLUSH: begin
           @(posedge clk);
           @(posedge clk);
           wait_until(condition, steps[0].kind.name());
@@ -809,7 +885,11 @@ module adp_tb_order #(
           core_reset(steps[0].value);
           rst = 0;
           rx_now = 1;
+          $display("tb: core reset issues %0d results again", reissued);
         end
+        REISSUED: check(reissued == steps[0].value,
+                        $sformatf("bench: %0d results issued again at the core reset, %0d planned", reissued,
+                                  steps[0].value));
         DRAIN: drain(steps[0].name, steps[0].value, steps[0].case_index != 0);
         default: begin
           if (steps[0].kind == JUNK_RUN) begin
@@ -969,6 +1049,25 @@ module adp_tb_order #(
     add(GOOD, weak_case);
     add(DRAIN, 0, 400000, "core reset");
 
+    // core reset with three results issued and not sent, two errors held back by the limit and a report
+    // waiting for its list
+    add(SENT_DELAY, 10000, 14000);
+    add(GOOD, single_case);
+    add(CRC_BAD, zero_case);
+    add(JUNK_RUN);
+    add(WAIT_ISSUED, 0, 3);
+    add(CRC_BAD, weak_case);
+    add(HEADER_BAD, zero_case);
+    add(LIST_DELAY, 0, 30000);
+    add(GOOD, weak_case);
+    add(WAIT_LISTED);
+    add(LIST_DELAY, 0, -1);
+    add(CORE_RESET, 0, 10);
+    add(REISSUED, 0, 3);
+    add(SENT_DELAY, 8, 400);
+    add(GOOD, multipath_case);
+    add(DRAIN, 0, 400000, "core reset with results unsent");
+
     // queue overflow with the result side stalled
     add(READY, 0, 0);
     add(RX_GAP, 0, 0);
@@ -987,7 +1086,9 @@ module adp_tb_order #(
     add(DRAIN, 1, 200000, "after overflow");
 
     play();
-    $display("tb: %0d jobs, %0d normal, %0d sequence numbers", jobs_done, normal_done, next_serial);
+    check(unsent_most == UNSENT_LIMIT, $sformatf("bench: at most %0d results were waiting to be sent", unsent_most));
+    $display("tb: %0d jobs, %0d normal, %0d sequence numbers, %0d result_sent pulses", jobs_done, normal_done,
+             next_serial, sent_pulses);
     finish_bench();
   endtask
 
