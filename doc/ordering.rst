@@ -80,6 +80,13 @@ while the queue has room for its own entry and one error behind it, so the
 newest entry of a full queue is always an error, and an error that finds no
 like entry to join merges into it all the same with its tag cleared.
 
+The design decides on a registered count that lags the queue by up to two
+pushes, a junk word that cuts an open payload and the sync word behind it. It
+therefore accepts a frame while that count shows at least four free entries.
+A frame is always accepted with four or more entries free, always refused with
+fewer than two, and either accepted or refused with two or three, depending on
+the pushes in flight. The rule above holds in every case.
+
 Domain resets
 ~~~~~~~~~~~~~
 
