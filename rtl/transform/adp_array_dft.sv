@@ -155,6 +155,7 @@ module adp_array_dft #(
   logic [2:0]    beam_v;
   logic [1:0]    row;
   logic          column_group;
+  logic          beam_h_end, beam_v_end, delay_end;
   logic          horizontal_end, vertical_end, horizontal_done, pair_ready;
   logic [1:0]    half_full;
 
@@ -172,8 +173,8 @@ module adp_array_dft #(
   assign ct_element = load_element;
   assign ct_delay = load_delay;
 
-  assign horizontal_end = beam_h == HB'(BH - 1) && row == 2'd3 && column_group == 1'(GROUPS - 1);
-  assign vertical_end = beam_h == HB'(BH - 1) && beam_v == 3'd7;
+  assign horizontal_end = beam_h_end && row == 2'd3 && column_group == 1'(GROUPS - 1);
+  assign vertical_end = beam_h_end && beam_v_end;
   assign horizontal_done = state == SEQ_HORIZONTAL && horizontal_end;
   assign pair_ready = bank_full[delay[0]] && (delay[0] || !half_full[delay[1]]);
 
@@ -245,6 +246,9 @@ module adp_array_dft #(
       delay <= '0;
       beam_h <= '0;
       beam_v <= '0;
+      beam_h_end <= 1'b0;
+      beam_v_end <= 1'b0;
+      delay_end <= 1'b0;
       row <= '0;
       column_group <= 1'b0;
       command <= '0;
@@ -255,6 +259,9 @@ module adp_array_dft #(
       delay <= '0;
       beam_h <= '0;
       beam_v <= '0;
+      beam_h_end <= 1'b0;
+      beam_v_end <= 1'b0;
+      delay_end <= 1'b0;
       row <= '0;
       column_group <= 1'b0;
       command <= '0;
@@ -278,7 +285,8 @@ module adp_array_dft #(
             row <= row + 2'd1;
             if (row == 2'd3) begin
               beam_h <= beam_h + HB'(1);
-              if (beam_h == HB'(BH - 1))
+              beam_h_end <= beam_h == HB'(BH - 2);
+              if (beam_h_end)
                 state <= SEQ_VERTICAL;
             end
           end
@@ -289,11 +297,14 @@ module adp_array_dft #(
                        mark: delay[0] && vertical_end, half: delay[1], odd: delay[0],
                        row: row, beam_h: beam_h, beam_v: beam_v};
           beam_v <= beam_v + 3'd1;
-          if (beam_v == 3'd7) begin
+          beam_v_end <= beam_v == 3'd6;
+          if (beam_v_end) begin
             beam_h <= beam_h + HB'(1);
-            if (beam_h == HB'(BH - 1)) begin
+            beam_h_end <= beam_h == HB'(BH - 2);
+            if (beam_h_end) begin
               delay <= delay + 5'd1;
-              state <= delay == 5'd31 ? SEQ_IDLE : SEQ_WAIT;
+              delay_end <= delay == 5'd30;
+              state <= delay_end ? SEQ_IDLE : SEQ_WAIT;
             end
           end
         end
@@ -432,6 +443,7 @@ module adp_array_dft #(
   logic [71:0] out_cells;
 
   logic          stream_run, stream_issue, stream_first, stream_beam_end, stream_pair_end;
+  logic          stream_pair_done, stream_done_half;
   logic [3:0]    stream_pair;
   logic [BW-1:0] stream_beam;
   logic [2:1]    fetch_valid, fetch_first, fetch_last;
@@ -467,6 +479,8 @@ module adp_array_dft #(
       stream_first <= 1'b0;
       stream_beam_end <= 1'b0;
       stream_pair_end <= 1'b0;
+      stream_pair_done <= 1'b0;
+      stream_done_half <= 1'b0;
       fetch_valid <= '0;
     end else if (starting || dropping) begin
       half_full <= '0;
@@ -476,10 +490,18 @@ module adp_array_dft #(
       stream_first <= 1'b1;
       stream_beam_end <= 1'b0;
       stream_pair_end <= 1'b0;
+      stream_pair_done <= 1'b0;
       fetch_valid <= '0;
     end else begin
       if (control[9].valid && control[9].mark)
         half_full[control[9].half] <= 1'b1;
+
+      // a half is freed a cycle after its last issue, when the stream
+      // already looks at the other half
+      stream_pair_done <= stream_issue && stream_beam_end;
+      stream_done_half <= stream_pair[0];
+      if (stream_pair_done)
+        half_full[stream_done_half] <= 1'b0;
 
       fetch_valid <= {fetch_valid[1], stream_issue};
       if (stream_issue) begin
@@ -487,7 +509,6 @@ module adp_array_dft #(
         stream_first <= 1'b0;
         stream_beam_end <= stream_beam == BW'(NB - 2);
         if (stream_beam_end) begin
-          half_full[stream_pair[0]] <= 1'b0;
           stream_pair <= stream_pair + 4'd1;
           stream_pair_end <= stream_pair == 4'd14;
           if (stream_pair_end)

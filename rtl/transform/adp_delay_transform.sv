@@ -178,7 +178,7 @@ module adp_delay_transform #(
   logic       load_first, load_group_end, load_report_end;
 
   logic       compute_run, compute_bank, compute_go, compute_bin_end, compute_group_end;
-  logic       compute_pair_end, compute_report_end;
+  logic       compute_pair_end, compute_report_end, compute_final;
   logic [GW-1:0] compute_group;
   logic [3:0] compute_pair;
   logic [5:0] compute_bin;
@@ -198,7 +198,6 @@ module adp_delay_transform #(
   logic [63:0] load_data;
 
   assign compute_go = compute_run && bank_full[compute_bank];
-  assign compute_group_end = compute_bin_end && compute_pair_end;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -295,7 +294,9 @@ module adp_delay_transform #(
       compute_bin <= '0;
       compute_bin_end <= 1'b0;
       compute_pair_end <= 1'b0;
+      compute_group_end <= 1'b0;
       compute_report_end <= 1'b0;
+      compute_final <= 1'b0;
       phase <= PHASE_FIRST;
       phase_start <= PHASE_FIRST;
       phase_step <= STEP_FIRST;
@@ -307,13 +308,17 @@ module adp_delay_transform #(
       compute_bin <= '0;
       compute_bin_end <= 1'b0;
       compute_pair_end <= 1'b0;
+      compute_group_end <= 1'b0;
       compute_report_end <= 1'b0;
+      compute_final <= 1'b0;
       phase <= PHASE_FIRST;
       phase_start <= PHASE_FIRST;
       phase_step <= STEP_FIRST;
       phase_back <= BACK_FIRST;
     end else if (compute_go) begin
       compute_bin_end <= !compute_bin_end && compute_bin == 6'(BINS - 2);
+      compute_group_end <= !compute_bin_end && compute_bin == 6'(BINS - 2) && compute_pair_end;
+      compute_final <= !compute_bin_end && compute_bin == 6'(BINS - 2) && compute_pair_end && compute_report_end;
       if (!compute_bin_end) begin
         compute_bin <= compute_bin + 6'd1;
         for (int n = 0; n < 2; n++)
@@ -407,7 +412,7 @@ module adp_delay_transform #(
       sweep_final <= '0;
     end else begin
       sweep_end <= {sweep_end[6:1], compute_go && compute_bin_end};
-      sweep_final <= {sweep_final[6:1], compute_go && compute_group_end && compute_report_end};
+      sweep_final <= {sweep_final[6:1], compute_go && compute_final};
     end
   end
 
