@@ -92,7 +92,87 @@ The other sizes were synthesized but not placed. The 32-element image takes 16
 EBR, 2,911 LUT4 and 1,310 CCU2C at 48 bins, and 52 bins changes neither image
 by more than ten LUT4.
 
+## Control inside the full device
+
+In the second full place and route of the 64-element image (seed 1) core_clk
+reached 110.6 MHz. The worst path ran through the delay transform load
+control, from `load_pair` through `load_report_end`, the read issue, `rb_read`
+and the `rb_addr` enable to the `load_bank` enable, in six LUTs and 7.2 ns of
+routing, because the report buffer block RAMs sit far from the lane buffers.
+
+```
+Info:      logic  0.18  4.78 Source transforms.delay_transform.load_issue_LUT4_Z.F
+Info:    routing  1.14  5.92 Net rb_read (20,41) -> (22,56)
+Info:    routing  1.67  7.77 Net transforms.delay_transform.rb_addr_TRELLIS_FF_Q_CE[1] (22,56) -> (22,24)
+Info: 1.84 ns logic, 7.21 ns routing
+```
+
+Out of context the same logic never exceeded four LUT levels. The full
+design has paths of ten levels in other domains, and the area recovery of the
+technology mapper lets any other cone grow toward that depth. Only a cone with
+few inputs stays shallow, so the fix is to feed every control register from a
+few registers.
+
+The changes, all without a change of function at the ports of
+`adp_transforms`, are these.
+
+- `rb_read` and `ct_read` are registers decided a cycle ahead from registered
+  first, last-word and last-report flags, so the report buffer and corner turn
+  read ports, the address counters and their enables see a register. The
+  first read of a report leaves one cycle later than before.
+- `rep_ready` is a register that is low for the cycle after each accepted
+  report.
+- The array DFT registers `finish` before it releases the corner turn slot and
+  clears `active`.
+- The ends of a bin sweep, a pair, a group and a report in the delay
+  transform, and the beam and delay ends of the array DFT sequencer, are kept as
+  flags next to their counters.
+- The array DFT phasor tables are read from the sequencer counters into three
+  registers per lane beside the command and selected a cycle later. With one
+  registered six-bit index the table was inferred as a block RAM (run 7), so
+  the tables carry `rom_style = "logic"`.
+- The corner turn bit length takes three register steps instead of two.
+- The grid stream keeps its first, beam-end and pair-end flags and frees a
+  half a cycle after its last issue. The word tags of the output and skid
+  registers load on `!out_valid || g_ready` alone.
+- The lane buffers, the corner turn memory and the grid word buffers carry
+  `no_rw_check`. A read that meets a write in the same cycle is never used, and
+  the bypass that the tool otherwise builds put a LUT between every block RAM
+  output and its register.
+
+| Run | Change before the run | Seed 1 MHz | Seed 2 MHz | Seed 3 MHz | Worst path |
+|---|---|---|---|---|---|
+| 7 | read issues, `finish` and sweep ends registered, phasor index registered | 129.85 | 135.65 | | phasor table in a block RAM, 3.4 ns to the multiplier |
+| 8 | phasor tables kept in logic, `rep_ready` registered | 176.77 | 172.12 | 165.48 | block RAM output through the collision LUT |
+| 9 | two-stage phasor tables, bit length in three steps, stream flags | 172.27 | 171.56 | 174.83 | block RAM output through the collision LUT |
+| 10 | no collision bypass on the block RAMs | 170.18 | 176.49 | 180.38 | block RAM output, 1.6 ns route |
+| 11 | sequencer ends as flags, grid half freed a cycle late | 184.84 | 177.09 | 175.01 | block RAM output, 1.4 ns route |
+
+Run 6 was repeated on the committed sources before run 7 and gave the same
+174.83 and 179.95 MHz. The worst path of run 11 has no LUT at all.
+
+```
+Info:   clk-to-q  4.26  4.26 Source corner_turn.memory.0.0.DOB1
+Info:    routing  1.38  5.65 Net corner_turn.stored[1] (78,22) -> (78,35)
+Info: 4.26 ns logic, 1.38 ns routing
+```
+
+Logic depth was counted on the synthesized netlist as LUTs between registers,
+with a carry chain as one level. Out of context it is four in every run. In the
+full 64-element design synthesized with `syn/synth.sh`, the deepest path that
+starts and ends in the chain fell from eight levels (the load control above)
+to six. The remaining paths of five and six levels are local sequencer and
+stream control, whose depth moves with the mapper from run to run. Paths that
+enter through `g_ready` reach six levels, of which four lie in the grid FIFO
+full logic before the port, and `grid_started` reaches seven levels in the
+order unit.
+
+Run 11 placed 3,067 LUT4, 1,341 CCU2C and 7,530 FF (run 6 had 3,455, 1,343
+and 7,632), with the same 22 DP16KD, 64 MULT18X18D and 144 LUT RAMs. The unit
+bench passes in all four sizes on the sources of runs 9, 10 and 11.
+
 ## Not checked
 
 Hold time was not examined. No size other than the 64-element image at 48
-bins was placed and routed, and the unit was not timed inside the full design.
+bins was placed and routed out of context. No full place and route of the
+restructured chain had finished when this record was written.
