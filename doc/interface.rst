@@ -124,8 +124,12 @@ the CRC word, and idle words until the next frame.
 The core must keep the FIFO from running empty inside a frame. If it does run
 empty, or if a header arrives before the last word of the frame, the frame is
 cut and idle words follow. Data words that reach the FIFO head outside a frame
-are discarded. While core_rst is asserted the link carries idle words and
-``tx_ready`` is low.
+are discarded. While core_rst is asserted the link carries idle words once the
+word in progress has left, and ``tx_ready`` is low.
+
+``frame_sent`` pulses for one cycle as the CRC word enters the output word
+register, which a core reset does not stop, so a frame that leaves whole is
+always reported once and a frame cut by the reset never is.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -368,6 +372,7 @@ tx_valid            in     core_clk     result stream word
 tx_ready            out    core_clk     low in reset and with 512 words queued
 tx_kind[1:0]        in     core_clk     0 header, 1 data, 2 last data word
 tx_data[63:0]       in     core_clk     result stream data
+frame_sent          out    core_clk     one cycle as a frame's CRC word is committed
 tx_clk_p            out                 forwarded clock pin
 tx_lane_p[3:0]      out                 lane pins
 ==================  =====  ===========  ==================================================

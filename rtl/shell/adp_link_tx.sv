@@ -94,6 +94,7 @@ module adp_link_tx (
   logic [1:0]  phase = '0;
   logic [63:0] word = IDLE_WORD;
   logic [63:0] chunks = IDLE_WORD;
+  logic        crc_loaded = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   logic        boundary;
@@ -161,10 +162,7 @@ module adp_link_tx (
       last_sent <= 1'b0;
       check <= '0;
       crc <= '0;
-      frame_sent <= 1'b0;
     end else begin
-      frame_sent <= state == SEND_CHECK && boundary;
-
       if (state == SEND_SYNC && phase != 2'd3)
         check <= crc16_step(phase == 2'd0 ? 16'hFFFF : check, head_data[63 - 16 * phase -: 16]);
 
@@ -186,6 +184,14 @@ module adp_link_tx (
     if (boundary) word <= next_word;
     chunks <= boundary ? next_word : {chunks[47:0], 16'h0};
   end
+
+  // frame sent
+  // the pulse comes as the crc word enters the shifter, which a core reset does not stop, so a frame
+  // that leaves whole is always counted. it has no reset, so a reset asserted in its own cycle does
+  // not clear it before the order unit samples it.
+  always_ff @(posedge core_clk) crc_loaded <= boundary && next_state == SEND_CHECK;
+
+  assign frame_sent = crc_loaded;
 
   // gearing, four bits a lane a core cycle with d0 sent first
   logic [3:0] nibble [4];

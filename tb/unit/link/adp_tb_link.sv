@@ -426,6 +426,8 @@ module adp_tb_link #(
   bit tx_may_cut[$];
   string tx_names[$];
   int tx_frames = 0;
+  int tx_cuts = 0;
+  longint last_end = 0;
 
   function automatic words_t error_frame(logic [15:0] tag, logic [15:0] serial, logic [3:0] status,
                                          bit tag_valid, logic [10:0] count);
@@ -472,8 +474,10 @@ module adp_tb_link #(
   endtask
 
   // frame_sent pulses paired in order with the frames decoded on the pins
-  // the gearing puts the pulse a cycle or so off the decoder's last bit, so the two are paired
-  // within one word slot and a pulse left without a complete frame after that is an extra one
+  // the pulse marks the crc word entering the shifter, one word slot ahead of its last bit on the
+  // pins, and the gearing moves the decoder a cycle or so, so the two are paired within one word
+  // slot of that lead and a pulse left without a complete frame after that is an extra one
+  localparam longint SENT_LEAD = 4;
   localparam longint SENT_WINDOW = 4;
 
   longint sent_pulses[$];
@@ -491,7 +495,7 @@ module adp_tb_link #(
 
     while (sent_pulses.size() > 0 && frames_ended.size() > 0) begin
       automatic longint lag = frames_ended[0] - sent_pulses[0];
-      check(lag >= -SENT_WINDOW && lag <= SENT_WINDOW,
+      check(lag >= SENT_LEAD - SENT_WINDOW && lag <= SENT_LEAD + SENT_WINDOW,
             $sformatf("%s: frame_sent %0d cycles from the end of the frame on the pins", ended_names[0], lag));
       if (sent_paired == 0 || lag < sent_lag_low) sent_lag_low = lag;
       if (sent_paired == 0 || lag > sent_lag_high) sent_lag_high = lag;
@@ -501,11 +505,11 @@ module adp_tb_link #(
       void'(ended_names.pop_front());
     end
 
-    if (sent_pulses.size() > 0 && cycle - sent_pulses[0] > SENT_WINDOW) begin
+    if (sent_pulses.size() > 0 && cycle - sent_pulses[0] > SENT_LEAD + SENT_WINDOW) begin
       fail_check($sformatf("frame_sent at cycle %0d with no complete frame on the pins", sent_pulses[0]));
       void'(sent_pulses.pop_front());
     end
-    if (frames_ended.size() > 0 && cycle - frames_ended[0] > SENT_WINDOW) begin
+    if (frames_ended.size() > 0 && cycle - frames_ended[0] > SENT_WINDOW - SENT_LEAD) begin
       fail_check($sformatf("%s: no frame_sent for the complete frame", ended_names[0]));
       void'(frames_ended.pop_front());
       void'(ended_names.pop_front());
@@ -566,6 +570,7 @@ module adp_tb_link #(
       end
     end else if (word == IDLE && tx_may_cut[0]) begin
       $display("tb: %s cut after %0d words on the pins", tx_names[0], frame_word);
+      tx_cuts++;
       void'(tx_expected.pop_front());
       void'(tx_may_cut.pop_front());
       void'(tx_names.pop_front());
@@ -579,6 +584,7 @@ module adp_tb_link #(
       frame_word++;
       if (frame_word == tx_expected[0].size()) begin
         frames_ended.push_back(cycle);
+        last_end = cycle;
         ended_names.push_back(tx_names[0]);
         void'(tx_expected.pop_front());
         void'(tx_may_cut.pop_front());
@@ -608,17 +614,61 @@ module adp_tb_link #(
     tx_done = 1;
   end
 
-  // core reset once a result is 20 words out on the pins
+  // core reset a set number of cycles after a given word of a result is decoded on the pins
   bit cut_request = 0;
+  int cut_word = 20;
+  int cut_delay = 0;
+  longint cut_cycle = 0;
 
   initial forever begin
     wait (cut_request);
-    while (frame_word < 20) @(posedge core_clk);
+    while (frame_word < cut_word) @(posedge core_clk);
+    repeat (cut_delay) @(posedge core_clk);
     @(negedge core_clk);
     core_rst = 1;
+    cut_cycle = cycle;
     stop_allowed = 1;
     cut_request = 0;
   end
+
+  // core reset swept across the crc word of short error frames
+  // a reset before the crc word enters the shifter cuts the frame with no pulse, a later one lets
+  // it finish with its pulse, so the outcome may change only once along the sweep
+  task automatic crc_reset_sweep();
+    int whole_in_flight = 0;
+    int cuts = 0;
+    bit whole_seen = 0;
+
+    for (int delay = 0; delay < 12; delay++) begin
+      automatic int frames_before = tx_frames;
+      automatic int cuts_before = tx_cuts;
+      automatic string what = $sformatf("crc reset %0d cycles after the header", delay);
+      cut_word = 2;
+      cut_delay = delay;
+      cut_request = 1;
+      send_result(error_frame(16'(8192 + delay), 16'(200 + delay), 4'd2, 1, 11'd1), what, 0, 1);
+      wait (!cut_request);
+      repeat (10) @(negedge core_clk);
+      core_rst = 0;
+      wait_tx_done(20);
+      repeat (int'(2 * SENT_WINDOW)) @(posedge core_clk);
+
+      check(tx_frames + tx_cuts == frames_before + cuts_before + 1,
+            $sformatf("%s: %0d complete and %0d cut frames decoded", what, tx_frames - frames_before,
+                      tx_cuts - cuts_before));
+      if (tx_cuts > cuts_before) begin
+        cuts++;
+        check(!whole_seen, $sformatf("%s: frame cut after an earlier reset let one finish", what));
+      end else if (tx_frames > frames_before) begin
+        whole_seen = 1;
+        if (cut_cycle < last_end) whole_in_flight++;
+      end
+    end
+
+    $display("tb: crc reset sweep, %0d frames cut and %0d finished after the reset", cuts, whole_in_flight);
+    check(cuts > 0, "no reset of the crc sweep cut its frame");
+    check(whole_in_flight > 0, "no frame of the crc sweep finished after its reset");
+  endtask
 
   // plan
 
@@ -675,6 +725,7 @@ module adp_tb_link #(
     wait_sent();
     wait_rx_done(100, "after core reset");
     wait_tx_done(200);
+    crc_reset_sweep();
     check(tx_idle_words > 0, "no idle words decoded on the transmit pins");
     repeat (int'(2 * SENT_WINDOW)) @(posedge core_clk);
     check(sent_count == tx_frames, $sformatf("%0d frame_sent pulses for %0d complete result frames", sent_count,
