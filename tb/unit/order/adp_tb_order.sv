@@ -222,10 +222,41 @@ module adp_tb_order #(
   receive_t receive = R_IDLE;
   int open_serial;
   bit open_accepted, open_tagged, open_size_wrong;
+  bit open_either;
   logic [15:0] open_tag, open_user;
   logic [7:0] open_code;
   int open_case;
   longint last_start = -1;
+
+  // queue room at the sync word
+  // the unit decides on a count that lags by up to two pushes, so with two or three entries free
+  // either outcome is right and the model takes the one the unit shows once it has seen the word
+  int room_plenty = 0, room_short = 0, either_accepted = 0, either_refused = 0;
+
+  function automatic void accept_by_room(int free);
+    bit resources = unit_halves < 2 && unit_slots < SLOTS;
+    open_accepted = resources && free >= 2;
+    open_either = resources && free >= 2 && free < 4;
+    if (resources && free >= 4) room_plenty++;
+    if (resources && free < 2) room_short++;
+  endfunction
+
+  function automatic void settle_accept(bit unit_accept);
+    if (open_either) begin
+      open_either = 0;
+      if (unit_accept) begin
+        either_accepted++;
+      end else begin
+        either_refused++;
+        open_accepted = 0;
+        unit_halves--;
+        unit_slots--;
+      end
+    end else begin
+      check(unit_accept == open_accepted, $sformatf("sequence %0d: frame accepted %b, expected %b", open_serial,
+                                                    unit_accept, open_accepted));
+    end
+  endfunction
 
   function automatic void close_frame(int status);
     if (open_accepted) free_resources();
@@ -241,7 +272,7 @@ module adp_tb_order #(
         if (last_start >= 0 && cycle - last_start < longint'(INTERVAL)) count("early_starts");
         last_start = cycle;
         open_serial = next_serial++;
-        open_accepted = unit_halves < 2 && unit_slots < SLOTS && queue_used() + 2 <= QUEUE;
+        accept_by_room(QUEUE - queue_used());
         open_tagged = 0;
         open_case = case_index;
         if (open_accepted) begin
@@ -312,6 +343,7 @@ module adp_tb_order #(
       model_word(words[i].kind, words[i].data, words[i].case_index);
       @(posedge clk);
       #1 rx_valid = 0;
+      if (words[i].kind == KIND_SYNC) settle_accept(dut.accept);
       if (rx_gap > 0 && $urandom_range(99) < rx_gap) repeat ($urandom_range(1, 4)) @(posedge clk);
     end
   endtask
@@ -1086,6 +1118,10 @@ module adp_tb_order #(
     add(DRAIN, 1, 200000, "after overflow");
 
     play();
+    $display("tb: queue room at the sync word, %0d accepted with 4 or more free, %0d accepted and %0d refused with 2 or 3, %0d refused with fewer than 2",
+             room_plenty, either_accepted, either_refused, room_short);
+    check(either_accepted + either_refused > 0, "bench: no frame met a queue with 2 or 3 entries free");
+    check(room_short > 0, "bench: no frame met a queue with fewer than 2 entries free");
     check(unsent_most == UNSENT_LIMIT, $sformatf("bench: at most %0d results were waiting to be sent", unsent_most));
     $display("tb: %0d jobs, %0d normal, %0d sequence numbers, %0d result_sent pulses", jobs_done, normal_done,
              next_serial, sent_pulses);
