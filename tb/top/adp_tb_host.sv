@@ -11,7 +11,6 @@ module adp_tb_host (
   logic       host_oe = 0;
   logic [3:0] host_io = '0;
   bit         busy = 0;
-  int         transfers = 0;
 
   assign qspi_io = host_oe ? host_io : 4'bz;
 
@@ -57,7 +56,6 @@ module adp_tb_host (
     end
     qspi_cs_n = 1;
     #(CS_HIGH);
-    transfers++;
     busy = 0;
 
     if (write) begin

@@ -33,6 +33,7 @@ module adp_tb_precoder #(
   int error_results = 0;
   int cuts = 0;
   bit flip_expected = $test$plusargs("flip_expected");
+  bit flip_error = $test$plusargs("flip_error");
   bit flipped = 0;
 
   // result end times by frame id, for the latency check
@@ -96,7 +97,6 @@ module adp_tb_precoder #(
   bit in_frame = 0;
   bit skipping = 0;
   int frame_length = 0;
-  bit align_reported = 0;
 
   always @(tx_lane_p) begin
     if (phase >= 0 && $realtime - last_clock_edge < BIT_TIME / 4.0)
@@ -268,6 +268,11 @@ module adp_tb_precoder #(
       if (e.count > 0) expected.push_front(e);
     end else begin
       error_results++;
+      if (flip_error && !flipped) begin
+        flipped = 1;
+        e.count++;
+        $display("tb: expected count of %s raised to %0d", e.name, e.count);
+      end
       check(int'(header[26:16]) == e.count, $sformatf("%s: result %s, expected count %0d", e.name, describe(header),
                                                      e.count));
       check(header[27] == e.tag_valid, $sformatf("%s: result %s has the wrong tag valid bit", e.name, describe(header)));

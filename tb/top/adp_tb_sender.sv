@@ -31,15 +31,14 @@ module adp_tb_sender (
   // idle words owed after the clock starts, a little over 10 us
   int restart_idle = 330;
 
-  realtime start_time[int];
   realtime end_time[int];
-  realtime restart_time = 0;
   longint words_sent = 0;
   int current_id = -1;
   int current_word = -1;
-  int stops = 0;
   realtime clock_start = 0;
   realtime stopped_time = 0;
+  realtime last_bit = 0;
+  longint bits_sent = 0;
 
   initial begin
     rx_clk_p = 0;
@@ -81,9 +80,9 @@ module adp_tb_sender (
 
   // mean offset of the words sent so far against the nominal rate
   function automatic real measured_ppm();
-    realtime running = $realtime - clock_start - stopped_time;
-    if (words_sent == 0 || running <= 0) return 0.0;
-    return (real'(words_sent) * 16.0 * BIT_TIME / running - 1.0) * 1.0e6;
+    realtime running = last_bit - clock_start - stopped_time;
+    if (bits_sent == 0 || running <= 0) return 0.0;
+    return (real'(bits_sent) * BIT_TIME / running - 1.0) * 1.0e6;
   endfunction
 
   function automatic real offset_now();
@@ -102,7 +101,6 @@ module adp_tb_sender (
     wait (enable);
     wait_ps(phase_ps);
     edge_time = $realtime;
-    restart_time = $realtime;
     clock_start = $realtime;
     restart_owed = restart_idle;
     forever begin
@@ -115,7 +113,6 @@ module adp_tb_sender (
         index = 0;
         since_start = 0;
         restart_owed = 0;
-        if (current.id >= 0) start_time[current.id] = $realtime;
       end
       word = current != null ? current.words[index] : IDLE;
       current_id = current != null ? current.id : -1;
@@ -128,16 +125,16 @@ module adp_tb_sender (
         half_wait();
         rx_clk_p = ~rx_clk_p;
         half_wait();
+        bits_sent++;
+        last_bit = $realtime;
 
         // a reboot freezes clock and lanes and loses the rest of the frame
         if (current != null && index == current.stop_word && j == current.stop_bit) begin
           stopped = 1;
-          stops++;
           wait_ps(current.stop_us * 1.0e6);
           stopped_time += current.stop_us * 1.0e6;
           stopped = 0;
           edge_time = $realtime;
-          restart_time = $realtime;
           current = null;
           idle_run = 0;
           restart_owed = restart_idle;

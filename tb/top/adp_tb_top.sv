@@ -16,6 +16,8 @@ module adp_tb_top #(
   localparam logic [15:0] CONFIG = 16'h0004;
   localparam logic [15:0] CONTROL = 16'h0008;
   localparam logic [15:0] STATUS = 16'h000C;
+  localparam logic [15:0] IRQ_STATUS = 16'h0010;
+  localparam logic [15:0] IRQ_ENABLE = 16'h0014;
   localparam logic [15:0] COUNTERS = 16'h0040;
 
   localparam int FRAMES = 0;
@@ -24,6 +26,7 @@ module adp_tb_top #(
   localparam int CRC_ERRORS = 3;
   localparam int TRUNCATED_COUNT = 4;
   localparam int REFUSED_COUNT = 6;
+  localparam int JUNK_RUNS = 8;
   localparam int LOST_COUNT = 7;
   localparam int EARLY_STARTS = 9;
   localparam int RESULTS_SENT = 11;
@@ -67,6 +70,12 @@ module adp_tb_top #(
       if (load_case(names[i], loaded)) cases[names[i]] = loaded;
   endfunction
 
+  // the 52-bin images have one case, which stands in for every other
+  function automatic string image_case(string name);
+    if (BINS == 52 && !cases.exists(name) && cases.exists("wide")) return "wide";
+    return name;
+  endfunction
+
   function automatic bit have_case(string name);
     if (cases.exists(name)) return 1;
     fail_check($sformatf("case %s missing", name));
@@ -78,6 +87,7 @@ module adp_tb_top #(
   bit paced[int];
 
   function automatic words_t case_frame(string name);
+    name = image_case(name);
     if (!have_case(name)) return '{};
     return retag_report(cases[name].report, next_tag);
   endfunction
@@ -99,6 +109,7 @@ module adp_tb_top #(
     words_t frame = case_frame(name);
     logic [15:0] tag = next_tag;
     int id;
+    name = image_case(name);
     if (frame.size() == 0) return -1;
     id = queue(frame, gap, is_paced);
     void'(precoder.expect_normal($sformatf("%s tag %h", name, tag), id, tag, cases[name].result, known_info(frame)));
@@ -262,8 +273,10 @@ module adp_tb_top #(
       check(status == OK || status == DOMAIN && value == 32'hDEAD_DEAD,
             $sformatf("first counter read after the core reset gave %h %h", status, value));
     end else begin
-      read_status(value);
+      host.read(STATUS, status, value);
+      check(status == OK, $sformatf("first status read after the %s reset gave status %h", name, status));
     end
+    $display("tb: first access after the %s reset answered %h with %h", name, status, value);
     wait_status(in_reset, 32'h0, 10.0, {name, " out of reset"}, taken);
     if (domain == 1) begin
       host.read(COUNTERS, status, value);
@@ -310,6 +323,9 @@ module adp_tb_top #(
 
   task automatic crc_error();
     words_t frame;
+    write_check(IRQ_STATUS, 32'hF, "start-up events clear");
+    write_check(IRQ_ENABLE, 32'h1, "error interrupt enable");
+    check(irq_n === 1'b1, "irq_n low before any error");
     void'(send_report("multipath"));
     frame = case_frame("weak");
     void'(send_failing("payload bit error", flip_bit(frame, 2 + frame.size() / 3, 17), CRC, 1));
@@ -319,6 +335,13 @@ module adp_tb_top #(
     void'(send_report("zero"));
     wait_results(4 * interval_us + latency_us, "crc_error");
     counter_check(CRC_ERRORS, 2, "crc_errors");
+
+    // the error interrupt holds until it is written back
+    check(irq_n === 1'b0, "irq_n high after crc errors");
+    read_check(IRQ_STATUS, OK, 32'h1, "error interrupt");
+    write_check(IRQ_STATUS, 32'h1, "error interrupt clear");
+    read_check(IRQ_STATUS, OK, 32'h0, "error interrupt cleared");
+    check(irq_n === 1'b1, "irq_n low after the interrupt was cleared");
   endtask
 
   task automatic header_error();
@@ -364,6 +387,44 @@ module adp_tb_top #(
     void'(send_report("close"));
     wait_results(3 * interval_us + latency_us + 100.0, "clock_stop");
     counter_check(TRUNCATED_COUNT, 32'(precoder.error_results), "truncated");
+    read_check(IRQ_STATUS, OK, 32'hF, "error, clock stop, alignment and alignment lost events");
+    check(irq_n === 1'b1, "irq_n low with every interrupt disabled");
+  endtask
+
+  // junk runs while a report waits for its engine merge, and the tagged error behind them keeps its tag
+  task automatic flood();
+    void'(send_report("multipath"));
+    send_junk(70, 1, 1);
+    precoder.expect_merged("junk flood", JUNK, 70);
+    void'(send_failing("crc error behind the flood", flip_bit(case_frame("weak"), 5, 3), CRC, 1, 0));
+    void'(send_report("single"));
+    wait_results(2 * interval_us + latency_us, "flood");
+    counter_check(JUNK_RUNS, 70, "junk_runs");
+  endtask
+
+  // 14 junk runs and a cut frame move the next report 16 sequence numbers on while the first is in its engine
+  task automatic table_reuse();
+    words_t frame;
+    logic [15:0] tag;
+    int id;
+    id = send_report("multipath");
+    wait_sent(id);
+    wait_us(1.2 * interval_us);
+    send_junk(14, 2, 1);
+    precoder.expect_merged("junk runs", JUNK, 14);
+    frame = case_frame("weak");
+    frame = frame[0:FRAME_WORDS / 2];
+    tag = next_tag;
+    id = queue(frame, 0, 0);
+    void'(precoder.expect_error($sformatf("frame cut by a sync word tag %h", tag), id, tag, 1, TRUNCATED,
+                                known_info(frame)));
+    frame = case_frame("single");
+    tag = next_tag;
+    id = queue(frame, 0, 0, 0);
+    void'(precoder.expect_normal($sformatf("single after the cut tag %h", tag), id, tag,
+                                 cases[image_case("single")].result, known_info(frame)));
+    void'(send_report("zero"));
+    wait_results(2 * interval_us + latency_us, "table_reuse");
   endtask
 
   task automatic reset_rx();
@@ -406,25 +467,27 @@ module adp_tb_top #(
 
   task automatic reset_engine();
     int id;
+    int lost_seen = 0;
     id = send_failing("engine reset in the engine", case_frame("multipath"), LOST, 1);
     wait_sent(id);
     wait_us(1.8 * interval_us);
     soft_reset(2, 5.0);
 
     // the grid may or may not have started, both outcomes are allowed
-    void'(send_report("saturated"));
+    id = send_report("saturated");
     precoder.relax_last(8'b1 << LOST);
-    wait_sent(id + 1);
+    wait_sent(id);
     wait_us(0.75 * interval_us);
     soft_reset(2, 2.0);
     void'(send_report("single"));
     void'(send_report("zero"));
     wait_results(2 * interval_us + latency_us, "reset_engine");
+    foreach (precoder.result_status[i]) if (precoder.result_status[i] == LOST) lost_seen++;
+    counter_check(LOST_COUNT, 32'(lost_seen), "lost");
   endtask
 
   task automatic burst();
     int refused_seen = 0;
-    logic [31:0] value;
 
     // five frames two idle words apart, the third finds both buffer halves taken
     for (int i = 0; i < 5; i++) begin
@@ -436,7 +499,8 @@ module adp_tb_top #(
                                     known_info(frame)));
       end else begin
         void'(precoder.expect_normal($sformatf("burst frame %0d tag %h", i, tag), id, tag,
-                                     cases[i % 2 == 0 ? "multipath" : "weak"].result, known_info(frame)));
+                                     cases[image_case(i % 2 == 0 ? "multipath" : "weak")].result,
+                                     known_info(frame)));
         if (i > 2) precoder.relax_last(8'b1 << REFUSED);
       end
     end
@@ -458,7 +522,8 @@ module adp_tb_top #(
     foreach (cases[name]) names.push_back(name);
     for (int i = 0; i < reports; i++) void'(send_report(names[i % names.size()]));
     wait_results(reports * interval_us + latency_us, "pacing");
-    check(paced.num() == reports, "pacing sent the wrong number of reports");
+    check(precoder.normal_results == reports, $sformatf("%0d normal results for %0d reports",
+                                                        precoder.normal_results, reports));
   endtask
 
   task automatic run();
@@ -480,6 +545,8 @@ module adp_tb_top #(
       "reset_core": reset_core();
       "reset_engine": reset_engine();
       "burst": burst();
+      "flood": flood();
+      "table_reuse": table_reuse();
       "pacing": pacing(12);
       "drift_plus", "drift_minus", "drift_zero": pacing(16);
       default: fail_check($sformatf("unknown scenario %s", scenario));
