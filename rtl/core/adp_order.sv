@@ -740,9 +740,22 @@ module adp_order #(
       end
     end
 
-  // statistics, one cycle behind the events
+  // statistics, two cycles behind the events
+  // the close is registered next to its logic before it is decoded, because
+  // the counters are placed far away beside the bus snapshot
+  logic       close_seen;
+  logic [2:0] close_seen_status;
   logic [7:0] closed_as;
   logic       counted_frame, counted_normal, counted_lost, counted_early, counted_merge;
+
+  always_ff @(posedge clk or posedge board_rst)
+    if (board_rst) begin
+      close_seen <= 1'b0;
+      close_seen_status <= '0;
+    end else begin
+      close_seen <= close;
+      close_seen_status <= close_status;
+    end
 
   always_ff @(posedge clk or posedge board_rst)
     if (board_rst) begin
@@ -753,7 +766,7 @@ module adp_order #(
       counted_early <= 1'b0;
       counted_merge <= 1'b0;
     end else begin
-      for (int i = 0; i < 8; i++) closed_as[i] <= close && close_status == 3'(i);
+      for (int i = 0; i < 8; i++) closed_as[i] <= close_seen && close_seen_status == 3'(i);
       counted_frame <= rx_sync || rx_junk;
       counted_normal <= retire && job_normal;
       counted_lost <= retire && job_counts_lost;
