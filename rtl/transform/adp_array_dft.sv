@@ -97,7 +97,10 @@ module adp_array_dft #(
   assign grid_started = g_valid && g_ready && g_first;
   assign grid_started_slot = slot_tag;
   assign finish = g_valid && g_ready && g_last;
-  assign abort_drop = abort && streaming && !finish;
+
+  // an abort in the cycle of the last word also drops, which only repeats the
+  // clean-up that finish does, and keeps g_ready out of the drop decision
+  assign abort_drop = abort && streaming;
   assign ct_release = finished || dropping;
 
   always_ff @(posedge clk or posedge rst) begin
