@@ -248,8 +248,10 @@ module adp_tb_top #(
     check((value & mask) == wanted, $sformatf("%s: STATUS %h after %0.1f us", what, value, taken));
   endtask
 
+  logic [5:0] stop_shift = 6'd16;
+
   function automatic logic [31:0] control(bit rx, bit core, bit engine);
-    return {18'h0, 6'd16, 5'h0, engine, core, rx};
+    return {18'h0, stop_shift, 5'h0, engine, core, rx};
   endfunction
 
   // a soft reset held for hold_us, with accesses during it and in the first cycle after it
@@ -302,6 +304,7 @@ module adp_tb_top #(
 
   // scenarios
 
+  string names_with_pairs[2] = '{"multipath", "weak"};
   real latency_us = NH == 4 ? 400.0 : 700.0;
   real interval_us = NH == 4 ? 83.34 : 166.67;
 
@@ -516,6 +519,49 @@ module adp_tb_top #(
     wait_results(2 * interval_us + latency_us, "after the burst");
   endtask
 
+  // the model result cut down to its first pick, with the count made 1
+  function automatic words_t first_pick_result(words_t full);
+    int stride = 1 + NH * 4 + BINS;
+    int pairs = int'(full[1][26:16]);
+    words_t cut = '{full[0], {full[1][63:27], 11'd1, full[1][15:0]}, full[2]};
+    logic [36:0] first_power = '0, second_power = '0;
+    for (int n = 0; n < pairs; n++) begin
+      logic [63:0] descriptor = full[3 + n * stride];
+      if (descriptor[51:48] == 4'd1) second_power = descriptor[36:0];
+      if (descriptor[51:48] != 4'd0) continue;
+      first_power = descriptor[36:0];
+      for (int i = 0; i < stride; i++) cut.push_back(full[3 + n * stride + i]);
+    end
+    check(cut.size() == 3 + stride && second_power < first_power,
+          "case without a first pick stronger than its second, the stop rule cannot be predicted");
+    cut.push_back(full[full.size() - 1]);
+    return cut;
+  endfunction
+
+  // stop_shift 0 ends every report after its first pick, set and cleared under an engine reset
+  task automatic stop_shift_change();
+    stop_shift = 6'd0;
+    soft_reset(2, 2.0);
+    read_check(CONTROL, OK, control(0, 0, 0), "stop_shift 0");
+    foreach (names_with_pairs[i]) begin
+      string name = image_case(names_with_pairs[i]);
+      words_t frame = case_frame(name);
+      logic [15:0] tag = next_tag;
+      int id;
+      if (frame.size() == 0) continue;
+      id = queue(frame, INTERVAL_WORDS, 1);
+      void'(precoder.expect_normal($sformatf("%s first pick tag %h", name, tag), id, tag,
+                                   first_pick_result(cases[name].result), known_info(frame)));
+    end
+    wait_results(interval_us + latency_us, "stop_shift 0");
+    stop_shift = 6'd16;
+    soft_reset(2, 2.0);
+    read_check(CONTROL, OK, control(0, 0, 0), "stop_shift 16");
+    void'(send_report("single"));
+    void'(send_report("multipath"));
+    wait_results(interval_us + latency_us, "stop_shift 16");
+  endtask
+
   // reports at the pacing limit, every case of the image in turn
   task automatic pacing(int reports);
     string names[$];
@@ -524,6 +570,7 @@ module adp_tb_top #(
     wait_results(reports * interval_us + latency_us, "pacing");
     check(precoder.normal_results == reports, $sformatf("%0d normal results for %0d reports",
                                                         precoder.normal_results, reports));
+    counter_check(EARLY_STARTS, 0, "early_starts of a paced sender");
   endtask
 
   task automatic run();
@@ -547,6 +594,7 @@ module adp_tb_top #(
       "burst": burst();
       "flood": flood();
       "table_reuse": table_reuse();
+      "stop_shift": stop_shift_change();
       "pacing": pacing(12);
       "drift_plus", "drift_minus", "drift_zero": pacing(16);
       default: fail_check($sformatf("unknown scenario %s", scenario));
