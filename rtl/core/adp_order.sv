@@ -664,10 +664,16 @@ module adp_order #(
   logic             flush_pending, grid_pending;
   logic [3:0]       grid_pending_slot;
   logic [SLOTS-1:0] slot_grid_started;
+  logic             retire_pending;
+  logic [3:0]       retire_slot;
 
+  // a retired slot is freed two cycles after the job's last word, which keeps
+  // the job handshake out of the slot state logic
   always_ff @(posedge clk or posedge datapath_reset)
     if (datapath_reset) begin
       slot_allocated <= '0;
+      retire_pending <= 1'b0;
+      retire_slot <= '0;
       slot_released <= '0;
       slot_retired <= '0;
       slot_done <= '0;
@@ -684,7 +690,9 @@ module adp_order #(
       slot_allocated <= accept ? lowest_free : '0;
       slot_released <= release_frame ? frame_slot_onehot : '0;
       slot_done <= report_done ? frame_slot_onehot : '0;
-      for (int s = 0; s < SLOTS; s++) slot_retired[s] <= retire && job_free && job_slot == 4'(s);
+      retire_pending <= retire && job_free;
+      retire_slot <= job_slot;
+      for (int s = 0; s < SLOTS; s++) slot_retired[s] <= retire_pending && retire_slot == 4'(s);
       release_pending <= release_frame;
       release_buffer <= frame_buffer;
       listed_pending <= list_finish;
