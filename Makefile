@@ -32,9 +32,12 @@ UNITS := engine transforms order result link bus
 unit:
 	$(foreach u,$(UNITS),tb/run.sh unit $(u) 4 $(BINS) && tb/run.sh unit $(u) 8 $(BINS) && ) true
 
+TOP_SHORT := smoke early_stop crc_error header_error clock_stop reset_rx reset_core reset_engine burst
+TOP_LONG := pacing drift_plus drift_minus drift_zero flood table_reuse stop_shift
+
 top-short:
-	tb/run.sh top smoke 4 $(BINS)
-	tb/run.sh top smoke 8 $(BINS)
+	tb/run.sh top "$(TOP_SHORT)" 4 $(BINS)
+	tb/run.sh top "$(TOP_SHORT)" 8 $(BINS)
 
 synth:
 	$(foreach i,$(IMAGES),syn/synth.sh $(BUILD)/syn/$(i)-$(BINS) $(NH_$(i)) $(BINS) && ) true
@@ -59,5 +62,5 @@ model:
 	model/ordering/run.sh
 
 top-long:
-	tb/run.sh top pacing 8 $(BINS)
-	tb/run.sh top pacing 4 $(BINS)
+	tb/run.sh top "$(TOP_LONG)" 4 $(BINS)
+	tb/run.sh top "$(TOP_LONG)" 8 $(BINS)

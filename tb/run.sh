@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# usage: tb/run.sh unit <engine|transforms> NH BINS
-#        tb/run.sh top <scenario> NH BINS
+# usage: tb/run.sh unit <unit> NH BINS
+#        tb/run.sh top "<scenario> [<scenario> ...]" NH BINS
+# the scenarios of one top-level call share one build
 # extra plusargs for the simulation can be passed in TB_PLUSARGS
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -60,7 +61,7 @@ cases=tests/cases/nh${nh}_bins${bins}
 case_list=$(cd "$cases" && ls -d */ 2>/dev/null | tr -d / | paste -sd, -)
 [ -n "$case_list" ] || fail "no cases in $cases"
 
-work=build/tb/$kind-$name-$nh-$bins
+if [ "$kind" = top ]; then work=build/tb/top-$nh-$bins; else work=build/tb/$kind-$name-$nh-$bins; fi
 mkdir -p "$work"
 
 # runs of one bench and size share a folder, so they take turns
@@ -77,19 +78,26 @@ verilator --binary --timing --timescale-override 1ps/1ps -j 2 -O3 -CFLAGS -O2 --
   --Mdir "$work/obj" -o sim $files >"$work/build.log" 2>&1 \
   || { tail -40 "$work/build.log"; fail "build of $top"; }
 
-echo "tb: running $kind $name NH=$nh BINS=$bins"
-timeout "$time_limit" "$work/obj/sim" +cases="$cases" +case_list="$case_list" +scenario="$name" +verilator+seed+1 +verilator+rand+reset+2 \
-  ${TB_PLUSARGS:-} >"$work/sim.log" 2>&1
-status=$?
-grep -E '^(tb|ERROR|FAIL|PASS|%)|passed, [0-9]+ failed' "$work/sim.log" | tail -60
-[ $status -eq 124 ] && fail "$kind $name timed out after $time_limit s"
-[ $status -eq 0 ] || fail "$kind $name exited with status $status"
+run_one() {
+  local name=$1 log=$work/sim-$1.log status summary passed failed
+  echo "tb: running $kind $name NH=$nh BINS=$bins"
+  timeout "$time_limit" "$work/obj/sim" +cases="$cases" +case_list="$case_list" +scenario="$name" +verilator+seed+1 +verilator+rand+reset+2 \
+    ${TB_PLUSARGS:-} >"$log" 2>&1
+  status=$?
+  grep -E '^(tb|ERROR|FAIL|PASS|%)|passed, [0-9]+ failed' "$log" | tail -60
+  [ $status -eq 124 ] && { echo "tb: FAIL $kind $name timed out after $time_limit s" >&2; return 1; }
+  [ $status -eq 0 ] || { echo "tb: FAIL $kind $name exited with status $status" >&2; return 1; }
 
-summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$work/sim.log" | tail -1)
-[ -n "$summary" ] || fail "$kind $name printed no summary"
-passed=${summary%% passed*}
-failed=${summary#*, }; failed=${failed%% failed}
-[ "$passed" -gt 0 ] || fail "$kind $name compared nothing"
-[ "$failed" -eq 0 ] || fail "$kind $name: $summary"
-grep -qx "PASS" "$work/sim.log" || fail "$kind $name printed no PASS line"
-echo "tb: PASS $kind $name NH=$nh BINS=$bins ($summary)"
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
+  [ -n "$summary" ] || { echo "tb: FAIL $kind $name printed no summary" >&2; return 1; }
+  passed=${summary%% passed*}
+  failed=${summary#*, }; failed=${failed%% failed}
+  [ "$passed" -gt 0 ] || { echo "tb: FAIL $kind $name compared nothing" >&2; return 1; }
+  [ "$failed" -eq 0 ] || { echo "tb: FAIL $kind $name: $summary" >&2; return 1; }
+  grep -qx "PASS" "$log" || { echo "tb: FAIL $kind $name printed no PASS line" >&2; return 1; }
+  echo "tb: PASS $kind $name NH=$nh BINS=$bins ($summary)"
+}
+
+misses=0
+for scenario in $name; do run_one "$scenario" || misses=$((misses + 1)); done
+[ $misses -eq 0 ] || fail "$misses of $(echo $name | wc -w) runs failed"
