@@ -262,11 +262,15 @@ module adp_tb_engine #(
   logic [3:0] grids_seen = '0;
   int reports_timed = 0;
   int worst_reported = 0;
+  logic [31:0] cycles_before = '0;
 
   always @(posedge clk) begin
+    cycles_before <= last_report_cycles;
     if (!rst) begin
       engines_seen <= engines_seen | engine_busy;
       grids_seen <= grids_seen | grid_busy;
+      if (last_report_cycles != cycles_before)
+        check(last_report_done, "last_report_cycles changed without last_report_done");
       if (last_report_done) begin
         reports_timed <= reports_timed + 1;
         if (int'(last_report_cycles) > worst_reported) worst_reported <= int'(last_report_cycles);
