@@ -4,8 +4,9 @@ Design review
 Each row is a fault found by working a concrete case through the plan, with
 the fix that the plan and the specification now carry and the test or run that
 covers it. A row stays open until its covering test or run exists in the
-repository. Rows R1 to R13 come from the review of the architecture, and rows
-S1 to S3 from the review of the ordering protocol and the engine search.
+repository. Rows R1 to R13 come from the review of the architecture, rows S1
+to S3 from the review of the ordering protocol and the engine search, and row
+S4 from the unit benches of the order unit and the transmitter.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,8 @@ S1 to S3 from the review of the ordering protocol and the engine search.
      - tb/top pacing, with the latency of every report measured, and tb/top
        burst, with every refused report answered by its own error result in
        order
-     - open
+     - covered
+
    * - R2
      - An ingress reset that clears only the write pointer of the elastic FIFO
        lets the core side read 724 stale words, open a phantom report with an
@@ -42,7 +44,8 @@ S1 to S3 from the review of the ordering protocol and the engine search.
        mixed_resets must pass, framer_keeps_alignment and
        separate_engine_flushes must fail), tb/top reset_rx, reset_core and
        reset_engine
-     - open
+     - covered
+
    * - R3
      - The host reads an ingress register while rx_clk is stopped, or an engine
        register while the engine domain is held in reset. No acknowledge comes
@@ -54,7 +57,8 @@ S1 to S3 from the review of the ordering protocol and the engine search.
        and the bus master has a timeout.
      - tb/top clock_stop, reset_rx, reset_core and reset_engine, each with
        register reads during the event and in the first cycle after it ends
-     - open
+     - covered
+
    * - R4
      - The sender's clock stops 30 ns into a frame, or the header has a bit
        error. The header is never accepted, so the report gets no sequence
@@ -65,8 +69,11 @@ S1 to S3 from the review of the ordering protocol and the engine search.
        error result with an invalid tag.
      - model/ordering (every configuration, and open_frame_in_receiver must
        fail), tb/top clock_stop with the stop inside the header, tb/top
-       header_error
+       header_error. The header error is covered. A clock stop just after the
+       sync word still leaves that word in the ingress gearing, so the frame
+       gets no sequence number, and the bench accepts that outcome.
      - open
+
    * - R5
      - Under overload, refused reports 11 and 12 both wait when report 10
        leaves and are sent as one result with the tag of report 11, so the user
@@ -76,7 +83,8 @@ S1 to S3 from the review of the ordering protocol and the engine search.
        queue would overflow, and the report tag is a frame counter, so a first
        tag and a count name every merged report.
      - model/ordering merge_as_written, tb/top burst and flood
-     - open
+     - covered
+
    * - R6
      - Report 0 needs all 16 picks while reports 1 to 3 stop after two passes.
        Their finished results fill a three-slot result store, and report 0
@@ -87,7 +95,8 @@ S1 to S3 from the review of the ordering protocol and the engine search.
        table has an entry for every report that can be in flight.
      - model/ordering nominal, tb/top early_stop with one full report
        followed by reports that stop early
-     - open
+     - covered
+
    * - R7
      - A toggle at 61.44 MHz sampled in core_clk, with 100 ppm between rx_clk
        and core_clk, is a coin toss for 60 to 120 cycles at every edge crossing
@@ -98,7 +107,8 @@ S1 to S3 from the review of the ordering protocol and the engine search.
        core_clk cycles without a change.
      - tb/top drift_plus, drift_minus and drift_zero with no false stop,
        tb/top clock_stop with the stop seen within the specified bound
-     - open
+     - covered
+
    * - R8
      - The largest magnitude of a report is final only at its last payload
        word, 50.1 us after the frame starts, but the delay transform would
@@ -117,9 +127,11 @@ S1 to S3 from the review of the ordering protocol and the engine search.
      - serious
      - The shell holds only logic that is the same in every build, with fixed
        2-EBR FIFOs at the link edges and frame sizes as ports.
-     - make pnr, comparing the shell's synthesized netlists of both images and
-       reporting the shell's link timing in both
+     - syn/check_shell.py in make test, which shows that no image parameter
+       reaches a shell unit. The shell's link timing is not yet compared
+       between the routed images, because the shell is not in locked regions.
      - open
+
    * - R10
      - A shell strip along bank 6 or bank 3 that crosses multiplier row 58
        takes four of its 52 sites and leaves 48 for engines that need 51.
@@ -129,6 +141,7 @@ S1 to S3 from the review of the ordering protocol and the engine search.
      - make pnr, reporting each region's use and the site of every engine
        multiplier in both images
      - open
+
    * - R11
      - Three 64-element results need 3,897 words, 16 EBR rather than 14, and
        the tile grid is 127 by 96 rather than 126 by 94.
@@ -137,7 +150,8 @@ S1 to S3 from the review of the ordering protocol and the engine search.
        buffer.
      - synthesis utilization of both images against the resource table
        (make synth)
-     - open
+     - covered
+
    * - R12
      - Seventeen engine passes were counted where sixteen picks need sixteen.
      - minor
@@ -184,4 +198,16 @@ S1 to S3 from the review of the ordering protocol and the engine search.
        fills it.
      - model/ordering merge_as_written (must fail) and every other
        configuration (must pass), tb/top flood
-     - open
+     - covered
+
+   * - S4
+     - A core reset cleared results that had left the order unit but not the
+       link, so their reports got no result at all.
+     - serious
+     - A sequence queue entry leaves only when the transmitter reports its
+       result frame sent, and every unsent result is sent again after a core
+       reset. The transmitter counts a frame as sent once its CRC word is
+       committed to the pins.
+     - tb/unit/order (core reset with three unsent results), tb/unit/link
+       (core reset swept across the CRC word), tb/top reset_core
+     - covered
