@@ -149,9 +149,21 @@ module adp_top #(
   logic [1:0]  tx_kind;
   logic [63:0] tx_data;
 
+  // registered job handshake between the order unit and the result assembler
+  logic        result_job_valid, result_job_ready, result_job_last;
+  logic [63:0] result_job_data;
+
+  adp_skid #(.WIDTH(65)) job_stage (
+    .clk(core_clk), .rst(core_rst),
+    .in_valid(job_valid), .in_ready(job_ready), .in_data({job_last, job_data}),
+    .out_valid(result_job_valid), .out_ready(result_job_ready),
+    .out_data({result_job_last, result_job_data})
+  );
+
   adp_result #(.NH(NH), .BINS(BINS)) result (
     .clk(core_clk), .rst(core_rst),
-    .job_valid, .job_ready, .job_last, .job_data,
+    .job_valid(result_job_valid), .job_ready(result_job_ready), .job_last(result_job_last),
+    .job_data(result_job_data),
     .tx_valid, .tx_ready, .tx_kind, .tx_data
   );
 
