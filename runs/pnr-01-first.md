@@ -56,6 +56,5 @@ Info: 3.46 ns logic, 9.60 ns routing
 - `rtl/common/adp_mult18.sv` wraps MULT18X18D with its input and output
   registers enabled, so each long route to a multiplier site gets a full
   period. Eight of them reached 297 MHz out of context. The engine and the
-  transforms use it.
+  transforms took it up before the second run.
 
-![placement of the 64-element image](pnr-01-img64.png)
