@@ -11,6 +11,7 @@ module adp_tb_host (
   logic       host_oe = 0;
   logic [3:0] host_io = '0;
   bit         busy = 0;
+  int         cycle = -1;
 
   assign qspi_io = host_oe ? host_io : 4'bz;
 
@@ -46,6 +47,7 @@ module adp_tb_host (
     host_io = nibbles[0];
     #(SCK_HALF);
     for (int c = 0; c < 20; c++) begin
+      cycle = c;
       qspi_sck = 1;
       seen[c] = qspi_io;
       #(SCK_HALF);
@@ -55,6 +57,7 @@ module adp_tb_host (
       #(SCK_HALF);
     end
     qspi_cs_n = 1;
+    cycle = -1;
     #(CS_HIGH);
     busy = 0;
 

@@ -24,6 +24,7 @@ module adp_tb_precoder #(
     bit optional = 0;
     bit may_cut = 0;
     bit merge = 0;
+    bit tag_unknown = 0;
   endclass
 
   expect_t expected[$];
@@ -39,6 +40,7 @@ module adp_tb_precoder #(
   // result end times by frame id, for the latency check
   realtime result_time[int];
   logic [3:0] result_status[int];
+  logic [63:0] result_header[int];
 
   // info is what an error result in its place may carry
   function automatic expect_t expect_normal(string name, int id, logic [15:0] tag, words_t frame, logic [63:0] info);
@@ -67,12 +69,14 @@ module adp_tb_precoder #(
     return e;
   endfunction
 
-  // widens the newest expectation: more statuses, no result at all, or a cut and a resend
-  function automatic void relax_last(bit [7:0] also_allowed, bit optional = 0, bit may_cut = 0);
+  // widens the newest expectation: more statuses, no result at all, a cut and a resend, or either tag valid bit
+  function automatic void relax_last(bit [7:0] also_allowed, bit optional = 0, bit may_cut = 0,
+                                     bit tag_unknown = 0);
     expect_t e = expected[expected.size() - 1];
     e.allowed |= also_allowed;
     e.optional |= optional;
     e.may_cut |= may_cut;
+    e.tag_unknown |= tag_unknown;
   endfunction
 
   // untagged errors of one status whose counts add up to count, in one or more results
@@ -179,6 +183,7 @@ module adp_tb_precoder #(
 
   function automatic bit accepts(expect_t e, logic [63:0] header);
     if (!e.allowed[header[30:28]] || header[31]) return 0;
+    if (e.tag_unknown && !header[27]) return 1;
     if (header[31:28] == NORMAL || e.tag_valid) return header[63:48] == e.tag;
     return 1;
   endfunction
@@ -228,6 +233,7 @@ module adp_tb_precoder #(
     if (e.id >= 0) begin
       result_time[e.id] = $realtime;
       result_status[e.id] = header[31:28];
+      result_header[e.id] = header;
     end
 
     if (!accepts(e, header)) begin
@@ -275,7 +281,7 @@ module adp_tb_precoder #(
       end
       check(int'(header[26:16]) == e.count, $sformatf("%s: result %s, expected count %0d", e.name, describe(header),
                                                      e.count));
-      check(header[27] == e.tag_valid, $sformatf("%s: result %s has the wrong tag valid bit", e.name, describe(header)));
+      check(header[27] == e.tag_valid || e.tag_unknown, $sformatf("%s: result %s has the wrong tag valid bit", e.name, describe(header)));
       check(words.size() == 4, $sformatf("%s: error result of %0d words", e.name, words.size()));
       check(words[2] == '0 || words[2] == e.info,
             $sformatf("%s: error result info %h, expected 0 or %h", e.name, words[2], e.info));

@@ -13,6 +13,7 @@ module adp_tb_sender (
     int id;
     int gap;
     int idle_before;
+    bit hold = 0;
     int stop_word = -1;
     int stop_bit = 0;
     real stop_us = 0.0;
@@ -26,6 +27,7 @@ module adp_tb_sender (
 
   bit enable = 0;
   bit stopped = 0;
+  bit go = 0;
   frame_t frames[$];
 
   // idle words owed after the clock starts, a little over 10 us
@@ -44,6 +46,11 @@ module adp_tb_sender (
     rx_clk_p = 0;
     rx_lane_p = '0;
   end
+
+  // a held frame waits for release as well as for its gap
+  function automatic void hold_last();
+    frames[frames.size() - 1].hold = 1;
+  endfunction
 
   // frame ids of queued frames are the caller's, -1 for junk runs
   function automatic void queue_frame(words_t words, int id, int gap, int idle_before = 2, int stop_word = -1,
@@ -108,8 +115,9 @@ module adp_tb_sender (
 
       // next word, a frame starts only after its gap and the idle words owed
       if (current == null && frames.size() > 0 && since_start >= frames[0].gap
-          && idle_run >= frames[0].idle_before && idle_run >= restart_owed) begin
+          && idle_run >= frames[0].idle_before && idle_run >= restart_owed && (!frames[0].hold || go)) begin
         current = frames.pop_front();
+        if (current.hold) go = 0;
         index = 0;
         since_start = 0;
         restart_owed = 0;

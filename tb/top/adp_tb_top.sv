@@ -300,6 +300,7 @@ module adp_tb_top #(
     sender.enable = 1;
     identify();
     wait_status(32'h18, 32'h18, 20.0, "start-up alignment", taken);
+    while (sender.words_sent < longint'(sender.restart_idle)) wait_us(0.1);
   endtask
 
   // scenarios
@@ -562,6 +563,51 @@ module adp_tb_top #(
     wait_results(interval_us + latency_us, "stop_shift 16");
   endtask
 
+  // frame starts swept across a soft reset write, one word apart
+
+  bit sweep_armed = 0;
+  real sweep_offset_ps = 0.0;
+  int sweep_cycle = 6;
+  int sweep_step_ns = 35;
+
+  initial forever begin
+    wait (sweep_armed);
+    while (!(host.cycle == sweep_cycle && host.qspi_sck)) wait_us(0.001);
+    wait_us(sweep_offset_ps / 1.0e6);
+    sender.go = 1;
+    sweep_armed = 0;
+  end
+
+  task automatic reset_sweep(int domain, int trials);
+    int outcome[string];
+    int id;
+    for (int n = 0; n < trials; n++) begin
+      logic [15:0] tag = next_tag;
+      id = queue(case_frame("single"), 0, 0);
+      sender.hold_last();
+      void'(precoder.expect_error($sformatf("sweep %0d tag %h", n, tag), id, tag, 1, domain == 0 ? TRUNCATED : LOST,
+                                  known_info(case_frame("single"))));
+      precoder.relax_last(8'h0, 1, 0, 1);
+      sweep_offset_ps = 1000.0 * sweep_step_ns * n;
+      sweep_armed = 1;
+      soft_reset(domain, 2.0);
+      wait_sent(id);
+      wait_us(2.0);
+    end
+    void'(send_report("single", 0));
+    void'(send_report("zero"));
+    wait_results(interval_us + latency_us, "reset sweep");
+    for (int i = id + 1 - trials; i <= id; i++) begin
+      string key = "no result";
+      if (precoder.result_header.exists(i))
+        key = $sformatf("status %0d tag valid %0d", precoder.result_header[i][31:28], precoder.result_header[i][27]);
+      $display("tb: sweep trial %0d, frame start %0d ns after the rising edge of cycle %0d: %s", i + trials - id - 1,
+               sweep_step_ns * (i + trials - id - 1), sweep_cycle, key);
+      outcome[key]++;
+    end
+    foreach (outcome[key]) $display("tb: sweep outcome %s in %0d of %0d trials", key, outcome[key], trials);
+  endtask
+
   // reports at the pacing limit, every case of the image in turn
   task automatic pacing(int reports);
     string names[$];
@@ -575,6 +621,8 @@ module adp_tb_top #(
 
   task automatic run();
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "smoke";
+    void'($value$plusargs("sweep_cycle=%d", sweep_cycle));
+    void'($value$plusargs("sweep_step_ns=%d", sweep_step_ns));
     $display("tb: scenario %s NH=%0d BINS=%0d", scenario, NH, BINS);
     case (scenario)
       "drift_plus": sender.ppm = 100.0;
@@ -595,6 +643,8 @@ module adp_tb_top #(
       "flood": flood();
       "table_reuse": table_reuse();
       "stop_shift": stop_shift_change();
+      "reset_rx_sweep": reset_sweep(0, 40);
+      "reset_core_sweep": reset_sweep(1, 40);
       "pacing": pacing(12);
       "drift_plus", "drift_minus", "drift_zero": pacing(16);
       default: fail_check($sformatf("unknown scenario %s", scenario));
