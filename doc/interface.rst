@@ -404,3 +404,5 @@ synchronizer flops and the read register, three or four read clock cycles.
 ``d`` and ``q``. Each bit is synchronized on its own, so a bus must be a
 level that changes rarely or a Gray code. ``adp_reset_sync`` has ports
 ``clk``, ``rst_in`` and ``rst``.
+
+.. include:: registers.rst
