@@ -47,7 +47,7 @@ module adp_tb_sender (
     rx_lane_p = '0;
   end
 
-  // a held frame waits for release as well as for its gap
+  // a held frame waits for go as well as for its gap
   function automatic void hold_last();
     frames[frames.size() - 1].hold = 1;
   endfunction

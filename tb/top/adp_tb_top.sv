@@ -563,7 +563,7 @@ module adp_tb_top #(
     wait_results(interval_us + latency_us, "stop_shift 16");
   endtask
 
-  // frame starts swept across a soft reset write, one word apart
+  // frame starts swept across a soft reset write, about a word apart
 
   bit sweep_armed = 0;
   real sweep_offset_ps = 0.0;
