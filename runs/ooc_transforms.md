@@ -147,9 +147,10 @@ The changes, all without a change of function at the ports of
 | 9 | two-stage phasor tables, bit length in three steps, stream flags | 172.27 | 171.56 | 174.83 | block RAM output through the collision LUT |
 | 10 | no collision bypass on the block RAMs | 170.18 | 176.49 | 180.38 | block RAM output, 1.6 ns route |
 | 11 | sequencer ends as flags, grid half freed a cycle late | 184.84 | 177.09 | 175.01 | block RAM output, 1.4 ns route |
+| 12 | drop decision without the last-word handshake | 182.82 | 182.18 | 174.46 | block RAM output, 1.2 ns route |
 
 Run 6 was repeated on the committed sources before run 7 and gave the same
-174.83 and 179.95 MHz. The worst path of run 11 has no LUT at all.
+174.83 and 179.95 MHz. The worst paths of runs 11 and 12 have no LUT at all.
 
 ```
 Info:   clk-to-q  4.26  4.26 Source corner_turn.memory.0.0.DOB1
@@ -161,18 +162,34 @@ Logic depth was counted on the synthesized netlist as LUTs between registers,
 with a carry chain as one level. Out of context it is four in every run. In the
 full 64-element design synthesized with `syn/synth.sh`, the deepest path that
 starts and ends in the chain fell from eight levels (the load control above)
-to six. The remaining paths of five and six levels are local sequencer and
-stream control, whose depth moves with the mapper from run to run. Paths that
-enter through `g_ready` reach six levels, of which four lie in the grid FIFO
-full logic before the port, and `grid_started` reaches seven levels in the
-order unit.
+to six after run 9 and to five after run 11, with the other units as
+committed at that time. The remaining paths of five levels are local sequencer
+and stream control, whose depth moves with the mapper from run to run.
 
-Run 11 placed 3,067 LUT4, 1,341 CCU2C and 7,530 FF (run 6 had 3,455, 1,343
+Paths that enter through `g_ready` begin four levels deep in the write side of
+the grid FIFO, where the full flag compares the write pointer with the
+synchronized read pointer. Run 12 takes the handshake out of the drop
+decision, so an abort in the cycle of the last word now drops as well, which
+repeats the clean-up that the finished report does anyway. Out of context
+`g_ready` still reaches the output and skid enables through two LUTs and the
+`streaming` flag through three, so these paths can stack six or seven levels
+in the full design. A registered `wr_ready` in the FIFO would remove the four
+levels on its side. `grid_started` leaves the chain through one LUT and then
+reaches seven levels in the order unit.
+
+Run 12 placed 3,067 LUT4, 1,341 CCU2C and 7,530 FF (run 6 had 3,455, 1,343
 and 7,632), with the same 22 DP16KD, 64 MULT18X18D and 144 LUT RAMs. The unit
-bench passes in all four sizes on the sources of runs 9, 10 and 11.
+bench passes in all four sizes on the sources of runs 9 to 12.
+
+The worst path out of context is now the 4.26 ns clock to output of a block
+RAM without its output register, which the synthesis tool does not use. A
+block RAM whose register stage sits more than about 3.8 ns of routing from its
+output would fail core_clk in the full device.
 
 ## Not checked
 
 Hold time was not examined. No size other than the 64-element image at 48
-bins was placed and routed out of context. No full place and route of the
-restructured chain had finished when this record was written.
+bins was placed and routed out of context. Two full place and route runs of
+the 64-element image with the restructured chain (seeds 1 and 2, sources of
+run 11) were stopped from outside during routing, so no full-device figure for
+core_clk is recorded here.
