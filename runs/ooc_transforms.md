@@ -189,7 +189,7 @@ output would fail core_clk in the full device.
 ## Not checked
 
 Hold time was not examined. No size other than the 64-element image at 48
-bins was placed and routed out of context. Two full place and route runs of
-the 64-element image with the restructured chain (seeds 1 and 2, sources of
-run 11) were stopped from outside during routing, so no full-device figure for
-core_clk is recorded here.
+bins was placed and routed out of context. Three full place and route runs of
+the 64-element image with the restructured chain (seed 1 with the sources of
+run 9, seeds 1 and 2 with those of run 11) were stopped from outside during
+routing, so no full-device figure for core_clk is recorded here.
