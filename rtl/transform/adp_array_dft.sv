@@ -546,7 +546,7 @@ module adp_array_dft #(
   end
 
   // word tags move regardless of a start or drop, because out_valid hides
-  // them, and g_ready then reaches their enables through one level
+  // them, which keeps the start and drop out of their enables
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       g_first <= 1'b0;
