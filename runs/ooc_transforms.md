@@ -192,4 +192,14 @@ Hold time was not examined. No size other than the 64-element image at 48
 bins was placed and routed out of context. Three full place and route runs of
 the 64-element image with the restructured chain (seed 1 with the sources of
 run 9, seeds 1 and 2 with those of run 11) were stopped from outside during
-routing, so no full-device figure for core_clk is recorded here.
+routing. A full place and route of the 64-element image at seed 4 with the
+chain of run 12 reached 100.33 MHz for core_clk, with its worst path from the
+link transmitter through the result buffer, outside the chain. That run
+reports only the worst path of each clock, so whether every path of the chain
+meets core_clk there was not examined.
+
+```
+ERROR: Max frequency for clock              '$glbnet$core_clk': 100.33 MHz (FAIL at 122.94 MHz)
+Info:    routing  3.02  3.41 Net link_tx.advance_LUT4_Z_C_LUT4_D_C_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_1_D_LUT4_Z_C_LUT4_A_Z[0] (45,63) -> (113,69)
+Info: 1.99 ns logic, 7.98 ns routing
+```
