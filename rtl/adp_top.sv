@@ -167,6 +167,17 @@ module adp_top #(
     .tx_valid, .tx_ready, .tx_kind, .tx_data
   );
 
+  // registered result handshake between the result buffer and the transmitter
+  logic        link_tx_valid, link_tx_ready;
+  logic [1:0]  link_tx_kind;
+  logic [63:0] link_tx_data;
+
+  adp_skid #(.WIDTH(66)) tx_stage (
+    .clk(core_clk), .rst(core_rst),
+    .in_valid(tx_valid), .in_ready(tx_ready), .in_data({tx_kind, tx_data}),
+    .out_valid(link_tx_valid), .out_ready(link_tx_ready), .out_data({link_tx_kind, link_tx_data})
+  );
+
   always_ff @(posedge core_clk or posedge board_core_rst)
     if (board_core_rst) results_sent <= '0;
     else if (tx_valid && tx_ready && tx_kind == 2'd2) results_sent <= results_sent + 1'b1;
@@ -174,7 +185,7 @@ module adp_top #(
   // egress link
   adp_link_tx link_tx (
     .tx_eclk, .core_clk, .core_rst,
-    .tx_valid, .tx_ready, .tx_kind, .tx_data,
+    .tx_valid(link_tx_valid), .tx_ready(link_tx_ready), .tx_kind(link_tx_kind), .tx_data(link_tx_data),
     .frame_sent,
     .tx_clk_p, .tx_lane_p
   );
