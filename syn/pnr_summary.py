@@ -37,8 +37,10 @@ def main():
                 continue
             clocks, use, routed = parse(log)
             if not clocks or not routed:
+                # a run stopped before routing ends has only the placer's estimates
                 ok = False
-                print(f"| {image} | {seed} | {'yes' if routed else 'no'} | none parsed | | | FAIL |")
+                print(f"| {image} | {seed} | {'yes' if routed else 'no'} | none after routing | | | FAIL |")
+                continue
             for name, (fmax, verdict, target) in sorted(clocks.items()):
                 ok &= verdict == "PASS"
                 print(f"| {image} | {seed} | {'yes' if routed else 'no'} | {name} | {fmax:.2f} | {target:.2f} | {verdict} |")
