@@ -65,4 +65,4 @@ the other with the same netlist, and stopped seeds had placed at 65 to 83 MHz
 before routing. Routing four to six seeds side by side took 20 to 30 minutes a
 seed, against 12 to 15 minutes for two.
 
-![placement of the 64-element image, run 6, seed 3](pnr-06-img64.png)
+
