@@ -1,0 +1,126 @@
+# hainan-csirs angle-delay pair extractor
+
+An FPGA design that takes uplink SRS channel estimate reports from a four-lane
+LVDS link, finds up to 16 angle-delay pairs per report by repeated pick and
+cancel over an angle-delay grid, and sends each pair's beam weights and
+per-PRB phase ramp to the CSI-RS precoder on a matching link. One
+SystemVerilog source gives two images for the LFE5U-85F (speed grade 8,
+CABGA554): a 32-element image at 12,000 reports a second and a 64-element image
+at 6,000. Every result is bit-exact with the fixed-point model in `model/adp`.
+
+| Document | Contents |
+|---|---|
+| `doc/specification.rst` | formats, fixed-point arithmetic, pick and cancel, sequence and error rules, resets, throughput, latency, ordering protocol (`doc/ordering.rst`) |
+| `doc/interface.rst` | pins and banks, links, timing budget, clocks, resets, crossings |
+| `doc/registers.rst` | quad-SPI protocol, SCK limit, register map |
+| `doc/design_review.rst` | review findings with their fixes and covering tests |
+| `runs/` | records of the runs that decided something |
+
+## Layout
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | design: `adp_top.sv`, `shell/` (clocks, resets, links, FIFOs), `core/` (order, result), `transform/`, `engine/`, `bus/`, `common/` |
+| `sim/ecp5/` | the project's own simulation models of the ECP5 primitives it instantiates |
+| `model/` | bit-exact model, double-precision reference, channel generator, link codecs, case generator, accuracy run, ordering model (Murphi) |
+| `tb/` | unit benches (`tb/unit/<unit>`) and the top-level bench (`tb/top`), run by `tb/run.sh` |
+| `tests/` | model tests, generated cases (`tests/cases`), planted-fault check (`tests/mutation`) |
+| `syn/` | synthesis, place and route, constraint and pin checks, `adp.lpf` |
+
+## Build and test
+
+The tools are Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator 5,
+Icarus Verilog, Python 3.11 with numpy and pytest, and rumur for the ordering
+model.
+
+The test command, which CI runs through `.ci/run`:
+
+    make test
+
+It lints the RTL of both images, checks the pin plan and constraints, runs the
+model tests, every unit bench and the short top-level runs of both images,
+synthesizes both images, packs them with `nextpnr-ecp5 --pack-only`, and
+checks that every planted fault in `tests/mutation/table.csv` is caught.
+
+Full-size runs, outside CI:
+
+| Command | Run |
+|---|---|
+| `make pnr` | place and route of both images on seeds 1 to 4, with a summary that fails unless every clock meets its target |
+| `make accuracy` | 10,000 reports per image against the reference |
+| `make model` | the ordering protocol model check |
+| `make top-long` | the top-level pacing runs with the latency of every report |
+| `make ooc` | out-of-context timing of the engine domain and the transform chain |
+
+`build/` holds every output. Stages are skipped when their inputs hash to the
+last run's.
+
+## Targets
+
+Figures name the run and commit that made them. `runs/` keeps each record.
+
+| Target | Measured | Run |
+|---|---|---|
+| Two images from one source, 48 bins | both synthesize, place and route and pass every bench | `make test`; `runs/pnr-07-first-closure.md`, e2fb5fc |
+| Results bit-exact with the model | every result word equal in the top-level runs of both images; unit benches equal word for word | `tb/top` smoke and error scenarios, `tb/unit/*` |
+| core_clk 122.88 MHz | met in the 32-element image on one seed of four (124.27 MHz); not met in the 64-element image (best 117.29 MHz) | `runs/pnr-07-first-closure.md` (e2fb5fc), `runs/pnr-03-06-core-clock.md` (aca4381) |
+| engine_clk 92.16 MHz | met in every routed seed since run 2: 118.51 and 133.94 MHz in run 7 | `runs/pnr-07-first-closure.md`, e2fb5fc |
+| rx_clk 122.88 MHz, bus_clk 61.44 MHz | met in every routed seed: 166.25 / 149.19 and 178.35 / 130.84 MHz in run 7 | `runs/pnr-07-first-closure.md`, e2fb5fc |
+| 12,000 and 6,000 reports a second | 12 reports at the pacing limit and 16 at +100, -100 and 0 ppm in each image, every result exact, none refused, no early start | `make top-long`, f07f99b |
+| Latency within 1 ms of the last word | worst 304.0 us (32-element) and 585.2 us (64-element) at the pacing limit | `make top-long`, f07f99b |
+| Relock within 100 us | 0.44 to 0.51 us after the clock returns | `tb/unit/link`, `tb/top` clock_stop |
+| Strongest eight pairs in the reference's cells, 97% | 99.54% and 99.60% of 10,000 reports | `runs/accuracy.md`, c4e8c02 |
+| Median beamformed power within 0.3 dB | +0.00003 dB and -0.00000 dB | `runs/accuracy.md`, c4e8c02 |
+| Units out of context a third above their clock | engine domain 147.9 MHz at 123; transforms 182.8, order 182.9 and result 174.3 at 163 | `runs/ooc_*.md` |
+| Ordering protocol model-checked | five configurations pass, five earlier rules fail as they must | `make model`, `doc/ordering.rst` |
+| Resources, about 47,000 LUTs (estimate) | TRELLIS_COMB 25,984 and 26,670 of 83,640; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | `runs/pnr-07-first-closure.md`, e2fb5fc |
+| 104 PRBs (52 bins) | unit benches and the top-level smoke pass at 52 bins, and both images synthesize with the same block RAM and multiplier counts; not placed and routed | `tb/unit/*`, `tb/top` smoke |
+
+## Known issues
+
+Each item stands until its reason is gone.
+
+1. core_clk is met only in the 32-element image and only on one of four seeds
+   (124.27 MHz on seed 4, 107.52 on seed 3), and not in the 64-element image
+   (best 117.29 MHz), so the release rule of the committed seed and one other
+   is not met. Every unit meets 163 MHz out of context, but the full device
+   spreads the control paths between the order unit, the result buffer and the
+   transmitter across it. Each of seven full runs cut the worst path
+   (`runs/pnr-0*.md`); the fix for run 7's path is in place but not yet
+   measured in the full device.
+2. The shell is not placed in locked regions, and no floorplan constrains the
+   engines to the multiplier row at tile row 58 (review rows R9 placement part
+   and R10). Link timing is therefore not characterized once for both images.
+3. nextpnr-ecp5 reports no hold analysis, so hold is unchecked.
+4. The routed delays of the clock crossings are not bounded by a check. The
+   counter snapshot into bus_clk needs less than 16.3 ns (`doc/registers.rst`).
+5. Line coverage of the testbench is not measured (release target 90%), and the
+   smoke test has not been run on the synthesized netlist.
+6. No four-state Icarus run exists: Icarus 13 cannot read the unpacked array
+   parameters of `rtl/adp_tables_pkg.sv`.
+7. The 52-bin images are not placed and routed, and the accuracy run and the
+   top-level runs were made at 48 bins only.
+8. A clock stop inside a header can leave a frame with no result: its sync word
+   is still in the ingress gearing when the clock stops and never reaches the
+   sequence block, so the requirement that every report yields a result is not
+   met in that case. A frame whose sync word is lost in the flush of a core
+   reset is in the same position (`doc/ordering.rst`).
+9. The timing budgets of both links and of the quad-SPI port rest on assumed
+   figures, marked as such in `doc/interface.rst` and `doc/registers.rst`.
+10. Only one seed was routed to the end for several out-of-context runs; seeds
+    that did not converge within 25 minutes were stopped (`runs/ooc_engine.md`).
+11. The static placer stalled on block RAM overlap for some units out of
+    context, which were then placed with the heap placer (`runs/ooc_core.md`).
+12. The report buffer takes 16 EBR in the 64-element image and 8 in the
+    32-element one, against 12 and 6 in the architecture's table, because a
+    block RAM output leaves no time for a multiplexer at 163 MHz.
+13. For a frame that meets a queue with two or three free entries, the order
+    bench reads the unit's internal accept decision, since the specification
+    allows either outcome there.
+14. The engine's report takes 33,140 to 33,163 cycles against a bound of
+    33,232, a margin of under 0.3%.
+15. nextpnr-ecp5 does not time the gearing cells on the edge clocks, so the
+    link timing at the pins rests on the budgets alone.
+16. The specification does not say whether the buffer half of a frame cut by a
+    sync word is free at that sync word. The design refuses the cutting frame
+    when the other half is still busy.
