@@ -42,4 +42,4 @@ Info: 1.84 ns logic, 8.13 ns routing
 The result stream passes a registered stage (`adp_skid`) between the result
 buffer and the transmitter, as the job stream already does since e2fb5fc.
 
-![placement of the 32-element image, run 7, seed 4](pnr-07-img32-seed4.png)
+
