@@ -61,11 +61,11 @@ Figures name the run and commit that made them. `runs/` keeps each record.
 
 | Target | Measured | Run |
 |---|---|---|
-| Two images from one source, 48 bins | both synthesize, place and route and pass every bench | `make test`; `runs/pnr-07-first-closure.md`, e2fb5fc |
+| Two images from one source, 48 bins | both synthesize, place and route and pass every bench | `make test`; `runs/pnr-08-committed-seed.md`, 0281916 |
 | Results bit-exact with the model | every result word equal in the top-level runs of both images; unit benches equal word for word | `tb/top` smoke and error scenarios, `tb/unit/*` |
-| core_clk 122.88 MHz | met in the 32-element image on one seed of four (124.27 MHz); not met in the 64-element image (best 117.29 MHz) | `runs/pnr-07-first-closure.md` (e2fb5fc), `runs/pnr-03-06-core-clock.md` (aca4381) |
-| engine_clk 92.16 MHz | met in every routed seed since run 2: 118.51 and 133.94 MHz in run 7 | `runs/pnr-07-first-closure.md`, e2fb5fc |
-| rx_clk 122.88 MHz, bus_clk 61.44 MHz | met in every routed seed: 166.25 / 149.19 and 178.35 / 130.84 MHz in run 7 | `runs/pnr-07-first-closure.md`, e2fb5fc |
+| core_clk 122.88 MHz | met in the 32-element image on the committed seed 1 (124.46 MHz), missed by a rounding digit on seed 4; not met in the 64-element image (117.58 MHz on seed 1) | `runs/pnr-08-committed-seed.md`, 0281916 |
+| engine_clk 92.16 MHz | met in every routed seed since run 2: 120.21 and 135.63 MHz on seed 1 | `runs/pnr-08-committed-seed.md`, 0281916 |
+| rx_clk 122.88 MHz, bus_clk 61.44 MHz | met in every routed seed: 175.75 / 162.79 and 178.22 / 162.79 MHz on seed 1 | `runs/pnr-08-committed-seed.md`, 0281916 |
 | 12,000 and 6,000 reports a second | 12 reports at the pacing limit and 16 at +100, -100 and 0 ppm in each image, every result exact, none refused, no early start | `make top-long`, f07f99b |
 | Latency within 1 ms of the last word | worst 304.0 us (32-element) and 585.2 us (64-element) at the pacing limit | `make top-long`, f07f99b |
 | Relock within 100 us | 0.44 to 0.51 us after the clock returns | `tb/unit/link`, `tb/top` clock_stop |
@@ -73,21 +73,24 @@ Figures name the run and commit that made them. `runs/` keeps each record.
 | Median beamformed power within 0.3 dB | +0.00003 dB and -0.00000 dB | `runs/accuracy.md`, c4e8c02 |
 | Units out of context a third above their clock | engine domain 147.9 MHz at 123; transforms 182.8, order 182.9 and result 174.3 at 163 | `runs/ooc_*.md` |
 | Ordering protocol model-checked | five configurations pass, five earlier rules fail as they must | `make model`, `doc/ordering.rst` |
-| Resources, about 47,000 LUTs (estimate) | TRELLIS_COMB 25,984 and 26,670 of 83,640; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | `runs/pnr-07-first-closure.md`, e2fb5fc |
+| Resources, about 47,000 LUTs (estimate) | TRELLIS_COMB 26,060 and 26,749 of 83,640; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | `runs/pnr-08-committed-seed.md`, 0281916 |
 | 104 PRBs (52 bins) | unit benches and the top-level smoke pass at 52 bins, and both images synthesize with the same block RAM and multiplier counts; not placed and routed | `tb/unit/*`, `tb/top` smoke |
 
 ## Known issues
 
 Each item stands until its reason is gone.
 
-1. core_clk is met only in the 32-element image and only on one of four seeds
-   (124.27 MHz on seed 4, 107.52 on seed 3), and not in the 64-element image
-   (best 117.29 MHz), so the release rule of the committed seed and one other
-   is not met. Every unit meets 163 MHz out of context, but the full device
-   spreads the control paths between the order unit, the result buffer and the
-   transmitter across it. Each of seven full runs cut the worst path
-   (`runs/pnr-0*.md`); the fix for run 7's path is in place but not yet
-   measured in the full device.
+1. core_clk is not met in the 64-element image (117.58 MHz on seed 1), and in
+   the 32-element image it is met on the committed seed 1 (124.46 MHz) but on
+   no other routed seed yet (seed 4 falls short by a rounding digit), so the
+   release rule of the committed seed and one other is met in neither image.
+   Every unit meets 163 MHz out of context, but the full device spreads the
+   control paths between units across it. Each of eight full runs cut the
+   worst path (`runs/pnr-0*.md`). The next two, the grid FIFO's full test and
+   the core reset into the order unit's registers, are named in
+   `runs/pnr-08-committed-seed.md` and not yet fixed. Seeds 2 and 3 of the
+   32-element image and 2 to 4 of the 64-element image of run 8 had not
+   finished routing when the record was written.
 2. The shell is not placed in locked regions, and no floorplan constrains the
    engines to the multiplier row at tile row 58 (review rows R9 placement part
    and R10). Link timing is therefore not characterized once for both images.
