@@ -218,9 +218,10 @@ engine      Same as ingress.
 A write of 1 to an IRQ_STATUS bit in the same cycle as a new event of that bit
 leaves the bit set, so no event is lost.
 
-A change of ``stop_shift`` reaches engine_clk through a synchronizer a few
-cycles after the write. A report already in the engines may use the old or
-the new value. To switch at a defined report, the host writes ``stop_shift``
+A change of ``stop_shift`` reaches engine_clk as one value under a request
+and acknowledge handshake, within about 12 engine_clk cycles of the write. The
+engines never see a mix of old and new bits, so a report already in the
+engines uses the old or the new value. To switch at a defined report, the host writes ``stop_shift``
 while ``engine_soft_reset`` is set.
 
 A new transaction while a counter read from the previous one still waits

@@ -118,7 +118,10 @@ module adp_top #(
   logic [31:0] last_report_cycles;
   logic        last_report_done;
 
-  adp_sync #(.WIDTH(6)) stop_shift_sync (.clk(engine_clk), .d(stop_shift), .q(stop_shift_engine));
+  adp_sync_value #(.WIDTH(6), .RESET_VALUE(6'd16)) stop_shift_sync (
+    .src_clk(bus_clk), .src_rst(bus_rst), .d(stop_shift),
+    .dst_clk(engine_clk), .dst_rst(engine_rst), .q(stop_shift_engine)
+  );
 
   adp_engine_domain #(.NH(NH), .BINS(BINS)) engines (
     .clk(engine_clk), .rst(engine_rst),
