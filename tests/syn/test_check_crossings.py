@@ -1,0 +1,80 @@
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+CASE = ROOT / "tests/cases/crossings"
+CHECK = [sys.executable, str(ROOT / "syn/check_crossings.py")]
+
+
+@pytest.fixture(scope="module")
+def routed(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("pair")
+    sources = [ROOT / "rtl/shell/adp_afifo.sv", ROOT / "rtl/shell/adp_sync.sv", CASE / "pair.sv"]
+    environment = dict(os.environ, TMPDIR="/tmp")
+    subprocess.run(["yosys", "-q", "-p", f"read_slang {' '.join(map(str, sources))} --top pair; "
+                    f"synth_ecp5 -top pair -json {folder}/pair.json"], check=True, env=environment)
+    subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--seed", "1", "-q",
+                    "--lpf", str(CASE / "pair.lpf"), "--json", str(folder / "pair.json"),
+                    "--write", str(folder / "routed.json"), "--sdf", str(folder / "routed.sdf"),
+                    "--log", str(folder / "pnr.log")], check=True)
+    return folder
+
+
+def check(netlist, sdf, table=CASE / "crossings.csv"):
+    result = subprocess.run(CHECK + [str(netlist), str(sdf), "--commit", "test", "--table", str(table)],
+                            capture_output=True, text=True)
+    print(result.stdout, result.stderr)
+    return result.returncode, result.stdout
+
+
+def test_every_crossing_declared_and_bounded(routed):
+    code, output = check(routed / "routed.json", routed / "routed.sdf")
+    assert code == 0
+    assert "0 failures" in output
+    assert len(re.findall(r"\| pass \|", output)) == 6
+
+
+def test_long_gray_bit_fails(routed, tmp_path):
+    text = (routed / "routed.sdf").read_text()
+    wire = re.compile(r"(\(INTERCONNECT \S+ fifo\.wr_gray_meta_TRELLIS_FF_Q\S*/M )\([\d:]+\) \([\d:]+\)\)")
+    assert wire.search(text)
+    (tmp_path / "long.sdf").write_text(wire.sub(r"\1(9000:9000:9000) (9000:9000:9000))", text, count=1))
+    code, output = check(routed / "routed.json", tmp_path / "long.sdf")
+    assert code == 1
+    assert re.search(r"\| write pointer \|.*\| FAIL \|", output)
+
+
+def test_extra_crossing_fails(routed, tmp_path):
+    netlist = json.loads((routed / "routed.json").read_text())
+    cells = next(iter(netlist["modules"].values()))["cells"]
+    word = next(c for n, c in cells.items() if n.startswith("word_TRELLIS_FF_Q"))
+    level = next(c for n, c in cells.items() if n.startswith("level_TRELLIS_FF_Q"))
+    level["connections"]["CLK"] = word["connections"]["CLK"]
+    (tmp_path / "extra.json").write_text(json.dumps(netlist))
+    code, output = check(tmp_path / "extra.json", routed / "routed.sdf")
+    assert code == 1
+    assert "ERROR undeclared crossing b_clk to a_clk: marker_sync.stable to level" in output
+
+
+def test_row_not_in_netlist_fails(routed, tmp_path):
+    table = tmp_path / "crossings.csv"
+    table.write_text((CASE / "crossings.csv").read_text() + "b_clk,a_clk,spare,adp_sync,spare,spare_sync.meta,delay,8.14\n")
+    code, output = check(routed / "routed.json", routed / "routed.sdf", table)
+    assert code == 1
+    assert "FAIL, not in the netlist" in output
+
+
+def test_bad_inputs_fail(routed, tmp_path):
+    assert check(routed / "routed.json", tmp_path / "missing.sdf")[0] == 1
+    shutil.copy(routed / "routed.sdf", tmp_path / "odd.sdf")
+    with open(tmp_path / "odd.sdf", "a") as handle:
+        handle.write("(INTERCONNECT a/B\n")
+    code, output = check(routed / "routed.json", tmp_path / "odd.sdf")
+    assert code == 1 and "unparsed line" in output
