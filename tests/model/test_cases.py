@@ -17,7 +17,7 @@ def read_hex(path):
 
 
 def case_files(root):
-    return sorted(p.relative_to(root) for p in root.rglob("*") if p.is_file() and p.name != "README.rst")
+    return sorted(p.relative_to(root) for p in root.glob("nh*_bins*/**/*") if p.is_file())
 
 
 def test_cases_up_to_date(tmp_path):
