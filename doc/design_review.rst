@@ -5,8 +5,9 @@ Each row is a fault found by working a concrete case through the plan, with
 the fix that the plan and the specification now carry and the test or run that
 covers it. A row stays open until its covering test or run exists in the
 repository. Rows R1 to R13 come from the review of the architecture, rows S1
-to S3 from the review of the ordering protocol and the engine search, and row
-S4 from the unit benches of the order unit and the transmitter.
+to S3 from the review of the ordering protocol and the engine search, row S4
+from the unit benches of the order unit and the transmitter, and rows C1 and C2
+from the listing of the clock crossings.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +212,36 @@ S4 from the unit benches of the order unit and the transmitter.
      - tb/unit/order (core reset with three unsent results), tb/unit/link
        (core reset swept across the CRC word), tb/top reset_core
      - covered
+
+   * - C1
+     - The host writes ``stop_shift`` from 16 to 15 while reports are in the
+       engines. Its six bits pass six separate two-flop synchronizers, so for
+       one engine_clk cycle the engines can see any mix of 010000 and 001111,
+       for example 31 or 0. A report whose first pick completes in that cycle
+       stops on a threshold that the host never wrote, and its result differs
+       from the model's.
+     - minor
+     - The value is to move as one word under a request and acknowledge
+       handshake. Until then the host changes ``stop_shift`` only while
+       ``engine_soft_reset`` is set, as section Requests that meet of
+       Registers and host port states.
+     - None yet. tb/top stop_shift changes the value under an engine reset
+       only, so it cannot see the mix.
+     - open
+
+   * - C2
+     - A soft reset request reaches the ingress sequence in the core_clk cycle
+       in which ``aligned_seen`` rises. ``rx_aligned``, the AND of
+       ``aligned_seen`` and ``!ingress_hold``, is formed in a LUT ahead of the
+       STATUS synchronizer and can pulse high for a fraction of a nanosecond.
+       A bus_clk edge in that pulse sets link aligned and then alignment lost
+       in IRQ_STATUS for a link that was never aligned. ``rx_in_reset`` (a
+       decode of the three ingress state registers) and ``rx_alive`` (a
+       compare of the quiet counter) reach the same synchronizer through LUTs.
+     - minor
+     - Register ``rx_in_reset``, ``rx_alive`` and ``rx_aligned`` in core_clk
+       before they leave the link receiver, so that each synchronizer bit
+       starts at a flip-flop. Not yet made.
+     - The crossing check lists the paths (row STATUS bits of the core and
+       ingress, 13 paths through LUTs). No test shows the pulse.
+     - open

@@ -263,29 +263,100 @@ the other side and about ten cycles of the slower clock in all.
 Clock crossings
 ---------------
 
-=====================  ==============  ==============================  ==============================
-From                   To              Signal                          Structure
-=====================  ==============  ==============================  ==============================
-rx_clk                 core_clk        receive events                  adp_afifo, 512 x 67
-rx_clk                 core_clk        watch bit                       adp_sync
-rx_clk                 core_clk        link aligned                    adp_sync
-core_clk               rx_clk          ingress reset                   adp_reset_sync
-core_clk               rx edge         edge clock stop, divider and    ECLKSYNCB STOP, CLKDIVF and
-                                       gearing reset                   IDDRX2F RST, held 4 cycles
-ref_clk                tx edge         edge clock stop, divider reset  ECLKSYNCB STOP, CLKDIVF RST
-PLL lock               ref_clk         lock                            adp_sync
-rst_n, lock, ref_clk   each domain     domain reset                    adp_reset_sync
-bus_clk                core_clk        rx_soft_reset                   adp_sync
-bus_clk                core_clk        core_soft_reset                 adp_reset_sync
-bus_clk                engine_clk      engine_soft_reset               adp_reset_sync
-either FIFO side       other side      flush request, acknowledge      adp_sync inside adp_afifo
-either FIFO side       other side      Gray pointer                    two flops inside adp_afifo
-=====================  ==============  ==============================  ==============================
+Every path that leaves a register of one clock and reaches a register of
+another is listed below with its synchronizer and the bound on its routed
+delay. The pins and the PLL lock appear as sources, because they have no clock
+of their own. The table is kept in ``doc/crossings.csv``, which the crossing
+check reads, so that it is the only list.
 
-A Gray pointer stays correct only while the routed delay from its source flop
-to the first synchronizer flop is shorter than one period of the faster clock
-(8.14 ns). In the shell's own placement the longest rx_clk to core_clk path is
-0.97 ns, a Gray pointer bit of the elastic FIFO.
+.. csv-table::
+   :file: crossings.csv
+   :header-rows: 1
+
+Source and Destination name the registers of the routed netlist without their
+bit index, and ``*`` matches any text. ``module:NAME`` stands for every
+register written in module NAME. It is used where synthesis names a flip-flop
+after a neighbouring net, as it names the last stage of the core reset
+synchronizer ``bus.core_in_reset``.
+
+Bounds
+~~~~~~
+
+A Gray pointer bit is bounded in delay and in skew by one period of the faster
+of its two clocks, which is 8.14 ns for all three FIFOs. Successive pointer
+values leave the source at least one source period apart, so with less skew
+than that the first synchronizer flop never sees two bits in flight. The delay
+bound keeps the pointer latency within the two or three destination cycles on
+which the FIFO depths and the flush time rest.
+
+A single bit into an ``adp_sync`` is bounded by one period of its destination
+clock: 8.14 ns into core_clk and rx_clk, 10.85 ns into engine_clk and 16.3 ns
+into bus_clk. The synchronizer then adds the two or three destination cycles
+that the flush, relock and STATUS latencies assume. ``rx_in_reset``,
+``rx_alive`` and ``rx_aligned`` are formed in LUTs from several core_clk
+registers ahead of the STATUS synchronizer, so a change of those registers can
+show for one bus_clk cycle as a pulse (design review row C2).
+
+The grid and pair-list FIFOs keep their words in LUT RAM. A word is written on
+the same edge that advances the write pointer, and the read side cannot fetch
+it before the pointer has passed both synchronizer flops. The read register
+therefore takes the word at least two read clock periods after that edge, so
+the bound is 21.7 ns for the grid FIFO (read in engine_clk) and 16.3 ns for
+the pair-list FIFO (read in core_clk). The SDF written by nextpnr-ecp5 has no
+arc from the write clock to the RAM output, so the figure starts at the RAM
+output and leaves out the write time of the LUT RAM. The elastic FIFO keeps
+its words in block RAM, where the crossing lies inside the block and has no
+routed path.
+
+The counter snapshot and the error count captured with it are held under the
+handshake of section Counter snapshots, which bounds them by one bus_clk
+period (16.3 ns).
+
+The edge clock controls are levels held for several cycles. On ingress the
+stop covers core_clk cycles 1 to 8 of RESYNC and the divider and gearing reset
+covers cycles 3 to 6, so each reset edge lies two cycles inside the stop. With
+every control path shorter than one core_clk period (8.14 ns), at least one
+cycle, two edge clock periods, remains after any difference in routing. On
+egress the stop covers ref_clk cycles 4 to 11 and the divider reset ends at
+cycle 8, and the bound is one ref_clk period (32.55 ns).
+
+Reset assertion and the asynchronous sources have no routed bound. A domain
+reset is asserted asynchronously and released through the two flops of its
+``adp_reset_sync``. The quad-SPI pins are covered by the SCK limit and the
+ingress lanes by the ingress timing budget.
+
+``stop_shift`` passes six separate synchronizer bits, so a change can be seen
+for one engine_clk cycle as a mix of old and new bits (design review row C1).
+It is to be replaced by a request and acknowledge handshake, and its row will
+then take that handshake's bound.
+
+Crossing check
+~~~~~~~~~~~~~~
+
+``syn/check_crossings.py`` reads the routed netlist (``nextpnr-ecp5 --write``)
+and its SDF (``--sdf``). It finds every path that leaves a flip-flop, block RAM,
+LUT RAM or I/O register of one clock and reaches a register input of another
+through combinational cells only, and every block RAM written in one clock and
+read in another. Clocks are named after their routed nets, traced back through
+the global and edge clock buffers, so ``$glbnet$link_rx.rx_clk`` is rx_clk.
+Each path must match one row by its clocks and register names.
+
+The figure of a path is its clock to output delay, the interconnect and cell
+delays along it and the setup time of the capture pin, all at the slow corner.
+The skew of a Gray pointer is the latest arrival of any of its bits at the slow
+corner less the earliest at the fast corner. The check prints the worst path
+of every row with its bound, the netlist folder and the commit, and fails on an
+undeclared crossing, a row that the netlist does not contain, a bound that is
+not met, a line of either file that it cannot parse, a cell type that it does
+not model, and a driven input that has no arc or check in the SDF.
+``syn/pnr_all.sh`` runs it on every routed seed.
+
+In the 32-element image routed on seed 1 at commit bcfeb0b, every crossing of
+the netlist matches its row and every bounded row meets its bound. The longest
+Gray pointer bit is 1.33 ns with 0.52 ns of skew (grid FIFO write pointer),
+the longest counter snapshot path 4.68 ns and the longest other bounded path
+1.87 ns (ingress gearing reset). The run record Crossing check of full run 8
+keeps the whole table. The 64-element image has not been checked yet.
 
 Relock time
 -----------
