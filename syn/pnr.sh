@@ -13,4 +13,5 @@ fi
 
 nextpnr-ecp5 "${device[@]}" --placer static --seed "$seed" \
   --report "$out/report-$seed.json" --placed-svg "$out/placed-$seed.svg" \
-  --textcfg "$out/adp_top-$seed.config" --log "$out/pnr-$seed.log" -q
+  --textcfg "$out/adp_top-$seed.config" --write "$out/routed-$seed.json" --sdf "$out/adp_top-$seed.sdf" \
+  --log "$out/pnr-$seed.log" -q

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # usage: syn/pnr_all.sh SYNDIR "IMAGES" BINS "SEEDS"
-# places and routes every image with every seed side by side, then summarizes
+# places and routes every image with every seed side by side, then summarizes the clocks and crossings
 set -uo pipefail
 dir=$1 images=$2 bins=$3 seeds=$4
 status=0
@@ -18,4 +18,13 @@ done
 wait
 
 python3 syn/pnr_summary.py "$dir" "$bins" $images -- $seeds || status=1
+
+commit=$(git describe --always --dirty)
+for image in $images; do
+  for seed in $seeds; do
+    python3 syn/check_crossings.py "$dir/$image-$bins/routed-$seed.json" "$dir/$image-$bins/adp_top-$seed.sdf" \
+      --commit "$commit" > "$dir/$image-$bins/crossings-$seed.md" || status=1
+    tail -n 1 "$dir/$image-$bins/crossings-$seed.md"
+  done
+done
 exit $status
