@@ -351,12 +351,12 @@ not met, a line of either file that it cannot parse, a cell type that it does
 not model, and a driven input that has no arc or check in the SDF.
 ``syn/pnr_all.sh`` runs it on every routed seed.
 
-In the 32-element image routed on seed 1 at commit bcfeb0b, every crossing of
-the netlist matches its row and every bounded row meets its bound. The longest
-Gray pointer bit is 1.33 ns with 0.52 ns of skew (grid FIFO write pointer),
-the longest counter snapshot path 4.68 ns and the longest other bounded path
-1.87 ns (ingress gearing reset). The run record Crossing check of full run 8
-keeps the whole table. The 64-element image has not been checked yet.
+In both images routed on seed 1 at commit bcfeb0b, every crossing of the
+netlist matches its row and every bounded row meets its bound. The longest Gray
+pointer bit is 1.43 ns (elastic FIFO write pointer, 64-element image), the
+largest pointer skew 0.64 ns and the longest counter snapshot path 5.61 ns. The
+run record Crossing check of full run 8 keeps the figures of every row. Seeds 2
+to 4 have not been checked.
 
 Relock time
 -----------

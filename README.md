@@ -39,14 +39,15 @@ The test command, which CI runs through `.ci/run`:
 
 It lints the RTL of both images, checks the pin plan and constraints, runs the
 model tests, every unit bench and the short top-level runs of both images,
-synthesizes both images, packs them with `nextpnr-ecp5 --pack-only`, and
-checks that every planted fault in `tests/mutation/table.csv` is caught.
+synthesizes both images, packs them with `nextpnr-ecp5 --pack-only`, runs the
+crossing check on a small routed design with planted faults, and checks that
+every planted fault in `tests/mutation/table.csv` is caught.
 
 Full-size runs, outside CI:
 
 | Command | Run |
 |---|---|
-| `make pnr` | place and route of both images on seeds 1 to 4, with a summary that fails unless every clock meets its target |
+| `make pnr` | place and route of both images on seeds 1 to 4, with a summary that fails unless every clock meets its target, and the crossing check (`syn/check_crossings.py`) of every routed seed |
 | `make accuracy` | 10,000 reports per image against the reference |
 | `make model` | the ordering protocol model check |
 | `make top-long` | the top-level pacing runs with the latency of every report |
@@ -73,6 +74,7 @@ Figures name the run and commit that made them. `runs/` keeps each record.
 | Median beamformed power within 0.3 dB | +0.00003 dB and -0.00000 dB | `runs/accuracy.md`, c4e8c02 |
 | Units out of context a third above their clock | engine domain 147.9 MHz at 123; transforms 182.8, order 182.9 and result 174.3 at 163 | `runs/ooc_*.md` |
 | Ordering protocol model-checked | five configurations pass, five earlier rules fail as they must | `make model`, `doc/ordering.rst` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | seed 1 of both images: 741 and 742 crossing paths, each in a row of the crossing table and within its bound; longest Gray pointer bit 1.43 ns against 8.14, counter snapshot 5.61 ns against 16.3; seeds 2 to 4 not checked; review rows C1 and C2 open | `runs/crossings-08.md`, bcfeb0b |
 | Resources, about 47,000 LUTs (estimate) | TRELLIS_COMB 26,060 and 26,749 of 83,640; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | `runs/pnr-08-committed-seed.md`, 0281916 |
 | 104 PRBs (52 bins) | unit benches and the top-level smoke pass at 52 bins, and both images synthesize with the same block RAM and multiplier counts; not placed and routed | `tb/unit/*`, `tb/top` smoke |
 
@@ -95,8 +97,11 @@ Each item stands until its reason is gone.
    engines to the multiplier row at tile row 58 (review rows R9 placement part
    and R10). Link timing is therefore not characterized once for both images.
 3. nextpnr-ecp5 reports no hold analysis, so hold is unchecked.
-4. The routed delays of the clock crossings are not bounded by a check. The
-   counter snapshot into bus_clk needs less than 16.3 ns (`doc/registers.rst`).
+4. The clock crossings are checked in the routed delays of seed 1 only. Two
+   crossings are open in the design review: `stop_shift` passes its six bits
+   through separate synchronizers (C1), and three STATUS bits are formed in
+   LUTs ahead of their synchronizer (C2). The figures of the LUT RAM rows leave
+   out the RAM's write time, which the SDF does not give.
 5. Line coverage of the testbench is not measured (release target 90%), and the
    smoke test has not been run on the synthesized netlist.
 6. No four-state Icarus run exists: Icarus 13 cannot read the unpacked array
