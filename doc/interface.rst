@@ -335,11 +335,12 @@ Crossing check
 
 ``syn/check_crossings.py`` reads the routed netlist (``nextpnr-ecp5 --write``)
 and its SDF (``--sdf``). It finds every path that leaves a flip-flop, block RAM,
-LUT RAM or I/O register of one clock and reaches a register input of another
-through combinational cells only, and every block RAM written in one clock and
-read in another. Clocks are named after their routed nets, traced back through
-the global and edge clock buffers, so ``$glbnet$link_rx.rx_clk`` is rx_clk.
-Each path must match one row by its clocks and register names.
+LUT RAM, multiplier or I/O register of one clock and reaches a register input
+of another through combinational cells only, and every block RAM written in
+one clock and read in another. Clocks are named after their routed nets,
+traced back through the global and edge clock buffers, so
+``$glbnet$link_rx.rx_clk`` is rx_clk. Each path must match one row by its
+clocks and register names.
 
 The figure of a path is its clock to output delay, the interconnect and cell
 delays along it and the setup time of the capture pin, all at the slow corner.
