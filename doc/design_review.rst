@@ -213,7 +213,7 @@ from the listing of the clock crossings.
        (core reset swept across the CRC word), tb/top reset_core
      - covered
 
-   * - C1
+   * - X1
      - The host writes ``stop_shift`` from 16 to 15 while reports are in the
        engines. Its six bits pass six separate two-flop synchronizers, so for
        one engine_clk cycle the engines can see any mix of 010000 and 001111,
@@ -221,15 +221,15 @@ from the listing of the clock crossings.
        stops on a threshold that the host never wrote, and its result differs
        from the model's.
      - minor
-     - The value is to move as one word under a request and acknowledge
-       handshake. Until then the host changes ``stop_shift`` only while
-       ``engine_soft_reset`` is set, as section Requests that meet of
-       Registers and host port states.
-     - None yet. tb/top stop_shift changes the value under an engine reset
-       only, so it cannot see the mix.
-     - open
+     - The value moves as one word under a request and acknowledge
+       handshake (``adp_sync_value``). The source holds the word from the
+       request until the acknowledge returns, so the destination captures a
+       stable value, either the old or the new one.
+     - tb/top stop_shift_crossing, with each synchronizer bit resolving a
+       cycle late at random, sweeps the write across the threshold step
+     - open until the test runs on the handshake
 
-   * - C2
+   * - X2
      - A soft reset request reaches the ingress sequence in the core_clk cycle
        in which ``aligned_seen`` rises. ``rx_aligned``, the AND of
        ``aligned_seen`` and ``!ingress_hold``, is formed in a LUT ahead of the
@@ -239,9 +239,10 @@ from the listing of the clock crossings.
        decode of the three ingress state registers) and ``rx_alive`` (a
        compare of the quiet counter) reach the same synchronizer through LUTs.
      - minor
-     - Register ``rx_in_reset``, ``rx_alive`` and ``rx_aligned`` in core_clk
-       before they leave the link receiver, so that each synchronizer bit
-       starts at a flip-flop. Not yet made.
-     - The crossing check lists the paths (row STATUS bits of the core and
-       ingress, 13 paths through LUTs). No test shows the pulse.
+     - ``rx_in_reset``, ``rx_alive`` and ``rx_aligned`` pass a core_clk
+       register in the top level before the STATUS synchronizer, so that each
+       synchronizer bit starts at a flip-flop.
+     - The crossing check lists the paths of row STATUS bits of the core and
+       ingress. It does not yet fail on a LUT ahead of a synchronizer, and no
+       test shows the pulse.
      - open

@@ -294,8 +294,9 @@ clock: 8.14 ns into core_clk and rx_clk, 10.85 ns into engine_clk and 16.3 ns
 into bus_clk. The synchronizer then adds the two or three destination cycles
 that the flush, relock and STATUS latencies assume. ``rx_in_reset``,
 ``rx_alive`` and ``rx_aligned`` are formed in LUTs from several core_clk
-registers ahead of the STATUS synchronizer, so a change of those registers can
-show for one bus_clk cycle as a pulse (design review row C2).
+registers, so they pass one more core_clk register before the STATUS
+synchronizer. Without it a change of those registers could show for one
+bus_clk cycle as a pulse (design review row X2).
 
 The grid and pair-list FIFOs keep their words in LUT RAM. A word is written on
 the same edge that advances the write pointer, and the read side cannot fetch
@@ -325,10 +326,11 @@ reset is asserted asynchronously and released through the two flops of its
 ``adp_reset_sync``. The quad-SPI pins are covered by the SCK limit and the
 ingress lanes by the ingress timing budget.
 
-``stop_shift`` passes six separate synchronizer bits, so a change can be seen
-for one engine_clk cycle as a mix of old and new bits (design review row C1).
-It is to be replaced by a request and acknowledge handshake, and its row will
-then take that handshake's bound.
+``stop_shift`` crosses as one word under a request and acknowledge handshake
+(``adp_sync_value``, design review row X1). The source changes the held word
+only when the acknowledge has returned, and the destination captures it two
+engine_clk edges after the request toggles, so the held word's delay is
+bounded by one engine_clk period.
 
 Crossing check
 ~~~~~~~~~~~~~~
