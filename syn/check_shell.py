@@ -29,7 +29,7 @@ def main():
             errors.append(f"{unit}: found in {len(sources)} files")
             continue
         text = sources[0].read_text()
-        if IMAGE.search(text.split(");", 1)[0]) or re.search(r"\bimport\s+adp_tables_pkg", text):
+        if IMAGE.search(text.split(");", 1)[0]) or re.search(r"\badp_tables_pkg\b", text):
             errors.append(f"{unit}: {sources[0]} depends on the image")
 
     for error in errors:

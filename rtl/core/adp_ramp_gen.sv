@@ -1,5 +1,4 @@
 module adp_ramp_gen #(
-  parameter int NH = 8,
   parameter int BINS = 48
 ) (
   input  logic        clk,
@@ -11,31 +10,14 @@ module adp_ramp_gen #(
   output logic        ramp_last,
   output logic [63:0] ramp_data
 );
-  import adp_tables_pkg::*;
-
   localparam int PHASES = 8 * BINS;
   localparam int PW = $clog2(PHASES);
   localparam int WORDS = BINS;
   localparam int CW = $clog2(WORDS);
 
-  typedef logic [31:0] table_t [PHASES];
-
-  function automatic table_t build_table();
-    table_t t;
-    for (int m = 0; m < PHASES; m++) begin
-      if (NH == 8 && BINS == 52)
-        t[m] = {RAMP_COS_8_52[m], RAMP_SIN_8_52[m]};
-      else if (NH == 8)
-        t[m] = {RAMP_COS_8_48[m], RAMP_SIN_8_48[m]};
-      else if (BINS == 52)
-        t[m] = {RAMP_COS_4_52[m], RAMP_SIN_4_52[m]};
-      else
-        t[m] = {RAMP_COS_4_48[m], RAMP_SIN_4_48[m]};
-    end
-    return t;
+  function automatic logic [31:0] ramp(logic [PW-1:0] m);
+    return BINS == 52 ? adp_tables_pkg::ramp_phasor_52(9'(m)) : adp_tables_pkg::ramp_phasor_48(9'(m));
   endfunction
-
-  localparam table_t RAMP_TABLE = build_table();
 
   function automatic logic [PW-1:0] wrap_add(logic [PW-1:0] a, logic [PW-1:0] b);
     logic [PW:0] sum;
@@ -111,7 +93,7 @@ module adp_ramp_gen #(
   // the table sits in block ram, whose output comes too late in the cycle for the
   // result buffer's input multiplexer, so it is copied into ramp_data first
   always_ff @(posedge clk) begin
-    if (fetch) table_word <= {RAMP_TABLE[phase], RAMP_TABLE[phase_odd]};
+    if (fetch) table_word <= {ramp(phase), ramp(phase_odd)};
     if (advance) ramp_data <= table_word;
   end
 endmodule

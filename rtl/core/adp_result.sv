@@ -93,7 +93,7 @@ module adp_result #(
             state <= INFO;
         INFO:
           if (job_valid && job_ready)
-            state <= job_last ? HEADER : DESCRIPTOR;
+            state <= state_t'(job_last ? HEADER : DESCRIPTOR);
         DESCRIPTOR:
           if (start) begin
             last_pair <= job_last;
@@ -104,14 +104,14 @@ module adp_result #(
             state <= RAMP;
         RAMP:
           if (ramp_valid && ramp_ready && ramp_last)
-            state <= last_pair ? HEADER : DESCRIPTOR;
+            state <= state_t'(last_pair ? HEADER : DESCRIPTOR);
         default:
           state <= HEADER;
       endcase
     end
   end
 
-  adp_weight_gen #(.NH(NH), .BINS(BINS)) weight_gen (
+  adp_weight_gen #(.NH(NH)) weight_gen (
     .clk,
     .rst,
     .start,
@@ -123,7 +123,7 @@ module adp_result #(
     .weight_data
   );
 
-  adp_ramp_gen #(.NH(NH), .BINS(BINS)) ramp_gen (
+  adp_ramp_gen #(.BINS(BINS)) ramp_gen (
     .clk,
     .rst,
     .start,

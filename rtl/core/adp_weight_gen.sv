@@ -1,6 +1,5 @@
 module adp_weight_gen #(
-  parameter int NH = 8,
-  parameter int BINS = 48
+  parameter int NH = 8
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -12,50 +11,29 @@ module adp_weight_gen #(
   output logic        weight_last,
   output logic [63:0] weight_data
 );
-  import adp_tables_pkg::*;
-
   localparam int NV = 4;
   localparam int PAIRS = NH / 2;
   localparam int JW = $clog2(PAIRS);
   localparam int UNIT = 8 / NH;
 
-  typedef logic [31:0] table_t [32];
-
-  function automatic table_t build_table();
-    table_t t;
-    for (int m = 0; m < 32; m++) begin
-      if (NH == 8 && BINS == 52)
-        t[m] = {WEIGHT_COS_8_52[m], WEIGHT_SIN_8_52[m]};
-      else if (NH == 8)
-        t[m] = {WEIGHT_COS_8_48[m], WEIGHT_SIN_8_48[m]};
-      else if (BINS == 52)
-        t[m] = {WEIGHT_COS_4_52[m], WEIGHT_SIN_4_52[m]};
-      else
-        t[m] = {WEIGHT_COS_4_48[m], WEIGHT_SIN_4_48[m]};
-    end
-    return t;
-  endfunction
-
-  localparam table_t WEIGHT_TABLE = build_table();
-
   // start phase and step of each beam index, modulo 32
-  typedef logic [4:0] phase_table_t [16];
-
-  function automatic phase_table_t build_phases(int size, int scale, int first);
-    phase_table_t t;
-    for (int b = 0; b < 16; b++)
-      t[b] = 5'((first * (b - size) * scale) % 32 + 32);
-    return t;
+  function automatic logic [4:0] beam_phase(int size, int scale, int first, int b);
+    return 5'((first * (b - size) * scale) % 32 + 32);
   endfunction
 
-  localparam phase_table_t START_H = build_phases(NH, UNIT, 1 - NH);
-  localparam phase_table_t STEP_H = build_phases(NH, UNIT, 2);
-  localparam phase_table_t START_V = build_phases(NV, 2, 1 - NV);
-  localparam phase_table_t STEP_V = build_phases(NV, 2, 2);
+  logic [4:0] start_h_table [16], step_h_table [16], start_v_table [16], step_v_table [16];
+
+  initial
+    for (int b = 0; b < 16; b++) begin
+      start_h_table[b] = beam_phase(NH, UNIT, 1 - NH, b);
+      step_h_table[b] = beam_phase(NH, UNIT, 2, b);
+      start_v_table[b] = beam_phase(NV, 2, 1 - NV, b);
+      step_v_table[b] = beam_phase(NV, 2, 2, b);
+    end
 
   logic [4:0] start_phase;
 
-  assign start_phase = START_H[beam_h] + START_V[{1'b0, beam_v}];
+  assign start_phase = start_h_table[beam_h] + start_v_table[{1'b0, beam_v}];
 
   // accumulators
   logic [4:0]    step_h;
@@ -93,8 +71,8 @@ module adp_weight_gen #(
     end else begin
       if (start) begin
         busy <= 1'b1;
-        step_h <= STEP_H[beam_h];
-        step_v <= STEP_V[{1'b0, beam_v}];
+        step_h <= step_h_table[beam_h];
+        step_v <= step_v_table[{1'b0, beam_v}];
         first_phase <= start_phase;
         row_phase <= start_phase;
         phase <= start_phase;
@@ -128,8 +106,8 @@ module adp_weight_gen #(
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      weight_data[63:32] <= WEIGHT_TABLE[phase];
-      weight_data[31:0] <= WEIGHT_TABLE[phase_odd];
+      weight_data[63:32] <= adp_tables_pkg::weight_phasor(phase);
+      weight_data[31:0] <= adp_tables_pkg::weight_phasor(phase_odd);
     end
   end
 endmodule

@@ -26,8 +26,6 @@ module adp_engine #(
   output logic [63:0]  pl_data,
   output logic [31:0]  report_cycles
 );
-  import adp_tables_pkg::*;
-
   localparam int NV = 4;
   localparam int BH = 2 * NH;
   localparam int BV = 2 * NV;
@@ -55,58 +53,13 @@ module adp_engine #(
   typedef logic [POWER_BITS-1:0] power_t;
 
   // kernel tables
-  typedef logic signed [17:0] kernel_h_t [4*NH-1];
-  typedef logic signed [17:0] kernel_t [63];
-  typedef logic signed [17:0] kernel_v_t [15];
-
-  function automatic kernel_h_t build_kernel_h();
-    kernel_h_t t;
-    for (int m = 0; m < 4 * NH - 1; m++) begin
-      if (NH == 8 && BINS == 52)
-        t[m] = KERNEL_H_8_52[m];
-      else if (NH == 8)
-        t[m] = KERNEL_H_8_48[m];
-      else if (BINS == 52)
-        t[m] = KERNEL_H_4_52[m];
-      else
-        t[m] = KERNEL_H_4_48[m];
-    end
-    return t;
+  function automatic value_t kernel_h(logic [KHB-1:0] m);
+    return NH == 8 ? adp_tables_pkg::kernel_h_8(5'(m)) : adp_tables_pkg::kernel_h_4(5'(m));
   endfunction
 
-  function automatic kernel_v_t build_kernel_v();
-    kernel_v_t t;
-    for (int m = 0; m < 15; m++) begin
-      if (NH == 8 && BINS == 52)
-        t[m] = KERNEL_V_8_52[m];
-      else if (NH == 8)
-        t[m] = KERNEL_V_8_48[m];
-      else if (BINS == 52)
-        t[m] = KERNEL_V_4_52[m];
-      else
-        t[m] = KERNEL_V_4_48[m];
-    end
-    return t;
+  function automatic value_t kernel_d(logic [5:0] m);
+    return BINS == 52 ? adp_tables_pkg::kernel_d_52(m) : adp_tables_pkg::kernel_d_48(m);
   endfunction
-
-  function automatic kernel_t build_kernel_d();
-    kernel_t t;
-    for (int m = 0; m < 63; m++) begin
-      if (NH == 8 && BINS == 52)
-        t[m] = KERNEL_D_8_52[m];
-      else if (NH == 8)
-        t[m] = KERNEL_D_8_48[m];
-      else if (BINS == 52)
-        t[m] = KERNEL_D_4_52[m];
-      else
-        t[m] = KERNEL_D_4_48[m];
-    end
-    return t;
-  endfunction
-
-  localparam kernel_h_t KERNEL_H = build_kernel_h();
-  localparam kernel_v_t KERNEL_V = build_kernel_v();
-  localparam kernel_t KERNEL_D = build_kernel_d();
 
   // rnd(x, 16) for products whose rounded value fits 18 bits
   function automatic value_t round_16(input product_t x);
@@ -196,8 +149,8 @@ module adp_engine #(
     phase <= {phase[9:1], launch};
     if (launch) begin
       factor_parity <= launch_beam[0];
-      kernel_h_value <= KERNEL_H[KHB'(launch_beam[BHB-1:0]) - KHB'(launch_bh) + KHB'(2 * NH - 1)];
-      kernel_v_value <= KERNEL_V[4'(launch_beam[BHB+2:BHB]) - 4'(launch_bv) + 4'd7];
+      kernel_h_value <= kernel_h(KHB'(launch_beam[BHB-1:0]) - KHB'(launch_bh) + KHB'(2 * NH - 1));
+      kernel_v_value <= adp_tables_pkg::kernel_v(4'(launch_beam[BHB+2:BHB]) - 4'(launch_bv) + 4'd7);
     end
     if (phase[4])
       kernel_b <= round_16(factor_product_late);
@@ -276,14 +229,17 @@ module adp_engine #(
   product_t   product [8];
   product_t   product_late [8];
 
-  assign factor_word = factor_bank[stage_word[2][4]];
+  always_comb
+    for (int j = 0; j < 4; j++)
+      factor_word[j] = factor_bank[stage_word[2][4]][j];
 
   always_ff @(posedge clk) begin
     kernel_index[0] <= {stage_word[0][3:0], 1'b0} - 6'(pick_d) + 6'd31;
     kernel_index[1] <= {stage_word[0][3:0], 1'b1} - 6'(pick_d) + 6'd31;
-    kernel_lookup[0] <= KERNEL_D[kernel_index[0]];
-    kernel_lookup[1] <= KERNEL_D[kernel_index[1]];
-    product_late <= product;
+    kernel_lookup[0] <= kernel_d(kernel_index[0]);
+    kernel_lookup[1] <= kernel_d(kernel_index[1]);
+    for (int k = 0; k < 8; k++)
+      product_late[k] <= product[k];
   end
 
   for (genvar k = 0; k < 8; k++) begin : cancel
@@ -354,9 +310,11 @@ module adp_engine #(
                          : POWER_BITS'(cell_power[0]) + POWER_BITS'(cell_power[1]);
     position_power[1] <= stage_exclude_odd[POWER_STAGE-1] ? '0
                          : POWER_BITS'(cell_power[2]) + POWER_BITS'(cell_power[3]);
-    cell_delay[0] <= updated;
-    for (int i = 1; i < 5; i++)
-      cell_delay[i] <= cell_delay[i-1];
+    for (int k = 0; k < 8; k++) begin
+      cell_delay[0][k] <= updated[k];
+      for (int i = 1; i < 5; i++)
+        cell_delay[i][k] <= cell_delay[i-1][k];
+    end
   end
 
   // running maximum, ties to the lower address
@@ -393,7 +351,8 @@ module adp_engine #(
       runner_cell[k] <= candidate_address[0] ? cell_delay[4][k + 4] : cell_delay[4][k];
     if (runner_wins) begin
       best_address <= runner_address;
-      best_cell <= runner_cell;
+      for (int k = 0; k < 4; k++)
+        best_cell[k] <= runner_cell[k];
     end
   end
 
@@ -527,12 +486,16 @@ module adp_engine #(
 
     if (decide) begin
       pick_address <= best_address;
-      pick_cell <= best_cell;
+      for (int k = 0; k < 4; k++)
+        pick_cell[k] <= best_cell[k];
       picked_address[pick_count[3:0]] <= best_address;
       if (pass_number == 5'd1)
         first_power <= best_power;
-      incoming <= '{bh: 4'(best_address[BHB+4:5]), bv: best_address[BHB+7:BHB+5],
-                    d: best_address[4:0], order: pick_count[3:0], power: best_power};
+      incoming.bh <= 4'(best_address[BHB+4:5]);
+      incoming.bv <= best_address[BHB+7:BHB+5];
+      incoming.d <= best_address[4:0];
+      incoming.order <= pick_count[3:0];
+      incoming.power <= best_power;
       insert_index <= pick_count[3:0];
     end
 

@@ -183,7 +183,7 @@ module adp_link_rx (
           if (skew_good) begin
             aligned <= 1'b1;
             word_cycle <= word_cycle_next;
-            extract <= extract_next;
+            for (int lane = 0; lane < 4; lane++) extract[lane] <= extract_next[lane];
           end else begin
             for (int lane = 0; lane < 4; lane++) lane_count[lane] <= '0;
           end

@@ -49,8 +49,8 @@ module adp_array_dft #(
     m = ((2 * h - NH + 1) * (beam - NH)) % (4 * NH);
     if (m < 0)
       m += 4 * NH;
-    return NH == 8 ? {adp_tables_pkg::HORIZ_COS_8_48[m], adp_tables_pkg::HORIZ_SIN_8_48[m]}
-                   : {adp_tables_pkg::HORIZ_COS_4_48[m % 16], adp_tables_pkg::HORIZ_SIN_4_48[m % 16]};
+    return NH == 8 ? adp_tables_pkg::horizontal_phasor_8(5'(m))
+                   : adp_tables_pkg::horizontal_phasor_4(5'(m % 16));
   endfunction
 
   function automatic logic [35:0] vertical_phasor(int v, int beam);
@@ -58,23 +58,21 @@ module adp_array_dft #(
     m = ((2 * v - 3) * (beam - 4)) % 16;
     if (m < 0)
       m += 16;
-    return {adp_tables_pkg::VERT_COS_8_48[m], adp_tables_pkg::VERT_SIN_8_48[m]};
+    return adp_tables_pkg::vertical_phasor(4'(m));
   endfunction
 
-  typedef logic [35:0] horizontal_rom_t [BH];
-  typedef logic [35:0] vertical_rom_t [8];
-
-  function automatic horizontal_rom_t horizontal_rom(int lane, int group);
-    horizontal_rom_t rom;
+  // one table per lane as a vector, entry b in bits 36 b and up
+  function automatic logic [36*BH-1:0] horizontal_rom(int lane, int group);
+    logic [36*BH-1:0] rom;
     for (int beam = 0; beam < BH; beam++)
-      rom[beam] = group < GROUPS ? horizontal_phasor(4 * group + lane, beam) : '0;
+      rom[36 * beam +: 36] = group < GROUPS ? horizontal_phasor(4 * group + lane, beam) : '0;
     return rom;
   endfunction
 
-  function automatic vertical_rom_t vertical_rom(int lane);
-    vertical_rom_t rom;
+  function automatic logic [36*8-1:0] vertical_rom(int lane);
+    logic [36*8-1:0] rom;
     for (int beam = 0; beam < 8; beam++)
-      rom[beam] = vertical_phasor(lane, beam);
+      rom[36 * beam +: 36] = vertical_phasor(lane, beam);
     return rom;
   endfunction
 
@@ -164,7 +162,7 @@ module adp_array_dft #(
 
   control_t command;
   logic     command_bank, command_column_group;
-  control_t control [1:9];
+  control_t [9:1] control;
 
   // loader, one delay bin of every element per bank
   logic [1:0] bank_used, bank_full;
@@ -258,7 +256,7 @@ module adp_array_dft #(
       command_bank <= 1'b0;
       command_column_group <= 1'b0;
     end else if (starting || dropping) begin
-      state <= starting ? SEQ_WAIT : SEQ_IDLE;
+      state <= sequence_state_t'(starting ? SEQ_WAIT : SEQ_IDLE);
       delay <= '0;
       beam_h <= '0;
       beam_v <= '0;
@@ -276,9 +274,16 @@ module adp_array_dft #(
             state <= SEQ_HORIZONTAL;
 
         SEQ_HORIZONTAL: begin
-          command <= '{valid: 1'b1, vertical: 1'b0, first: column_group == 1'b0,
-                       last: column_group == 1'(GROUPS - 1), mark: 1'b0, half: delay[1],
-                       odd: delay[0], row: row, beam_h: beam_h, beam_v: beam_v};
+          command.valid <= 1'b1;
+          command.vertical <= 1'b0;
+          command.first <= column_group == 1'b0;
+          command.last <= column_group == 1'(GROUPS - 1);
+          command.mark <= 1'b0;
+          command.half <= delay[1];
+          command.odd <= delay[0];
+          command.row <= row;
+          command.beam_h <= beam_h;
+          command.beam_v <= beam_v;
           command_bank <= delay[0];
           command_column_group <= column_group;
           if (column_group != 1'(GROUPS - 1)) begin
@@ -296,9 +301,16 @@ module adp_array_dft #(
         end
 
         SEQ_VERTICAL: begin
-          command <= '{valid: 1'b1, vertical: 1'b1, first: 1'b1, last: 1'b1,
-                       mark: delay[0] && vertical_end, half: delay[1], odd: delay[0],
-                       row: row, beam_h: beam_h, beam_v: beam_v};
+          command.valid <= 1'b1;
+          command.vertical <= 1'b1;
+          command.first <= 1'b1;
+          command.last <= 1'b1;
+          command.mark <= delay[0] && vertical_end;
+          command.half <= delay[1];
+          command.odd <= delay[0];
+          command.row <= row;
+          command.beam_h <= beam_h;
+          command.beam_v <= beam_v;
           beam_v <= beam_v + 3'd1;
           beam_v_end <= beam_v == 3'd6;
           if (beam_v_end) begin
@@ -307,7 +319,7 @@ module adp_array_dft #(
             if (beam_h_end) begin
               delay <= delay + 5'd1;
               delay_end <= delay == 5'd30;
-              state <= delay_end ? SEQ_IDLE : SEQ_WAIT;
+              state <= sequence_state_t'(delay_end ? SEQ_IDLE : SEQ_WAIT);
             end
           end
         end
@@ -346,10 +358,17 @@ module adp_array_dft #(
     logic [35:0] horizontal_low, horizontal_high, vertical;
     logic signed [17:0] c, s;
 
+    localparam logic [36*BH-1:0] HORIZONTAL_LOW = horizontal_rom(i, 0);
+    localparam logic [36*BH-1:0] HORIZONTAL_HIGH = horizontal_rom(i, 1);
+    localparam logic [36*8-1:0] VERTICAL = vertical_rom(i);
+
     initial begin
-      horizontal_low_table = horizontal_rom(i, 0);
-      horizontal_high_table = horizontal_rom(i, 1);
-      vertical_table = vertical_rom(i);
+      for (int beam = 0; beam < BH; beam++) begin
+        horizontal_low_table[beam] = HORIZONTAL_LOW[36 * beam +: 36];
+        horizontal_high_table[beam] = HORIZONTAL_HIGH[36 * beam +: 36];
+      end
+      for (int beam = 0; beam < 8; beam++)
+        vertical_table[beam] = VERTICAL[36 * beam +: 36];
     end
 
     always_ff @(posedge clk) begin

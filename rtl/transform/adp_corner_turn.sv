@@ -55,8 +55,9 @@ module adp_corner_turn #(
     return upper[3] ? 2'd3 : upper[2] ? 2'd2 : upper[1] ? 2'd1 : 2'd0;
   endfunction
 
-  function automatic logic [4:0] bit_length(logic [2:1] set, logic [3:0] length [3]);
-    return set[2] ? 5'd16 + 5'(length[2]) : set[1] ? 5'd8 + 5'(length[1]) : 5'(length[0]);
+  function automatic logic [4:0] bit_length(logic [2:1] set, logic [3:0] length0, logic [3:0] length1,
+                                             logic [3:0] length2);
+    return set[2] ? 5'd16 + 5'(length2) : set[1] ? 5'd8 + 5'(length1) : 5'(length0);
   endfunction
 
   assign free = !filled[write_slot] && closing == 3'b000;
@@ -103,7 +104,7 @@ module adp_corner_turn #(
       if (closing[2]) begin
         filled[write_slot] <= 1'b1;
         slot_tag[write_slot] <= closing_tag;
-        slot_bits[write_slot] <= bit_length(byte_set, byte_length);
+        slot_bits[write_slot] <= bit_length(byte_set, byte_length[0], byte_length[1], byte_length[2]);
         write_slot <= !write_slot;
       end
 

@@ -112,25 +112,17 @@ module adp_delay_transform #(
   localparam int PHASES = 4 * BINS;
   localparam logic [7:0] BIN_STEP = 8'(2 * BINS + 2);
   localparam logic signed [8:0] BIN_BACK = 9'(2 - 2 * BINS);
-  localparam logic [7:0] PHASE_FIRST [2] = '{8'd0, 8'(3 * BINS + 1)};
-  localparam logic [7:0] STEP_FIRST [2] = '{8'd0, 8'd2};
-  localparam logic signed [8:0] BACK_FIRST [2] = '{-9'(PHASES), 9'(2 - PHASES)};
+  localparam logic [15:0] PHASE_FIRST = {8'(3 * BINS + 1), 8'd0};
+  localparam logic [15:0] STEP_FIRST = {8'd2, 8'd0};
+  localparam logic [17:0] BACK_FIRST = {9'(2 - PHASES), -9'(PHASES)};
 
   if (BINS != 48 && BINS != 52) begin : check_bins
     $error("BINS must be 48 or 52");
   end
 
-  typedef logic [35:0] phasor_rom_t [PHASES];
-
-  function automatic phasor_rom_t phasor_rom();
-    phasor_rom_t rom;
-    for (int m = 0; m < PHASES; m++)
-      rom[m] = BINS == 52 ? {adp_tables_pkg::DELAY_COS_8_52[m % 208], adp_tables_pkg::DELAY_SIN_8_52[m % 208]}
-                          : {adp_tables_pkg::DELAY_COS_8_48[m % 192], adp_tables_pkg::DELAY_SIN_8_48[m % 192]};
-    return rom;
+  function automatic logic [35:0] phasor(logic [7:0] m);
+    return BINS == 52 ? adp_tables_pkg::delay_phasor_52(m) : adp_tables_pkg::delay_phasor_48(m);
   endfunction
-
-  localparam phasor_rom_t PHASOR = phasor_rom();
 
   // a + b modulo the table, with back = b minus the table length
   function automatic logic [7:0] add_phase(logic [7:0] a, logic [7:0] b, logic signed [8:0] back);
@@ -182,8 +174,8 @@ module adp_delay_transform #(
   logic [GW-1:0] compute_group;
   logic [3:0] compute_pair;
   logic [5:0] compute_bin;
-  logic [7:0] phase [2], phase_start [2], phase_step [2], next_start [2], next_step [2];
-  logic signed [8:0] phase_back [2], next_back [2];
+  logic [1:0][7:0] phase, phase_start, phase_step, next_start, next_step;
+  logic [1:0][8:0] phase_back, next_back;
 
   typedef struct packed {
     logic       valid;
@@ -360,8 +352,8 @@ module adp_delay_transform #(
   logic signed [17:0] cos0, sin0, cos1, sin1;
 
   always_ff @(posedge clk) begin
-    phasor0_raw <= PHASOR[phase[0]];
-    phasor1_raw <= PHASOR[phase[1]];
+    phasor0_raw <= phasor(phase[0]);
+    phasor1_raw <= phasor(phase[1]);
     cos0 <= phasor0_raw[35:18];
     sin0 <= phasor0_raw[17:0];
     cos1 <= phasor1_raw[35:18];
