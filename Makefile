@@ -8,9 +8,9 @@ NH_img32 := 4
 NH_img64 := 8
 IMAGES := img32 img64
 
-.PHONY: test pins mutation lint model-test unit top-short synth pack pnr ooc accuracy model cases top-long
+.PHONY: test pins mutation lint model-test unit top-short xcheck synth pack pnr ooc accuracy model cases top-long
 
-test: lint pins model-test unit top-short synth pack mutation
+test: lint pins model-test unit top-short xcheck synth pack mutation
 
 lint:
 	syn/lint.sh 4 $(BINS)
@@ -38,6 +38,9 @@ TOP_LONG := pacing drift_plus drift_minus drift_zero flood table_reuse stop_shif
 top-short:
 	tb/run.sh top "$(TOP_SHORT)" 4 $(BINS)
 	tb/run.sh top "$(TOP_SHORT)" 8 $(BINS)
+
+xcheck:
+	tb/xcheck/run.sh 4 8
 
 synth:
 	$(foreach i,$(IMAGES),syn/synth.sh $(BUILD)/syn/$(i)-$(BINS) $(NH_$(i)) $(BINS) && ) true
