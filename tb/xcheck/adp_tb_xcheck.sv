@@ -133,7 +133,26 @@ module adp_tb_xcheck #(
   endtask
 
   initial begin : run
-    #(2.0e6);
+    // the reset synchronizers start in reset, as their preset does on the device. icarus
+    // misses the edge of their reset input at time 0, and the first clock edge would
+    // otherwise meet every domain reset at X.
+    #1;
+    force dut.clocks.board_core_reset_sync.stages = 2'b11;
+    force dut.clocks.core_reset_sync.stages = 2'b11;
+    force dut.clocks.engine_reset_sync.stages = 2'b11;
+    force dut.clocks.bus_reset_sync.stages = 2'b11;
+    #1;
+    release dut.clocks.board_core_reset_sync.stages;
+    release dut.clocks.core_reset_sync.stages;
+    release dut.clocks.engine_reset_sync.stages;
+    release dut.clocks.bus_reset_sync.stages;
+
+    // a register left out of its reset branch is X while the reset is held, even where a
+    // default branch would give it a value at the first clock after the release
+    #(1.9e6);
+    $display("tb: snapshot board_held at %0.2f us", $realtime / 1.0e6);
+    $adp_snapshot("board_held", dut);
+    #(0.1e6);
     rst_n = 1;
 
     // board reset

@@ -9,7 +9,7 @@ fail() { echo "xcheck: FAIL $*" >&2; exit 1; }
 
 images=${*:-4 8}
 bins=48
-labels="board_reset engine_held engine_reset ingress_held ingress_reset core_held core_reset bus_held bus_reset"
+labels="board_held board_reset engine_held engine_reset ingress_held ingress_reset core_held core_reset bus_held bus_reset"
 
 for tool in iverilog vvp iverilog-vpi python3; do
   command -v $tool >/dev/null || fail "$tool not found"
