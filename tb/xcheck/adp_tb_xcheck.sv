@@ -125,7 +125,8 @@ module adp_tb_xcheck #(
 
   task automatic wait_engine(string what);
     realtime start = $realtime;
-    wait (dut.engine_busy != '0 || $realtime - start > 400.0e6);
+    while (dut.engine_busy == '0 && $realtime - start < 400.0e6)
+      #(0.1e6);
     if (dut.engine_busy == '0) begin
       $display("ERROR %s: no engine started", what);
       failures++;
