@@ -21,7 +21,7 @@ done
 [ -x syn/files.sh ] || fail "syn/files.sh missing"
 [ -n "$(ls sim/ecp5/*.v 2>/dev/null)" ] || fail "no simulation models in sim/ecp5"
 
-work=$root/build/xcheck
+work=build/xcheck
 mkdir -p "$work"
 files="tb/xcheck/adp_tb_xcheck.sv $(syn/files.sh) $(ls sim/ecp5/*.v) tb/top/adp_tb_host.sv"
 for f in $files; do [ -f "$f" ] || fail "missing source $f"; done

@@ -23,15 +23,15 @@ at 6,000. Every result is bit-exact with the fixed-point model in `model/adp`.
 | `rtl/` | design: `adp_top.sv`, `shell/` (clocks, resets, links, FIFOs), `core/` (order, result), `transform/`, `engine/`, `bus/`, `common/` |
 | `sim/ecp5/` | the project's own simulation models of the ECP5 primitives it instantiates |
 | `model/` | bit-exact model, double-precision reference, channel generator, link codecs, case generator, accuracy run, ordering model (Murphi) |
-| `tb/` | unit benches (`tb/unit/<unit>`) and the top-level bench (`tb/top`), run by `tb/run.sh` |
+| `tb/` | unit benches (`tb/unit/<unit>`) and the top-level bench (`tb/top`), run by `tb/run.sh`, and the four-state reset run (`tb/xcheck`) |
 | `tests/` | model tests, generated cases (`tests/cases`), planted-fault check (`tests/mutation`) |
 | `syn/` | synthesis, place and route, constraint and pin checks, `adp.lpf` |
 
 ## Build and test
 
 The tools are Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator 5,
-Icarus Verilog, Python 3.11 with numpy and pytest, and rumur for the ordering
-model.
+Icarus Verilog 13 with iverilog-vpi and a C compiler, Python 3.11 with numpy
+and pytest, and rumur for the ordering model.
 
 The test command, which CI runs through `.ci/run`:
 
@@ -39,7 +39,7 @@ The test command, which CI runs through `.ci/run`:
 
 It lints the RTL of both images, checks the pin plan and constraints, runs the
 model tests, every unit bench and the short top-level runs of both images,
-synthesizes both images, packs them with `nextpnr-ecp5 --pack-only`, and
+runs the four-state reset run of both images in Icarus, synthesizes both images, packs them with `nextpnr-ecp5 --pack-only`, and
 checks that every planted fault in `tests/mutation/table.csv` is caught.
 
 Full-size runs, outside CI:
@@ -72,6 +72,7 @@ Figures name the run and commit that made them. `runs/` keeps each record.
 | Strongest eight pairs in the reference's cells, 97% | 99.54% and 99.60% of 10,000 reports | `runs/accuracy.md`, c4e8c02 |
 | Median beamformed power within 0.3 dB | +0.00003 dB and -0.00000 dB | `runs/accuracy.md`, c4e8c02 |
 | Units out of context a third above their clock | engine domain 147.9 MHz at 123; transforms 182.8, order 182.9 and result 174.3 at 163 | `runs/ooc_*.md` |
+| No unknown control output after reset (four-state run) | no X or Z on the control outputs or on 322 control signals in each of ten snapshots around the board reset and each domain reset, both images, 103 s | `make xcheck`, `runs/xcheck-01.md`, 79b01e5 |
 | Ordering protocol model-checked | five configurations pass, five earlier rules fail as they must | `make model`, `doc/ordering.rst` |
 | Resources, about 47,000 LUTs (estimate) | TRELLIS_COMB 26,060 and 26,749 of 83,640; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | `runs/pnr-08-committed-seed.md`, 0281916 |
 | 104 PRBs (52 bins) | unit benches and the top-level smoke pass at 52 bins, and both images synthesize with the same block RAM and multiplier counts; not placed and routed | `tb/unit/*`, `tb/top` smoke |
@@ -99,8 +100,10 @@ Each item stands until its reason is gone.
    counter snapshot into bus_clk needs less than 16.3 ns (`doc/registers.rst`).
 5. Line coverage of the testbench is not measured (release target 90%), and the
    smoke test has not been run on the synthesized netlist.
-6. No four-state Icarus run exists: Icarus 13 cannot read the unpacked array
-   parameters of `rtl/adp_tables_pkg.sv`.
+6. The four-state run sees a missing reset as X only while the board reset is
+   held, because a domain reset leaves such a register at its last value, and
+   it checks only the signals under its name rule and list
+   (`tb/xcheck/README.rst`). It runs at 48 bins only.
 7. The 52-bin images are not placed and routed, and the accuracy run and the
    top-level runs were made at 48 bins only.
 8. A clock stop inside a header can leave a frame with no result: its sync word
