@@ -17,7 +17,8 @@ def read_hex(path):
 
 
 def case_files(root):
-    return sorted(p.relative_to(root) for p in root.rglob("*") if p.is_file() and p.name != "README.rst")
+    # the image folders are generated, the other folders hold inputs written by hand
+    return sorted(p.relative_to(root) for folder in root.glob("nh*_bins*") for p in folder.rglob("*") if p.is_file())
 
 
 def test_cases_up_to_date(tmp_path):

@@ -1,0 +1,69 @@
+module sta_shell_top (
+  input  wire       ref_clk,
+  input  wire       rst_n,
+  output wire       irq_n,
+  input  wire       rx_clk_p,
+  input  wire [3:0] rx_lane_p,
+  output wire       tx_clk_p,
+  output wire [3:0] tx_lane_p,
+  input  wire       qspi_sck,
+  input  wire       qspi_cs_n,
+  inout  wire [3:0] qspi_io
+);
+
+  logic tx_eclk, core_clk, engine_clk, bus_clk, pll_lock;
+  logic board_core_rst, core_rst, engine_rst, bus_rst, rx_reset_request;
+
+  adp_clocks clocks (
+    .ref_clk, .rst_n,
+    .rx_soft_reset(1'b0), .core_soft_reset(1'b0), .engine_soft_reset(1'b0),
+    .tx_eclk, .core_clk, .engine_clk, .bus_clk, .pll_lock,
+    .board_core_rst, .core_rst, .engine_rst, .bus_rst, .rx_reset_request
+  );
+
+  // receive stream looped back to the transmitter
+  logic        rx_valid, rx_alive, rx_aligned, rx_in_reset;
+  logic [2:0]  rx_kind;
+  logic [63:0] rx_data;
+  logic        tx_ready, frame_sent;
+
+  adp_link_rx link_rx (
+    .rx_clk_p, .rx_lane_p,
+    .core_clk, .core_rst, .rx_reset_request,
+    .rx_valid, .rx_kind, .rx_data,
+    .rx_alive, .rx_aligned, .rx_in_reset
+  );
+
+  adp_link_tx link_tx (
+    .tx_eclk, .core_clk, .core_rst,
+    .tx_valid(rx_valid), .tx_ready, .tx_kind(rx_kind[1:0]), .tx_data(rx_data),
+    .frame_sent,
+    .tx_clk_p, .tx_lane_p
+  );
+
+  // engine and bus registers, with a lut ram in the bus domain
+  logic       sent_at_engine, count_top_at_bus;
+  logic [7:0] engine_count, bus_count;
+  logic [3:0] table_memory [16];
+  logic [3:0] table_word;
+
+  adp_sync sent_sync (.clk(engine_clk), .d(frame_sent), .q(sent_at_engine));
+  adp_sync count_sync (.clk(bus_clk), .d(engine_count[7]), .q(count_top_at_bus));
+
+  always_ff @(posedge engine_clk or posedge engine_rst)
+    if (engine_rst) engine_count <= '0;
+    else engine_count <= engine_count + 8'(sent_at_engine);
+
+  always_ff @(posedge bus_clk or posedge bus_rst)
+    if (bus_rst) bus_count <= '0;
+    else bus_count <= bus_count + 8'(count_top_at_bus ^ qspi_sck ^ qspi_cs_n);
+
+  always_ff @(posedge bus_clk) begin
+    table_memory[bus_count[3:0]] <= bus_count[7:4];
+    table_word <= table_memory[bus_count[7:4]];
+  end
+
+  assign irq_n = ^table_word ^ rx_alive ^ rx_aligned ^ rx_in_reset ^ tx_ready ^ pll_lock ^ board_core_rst;
+  assign qspi_io = 4'bz;
+
+endmodule
