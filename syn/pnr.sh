@@ -13,4 +13,8 @@ fi
 
 nextpnr-ecp5 "${device[@]}" --placer static --seed "$seed" \
   --report "$out/report-$seed.json" --placed-svg "$out/placed-$seed.svg" \
-  --textcfg "$out/adp_top-$seed.config" --log "$out/pnr-$seed.log" -q
+  --textcfg "$out/adp_top-$seed.config" --log "$out/pnr-$seed.log" -q \
+  --sdf "$out/adp_top-$seed.sdf" --write "$out/routed-$seed.json"
+
+# nextpnr-ecp5 reports no hold, so the routed delays go through OpenSTA
+syn/sta/hold.sh "$out/routed-$seed.json" "$out/adp_top-$seed.sdf" "$out/hold-$seed" > "$out/hold-$seed.log"

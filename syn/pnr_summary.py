@@ -1,4 +1,6 @@
-"""Summarizes place-and-route logs; fails unless every clock of every run meets its target."""
+"""Summarizes place-and-route logs and hold checks; fails unless every clock of every run meets
+its target and hold."""
+import json
 import re
 import sys
 from pathlib import Path
@@ -21,29 +23,53 @@ def parse(log):
     return clocks, use, routed
 
 
+def hold_summary(path):
+    if not path.exists():
+        return None
+    return json.loads(path.read_text())
+
+
+def hold_name(clock):
+    # nextpnr names a clock after its global net, such as $glbnet$link_rx.rx_clk
+    return clock.replace("$glbnet$", "").split(".")[-1].replace("$TRELLIS_IO_IN", "")
+
+
 def main():
     dir_, bins = Path(sys.argv[1]), sys.argv[2]
     split = sys.argv.index("--")
     images, seeds = sys.argv[3:split], sys.argv[split + 1:]
     ok = True
-    print("| image | seed | routed | clock | Fmax MHz | target MHz | verdict |")
-    print("|---|---|---|---|---|---|---|")
+    print("| image | seed | routed | clock | Fmax MHz | target MHz | hold slack ns | verdict |")
+    print("|---|---|---|---|---|---|---|---|")
     for image in images:
         for seed in seeds:
             log = dir_ / f"{image}-{bins}" / f"pnr-{seed}.log"
             if not log.exists():
-                print(f"| {image} | {seed} | no log | | | | FAIL |")
+                print(f"| {image} | {seed} | no log | | | | | FAIL |")
                 ok = False
                 continue
             clocks, use, routed = parse(log)
             if not clocks or not routed:
                 # a run stopped before routing ends has only the placer's estimates
                 ok = False
-                print(f"| {image} | {seed} | {'yes' if routed else 'no'} | none after routing | | | FAIL |")
+                print(f"| {image} | {seed} | {'yes' if routed else 'no'} | none after routing | | | | FAIL |")
                 continue
-            for name, (fmax, verdict, target) in sorted(clocks.items()):
+            hold = hold_summary(dir_ / f"{image}-{bins}" / f"hold-{seed}" / "summary.json")
+            slacks = {name: found["slack_ns"] for name, found in (hold or {}).get("clocks", {}).items()}
+            rows = [(name, f"{fmax:.2f}", f"{target:.2f}", verdict, slacks.pop(hold_name(name), None))
+                    for name, (fmax, verdict, target) in sorted(clocks.items())]
+            # the edge clocks drive only gearing cells, which nextpnr does not time
+            rows += [(name, "not timed", "", "PASS", slack) for name, slack in sorted(slacks.items())]
+            for name, fmax, target, verdict, slack in rows:
+                if slack is None or slack < 0:
+                    verdict = "FAIL"
                 ok &= verdict == "PASS"
-                print(f"| {image} | {seed} | {'yes' if routed else 'no'} | {name} | {fmax:.2f} | {target:.2f} | {verdict} |")
+                shown = "missing" if slack is None else f"{slack:.3f}"
+                print(f"| {image} | {seed} | yes | {name} | {fmax} | {target} | {shown} | {verdict} |")
+            if hold is None or hold.get("result") != "PASS":
+                ok = False
+                reason = "no summary" if hold is None else "; ".join(hold.get("errors", []))[:200]
+                print(f"| {image} | {seed} | yes | hold check | | | {reason} | FAIL |")
         print()
         log = dir_ / f"{image}-{bins}" / f"pnr-{seeds[0]}.log"
         if log.exists():
