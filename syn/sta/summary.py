@@ -36,12 +36,14 @@ def main():
     work, target = Path(sys.argv[1]), Path(sys.argv[2])
     errors = []
 
+    for name in ("sta.log", "links.log"):
+        text = (work / name).read_text() if (work / name).exists() else ""
+        if not text:
+            errors.append(f"{name} is missing or empty")
+        for line in text.splitlines():
+            if re.match(r"^(Warning|Error)\b", line):
+                errors.append(f"OpenSTA, {name}: {line}")
     log = (work / "sta.log").read_text() if (work / "sta.log").exists() else ""
-    if not log:
-        errors.append("sta.log is missing or empty")
-    for line in log.splitlines():
-        if re.match(r"^(Warning|Error)\b", line):
-            errors.append(f"OpenSTA: {line}")
     reported = set(re.findall(r"^clock (\S+) ", log, re.M))
     for clock in CLOCKS:
         if clock not in reported:
