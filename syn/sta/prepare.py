@@ -18,12 +18,12 @@ class Failure(Exception):
     pass
 
 
-# clock pins of the packed cell types that the check knows, and the parameters
-# a cell must have for the library's arcs to describe it
+# clock pins of the packed cell types that the check knows, and the parameters a cell
+# must have for the library's arcs to describe it. a clock multiplexer is checked only
+# when its clock pin is connected.
 KNOWN = {
     "TRELLIS_COMB": {"clocks": ["WCK"],
-                     "params": {"MODE": {None, "LOGIC", "CCU2", "DPRAM", "RAMW_BLOCK"},
-                                "WCKMUX": {None, "WCK"}}},
+                     "params": {"MODE": {None, "LOGIC", "CCU2", "DPRAM", "RAMW_BLOCK"}, "WCKMUX": {None, "WCK"}}},
     "TRELLIS_RAMW": {"clocks": [], "params": {}},
     "TRELLIS_FF": {"clocks": ["CLK"], "params": {"CLKMUX": {"CLK"}}},
     "DP16KD": {"clocks": ["CLKA", "CLKB"], "params": {"CLKAMUX": {None, "CLKA"}, "CLKBMUX": {None, "CLKB"}}},
@@ -37,6 +37,7 @@ KNOWN = {
     "CLKDIVF": {"clocks": [], "params": {"DIV": {"2.0"}}},
     "EHXPLLL": {"clocks": [], "params": {}},
 }
+CLOCK_MUX = {"CLKMUX": "CLK", "WCKMUX": "WCK", "CLKAMUX": "CLKA", "CLKBMUX": "CLKB", "CLKIMUX": "CLK", "CLKOMUX": "CLK"}
 
 # arcs that nextpnr-ecp5 does not write and that stay at zero: the pad buffers and the
 # clock path through the edge clock buffers and the divider
@@ -190,6 +191,8 @@ def check_cells(module, sdf_cells, interconnects):
             errors.append(f"cell {name}: type {cell['type']} is not known to the check")
             continue
         for param, allowed in known["params"].items():
+            if param in CLOCK_MUX and not cell["connections"].get(CLOCK_MUX[param]):
+                continue
             value = cell.get("parameters", {}).get(param)
             value = value.strip() if isinstance(value, str) else value
             if value not in allowed:
