@@ -234,31 +234,118 @@ def check_cells(module, sdf_cells, interconnects):
     return errors
 
 
-def check_arcs(module, sdf_cells, arcs):
-    # an arc of the library between two connected pins that the SDF leaves out would time at zero
-    errors = []
-    for sdf in sdf_cells:
-        if sdf["instance"] == "":
-            continue
-        cell = module["cells"][sdf["instance"]]
-        connected = {port for port, bits in cell["connections"].items() if bits}
-        written = {(a, b) for a, b, _, _ in sdf["paths"]} | {(c, d) for d, c, *_ in sdf["checks"]}
-        for source, sink in arcs[cell["type"]]:
-            if source in connected and sink in connected and (source, sink) not in written:
-                errors.append(f"SDF instance {sdf['instance']}: no delay for {source} to {sink}")
-    return errors
+def family(pin):
+    return re.sub(r"\d+$", "", pin)
 
 
-def rewrite_sdf(source, target):
-    # OpenSTA takes an unescaped dot in a name for a hierarchy divider, so dots are escaped
+class Library:
+    """The library cells and the cell that each instance takes.
+
+    The arcs of a cell type are the union of what the SDF writes for its
+    instances. Where instances of one type clock a pin family from different
+    clock pins (a block RAM's DOA comes from CLKB in 36-bit mode), each such
+    clocking gets a cell of its own.
+    """
+
+    def __init__(self, module, sdf_cells):
+        self.sdf = {cell["instance"]: cell for cell in sdf_cells if cell["instance"]}
+        self.cells = module["cells"]
+        self.combinational = defaultdict(set)
+        clocked = defaultdict(lambda: defaultdict(lambda: defaultdict(set)))
+        for sdf in self.sdf.values():
+            kind = sdf["type"]
+            for arc in self.clock_arcs(sdf):
+                clocked[kind][arc[0]][arc[1]].add(arc[2])
+            clocks = set(KNOWN[kind]["clocks"])
+            for source, sink, _, _ in sdf["paths"]:
+                if source not in clocks:
+                    self.combinational[kind].add((source, sink))
+        self.clocked = clocked
+        self.ambiguous = {kind: {key for key, by_clock in families.items() if len(by_clock) > 1}
+                          for kind, families in clocked.items()}
+
+        variants = defaultdict(set)
+        self.variant = {}
+        for name, sdf in self.sdf.items():
+            self.variant[name] = self.variant_of(sdf)
+            variants[sdf["type"]].add(self.variant[name])
+        self.names = {}
+        for kind, found in variants.items():
+            for index, variant in enumerate(sorted(found)):
+                self.names[(kind, variant)] = kind if index == 0 else f"{kind}_{index}"
+
+    def clock_arcs(self, sdf):
+        # (family key, clock pin, pin) for clock to output arcs and timing checks
+        clocks = set(KNOWN[sdf["type"]]["clocks"])
+        for source, sink, _, _ in sdf["paths"]:
+            if source in clocks:
+                yield ("out", family(sink)), source, sink
+        for data, clock, *_ in sdf["checks"]:
+            if clock not in clocks:
+                raise Failure(f"SDF instance {sdf['instance']}: timing check against {clock}, not a clock pin")
+            yield ("in", family(data)), clock, data
+
+    def variant_of(self, sdf):
+        used = defaultdict(set)
+        for key, clock, _ in self.clock_arcs(sdf):
+            if key in self.ambiguous.get(sdf["type"], set()):
+                used[key].add(clock)
+        return tuple(sorted((key, tuple(sorted(clocks))) for key, clocks in used.items()))
+
+    def cell_name(self, instance):
+        cell = self.cells[instance]
+        return self.names.get((cell["type"], self.variant.get(instance, ())), cell["type"])
+
+    def arcs(self, kind, variant):
+        # (source, sink, timing type) of one library cell, the SDF's arcs only
+        chosen = dict(variant)
+        found = {(source, sink, "combinational") for source, sink in self.combinational[kind]}
+        for key, by_clock in self.clocked[kind].items():
+            for clock, pins in by_clock.items():
+                if key in self.ambiguous[kind] and clock not in chosen.get(key, ()):
+                    continue
+                for pin in pins:
+                    found.add((clock, pin, "edge") if key[0] == "out" else (pin, clock, "check"))
+        return found
+
+    def library_cells(self):
+        kinds = {cell["type"] for cell in self.cells.values()}
+        for kind in sorted(kinds):
+            variants = sorted(v for (k, v) in self.names if k == kind) or [()]
+            for variant in variants:
+                yield self.names.get((kind, variant), kind), kind, self.arcs(kind, variant)
+
+    def missing(self):
+        # an arc of the library between two connected pins that the SDF leaves out would time at zero
+        errors = []
+        for name, sdf in self.sdf.items():
+            cell = self.cells[name]
+            connected = {port for port, bits in cell["connections"].items() if bits}
+            written = {(a, b) for a, b, _, _ in sdf["paths"]} | {(d, c) for d, c, *_ in sdf["checks"]}
+            for source, sink, _ in self.arcs(cell["type"], self.variant[name]):
+                if source in connected and sink in connected and (source, sink) not in written:
+                    errors.append(f"SDF instance {name}: no delay for {source} to {sink}")
+        return errors
+
+
+def rewrite_sdf(source, target, library):
+    # OpenSTA takes an unescaped dot in a name for a hierarchy divider, so dots are escaped,
+    # and an instance of a cell variant gets the variant's name as its cell type
     escape = lambda name: re.sub(r"(?<!\\)\.", r"\\.", name)
-    out = []
+    out, celltype = [], None
     for line in Path(source).read_text().splitlines():
         match = re.match(r"^(\s*\(INTERCONNECT )(\S+) (\S+)( \(.*)$", line)
         if match:
             line = match.group(1) + escape(match.group(2)) + " " + escape(match.group(3)) + match.group(4)
-        match = re.match(r"^(\s*\(INSTANCE )(\S+)(\).*)$", line)
+        if re.match(r'^\s*\(CELLTYPE "[^"]*"\)$', line):
+            celltype = line
+            continue
+        match = re.match(r"^(\s*\(INSTANCE )(\S*)(\).*)$", line)
         if match:
+            name = unescape(match.group(2))
+            if name:
+                celltype = re.sub(r'"[^"]*"', f'"{library.cell_name(name)}"', celltype)
+            out.append(celltype)
             line = match.group(1) + escape(match.group(2)) + match.group(3)
         out.append(line)
     Path(target).write_text("\n".join(out) + "\n")
@@ -268,7 +355,7 @@ def verilog_name(name):
     return "\\" + name + " "
 
 
-def write_verilog(name, module, path):
+def write_verilog(name, module, library, path):
     net_name = {}
     lines = []
     port_list = []
@@ -296,7 +383,7 @@ def write_verilog(name, module, path):
                 net_name[bit] = f"n{bit}"
                 wires.add(bit)
             pins.append(f".{port}({net_name[bit]})")
-        instances.append(f"  {cell['type']} {verilog_name(cell_name)} ({', '.join(pins)});")
+        instances.append(f"  {library.cell_name(cell_name)} {verilog_name(cell_name)} ({', '.join(pins)});")
 
     with open(path, "w") as out:
         out.write(f"module {verilog_name(name)} ({', '.join(port_list)});\n")
@@ -319,32 +406,11 @@ def liberty_arc(related, kind, sense=None):
     return "      timing () {\n" + "".join(f"        {line}\n" for line in lines) + "      }"
 
 
-def sdf_arcs(sdf_cells):
-    # the arcs of each type are the union of what the SDF writes for its instances
-    paths, checks = defaultdict(set), defaultdict(set)
-    for cell in sdf_cells:
-        for source, sink, _, _ in cell["paths"]:
-            paths[cell["type"]].add((source, sink))
-        for data, clock, edge, _, _ in cell["checks"]:
-            if edge != "posedge":
-                raise Failure(f"SDF instance {cell['instance']}: {edge} {clock} is not known to the check")
-            checks[cell["type"]].add((data, clock))
-    return paths, checks
-
-
-def write_liberty(module, sdf_cells, path):
+def write_liberty(module, library, path):
     directions = defaultdict(dict)
     for cell in module["cells"].values():
         for port, direction in cell["port_directions"].items():
             directions[cell["type"]][port] = direction
-
-    paths, checks = sdf_arcs(sdf_cells)
-    for kind, arcs in ZERO_ARCS.items():
-        paths[kind] |= set(arcs)
-    for (kind, _), (_, arcs) in DATABASE.items():
-        paths[kind] |= {(source, sink) for source, sink, _ in arcs}
-    # the divided clock pin of a gearing cell is checked against its edge clock
-    checks["IOLOGIC"].add(("CLK", "ECLK"))
 
     out = ["library (adp_ecp5_routed) {",
            "  delay_model : table_lookup;",
@@ -358,9 +424,20 @@ def write_liberty(module, sdf_cells, path):
            "  output_threshold_pct_rise : 50;", "  output_threshold_pct_fall : 50;",
            "  slew_lower_threshold_pct_rise : 20;", "  slew_upper_threshold_pct_rise : 80;",
            "  slew_lower_threshold_pct_fall : 20;", "  slew_upper_threshold_pct_fall : 80;"]
-    for kind in sorted(directions):
+    for name, kind, arcs in library.library_cells():
         clocks = set(KNOWN[kind]["clocks"])
-        out.append(f"  cell ({kind}) {{")
+        arcs = set(arcs) | {(source, sink, "combinational") for source, sink in ZERO_ARCS.get(kind, [])}
+        for (database_kind, _), (_, database_arcs) in DATABASE.items():
+            if database_kind == kind:
+                arcs |= {(source, sink, "edge" if source in clocks else "combinational")
+                         for source, sink, _ in database_arcs}
+        if kind == "IOLOGIC":
+            # the divided clock pin of a gearing cell is checked against its edge clock
+            arcs.add(("CLK", "ECLK", "check"))
+        if kind == "CLKDIVF":
+            arcs = {(s, d, "edge" if (s, d) == ("CLKI", "CDIVX") else k) for s, d, k in arcs}
+
+        out.append(f"  cell ({name}) {{")
         for pin, direction in sorted(directions[kind].items()):
             if direction not in ("input", "output", "inout"):
                 raise Failure(f"{kind}: pin {pin} has direction {direction}")
@@ -370,25 +447,24 @@ def write_liberty(module, sdf_cells, path):
                 out.append("      capacitance : 0;")
             if pin in clocks:
                 out.append("      clock : true;")
-            for source, sink in sorted(paths[kind]):
+            for source, sink, arc in sorted(arcs):
+                if arc == "check":
+                    if source != pin:
+                        continue
+                    out.append(liberty_arc(sink, "setup_rising"))
+                    out.append(liberty_arc(sink, "hold_rising"))
+                    continue
                 if sink != pin:
                     continue
                 if source not in directions[kind]:
                     raise Failure(f"{kind}: arc from unknown pin {source}")
-                if source in clocks or (kind, source, sink) == ("CLKDIVF", "CLKI", "CDIVX"):
+                if arc == "edge":
                     out.append(liberty_arc(source, "rising_edge"))
                 elif kind in ZERO_ARCS:
                     # buffers, so a clock keeps its edge through them
                     out.append(liberty_arc(source, "combinational", "positive_unate"))
                 else:
                     out.append(liberty_arc(source, "combinational", "non_unate"))
-            for data, clock in sorted(checks[kind]):
-                if data != pin:
-                    continue
-                if clock not in clocks:
-                    raise Failure(f"{kind}: timing check against {clock}, which is not a clock pin")
-                out.append(liberty_arc(clock, "setup_rising"))
-                out.append(liberty_arc(clock, "hold_rising"))
             out.append("    }")
         out.append("  }")
     out.append("}")
@@ -474,17 +550,15 @@ def main():
         sdf_cells, interconnects = read_sdf(sdf_path)
         errors = check_cells(module, sdf_cells, interconnects)
         if not errors:
-            paths, checks = sdf_arcs(sdf_cells)
-            arcs = {kind: paths[kind] | {(clock, data) for data, clock in checks[kind]}
-                    for kind in set(paths) | set(checks)}
-            errors = check_arcs(module, sdf_cells, defaultdict(set, arcs))
+            library = Library(module, sdf_cells)
+            errors = library.missing()
         for error in errors[:50]:
             print("ERROR", error, file=sys.stderr)
         if errors:
             raise Failure(f"{len(errors)} mismatches between {routed} and {sdf_path}")
-        rewrite_sdf(sdf_path, outdir / "routed.sdf")
-        write_verilog(name, module, outdir / "routed.v")
-        write_liberty(module, sdf_cells, outdir / "cells.lib")
+        rewrite_sdf(sdf_path, outdir / "routed.sdf", library)
+        write_verilog(name, module, library, outdir / "routed.v")
+        write_liberty(module, library, outdir / "cells.lib")
         write_database(module, sdf_cells, outdir / "database.tcl")
     except Failure as failure:
         print(f"prepare: {failure}", file=sys.stderr)
