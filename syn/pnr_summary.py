@@ -69,6 +69,9 @@ def main():
             if hold is None or hold.get("result") != "PASS":
                 ok = False
                 reason = "no summary" if hold is None else "; ".join(hold.get("errors", []))[:200]
+                if hold is None and any(verdict == "FAIL" for _, verdict, _ in clocks.values()):
+                    # nextpnr stops on a missed clock before it writes the SDF
+                    reason = "no SDF after a missed clock"
                 print(f"| {image} | {seed} | yes | hold check | | | {reason} | FAIL |")
         print()
         log = dir_ / f"{image}-{bins}" / f"pnr-{seeds[0]}.log"
