@@ -136,19 +136,19 @@ Timing budget
 
 The bit time is 2.035 ns, so an ideally centered clock edge has 1.017 ns to the
 data edge on either side. Figures marked assumed are not yet backed by a data
-sheet value or a board measurement.
+sheet value, a routed figure or a board measurement.
 
-=============================================  ==============  ==================
-Ingress item                                   Each side       Basis
-=============================================  ==============  ==================
-half bit time                                  1.017 ns
-sender clock to data skew at its pins          -0.200 ns       assumed
-board mismatch between clock and lanes         -0.050 ns       assumed, 7 mm
-DELAYG compensation residual                   -0.150 ns       assumed
-clock to data jitter, half of peak to peak     -0.050 ns       assumed
-IDDRX2F setup or hold                          -0.200 ns       assumed
-margin                                         0.367 ns
-=============================================  ==============  ==================
+=============================================  ==========  ==========  ==================
+Ingress item                                   Setup side  Hold side   Basis
+=============================================  ==========  ==========  ==================
+half bit time                                  1.017 ns    1.017 ns
+sender clock to data skew at its pins          -0.200 ns   -0.200 ns   assumed
+board mismatch between clock and lanes         -0.050 ns   -0.050 ns   assumed, 7 mm
+DELAYG compensation residual                   -0.150 ns   -0.150 ns   assumed
+clock to data jitter, half of peak to peak     -0.050 ns   -0.050 ns   assumed
+IDDRX2F setup and hold at its DI pin           -0.284 ns   -0.098 ns   Trellis database
+margin                                         0.283 ns    0.469 ns
+=============================================  ==========  ==========  ==================
 
 =============================================  ==============  ==================
 Egress item                                    Each side       Basis
@@ -163,6 +163,66 @@ margin                                         0.456 ns
 =============================================  ==============  ==================
 
 Lane skew of up to one bit time is absorbed by the ingress alignment.
+
+The IDDRX2F figures are those of the Trellis timing database for speed grade 8,
+DI against ECLK. The sender's skew and jitter, the precoder's setup and hold,
+the board mismatch and the DELAYG tap size and tolerance are assumed, and no
+routed figure replaces them.
+
+Routed figures
+^^^^^^^^^^^^^^
+
+The figures below are routed. They come from the routed timing check on seed 1
+of full place and route run 8 of both 48-bin images, built from commit 0281916,
+whose routed netlists and SDF files are kept in
+``/var/cache/hainan-csirs/exp/r1`` (``img32-1`` and ``img64-1``). The
+64-element run misses core_clk there (117.58 MHz). The check
+takes every delay from nextpnr-ecp5's SDF and the gearing cells' own arcs from
+the Trellis database. nextpnr gives the global and edge clock networks, the pad
+buffers, ECLKSYNCB, CLKDIVF and the DELAYG taps no delay, so the clock figures
+hold only nextpnr's fixed hops (250 ps from the clock pin to ECLKSYNCB, 100 ps
+from ECLKSYNCB to the edge clock buffer, 150 ps from the PLL or CLKDIVF onward).
+
+==============================================================  ==============  ==============
+Routed figure                                                   32-element      64-element
+==============================================================  ==============  ==============
+rx_clk_p pin to IDDRX2F ECLK and to CLKDIVF input               0.350 ns        0.350 ns
+rx_clk_p pin to IDDRX2F CLK (divided clock)                     0.500 ns        0.500 ns
+PLL CLKOP to ODDRX2F ECLK and to CLKDIVF input                  0.250 ns        0.250 ns
+PLL CLKOP to ODDRX2F CLK (core_clk)                             0.400 ns        0.400 ns
+divided clock after edge clock at every gearing cell            0.150 ns        0.150 ns
+IDDRX2F RXDATA to its first register, routing                   0.906-1.705 ns  1.046-1.652 ns
+last register to ODDRX2F TXDATA, routing                        0.957-2.525 ns  0.979-2.998 ns
+tx_eclk to the forwarded clock pin and to every lane pin        1.073-1.077 ns  1.073-1.077 ns
+lane pin to IDDRX2F DI, outside the DELAYG                      0.150 ns        0.150 ns
+==============================================================  ==============  ==============
+
+The gearing cells check the divided clock against the edge clock with a setup
+and hold of zero, so the 0.150 ns is their hold slack and CLKDIVF may take up
+to 3.919 ns before the setup side fails. On ingress the clock reaches the
+gearing 0.350 ns after the pin and the data 0.150 ns plus the 11 taps
+(0.275 ns at the assumed 25 ps), which puts the DELAYG compensation residual at
+0.075 ns against the assumed 0.150 ns. On egress the forwarded clock and the
+lanes leave through identical cells with no routed skew between them, because
+nextpnr's model has none in the edge clock network. The egress skew item
+therefore stays assumed.
+
+The worst routed setup paths of the shell's link units differ between the two
+images, because the shell is not yet placed in locked regions. The delay runs
+from the launching clock pin and holds the clock to output time.
+
+===============================================  ===============  ===============  ==========
+Worst path, delay and slack                      32-element       64-element       Difference
+===============================================  ===============  ===============  ==========
+ingress gearing, RXDATA to first register        2.205, 5.933 ns  2.152, 5.986 ns  0.053 ns
+elastic FIFO, into or out of its cells           5.548, 2.303 ns  5.825, 2.313 ns  0.277 ns
+elastic FIFO, rx_clk to core_clk or back         1.164, 6.974 ns  1.427, 6.711 ns  0.263 ns
+egress gearing, last register to TXDATA          2.920, 5.118 ns  3.393, 4.645 ns  0.473 ns
+===============================================  ===============  ===============  ==========
+
+The largest difference is 0.473 ns, on the egress gearing. A crossing of the
+elastic FIFO is bounded by one core_clk period (8.138 ns), and its slack is
+taken against that bound.
 
 Clocks
 ------
@@ -285,7 +345,9 @@ either FIFO side       other side      Gray pointer                    two flops
 A Gray pointer stays correct only while the routed delay from its source flop
 to the first synchronizer flop is shorter than one period of the faster clock
 (8.14 ns). In the shell's own placement the longest rx_clk to core_clk path is
-0.97 ns, a Gray pointer bit of the elastic FIFO.
+0.97 ns, a Gray pointer bit of the elastic FIFO. In the full run 8 routing of
+seed 1 the longest crossing of the elastic FIFO is 1.164 ns in the 32-element
+image and 1.427 ns in the 64-element image (Routed figures under Timing budget).
 
 Relock time
 -----------
