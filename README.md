@@ -25,20 +25,22 @@ at 6,000. Every result is bit-exact with the fixed-point model in `model/adp`.
 | `model/` | bit-exact model, double-precision reference, channel generator, link codecs, case generator, accuracy run, ordering model (Murphi) |
 | `tb/` | unit benches (`tb/unit/<unit>`) and the top-level bench (`tb/top`), run by `tb/run.sh` |
 | `tests/` | model tests, generated cases (`tests/cases`), planted-fault check (`tests/mutation`) |
-| `syn/` | synthesis, place and route, constraint and pin checks, `adp.lpf` |
+| `syn/` | synthesis, place and route, constraint and pin checks, `adp.lpf`, routed hold and link timing check (`syn/sta`) |
 
 ## Build and test
 
-The tools are Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator 5,
-Icarus Verilog, Python 3.11 with numpy and pytest, and rumur for the ordering
-model.
+The tools are Yosys with read_slang, nextpnr-ecp5, ecppack with its Trellis
+database, OpenSTA (`sta`), Verilator 5, Icarus Verilog, Python 3.11 with numpy
+and pytest, and rumur for the ordering model.
 
 The test command, which CI runs through `.ci/run`:
 
     make test
 
 It lints the RTL of both images, checks the pin plan and constraints, runs the
-model tests, every unit bench and the short top-level runs of both images,
+model tests, places and routes a shell-only design to test the routed timing
+check on it and on planted faults, runs every unit bench and the short
+top-level runs of both images,
 synthesizes both images, packs them with `nextpnr-ecp5 --pack-only`, and
 checks that every planted fault in `tests/mutation/table.csv` is caught.
 
@@ -46,7 +48,7 @@ Full-size runs, outside CI:
 
 | Command | Run |
 |---|---|
-| `make pnr` | place and route of both images on seeds 1 to 4, with a summary that fails unless every clock meets its target |
+| `make pnr` | place and route of both images on seeds 1 to 4, each followed by the routed hold check, with a summary that fails unless every clock meets its target and hold |
 | `make accuracy` | 10,000 reports per image against the reference |
 | `make model` | the ordering protocol model check |
 | `make top-long` | the top-level pacing runs with the latency of every report |
@@ -66,6 +68,7 @@ Figures name the run and commit that made them. `runs/` keeps each record.
 | core_clk 122.88 MHz | met in the 32-element image on the committed seed 1 (124.46 MHz), missed by a rounding digit on seed 4; not met in the 64-element image (117.58 MHz on seed 1) | `runs/pnr-08-committed-seed.md`, 0281916 |
 | engine_clk 92.16 MHz | met in every routed seed since run 2: 120.21 and 135.63 MHz on seed 1 | `runs/pnr-08-committed-seed.md`, 0281916 |
 | rx_clk 122.88 MHz, bus_clk 61.44 MHz | met in every routed seed: 175.75 / 162.79 and 178.22 / 162.79 MHz on seed 1 | `runs/pnr-08-committed-seed.md`, 0281916 |
+| Hold on every clock | met on seed 1 of both images, worst 0.317 ns (core_clk); divided clock 0.150 ns after the edge clock at every gearing cell; other seeds not checked | `runs/hold-01-run8-seed1.md`, 0281916 checked at bf3594a |
 | 12,000 and 6,000 reports a second | 12 reports at the pacing limit and 16 at +100, -100 and 0 ppm in each image, every result exact, none refused, no early start | `make top-long`, f07f99b |
 | Latency within 1 ms of the last word | worst 304.0 us (32-element) and 585.2 us (64-element) at the pacing limit | `make top-long`, f07f99b |
 | Relock within 100 us | 0.44 to 0.51 us after the clock returns | `tb/unit/link`, `tb/top` clock_stop |
@@ -93,9 +96,18 @@ Each item stands until its reason is gone.
    finished routing when the record was written.
 2. The shell is not placed in locked regions, and no floorplan constrains the
    engines to the multiplier row at tile row 58 (review rows R9 placement part
-   and R10). Link timing is therefore not characterized once for both images.
-3. nextpnr-ecp5 reports no hold analysis, so hold is unchecked.
+   and R10). Link timing is therefore not characterized once for both images,
+   and the worst routed link paths differ by up to 0.473 ns between them
+   (egress gearing, run 8, seed 1).
+3. Hold is checked in nextpnr-ecp5's delay model, which gives the clock
+   networks, CLKDIVF, ECLKSYNCB, the pad buffers and the DELAYG taps no delay.
+   The worst hold slack (0.317 ns) is thus also the clock skew that the design
+   tolerates, and no figure for the real skew is at hand. Only seed 1 of run 8
+   was checked. A run that misses a clock gets no SDF from nextpnr-ecp5, so
+   `make pnr` reports its hold as missing.
 4. The routed delays of the clock crossings are not bounded by a check. The
+   link report gives the elastic FIFO's crossings against one core_clk period
+   (1.164 and 1.427 ns on run 8, seed 1) but does not fail on them. The
    counter snapshot into bus_clk needs less than 16.3 ns (`doc/registers.rst`).
 5. Line coverage of the testbench is not measured (release target 90%), and the
    smoke test has not been run on the synthesized netlist.
@@ -122,8 +134,11 @@ Each item stands until its reason is gone.
     allows either outcome there.
 14. The engine's report takes 33,140 to 33,163 cycles against a bound of
     33,232, a margin of under 0.3%.
-15. nextpnr-ecp5 does not time the gearing cells on the edge clocks, so the
-    link timing at the pins rests on the budgets alone.
+15. nextpnr-ecp5 does not time the gearing cells on the edge clocks. The
+    routed timing check takes their arcs from the Trellis database and checks
+    the divided clock against the edge clock at each of them, but the pin
+    budgets still rest on assumed figures (item 9), and the model shows no
+    skew between the egress lanes because its edge clock network has no delay.
 16. The specification does not say whether the buffer half of a frame cut by a
     sync word is free at that sync word. The design refuses the cutting frame
     when the other half is still busy.
