@@ -203,6 +203,8 @@ def check_cells(module, sdf_cells, interconnects):
         if sdf["instance"] == "":
             continue
         cell = cells.get(sdf["instance"])
+        if sdf["instance"] in seen:
+            errors.append(f"SDF instance {sdf['instance']} has two CELL entries")
         if cell is None:
             errors.append(f"SDF instance {sdf['instance']} has no cell in the netlist")
         elif cell["type"] != sdf["type"]:
@@ -228,6 +230,8 @@ def check_cells(module, sdf_cells, interconnects):
     for source, sink, _, _ in interconnects:
         if (source, sink) not in wanted:
             errors.append(f"SDF interconnect {source[0]}/{source[1]} -> {sink[0]}/{sink[1]} is not a routed connection")
+        elif (source, sink) in found:
+            errors.append(f"SDF interconnect {source[0]}/{source[1]} -> {sink[0]}/{sink[1]} is written twice")
         found.add((source, sink))
     for source, sink in sorted(wanted - found):
         errors.append(f"routed connection {source[0]}/{source[1]} -> {sink[0]}/{sink[1]} has no SDF interconnect")
