@@ -8,9 +8,9 @@ NH_img32 := 4
 NH_img64 := 8
 IMAGES := img32 img64
 
-.PHONY: test pins mutation lint model-test syn-test unit top-short xcheck synth pack pnr ooc accuracy model cases top-long
+.PHONY: test pins mutation lint model-test syn-test sta-test unit top-short xcheck synth pack pnr ooc accuracy model cases top-long
 
-test: lint pins model-test syn-test unit top-short xcheck synth pack mutation
+test: lint pins model-test syn-test sta-test unit top-short xcheck synth pack mutation
 
 lint:
 	syn/lint.sh 4 $(BINS)
@@ -29,6 +29,9 @@ model-test:
 
 syn-test:
 	$(PYTHON) -m pytest -q tests/syn
+
+sta-test:
+	$(PYTHON) -m pytest -q tests/sta
 
 UNITS := engine transforms order result link bus
 

@@ -25,12 +25,13 @@ at 6,000. Every result is bit-exact with the fixed-point model in `model/adp`.
 | `model/` | bit-exact model, double-precision reference, channel generator, link codecs, case generator, accuracy run, ordering model (Murphi) |
 | `tb/` | unit benches (`tb/unit/<unit>`) and the top-level bench (`tb/top`), run by `tb/run.sh`, and the four-state reset run (`tb/xcheck`) |
 | `tests/` | model tests, generated cases (`tests/cases`), planted-fault check (`tests/mutation`) |
-| `syn/` | synthesis, place and route, constraint and pin checks, `adp.lpf` |
+| `syn/` | synthesis, place and route, constraint and pin checks, `adp.lpf`, routed hold and link timing check (`syn/sta`) |
 
 ## Build and test
 
-The tools are Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator 5,
-Icarus Verilog 13 with iverilog-vpi and a C compiler, Python 3.11 with numpy
+The tools are Yosys with read_slang, nextpnr-ecp5, ecppack with its Trellis
+database, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13 with iverilog-vpi and
+a C compiler, Python 3.11 with numpy
 and pytest, and rumur for the ordering model.
 
 The test command, which CI runs through `.ci/run`:
@@ -40,15 +41,16 @@ The test command, which CI runs through `.ci/run`:
 It lints the RTL of both images, checks the pin plan and constraints, runs the
 model tests, every unit bench and the short top-level runs of both images,
 runs the four-state reset run of both images in Icarus, synthesizes both
-images, packs them with `nextpnr-ecp5 --pack-only`, runs the crossing check on
-a small routed design with planted faults, and checks that every planted fault
-in `tests/mutation/table.csv` is caught.
+images, packs them with `nextpnr-ecp5 --pack-only`, places and routes a small
+two-clock design and a shell-only design to test the crossing check and the
+routed hold check on them and on planted faults, and checks that every planted
+fault in `tests/mutation/table.csv` is caught.
 
 Full-size runs, outside CI:
 
 | Command | Run |
 |---|---|
-| `make pnr` | place and route of both images on seeds 1 to 4, with a summary that fails unless every clock meets its target, and the crossing check (`syn/check_crossings.py`) of every routed seed |
+| `make pnr` | place and route of both images on seeds 1 to 4, each followed by the routed hold check, with a summary that fails unless every clock meets its target and hold, and the crossing check (`syn/check_crossings.py`) of every routed seed |
 | `make accuracy` | 10,000 reports per image against the reference |
 | `make model` | the ordering protocol model check |
 | `make top-long` | the top-level pacing runs with the latency of every report |
@@ -68,6 +70,7 @@ Figures name the run and commit that made them. `runs/` keeps each record.
 | core_clk 122.88 MHz | met in the 32-element image on the committed seed 1 (124.46 MHz), missed by a rounding digit on seed 4; not met in the 64-element image (117.58 MHz on seed 1) | `runs/pnr-08-committed-seed.md`, 0281916 |
 | engine_clk 92.16 MHz | met in every routed seed since run 2: 120.21 and 135.63 MHz on seed 1 | `runs/pnr-08-committed-seed.md`, 0281916 |
 | rx_clk 122.88 MHz, bus_clk 61.44 MHz | met in every routed seed: 175.75 / 162.79 and 178.22 / 162.79 MHz on seed 1 | `runs/pnr-08-committed-seed.md`, 0281916 |
+| Hold on every clock | met on seed 1 of both images, worst 0.317 ns (core_clk); divided clock 0.150 ns after the edge clock at every gearing cell; other seeds not checked | `runs/hold-01-run8-seed1.md`, 0281916 checked at bf3594a |
 | 12,000 and 6,000 reports a second | 12 reports at the pacing limit and 16 at +100, -100 and 0 ppm in each image, every result exact, none refused, no early start | `make top-long`, f07f99b |
 | Latency within 1 ms of the last word | worst 304.0 us (32-element) and 585.2 us (64-element) at the pacing limit | `make top-long`, f07f99b |
 | Relock within 100 us | 0.44 to 0.51 us after the clock returns | `tb/unit/link`, `tb/top` clock_stop |
@@ -76,7 +79,7 @@ Figures name the run and commit that made them. `runs/` keeps each record.
 | Units out of context a third above their clock | engine domain 147.9 MHz at 123; transforms 182.8, order 182.9 and result 174.3 at 163 | `runs/ooc_*.md` |
 | No unknown control output after reset (four-state run) | no X or Z on the control outputs or on 322 control signals in each of ten snapshots around the board reset and each domain reset, both images, 103 s | `make xcheck`, `runs/xcheck-01.md`, 79b01e5 |
 | Ordering protocol model-checked | five configurations pass, five earlier rules fail as they must | `make model`, `doc/ordering.rst` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | seed 1 of both images: 741 and 742 crossing paths, each in a row of the crossing table and within its bound; longest Gray pointer bit 1.43 ns against 8.14, counter snapshot 5.61 ns against 16.3; seeds 2 to 4 not checked; review rows C1 and C2 open | `runs/crossings-08.md`, bcfeb0b |
+| Every clock crossing listed, synchronized and bounded in the routed delays | seed 1 of both images: 741 and 742 crossing paths, each in a row of the crossing table and within its bound; longest Gray pointer bit 1.43 ns against 8.14, counter snapshot 5.61 ns against 16.3; seeds 2 to 4 not checked | `runs/crossings-08.md`, bcfeb0b |
 | Resources, about 47,000 LUTs (estimate) | TRELLIS_COMB 26,060 and 26,749 of 83,640; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | `runs/pnr-08-committed-seed.md`, 0281916 |
 | 104 PRBs (52 bins) | unit benches and the top-level smoke pass at 52 bins, and both images synthesize with the same block RAM and multiplier counts; not placed and routed | `tb/unit/*`, `tb/top` smoke |
 
@@ -97,13 +100,18 @@ Each item stands until its reason is gone.
    finished routing when the record was written.
 2. The shell is not placed in locked regions, and no floorplan constrains the
    engines to the multiplier row at tile row 58 (review rows R9 placement part
-   and R10). Link timing is therefore not characterized once for both images.
-3. nextpnr-ecp5 reports no hold analysis, so hold is unchecked.
-4. The clock crossings are checked in the routed delays of seed 1 only. Two
-   crossings are open in the design review: `stop_shift` passes its six bits
-   through separate synchronizers (C1), and three STATUS bits are formed in
-   LUTs ahead of their synchronizer (C2). The figures of the LUT RAM rows leave
-   out the RAM's write time, which the SDF does not give.
+   and R10). Link timing is therefore not characterized once for both images,
+   and the worst routed link paths differ by up to 0.473 ns between them
+   (egress gearing, run 8, seed 1).
+3. Hold is checked in nextpnr-ecp5's delay model, which gives the clock
+   networks, CLKDIVF, ECLKSYNCB, the pad buffers and the DELAYG taps no delay.
+   The worst hold slack (0.317 ns) is thus also the clock skew that the design
+   tolerates, and no figure for the real skew is at hand. Only seed 1 of run 8
+   was checked. A run that misses a clock gets no SDF from nextpnr-ecp5, so
+   `make pnr` reports its hold as missing.
+4. The clock crossings are checked in the routed delays of seed 1 only. The
+   figures of the LUT RAM rows leave out the RAM's write time, which the SDF
+   does not give.
 5. Line coverage of the testbench is not measured (release target 90%), and the
    smoke test has not been run on the synthesized netlist.
 6. The four-state run sees a missing reset as X only while the board reset is
@@ -131,8 +139,11 @@ Each item stands until its reason is gone.
     allows either outcome there.
 14. The engine's report takes 33,140 to 33,163 cycles against a bound of
     33,232, a margin of under 0.3%.
-15. nextpnr-ecp5 does not time the gearing cells on the edge clocks, so the
-    link timing at the pins rests on the budgets alone.
+15. nextpnr-ecp5 does not time the gearing cells on the edge clocks. The
+    routed timing check takes their arcs from the Trellis database and checks
+    the divided clock against the edge clock at each of them, but the pin
+    budgets still rest on assumed figures (item 9), and the model shows no
+    skew between the egress lanes because its edge clock network has no delay.
 16. The specification does not say whether the buffer half of a frame cut by a
     sync word is free at that sync word. The design refuses the cutting frame
     when the other half is still busy.
