@@ -49,20 +49,40 @@ module adp_afifo #(
     .clk(wr_clk), .d({rd_request, rd_acknowledge}), .q({rd_request_at_wr, rd_acknowledge_at_wr})
   );
 
-  assign wr_flushing = wr_request | rd_acknowledge_at_wr | rd_request_at_wr | wr_acknowledge;
-  assign rd_flushing = rd_request | wr_acknowledge_at_rd | wr_request_at_rd | rd_acknowledge;
+  // flush state, registered
+  // each side flushes one cycle after its request, the acknowledge or the other side's request
+  // is seen, so the first synchronizer flops never feed logic. the own acknowledge needs no term
+  // of its own, because it follows the other side's request by exactly that cycle.
+  logic wr_flush_next, rd_flush_next;
+
+  assign wr_flush_next = wr_request | rd_acknowledge_at_wr | rd_request_at_wr;
+  assign rd_flush_next = rd_request | wr_acknowledge_at_rd | wr_request_at_rd;
 
   // storage
   logic [WIDTH-1:0] memory [DEPTH];
 
   // write side
-  pointer_t wr_binary, wr_gray, rd_binary, rd_gray;
+  // full is formed for the next cycle from the write pointer after this write and the
+  // synchronized read pointer of this cycle, so it clears one cycle later than a full flag
+  // formed from the pointers of its own cycle would, and never lets a write overrun a word
+  pointer_t wr_binary, wr_gray, wr_gray_next, rd_binary, rd_gray;
   (* async_reg = "true" *) pointer_t rd_gray_meta, rd_gray_at_wr;
-  logic full, write;
+  pointer_t full_gray;
+  logic write, full_next;
 
-  assign full = wr_gray == {~rd_gray_at_wr[DEPTH_LOG2 -: 2], rd_gray_at_wr[DEPTH_LOG2-2:0]};
-  assign wr_ready = !wr_flushing && !full;
   assign write = wr_valid && wr_ready;
+  assign wr_gray_next = write ? to_gray(wr_binary + 1'b1) : wr_gray;
+  assign full_gray = {~rd_gray_at_wr[DEPTH_LOG2 -: 2], rd_gray_at_wr[DEPTH_LOG2-2:0]};
+  assign full_next = !wr_flushing && wr_gray_next == full_gray;
+
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) begin
+      wr_flushing <= 1'b1;
+      wr_ready <= 1'b0;
+    end else begin
+      wr_flushing <= wr_flush_next;
+      wr_ready <= !wr_flush_next && !full_next;
+    end
 
   // pointers clear only on a clock edge, so a stopped clock cannot move a pointer under the other side
   always_ff @(posedge wr_clk)
@@ -76,7 +96,7 @@ module adp_afifo #(
       rd_gray_at_wr <= rd_gray_meta;
       if (write) begin
         wr_binary <= wr_binary + 1'b1;
-        wr_gray <= to_gray(wr_binary + 1'b1);
+        wr_gray <= wr_gray_next;
       end
     end
 
@@ -85,10 +105,10 @@ module adp_afifo #(
 
   // read side
   (* async_reg = "true" *) pointer_t wr_gray_meta, wr_gray_at_rd;
-  logic empty, fetch, held;
+  logic empty, fetch;
 
   assign empty = rd_gray == wr_gray_at_rd;
-  assign fetch = !rd_flushing && !empty && (!held || rd_ready);
+  assign fetch = !rd_flushing && !empty && (!rd_valid || rd_ready);
 
   always_ff @(posedge rd_clk)
     if (rd_flushing) begin
@@ -108,12 +128,16 @@ module adp_afifo #(
   always_ff @(posedge rd_clk)
     if (fetch) rd_data <= memory[rd_binary[DEPTH_LOG2-1:0]];
 
+  // the read register empties as the flush starts, so rd_valid is low while flushing
   always_ff @(posedge rd_clk or posedge rd_rst)
-    if (rd_rst) held <= 1'b0;
-    else if (rd_flushing) held <= 1'b0;
-    else if (fetch) held <= 1'b1;
-    else if (rd_ready) held <= 1'b0;
-
-  assign rd_valid = held && !rd_flushing;
+    if (rd_rst) begin
+      rd_flushing <= 1'b1;
+      rd_valid <= 1'b0;
+    end else begin
+      rd_flushing <= rd_flush_next;
+      if (rd_flush_next) rd_valid <= 1'b0;
+      else if (fetch) rd_valid <= 1'b1;
+      else if (rd_ready) rd_valid <= 1'b0;
+    end
 
 endmodule
