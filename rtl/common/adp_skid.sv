@@ -15,11 +15,14 @@ module adp_skid #(
   // through the stage from one unit into the other
   logic [WIDTH-1:0] spare;
   logic             spare_valid;
+  logic             local_reset;
+
+  adp_reset_copy reset_copy (.clk, .rst_in(rst), .rst(local_reset));
 
   assign in_ready = !spare_valid;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset)
+    if (local_reset) begin
       out_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else if (out_ready || !out_valid) begin

@@ -88,29 +88,43 @@ module adp_order #(
 
   job_phase_t job_phase;
 
+  // local copies of the resets
+  // the data path copy is held while the board reset is high. rst rises with every board reset,
+  // so it alone sets the copy. it starts clear in simulation, as adp_reset_copy does.
+  logic board_reset;
+  logic datapath_reset;
+
+  adp_reset_copy board_reset_copy (.clk, .rst_in(board_rst), .rst(board_reset));
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) datapath_reset <= 1'b1;
+    else datapath_reset <= board_rst;
+
+`ifndef SYNTHESIS
+  initial datapath_reset = 1'b0;
+`endif
+
   // core reset seen from the board domain
   // the board-domain bookkeeping acts on a registered copy of rst, and the receive stream is
   // registered once in the data path, so a word in the first cycle after the reset is kept
   logic core_in_reset;
-  logic datapath_reset;
 
-  always_ff @(posedge clk or posedge board_rst)
-    if (board_rst) core_in_reset <= 1'b1;
+  always_ff @(posedge clk or posedge board_reset)
+    if (board_reset) core_in_reset <= 1'b1;
     else core_in_reset <= rst;
 
-  assign datapath_reset = rst | board_rst;
-
   // receive word, decoded as it is registered
-  // rst clears the flags directly and needs no later gate, so a word in the first cycle after the
-  // reset is kept
+  // the flags take rst itself, as the receiver's output register does, so a word in the first
+  // cycle after the reset is kept while the rest of the data path still waits for its copy
   logic        rx_sync, rx_header_ok, rx_header_bad, rx_payload, rx_end, rx_junk, rx_stop;
   logic [63:0] word_data;
   logic        header_size_known, header_size_match;
   logic [15:0] header_tag, header_user;
   logic [7:0]  header_size_code;
 
-  always_ff @(posedge clk or posedge datapath_reset)
-    if (datapath_reset) begin
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
       rx_sync <= 1'b0;
       rx_header_ok <= 1'b0;
       rx_header_bad <= 1'b0;
@@ -266,8 +280,8 @@ module adp_order #(
   logic [14:0] since_sync;
   logic        sync_seen;
 
-  always_ff @(posedge clk or posedge board_rst)
-    if (board_rst) begin
+  always_ff @(posedge clk or posedge board_reset)
+    if (board_reset) begin
       frame_state <= FRAME_IDLE;
       frame_sequence <= '0;
       frame_tag <= '0;
@@ -340,7 +354,7 @@ module adp_order #(
 
   adp_sequence_queue queue (
     .clk,
-    .board_rst,
+    .board_rst(board_reset),
     .core_in_reset,
     .push(close),
     .push_sequence(frame_sequence),
@@ -756,8 +770,8 @@ module adp_order #(
   logic [7:0] closed_as;
   logic       counted_frame, counted_normal, counted_lost, counted_early, counted_merge;
 
-  always_ff @(posedge clk or posedge board_rst)
-    if (board_rst) begin
+  always_ff @(posedge clk or posedge board_reset)
+    if (board_reset) begin
       close_seen <= 1'b0;
       close_seen_status <= '0;
     end else begin
@@ -765,8 +779,8 @@ module adp_order #(
       close_seen_status <= close_status;
     end
 
-  always_ff @(posedge clk or posedge board_rst)
-    if (board_rst) begin
+  always_ff @(posedge clk or posedge board_reset)
+    if (board_reset) begin
       closed_as <= '0;
       counted_frame <= 1'b0;
       counted_normal <= 1'b0;
@@ -782,8 +796,8 @@ module adp_order #(
       counted_merge <= queue_merge;
     end
 
-  always_ff @(posedge clk or posedge board_rst)
-    if (board_rst) begin
+  always_ff @(posedge clk or posedge board_reset)
+    if (board_reset) begin
       frames <= '0;
       results_normal <= '0;
       header_errors <= '0;

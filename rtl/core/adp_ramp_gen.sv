@@ -72,8 +72,12 @@ module adp_ramp_gen #(
   assign advance = !ramp_valid || ramp_ready;
   assign fetch = !table_valid || advance;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  logic local_reset;
+
+  adp_reset_copy reset_copy (.clk, .rst_in(rst), .rst(local_reset));
+
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       busy <= 1'b0;
       count <= '0;
       step <= '0;

@@ -49,9 +49,13 @@ module adp_result #(
   logic [1:0]  write_kind;
   logic [63:0] write_data;
 
-  // ready follows a local register of the reset, so the far reset net never feeds logic
-  always_ff @(posedge clk or posedge rst)
-    if (rst) running <= 1'b0;
+  logic local_reset;
+
+  adp_reset_copy reset_copy (.clk, .rst_in(rst), .rst(local_reset));
+
+  // ready follows a register, so no reset net feeds logic
+  always_ff @(posedge clk or posedge local_reset)
+    if (local_reset) running <= 1'b0;
     else running <= 1'b1;
 
   // word source for the buffer
@@ -82,8 +86,8 @@ module adp_result #(
   end
 
   // result sequence
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       state <= HEADER;
       last_pair <= 1'b0;
     end else begin

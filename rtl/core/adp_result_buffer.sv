@@ -35,6 +35,9 @@ module adp_result_buffer #(
   logic [1:0]    held;
   logic [65:0]   head;
   logic [65:0]   tail;
+  logic          local_reset;
+
+  adp_reset_copy reset_copy (.clk, .rst_in(rst), .rst(local_reset));
 
   assign write_ready = (used != CW'(DEPTH));
   assign write = write_valid && write_ready;
@@ -42,8 +45,8 @@ module adp_result_buffer #(
 
   // accepted words are registered before the ram, because the ramp table
   // output has no register of its own; space is taken at acceptance
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset)
       stage_valid <= 1'b0;
     else
       stage_valid <= write;
@@ -92,8 +95,8 @@ module adp_result_buffer #(
   assign read_word = merged[BANKS];
 
   // ring pointers and word counts
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       write_address <= '0;
       read_address <= '0;
       used <= '0;
@@ -124,8 +127,8 @@ module adp_result_buffer #(
 
   assign remaining = held - 2'(pop);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       reading <= 1'b0;
       in_flight <= 1'b0;
       held <= '0;

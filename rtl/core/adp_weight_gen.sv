@@ -77,8 +77,12 @@ module adp_weight_gen #(
   assign done = row_end && (row == 2'(NV - 1)) && polarization;
   assign advance = !weight_valid || weight_ready;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  logic local_reset;
+
+  adp_reset_copy reset_copy (.clk, .rst_in(rst), .rst(local_reset));
+
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       busy <= 1'b0;
       step_h <= '0;
       step_v <= '0;

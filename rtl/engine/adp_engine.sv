@@ -123,6 +123,10 @@ module adp_engine #(
 
   typedef enum logic [1:0] {IDLE, SWEEP, FINISH, EMIT} state_t;
 
+  logic local_reset;
+
+  adp_reset_copy reset_copy (.clk, .rst_in(rst), .rst(local_reset));
+
   state_t               state;
   logic [STEP_BITS-1:0] step;
   logic [4:0]           pass_number;
@@ -229,8 +233,8 @@ module adp_engine #(
                  && step < STEP_BITS'(ISSUE_OFFSET + NW);
   assign issue_word = WB'(step - STEP_BITS'(ISSUE_OFFSET));
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       for (int k = 0; k <= CANDIDATE_STAGE; k++)
         stage_valid[k] <= 1'b0;
     end else begin
@@ -317,8 +321,8 @@ module adp_engine #(
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset)
       wr_valid <= 1'b0;
     else
       wr_valid <= stage_valid[CELL_STAGE] && cancel_enable && !drop;
@@ -445,8 +449,8 @@ module adp_engine #(
   assign busy = state != IDLE;
   assign pl_valid = state == EMIT;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       state <= IDLE;
       step <= '0;
       pass_number <= '0;

@@ -31,6 +31,10 @@ module adp_engine_domain #(
 
   localparam int ENGINES = 3;
 
+  logic local_reset;
+
+  adp_reset_copy reset_copy (.clk, .rst_in(rst), .rst(local_reset));
+
   logic         start [ENGINES];
   logic [3:0]   start_slot;
   logic [4:0]   start_exponent;
@@ -101,8 +105,8 @@ module adp_engine_domain #(
       list_ready[e] = load && chosen == 2'(e);
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       pl_valid <= 1'b0;
       locked <= 1'b0;
       grant <= '0;

@@ -40,6 +40,10 @@ module adp_grid_pool #(
 
   typedef enum logic [1:0] {FREE, FILL, FULL, OWNED} grid_state_t;
 
+  logic local_reset;
+
+  adp_reset_copy reset_copy (.clk, .rst_in(rst), .rst(local_reset));
+
   grid_state_t grid_state [GRIDS];
   logic [EB-1:0] grid_owner [GRIDS];
   logic [3:0]  grid_slot [GRIDS];
@@ -86,8 +90,8 @@ module adp_grid_pool #(
   assign push = accept && g_last;
   assign pop = queue_count != 3'd0 && idle_found && !drop;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       fill_active <= 1'b0;
       fill_started <= 1'b0;
       queue_count <= '0;
@@ -154,8 +158,8 @@ module adp_grid_pool #(
   logic [WB-1:0] fill_addr;
   logic [143:0]  fill_data;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       for (int g = 0; g < GRIDS; g++)
         fill_enable[g] <= '0;
     end else begin
@@ -173,8 +177,8 @@ module adp_grid_pool #(
   logic [ENGINES-1:0] grid_select [GRIDS];
   logic [GRIDS-1:0]   engine_select [ENGINES];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       for (int g = 0; g < GRIDS; g++)
         grid_select[g] <= '0;
       for (int e = 0; e < ENGINES; e++)
@@ -219,8 +223,8 @@ module adp_grid_pool #(
       end
     end
 
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst)
+    always_ff @(posedge clk or posedge local_reset) begin
+      if (local_reset)
         bank_wr_enable[g] <= '0;
       else if (drop)
         bank_wr_enable[g] <= '0;

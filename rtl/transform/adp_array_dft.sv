@@ -78,6 +78,10 @@ module adp_array_dft #(
     return rom;
   endfunction
 
+  logic local_reset;
+
+  adp_reset_copy reset_copy (.clk, .rst_in(rst), .rst(local_reset));
+
   logic alive, active, streaming, finish, finished, abort_drop, dropping, start, starting;
   logic out_valid;
   logic [3:0] slot_tag;
@@ -103,8 +107,8 @@ module adp_array_dft #(
   assign abort_drop = abort && streaming;
   assign ct_release = finished || dropping;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       alive <= 1'b0;
       in_flight <= '0;
       finished <= 1'b0;
@@ -183,8 +187,8 @@ module adp_array_dft #(
 
   // ct_read is decided a cycle ahead from registered element flags, so the
   // corner turn read port and its counters see a register
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       load_run <= 1'b0;
       load_first <= 1'b0;
       load_element_end <= 1'b0;
@@ -243,8 +247,8 @@ module adp_array_dft #(
   end
 
   // horizontal pass beam-major so that the vertical pass finds its first rows early
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       state <= SEQ_IDLE;
       delay <= '0;
       beam_h <= '0;
@@ -317,8 +321,8 @@ module adp_array_dft #(
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       for (int n = 1; n <= 9; n++)
         control[n] <= '0;
     end else if (starting || dropping) begin
@@ -473,8 +477,8 @@ module adp_array_dft #(
   assign stream_issue = stream_run && half_full[stream_pair[0]]
                         && 3'(out_valid) + 3'(skid_valid) + 3'(fetch_valid[1]) + 3'(fetch_valid[2]) < 3'd2;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       half_full <= '0;
       stream_run <= 1'b0;
       stream_pair <= '0;
@@ -530,8 +534,8 @@ module adp_array_dft #(
     fetch_data <= {even_read, odd_read};
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (starting || dropping) begin
@@ -547,8 +551,8 @@ module adp_array_dft #(
 
   // word tags move regardless of a start or drop, because out_valid hides
   // them, which keeps the start and drop out of their enables
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       g_first <= 1'b0;
       g_last <= 1'b0;
       g_addr <= '0;

@@ -75,9 +75,13 @@ module adp_corner_turn #(
                       : nibble_set[2*k] ? 4'd1 + 4'(nibble_top[2*k]) : 4'd0;
   end
 
+  logic local_reset;
+
+  adp_reset_copy reset_copy (.clk, .rst_in(rst), .rst(local_reset));
+
   // slot bookkeeping
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       filled <= '0;
       write_slot <= 1'b0;
       read_slot <= 1'b0;
@@ -133,8 +137,8 @@ module adp_corner_turn #(
   logic signed [23:0] held_i, held_q;
   logic signed [39:0] rounded_i, rounded_q, coarse_i, coarse_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset)
       valid_pipe <= '0;
     else
       valid_pipe <= {valid_pipe[3:0], read};

@@ -139,6 +139,10 @@ module adp_delay_transform #(
     return wrapped < 0 ? a + b : wrapped[7:0];
   endfunction
 
+  logic local_reset;
+
+  adp_reset_copy reset_copy (.clk, .rst_in(rst), .rst(local_reset));
+
   logic active;
   logic [3:0] slot_tag;
   logic start, starting;
@@ -150,8 +154,8 @@ module adp_delay_transform #(
   assign busy = active;
   assign ct_slot = slot_tag;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       rep_ready <= 1'b0;
       active <= 1'b0;
       starting <= 1'b0;
@@ -199,8 +203,8 @@ module adp_delay_transform #(
 
   assign compute_go = compute_run && bank_full[compute_bank];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       bank_used <= '0;
       bank_full <= '0;
       load_run <= 1'b0;
@@ -286,8 +290,8 @@ module adp_delay_transform #(
       load_data <= rb_data;
 
   // phase indices of delay bins 2j and 2j+1, with the sweep ends kept as flags
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       compute_bank <= 1'b0;
       compute_group <= '0;
       compute_pair <= '0;
@@ -406,8 +410,8 @@ module adp_delay_transform #(
   logic [GW-1:0] sweep_group [1:7];
   logic [3:0]    sweep_pair [1:7];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       sweep_end <= '0;
       sweep_final <= '0;
     end else begin
@@ -433,8 +437,8 @@ module adp_delay_transform #(
   logic [GW-1:0] result_group;
   logic [3:0]  result_pair;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       result_count <= '0;
       result_index <= '0;
       result_final <= 1'b0;
