@@ -400,26 +400,24 @@ module adp_order #(
   always_ff @(posedge clk or posedge datapath_reset)
     if (datapath_reset) begin
       done_pending <= 1'b0;
-      done_buffer <= 1'b0;
-      done_slot <= '0;
       offer_count <= '0;
-      offer_buffer <= '0;
-      offer_slot[0] <= '0;
-      offer_slot[1] <= '0;
     end else begin
       done_pending <= report_done;
-      done_buffer <= frame_buffer;
-      done_slot <= frame_slot;
-      if (offer_take) begin
-        offer_buffer[0] <= offer_buffer[1];
-        offer_slot[0] <= offer_slot[1];
-      end
-      if (done_pending) begin
-        offer_buffer[offer_index] <= done_buffer;
-        offer_slot[offer_index] <= done_slot;
-      end
       offer_count <= offer_count + {1'b0, done_pending} - {1'b0, offer_take};
     end
+
+  always_ff @(posedge clk) begin
+    done_buffer <= frame_buffer;
+    done_slot <= frame_slot;
+    if (offer_take) begin
+      offer_buffer[0] <= offer_buffer[1];
+      offer_slot[0] <= offer_slot[1];
+    end
+    if (done_pending) begin
+      offer_buffer[offer_index] <= done_buffer;
+      offer_slot[offer_index] <= done_slot;
+    end
+  end
 
   // pair lists, registered once as they arrive
   logic             pl_alive, pl_take;
@@ -586,12 +584,7 @@ module adp_order #(
       view_normal <= 1'b0;
       view_free <= 1'b0;
       view_counts_lost <= 1'b0;
-      view_header <= '0;
-      view_user <= '0;
-      view_size_code <= '0;
-      view_slot <= '0;
       view_pairs <= '0;
-      view_exponent <= '0;
     end else begin
       if (queue_head_change) view_age <= 3'd5;
       else if (view_age != 3'd0) view_age <= view_age - 3'd1;
@@ -599,76 +592,80 @@ module adp_order #(
       view_normal <= head_normal;
       view_free <= head_free;
       view_counts_lost <= head_counts_lost;
-      view_header <= {head_tag, head_sequence, 1'b0, head_result_status, head_tag_valid,
-                      head_result_count, 16'd0};
-      view_user <= head_user;
-      view_size_code <= head_size_code;
-      view_slot <= head_slot;
       view_pairs <= head_normal ? head_slot_pairs : 5'd0;
-      view_exponent <= head_slot_exponent;
     end
+
+  always_ff @(posedge clk) begin
+    view_header <= {head_tag, head_sequence, 1'b0, head_result_status, head_tag_valid,
+                    head_result_count, 16'd0};
+    view_user <= head_user;
+    view_size_code <= head_size_code;
+    view_slot <= head_slot;
+    view_exponent <= head_slot_exponent;
+  end
+
+  // word loads
+  // the reorder table read takes two cycles, so a descriptor is loaded every third cycle
+  logic load_header, load_info, load_descriptor;
+
+  assign load_header = job_phase == JOB_HEADER && job_load && view_age == 3'd0 && view_ready;
+  assign load_info = job_phase == JOB_INFO && job_load;
+  assign load_descriptor = job_phase == JOB_DESCRIPTORS && job_load && job_wait == 2'd0;
 
   always_ff @(posedge clk or posedge datapath_reset)
     if (datapath_reset) begin
       job_phase <= JOB_HEADER;
       job_valid <= 1'b0;
       job_last <= 1'b0;
-      job_data <= '0;
       job_normal <= 1'b0;
       job_free <= 1'b0;
       job_counts_lost <= 1'b0;
       job_wait <= '0;
-      job_slot <= '0;
       job_pairs <= '0;
       job_index <= '0;
-      job_exponent <= '0;
     end else begin
       if (job_take) job_valid <= 1'b0;
       if (job_wait != 2'd0) job_wait <= job_wait - 2'd1;
 
-      case (job_phase)
-        JOB_HEADER:
-          if (job_load && view_age == 3'd0 && view_ready) begin
-            job_valid <= 1'b1;
-            job_last <= 1'b0;
-            job_data <= view_header;
-            job_normal <= view_normal;
-            job_free <= view_free;
-            job_counts_lost <= view_counts_lost;
-            job_slot <= view_slot;
-            job_pairs <= view_pairs;
-            job_exponent <= view_normal ? view_exponent : 5'd0;
-            job_index <= '0;
-            job_phase <= JOB_INFO;
-          end
+      if (load_header) begin
+        job_valid <= 1'b1;
+        job_last <= 1'b0;
+        job_normal <= view_normal;
+        job_free <= view_free;
+        job_counts_lost <= view_counts_lost;
+        job_pairs <= view_pairs;
+        job_index <= '0;
+        job_phase <= JOB_INFO;
+      end
 
-        JOB_INFO:
-          if (job_load) begin
-            job_valid <= 1'b1;
-            job_last <= job_pairs == 5'd0;
-            job_data <= {view_user, {{3{job_exponent[4]}}, job_exponent}, view_size_code, 32'd0};
-            job_wait <= 2'd1;
-            if (job_pairs == 5'd0) job_phase <= JOB_DONE;
-            else job_phase <= JOB_DESCRIPTORS;
-          end
+      if (load_info) begin
+        job_valid <= 1'b1;
+        job_last <= job_pairs == 5'd0;
+        job_wait <= 2'd1;
+        if (job_pairs == 5'd0) job_phase <= JOB_DONE;
+        else job_phase <= JOB_DESCRIPTORS;
+      end
 
-        // the reorder table read takes two cycles, so a descriptor is loaded every third cycle
-        JOB_DESCRIPTORS:
-          if (job_load && job_wait == 2'd0) begin
-            job_valid <= 1'b1;
-            job_last <= job_index == job_pairs - 5'd1;
-            job_data <= reorder_word;
-            job_index <= job_index + 5'd1;
-            job_wait <= 2'd2;
-            if (job_index == job_pairs - 5'd1) job_phase <= JOB_DONE;
-          end
+      if (load_descriptor) begin
+        job_valid <= 1'b1;
+        job_last <= job_index == job_pairs - 5'd1;
+        job_index <= job_index + 5'd1;
+        job_wait <= 2'd2;
+        if (job_index == job_pairs - 5'd1) job_phase <= JOB_DONE;
+      end
 
-        JOB_DONE:
-          if (retire) job_phase <= JOB_HEADER;
-
-        default: ;
-      endcase
+      if (job_phase == JOB_DONE && retire) job_phase <= JOB_HEADER;
     end
+
+  always_ff @(posedge clk) begin
+    if (load_header) begin
+      job_data <= view_header;
+      job_slot <= view_slot;
+      job_exponent <= view_normal ? view_exponent : 5'd0;
+    end
+    if (load_info) job_data <= {view_user, {{3{job_exponent[4]}}, job_exponent}, view_size_code, 32'd0};
+    if (load_descriptor) job_data <= reorder_word;
+  end
 
   // slot bookkeeping, one cycle behind the events
   logic             listed_pending;
@@ -687,47 +684,41 @@ module adp_order #(
     if (datapath_reset) begin
       slot_allocated <= '0;
       retire_pending <= 1'b0;
-      retire_slot <= '0;
       slot_released <= '0;
       slot_retired <= '0;
       slot_done <= '0;
       release_pending <= 1'b0;
-      release_buffer <= 1'b0;
       listed_pending <= 1'b0;
-      listed_slot <= '0;
-      listed_pairs <= '0;
-      listed_exponent <= '0;
       flush_pending <= 1'b0;
       grid_pending <= 1'b0;
-      grid_pending_slot <= '0;
     end else begin
       slot_allocated <= accept ? lowest_free : '0;
       slot_released <= release_frame ? frame_slot_onehot : '0;
       slot_done <= report_done ? frame_slot_onehot : '0;
       retire_pending <= retire && job_free;
-      retire_slot <= job_slot;
       for (int s = 0; s < SLOTS; s++) slot_retired[s] <= retire_pending && retire_slot == 4'(s);
       release_pending <= release_frame;
-      release_buffer <= frame_buffer;
       listed_pending <= list_finish;
-      listed_slot <= finish_slot;
-      listed_pairs <= finish_pairs;
-      listed_exponent <= finish_exponent;
       flush_pending <= engine_flush;
       grid_pending <= grid_started;
-      grid_pending_slot <= grid_started_slot;
     end
+
+  // slot numbers and list values that travel with the pending flags above
+  always_ff @(posedge clk) begin
+    retire_slot <= job_slot;
+    release_buffer <= frame_buffer;
+    listed_slot <= finish_slot;
+    listed_pairs <= finish_pairs;
+    listed_exponent <= finish_exponent;
+    grid_pending_slot <= grid_started_slot;
+  end
 
   always_ff @(posedge clk or posedge datapath_reset)
     if (datapath_reset) begin
       buffer_busy <= '0;
       slot_grid_started <= '0;
       slot_free <= '1;
-      for (int s = 0; s < SLOTS; s++) begin
-        slot_state[s] <= SLOT_FREE;
-        slot_pairs[s] <= '0;
-        slot_exponent[s] <= '0;
-      end
+      for (int s = 0; s < SLOTS; s++) slot_state[s] <= SLOT_FREE;
     end else begin
       for (int b = 0; b < 2; b++)
         if (rb_release && rb_release_buffer == 1'(b)) buffer_busy[b] <= 1'b0;
@@ -749,8 +740,6 @@ module adp_order #(
             slot_state[s] <= SLOT_WAITING;
           end else if (listed_pending && listed_slot == 4'(s)) begin
             slot_state[s] <= SLOT_LISTED;
-            slot_pairs[s] <= listed_pairs;
-            slot_exponent[s] <= listed_exponent;
           end else if (slot_retired[s]) begin
             slot_state[s] <= SLOT_FREE;
             slot_free[s] <= 1'b1;
@@ -761,6 +750,15 @@ module adp_order #(
         end
       end
     end
+
+  // a slot's pair count and exponent load as it turns listed
+  always_ff @(posedge clk)
+    for (int s = 0; s < SLOTS; s++)
+      if (!slot_allocated[s] && !slot_released[s] && !slot_done[s] && listed_pending &&
+          listed_slot == 4'(s)) begin
+        slot_pairs[s] <= listed_pairs;
+        slot_exponent[s] <= listed_exponent;
+      end
 
   // statistics, two cycles behind the events
   // the close is registered next to its logic before it is decoded, because

@@ -80,9 +80,6 @@ module adp_ramp_gen #(
     if (local_reset) begin
       busy <= 1'b0;
       count <= '0;
-      step <= '0;
-      double_step <= '0;
-      phase <= '0;
       table_valid <= 1'b0;
       table_last <= 1'b0;
       ramp_valid <= 1'b0;
@@ -91,13 +88,9 @@ module adp_ramp_gen #(
       if (start) begin
         busy <= 1'b1;
         count <= '0;
-        step <= PW'({delay, 1'b0});
-        double_step <= PW'({delay, 2'b0});
-        phase <= start_phase;
       end else if (fetch && busy) begin
         busy <= (count != CW'(WORDS - 1));
         count <= count + 1'b1;
-        phase <= wrap_add(phase, double_step);
       end
 
       if (fetch) begin
@@ -111,6 +104,16 @@ module adp_ramp_gen #(
       end
     end
   end
+
+  // phase accumulator, loaded at the start
+  always_ff @(posedge clk)
+    if (start) begin
+      step <= PW'({delay, 1'b0});
+      double_step <= PW'({delay, 2'b0});
+      phase <= start_phase;
+    end else if (fetch && busy) begin
+      phase <= wrap_add(phase, double_step);
+    end
 
   // the table sits in block ram, whose output comes too late in the cycle for the
   // result buffer's input multiplexer, so it is copied into ramp_data first

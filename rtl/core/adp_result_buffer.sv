@@ -33,8 +33,8 @@ module adp_result_buffer #(
   logic [65:0]   read_word;
   logic          pop;
   logic [1:0]    held;
-  logic [65:0]   head;
-  logic [65:0]   tail;
+  logic [1:0]    head_kind, tail_kind;
+  logic [63:0]   head_data, tail_data;
   logic          local_reset;
 
   adp_reset_copy reset_copy (.clk, .rst_in(rst), .rst(local_reset));
@@ -132,24 +132,36 @@ module adp_result_buffer #(
       reading <= 1'b0;
       in_flight <= 1'b0;
       held <= '0;
-      head <= '0;
-      tail <= '0;
+      head_kind <= '0;
+      tail_kind <= '0;
     end else begin
       reading <= issue;
       in_flight <= reading;
       held <= remaining + 2'(in_flight);
       if (pop && held == 2'd2)
-        head <= tail;
+        head_kind <= tail_kind;
       if (in_flight) begin
         if (remaining == 2'd0)
-          head <= read_word;
+          head_kind <= read_word[65:64];
         else
-          tail <= read_word;
+          tail_kind <= read_word[65:64];
       end
     end
   end
 
+  // the word kinds keep their reset, the words follow them without one
+  always_ff @(posedge clk) begin
+    if (pop && held == 2'd2)
+      head_data <= tail_data;
+    if (in_flight) begin
+      if (remaining == 2'd0)
+        head_data <= read_word[63:0];
+      else
+        tail_data <= read_word[63:0];
+    end
+  end
+
   assign tx_valid = (held != '0);
-  assign tx_kind = head[65:64];
-  assign tx_data = head[63:0];
+  assign tx_kind = head_kind;
+  assign tx_data = head_data;
 endmodule

@@ -77,14 +77,12 @@ module adp_sequence_queue (
   logic pushing;
 
   always_ff @(posedge clk or posedge board_rst)
-    if (board_rst) begin
-      pushing <= 1'b0;
-      incoming <= '0;
-    end else begin
-      pushing <= push;
-      incoming <= {push_sequence, push_tag, push_tag_valid, push_status, 16'd1, push_user,
-                   push_size_code, push_report, push_slot};
-    end
+    if (board_rst) pushing <= 1'b0;
+    else pushing <= push;
+
+  always_ff @(posedge clk)
+    incoming <= {push_sequence, push_tag, push_tag_valid, push_status, 16'd1, push_user,
+                 push_size_code, push_report, push_slot};
 
   // merge into the newest entry
   // a full queue that finds no run of tags merges all the same and drops the tag, which only a
@@ -111,6 +109,9 @@ module adp_sequence_queue (
         write_entry.tag_valid = 1'b0;
     end
   end
+
+  always_ff @(posedge clk)
+    if (pushing) newest <= write_entry;
 
   // the ram write is registered once more, which the head view's wait covers
   // a second copy of the counts is read at the oldest unsent entry
@@ -150,13 +151,6 @@ module adp_sequence_queue (
       head_read_valid <= 1'b0;
       head_read_lost <= 1'b0;
       head_valid <= 1'b0;
-      head_sequence <= '0;
-      head_tag <= '0;
-      head_tag_valid <= 1'b0;
-      head_status <= '0;
-      head_count <= '0;
-      head_user <= '0;
-      head_size_code <= '0;
       head_report <= 1'b0;
       head_slot <= '0;
       head_lost <= 1'b0;
@@ -165,18 +159,21 @@ module adp_sequence_queue (
       head_read_valid <= pending != 7'd0 && unsent != 2'(UNSENT_LIMIT);
       head_read_lost <= lost_pending && head != lost_until;
       head_valid <= head_read_valid;
-      head_sequence <= head_read.sequence_number + emitted;
-      head_tag <= head_read.tag_valid ? head_read.tag + emitted : head_read.tag;
-      head_tag_valid <= head_read.tag_valid;
-      head_status <= head_read.status;
-      head_count <= remaining > MAX_COUNT ? MAX_COUNT[10:0] : remaining[10:0];
       head_final <= remaining <= MAX_COUNT;
-      head_user <= head_read.user;
-      head_size_code <= head_read.size_code;
       head_report <= head_read.report;
       head_slot <= head_read.slot;
       head_lost <= head_read_lost;
     end
+
+  always_ff @(posedge clk) begin
+    head_sequence <= head_read.sequence_number + emitted;
+    head_tag <= head_read.tag_valid ? head_read.tag + emitted : head_read.tag;
+    head_tag_valid <= head_read.tag_valid;
+    head_status <= head_read.status;
+    head_count <= remaining > MAX_COUNT ? MAX_COUNT[10:0] : remaining[10:0];
+    head_user <= head_read.user;
+    head_size_code <= head_read.size_code;
+  end
 
   always_ff @(posedge clk or posedge board_rst)
     if (board_rst) begin
@@ -189,7 +186,6 @@ module adp_sequence_queue (
       sent_emitted <= '0;
       sent_final <= 1'b0;
       unsent <= '0;
-      newest <= '0;
       newest_address <= '0;
       newest_end <= '0;
       emitted <= '0;
@@ -198,7 +194,6 @@ module adp_sequence_queue (
     end else begin
       // newest_end is the tag that would extend the newest entry's run
       if (pushing) begin
-        newest <= write_entry;
         newest_address <= write_address;
         if (grow) tail <= tail + 7'd1;
         if (grow) newest_end <= incoming.tag + 16'd1;

@@ -84,11 +84,6 @@ module adp_weight_gen #(
   always_ff @(posedge clk or posedge local_reset) begin
     if (local_reset) begin
       busy <= 1'b0;
-      step_h <= '0;
-      step_v <= '0;
-      first_phase <= '0;
-      row_phase <= '0;
-      phase <= '0;
       column <= '0;
       row <= '0;
       polarization <= 1'b0;
@@ -97,27 +92,16 @@ module adp_weight_gen #(
     end else begin
       if (start) begin
         busy <= 1'b1;
-        step_h <= STEP_H[beam_h];
-        step_v <= STEP_V[{1'b0, beam_v}];
-        first_phase <= start_phase;
-        row_phase <= start_phase;
-        phase <= start_phase;
         column <= '0;
         row <= '0;
         polarization <= 1'b0;
       end else if (advance && busy) begin
         column <= column + 1'b1;
-        phase <= phase_odd + step_h;
         if (row_end) begin
           column <= '0;
           row <= row + 1'b1;
-          row_phase <= row_phase + step_v;
-          phase <= row_phase + step_v;
-          if (row == 2'(NV - 1)) begin
+          if (row == 2'(NV - 1))
             polarization <= 1'b1;
-            row_phase <= first_phase;
-            phase <= first_phase;
-          end
         end
         if (done)
           busy <= 1'b0;
@@ -126,6 +110,27 @@ module adp_weight_gen #(
       if (advance) begin
         weight_valid <= busy;
         weight_last <= done;
+      end
+    end
+  end
+
+  // phase accumulators, loaded at the start
+  always_ff @(posedge clk) begin
+    if (start) begin
+      step_h <= STEP_H[beam_h];
+      step_v <= STEP_V[{1'b0, beam_v}];
+      first_phase <= start_phase;
+      row_phase <= start_phase;
+      phase <= start_phase;
+    end else if (advance && busy) begin
+      phase <= phase_odd + step_h;
+      if (row_end) begin
+        row_phase <= row_phase + step_v;
+        phase <= row_phase + step_v;
+        if (row == 2'(NV - 1)) begin
+          row_phase <= first_phase;
+          phase <= first_phase;
+        end
       end
     end
   end

@@ -116,8 +116,6 @@ module adp_array_dft #(
       streaming <= 1'b0;
       starting <= 1'b0;
       dropping <= 1'b0;
-      slot_tag <= '0;
-      exponent <= '0;
     end else begin
       alive <= 1'b1;
       in_flight <= in_flight + 3'(ct_read) - 3'(ct_read_valid);
@@ -125,13 +123,8 @@ module adp_array_dft #(
       finished <= finish;
       dropping <= abort_drop;
 
-      if (start) begin
-        active <= 1'b1;
-        slot_tag <= ct_slot;
-        exponent <= ct_exponent;
-      end else if (finished || dropping) begin
-        active <= 1'b0;
-      end
+      if (start) active <= 1'b1;
+      else if (finished || dropping) active <= 1'b0;
 
       if (finish || abort_drop)
         streaming <= 1'b0;
@@ -140,11 +133,16 @@ module adp_array_dft #(
     end
   end
 
+  always_ff @(posedge clk)
+    if (start) begin
+      slot_tag <= ct_slot;
+      exponent <= ct_exponent;
+    end
+
   // sequencer state
   typedef enum logic [1:0] {SEQ_IDLE, SEQ_WAIT, SEQ_HORIZONTAL, SEQ_VERTICAL} sequence_state_t;
 
   typedef struct packed {
-    logic          valid;
     logic          vertical;
     logic          first;
     logic          last;
@@ -166,9 +164,10 @@ module adp_array_dft #(
   logic          horizontal_end, vertical_end, horizontal_done, pair_ready;
   logic [1:0]    half_full;
 
-  control_t command;
-  logic     command_bank, command_column_group;
-  control_t control [1:9];
+  control_t   command;
+  logic       command_valid, command_bank, command_column_group;
+  control_t   control [1:9];
+  logic [9:1] control_valid;
 
   // loader, one delay bin of every element per bank
   logic [1:0] bank_used, bank_full;
@@ -258,9 +257,7 @@ module adp_array_dft #(
       delay_end <= 1'b0;
       row <= '0;
       column_group <= 1'b0;
-      command <= '0;
-      command_bank <= 1'b0;
-      command_column_group <= 1'b0;
+      command_valid <= 1'b0;
     end else if (starting || dropping) begin
       state <= starting ? SEQ_WAIT : SEQ_IDLE;
       delay <= '0;
@@ -271,20 +268,15 @@ module adp_array_dft #(
       delay_end <= 1'b0;
       row <= '0;
       column_group <= 1'b0;
-      command <= '0;
+      command_valid <= 1'b0;
     end else begin
-      command.valid <= 1'b0;
+      command_valid <= state == SEQ_HORIZONTAL || state == SEQ_VERTICAL;
       case (state)
         SEQ_WAIT:
           if (pair_ready)
             state <= SEQ_HORIZONTAL;
 
         SEQ_HORIZONTAL: begin
-          command <= '{valid: 1'b1, vertical: 1'b0, first: column_group == 1'b0,
-                       last: column_group == 1'(GROUPS - 1), mark: 1'b0, half: delay[1],
-                       odd: delay[0], row: row, beam_h: beam_h, beam_v: beam_v};
-          command_bank <= delay[0];
-          command_column_group <= column_group;
           if (column_group != 1'(GROUPS - 1)) begin
             column_group <= 1'b1;
           end else begin
@@ -300,9 +292,6 @@ module adp_array_dft #(
         end
 
         SEQ_VERTICAL: begin
-          command <= '{valid: 1'b1, vertical: 1'b1, first: 1'b1, last: 1'b1,
-                       mark: delay[0] && vertical_end, half: delay[1], odd: delay[0],
-                       row: row, beam_h: beam_h, beam_v: beam_v};
           beam_v <= beam_v + 3'd1;
           beam_v_end <= beam_v == 3'd6;
           if (beam_v_end) begin
@@ -321,18 +310,36 @@ module adp_array_dft #(
     end
   end
 
+  // command fields follow the sequencer and are used only with their valid bit
+  always_ff @(posedge clk)
+    case (state)
+      SEQ_HORIZONTAL: begin
+        command <= '{vertical: 1'b0, first: column_group == 1'b0, last: column_group == 1'(GROUPS - 1),
+                     mark: 1'b0, half: delay[1], odd: delay[0], row: row, beam_h: beam_h, beam_v: beam_v};
+        command_bank <= delay[0];
+        command_column_group <= column_group;
+      end
+
+      SEQ_VERTICAL:
+        command <= '{vertical: 1'b1, first: 1'b1, last: 1'b1, mark: delay[0] && vertical_end,
+                     half: delay[1], odd: delay[0], row: row, beam_h: beam_h, beam_v: beam_v};
+
+      default: ;
+    endcase
+
   always_ff @(posedge clk or posedge local_reset) begin
-    if (local_reset) begin
-      for (int n = 1; n <= 9; n++)
-        control[n] <= '0;
-    end else if (starting || dropping) begin
-      for (int n = 1; n <= 9; n++)
-        control[n] <= '0;
-    end else begin
-      control[1] <= command;
-      for (int n = 2; n <= 9; n++)
-        control[n] <= control[n-1];
-    end
+    if (local_reset)
+      control_valid <= '0;
+    else if (starting || dropping)
+      control_valid <= '0;
+    else
+      control_valid <= {control_valid[8:1], command_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    control[1] <= command;
+    for (int n = 2; n <= 9; n++)
+      control[n] <= control[n-1];
   end
 
   // phasors, shared by both polarizations
@@ -376,8 +383,8 @@ module adp_array_dft #(
 
   logic t_write, out_write;
 
-  assign t_write = control[9].valid && control[9].last && !control[9].vertical;
-  assign out_write = control[9].valid && control[9].vertical;
+  assign t_write = control_valid[9] && control[9].last && !control[9].vertical;
+  assign out_write = control_valid[9] && control[9].vertical;
 
   // eight complex multiply-accumulates a clock
   for (genvar p = 0; p < 2; p++) begin : polarization
@@ -500,7 +507,7 @@ module adp_array_dft #(
       stream_pair_done <= 1'b0;
       fetch_valid <= '0;
     end else begin
-      if (control[9].valid && control[9].mark)
+      if (control_valid[9] && control[9].mark)
         half_full[control[9].half] <= 1'b1;
 
       // a half is freed a cycle after its last issue, when the stream
@@ -549,38 +556,20 @@ module adp_array_dft #(
     end
   end
 
-  // word tags move regardless of a start or drop, because out_valid hides
-  // them, which keeps the start and drop out of their enables
-  always_ff @(posedge clk or posedge local_reset) begin
-    if (local_reset) begin
-      g_first <= 1'b0;
-      g_last <= 1'b0;
-      g_addr <= '0;
-      skid_first <= 1'b0;
-      skid_last <= 1'b0;
-      skid_address <= '0;
-    end else if (!out_valid || g_ready) begin
-      if (skid_valid) begin
-        {g_first, g_last, g_addr} <= {skid_first, skid_last, skid_address};
-        {skid_first, skid_last, skid_address} <= {fetch_first[2], fetch_last[2], fetch_address[2]};
-      end else begin
-        {g_first, g_last, g_addr} <= {fetch_first[2], fetch_last[2], fetch_address[2]};
-      end
-    end else if (fetch_valid[2]) begin
-      {skid_first, skid_last, skid_address} <= {fetch_first[2], fetch_last[2], fetch_address[2]};
-    end
-  end
-
+  // word tags and data move regardless of a start or drop, because out_valid
+  // hides them, which keeps the start and drop out of their enables
   always_ff @(posedge clk) begin
     if (!out_valid || g_ready) begin
       if (skid_valid) begin
-        g_data <= skid_data;
-        skid_data <= fetch_data;
+        {g_first, g_last, g_addr, g_data} <= {skid_first, skid_last, skid_address, skid_data};
+        {skid_first, skid_last, skid_address, skid_data} <=
+          {fetch_first[2], fetch_last[2], fetch_address[2], fetch_data};
       end else begin
-        g_data <= fetch_data;
+        {g_first, g_last, g_addr, g_data} <= {fetch_first[2], fetch_last[2], fetch_address[2], fetch_data};
       end
     end else if (fetch_valid[2]) begin
-      skid_data <= fetch_data;
+      {skid_first, skid_last, skid_address, skid_data} <=
+        {fetch_first[2], fetch_last[2], fetch_address[2], fetch_data};
     end
   end
 endmodule

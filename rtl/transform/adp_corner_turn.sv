@@ -87,27 +87,16 @@ module adp_corner_turn #(
       read_slot <= 1'b0;
       peak <= '0;
       closing <= '0;
-      closing_peak <= '0;
-      closing_tag <= '0;
-      slot_tag[0] <= '0;
-      slot_tag[1] <= '0;
-      slot_bits[0] <= '0;
-      slot_bits[1] <= '0;
     end else begin
       closing <= {closing[1:0], done};
 
-      if (done) begin
-        closing_peak <= peak;
-        closing_tag <= done_slot;
-        peak <= '0;
-      end else if (write) begin
-        peak <= peak | magnitude(write_data[47:24]) | magnitude(write_data[23:0]);
-      end
+      // the peak keeps its reset, because it collects over a whole report and one cut short by
+      // the reset would leave it set
+      if (done) peak <= '0;
+      else if (write) peak <= peak | magnitude(write_data[47:24]) | magnitude(write_data[23:0]);
 
       if (closing[2]) begin
         filled[write_slot] <= 1'b1;
-        slot_tag[write_slot] <= closing_tag;
-        slot_bits[write_slot] <= bit_length(byte_set, byte_length);
         write_slot <= !write_slot;
       end
 
@@ -115,6 +104,17 @@ module adp_corner_turn #(
         filled[read_slot] <= 1'b0;
         read_slot <= !read_slot;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done) begin
+      closing_peak <= peak;
+      closing_tag <= done_slot;
+    end
+    if (closing[2]) begin
+      slot_tag[write_slot] <= closing_tag;
+      slot_bits[write_slot] <= bit_length(byte_set, byte_length);
     end
   end
 

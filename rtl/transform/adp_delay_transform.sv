@@ -159,20 +159,19 @@ module adp_delay_transform #(
       rep_ready <= 1'b0;
       active <= 1'b0;
       starting <= 1'b0;
-      rb_buffer <= 1'b0;
-      slot_tag <= '0;
     end else begin
       rep_ready <= !active && !start && ct_free;
       starting <= start;
-      if (start) begin
-        active <= 1'b1;
-        rb_buffer <= rep_buffer;
-        slot_tag <= rep_slot;
-      end else if (ct_done) begin
-        active <= 1'b0;
-      end
+      if (start) active <= 1'b1;
+      else if (ct_done) active <= 1'b0;
     end
   end
+
+  always_ff @(posedge clk)
+    if (start) begin
+      rb_buffer <= rep_buffer;
+      slot_tag <= rep_slot;
+    end
 
   // lane buffer banks
   logic [1:0] bank_used, bank_full;
@@ -190,7 +189,6 @@ module adp_delay_transform #(
   logic signed [8:0] phase_back [2], next_back [2];
 
   typedef struct packed {
-    logic       valid;
     logic [1:0] lane;
     logic [4:0] pair;
     logic       bank;
@@ -198,7 +196,8 @@ module adp_delay_transform #(
     logic       report_end;
   } load_tag_t;
 
-  load_tag_t load_tag1, load_tag2, load_tag3, load_tag4;
+  load_tag_t  load_tag1, load_tag2, load_tag3, load_tag4;
+  logic [4:1] load_valid;
   logic [63:0] load_data;
 
   assign compute_go = compute_run && bank_full[compute_bank];
@@ -216,12 +215,8 @@ module adp_delay_transform #(
       load_report_end <= 1'b0;
       rb_read <= 1'b0;
       rb_addr <= '0;
-      load_tag1 <= '0;
-      load_tag2 <= '0;
-      load_tag3 <= '0;
-      load_tag4 <= '0;
+      load_valid <= '0;
       rb_release <= 1'b0;
-      rb_release_buffer <= 1'b0;
       compute_run <= 1'b0;
     end else begin
       rb_release <= 1'b0;
@@ -263,17 +258,12 @@ module adp_delay_transform #(
         end
       end
 
-      load_tag1 <= '{rb_read, load_lane, load_pair, load_bank, load_group_end, load_report_end};
-      load_tag2 <= load_tag1;
-      load_tag3 <= load_tag2;
-      load_tag4 <= load_tag3;
+      load_valid <= {load_valid[3:1], rb_read};
 
-      if (load_tag4.valid && load_tag4.group_end)
+      if (load_valid[4] && load_tag4.group_end)
         bank_full[load_tag4.bank] <= 1'b1;
-      if (load_tag4.valid && load_tag4.report_end) begin
+      if (load_valid[4] && load_tag4.report_end)
         rb_release <= 1'b1;
-        rb_release_buffer <= rb_buffer;
-      end
 
       // compute releases a bank after its last read
       if (compute_go && compute_group_end) begin
@@ -285,11 +275,19 @@ module adp_delay_transform #(
     end
   end
 
-  always_ff @(posedge clk)
-    if (load_tag2.valid)
+  // word tags travel beside their valid bits
+  always_ff @(posedge clk) begin
+    load_tag1 <= '{load_lane, load_pair, load_bank, load_group_end, load_report_end};
+    load_tag2 <= load_tag1;
+    load_tag3 <= load_tag2;
+    load_tag4 <= load_tag3;
+    if (load_valid[4] && load_tag4.report_end)
+      rb_release_buffer <= rb_buffer;
+    if (load_valid[2])
       load_data <= rb_data;
+  end
 
-  // phase indices of delay bins 2j and 2j+1, with the sweep ends kept as flags
+  // sweep counters, with the sweep ends kept as flags
   always_ff @(posedge clk or posedge local_reset) begin
     if (local_reset) begin
       compute_bank <= 1'b0;
@@ -301,10 +299,6 @@ module adp_delay_transform #(
       compute_group_end <= 1'b0;
       compute_report_end <= 1'b0;
       compute_final <= 1'b0;
-      phase <= PHASE_FIRST;
-      phase_start <= PHASE_FIRST;
-      phase_step <= STEP_FIRST;
-      phase_back <= BACK_FIRST;
     end else if (starting) begin
       compute_bank <= 1'b0;
       compute_group <= '0;
@@ -315,37 +309,48 @@ module adp_delay_transform #(
       compute_group_end <= 1'b0;
       compute_report_end <= 1'b0;
       compute_final <= 1'b0;
-      phase <= PHASE_FIRST;
-      phase_start <= PHASE_FIRST;
-      phase_step <= STEP_FIRST;
-      phase_back <= BACK_FIRST;
     end else if (compute_go) begin
       compute_bin_end <= !compute_bin_end && compute_bin == 6'(BINS - 2);
       compute_group_end <= !compute_bin_end && compute_bin == 6'(BINS - 2) && compute_pair_end;
       compute_final <= !compute_bin_end && compute_bin == 6'(BINS - 2) && compute_pair_end && compute_report_end;
       if (!compute_bin_end) begin
         compute_bin <= compute_bin + 6'd1;
-        for (int n = 0; n < 2; n++)
-          phase[n] <= add_phase(phase[n], phase_step[n], phase_back[n]);
       end else if (!compute_pair_end) begin
         compute_bin <= '0;
         compute_pair <= compute_pair + 4'd1;
         compute_pair_end <= compute_pair == 4'd14;
+      end else begin
+        compute_bin <= '0;
+        compute_pair <= '0;
+        compute_pair_end <= 1'b0;
+        compute_bank <= !compute_bank;
+        compute_group <= compute_group + GW'(1);
+        compute_report_end <= compute_group == GW'(GROUPS - 2);
+      end
+    end
+  end
+
+  // phase indices of delay bins 2j and 2j+1
+  always_ff @(posedge clk) begin
+    if (starting) begin
+      phase <= PHASE_FIRST;
+      phase_start <= PHASE_FIRST;
+      phase_step <= STEP_FIRST;
+      phase_back <= BACK_FIRST;
+    end else if (compute_go) begin
+      if (!compute_bin_end) begin
+        for (int n = 0; n < 2; n++)
+          phase[n] <= add_phase(phase[n], phase_step[n], phase_back[n]);
+      end else if (!compute_pair_end) begin
         phase <= next_start;
         phase_start <= next_start;
         phase_step <= next_step;
         phase_back <= next_back;
       end else begin
-        compute_bin <= '0;
-        compute_pair <= '0;
-        compute_pair_end <= 1'b0;
         phase <= PHASE_FIRST;
         phase_start <= PHASE_FIRST;
         phase_step <= STEP_FIRST;
         phase_back <= BACK_FIRST;
-        compute_bank <= !compute_bank;
-        compute_group <= compute_group + GW'(1);
-        compute_report_end <= compute_group == GW'(GROUPS - 2);
       end
     end
   end
@@ -379,11 +384,11 @@ module adp_delay_transform #(
   logic [31:0] lane_write_sample;
   logic signed [23:0] y0_i [4], y0_q [4], y1_i [4], y1_q [4];
 
-  assign lane_write = load_tag3.valid || load_tag4.valid;
-  assign lane_write_lane = load_tag3.valid ? load_tag3.lane : load_tag4.lane;
-  assign lane_write_address = load_tag3.valid ? {load_tag3.bank, load_tag3.pair, 1'b0}
-                                              : {load_tag4.bank, load_tag4.pair, 1'b1};
-  assign lane_write_sample = load_tag3.valid ? load_data[63:32] : load_data[31:0];
+  assign lane_write = load_valid[3] || load_valid[4];
+  assign lane_write_lane = load_valid[3] ? load_tag3.lane : load_tag4.lane;
+  assign lane_write_address = load_valid[3] ? {load_tag3.bank, load_tag3.pair, 1'b0}
+                                            : {load_tag4.bank, load_tag4.pair, 1'b1};
+  assign lane_write_sample = load_valid[3] ? load_data[63:32] : load_data[31:0];
 
   for (genvar l = 0; l < 4; l++) begin : lane
     adp_delay_lane delay_lane (
