@@ -204,6 +204,17 @@ Resets
 Every domain reset is asserted asynchronously and released after two edges of
 its own clock. The soft reset inputs are register levels in bus_clk.
 
+Every unit of the core and engine domains registers its domain reset once more
+in its own ``adp_reset_copy`` and drives its reset pins from that flop, so all
+of them leave reset together on the third edge and no reset net crosses the
+device into logic. The order unit holds its data path copy while
+board_core_rst is high. The shell's logic and the receive flags of the order
+unit use the domain reset itself and leave reset one edge earlier. The receive
+stream has no ready, so a word in the first cycle after core_rst ends is still
+taken. Every other stream into a unit comes from a unit that leaves reset in
+the same cycle, or is a handshake whose ready stays low until the unit's copy
+is released.
+
 ==================  ===========  ============================================================
 Reset               Clock        Asserted by
 ==================  ===========  ============================================================
@@ -255,10 +266,19 @@ clear would move the write pointer under a read side whose clock still runs
 while the write clock is stopped.
 
 ``wr_flushing`` and ``rd_flushing`` are high from a reset on either side until
-both handshakes are complete. While a side is flushing its port takes no
-transfer, so ``wr_ready`` or ``rd_valid`` is low. Words in the FIFO when the
-flush starts are lost. A flush takes about three cycles of each clock to reach
-the other side and about ten cycles of the slower clock in all.
+both handshakes are complete. Both are registers. A side's own reset raises its
+flag at once, and a request or acknowledge from the other side raises it one
+cycle after the synchronizer output. A side's own flush ends one cycle after
+the other side's acknowledge has dropped. While a side is flushing its port
+takes no transfer, so ``wr_ready`` or ``rd_valid`` is low. Words in the FIFO
+when the flush starts are lost. A flush takes about three cycles of each clock
+to reach the other side and about ten cycles of the slower clock in all.
+
+``wr_ready`` and ``rd_valid`` are registers as well. Full is formed for the
+next cycle from the write pointer after the current write and the synchronized
+read pointer of the current cycle, so it clears one write clock cycle after
+the read pointer arrives. That is one cycle later than a compare in the same
+cycle, and never early enough to overwrite an unread word.
 
 Clock crossings
 ---------------
