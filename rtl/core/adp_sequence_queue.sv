@@ -77,12 +77,14 @@ module adp_sequence_queue (
   logic pushing;
 
   always_ff @(posedge clk or posedge board_rst)
-    if (board_rst) pushing <= 1'b0;
-    else pushing <= push;
-
-  always_ff @(posedge clk)
-    incoming <= {push_sequence, push_tag, push_tag_valid, push_status, 16'd1, push_user,
-                 push_size_code, push_report, push_slot};
+    if (board_rst) begin
+      pushing <= 1'b0;
+      incoming <= '0;
+    end else begin
+      pushing <= push;
+      incoming <= {push_sequence, push_tag, push_tag_valid, push_status, 16'd1, push_user,
+                   push_size_code, push_report, push_slot};
+    end
 
   // merge into the newest entry
   // a full queue that finds no run of tags merges all the same and drops the tag, which only a
@@ -109,9 +111,6 @@ module adp_sequence_queue (
         write_entry.tag_valid = 1'b0;
     end
   end
-
-  always_ff @(posedge clk)
-    if (pushing) newest <= write_entry;
 
   // the ram write is registered once more, which the head view's wait covers
   // a second copy of the counts is read at the oldest unsent entry
@@ -186,6 +185,7 @@ module adp_sequence_queue (
       sent_emitted <= '0;
       sent_final <= 1'b0;
       unsent <= '0;
+      newest <= '0;
       newest_address <= '0;
       newest_end <= '0;
       emitted <= '0;
@@ -194,6 +194,7 @@ module adp_sequence_queue (
     end else begin
       // newest_end is the tag that would extend the newest entry's run
       if (pushing) begin
+        newest <= write_entry;
         newest_address <= write_address;
         if (grow) tail <= tail + 7'd1;
         if (grow) newest_end <= incoming.tag + 16'd1;

@@ -64,16 +64,19 @@ module adp_afifo #(
   // write side
   // full is formed for the next cycle from the write pointer after this write and the
   // synchronized read pointer of this cycle, so it clears one cycle later than a full flag
-  // formed from the pointers of its own cycle would, and never lets a write overrun a word
-  pointer_t wr_binary, wr_gray, wr_gray_next, rd_binary, rd_gray;
+  // formed from the pointers of its own cycle would, and never lets a write overrun a word.
+  // both outcomes are compared ahead of the write, so wr_valid meets only the final select.
+  pointer_t wr_binary, wr_gray, wr_gray_after, rd_binary, rd_gray;
   (* async_reg = "true" *) pointer_t rd_gray_meta, rd_gray_at_wr;
   pointer_t full_gray;
-  logic write, full_next;
+  logic write, full_after_write, full_after_hold, full_next;
 
   assign write = wr_valid && wr_ready;
-  assign wr_gray_next = write ? to_gray(wr_binary + 1'b1) : wr_gray;
+  assign wr_gray_after = to_gray(wr_binary + 1'b1);
   assign full_gray = {~rd_gray_at_wr[DEPTH_LOG2 -: 2], rd_gray_at_wr[DEPTH_LOG2-2:0]};
-  assign full_next = !wr_flushing && wr_gray_next == full_gray;
+  assign full_after_write = wr_gray_after == full_gray;
+  assign full_after_hold = wr_gray == full_gray;
+  assign full_next = !wr_flushing && (write ? full_after_write : full_after_hold);
 
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
@@ -96,7 +99,7 @@ module adp_afifo #(
       rd_gray_at_wr <= rd_gray_meta;
       if (write) begin
         wr_binary <= wr_binary + 1'b1;
-        wr_gray <= wr_gray_next;
+        wr_gray <= wr_gray_after;
       end
     end
 
