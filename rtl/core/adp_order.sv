@@ -88,29 +88,43 @@ module adp_order #(
 
   job_phase_t job_phase;
 
+  // local copies of the resets
+  // the data path copy is held while the board reset is high. rst rises with every board reset,
+  // so it alone sets the copy. it starts clear in simulation, as adp_reset_copy does.
+  logic board_reset;
+  logic datapath_reset;
+
+  adp_reset_copy board_reset_copy (.clk, .rst_in(board_rst), .rst(board_reset));
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) datapath_reset <= 1'b1;
+    else datapath_reset <= board_rst;
+
+`ifndef SYNTHESIS
+  initial datapath_reset = 1'b0;
+`endif
+
   // core reset seen from the board domain
   // the board-domain bookkeeping acts on a registered copy of rst, and the receive stream is
   // registered once in the data path, so a word in the first cycle after the reset is kept
   logic core_in_reset;
-  logic datapath_reset;
 
-  always_ff @(posedge clk or posedge board_rst)
-    if (board_rst) core_in_reset <= 1'b1;
+  always_ff @(posedge clk or posedge board_reset)
+    if (board_reset) core_in_reset <= 1'b1;
     else core_in_reset <= rst;
 
-  assign datapath_reset = rst | board_rst;
-
   // receive word, decoded as it is registered
-  // rst clears the flags directly and needs no later gate, so a word in the first cycle after the
-  // reset is kept
+  // the flags take rst itself, as the receiver's output register does, so a word in the first
+  // cycle after the reset is kept while the rest of the data path still waits for its copy
   logic        rx_sync, rx_header_ok, rx_header_bad, rx_payload, rx_end, rx_junk, rx_stop;
   logic [63:0] word_data;
   logic        header_size_known, header_size_match;
   logic [15:0] header_tag, header_user;
   logic [7:0]  header_size_code;
 
-  always_ff @(posedge clk or posedge datapath_reset)
-    if (datapath_reset) begin
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
       rx_sync <= 1'b0;
       rx_header_ok <= 1'b0;
       rx_header_bad <= 1'b0;
@@ -266,8 +280,8 @@ module adp_order #(
   logic [14:0] since_sync;
   logic        sync_seen;
 
-  always_ff @(posedge clk or posedge board_rst)
-    if (board_rst) begin
+  always_ff @(posedge clk or posedge board_reset)
+    if (board_reset) begin
       frame_state <= FRAME_IDLE;
       frame_sequence <= '0;
       frame_tag <= '0;
@@ -340,7 +354,7 @@ module adp_order #(
 
   adp_sequence_queue queue (
     .clk,
-    .board_rst,
+    .board_rst(board_reset),
     .core_in_reset,
     .push(close),
     .push_sequence(frame_sequence),
@@ -386,26 +400,24 @@ module adp_order #(
   always_ff @(posedge clk or posedge datapath_reset)
     if (datapath_reset) begin
       done_pending <= 1'b0;
-      done_buffer <= 1'b0;
-      done_slot <= '0;
       offer_count <= '0;
-      offer_buffer <= '0;
-      offer_slot[0] <= '0;
-      offer_slot[1] <= '0;
     end else begin
       done_pending <= report_done;
-      done_buffer <= frame_buffer;
-      done_slot <= frame_slot;
-      if (offer_take) begin
-        offer_buffer[0] <= offer_buffer[1];
-        offer_slot[0] <= offer_slot[1];
-      end
-      if (done_pending) begin
-        offer_buffer[offer_index] <= done_buffer;
-        offer_slot[offer_index] <= done_slot;
-      end
       offer_count <= offer_count + {1'b0, done_pending} - {1'b0, offer_take};
     end
+
+  always_ff @(posedge clk) begin
+    done_buffer <= frame_buffer;
+    done_slot <= frame_slot;
+    if (offer_take) begin
+      offer_buffer[0] <= offer_buffer[1];
+      offer_slot[0] <= offer_slot[1];
+    end
+    if (done_pending) begin
+      offer_buffer[offer_index] <= done_buffer;
+      offer_slot[offer_index] <= done_slot;
+    end
+  end
 
   // pair lists, registered once as they arrive
   logic             pl_alive, pl_take;
@@ -572,12 +584,7 @@ module adp_order #(
       view_normal <= 1'b0;
       view_free <= 1'b0;
       view_counts_lost <= 1'b0;
-      view_header <= '0;
-      view_user <= '0;
-      view_size_code <= '0;
-      view_slot <= '0;
       view_pairs <= '0;
-      view_exponent <= '0;
     end else begin
       if (queue_head_change) view_age <= 3'd5;
       else if (view_age != 3'd0) view_age <= view_age - 3'd1;
@@ -585,76 +592,80 @@ module adp_order #(
       view_normal <= head_normal;
       view_free <= head_free;
       view_counts_lost <= head_counts_lost;
-      view_header <= {head_tag, head_sequence, 1'b0, head_result_status, head_tag_valid,
-                      head_result_count, 16'd0};
-      view_user <= head_user;
-      view_size_code <= head_size_code;
-      view_slot <= head_slot;
       view_pairs <= head_normal ? head_slot_pairs : 5'd0;
-      view_exponent <= head_slot_exponent;
     end
+
+  always_ff @(posedge clk) begin
+    view_header <= {head_tag, head_sequence, 1'b0, head_result_status, head_tag_valid,
+                    head_result_count, 16'd0};
+    view_user <= head_user;
+    view_size_code <= head_size_code;
+    view_slot <= head_slot;
+    view_exponent <= head_slot_exponent;
+  end
+
+  // word loads
+  // the reorder table read takes two cycles, so a descriptor is loaded every third cycle
+  logic load_header, load_info, load_descriptor;
+
+  assign load_header = job_phase == JOB_HEADER && job_load && view_age == 3'd0 && view_ready;
+  assign load_info = job_phase == JOB_INFO && job_load;
+  assign load_descriptor = job_phase == JOB_DESCRIPTORS && job_load && job_wait == 2'd0;
 
   always_ff @(posedge clk or posedge datapath_reset)
     if (datapath_reset) begin
       job_phase <= JOB_HEADER;
       job_valid <= 1'b0;
       job_last <= 1'b0;
-      job_data <= '0;
       job_normal <= 1'b0;
       job_free <= 1'b0;
       job_counts_lost <= 1'b0;
       job_wait <= '0;
-      job_slot <= '0;
       job_pairs <= '0;
       job_index <= '0;
-      job_exponent <= '0;
     end else begin
       if (job_take) job_valid <= 1'b0;
       if (job_wait != 2'd0) job_wait <= job_wait - 2'd1;
 
-      case (job_phase)
-        JOB_HEADER:
-          if (job_load && view_age == 3'd0 && view_ready) begin
-            job_valid <= 1'b1;
-            job_last <= 1'b0;
-            job_data <= view_header;
-            job_normal <= view_normal;
-            job_free <= view_free;
-            job_counts_lost <= view_counts_lost;
-            job_slot <= view_slot;
-            job_pairs <= view_pairs;
-            job_exponent <= view_normal ? view_exponent : 5'd0;
-            job_index <= '0;
-            job_phase <= JOB_INFO;
-          end
+      if (load_header) begin
+        job_valid <= 1'b1;
+        job_last <= 1'b0;
+        job_normal <= view_normal;
+        job_free <= view_free;
+        job_counts_lost <= view_counts_lost;
+        job_pairs <= view_pairs;
+        job_index <= '0;
+        job_phase <= JOB_INFO;
+      end
 
-        JOB_INFO:
-          if (job_load) begin
-            job_valid <= 1'b1;
-            job_last <= job_pairs == 5'd0;
-            job_data <= {view_user, {{3{job_exponent[4]}}, job_exponent}, view_size_code, 32'd0};
-            job_wait <= 2'd1;
-            if (job_pairs == 5'd0) job_phase <= JOB_DONE;
-            else job_phase <= JOB_DESCRIPTORS;
-          end
+      if (load_info) begin
+        job_valid <= 1'b1;
+        job_last <= job_pairs == 5'd0;
+        job_wait <= 2'd1;
+        if (job_pairs == 5'd0) job_phase <= JOB_DONE;
+        else job_phase <= JOB_DESCRIPTORS;
+      end
 
-        // the reorder table read takes two cycles, so a descriptor is loaded every third cycle
-        JOB_DESCRIPTORS:
-          if (job_load && job_wait == 2'd0) begin
-            job_valid <= 1'b1;
-            job_last <= job_index == job_pairs - 5'd1;
-            job_data <= reorder_word;
-            job_index <= job_index + 5'd1;
-            job_wait <= 2'd2;
-            if (job_index == job_pairs - 5'd1) job_phase <= JOB_DONE;
-          end
+      if (load_descriptor) begin
+        job_valid <= 1'b1;
+        job_last <= job_index == job_pairs - 5'd1;
+        job_index <= job_index + 5'd1;
+        job_wait <= 2'd2;
+        if (job_index == job_pairs - 5'd1) job_phase <= JOB_DONE;
+      end
 
-        JOB_DONE:
-          if (retire) job_phase <= JOB_HEADER;
-
-        default: ;
-      endcase
+      if (job_phase == JOB_DONE && retire) job_phase <= JOB_HEADER;
     end
+
+  always_ff @(posedge clk) begin
+    if (load_header) begin
+      job_data <= view_header;
+      job_slot <= view_slot;
+      job_exponent <= view_normal ? view_exponent : 5'd0;
+    end
+    if (load_info) job_data <= {view_user, {{3{job_exponent[4]}}, job_exponent}, view_size_code, 32'd0};
+    if (load_descriptor) job_data <= reorder_word;
+  end
 
   // slot bookkeeping, one cycle behind the events
   logic             listed_pending;
@@ -673,47 +684,41 @@ module adp_order #(
     if (datapath_reset) begin
       slot_allocated <= '0;
       retire_pending <= 1'b0;
-      retire_slot <= '0;
       slot_released <= '0;
       slot_retired <= '0;
       slot_done <= '0;
       release_pending <= 1'b0;
-      release_buffer <= 1'b0;
       listed_pending <= 1'b0;
-      listed_slot <= '0;
-      listed_pairs <= '0;
-      listed_exponent <= '0;
       flush_pending <= 1'b0;
       grid_pending <= 1'b0;
-      grid_pending_slot <= '0;
     end else begin
       slot_allocated <= accept ? lowest_free : '0;
       slot_released <= release_frame ? frame_slot_onehot : '0;
       slot_done <= report_done ? frame_slot_onehot : '0;
       retire_pending <= retire && job_free;
-      retire_slot <= job_slot;
       for (int s = 0; s < SLOTS; s++) slot_retired[s] <= retire_pending && retire_slot == 4'(s);
       release_pending <= release_frame;
-      release_buffer <= frame_buffer;
       listed_pending <= list_finish;
-      listed_slot <= finish_slot;
-      listed_pairs <= finish_pairs;
-      listed_exponent <= finish_exponent;
       flush_pending <= engine_flush;
       grid_pending <= grid_started;
-      grid_pending_slot <= grid_started_slot;
     end
+
+  // slot numbers and list values that travel with the pending flags above
+  always_ff @(posedge clk) begin
+    retire_slot <= job_slot;
+    release_buffer <= frame_buffer;
+    listed_slot <= finish_slot;
+    listed_pairs <= finish_pairs;
+    listed_exponent <= finish_exponent;
+    grid_pending_slot <= grid_started_slot;
+  end
 
   always_ff @(posedge clk or posedge datapath_reset)
     if (datapath_reset) begin
       buffer_busy <= '0;
       slot_grid_started <= '0;
       slot_free <= '1;
-      for (int s = 0; s < SLOTS; s++) begin
-        slot_state[s] <= SLOT_FREE;
-        slot_pairs[s] <= '0;
-        slot_exponent[s] <= '0;
-      end
+      for (int s = 0; s < SLOTS; s++) slot_state[s] <= SLOT_FREE;
     end else begin
       for (int b = 0; b < 2; b++)
         if (rb_release && rb_release_buffer == 1'(b)) buffer_busy[b] <= 1'b0;
@@ -735,8 +740,6 @@ module adp_order #(
             slot_state[s] <= SLOT_WAITING;
           end else if (listed_pending && listed_slot == 4'(s)) begin
             slot_state[s] <= SLOT_LISTED;
-            slot_pairs[s] <= listed_pairs;
-            slot_exponent[s] <= listed_exponent;
           end else if (slot_retired[s]) begin
             slot_state[s] <= SLOT_FREE;
             slot_free[s] <= 1'b1;
@@ -748,6 +751,15 @@ module adp_order #(
       end
     end
 
+  // a slot's pair count and exponent load as it turns listed
+  always_ff @(posedge clk)
+    for (int s = 0; s < SLOTS; s++)
+      if (!slot_allocated[s] && !slot_released[s] && !slot_done[s] && listed_pending &&
+          listed_slot == 4'(s)) begin
+        slot_pairs[s] <= listed_pairs;
+        slot_exponent[s] <= listed_exponent;
+      end
+
   // statistics, two cycles behind the events
   // the close is registered next to its logic before it is decoded, because
   // the counters are placed far away beside the bus snapshot
@@ -756,8 +768,8 @@ module adp_order #(
   logic [7:0] closed_as;
   logic       counted_frame, counted_normal, counted_lost, counted_early, counted_merge;
 
-  always_ff @(posedge clk or posedge board_rst)
-    if (board_rst) begin
+  always_ff @(posedge clk or posedge board_reset)
+    if (board_reset) begin
       close_seen <= 1'b0;
       close_seen_status <= '0;
     end else begin
@@ -765,8 +777,8 @@ module adp_order #(
       close_seen_status <= close_status;
     end
 
-  always_ff @(posedge clk or posedge board_rst)
-    if (board_rst) begin
+  always_ff @(posedge clk or posedge board_reset)
+    if (board_reset) begin
       closed_as <= '0;
       counted_frame <= 1'b0;
       counted_normal <= 1'b0;
@@ -782,8 +794,8 @@ module adp_order #(
       counted_merge <= queue_merge;
     end
 
-  always_ff @(posedge clk or posedge board_rst)
-    if (board_rst) begin
+  always_ff @(posedge clk or posedge board_reset)
+    if (board_reset) begin
       frames <= '0;
       results_normal <= '0;
       header_errors <= '0;

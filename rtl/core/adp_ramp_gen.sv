@@ -54,13 +54,14 @@ module adp_ramp_gen #(
   assign advance = !ramp_valid || ramp_ready;
   assign fetch = !table_valid || advance;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  logic local_reset;
+
+  adp_reset_copy reset_copy (.clk, .rst_in(rst), .rst(local_reset));
+
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       busy <= 1'b0;
       count <= '0;
-      step <= '0;
-      double_step <= '0;
-      phase <= '0;
       table_valid <= 1'b0;
       table_last <= 1'b0;
       ramp_valid <= 1'b0;
@@ -69,13 +70,9 @@ module adp_ramp_gen #(
       if (start) begin
         busy <= 1'b1;
         count <= '0;
-        step <= PW'({delay, 1'b0});
-        double_step <= PW'({delay, 2'b0});
-        phase <= start_phase;
       end else if (fetch && busy) begin
         busy <= (count != CW'(WORDS - 1));
         count <= count + 1'b1;
-        phase <= wrap_add(phase, double_step);
       end
 
       if (fetch) begin
@@ -89,6 +86,16 @@ module adp_ramp_gen #(
       end
     end
   end
+
+  // phase accumulator, loaded at the start
+  always_ff @(posedge clk)
+    if (start) begin
+      step <= PW'({delay, 1'b0});
+      double_step <= PW'({delay, 2'b0});
+      phase <= start_phase;
+    end else if (fetch && busy) begin
+      phase <= wrap_add(phase, double_step);
+    end
 
   // the table sits in block ram, whose output comes too late in the cycle for the
   // result buffer's input multiplexer, so it is copied into ramp_data first

@@ -76,6 +76,10 @@ module adp_array_dft #(
     return rom;
   endfunction
 
+  logic local_reset;
+
+  adp_reset_copy reset_copy (.clk, .rst_in(rst), .rst(local_reset));
+
   logic alive, active, streaming, finish, finished, abort_drop, dropping, start, starting;
   logic out_valid;
   logic [3:0] slot_tag;
@@ -101,8 +105,8 @@ module adp_array_dft #(
   assign abort_drop = abort && streaming;
   assign ct_release = finished || dropping;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       alive <= 1'b0;
       in_flight <= '0;
       finished <= 1'b0;
@@ -110,8 +114,6 @@ module adp_array_dft #(
       streaming <= 1'b0;
       starting <= 1'b0;
       dropping <= 1'b0;
-      slot_tag <= '0;
-      exponent <= '0;
     end else begin
       alive <= 1'b1;
       in_flight <= in_flight + 3'(ct_read) - 3'(ct_read_valid);
@@ -119,13 +121,8 @@ module adp_array_dft #(
       finished <= finish;
       dropping <= abort_drop;
 
-      if (start) begin
-        active <= 1'b1;
-        slot_tag <= ct_slot;
-        exponent <= ct_exponent;
-      end else if (finished || dropping) begin
-        active <= 1'b0;
-      end
+      if (start) active <= 1'b1;
+      else if (finished || dropping) active <= 1'b0;
 
       if (finish || abort_drop)
         streaming <= 1'b0;
@@ -134,11 +131,16 @@ module adp_array_dft #(
     end
   end
 
+  always_ff @(posedge clk)
+    if (start) begin
+      slot_tag <= ct_slot;
+      exponent <= ct_exponent;
+    end
+
   // sequencer state
   typedef enum logic [1:0] {SEQ_IDLE, SEQ_WAIT, SEQ_HORIZONTAL, SEQ_VERTICAL} sequence_state_t;
 
   typedef struct packed {
-    logic          valid;
     logic          vertical;
     logic          first;
     logic          last;
@@ -160,9 +162,10 @@ module adp_array_dft #(
   logic          horizontal_end, vertical_end, horizontal_done, pair_ready;
   logic [1:0]    half_full;
 
-  control_t command;
-  logic     command_bank, command_column_group;
+  control_t       command;
+  logic           command_valid, command_bank, command_column_group;
   control_t [9:1] control;
+  logic     [9:1] control_valid;
 
   // loader, one delay bin of every element per bank
   logic [1:0] bank_used, bank_full;
@@ -181,8 +184,8 @@ module adp_array_dft #(
 
   // ct_read is decided a cycle ahead from registered element flags, so the
   // corner turn read port and its counters see a register
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       load_run <= 1'b0;
       load_first <= 1'b0;
       load_element_end <= 1'b0;
@@ -241,8 +244,8 @@ module adp_array_dft #(
   end
 
   // horizontal pass beam-major so that the vertical pass finds its first rows early
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       state <= SEQ_IDLE;
       delay <= '0;
       beam_h <= '0;
@@ -252,9 +255,7 @@ module adp_array_dft #(
       delay_end <= 1'b0;
       row <= '0;
       column_group <= 1'b0;
-      command <= '0;
-      command_bank <= 1'b0;
-      command_column_group <= 1'b0;
+      command_valid <= 1'b0;
     end else if (starting || dropping) begin
       state <= sequence_state_t'(starting ? SEQ_WAIT : SEQ_IDLE);
       delay <= '0;
@@ -265,27 +266,15 @@ module adp_array_dft #(
       delay_end <= 1'b0;
       row <= '0;
       column_group <= 1'b0;
-      command <= '0;
+      command_valid <= 1'b0;
     end else begin
-      command.valid <= 1'b0;
+      command_valid <= state == SEQ_HORIZONTAL || state == SEQ_VERTICAL;
       case (state)
         SEQ_WAIT:
           if (pair_ready)
             state <= SEQ_HORIZONTAL;
 
         SEQ_HORIZONTAL: begin
-          command.valid <= 1'b1;
-          command.vertical <= 1'b0;
-          command.first <= column_group == 1'b0;
-          command.last <= column_group == 1'(GROUPS - 1);
-          command.mark <= 1'b0;
-          command.half <= delay[1];
-          command.odd <= delay[0];
-          command.row <= row;
-          command.beam_h <= beam_h;
-          command.beam_v <= beam_v;
-          command_bank <= delay[0];
-          command_column_group <= column_group;
           if (column_group != 1'(GROUPS - 1)) begin
             column_group <= 1'b1;
           end else begin
@@ -301,16 +290,6 @@ module adp_array_dft #(
         end
 
         SEQ_VERTICAL: begin
-          command.valid <= 1'b1;
-          command.vertical <= 1'b1;
-          command.first <= 1'b1;
-          command.last <= 1'b1;
-          command.mark <= delay[0] && vertical_end;
-          command.half <= delay[1];
-          command.odd <= delay[0];
-          command.row <= row;
-          command.beam_h <= beam_h;
-          command.beam_v <= beam_v;
           beam_v <= beam_v + 3'd1;
           beam_v_end <= beam_v == 3'd6;
           if (beam_v_end) begin
@@ -329,18 +308,51 @@ module adp_array_dft #(
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      for (int n = 1; n <= 9; n++)
-        control[n] <= '0;
-    end else if (starting || dropping) begin
-      for (int n = 1; n <= 9; n++)
-        control[n] <= '0;
-    end else begin
-      control[1] <= command;
-      for (int n = 2; n <= 9; n++)
-        control[n] <= control[n-1];
-    end
+  // command fields follow the sequencer and are used only with their valid bit
+  always_ff @(posedge clk)
+    case (state)
+      SEQ_HORIZONTAL: begin
+        command.vertical <= 1'b0;
+        command.first <= column_group == 1'b0;
+        command.last <= column_group == 1'(GROUPS - 1);
+        command.mark <= 1'b0;
+        command.half <= delay[1];
+        command.odd <= delay[0];
+        command.row <= row;
+        command.beam_h <= beam_h;
+        command.beam_v <= beam_v;
+        command_bank <= delay[0];
+        command_column_group <= column_group;
+      end
+
+      SEQ_VERTICAL: begin
+        command.vertical <= 1'b1;
+        command.first <= 1'b1;
+        command.last <= 1'b1;
+        command.mark <= delay[0] && vertical_end;
+        command.half <= delay[1];
+        command.odd <= delay[0];
+        command.row <= row;
+        command.beam_h <= beam_h;
+        command.beam_v <= beam_v;
+      end
+
+      default: ;
+    endcase
+
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset)
+      control_valid <= '0;
+    else if (starting || dropping)
+      control_valid <= '0;
+    else
+      control_valid <= {control_valid[8:1], command_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    control[1] <= command;
+    for (int n = 2; n <= 9; n++)
+      control[n] <= control[n-1];
   end
 
   // phasors, shared by both polarizations
@@ -391,8 +403,8 @@ module adp_array_dft #(
 
   logic t_write, out_write;
 
-  assign t_write = control[9].valid && control[9].last && !control[9].vertical;
-  assign out_write = control[9].valid && control[9].vertical;
+  assign t_write = control_valid[9] && control[9].last && !control[9].vertical;
+  assign out_write = control_valid[9] && control[9].vertical;
 
   // eight complex multiply-accumulates a clock
   for (genvar p = 0; p < 2; p++) begin : polarization
@@ -492,8 +504,8 @@ module adp_array_dft #(
   assign stream_issue = stream_run && half_full[stream_pair[0]]
                         && 3'(out_valid) + 3'(skid_valid) + 3'(fetch_valid[1]) + 3'(fetch_valid[2]) < 3'd2;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       half_full <= '0;
       stream_run <= 1'b0;
       stream_pair <= '0;
@@ -515,7 +527,7 @@ module adp_array_dft #(
       stream_pair_done <= 1'b0;
       fetch_valid <= '0;
     end else begin
-      if (control[9].valid && control[9].mark)
+      if (control_valid[9] && control[9].mark)
         half_full[control[9].half] <= 1'b1;
 
       // a half is freed a cycle after its last issue, when the stream
@@ -549,8 +561,8 @@ module adp_array_dft #(
     fetch_data <= {even_read, odd_read};
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (starting || dropping) begin
@@ -564,38 +576,20 @@ module adp_array_dft #(
     end
   end
 
-  // word tags move regardless of a start or drop, because out_valid hides
-  // them, which keeps the start and drop out of their enables
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      g_first <= 1'b0;
-      g_last <= 1'b0;
-      g_addr <= '0;
-      skid_first <= 1'b0;
-      skid_last <= 1'b0;
-      skid_address <= '0;
-    end else if (!out_valid || g_ready) begin
-      if (skid_valid) begin
-        {g_first, g_last, g_addr} <= {skid_first, skid_last, skid_address};
-        {skid_first, skid_last, skid_address} <= {fetch_first[2], fetch_last[2], fetch_address[2]};
-      end else begin
-        {g_first, g_last, g_addr} <= {fetch_first[2], fetch_last[2], fetch_address[2]};
-      end
-    end else if (fetch_valid[2]) begin
-      {skid_first, skid_last, skid_address} <= {fetch_first[2], fetch_last[2], fetch_address[2]};
-    end
-  end
-
+  // word tags and data move regardless of a start or drop, because out_valid
+  // hides them, which keeps the start and drop out of their enables
   always_ff @(posedge clk) begin
     if (!out_valid || g_ready) begin
       if (skid_valid) begin
-        g_data <= skid_data;
-        skid_data <= fetch_data;
+        {g_first, g_last, g_addr, g_data} <= {skid_first, skid_last, skid_address, skid_data};
+        {skid_first, skid_last, skid_address, skid_data} <=
+          {fetch_first[2], fetch_last[2], fetch_address[2], fetch_data};
       end else begin
-        g_data <= fetch_data;
+        {g_first, g_last, g_addr, g_data} <= {fetch_first[2], fetch_last[2], fetch_address[2], fetch_data};
       end
     end else if (fetch_valid[2]) begin
-      skid_data <= fetch_data;
+      {skid_first, skid_last, skid_address, skid_data} <=
+        {fetch_first[2], fetch_last[2], fetch_address[2], fetch_data};
     end
   end
 endmodule

@@ -76,35 +76,28 @@ module adp_corner_turn #(
                       : nibble_set[2*k] ? 4'd1 + 4'(nibble_top[2*k]) : 4'd0;
   end
 
+  logic local_reset;
+
+  adp_reset_copy reset_copy (.clk, .rst_in(rst), .rst(local_reset));
+
   // slot bookkeeping
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset) begin
       filled <= '0;
       write_slot <= 1'b0;
       read_slot <= 1'b0;
       peak <= '0;
       closing <= '0;
-      closing_peak <= '0;
-      closing_tag <= '0;
-      slot_tag[0] <= '0;
-      slot_tag[1] <= '0;
-      slot_bits[0] <= '0;
-      slot_bits[1] <= '0;
     end else begin
       closing <= {closing[1:0], done};
 
-      if (done) begin
-        closing_peak <= peak;
-        closing_tag <= done_slot;
-        peak <= '0;
-      end else if (write) begin
-        peak <= peak | magnitude(write_data[47:24]) | magnitude(write_data[23:0]);
-      end
+      // the peak keeps its reset, because it collects over a whole report and one cut short by
+      // the reset would leave it set
+      if (done) peak <= '0;
+      else if (write) peak <= peak | magnitude(write_data[47:24]) | magnitude(write_data[23:0]);
 
       if (closing[2]) begin
         filled[write_slot] <= 1'b1;
-        slot_tag[write_slot] <= closing_tag;
-        slot_bits[write_slot] <= bit_length(byte_set, byte_length[0], byte_length[1], byte_length[2]);
         write_slot <= !write_slot;
       end
 
@@ -112,6 +105,17 @@ module adp_corner_turn #(
         filled[read_slot] <= 1'b0;
         read_slot <= !read_slot;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done) begin
+      closing_peak <= peak;
+      closing_tag <= done_slot;
+    end
+    if (closing[2]) begin
+      slot_tag[write_slot] <= closing_tag;
+      slot_bits[write_slot] <= bit_length(byte_set, byte_length[0], byte_length[1], byte_length[2]);
     end
   end
 
@@ -134,8 +138,8 @@ module adp_corner_turn #(
   logic signed [23:0] held_i, held_q;
   logic signed [39:0] rounded_i, rounded_q, coarse_i, coarse_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge local_reset) begin
+    if (local_reset)
       valid_pipe <= '0;
     else
       valid_pipe <= {valid_pipe[3:0], read};
