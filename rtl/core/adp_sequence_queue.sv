@@ -150,13 +150,6 @@ module adp_sequence_queue (
       head_read_valid <= 1'b0;
       head_read_lost <= 1'b0;
       head_valid <= 1'b0;
-      head_sequence <= '0;
-      head_tag <= '0;
-      head_tag_valid <= 1'b0;
-      head_status <= '0;
-      head_count <= '0;
-      head_user <= '0;
-      head_size_code <= '0;
       head_report <= 1'b0;
       head_slot <= '0;
       head_lost <= 1'b0;
@@ -165,18 +158,21 @@ module adp_sequence_queue (
       head_read_valid <= pending != 7'd0 && unsent != 2'(UNSENT_LIMIT);
       head_read_lost <= lost_pending && head != lost_until;
       head_valid <= head_read_valid;
-      head_sequence <= head_read.sequence_number + emitted;
-      head_tag <= head_read.tag_valid ? head_read.tag + emitted : head_read.tag;
-      head_tag_valid <= head_read.tag_valid;
-      head_status <= head_read.status;
-      head_count <= remaining > MAX_COUNT ? MAX_COUNT[10:0] : remaining[10:0];
       head_final <= remaining <= MAX_COUNT;
-      head_user <= head_read.user;
-      head_size_code <= head_read.size_code;
       head_report <= head_read.report;
       head_slot <= head_read.slot;
       head_lost <= head_read_lost;
     end
+
+  always_ff @(posedge clk) begin
+    head_sequence <= head_read.sequence_number + emitted;
+    head_tag <= head_read.tag_valid ? head_read.tag + emitted : head_read.tag;
+    head_tag_valid <= head_read.tag_valid;
+    head_status <= head_read.status;
+    head_count <= remaining > MAX_COUNT ? MAX_COUNT[10:0] : remaining[10:0];
+    head_user <= head_read.user;
+    head_size_code <= head_read.size_code;
+  end
 
   always_ff @(posedge clk or posedge board_rst)
     if (board_rst) begin
