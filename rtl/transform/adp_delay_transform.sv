@@ -200,7 +200,30 @@ module adp_delay_transform #(
   logic [4:1] load_valid;
   logic [63:0] load_data;
 
-  assign compute_go = compute_run && bank_full[compute_bank];
+  // compute_go is a register formed from the next run flag, bank flags and bank, so that every
+  // sweep counter enable is a single LUT on registers
+  logic       compute_run_next, compute_bank_next;
+  logic [1:0] bank_full_next;
+
+  always_comb begin
+    compute_run_next = starting || compute_run;
+    bank_full_next = bank_full;
+    if (load_valid[4] && load_tag4.group_end)
+      bank_full_next[load_tag4.bank] = 1'b1;
+
+    // compute releases a bank after its last read
+    if (compute_go && compute_group_end) begin
+      bank_full_next[compute_bank] = 1'b0;
+      if (compute_report_end)
+        compute_run_next = 1'b0;
+    end
+
+    compute_bank_next = compute_bank;
+    if (starting)
+      compute_bank_next = 1'b0;
+    else if (compute_go && compute_bin_end && compute_pair_end)
+      compute_bank_next = !compute_bank;
+  end
 
   always_ff @(posedge clk or posedge local_reset) begin
     if (local_reset) begin
@@ -218,8 +241,14 @@ module adp_delay_transform #(
       load_valid <= '0;
       rb_release <= 1'b0;
       compute_run <= 1'b0;
+      compute_bank <= 1'b0;
+      compute_go <= 1'b0;
     end else begin
       rb_release <= 1'b0;
+      compute_run <= compute_run_next;
+      compute_bank <= compute_bank_next;
+      bank_full <= bank_full_next;
+      compute_go <= compute_run_next && bank_full_next[compute_bank_next];
 
       // loader
       // reads are decided a cycle ahead from registered word flags, because the
@@ -234,7 +263,6 @@ module adp_delay_transform #(
         load_report_end <= 1'b0;
         rb_read <= 1'b0;
         rb_addr <= '0;
-        compute_run <= 1'b1;
       end else begin
         rb_read <= load_run && !rb_read && !(load_first && bank_used[load_bank]);
 
@@ -260,18 +288,11 @@ module adp_delay_transform #(
 
       load_valid <= {load_valid[3:1], rb_read};
 
-      if (load_valid[4] && load_tag4.group_end)
-        bank_full[load_tag4.bank] <= 1'b1;
       if (load_valid[4] && load_tag4.report_end)
         rb_release <= 1'b1;
 
-      // compute releases a bank after its last read
-      if (compute_go && compute_group_end) begin
+      if (compute_go && compute_group_end)
         bank_used[compute_bank] <= 1'b0;
-        bank_full[compute_bank] <= 1'b0;
-        if (compute_report_end)
-          compute_run <= 1'b0;
-      end
     end
   end
 
@@ -290,7 +311,6 @@ module adp_delay_transform #(
   // sweep counters, with the sweep ends kept as flags
   always_ff @(posedge clk or posedge local_reset) begin
     if (local_reset) begin
-      compute_bank <= 1'b0;
       compute_group <= '0;
       compute_pair <= '0;
       compute_bin <= '0;
@@ -300,7 +320,6 @@ module adp_delay_transform #(
       compute_report_end <= 1'b0;
       compute_final <= 1'b0;
     end else if (starting) begin
-      compute_bank <= 1'b0;
       compute_group <= '0;
       compute_pair <= '0;
       compute_bin <= '0;
@@ -323,7 +342,6 @@ module adp_delay_transform #(
         compute_bin <= '0;
         compute_pair <= '0;
         compute_pair_end <= 1'b0;
-        compute_bank <= !compute_bank;
         compute_group <= compute_group + GW'(1);
         compute_report_end <= compute_group == GW'(GROUPS - 2);
       end
