@@ -767,6 +767,10 @@ module adp_order #(
   logic [2:0] close_seen_status;
   logic [7:0] closed_as;
   logic       counted_frame, counted_normal, counted_lost, counted_early, counted_merge;
+  logic       counter_reset;
+
+  // the counters take a board reset copy of their own, placed beside them
+  adp_reset_copy counter_reset_copy (.clk, .rst_in(board_rst), .rst(counter_reset));
 
   always_ff @(posedge clk or posedge board_reset)
     if (board_reset) begin
@@ -777,8 +781,8 @@ module adp_order #(
       close_seen_status <= close_status;
     end
 
-  always_ff @(posedge clk or posedge board_reset)
-    if (board_reset) begin
+  always_ff @(posedge clk or posedge counter_reset)
+    if (counter_reset) begin
       closed_as <= '0;
       counted_frame <= 1'b0;
       counted_normal <= 1'b0;
@@ -794,8 +798,8 @@ module adp_order #(
       counted_merge <= queue_merge;
     end
 
-  always_ff @(posedge clk or posedge board_reset)
-    if (board_reset) begin
+  always_ff @(posedge clk or posedge counter_reset)
+    if (counter_reset) begin
       frames <= '0;
       results_normal <= '0;
       header_errors <= '0;
