@@ -269,10 +269,11 @@ while the write clock is stopped.
 both handshakes are complete. Both are registers. A side's own reset raises its
 flag at once, and a request or acknowledge from the other side raises it one
 cycle after the synchronizer output. A side's own flush ends one cycle after
-the other side's acknowledge has dropped. While a side is flushing its port
-takes no transfer, so ``wr_ready`` or ``rd_valid`` is low. Words in the FIFO
-when the flush starts are lost. A flush takes about three cycles of each clock
-to reach the other side and about ten cycles of the slower clock in all.
+the other side's acknowledge has dropped at the synchronizer output. While a
+side is flushing its port takes no transfer, so ``wr_ready`` or ``rd_valid`` is
+low. Words in the FIFO when the flush starts are lost. A flush takes about
+three cycles of each clock to reach the other side and about ten cycles of the
+slower clock in all.
 
 ``wr_ready`` and ``rd_valid`` are registers as well. Full is formed for the
 next cycle from the write pointer after the current write and the synchronized
