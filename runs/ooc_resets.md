@@ -22,7 +22,7 @@ syn/ooc.sh OUT adp_order 163 SEED "NH=8 BINS=48" rtl/adp_tables_pkg.sv \
 |---|---|
 | 8b88df3 | `adp_afifo`: wr_ready, rd_valid and both flushing flags are registers, and full is formed for the next cycle from the write pointer after the write and the synchronized read pointer |
 | ed408bc | every core and engine unit drives its reset pins from its own `adp_reset_copy`, one flop from the domain reset, and the order unit's data path copy is held by the board reset |
-| 8e66411 | word buffers, tags, phase accumulators, slot values and the array DFT command fields lose their reset |
+| 26eec24 | word buffers, tags, phase accumulators, slot values and the array DFT command fields lose their reset |
 | 94d8989 | the FIFO compares both outcomes of full ahead of the write, and the sequence queue's incoming and newest entries keep their reset |
 | b849f20 | the delay transform's compute_go is a register formed from next-state values |
 | c48793b | the order unit's statistics counters take a board reset copy of their own |
@@ -52,7 +52,7 @@ and the five reset copies, against 329 before.
 
 ## Paths found on the way
 
-After 8e66411 the order unit missed on seed 1. The queue's newest entry, now
+After 26eec24 the order unit missed on seed 1. The queue's newest entry, now
 without reset, was merged into different enable logic, and its merge decision
 reached a write entry enable through 5.1 ns of routing:
 
