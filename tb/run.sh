@@ -2,7 +2,8 @@
 # usage: tb/run.sh unit <unit> NH BINS
 #        tb/run.sh top "<scenario> [<scenario> ...]" NH BINS
 # the scenarios of one top-level call share one build
-# extra plusargs for the simulation can be passed in TB_PLUSARGS
+# extra plusargs for the simulation can be passed in TB_PLUSARGS, extra Verilator options in
+# VERILATOR_FLAGS, another build folder in TB_WORK, and TB_JOBS runs scenarios side by side
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -62,6 +63,9 @@ case_list=$(cd "$cases" && ls -d */ 2>/dev/null | tr -d / | paste -sd, -)
 [ -n "$case_list" ] || fail "no cases in $cases"
 
 if [ "$kind" = top ]; then work=build/tb/top-$nh-$bins; else work=build/tb/$kind-$name-$nh-$bins; fi
+work=${TB_WORK:-$work}
+jobs=${TB_JOBS:-1}
+[[ "$jobs" =~ ^[1-9][0-9]*$ ]] || fail "TB_JOBS must be a positive number"
 mkdir -p "$work"
 
 # runs of one bench and size share a folder, so they take turns
@@ -75,14 +79,17 @@ echo "tb: building $work"
 verilator --binary --timing --timescale-override 1ps/1ps -j 2 -O3 -CFLAGS -O2 --x-assign unique --x-initial unique \
   -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-INITIALDLY \
   --top-module "$top" -GNH="$nh" -GBINS="$bins" +libext+.sv+.v $library \
-  --Mdir "$work/obj" -o sim $files >"$work/build.log" 2>&1 \
+  ${VERILATOR_FLAGS:-} --Mdir "$work/obj" -o sim $files >"$work/build.log" 2>&1 \
   || { tail -40 "$work/build.log"; fail "build of $top"; }
 
 run_one() {
   local name=$1 log=$work/sim-$1.log status summary passed failed
   echo "tb: running $kind $name NH=$nh BINS=$bins"
+
+  # a build without coverage writes no file, so a stale one must not outlive its run
+  rm -f "$work/coverage-$name.dat"
   timeout "$time_limit" "$work/obj/sim" +cases="$cases" +case_list="$case_list" +scenario="$name" +verilator+seed+1 +verilator+rand+reset+2 \
-    ${TB_PLUSARGS:-} >"$log" 2>&1
+    +verilator+coverage+file+"$work/coverage-$name.dat" ${TB_PLUSARGS:-} >"$log" 2>&1
   status=$?
   grep -E '^(tb|ERROR|FAIL|PASS|%)|passed, [0-9]+ failed' "$log" | tail -60
   [ $status -eq 124 ] && { echo "tb: FAIL $kind $name timed out after $time_limit s" >&2; return 1; }
@@ -99,5 +106,18 @@ run_one() {
 }
 
 misses=0
-for scenario in $name; do run_one "$scenario" || misses=$((misses + 1)); done
+if [ "$jobs" -eq 1 ]; then
+  for scenario in $name; do run_one "$scenario" || misses=$((misses + 1)); done
+else
+  for scenario in $name; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+    rm -f "$work/rc-$scenario"
+    ( run_one "$scenario"; echo $? >"$work/rc-$scenario" ) >"$work/out-$scenario" 2>&1 &
+  done
+  wait
+  for scenario in $name; do
+    cat "$work/out-$scenario"
+    [ "$(cat "$work/rc-$scenario" 2>/dev/null)" = 0 ] || misses=$((misses + 1))
+  done
+fi
 [ $misses -eq 0 ] || fail "$misses of $(echo $name | wc -w) runs failed"
