@@ -652,7 +652,10 @@ module adp_order #(
         JOB_DONE:
           if (retire) job_phase <= JOB_HEADER;
 
+        // four phases in two bits leave the default arm unreachable
+        // verilator coverage_off
         default: ;
+        // verilator coverage_on
       endcase
     end
 

@@ -105,8 +105,11 @@ module adp_result #(
         RAMP:
           if (ramp_valid && ramp_ready && ramp_last)
             state <= state_t'(last_pair ? HEADER : DESCRIPTOR);
+        // the register is only ever loaded with the five states above, so this arm is reached by no input
+        // verilator coverage_off
         default:
           state <= HEADER;
+        // verilator coverage_on
       endcase
     end
   end

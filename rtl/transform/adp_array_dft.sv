@@ -44,6 +44,8 @@ module adp_array_dft #(
   end
 
   // phasor tables, conjugated in the multiply
+  // these functions are evaluated only at elaboration for the table localparams, so simulation never runs them
+  // verilator coverage_off
   function automatic logic [35:0] horizontal_phasor(int h, int beam);
     int m;
     m = ((2 * h - NH + 1) * (beam - NH)) % (4 * NH);
@@ -75,6 +77,7 @@ module adp_array_dft #(
       rom[36 * beam +: 36] = vertical_phasor(lane, beam);
     return rom;
   endfunction
+  // verilator coverage_on
 
   logic alive, active, streaming, finish, finished, abort_drop, dropping, start, starting;
   logic out_valid;
