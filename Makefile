@@ -38,8 +38,8 @@ UNITS := engine transforms order result link bus
 unit:
 	$(foreach u,$(UNITS),tb/run.sh unit $(u) 4 $(BINS) && tb/run.sh unit $(u) 8 $(BINS) && ) true
 
-TOP_SHORT := smoke early_stop crc_error header_error clock_stop reset_rx reset_core reset_engine burst
-TOP_LONG := pacing drift_plus drift_minus drift_zero flood table_reuse stop_shift reset_rx_sweep reset_core_sweep
+TOP_SHORT := smoke early_stop crc_error header_error clock_stop reset_rx reset_core reset_engine burst register_access flood_long
+TOP_LONG := pacing drift_plus drift_minus drift_zero flood table_reuse stop_shift reset_rx_sweep reset_core_sweep overload
 
 top-short:
 	tb/run.sh top "$(TOP_SHORT)" 4 $(BINS)

@@ -12,6 +12,8 @@ module adp_tb_top #(
 
   localparam logic [7:0] OK = 8'hA0;
   localparam logic [7:0] DOMAIN = 8'hA1;
+  localparam logic [7:0] NO_REGISTER = 8'hA3;
+  localparam logic [7:0] READ_ONLY = 8'hA4;
   localparam logic [15:0] ID = 16'h0000;
   localparam logic [15:0] CONFIG = 16'h0004;
   localparam logic [15:0] CONTROL = 16'h0008;
@@ -172,6 +174,13 @@ module adp_tb_top #(
     logic [7:0] status;
     host.read(COUNTERS + 16'(4 * index), status, value);
     check(status == OK, $sformatf("counter %0d read gave status %h", index, status));
+  endtask
+
+  task automatic write_refused(logic [15:0] address, logic [31:0] data, logic [7:0] status, string what);
+    logic [7:0] got_status;
+    host.write(address, data, got_status);
+    check(got_status == status, $sformatf("%s: write %h to %h gave status %h, expected %h", what, data, address,
+                                          got_status, status));
   endtask
 
   task automatic counter_check(int index, logic [31:0] value, string name);
@@ -406,6 +415,19 @@ module adp_tb_top #(
     counter_check(JUNK_RUNS, 70, "junk_runs");
   endtask
 
+  // more junk runs behind a waiting report than one result can count, so the merged entry leaves in parts
+  task automatic flood_long();
+    int runs = 2100;
+    void'(send_report("multipath"));
+    send_junk(runs, 1, 1);
+    precoder.expect_merged("long junk flood", JUNK, runs);
+    void'(send_report("single"));
+    wait_results(2 * interval_us + latency_us + 200.0, "flood_long");
+    check(precoder.error_results >= 2, $sformatf("%0d junk runs answered by %0d results", runs,
+                                                 precoder.error_results));
+    counter_check(JUNK_RUNS, 32'(runs), "junk_runs");
+  endtask
+
   // 14 junk runs and a cut frame move the next report 16 sequence numbers on while the first is in its engine
   task automatic table_reuse();
     words_t frame;
@@ -518,6 +540,58 @@ module adp_tb_top #(
     void'(send_report("single", 2 * INTERVAL_WORDS));
     void'(send_report("zero"));
     wait_results(2 * interval_us + latency_us, "after the burst");
+  endtask
+
+  // frames at the delay transform's own rate, faster than the engines, so the grids fill and the array DFT
+  // waits on the grid FIFO
+  task automatic overload(int reports);
+    int refused_seen = 0;
+    for (int i = 0; i < reports; i++) begin
+      string name = image_case(i % 2 == 0 ? "multipath" : "weak");
+      words_t frame = case_frame(name);
+      logic [15:0] tag = next_tag;
+      int id;
+      if (frame.size() == 0) return;
+      id = queue(frame, i == 0 ? INTERVAL_WORDS : 2 * FRAME_WORDS, 0);
+      void'(precoder.expect_normal($sformatf("overload frame %0d tag %h", i, tag), id, tag, cases[name].result,
+                                   known_info(frame)));
+      precoder.relax_last(8'b1 << REFUSED);
+    end
+    wait_results(reports * 3 * interval_us + latency_us, "overload");
+    foreach (precoder.result_status[id]) if (precoder.result_status[id] == REFUSED) refused_seen++;
+    $display("tb: %0d of %0d overload frames refused", refused_seen, reports);
+    check(precoder.normal_results >= reports / 2, $sformatf("only %0d of %0d overload frames answered normally",
+                                                            precoder.normal_results, reports));
+    counter_check(REFUSED_COUNT, 32'(refused_seen), "refused");
+    counter_check(EARLY_STARTS, 32'(reports - 1), "early_starts");
+
+    void'(send_report("single", 2 * INTERVAL_WORDS));
+    void'(send_report("zero"));
+    wait_results(2 * interval_us + latency_us, "after the overload");
+  endtask
+
+  // accesses that the register map refuses, each answered with its code and changing nothing
+  task automatic register_access();
+    read_check(16'h0018, NO_REGISTER, 32'hDEAD_DEAD, "read of an unused address");
+    read_check(16'h0042, NO_REGISTER, 32'hDEAD_DEAD, "read of a counter address that is not a multiple of 4");
+    read_check(COUNTERS + 16'd48, NO_REGISTER, 32'hDEAD_DEAD, "read past the last counter");
+    write_refused(16'h0018, 32'hFFFF_FFFF, NO_REGISTER, "write to an unused address");
+    write_refused(ID, 32'h0, READ_ONLY, "write to ID");
+    write_refused(CONFIG, 32'h0, READ_ONLY, "write to CONFIG");
+    write_refused(STATUS, 32'hFFFF_FFFF, READ_ONLY, "write to STATUS");
+    write_refused(COUNTERS + 16'(4 * FRAMES), 32'h0, READ_ONLY, "write to the frames counter");
+    identify();
+    read_check(CONTROL, OK, control(0, 0, 0), "CONTROL after the refused writes");
+    read_check(IRQ_ENABLE, OK, 32'h0, "IRQ_ENABLE after the refused writes");
+    counter_check(FRAMES, 0, "frames after a refused write");
+
+    // the writable registers read back what was written
+    write_check(IRQ_ENABLE, 32'hFFFF_FFF5, "interrupt enables");
+    read_check(IRQ_ENABLE, OK, 32'h5, "interrupt enables");
+    write_check(IRQ_ENABLE, 32'h0, "interrupt enables cleared");
+    void'(send_report("multipath"));
+    wait_results(latency_us, "register_access");
+    counter_check(FRAMES, 1, "frames");
   endtask
 
   // the model result cut down to its first pick, with the count made 1
@@ -641,6 +715,9 @@ module adp_tb_top #(
       "reset_engine": reset_engine();
       "burst": burst();
       "flood": flood();
+      "flood_long": flood_long();
+      "overload": overload(14);
+      "register_access": register_access();
       "table_reuse": table_reuse();
       "stop_shift": stop_shift_change();
       "reset_rx_sweep": reset_sweep(0, 40);
