@@ -55,6 +55,7 @@ Full-size runs, outside CI:
 | `make model` | the ordering protocol model check |
 | `make top-long` | the top-level pacing runs with the latency of every report |
 | `make ooc` | out-of-context timing of the engine domain and the transform chain |
+| `make coverage` | line coverage of `rtl/` over every top-level scenario of both images at 48 bins, with a per-file table; fails on a failed run, a missing coverage file or a total below 90% |
 
 `build/` holds every output. Stages are skipped when their inputs hash to the
 last run's.
@@ -78,6 +79,7 @@ Figures name the run and commit that made them. `runs/` keeps each record.
 | Median beamformed power within 0.3 dB | +0.00003 dB and -0.00000 dB | `runs/accuracy.md`, c4e8c02 |
 | Units out of context a third above their clock | engine domain 147.9 MHz at 123; transforms 182.8, order 182.9 and result 174.3 at 163 | `runs/ooc_*.md` |
 | No unknown control output after reset (four-state run) | no X or Z on the control outputs or on 322 control signals in each of ten snapshots around the board reset and each domain reset, both images, 103 s | `make xcheck`, `runs/xcheck-01.md`, 79b01e5 |
+| Testbench covers 90% of the RTL's lines | 98.7% (2,219 of 2,248 lines of `rtl/`) over the 21 top-level scenarios of both images at 48 bins; the table package is not measured | `make coverage`, `runs/coverage.md`, 05fa9c2 |
 | Ordering protocol model-checked | five configurations pass, five earlier rules fail as they must | `make model`, `doc/ordering.rst` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | seed 1 of both images: 741 and 742 crossing paths, each in a row of the crossing table and within its bound; longest Gray pointer bit 1.43 ns against 8.14, counter snapshot 5.61 ns against 16.3; seeds 2 to 4 not checked | `runs/crossings-08.md`, bcfeb0b |
 | Resources, about 47,000 LUTs (estimate) | TRELLIS_COMB 26,060 and 26,749 of 83,640; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | `runs/pnr-08-committed-seed.md`, 0281916 |
@@ -112,8 +114,13 @@ Each item stands until its reason is gone.
 4. The clock crossings are checked in the routed delays of seed 1 only. The
    figures of the LUT RAM rows leave out the RAM's write time, which the SDF
    does not give.
-5. Line coverage of the testbench is not measured (release target 90%), and the
-   smoke test has not been run on the synthesized netlist.
+5. The smoke test has not been run on the synthesized netlist. Line coverage
+   was measured at 48 bins only, and Verilator places no coverage point in
+   package functions, so the table package is outside the figure. Of the 29
+   lines not run, the bus unit's waiting-read abort and timeout need a core
+   clock that stops or a PLL that unlocks, which no clock model does, and the
+   link receiver's lane skew and drain paths are not yet tested
+   (`runs/coverage.md`).
 6. The four-state run sees a missing reset as X only while the board reset is
    held, because a domain reset leaves such a register at its last value, and
    it checks only the signals under its name rule and list
