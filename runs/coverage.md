@@ -24,9 +24,9 @@ places no coverage point, and `rtl/common/adp_mult18.sv` holds only an
 instance. Branch points are reported for information and are not part of the
 target.
 
-The runs took 5 min 8 s of wall time from a clean coverage build, of which
-the two builds took about 3.5 min side by side, and 1 min 19 s with the builds
-up to date. The target uses six jobs (`COVERAGE_JOBS`), three runs at a time
+The target took 5 min 8 s of wall time after a change to the bench, when both
+coverage builds ran again side by side (about 3.5 min each), and 1 min 19 s
+with the builds up to date. The target uses six jobs (`COVERAGE_JOBS`), three runs at a time
 in each image.
 
 ## Before and after
