@@ -8,7 +8,7 @@ NH_img32 := 4
 NH_img64 := 8
 IMAGES := img32 img64
 
-.PHONY: test pins mutation lint model-test syn-test sta-test unit top-short xcheck synth pack pnr ooc accuracy model cases top-long
+.PHONY: test pins mutation lint model-test syn-test sta-test unit top-short xcheck synth pack pnr ooc accuracy model cases top-long coverage
 
 test: lint pins model-test syn-test sta-test unit top-short xcheck synth pack mutation
 
@@ -38,8 +38,8 @@ UNITS := engine transforms order result link bus
 unit:
 	$(foreach u,$(UNITS),tb/run.sh unit $(u) 4 $(BINS) && tb/run.sh unit $(u) 8 $(BINS) && ) true
 
-TOP_SHORT := smoke early_stop crc_error header_error clock_stop reset_rx reset_core reset_engine burst
-TOP_LONG := pacing drift_plus drift_minus drift_zero flood table_reuse stop_shift reset_rx_sweep reset_core_sweep
+TOP_SHORT := smoke early_stop crc_error header_error clock_stop reset_rx reset_core reset_engine burst register_access flood_long
+TOP_LONG := pacing drift_plus drift_minus drift_zero flood table_reuse stop_shift reset_rx_sweep reset_core_sweep overload
 
 top-short:
 	tb/run.sh top "$(TOP_SHORT)" 4 $(BINS)
@@ -73,3 +73,6 @@ model:
 top-long:
 	tb/run.sh top "$(TOP_LONG)" 4 $(BINS)
 	tb/run.sh top "$(TOP_LONG)" 8 $(BINS)
+
+coverage:
+	tb/coverage.sh "$(TOP_SHORT) $(TOP_LONG)" $(BINS)
