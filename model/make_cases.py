@@ -60,6 +60,17 @@ CASES = [(nh, 48, name) for nh in (4, 8)
          for name in ("multipath", "weak", "saturated", "zero", "edges", "close", "single")]
 CASES += [(4, 52, "wide"), (8, 52, "wide")]
 
+# the same report frame as another case of the image, under a lower stop_shift
+VARIANTS = {(4, 48): ("saturated", 7), (8, 48): ("saturated", 7), (4, 52): ("wide", 6), (8, 52): ("wide", 7)}
+CASES += [(nh, bins, f"{base}_shift{shift}") for (nh, bins), (base, shift) in VARIANTS.items()]
+
+
+def base_case(nh, bins, name):
+    base, shift = VARIANTS.get((nh, bins), (None, None))
+    if name == f"{base}_shift{shift}":
+        return base, shift
+    return name, fixed.STOP_SHIFT
+
 
 def hex_lines(values, digits):
     return [f"{int(v):0{digits}x}" for v in values]
@@ -74,14 +85,16 @@ def cell_hex(i, q, bits):
     return ((int(i) & mask) << bits) | (int(q) & mask)
 
 
-def write_case(folder, index, nh, bins, name):
+def write_case(folder, nh, bins, name):
     sizes = fixed.check_sizes(nh, bins)
+    base, stop_shift = base_case(nh, bins, name)
+    index = CASES.index((nh, bins, base))
     rng = np.random.default_rng([SEED, nh, bins, index])
-    xi, xq = make_report(name, sizes, rng)
+    xi, xq = make_report(base, sizes, rng)
 
     tag, user, sequence = 0x1000 + index, 0x200 + 17 * index, index
     report = link.encode_report(tag, user, xi, xq, nh, bins)
-    extraction = fixed.extract(xi, xq, nh, bins)
+    extraction = fixed.extract(xi, xq, nh, bins, stop_shift=stop_shift)
     result = link.normal_result(extraction, tag, sequence, user)
 
     folder.mkdir(parents=True, exist_ok=True)
@@ -129,8 +142,8 @@ def main(argv=None):
 
     for image in out.glob("nh*_bins*"):
         shutil.rmtree(image)
-    for index, (nh, bins, name) in enumerate(CASES):
-        write_case(case_folder(out, nh, bins, name), index, nh, bins, name)
+    for nh, bins, name in CASES:
+        write_case(case_folder(out, nh, bins, name), nh, bins, name)
 
 
 if __name__ == "__main__":

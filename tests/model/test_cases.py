@@ -48,3 +48,25 @@ def test_case_files(nh, bins, name):
     assert len(read_hex(folder / "pairlist.hex")) == 1 + pairs
     assert len(read_hex(folder / "weights.hex")) == pairs * sizes.elements // 2
     assert len(read_hex(folder / "ramp.hex")) == pairs * bins
+
+
+def meta(folder):
+    lines = (folder / "meta.txt").read_text().splitlines()
+    return dict(line.split(" = ") for line in lines if not line.startswith("#"))
+
+
+@pytest.mark.parametrize("nh,bins", list(make_cases.VARIANTS))
+def test_stop_shift_variant(nh, bins):
+    base, shift = make_cases.VARIANTS[(nh, bins)]
+    base_folder = make_cases.case_folder(CASES, nh, bins, base)
+    folder = make_cases.case_folder(CASES, nh, bins, f"{base}_shift{shift}")
+    assert (folder / "report.hex").read_bytes() == (base_folder / "report.hex").read_bytes()
+    pairs = [int(meta(f)["pairs"]) for f in (base_folder, folder)]
+    assert pairs[0] != pairs[1]
+
+    # a value that takes some bits from each stops at a pass that both values take
+    changed = shift ^ fixed.STOP_SHIFT
+    mixed = [m for m in range(64) if (m ^ shift) & ~changed == 0 and m not in (shift, fixed.STOP_SHIFT)]
+    lines = (base_folder / "picks.txt").read_text().splitlines()
+    powers = [int(line.split()[9]) for line in lines if not line.startswith("#")]
+    assert any(powers[k - 1] < powers[0] >> m for m in mixed for k in range(3, min(pairs) + 1))
