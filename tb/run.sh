@@ -2,7 +2,8 @@
 # usage: tb/run.sh unit <unit> NH BINS
 #        tb/run.sh top "<scenario> [<scenario> ...]" NH BINS
 # the scenarios of one top-level call share one build
-# extra plusargs for the simulation can be passed in TB_PLUSARGS
+# extra plusargs for the simulation can be passed in TB_PLUSARGS, and TB_DEFINES
+# replaces the defines that the scenarios ask for
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -62,6 +63,13 @@ case_list=$(cd "$cases" && ls -d */ 2>/dev/null | tr -d / | paste -sd, -)
 [ -n "$case_list" ] || fail "no cases in $cases"
 
 if [ "$kind" = top ]; then work=build/tb/top-$nh-$bins; else work=build/tb/$kind-$name-$nh-$bins; fi
+
+# the crossing scenario runs on the synchronizer model, built in its own folder
+defines=""
+case " $name " in *" stop_shift_crossing "*) defines=ADP_SYNC_JITTER ;; esac
+defines=${TB_DEFINES-$defines}
+define_flags=""
+for d in $defines; do define_flags="$define_flags +define+$d"; work=$work-$d; done
 mkdir -p "$work"
 
 # runs of one bench and size share a folder, so they take turns
@@ -74,15 +82,16 @@ for d in rtl/*/ sim/ecp5/; do [ -d "$d" ] && library="$library -y $d"; done
 echo "tb: building $work"
 verilator --binary --timing --timescale-override 1ps/1ps -j 2 -O3 -CFLAGS -O2 --x-assign unique --x-initial unique \
   -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-INITIALDLY \
-  --top-module "$top" -GNH="$nh" -GBINS="$bins" +libext+.sv+.v $library \
+  --top-module "$top" -GNH="$nh" -GBINS="$bins" +libext+.sv+.v $library $define_flags \
   --Mdir "$work/obj" -o sim $files >"$work/build.log" 2>&1 \
   || { tail -40 "$work/build.log"; fail "build of $top"; }
 
 run_one() {
-  local name=$1 log=$work/sim-$1.log status summary passed failed
+  local name=$1 log=$work/sim-$1.log status summary passed failed plusargs=""
+  [ "$name" = stop_shift_crossing ] && plusargs="+sync_jitter=50 +sync_seed=1"
   echo "tb: running $kind $name NH=$nh BINS=$bins"
   timeout "$time_limit" "$work/obj/sim" +cases="$cases" +case_list="$case_list" +scenario="$name" +verilator+seed+1 +verilator+rand+reset+2 \
-    ${TB_PLUSARGS:-} >"$log" 2>&1
+    ${TB_PLUSARGS:-} $plusargs >"$log" 2>&1
   status=$?
   grep -E '^(tb|ERROR|FAIL|PASS|%)|passed, [0-9]+ failed' "$log" | tail -60
   [ $status -eq 124 ] && { echo "tb: FAIL $kind $name timed out after $time_limit s" >&2; return 1; }

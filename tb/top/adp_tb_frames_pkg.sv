@@ -21,6 +21,7 @@ package adp_tb_frames_pkg;
     words_t report;
     words_t result;
     int pairs;
+    int stop_shift;
   } case_t;
 
   // checks
@@ -73,6 +74,12 @@ package adp_tb_frames_pkg;
     return {6'd0, bin_count == 52, columns == 8};
   endfunction
 
+  function automatic bit same_words(words_t a, words_t b);
+    if (a.size() != b.size()) return 0;
+    foreach (a[i]) if (a[i] != b[i]) return 0;
+    return 1;
+  endfunction
+
   // cases
 
   function automatic bit load_words(string path, output words_t words);
@@ -97,13 +104,16 @@ package adp_tb_frames_pkg;
   endfunction
 
   function automatic bit load_case(string name, output case_t loaded);
+    longint meta[string];
     loaded.name = name;
     loaded.pairs = 0;
     if (!load_words({case_path(name), "/report.hex"}, loaded.report)) return 0;
     if (!load_words({case_path(name), "/result.hex"}, loaded.result)) return 0;
+    if (read_meta({case_path(name), "/meta.txt"}, meta) < 0) return 0;
     check_frame(loaded.report, {name, " report"});
     check_frame(loaded.result, {name, " result"});
     loaded.pairs = int'(loaded.result[1][26:16]);
+    loaded.stop_shift = int'(meta_value(meta, "stop_shift", name));
     return 1;
   endfunction
 

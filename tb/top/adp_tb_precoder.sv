@@ -19,6 +19,7 @@ module adp_tb_precoder #(
     logic [3:0] status = NORMAL;
     int count = 1;
     words_t frame;
+    words_t other;
     logic [63:0] info = '0;
     bit [7:0] allowed;
     bit optional = 0;
@@ -77,6 +78,11 @@ module adp_tb_precoder #(
     e.optional |= optional;
     e.may_cut |= may_cut;
     e.tag_unknown |= tag_unknown;
+  endfunction
+
+  // a second model frame that the newest normal result may equal instead
+  function automatic void allow_frame(words_t frame);
+    expected[expected.size() - 1].other = frame;
   endfunction
 
   // untagged errors of one status whose counts add up to count, in one or more results
@@ -246,6 +252,15 @@ module adp_tb_precoder #(
       words_t model = expected_result(e.frame, e.tag, header[47:32]);
       int wrong = 0;
       normal_results++;
+      if (e.other.size() > 0) begin
+        if (header[26:16] == e.other[1][26:16]) begin
+          model = expected_result(e.other, e.tag, header[47:32]);
+        end else if (header[26:16] != e.frame[1][26:16]) begin
+          fail_check($sformatf("%s: result of %0d pairs, but the model results have %0d or %0d", e.name,
+                               header[26:16], e.frame[1][26:16], e.other[1][26:16]));
+          return;
+        end
+      end
       if (flip_expected && !flipped) begin
         flipped = 1;
         model[3][0] = ~model[3][0];

@@ -563,6 +563,198 @@ module adp_tb_top #(
     wait_results(interval_us + latency_us, "stop_shift 16");
   endtask
 
+  // stop_shift writes swept across pass decisions
+
+  // the engines' pass decisions and the value that reaches engine_clk are
+  // watched only to place the writes and to log them, every check is on the pins
+  typedef struct {
+    int engine;
+    int pass;
+    realtime at;
+  } decision_t;
+
+  typedef struct {
+    logic [5:0] value;
+    realtime at;
+  } shift_change_t;
+
+  bit watching = 0;
+  decision_t decisions[$];
+  shift_change_t shift_changes[$];
+  realtime engine_period = 0;
+  realtime engine_edge = 0;
+
+  always @(posedge dut.engine_clk) begin
+    if (engine_edge > 0) engine_period = $realtime - engine_edge;
+    engine_edge = $realtime;
+  end
+
+  for (genvar e = 0; e < 3; e++) begin : decision_watch
+    always @(posedge dut.engine_clk)
+      if (watching && dut.engines.engine[e].core.decide)
+        decisions.push_back('{e, int'(dut.engines.engine[e].core.pass_number), $realtime});
+  end
+
+  always @(dut.stop_shift_engine)
+    if (watching) shift_changes.push_back('{dut.stop_shift_engine, $realtime});
+
+  // the time of a pass decision, or 0 when none came within limit_us
+  task automatic find_decision(inout int engine, input int pass, input real limit_us, output realtime at);
+    realtime start = $realtime;
+    at = 0;
+    while (at == 0 && $realtime - start < limit_us * 1.0e6) begin
+      foreach (decisions[i])
+        if ((engine < 0 || decisions[i].engine == engine) && decisions[i].pass == pass && at == 0) begin
+          engine = decisions[i].engine;
+          at = decisions[i].at;
+        end
+      if (at == 0) wait_us(0.05);
+    end
+  endtask
+
+  function automatic string strip_shift(string name);
+    for (int i = name.len() - 6; i > 0; i--)
+      if (name.substr(i, i + 5) == "_shift") return name.substr(0, i - 1);
+    return "";
+  endfunction
+
+  // every write toggles stop_shift between the two values of one report's
+  // cases, timed for the decision of pass 3 or of a later pass that both values
+  // take, so a clean write never moves the pass at which either value stops
+  task automatic stop_shift_crossing();
+    string variant = "";
+    string base;
+    int reports = 24;
+    int window_first = -8, window_last = 2, steps = 4;
+    int positions = (window_last - window_first + 2) * steps + 1;
+    int low, high, last_pass, trial = 0;
+    int arrivals[int];
+    int outcome[int];
+    int ids[$];
+    realtime latency, latency_sum = 0;
+    int latency_count = 1;
+    int jitter = 0, seed = 1;
+
+`ifdef ADP_SYNC_JITTER
+    void'($value$plusargs("sync_jitter=%d", jitter));
+    void'($value$plusargs("sync_seed=%d", seed));
+    $display("tb: synchronizer model takes %0d%% of bit changes a cycle late, seed %0d", jitter, seed);
+    check(jitter > 0, "synchronizer model off (+sync_jitter=0), the crossing is not exercised");
+`else
+    fail_check("built without ADP_SYNC_JITTER, the crossing is not exercised");
+`endif
+    void'($value$plusargs("crossing_reports=%d", reports));
+
+    // the report and its two stop_shift values
+    foreach (cases[name]) if (cases[name].stop_shift != 16) variant = name;
+    base = strip_shift(variant);
+    if (variant == "" || !cases.exists(base)) begin
+      fail_check("no case pair of one report under two stop_shift values");
+      return;
+    end
+    check(same_words(cases[base].report, cases[variant].report),
+          $sformatf("%s and %s carry different report frames", base, variant));
+    low = cases[variant].stop_shift;
+    high = cases[base].stop_shift;
+    last_pass = cases[variant].pairs < cases[base].pairs ? cases[variant].pairs : cases[base].pairs;
+    $display("tb: %s with stop_shift %0d gives %0d pairs, %s with %0d gives %0d, writes at passes 3 to %0d",
+             base, high, cases[base].pairs, variant, low, cases[variant].pairs, last_pass);
+
+    // first write, to learn how long a write takes to reach engine_clk
+    watching = 1;
+    stop_shift = 6'(low);
+    begin
+      realtime start = $realtime;
+      write_check(CONTROL, control(0, 0, 0), "stop_shift write");
+      check(shift_changes.size() > 0, "stop_shift never reached engine_clk");
+      if (shift_changes.size() == 0) return;
+      latency = shift_changes[0].at - start;
+      latency_sum = latency;
+      $display("tb: a write reaches engine_clk %0.1f ns after it starts", latency / 1.0e3);
+    end
+
+    for (int report = 0; report < reports; report++) begin
+      words_t frame = case_frame(base);
+      logic [15:0] tag = next_tag;
+      int engine = -1;
+      int id;
+      realtime first, previous, pass_length;
+
+      decisions.delete();
+      id = queue(frame, INTERVAL_WORDS, 1);
+      ids.push_back(id);
+      void'(precoder.expect_normal($sformatf("%s crossing report %0d tag %h", base, report, tag), id, tag,
+                                   cases[base].result, known_info(frame)));
+      precoder.allow_frame(cases[variant].result);
+
+      find_decision(engine, 1, 2 * latency_us, first);
+      find_decision(engine, 2, latency_us, previous);
+      if (first == 0 || previous == 0) begin
+        fail_check($sformatf("crossing report %0d: no pass 1 and 2 decisions seen", report));
+        break;
+      end
+      pass_length = previous - first;
+
+      for (int pass = 3; pass <= last_pass; pass++) begin
+        // a stride through the sweep spreads every report over the whole window
+        real offset = window_first - 1 + real'(trial * 11 % positions) / steps;
+        realtime target = previous + pass_length;
+        realtime start = target + offset * engine_period - latency;
+        realtime decided, arrival = 0;
+        string mixed = "";
+        int cycles;
+
+        if (start <= $realtime) begin
+          fail_check($sformatf("crossing report %0d pass %0d: the write would start in the past", report, pass));
+          break;
+        end
+        wait_us((start - $realtime) / 1.0e6);
+        shift_changes.delete();
+        stop_shift = stop_shift == 6'(low) ? 6'(high) : 6'(low);
+        write_check(CONTROL, control(0, 0, 0), "stop_shift write");
+        find_decision(engine, pass, 2 * pass_length / 1.0e6, decided);
+        trial++;
+
+        foreach (shift_changes[i]) begin
+          if (arrival == 0) arrival = shift_changes[i].at;
+          if (shift_changes[i].value != 6'(low) && shift_changes[i].value != 6'(high))
+            mixed = $sformatf(", %0d for one cycle", shift_changes[i].value);
+        end
+        if (decided == 0) begin
+          $display("tb: crossing report %0d: stop_shift %0d written, no decision of pass %0d%s", report, stop_shift,
+                   pass, mixed);
+          break;
+        end
+        if (arrival == 0) begin
+          fail_check($sformatf("crossing report %0d pass %0d: the write never reached engine_clk", report, pass));
+          break;
+        end
+        latency_sum += arrival - start;
+        latency_count++;
+        latency = latency_sum / latency_count;
+        cycles = int'((arrival - decided) / engine_period);
+        arrivals[cycles]++;
+        $display("tb: crossing report %0d pass %0d: stop_shift %0d reached engine_clk %0d cycles from the decision%s",
+                 report, pass, stop_shift, cycles, mixed);
+        previous = decided;
+      end
+      wait_results(latency_us, $sformatf("crossing report %0d", report));
+    end
+    watching = 0;
+
+    // outcomes, and the sweep must have reached every engine_clk cycle of its window
+    foreach (ids[i])
+      if (precoder.result_header.exists(ids[i])) outcome[int'(precoder.result_header[ids[i]][26:16])]++;
+    foreach (outcome[pairs]) begin
+      string note = pairs == cases[base].pairs || pairs == cases[variant].pairs ? "" : ", as neither value does";
+      $display("tb: %0d of %0d crossing reports gave %0d pairs%s", outcome[pairs], ids.size(), pairs, note);
+    end
+    for (int c = window_first; c <= window_last; c++) begin
+      $display("tb: %0d writes reached engine_clk %0d cycles from a decision", arrivals.exists(c) ? arrivals[c] : 0, c);
+      check(arrivals.exists(c), $sformatf("no write reached engine_clk %0d cycles from a decision", c));
+    end
+  endtask
+
   // frame starts swept across a soft reset write, about a word apart
 
   bit sweep_armed = 0;
@@ -611,7 +803,7 @@ module adp_tb_top #(
   // reports at the pacing limit, every case of the image in turn
   task automatic pacing(int reports);
     string names[$];
-    foreach (cases[name]) names.push_back(name);
+    foreach (cases[name]) if (cases[name].stop_shift == 16) names.push_back(name);
     for (int i = 0; i < reports; i++) void'(send_report(names[i % names.size()]));
     wait_results(reports * interval_us + latency_us, "pacing");
     check(precoder.normal_results == reports, $sformatf("%0d normal results for %0d reports",
@@ -625,7 +817,7 @@ module adp_tb_top #(
     void'($value$plusargs("sweep_step_ns=%d", sweep_step_ns));
     $display("tb: scenario %s NH=%0d BINS=%0d", scenario, NH, BINS);
     case (scenario)
-      "drift_plus": sender.ppm = 100.0;
+      "drift_plus", "stop_shift_crossing": sender.ppm = 100.0;
       "drift_minus": sender.ppm = -100.0;
       default: sender.ppm = 0.0;
     endcase
@@ -643,6 +835,7 @@ module adp_tb_top #(
       "flood": flood();
       "table_reuse": table_reuse();
       "stop_shift": stop_shift_change();
+      "stop_shift_crossing": stop_shift_crossing();
       "reset_rx_sweep": reset_sweep(0, 40);
       "reset_core_sweep": reset_sweep(1, 40);
       "pacing": pacing(12);
