@@ -127,3 +127,15 @@ Each item stands until its reason is gone.
 16. The specification does not say whether the buffer half of a frame cut by a
     sync word is free at that sync word. The design refuses the cutting frame
     when the other half is still busy.
+17. The top-level scenario `stop_shift_crossing` fails in both images: 6 and
+    7 of 24 reports end with a pair count that neither `stop_shift` value
+    gives (`runs/stop_shift_crossing.md`). `stop_shift` reaches engine_clk as
+    six bits synchronized one by one, so a write can hand the engine a value
+    that is neither the old nor the new one, which `doc/registers.rst` rules
+    out. The scenario runs on the synchronizer model and is in no make target
+    yet.
+18. The engine compares each pass with the `stop_shift` of that moment, so a
+    write during a report can stop it at a pass that neither value gives, even
+    through a clean crossing. In a run outside the committed bench, 6 of 12
+    reports ended with 14 or 15 pairs against 13 or 16. No committed test
+    covers this.
