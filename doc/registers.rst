@@ -220,8 +220,9 @@ leaves the bit set, so no event is lost.
 
 A change of ``stop_shift`` reaches engine_clk as one value under a request
 and acknowledge handshake, within about 12 engine_clk cycles of the write. The
-engines never see a mix of old and new bits, so a report already in the
-engines uses the old or the new value. To switch at a defined report, the host writes ``stop_shift``
+engines never see a mix of old and new bits, and each engine takes the value
+once, when it starts a report, so a report uses the old or the new value for
+all of its passes. To switch at a defined report, the host writes ``stop_shift``
 while ``engine_soft_reset`` is set.
 
 A new transaction while a counter read from the previous one still waits

@@ -361,12 +361,17 @@ module adp_engine #(
   end
 
   // stop rule
-  power_t first_power;
-  power_t threshold;
-  logic   stop;
+  power_t     first_power;
+  power_t     threshold;
+  logic       stop;
+  logic [5:0] report_shift;
+
+  // every pass of a report compares against the shift taken at its start
+  always_ff @(posedge clk)
+    if (state == IDLE && start) report_shift <= stop_shift;
 
   always_ff @(posedge clk) begin
-    threshold <= first_power >> stop_shift;
+    threshold <= first_power >> report_shift;
     stop <= best_power == '0 || (pass_number != 5'd1 && best_power < threshold);
   end
 

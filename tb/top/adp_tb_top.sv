@@ -693,8 +693,8 @@ module adp_tb_top #(
   endfunction
 
   // every write toggles stop_shift between the two values of one report's
-  // cases, timed for the decision of pass 3 or of a later pass that both values
-  // take, so a clean write never moves the pass at which either value stops
+  // cases, timed for the decision of pass 3 or of any later pass of the report,
+  // so a report must use one value for all of its passes
   task automatic stop_shift_crossing();
     string variant = "";
     string base;
@@ -730,7 +730,7 @@ module adp_tb_top #(
           $sformatf("%s and %s carry different report frames", base, variant));
     low = cases[variant].stop_shift;
     high = cases[base].stop_shift;
-    last_pass = cases[variant].pairs < cases[base].pairs ? cases[variant].pairs : cases[base].pairs;
+    last_pass = cases[variant].pairs > cases[base].pairs ? cases[variant].pairs : cases[base].pairs;
     $display("tb: %s with stop_shift %0d gives %0d pairs, %s with %0d gives %0d, writes at passes 3 to %0d",
              base, high, cases[base].pairs, variant, low, cases[variant].pairs, last_pass);
 
