@@ -73,6 +73,8 @@ model:
 top-long:
 	tb/run.sh top "$(TOP_LONG)" 4 $(BINS)
 	tb/run.sh top "$(TOP_LONG)" 8 $(BINS)
+	tb/run.sh top stop_shift_crossing 4 $(BINS)
+	tb/run.sh top stop_shift_crossing 8 $(BINS)
 
 coverage:
 	tb/coverage.sh "$(TOP_SHORT) $(TOP_LONG)" $(BINS)
