@@ -1,4 +1,4 @@
-# stop_shift crossing: the top-level scenario fails in both images
+# stop_shift crossing: the scenario fails on the old crossing and passes on the handshake
 
 Commit 4962cad, both 48-bin images, `tb/run.sh top stop_shift_crossing NH 48`.
 The register `stop_shift` lives in bus_clk and reaches the engines through
@@ -70,3 +70,21 @@ it.
 
 The 52-bin images were not run (their cases `wide_shift6` and `wide_shift7`
 exist). The scenario is not in a make target.
+
+## After the fix
+
+Two changes followed. `stop_shift` now crosses as one word under a request and
+acknowledge handshake (`adp_sync_value`), and each engine takes the value once
+when it starts a report. The scenario's writes were extended to every pass
+decision up to the last pass of the report (16), so that it also exercises
+the second fault.
+
+| Tree | Image | Reports with a count of neither value | Checks failed |
+|---|---|---|---|
+| 73bedda, handshake and start-of-report value | 32-element | 0 of 24 (12 gave 13, 12 gave 16) | 0 |
+| 73bedda with the engine comparing against the live value (copy, not committed) | 32-element | 12 of 24 (5 gave 14, 7 gave 15) | 12 |
+
+Both runs used the synchronizer model at 50%, seed 1. The second row shows
+that the extended scenario catches a report that changes its value between
+passes. The 64-element image was not run on the fix in this record.
+
