@@ -3,6 +3,8 @@
 #        tb/run.sh top "<scenario> [<scenario> ...]" NH BINS
 # the scenarios of one top-level call share one build
 # extra plusargs for the simulation can be passed in TB_PLUSARGS
+# TB_TIME_LIMIT sets the wall-clock limit of a top-level run in seconds
+# TB_PARALLEL=1 runs the scenarios of one call at the same time after the build
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -46,7 +48,7 @@ case "$kind/$name" in
     files="$(packages rtl/*_pkg.sv rtl/bus/*_pkg.sv) rtl/bus/adp_bus.sv tb/common/adp_tb_case_pkg.sv tb/unit/bus/adp_tb_bus.sv"
     ;;
   top/*)
-    top=adp_tb_top time_limit=3600
+    top=adp_tb_top time_limit=${TB_TIME_LIMIT:-3600}
     [ -x syn/files.sh ] || fail "syn/files.sh missing"
     [ -n "$(ls sim/ecp5/*.v 2>/dev/null)" ] || fail "no simulation models in sim/ecp5"
     files="$(syn/files.sh) $(ls sim/ecp5/*.v) tb/common/adp_tb_case_pkg.sv $(ls tb/top/*.sv | grep -v adp_tb_top.sv) tb/top/adp_tb_top.sv"
@@ -99,5 +101,16 @@ run_one() {
 }
 
 misses=0
-for scenario in $name; do run_one "$scenario" || misses=$((misses + 1)); done
+if [ "${TB_PARALLEL:-0}" = 1 ]; then
+  pids=()
+  for scenario in $name; do run_one "$scenario" >"$work/run-$scenario.out" 2>&1 & pids+=($!); done
+  index=0
+  for scenario in $name; do
+    wait "${pids[$index]}" || misses=$((misses + 1))
+    cat "$work/run-$scenario.out"
+    index=$((index + 1))
+  done
+else
+  for scenario in $name; do run_one "$scenario" || misses=$((misses + 1)); done
+fi
 [ $misses -eq 0 ] || fail "$misses of $(echo $name | wc -w) runs failed"

@@ -619,14 +619,176 @@ module adp_tb_top #(
     counter_check(EARLY_STARTS, 0, "early_starts of a paced sender");
   endtask
 
+  // full-load streams
+
+  int full_load_reports = 100;
+  string full_pass_cases[3] = '{"multipath", "weak", "saturated"};
+  localparam int ENGINE_BOUND = 16 * (NH * 256 + 24) + 80;
+  localparam int HISTOGRAM_BIN_US = 10;
+
+  // engine and grid occupancy from the first engine start to the last engine finish
+  bit occupancy_on = 0;
+  longint engine_clock_count = 0;
+  longint window_first = -1, window_last = -1;
+  longint engine_busy_cycles[3] = '{0, 0, 0};
+  longint grid_busy_cycles[4] = '{0, 0, 0, 0};
+  int engine_run[3] = '{0, 0, 0};
+  int engine_runs[3] = '{0, 0, 0};
+  int engine_run_longest = 0;
+
+  always @(posedge dut.engine_clk) if (occupancy_on) begin
+    engine_clock_count++;
+    if (dut.engine_busy != 3'b0) begin
+      if (window_first < 0) window_first = engine_clock_count;
+      window_last = engine_clock_count;
+    end
+    for (int e = 0; e < 3; e++) begin
+      if (dut.engine_busy[e]) begin
+        engine_busy_cycles[e]++;
+        engine_run[e]++;
+      end else if (engine_run[e] > 0) begin
+        engine_runs[e]++;
+        if (engine_run[e] > engine_run_longest) engine_run_longest = engine_run[e];
+        engine_run[e] = 0;
+      end
+    end
+    for (int g = 0; g < 4; g++) if (dut.grid_busy[g]) grid_busy_cycles[g]++;
+  end
+
+  function automatic void occupancy_report(string what);
+    longint window = window_last - window_first + 1;
+    string line = "";
+    if (window_first < 0) begin
+      fail_check($sformatf("%s: no engine was ever busy", what));
+      return;
+    end
+    $display("tb: %s occupancy window %0d engine_clk cycles, %0.1f us", what, window, window * 1.0e3 / 92.16e3);
+    for (int e = 0; e < 3; e++) begin
+      check(engine_run[e] == 0, $sformatf("%s: engine %0d still busy at the end", what, e));
+      $display("tb: %s engine %0d busy %0.1f%%, %0d reports", what, e,
+               100.0 * engine_busy_cycles[e] / window, engine_runs[e]);
+    end
+    for (int g = 0; g < 4; g++) line = {line, $sformatf(" %0.1f%%", 100.0 * grid_busy_cycles[g] / window)};
+    $display("tb: %s grids busy%s", what, line);
+    $display("tb: %s engines busy %0.1f%% on average", what,
+             100.0 * (engine_busy_cycles[0] + engine_busy_cycles[1] + engine_busy_cycles[2]) / (3 * window));
+    $display("tb: %s longest engine run %0d cycles, bound %0d", what, engine_run_longest, ENGINE_BOUND);
+    check(engine_run_longest <= ENGINE_BOUND, $sformatf("%s: an engine ran %0d cycles for one report, bound %0d",
+                                                        what, engine_run_longest, ENGINE_BOUND));
+  endfunction
+
+  // latency from the last bit of a report to the last bit of its result, in 10 us bins
+  function automatic void latency_report(string what, int first_id, int last_id);
+    int histogram[int];
+    realtime worst = 0, total = 0;
+    int measured = 0;
+    for (int id = first_id; id <= last_id; id++) begin
+      realtime latency;
+      if (!sender.end_time.exists(id) || !precoder.result_time.exists(id)) continue;
+      latency = precoder.result_time[id] - sender.end_time[id];
+      histogram[int'($floor(latency / 1.0e6 / HISTOGRAM_BIN_US))]++;
+      if (latency > worst) worst = latency;
+      total += latency;
+      measured++;
+    end
+    check(measured > 0, $sformatf("%s: no latency measured", what));
+    if (measured == 0) return;
+    foreach (histogram[bin])
+      $display("tb: %s latency %0d to %0d us: %0d", what, bin * HISTOGRAM_BIN_US, (bin + 1) * HISTOGRAM_BIN_US,
+               histogram[bin]);
+    $display("tb: %s latency of %0d reports, mean %0.1f us, worst %0.1f us, limit %0.0f us", what, measured,
+             total / measured / 1.0e6, worst / 1.0e6, LATENCY_LIMIT / 1.0e6);
+    check(worst < LATENCY_LIMIT, $sformatf("%s: worst latency %0.1f us", what, worst / 1.0e6));
+  endfunction
+
+  task automatic full_load_counters(string what, int frames, int normal, int crc_errors, int truncated);
+    counter_check(FRAMES, 32'(frames), {what, " frames"});
+    counter_check(RESULTS_NORMAL, 32'(normal), {what, " results_normal"});
+    counter_check(RESULTS_SENT, 32'(frames), {what, " results_sent"});
+    counter_check(CRC_ERRORS, 32'(crc_errors), {what, " crc_errors"});
+    counter_check(TRUNCATED_COUNT, 32'(truncated), {what, " truncated"});
+    counter_check(REFUSED_COUNT, 0, {what, " refused"});
+    counter_check(LOST_COUNT, 0, {what, " lost"});
+    counter_check(EARLY_STARTS, 0, {what, " early_starts"});
+    $display("tb: %s %0d frames, %0d results (%0d normal, %0d error), none refused and no early start", what, frames,
+             precoder.results, precoder.normal_results, precoder.error_results);
+  endtask
+
+  // every report takes all 16 passes, so the engines carry the load that the rate is set by
+  task automatic full_load_rate();
+    int first_id = -1, id;
+    foreach (full_pass_cases[i]) begin
+      string name = image_case(full_pass_cases[i]);
+      if (have_case(name))
+        check(cases[name].pairs == 16, $sformatf("case %s takes %0d picks, not 16", name, cases[name].pairs));
+    end
+    occupancy_on = 1;
+    for (int i = 0; i < full_load_reports; i++) begin
+      id = send_report(full_pass_cases[i % 3]);
+      if (first_id < 0) first_id = id;
+    end
+    wait_results(full_load_reports * interval_us + latency_us, "rate");
+    occupancy_on = 0;
+    check(precoder.normal_results == full_load_reports,
+          $sformatf("%0d normal results for %0d reports", precoder.normal_results, full_load_reports));
+    latency_report("rate", first_id, id);
+    occupancy_report("rate");
+    full_load_counters("rate", full_load_reports, full_load_reports, 0, 0);
+  endtask
+
+  // early stops, crc errors and sender clock stops in one paced stream
+  task automatic full_load_mixed();
+    string pattern[10] = '{"multipath", "single", "weak", "crc payload", "zero", "edges", "close", "single",
+                           "crc word", "saturated"};
+    int first_id = -1, id;
+    int normal = 0, crc_errors = 0, truncated = 0;
+    occupancy_on = 1;
+    for (int i = 0; i < full_load_reports; i++) begin
+      string name = pattern[i % 10];
+      words_t frame;
+      if (i % 100 == 45 || i % 100 == 77) begin
+        // a stop in mid-payload, and one inside the crc word, in every hundred frames
+        bit in_payload = i % 100 == 45;
+        frame = case_frame(i % 2 == 0 ? "multipath" : "weak");
+        id = send_failing(in_payload ? "clock stop in the payload" : "clock stop in the crc word", frame, TRUNCATED,
+                          1, INTERVAL_WORDS, in_payload ? FRAME_WORDS / 3 : FRAME_WORDS - 1, 5,
+                          in_payload ? 50.0 : 30.0);
+        truncated++;
+      end else if (name == "crc payload") begin
+        frame = case_frame("saturated");
+        id = send_failing("payload bit error", flip_bit(frame, 2 + (i * 37) % (FRAME_WORDS - 3), i % 64), CRC, 1);
+        crc_errors++;
+      end else if (name == "crc word") begin
+        frame = case_frame("multipath");
+        id = send_failing("crc word error", flip_bit(frame, FRAME_WORDS - 1, 32 + i % 32), CRC, 1);
+        crc_errors++;
+      end else begin
+        id = send_report(name);
+        normal++;
+      end
+      if (first_id < 0) first_id = id;
+    end
+    wait_results(full_load_reports * (interval_us + 1.0) + latency_us + 200.0, "rate_mixed");
+    occupancy_on = 0;
+    check(precoder.normal_results == normal && precoder.error_results == crc_errors + truncated,
+          $sformatf("%0d normal and %0d error results, expected %0d and %0d", precoder.normal_results,
+                    precoder.error_results, normal, crc_errors + truncated));
+    latency_report("rate_mixed", first_id, id);
+    occupancy_report("rate_mixed");
+    full_load_counters("rate_mixed", full_load_reports, normal, crc_errors, truncated);
+  endtask
+
   task automatic run();
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "smoke";
     void'($value$plusargs("sweep_cycle=%d", sweep_cycle));
     void'($value$plusargs("sweep_step_ns=%d", sweep_step_ns));
+    void'($value$plusargs("reports=%d", full_load_reports));
     $display("tb: scenario %s NH=%0d BINS=%0d", scenario, NH, BINS);
     case (scenario)
       "drift_plus": sender.ppm = 100.0;
       "drift_minus": sender.ppm = -100.0;
+      "rate": sender.ppm = 100.0;
+      "rate_mixed": sender.ppm = -100.0;
       default: sender.ppm = 0.0;
     endcase
     start_up();
@@ -647,6 +809,8 @@ module adp_tb_top #(
       "reset_core_sweep": reset_sweep(1, 40);
       "pacing": pacing(12);
       "drift_plus", "drift_minus", "drift_zero": pacing(16);
+      "rate": full_load_rate();
+      "rate_mixed": full_load_mixed();
       default: fail_check($sformatf("unknown scenario %s", scenario));
     endcase
     check_latency();
