@@ -48,3 +48,19 @@ def test_case_files(nh, bins, name):
     assert len(read_hex(folder / "pairlist.hex")) == 1 + pairs
     assert len(read_hex(folder / "weights.hex")) == pairs * sizes.elements // 2
     assert len(read_hex(folder / "ramp.hex")) == pairs * bins
+
+
+# the cases that the rate scenario of the top-level bench repeats
+FULL_LOAD = [(nh, 48, name) for nh in (4, 8) for name in ("multipath", "weak", "saturated")]
+FULL_LOAD += [(4, 52, "wide"), (8, 52, "wide")]
+
+
+@pytest.mark.parametrize("nh,bins,name", FULL_LOAD)
+def test_full_load_case_takes_every_pass(nh, bins, name):
+    folder = make_cases.case_folder(CASES, nh, bins, name)
+    report = link.decode_report([int(w, 16) for w in read_hex(folder / "report.hex")], nh, bins)
+    assert report.status == link.STATUS_NORMAL
+    extraction = fixed.extract(report.xi, report.xq, nh, bins, stop_shift=16)
+    passes = extraction.search.passes
+    assert len(passes) == 16 and all(step.taken for step in passes)
+    assert len(extraction.pairs) == 16
