@@ -8,7 +8,7 @@ NH_img32 := 4
 NH_img64 := 8
 IMAGES := img32 img64
 
-.PHONY: test pins mutation lint model-test syn-test unit top-short synth pack pnr ooc accuracy model cases top-long
+.PHONY: test pins mutation lint model-test syn-test unit top-short synth pack pnr ooc accuracy model cases top-long rates
 
 test: lint pins model-test syn-test unit top-short synth pack mutation
 
@@ -67,3 +67,8 @@ model:
 top-long:
 	tb/run.sh top "$(TOP_LONG)" 4 $(BINS)
 	tb/run.sh top "$(TOP_LONG)" 8 $(BINS)
+
+REPORTS ?= 1000
+
+rates:
+	tb/rates.sh $(BINS) $(REPORTS)
