@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # usage: tb/rates.sh [BINS [REPORTS]]
-# runs rate and rate_mixed in both images at once, four simulations in all
+# runs full_load and full_load_mixed in both images at once, four simulations in all
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,7 +18,7 @@ pids=()
 for nh in 4 8; do
   (
     start=$(date +%s)
-    tb/run.sh top "rate rate_mixed" "$nh" "$bins" >"$out/nh$nh.log" 2>&1
+    tb/run.sh top "full_load full_load_mixed" "$nh" "$bins" >"$out/nh$nh.log" 2>&1
     status=$?
     echo "tb: NH=$nh BINS=$bins took $(($(date +%s) - start)) s with its build" >>"$out/nh$nh.log"
     exit $status
@@ -32,7 +32,7 @@ for nh in 4 8; do
   wait "${pids[$index]}" || misses=$((misses + 1))
   index=$((index + 1))
   cat "$out/nh$nh.log"
-  for scenario in rate rate_mixed; do
+  for scenario in full_load full_load_mixed; do
     log=build/tb/top-$nh-$bins/sim-$scenario.log
     speed=$(grep -h 'walltime' "$log" 2>/dev/null)
     [ -n "$speed" ] || { echo "tb: FAIL no run time in $log"; misses=$((misses + 1)); continue; }

@@ -702,16 +702,19 @@ module adp_tb_top #(
   endfunction
 
   task automatic full_load_counters(string what, int frames, int normal, int crc_errors, int truncated);
+    logic [31:0] refused, early_starts;
     counter_check(FRAMES, 32'(frames), {what, " frames"});
     counter_check(RESULTS_NORMAL, 32'(normal), {what, " results_normal"});
     counter_check(RESULTS_SENT, 32'(frames), {what, " results_sent"});
     counter_check(CRC_ERRORS, 32'(crc_errors), {what, " crc_errors"});
     counter_check(TRUNCATED_COUNT, 32'(truncated), {what, " truncated"});
-    counter_check(REFUSED_COUNT, 0, {what, " refused"});
     counter_check(LOST_COUNT, 0, {what, " lost"});
-    counter_check(EARLY_STARTS, 0, {what, " early_starts"});
-    $display("tb: %s %0d frames, %0d results (%0d normal, %0d error), none refused and no early start", what, frames,
-             precoder.results, precoder.normal_results, precoder.error_results);
+    read_counter(REFUSED_COUNT, refused);
+    check(refused == 0, $sformatf("%s: %0d frames refused", what, refused));
+    read_counter(EARLY_STARTS, early_starts);
+    check(early_starts == 0, $sformatf("%s: %0d early starts", what, early_starts));
+    $display("tb: %s %0d frames, %0d results (%0d normal, %0d error), %0d refused, %0d early starts", what, frames,
+             precoder.results, precoder.normal_results, precoder.error_results, refused, early_starts);
   endtask
 
   // every report takes all 16 passes, so the engines carry the load that the rate is set by
@@ -727,13 +730,13 @@ module adp_tb_top #(
       id = send_report(full_pass_cases[i % 3]);
       if (first_id < 0) first_id = id;
     end
-    wait_results(full_load_reports * interval_us + latency_us, "rate");
+    wait_results(full_load_reports * interval_us + latency_us, "full_load");
     occupancy_on = 0;
     check(precoder.normal_results == full_load_reports,
           $sformatf("%0d normal results for %0d reports", precoder.normal_results, full_load_reports));
-    latency_report("rate", first_id, id);
-    occupancy_report("rate");
-    full_load_counters("rate", full_load_reports, full_load_reports, 0, 0);
+    latency_report("full_load", first_id, id);
+    occupancy_report("full_load");
+    full_load_counters("full_load", full_load_reports, full_load_reports, 0, 0);
   endtask
 
   // early stops, crc errors and sender clock stops in one paced stream
@@ -768,14 +771,14 @@ module adp_tb_top #(
       end
       if (first_id < 0) first_id = id;
     end
-    wait_results(full_load_reports * (interval_us + 1.0) + latency_us + 200.0, "rate_mixed");
+    wait_results(full_load_reports * (interval_us + 1.0) + latency_us + 200.0, "full_load_mixed");
     occupancy_on = 0;
     check(precoder.normal_results == normal && precoder.error_results == crc_errors + truncated,
           $sformatf("%0d normal and %0d error results, expected %0d and %0d", precoder.normal_results,
                     precoder.error_results, normal, crc_errors + truncated));
-    latency_report("rate_mixed", first_id, id);
-    occupancy_report("rate_mixed");
-    full_load_counters("rate_mixed", full_load_reports, normal, crc_errors, truncated);
+    latency_report("full_load_mixed", first_id, id);
+    occupancy_report("full_load_mixed");
+    full_load_counters("full_load_mixed", full_load_reports, normal, crc_errors, truncated);
   endtask
 
   task automatic run();
@@ -787,8 +790,8 @@ module adp_tb_top #(
     case (scenario)
       "drift_plus": sender.ppm = 100.0;
       "drift_minus": sender.ppm = -100.0;
-      "rate": sender.ppm = 100.0;
-      "rate_mixed": sender.ppm = -100.0;
+      "full_load": sender.ppm = 100.0;
+      "full_load_mixed": sender.ppm = -100.0;
       default: sender.ppm = 0.0;
     endcase
     start_up();
@@ -809,8 +812,8 @@ module adp_tb_top #(
       "reset_core_sweep": reset_sweep(1, 40);
       "pacing": pacing(12);
       "drift_plus", "drift_minus", "drift_zero": pacing(16);
-      "rate": full_load_rate();
-      "rate_mixed": full_load_mixed();
+      "full_load": full_load_rate();
+      "full_load_mixed": full_load_mixed();
       default: fail_check($sformatf("unknown scenario %s", scenario));
     endcase
     check_latency();

@@ -50,7 +50,7 @@ def test_case_files(nh, bins, name):
     assert len(read_hex(folder / "ramp.hex")) == pairs * bins
 
 
-# the cases that the rate scenario of the top-level bench repeats
+# the cases that the full_load scenario of the top-level bench repeats
 FULL_LOAD = [(nh, 48, name) for nh in (4, 8) for name in ("multipath", "weak", "saturated")]
 FULL_LOAD += [(4, 52, "wide"), (8, 52, "wide")]
 
