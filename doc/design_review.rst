@@ -28,9 +28,9 @@ from the listing of the clock crossings.
      - The sender must start frames at least one report interval apart. The
        receiver counts frames that start early and refuses a frame that finds
        no free buffer half with an error result.
-     - tb/top pacing, with the latency of every report measured, and tb/top
-       burst, with every refused report answered by its own error result in
-       order
+     - tb/top pacing and full_load, with the latency of every report
+       measured, and tb/top burst, with every refused report answered by its
+       own error result in order
      - covered
 
    * - R2

@@ -51,6 +51,7 @@ Full-size runs, outside CI:
 | `make accuracy` | 10,000 reports per image against the reference |
 | `make model` | the ordering protocol model check |
 | `make top-long` | the top-level pacing runs with the latency of every report |
+| `make rates` | the full-load runs of both images side by side, 1,000 frames each of 16-pass reports at +100 ppm and of a mixed stream at -100 ppm, with the latency histogram, engine occupancy and run time |
 | `make ooc` | out-of-context timing of the engine domain and the transform chain |
 
 `build/` holds every output. Stages are skipped when their inputs hash to the
@@ -67,8 +68,8 @@ Figures name the run and commit that made them. `runs/` keeps each record.
 | core_clk 122.88 MHz | met in the 32-element image on the committed seed 1 (124.46 MHz), missed by a rounding digit on seed 4; not met in the 64-element image (117.58 MHz on seed 1) | `runs/pnr-08-committed-seed.md`, 0281916 |
 | engine_clk 92.16 MHz | met in every routed seed since run 2: 120.21 and 135.63 MHz on seed 1 | `runs/pnr-08-committed-seed.md`, 0281916 |
 | rx_clk 122.88 MHz, bus_clk 61.44 MHz | met in every routed seed: 175.75 / 162.79 and 178.22 / 162.79 MHz on seed 1 | `runs/pnr-08-committed-seed.md`, 0281916 |
-| 12,000 and 6,000 reports a second | 12 reports at the pacing limit and 16 at +100, -100 and 0 ppm in each image, every result exact, none refused, no early start | `make top-long`, f07f99b |
-| Latency within 1 ms of the last word | worst 304.0 us (32-element) and 585.2 us (64-element) at the pacing limit | `make top-long`, f07f99b |
+| 12,000 and 6,000 reports a second | 1,000 reports of 16 passes at the pacing limit and +100 ppm in each image, every result exact, none refused, no early start, engines busy 72.7% and 71.8%; 1,000 frames with early stops, CRC errors and clock stops at -100 ppm, every result in order with its tag | `runs/rates.md`, d86f67c |
+| Latency within 1 ms of the last word | worst 304.1 us (32-element) and 585.2 us (64-element) over 1,000 reports at the pacing limit | `runs/rates.md`, d86f67c |
 | Relock within 100 us | 0.44 to 0.51 us after the clock returns | `tb/unit/link`, `tb/top` clock_stop |
 | Strongest eight pairs in the reference's cells, 97% | 99.54% and 99.60% of 10,000 reports | `runs/accuracy.md`, c4e8c02 |
 | Median beamformed power within 0.3 dB | +0.00003 dB and -0.00000 dB | `runs/accuracy.md`, c4e8c02 |
