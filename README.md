@@ -77,7 +77,7 @@ Figures name the run and commit that made them. `runs/` keeps each record.
 | Ordering protocol model-checked | five configurations pass, five earlier rules fail as they must | `make model`, `doc/ordering.rst` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | seed 1 of both images: 741 and 742 crossing paths, each in a row of the crossing table and within its bound; longest Gray pointer bit 1.43 ns against 8.14, counter snapshot 5.61 ns against 16.3; seeds 2 to 4 not checked; review rows C1 and C2 open | `runs/crossings-08.md`, bcfeb0b |
 | Resources, about 47,000 LUTs (estimate) | TRELLIS_COMB 26,060 and 26,749 of 83,640; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | `runs/pnr-08-committed-seed.md`, 0281916 |
-| 104 PRBs (52 bins) | unit benches and the top-level smoke pass at 52 bins, and both images synthesize with the same block RAM and multiplier counts; not placed and routed | `tb/unit/*`, `tb/top` smoke |
+| 104 PRBs (52 bins) | unit benches, the top-level smoke and the full-load runs (`runs/rates.md`) pass at 52 bins, and both images synthesize with the same block RAM and multiplier counts; not placed and routed | `tb/unit/*`, `tb/top` smoke |
 
 ## Known issues
 
@@ -108,7 +108,9 @@ Each item stands until its reason is gone.
 6. No four-state Icarus run exists: Icarus 13 cannot read the unpacked array
    parameters of `rtl/adp_tables_pkg.sv`.
 7. The 52-bin images are not placed and routed, and the accuracy run and the
-   top-level runs were made at 48 bins only.
+   `make top-long` runs were made at 48 bins only. `make rates` passed at 52
+   bins as well, but with the `wide` case alone its mixed stream has no early
+   stops.
 8. A clock stop inside a header can leave a frame with no result: its sync word
    is still in the ingress gearing when the clock stops and never reaches the
    sequence block, so the requirement that every report yields a result is not
