@@ -8,7 +8,7 @@ NH_img32 := 4
 NH_img64 := 8
 IMAGES := img32 img64
 
-.PHONY: test pins mutation lint model-test syn-test sta-test unit top-short xcheck synth pack pnr ooc accuracy model cases top-long coverage
+.PHONY: test pins mutation lint model-test syn-test sta-test unit top-short xcheck synth pack pnr ooc accuracy model cases top-long coverage rates
 
 test: lint pins model-test syn-test sta-test unit top-short xcheck synth pack mutation
 
@@ -78,3 +78,8 @@ top-long:
 
 coverage:
 	tb/coverage.sh "$(TOP_SHORT) $(TOP_LONG)" $(BINS)
+
+REPORTS ?= 1000
+
+rates:
+	tb/rates.sh $(BINS) $(REPORTS)

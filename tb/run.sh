@@ -5,6 +5,8 @@
 # extra plusargs for the simulation can be passed in TB_PLUSARGS, extra Verilator options in
 # VERILATOR_FLAGS, another build folder in TB_WORK, and TB_JOBS runs scenarios side by side;
 # TB_DEFINES replaces the defines that the scenarios ask for
+# TB_TIME_LIMIT sets the wall-clock limit of a top-level run in seconds, and
+# TB_PARALLEL=1 runs every scenario of one call at the same time after the build
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -48,7 +50,7 @@ case "$kind/$name" in
     files="$(packages rtl/*_pkg.sv rtl/bus/*_pkg.sv) rtl/bus/adp_bus.sv tb/common/adp_tb_case_pkg.sv tb/unit/bus/adp_tb_bus.sv"
     ;;
   top/*)
-    top=adp_tb_top time_limit=3600
+    top=adp_tb_top time_limit=${TB_TIME_LIMIT:-3600}
     [ -x syn/files.sh ] || fail "syn/files.sh missing"
     [ -n "$(ls sim/ecp5/*.v 2>/dev/null)" ] || fail "no simulation models in sim/ecp5"
     files="$(syn/files.sh) $(ls sim/ecp5/*.v) tb/common/adp_tb_case_pkg.sv $(ls tb/top/*.sv | grep -v adp_tb_top.sv) tb/top/adp_tb_top.sv"
@@ -66,6 +68,7 @@ case_list=$(cd "$cases" && ls -d */ 2>/dev/null | tr -d / | paste -sd, -)
 if [ "$kind" = top ]; then work=build/tb/top-$nh-$bins; else work=build/tb/$kind-$name-$nh-$bins; fi
 work=${TB_WORK:-$work}
 jobs=${TB_JOBS:-1}
+[ "${TB_PARALLEL:-0}" = 1 ] && jobs=$(echo $name | wc -w)
 [[ "$jobs" =~ ^[1-9][0-9]*$ ]] || fail "TB_JOBS must be a positive number"
 
 # the crossing scenario runs on the synchronizer model, built in its own folder

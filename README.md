@@ -54,6 +54,7 @@ Full-size runs, outside CI:
 | `make accuracy` | 10,000 reports per image against the reference |
 | `make model` | the ordering protocol model check |
 | `make top-long` | the top-level pacing runs with the latency of every report |
+| `make rates` | the full-load runs of both images side by side, 1,000 frames each of 16-pass reports at +100 ppm and of a mixed stream at -100 ppm, with the latency histogram, engine occupancy and run time |
 | `make ooc` | out-of-context timing of the engine domain and the transform chain |
 | `make coverage` | line coverage of `rtl/` over every top-level scenario of both images at 48 bins, with a per-file table; fails on a failed run, a missing coverage file or a total below 90% |
 
@@ -72,8 +73,8 @@ Figures name the run and commit that made them. `runs/` keeps each record.
 | engine_clk 92.16 MHz | met in every routed seed since run 2: 120.21 and 135.63 MHz on seed 1 | `runs/pnr-08-committed-seed.md`, 0281916 |
 | rx_clk 122.88 MHz, bus_clk 61.44 MHz | met in every routed seed: 175.75 / 162.79 and 178.22 / 162.79 MHz on seed 1 | `runs/pnr-08-committed-seed.md`, 0281916 |
 | Hold on every clock | met on seed 1 of both images, worst 0.317 ns (core_clk); divided clock 0.150 ns after the edge clock at every gearing cell; other seeds not checked | `runs/hold-01-run8-seed1.md`, 0281916 checked at bf3594a |
-| 12,000 and 6,000 reports a second | 12 reports at the pacing limit and 16 at +100, -100 and 0 ppm in each image, every result exact, none refused, no early start | `make top-long`, f07f99b |
-| Latency within 1 ms of the last word | worst 304.0 us (32-element) and 585.2 us (64-element) at the pacing limit | `make top-long`, f07f99b |
+| 12,000 and 6,000 reports a second | 1,000 reports of 16 passes at the pacing limit and +100 ppm in each image, every result exact, none refused, no early start, engines busy 72.7% and 71.8%; 1,000 frames with early stops, CRC errors and clock stops at -100 ppm, every result in order with its tag | `runs/rates.md`, d86f67c |
+| Latency within 1 ms of the last word | worst 304.1 us (32-element) and 585.2 us (64-element) over 1,000 reports at the pacing limit | `runs/rates.md`, d86f67c |
 | Relock within 100 us | 0.44 to 0.51 us after the clock returns | `tb/unit/link`, `tb/top` clock_stop |
 | Strongest eight pairs in the reference's cells, 97% | 99.54% and 99.60% of 10,000 reports | `runs/accuracy.md`, c4e8c02 |
 | Median beamformed power within 0.3 dB | +0.00003 dB and -0.00000 dB | `runs/accuracy.md`, c4e8c02 |
@@ -83,7 +84,7 @@ Figures name the run and commit that made them. `runs/` keeps each record.
 | Ordering protocol model-checked | five configurations pass, five earlier rules fail as they must | `make model`, `doc/ordering.rst` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | seed 1 of both images: 741 and 742 crossing paths, each in a row of the crossing table and within its bound; longest Gray pointer bit 1.43 ns against 8.14, counter snapshot 5.61 ns against 16.3; seeds 2 to 4 not checked | `runs/crossings-08.md`, bcfeb0b |
 | Resources, about 47,000 LUTs (estimate) | TRELLIS_COMB 26,060 and 26,749 of 83,640; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | `runs/pnr-08-committed-seed.md`, 0281916 |
-| 104 PRBs (52 bins) | unit benches and the top-level smoke pass at 52 bins, and both images synthesize with the same block RAM and multiplier counts; not placed and routed | `tb/unit/*`, `tb/top` smoke |
+| 104 PRBs (52 bins) | unit benches, the top-level smoke and the full-load runs (`runs/rates.md`) pass at 52 bins, and both images synthesize with the same block RAM and multiplier counts; not placed and routed | `tb/unit/*`, `tb/top` smoke |
 
 ## Known issues
 
@@ -126,7 +127,9 @@ Each item stands until its reason is gone.
    it checks only the signals under its name rule and list
    (`tb/xcheck/README.rst`). It runs at 48 bins only.
 7. The 52-bin images are not placed and routed, and the accuracy run and the
-   top-level runs were made at 48 bins only.
+   `make top-long` runs were made at 48 bins only. `make rates` passed at 52
+   bins as well, but with the `wide` case alone its mixed stream has no early
+   stops.
 8. A clock stop inside a header can leave a frame with no result: its sync word
    is still in the ingress gearing when the clock stops and never reaches the
    sequence block, so the requirement that every report yields a result is not
