@@ -224,10 +224,14 @@ from the listing of the clock crossings.
      - The value moves as one word under a request and acknowledge
        handshake (``adp_sync_value``). The source holds the word from the
        request until the acknowledge returns, so the destination captures a
-       stable value, either the old or the new one.
+       stable value, either the old or the new one. Each engine takes the
+       value once at a report's start, so a write during a report cannot
+       change its stop rule between passes.
      - tb/top stop_shift_crossing, with each synchronizer bit resolving a
-       cycle late at random, sweeps the write across the threshold step
-     - open until the test runs on the handshake
+       cycle late at random, sweeps the write across every pass decision of a
+       report. It fails on the six separate synchronizers and on an engine
+       that reads the live value, and passes in both images.
+     - covered
 
    * - X2
      - A soft reset request reaches the ingress sequence in the core_clk cycle
