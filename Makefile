@@ -17,7 +17,7 @@ lint:
 	syn/lint.sh 8 $(BINS)
 
 pins:
-	$(PYTHON) syn/check_pins.py syn/adp.lpf rtl/adp_top.sv
+	$(PYTHON) syn/check_pins.py doc/pins.rst syn/adp.lpf rtl/adp_top.sv
 	$(PYTHON) syn/check_constraints.py
 	$(PYTHON) syn/check_shell.py
 

@@ -11,42 +11,8 @@ and at the shell's module ports.
 Pins and banks
 --------------
 
-Each link stays in one bank so that its lanes share one edge clock. Only the P
-side of an LVDS pair appears in the RTL. The N side is placed by nextpnr-ecp5
-from ``IO_TYPE=LVDS``. Ingress inputs are terminated on chip with 100 ohm.
-Egress outputs use the true LVDS drivers, which exist only on the A/B pairs of
-the left and right banks.
-
-=============  =====  ====  ====  ====  ========  ==========  =======================
-Port           Dir    Bank  P     N     Pair      Standard    Site function
-=============  =====  ====  ====  ====  ========  ==========  =======================
-rx_clk_p       in     6     H3    J3    PL47A/B   LVDS        PCLKT6_1, edge clock
-rx_lane_p[0]   in     6     K2    J1    PL50A/B   LVDS
-rx_lane_p[1]   in     6     K3    L3    PL50C/D   LVDS
-rx_lane_p[2]   in     6     L2    M1    PL53A/B   LVDS
-rx_lane_p[3]   in     6     N1    N2    PL56A/B   LVDS
-tx_clk_p       out    3     L25   M26   PR53A/B   LVDS
-tx_lane_p[0]   out    3     H24   J24   PR47A/B   LVDS
-tx_lane_p[1]   out    3     K25   J26   PR50A/B   LVDS
-tx_lane_p[2]   out    3     N26   N25   PR56A/B   LVDS
-tx_lane_p[3]   out    3     P23   P22   PR71A/B   LVDS
-ref_clk        in     1     D13         PT71A     LVCMOS33    PCLKT1_0
-qspi_sck       in     1     A14         PT78A     LVCMOS33
-qspi_cs_n      in     1     A15         PT78B     LVCMOS33    pull-up
-qspi_io[0]     inout  1     B16         PT83A     LVCMOS33    8 mA, fast slew
-qspi_io[1]     inout  1     C16         PT83B     LVCMOS33    8 mA, fast slew
-qspi_io[2]     inout  1     A16         PT85A     LVCMOS33    8 mA, fast slew
-qspi_io[3]     inout  1     A17         PT85B     LVCMOS33    8 mA, fast slew
-rst_n          in     1     B17         PT96A     LVCMOS33    pull-up
-irq_n          out    1     C17         PT96B     LVCMOS33    4 mA
-=============  =====  ====  ====  ====  ========  ==========  =======================
-
-Banks 3 and 6 run at 2.5 V and bank 1 at 3.3 V. Bank 0 carries no signal.
-``syn/adp.lpf`` records the bank voltages with ``BANK`` lines for the board.
-nextpnr-ecp5 ignores those lines and derives each bank's VCCIO from its output
-standards, so two outputs of different voltages in one bank fail the build. It
-does not check that an LVDS output sits on an A/B pair, so the pin table above
-is the reference for that rule.
+Every port's ball, bank and I/O settings, the supply of each bank and the
+board notes are given in the Pin and bank plan.
 
 Links
 -----

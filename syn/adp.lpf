@@ -28,7 +28,7 @@ IOBUF PORT "tx_lane_p[3]" IO_TYPE=LVDS;
 # reference clock, bank 1 on top at 3.3 V
 BANK 1 VCCIO 3.3 V;
 LOCATE COMP "ref_clk" SITE "D13";
-IOBUF PORT "ref_clk" IO_TYPE=LVCMOS33;
+IOBUF PORT "ref_clk" IO_TYPE=LVCMOS33 PULLMODE=NONE;
 FREQUENCY PORT "ref_clk" 30.72 MHZ;
 
 # host port and board signals, bank 1
@@ -40,11 +40,11 @@ LOCATE COMP "qspi_io[2]" SITE "A16";
 LOCATE COMP "qspi_io[3]" SITE "A17";
 LOCATE COMP "rst_n" SITE "B17";
 LOCATE COMP "irq_n" SITE "C17";
-IOBUF PORT "qspi_sck" IO_TYPE=LVCMOS33;
+IOBUF PORT "qspi_sck" IO_TYPE=LVCMOS33 PULLMODE=DOWN;
 IOBUF PORT "qspi_cs_n" IO_TYPE=LVCMOS33 PULLMODE=UP;
-IOBUF PORT "qspi_io[0]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "qspi_io[1]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "qspi_io[2]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "qspi_io[3]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "qspi_io[0]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=UP;
+IOBUF PORT "qspi_io[1]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=UP;
+IOBUF PORT "qspi_io[2]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=UP;
+IOBUF PORT "qspi_io[3]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=UP;
 IOBUF PORT "rst_n" IO_TYPE=LVCMOS33 PULLMODE=UP;
-IOBUF PORT "irq_n" IO_TYPE=LVCMOS33 DRIVE=4;
+IOBUF PORT "irq_n" IO_TYPE=LVCMOS33 DRIVE=4 SLEWRATE=SLOW PULLMODE=NONE;

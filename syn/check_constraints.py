@@ -1,21 +1,12 @@
-import re, sys
+import json, os, re, sys
 from pathlib import Path
 
-root = Path(__file__).resolve().parent.parent
-clock_plan = {'ref_clk': 30.72, 'rx_clk_p': 245.76}
-vccio_of = {'LVDS': '2.5', 'LVCMOS25': '2.5', 'LVCMOS33': '3.3'}
-device = ['--85k', '--package CABGA554', '--speed 8']
-errors = []
+from check_pins import VCCIO_OF
 
-# pin table of the interface manual
-plan = {}
-row = re.compile(r'(\w+(?:\[\d+\])?)\s+(in|out|inout)\s+(\d)\s+([A-Z]+\d+)\s+(?:[A-Z]+\d+\s+)?\S+\s+(LVDS|LVCMOS\d+)\b')
-for line in (root / 'doc/interface.rst').read_text().splitlines():
-    m = row.match(line)
-    if m:
-        plan[m[1]] = (m[2], m[3], m[4], m[5])
-if not plan:
-    sys.exit('ERROR no pin table in doc/interface.rst')
+root = Path(__file__).resolve().parent.parent
+device = ['--85k', '--package CABGA554', '--speed 8']
+database = Path(os.environ.get('TRELLIS_DB', '/usr/local/share/trellis/database'))
+errors = []
 
 # top level ports
 text = (root / 'rtl/adp_top.sv').read_text()
@@ -36,30 +27,29 @@ for command in re.sub(r'#.*', '', (root / 'syn/adp.lpf').read_text()).split(';')
     elif m := re.fullmatch(r'FREQUENCY PORT "([^"]+)" ([\d.]+) MHZ', command):
         frequency[m[1]] = float(m[2])
     elif m := re.fullmatch(r'BANK (\d+) VCCIO ([\d.]+) V', command):
-        vccio[m[1]] = m[2]
+        vccio[int(m[1])] = f'{float(m[2]):.1f} V'
     elif command:
         errors.append(f'unknown constraint: {command}')
 
-# ports against the pin table
-for port in sorted(ports | set(site) | set(attributes)):
+# every constrained name is a port, and every bank supply suits its standards
+iodb = json.loads((database / 'ECP5/LFE5U-85F/iodb.json').read_text())
+package = iodb['packages']['CABGA554']
+bank_of = {(m['row'], m['col'], m['pio']): m['bank'] for m in iodb['pio_metadata']}
+for port in sorted(set(site) | set(attributes) | set(frequency)):
     if port not in ports:
         errors.append(f'{port}: constrained but not a port of adp_top')
-        continue
-    if port not in plan:
-        errors.append(f'{port}: not in the pin table')
-        continue
-    direction, bank, ball, standard = plan[port]
+for port in sorted(ports):
     iotype = attributes.get(port, {}).get('IO_TYPE')
-    if site.get(port) != ball:
-        errors.append(f'{port}: site {site.get(port)}, pin table {ball}')
-    if iotype != standard:
-        errors.append(f'{port}: IO_TYPE {iotype}, pin table {standard}')
-    if standard == 'LVDS' and direction == 'in' and attributes[port].get('DIFFRESISTOR') != '100':
-        errors.append(f'{port}: LVDS input without DIFFRESISTOR=100')
-    if vccio.get(bank) != vccio_of[standard]:
-        errors.append(f'{port}: bank {bank} VCCIO {vccio.get(bank)}, {standard} needs {vccio_of[standard]}')
+    if port not in site or site[port] not in package or iotype not in VCCIO_OF:
+        errors.append(f'{port}: no ball of the package or no known IO_TYPE')
+        continue
+    location = package[site[port]]
+    bank = bank_of[(location['row'], location['col'], location['pio'])]
+    if vccio.get(bank) != VCCIO_OF[iotype]:
+        errors.append(f'{port}: bank {bank} VCCIO {vccio.get(bank)}, {iotype} needs {VCCIO_OF[iotype]}')
 
 # clock plan
+clock_plan = {'ref_clk': 30.72, 'rx_clk_p': 245.76}
 for port in sorted(set(frequency) | set(clock_plan)):
     if frequency.get(port) != clock_plan.get(port):
         errors.append(f'{port}: FREQUENCY {frequency.get(port)} MHz, clock plan {clock_plan.get(port)} MHz')

@@ -1,0 +1,80 @@
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+
+
+@pytest.fixture
+def tree(tmp_path):
+    """A copy of the files that the pin and clock checks read."""
+    for folder in ("doc", "rtl", "syn"):
+        shutil.copytree(ROOT / folder, tmp_path / folder)
+    return tmp_path
+
+
+def edit(path, old, new):
+    text = path.read_text()
+    assert text.count(old) == 1, f"{old!r} is not once in {path}"
+    path.write_text(text.replace(old, new))
+
+
+def check_pins(tree):
+    result = subprocess.run([sys.executable, "syn/check_pins.py", "doc/pins.rst", "syn/adp.lpf", "rtl/adp_top.sv"],
+                            cwd=tree, capture_output=True, text=True)
+    print(result.stdout, result.stderr)
+    return result.returncode, result.stdout + result.stderr
+
+
+def check_constraints(tree):
+    result = subprocess.run([sys.executable, "syn/check_constraints.py"], cwd=tree, capture_output=True, text=True)
+    print(result.stdout, result.stderr)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_plan_passes(tree):
+    assert check_pins(tree)[0] == 0
+    assert check_constraints(tree)[0] == 0
+
+
+def test_wrong_ball_in_the_plan_fails(tree):
+    edit(tree / "doc/pins.rst", "rx_lane_p[2]   in     6     L2 ", "rx_lane_p[2]   in     6     L1 ")
+    code, output = check_pins(tree)
+    assert code == 1
+    assert "rx_lane_p[2]: ball L1, constraint L2" in output
+
+
+def test_lvds_output_off_the_true_pair_fails(tree):
+    edit(tree / "syn/adp.lpf", 'LOCATE COMP "tx_lane_p[1]" SITE "K25"', 'LOCATE COMP "tx_lane_p[1]" SITE "J26"')
+    edit(tree / "doc/pins.rst", "tx_lane_p[1]   out    3     K25   J26 ", "tx_lane_p[1]   out    3     J26   K25 ")
+    code, output = check_pins(tree)
+    assert code == 1
+    assert "tx_lane_p[1]: LVDS on PR50B" in output
+
+
+def test_second_vccio_in_a_bank_fails(tree):
+    edit(tree / "syn/adp.lpf", 'IOBUF PORT "irq_n" IO_TYPE=LVCMOS33', 'IOBUF PORT "irq_n" IO_TYPE=LVCMOS25')
+    edit(tree / "doc/pins.rst", "irq_n          LVCMOS33", "irq_n          LVCMOS25")
+    code, output = check_pins(tree)
+    assert code == 1
+    assert "bank 1: standards need VCCIO 2.5 V, 3.3 V" in output
+
+
+def test_missing_port_and_unparsed_row_fail(tree):
+    edit(tree / "doc/pins.rst", "qspi_sck       LVCMOS33  \\-           \\-     \\-     down\n", "")
+    edit(tree / "doc/pins.rst", "rst_n          in     1     B17", "rst_n          in     1     B17 B18")
+    code, output = check_pins(tree)
+    assert code == 1
+    assert "qspi_sck: not in the I/O settings table" in output
+    assert "row does not fit the table columns: rst_n" in output
+
+
+def test_pull_left_to_the_device_default_fails(tree):
+    edit(tree / "syn/adp.lpf", 'IOBUF PORT "qspi_sck" IO_TYPE=LVCMOS33 PULLMODE=DOWN;',
+         'IOBUF PORT "qspi_sck" IO_TYPE=LVCMOS33;')
+    code, output = check_pins(tree)
+    assert code == 1
+    assert "qspi_sck: no PULLMODE" in output

@@ -11,7 +11,8 @@ at 6,000. Every result is bit-exact with the fixed-point model in `model/adp`.
 | Document | Contents |
 |---|---|
 | `doc/specification.rst` | formats, fixed-point arithmetic, pick and cancel, sequence and error rules, resets, throughput, latency, ordering protocol (`doc/ordering.rst`) |
-| `doc/interface.rst` | pins and banks, links, timing budget, clocks, resets, crossings |
+| `doc/pins.rst` | pin and bank plan: balls, banks, I/O settings, bank supplies, board notes |
+| `doc/interface.rst` | links, timing budget, clocks, resets, crossings |
 | `doc/registers.rst` | quad-SPI protocol, SCK limit, register map |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
 | `runs/` | records of the runs that decided something |
