@@ -50,9 +50,9 @@ I/O settings
 ------------
 
 Every setting below is named in the constraints, so none of them rests on a
-tool or device default. nextpnr-ecp5 sets no pull on an LVDS pair, whatever
-the constraints say, and turns on the input hysteresis of every single-ended
-input.
+tool or device default. The LVDS pairs are the exception, because
+nextpnr-ecp5 turns off the pull of both balls of a pair that the constraints
+give none. It also turns on the input hysteresis of every single-ended input.
 
 =============  ========  ===========  =====  =====  =====
 Port           Standard  Termination  Drive  Slew   Pull
