@@ -193,36 +193,9 @@ taken against that bound.
 Clocks
 ------
 
-======================  ============  ==============================  ========================
-Clock                   Frequency     Source                          Network
-======================  ============  ==============================  ========================
-ref_clk                 30.72 MHz     pin D13                         primary
-tx_eclk                 245.76 MHz    EHXPLLL CLKOP, ECLKSYNCB        bank 3 edge clock 0
-core_clk                122.88 MHz    CLKDIVF 2.0 of tx_eclk          primary
-engine_clk              92.16 MHz     EHXPLLL CLKOS                   primary
-bus_clk                 61.44 MHz     EHXPLLL CLKOS2                  primary
-rx_eclk                 245.76 MHz    rx_clk_p pin, ECLKSYNCB         bank 6 edge clock 0
-rx_clk                  122.88 MHz    CLKDIVF 2.0 of rx_eclk          primary
-======================  ============  ==============================  ========================
-
-The PLL runs its VCO at 737.28 MHz with ``CLKI_DIV`` 1, ``CLKFB_DIV`` 8 and
-the feedback taken from CLKOP (``FEEDBK_PATH`` CLKOP). The output dividers are
-3, 8 and 12. The phase detector runs at 30.72 MHz. nextpnr-ecp5 places the PLL
-at the upper right site, promotes tx_eclk and rx_eclk to edge clock 0 of banks
-3 and 6 on dedicated routing, and derives every constraint above from the
-30.72 MHz and 245.76 MHz constraints on the two clock pins.
-
-core_clk is the divided transmit edge clock, so the egress gearing receives
-its own clocks and no crossing sits between the core and the transmitter.
-All other clocks are treated as asynchronous to each other.
-
-After the PLL locks, a short sequence in ref_clk starts the transmit gearing.
-The divider stays in reset until eight ref_clk cycles after the lock is seen,
-and the edge clock is stopped from cycle 4 to cycle 11, so the divider leaves
-reset in the middle of the stop. Every gearing cell of bank 3 then starts its
-word on the same edge clock edge. The core domain leaves reset 16 ref_clk
-cycles (0.52 us) after the lock is seen. The ingress gearing goes through the
-same steps in core_clk each time the ingress reset ends.
+The clocks, the PLL settings, the start of the transmit gearing and the
+sources, synchronizers and release order of every reset are given in the
+Clock and reset plan.
 
 Resets
 ------

@@ -1,7 +1,7 @@
 import json, os, re, sys
 from pathlib import Path
 
-from check_pins import VCCIO_OF
+from check_pins import VCCIO_OF, table, tables
 
 root = Path(__file__).resolve().parent.parent
 device = ['--85k', '--package CABGA554', '--speed 8']
@@ -48,11 +48,98 @@ for port in sorted(ports):
     if vccio.get(bank) != VCCIO_OF[iotype]:
         errors.append(f'{port}: bank {bank} VCCIO {vccio.get(bank)}, {iotype} needs {VCCIO_OF[iotype]}')
 
-# clock plan
-clock_plan = {'ref_clk': 30.72, 'rx_clk_p': 245.76}
-for port in sorted(set(frequency) | set(clock_plan)):
-    if frequency.get(port) != clock_plan.get(port):
-        errors.append(f'{port}: FREQUENCY {frequency.get(port)} MHz, clock plan {clock_plan.get(port)} MHz')
+# clock plan against the clock primitives of the rtl
+plan_path = root / 'doc/clocks.rst'
+found = tables(plan_path)
+clock_rows = table(found, ['Clock', 'Frequency', 'Source', 'Network', 'Logic'], plan_path, errors)
+pll_rows = table(found, ['Parameter', 'Value', 'Result'], plan_path, errors)
+
+# nets are matched by name across modules, which holds because every clock port is connected by its own name
+sources = '\n'.join(p.read_text() for p in sorted((root / 'rtl').rglob('*.sv')))
+sources = re.sub(r'//[^\n]*', '', re.sub(r'/\*.*?\*/', '', sources, flags=re.S))
+instances = []
+for m in re.finditer(r'((?:\(\*[^*]*\*\)\s*)*)\b(EHXPLLL|ECLKSYNCB|CLKDIVF)\s*(?:#\s*\((.*?)\)\s*)?\w+\s*\((.*?)\);',
+                     sources, re.S):
+    attributes_text, kind, parameters, connections = m.groups()
+    instances.append({
+        'kind': kind,
+        'attributes': dict(re.findall(r'(\w+)\s*=\s*"([^"]*)"', attributes_text)),
+        'parameters': dict(re.findall(r'\.(\w+)\s*\(\s*"?([\w.]+)"?\s*\)', parameters or '')),
+        'pins': dict(re.findall(r'\.(\w+)\s*\(\s*(\w+)\s*\)', connections)),
+    })
+plls = [i for i in instances if i['kind'] == 'EHXPLLL']
+if len(plls) != 1:
+    errors.append(f'{len(plls)} EHXPLLL instances in rtl/, expected 1')
+
+# the limits that ecppll of project trellis applies
+limits = {'phase detector': (3.125, 400.0), 'VCO': (400.0, 800.0), 'output': (10.0, 400.0)}
+
+
+def within(name, value, what):
+    low, high = limits[name]
+    if not low <= value <= high:
+        errors.append(f'{what} at {value:.3f} MHz, outside {low} to {high} MHz')
+
+
+clock = {net: value for net, value in frequency.items()}
+pll_figures = {}
+for _ in range(len(instances) + 1):
+    for cell in instances:
+        pins, parameters = cell['pins'], cell['parameters']
+        if cell['kind'] == 'ECLKSYNCB' and pins.get('ECLKI') in clock:
+            clock[pins['ECLKO']] = clock[pins['ECLKI']]
+        elif cell['kind'] == 'CLKDIVF' and pins.get('CLKI') in clock:
+            clock[pins['CDIVX']] = clock[pins['CLKI']] / float(parameters.get('DIV', '2.0'))
+        elif cell['kind'] == 'EHXPLLL' and pins.get('CLKI') in clock:
+            feedback = parameters.get('FEEDBK_PATH', 'CLKOP')
+            detector = clock[pins['CLKI']] / int(parameters.get('CLKI_DIV', 1))
+            vco = detector * int(parameters.get('CLKFB_DIV', 1)) * int(parameters.get(f'{feedback}_DIV', 8))
+            pll_figures = {'phase detector': detector, 'VCO': vco}
+            for output in ('CLKOP', 'CLKOS', 'CLKOS2', 'CLKOS3'):
+                if pins.get(output) and parameters.get(f'{output}_ENABLE', 'ENABLED') == 'ENABLED':
+                    clock[pins[output]] = vco / int(parameters.get(f'{output}_DIV', 8))
+
+for pll in plls:
+    pins, parameters = pll['pins'], pll['parameters']
+    feedback = parameters.get('FEEDBK_PATH', 'CLKOP')
+    if pins.get('CLKFB') != pins.get(feedback):
+        errors.append(f'EHXPLLL feedback from {pins.get("CLKFB")}, FEEDBK_PATH names {feedback}')
+    if not pll_figures:
+        errors.append('EHXPLLL input has no frequency constraint')
+        continue
+    for name, value in pll_figures.items():
+        within(name, value, f'EHXPLLL {name}')
+    for output in ('CLKI', 'CLKOP', 'CLKOS', 'CLKOS2', 'CLKOS3'):
+        net = pins.get(output)
+        if net in clock and output != 'CLKI':
+            within('output', clock[net], f'EHXPLLL {output}')
+        stated = pll['attributes'].get(f'FREQUENCY_PIN_{output}')
+        if net and stated is not None and abs(float(stated) - clock.get(net, 0.0)) > 0.005:
+            errors.append(f'FREQUENCY_PIN_{output} {stated} MHz, {net} runs at {clock.get(net, 0.0):.3f} MHz')
+
+    # the settings table names each divider and the figures that follow from them
+    listed = set()
+    for number, (name, value, result) in pll_rows:
+        listed.add(name)
+        if parameters.get(name) != value:
+            errors.append(f'{plan_path.name}:{number}: {name} {value}, EHXPLLL has {parameters.get(name)}')
+        for figure, stated in re.findall(r'(phase detector|VCO) at ([\d.]+) MHz', result):
+            if abs(float(stated) - pll_figures[figure]) > 0.005:
+                errors.append(f'{plan_path.name}:{number}: {figure} {stated} MHz, the settings give '
+                              f'{pll_figures[figure]:.3f} MHz')
+    needed = {'CLKI_DIV', 'CLKFB_DIV', 'FEEDBK_PATH'} | {f'{o}_DIV' for o in ('CLKOP', 'CLKOS', 'CLKOS2', 'CLKOS3')
+                                                         if pins.get(o)}
+    for name in sorted(needed - listed):
+        errors.append(f'{plan_path.name}: EHXPLLL {name} is not in the settings table')
+
+for number, (name, stated, *_) in clock_rows:
+    m = re.fullmatch(r'([\d.]+) MHz', stated)
+    if not m:
+        errors.append(f'{plan_path.name}:{number}: {name} frequency {stated} not parsed')
+    elif name not in clock:
+        errors.append(f'{plan_path.name}:{number}: {name} is not driven by a constrained pin, the PLL or a divider')
+    elif abs(float(m[1]) - clock[name]) > 0.005:
+        errors.append(f'{plan_path.name}:{number}: {name} at {stated}, the rtl and constraints give {clock[name]:.3f} MHz')
 
 # device and timing options of every place and route call
 calls = 0
@@ -74,5 +161,6 @@ if not calls:
 
 for e in errors:
     print('ERROR', e)
-print(f'{len(ports)} ports, {len(frequency)} clocks, {calls} place and route calls checked, {len(errors)} errors')
+print(f'{len(ports)} ports, {len(clock_rows)} clocks, {len(pll_rows)} PLL settings, {calls} place and route calls '
+      f'checked, {len(errors)} errors')
 sys.exit(1 if errors or not ports else 0)

@@ -78,3 +78,32 @@ def test_pull_left_to_the_device_default_fails(tree):
     code, output = check_pins(tree)
     assert code == 1
     assert "qspi_sck: no PULLMODE" in output
+
+
+def test_wrong_pll_divider_fails(tree):
+    edit(tree / "rtl/shell/adp_clocks.sv", ".CLKOS_DIV(8),", ".CLKOS_DIV(9),")
+    code, output = check_constraints(tree)
+    assert code == 1
+    assert "engine_clk at 92.16 MHz, the rtl and constraints give 81.920 MHz" in output
+    assert "CLKOS_DIV 8, EHXPLLL has 9" in output
+
+
+def test_wrong_divider_in_the_plan_fails(tree):
+    edit(tree / "doc/clocks.rst", "CLKFB_DIV     8 ", "CLKFB_DIV     9 ")
+    code, output = check_constraints(tree)
+    assert code == 1
+    assert "CLKFB_DIV 9, EHXPLLL has 8" in output
+
+
+def test_vco_out_of_range_fails(tree):
+    edit(tree / "rtl/shell/adp_clocks.sv", ".CLKFB_DIV(8),", ".CLKFB_DIV(16),")
+    code, output = check_constraints(tree)
+    assert code == 1
+    assert "EHXPLLL VCO at 1474.560 MHz, outside 400.0 to 800.0 MHz" in output
+
+
+def test_feedback_from_another_output_fails(tree):
+    edit(tree / "rtl/shell/adp_clocks.sv", '.FEEDBK_PATH("CLKOP"),', '.FEEDBK_PATH("CLKOS"),')
+    code, output = check_constraints(tree)
+    assert code == 1
+    assert "EHXPLLL feedback from pll_clkop, FEEDBK_PATH names CLKOS" in output
