@@ -499,4 +499,89 @@ synchronizer flops and the read register, three or four read clock cycles.
 level that changes rarely or a Gray code. ``adp_reset_sync`` has ports
 ``clk``, ``rst_in`` and ``rst``.
 
+Link events that meet
+---------------------
+
+The table gives the outcome wherever two events can meet at the links or at a
+domain reset. The rules behind them are those of the specification (sections
+Sequence and errors and Domain resets) and of sections Ingress framing, Egress
+framing and Resets above. The test column names the test that shows the
+outcome, and none means that no committed test does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Events
+     - Outcome
+     - Test
+   * - Sync word inside an open frame
+     - An accepted frame ends with status 3, with its tag when its header was
+       taken and with an invalid tag when it was not. A refused frame cut
+       before its header ends with status 5 and an invalid tag. The sync
+       word starts the next frame.
+     - tb/top table_reuse (payload cut)
+   * - Frame start with no free report buffer half, no free pair-list slot
+       or no room in the sequence queue
+     - The frame is refused with status 5 and its tag, or with an invalid tag
+       when its header fails or is cut.
+     - tb/top burst and overload
+   * - Frame start less than one report interval after the previous one
+     - The frame counts in ``early_starts`` and is accepted when a buffer
+       half and a slot are free.
+     - tb/top burst
+   * - Error results while the sequence queue is full
+     - They merge as the specification states, each result naming its first
+       sequence number, first tag and count.
+     - tb/top flood and flood_long
+   * - Sender's clock stop inside a frame
+     - The frame ends with status 3 and its tag. A stop inside the header
+       gives status 3 with an invalid tag, or no result when the sync word
+       is still in the ingress gearing.
+     - tb/top clock_stop and full_load_mixed
+   * - Sender's clock stop just after a frame's last word
+     - The drain delivers every word that crossed before the stop, so the
+       frame keeps its EOF and its result.
+     - none
+   * - Ingress soft reset and an open frame
+     - The frame ends with status 3, with its tag once the header was taken
+       and with an invalid tag before. A frame whose sync word is flushed gets
+       no result. A reset with no frame on the link ends nothing.
+     - tb/top reset_rx and reset_rx_sweep
+   * - Ingress soft reset during the drain after a clock stop
+     - The drain ends at once. A stop is declared only after 64 quiet
+       core_clk cycles, by which time every word written before the stop has
+       left the elastic FIFO, so the outcome is that of the clock stop alone,
+       with one STOP word.
+     - none
+   * - Ingress soft reset while the sender's clock is stopped
+     - The ingress stays in WAIT_CLOCK until the bit is cleared and the clock
+       runs, and sends no second STOP word.
+     - none
+   * - Ingress soft reset in RESYNC or WAIT_RUN
+     - The request is taken in the cycle after the sequence reaches RUN. The
+       sequence sends one STOP word, which ends no frame because no word has
+       left the elastic FIFO since the reset, and starts again from
+       WAIT_CLOCK. ``rx_in_reset`` is low for those two core_clk cycles, and
+       a STATUS read can see it.
+     - none
+   * - Core reset and a result on the link
+     - The result is cut and idle words follow. It is sent again whole with
+       status 6 once the reset ends. ``frame_sent`` pulses only when the CRC
+       word entered the output register before the reset.
+     - tb/top reset_core and reset_core_sweep, tb/unit/link, tb/unit/order
+   * - Core reset and the ingress
+     - The ingress sequence restarts in WAIT_CLOCK without a STOP word. A
+       frame whose sync word is in the elastic FIFO gets no result.
+     - tb/top reset_core_sweep
+   * - Engine reset and the grids and pair lists
+     - As the specification states: every report whose first grid word has
+       entered the grid FIFO and whose pair list has not come back ends with
+       status 6.
+     - tb/top reset_engine
+   * - Core and engine resets together
+     - Every sequence number still gets exactly one result, status 6 for
+       each report that either reset lost.
+     - model/ordering mixed_resets (protocol only)
+
 .. include:: registers.rst

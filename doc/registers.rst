@@ -85,8 +85,10 @@ SCK low time at 4T                       65.1 ns
 =======================================  ===========  ========
 
 SCK high and low times must each be at least 4T (65.1 ns), so the highest SCK
-rate is bus_clk / 8 = 7.68 MHz at 50% duty cycle. The slave changes its output
-at least 2T after a falling edge, well after the host's hold time.
+rate is bus_clk / 8 = 7.68 MHz at 50% duty cycle. The first rising edge must
+also come at least 4T after ``qspi_cs_n`` falls, because an edge that the
+synchronizer sees before the fall of ``qspi_cs_n`` is lost. The slave changes
+its output at least 2T after a falling edge, well after the host's hold time.
 
 The four dummy cycles give the register bus time to answer a counter read.
 The read is issued when the rising edge of cycle 5 is detected, and the status
@@ -186,17 +188,144 @@ must stay below one bus_clk period (16.3 ns).
 Requests that meet
 ------------------
 
-A counter read while the counter increments returns the value from just
-before or just after the increment, and the order is free. The 32 bits are
-always from one core_clk edge. Two reads of different counters come from
-different snapshots, so they are not taken at the same instant.
+The table gives the outcome wherever two requests can meet on one register,
+one domain or the host port. The test column names the test that shows the
+outcome, and none means that no committed test does.
 
-A soft reset and an access to the same domain can meet when the host sets a
-soft reset bit and then reads a counter before STATUS shows the reset. The
-read then either completes with OK and a value from before the reset, or ends
-with DOMAIN, and the order is free. After STATUS shows ``core_in_reset``, every
-counter access answers DOMAIN at once. The ingress and engine domains have no
-registers behind the bus, so only their STATUS bits and interrupts change.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Requests
+     - Outcome
+     - Test
+   * - Write of 1 to an IRQ_STATUS bit and a new event of that bit in the
+       same bus_clk cycle
+     - The bit stays set, so no event is lost.
+     - none
+   * - A second event of an IRQ_STATUS bit that is already set
+     - Nothing changes. A bit records that an event happened since it was
+       last cleared, not how many.
+     - tb/top clock_stop (two clock stops, one bit)
+   * - IRQ_STATUS read and a new event in the same bus_clk cycle
+     - The read returns the value from before the event, and the event shows
+       in the next read.
+     - none
+   * - IRQ_STATUS read, an event, then a write of the value read
+     - An event of a bit that was read as 0 stays set. An event of a bit that
+       was read as 1 is cleared with it, so the host takes the present state
+       from STATUS after clearing.
+     - none
+   * - IRQ_ENABLE write and a set IRQ_STATUS bit
+     - ``irq_n`` goes low one bus_clk cycle after a write that enables a set
+       bit, and high one cycle after a write that disables the last one.
+     - none
+   * - STATUS read and a change of domain state
+     - A change within the synchronizer lag of the register map may or may
+       not show, and the order is free. The bits pass separate
+       synchronizers, so two bits that change within one bus_clk cycle of
+       each other can read as any mix of old and new (for example
+       ``core_in_reset`` set and ``rx_in_reset`` not yet set after a core
+       reset).
+     - none
+   * - ``rx_alive`` or ``rx_aligned`` at a level for less than one bus_clk
+       period
+     - The pulse can be missed or seen. When it is seen, both of its
+       interrupt bits are set (link aligned and alignment lost for
+       ``rx_aligned``).
+     - none
+   * - Counter read and an increment of that counter
+     - The value from just before or just after the increment, and the order
+       is free. The 32 bits always come from one core_clk edge. Two reads of
+       different counters come from different snapshots, so they are not
+       taken at the same instant.
+     - tb/unit/bus (counter moving during the read)
+   * - Counter read and a core reset that STATUS does not show yet
+     - The read completes with OK and a value from before the reset, or ends
+       with DOMAIN, and the order is free. From the cycle in which STATUS
+       shows the reset, section Counter snapshots applies.
+     - tb/top reset_core and tb/unit/bus show DOMAIN during the reset; the
+       race and the waiting read have none
+   * - Error counter change and a core reset
+     - A change between the last snapshot before the reset and the first one
+       after it sets no ``error count`` bit, because the first snapshot after
+       a core reset raises nothing. The counter keeps the count.
+     - none
+   * - New transaction while a counter read of the previous one waits
+     - The waiting read is abandoned. Within the SCK limit this cannot
+       happen, because a read is answered within 25 bus_clk cycles of its
+       issue and the next read is issued at least 20 SCK periods (160 bus_clk
+       cycles) later.
+     - none
+   * - Write to CONTROL
+     - Every write sets all four fields, so a write that changes one of them
+       must carry the current value of the others.
+     - tb/unit/bus (each soft reset bit alone, ``stop_shift`` kept)
+   * - Two or three soft reset bits in one write
+     - All bits change on the same bus_clk edge. The core and engine resets
+       are asserted at once, and the ingress request reaches core_clk two
+       edges later, when a core reset in the same write already holds the
+       ingress. When one
+       write clears them, each domain leaves reset on its own clock and the
+       order is free. The paired flushes hold the grid and pair-list FIFOs
+       until both sides are out of reset, and every report still gets one
+       result.
+     - tb/unit/bus (outputs only); model/ordering mixed_resets (protocol
+       only); no top-level test
+   * - Soft reset and traffic of that domain
+     - As the specification states for each domain (section Domain resets),
+       and as the interface document states for the links (section Link
+       events that meet).
+     - tb/top reset_rx, reset_core, reset_engine, reset_rx_sweep and
+       reset_core_sweep
+   * - Soft reset and a host access in progress
+     - The bus domain is not reset, so only a counter read can be affected
+       (row above). The ingress and engine domains have no registers behind
+       the bus, so only their STATUS bits and interrupts change.
+     - tb/top reset_rx, reset_core and reset_engine (accesses during each
+       reset)
+   * - ``stop_shift`` write and the start of a report
+     - The value reaches engine_clk as one word within about 12 engine_clk
+       cycles of the write. Each engine takes it once, when it starts a
+       report, so a report that starts in that time uses the old or the new
+       value for all of its passes, and the order is free. No engine sees a
+       mix of old and new bits.
+     - tb/top stop_shift_crossing (writes swept across the pass decisions of
+       running reports; the report start itself is not swept)
+   * - ``stop_shift`` write and an engine reset
+     - The engine side holds the reset value 16 while the engine domain is in
+       reset and takes the written value within one handshake after the
+       release, before any engine can start a report, because a report needs
+       a complete grid. To switch at a defined report, the host writes
+       ``stop_shift`` while ``engine_soft_reset`` is set.
+     - tb/top stop_shift (written with the engine reset)
+   * - ``qspi_cs_n`` rises inside a transaction
+     - Before the rising edge of cycle 5 (read) or 13 (write) nothing is
+       done. After it a write has been performed, or a read has been issued
+       and its answer is dropped. A counter read that still waits is
+       abandoned by the next transaction. The slave releases ``qspi_io``
+       within three bus_clk cycles of the rise.
+     - none
+   * - First SCK rising edge within 4T of the fall of ``qspi_cs_n``, or
+       ``qspi_cs_n`` high for less than its minimum
+     - The edge or the high time can be missed. The transaction is then
+       ignored and never driven.
+     - none
+   * - Bus reset inside a transaction
+     - The transaction is ignored and never driven. The first transaction
+       that starts with ``qspi_cs_n`` high after the release completes
+       normally.
+     - tb/unit/bus (reset in cycle 8 of a read)
+   * - Bus reset and the interrupt sources
+     - IRQ_STATUS is cleared, and both edge detectors restart from 0. If
+       STATUS shows ``rx_aligned`` in the first bus_clk cycle after the
+       reset, link aligned is set in that cycle.
+     - none
+   * - Loss of PLL lock and any access
+     - The bus reset is asserted with every other domain reset, so a
+       transaction in progress is lost. ``pll_lock`` therefore reads 1 in
+       every access that completes.
+     - none
 
 An access in the first cycle after a reset ends behaves as follows.
 
@@ -215,17 +344,7 @@ ingress     STATUS shows the new state two or three bus_clk cycles after it
 engine      Same as ingress.
 ==========  ===============================================================
 
-A write of 1 to an IRQ_STATUS bit in the same cycle as a new event of that bit
-leaves the bit set, so no event is lost.
-
-A change of ``stop_shift`` reaches engine_clk as one value under a request
-and acknowledge handshake, within about 12 engine_clk cycles of the write. The
-engines never see a mix of old and new bits, and each engine takes the value
-once, when it starts a report, so a report uses the old or the new value for
-all of its passes. To switch at a defined report, the host writes ``stop_shift``
-while ``engine_soft_reset`` is set.
-
-A new transaction while a counter read from the previous one still waits
-abandons the old read. Within the SCK limit this cannot happen, because a read
-is answered within 25 bus_clk cycles of its issue and the next read is issued
-at least 20 SCK periods (160 bus_clk cycles) later.
+tb/unit/bus issues a counter read in the cycle in which the core reset ends and
+a transaction in the first cycle after a bus reset. The top-level reset
+scenarios make the first access after each soft reset release, a counter read
+for the core and a STATUS read for the other domains.
