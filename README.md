@@ -13,8 +13,8 @@ at 6,000. Every result is bit-exact with the fixed-point model in `model/adp`.
 | `doc/specification.rst` | formats, fixed-point arithmetic, pick and cancel, sequence and error rules, resets, throughput, latency, ordering protocol (`doc/ordering.rst`) |
 | `doc/pins.rst` | pin and bank plan: balls, banks, I/O settings, bank supplies, board notes |
 | `doc/clocks.rst` | clock and reset plan: clocks, PLL settings, transmit gearing start, resets and their release order |
-| `doc/interface.rst` | links, timing budget, resets, crossings, relock, shell ports |
-| `doc/registers.rst` | quad-SPI protocol, SCK limit, register map |
+| `doc/interface.rst` | links, timing budget, resets, crossings, relock, shell ports, link events that meet |
+| `doc/registers.rst` | quad-SPI protocol, SCK limit, register map, requests that meet |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
 | `runs/` | records of the runs that decided something |
 
