@@ -33,8 +33,8 @@ networks through DCCA buffers, as the pack log of either image shows. It
 derives every clock constraint from the ``FREQUENCY`` constraints of
 ``ref_clk`` and ``rx_clk_p``.
 
-core_clk and tx_eclk are one clock for timing, and every gearing cell checks
-its divided clock against its edge clock (interface document, section Routed
+core_clk and tx_eclk form one domain, and every gearing cell checks its
+divided clock against its edge clock (interface document, section Routed
 figures). The same holds for rx_clk and rx_eclk. All other clocks are
 asynchronous to each other. engine_clk and bus_clk come from one VCO at a
 ratio of 3 to 2, but nextpnr-ecp5 does not time paths between PLL outputs, so
@@ -87,8 +87,8 @@ The divider leaves reset in the middle of the stop, so every gearing cell of
 bank 3 starts its word on the same edge clock edge. The core domain thus
 leaves reset about 0.52 us after the lock is seen. A loss of lock clears the
 sequence, which runs again after the next lock. The ingress gearing goes
-through the same steps in core_clk each time the ingress reset ends (interface
-document, section Resets).
+through the same steps in core_clk before each release of the ingress reset
+(interface document, section Resets).
 
 Resets
 ------
@@ -144,16 +144,13 @@ Step  Event                                                Time after the previo
 ====  ===================================================  =======================================
 
 The host can therefore reach the registers while the core domain is still in
-reset. Counter reads answer DOMAIN until STATUS shows the core out of reset
-(Registers and host port, section Counter snapshots). The bus reset clears CONTROL,
-so no soft reset is held after a board reset. A board reset or a loss of lock
-asserts every domain reset at once, the bus reset among them, so a host access
-in progress is lost and the STATUS bit ``pll_lock`` reads 1 in every access
-that completes.
+reset, and counter reads answer DOMAIN until STATUS shows the core out of reset
+(Registers and host port, section Counter snapshots). The bus reset clears
+CONTROL, so no soft reset is held after a board reset. A board reset or a loss
+of lock asserts every domain reset at once, the bus reset among them.
 
-What a reset of one domain does to the reports in flight is given in the
-specification (section Domain resets). A bus reset loses only a host access in
-progress and returns every register to its reset value.
+What a reset of each domain does to the reports in flight and to a host access
+is given in the specification (section Domain resets).
 
 Checks
 ------

@@ -79,8 +79,7 @@ irq_n          LVCMOS33  \-           4 mA   slow   none
 =============  ========  ===========  =====  =====  =====
 
 The ingress termination is the on-chip 100 ohm differential resistor
-(``DIFFRESISTOR=100``). The egress outputs have no termination on chip. The
-pulls keep the host port idle while the host is not driving it: SCK low, as in
+(``DIFFRESISTOR=100``). The pulls keep the host port idle while the host is not driving it: SCK low, as in
 SPI mode 0, chip select high, and the data lines high, so that an undriven
 line reads as 1 at the host, as the testbenches model it.
 
@@ -124,8 +123,6 @@ Board notes
   every domain, as does a PLL that loses lock.
 * ``irq_n`` is a push-pull output, active low, so it cannot share a wire with
   other interrupt sources.
-* ``ref_clk`` must run whenever the design is expected to respond, because it
-  feeds the PLL that makes every clock except the ingress clocks.
 
 Checks
 ------
