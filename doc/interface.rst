@@ -141,7 +141,7 @@ Routed figures
 The figures below are routed. They come from the routed timing check on seed 1
 of full place and route run 8 of both 48-bin images, built from commit 0281916,
 whose routed netlists and SDF files are kept in
-``/var/cache/hainan-csirs/exp/r1`` (``img32-1`` and ``img64-1``). The
+``build/exp/r1`` (``img32-1`` and ``img64-1``). The
 64-element run misses core_clk there (117.58 MHz). The check
 takes every delay from nextpnr-ecp5's SDF and the gearing cells' own arcs from
 the Trellis database. nextpnr gives the global and edge clock networks, the pad

@@ -2,12 +2,12 @@
 
 The check of `syn/sta` at commit bf3594a read the routed netlists and SDF
 files of seed 1 of full place and route run 8 (commit 0281916, both 48-bin
-images), kept in `/var/cache/hainan-csirs/exp/r1`:
+images), kept in `build/exp/r1`:
 
-    syn/sta/hold.sh /var/cache/hainan-csirs/exp/r1/img32-1-routed.json \
-      /var/cache/hainan-csirs/exp/r1/img32-1.sdf build/r1/img32-1-hold
-    syn/sta/hold.sh /var/cache/hainan-csirs/exp/r1/img64-1-routed.json \
-      /var/cache/hainan-csirs/exp/r1/img64-1.sdf build/r1/img64-1-hold
+    syn/sta/hold.sh build/exp/r1/img32-1-routed.json \
+      build/exp/r1/img32-1.sdf build/r1/img32-1-hold
+    syn/sta/hold.sh build/exp/r1/img64-1-routed.json \
+      build/exp/r1/img64-1.sdf build/r1/img64-1-hold
     python3 syn/sta/links.py 32-element=build/r1/img32-1-hold 64-element=build/r1/img64-1-hold
 
 The 32-element run was repeated through `syn/pnr.sh` at d0136a9, with the RTL
