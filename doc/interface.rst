@@ -112,6 +112,63 @@ the idle pattern. Bits 23:16 of the header are not checked. The receive stream
 leaves the shell from a register, so a word appears on ``rx_valid`` one
 core_clk cycle after it leaves the elastic FIFO.
 
+Ingress close
+~~~~~~~~~~~~~
+
+The ingress is closed when the sender's clock stops, on an ingress reset
+request and on a core reset. A close ends the receive stream at one rx_clk
+edge, the cut. The core_clk side raises ``freeze`` at the start of every
+close, and the cut is the rx_clk edge at which the synchronized ``freeze``
+rises. After that edge the gearing history, the alignment and the framer hold
+their values, and the framer writes nothing into the elastic FIFO. When rx_clk
+stopped earlier, the cut is its last edge. If the clock returns before the
+copy described below is accepted, the cut moves to the freeze edge. While
+rx_clk runs, the cut falls within 10 rx_clk cycles of the rise of
+``core_rst`` or ``rx_reset_request``.
+
+The rest of the close runs in core_clk. The words in the elastic FIFO are
+passed on as usual. The core_clk side then copies the held rx_clk registers
+and frames the words that the framer had not finished at the cut, with the
+same logic and therefore the same receive words that the framer would have
+produced with its clock running. These words are followed by one STOP word,
+and only then is the ingress reset, which flushes the elastic FIFO.
+
+A word is complete at the cut when all its bits have passed the input gearing
+on every lane. The first word that is not complete is the cut word, and it is
+judged on those of its bits that have passed. A lane that holds none of its
+bits matches any pattern, and a cut word with no bit on any lane is no word.
+
+================================================  ======================
+Word at the cut                                   Receive stream
+================================================  ======================
+complete                                          as in Ingress framing
+cut word outside a frame, its bits equal to the   SYNC
+start of the sync lane word on every lane
+cut word outside a frame, its bits differ from    JUNK
+the start of the idle lane word on some lane
+any other cut word                                nothing
+================================================  ======================
+
+Outside a frame has the meaning of the framing table, so a cut word after a
+word of a junk run or after a failed header is not outside a frame. There the
+first bit of each lane tells the sync word (1) from the idle word (0). Inside
+a frame no part of a word can be told from payload, because the start of the
+sync lane word is also the start of legal samples, so the cut word is dropped.
+
+At a clock stop the IDDRX2F of a lane holds up to 8 bits that the fabric has
+not yet taken (assumed; the model in ``sim/ecp5`` holds 4 to 7). With lane skew
+below one bit time, a word is complete when at least 9 bit times of the
+sender's clock followed its last bit, and a word of which 10 bits left the
+sender has at least one bit past the gearing on every lane. A sync word that
+follows an idle word or a CRC word therefore takes a sequence number when its
+first 10 bits left the sender before the clock stopped, and never when none
+did. A sync word that cuts into a frame takes one when 9 bit times followed
+it.
+
+The STOP word ends the frame that is open at the cut with status 3, or with
+status 6 while the core is in reset. Its tag is valid when its header was
+complete at the cut.
+
 Egress framing
 ~~~~~~~~~~~~~~
 
@@ -287,31 +344,55 @@ ingress reset       rx_clk       the ingress sequence below
 
 The ingress reset is driven from core_clk, because rx_clk stops when the sender
 reboots. ``rx_soft_reset`` reaches that sequence as ``rx_reset_request``, a
-core_clk level.
+core_clk level. The sequence, the clock watch and the read side of the elastic
+FIFO are reset by board_core_rst only, and ``core_rst`` is one more reason to
+close the ingress and hold it in reset.
 
-==========  ===============  ===================================================================
-State       Ingress reset    Leaves for
-==========  ===============  ===================================================================
-WAIT_CLOCK  asserted         RESYNC when the watch bit changes and no request is pending
-RESYNC      asserted         WAIT_RUN after 11 cycles, with the edge clock stopped in cycles 1
-                             to 8 and the divider and gearing reset in cycles 3 to 6
-WAIT_RUN    asserted         RUN when the watch bit changes again
-RUN         released         FLUSH on a request, DRAIN after 64 cycles without a change
-DRAIN       released         FLUSH after 4 cycles with no word from the elastic FIFO
-FLUSH       asserted         WAIT_CLOCK once the FIFO read side is flushing, sending one STOP
-==========  ===============  ===================================================================
+==========  =============  ======  ==========================================================
+State       Ingress reset  freeze  Leaves for
+==========  =============  ======  ==========================================================
+WAIT_CLOCK  asserted       low     RESYNC when the watch bit changes, with no request, the
+                                   core out of reset and the freeze acknowledge low
+RESYNC      asserted       low     WAIT_RUN after 11 cycles, with the edge clock stopped in
+                                   cycles 1 to 8 and the divider and gearing reset in cycles
+                                   3 to 6
+WAIT_RUN    asserted       low     RUN when the watch bit changes again
+RUN         released       low     CUT on a request, on a core reset, or after 64 cycles
+                                   without a change of the watch bit
+CUT         released       high    DRAIN once the freeze is acknowledged or a stop is
+                                   declared
+DRAIN       released       high    COPY after 4 cycles with no word from the elastic FIFO
+COPY        released       high    REPLAY 4 cycles after the copy if it is accepted,
+                                   otherwise CUT
+REPLAY      released       high    FLUSH after the replayed words and one STOP word
+FLUSH       asserted       high    WAIT_CLOCK once the FIFO read side is flushing
+==========  =============  ======  ==========================================================
 
-core_rst puts the sequence in WAIT_CLOCK without a STOP word. ``rx_in_reset``
-is high in WAIT_CLOCK, RESYNC and WAIT_RUN, so no receive word other than the
-STOP word appears while it is high. ``rx_alive`` is low from core_rst until the
-watch bit first changes, and after 64 core_clk cycles without a change.
-``rx_aligned`` is high while the link is aligned and the ingress reset is
-released.
+A core reset in RESYNC or WAIT_RUN returns the sequence to WAIT_CLOCK. The
+receive stream carries words from the elastic FIFO in RUN, CUT and DRAIN, and
+the replayed words and the STOP word in REPLAY.
 
-The watch bit is bit 2 of a free-running Gray count in rx_clk, which has no
-reset, so each of its levels lasts eight rx_clk cycles. A drain after a clock
-stop delivers every word that crossed before the stop, so a frame that ended
-just before the stop still gets its EOF.
+``freeze`` is synchronized into rx_clk, and the synchronized level is
+returned as the freeze acknowledge. Every register that the copy reads holds
+while the synchronized ``freeze`` is high. The copy is accepted when the
+acknowledge had been seen as the drain started, or when the watch count did
+not change from the start of the drain until four cycles after the copy. A
+copy that is not accepted is discarded and the close goes back to CUT, where
+rx_clk either runs and acknowledges the freeze or is still stopped. A close
+ends within 64 core_clk cycles of the acknowledge or of the stop declaration,
+and the acknowledge comes within 8 core_clk cycles of the return of rx_clk.
+
+``rx_in_reset`` is high in FLUSH, WAIT_CLOCK, RESYNC and WAIT_RUN, and no
+receive word appears while it is high. ``rx_alive`` is low from the board
+reset until the watch bit first changes, and after 64 core_clk cycles without
+a change. ``rx_aligned`` is high while the link is aligned and the ingress
+reset is released.
+
+The watch count is a free-running 4-bit Gray count in rx_clk that has no
+reset. All four bits are synchronized into core_clk. Bit 2 is the watch bit,
+and each of its levels lasts eight rx_clk cycles. Any change of the count
+shows an rx_clk edge. The drain delivers every word that crossed before the
+cut, so a frame that ended just before a stop still gets its EOF.
 
 Paired flush
 ~~~~~~~~~~~~
@@ -442,6 +523,21 @@ largest pointer skew 0.64 ns and the longest counter snapshot path 5.61 ns. The
 run record Crossing check of full run 8 keeps the figures of every row. Seeds 2
 to 4 have not been checked.
 
+The registers held at the cut are the gearing history, the alignment state and
+every framer register, including the receive word not yet written to the
+elastic FIFO. They are copied without a synchronizer, because they cannot
+change around the copy. With the freeze acknowledged, every one of them holds
+until the ingress reset. Without it, rx_clk has stopped, and any rx_clk edge
+since the start of the drain changes one bit of the watch count. That change
+reaches the comparison within four core_clk cycles, and the count would need
+16 edges to come back to the same value between two comparisons. An edge that
+could disturb the copy therefore shows up before the copy is used. This holds
+while the routed delay from each held register to its copy, and from the
+watch count to its first synchronizer flop, is below one core_clk period
+(8.14 ns). An edge after the check changes nothing that is sent, because the
+receive stream takes no FIFO word after the drain and the ingress reset
+follows the replay.
+
 Relock time
 -----------
 
@@ -451,6 +547,7 @@ The figures below are worst cases at 122.88 MHz, where one cycle is 8.14 ns.
 =============================================================  ==========  =========
 Step                                                           Cycles      Time
 =============================================================  ==========  =========
+close still running when the clock returns                     72          586 ns
 watch bit changes                                              8 rx_clk    65 ns
 synchronizer and change detection                              3 core_clk  24 ns
 RESYNC                                                         11          90 ns
@@ -459,7 +556,7 @@ ingress reset release in rx_clk                                2           16 ns
 first idle match, up to one link word                          4           33 ns
 seven more idle words                                          28          228 ns
 link alignment and its synchronizer                            3           24 ns
-total                                                                      570 ns
+total                                                                      1,156 ns
 =============================================================  ==========  =========
 
 The FIFO flush completes in about ten cycles while the lanes align. The sender
@@ -467,7 +564,7 @@ sends at least 10 us of idle words after its clock starts, so the link is
 aligned long before the first frame, and the 100 us limit holds with a large
 margin. A loopback simulation of the two links with the models in
 ``sim/ecp5`` and a 20 us clock stop measured 0.47 us from the clock's return to
-``rx_aligned``.
+``rx_aligned``, on the receiver before the close was added.
 
 Shell ports
 -----------
@@ -504,7 +601,8 @@ Port                Dir    Clock        Meaning
 rx_clk_p            in                  forwarded clock pin
 rx_lane_p[3:0]      in                  lane pins
 core_clk            in
-core_rst            in     core_clk     resets the receive stream and the ingress
+board_core_rst      in     core_clk     resets the receive stream and the ingress sequence
+core_rst            in     core_clk     closes the ingress and holds it in reset
 rx_reset_request    in     core_clk     ingress reset, level
 rx_valid            out    core_clk     receive stream word
 rx_kind[2:0]        out    core_clk     receive stream kind

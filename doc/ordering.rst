@@ -93,12 +93,17 @@ Domain resets
 ================  =============================================================
 Domain in reset   What the ordering logic does
 ================  =============================================================
-ingress           The core side of the elastic FIFO handles the flush as a STOP
-                  word, so an open frame is pushed with status 3.
+ingress           The ingress is closed. The receiver takes every word before
+                  the cut and then a STOP word, so an open frame is pushed with
+                  status 3.
 core              An open frame is pushed with status 6 and the tag it has.
-                  Every report entry becomes an error entry with status 6 and
-                  its tag, and every issued entry is issued again. The buffer
-                  halves, slots and reorder table are cleared.
+                  The ingress is closed, and the receiver keeps taking words
+                  while the core is in reset. Each frame start before the cut
+                  opens a frame that is pushed at once with status 6 and an
+                  invalid tag, or with status 7 for a junk run. Every report
+                  entry becomes an error entry with status 6 and its tag, and
+                  every issued entry is issued again. The buffer halves, slots
+                  and reorder table are cleared.
 engine            When the core side first sees the flush of either engine-side
                   FIFO, it flushes the other from its side and marks every slot
                   whose first grid word has been written and whose pair list is
@@ -106,11 +111,15 @@ engine            When the core side first sees the flush of either engine-side
                   has started.
 ================  =============================================================
 
-After any flush of the elastic FIFO the framer passes no word until it has seen
-an idle word, so the core never receives the rest of a frame whose start was
-flushed. A frame whose sync word is lost in a flush gets no sequence number,
-because it never reached the sequence block. It is lost like a frame sent while
-the core is in reset, and the precoder sees the gap in the report tags.
+The elastic FIFO is flushed only at the end of a close, after every word
+before the cut has been taken, so no frame start before the cut is lost. After
+the flush the framer passes no word until the link has aligned again on idle
+words, so the core never receives the rest of a frame that the cut divided. A
+frame that starts after the cut gets no sequence number, because it never
+reaches the sequence block, and the precoder sees the gap in the report tags.
+
+The model below flushes the elastic FIFO at a reset without a close, so it does
+not check that every frame start before the cut is received.
 
 Model
 -----
@@ -275,8 +284,8 @@ failures above.
    number.
 #. Core reset with a sync word in the elastic FIFO. Reset the core while the
    sync word of frame A is in the elastic FIFO and keep the sender going. A
-   produces no word at the receiver and no result, and the next frame after an
-   idle word takes the next sequence number and is normal.
+   takes the next sequence number and leaves with status 6 and an invalid tag,
+   and the first frame after the relock takes the one after and is normal.
 #. Engine reset with a pair list in its FIFO. Reset the engine domain just
    after an engine has written the first word of frame A's pair list, and let
    the grid FIFO flush reach the core first. A leaves with status 6 or normal,

@@ -135,25 +135,44 @@ set in both IRQ_STATUS and IRQ_ENABLE, one bus_clk cycle after the bit is set.
 Every register is reset by the bus reset, which the board reset and the PLL
 lock drive.
 
-The counters sit at 0x0040 plus four times their index. Addresses 0x0070 to
-0x007C and every other address outside the table answer ADDRESS.
+Counters
+--------
 
-=====  =======  ==============  ========================
-Index  Address  Counter         Raises ``error count``
-=====  =======  ==============  ========================
-0      0x0040   frames          no
-1      0x0044   results_normal  no
-2      0x0048   header_errors   yes
-3      0x004C   crc_errors      yes
-4      0x0050   truncated       yes
-5      0x0054   size_errors     yes
-6      0x0058   refused         yes
-7      0x005C   lost            yes
-8      0x0060   junk_runs       yes
-9      0x0064   early_starts    yes
-10     0x0068   merged          yes
-11     0x006C   results_sent    no
-=====  =======  ==============  ========================
+The counters sit at 0x0040 plus four times their index. Addresses 0x0070 to
+0x007C and every other address outside the table answer ADDRESS. Every counter
+is 32 bits wide, wraps at 2**32 and is cleared by the board reset only.
+
+=====  =======  ==============  ===============  ===================================================
+Index  Address  Counter         Raises           Counts
+                                ``error count``
+=====  =======  ==============  ===============  ===================================================
+0      0x0040   frames          no               frame starts, one per sequence number given
+1      0x0044   results_normal  no               normal results that left the link whole
+2      0x0048   header_errors   yes              frames closed with status 1
+3      0x004C   crc_errors      yes              frames closed with status 2
+4      0x0050   truncated       yes              frames closed with status 3
+5      0x0054   size_errors     yes              frames closed with status 4
+6      0x0058   refused         yes              frames closed with status 5
+7      0x005C   lost            yes              frames closed with status 6, and reports whose
+                                                 result left the link whole with status 6
+8      0x0060   junk_runs       yes              junk runs, all closed with status 7
+9      0x0064   early_starts    yes              sync words that reached the sequence block less
+                                                 than one report interval less 200 ppm, counted in
+                                                 core_clk, after the previous one
+10     0x0068   merged          yes              errors merged into the newest queue entry
+11     0x006C   results_sent    no               result frames that left the link whole
+=====  =======  ==============  ===============  ===================================================
+
+A result has left the link whole when the CRC word of its frame has been
+committed to the egress pins, which ``frame_sent`` marks. An error is counted
+when its frame is closed, and its status never changes afterwards. A report
+whose CRC matched is counted when its result has left the link whole, as a
+normal result or as lost, because a core reset or an engine reset can still
+turn it into status 6 until then. A result that a core reset cuts on the link
+is counted once, when it is sent again, and results_sent counts each frame
+that leaves whole, the one sent again included. Once no sequence number waits
+for its result, frames equals results_normal plus the seven counters from
+header_errors to junk_runs.
 
 Counter snapshots
 -----------------
