@@ -6,8 +6,9 @@ the fix that the plan and the specification now carry and the test or run that
 covers it. A row stays open until its covering test or run exists in the
 repository. Rows R1 to R13 come from the review of the architecture, rows S1
 to S3 from the review of the ordering protocol and the engine search, row S4
-from the unit benches of the order unit and the transmitter, and rows C1 and C2
-from the listing of the clock crossings.
+from the unit benches of the order unit and the transmitter, rows X1 and X2
+from the listing of the clock crossings, and rows I1 to I7 from the review of
+the ingress close that answers row R4.
 
 .. list-table::
    :header-rows: 1
@@ -67,13 +68,15 @@ from the listing of the clock crossings.
      - serious
      - A sequence number is given at every frame start, a sync word or the
        first non-idle word outside a frame. A failed or cut header yields an
-       error result with an invalid tag.
-     - model/ordering (every configuration, and open_frame_in_receiver must
-       fail), tb/top clock_stop with the stop inside the header, tb/top
-       header_error. The header error is covered. A clock stop just after the
-       sync word still leaves that word in the ingress gearing, so the frame
-       gets no sequence number, and the bench accepts that outcome.
-     - open
+       error result with an invalid tag. A clock stop, an ingress reset and a
+       core reset close the ingress at one cut. The framer finishes its last
+       word and writes a STOP word while rx_clk runs, and after a stop the
+       held rx_clk registers are copied and framed in core_clk, so a sync word
+       still in the gearing history takes its number.
+     - model/ordering (every configuration, and open_frame_in_receiver and
+       flush_at_once must fail), tb/unit/link stop_sweep, tb/top clock_stop
+       with the stop inside the header, tb/top header_error
+     - open until tb/top clock_stop_sweep runs on the close
 
    * - R5
      - Under overload, refused reports 11 and 12 both wait when report 10
@@ -249,4 +252,95 @@ from the listing of the clock crossings.
      - The crossing check lists the paths of row STATUS bits of the core and
        ingress. It does not yet fail on a LUT ahead of a synchronizer, and no
        test shows the pulse.
+     - open
+
+   * - I1
+     - Lane 1 leads lane 0 by one bit and lane 2 lags it by one. The clock
+       stops 20 bits into a frame, so the sync word is the first word not
+       complete (incomplete on lane 2 only). Its lane 1 bits read from the
+       newest 16 bits of the history are 0x0000, not 0x8000, and the frame
+       start becomes a junk run. The same reading makes a junk run from an
+       idle word cut 4 to 7 bits into a frame, 12 of 64 stop positions in
+       that word phase.
+     - serious
+     - The cut word is read from its own first bit on each lane, U bits back
+       from the newest when it is the word after the one in check, and U - 16
+       bits back when it is the one after that.
+     - tb/unit/link stop_sweep with lane skew of one bit either way
+     - open
+
+   * - I2
+     - The word register holds a SYNC when the stop is declared. The clock
+       returns during the check after the copy, its first edge writes the SYNC
+       into the elastic FIFO and clears the word register, and the word reaches
+       the read side while the close checks the copy. Words read in that state
+       were dropped, the copy is discarded for the motion, and the next copy
+       has no SYNC, so the frame start gets no number.
+     - serious
+     - The receive stream takes FIFO words in CLOSE, DRAIN and COPY. They can
+       arrive in COPY only when the copy is then discarded. Words are dropped
+       only after a copy has been accepted.
+     - tb/unit/link return_sweep, with the clock returning at every core_clk
+       cycle of the drain and the check and the word register holding a SYNC
+     - open
+
+   * - I3
+     - An idle word with bit errors is received as one junk word, and the sync
+       word after it is cut by a clock stop 15 to 21 bit times into the frame.
+       The cut word falls in a junk run and was dropped, so the frame gets no
+       number although its sync word left the sender whole.
+     - minor
+     - The sync prefix rule also applies in a junk run. A junk word with a
+       sync prefix then takes one status-3 number instead of none. After a
+       failed header the cut word is still dropped, and the specification
+       gives the 11-bit-time rule for that case.
+     - tb/unit/link stop_sweep with a junk word ahead of the frame
+     - open
+
+   * - I4
+     - The copy check compared the watch count for four cycles. An rx_clk edge
+       at the copy edge plus hold, with a Gray path just under one period,
+       reaches the comparison only in the cycle in which the check decides,
+       and the decision on the registered comparison misses it.
+     - minor
+     - The check decides on the live comparison and runs for six cycles after
+       the copy. The bound on the watch count path includes clock to output,
+       setup and hold, and it is a row of the crossing table.
+     - crossing check on the routed images (row watch count), simulation
+       assertion in adp_link_rx on every accepted copy
+     - open until the crossing check runs on the close
+
+   * - I5
+     - The core reset starts after the SYNC of a frame has reached the order
+       unit while its header is still in the elastic FIFO. The frame was
+       closed at once with status 6 and an invalid tag, and the header that
+       the close delivers a few cycles later was ignored.
+     - minor
+     - A frame without its header stays open through a core reset, gives up
+       its buffer half and slot, and closes with status 6 at its header, a cut
+       or the STOP word, with the tag of a good header.
+     - tb/unit/order core reset between sync word and header, tb/top
+       reset_core_sweep
+     - open
+
+   * - I6
+     - The core reset ends and the order unit still sees it for one more
+       cycle. A SYNC in that cycle found acceptance blocked and its frame
+       closed later with status 5, refused, which no rule of the
+       specification gives.
+     - minor
+     - A frame opened while the order unit sees the core reset is marked lost
+       and closes with status 6, whenever it closes.
+     - tb/unit/order SYNC in the last cycle of the core reset
+     - open
+
+   * - I7
+     - With lane skew as in I1, one bit of the sync word has passed on lane 1
+       while the idle word before it lacks its last bit on lane 2. The idle
+       word is the cut word and no number is given, against the statement that
+       a sync word takes one once its first bit has passed the gearing.
+     - minor
+     - The specification states the rule per lane and gives the sender-side
+       bound for the skew that alignment accepts, 11 bit times.
+     - tb/unit/link stop_sweep with lane skew
      - open

@@ -117,57 +117,76 @@ Ingress close
 
 The ingress is closed when the sender's clock stops, on an ingress reset
 request and on a core reset. A close ends the receive stream at one rx_clk
-edge, the cut. The core_clk side raises ``freeze`` at the start of every
-close, and the cut is the rx_clk edge at which the synchronized ``freeze``
-rises. After that edge the gearing history, the alignment and the framer hold
-their values, and the framer writes nothing into the elastic FIFO. When rx_clk
-stopped earlier, the cut is its last edge. If the clock returns before the
-copy described below is accepted, the cut moves to the freeze edge. While
-rx_clk runs, the cut falls within 10 rx_clk cycles of the rise of
-``core_rst`` or ``rx_reset_request``.
+edge, the cut, and every frame start before the cut reaches the sequence
+block. The core_clk side raises ``closing`` at the start of every close, and
+``closing`` is synchronized into rx_clk.
 
-The rest of the close runs in core_clk. The words in the elastic FIFO are
-passed on as usual. The core_clk side then copies the held rx_clk registers
-and frames the words that the framer had not finished at the cut, with the
-same logic and therefore the same receive words that the framer would have
-produced with its clock running. These words are followed by one STOP word,
-and only then is the ingress reset, which flushes the elastic FIFO.
+While rx_clk runs, the framer takes one more link word at the first word
+boundary at which it sees the synchronized ``closing``, and that load is the
+cut. The framer checks this last word as usual, then writes one STOP word into
+the elastic FIFO and writes nothing more. The core_clk side passes on every
+word from the elastic FIFO up to and including that STOP word, and then
+resets the ingress, which flushes the FIFO. The cut falls within 10 rx_clk
+cycles of the rise of ``core_rst`` or ``rx_reset_request``. When the link is
+not aligned, the framer writes the STOP word at once.
+
+When rx_clk has stopped, the cut is its last edge, and the words that the
+framer had not finished at that edge are framed in core_clk. The core_clk side
+waits until the watch count has not changed for 16 cycles, passes on the words
+left in the elastic FIFO, and copies the held rx_clk registers into a second
+instance of the framer. This instance finishes the word in check, takes the
+next word if it is complete and then the cut word, and so produces the receive
+words that the framer would have produced with its clock running. One STOP
+word follows them, and only then is the ingress reset. A copy is used only if
+the watch count stayed unchanged for six cycles after it, which shows that no
+rx_clk edge disturbed it (section Clock crossings). Otherwise the copy is
+discarded and the close waits again, either for the STOP word of a clock that
+has returned or for the count to stand still once more.
 
 A word is complete at the cut when all its bits have passed the input gearing
 on every lane. The first word that is not complete is the cut word, and it is
 judged on those of its bits that have passed. A lane that holds none of its
 bits matches any pattern, and a cut word with no bit on any lane is no word.
 
-================================================  ======================
-Word at the cut                                   Receive stream
-================================================  ======================
-complete                                          as in Ingress framing
-cut word outside a frame, its bits equal to the   SYNC
-start of the sync lane word on every lane
-cut word outside a frame, its bits differ from    JUNK
+=================================================  ======================
+Word at the cut                                    Receive stream
+=================================================  ======================
+complete                                           as in Ingress framing
+cut word outside a frame or in a junk run, its     SYNC
+bits equal to the start of the sync lane word on
+every lane
+cut word outside a frame, its bits differ from     JUNK
 the start of the idle lane word on some lane
-any other cut word                                nothing
-================================================  ======================
+any other cut word                                 nothing
+=================================================  ======================
 
-Outside a frame has the meaning of the framing table, so a cut word after a
-word of a junk run or after a failed header is not outside a frame. There the
-first bit of each lane tells the sync word (1) from the idle word (0). Inside
-a frame no part of a word can be told from payload, because the start of the
-sync lane word is also the start of legal samples, so the cut word is dropped.
+Outside a frame and in a junk run have the meaning of the framing table, so a
+cut word after a failed header is in neither. There the first bit of each lane
+tells the sync word (1) from the idle word (0). Inside a frame and after a
+failed header no part of a word can be told from payload, because the start of
+the sync lane word is also the start of legal samples, so the cut word is
+dropped.
 
 At a clock stop the IDDRX2F of a lane holds up to 8 bits that the fabric has
-not yet taken (assumed; the model in ``sim/ecp5`` holds 4 to 7). With lane skew
-below one bit time, a word is complete when at least 9 bit times of the
-sender's clock followed its last bit, and a word of which 10 bits left the
-sender has at least one bit past the gearing on every lane. A sync word that
-follows an idle word or a CRC word therefore takes a sequence number when its
-first 10 bits left the sender before the clock stopped, and never when none
-did. A sync word that cuts into a frame takes one when 9 bit times followed
-it.
+not yet taken (assumed; the model in ``sim/ecp5`` holds 4 to 7). Alignment
+accepts lanes that lead or lag lane 0 by one bit, so the earliest and the
+latest lane can be two bit times apart. A word is then complete when at least
+11 bit times of the sender's clock followed its last bit. A sync word that
+follows an idle word, a CRC word or a junk word therefore takes a sequence
+number when its first 11 bits left the sender before the clock stopped, and
+never when none did. A sync word that follows a failed header or cuts into a
+frame takes one when 11 bit times followed its last bit. A header is received
+with its tag under the same 11-bit rule.
 
 The STOP word ends the frame that is open at the cut with status 3, or with
-status 6 while the core is in reset. Its tag is valid when its header was
-complete at the cut.
+status 6 when the frame met a core reset (specification, section Domain
+resets). Its tag is valid when its header was complete at the cut.
+
+A clock that returns while a close is still waiting for its copy, less than
+1 us after it stopped, completes the cut word with bits of the restarted
+sender. The cut word is then framed as a whole word, so it can add a junk run
+of its own or end the open frame with a failed CRC instead of status 3. Each
+frame start still takes exactly one sequence number.
 
 Egress framing
 ~~~~~~~~~~~~~~
@@ -348,39 +367,37 @@ core_clk level. The sequence, the clock watch and the read side of the elastic
 FIFO are reset by board_core_rst only, and ``core_rst`` is one more reason to
 close the ingress and hold it in reset.
 
-==========  =============  ======  ==========================================================
-State       Ingress reset  freeze  Leaves for
-==========  =============  ======  ==========================================================
-WAIT_CLOCK  asserted       low     RESYNC when the watch bit changes, with no request, the
-                                   core out of reset and the freeze acknowledge low
-RESYNC      asserted       low     WAIT_RUN after 11 cycles, with the edge clock stopped in
-                                   cycles 1 to 8 and the divider and gearing reset in cycles
-                                   3 to 6
-WAIT_RUN    asserted       low     RUN when the watch bit changes again
-RUN         released       low     CUT on a request, on a core reset, or after 64 cycles
-                                   without a change of the watch bit
-CUT         released       high    DRAIN once the freeze is acknowledged or a stop is
-                                   declared
-DRAIN       released       high    COPY after 4 cycles with no word from the elastic FIFO
-COPY        released       high    REPLAY 4 cycles after the copy if it is accepted,
-                                   otherwise CUT
-REPLAY      released       high    FLUSH after the replayed words and one STOP word
-FLUSH       asserted       high    WAIT_CLOCK once the FIFO read side is flushing
-==========  =============  ======  ==========================================================
+==========  =============  =========  ==========================================================
+State       Ingress reset  closing    Leaves for
+==========  =============  =========  ==========================================================
+WAIT_CLOCK  asserted       low        RESYNC when the watch bit changes, with no request and the
+                                      core out of reset
+RESYNC      asserted       low        WAIT_RUN after 11 cycles, with the edge clock stopped in
+                                      cycles 1 to 8 and the divider and gearing reset in cycles
+                                      3 to 6
+WAIT_RUN    asserted       low        RUN when the watch bit changes again
+RUN         released       low        CLOSE on a request, on a core reset, or after 64 cycles
+                                      without a change of the watch bit
+CLOSE       released       high       FLUSH after the STOP word from the elastic FIFO, DRAIN
+                                      once the watch count has not changed for 16 cycles
+DRAIN       released       high       COPY after 4 cycles with no word from the elastic FIFO,
+                                      CLOSE when the watch count changes
+COPY        released       high       REPLAY after 6 cycles without a change of the watch count,
+                                      otherwise CLOSE
+REPLAY      released       high       FLUSH after the replayed words and one STOP word
+FLUSH       asserted       high       WAIT_CLOCK once the FIFO read side is flushing
+==========  =============  =========  ==========================================================
 
 A core reset in RESYNC or WAIT_RUN returns the sequence to WAIT_CLOCK. The
-receive stream carries words from the elastic FIFO in RUN, CUT and DRAIN, and
-the replayed words and the STOP word in REPLAY.
+receive stream carries words from the elastic FIFO in RUN, CLOSE, DRAIN and
+COPY, and the replayed words and their STOP word in REPLAY. A STOP word from
+the elastic FIFO in DRAIN or COPY ends the close as in CLOSE. Words that reach
+the read side in REPLAY or FLUSH are dropped, because an edge after an accepted
+copy belongs after the cut.
 
-``freeze`` is synchronized into rx_clk, and the synchronized level is
-returned as the freeze acknowledge. Every register that the copy reads holds
-while the synchronized ``freeze`` is high. The copy is accepted when the
-acknowledge had been seen as the drain started, or when the watch count did
-not change from the start of the drain until four cycles after the copy. A
-copy that is not accepted is discarded and the close goes back to CUT, where
-rx_clk either runs and acknowledges the freeze or is still stopped. A close
-ends within 64 core_clk cycles of the acknowledge or of the stop declaration,
-and the acknowledge comes within 8 core_clk cycles of the return of rx_clk.
+While rx_clk runs, a close ends within 40 core_clk cycles of its start. After
+a stop declaration with the clock still stopped it ends within 48 cycles. The
+copy path takes the drain, 6 check cycles and up to 11 replay cycles.
 
 ``rx_in_reset`` is high in FLUSH, WAIT_CLOCK, RESYNC and WAIT_RUN, and no
 receive word appears while it is high. ``rx_alive`` is low from the board
@@ -523,20 +540,29 @@ largest pointer skew 0.64 ns and the longest counter snapshot path 5.61 ns. The
 run record Crossing check of full run 8 keeps the figures of every row. Seeds 2
 to 4 have not been checked.
 
-The registers held at the cut are the gearing history, the alignment state and
-every framer register, including the receive word not yet written to the
-elastic FIFO. They are copied without a synchronizer, because they cannot
-change around the copy. With the freeze acknowledged, every one of them holds
-until the ingress reset. Without it, rx_clk has stopped, and any rx_clk edge
-since the start of the drain changes one bit of the watch count. That change
-reaches the comparison within four core_clk cycles, and the count would need
-16 edges to come back to the same value between two comparisons. An edge that
-could disturb the copy therefore shows up before the copy is used. This holds
-while the routed delay from each held register to its copy, and from the
-watch count to its first synchronizer flop, is below one core_clk period
-(8.14 ns). An edge after the check changes nothing that is sent, because the
-receive stream takes no FIFO word after the drain and the ingress reset
-follows the replay.
+The registers held at the cut are the gearing history, the alignment state,
+every framer register (the receive word not yet written to the elastic FIFO
+included) and the last stage of the ``closing`` synchronizer. The copy takes
+them without a synchronizer, because it is used only when rx_clk has not
+moved around it. The copy follows at least 20 core_clk cycles in which the
+synchronized watch count did not change, and any later rx_clk edge changes one
+bit of the count. The count would need 16 edges to come back to the same value
+between two comparisons, so every such edge shows up as a change. An edge that
+reaches the copy flops in setup or hold of the copy edge reaches the first
+watch synchronizer flop one cycle later at most, and the change is compared in
+the third cycle after the copy at the latest. The copy waits six cycles, which
+leaves three cycles of margin. This holds while the routed delay from the
+watch count to its first synchronizer flop, plus the clock to output, setup
+and hold times, stays below one core_clk period, and while the held registers
+reach their copy within one period. Both rows carry the bound 8.14 ns. The
+argument assumes that every rx_clk edge is whole. A runt pulse that clocks
+some copied flops but not the watch count is not covered.
+
+An edge after the check changes nothing that is sent, because the receive
+stream takes no FIFO word after the copy has been accepted and the ingress
+reset follows the replay. In simulation an assertion in ``adp_link_rx`` checks
+that the held registers and the watch count do not change from the copy to the
+end of the replay whenever the copy is accepted.
 
 Relock time
 -----------
@@ -547,7 +573,7 @@ The figures below are worst cases at 122.88 MHz, where one cycle is 8.14 ns.
 =============================================================  ==========  =========
 Step                                                           Cycles      Time
 =============================================================  ==========  =========
-close still running when the clock returns                     72          586 ns
+close still running when the clock returns                     48          391 ns
 watch bit changes                                              8 rx_clk    65 ns
 synchronizer and change detection                              3 core_clk  24 ns
 RESYNC                                                         11          90 ns
@@ -556,7 +582,7 @@ ingress reset release in rx_clk                                2           16 ns
 first idle match, up to one link word                          4           33 ns
 seven more idle words                                          28          228 ns
 link alignment and its synchronizer                            3           24 ns
-total                                                                      1,156 ns
+total                                                                      961 ns
 =============================================================  ==========  =========
 
 The FIFO flush completes in about ten cycles while the lanes align. The sender

@@ -96,14 +96,17 @@ Domain in reset   What the ordering logic does
 ingress           The ingress is closed. The receiver takes every word before
                   the cut and then a STOP word, so an open frame is pushed with
                   status 3.
-core              An open frame is pushed with status 6 and the tag it has.
-                  The ingress is closed, and the receiver keeps taking words
-                  while the core is in reset. Each frame start before the cut
-                  opens a frame that is pushed at once with status 6 and an
-                  invalid tag, or with status 7 for a junk run. Every report
-                  entry becomes an error entry with status 6 and its tag, and
-                  every issued entry is issued again. The buffer halves, slots
-                  and reorder table are cleared.
+core              An open frame with its header is pushed with status 6 and
+                  its tag. An open frame without its header stays open, loses
+                  its buffer half and slot, and is pushed with status 6 when
+                  its header, a cut or the STOP word arrives, with the tag of
+                  a good header. The ingress is closed, and the receiver keeps
+                  taking words while the core is in reset. A frame start
+                  before the cut opens a frame that is treated in the same way,
+                  and a junk run is pushed with status 7. Every report entry
+                  becomes an error entry with status 6 and its tag, and every
+                  issued entry is issued again. The buffer halves, slots and
+                  reorder table are cleared.
 engine            When the core side first sees the flush of either engine-side
                   FIFO, it flushes the other from its side and marks every slot
                   whose first grid word has been written and whose pair list is
@@ -118,8 +121,10 @@ words, so the core never receives the rest of a frame that the cut divided. A
 frame that starts after the cut gets no sequence number, because it never
 reaches the sequence block, and the precoder sees the gap in the report tags.
 
-The model below flushes the elastic FIFO at a reset without a close, so it does
-not check that every frame start before the cut is received.
+The model below closes the ingress as the design does. A reset stops the
+framer, the receiver takes the words left in the elastic FIFO and then the STOP
+word, and only then is the FIFO flushed. The bit-level rule for the cut word
+is not modelled, and the unit testbench of the links covers it.
 
 Model
 -----
@@ -279,13 +284,14 @@ failures above.
    counts add up to 70 and whose sequence numbers follow on, and B leaves with
    status 2 and its own tag.
 #. Core reset inside a header. Reset the core after the sync word of frame A
-   has reached the receiver and before its header. A leaves with status 6 and
-   an invalid tag, and a junk run sent after the reset takes the next sequence
+   has reached the receiver and before its header. A leaves with status 6,
+   with its tag when the close delivers its header and with an invalid tag
+   otherwise, and a junk run sent after the reset takes the next sequence
    number.
 #. Core reset with a sync word in the elastic FIFO. Reset the core while the
    sync word of frame A is in the elastic FIFO and keep the sender going. A
-   takes the next sequence number and leaves with status 6 and an invalid tag,
-   and the first frame after the relock takes the one after and is normal.
+   takes the next sequence number and leaves with status 6, and the first
+   frame after the relock takes the one after and is normal.
 #. Engine reset with a pair list in its FIFO. Reset the engine domain just
    after an engine has written the first word of frame A's pair list, and let
    the grid FIFO flush reach the core first. A leaves with status 6 or normal,
