@@ -40,7 +40,7 @@ module adp_top #(
 
   adp_link_rx link_rx (
     .rx_clk_p, .rx_lane_p,
-    .core_clk, .core_rst, .rx_reset_request,
+    .core_clk, .board_core_rst, .core_rst, .rx_reset_request,
     .rx_valid, .rx_kind, .rx_data,
     .rx_alive, .rx_aligned, .rx_in_reset
   );
@@ -183,7 +183,7 @@ module adp_top #(
 
   always_ff @(posedge core_clk or posedge board_core_rst)
     if (board_core_rst) results_sent <= '0;
-    else if (tx_valid && tx_ready && tx_kind == 2'd2) results_sent <= results_sent + 1'b1;
+    else if (frame_sent) results_sent <= results_sent + 1'b1;
 
   // egress link
   adp_link_tx link_tx (

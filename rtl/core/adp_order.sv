@@ -115,16 +115,15 @@ module adp_order #(
     else core_in_reset <= rst;
 
   // receive word, decoded as it is registered
-  // the flags take rst itself, as the receiver's output register does, so a word in the first
-  // cycle after the reset is kept while the rest of the data path still waits for its copy
+  // the ingress close goes on through a core reset, so the decode is cleared by the board reset only
   logic        rx_sync, rx_header_ok, rx_header_bad, rx_payload, rx_end, rx_junk, rx_stop;
   logic [63:0] word_data;
   logic        header_size_known, header_size_match;
   logic [15:0] header_tag, header_user;
   logic [7:0]  header_size_code;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge board_reset)
+    if (board_reset) begin
       rx_sync <= 1'b0;
       rx_header_ok <= 1'b0;
       rx_header_bad <= 1'b0;
@@ -156,7 +155,7 @@ module adp_order #(
   frame_state_t frame_state;
   logic [15:0]  frame_sequence, frame_tag, frame_user;
   logic [7:0]   frame_size_code;
-  logic         frame_owned, frame_buffer;
+  logic         frame_owned, frame_buffer, frame_lost;
   logic [3:0]   frame_slot;
   logic [10:0]  frame_words;
   logic         frame_complete;
@@ -166,9 +165,10 @@ module adp_order #(
   logic [2:0]  close_status;
   logic [15:0] close_tag, close_user;
   logic [7:0]  close_size_code;
-  logic        frame_cut;
+  logic        frame_cut, lost_now;
 
   assign frame_cut = rx_sync || rx_junk || rx_stop;
+  assign lost_now = frame_lost || core_in_reset;
 
   always_comb begin
     close = 1'b0;
@@ -183,15 +183,21 @@ module adp_order #(
         close_status = STATUS_JUNK;
       end
 
+      // a frame that meets the core reset before its header waits for it, to keep a good header's tag
       FRAME_HEADER: begin
-        if (core_in_reset || frame_cut) begin
+        if (frame_cut) begin
           close = 1'b1;
-          close_status = core_in_reset ? STATUS_LOST : frame_owned ? STATUS_TRUNCATED : STATUS_REFUSED;
+          close_status = lost_now ? STATUS_LOST : frame_owned ? STATUS_TRUNCATED : STATUS_REFUSED;
         end else if (rx_header_bad) begin
           close = 1'b1;
-          close_status = frame_owned ? STATUS_HEADER : STATUS_REFUSED;
+          close_status = lost_now ? STATUS_LOST : frame_owned ? STATUS_HEADER : STATUS_REFUSED;
         end else if (rx_header_ok) begin
-          if (!frame_owned) begin
+          if (lost_now) begin
+            close = 1'b1;
+            close_status = STATUS_LOST;
+            close_tag_valid = 1'b1;
+            close_from_header = 1'b1;
+          end else if (!frame_owned) begin
             close = 1'b1;
             close_status = STATUS_REFUSED;
             close_tag_valid = 1'b1;
@@ -272,7 +278,7 @@ module adp_order #(
   end
 
   assign free_buffer = !buffer_free[0];
-  assign accept = rx_sync && slot_found && (|buffer_free) && queue_used <= 7'(QUEUE_ROOM);
+  assign accept = rx_sync && !core_in_reset && slot_found && (|buffer_free) && queue_used <= 7'(QUEUE_ROOM);
   assign release_frame = close && !close_report && frame_owned;
   assign report_done = close && close_report;
 
@@ -288,6 +294,7 @@ module adp_order #(
       frame_user <= '0;
       frame_size_code <= '0;
       frame_owned <= 1'b0;
+      frame_lost <= 1'b0;
       frame_buffer <= 1'b0;
       frame_slot_onehot <= '0;
       frame_words <= '0;
@@ -297,6 +304,12 @@ module adp_order #(
       sync_seen <= 1'b0;
     end else begin
       if (close) frame_state <= FRAME_IDLE;
+
+      // a frame open without its header gives up its buffer half and slot to the core reset
+      if (core_in_reset) begin
+        frame_owned <= 1'b0;
+        frame_lost <= 1'b1;
+      end
 
       // a good header that closes nothing, spelled out so it does not wait for close
       if (frame_state == FRAME_HEADER && rx_header_ok && !core_in_reset && frame_owned &&
@@ -319,6 +332,7 @@ module adp_order #(
         else frame_state <= FRAME_JUNK;
         frame_sequence <= next_sequence;
         frame_owned <= accept;
+        frame_lost <= core_in_reset;
         frame_buffer <= free_buffer;
         frame_slot_onehot <= lowest_free;
         next_sequence <= next_sequence + 16'd1;
@@ -350,7 +364,7 @@ module adp_order #(
   logic [10:0] head_count;
   logic [7:0]  head_size_code;
   logic [3:0]  head_slot;
-  logic        retire;
+  logic        retire, result_counted;
 
   adp_sequence_queue queue (
     .clk,
@@ -380,7 +394,8 @@ module adp_order #(
     .head_slot,
     .head_lost,
     .retire,
-    .result_sent
+    .result_sent,
+    .sent_now(result_counted)
   );
 
   // report offers, at most one per buffer half
@@ -760,6 +775,27 @@ module adp_order #(
         slot_exponent[s] <= listed_exponent;
       end
 
+  // kinds of the results issued and not yet sent, oldest first
+  // a report is counted once its result has left the link, because until then a core reset can
+  // still send it again as lost
+  logic [1:0] unsent_kind [3];
+  logic [1:0] unsent_count;
+
+  always_ff @(posedge clk or posedge board_reset)
+    if (board_reset) begin
+      unsent_count <= '0;
+      for (int i = 0; i < 3; i++) unsent_kind[i] <= '0;
+    end else if (core_in_reset) begin
+      unsent_count <= '0;
+    end else begin
+      if (result_counted) begin
+        unsent_kind[0] <= unsent_kind[1];
+        unsent_kind[1] <= unsent_kind[2];
+      end
+      if (retire) unsent_kind[unsent_count - 2'(result_counted)] <= {job_counts_lost, job_normal};
+      unsent_count <= unsent_count + 2'(retire) - 2'(result_counted);
+    end
+
   // statistics, two cycles behind the events
   // the close is registered next to its logic before it is decoded, because
   // the counters are placed far away beside the bus snapshot
@@ -792,8 +828,8 @@ module adp_order #(
     end else begin
       for (int i = 0; i < 8; i++) closed_as[i] <= close_seen && close_seen_status == 3'(i);
       counted_frame <= rx_sync || rx_junk;
-      counted_normal <= retire && job_normal;
-      counted_lost <= retire && job_counts_lost;
+      counted_normal <= result_counted && unsent_kind[0][0];
+      counted_lost <= result_counted && unsent_kind[0][1];
       counted_early <= rx_sync && sync_seen && since_sync < 15'(EARLY_LIMIT);
       counted_merge <= queue_merge;
     end

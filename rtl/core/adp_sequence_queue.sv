@@ -28,7 +28,8 @@ module adp_sequence_queue (
   output logic [3:0]  head_slot,
   output logic        head_lost,
   input  logic        retire,
-  input  logic        result_sent
+  input  logic        result_sent,
+  output logic        sent_now
 );
 
   localparam int DEPTH = 64;
@@ -66,7 +67,7 @@ module adp_sequence_queue (
   logic [15:0] remaining;
   logic [5:0]  write_address;
   logic [1:0]  unsent;
-  logic        full, pop, sent_now, sent_final, sent_pop;
+  logic        full, pop, sent_final, sent_pop;
 
   assign full = used[6];
   assign pop = retire && head_final;

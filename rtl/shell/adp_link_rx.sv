@@ -1,7 +1,10 @@
-module adp_link_rx (
+module adp_link_rx
+  import adp_link_pkg::*;
+(
   input  logic        rx_clk_p,
   input  logic [3:0]  rx_lane_p,
   input  logic        core_clk,
+  input  logic        board_core_rst,
   input  logic        core_rst,
   input  logic        rx_reset_request,
   output logic        rx_valid,
@@ -12,43 +15,11 @@ module adp_link_rx (
   output logic        rx_in_reset
 );
 
-  localparam logic [15:0] IDLE_LANE = 16'h3C5A;
-  localparam logic [63:0] IDLE_WORD = 64'h3C5A_3C5A_3C5A_3C5A;
-  localparam logic [63:0] SYNC_WORD = 64'h8000_8000_8000_8000;
-
-  localparam logic [2:0] KIND_SYNC = 3'd1;
-  localparam logic [2:0] KIND_HDR_OK = 3'd2;
-  localparam logic [2:0] KIND_HDR_BAD = 3'd3;
-  localparam logic [2:0] KIND_DATA = 3'd4;
-  localparam logic [2:0] KIND_EOF = 3'd5;
-  localparam logic [2:0] KIND_JUNK = 3'd6;
-  localparam logic [2:0] KIND_STOP = 3'd7;
-
   localparam int ALIGN_WORDS = 8;
   localparam int QUIET_CYCLES = 64;
+  localparam int STILL_CYCLES = 16;
+  localparam int CHECK_CYCLES = 6;
   localparam int FIFO_LOG2 = 9;
-
-  function automatic logic [15:0] crc16_step(logic [15:0] crc, logic [15:0] data);
-    for (int i = 15; i >= 0; i--)
-      crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ data[i]) ? 16'h1021 : 16'h0000);
-    return crc;
-  endfunction
-
-  function automatic logic [31:0] crc32_step(logic [31:0] crc, logic [15:0] data);
-    for (int i = 15; i >= 0; i--)
-      crc = {crc[30:0], 1'b0} ^ ((crc[31] ^ data[i]) ? 32'h04C1_1DB7 : 32'h0000_0000);
-    return crc;
-  endfunction
-
-  // payload words for the four size codes
-  function automatic logic [10:0] payload_words(logic [1:0] size_code);
-    case (size_code)
-      2'd0: return 11'd768;
-      2'd1: return 11'd1536;
-      2'd2: return 11'd832;
-      default: return 11'd1664;
-    endcase
-  endfunction
 
   // forwarded clock, edge clock and divided clock
   logic rx_eclk, rx_clk;
@@ -94,15 +65,18 @@ module adp_link_rx (
     );
   end
 
-  // clock activity, bit 2 of a gray count with no reset at all so that it runs through the ingress reset
+  // clock activity, a gray count with no reset at all so that it runs through the ingress reset
   /* verilator lint_off PROCASSINIT */
   logic [3:0] activity_count = '0;
-  logic       activity = 1'b0;
+  logic [3:0] activity_gray = '0;
   /* verilator lint_on PROCASSINIT */
+  logic [3:0] activity_next;
+
+  assign activity_next = activity_count + 1'b1;
 
   always_ff @(posedge rx_clk) begin
-    activity_count <= activity_count + 1'b1;
-    activity <= activity_count[3] ^ activity_count[2];
+    activity_count <= activity_next;
+    activity_gray <= activity_next ^ (activity_next >> 1);
   end
 
   // ingress reset
@@ -209,123 +183,46 @@ module adp_link_rx (
   end
 
   // framing, each word is checked over the four cycles after it arrives
-  typedef enum logic [2:0] {
-    OUTSIDE, JUNK_RUN, HEADER, PAYLOAD, CHECK, DISCARD
-  } frame_t;
+  // the close reaches the framer as a level. the word loaded once it is seen is the last one, and
+  // an unaligned link has none.
+  logic    closing, close_seen, close_last;
+  logic    fifo_wr_ready;
+  framer_t framer_state;
 
-  frame_t      state;
-  logic [63:0] word;
-  logic [1:0]  slot;
-  logic        word_pending;
-  logic [15:0] header_check;
-  logic [31:0] crc;
-  logic [10:0] remaining;
-  logic [63:0] chunks;
-  logic        is_sync, is_idle, header_good;
-  logic        event_valid;
-  logic [2:0]  event_kind;
-  logic [63:0] event_data;
+  adp_sync close_sync (.clk(rx_clk), .d(closing), .q(close_seen));
 
-  assign header_good = header_check == word[15:0] && word[31:26] == '0;
+  assign close_last = close_seen && (word_valid || !aligned);
 
-  // the word's kind is registered while its chunks are checked, and is only used in slot 3.
-  // chunks is a copy of the word that shifts, so the checks take their chunk without a multiplexer.
-  always_ff @(posedge rx_clk) begin
-    is_sync <= word == SYNC_WORD;
-    is_idle <= word == IDLE_WORD;
-  end
+  adp_link_framer framer (
+    .clk(rx_clk),
+    .rst(rx_rst),
+    .step(1'b1),
+    .load(1'b0),
+    .load_value('0),
+    .word_valid,
+    .link_word,
+    .load_cut(1'b0),
+    .load_cut_sync(1'b0),
+    .load_cut_junk(1'b0),
+    .close_last,
+    .stop_ready(fifo_wr_ready),
+    .registers(framer_state)
+  );
 
-  always_ff @(posedge rx_clk or posedge rx_rst)
-    if (rx_rst) begin
-      state <= OUTSIDE;
-      word <= '0;
-      chunks <= '0;
-      slot <= '0;
-      word_pending <= 1'b0;
-      header_check <= '0;
-      crc <= '0;
-      remaining <= '0;
-      event_valid <= 1'b0;
-      event_kind <= '0;
-      event_data <= '0;
-    end else begin
-      event_valid <= 1'b0;
-      slot <= slot + 1'b1;
-      chunks <= {chunks[47:0], 16'h0};
-
-      if (word_pending && slot != 2'd3)
-        header_check <= crc16_step(slot == 2'd0 ? 16'hFFFF : header_check, chunks[63:48]);
-
-      // a sync word's chunks pass through the crc too, which its reset in slot 3 overrides
-      if (word_pending && (state == HEADER || state == PAYLOAD))
-        crc <= crc32_step(crc, chunks[63:48]);
-
-      if (word_pending && slot == 2'd3) begin
-        word_pending <= 1'b0;
-        event_data <= word;
-        if (is_sync) begin
-          state <= HEADER;
-          crc <= 32'hFFFF_FFFF;
-          event_valid <= 1'b1;
-          event_kind <= KIND_SYNC;
-        end else begin
-          case (state)
-            OUTSIDE:
-              if (!is_idle) begin
-                state <= JUNK_RUN;
-                event_valid <= 1'b1;
-                event_kind <= KIND_JUNK;
-              end
-            JUNK_RUN, DISCARD:
-              if (is_idle) state <= OUTSIDE;
-            HEADER: begin
-              event_valid <= 1'b1;
-              if (header_good) begin
-                state <= PAYLOAD;
-                remaining <= payload_words(word[25:24]);
-                event_kind <= KIND_HDR_OK;
-              end else begin
-                state <= DISCARD;
-                event_kind <= KIND_HDR_BAD;
-              end
-            end
-            PAYLOAD: begin
-              event_valid <= 1'b1;
-              event_kind <= KIND_DATA;
-              remaining <= remaining - 1'b1;
-              if (remaining == 11'd1) state <= CHECK;
-            end
-            default: begin
-              state <= OUTSIDE;
-              event_valid <= 1'b1;
-              event_kind <= KIND_EOF;
-              event_data <= {63'd0, word[63:32] == crc};
-            end
-          endcase
-        end
-      end
-
-      if (word_valid) begin
-        word <= link_word;
-        chunks <= link_word;
-        slot <= '0;
-        word_pending <= 1'b1;
-      end
-    end
-
-  // elastic fifo
-  logic        fifo_valid, fifo_flushing;
+  // elastic fifo, its read side cleared by the board reset only so that a close can run through a
+  // core reset
+  logic        fifo_valid, fifo_flushing, fifo_stop;
   logic [66:0] fifo_data;
 
   /* verilator lint_off PINCONNECTEMPTY */
   adp_afifo #(.WIDTH(67), .DEPTH_LOG2(FIFO_LOG2)) elastic (
     .wr_clk(rx_clk),
     .wr_rst(rx_rst),
-    .wr_valid(event_valid),
-    .wr_ready(),
-    .wr_data({event_kind, event_data}),
+    .wr_valid(framer_state.event_valid),
+    .wr_ready(fifo_wr_ready),
+    .wr_data({framer_state.event_kind, framer_state.event_data}),
     .rd_clk(core_clk),
-    .rd_rst(core_rst),
+    .rd_rst(board_core_rst),
     .rd_valid(fifo_valid),
     .rd_ready(1'b1),
     .rd_data(fifo_data),
@@ -334,103 +231,298 @@ module adp_link_rx (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  assign fifo_stop = fifo_valid && fifo_data[66:64] == KIND_STOP;
+
   // clock watch
-  logic       activity_seen, activity_last;
-  logic       activity_change;
+  // bit 2 of the count decides a stop. any change of the count shows an edge, which the copy check needs.
+  logic [3:0] gray_seen, gray_last;
+  logic       activity_change, gray_change;
   logic [6:0] quiet;
+  logic [4:0] still;
 
-  adp_sync activity_sync (.clk(core_clk), .d(activity), .q(activity_seen));
+  adp_sync #(.WIDTH(4)) gray_sync (.clk(core_clk), .d(activity_gray), .q(gray_seen));
 
-  assign activity_change = activity_seen != activity_last;
+  assign activity_change = gray_seen[2] != gray_last[2];
+  assign gray_change = gray_seen != gray_last;
 
-  always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) begin
-      activity_last <= 1'b0;
+  always_ff @(posedge core_clk or posedge board_core_rst)
+    if (board_core_rst) begin
+      gray_last <= '0;
       quiet <= 7'(QUIET_CYCLES);
+      still <= '0;
     end else begin
-      activity_last <= activity_seen;
+      gray_last <= gray_seen;
       if (activity_change) quiet <= '0;
       else if (quiet != 7'(QUIET_CYCLES)) quiet <= quiet + 1'b1;
+      if (gray_change) still <= '0;
+      else if (still != 5'(STILL_CYCLES)) still <= still + 1'b1;
     end
 
   assign rx_alive = quiet != 7'(QUIET_CYCLES);
 
-  // ingress reset sequence
-  typedef enum logic [2:0] {
-    WAIT_CLOCK, RESYNC, WAIT_RUN, RUN, DRAIN, FLUSH
+  // ingress sequence
+  typedef enum logic [3:0] {
+    WAIT_CLOCK, RESYNC, WAIT_RUN, RUN, CLOSE, DRAIN, COPY, REPLAY, FLUSH
   } ingress_t;
 
   ingress_t   ingress;
   logic [3:0] step;
-  logic       stop_word;
+  logic [3:0] reference;
+  logic       motion, copy_now;
 
-  always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) begin
+  // only the receive word of the replay is read, the rest is its own state
+  /* verilator lint_off UNUSEDSIGNAL */
+  framer_t    replay_state;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign motion = gray_seen != reference;
+  assign copy_now = ingress == DRAIN && !fifo_stop && !motion && !fifo_valid && step == 4'd3;
+
+  always_ff @(posedge core_clk or posedge board_core_rst)
+    if (board_core_rst) begin
       ingress <= WAIT_CLOCK;
       ingress_hold <= 1'b1;
+      closing <= 1'b0;
       eclk_stop <= 1'b0;
       divider_reset <= 1'b0;
       step <= '0;
-      stop_word <= 1'b0;
+      reference <= '0;
     end else begin
-      stop_word <= 1'b0;
       case (ingress)
         WAIT_CLOCK: begin
           step <= '0;
-          if (activity_change && !rx_reset_request) ingress <= RESYNC;
+          closing <= 1'b0;
+          if (activity_change && !rx_reset_request && !core_rst) ingress <= RESYNC;
         end
         RESYNC: begin
           step <= step + 1'b1;
           eclk_stop <= step < 4'd8;
           divider_reset <= step >= 4'd2 && step < 4'd6;
-          if (step == 4'd10) ingress <= WAIT_RUN;
+          if (core_rst) begin
+            ingress <= WAIT_CLOCK;
+            eclk_stop <= 1'b0;
+            divider_reset <= 1'b0;
+          end else if (step == 4'd10) begin
+            ingress <= WAIT_RUN;
+          end
         end
         WAIT_RUN:
-          if (activity_change) begin
+          if (core_rst) begin
+            ingress <= WAIT_CLOCK;
+          end else if (activity_change) begin
             ingress <= RUN;
             ingress_hold <= 1'b0;
           end
         RUN: begin
           step <= '0;
-          if (rx_reset_request) begin
+          if (rx_reset_request || core_rst || !rx_alive) begin
+            ingress <= CLOSE;
+            closing <= 1'b1;
+          end
+        end
+
+        // a clock that runs ends the close with its own stop word, a stopped one by the copy
+        CLOSE: begin
+          step <= '0;
+          reference <= gray_seen;
+          if (fifo_stop) begin
             ingress <= FLUSH;
             ingress_hold <= 1'b1;
-          end else if (!rx_alive) begin
+          end else if (still == 5'(STILL_CYCLES)) begin
             ingress <= DRAIN;
           end
         end
         DRAIN: begin
           if (fifo_valid) step <= '0;
           else step <= step + 1'b1;
-          if (rx_reset_request || step == 4'd4) begin
+          if (fifo_stop) begin
+            ingress <= FLUSH;
+            ingress_hold <= 1'b1;
+          end else if (motion) begin
+            ingress <= CLOSE;
+          end else if (copy_now) begin
+            ingress <= COPY;
+            step <= '0;
+          end
+        end
+
+        // the check decides on the live compare in its last cycle, and fifo words still pass
+        COPY: begin
+          step <= step + 1'b1;
+          if (fifo_stop) begin
+            ingress <= FLUSH;
+            ingress_hold <= 1'b1;
+          end else if (motion) begin
+            ingress <= CLOSE;
+          end else if (step == 4'(CHECK_CYCLES - 1)) begin
+            ingress <= REPLAY;
+            step <= '0;
+          end
+        end
+        REPLAY: begin
+          if (step != 4'd15) step <= step + 1'b1;
+          if (replay_state.event_valid && replay_state.event_kind == KIND_STOP) begin
             ingress <= FLUSH;
             ingress_hold <= 1'b1;
           end
         end
         default:
-          if (fifo_flushing) begin
-            ingress <= WAIT_CLOCK;
-            stop_word <= 1'b1;
-          end
+          if (fifo_flushing) ingress <= WAIT_CLOCK;
       endcase
     end
 
+  // copy of the held rx_clk registers, taken without a synchronizer
+  // it is used only if the watch count stands still for the check that follows
+  logic [23:0] copy_history [4];
+  logic [4:0]  copy_extract [4];
+  logic [1:0]  copy_cycle, copy_word_cycle;
+  logic        copy_aligned, copy_close;
+
+  always_ff @(posedge core_clk)
+    if (copy_now) begin
+      copy_history <= history;
+      copy_extract <= extract;
+      copy_cycle <= cycle;
+      copy_word_cycle <= word_cycle;
+      copy_aligned <= aligned;
+      copy_close <= close_seen;
+    end
+
+  // the next word and the cut word, from the copied history
+  // unseen bits of a lane are the newest unseen bits, u of them after the word in check, so the next
+  // word starts u bits back from the newest and the one after it u - 16 bits back
+  logic [2:0]  edges_to_load;
+  logic [1:0]  first_load;
+  logic [5:0]  unseen [4];
+  logic [5:0]  cut_start [4];
+  logic [39:0] extended [4];
+  logic [15:0] cut_bits [4], cut_mask [4];
+  logic [63:0] next_word;
+  logic [3:0]  lane_complete, lane_has_bits, lane_sync, lane_idle;
+  logic        next_complete, cut_exists, cut_sync, cut_junk;
+
+  always_comb begin
+    edges_to_load = {1'b0, copy_cycle - copy_word_cycle - 2'd1} + 3'd1;
+    for (int lane = 0; lane < 4; lane++) begin
+      unseen[lane] = 6'(copy_extract[lane]) + {1'b0, edges_to_load, 2'b00};
+      extended[lane] = {copy_history[lane], 16'h0};
+      lane_complete[lane] = unseen[lane] >= 6'd16;
+    end
+  end
+
+  always_ff @(posedge core_clk)
+    if (ingress == COPY) begin
+      first_load <= 2'(3'd4 - edges_to_load);
+      next_complete <= &lane_complete;
+      for (int lane = 0; lane < 4; lane++) begin
+        cut_start[lane] <= &lane_complete ? unseen[lane] - 6'd16 : unseen[lane];
+        next_word[16 * lane +: 16] <= extended[lane][unseen[lane] +: 16];
+      end
+    end
+
+  always_comb
+    for (int lane = 0; lane < 4; lane++) begin
+      cut_bits[lane] = extended[lane][cut_start[lane] +: 16];
+      cut_mask[lane] = ~(16'hFFFF >> cut_start[lane]);
+      lane_has_bits[lane] = cut_start[lane] != '0;
+      lane_sync[lane] = ((cut_bits[lane] ^ SYNC_LANE) & cut_mask[lane]) == '0;
+      lane_idle[lane] = ((cut_bits[lane] ^ IDLE_LANE) & cut_mask[lane]) == '0;
+    end
+
+  always_ff @(posedge core_clk)
+    if (ingress == COPY) begin
+      cut_exists <= |lane_has_bits;
+      cut_sync <= |lane_has_bits && &lane_sync;
+      cut_junk <= |lane_has_bits && !(&lane_idle);
+    end
+
+  // replay in core_clk, one step a cycle as if rx_clk ran on without new bits
+  logic replay_valid, replay_cut, replay_last;
+
+  always_comb begin
+    replay_valid = 1'b0;
+    replay_cut = 1'b0;
+    replay_last = 1'b0;
+    if (ingress == REPLAY) begin
+      if (!copy_aligned) begin
+        replay_last = step == 4'd0;
+      end else if (step == {2'b00, first_load}) begin
+        replay_valid = next_complete || cut_exists;
+        replay_cut = !next_complete;
+        replay_last = copy_close || !next_complete;
+      end else if (step == {2'b01, first_load} && next_complete && !copy_close) begin
+        replay_valid = cut_exists;
+        replay_cut = 1'b1;
+        replay_last = 1'b1;
+      end
+    end
+  end
+
+  adp_link_framer replay (
+    .clk(core_clk),
+    .rst(board_core_rst),
+    .step(ingress == REPLAY),
+    .load(copy_now),
+    .load_value(framer_state),
+    .word_valid(replay_valid),
+    .link_word(replay_cut ? 64'd0 : next_word),
+    .load_cut(replay_cut),
+    .load_cut_sync(cut_sync),
+    .load_cut_junk(cut_junk),
+    .close_last(replay_last),
+    .stop_ready(1'b1),
+    .registers(replay_state)
+  );
+
   // receive stream and status
-  logic aligned_seen;
+  // fifo words pass until a copy is accepted. once it is, the replay stands for everything after it.
+  logic aligned_seen, pass_fifo, pass_replay;
 
   adp_sync aligned_sync (.clk(core_clk), .d(aligned), .q(aligned_seen));
 
+  assign pass_fifo = ingress == RUN || ingress == CLOSE || ingress == DRAIN || ingress == COPY;
+  assign pass_replay = ingress == REPLAY && replay_state.event_valid;
+
   // the fifo output comes straight from block ram, so it is registered once more
-  always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) rx_valid <= 1'b0;
-    else rx_valid <= fifo_valid || stop_word;
+  always_ff @(posedge core_clk or posedge board_core_rst)
+    if (board_core_rst) rx_valid <= 1'b0;
+    else rx_valid <= (fifo_valid && pass_fifo) || pass_replay;
 
   always_ff @(posedge core_clk) begin
-    rx_kind <= stop_word ? KIND_STOP : fifo_data[66:64];
-    rx_data <= stop_word ? 64'd0 : fifo_data[63:0];
+    rx_kind <= ingress == REPLAY ? replay_state.event_kind : fifo_data[66:64];
+    rx_data <= ingress == REPLAY ? replay_state.event_data : fifo_data[63:0];
   end
 
-  assign rx_in_reset = ingress == WAIT_CLOCK || ingress == RESYNC || ingress == WAIT_RUN;
+  assign rx_in_reset = ingress == FLUSH || ingress == WAIT_CLOCK || ingress == RESYNC || ingress == WAIT_RUN;
   assign rx_aligned = aligned_seen && !ingress_hold;
+
+`ifndef SYNTHESIS
+  /* verilator lint_off BLKSEQ */
+  // an accepted copy must have been taken with no rx_clk edge within one core_clk period of it
+  /* verilator lint_off PROCASSINIT */
+  realtime last_rx_edge = 0;
+  realtime copy_time = 0;
+  bit      copy_open = 0;
+  bit      copy_disturbed = 0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge rx_clk) begin
+    last_rx_edge = $realtime;
+    if (copy_open && $realtime - copy_time < 8.2ns) copy_disturbed = 1;
+  end
+
+  always @(posedge core_clk) begin
+    if (copy_now) begin
+      copy_time = $realtime;
+      copy_open = 1;
+      copy_disturbed = copy_time - last_rx_edge < 8.2ns;
+    end else if (ingress != COPY) begin
+      copy_open = 0;
+    end
+    if (ingress == COPY && !motion && !fifo_stop && step == 4'(CHECK_CYCLES - 1) && copy_disturbed)
+      $error("adp_link_rx: copy accepted with an rx_clk edge %0t from the copy edge", last_rx_edge - copy_time);
+  end
+  /* verilator lint_on BLKSEQ */
+`endif
 
 endmodule

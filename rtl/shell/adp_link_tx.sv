@@ -1,4 +1,6 @@
-module adp_link_tx (
+module adp_link_tx
+  import adp_link_pkg::*;
+(
   input  logic        tx_eclk,
   input  logic        core_clk,
   input  logic        core_rst,
@@ -11,8 +13,6 @@ module adp_link_tx (
   output logic [3:0]  tx_lane_p
 );
 
-  localparam logic [63:0] IDLE_WORD = 64'h3C5A_3C5A_3C5A_3C5A;
-  localparam logic [63:0] SYNC_WORD = 64'h8000_8000_8000_8000;
   localparam logic [1:0] KIND_HEADER = 2'd0;
   localparam logic [1:0] KIND_LAST = 2'd2;
   localparam int FIFO_LOG2 = 9;
@@ -20,18 +20,6 @@ module adp_link_tx (
 
   // the forwarded clock pattern delay, a quarter of the 4.07 ns clock period at the assumed 25 ps a tap
   localparam int CLOCK_DELAY_TAPS = 41;
-
-  function automatic logic [15:0] crc16_step(logic [15:0] crc, logic [15:0] data);
-    for (int i = 15; i >= 0; i--)
-      crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ data[i]) ? 16'h1021 : 16'h0000);
-    return crc;
-  endfunction
-
-  function automatic logic [31:0] crc32_step(logic [31:0] crc, logic [15:0] data);
-    for (int i = 15; i >= 0; i--)
-      crc = {crc[30:0], 1'b0} ^ ((crc[31] ^ data[i]) ? 32'h04C1_1DB7 : 32'h0000_0000);
-    return crc;
-  endfunction
 
   // egress fifo, with its block ram output copied into a head register before any decision
   logic [65:0]        fifo_memory [1 << FIFO_LOG2];

@@ -32,6 +32,7 @@ module adp_tb_link #(
   logic tx_eclk = 0;
   logic core_clk = 0;
   logic core_rst = 0;
+  logic board_core_rst = 0;
 
   initial forever begin
     #2034 tx_eclk = 1;
@@ -63,7 +64,7 @@ module adp_tb_link #(
   logic [3:0] tx_lane_p;
 
   adp_link_rx receiver (
-    .rx_clk_p, .rx_lane_p, .core_clk, .core_rst, .rx_reset_request,
+    .rx_clk_p, .rx_lane_p, .core_clk, .board_core_rst, .core_rst, .rx_reset_request,
     .rx_valid, .rx_kind, .rx_data, .rx_alive, .rx_aligned, .rx_in_reset
   );
 
@@ -242,7 +243,7 @@ module adp_tb_link #(
   endfunction
 
   always @(posedge core_clk) begin
-    if (!core_rst && rx_valid) begin
+    if (!board_core_rst && rx_valid) begin
       rx_words++;
       if (rx_kind == KIND_STOP) stop_seen <= 1;
 
@@ -680,8 +681,10 @@ module adp_tb_link #(
     $display("tb: %0d report frames, %0d result frames", reports.size(), results.size());
 
     #1 core_rst = 1;
+    board_core_rst = 1;
     repeat (16) @(posedge core_clk);
     core_rst <= 0;
+    board_core_rst <= 0;
 
     // sender idles at least 10 us after its clock starts
     start = cycle;
@@ -715,8 +718,10 @@ module adp_tb_link #(
     cut_request = 1;
     send_result(results[0], {result_names[0], " cut by core reset"}, 0, 1);
     wait (!cut_request);
+    stop_allowed = 0;
+    expect_rx(KIND_STOP, '0, '0, 0, "core reset closes the ingress");
     repeat (10) @(negedge core_clk);
-    check(!tx_ready && !rx_valid, "tx_ready or rx_valid high in core reset");
+    check(!tx_ready, "tx_ready high in core reset");
     core_rst = 0;
     tx_now = 1;
     send_result(results[results.size() - 1], {result_names[results.size() - 1], " after core reset"}, 0);

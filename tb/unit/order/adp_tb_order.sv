@@ -52,6 +52,7 @@ module adp_tb_order #(
     bit optional_join;
     bit report;
     int case_index;
+    bit counted_at_send;
   } entry_t;
 
   // ports
@@ -191,7 +192,8 @@ module adp_tb_order #(
   function automatic void push_error(int serial, int status, bit tag_valid, logic [15:0] tag,
                                      logic [15:0] user = 0, logic [7:0] code = 0);
     entry_t e = '{first: serial, count: 1, status: status, tag_valid: tag_valid, tag: tag, user: user,
-                  code: code, known: tag_valid, optional_join: 0, report: 0, case_index: -1};
+                  code: code, known: tag_valid, optional_join: 0, report: 0, case_index: -1,
+                  counted_at_send: 0};
     int newest = entries.size() - 1;
     count(status_counter(status));
 
@@ -302,7 +304,7 @@ module adp_tb_order #(
         else begin
           entries.push_back('{first: open_serial, count: 1, status: NORMAL, tag_valid: 1, tag: open_tag,
                               user: open_user, code: open_code, known: 1, optional_join: 0, report: 1,
-                              case_index: open_case});
+                              case_index: open_case, counted_at_send: 1});
           report_case[open_serial] = open_case;
           report_lost[open_serial] = 0;
           report_grid[open_serial] = 0;
@@ -622,10 +624,7 @@ module adp_tb_order #(
       retire(entries.pop_front());
       jobs_done--;
     end
-    if (e.report && report_lost[e.first]) begin
-      e.status = LOST;
-      count("lost");
-    end
+    if (e.report && report_lost[e.first]) e.status = LOST;
     pairs = e.status == NORMAL ? cases[e.case_index].pairs.size() - 1 : e.count;
     check(head[31:28] == 4'(e.status) && head[27] == e.tag_valid && head[26:16] == 11'(pairs)
           && (!e.tag_valid || head[63:48] == e.tag) && head[15:0] == 16'h0,
@@ -635,7 +634,6 @@ module adp_tb_order #(
       order_case_t c = cases[e.case_index];
       logic [63:0] info = {e.user, 8'(c.shift), e.code, 31'h0, flip_expected && e.case_index == 0};
       normal_done++;
-      count("results_normal");
       check(job_words.size() == c.pairs.size() + 1,
             $sformatf("%s (%s): %0d words, expected %0d", what, c.name, job_words.size(), c.pairs.size() + 1));
       if (job_words.size() > 1)
@@ -696,8 +694,13 @@ module adp_tb_order #(
   always @(posedge clk) begin
     if (result_sent && !core_in_reset) begin
       sent_pulses++;
-      if (issued.size() == 0) fail_check("bench: result_sent with no result issued");
-      else void'(issued.pop_front());
+      // a report is counted once its result has left the link
+      if (issued.size() == 0) begin
+        fail_check("bench: result_sent with no result issued");
+      end else begin
+        automatic entry_t e = issued.pop_front();
+        if (e.counted_at_send) count(e.status == NORMAL ? "results_normal" : "lost");
+      end
     end
     core_in_reset <= rst || board_rst;
 
@@ -728,7 +731,6 @@ module adp_tb_order #(
     e.status = LOST;
     e.count = 1;
     e.optional_join = 0;
-    count("lost");
     return e;
   endfunction
 
