@@ -31,6 +31,7 @@ const
   OPEN_FRAME_IN_RECEIVER: false;
   FRAMER_KEEPS_ALIGNMENT: false;
   SEPARATE_ENGINE_FLUSHES: false;
+  FLUSH_AT_ONCE: false;
 
   -- every frame fails its CRC, so that only errors reach the queue
   ERRORS_ONLY: false;
@@ -81,6 +82,7 @@ type
     active: boolean;
     seq: seq_t;
     accepted: boolean;
+    lost: boolean;
     tag_valid: boolean;
     tag: tag_t;
     buffer: buffer_t;
@@ -172,6 +174,10 @@ var
   sender_tag: tag_t;
   mark_used: boolean;
   hunting: boolean;
+
+  -- ingress close: the framer has stopped at the cut and the receiver
+  -- still takes the words in the elastic FIFO
+  closing: boolean;
 
   -- elastic FIFO
   ingress_flush: flush_t;
@@ -323,7 +329,9 @@ begin
     end;
   end;
 
-  open.accepted := buffer_found & slot_found;
+  -- a frame that opens while the core is in reset takes no buffer half
+  open.lost := core_reset & !FLUSH_AT_ONCE;
+  open.accepted := buffer_found & slot_found & !open.lost;
   if open.accepted then
     assert slots[s].state = T_FREE "reorder table entry shared by two reports";
     open.buffer := b;
@@ -344,6 +352,8 @@ begin
     buffers[open.buffer].state := B_FREE;
     undefine slots[open.slot];
     slots[open.slot].state := T_FREE;
+  elsif open.lost then
+    outcome := LOST;
   else
     outcome := REFUSED;
   end;
@@ -398,7 +408,10 @@ begin
       open.tag := w.tag;
       expect[open.seq].tagged := true;
       expect[open.seq].tag := w.tag;
-      if open.accepted then
+      if open.lost then
+        close_frame(LOST);
+        receive := R_SKIP;
+      elsif open.accepted then
         slots[open.slot].owner := w.tag;
         receive := R_PAYLOAD;
       else
@@ -435,11 +448,12 @@ begin
       error "receiver payload: unexpected word";
     end;
 
+  -- the rest of a frame that was closed at its header or by a core reset
   case R_SKIP:
-    if w.kind = W_EOF_GOOD | w.kind = W_EOF_BAD then
+    if w.kind = W_EOF_GOOD | w.kind = W_EOF_BAD | w.kind = W_HDR_BAD then
       receive := R_IDLE;
-    else
-      error "refused frame: unexpected word";
+    elsif w.kind != W_HDR_OK then
+      error "skipped frame: unexpected word";
     end;
   end;
 end;
@@ -448,7 +462,7 @@ end;
 procedure send_word(kind: word_kind_t; tag: tag_t);
 begin
   -- a word the framer cannot pass on is lost
-  if !ingress_reset & !hunting & (ingress_flush = OPEN | ingress_flush = FROM_CORE) then
+  if !ingress_reset & !hunting & !closing & (ingress_flush = OPEN | ingress_flush = FROM_CORE) then
     ingress_word[ingress_count].kind := kind;
     if kind = W_HDR_OK | kind = W_EOF_GOOD then
       ingress_word[ingress_count].tag := tag;
@@ -457,8 +471,16 @@ begin
   end;
 end;
 
+-- the framer_keeps_alignment configuration also flushes frame starts, and
+-- skips this check so that its own failure shows
 procedure clear_ingress();
 begin
+  for i: fifo_index_t do
+    if i < ingress_count & !FRAMER_KEEPS_ALIGNMENT then
+      assert ingress_word[i].kind != W_SYNC & ingress_word[i].kind != W_JUNK
+        "frame start without a sequence number";
+    end;
+  end;
   ingress_count := 0;
   undefine ingress_word;
 end;
@@ -626,6 +648,7 @@ begin
   undefine sender_tag;
   mark_used := false;
   hunting := false;
+  closing := false;
   ingress_flush := OPEN;
   ingress_count := 0;
   next_seq := 0;
@@ -728,14 +751,18 @@ rule "ingress reset"
 begin
   resets_left := resets_left - 1;
   ingress_reset := true;
-  hunting := true;
-  switch ingress_flush
-  case OPEN:
-    ingress_flush := FROM_FAR;
-  case FROM_CORE:
-    clear_ingress();
-    ingress_flush := CLEARED;
-  else
+  if FLUSH_AT_ONCE then
+    hunting := true;
+    switch ingress_flush
+    case OPEN:
+      ingress_flush := FROM_FAR;
+    case FROM_CORE:
+      clear_ingress();
+      ingress_flush := CLEARED;
+    else
+    end;
+  elsif !hunting then
+    closing := true;
   end;
 
   if !HELD_RESETS then
@@ -757,16 +784,27 @@ begin
   resets_left := resets_left - 1;
   core_reset := true;
 
-  -- sequence block keeps every sequence number and its tag
-  if open.active & !OPEN_FRAME_IN_RECEIVER then
+  -- sequence block keeps every sequence number and its tag. a frame
+  -- without its header stays open for it and gives up its buffer half.
+  if open.active & OPEN_FRAME_IN_RECEIVER then
+    undefine open;
+    open.active := false;
+    receive := R_SKIP;
+  elsif open.active & (open.tag_valid | FLUSH_AT_ONCE) then
     if open.tag_valid then
       push_error(open.seq, LOST, true, open.tag);
     else
       push_error(open.seq, LOST, false, false);
     end;
+    undefine open;
+    open.active := false;
+    receive := R_SKIP;
+  elsif open.active then
+    open.lost := true;
+    open.accepted := false;
+    undefine open.buffer;
+    undefine open.slot;
   end;
-  undefine open;
-  open.active := false;
   for i: queue_index_t do
     if i < queued then
       if queue[i].kind = K_REPORT then
@@ -779,7 +817,9 @@ begin
   issued := 0;
 
   -- core domain
-  receive := R_IDLE;
+  if FLUSH_AT_ONCE then
+    receive := R_IDLE;
+  end;
   for b: buffer_t do
     undefine buffers[b];
     buffers[b].state := B_FREE;
@@ -796,13 +836,17 @@ begin
   result_count := 0;
 
   -- flush requests
-  switch ingress_flush
-  case OPEN:
-    ingress_flush := FROM_CORE;
-  case FROM_FAR:
-    clear_ingress();
-    ingress_flush := CLEARED;
-  else
+  if FLUSH_AT_ONCE then
+    switch ingress_flush
+    case OPEN:
+      ingress_flush := FROM_CORE;
+    case FROM_FAR:
+      clear_ingress();
+      ingress_flush := CLEARED;
+    else
+    end;
+  elsif !hunting then
+    closing := true;
   end;
   switch engine_flush
   case OPEN:
@@ -881,6 +925,18 @@ begin
   ingress_flush := OPEN;
 end;
 
+-- the close ends with a STOP word once the receiver has taken every word
+-- before the cut, and the ingress reset then flushes the empty FIFO
+rule "close end"
+  closing & ingress_count = 0 & ingress_flush = OPEN
+==>
+begin
+  receive_stop();
+  closing := false;
+  hunting := true;
+  ingress_flush := CLEARED;
+end;
+
 -- paired flush of the grid and pair-list FIFOs
 rule "engine sees core flush"
   engine_flush = FROM_CORE & !engine_reset
@@ -950,7 +1006,7 @@ end;
 
 -- receiver
 rule "receive word"
-  !core_reset & (ingress_flush = OPEN | ingress_flush = FROM_FAR) & ingress_count > 0
+  (!core_reset | !FLUSH_AT_ONCE) & (ingress_flush = OPEN | ingress_flush = FROM_FAR) & ingress_count > 0
 ==>
 var w: word_t;
 begin
@@ -1193,7 +1249,7 @@ end;
 function drained(): boolean;
 begin
   return next_seq = 0 & !open.active & ingress_count = 0 & sender = S_IDLE
-         & !ingress_reset & !core_reset & !engine_reset;
+         & !closing & !ingress_reset & !core_reset & !engine_reset;
 end;
 
 rule "resume"

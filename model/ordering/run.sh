@@ -109,9 +109,12 @@ run merge_as_written "merged error hides the tag of a failed report" \
 run open_frame_in_receiver "result out of sequence order" \
     $small PACE=3 INGRESS_RESETS=false ENGINE_RESETS=false RESET_BUDGET=1 OPEN_FRAME_IN_RECEIVER=true
 run framer_keeps_alignment "receiver idle: unexpected word" \
-    $small PACE=3 INGRESS_RESETS=false ENGINE_RESETS=false RESET_BUDGET=1 FRAMER_KEEPS_ALIGNMENT=true
+    $small PACE=3 INGRESS_RESETS=false ENGINE_RESETS=false RESET_BUDGET=1 FRAMER_KEEPS_ALIGNMENT=true \
+    FLUSH_AT_ONCE=true
 run separate_engine_flushes "table: pair list for a slot that does not wait for one" \
     $small PACE=3 INGRESS_RESETS=false CORE_RESETS=false RESET_BUDGET=1 SEPARATE_ENGINE_FLUSHES=true
+run flush_at_once "frame start without a sequence number" \
+    $small PACE=3 CORE_RESETS=false ENGINE_RESETS=false FLUSH_AT_ONCE=true
 
 if [ "$failures" -ne 0 ]; then
     echo "model: $failures configuration(s) failed"

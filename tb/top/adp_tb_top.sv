@@ -387,8 +387,6 @@ module adp_tb_top #(
       id = send_failing(n == 0 ? "clock stop in the header" : "clock stop in the payload", frame, TRUNCATED, n == 1,
                         INTERVAL_WORDS, stop_word, 7, n == 0 ? 20.0 : 50.0);
 
-      // a sync word still in the rx_clk gearing when the clock stops never reaches the core, so it takes no number
-      if (n == 0) precoder.relax_last(8'h0, 1);
       while (!sender.stopped) wait_us(0.1);
       wait_status(32'h09, 32'h01, 5.0, "clock stop seen", taken);
       $display("tb: clock stop seen in STATUS %0.1f us after the stop", taken);

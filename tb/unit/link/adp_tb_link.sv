@@ -167,6 +167,14 @@ module adp_tb_link #(
   logic [63:0] send_queue[$];
   longint words_sent = 0;
 
+  // a stop at an exact bit, counted from the start of a marked word, and lanes that lag by whole bits
+  longint bits_sent = 0;
+  longint stop_mark_word = -1;
+  longint stop_mark_offset = 0;
+  longint stop_at_bit = -1;
+  int lane_lag[4] = '{0, 0, 0, 0};
+  logic [1:0] lane_past[4] = '{2'b00, 2'b00, 2'b00, 2'b00};
+
   task automatic sender_wait(inout real edge_time);
     edge_time += BIT_TIME / 2.0 / (1.0 + sender_ppm * 1.0e-6);
     /* verilator lint_off ZERODLY */
@@ -180,11 +188,20 @@ module adp_tb_link #(
     forever begin
       word = send_queue.size() > 0 ? send_queue.pop_front() : IDLE;
       words_sent++;
+      if (words_sent == stop_mark_word) stop_at_bit = bits_sent + stop_mark_offset;
       for (int j = 0; j < 16; j++) begin
-        for (int lane = 0; lane < 4; lane++) rx_lane_p[lane] = word[16 * lane + 15 - j];
+        for (int lane = 0; lane < 4; lane++) begin
+          rx_lane_p[lane] = lane_lag[lane] == 0 ? word[16 * lane + 15 - j] : lane_past[lane][lane_lag[lane] - 1];
+          lane_past[lane] = {lane_past[lane][0], word[16 * lane + 15 - j]};
+        end
         sender_wait(edge_time);
         rx_clk_p = ~rx_clk_p;
         sender_wait(edge_time);
+        bits_sent++;
+        if (bits_sent == stop_at_bit) begin
+          stop_at_bit = -1;
+          sender_stop = 1;
+        end
 
         // a reboot freezes clock and lanes and loses the frame in progress
         if (sender_stop) begin
@@ -242,8 +259,15 @@ module adp_tb_link #(
     expect_rx(KIND_EOF, 64'd1, 64'd1, 0, what);
   endfunction
 
+  // the stop sweeps collect the receive stream and judge it afterwards
+  bit capture = 0;
+  logic [66:0] captured[$];
+
   always @(posedge core_clk) begin
-    if (!board_core_rst && rx_valid) begin
+    if (!board_core_rst && rx_valid && capture) begin
+      rx_words++;
+      captured.push_back({rx_kind, rx_data});
+    end else if (!board_core_rst && rx_valid) begin
       rx_words++;
       if (rx_kind == KIND_STOP) stop_seen <= 1;
 
@@ -362,10 +386,14 @@ module adp_tb_link #(
     send_idle(40);
     while (send_queue.size() > frame.size() - cut + 40) @(posedge core_clk);
     @(negedge core_clk);
+    stop_seen = 0;
     rx_reset_request = 1;
     start = cycle;
     while (!rx_in_reset && cycle - start < 64) @(posedge core_clk);
     check(rx_in_reset, "rx_in_reset low 64 core cycles after the reset request");
+    @(posedge core_clk);
+    check(stop_seen, "no stop word in the first cycle of rx_in_reset");
+    $display("tb: ingress reset close ended %0d core cycles after the request", cycle - start);
     repeat (30) @(posedge core_clk);
     @(negedge core_clk);
     rx_reset_request = 0;
@@ -671,6 +699,176 @@ module adp_tb_link #(
     check(whole_in_flight > 0, "no frame of the crc sweep finished after its reset");
   endtask
 
+  // clock stop sweeps
+  // a frame word is received when its last bit was followed by 11 bit times on the earliest lane, and
+  // cannot be when the latest lane has not sent it. a sync word counts from its first bit.
+
+  localparam logic [63:0] JUNK_AHEAD = 64'h1111_2222_3333_4444;
+
+  typedef struct {
+    logic [2:0] kind;
+    logic [63:0] data;
+    logic [63:0] mask;
+    int word;
+  } stop_event_t;
+
+  int max_lag = 0;
+  int copy_phases[4] = '{0, 0, 0, 0};
+  longint stop_word_latest = 0;
+
+  always @(posedge core_clk)
+    if (receiver.copy_now) copy_phases[receiver.cycle - receiver.word_cycle]++;
+
+  task automatic realign(string what, input int lags[4]);
+    longint start;
+    wait_sent();
+    captured.delete();
+    capture = 1;
+    lane_lag = lags;
+    @(negedge core_clk);
+    rx_reset_request = 1;
+    repeat (64) @(posedge core_clk);
+    @(negedge core_clk);
+    rx_reset_request = 0;
+    send_idle(40);
+    start = cycle;
+    while (!rx_aligned && cycle - start < 20 * 123) @(posedge core_clk);
+    check(rx_aligned, $sformatf("%s: no alignment after the lane lags changed", what));
+    wait_sent();
+    capture = 0;
+    captured.delete();
+  endtask
+
+  // a stop after bit b of the frame (negative in the word ahead of it). the clock returns after the stop
+  // word, or a given number of core cycles after the stop is declared.
+  task automatic stop_once(string what, words_t ahead, words_t frame, int b, int return_cycles);
+    longint start;
+    wait_sent();
+    repeat (20) @(posedge core_clk);
+    captured.delete();
+    capture = 1;
+    send_idle(4);
+    foreach (ahead[i]) send_queue.push_back(ahead[i]);
+    stop_mark_word = words_sent + longint'(send_queue.size());
+    stop_mark_offset = 16 + longint'(b);
+    send_words(frame);
+    start = cycle;
+    while (!sender_stopped && cycle - start < 5 * (longint'(frame.size()) + 40)) @(posedge core_clk);
+    if (!sender_stopped) begin
+      fail_check($sformatf("%s: the sender did not stop", what));
+      stop_mark_word = -1;
+      capture = 0;
+      return;
+    end
+    start = cycle;
+    if (return_cycles >= 0) begin
+      while (rx_alive && cycle - start < 200) @(posedge core_clk);
+      repeat (return_cycles) @(posedge core_clk);
+    end else begin
+      while (!(captured.size() > 0 && captured[$][66:64] == KIND_STOP) && cycle - start < 400) @(posedge core_clk);
+      if (cycle - start > stop_word_latest) stop_word_latest = cycle - start;
+      repeat (20) @(posedge core_clk);
+    end
+    sender_stop = 0;
+    wait (!sender_stopped);
+    send_idle(40);
+    start = cycle;
+    while (!rx_aligned && cycle - start < 20 * 123) @(posedge core_clk);
+    check(rx_aligned, $sformatf("%s: no relock", what));
+    repeat (20) @(posedge core_clk);
+    capture = 0;
+  endtask
+
+  function automatic void judge_stop(string what, words_t ahead, words_t frame, int b);
+    stop_event_t expected[$];
+    int must = 0, allowed = 0, matched = 0;
+    // a cut word that starts a junk run carries no data
+    foreach (ahead[i]) expected.push_back('{kind: KIND_JUNK, data: ahead[i], mask: '0, word: -1});
+    expected.push_back('{kind: KIND_SYNC, data: '0, mask: '0, word: 0});
+    expected.push_back('{kind: KIND_HDR_OK, data: frame[1], mask: '1, word: 1});
+    for (int i = 2; i < frame.size() - 1; i++)
+      expected.push_back('{kind: KIND_DATA, data: frame[i], mask: '1, word: i});
+    expected.push_back('{kind: KIND_EOF, data: 64'd1, mask: 64'd1, word: frame.size() - 1});
+    foreach (expected[k]) begin
+      automatic int i = expected[k].word;
+      if (i <= 0 ? b >= 16 * i + 11 : b >= 16 * (i + 1) + 11) must = k + 1;
+      if (i <= 0 ? b >= 16 * i + 1 : b - max_lag >= 16 * (i + 1)) allowed = k + 1;
+    end
+
+    if (captured.size() == 0 || captured[$][66:64] != KIND_STOP) begin
+      fail_check($sformatf("%s: %0d receive words and no stop word last", what, captured.size()));
+      return;
+    end
+    for (int k = 0; k < captured.size() - 1; k++) begin
+      if (k >= expected.size() || captured[k][66:64] != expected[k].kind ||
+          (captured[k][63:0] & expected[k].mask) != (expected[k].data & expected[k].mask)) begin
+        fail_check($sformatf("%s: receive word %0d is kind %0d data %h, expected kind %0d", what, k,
+                             captured[k][66:64], captured[k][63:0], k < expected.size() ? expected[k].kind : 0));
+        return;
+      end
+      matched++;
+    end
+    check(matched >= must && matched <= allowed,
+          $sformatf("%s: %0d words before the stop word, expected %0d to %0d", what, matched, must, allowed));
+  endfunction
+
+  function automatic void judge_return(string what);
+    int syncs = 0, stops = 0;
+    foreach (captured[k]) begin
+      if (captured[k][66:64] == KIND_SYNC) syncs++;
+      if (captured[k][66:64] == KIND_STOP) stops++;
+    end
+    check(syncs == 1 && stops == 1 && captured.size() > 0 && captured[$][66:64] == KIND_STOP,
+          $sformatf("%s: %0d sync and %0d stop words in %0d receive words", what, syncs, stops, captured.size()));
+  endfunction
+
+  task automatic stop_sweeps();
+    words_t frame = reports[0];
+    words_t none = '{};
+    int lags[2][4] = '{'{0, 0, 0, 0}, '{1, 0, 2, 1}};
+    int last = frame.size() - 1;
+    int stops = 0;
+
+    for (int setting = 0; setting < 2; setting++) begin
+      max_lag = setting == 0 ? 0 : 2;
+      realign($sformatf("lags %p", lags[setting]), lags[setting]);
+      for (int b = -15; b <= 56; b++) begin
+        automatic string what = $sformatf("stop after bit %0d of the frame, lags %p", b, lane_lag);
+        stop_once(what, none, frame, b, -1);
+        judge_stop(what, none, frame, b);
+        stops++;
+      end
+      for (int b = 16 * last - 4; b <= 16 * last + 28; b++) begin
+        automatic string what = $sformatf("stop after bit %0d of the crc word, lags %p", b - 16 * last, lane_lag);
+        stop_once(what, none, frame, b, -1);
+        judge_stop(what, none, frame, b);
+        stops++;
+      end
+    end
+
+    // a junk word ahead of the frame puts the cut sync word in a junk run
+    for (int b = 0; b <= 40; b++) begin
+      automatic string what = $sformatf("stop after bit %0d of the frame behind a junk word, lags %p", b, lane_lag);
+      stop_once(what, '{JUNK_AHEAD}, frame, b, -1);
+      judge_stop(what, '{JUNK_AHEAD}, frame, b);
+      stops++;
+    end
+
+    // the clock returns at every core cycle of the close, with the sync word whole
+    for (int b = 20; b <= 28; b += 4)
+      for (int r = 0; r <= 48; r++) begin
+        automatic string what = $sformatf("stop after bit %0d, return %0d cycles after the stop", b, r);
+        stop_once(what, none, frame, b, r);
+        judge_return(what);
+        stops++;
+      end
+
+    max_lag = 0;
+    realign("lags cleared", '{0, 0, 0, 0});
+    $display("tb: %0d clock stops swept, copies taken with cycle - word_cycle %p", stops, copy_phases);
+    $display("tb: stop word at most %0d core cycles after the last rx_clk edge", stop_word_latest);
+  endtask
+
   // plan
 
   task automatic run_plan();
@@ -711,6 +909,8 @@ module adp_tb_link #(
       wait_sent();
       wait_rx_done(100, $sformatf("at %0.0f ppm", ppm));
     end
+    sender_ppm = 37.0;
+    stop_sweeps();
     wait (tx_done);
     wait_tx_done(200);
 

@@ -224,6 +224,9 @@ module adp_tb_order #(
   receive_t receive = R_IDLE;
   int open_serial;
   bit open_accepted, open_tagged, open_size_wrong;
+
+  // a frame that meets the core reset before its header ends with status 6 and the tag of a good header
+  bit open_lost = 0;
   bit open_either;
   logic [15:0] open_tag, open_user;
   logic [7:0] open_code;
@@ -262,7 +265,8 @@ module adp_tb_order #(
 
   function automatic void close_frame(int status);
     if (open_accepted) free_resources();
-    push_error(open_serial, open_accepted ? status : REFUSED, open_tagged, open_tag, open_user, open_code);
+    push_error(open_serial, open_lost ? LOST : open_accepted ? status : REFUSED, open_tagged, open_tag, open_user,
+               open_code);
     receive = R_IDLE;
   endfunction
 
@@ -275,6 +279,11 @@ module adp_tb_order #(
         last_start = cycle;
         open_serial = next_serial++;
         accept_by_room(QUEUE - queue_used());
+        open_lost = rst;
+        if (rst) begin
+          open_accepted = 0;
+          open_either = 0;
+        end
         open_tagged = 0;
         open_case = case_index;
         if (open_accepted) begin
@@ -291,7 +300,10 @@ module adp_tb_order #(
         open_size_wrong = data[31:24] != SIZE_CODE;
 
         // a wrong size is decided at the header, whatever the crc
-        if (open_accepted && !open_size_wrong) receive = R_PAYLOAD;
+        if (open_lost) begin
+          close_frame(LOST);
+          receive = R_SKIP;
+        end else if (open_accepted && !open_size_wrong) receive = R_PAYLOAD;
         else begin
           close_frame(open_accepted ? SIZE_ERROR : REFUSED);
           receive = R_SKIP;
@@ -360,7 +372,7 @@ module adp_tb_order #(
                 CUT_PAYLOAD_SYNC, CUT_PAYLOAD_STOP, REFUSE, OPEN_TAGGED, OPEN_HALF, JUNK_RUN, STOP_WORD,
                 SKIP_TAGS, TRANSFORMS, ENGINES, READY, RX_GAP, PL_GAP, LIST_DELAY, SENT_DELAY, DELAY, WAIT_OFFERS,
                 WAIT_LISTED, WAIT_ENGINE, WAIT_JOB, WAIT_ISSUED, FLUSH, WAIT_FLUSH, CORE_RESET, REISSUED,
-                DRAIN} step_kind_t;
+                RESET_WORDS, DRAIN} step_kind_t;
 
   typedef struct {
     step_kind_t kind;
@@ -758,9 +770,13 @@ module adp_tb_order #(
       entries.push_front(e.report ? lost_report(e) : e);
       reissued++;
     end
-    if (receive == R_HEADER || receive == R_PAYLOAD)
-      push_error(open_serial, LOST, open_tagged, open_tag, open_user, open_code);
-    receive = R_IDLE;
+    if (receive == R_HEADER) begin
+      open_lost = 1;
+      open_accepted = 0;
+    end else begin
+      if (receive == R_PAYLOAD) push_error(open_serial, LOST, open_tagged, open_tag, open_user, open_code);
+      receive = R_IDLE;
+    end
     unit_halves = 0;
     unit_slots = 0;
     repeat (length - 1) @(negedge clk);
@@ -920,6 +936,22 @@ module adp_tb_order #(
           rst = 0;
           rx_now = 1;
           $display("tb: core reset issues %0d results again", reissued);
+        end
+        // a sync word ahead of the reset, its header in the reset, a frame and a junk run in it, and a
+        // sync word in the reset's last cycle whose header follows the release
+        RESET_WORDS: begin
+          rx_words('{'{KIND_SYNC, '0, -1}});
+          core_reset(4);
+          rx_words('{'{KIND_HDR_OK, header(next_tag, 16'h0A0A, SIZE_CODE), -1},
+                     '{KIND_SYNC, '0, -1},
+                     '{KIND_HDR_BAD, header(next_tag + 16'd1, 16'h0A0B, SIZE_CODE) ^ 64'd1, -1},
+                     '{KIND_JUNK, 64'h1111_2222_3333_4444, -1},
+                     '{KIND_SYNC, '0, -1}});
+          @(negedge clk);
+          rst = 0;
+          rx_now = 1;
+          rx_words('{'{KIND_HDR_OK, header(next_tag + 16'd2, 16'h0A0C, SIZE_CODE), -1}});
+          next_tag += 16'd3;
         end
         REISSUED: check(reissued == steps[0].value,
                         $sformatf("bench: %0d results issued again at the core reset, %0d planned", reissued,
@@ -1101,6 +1133,12 @@ module adp_tb_order #(
     add(SENT_DELAY, 8, 400);
     add(GOOD, multipath_case);
     add(DRAIN, 0, 400000, "core reset with results unsent");
+
+    // frame starts and headers that the ingress close delivers through a core reset
+    add(GOOD, single_case);
+    add(RESET_WORDS);
+    add(GOOD, weak_case);
+    add(DRAIN, 0, 400000, "receive words in a core reset");
 
     // queue overflow with the result side stalled
     add(READY, 0, 0);
