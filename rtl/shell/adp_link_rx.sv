@@ -520,7 +520,7 @@ module adp_link_rx
       copy_open = 0;
     end
     if (ingress == COPY && !motion && !fifo_stop && step == 4'(CHECK_CYCLES - 1) && copy_disturbed)
-      $error("adp_link_rx: copy accepted with an rx_clk edge %0t from the copy edge", last_rx_edge - copy_time);
+      $error("adp_link_rx: copy at %0t accepted with an rx_clk edge within 8.2 ns of it", copy_time);
   end
   /* verilator lint_on BLKSEQ */
 `endif

@@ -173,6 +173,11 @@ module adp_tb_link #(
   longint stop_mark_offset = 0;
   longint stop_at_bit = -1;
   int lane_lag[4] = '{0, 0, 0, 0};
+
+  // the first word after a restart is cut to its last bits, which moves the word and bit phase of the
+  // next alignment
+  int restart_bits = 16;
+  bit restarted = 0;
   logic [1:0] lane_past[4] = '{2'b00, 2'b00, 2'b00, 2'b00};
 
   task automatic sender_wait(inout real edge_time);
@@ -189,7 +194,8 @@ module adp_tb_link #(
       word = send_queue.size() > 0 ? send_queue.pop_front() : IDLE;
       words_sent++;
       if (words_sent == stop_mark_word) stop_at_bit = bits_sent + stop_mark_offset;
-      for (int j = 0; j < 16; j++) begin
+      for (int j = restarted ? 16 - restart_bits : 0; j < 16; j++) begin
+        restarted = 0;
         for (int lane = 0; lane < 4; lane++) begin
           rx_lane_p[lane] = lane_lag[lane] == 0 ? word[16 * lane + 15 - j] : lane_past[lane][lane_lag[lane] - 1];
           lane_past[lane] = {lane_past[lane][0], word[16 * lane + 15 - j]};
@@ -211,6 +217,7 @@ module adp_tb_link #(
           sender_stopped = 0;
           sender_restart = $realtime;
           edge_time = $realtime;
+          restarted = 1;
           break;
         end
       end
@@ -716,8 +723,13 @@ module adp_tb_link #(
   int copy_phases[4] = '{0, 0, 0, 0};
   longint stop_word_latest = 0;
 
+  int copy_offsets[4] = '{0, 0, 0, 0};
+
   always @(posedge core_clk)
-    if (receiver.copy_now) copy_phases[receiver.cycle - receiver.word_cycle]++;
+    if (receiver.copy_now) begin
+      copy_phases[receiver.cycle - receiver.word_cycle]++;
+      copy_offsets[receiver.extract[0][1:0]]++;
+    end
 
   task automatic realign(string what, input int lags[4]);
     longint start;
@@ -832,12 +844,16 @@ module adp_tb_link #(
     for (int setting = 0; setting < 2; setting++) begin
       max_lag = setting == 0 ? 0 : 2;
       realign($sformatf("lags %p", lags[setting]), lags[setting]);
-      for (int b = -15; b <= 56; b++) begin
-        automatic string what = $sformatf("stop after bit %0d of the frame, lags %p", b, lane_lag);
-        stop_once(what, none, frame, b, -1);
-        judge_stop(what, none, frame, b);
-        stops++;
-      end
+      for (int b = -15; b <= 56; b++)
+        for (int phase = 0; phase < (setting == 0 ? 4 : 16); phase++) begin
+          automatic string what = $sformatf("stop after bit %0d of the frame, lags %p, restart phase %0d", b,
+                                            lane_lag, phase);
+          restart_bits = 16 - phase;
+          stop_once(what, none, frame, b, -1);
+          judge_stop(what, none, frame, b);
+          stops++;
+        end
+      restart_bits = 16;
       for (int b = 16 * last - 4; b <= 16 * last + 28; b++) begin
         automatic string what = $sformatf("stop after bit %0d of the crc word, lags %p", b - 16 * last, lane_lag);
         stop_once(what, none, frame, b, -1);
@@ -865,7 +881,8 @@ module adp_tb_link #(
 
     max_lag = 0;
     realign("lags cleared", '{0, 0, 0, 0});
-    $display("tb: %0d clock stops swept, copies taken with cycle - word_cycle %p", stops, copy_phases);
+    $display("tb: %0d clock stops swept, copies taken with cycle - word_cycle %p and lane 0 offset %p", stops,
+             copy_phases, copy_offsets);
     $display("tb: stop word at most %0d core cycles after the last rx_clk edge", stop_word_latest);
   endtask
 
