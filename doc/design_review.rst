@@ -74,9 +74,9 @@ the ingress close that answers row R4.
        held rx_clk registers are copied and framed in core_clk, so a sync word
        still in the gearing history takes its number.
      - model/ordering (every configuration, and open_frame_in_receiver and
-       flush_at_once must fail), tb/unit/link stop_sweep, tb/top clock_stop
-       with the stop inside the header, tb/top header_error
-     - open until tb/top clock_stop_sweep runs on the close
+       flush_at_once must fail), tb/unit/link clock stop sweeps, tb/top
+       clock_stop with the stop inside the header, tb/top header_error
+     - covered
 
    * - R5
      - Under overload, refused reports 11 and 12 both wait when report 10
@@ -266,8 +266,10 @@ the ingress close that answers row R4.
      - The cut word is read from its own first bit on each lane, U bits back
        from the newest when it is the word after the one in check, and U - 16
        bits back when it is the one after that.
-     - tb/unit/link stop_sweep with lane skew of one bit either way
-     - open
+     - tb/unit/link clock stop sweeps with lanes lagging by 1, 0, 2 and 1
+       bits and every restart phase, which fail when the cut word is read
+       from the newest bits
+     - covered
 
    * - I2
      - The word register holds a SYNC when the stop is declared. The clock
@@ -280,9 +282,10 @@ the ingress close that answers row R4.
      - The receive stream takes FIFO words in CLOSE, DRAIN and COPY. They can
        arrive in COPY only when the copy is then discarded. Words are dropped
        only after a copy has been accepted.
-     - tb/unit/link return_sweep, with the clock returning at every core_clk
-       cycle of the drain and the check and the word register holding a SYNC
-     - open
+     - tb/unit/link clock stop sweeps, with the clock returning at every
+       core_clk cycle from 0 to 48 after the stop declaration and the sync
+       word whole
+     - covered
 
    * - I3
      - An idle word with bit errors is received as one junk word, and the sync
@@ -294,8 +297,8 @@ the ingress close that answers row R4.
        sync prefix then takes one status-3 number instead of none. After a
        failed header the cut word is still dropped, and the specification
        gives the 11-bit-time rule for that case.
-     - tb/unit/link stop_sweep with a junk word ahead of the frame
-     - open
+     - tb/unit/link clock stop sweeps with a junk word ahead of the frame
+     - covered
 
    * - I4
      - The copy check compared the watch count for four cycles. An rx_clk edge
@@ -306,9 +309,10 @@ the ingress close that answers row R4.
      - The check decides on the live comparison and runs for six cycles after
        the copy. The bound on the watch count path includes clock to output,
        setup and hold, and it is a row of the crossing table.
-     - crossing check on the routed images (row watch count), simulation
-       assertion in adp_link_rx on every accepted copy
-     - open until the crossing check runs on the close
+     - crossing check on the routed images (row watch count), not yet run on
+       the close. The simulation assertion in adp_link_rx on every accepted
+       copy fails when the check ignores the watch count.
+     - open
 
    * - I5
      - The core reset starts after the SYNC of a frame has reached the order
@@ -319,9 +323,9 @@ the ingress close that answers row R4.
      - A frame without its header stays open through a core reset, gives up
        its buffer half and slot, and closes with status 6 at its header, a cut
        or the STOP word, with the tag of a good header.
-     - tb/unit/order core reset between sync word and header, tb/top
-       reset_core_sweep
-     - open
+     - tb/unit/order scenario receive words in a core reset, which fails
+       when the frame closes at the reset
+     - covered
 
    * - I6
      - The core reset ends and the order unit still sees it for one more
@@ -331,8 +335,9 @@ the ingress close that answers row R4.
      - minor
      - A frame opened while the order unit sees the core reset is marked lost
        and closes with status 6, whenever it closes.
-     - tb/unit/order SYNC in the last cycle of the core reset
-     - open
+     - tb/unit/order scenario receive words in a core reset, with a sync word
+       in the reset's last cycle
+     - covered
 
    * - I7
      - With lane skew as in I1, one bit of the sync word has passed on lane 1
@@ -342,5 +347,5 @@ the ingress close that answers row R4.
      - minor
      - The specification states the rule per lane and gives the sender-side
        bound for the skew that alignment accepts, 11 bit times.
-     - tb/unit/link stop_sweep with lane skew
-     - open
+     - tb/unit/link clock stop sweeps with lane lag
+     - covered

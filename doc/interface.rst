@@ -161,7 +161,8 @@ any other cut word                                 nothing
 =================================================  ======================
 
 Outside a frame and in a junk run have the meaning of the framing table, so a
-cut word after a failed header is in neither. There the first bit of each lane
+cut word after a failed header is in neither. A JUNK word for a cut word
+carries zero data. There the first bit of each lane
 tells the sync word (1) from the idle word (0). Inside a frame and after a
 failed header no part of a word can be told from payload, because the start of
 the sync lane word is also the start of legal samples, so the cut word is
@@ -397,9 +398,13 @@ copy belongs after the cut.
 
 While rx_clk runs, a close ends within 40 core_clk cycles of its start. After
 a stop declaration with the clock still stopped it ends within 48 cycles. The
-copy path takes the drain, 6 check cycles and up to 11 replay cycles.
+copy path takes the drain, 6 check cycles and up to 14 replay cycles. The link
+unit testbench measured 13 to 14 cycles from an ingress reset request to
+``rx_in_reset``, and at most 92 cycles from the last rx_clk edge to the STOP
+word over 1,694 clock stops.
 
-``rx_in_reset`` is high in FLUSH, WAIT_CLOCK, RESYNC and WAIT_RUN, and no
+``rx_in_reset`` is high in FLUSH, WAIT_CLOCK, RESYNC and WAIT_RUN. The STOP
+word of a close appears in the first cycle in which it is high, and no other
 receive word appears while it is high. ``rx_alive`` is low from the board
 reset until the watch bit first changes, and after 64 core_clk cycles without
 a change. ``rx_aligned`` is high while the link is aligned and the ingress
@@ -588,9 +593,9 @@ total                                                                      961 n
 The FIFO flush completes in about ten cycles while the lanes align. The sender
 sends at least 10 us of idle words after its clock starts, so the link is
 aligned long before the first frame, and the 100 us limit holds with a large
-margin. A loopback simulation of the two links with the models in
-``sim/ecp5`` and a 20 us clock stop measured 0.47 us from the clock's return to
-``rx_aligned``, on the receiver before the close was added.
+margin. The link unit testbench, with the models in ``sim/ecp5``, measured 448
+to 513 ns from the clock's return to ``rx_aligned`` after clock stops of 5 us
+and 20 us.
 
 Shell ports
 -----------

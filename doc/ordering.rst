@@ -187,7 +187,7 @@ Runs
 Each configuration is a copy of the model with some constants changed. The run
 script builds it with rumur, compiles it with ``cc -O2 -mcx16`` and runs it on
 two threads with a limit of 300 s. A configuration passes only if the checker
-reports no error. The five configurations with earlier rules must report the
+reports no error. The six configurations with earlier rules must report the
 named error instead.
 
 Every configuration has two slots and FIFOs one word deep. The figures below
@@ -198,16 +198,17 @@ count depends on the thread schedule.
 ========================  ========================  =========  ==========  ======  =====================================================
 Configuration             Resets                    In flight  States      Time    Outcome
 ========================  ========================  =========  ==========  ======  =====================================================
-nominal                   none                      4          4,755,328   58 s    no error
-ingress_reset             ingress, two held         3          4,186,034   55 s    no error
-core_reset                core, one held            3          9,143,902   103 s   no error
-engine_reset              engine, two held          3          2,056,074   24 s    no error
-mixed_resets              any domain, two pulses    2          3,532,982   45 s    no error
-table_by_sequence         none                      3          7,607       0 s     reorder table entry shared by two reports
-merge_as_written          none, queue of 3          4          22,977      0 s     merged error hides the tag of a failed report
-open_frame_in_receiver    core, one held            3          46,329      1 s     result out of sequence order
-framer_keeps_alignment    core, one held            3          4,792       0 s     receiver idle: unexpected word
-separate_engine_flushes   engine, one held          3          219,255     2 s     table: pair list for a slot that does not wait for one
+nominal                   none                      4          4,755,328   61 s    no error
+ingress_reset             ingress, two held         3          4,348,122   63 s    no error
+core_reset                core, one held            3          10,053,492  121 s   no error
+engine_reset              engine, two held          3          2,056,074   23 s    no error
+mixed_resets              any domain, two pulses    2          3,440,250   43 s    no error
+table_by_sequence         none                      3          7,200       0 s     reorder table entry shared by two reports
+merge_as_written          none, queue of 3          4          9,359       0 s     merged error hides the tag of a failed report
+open_frame_in_receiver    core, one held            3          29,315      1 s     result out of sequence order
+framer_keeps_alignment    core, one held            3          1,523       0 s     receiver idle: unexpected word
+separate_engine_flushes   engine, one held          3          75,837      0 s     table: pair list for a slot that does not wait for one
+flush_at_once             ingress, two held         3          1,575       0 s     frame start without a sequence number
 ========================  ========================  =========  ==========  ======  =====================================================
 
 The in-flight column is the pacing limit on sequence numbers waiting for their
@@ -219,7 +220,13 @@ What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The model has no clock, so it says nothing about latency, rates or the cycle
-after a reset ends, and a reset lasts for any number of steps. The mixed
+after a reset ends, and a reset lasts for any number of steps. The ingress
+close is a state in which the framer passes no word and the receiver takes the
+words left in the FIFO. Which word is the last before the cut, the clock stop
+and the copy of the held rx_clk registers are not modelled, and the link unit
+testbench covers them. The framer_keeps_alignment configuration keeps the
+earlier flush, and the check that a flush clears no frame start is off in it,
+so that its own failure shows. The mixed
 configuration uses single-step resets, and no run holds more than two resets.
 Size errors and unknown size codes are not modelled, because they take the
 same path as CRC and header errors. Tagged errors never merge in the model,
@@ -230,7 +237,7 @@ result link's framing and the split of long merged entries are left out.
 Findings and decisions
 ----------------------
 
-Five earlier rules fail in the model. Each is kept behind a constant, and its
+Six earlier rules fail in the model. Each is kept behind a constant, and its
 configuration must report the failure named in the runs table.
 
 ===========================  ==================================================
@@ -253,6 +260,9 @@ separate_engine_flushes      The core marks slots lost when the grid FIFO
                              flush arrives and handles the pair-list FIFO
                              flush on its own. A pair list written before the
                              engine reset is then read for a lost slot.
+flush_at_once                An ingress or core reset flushes the elastic FIFO
+                             at once. A sync word in the FIFO is cleared and
+                             its frame gets no sequence number.
 ===========================  ==================================================
 
 The rule that merged only into a full queue also has no answer when the newest

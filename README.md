@@ -130,11 +130,13 @@ Each item stands until its reason is gone.
    `make top-long` runs were made at 48 bins only. `make rates` passed at 52
    bins as well, but with the `wide` case alone its mixed stream has no early
    stops.
-8. A clock stop inside a header can leave a frame with no result: its sync word
-   is still in the ingress gearing when the clock stops and never reaches the
-   sequence block, so the requirement that every report yields a result is not
-   met in that case. A frame whose sync word is lost in the flush of a core
-   reset is in the same position (`doc/ordering.rst`).
+8. The ingress close gives every frame start before the cut its result, but
+   the sender-side bound (11 bit times) rests on an assumed 8 bits held in
+   the IDDRX2F at a clock stop, and the simulation models hold 4 to 7. A clock
+   that returns within about 1 us of stopping can add one junk run or turn a
+   truncation into a CRC error (`doc/interface.rst`, Ingress close). The two
+   crossing rows of the close (watch count and the copy of the held registers)
+   have not yet been checked in a routed netlist.
 9. The timing budgets of both links and of the quad-SPI port rest on assumed
    figures, marked as such in `doc/interface.rst` and `doc/registers.rst`.
 10. Only one seed was routed to the end for several out-of-context runs; seeds
