@@ -30,21 +30,20 @@ module adp_link_framer
   logic [63:0] event_data;
   logic        take, header_good;
 
-  assign registers = '{state: state, word: word, slot: slot, word_pending: word_pending, word_cut: word_cut,
-                       cut_sync: cut_sync, cut_junk: cut_junk, header_check: header_check, crc: crc,
-                       remaining: remaining, is_sync: is_sync, is_idle: is_idle, last_loaded: last_loaded,
-                       stop_sent: stop_sent, event_valid: event_valid, event_kind: event_kind,
-                       event_data: event_data};
+  // in the order of framer_t
+  assign registers = {state, word, slot, word_pending, word_cut, cut_sync, cut_junk, header_check, crc, remaining,
+                      is_sync, is_idle, last_loaded, stop_sent, event_valid, event_kind, event_data};
   assign take = word_valid && !last_loaded;
   assign header_good = header_check == word[15:0] && word[31:26] == '0;
 
-  // the word's kind is registered while its chunks are checked, and is only used in slot 3.
+  // the word's kind is registered while its chunks are checked, and is only used in slot 3. a held
+  // replay keeps it up to date, which gives the value it would take at its next step.
   // chunks is a copy of the word that shifts, so the checks take their chunk without a multiplexer.
   always_ff @(posedge clk)
     if (load) begin
       is_sync <= load_value.is_sync;
       is_idle <= load_value.is_idle;
-    end else if (step) begin
+    end else begin
       is_sync <= word == SYNC_WORD;
       is_idle <= word == IDLE_WORD;
     end

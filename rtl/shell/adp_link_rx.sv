@@ -380,8 +380,10 @@ module adp_link_rx
 
   always_ff @(posedge core_clk)
     if (copy_now) begin
-      copy_history <= history;
-      copy_extract <= extract;
+      for (int lane = 0; lane < 4; lane++) begin
+        copy_history[lane] <= history[lane];
+        copy_extract[lane] <= extract[lane];
+      end
       copy_cycle <= cycle;
       copy_word_cycle <= word_cycle;
       copy_aligned <= aligned;
