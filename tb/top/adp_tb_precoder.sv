@@ -42,6 +42,7 @@ module adp_tb_precoder #(
   realtime result_time[int];
   logic [3:0] result_status[int];
   logic [63:0] result_header[int];
+  bit result_cut[int];
 
   // info is what an error result in its place may carry
   function automatic expect_t expect_normal(string name, int id, logic [15:0] tag, words_t frame, logic [63:0] info);
@@ -210,6 +211,7 @@ module adp_tb_precoder #(
              describe(frame_words[1]));
     expected[0].allowed = 8'b1 << LOST;
     expected[0].may_cut = 0;
+    if (expected[0].id >= 0) result_cut[expected[0].id] = 1;
     pass_check();
   endfunction
 

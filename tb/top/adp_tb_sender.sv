@@ -17,6 +17,7 @@ module adp_tb_sender (
     int stop_word = -1;
     int stop_bit = 0;
     real stop_us = 0.0;
+    bit stop_before = 0;
   endclass
 
   // clock offset, a slow sine drift around it, and the initial phase
@@ -33,6 +34,7 @@ module adp_tb_sender (
   // idle words owed after the clock starts, a little over 10 us
   int restart_idle = 330;
 
+  realtime start_time[int];
   realtime end_time[int];
   longint words_sent = 0;
   int current_id = -1;
@@ -64,6 +66,15 @@ module adp_tb_sender (
     f.stop_bit = stop_bit;
     f.stop_us = stop_us;
     frames.push_back(f);
+  endfunction
+
+  // the stop moves to the idle word just ahead of the newest frame, which then waits for the restart
+  function automatic void stop_before_last(int stop_bit, real stop_us);
+    frame_t f = frames[frames.size() - 1];
+    f.stop_before = 1;
+    f.stop_word = -1;
+    f.stop_bit = stop_bit;
+    f.stop_us = stop_us;
   endfunction
 
   function automatic bit idle_now();
@@ -104,6 +115,7 @@ module adp_tb_sender (
     automatic int restart_owed;
     automatic logic [63:0] word;
     automatic bit cut;
+    automatic bit stop_ahead;
 
     wait (enable);
     wait_ps(phase_ps);
@@ -115,9 +127,11 @@ module adp_tb_sender (
 
       // next word, a frame starts only after its gap and the idle words owed
       if (current == null && frames.size() > 0 && since_start >= frames[0].gap
-          && idle_run >= frames[0].idle_before && idle_run >= restart_owed && (!frames[0].hold || go)) begin
+          && idle_run >= frames[0].idle_before && idle_run >= restart_owed && (!frames[0].hold || go)
+          && !frames[0].stop_before) begin
         current = frames.pop_front();
         if (current.hold) go = 0;
+        if (current.id >= 0) start_time[current.id] = $realtime;
         index = 0;
         since_start = 0;
         restart_owed = 0;
@@ -125,6 +139,12 @@ module adp_tb_sender (
       word = current != null ? current.words[index] : IDLE;
       current_id = current != null ? current.id : -1;
       current_word = current != null ? index : -1;
+
+      // an idle word is the last one ahead of a frame when the frame may start after it, and a frame
+      // that carries a stop ahead of it waits for that stop
+      stop_ahead = current == null && frames.size() > 0 && frames[0].stop_before && !frames[0].hold
+                   && since_start + 1 >= frames[0].gap && idle_run + 1 >= frames[0].idle_before
+                   && idle_run + 1 >= restart_owed;
 
       // bits most significant first, clock edge in the middle of each bit
       cut = 0;
@@ -137,10 +157,13 @@ module adp_tb_sender (
         last_bit = $realtime;
 
         // a reboot freezes clock and lanes and loses the rest of the frame
-        if (current != null && index == current.stop_word && j == current.stop_bit) begin
+        if (stop_ahead && j == frames[0].stop_bit
+            || current != null && index == current.stop_word && j == current.stop_bit) begin
+          automatic real stop_us = current != null ? current.stop_us : frames[0].stop_us;
+          if (current == null) frames[0].stop_before = 0;
           stopped = 1;
-          wait_ps(current.stop_us * 1.0e6);
-          stopped_time += current.stop_us * 1.0e6;
+          wait_ps(stop_us * 1.0e6);
+          stopped_time += stop_us * 1.0e6;
           stopped = 0;
           edge_time = $realtime;
           current = null;
