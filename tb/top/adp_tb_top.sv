@@ -107,14 +107,15 @@ module adp_tb_top #(
     return id;
   endfunction
 
-  function automatic int send_report(string name, int gap = INTERVAL_WORDS, bit is_paced = 1);
+  function automatic int send_report(string name, int gap = INTERVAL_WORDS, bit is_paced = 1, string label = "");
     words_t frame = case_frame(name);
     logic [15:0] tag = next_tag;
     int id;
     name = image_case(name);
     if (frame.size() == 0) return -1;
     id = queue(frame, gap, is_paced);
-    void'(precoder.expect_normal($sformatf("%s tag %h", name, tag), id, tag, cases[name].result, known_info(frame)));
+    void'(precoder.expect_normal($sformatf("%s%s tag %h", label, name, tag), id, tag, cases[name].result,
+                                 known_info(frame)));
     return id;
   endfunction
 
@@ -872,6 +873,93 @@ module adp_tb_top #(
     foreach (outcome[key]) $display("tb: sweep outcome %s in %0d of %0d trials", key, outcome[key], trials);
   endtask
 
+  // clock stops at every bit from the last idle word ahead of a frame to the frame's fifth word
+
+  localparam real SWEEP_STOP_US = 8.0;
+  localparam int STOP_POSITIONS = 6 * 16;
+  localparam int SYNC_LAST_BIT = 2 * 16 - 1;
+  localparam int HEADER_LAST_BIT = 3 * 16 - 1;
+
+  function automatic string outcome_text(int id);
+    string text = "no result";
+    if (precoder.result_header.exists(id))
+      text = $sformatf("status %0d tag valid %0d", precoder.result_header[id][31:28],
+                       precoder.result_header[id][27]);
+    if (precoder.result_cut.exists(id)) text = {text, " after a cut"};
+    return text;
+  endfunction
+
+  task automatic clock_stop_sweep();
+    int frame_id[STOP_POSITIONS];
+    int outcome[string];
+    int whole = 0, missing = 0, untagged = 0, truncated_seen = 0;
+    real taken;
+
+    for (int position = 0; position < STOP_POSITIONS; position++) begin
+      int stop_word = position / 16 - 1;
+      int stop_bit = position % 16;
+      bit sync_whole = position >= SYNC_LAST_BIT;
+      bit header_whole = position >= HEADER_LAST_BIT;
+      string where = $sformatf("stop at word %0d bit %0d", stop_word, stop_bit);
+      words_t frame = case_frame("single");
+      logic [15:0] tag = next_tag;
+
+      // a stop in the idle word leaves the frame unsent, so it goes whole after the restart
+      if (stop_word < 0) begin
+        frame_id[position] = queue(frame, INTERVAL_WORDS, 1);
+        sender.stop_before_last(stop_bit, SWEEP_STOP_US);
+        void'(precoder.expect_normal($sformatf("%s, single tag %h", where, tag), frame_id[position], tag,
+                                     cases[image_case("single")].result, known_info(frame)));
+      end else begin
+        frame_id[position] = queue(frame, INTERVAL_WORDS, 0, 2, stop_word, stop_bit, SWEEP_STOP_US);
+
+        // kept optional and free in its tag valid bit, so that a miss is reported below by its bit
+        if (sync_whole) begin
+          whole++;
+          void'(precoder.expect_error($sformatf("%s tag %h", where, tag), frame_id[position], tag, header_whole,
+                                      TRUNCATED, known_info(frame)));
+          precoder.relax_last(8'h0, 1, 0, header_whole);
+        end
+      end
+
+      while (!sender.stopped) wait_us(0.1);
+      $display("tb: %s at %0.1f us", where, $realtime / 1.0e6);
+      wait_status(32'h09, 32'h01, 5.0, {where, ", stop seen"}, taken);
+      while (sender.stopped) wait_us(0.1);
+      wait_status(32'h19, 32'h18, 100.0, {where, ", relock"}, taken);
+      if (stop_word >= 0) void'(send_report("single", 0, 1, {"after the ", where, ", "}));
+    end
+    void'(send_report("zero"));
+    wait_results(2 * interval_us + latency_us, "clock_stop_sweep");
+
+    foreach (frame_id[position]) begin
+      int id = frame_id[position];
+      string where = $sformatf("stop at word %0d bit %0d", position / 16 - 1, position % 16);
+      string key = outcome_text(id);
+      $display("tb: %s: %s", where, key);
+      outcome[key]++;
+
+      // the result must exist once the sync word has left whole, and carry the tag once the header has
+      if (position < SYNC_LAST_BIT) continue;
+      if (!precoder.result_header.exists(id)) begin
+        missing++;
+        fail_check({where, ": the sync word left the sender whole and the frame got no result"});
+        continue;
+      end
+      if (precoder.result_header[id][31:28] == TRUNCATED) truncated_seen++;
+      if (position >= HEADER_LAST_BIT && !precoder.result_header[id][27]) begin
+        untagged++;
+        fail_check({where, ": the header left the sender whole and the result has no tag"});
+      end
+    end
+    foreach (outcome[key])
+      $display("tb: clock stop sweep outcome %s at %0d of %0d bits", key, outcome[key], STOP_POSITIONS);
+    $display("tb: %0d of %0d frames whose sync word left whole got no result, %0d whose header left whole no tag",
+             missing, whole, untagged);
+    counter_check(TRUNCATED_COUNT, 32'(truncated_seen), "truncated");
+    counter_check(FRAMES, 32'(precoder.next_sequence), "frames");
+  endtask
+
   // reports at the pacing limit, every case of the image in turn
   task automatic pacing(int reports);
     string names[$];
@@ -1078,6 +1166,7 @@ module adp_tb_top #(
       "stop_shift_crossing": stop_shift_crossing();
       "reset_rx_sweep": reset_sweep(0, 40);
       "reset_core_sweep": reset_sweep(1, 40);
+      "clock_stop_sweep": clock_stop_sweep();
       "pacing": pacing(12);
       "drift_plus", "drift_minus", "drift_zero": pacing(16);
       "full_load": full_load_rate();
@@ -1102,6 +1191,8 @@ module adp_tb_top #(
   // watchdog in simulated time
   initial begin
     automatic longint limit_us = 20_000;
+    automatic string name;
+    if ($value$plusargs("scenario=%s", name) && name == "clock_stop_sweep") limit_us = 60_000;
     void'($value$plusargs("limit_us=%d", limit_us));
     wait_us(real'(limit_us));
     fail_check($sformatf("bench timeout after %0d us", limit_us));
