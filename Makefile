@@ -40,7 +40,7 @@ unit:
 
 TOP_SHORT := smoke early_stop crc_error header_error clock_stop reset_rx reset_core reset_engine burst register_access flood_long
 TOP_LONG := pacing drift_plus drift_minus drift_zero flood table_reuse stop_shift reset_rx_sweep reset_core_sweep overload \
-	clock_stop_sweep
+	clock_stop_sweep reset_core_flush_sweep
 
 top-short:
 	tb/run.sh top "$(TOP_SHORT)" 4 $(BINS)

@@ -260,6 +260,13 @@ module adp_tb_top #(
 
   logic [5:0] stop_shift = 6'd16;
 
+  // a write takes effect at the rising edge of SCK cycle 13, 27 half periods after cs_n falls
+  localparam real WRITE_LEAD_US = 27 * 0.066667;
+  realtime write_edge = 0;
+  realtime reset_time = 0;
+
+  always @(posedge qspi_sck) if (host.cycle == 13) write_edge = $realtime;
+
   function automatic logic [31:0] control(bit rx, bit core, bit engine);
     return {18'h0, stop_shift, 5'h0, engine, core, rx};
   endfunction
@@ -273,6 +280,7 @@ module adp_tb_top #(
     logic [31:0] in_reset = 32'(1) << domain;
 
     write_check(CONTROL, control(domain == 0, domain == 1, domain == 2), {name, " soft reset"});
+    reset_time = write_edge;
     $display("tb: %s soft reset at %0.1f us", name, $realtime / 1.0e6);
     wait_status(in_reset, in_reset, 10.0, {name, " in reset"}, taken);
     if (domain == 1) read_check(COUNTERS, DOMAIN, 32'hDEAD_DEAD, "counter read in core reset");
@@ -960,6 +968,197 @@ module adp_tb_top #(
     counter_check(FRAMES, 32'(precoder.next_sequence), "frames");
   endtask
 
+  // core resets from ahead of a frame's sync word to past its result, the report before it still in flight
+
+  localparam real WORD_US = 0.032552;
+
+  typedef struct {
+    bit none;
+    bit lost_untagged;
+    bit lost_tagged;
+    bit normal;
+    bit may_cut;
+    bit must_cut;
+  } allowed_t;
+
+  // the outcomes of the domain reset table for a reset written at time t. every boundary is taken at the pins,
+  // and a reset from 0.1 us before it to 0.5 us after it may fall on either side, which covers the path from
+  // the pins to the sequence block and from the register write to core_rst.
+  function automatic allowed_t reset_outcome(real t, real sync_end, real header_end, real result_start,
+                                             real result_end);
+    allowed_t a;
+    a.none = t < sync_end + 0.5;
+    a.lost_untagged = t > sync_end - 0.1 && t < header_end + 0.5;
+    a.lost_tagged = t > header_end - 0.1 && t < result_end + 0.3;
+    a.normal = t > result_end - 0.3;
+    a.may_cut = t > result_start - 0.3 && t < result_end + 0.3;
+    a.must_cut = t > result_start + 0.3 && t < result_end - 0.3;
+    return a;
+  endfunction
+
+  function automatic string allowed_text(allowed_t a);
+    string text = "";
+    if (a.none) text = {text, " none"};
+    if (a.lost_untagged) text = {text, " untagged"};
+    if (a.lost_tagged) text = {text, " tagged"};
+    if (a.normal) text = {text, " normal"};
+    if (a.must_cut) text = {text, " cut"};
+    else if (a.may_cut) text = {text, " cut?"};
+    return text;
+  endfunction
+
+  function automatic void expect_after_reset(string what, int id, logic [15:0] tag, words_t frame, allowed_t a);
+    if (a.normal) begin
+      void'(precoder.expect_normal(what, id, tag, cases[image_case("multipath")].result, known_info(frame)));
+      precoder.relax_last(a.lost_tagged || a.lost_untagged ? 8'b1 << LOST : 8'h0, a.none, a.may_cut,
+                          a.lost_untagged);
+    end else if (a.lost_tagged || a.lost_untagged) begin
+      void'(precoder.expect_error(what, id, tag, a.lost_tagged, LOST, known_info(frame)));
+      precoder.relax_last(8'h0, a.none, a.may_cut, a.lost_tagged && a.lost_untagged);
+    end
+  endfunction
+
+  task automatic wait_until_us(real time_us);
+    if (time_us > $realtime / 1.0e6) wait_us(time_us - $realtime / 1.0e6);
+  endtask
+
+  // a frame that may leave no result is dropped once every other result is in
+  task automatic wait_trial(real limit_us, string what);
+    realtime start = $realtime;
+    bit required = 1;
+    while (required && $realtime - start < limit_us * 1.0e6) begin
+      wait_us(1.0);
+      required = 0;
+      foreach (precoder.expected[i]) if (!precoder.expected[i].optional) required = 1;
+    end
+    wait_us(20.0);
+    while (precoder.expected.size() > 0 && precoder.expected[0].optional) begin
+      $display("tb: %s left no result", precoder.expected[0].name);
+      void'(precoder.expected.pop_front());
+    end
+    wait_results(0.0, what);
+  endtask
+
+  // result windows of the previous report and of the frame, from the frame start, in us
+  real previous_start = 0, previous_end = 0, frame_result_start = 0, frame_result_end = 0;
+
+  task automatic flush_trial(int trial, real offset_us, bit with_reset);
+    string result_name = image_case("multipath");
+    real result_us = cases.exists(result_name) ? cases[result_name].result.size() * WORD_US : 0.0;
+    words_t previous_frame, frame;
+    logic [15:0] previous_tag, tag;
+    int previous_id, id;
+    real go_us, start_us, reset_us;
+    allowed_t previous_allowed, allowed;
+
+    previous_frame = case_frame("multipath");
+    previous_tag = next_tag;
+    previous_id = queue(previous_frame, INTERVAL_WORDS, 1);
+    frame = case_frame("multipath");
+    tag = next_tag;
+    id = queue(frame, INTERVAL_WORDS, 1);
+    sender.hold_last();
+
+    // the frame starts within a word of go, which comes after its gap and early enough for the write
+    while (!sender.start_time.exists(previous_id)) wait_us(0.05);
+    go_us = sender.start_time[previous_id] / 1.0e6 + INTERVAL_WORDS * WORD_US + 0.2;
+    if (go_us < $realtime / 1.0e6 + WRITE_LEAD_US - offset_us + 0.1)
+      go_us = $realtime / 1.0e6 + WRITE_LEAD_US - offset_us + 0.1;
+
+    if (with_reset) begin
+      previous_allowed = reset_outcome(offset_us, -1.0e6, -1.0e6, previous_start, previous_end);
+      allowed = reset_outcome(offset_us, WORD_US, 2 * WORD_US, frame_result_start, frame_result_end);
+    end else begin
+      previous_allowed = '{normal: 1, default: 0};
+      allowed = '{normal: 1, default: 0};
+    end
+    expect_after_reset($sformatf("trial %0d, previous report tag %h", trial, previous_tag), previous_id, previous_tag,
+                       previous_frame, previous_allowed);
+    expect_after_reset($sformatf("trial %0d, frame tag %h", trial, tag), id, tag, frame, allowed);
+
+    if (with_reset) begin
+      fork
+        begin
+          wait_until_us(go_us);
+          sender.go = 1;
+        end
+        begin
+          wait_until_us(go_us + offset_us - WRITE_LEAD_US);
+          soft_reset(1, 2.0);
+        end
+      join
+    end else begin
+      wait_until_us(go_us);
+      sender.go = 1;
+    end
+    wait_trial(2 * interval_us + latency_us + 100.0, $sformatf("trial %0d", trial));
+
+    start_us = sender.start_time.exists(id) ? sender.start_time[id] / 1.0e6 : go_us;
+    if (with_reset) begin
+      reset_us = reset_time / 1.0e6 - start_us;
+      $display("tb: flush trial %0d, reset %0.3f us after the frame start (planned %0.3f): %s", trial, reset_us,
+               offset_us, $sformatf("previous report %s (%s), frame %s (%s)", outcome_text(previous_id),
+                                    allowed_text(previous_allowed), outcome_text(id), allowed_text(allowed)));
+      check(reset_us > offset_us - 0.05 && reset_us < offset_us + 0.05,
+            $sformatf("trial %0d: reset %0.3f us after the frame start, planned %0.3f", trial, reset_us, offset_us));
+      check(!previous_allowed.must_cut || precoder.result_cut.exists(previous_id),
+            $sformatf("trial %0d: the previous report's result was on the link and not cut", trial));
+      check(!allowed.must_cut || precoder.result_cut.exists(id),
+            $sformatf("trial %0d: the frame's result was on the link and not cut", trial));
+    end else if (precoder.result_time.exists(previous_id) && precoder.result_time.exists(id)) begin
+      previous_end = precoder.result_time[previous_id] / 1.0e6 - start_us;
+      previous_start = previous_end - result_us;
+      frame_result_end = precoder.result_time[id] / 1.0e6 - start_us;
+      frame_result_start = frame_result_end - result_us;
+      $display("tb: flush calibration, results %0.2f to %0.2f us and %0.2f to %0.2f us after the frame start",
+               previous_start, previous_end, frame_result_start, frame_result_end);
+      pass_check();
+    end else begin
+      fail_check("flush calibration: a result is missing, the sweep has no result windows");
+    end
+  endtask
+
+  task automatic reset_core_flush_sweep();
+    real frame_us = FRAME_WORDS * WORD_US;
+    real points[$];
+    int lost_seen = 0;
+
+    flush_trial(0, 0.0, 0);
+
+    // input, processing up to the previous result, the previous result, processing, the frame's own result
+    points = '{-60 * WORD_US, -6 * WORD_US, -WORD_US, 0.0, WORD_US, 2 * WORD_US, 5 * WORD_US, 20 * WORD_US,
+               frame_us / 2, frame_us - 20 * WORD_US, frame_us - 2 * WORD_US, frame_us - WORD_US, frame_us,
+               frame_us + WORD_US, frame_us + 2 * WORD_US, frame_us + 20 * WORD_US};
+    for (int k = 1; k < 8; k++) points.push_back(frame_us + (previous_start - frame_us) * k / 8.0);
+    points.push_back(previous_start - 0.5);
+    points.push_back(previous_start + 0.5);
+    points.push_back((previous_start + previous_end) / 2);
+    points.push_back(previous_end - 0.5);
+    points.push_back(previous_end + 0.5);
+    for (int k = 1; k < 4; k++) points.push_back(previous_end + (frame_result_start - previous_end) * k / 4.0);
+    points.push_back(frame_result_start - 0.5);
+    points.push_back(frame_result_start + 0.5);
+    points.push_back((frame_result_start + frame_result_end) / 2);
+    points.push_back(frame_result_end - 0.5);
+    points.push_back(frame_result_end - 0.1);
+    points.push_back(frame_result_end + 0.1);
+    points.push_back(frame_result_end + 0.5);
+    points.push_back(frame_result_end + 5.0);
+    foreach (points[i]) flush_trial(i + 1, points[i], 1);
+
+    void'(send_report("single"));
+    void'(send_report("zero"));
+    wait_results(2 * interval_us + latency_us, "after the flush sweep");
+
+    foreach (precoder.result_status[id]) if (precoder.result_status[id] == LOST) lost_seen++;
+    $display("tb: %0d core resets, %0d results, %0d normal, %0d lost, %0d cut", points.size(), precoder.results,
+             precoder.normal_results, lost_seen, precoder.cuts);
+    counter_check(FRAMES, 32'(precoder.next_sequence), "frames");
+    counter_check(LOST_COUNT, 32'(lost_seen), "lost");
+    counter_check(RESULTS_NORMAL, 32'(precoder.normal_results), "results_normal");
+    counter_check(RESULTS_SENT, 32'(precoder.results), "results_sent");
+  endtask
+
   // reports at the pacing limit, every case of the image in turn
   task automatic pacing(int reports);
     string names[$];
@@ -1167,6 +1366,7 @@ module adp_tb_top #(
       "reset_rx_sweep": reset_sweep(0, 40);
       "reset_core_sweep": reset_sweep(1, 40);
       "clock_stop_sweep": clock_stop_sweep();
+      "reset_core_flush_sweep": reset_core_flush_sweep();
       "pacing": pacing(12);
       "drift_plus", "drift_minus", "drift_zero": pacing(16);
       "full_load": full_load_rate();
@@ -1192,7 +1392,8 @@ module adp_tb_top #(
   initial begin
     automatic longint limit_us = 20_000;
     automatic string name;
-    if ($value$plusargs("scenario=%s", name) && name == "clock_stop_sweep") limit_us = 60_000;
+    if ($value$plusargs("scenario=%s", name) && (name == "clock_stop_sweep" || name == "reset_core_flush_sweep"))
+      limit_us = 60_000;
     void'($value$plusargs("limit_us=%d", limit_us));
     wait_us(real'(limit_us));
     fail_check($sformatf("bench timeout after %0d us", limit_us));
