@@ -383,7 +383,8 @@ CLOSE       released       high       FLUSH after the STOP word from the elastic
                                       once the watch count has not changed for 16 cycles
 DRAIN       released       high       COPY after 4 cycles with no word from the elastic FIFO,
                                       CLOSE when the watch count changes
-COPY        released       high       REPLAY after 6 cycles without a change of the watch count,
+COPY        released       high       REPLAY when the watch count has not changed in the 6
+                                      cycles after the copy, which is taken in the first cycle,
                                       otherwise CLOSE
 REPLAY      released       high       FLUSH after the replayed words and one STOP word
 FLUSH       asserted       high       WAIT_CLOCK once the FIFO read side is flushing
@@ -398,10 +399,11 @@ copy belongs after the cut.
 
 While rx_clk runs, a close ends within 40 core_clk cycles of its start. After
 a stop declaration with the clock still stopped it ends within 48 cycles. The
-copy path takes the drain, 6 check cycles and up to 14 replay cycles. The link
-unit testbench measured 13 to 14 cycles from an ingress reset request to
-``rx_in_reset``, and at most 92 cycles from the last rx_clk edge to the STOP
-word over 1,694 clock stops.
+copy path takes the drain, the copy cycle, 6 check cycles and up to 14 replay
+cycles. The sequence decides on FIFO words one cycle after they leave the
+block RAM. The link unit testbench measured 15 cycles from an ingress reset
+request to ``rx_in_reset``, and at most 93 cycles from the last rx_clk edge to
+the STOP word over 1,694 clock stops.
 
 ``rx_in_reset`` is high in FLUSH, WAIT_CLOCK, RESYNC and WAIT_RUN. The STOP
 word of a close appears in the first cycle in which it is high, and no other

@@ -211,7 +211,8 @@ module adp_link_rx
 
   // elastic fifo, its read side cleared by the board reset only so that a close can run through a
   // core reset
-  logic        fifo_valid, fifo_flushing, fifo_stop;
+  logic        fifo_valid, fifo_flushing;
+  logic        fifo_seen, fifo_stop;
   logic [66:0] fifo_data;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -231,7 +232,15 @@ module adp_link_rx
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign fifo_stop = fifo_valid && fifo_data[66:64] == KIND_STOP;
+  // the fifo output comes straight from block ram, so the sequence decides on a registered copy
+  always_ff @(posedge core_clk or posedge board_core_rst)
+    if (board_core_rst) begin
+      fifo_seen <= 1'b0;
+      fifo_stop <= 1'b0;
+    end else begin
+      fifo_seen <= fifo_valid;
+      fifo_stop <= fifo_valid && fifo_data[66:64] == KIND_STOP;
+    end
 
   // clock watch
   // bit 2 of the count decides a stop. any change of the count shows an edge, which the copy check needs.
@@ -268,7 +277,7 @@ module adp_link_rx
   ingress_t   ingress;
   logic [3:0] step;
   logic [3:0] reference;
-  logic       motion, copy_now;
+  logic       motion, copy_now, copy_load;
 
   // only the receive word of the replay is read, the rest is its own state
   /* verilator lint_off UNUSEDSIGNAL */
@@ -276,7 +285,7 @@ module adp_link_rx
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign motion = gray_seen != reference;
-  assign copy_now = ingress == DRAIN && !fifo_stop && !motion && !fifo_valid && step == 4'd3;
+  assign copy_now = ingress == DRAIN && !fifo_stop && !motion && !fifo_seen && step == 4'd3;
 
   always_ff @(posedge core_clk or posedge board_core_rst)
     if (board_core_rst) begin
@@ -333,7 +342,7 @@ module adp_link_rx
           end
         end
         DRAIN: begin
-          if (fifo_valid) step <= '0;
+          if (fifo_seen) step <= '0;
           else step <= step + 1'b1;
           if (fifo_stop) begin
             ingress <= FLUSH;
@@ -346,7 +355,8 @@ module adp_link_rx
           end
         end
 
-        // the check decides on the live compare in its last cycle, and fifo words still pass
+        // the copy is taken at the end of the first cycle, the check decides on the live compare in its
+        // last cycle, and fifo words still pass
         COPY: begin
           step <= step + 1'b1;
           if (fifo_stop) begin
@@ -354,7 +364,7 @@ module adp_link_rx
             ingress_hold <= 1'b1;
           end else if (motion) begin
             ingress <= CLOSE;
-          end else if (step == 4'(CHECK_CYCLES - 1)) begin
+          end else if (step == 4'(CHECK_CYCLES)) begin
             ingress <= REPLAY;
             step <= '0;
           end
@@ -372,14 +382,19 @@ module adp_link_rx
     end
 
   // copy of the held rx_clk registers, taken without a synchronizer
-  // it is used only if the watch count stands still for the check that follows
+  // it is used only if the watch count stands still for the check that follows. the load is a register
+  // of its own, because it fans out to every copy flop.
   logic [23:0] copy_history [4];
   logic [4:0]  copy_extract [4];
   logic [1:0]  copy_cycle, copy_word_cycle;
   logic        copy_aligned, copy_close;
 
+  always_ff @(posedge core_clk or posedge board_core_rst)
+    if (board_core_rst) copy_load <= 1'b0;
+    else copy_load <= copy_now;
+
   always_ff @(posedge core_clk)
-    if (copy_now) begin
+    if (copy_load) begin
       for (int lane = 0; lane < 4; lane++) begin
         copy_history[lane] <= history[lane];
         copy_extract[lane] <= extract[lane];
@@ -391,14 +406,16 @@ module adp_link_rx
     end
 
   // the next word and the cut word, from the copied history
-  // unseen bits of a lane are the newest unseen bits, u of them after the word in check, so the next
-  // word starts u bits back from the newest and the one after it u - 16 bits back
+  // a lane holds u bits after the word in check, so the next word starts u bits back from the newest
+  // and the one after it u - 16 bits back. the copy holds still through the check, so the words are
+  // formed in four register stages.
   logic [2:0]  edges_to_load;
   logic [1:0]  first_load;
   logic [5:0]  unseen [4];
+  logic [5:0]  unseen_held [4];
+  logic [4:0]  next_start [4];
   logic [5:0]  cut_start [4];
-  logic [39:0] extended [4];
-  logic [15:0] cut_bits [4], cut_mask [4];
+  logic [15:0] low_bits [4], cut_bits [4], cut_mask [4];
   logic [63:0] next_word;
   logic [3:0]  lane_complete, lane_has_bits, lane_sync, lane_idle;
   logic        next_complete, cut_exists, cut_sync, cut_junk;
@@ -407,32 +424,27 @@ module adp_link_rx
     edges_to_load = {1'b0, copy_cycle - copy_word_cycle - 2'd1} + 3'd1;
     for (int lane = 0; lane < 4; lane++) begin
       unseen[lane] = 6'(copy_extract[lane]) + {1'b0, edges_to_load, 2'b00};
-      extended[lane] = {copy_history[lane], 16'h0};
       lane_complete[lane] = unseen[lane] >= 6'd16;
+      next_start[lane] = unseen_held[lane] >= 6'd16 ? 5'(unseen_held[lane] - 6'd16) : 5'd0;
     end
   end
 
+  // a cut word of 16 bits or more on a lane is that lane's part of the next word
   always_ff @(posedge core_clk)
     if (ingress == COPY) begin
       first_load <= 2'(3'd4 - edges_to_load);
       next_complete <= &lane_complete;
       for (int lane = 0; lane < 4; lane++) begin
+        unseen_held[lane] <= unseen[lane];
         cut_start[lane] <= &lane_complete ? unseen[lane] - 6'd16 : unseen[lane];
-        next_word[16 * lane +: 16] <= extended[lane][unseen[lane] +: 16];
+        next_word[16 * lane +: 16] <= copy_history[lane][next_start[lane] +: 16];
+        low_bits[lane] <= copy_history[lane][15:0] << (6'd16 - cut_start[lane]);
+        cut_bits[lane] <= cut_start[lane] >= 6'd16 ? next_word[16 * lane +: 16] : low_bits[lane];
+        cut_mask[lane] <= ~(16'hFFFF >> cut_start[lane]);
+        lane_has_bits[lane] <= cut_start[lane] != '0;
+        lane_sync[lane] <= ((cut_bits[lane] ^ SYNC_LANE) & cut_mask[lane]) == '0;
+        lane_idle[lane] <= ((cut_bits[lane] ^ IDLE_LANE) & cut_mask[lane]) == '0;
       end
-    end
-
-  always_comb
-    for (int lane = 0; lane < 4; lane++) begin
-      cut_bits[lane] = extended[lane][cut_start[lane] +: 16];
-      cut_mask[lane] = ~(16'hFFFF >> cut_start[lane]);
-      lane_has_bits[lane] = cut_start[lane] != '0;
-      lane_sync[lane] = ((cut_bits[lane] ^ SYNC_LANE) & cut_mask[lane]) == '0;
-      lane_idle[lane] = ((cut_bits[lane] ^ IDLE_LANE) & cut_mask[lane]) == '0;
-    end
-
-  always_ff @(posedge core_clk)
-    if (ingress == COPY) begin
       cut_exists <= |lane_has_bits;
       cut_sync <= |lane_has_bits && &lane_sync;
       cut_junk <= |lane_has_bits && !(&lane_idle);
@@ -464,7 +476,7 @@ module adp_link_rx
     .clk(core_clk),
     .rst(board_core_rst),
     .step(ingress == REPLAY),
-    .load(copy_now),
+    .load(copy_load),
     .load_value(framer_state),
     .word_valid(replay_valid),
     .link_word(replay_cut ? 64'd0 : next_word),
@@ -514,14 +526,14 @@ module adp_link_rx
   end
 
   always @(posedge core_clk) begin
-    if (copy_now) begin
+    if (copy_load) begin
       copy_time = $realtime;
       copy_open = 1;
       copy_disturbed = copy_time - last_rx_edge < 8.2ns;
     end else if (ingress != COPY) begin
       copy_open = 0;
     end
-    if (ingress == COPY && !motion && !fifo_stop && step == 4'(CHECK_CYCLES - 1) && copy_disturbed)
+    if (ingress == COPY && !motion && !fifo_stop && step == 4'(CHECK_CYCLES) && copy_disturbed)
       $error("adp_link_rx: copy at %0t accepted with an rx_clk edge within 8.2 ns of it", copy_time);
   end
   /* verilator lint_on BLKSEQ */
