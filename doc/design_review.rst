@@ -309,10 +309,10 @@ the ingress close that answers row R4.
      - The check decides on the live comparison and runs for six cycles after
        the copy. The bound on the watch count path includes clock to output,
        setup and hold, and it is a row of the crossing table.
-     - crossing check on the routed images (row watch count), not yet run on
-       the close. The simulation assertion in adp_link_rx on every accepted
-       copy fails when the check ignores the watch count.
-     - open
+     - crossing check on the routed images (row watch count), so far run only
+       on the receiver routed alone. The simulation assertion in adp_link_rx
+       on every accepted copy fails when the check ignores the watch count.
+     - open until the crossing check runs on both routed images
 
    * - I5
      - The core reset starts after the SYNC of a frame has reached the order

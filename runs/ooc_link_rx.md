@@ -63,8 +63,26 @@ against 5.56 ns before the close. The framer is the same code as before with
 one more term in its load enable, and the extra routing comes from the replay
 instance and the copy flops placed beside it.
 
+## Crossing check
+
+Seed 1 of run 3 was written with `--write` and `--sdf`, and
+`syn/check_crossings.py` read it with the thirteen rows of `doc/crossings.csv`
+that name `link_rx`, their `link_rx.` prefix removed, since the receiver is the
+top here. Every row matched paths of the netlist and every bounded row passed:
+
+| Row | Paths | Worst ns | Bound ns |
+|---|---|---|---|
+| watch count | 4 | 1.16 | 8.14 |
+| closing | 1 | 1.12 | 8.14 |
+| registers held at the cut | 607 | 4.00 | 8.14 |
+| elastic FIFO write pointer | 10 | 1.35 (skew 0.72) | 8.14 |
+
+The check also reported 244 paths from `board_core_rst`, `core_rst` and
+`rx_reset_request` as undeclared crossings from pins, because these core_clk
+inputs are pins in this standalone top. No other crossing was undeclared.
+
 ## Not checked
 
 The close's growth of 1,829 LUTs and 716 flip-flops in this run has not been
 placed in the full design, and the crossing check has not been run on a routed
-netlist with the close.
+image with the close.
