@@ -77,9 +77,10 @@ top here. Every row matched paths of the netlist and every bounded row passed:
 | registers held at the cut | 607 | 4.00 | 8.14 |
 | elastic FIFO write pointer | 10 | 1.35 (skew 0.72) | 8.14 |
 
-The check also reported 244 paths from `board_core_rst`, `core_rst` and
-`rx_reset_request` as undeclared crossings from pins, because these core_clk
-inputs are pins in this standalone top. No other crossing was undeclared.
+The check also reported 257 undeclared crossings into core_clk registers from
+the pins `board_core_rst`, `core_rst` and `rx_reset_request`, because these
+core_clk inputs are pins in this standalone top, and it exits with a failure
+for them. No other crossing was undeclared.
 
 ## Not checked
 
