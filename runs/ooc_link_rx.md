@@ -63,6 +63,18 @@ against 5.56 ns before the close. The framer is the same code as before with
 one more term in its load enable, and the extra routing comes from the replay
 instance and the copy flops placed beside it.
 
+## Both images
+
+`syn/synth.sh` on the sources of run 3 and on main at 1751893:
+
+| Image | LUT4 before | LUT4 after | FF before | FF after | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| 32-element, 48 bins | 15,421 | 17,455 (+2,034) | 24,369 | 25,188 (+819) | 74, unchanged | 115, unchanged |
+| 64-element, 48 bins | 16,154 | 17,944 (+1,790) | 25,031 | 25,735 (+704) | 122, unchanged | 115, unchanged |
+
+The growth outside the receiver is the order unit's record of unsent result
+kinds and its handling of frames through a core reset.
+
 ## Crossing check
 
 Seed 1 of run 3 was written with `--write` and `--sdf`, and
@@ -84,6 +96,5 @@ for them. No other crossing was undeclared.
 
 ## Not checked
 
-The close's growth of 1,829 LUTs and 716 flip-flops in this run has not been
-placed in the full design, and the crossing check has not been run on a routed
-image with the close.
+Neither image has been placed and routed with the close, and the crossing
+check has not been run on a routed image with it.
