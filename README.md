@@ -136,7 +136,16 @@ Each item stands until its reason is gone.
    that returns within about 1 us of stopping can add one junk run or turn a
    truncation into a CRC error (`doc/interface.rst`, Ingress close). The two
    crossing rows of the close (watch count and the copy of the held registers)
-   have not yet been checked in a routed netlist.
+   have been checked only on the receiver routed alone, not in a routed
+   image (`runs/ooc_link_rx.md`). The close adds about 2,000 LUTs and 800
+   flip-flops to each image.
+   The top-level scenario `clock_stop_sweep` fails in both images, although
+   every frame whose sync word left the sender whole gets its result (65 of
+   65). Its checks take a sync word cut by the stop to give no result, where
+   the close gives one with status 3 once its first bits have passed the
+   gearing (11 of 96 stop positions), and require the tag of a header that
+   left the sender whole, where the close needs the header past the gearing
+   (7 positions).
 9. The timing budgets of both links and of the quad-SPI port rest on assumed
    figures, marked as such in `doc/interface.rst` and `doc/registers.rst`.
 10. Only one seed was routed to the end for several out-of-context runs; seeds
