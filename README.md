@@ -137,8 +137,8 @@ Each item stands until its reason is gone.
    truncation into a CRC error (`doc/interface.rst`, Ingress close). The two
    crossing rows of the close (watch count and the copy of the held registers)
    have been checked only on the receiver routed alone, not in a routed
-   image (`runs/ooc_link_rx.md`). The close adds about 2,000 LUTs and 800
-   flip-flops to each image.
+   image (`runs/ooc_link_rx.md`). The close adds about 1,700 to 1,800 LUTs and
+   730 flip-flops to each image.
    The top-level scenario `clock_stop_sweep` fails in both images, although
    every frame whose sync word left the sender whole gets its result (65 of
    65). Its checks take a sync word cut by the stop to give no result, where

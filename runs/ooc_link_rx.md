@@ -65,12 +65,12 @@ instance and the copy flops placed beside it.
 
 ## Both images
 
-`syn/synth.sh` on the sources of run 3 and on main at 1751893:
+`syn/synth.sh` on the close rebased onto main at e6ce1a5, and on main itself:
 
 | Image | LUT4 before | LUT4 after | FF before | FF after | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|
-| 32-element, 48 bins | 15,421 | 17,455 (+2,034) | 24,369 | 25,188 (+819) | 74, unchanged | 115, unchanged |
-| 64-element, 48 bins | 16,154 | 17,944 (+1,790) | 25,031 | 25,735 (+704) | 122, unchanged | 115, unchanged |
+| 32-element, 48 bins | 15,472 | 17,169 (+1,697) | 24,387 | 25,115 (+728) | 74, unchanged | 115, unchanged |
+| 64-element, 48 bins | 16,111 | 17,922 (+1,811) | 25,049 | 25,777 (+728) | 122, unchanged | 115, unchanged |
 
 The growth outside the receiver is the order unit's record of unsent result
 kinds and its handling of frames through a core reset.
