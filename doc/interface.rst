@@ -78,6 +78,83 @@ the idle pattern. Bits 23:16 of the header are not checked. The receive stream
 leaves the shell from a register, so a word appears on ``rx_valid`` one
 core_clk cycle after it leaves the elastic FIFO.
 
+Ingress close
+~~~~~~~~~~~~~
+
+The ingress is closed when the sender's clock stops, on an ingress reset
+request and on a core reset. A close ends the receive stream at one rx_clk
+edge, the cut, and every frame start before the cut reaches the sequence
+block. The core_clk side raises ``closing`` at the start of every close, and
+``closing`` is synchronized into rx_clk.
+
+While rx_clk runs, the framer takes one more link word at the first word
+boundary at which it sees the synchronized ``closing``, and that load is the
+cut. The framer checks this last word as usual, then writes one STOP word into
+the elastic FIFO and writes nothing more. The core_clk side passes on every
+word from the elastic FIFO up to and including that STOP word, and then
+resets the ingress, which flushes the FIFO. The cut falls within 10 rx_clk
+cycles of the rise of ``core_rst`` or ``rx_reset_request``. When the link is
+not aligned, the framer writes the STOP word at once.
+
+When rx_clk has stopped, the cut is its last edge, and the words that the
+framer had not finished at that edge are framed in core_clk. The core_clk side
+waits until the watch count has not changed for 16 cycles, passes on the words
+left in the elastic FIFO, and copies the held rx_clk registers into a second
+instance of the framer. This instance finishes the word in check, takes the
+next word if it is complete and then the cut word, and so produces the receive
+words that the framer would have produced with its clock running. One STOP
+word follows them, and only then is the ingress reset. A copy is used only if
+the watch count stayed unchanged for six cycles after it, which shows that no
+rx_clk edge disturbed it (section Clock crossings). Otherwise the copy is
+discarded and the close waits again, either for the STOP word of a clock that
+has returned or for the count to stand still once more.
+
+A word is complete at the cut when all its bits have passed the input gearing
+on every lane. The first word that is not complete is the cut word, and it is
+judged on those of its bits that have passed. A lane that holds none of its
+bits matches any pattern, and a cut word with no bit on any lane is no word.
+
+=================================================  ======================
+Word at the cut                                    Receive stream
+=================================================  ======================
+complete                                           as in Ingress framing
+cut word outside a frame or in a junk run, its     SYNC
+bits equal to the start of the sync lane word on
+every lane
+cut word outside a frame, its bits differ from     JUNK
+the start of the idle lane word on some lane
+any other cut word                                 nothing
+=================================================  ======================
+
+Outside a frame and in a junk run have the meaning of the framing table, so a
+cut word after a failed header is in neither. A JUNK word for a cut word
+carries zero data. There the first bit of each lane
+tells the sync word (1) from the idle word (0). Inside a frame and after a
+failed header no part of a word can be told from payload, because the start of
+the sync lane word is also the start of legal samples, so the cut word is
+dropped.
+
+At a clock stop the IDDRX2F of a lane holds up to 8 bits that the fabric has
+not yet taken (assumed; the model in ``sim/ecp5`` holds 4 to 7). Alignment
+accepts lanes that lead or lag lane 0 by one bit, so the earliest and the
+latest lane can be two bit times apart. A word is then complete when at least
+11 bit times of the sender's clock followed its last bit. A sync word that
+follows an idle word, a CRC word or a junk word therefore takes a sequence
+number when its first 11 bits left the sender before the clock stopped, and
+never when none did. A sync word that follows a failed header or cuts into a
+frame takes one when 11 bit times followed its last bit. A header is received
+with its tag under the same 11-bit rule.
+
+The STOP word ends the frame that is open at the cut with status 3, or with
+status 6 when the frame met a core reset (specification, section Domain
+resets). Its tag is valid when its header was complete at the cut.
+
+A clock that returns while a close is still waiting for its copy, less than
+1 us after it stopped, completes the cut word with bits of the restarted
+sender. The cut word is then framed as a whole word, so it can add a junk run
+of its own or end the open frame with a failed CRC instead of status 3. Each
+frame start still takes exactly one sequence number.
+
 Egress framing
 ~~~~~~~~~~~~~~
 
@@ -226,31 +303,59 @@ ingress reset       rx_clk       the ingress sequence below
 
 The ingress reset is driven from core_clk, because rx_clk stops when the sender
 reboots. ``rx_soft_reset`` reaches that sequence as ``rx_reset_request``, a
-core_clk level.
+core_clk level. The sequence, the clock watch and the read side of the elastic
+FIFO are reset by board_core_rst only, and ``core_rst`` is one more reason to
+close the ingress and hold it in reset.
 
-==========  ===============  ===================================================================
-State       Ingress reset    Leaves for
-==========  ===============  ===================================================================
-WAIT_CLOCK  asserted         RESYNC when the watch bit changes and no request is pending
-RESYNC      asserted         WAIT_RUN after 11 cycles, with the edge clock stopped in cycles 1
-                             to 8 and the divider and gearing reset in cycles 3 to 6
-WAIT_RUN    asserted         RUN when the watch bit changes again
-RUN         released         FLUSH on a request, DRAIN after 64 cycles without a change
-DRAIN       released         FLUSH after 4 cycles with no word from the elastic FIFO
-FLUSH       asserted         WAIT_CLOCK once the FIFO read side is flushing, sending one STOP
-==========  ===============  ===================================================================
+==========  =============  =========  ==========================================================
+State       Ingress reset  closing    Leaves for
+==========  =============  =========  ==========================================================
+WAIT_CLOCK  asserted       low        RESYNC when the watch bit changes, with no request and the
+                                      core out of reset
+RESYNC      asserted       low        WAIT_RUN after 11 cycles, with the edge clock stopped in
+                                      cycles 1 to 8 and the divider and gearing reset in cycles
+                                      3 to 6
+WAIT_RUN    asserted       low        RUN when the watch bit changes again
+RUN         released       low        CLOSE on a request, on a core reset, or after 64 cycles
+                                      without a change of the watch bit
+CLOSE       released       high       FLUSH after the STOP word from the elastic FIFO, DRAIN
+                                      once the watch count has not changed for 16 cycles
+DRAIN       released       high       COPY after 4 cycles with no word from the elastic FIFO,
+                                      CLOSE when the watch count changes
+COPY        released       high       REPLAY when the watch count has not changed in the 6
+                                      cycles after the copy, which is taken in the first cycle,
+                                      otherwise CLOSE
+REPLAY      released       high       FLUSH after the replayed words and one STOP word
+FLUSH       asserted       high       WAIT_CLOCK once the FIFO read side is flushing
+==========  =============  =========  ==========================================================
 
-core_rst puts the sequence in WAIT_CLOCK without a STOP word. ``rx_in_reset``
-is high in WAIT_CLOCK, RESYNC and WAIT_RUN, so no receive word other than the
-STOP word appears while it is high. ``rx_alive`` is low from core_rst until the
-watch bit first changes, and after 64 core_clk cycles without a change.
-``rx_aligned`` is high while the link is aligned and the ingress reset is
-released.
+A core reset in RESYNC or WAIT_RUN returns the sequence to WAIT_CLOCK. The
+receive stream carries words from the elastic FIFO in RUN, CLOSE, DRAIN and
+COPY, and the replayed words and their STOP word in REPLAY. A STOP word from
+the elastic FIFO in DRAIN or COPY ends the close as in CLOSE. Words that reach
+the read side in REPLAY or FLUSH are dropped, because an edge after an accepted
+copy belongs after the cut.
 
-The watch bit is bit 2 of a free-running Gray count in rx_clk, which has no
-reset, so each of its levels lasts eight rx_clk cycles. A drain after a clock
-stop delivers every word that crossed before the stop, so a frame that ended
-just before the stop still gets its EOF.
+While rx_clk runs, a close ends within 40 core_clk cycles of its start. After
+a stop declaration with the clock still stopped it ends within 48 cycles. The
+copy path takes the drain, the copy cycle, 6 check cycles and up to 14 replay
+cycles. The sequence decides on FIFO words one cycle after they leave the
+block RAM. The link unit testbench measured 15 cycles from an ingress reset
+request to ``rx_in_reset``, and at most 93 cycles from the last rx_clk edge to
+the STOP word over 1,694 clock stops.
+
+``rx_in_reset`` is high in FLUSH, WAIT_CLOCK, RESYNC and WAIT_RUN. The STOP
+word of a close appears in the first cycle in which it is high, and no other
+receive word appears while it is high. ``rx_alive`` is low from the board
+reset until the watch bit first changes, and after 64 core_clk cycles without
+a change. ``rx_aligned`` is high while the link is aligned and the ingress
+reset is released.
+
+The watch count is a free-running 4-bit Gray count in rx_clk that has no
+reset. All four bits are synchronized into core_clk. Bit 2 is the watch bit,
+and each of its levels lasts eight rx_clk cycles. Any change of the count
+shows an rx_clk edge. The drain delivers every word that crossed before the
+cut, so a frame that ended just before a stop still gets its EOF.
 
 Paired flush
 ~~~~~~~~~~~~
@@ -381,6 +486,30 @@ largest pointer skew 0.64 ns and the longest counter snapshot path 5.61 ns. The
 run record Crossing check of full run 8 keeps the figures of every row. Seeds 2
 to 4 have not been checked.
 
+The registers held at the cut are the gearing history, the alignment state,
+every framer register (the receive word not yet written to the elastic FIFO
+included) and the last stage of the ``closing`` synchronizer. The copy takes
+them without a synchronizer, because it is used only when rx_clk has not
+moved around it. The copy follows at least 20 core_clk cycles in which the
+synchronized watch count did not change, and any later rx_clk edge changes one
+bit of the count. The count would need 16 edges to come back to the same value
+between two comparisons, so every such edge shows up as a change. An edge that
+reaches the copy flops in setup or hold of the copy edge reaches the first
+watch synchronizer flop one cycle later at most, and the change is compared in
+the third cycle after the copy at the latest. The copy waits six cycles, which
+leaves three cycles of margin. This holds while the routed delay from the
+watch count to its first synchronizer flop, plus the clock to output, setup
+and hold times, stays below one core_clk period, and while the held registers
+reach their copy within one period. Both rows carry the bound 8.14 ns. The
+argument assumes that every rx_clk edge is whole. A runt pulse that clocks
+some copied flops but not the watch count is not covered.
+
+An edge after the check changes nothing that is sent, because the receive
+stream takes no FIFO word after the copy has been accepted and the ingress
+reset follows the replay. In simulation an assertion in ``adp_link_rx`` checks
+that the held registers and the watch count do not change from the copy to the
+end of the replay whenever the copy is accepted.
+
 Relock time
 -----------
 
@@ -390,6 +519,7 @@ The figures below are worst cases at 122.88 MHz, where one cycle is 8.14 ns.
 =============================================================  ==========  =========
 Step                                                           Cycles      Time
 =============================================================  ==========  =========
+close still running when the clock returns                     48          391 ns
 watch bit changes                                              8 rx_clk    65 ns
 synchronizer and change detection                              3 core_clk  24 ns
 RESYNC                                                         11          90 ns
@@ -398,15 +528,15 @@ ingress reset release in rx_clk                                2           16 ns
 first idle match, up to one link word                          4           33 ns
 seven more idle words                                          28          228 ns
 link alignment and its synchronizer                            3           24 ns
-total                                                                      570 ns
+total                                                                      961 ns
 =============================================================  ==========  =========
 
 The FIFO flush completes in about ten cycles while the lanes align. The sender
 sends at least 10 us of idle words after its clock starts, so the link is
 aligned long before the first frame, and the 100 us limit holds with a large
-margin. A loopback simulation of the two links with the models in
-``sim/ecp5`` and a 20 us clock stop measured 0.47 us from the clock's return to
-``rx_aligned``.
+margin. The link unit testbench, with the models in ``sim/ecp5``, measured 448
+to 513 ns from the clock's return to ``rx_aligned`` after clock stops of 5 us
+and 20 us.
 
 Shell ports
 -----------
@@ -443,7 +573,8 @@ Port                Dir    Clock        Meaning
 rx_clk_p            in                  forwarded clock pin
 rx_lane_p[3:0]      in                  lane pins
 core_clk            in
-core_rst            in     core_clk     resets the receive stream and the ingress
+board_core_rst      in     core_clk     resets the receive stream and the ingress sequence
+core_rst            in     core_clk     closes the ingress and holds it in reset
 rx_reset_request    in     core_clk     ingress reset, level
 rx_valid            out    core_clk     receive stream word
 rx_kind[2:0]        out    core_clk     receive stream kind

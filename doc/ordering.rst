@@ -93,12 +93,20 @@ Domain resets
 ================  =============================================================
 Domain in reset   What the ordering logic does
 ================  =============================================================
-ingress           The core side of the elastic FIFO handles the flush as a STOP
-                  word, so an open frame is pushed with status 3.
-core              An open frame is pushed with status 6 and the tag it has.
-                  Every report entry becomes an error entry with status 6 and
-                  its tag, and every issued entry is issued again. The buffer
-                  halves, slots and reorder table are cleared.
+ingress           The ingress is closed. The receiver takes every word before
+                  the cut and then a STOP word, so an open frame is pushed with
+                  status 3.
+core              An open frame with its header is pushed with status 6 and
+                  its tag. An open frame without its header stays open, loses
+                  its buffer half and slot, and is pushed with status 6 when
+                  its header, a cut or the STOP word arrives, with the tag of
+                  a good header. The ingress is closed, and the receiver keeps
+                  taking words while the core is in reset. A frame start
+                  before the cut opens a frame that is treated in the same way,
+                  and a junk run is pushed with status 7. Every report entry
+                  becomes an error entry with status 6 and its tag, and every
+                  issued entry is issued again. The buffer halves, slots and
+                  reorder table are cleared.
 engine            When the core side first sees the flush of either engine-side
                   FIFO, it flushes the other from its side and marks every slot
                   whose first grid word has been written and whose pair list is
@@ -106,11 +114,17 @@ engine            When the core side first sees the flush of either engine-side
                   has started.
 ================  =============================================================
 
-After any flush of the elastic FIFO the framer passes no word until it has seen
-an idle word, so the core never receives the rest of a frame whose start was
-flushed. A frame whose sync word is lost in a flush gets no sequence number,
-because it never reached the sequence block. It is lost like a frame sent while
-the core is in reset, and the precoder sees the gap in the report tags.
+The elastic FIFO is flushed only at the end of a close, after every word
+before the cut has been taken, so no frame start before the cut is lost. After
+the flush the framer passes no word until the link has aligned again on idle
+words, so the core never receives the rest of a frame that the cut divided. A
+frame that starts after the cut gets no sequence number, because it never
+reaches the sequence block, and the precoder sees the gap in the report tags.
+
+The model below closes the ingress as the design does. A reset stops the
+framer, the receiver takes the words left in the elastic FIFO and then the STOP
+word, and only then is the FIFO flushed. The bit-level rule for the cut word
+is not modelled, and the unit testbench of the links covers it.
 
 Model
 -----
@@ -173,7 +187,7 @@ Runs
 Each configuration is a copy of the model with some constants changed. The run
 script builds it with rumur, compiles it with ``cc -O2 -mcx16`` and runs it on
 two threads with a limit of 300 s. A configuration passes only if the checker
-reports no error. The five configurations with earlier rules must report the
+reports no error. The six configurations with earlier rules must report the
 named error instead.
 
 Every configuration has two slots and FIFOs one word deep. The figures below
@@ -184,16 +198,17 @@ count depends on the thread schedule.
 ========================  ========================  =========  ==========  ======  =====================================================
 Configuration             Resets                    In flight  States      Time    Outcome
 ========================  ========================  =========  ==========  ======  =====================================================
-nominal                   none                      4          4,755,328   58 s    no error
-ingress_reset             ingress, two held         3          4,186,034   55 s    no error
-core_reset                core, one held            3          9,143,902   103 s   no error
-engine_reset              engine, two held          3          2,056,074   24 s    no error
-mixed_resets              any domain, two pulses    2          3,532,982   45 s    no error
-table_by_sequence         none                      3          7,607       0 s     reorder table entry shared by two reports
-merge_as_written          none, queue of 3          4          22,977      0 s     merged error hides the tag of a failed report
-open_frame_in_receiver    core, one held            3          46,329      1 s     result out of sequence order
-framer_keeps_alignment    core, one held            3          4,792       0 s     receiver idle: unexpected word
-separate_engine_flushes   engine, one held          3          219,255     2 s     table: pair list for a slot that does not wait for one
+nominal                   none                      4          4,755,328   61 s    no error
+ingress_reset             ingress, two held         3          4,348,122   63 s    no error
+core_reset                core, one held            3          10,053,492  121 s   no error
+engine_reset              engine, two held          3          2,056,074   23 s    no error
+mixed_resets              any domain, two pulses    2          3,440,250   43 s    no error
+table_by_sequence         none                      3          7,200       0 s     reorder table entry shared by two reports
+merge_as_written          none, queue of 3          4          9,359       0 s     merged error hides the tag of a failed report
+open_frame_in_receiver    core, one held            3          29,315      1 s     result out of sequence order
+framer_keeps_alignment    core, one held            3          1,523       0 s     receiver idle: unexpected word
+separate_engine_flushes   engine, one held          3          75,837      0 s     table: pair list for a slot that does not wait for one
+flush_at_once             ingress, two held         3          1,575       0 s     frame start without a sequence number
 ========================  ========================  =========  ==========  ======  =====================================================
 
 The in-flight column is the pacing limit on sequence numbers waiting for their
@@ -205,7 +220,13 @@ What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The model has no clock, so it says nothing about latency, rates or the cycle
-after a reset ends, and a reset lasts for any number of steps. The mixed
+after a reset ends, and a reset lasts for any number of steps. The ingress
+close is a state in which the framer passes no word and the receiver takes the
+words left in the FIFO. Which word is the last before the cut, the clock stop
+and the copy of the held rx_clk registers are not modelled, and the link unit
+testbench covers them. The framer_keeps_alignment configuration keeps the
+earlier flush, and the check that a flush clears no frame start is off in it,
+so that its own failure shows. The mixed
 configuration uses single-step resets, and no run holds more than two resets.
 Size errors and unknown size codes are not modelled, because they take the
 same path as CRC and header errors. Tagged errors never merge in the model,
@@ -216,7 +237,7 @@ result link's framing and the split of long merged entries are left out.
 Findings and decisions
 ----------------------
 
-Five earlier rules fail in the model. Each is kept behind a constant, and its
+Six earlier rules fail in the model. Each is kept behind a constant, and its
 configuration must report the failure named in the runs table.
 
 ===========================  ==================================================
@@ -239,6 +260,9 @@ separate_engine_flushes      The core marks slots lost when the grid FIFO
                              flush arrives and handles the pair-list FIFO
                              flush on its own. A pair list written before the
                              engine reset is then read for a lost slot.
+flush_at_once                An ingress or core reset flushes the elastic FIFO
+                             at once. A sync word in the FIFO is cleared and
+                             its frame gets no sequence number.
 ===========================  ==================================================
 
 The rule that merged only into a full queue also has no answer when the newest
@@ -270,13 +294,14 @@ failures above.
    counts add up to 70 and whose sequence numbers follow on, and B leaves with
    status 2 and its own tag.
 #. Core reset inside a header. Reset the core after the sync word of frame A
-   has reached the receiver and before its header. A leaves with status 6 and
-   an invalid tag, and a junk run sent after the reset takes the next sequence
+   has reached the receiver and before its header. A leaves with status 6,
+   with its tag when the close delivers its header and with an invalid tag
+   otherwise, and a junk run sent after the reset takes the next sequence
    number.
 #. Core reset with a sync word in the elastic FIFO. Reset the core while the
    sync word of frame A is in the elastic FIFO and keep the sender going. A
-   produces no word at the receiver and no result, and the next frame after an
-   idle word takes the next sequence number and is normal.
+   takes the next sequence number and leaves with status 6, and the first
+   frame after the relock takes the one after and is normal.
 #. Engine reset with a pair list in its FIFO. Reset the engine domain just
    after an engine has written the first word of frame A's pair list, and let
    the grid FIFO flush reach the core first. A leaves with status 6 or normal,

@@ -52,6 +52,7 @@ module adp_tb_order #(
     bit optional_join;
     bit report;
     int case_index;
+    bit counted_at_send;
   } entry_t;
 
   // ports
@@ -191,7 +192,8 @@ module adp_tb_order #(
   function automatic void push_error(int serial, int status, bit tag_valid, logic [15:0] tag,
                                      logic [15:0] user = 0, logic [7:0] code = 0);
     entry_t e = '{first: serial, count: 1, status: status, tag_valid: tag_valid, tag: tag, user: user,
-                  code: code, known: tag_valid, optional_join: 0, report: 0, case_index: -1};
+                  code: code, known: tag_valid, optional_join: 0, report: 0, case_index: -1,
+                  counted_at_send: 0};
     int newest = entries.size() - 1;
     count(status_counter(status));
 
@@ -222,6 +224,9 @@ module adp_tb_order #(
   receive_t receive = R_IDLE;
   int open_serial;
   bit open_accepted, open_tagged, open_size_wrong;
+
+  // a frame that meets the core reset before its header ends with status 6 and the tag of a good header
+  bit open_lost = 0;
   bit open_either;
   logic [15:0] open_tag, open_user;
   logic [7:0] open_code;
@@ -260,7 +265,8 @@ module adp_tb_order #(
 
   function automatic void close_frame(int status);
     if (open_accepted) free_resources();
-    push_error(open_serial, open_accepted ? status : REFUSED, open_tagged, open_tag, open_user, open_code);
+    push_error(open_serial, open_lost ? LOST : open_accepted ? status : REFUSED, open_tagged, open_tag, open_user,
+               open_code);
     receive = R_IDLE;
   endfunction
 
@@ -273,6 +279,11 @@ module adp_tb_order #(
         last_start = cycle;
         open_serial = next_serial++;
         accept_by_room(QUEUE - queue_used());
+        open_lost = rst;
+        if (rst) begin
+          open_accepted = 0;
+          open_either = 0;
+        end
         open_tagged = 0;
         open_case = case_index;
         if (open_accepted) begin
@@ -289,7 +300,10 @@ module adp_tb_order #(
         open_size_wrong = data[31:24] != SIZE_CODE;
 
         // a wrong size is decided at the header, whatever the crc
-        if (open_accepted && !open_size_wrong) receive = R_PAYLOAD;
+        if (open_lost) begin
+          close_frame(LOST);
+          receive = R_SKIP;
+        end else if (open_accepted && !open_size_wrong) receive = R_PAYLOAD;
         else begin
           close_frame(open_accepted ? SIZE_ERROR : REFUSED);
           receive = R_SKIP;
@@ -302,7 +316,7 @@ module adp_tb_order #(
         else begin
           entries.push_back('{first: open_serial, count: 1, status: NORMAL, tag_valid: 1, tag: open_tag,
                               user: open_user, code: open_code, known: 1, optional_join: 0, report: 1,
-                              case_index: open_case});
+                              case_index: open_case, counted_at_send: 1});
           report_case[open_serial] = open_case;
           report_lost[open_serial] = 0;
           report_grid[open_serial] = 0;
@@ -358,7 +372,7 @@ module adp_tb_order #(
                 CUT_PAYLOAD_SYNC, CUT_PAYLOAD_STOP, REFUSE, OPEN_TAGGED, OPEN_HALF, JUNK_RUN, STOP_WORD,
                 SKIP_TAGS, TRANSFORMS, ENGINES, READY, RX_GAP, PL_GAP, LIST_DELAY, SENT_DELAY, DELAY, WAIT_OFFERS,
                 WAIT_LISTED, WAIT_ENGINE, WAIT_JOB, WAIT_ISSUED, FLUSH, WAIT_FLUSH, CORE_RESET, REISSUED,
-                DRAIN} step_kind_t;
+                RESET_WORDS, DRAIN} step_kind_t;
 
   typedef struct {
     step_kind_t kind;
@@ -622,10 +636,7 @@ module adp_tb_order #(
       retire(entries.pop_front());
       jobs_done--;
     end
-    if (e.report && report_lost[e.first]) begin
-      e.status = LOST;
-      count("lost");
-    end
+    if (e.report && report_lost[e.first]) e.status = LOST;
     pairs = e.status == NORMAL ? cases[e.case_index].pairs.size() - 1 : e.count;
     check(head[31:28] == 4'(e.status) && head[27] == e.tag_valid && head[26:16] == 11'(pairs)
           && (!e.tag_valid || head[63:48] == e.tag) && head[15:0] == 16'h0,
@@ -635,7 +646,6 @@ module adp_tb_order #(
       order_case_t c = cases[e.case_index];
       logic [63:0] info = {e.user, 8'(c.shift), e.code, 31'h0, flip_expected && e.case_index == 0};
       normal_done++;
-      count("results_normal");
       check(job_words.size() == c.pairs.size() + 1,
             $sformatf("%s (%s): %0d words, expected %0d", what, c.name, job_words.size(), c.pairs.size() + 1));
       if (job_words.size() > 1)
@@ -696,8 +706,13 @@ module adp_tb_order #(
   always @(posedge clk) begin
     if (result_sent && !core_in_reset) begin
       sent_pulses++;
-      if (issued.size() == 0) fail_check("bench: result_sent with no result issued");
-      else void'(issued.pop_front());
+      // a report is counted once its result has left the link
+      if (issued.size() == 0) begin
+        fail_check("bench: result_sent with no result issued");
+      end else begin
+        automatic entry_t e = issued.pop_front();
+        if (e.counted_at_send) count(e.status == NORMAL ? "results_normal" : "lost");
+      end
     end
     core_in_reset <= rst || board_rst;
 
@@ -728,7 +743,6 @@ module adp_tb_order #(
     e.status = LOST;
     e.count = 1;
     e.optional_join = 0;
-    count("lost");
     return e;
   endfunction
 
@@ -756,9 +770,13 @@ module adp_tb_order #(
       entries.push_front(e.report ? lost_report(e) : e);
       reissued++;
     end
-    if (receive == R_HEADER || receive == R_PAYLOAD)
-      push_error(open_serial, LOST, open_tagged, open_tag, open_user, open_code);
-    receive = R_IDLE;
+    if (receive == R_HEADER) begin
+      open_lost = 1;
+      open_accepted = 0;
+    end else begin
+      if (receive == R_PAYLOAD) push_error(open_serial, LOST, open_tagged, open_tag, open_user, open_code);
+      receive = R_IDLE;
+    end
     unit_halves = 0;
     unit_slots = 0;
     repeat (length - 1) @(negedge clk);
@@ -918,6 +936,22 @@ module adp_tb_order #(
           rst = 0;
           rx_now = 1;
           $display("tb: core reset issues %0d results again", reissued);
+        end
+        // a sync word ahead of the reset, its header in the reset, a frame and a junk run in it, and a
+        // sync word in the reset's last cycle whose header follows the release
+        RESET_WORDS: begin
+          rx_words('{'{KIND_SYNC, '0, -1}});
+          core_reset(4);
+          rx_words('{'{KIND_HDR_OK, header(next_tag, 16'h0A0A, SIZE_CODE), -1},
+                     '{KIND_SYNC, '0, -1},
+                     '{KIND_HDR_BAD, header(next_tag + 16'd1, 16'h0A0B, SIZE_CODE) ^ 64'd1, -1},
+                     '{KIND_JUNK, 64'h1111_2222_3333_4444, -1},
+                     '{KIND_SYNC, '0, -1}});
+          @(negedge clk);
+          rst = 0;
+          rx_now = 1;
+          rx_words('{'{KIND_HDR_OK, header(next_tag + 16'd2, 16'h0A0C, SIZE_CODE), -1}});
+          next_tag += 16'd3;
         end
         REISSUED: check(reissued == steps[0].value,
                         $sformatf("bench: %0d results issued again at the core reset, %0d planned", reissued,
@@ -1099,6 +1133,12 @@ module adp_tb_order #(
     add(SENT_DELAY, 8, 400);
     add(GOOD, multipath_case);
     add(DRAIN, 0, 400000, "core reset with results unsent");
+
+    // frame starts and headers that the ingress close delivers through a core reset
+    add(GOOD, single_case);
+    add(RESET_WORDS);
+    add(GOOD, weak_case);
+    add(DRAIN, 0, 400000, "receive words in a core reset");
 
     // queue overflow with the result side stalled
     add(READY, 0, 0);
