@@ -9,12 +9,13 @@ files=$(syn/files.sh | tr '\n' ' ')
 cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 
 stamp=$( (echo "$nh $bins"; cat $files syn/synth.sh; yosys -V) | sha256sum | cut -c1-16)
-if [ -f "$out/adp_top.json" ] && [ "$(cat "$out/inputs.sha" 2>/dev/null)" = "$stamp" ]; then
+if [ -f "$out/adp_top.json" ] && [ -f "$out/adp_top.v" ] && [ "$(cat "$out/inputs.sha" 2>/dev/null)" = "$stamp" ]; then
   echo "synth: $out is up to date"
 else
   rm -f "$out/inputs.sha"
   yosys -q -l "$out/synth.log" -p "read_slang -G NH=$nh -G BINS=$bins $files -v $cells --top adp_top; \
-    synth_ecp5 -top adp_top -nowidelut -json $out/adp_top.json; tee -q -o $out/stat.txt stat"
+    synth_ecp5 -top adp_top -nowidelut -json $out/adp_top.json; \
+    write_verilog -noattr $out/adp_top.v; tee -q -o $out/stat.txt stat"
   echo "$stamp" > "$out/inputs.sha"
 fi
 grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|CCU2C)$" "$out/stat.txt" | tail -n 6
