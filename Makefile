@@ -8,7 +8,8 @@ NH_img32 := 4
 NH_img64 := 8
 IMAGES := img32 img64
 
-.PHONY: test pins mutation lint model-test syn-test sta-test unit top-short xcheck synth pack pnr ooc accuracy model cases top-long
+.PHONY: test pins mutation lint model-test syn-test sta-test unit top-short xcheck synth pack pnr ooc accuracy model cases top-long \
+  netlist-smoke
 
 test: lint pins model-test syn-test sta-test unit top-short xcheck synth pack mutation
 
@@ -73,3 +74,6 @@ model:
 top-long:
 	tb/run.sh top "$(TOP_LONG)" 4 $(BINS)
 	tb/run.sh top "$(TOP_LONG)" 8 $(BINS)
+
+netlist-smoke:
+	tb/netlist/run.sh $(BINS)

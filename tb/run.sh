@@ -1,8 +1,11 @@
 #!/usr/bin/env bash
 # usage: tb/run.sh unit <unit> NH BINS
 #        tb/run.sh top "<scenario> [<scenario> ...]" NH BINS
+#        tb/run.sh netlist "<scenario> [<scenario> ...]" NH BINS
 # the scenarios of one top-level call share one build
-# extra plusargs for the simulation can be passed in TB_PLUSARGS
+# extra plusargs for the simulation can be passed in TB_PLUSARGS, the build
+# jobs in TB_JOBS (2), and the netlist file in NETLIST
+# (build/syn/img<8 NH>-<BINS>/adp_top.v)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -51,6 +54,15 @@ case "$kind/$name" in
     [ -n "$(ls sim/ecp5/*.v 2>/dev/null)" ] || fail "no simulation models in sim/ecp5"
     files="$(syn/files.sh) $(ls sim/ecp5/*.v) tb/common/adp_tb_case_pkg.sv $(ls tb/top/*.sv | grep -v adp_tb_top.sv) tb/top/adp_tb_top.sv"
     ;;
+  netlist/*)
+    top=adp_tb_top time_limit=1800
+    command -v yosys-config >/dev/null || fail "yosys-config not found"
+    [ -n "$(ls sim/ecp5/*.v 2>/dev/null)" ] || fail "no simulation models in sim/ecp5"
+    cells=$(yosys-config --datdir)
+    netlist=${NETLIST:-build/syn/img$((nh * 8))-$bins/adp_top.v}
+    files="$netlist $cells/ecp5/common_sim.vh $cells/ecp5/ccu2c_sim.vh $(ls sim/ecp5/*.v) $cells/simcells.v \
+      tb/common/adp_tb_case_pkg.sv $(ls tb/top/*.sv | grep -v adp_tb_top.sv) tb/top/adp_tb_top.sv"
+    ;;
   *) fail "unknown bench $kind/$name" ;;
 esac
 
@@ -61,7 +73,10 @@ cases=tests/cases/nh${nh}_bins${bins}
 case_list=$(cd "$cases" && ls -d */ 2>/dev/null | tr -d / | paste -sd, -)
 [ -n "$case_list" ] || fail "no cases in $cases"
 
-if [ "$kind" = top ]; then work=build/tb/top-$nh-$bins; else work=build/tb/$kind-$name-$nh-$bins; fi
+case "$kind" in
+  top|netlist) work=build/tb/$kind-$nh-$bins ;;
+  *) work=build/tb/$kind-$name-$nh-$bins ;;
+esac
 mkdir -p "$work"
 
 # runs of one bench and size share a folder, so they take turns
@@ -69,10 +84,21 @@ exec 9>"$work/lock"
 flock 9 || fail "cannot lock $work"
 library=""
 for d in rtl/*/ sim/ecp5/; do [ -d "$d" ] && library="$library -y $d"; done
+optimize=-O2
+
+# a netlist is built from its own file and the cell models alone, so no RTL
+# module can stand in for a missing cell. Its warnings come from the yosys
+# cell library (unconnected pins, specify blocks, widths) and from vectors
+# whose bits feed each other through LUTs. At -O0 it compiles in a fifth of
+# the time and runs about three times slower.
+if [ "$kind" = netlist ]; then
+  library="-DNETLIST -DNO_INCLUDES -Wno-PINMISSING -Wno-SPECIFYIGN -Wno-WIDTHEXPAND -Wno-UNOPTFLAT"
+  optimize=-O0
+fi
 
 # bench-only warnings, the design itself must build with none
 echo "tb: building $work"
-verilator --binary --timing --timescale-override 1ps/1ps -j 2 -O3 -CFLAGS -O2 --x-assign unique --x-initial unique \
+verilator --binary --timing --timescale-override 1ps/1ps -j "${TB_JOBS:-2}" -O3 -CFLAGS $optimize --x-assign unique --x-initial unique \
   -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-INITIALDLY \
   --top-module "$top" -GNH="$nh" -GBINS="$bins" +libext+.sv+.v $library \
   --Mdir "$work/obj" -o sim $files >"$work/build.log" 2>&1 \

@@ -45,9 +45,16 @@ module adp_tb_top #(
 
   always #(REF_HALF) ref_clk = ~ref_clk;
 
+`ifdef NETLIST
+  // a synthesized netlist has its image built in and no parameters
+  adp_top dut (
+    .ref_clk, .rst_n, .irq_n, .rx_clk_p, .rx_lane_p, .tx_clk_p, .tx_lane_p, .qspi_sck, .qspi_cs_n, .qspi_io
+  );
+`else
   adp_top #(.NH(NH), .BINS(BINS)) dut (
     .ref_clk, .rst_n, .irq_n, .rx_clk_p, .rx_lane_p, .tx_clk_p, .tx_lane_p, .qspi_sck, .qspi_cs_n, .qspi_io
   );
+`endif
 
   adp_tb_sender sender (.rx_clk_p, .rx_lane_p);
 
