@@ -21,7 +21,7 @@ at 6,000. Every result is bit-exact with the fixed-point model in `model/adp`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | design: `adp_top.sv`, `shell/` (clocks, resets, links, FIFOs), `core/` (order, result), `transform/`, `engine/`, `bus/`, `common/` |
-| `sim/ecp5/` | the project's own simulation models of the ECP5 primitives it instantiates |
+| `sim/ecp5/` | the project's own simulation models of the ECP5 primitives it instantiates, and of the block RAM for netlist runs |
 | `model/` | bit-exact model, double-precision reference, channel generator, link codecs, case generator, accuracy run, ordering model (Murphi) |
 | `tb/` | unit benches (`tb/unit/<unit>`) and the top-level bench (`tb/top`), run by `tb/run.sh`, and the four-state reset run (`tb/xcheck`) |
 | `tests/` | model tests, generated cases (`tests/cases`), planted-fault check (`tests/mutation`) |
@@ -54,6 +54,7 @@ Full-size runs, outside CI:
 | `make accuracy` | 10,000 reports per image against the reference |
 | `make model` | the ordering protocol model check |
 | `make top-long` | the top-level pacing runs with the latency of every report |
+| `make netlist-smoke` | the top-level smoke scenario on the synthesized netlist of both images |
 | `make ooc` | out-of-context timing of the engine domain and the transform chain |
 
 `build/` holds every output. Stages are skipped when their inputs hash to the
@@ -112,8 +113,10 @@ Each item stands until its reason is gone.
 4. The clock crossings are checked in the routed delays of seed 1 only. The
    figures of the LUT RAM rows leave out the RAM's write time, which the SDF
    does not give.
-5. Line coverage of the testbench is not measured (release target 90%), and the
-   smoke test has not been run on the synthesized netlist.
+5. Line coverage of the testbench is not measured (release target 90%). The
+   netlist smoke run simulates the synthesized netlist without delays and with
+   the same primitive models as the RTL run, so it checks synthesis but neither
+   timing nor those models.
 6. The four-state run sees a missing reset as X only while the board reset is
    held, because a domain reset leaves such a register at its last value, and
    it checks only the signals under its name rule and list
