@@ -78,6 +78,7 @@ Figures name the run and commit that made them. `runs/` keeps each record.
 | Strongest eight pairs in the reference's cells, 97% | 99.54% and 99.60% of 10,000 reports | `runs/accuracy.md`, c4e8c02 |
 | Median beamformed power within 0.3 dB | +0.00003 dB and -0.00000 dB | `runs/accuracy.md`, c4e8c02 |
 | Units out of context a third above their clock | engine domain 147.9 MHz at 123; transforms 182.8, order 182.9 and result 174.3 at 163 | `runs/ooc_*.md` |
+| Smoke test passes on the synthesized netlist | both images, every result word equal, 1,183 and 1,455 checks; 336 s for both with synthesis, 266 and 290 s without | `make netlist-smoke`, `runs/netlist-smoke.md`, 7d5fb33 |
 | No unknown control output after reset (four-state run) | no X or Z on the control outputs or on 322 control signals in each of ten snapshots around the board reset and each domain reset, both images, 103 s | `make xcheck`, `runs/xcheck-01.md`, 79b01e5 |
 | Ordering protocol model-checked | five configurations pass, five earlier rules fail as they must | `make model`, `doc/ordering.rst` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | seed 1 of both images: 741 and 742 crossing paths, each in a row of the crossing table and within its bound; longest Gray pointer bit 1.43 ns against 8.14, counter snapshot 5.61 ns against 16.3; seeds 2 to 4 not checked | `runs/crossings-08.md`, bcfeb0b |
