@@ -8,7 +8,8 @@ NH_img32 := 4
 NH_img64 := 8
 IMAGES := img32 img64
 
-.PHONY: test pins mutation lint model-test syn-test sta-test unit top-short xcheck synth pack pnr ooc accuracy model cases top-long coverage rates
+.PHONY: test pins mutation lint model-test syn-test sta-test unit top-short xcheck synth pack pnr ooc accuracy model cases top-long \
+  coverage rates netlist-smoke
 
 test: lint pins model-test syn-test sta-test unit top-short xcheck synth pack mutation
 
@@ -84,3 +85,6 @@ REPORTS ?= 1000
 
 rates:
 	tb/rates.sh $(BINS) $(REPORTS)
+
+netlist-smoke:
+	tb/netlist/run.sh $(BINS)

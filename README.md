@@ -23,7 +23,7 @@ at 6,000. Every result is bit-exact with the fixed-point model in `model/adp`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | design: `adp_top.sv`, `shell/` (clocks, resets, links, FIFOs), `core/` (order, result), `transform/`, `engine/`, `bus/`, `common/` |
-| `sim/ecp5/` | the project's own simulation models of the ECP5 primitives it instantiates |
+| `sim/ecp5/` | the project's own simulation models of the ECP5 primitives it instantiates, and of the block RAM for netlist runs |
 | `model/` | bit-exact model, double-precision reference, channel generator, link codecs, case generator, accuracy run, ordering model (Murphi) |
 | `tb/` | unit benches (`tb/unit/<unit>`) and the top-level bench (`tb/top`), run by `tb/run.sh`, and the four-state reset run (`tb/xcheck`) |
 | `tests/` | model tests, generated cases (`tests/cases`), planted-fault check (`tests/mutation`) |
@@ -57,6 +57,7 @@ Full-size runs, outside CI:
 | `make model` | the ordering protocol model check |
 | `make top-long` | the top-level pacing runs with the latency of every report |
 | `make rates` | the full-load runs of both images side by side, 1,000 frames each of 16-pass reports at +100 ppm and of a mixed stream at -100 ppm, with the latency histogram, engine occupancy and run time |
+| `make netlist-smoke` | the top-level smoke scenario on the synthesized netlist of both images |
 | `make ooc` | out-of-context timing of the engine domain and the transform chain |
 | `make coverage` | line coverage of `rtl/` over every top-level scenario of both images at 48 bins, with a per-file table; fails on a failed run, a missing coverage file or a total below 90% |
 
@@ -81,6 +82,7 @@ Figures name the run and commit that made them. `runs/` keeps each record.
 | Strongest eight pairs in the reference's cells, 97% | 99.54% and 99.60% of 10,000 reports | `runs/accuracy.md`, c4e8c02 |
 | Median beamformed power within 0.3 dB | +0.00003 dB and -0.00000 dB | `runs/accuracy.md`, c4e8c02 |
 | Units out of context a third above their clock | engine domain 147.9 MHz at 123; transforms 182.8, order 182.9 and result 174.3 at 163 | `runs/ooc_*.md` |
+| Smoke test passes on the synthesized netlist | both images, every result word equal, 1,183 and 1,455 checks; 336 s for both with synthesis, 266 and 290 s without | `make netlist-smoke`, `runs/netlist-smoke.md`, 7d5fb33 |
 | No unknown control output after reset (four-state run) | no X or Z on the control outputs or on 322 control signals in each of ten snapshots around the board reset and each domain reset, both images, 103 s | `make xcheck`, `runs/xcheck-01.md`, 79b01e5 |
 | Testbench covers 90% of the RTL's lines | 98.7% (2,219 of 2,248 lines of `rtl/`) over the 21 top-level scenarios of both images at 48 bins; the table package is not measured | `make coverage`, `runs/coverage.md`, 05fa9c2 |
 | Ordering protocol model-checked | five configurations pass, five earlier rules fail as they must | `make model`, `doc/ordering.rst` |
@@ -117,13 +119,14 @@ Each item stands until its reason is gone.
 4. The clock crossings are checked in the routed delays of seed 1 only. The
    figures of the LUT RAM rows leave out the RAM's write time, which the SDF
    does not give.
-5. The smoke test has not been run on the synthesized netlist. Line coverage
-   was measured at 48 bins only, and Verilator places no coverage point in
-   package functions, so the table package is outside the figure. Of the 29
-   lines not run, the bus unit's waiting-read abort and timeout need a core
-   clock that stops or a PLL that unlocks, which no clock model does, and the
-   link receiver's lane skew and drain paths are not yet tested
-   (`runs/coverage.md`).
+5. Line coverage was measured at 48 bins only, and Verilator places no
+   coverage point in package functions, so the table package is outside the
+   figure. Of the 29 lines not run, the bus unit's waiting-read abort and
+   timeout need a core clock that stops or a PLL that unlocks, which no clock
+   model does, and the link receiver's lane skew and drain paths are not yet
+   tested (`runs/coverage.md`). The netlist smoke run simulates the
+   synthesized netlist without delays and with the same primitive models as
+   the RTL run, so it checks synthesis but neither timing nor those models.
 6. The four-state run sees a missing reset as X only while the board reset is
    held, because a domain reset leaves such a register at its last value, and
    it checks only the signals under its name rule and list
