@@ -1,37 +1,10 @@
 import json
-import os
 import re
 import shutil
-import subprocess
-from pathlib import Path
 
 import pytest
 
-ROOT = Path(__file__).resolve().parents[2]
-TOP = "tests/cases/sta/sta_shell_top.sv"
-
-
-def run(*command):
-    return subprocess.run([str(c) for c in command], cwd=ROOT, capture_output=True, text=True,
-                          env={**os.environ, "TMPDIR": "/tmp"})
-
-
-@pytest.fixture(scope="module")
-def routed(tmp_path_factory):
-    for tool in ("yosys", "nextpnr-ecp5", "sta", "ecppack"):
-        assert shutil.which(tool), f"{tool} is not installed"
-    work = tmp_path_factory.mktemp("sta")
-    shell = [f for f in run("syn/files.sh").stdout.split() if f.startswith("rtl/shell/")]
-    cells = run("yosys-config", "--datdir").stdout.strip() + "/ecp5/cells_bb.v"
-    script = (f"read_slang {' '.join(shell)} {TOP} -v {cells} --top sta_shell_top; "
-              f"synth_ecp5 -top sta_shell_top -nowidelut -json {work}/top.json")
-    result = run("yosys", "-q", "-l", work / "synth.log", "-p", script)
-    assert result.returncode == 0, result.stderr
-    result = run("nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--lpf", "syn/adp.lpf",
-                 "--json", work / "top.json", "--placer", "static", "--seed", "1", "--threads", "2",
-                 "--sdf", work / "top.sdf", "--write", work / "routed.json", "--log", work / "pnr-1.log", "-q")
-    assert result.returncode == 0, result.stderr
-    return work
+from conftest import run
 
 
 def hold(work, name, sdf=None, netlist=None):
