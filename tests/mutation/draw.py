@@ -1,4 +1,4 @@
-import csv, random, re, subprocess, sys
+import argparse, csv, functools, importlib.util, random, re, subprocess, sys
 from pathlib import Path
 
 root = Path(__file__).resolve().parents[2]
@@ -7,14 +7,27 @@ columns = ['row', 'file', 'line', 'operator', 'site', 'original', 'mutated', 'ch
 seed = 20240
 
 
+tables = {'doc/crossings.csv': 'crossings', 'doc/pins.rst': 'plan'}
+
+
 def is_design(path):
     if path.startswith('rtl/') and path.endswith('.sv'):
         return path != 'rtl/adp_tables_pkg.sv'
-    return path == 'syn/adp.lpf' or re.fullmatch(r'syn/[^/]+\.sh', path) is not None
+    return path == 'syn/adp.lpf' or path in tables or re.fullmatch(r'syn/[^/]+\.sh', path) is not None
 
 
 def kind(path):
+    if path in tables:
+        return tables[path]
     return 'rtl' if path.endswith('.sv') else 'lpf' if path.endswith('.lpf') else 'flow'
+
+
+@functools.cache
+def load(name, path):
+    spec = importlib.util.spec_from_file_location(name, root / path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
 
 
 # rtl operators
@@ -106,6 +119,45 @@ def and_or(code):
     return outside_ranges(code, found)
 
 
+def reset_drop(code):
+    # a constant assigned to a register that the four-state run takes for control state
+    control = load('xcheck', 'tb/xcheck/check.py').RULE
+    value = r"'[01]|\d+'[bdh][0-9a-fA-F_]+|\d+|[A-Z][A-Z0-9_]*"
+    sites = []
+    for m in re.finditer(rf"([A-Za-z_][\w.]*(?:\[[^\]]*\])*)\s*<=\s*(?:{value})\s*;", code):
+        leaf = re.sub(r'\[[^\]]*\]', '', m[1]).rsplit('.', 1)[-1]
+        if control.search(leaf):
+            sites.append((m.start(), m.end(), ';'))
+    return sites
+
+
+def reset_branches(lines):
+    """Indices of the lines inside the branch of an if on a reset signal."""
+    text = '\n'.join(line.split('//', 1)[0] for line in lines)
+    resets = set(re.findall(r'\bor\s+(?:posedge|negedge)\s+(\w+)', text))
+    inside = set()
+    for i, line in enumerate(lines):
+        code = line.split('//', 1)[0]
+        m = re.search(r'\bif\s*\(\s*!?\s*(\w+)\s*\)', code)
+        if not m or not (m[1] in resets or re.search(r'(^|_)rst(_n)?$', m[1])):
+            continue
+        rest = code[m.end():]
+        if not re.match(r'\s*begin\b', rest):
+            inside.add(i if rest.strip() else i + 1)
+            continue
+        depth = 0
+        for j in range(i, len(lines)):
+            part = rest if j == i else lines[j].split('//', 1)[0]
+            inside.add(j)
+            for token in re.findall(r'\b(?:begin|end)\b', part):
+                depth += 1 if token == 'begin' else -1
+                if depth == 0:
+                    break
+            if depth == 0:
+                break
+    return inside
+
+
 # constraint operators
 
 def io_type(code):
@@ -144,17 +196,83 @@ def drop_lpf(code):
     return [(m.start(), m.end(), '') for m in re.finditer(r' --lpf \S+', code)]
 
 
+# crossing table operators
+
+def crossing_fields(code):
+    if '"' in code or code.startswith('From,'):
+        return None
+    spans, start = [], 0
+    for field in code.split(','):
+        spans.append((start, start + len(field)))
+        start += len(field) + 1
+    return spans if len(spans) == 8 else None
+
+
+def row_drop(code):
+    return [(0, len(code), '')] if crossing_fields(code) else []
+
+
+def swap_clocks(code):
+    spans = crossing_fields(code)
+    if not spans:
+        return []
+    (a, b), (c, d) = spans[0], spans[1]
+    return [(a, d, f'{code[c:d]},{code[a:b]}')] if code[a:b] != code[c:d] else []
+
+
+def swap_ends(code):
+    spans = crossing_fields(code)
+    if not spans:
+        return []
+    (a, b), (c, d) = spans[4], spans[5]
+    return [(a, d, f'{code[c:d]},{code[a:b]}')] if code[a:b] != code[c:d] else []
+
+
+# pin plan operators
+
+def in_column(code, start, end, text):
+    # the spaces after a value absorb a longer one, so the table columns stay in place
+    gap = len(code[end:]) - len(code[end:].lstrip(' '))
+    if end + gap < len(code) and len(text) < end - start + gap:
+        return start, end + gap, text.ljust(end - start + gap)
+    return start, end, text
+
+
+def plan_ball(code):
+    m = re.match(r'\S+ +(?:in|out|inout) +\d+ +([A-Z]+)(\d+)\b', code)
+    return [in_column(code, m.start(1), m.end(2), f'{m[1]}{int(m[2]) + 1}')] if m else []
+
+
+def plan_standard(code):
+    other = {'LVDS': 'LVCMOS25', 'LVCMOS25': 'LVCMOS33', 'LVCMOS33': 'LVCMOS25'}
+    m = re.match(r'\S+ +(LVDS|LVCMOS25|LVCMOS33) ', code)
+    return [in_column(code, m.start(1), m.end(1), other[m[1]])] if m else []
+
+
+def plan_pull(code):
+    m = re.match(r'\S+ +(?:LVDS|LVCMOS\d\d) .* (up|down|none)$', code)
+    return [(m.start(1), m.end(1), {'up': 'down', 'down': 'up', 'none': 'up'}[m[1]])] if m else []
+
+
 operators = {
     'rtl': [arith, compare, constant, slice_bit, ternary, condition, and_or],
     'lpf': [io_type, locate, frequency, bank_voltage, termination],
     'flow': [device, allow_fail, drop_lpf],
 }
-by_name = {f.__name__: f for group in operators.values() for f in group}
+
+# added after the first draws, and drawn only when named, so a draw without them picks as before
+extra = {
+    'rtl': [reset_drop],
+    'crossings': [row_drop, swap_clocks, swap_ends],
+    'plan': [plan_ball, plan_standard, plan_pull],
+}
+by_name = {f.__name__: f for group in [*operators.values(), *extra.values()] for f in group}
+kind_of = {f.__name__: name for name, group in [*operators.items(), *extra.items()] for f in group}
 
 
 def code_part(path, line):
-    comment = '//' if kind(path) == 'rtl' else '#'
-    return line.split(comment, 1)[0]
+    comment = {'rtl': '//', 'lpf': '#', 'flow': '#'}.get(kind(path))
+    return line.split(comment, 1)[0] if comment else line
 
 
 def sites(path, line, operator):
@@ -176,7 +294,17 @@ def normal(line):
     return ' '.join(line.split())
 
 
-def check_for(path):
+def check_for(path, operator=None, line=None):
+    """The check that must catch the fault, or None when no check in CI sees that line."""
+    if kind(path) == 'crossings':
+        shell = load('shell_table', 'tests/sta/shell_table.py')
+        row = next(csv.reader([line])) if line else []
+        present = len(row) == 8 and shell.in_shell(dict(zip(shell.COLUMNS, row)), shell.shell_names(root))
+        return 'python3 -m pytest -q tests/sta/test_shell_crossings.py::test_shell_crossings_pass' if present else None
+    if kind(path) == 'plan':
+        return 'python3 syn/check_pins.py doc/pins.rst syn/adp.lpf rtl/adp_top.sv'
+    if operator == 'reset_drop':
+        return 'tb/xcheck/run.sh 4'
     if kind(path) != 'rtl':
         return 'python3 syn/check_constraints.py'
     units = {
@@ -201,8 +329,13 @@ def read_table(path=table_path):
 
 
 def main():
-    count = int(sys.argv[1])
-    scope = sys.argv[2:] or ['']
+    parser = argparse.ArgumentParser(description='appends drawn rows to the planted-fault table')
+    parser.add_argument('count', type=int)
+    parser.add_argument('scope', nargs='*', default=[''], help='path prefixes to draw lines from')
+    parser.add_argument('--operator', action='append', choices=sorted(by_name),
+                        help='draw only with these operators, the only way to use those added later')
+    args = parser.parse_args()
+    count, scope = args.count, args.scope
     rows = read_table()
     # lines are drawn from the last commit, never from work in progress
     git = lambda *args: subprocess.run(['git', *args], cwd=root, capture_output=True, text=True, check=True).stdout
@@ -215,10 +348,17 @@ def main():
     for path in files:
         lines = git('show', f'HEAD:{path}').splitlines()
         seen = [normal(line) for line in lines]
+        if args.operator:
+            named = [name for name in args.operator if kind_of[name] == kind(path)]
+        else:
+            named = [op.__name__ for op in operators.get(kind(path), [])]
+        in_reset = reset_branches(lines) if 'reset_drop' in named else set()
         for number, line in enumerate(lines, 1):
             if seen.count(normal(line)) > 1 or (path, normal(line)) in taken:
                 continue
-            usable = [op.__name__ for op in operators[kind(path)] if sites(path, line, op.__name__)]
+            usable = [name for name in named if sites(path, line, name)
+                      and (name != 'reset_drop' or number - 1 in in_reset)
+                      and (not args.operator or check_for(path, name, line))]
             if usable:
                 candidates.append((path, number, line, usable))
     if len(candidates) < count:
@@ -232,7 +372,7 @@ def main():
         site = rng.randrange(len(sites(path, line, operator)))
         new.append({'row': len(rows) + len(new) + 1, 'file': path, 'line': number, 'operator': operator,
                     'site': site, 'original': line, 'mutated': mutate(path, line, operator, site),
-                    'check': check_for(path)})
+                    'check': check_for(path, operator, line)})
 
     fresh = not table_path.exists()
     with open(table_path, 'a', newline='') as f:

@@ -1,10 +1,15 @@
 import csv, difflib, os, re, shlex, shutil, signal, subprocess, sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from draw import is_design, kind, mutate, normal, read_table, root, table_path
 
 work = root / 'build' / 'mutation'
 time_limit = int(os.environ.get('MUTATION_TIME_LIMIT', 300))
+jobs = int(os.environ.get('MUTATION_JOBS', 2))
+
+# the copies share the routed shell-only design of the unchanged sources
+environment = dict(os.environ, ADP_STA_CACHE=str(root / 'build' / 'sta-cache'))
 
 
 def copy_tree(files, dest):
@@ -18,7 +23,7 @@ def copy_tree(files, dest):
 def run_check(command, where):
     log = where / ('check-' + re.sub(r'\W+', '-', command).strip('-') + '.log')
     try:
-        process = subprocess.Popen(shlex.split(command), cwd=where, stdout=subprocess.PIPE,
+        process = subprocess.Popen(shlex.split(command), cwd=where, stdout=subprocess.PIPE, env=environment,
                                    stderr=subprocess.STDOUT, text=True, start_new_session=True)
     except OSError as error:
         log.write_text(f'{error}\n')
@@ -35,7 +40,7 @@ def run_check(command, where):
     log.write_text(output)
     if process.returncode == 0:
         return 'passed', output
-    if 'tb: FAIL build of' in output:
+    if re.search(r'\b(tb: FAIL build of|xcheck: FAIL build|sta: FAIL build of)', output):
         return 'no build', output
     return 'failed', output
 
@@ -79,16 +84,13 @@ def main():
     # every check must pass on the unchanged design before it can catch anything
     base = work / 'base'
     copy_tree(files, base)
-    baseline = {}
-    for command in sorted({r['check'] for r in active}):
-        baseline[command], _ = run_check(command, base)
+    commands = sorted({r['check'] for r in active})
+    with ThreadPoolExecutor(jobs) as pool:
+        baseline = dict(zip(commands, (result for result, _ in pool.map(lambda c: run_check(c, base), commands))))
+    for command in commands:
         print(f'base      {baseline[command]:<9} {command}', flush=True)
 
-    for row in rows:
-        label = f"{row['row']:>4} {row['operator']:<12}"
-        if row['row'] in equivalent:
-            print(f"{label} equivalent  {row['file']}: {equivalent[row['row']]}")
-            continue
+    def plant(row):
         dest = work / f"row{row['row']}"
         copy_tree(files, dest)
         found = find_line(dest, row, design)
@@ -112,14 +114,24 @@ def main():
                 else:
                     result, _ = run_check(row['check'], dest)
                     status = {'failed': 'caught', 'passed': 'missed'}.get(result, result)
-        where = f'{found[0]}:{found[1] + 1}' if found else row['file']
-        print(f"{label} {status:<11} {where} ({row['check']})", flush=True)
-        if status == 'caught':
-            passed += 1
-        else:
-            failed += 1
+        return status, found
 
-    outside = [r for r in active if kind(r['file']) != 'rtl']
+    with ThreadPoolExecutor(jobs) as pool:
+        results = [None if row['row'] in equivalent else pool.submit(plant, row) for row in rows]
+        for row, result in zip(rows, results):
+            label = f"{row['row']:>4} {row['operator']:<13}"
+            if result is None:
+                print(f"{label} equivalent  {row['file']}: {equivalent[row['row']]}", flush=True)
+                continue
+            status, found = result.result()
+            where = f'{found[0]}:{found[1] + 1}' if found else row['file']
+            print(f"{label} {status:<11} {where} ({row['check']})", flush=True)
+            if status == 'caught':
+                passed += 1
+            else:
+                failed += 1
+
+    outside = [r for r in active if kind(r['file']) in ('lpf', 'flow')]
     if len(active) < 3 or not outside:
         print(f'mutation: {len(active)} rows, {len(outside)} in constraints or flow settings, '
               'need three with one in constraints or flow settings')
