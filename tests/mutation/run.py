@@ -40,7 +40,7 @@ def run_check(command, where):
     log.write_text(output)
     if process.returncode == 0:
         return 'passed', output
-    if re.search(r'\b(tb: FAIL build of|xcheck: FAIL build|sta: FAIL build of)', output):
+    if re.search(r'\b(tb: FAIL build of|xcheck: FAIL build NH=|sta: FAIL build of)', output):
         return 'no build', output
     return 'failed', output
 
