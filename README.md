@@ -45,8 +45,9 @@ model tests, every unit bench and the short top-level runs of both images,
 runs the four-state reset run of both images in Icarus, synthesizes both
 images, packs them with `nextpnr-ecp5 --pack-only`, places and routes a small
 two-clock design and a shell-only design to test the crossing check and the
-routed hold check on them and on planted faults, and checks that every planted
-fault in `tests/mutation/table.csv` is caught.
+routed hold check on them and on planted faults, runs the crossing check on the
+shell-only design against the shell rows of `doc/crossings.csv`, and checks
+that every planted fault in `tests/mutation/table.csv` is caught.
 
 Full-size runs, outside CI:
 
@@ -171,3 +172,7 @@ Each item stands until its reason is gone.
     through a clean crossing. In a run outside the committed bench, 6 of 12
     reports ended with 14 or 15 pairs against 13 or 16. No committed test
     covers this.
+19. The planted-fault table has no row for the routed hold check, because no
+    fault in the design is known to make it fail in nextpnr-ecp5's delay model
+    (Routed timing check, section Tests). Rows of the crossing table outside
+    the shell are checked by `make pnr` only, so none is drawn for CI.
