@@ -33,7 +33,7 @@ syn-test:
 sta-test:
 	$(PYTHON) -m pytest -q tests/sta
 
-UNITS := engine transforms order result link bus
+UNITS := engine transforms order result link bus afifo
 
 unit:
 	$(foreach u,$(UNITS),tb/run.sh unit $(u) 4 $(BINS) && tb/run.sh unit $(u) 8 $(BINS) && ) true

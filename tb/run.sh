@@ -41,6 +41,10 @@ case "$kind/$name" in
     top=adp_tb_order time_limit=600
     files="$(packages rtl/*_pkg.sv rtl/core/*_pkg.sv) rtl/core/adp_order.sv tb/common/adp_tb_case_pkg.sv tb/unit/order/adp_tb_order.sv"
     ;;
+  unit/afifo)
+    top=adp_tb_afifo time_limit=600
+    files="$(packages rtl/*_pkg.sv) tb/unit/afifo/adp_sync_late.sv rtl/shell/adp_afifo.sv tb/common/adp_tb_case_pkg.sv tb/unit/afifo/adp_tb_afifo.sv"
+    ;;
   unit/bus)
     top=adp_tb_bus time_limit=600
     files="$(packages rtl/*_pkg.sv rtl/bus/*_pkg.sv) rtl/bus/adp_bus.sv tb/common/adp_tb_case_pkg.sv tb/unit/bus/adp_tb_bus.sv"
