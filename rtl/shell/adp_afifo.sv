@@ -24,39 +24,79 @@ module adp_afifo #(
     return value ^ (value >> 1);
   endfunction
 
-  // flush handshakes, one per side that can be reset
-  logic wr_request, rd_request, wr_acknowledge, rd_acknowledge;
-  logic wr_request_at_rd, rd_acknowledge_at_wr;
-  logic rd_request_at_wr, wr_acknowledge_at_rd;
+  // flush handshakes, one per side
+  // busy is set by the side reset and crosses on its own, so the other side flushes at once even
+  // while this side's clock is stopped. a request is raised only once the acknowledge of the last
+  // handshake has dropped, because a stale acknowledge would otherwise end it before it was seen.
+  logic wr_busy, wr_request, wr_closing;
+  logic rd_busy, rd_request, rd_closing;
+  logic wr_acknowledge, rd_acknowledge;
+  logic wr_busy_at_rd, wr_request_at_rd, wr_acknowledge_at_rd;
+  logic rd_busy_at_wr, rd_request_at_wr, rd_acknowledge_at_wr;
 
   always_ff @(posedge wr_clk or posedge wr_rst)
-    if (wr_rst) wr_request <= 1'b1;
-    else if (rd_acknowledge_at_wr) wr_request <= 1'b0;
+    if (wr_rst) begin
+      wr_busy <= 1'b1;
+      wr_request <= 1'b0;
+      wr_closing <= 1'b0;
+    end else if (wr_busy) begin
+      if (!wr_request && !wr_closing && !rd_acknowledge_at_wr) wr_request <= 1'b1;
+      if (wr_request && rd_acknowledge_at_wr) begin
+        wr_request <= 1'b0;
+        wr_closing <= 1'b1;
+      end
+      if (wr_closing && !rd_acknowledge_at_wr) begin
+        wr_closing <= 1'b0;
+        wr_busy <= 1'b0;
+      end
+    end
 
   always_ff @(posedge rd_clk or posedge rd_rst)
-    if (rd_rst) rd_request <= 1'b1;
-    else if (wr_acknowledge_at_rd) rd_request <= 1'b0;
+    if (rd_rst) begin
+      rd_busy <= 1'b1;
+      rd_request <= 1'b0;
+      rd_closing <= 1'b0;
+    end else if (rd_busy) begin
+      if (!rd_request && !rd_closing && !wr_acknowledge_at_rd) rd_request <= 1'b1;
+      if (rd_request && wr_acknowledge_at_rd) begin
+        rd_request <= 1'b0;
+        rd_closing <= 1'b1;
+      end
+      if (rd_closing && !wr_acknowledge_at_rd) begin
+        rd_closing <= 1'b0;
+        rd_busy <= 1'b0;
+      end
+    end
 
   // acknowledges only follow the request, so a reset never cuts a handshake short
   always_ff @(posedge rd_clk) rd_acknowledge <= wr_request_at_rd;
   always_ff @(posedge wr_clk) wr_acknowledge <= rd_request_at_wr;
 
-  adp_sync #(.WIDTH(2)) to_rd (
-    .clk(rd_clk), .d({wr_request, wr_acknowledge}), .q({wr_request_at_rd, wr_acknowledge_at_rd})
+  adp_sync #(.WIDTH(3)) to_rd (
+    .clk(rd_clk), .d({wr_busy, wr_request, wr_acknowledge}),
+    .q({wr_busy_at_rd, wr_request_at_rd, wr_acknowledge_at_rd})
   );
 
-  adp_sync #(.WIDTH(2)) to_wr (
-    .clk(wr_clk), .d({rd_request, rd_acknowledge}), .q({rd_request_at_wr, rd_acknowledge_at_wr})
+  adp_sync #(.WIDTH(3)) to_wr (
+    .clk(wr_clk), .d({rd_busy, rd_request, rd_acknowledge}),
+    .q({rd_busy_at_wr, rd_request_at_wr, rd_acknowledge_at_wr})
   );
 
   // flush state, registered
-  // each side flushes one cycle after its request, the acknowledge or the other side's request
-  // is seen, so the first synchronizer flops never feed logic. the own acknowledge needs no term
-  // of its own, because it follows the other side's request by exactly that cycle.
+  // a side flushes while its own handshake runs, while it sees the other side busy and while
+  // its own acknowledge is high, so the first synchronizer flops never feed logic
   logic wr_flush_next, rd_flush_next;
 
-  assign wr_flush_next = wr_request | rd_acknowledge_at_wr | rd_request_at_wr;
-  assign rd_flush_next = rd_request | wr_acknowledge_at_rd | wr_request_at_rd;
+  assign wr_flush_next = wr_busy | rd_busy_at_wr | wr_acknowledge;
+  assign rd_flush_next = rd_busy | wr_busy_at_rd | rd_acknowledge;
+
+  // a clear changes several gray bits at once, so a pointer is cleared only while the other side
+  // is known to be flushing and holds its synchronizer at zero: after this side's own request was
+  // acknowledged, or while the other side is seen busy
+  logic wr_clear, rd_clear;
+
+  assign wr_clear = wr_closing | rd_busy_at_wr;
+  assign rd_clear = rd_closing | wr_busy_at_rd;
 
   // storage
   logic [WIDTH-1:0] memory [DEPTH];
@@ -90,8 +130,10 @@ module adp_afifo #(
   // pointers clear only on a clock edge, so a stopped clock cannot move a pointer under the other side
   always_ff @(posedge wr_clk)
     if (wr_flushing) begin
-      wr_binary <= '0;
-      wr_gray <= '0;
+      if (wr_clear) begin
+        wr_binary <= '0;
+        wr_gray <= '0;
+      end
       rd_gray_meta <= '0;
       rd_gray_at_wr <= '0;
     end else begin
@@ -115,8 +157,10 @@ module adp_afifo #(
 
   always_ff @(posedge rd_clk)
     if (rd_flushing) begin
-      rd_binary <= '0;
-      rd_gray <= '0;
+      if (rd_clear) begin
+        rd_binary <= '0;
+        rd_gray <= '0;
+      end
       wr_gray_meta <= '0;
       wr_gray_at_rd <= '0;
     end else begin

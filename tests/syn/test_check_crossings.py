@@ -54,8 +54,8 @@ def test_long_gray_bit_fails(routed, tmp_path):
 def test_extra_crossing_fails(routed, tmp_path):
     netlist = json.loads((routed / "routed.json").read_text())
     cells = next(iter(netlist["modules"].values()))["cells"]
-    word = next(c for n, c in cells.items() if n.startswith("word_TRELLIS_FF_Q"))
-    level = next(c for n, c in cells.items() if n.startswith("level_TRELLIS_FF_Q"))
+    word = next(c for n, c in cells.items() if n.startswith("word_TRELLIS_FF_Q") and c["type"] == "TRELLIS_FF")
+    level = next(c for n, c in cells.items() if n.startswith("level_TRELLIS_FF_Q") and c["type"] == "TRELLIS_FF")
     level["connections"]["CLK"] = word["connections"]["CLK"]
     (tmp_path / "extra.json").write_text(json.dumps(netlist))
     code, output = check(tmp_path / "extra.json", routed / "routed.sdf")
