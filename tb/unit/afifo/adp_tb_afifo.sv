@@ -102,8 +102,31 @@ module adp_tb_afifo #(
                     side ? "read" : "write", asserted, limit));
   endtask
 
+  // handshake phase that each reset meets, read from the design
+  typedef enum int {IDLE, WAITING, REQUESTING, CLOSING, STALE, HELD, STOPPED, OTHER_BUSY, PHASES} phase_t;
+  int phase_count [PHASES];
+  string phase_name [PHASES] = '{"idle", "waiting for the acknowledge to drop", "request high", "closing",
+                                 "closing with the acknowledge still seen high", "again while held",
+                                 "with its own clock stopped", "while the other side is busy"};
+
+  task automatic count_phase(bit side);
+    bit busy = side ? dut.rd_busy : dut.wr_busy;
+    bit request = side ? dut.rd_request : dut.wr_request;
+    bit closing = side ? dut.rd_closing : dut.wr_closing;
+    bit acknowledge = side ? dut.wr_acknowledge_at_rd : dut.rd_acknowledge_at_wr;
+    if (side ? rd_holds != 0 : wr_holds != 0) phase_count[HELD]++;
+    else if (!busy) phase_count[IDLE]++;
+    else if (closing && acknowledge) phase_count[STALE]++;
+    else if (closing) phase_count[CLOSING]++;
+    else if (request) phase_count[REQUESTING]++;
+    else phase_count[WAITING]++;
+    if (side ? !rd_running : !wr_running) phase_count[STOPPED]++;
+    if (side ? dut.wr_busy : dut.rd_busy) phase_count[OTHER_BUSY]++;
+  endtask
+
   task automatic hold_reset(bit side, int edges);
     resets++;
+    count_phase(side);
     if (side == 0) begin
       if (wr_holds++ == 0) begin
         wr_asserted = $time;
@@ -328,6 +351,10 @@ module adp_tb_afifo #(
     $display("tb: pairing checked %0d times, skipped %0d; flush bound checked %0d times, skipped %0d, worst %0.2f of the bound",
              pairing_checks, pairing_skipped, bound_checks, bound_skipped, worst_use);
     check(pairing_checks > 0 && bound_checks > 0, "pairing or flush bound never checked");
+    for (int i = 0; i < PHASES; i++) begin
+      $display("tb: %0d resets %s", phase_count[i], phase_name[i]);
+      check(phase_count[i] > 0, $sformatf("no reset %s", phase_name[i]));
+    end
     finish_bench();
   end
 
