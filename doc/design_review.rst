@@ -4,10 +4,11 @@ Design review
 Each row is a fault found by working a concrete case through the plan, with
 the fix that the plan and the specification now carry and the test or run that
 covers it. A row stays open until its covering test or run exists in the
-repository. Rows R1 to R13 come from the review of the architecture, rows S1
-to S3 from the review of the ordering protocol and the engine search, row S4
-from the unit benches of the order unit and the transmitter, and rows C1 and C2
-from the listing of the clock crossings.
+repository. Rows R1 to R13 come from the review of the architecture, rows R14
+and R15 from a random simulation of the asynchronous FIFO with overlapping
+resets, rows S1 to S3 from the review of the ordering protocol and the engine
+search, row S4 from the unit benches of the order unit and the transmitter,
+and rows C1 and C2 from the listing of the clock crossings.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +169,40 @@ from the listing of the clock crossings.
      - Kernel tables are indexed by the signed index difference.
      - tests/model/test_fixed.py (edge beams against the reference, modulo
        kernel differs only across the wrap), tb/unit/engine
+     - covered
+   * - R14
+     - A side of an asynchronous FIFO is reset again while the acknowledge of
+       its last flush is still seen high, for example a second core reset
+       within a few cycles of the first one at the grid FIFO. The reset sets
+       the request, the stale acknowledge clears it at the next edge, and the
+       engine side never sees it. Only the core side clears its pointers, so
+       the engine side reads old grid words as new ones. Together with the
+       fault of row R15, the random bench of the FIFO failed 42 and 47 of 300
+       trials on this design.
+     - serious
+     - Each side runs a closed four-phase handshake. A reset sets a busy
+       level and clears the request, and the request rises only once the
+       other side's acknowledge is seen low. The side flushes until the
+       acknowledge has risen and fallen again. The other side flushes while it
+       sees busy or its own acknowledge is high, so it also flushes while the
+       reset is held or the reset side's clock is stopped.
+     - tb/unit/afifo (resets in every handshake phase, both sides, clock
+       stops)
+     - covered
+   * - R15
+     - A side reset cleared that side's Gray pointer on its first clock edge.
+       With a write clock faster than the read clock, or a request that
+       resolves one edge late in the read side's synchronizer, the reader saw
+       the cleared pointer before the request and read old words from the
+       slots behind its own pointer. With the handshake of row R14 alone, the
+       random bench still replayed words in 41 of 300 trials.
+     - serious
+     - A side clears its pointer only while the other side is known to be
+       flushing, that is after its own request was acknowledged or while it
+       sees the other side busy. The other side holds its pointer
+       synchronizer at zero during that time and leaves its flush only after
+       the reset side's busy has fallen.
+     - tb/unit/afifo
      - covered
    * - S1
      - With the reorder table indexed by sequence number, an accepted report

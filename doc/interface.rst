@@ -316,24 +316,113 @@ just before the stop still gets its EOF.
 Paired flush
 ~~~~~~~~~~~~
 
-Every ``adp_afifo`` flushes both sides together. A reset on either side raises
-a request that is synchronized into the other side, and each side clears its
-pointers and its synchronizer chain on every clock edge while it is flushing.
-The request stays up until the other side's acknowledge returns, and the
-acknowledge stays up until the request has dropped, so both sides see the
-whole handshake. Pointers are never cleared asynchronously. An asynchronous
-clear would move the write pointer under a read side whose clock still runs
-while the write clock is stopped.
+Every ``adp_afifo`` flushes both sides together. Each side runs its own flush
+handshake with three registers, ``busy``, ``request`` and ``closing``, and
+answers the other side's request with an ``acknowledge`` register that copies
+the synchronized request one edge later and has no reset. A side reset sets
+busy and clears request and closing at once. Busy, request and acknowledge
+reach the other side through one three-bit ``adp_sync`` in each direction.
+Once the reset is released, the handshake steps on the side's own clock:
 
-``wr_flushing`` and ``rd_flushing`` are high from a reset on either side until
-both handshakes are complete. Both are registers. A side's own reset raises its
-flag at once, and a request or acknowledge from the other side raises it one
-cycle after the synchronizer output. A side's own flush ends one cycle after
-the other side's acknowledge has dropped at the synchronizer output. While a
-side is flushing its port takes no transfer, so ``wr_ready`` or ``rd_valid`` is
-low. Words in the FIFO when the flush starts are lost. A flush takes about
-three cycles of each clock to reach the other side and about ten cycles of the
-slower clock in all.
+#. Request rises at the first edge at which the other side's acknowledge is
+   seen low.
+#. When the acknowledge is seen high, request falls and closing rises.
+#. When the acknowledge is seen low again, closing and busy fall.
+
+A side flushes while its own busy is set, while it sees the other side's busy
+and while its own acknowledge is high. ``wr_flushing`` and ``rd_flushing`` are
+registers of these terms, so a side's own reset raises its flag at once and
+the other side's busy raises it one edge after the synchronizer output. While
+a side is flushing its port takes no transfer (``wr_ready`` or ``rd_valid`` is
+low), and it holds its synchronizer of the other side's pointer at zero.
+
+A side clears its own pointer only on a clock edge while it is flushing and
+the other side is known to be flushing too, that is while it is closing or
+while it sees the other side's busy. The clear changes several Gray bits at
+once, so it must happen while the other side's synchronizer is held at zero.
+An asynchronous clear would also move the write pointer under a read side
+whose clock still runs while the write clock is stopped. The side that was
+reset leaves its flush one edge after its busy falls, and the other side
+leaves when it sees that busy low. The other side therefore samples the
+cleared pointer only after it has stopped changing. Words in the FIFO when the
+reset is asserted are lost, apart from those that the other side reads in the
+cycles before it sees busy.
+
+The request of a new handshake waits for the acknowledge of the previous one
+to drop, so the other side always sees it rise. Busy is separate from the
+request because the other side must flush as soon as a reset is asserted,
+even while the reset is held or the reset side's clock is stopped. The ingress
+reset sequence waits in FLUSH for ``rd_flushing`` of the elastic FIFO while
+the ingress reset is held.
+
+The cases below name A the side that is reset and B the other side. The FIFO
+bench (``tb/unit/afifo``) counts the resets that meet each of these phases and
+fails if one is never met.
+
+==========================================  ====================================================
+Event                                       Outcome
+==========================================  ====================================================
+reset while busy and before the request     no change, the request waits as before
+reset while the request is high             the request drops and rises again once the
+                                            acknowledge is seen low. If B never saw the short
+                                            low, its acknowledge stays high and answers the new
+                                            request, but B has then been flushing without a
+                                            break since before the reset.
+reset while closing, with B's acknowledge   the new request waits until the stale acknowledge
+still high                                  has dropped, so B sees a new rise (design review
+                                            row R14)
+reset on B during A's handshake             the handshakes are independent, each side
+                                            acknowledges the other's request, and both flags
+                                            stay high until both handshakes are complete
+resets on both sides at once                as above
+reset while A's clock is stopped            busy is set at once and B flushes within four of
+                                            its cycles. B stays flushing until A's clock returns
+                                            and A's handshake ends. A's pointer is cleared on
+                                            A's edges while closing.
+B's clock stops during A's handshake        A waits for the acknowledge and stays flushing
+                                            until B's clock returns
+reset held                                  busy stays set, so B flushes for the whole reset,
+                                            and the handshake starts at the release
+==========================================  ====================================================
+
+Flush time
+~~~~~~~~~~
+
+A change reaches a register behind an ``adp_sync`` within four cycles of the
+destination clock: up to one to the first edge, one more if the first flop
+resolves late, one through the second flop and one into the register. With
+both clocks running, the latest times are counted from the assertion and the
+release of the last reset of side A, in cycles of A's clock and of B's clock:
+
+==============================  ==========================================================
+Event                           Latest time
+==============================  ==========================================================
+B flushing                      4 B cycles after the assertion
+A's request rises               1 A cycle after the release, or 4 B and 4 A cycles after
+                                the assertion if that is later
+A's busy falls                  8 A and 8 B cycles after the request rises
+A's flush ends                  1 A cycle after A's busy falls
+B's flush ends                  4 B cycles after A's busy falls
+==============================  ==========================================================
+
+Every domain reset of the design is held for longer than 4 B and 3 A cycles,
+so the request rises at the first edge after the release. A then leaves its
+flush within 10 A and 8 B cycles of the release, and B within 9 A and 12 B
+cycles. When both sides were reset, each flag falls only after both
+handshakes, at the later of the two bounds. A reset that meets an earlier
+handshake adds at most the wait for the stale acknowledge to drop, which the
+assertion term of the table already contains.
+
+With rx_clk and core_clk at 8.14 ns and engine_clk at 10.85 ns, the bounds
+after the release are:
+
+========================  =============  ================  ================
+FIFO                      Reset side     A's flush ends    B's flush ends
+========================  =============  ================  ================
+elastic                   either         146 ns            171 ns
+grid and pair-list        core_clk       168 ns            203 ns
+grid and pair-list        engine_clk     174 ns            195 ns
+========================  =============  ================  ================
 
 ``wr_ready`` and ``rd_valid`` are registers as well. Full is formed for the
 next cycle from the write pointer after the current write and the synchronized
@@ -462,10 +551,11 @@ link alignment and its synchronizer                            3           24 ns
 total                                                                      570 ns
 =============================================================  ==========  =========
 
-The FIFO flush completes in about ten cycles while the lanes align. The sender
-sends at least 10 us of idle words after its clock starts, so the link is
-aligned long before the first frame, and the 100 us limit holds with a large
-margin. A loopback simulation of the two links with the models in
+The elastic FIFO's flush ends within 21 cycles of the ingress reset release
+(section Flush time), before the lanes can align and the first receive event
+is written. The sender sends at least 10 us of idle words after its clock
+starts, so the link is aligned long before the first frame, and the 100 us
+limit holds with a large margin. A loopback simulation of the two links with the models in
 ``sim/ecp5`` and a 20 us clock stop measured 0.47 us from the clock's return to
 ``rx_aligned``.
 
