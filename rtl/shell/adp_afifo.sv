@@ -95,8 +95,8 @@ module adp_afifo #(
   // acknowledged, or while the other side is seen busy
   logic wr_clear, rd_clear;
 
-  assign wr_clear = wr_closing | rd_busy_at_wr;
-  assign rd_clear = rd_closing | wr_busy_at_rd;
+  assign wr_clear = wr_flushing && (wr_closing || rd_busy_at_wr);
+  assign rd_clear = rd_flushing && (rd_closing || wr_busy_at_rd);
 
   // storage
   logic [WIDTH-1:0] memory [DEPTH];
@@ -129,20 +129,21 @@ module adp_afifo #(
 
   // pointers clear only on a clock edge, so a stopped clock cannot move a pointer under the other side
   always_ff @(posedge wr_clk)
+    if (wr_clear) begin
+      wr_binary <= '0;
+      wr_gray <= '0;
+    end else if (write) begin
+      wr_binary <= wr_binary + 1'b1;
+      wr_gray <= wr_gray_after;
+    end
+
+  always_ff @(posedge wr_clk)
     if (wr_flushing) begin
-      if (wr_clear) begin
-        wr_binary <= '0;
-        wr_gray <= '0;
-      end
       rd_gray_meta <= '0;
       rd_gray_at_wr <= '0;
     end else begin
       rd_gray_meta <= rd_gray;
       rd_gray_at_wr <= rd_gray_meta;
-      if (write) begin
-        wr_binary <= wr_binary + 1'b1;
-        wr_gray <= wr_gray_after;
-      end
     end
 
   always_ff @(posedge wr_clk)
@@ -156,20 +157,21 @@ module adp_afifo #(
   assign fetch = !rd_flushing && !empty && (!rd_valid || rd_ready);
 
   always_ff @(posedge rd_clk)
+    if (rd_clear) begin
+      rd_binary <= '0;
+      rd_gray <= '0;
+    end else if (fetch) begin
+      rd_binary <= rd_binary + 1'b1;
+      rd_gray <= to_gray(rd_binary + 1'b1);
+    end
+
+  always_ff @(posedge rd_clk)
     if (rd_flushing) begin
-      if (rd_clear) begin
-        rd_binary <= '0;
-        rd_gray <= '0;
-      end
       wr_gray_meta <= '0;
       wr_gray_at_rd <= '0;
     end else begin
       wr_gray_meta <= wr_gray;
       wr_gray_at_rd <= wr_gray_meta;
-      if (fetch) begin
-        rd_binary <= rd_binary + 1'b1;
-        rd_gray <= to_gray(rd_binary + 1'b1);
-      end
     end
 
   always_ff @(posedge rd_clk)
