@@ -60,6 +60,8 @@ pnr: synth
 ooc:
 	syn/ooc.sh $(BUILD)/ooc/engine adp_engine_domain 123 $(SEED) "NH=8 BINS=$(BINS)" rtl/adp_tables_pkg.sv rtl/common/*.sv rtl/engine/*.sv
 	syn/ooc.sh $(BUILD)/ooc/transforms adp_transforms 163 $(SEED) "NH=8 BINS=$(BINS)" rtl/adp_tables_pkg.sv rtl/common/*.sv rtl/transform/*.sv
+	syn/ooc.sh $(BUILD)/ooc/grid_fifo adp_afifo 163 $(SEED) "WIDTH=170 DEPTH_LOG2=4" rtl/shell/adp_afifo.sv rtl/shell/adp_sync.sv
+	syn/ooc.sh $(BUILD)/ooc/elastic_fifo adp_afifo 163 $(SEED) "WIDTH=67 DEPTH_LOG2=9" rtl/shell/adp_afifo.sv rtl/shell/adp_sync.sv
 
 accuracy:
 	$(PYTHON) model/accuracy.py

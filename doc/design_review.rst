@@ -195,7 +195,7 @@ and rows C1 and C2 from the listing of the clock crossings.
        resolves one edge late in the read side's synchronizer, the reader saw
        the cleared pointer before the request and read old words from the
        slots behind its own pointer. With the handshake of row R14 alone, the
-       random bench still replayed words in 41 of 300 trials.
+       random bench still failed 29 of 300 trials.
      - serious
      - A side clears its pointer only while the other side is known to be
        flushing, that is after its own request was acknowledged or while it

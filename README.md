@@ -54,7 +54,7 @@ Full-size runs, outside CI:
 | `make accuracy` | 10,000 reports per image against the reference |
 | `make model` | the ordering protocol model check |
 | `make top-long` | the top-level pacing runs with the latency of every report |
-| `make ooc` | out-of-context timing of the engine domain and the transform chain |
+| `make ooc` | out-of-context timing of the engine domain, the transform chain and the asynchronous FIFO in the shapes of the grid and elastic FIFOs |
 
 `build/` holds every output. Stages are skipped when their inputs hash to the
 last run's.

@@ -1,0 +1,105 @@
+# Paired flush of the asynchronous FIFO under overlapping resets
+
+A random bench of `adp_afifo` (`tb/run.sh unit afifo`, 300 trials of random
+clocks, overlapping side resets and clock stops) replayed old words on the
+committed FIFO. Two faults were behind it. A side reset set the request, and a
+stale acknowledge of the previous flush cleared it at the next edge, so the
+other side could miss the new flush and keep its pointers (review row R14). A
+side reset also cleared its own Gray pointer on its first edge, and a reader
+that saw the cleared pointer before the request read old words from the slots
+behind its own pointer (row R15).
+
+The fix gives each side a closed four-phase handshake with a busy level
+(section Paired flush of the interface document). The request rises only once
+the other side's acknowledge is seen low, busy crosses on its own so that the
+other side flushes as soon as the reset is asserted, and a pointer is cleared
+only while the other side is known to be flushing. A first form without the
+busy level, in which the reset only cleared the request, stopped the ingress
+sequence in FLUSH, because the read side never flushed while the ingress reset
+was held:
+
+```
+ERROR 578524316 rx_in_reset low 64 core cycles after the reset request
+ERROR 778157594 no relock within 100 us of the clock's return
+```
+
+## Bench
+
+`tb/run.sh unit afifo 4 48` and `8 48`, and 3,000 trials with
+`+seed=N +trials=3000` for seeds 11 to 13.
+
+| RTL | 4 48 | 8 48 | Seeds 11 to 13 |
+|---|---|---|---|
+| b4238cc, before | 42 of 300 trials fail | 47 of 300 fail | not run |
+| handshake without the pointer clear guard (copy) | 29 of 300 fail | not run | not run |
+| 4b49229 | 0 of 300 | 0 of 300 | 0 of 3,000 each |
+
+Of the first 40 of 77 failed checks before at 4 48, 34 were old words
+replayed (`read 467 after 474, an old word replayed`), 4 words written before
+a flush and 2 gaps with no flush between. After the fix every handshake phase is met by a reset in every
+run, for example 337 resets at 4 48 that come while closing with the
+acknowledge still seen high. The flush ends after at most 0.99 of the bound of
+section Flush time.
+
+Planted in copies of the FIFO, a write ready that ignores the flush fails
+every trial, and four extra write clock cycles on the write side's flush fail
+7 of 300 trials on the flush bound. One extra cycle passes, because no trial
+reaches the bound exactly.
+
+## Out of context
+
+`adp_afifo` alone in the shapes of the grid FIFO (`WIDTH=170 DEPTH_LOG2=4`,
+LUT RAM) and the elastic FIFO (`WIDTH=67 DEPTH_LOG2=9`, block RAM), both clocks
+at 163 MHz, now in `make ooc`:
+
+```
+syn/ooc.sh build/ooc/grid_fifo adp_afifo 163 1 "WIDTH=170 DEPTH_LOG2=4" \
+  rtl/shell/adp_afifo.sv rtl/shell/adp_sync.sv
+```
+
+Post-route MHz, wr_clk / rd_clk:
+
+| Shape | Before, seed 1 | Seed 2 | Clear nested, seed 1 | After, seed 1 | Seed 2 |
+|---|---|---|---|---|---|
+| grid | 228.41 / 218.20 | 233.70 / 228.36 | 266.03 / 184.84 | 248.26 / 224.11 | 272.63 / 214.27 |
+| elastic | 201.25 / 226.40 | 182.08 / 210.53 | 206.61 / 182.32 | 193.87 / 276.24 | 196.16 / 187.65 |
+
+With the pointer clear nested under the flushing branch (285afb7), synthesis
+merged the fetch decision into the read pointer flops' LSR:
+
+```
+Info:      logic  0.18  4.66 Source rd_gray_TRELLIS_FF_Q_LSR_LUT4_Z.F
+Info:    routing  0.47  5.12 Net rd_gray_TRELLIS_FF_Q_LSR (66,50) -> (65,51)
+Info:      setup  0.29  5.41 Source rd_gray_TRELLIS_FF_Q_3.LSR
+```
+
+4b49229 writes the clear as its own synchronous reset ahead of the increment.
+LUT levels were counted on the synthesized netlists with a scratch script that
+is not kept, a carry chain counting as one level:
+
+| Shape | Netlist | wr_ready D | rd_valid D and CE | Flushing flags D | Deepest flop input |
+|---|---|---|---|---|---|
+| grid | before | 4 | 4 | 1 | 4 |
+| grid | clear nested | | | | 6, read pointer LSR |
+| grid | after | 4 | 4 | 1 | 4 |
+| elastic | before | 5 | 6 | 1 | 6 |
+| elastic | clear nested | | | | 7, read pointer LSR |
+| elastic | after | 5 | 5 | 1 | 5 |
+
+`wr_ready`, `rd_valid`, `wr_flushing` and `rd_flushing` are flip-flop outputs
+in every netlist. The FIFO grew by 8 flip-flops (busy, closing and the third
+synchronizer bit of each side) and 13 LUTs in both shapes.
+
+## Other checks
+
+`tb/run.sh unit link` and `tb/run.sh top "smoke reset_rx reset_core
+reset_engine"` pass in both images at 48 bins, and so do `make lint`,
+`make xcheck` and `tests/syn`. The crossing table lists the busy bits, and the
+crossing check flags them as undeclared against the table before.
+
+## Not checked
+
+The full design was not synthesized or placed and routed, so the crossing
+check has not seen the busy bits in the routed images. The bench simulates
+the Gray pointer synchronizers without late resolution. The formal check of
+the flush was not run on this RTL.
