@@ -27,7 +27,8 @@ module adp_afifo #(
   // flush handshakes, one per side
   // busy is set by the side reset and crosses on its own, so the other side flushes at once even
   // while this side's clock is stopped. a request is raised only once the acknowledge of the last
-  // handshake has dropped, because a stale acknowledge would otherwise end it before it was seen.
+  // handshake has dropped, because a stale acknowledge would otherwise end it before the other
+  // side saw it.
   logic wr_busy, wr_request, wr_closing;
   logic rd_busy, rd_request, rd_closing;
   logic wr_acknowledge, rd_acknowledge;
@@ -83,8 +84,6 @@ module adp_afifo #(
   );
 
   // flush state, registered
-  // a side flushes while its own handshake runs, while it sees the other side busy and while
-  // its own acknowledge is high, so the first synchronizer flops never feed logic
   logic wr_flush_next, rd_flush_next;
 
   assign wr_flush_next = wr_busy | rd_busy_at_wr | wr_acknowledge;
