@@ -59,7 +59,7 @@ Full-size runs, outside CI:
 | `make top-long` | the top-level pacing runs with the latency of every report |
 | `make rates` | the full-load runs of both images side by side, 1,000 frames each of 16-pass reports at +100 ppm and of a mixed stream at -100 ppm, with the latency histogram, engine occupancy and run time |
 | `make netlist-smoke` | the top-level smoke scenario on the synthesized netlist of both images |
-| `make ooc` | out-of-context timing of the engine domain and the transform chain |
+| `make ooc` | out-of-context timing of the engine domain, the transform chain and the asynchronous FIFO in the shapes of the grid and elastic FIFOs |
 | `make coverage` | line coverage of `rtl/` over every top-level scenario of both images at 48 bins, with a per-file table; fails on a failed run, a missing coverage file or a total below 90% |
 
 `build/` holds every output. Stages are skipped when their inputs hash to the
