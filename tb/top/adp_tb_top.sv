@@ -892,8 +892,29 @@ module adp_tb_top #(
 
   localparam real SWEEP_STOP_US = 8.0;
   localparam int STOP_POSITIONS = 6 * 16;
-  localparam int SYNC_LAST_BIT = 2 * 16 - 1;
+  localparam int SYNC_FIRST_BIT = 16;
   localparam int HEADER_LAST_BIT = 3 * 16 - 1;
+
+  // The first 11 bits of a sync word after idle words, or 11 bit times after the last bit of any other word,
+  // are certain to pass the gearing before a stop. Fewer may or may not.
+  localparam int CERTAIN_BITS = 11;
+
+  typedef enum {FORBIDDEN, EITHER, REQUIRED} need_t;
+
+  // a stop after the bit at position, counted from the first bit of the idle word ahead of the frame
+  function automatic need_t result_need(int position);
+    int sync_bits = position - SYNC_FIRST_BIT + 1;
+    return sync_bits <= 0 ? FORBIDDEN : sync_bits < CERTAIN_BITS ? EITHER : REQUIRED;
+  endfunction
+
+  function automatic need_t tag_need(int position);
+    int bits_after = position - HEADER_LAST_BIT;
+    return bits_after < 0 ? FORBIDDEN : bits_after < CERTAIN_BITS ? EITHER : REQUIRED;
+  endfunction
+
+  function automatic string need_text(need_t need);
+    return need == FORBIDDEN ? "forbidden" : need == EITHER ? "either" : "required";
+  endfunction
 
   function automatic string outcome_text(int id);
     string text = "no result";
@@ -904,22 +925,33 @@ module adp_tb_top #(
     return text;
   endfunction
 
+  // a result must carry the next sequence number, and a frame without a result takes none
+  function automatic void sequence_step(string what, int id, inout logic [15:0] number);
+    logic [63:0] header;
+    if (!precoder.result_header.exists(id)) return;
+    header = precoder.result_header[id];
+    check(header[47:32] == number, $sformatf("%s: sequence %0d, expected %0d", what, header[47:32], number));
+    number = header[47:32] + 16'(header[31:28] == NORMAL ? 1 : int'(header[26:16]));
+  endfunction
+
   task automatic clock_stop_sweep();
     int frame_id[STOP_POSITIONS];
+    int after_id[STOP_POSITIONS];
     int outcome[string];
-    int whole = 0, missing = 0, untagged = 0, truncated_seen = 0;
+    int last_id, missing = 0, required = 0, optional_seen = 0, untagged = 0, truncated_seen = 0;
+    logic [15:0] expected_sequence = '0;
     real taken;
 
     for (int position = 0; position < STOP_POSITIONS; position++) begin
       int stop_word = position / 16 - 1;
       int stop_bit = position % 16;
-      bit sync_whole = position >= SYNC_LAST_BIT;
-      bit header_whole = position >= HEADER_LAST_BIT;
+      need_t tag_rule = tag_need(position);
       string where = $sformatf("stop at word %0d bit %0d", stop_word, stop_bit);
       words_t frame = case_frame("single");
       logic [15:0] tag = next_tag;
 
       // a stop in the idle word leaves the frame unsent, so it goes whole after the restart
+      after_id[position] = -1;
       if (stop_word < 0) begin
         frame_id[position] = queue(frame, INTERVAL_WORDS, 1);
         sender.stop_before_last(stop_bit, SWEEP_STOP_US);
@@ -928,13 +960,11 @@ module adp_tb_top #(
       end else begin
         frame_id[position] = queue(frame, INTERVAL_WORDS, 0, 2, stop_word, stop_bit, SWEEP_STOP_US);
 
-        // kept optional and free in its tag valid bit, so that a miss is reported below by its bit
-        if (sync_whole) begin
-          whole++;
-          void'(precoder.expect_error($sformatf("%s tag %h", where, tag), frame_id[position], tag, header_whole,
-                                      TRUNCATED, known_info(frame)));
-          precoder.relax_last(8'h0, 1, 0, header_whole);
-        end
+        // optional here and free in its tag valid bit unless that must be 0, so that a required result or tag
+        // that is missing is reported below by its position
+        void'(precoder.expect_error($sformatf("%s tag %h", where, tag), frame_id[position], tag,
+                                    tag_rule != FORBIDDEN, TRUNCATED, known_info(frame)));
+        precoder.relax_last(8'h0, 1, 0, tag_rule != FORBIDDEN);
       end
 
       while (!sender.stopped) wait_us(0.1);
@@ -942,37 +972,53 @@ module adp_tb_top #(
       wait_status(32'h09, 32'h01, 5.0, {where, ", stop seen"}, taken);
       while (sender.stopped) wait_us(0.1);
       wait_status(32'h19, 32'h18, 100.0, {where, ", relock"}, taken);
-      if (stop_word >= 0) void'(send_report("single", 0, 1, {"after the ", where, ", "}));
+      if (stop_word >= 0) after_id[position] = send_report("single", 0, 1, {"after the ", where, ", "});
     end
-    void'(send_report("zero"));
+    last_id = send_report("zero");
     wait_results(2 * interval_us + latency_us, "clock_stop_sweep");
 
     foreach (frame_id[position]) begin
       int id = frame_id[position];
+      need_t result_rule = result_need(position);
+      need_t tag_rule = tag_need(position);
       string where = $sformatf("stop at word %0d bit %0d", position / 16 - 1, position % 16);
       string key = outcome_text(id);
-      $display("tb: %s: %s", where, key);
+      bit seen = precoder.result_header.exists(id);
+      logic [63:0] header = seen ? precoder.result_header[id] : '0;
+      $display("tb: %s: %s, result %s, tag %s", where, key, need_text(result_rule), need_text(tag_rule));
       outcome[key]++;
 
-      // the result must exist once the sync word has left whole, and carry the tag once the header has
-      if (position < SYNC_LAST_BIT) continue;
-      if (!precoder.result_header.exists(id)) begin
-        missing++;
-        fail_check({where, ": the sync word left the sender whole and the frame got no result"});
-        continue;
+      if (position < SYNC_FIRST_BIT) begin
+        check(seen && header[31:28] == NORMAL, {where, ": the frame sent after the restart ended with ", key});
+      end else begin
+        if (result_rule == REQUIRED) required++;
+        if (!seen) begin
+          if (result_rule == REQUIRED) missing++;
+          check(result_rule != REQUIRED, {where, ": the first 11 bits of the sync word left the sender and the ",
+                                          "frame got no result"});
+        end else begin
+          if (result_rule != REQUIRED) optional_seen++;
+          if (header[31:28] == TRUNCATED) truncated_seen++;
+          if (!header[27] && tag_rule == REQUIRED) untagged++;
+          check(header[31:28] == TRUNCATED, {where, ": ", key, ", expected status 3"});
+          check(header[27] || tag_rule != REQUIRED, {where, ": 11 bit times followed the header and the result ",
+                                                    "has no tag"});
+          check(!header[27] || tag_rule != FORBIDDEN, {where, ": the header had not left whole and the result ",
+                                                      "has a tag"});
+        end
       end
-      if (precoder.result_header[id][31:28] == TRUNCATED) truncated_seen++;
-      if (position >= HEADER_LAST_BIT && !precoder.result_header[id][27]) begin
-        untagged++;
-        fail_check({where, ": the header left the sender whole and the result has no tag"});
-      end
+      sequence_step(where, id, expected_sequence);
+      if (after_id[position] >= 0) sequence_step({"after the ", where}, after_id[position], expected_sequence);
     end
+    sequence_step("last report", last_id, expected_sequence);
+
     foreach (outcome[key])
       $display("tb: clock stop sweep outcome %s at %0d of %0d bits", key, outcome[key], STOP_POSITIONS);
-    $display("tb: %0d of %0d frames whose sync word left whole got no result, %0d whose header left whole no tag",
-             missing, whole, untagged);
+    $display("tb: %0d of %0d frames that needed a result got none, %0d untagged where the tag was needed", missing,
+             required, untagged);
+    $display("tb: %0d results where either outcome is allowed", optional_seen);
     counter_check(TRUNCATED_COUNT, 32'(truncated_seen), "truncated");
-    counter_check(FRAMES, 32'(precoder.next_sequence), "frames");
+    counter_check(FRAMES, 32'(expected_sequence), "frames");
   endtask
 
   // core resets from ahead of a frame's sync word to past its result, the report before it still in flight

@@ -145,13 +145,12 @@ Each item stands until its reason is gone.
    have been checked only on the receiver routed alone, not in a routed
    image (`runs/ooc_link_rx.md`). The close adds about 1,700 to 1,800 LUTs and
    730 flip-flops to each image.
-   The top-level scenario `clock_stop_sweep` fails in both images, although
-   every frame whose sync word left the sender whole gets its result (65 of
-   65). Its checks take a sync word cut by the stop to give no result, where
-   the close gives one with status 3 once its first bits have passed the
-   gearing (11 of 96 stop positions), and require the tag of a header that
-   left the sender whole, where the close needs the header past the gearing
-   (7 positions).
+   The top-level scenario `clock_stop_sweep` applies this rule at each of its
+   96 stop positions and passes in both images. Because the models hold 4 to 7
+   bits, the outcomes it sees lie inside the rule's margins (a cut sync word
+   gave a result at 5, 6 and 8 to 10 of its bits and none at 1 to 4 or 7, and a
+   header gave its tag from 6 bit times after its last bit), so the 8-bit case
+   of the bound is not simulated.
 9. The timing budgets of both links and of the quad-SPI port rest on assumed
    figures, marked as such in `doc/interface.rst` and `doc/registers.rst`.
 10. Only one seed was routed to the end for several out-of-context runs; seeds
