@@ -29,7 +29,7 @@ module sta_shell_top (
 
   adp_link_rx link_rx (
     .rx_clk_p, .rx_lane_p,
-    .core_clk, .core_rst, .rx_reset_request,
+    .core_clk, .board_core_rst, .core_rst, .rx_reset_request,
     .rx_valid, .rx_kind, .rx_data,
     .rx_alive, .rx_aligned, .rx_in_reset
   );
