@@ -8,7 +8,7 @@ NH_img32 := 4
 NH_img64 := 8
 IMAGES := img32 img64
 
-.PHONY: test pins mutation lint model-test syn-test sta-test unit top-short xcheck synth pack pnr ooc accuracy model cases top-long
+.PHONY: test pins mutation lint model-test syn-test sta-test unit top-short xcheck synth pack pnr ooc accuracy model cases top-long formal
 
 test: lint pins model-test syn-test sta-test unit top-short xcheck synth pack mutation
 
@@ -71,6 +71,9 @@ cases:
 
 model:
 	model/ordering/run.sh
+
+formal:
+	cd tests/formal/afifo && sby -f -j 2 --prefix $(abspath $(BUILD))/formal/afifo afifo_flush.sby
 
 top-long:
 	tb/run.sh top "$(TOP_LONG)" 4 $(BINS)

@@ -1,0 +1,171 @@
+module afifo_flush_harness #(
+  parameter int DEPTH_LOG2 = 2,
+  parameter bit CHECK_PORTS = 1'b1,
+  parameter bit CHECK_ORDER = 1'b1,
+  parameter bit CHECK_OCCUPANCY = 1'b1,
+  parameter bit SEPARATE_RESETS = 1'b0
+) (
+  input logic formal_clock,
+  input logic wr_clk,
+  input logic rd_clk,
+  input logic wr_reset_request,
+  input logic rd_reset_request,
+  input logic wr_valid,
+  input logic rd_ready
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam int EPOCH_BITS = 4;
+  localparam int INDEX_BITS = 4;
+  localparam int WIDTH = EPOCH_BITS + INDEX_BITS;
+  localparam int COUNT_BITS = DEPTH_LOG2 + 2;
+  localparam int COUNT_MAX = (1 << COUNT_BITS) - 1;
+
+  typedef logic [EPOCH_BITS-1:0] epoch_t;
+  typedef logic [INDEX_BITS-1:0] index_t;
+  typedef logic [COUNT_BITS-1:0] count_t;
+
+  // domain resets
+  logic wr_rst, rd_rst;
+
+  adp_reset_sync wr_reset_sync (.clk(wr_clk), .rst_in(wr_reset_request), .rst(wr_rst));
+  adp_reset_sync rd_reset_sync (.clk(rd_clk), .rst_in(rd_reset_request), .rst(rd_rst));
+
+  // design under test
+  logic wr_ready, rd_valid, wr_flushing, rd_flushing;
+  logic [WIDTH-1:0] wr_data, rd_data;
+
+  adp_afifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (
+    .wr_clk, .wr_rst, .wr_valid, .wr_ready, .wr_data,
+    .rd_clk, .rd_rst, .rd_valid, .rd_ready, .rd_data,
+    .wr_flushing, .rd_flushing
+  );
+
+  // values of the step before
+  // the script turns every flop on formal_clock into a flop of the solver's step.
+  // a clock edge is a step with the clock high after low, and a transfer is judged
+  // by the port values of the step before, as the design's flops take them.
+  logic wr_clk_past = 1'b1, rd_clk_past = 1'b1;
+  logic wr_rst_past = 1'b0, rd_rst_past = 1'b0;
+  logic wr_flushing_past = 1'b0, rd_flushing_past = 1'b0;
+  logic wr_valid_past = 1'b0, wr_ready_past = 1'b0;
+  logic rd_valid_past = 1'b0, rd_ready_past = 1'b0;
+  logic [WIDTH-1:0] wr_data_past = '0, rd_data_past = '0;
+
+  always_ff @(posedge formal_clock) begin
+    wr_clk_past <= wr_clk;
+    rd_clk_past <= rd_clk;
+    wr_rst_past <= wr_rst;
+    rd_rst_past <= rd_rst;
+    wr_flushing_past <= wr_flushing;
+    rd_flushing_past <= rd_flushing;
+    wr_valid_past <= wr_valid;
+    wr_ready_past <= wr_ready;
+    rd_valid_past <= rd_valid;
+    rd_ready_past <= rd_ready;
+    wr_data_past <= wr_data;
+    rd_data_past <= rd_data;
+  end
+
+  logic write, read;
+
+  assign write = wr_clk && !wr_clk_past && wr_valid_past && wr_ready_past;
+  assign read = rd_clk && !rd_clk_past && rd_valid_past && rd_ready_past;
+
+  // scoreboard
+  // every reset opens an epoch, which each side enters at the first step it is seen
+  // flushing. a word carries the writer's epoch and its index in it. both wrap, so a
+  // word 16 resets or 16 writes old passes for a new one.
+  epoch_t epoch = 1, wr_epoch = 1, rd_epoch = 1;
+  index_t wr_index = '0, rd_index = '0;
+  logic wr_pending = 1'b0, rd_pending = 1'b0;
+  count_t wr_written = '0, unread = '0;
+
+  logic reset_start, wr_enters, rd_enters, write_to_reader;
+  epoch_t epoch_now, wr_epoch_next;
+  count_t wr_written_next;
+
+  assign reset_start = (wr_rst && !wr_rst_past) || (rd_rst && !rd_rst_past);
+  assign epoch_now = epoch + reset_start;
+  assign wr_enters = (wr_pending || reset_start) && wr_flushing;
+  assign rd_enters = (rd_pending || reset_start) && rd_flushing;
+  assign wr_epoch_next = wr_enters ? epoch_now : wr_epoch;
+  assign wr_written_next = wr_enters ? '0 : wr_written + (write && wr_written != COUNT_MAX);
+  assign write_to_reader = write && wr_data_past[INDEX_BITS +: EPOCH_BITS] == rd_epoch;
+
+  assign wr_data = {wr_epoch, wr_index};
+
+  always_ff @(posedge formal_clock) begin
+    epoch <= epoch_now;
+    wr_pending <= (wr_pending || reset_start) && !wr_flushing;
+    rd_pending <= (rd_pending || reset_start) && !rd_flushing;
+    wr_epoch <= wr_epoch_next;
+    wr_index <= wr_enters ? '0 : wr_index + write;
+    wr_written <= wr_written_next;
+
+    if (rd_enters) begin
+      rd_epoch <= epoch_now;
+      rd_index <= '0;
+      unread <= wr_epoch_next == epoch_now ? wr_written_next : '0;
+    end else begin
+      rd_index <= rd_index + read;
+      unread <= unread + (write_to_reader && unread != COUNT_MAX) - (read && unread != 0);
+    end
+  end
+
+  // occupancy from the binary pointers
+  logic [DEPTH_LOG2:0] occupancy;
+
+  assign occupancy = dut.wr_binary - dut.rd_binary;
+
+  // properties
+  always_comb begin
+    if (CHECK_PORTS) begin
+      if (wr_ready) assert (!wr_rst && !wr_flushing);
+      if (rd_valid) assert (!rd_rst && !rd_flushing);
+
+      // a flush starts only for a reset that the side has not yet flushed for
+      if (wr_flushing && !wr_flushing_past) assert (wr_pending || reset_start);
+      if (rd_flushing && !rd_flushing_past) assert (rd_pending || reset_start);
+
+      // a side that has flushed for the latest reset transfers only once the other side has too
+      if (write) assert (wr_pending || !rd_pending);
+      if (read) assert (rd_pending || !wr_pending);
+    end
+
+    if (CHECK_ORDER && read) begin
+      assert (rd_data_past == {rd_epoch, rd_index});
+      assert (unread != 0);
+    end
+
+    if (CHECK_OCCUPANCY && !wr_flushing && !rd_flushing) assert (occupancy <= DEPTH);
+  end
+
+  // a reset starts only while both sides are idle
+  always_comb
+    if (SEPARATE_RESETS && reset_start) assume (!wr_flushing_past && !rd_flushing_past);
+
+  // reachability
+  logic traffic_seen = 1'b0, wr_reset_seen = 1'b0, rd_reset_seen = 1'b0, overlap_seen = 1'b0;
+
+  always_ff @(posedge formal_clock) begin
+    if (read) traffic_seen <= 1'b1;
+    if (traffic_seen && wr_rst && !wr_rst_past) wr_reset_seen <= 1'b1;
+    if (traffic_seen && rd_rst && !rd_rst_past) rd_reset_seen <= 1'b1;
+    if (reset_start && (wr_flushing_past || rd_flushing_past) && !wr_rst_past && !rd_rst_past)
+      overlap_seen <= 1'b1;
+  end
+
+  // the second word after a flush that both sides have taken
+  logic second_word;
+
+  assign second_word = read && rd_index == 1 && !wr_pending && !rd_pending;
+
+  always_comb begin
+    cover (second_word && wr_reset_seen && !rd_reset_seen);
+    cover (second_word && rd_reset_seen && !wr_reset_seen);
+    if (!SEPARATE_RESETS) cover (second_word && overlap_seen);
+    cover (!wr_flushing && !rd_flushing && occupancy == DEPTH);
+  end
+
+endmodule
