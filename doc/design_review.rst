@@ -187,8 +187,14 @@ and rows C1 and C2 from the listing of the clock crossings.
        sees busy or its own acknowledge is high, so it also flushes while the
        reset is held or the reset side's clock is stopped.
      - tb/unit/afifo (resets in every handshake phase, both sides, clock
-       stops)
-     - covered
+       stops). tests/formal/afifo (make formal): the proofs of separate,
+       in which a reset starts only while both flags are low, and of
+       occupancy pass, and so do the covers. bmc, ports and order fail on a
+       reset that comes in the last cycles of the other side's flush. The
+       harness counts that side as flushed for the new reset, but its flag
+       falls for one cycle and rises again when the busy arrives (interface
+       section Paired flush).
+     - open until the formal check passes
    * - R15
      - A side reset cleared that side's Gray pointer on its first clock edge.
        With a write clock faster than the read clock, or a request that

@@ -346,7 +346,11 @@ reset leaves its flush one edge after its busy falls, and the other side
 leaves when it sees that busy low. The other side therefore samples the
 cleared pointer only after it has stopped changing. Words in the FIFO when the
 reset is asserted are lost, apart from those that the other side reads in the
-cycles before it sees busy.
+cycles before it sees busy. Words that the other side writes in those cycles
+are lost as well. This holds even when the other side was still flushing for
+an earlier reset. Its flag can then fall for one cycle before the new busy
+arrives, take a word and rise again, because a reset asserted in the last
+cycles of a flush cannot yet be seen through the synchronizer.
 
 The request of a new handshake waits for the acknowledge of the previous one
 to drop, so the other side always sees it rise. Busy is separate from the

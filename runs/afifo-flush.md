@@ -97,9 +97,37 @@ reset_engine"` pass in both images at 48 bins, and so do `make lint`,
 `make xcheck` and `tests/syn`. The crossing table lists the busy bits, and the
 crossing check flags them as undeclared against the table before.
 
+## Formal check
+
+`make formal` (the SymbiYosys harness in `tests/formal/afifo`, 4824a06) on
+c92ff44:
+
+| Task | Result |
+|---|---|
+| separate (proof, resets only while both flags are low) | pass |
+| occupancy (proof) | pass |
+| cover, cover_separate | pass |
+| bmc | fail, step 22, a flushing flag rises for no pending reset |
+| ports (proof) | fail, step 31, same property |
+| order (proof) | fail, step 51, a word read with the index after the expected one |
+
+Every counterexample has the same shape. In the bmc trace the read reset is
+asserted at step 17, while the write side is closing its own handshake. Its
+busy falls at 18 and its flag at the edge of step 20, the edge at which
+`rd_busy_at_wr` first shows the read side's busy. The flag rises again at 22.
+The harness counts the write side as flushed for the new reset from step 17,
+because its flag was high then. In the order trace the write side takes a word
+in that cycle, which the second flush drops, and the reader's next word has
+the index after it. No side can see a reset on the other side sooner than its
+synchronizer allows, so the interface now states this outcome. On the FIFO
+before the fix, bmc fails first on the same property (step 17) and separate
+passes too, so the harness does not yet tell the two apart. A scratch copy of
+the harness, in which the write side joins a read reset only once it sees the
+read side busy, still failed on the same shape, with a short gap between two
+read-side busy periods. The harness is unchanged.
+
 ## Not checked
 
 The full design was not synthesized or placed and routed, so the crossing
 check has not seen the busy bits in the routed images. The bench simulates
-the Gray pointer synchronizers without late resolution. The formal check of
-the flush was not run on this RTL.
+the Gray pointer synchronizers without late resolution.
