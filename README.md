@@ -147,3 +147,10 @@ Each item stands until its reason is gone.
 16. The specification does not say whether the buffer half of a frame cut by a
     sync word is free at that sync word. The design refuses the cutting frame
     when the other half is still busy.
+17. The formal check of the asynchronous FIFO's paired flush (`make formal`)
+    fails its bmc, ports and order tasks, while its separate and occupancy
+    proofs and its covers pass (`runs/afifo-flush.md`). Each counterexample is
+    a reset on one side in the last cycles of the other side's flush. That
+    side's flag falls for one cycle and rises again once the new busy is seen,
+    but the harness counts the side as already flushed for the reset. The
+    random FIFO bench passes and design review row R14 stays open.
