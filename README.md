@@ -53,6 +53,7 @@ Full-size runs, outside CI:
 | `make pnr` | place and route of both images on seeds 1 to 4, each followed by the routed hold check, with a summary that fails unless every clock meets its target and hold, and the crossing check (`syn/check_crossings.py`) of every routed seed |
 | `make accuracy` | 10,000 reports per image against the reference |
 | `make model` | the ordering protocol model check |
+| `make formal` | the SymbiYosys check of the asynchronous FIFO's paired flush |
 | `make top-long` | the top-level pacing runs with the latency of every report |
 | `make ooc` | out-of-context timing of the engine domain, the transform chain and the asynchronous FIFO in the shapes of the grid and elastic FIFOs |
 
