@@ -56,6 +56,7 @@ Full-size runs, outside CI:
 | `make pnr` | place and route of both images on seeds 1 to 4, each followed by the routed hold check, with a summary that fails unless every clock meets its target and hold, and the crossing check (`syn/check_crossings.py`) of every routed seed |
 | `make accuracy` | 10,000 reports per image against the reference |
 | `make model` | the ordering protocol model check |
+| `make formal` | the SymbiYosys check of the asynchronous FIFO's paired flush |
 | `make top-long` | the top-level pacing runs with the latency of every report |
 | `make rates` | the full-load runs of both images side by side, 1,000 frames each of 16-pass reports at +100 ppm and of a mixed stream at -100 ppm, with the latency histogram, engine occupancy and run time |
 | `make netlist-smoke` | the top-level smoke scenario on the synthesized netlist of both images |
@@ -173,19 +174,14 @@ Each item stands until its reason is gone.
 16. The specification does not say whether the buffer half of a frame cut by a
     sync word is free at that sync word. The design refuses the cutting frame
     when the other half is still busy.
-17. The top-level scenario `stop_shift_crossing` fails in both images: 6 and
-    7 of 24 reports end with a pair count that neither `stop_shift` value
-    gives (`runs/stop_shift_crossing.md`). `stop_shift` reaches engine_clk as
-    six bits synchronized one by one, so a write can hand the engine a value
-    that is neither the old nor the new one, which `doc/registers.rst` rules
-    out. The scenario runs on the synchronizer model and is in no make target
-    yet.
-18. The engine compares each pass with the `stop_shift` of that moment, so a
-    write during a report can stop it at a pass that neither value gives, even
-    through a clean crossing. In a run outside the committed bench, 6 of 12
-    reports ended with 14 or 15 pairs against 13 or 16. No committed test
-    covers this.
-19. The planted-fault table has no row for the routed hold check, because no
+17. The formal check of the asynchronous FIFO's paired flush (`make formal`)
+    fails its bmc, ports and order tasks, while its separate and occupancy
+    proofs and its covers pass (`runs/afifo-flush.md`). Each counterexample is
+    a reset on one side in the last cycles of the other side's flush. That
+    side's flag falls for one cycle and rises again once the new busy is seen,
+    but the harness counts the side as already flushed for the reset. The
+    random FIFO bench passes and design review row R14 stays open.
+18. The planted-fault table has no row for the routed hold check, because no
     fault in the design is known to make it fail in nextpnr-ecp5's delay model
     (Routed timing check, section Tests). Rows of the crossing table outside
     the shell are checked by `make pnr` only, so none is drawn for CI.
