@@ -235,7 +235,9 @@ is high in WAIT_CLOCK, RESYNC and WAIT_RUN, so no receive word other than the
 STOP word appears while it is high. ``rx_alive`` is low from core_rst until the
 watch bit first changes, and after 64 core_clk cycles without a change.
 ``rx_aligned`` is high while the link is aligned and the ingress reset is
-released.
+released. The three status outputs leave registers one core_clk cycle after
+the state they show, because the bus samples them in bus_clk and a decoded
+state could be caught in a glitch.
 
 The watch bit is bit 2 of a free-running Gray count in rx_clk, which has no
 reset, so each of its levels lasts eight rx_clk cycles. A drain after a clock

@@ -106,7 +106,10 @@ module adp_link_rx (
   end
 
   // ingress reset
+  // ingress_hold is also sampled in core_clk for the status output
+  // verilator lint_off SYNCASYNCNET
   logic ingress_hold;
+  // verilator lint_on SYNCASYNCNET
   logic rx_rst;
 
   adp_reset_sync ingress_reset_sync (.clk(rx_clk), .rst_in(ingress_hold), .rst(rx_rst));
@@ -338,6 +341,7 @@ module adp_link_rx (
   logic       activity_seen, activity_last;
   logic       activity_change;
   logic [6:0] quiet;
+  logic       alive;
 
   adp_sync activity_sync (.clk(core_clk), .d(activity), .q(activity_seen));
 
@@ -353,7 +357,7 @@ module adp_link_rx (
       else if (quiet != 7'(QUIET_CYCLES)) quiet <= quiet + 1'b1;
     end
 
-  assign rx_alive = quiet != 7'(QUIET_CYCLES);
+  assign alive = quiet != 7'(QUIET_CYCLES);
 
   // ingress reset sequence
   typedef enum logic [2:0] {
@@ -395,7 +399,7 @@ module adp_link_rx (
           if (rx_reset_request) begin
             ingress <= FLUSH;
             ingress_hold <= 1'b1;
-          end else if (!rx_alive) begin
+          end else if (!alive) begin
             ingress <= DRAIN;
           end
         end
@@ -430,7 +434,16 @@ module adp_link_rx (
     rx_data <= stop_word ? 64'd0 : fifo_data[63:0];
   end
 
-  assign rx_in_reset = ingress == WAIT_CLOCK || ingress == RESYNC || ingress == WAIT_RUN;
-  assign rx_aligned = aligned_seen && !ingress_hold;
+  // the bus samples the status in bus_clk, so it must leave registers and not decode logic
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      rx_alive <= 1'b0;
+      rx_aligned <= 1'b0;
+      rx_in_reset <= 1'b1;
+    end else begin
+      rx_alive <= alive;
+      rx_aligned <= aligned_seen && !ingress_hold;
+      rx_in_reset <= ingress == WAIT_CLOCK || ingress == RESYNC || ingress == WAIT_RUN;
+    end
 
 endmodule
