@@ -13,7 +13,9 @@ if [ -f "$out/adp_top.json" ] && [ "$(cat "$out/inputs.sha" 2>/dev/null)" = "$st
   echo "synth: $out is up to date"
 else
   rm -f "$out/inputs.sha"
-  yosys -q -l "$out/synth.log" -p "read_slang -G NH=$nh -G BINS=$bins $files -v $cells --top adp_top; \
+  # the shell units stay separate modules, so every placed cell of theirs is named after its instance
+  yosys -q -l "$out/synth.log" -p "read_slang --keep-hierarchy -G NH=$nh -G BINS=$bins $files -v $cells --top adp_top; \
+    setattr -mod -set keep_hierarchy 1 adp_link_rx\$* adp_link_tx\$* adp_clocks\$* adp_bus\$*; \
     synth_ecp5 -top adp_top -nowidelut -json $out/adp_top.json; tee -q -o $out/stat.txt stat"
   echo "$stamp" > "$out/inputs.sha"
 fi
