@@ -8,9 +8,9 @@ NH_img32 := 4
 NH_img64 := 8
 IMAGES := img32 img64
 
-.PHONY: test pins mutation lint model-test unit top-short synth pack pnr ooc accuracy model cases top-long
+.PHONY: test pins mutation lint model-test syn-test unit top-short synth pack pnr ooc accuracy model cases top-long
 
-test: lint pins model-test unit top-short synth pack mutation
+test: lint pins model-test syn-test unit top-short synth pack mutation
 
 lint:
 	syn/lint.sh 4 $(BINS)
@@ -26,6 +26,9 @@ mutation:
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
+
+syn-test:
+	$(PYTHON) -m pytest -q tests/syn
 
 UNITS := engine transforms order result link bus
 

@@ -11,6 +11,8 @@ if [ "$mode" = --pack-only ]; then
   exit 0
 fi
 
+export FLOORPLAN_REPORT="$out/floorplan-$seed.json"
 nextpnr-ecp5 "${device[@]}" --placer static --seed "$seed" \
+  --pre-place syn/floorplan.py --post-route syn/floorplan_check.py \
   --report "$out/report-$seed.json" --placed-svg "$out/placed-$seed.svg" \
   --textcfg "$out/adp_top-$seed.config" --log "$out/pnr-$seed.log" -q

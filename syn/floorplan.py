@@ -1,0 +1,185 @@
+"""Floorplan of both images, run by nextpnr-ecp5 --pre-place on the packed design."""
+import os
+import sys
+
+SHELL_UNITS = ("link_rx", "link_tx", "clocks", "bus")
+
+# shell regions in tiles (x0, y0, x1, y1, inclusive), the same in both images
+SHELL_REGIONS = {
+    "ingress": ((2, 44, 19, 57), ("link_rx",)),
+    "egress": ((120, 44, 124, 75), ("link_tx",)),
+    "host": ((74, 2, 98, 9), ("bus", "clocks")),
+}
+
+# tristate and pin glue that the packer names after the port
+PIN_REGIONS = (("rx_", "ingress"), ("tx_", "egress"), ("ref_clk", "host"), ("qspi_", "host"),
+               ("rst_n", "host"), ("irq_n", "host"))
+
+# core hard blocks and the rows they can be given, of which only the transform multipliers are
+# kept by default; FLOORPLAN_CORE names others for trials
+CORE_REGIONS = {
+    "engine_multipliers": ((2, 58, 124, 58), ("engines.engine[",), ("MULT18X18D",)),
+    "transform_multipliers": ((2, 10, 124, 34), ("transforms.",), ("MULT18X18D",)),
+    "grid_pool": ((2, 70, 124, 82), ("engines.pool.",), ("DP16KD",)),
+    "report_and_corner_turn": ((2, 22, 124, 46), ("order.report_buffer.", "transforms.corner_turn."),
+                               ("DP16KD",)),
+}
+CORE_DEFAULT = "transform_multipliers"
+
+FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
+
+
+class FloorplanError(Exception):
+    pass
+
+
+def items(container):
+    # the iterators of the nextpnr bindings lack __iter__
+    iterator = container.__iter__()
+    result = []
+    while True:
+        try:
+            result.append(iterator.__next__())
+        except StopIteration:
+            return result
+
+
+def core_regions():
+    names = os.environ.get("FLOORPLAN_CORE", CORE_DEFAULT)
+    chosen = [name for name in names.split(",") if name and name != "none"]
+    for name in chosen:
+        if name not in CORE_REGIONS:
+            raise FloorplanError(f"FLOORPLAN_CORE names no core region {name}")
+    return {name: CORE_REGIONS[name] for name in chosen}
+
+
+def carry_owner(cell):
+    # carry feed cells added by the packer have no path, so they take the chain's
+    seen, todo = set(), [cell]
+    while todo:
+        current = todo.pop()
+        if current.name in seen:
+            continue
+        seen.add(current.name)
+        if not current.name.startswith("$"):
+            return current.name
+        for port_name, port in current.ports:
+            if port_name not in ("FCI", "FCO") or port.net is None:
+                continue
+            if port.net.driver.cell is not None:
+                todo.append(port.net.driver.cell)
+            todo.extend(user.cell for user in items(port.net.users))
+    return None
+
+
+def path_of(cell):
+    """Hierarchical path of a packed cell, or None for the packer's own cells."""
+    name = cell.name
+    if name.startswith("$nextpnr_CCU2C"):
+        return carry_owner(cell)
+    if name.startswith("$"):
+        return None
+    return name
+
+
+def shell_region(path):
+    if path is None:
+        return None
+    instance = path.split(".", 1)[0] if "." in path else None
+    for region, (_, units) in SHELL_REGIONS.items():
+        if instance in units:
+            return region
+    if instance is None:
+        for prefix, region in PIN_REGIONS:
+            if path.startswith(prefix) and "$tr_io" in path:
+                return region
+    return None
+
+
+def core_region(path, cell_type, regions):
+    if path is None:
+        return None
+    for region, (_, prefixes, types) in regions.items():
+        if cell_type in types and path.startswith(prefixes):
+            return region
+    return None
+
+
+def check_hierarchy(ctx):
+    present = {name for name, _ in items(ctx.hierarchy)}
+    missing = [unit for unit in SHELL_UNITS if f"{ctx.top_module}/{unit}" not in present]
+    if missing:
+        raise FloorplanError("shell units not kept as separate modules in the netlist, so their cell "
+                             f"names do not follow the hierarchy: {', '.join(missing)}")
+    covered = {unit for _, units in SHELL_REGIONS.values() for unit in units}
+    if covered != set(SHELL_UNITS):
+        raise FloorplanError(f"shell units without a region: {sorted(set(SHELL_UNITS) - covered)}")
+
+
+def inside(rect, x, y):
+    x0, y0, x1, y1 = rect
+    return x0 <= x <= x1 and y0 <= y <= y1
+
+
+def constrain(ctx):
+    check_hierarchy(ctx)
+    regions = core_regions()
+    for name, (rect, _) in SHELL_REGIONS.items():
+        ctx.createRectangularRegion(name, *rect)
+
+    # every other cell is kept out of the shell regions, so they hold the shell alone
+    for name in ("core", *regions):
+        ctx.createRectangularRegion(name, 1, 1, 0, 0)
+    shell_rects = [rect for rect, _ in SHELL_REGIONS.values()]
+    for bel in ctx.getBels():
+        cell_type = ctx.getBelType(bel)
+        if cell_type not in FABRIC:
+            continue
+        location = ctx.getBelLocation(bel)
+        if any(inside(rect, location.x, location.y) for rect in shell_rects):
+            continue
+        ctx.addBelToRegion("core", bel)
+        for name, (rect, _, types) in regions.items():
+            if cell_type in types and inside(rect, location.x, location.y):
+                ctx.addBelToRegion(name, bel)
+
+    count = {name: 0 for name in (*SHELL_REGIONS, "core", *regions)}
+    region_of, unassigned = {}, []
+    for name, cell in ctx.cells:
+        path = path_of(cell)
+        if name.startswith("$nextpnr_CCU2C") and path is None:
+            unassigned.append(name)
+            continue
+        if cell.type not in FABRIC:
+            # i/o, clock and pll cells sit on their own sites outside the fabric
+            continue
+        region = shell_region(path) or core_region(path, cell.type, regions) or "core"
+        ctx.constrainCellToRegion(name, region)
+        region_of[name] = region
+        count[region] += 1
+
+    if unassigned:
+        raise FloorplanError(f"{len(unassigned)} carry cells belong to no unit, e.g. {unassigned[0]}")
+
+    # a register fed on DI shares its slice with the driving LUT, which must then lie in the same region
+    split = []
+    for name, cell in ctx.cells:
+        for port_name, port in cell.ports:
+            driver = port.net.driver.cell if port_name == "DI" and port.net is not None else None
+            if driver is not None and region_of.get(driver.name) != region_of.get(name):
+                split.append(f"{driver.name} ({region_of.get(driver.name)}) drives {name} ({region_of.get(name)})")
+    if split:
+        raise FloorplanError(f"{len(split)} LUT and register pairs span two regions, e.g. {split[0]}")
+    empty = [name for name, cells in count.items() if cells == 0]
+    if empty:
+        raise FloorplanError(f"regions without cells: {', '.join(empty)}")
+    for name, cells in count.items():
+        print(f"floorplan: {cells} cells constrained to {name}")
+
+
+if __name__ == "__main__":
+    try:
+        constrain(ctx)  # noqa: F821, set by nextpnr
+    except FloorplanError as error:
+        print(f"floorplan: ERROR {error}", file=sys.stderr)
+        raise

@@ -1,0 +1,170 @@
+import json
+import sys
+from pathlib import Path
+from types import SimpleNamespace
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "syn"))
+import floorplan  # noqa: E402
+import floorplan_check  # noqa: E402
+
+
+class Net:
+    def __init__(self):
+        self.driver = SimpleNamespace(cell=None)
+        self.users = []
+
+
+class Cell:
+    def __init__(self, name, cell_type="TRELLIS_COMB", bel=None):
+        self.name, self.type, self.bel = name, cell_type, bel
+        self.ports = []
+
+
+def carry(driver, user):
+    net = Net()
+    net.driver.cell = driver
+    net.users.append(SimpleNamespace(cell=user, port="FCI"))
+    driver.ports.append(("FCO", SimpleNamespace(net=net)))
+    user.ports.append(("FCI", SimpleNamespace(net=net)))
+
+
+class Context:
+    top_module = "adp_top"
+
+    def __init__(self, cells, units=floorplan.SHELL_UNITS):
+        self.cell_list = cells
+        self.hierarchy = [("adp_top", None)] + [(f"adp_top/{unit}", None) for unit in units]
+        self.regions, self.constrained, self.bels = {}, {}, {}
+
+    @property
+    def cells(self):
+        return [(cell.name, cell) for cell in self.cell_list]
+
+    def createRectangularRegion(self, name, x0, y0, x1, y1):
+        self.regions[name] = (x0, y0, x1, y1)
+
+    def addBelToRegion(self, region, bel):
+        x0, y0, x1, y1 = self.regions[region]
+        assert (x0, y0, x1, y1) == (1, 1, 0, 0), "bels go only into regions created empty"
+        self.bels.setdefault(region, set()).add(bel)
+
+    def constrainCellToRegion(self, cell, region):
+        self.constrained[cell] = region
+
+    # one logic tile per location, one multiplier site per column of row 58
+    def getBels(self):
+        bels = [("TRELLIS_COMB", x, y) for x in range(2, 125) for y in (2, 5, 45, 50, 60)]
+        return bels + [("MULT18X18D", x, 58) for x in (4, 5, 8)]
+
+    def getBelType(self, bel):
+        return bel[0]
+
+    def getBelLocation(self, bel):
+        return SimpleNamespace(x=bel[1], y=bel[2])
+
+
+def shell_design():
+    chain = Cell("$nextpnr_CCU2C_7$CCU2_COMB0")
+    member = Cell("link_tx.count_CCU2C_S0$CCU2_COMB1")
+    carry(member, chain)
+    return [Cell("link_rx.word_TRELLIS_FF_Q", "TRELLIS_FF"), Cell("link_rx.elastic.memory", "DP16KD"),
+            Cell("link_rx.rx_eclk_CLKDIVF", "CLKDIVF"), member, chain, Cell("bus.host.state_LUT4_Z"),
+            Cell("clocks.core_reset_sync.meta_TRELLIS_FF_Q", "TRELLIS_FF"),
+            Cell("qspi_io[0]$tr_io$invert_T"), Cell("order.queue_LUT4_Z"),
+            Cell("engines.engine[0].core.cancel[0].multiplier.mult", "MULT18X18D")]
+
+
+def test_shell_cells_follow_their_instance(monkeypatch):
+    monkeypatch.setenv("FLOORPLAN_CORE", "engine_multipliers")
+    ctx = Context(shell_design())
+    floorplan.constrain(ctx)
+
+    assert ctx.constrained == {
+        "link_rx.word_TRELLIS_FF_Q": "ingress", "link_rx.elastic.memory": "ingress",
+        "link_tx.count_CCU2C_S0$CCU2_COMB1": "egress", "$nextpnr_CCU2C_7$CCU2_COMB0": "egress",
+        "bus.host.state_LUT4_Z": "host", "clocks.core_reset_sync.meta_TRELLIS_FF_Q": "host",
+        "qspi_io[0]$tr_io$invert_T": "host", "order.queue_LUT4_Z": "core",
+        "engines.engine[0].core.cancel[0].multiplier.mult": "engine_multipliers"}
+    assert ctx.regions["ingress"] == floorplan.SHELL_REGIONS["ingress"][0]
+    assert ctx.bels["engine_multipliers"] == {("MULT18X18D", x, 58) for x in (4, 5, 8)}
+    assert ("TRELLIS_COMB", 10, 50) not in ctx.bels["core"] and ("TRELLIS_COMB", 30, 50) in ctx.bels["core"]
+
+
+def test_flat_netlist_fails():
+    ctx = Context(shell_design(), units=())
+    with pytest.raises(floorplan.FloorplanError, match="not kept as separate modules"):
+        floorplan.constrain(ctx)
+
+
+def test_empty_region_fails(monkeypatch):
+    monkeypatch.setenv("FLOORPLAN_CORE", "grid_pool")
+    with pytest.raises(floorplan.FloorplanError, match="regions without cells: grid_pool"):
+        floorplan.constrain(Context(shell_design()))
+
+
+def test_unknown_core_region_fails(monkeypatch):
+    monkeypatch.setenv("FLOORPLAN_CORE", "engines")
+    with pytest.raises(floorplan.FloorplanError, match="no core region engines"):
+        floorplan.constrain(Context(shell_design()))
+
+
+def test_lost_carry_cell_fails(monkeypatch):
+    monkeypatch.setenv("FLOORPLAN_CORE", "none")
+    cells = shell_design() + [Cell("$nextpnr_CCU2C_9$CCU2_COMB1")]
+    with pytest.raises(floorplan.FloorplanError, match="carry cells belong to no unit"):
+        floorplan.constrain(Context(cells))
+
+
+def placed(inside_ingress, order_x=30):
+    cells = [Cell("link_rx.word_TRELLIS_FF_Q", "TRELLIS_COMB", ("TRELLIS_COMB", 10, 50 if inside_ingress else 60)),
+             Cell("link_tx.push_LUT4_Z", "TRELLIS_COMB", ("TRELLIS_COMB", 122, 50)),
+             Cell("bus.host.state_LUT4_Z", "TRELLIS_COMB", ("TRELLIS_COMB", 80, 5)),
+             Cell("link_rx.rx_eclk_CLKDIVF", "CLKDIVF", ("CLKDIVF", 0, 46)),
+             Cell("order.queue_LUT4_Z", "TRELLIS_COMB", ("TRELLIS_COMB", order_x, 45)),
+             Cell("engines.engine[0].core.power[0].multiplier.mult", "MULT18X18D", ("MULT18X18D", 5, 58))]
+    return Context(cells)
+
+
+def test_report_of_a_legal_placement(monkeypatch, tmp_path):
+    monkeypatch.setenv("FLOORPLAN_CORE", "engine_multipliers")
+    report_path = tmp_path / "floorplan.json"
+    floorplan_check.check(placed(True), report_path)
+
+    report = json.loads(report_path.read_text())
+    assert report["violations"] == []
+    assert report["regions"]["ingress"]["use"]["TRELLIS_COMB"] == {"own": 1, "other": 0, "capacity": 36}
+    assert report["regions"]["engine_multipliers"]["use"]["MULT18X18D"] == {"own": 1, "other": 0, "capacity": 3}
+    assert report["engine_multiplier_rows"] == {"58": 1}
+    assert report["fixed_sites"][0]["cell"] == "link_rx.rx_eclk_CLKDIVF"
+    assert report["tiles"]["order"] == [[30, 45, 1]]
+
+
+def test_shell_cell_outside_its_region_fails(monkeypatch, tmp_path):
+    monkeypatch.setenv("FLOORPLAN_CORE", "none")
+    report_path = tmp_path / "floorplan.json"
+    with pytest.raises(floorplan.FloorplanError, match="outside region ingress"):
+        floorplan_check.check(placed(False), report_path)
+    assert json.loads(report_path.read_text())["violations"] == [
+        "link_rx.word_TRELLIS_FF_Q lies at (10, 60), outside region ingress"]
+
+
+def test_core_cell_inside_a_shell_region_fails(monkeypatch, tmp_path):
+    monkeypatch.setenv("FLOORPLAN_CORE", "none")
+    with pytest.raises(floorplan.FloorplanError, match="inside shell region ingress"):
+        floorplan_check.check(placed(True, order_x=10), tmp_path / "floorplan.json")
+
+
+
+def test_lut_and_register_pair_across_regions_fails(monkeypatch):
+    monkeypatch.setenv("FLOORPLAN_CORE", "none")
+    cells = shell_design()
+    lut, register = Cell("link_rx.rx_alive_LUT4_Z"), Cell("bus.status_sync.meta_TRELLIS_FF_Q_2", "TRELLIS_FF")
+    net = Net()
+    net.driver.cell = lut
+    net.users.append(SimpleNamespace(cell=register, port="DI"))
+    lut.ports.append(("F", SimpleNamespace(net=net)))
+    register.ports.append(("DI", SimpleNamespace(net=net)))
+    with pytest.raises(floorplan.FloorplanError, match="pairs span two regions, e.g. link_rx.rx_alive_LUT4_Z"):
+        floorplan.constrain(Context(cells + [lut, register]))
