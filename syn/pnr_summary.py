@@ -1,10 +1,14 @@
 """Summarizes place-and-route logs; fails unless every clock of every run meets its target."""
+import hashlib
+import json
 import re
 import sys
 from pathlib import Path
 
 CLOCK = re.compile(r"Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 USE = re.compile(r"^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO|EHXPLLL):\s+(\d+)/\s*(\d+)")
+ROUTER = re.compile(r"Router\d time ([0-9.]+)s")
+SHELL_MODULES = ("adp_link_rx$", "adp_link_tx$", "adp_clocks$", "adp_bus$")
 
 
 def parse(log):
@@ -19,6 +23,36 @@ def parse(log):
             use[match.group(1)] = (int(match.group(2)), int(match.group(3)))
     routed = "Program finished normally" in text or "Routing complete" in text
     return clocks, use, routed
+
+
+def floorplan(path):
+    """Region use and violations of one run, or the reason there are none."""
+    if not path.exists():
+        return None, [f"no floorplan report {path.name}"]
+    report = json.loads(path.read_text())
+    lines = []
+    for name, region in report["regions"].items():
+        use = ", ".join(f"{cell} {entry['own']}+{entry['other']} of {entry['capacity']}"
+                        for cell, entry in region["use"].items())
+        lines.append(f"{name} {region['rect']}: {use}")
+    rows = ", ".join(f"row {row}: {count}" for row, count in sorted(report["engine_multiplier_rows"].items()))
+    lines.append(f"engine multipliers: {rows}")
+    return lines, report["violations"]
+
+
+def shell_netlists(dir_, bins, images):
+    """Hash of every shell module in each image's synthesized netlist."""
+    hashes = {}
+    for image in images:
+        netlist = dir_ / f"{image}-{bins}" / "adp_top.json"
+        if not netlist.exists():
+            return None, f"no netlist {netlist}"
+        modules = json.loads(netlist.read_text())["modules"]
+        shell = {name: modules[name] for name in modules if name.startswith(SHELL_MODULES)}
+        if len(shell) != len(SHELL_MODULES):
+            return None, f"{image}: {len(shell)} shell modules in the netlist, expected {len(SHELL_MODULES)}"
+        hashes[image] = hashlib.sha256(json.dumps(shell, sort_keys=True).encode()).hexdigest()[:16]
+    return hashes, None
 
 
 def main():
@@ -44,12 +78,34 @@ def main():
             for name, (fmax, verdict, target) in sorted(clocks.items()):
                 ok &= verdict == "PASS"
                 print(f"| {image} | {seed} | {'yes' if routed else 'no'} | {name} | {fmax:.2f} | {target:.2f} | {verdict} |")
+            lines, violations = floorplan(log.parent / f"floorplan-{seed}.json")
+            if violations:
+                ok = False
+                print(f"| {image} | {seed} | yes | floorplan: {violations[0]} | | | FAIL |")
         print()
+        for seed in seeds:
+            log = dir_ / f"{image}-{bins}" / f"pnr-{seed}.log"
+            router = ROUTER.search(log.read_text(errors="replace")) if log.exists() else None
+            if router:
+                print(f"{image} seed {seed} routing time: {float(router.group(1)):.0f} s")
+        lines, _ = floorplan(dir_ / f"{image}-{bins}" / f"floorplan-{seeds[0]}.json")
+        for line in lines or []:
+            print(f"{image} seed {seeds[0]} {line}")
         log = dir_ / f"{image}-{bins}" / f"pnr-{seeds[0]}.log"
         if log.exists():
             _, use, _ = parse(log)
             for cell, (used, total) in use.items():
                 print(f"{image} {cell}: {used} of {total}")
+
+    hashes, error = shell_netlists(dir_, bins, images)
+    if error:
+        ok = False
+        print(f"shell netlists: FAIL, {error}")
+    elif len(set(hashes.values())) > 1:
+        ok = False
+        print(f"shell netlists differ between images: FAIL, {hashes}")
+    else:
+        print(f"shell netlists: the same in {', '.join(images)} ({next(iter(hashes.values()))})")
     return 0 if ok else 1
 
 
