@@ -128,8 +128,11 @@ S4 from the unit benches of the order unit and the transmitter.
      - The shell holds only logic that is the same in every build, with fixed
        2-EBR FIFOs at the link edges and frame sizes as ports.
      - syn/check_shell.py in make test, which shows that no image parameter
-       reaches a shell unit. The shell's link timing is not yet compared
-       between the routed images, because the shell is not in locked regions.
+       reaches a shell unit, and syn/pnr_summary.py in make pnr, which fails
+       unless the shell modules of both synthesized netlists are the same.
+       The shell lies in the same locked regions in both images, but the
+       placer places it inside them for each image, so its link timing is not
+       yet compared between the routed images.
      - open
 
    * - R10
@@ -138,8 +141,9 @@ S4 from the unit benches of the order unit and the transmitter.
      - serious
      - Fixed region rectangles take no multiplier site, and the fifth egress
        pair moves to row 71.
-     - make pnr, reporting each region's use and the site of every engine
-       multiplier in both images
+     - make pnr, where syn/floorplan_check.py reports each region's use and
+       the site of every engine multiplier in both images and fails when a
+       shell region holds a multiplier site
      - open
 
    * - R11

@@ -1,0 +1,199 @@
+Floorplan
+=========
+
+The shell sits in three regions of the LFE5U-85F beside its pins, and the core
+is placed around them. The rectangles are the same in both images, and no other
+cell may be placed inside them, so no core logic competes with the shell for
+its tiles. The floorplan is applied by ``syn/floorplan.py`` before placement and
+checked by ``syn/floorplan_check.py`` after routing. ``syn/pnr.sh`` runs both
+scripts for every image, and neither script reads the image parameters.
+
+Device
+------
+
+Coordinates are nextpnr-ecp5 tile columns (x) and rows (y), with row 0 at the
+top edge.
+
+===================  ==============================================================
+Resource             Sites
+===================  ==============================================================
+logic tiles          columns 2 to 124, rows 2 to 93 except the block rows below
+one logic tile       four slices, eight LUT4 and eight registers
+MULT18X18D           rows 10, 34 and 58, 52 sites each in columns 4 to 119
+DP16KD               rows 22, 46, 70 and 82, 52 sites each in columns 4 to 120
+EHXPLLL              (1, 4), (125, 4), (2, 94) and (124, 94)
+edge clock dividers  (0, 46) for bank 6 and (126, 46) for bank 3
+===================  ==============================================================
+
+Every register of a logic tile must share one clock net and one set/reset net
+in nextpnr-ecp5, and the registers of one slice share one clock enable. Regions
+are therefore filled to about 60% of their LUTs, which leaves each control set
+room for whole tiles.
+
+Shell regions
+-------------
+
+===========  ================  ================  ======================================
+Region       Columns           Rows              Contents
+===========  ================  ================  ======================================
+ingress      2 to 19           44 to 57          ``link_rx``, its elastic FIFO in row 46
+egress       120 to 124        44 to 75          ``link_tx``, its FIFO at (120, 46) and
+                                                 (120, 70)
+host         74 to 98          2 to 9            ``bus`` and ``clocks``
+===========  ================  ================  ======================================
+
+The cells of each unit come from the packed netlist of either image, which are
+the same because the shell modules synthesize identically (see Checks).
+
+===========  ==========  =====  ========  ========  =====  =============  =========
+Region       Logic rows  Tiles  LUT4 use  capacity  fill   registers      DP16KD
+===========  ==========  =====  ========  ========  =====  =============  =========
+ingress      13          234    1,106     1,872     59%    630 of 1,872   2 of 8
+egress       29          145    641       1,160     55%    458 of 1,160   2 of 2
+host         8           200    953       1,600     60%    639 of 1,600   none
+===========  ==========  =====  ========  ========  =====  =============  =========
+
+The LUT4 counts include the carry cells that nextpnr adds at the ends of carry
+chains and the tristate inverters of the host pins. Each region is derived in
+the same way. Its rows follow the pins, and its width is the smallest that
+holds the unit at no more than 60% LUT fill:
+
+``columns = ceil(LUT4 / (8 x logic rows x 0.6))``
+
+The ingress pins (``rx_clk_p`` and the four lanes) use pairs in rows 47 to 56
+of bank 6, so the region spans rows 44 to 57, which holds 13 logic rows around
+block RAM row 46. 1,106 LUT4 need 18 columns, which start at column 2 beside
+the pins and include the eight block RAM sites of row 46 in columns 4 to 19.
+
+The egress pairs lie in rows 47 to 71 of bank 3. Columns 120 to 124 are the
+logic columns to the right of the last multiplier column, so a strip there
+takes no multiplier site in row 58 whatever its height. 641 LUT4 need 27 logic
+rows in five columns. Rows 44 to 75 cover every egress pin and give 29 logic
+rows, and they hold the block RAM sites at the right end of rows 46 and 70.
+
+The host region lies above multiplier row 10, which leaves eight logic rows.
+953 LUT4 need 25 columns, placed over the host pins in columns 71 to 96 of bank
+1. Its reset synchronizers drive core_rst and engine_rst across the device,
+and its counter snapshot takes 384 core_clk registers from the order unit.
+
+The PLL, the clock dividers and the I/O cells of the shell have one site each
+or are placed by the pins, so they are in no region. nextpnr-ecp5 puts them at
+the same sites in both images: the PLL at EHXPLL_UR (125, 4), the ingress edge
+clock synchronizer and divider at (0, 47) and (0, 46), and those of the egress
+link and core_clk at (126, 47) and (126, 46).
+
+Multiplier sites
+----------------
+
+No shell rectangle holds a MULT18X18D site. The 51 engine multipliers therefore
+keep 52 sites in row 58, and the 64 transform multipliers keep the 104 sites of
+rows 10 and 34.
+
+Core constraints
+----------------
+
+The core is placed freely outside the shell regions, except that the 64
+multipliers of the delay transform and the array DFT are held to multiplier
+rows 10 and 34. The other placements of the architecture were tried one at a
+time, each against the same netlists and seeds, and none is kept. The table
+gives core_clk and engine_clk after routing in MHz and the router's time, for
+seed 1 and, where a second figure is given, seed 2. The targets are 122.94 and
+92.17 MHz.
+
+===========================================  =====  ====================  ====================  ===========
+Constraint beside the shell regions          Image  core_clk              engine_clk            routing, s
+===========================================  =====  ====================  ====================  ===========
+none                                         32     136.50, 136.00        136.28, 139.28        700, 590
+none                                         64     146.76, 121.71        123.12, 145.03        2,267, 339
+transform multipliers (rows 10, 34)          32     120.60, 141.54        119.01, 118.23        126, 169
+transform multipliers (rows 10, 34)          64     155.91, 136.20        130.38, 114.48        212, 195
+engine multipliers (row 58)                  64     130.63                129.77                907
+grid pool (rows 70, 82)                      64     130.24                132.73                257
+report buffer and corner turn (rows 22, 46)  64     125.42                138.20                508
+transform and engine multipliers             64     139.51                129.20                297
+transform multipliers, grid pool             64     113.06                128.19                129
+transform and engine multipliers, grid pool  64     133.71                126.89                198
+all four                                     32     120.83                126.87                181
+all four                                     64     120.71                126.04                343
+===========================================  =====  ====================  ====================  ===========
+
+One seed moves core_clk by up to 25 MHz, so a constraint is kept only for a
+gain seen in every run. Holding the transform multipliers cut the routing time
+by a factor of 1.7 to 11 in all four runs and left core_clk within the spread
+of the seeds. It lowered engine_clk in three of the four runs, by up to 31 MHz,
+and engine_clk still keeps a margin of 24%. It is kept for the routing time.
+
+The other three were tried on the 64-element image and seed 1 only. Each
+lowered core_clk against the same run without it: the engine multipliers by 16
+MHz beside the shell alone and beside the transform multipliers, the grid pool
+by 17 and 43 MHz, and the report buffer and corner turn by 21 MHz. None showed a
+gain in core_clk, so none is kept. Left free, the engine multipliers take the
+sites of rows 58 and 34 that the transforms leave, 33 and 18 of them in the
+64-element image on seed 1.
+
+The regions lengthen two kinds of core_clk path. In four of the runs (the
+shell alone on seed 1 in both images, and the engine or the report buffer
+constraint) the worst path leaves the egress region on ``frame_sent``, a
+register of ``link_tx`` at column 120, and crosses 3 to 4 ns of routing into
+the order unit's queue logic. In the run without core constraints on the
+64-element image and seed 2 it starts at the board core reset, which now comes
+from the host region at the top of the device.
+
+Placement of the shell
+----------------------
+
+The placer places the shell inside its regions together with the core, so the
+shell's placement within the rectangles can differ between the images. Only
+the rectangles, the fixed sites and the shell netlist are the same.
+
+nextpnr-ecp5 packs a LUT and the register it alone drives into one slice, even
+when they belong to different units. Such a pair cannot be placed when its two
+units lie in different regions, and the placers do not report it as such. The
+static placer then did not finish legalising in 15 minutes, and the heap
+placer stopped on the LUT after 10,001 attempts. The three status outputs of ``link_rx`` into the
+bus synchronizers were such LUTs. They now leave registers, which the clock
+crossing needs as well, and ``syn/floorplan.py`` stops a run that has such a
+pair.
+
+Membership
+----------
+
+A cell belongs to the unit whose instance name begins its name
+(``link_rx.``, ``link_tx.``, ``clocks.``, ``bus.``). The names hold only
+because synthesis keeps the four shell units as separate modules
+(``read_slang --keep-hierarchy`` and ``keep_hierarchy`` on the shell modules in
+``syn/synth.sh``). In a flattened netlist a cell is named after one of the nets
+it drives, so 88 cells of the order unit's sequence queue carried ``link_tx``
+names and two shell registers had top-level names. Carry cells added by the
+packer take the unit of their chain, and the tristate inverters of the host
+pins go to the host region.
+
+Checks
+------
+
+``syn/floorplan.py`` stops the run when a shell unit is not a separate module
+of the netlist, when a region receives no cell, when a carry cell belongs to no
+unit, or when a LUT and the register it feeds on DI lie in different regions.
+
+``syn/floorplan_check.py`` writes ``floorplan-SEED.json`` beside the routing
+report and then fails the run on any violation.
+
+==========================  ==========================================================
+Report field                Content
+==========================  ==========================================================
+``regions``                 for each region its rectangle, and for each cell type the
+                            cells of its own units, other cells and the sites it holds
+``fixed_sites``             the site of every shell cell outside the fabric
+``engine_multipliers``      the site of every MULT18X18D under ``engines.``
+``engine_multiplier_rows``  the engine multipliers per row
+``tiles``                   placed cells per tile and unit, for the placement picture
+``violations``              every shell or constrained cell outside its region, every
+                            other cell inside a shell region, every unplaced cell and
+                            every multiplier site inside a shell region
+==========================  ==========================================================
+
+``syn/pnr_summary.py`` prints each region's use and the engine multiplier rows,
+fails when a run has no floorplan report or a violation, and fails unless the
+shell modules of the synthesized netlists are the same in all images.
+``syn/placement_png.py`` draws the report as a picture with one color per unit
+and the regions outlined.

@@ -13,6 +13,7 @@ at 6,000. Every result is bit-exact with the fixed-point model in `model/adp`.
 | `doc/specification.rst` | formats, fixed-point arithmetic, pick and cancel, sequence and error rules, resets, throughput, latency, ordering protocol (`doc/ordering.rst`) |
 | `doc/interface.rst` | pins and banks, links, timing budget, clocks, resets, crossings |
 | `doc/registers.rst` | quad-SPI protocol, SCK limit, register map |
+| `doc/floorplan.rst` | shell regions and their derivation, core placement constraints, floorplan checks |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
 | `runs/` | records of the runs that decided something |
 
@@ -38,7 +39,7 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It lints the RTL of both images, checks the pin plan and constraints, runs the
-model tests, every unit bench and the short top-level runs of both images,
+model tests and the floorplan script tests, every unit bench and the short top-level runs of both images,
 synthesizes both images, packs them with `nextpnr-ecp5 --pack-only`, and
 checks that every planted fault in `tests/mutation/table.csv` is caught.
 
@@ -46,7 +47,7 @@ Full-size runs, outside CI:
 
 | Command | Run |
 |---|---|
-| `make pnr` | place and route of both images on seeds 1 to 4, with a summary that fails unless every clock meets its target |
+| `make pnr` | place and route of both images on seeds 1 to 4 with the floorplan, and a summary that fails unless every clock meets its target, every run has a floorplan report without violations and the shell netlists of both images are the same |
 | `make accuracy` | 10,000 reports per image against the reference |
 | `make model` | the ordering protocol model check |
 | `make top-long` | the top-level pacing runs with the latency of every report |
@@ -91,9 +92,10 @@ Each item stands until its reason is gone.
    `runs/pnr-08-committed-seed.md` and not yet fixed. Seeds 2 and 3 of the
    32-element image and 2 to 4 of the 64-element image of run 8 had not
    finished routing when the record was written.
-2. The shell is not placed in locked regions, and no floorplan constrains the
-   engines to the multiplier row at tile row 58 (review rows R9 placement part
-   and R10). Link timing is therefore not characterized once for both images.
+2. The shell lies in the same three locked regions in both images
+   (`doc/floorplan.rst`), but the placer places it inside them for each image
+   and seed, so its placement and link timing are not characterized once for
+   both images (review row R9).
 3. nextpnr-ecp5 reports no hold analysis, so hold is unchecked.
 4. The routed delays of the clock crossings are not bounded by a check. The
    counter snapshot into bus_clk needs less than 16.3 ns (`doc/registers.rst`).
