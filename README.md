@@ -15,6 +15,7 @@ at 6,000. Every result is bit-exact with the fixed-point model in `model/adp`.
 | `doc/clocks.rst` | clock and reset plan: clocks, PLL settings, transmit gearing start, resets and their release order |
 | `doc/interface.rst` | links, timing budget, resets, crossings, relock, shell ports, link events that meet |
 | `doc/registers.rst` | quad-SPI protocol, SCK limit, register map, requests that meet |
+| `doc/floorplan.rst` | shell regions and their derivation, core placement constraints, floorplan checks |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
 | `runs/` | records of the runs that decided something |
 
@@ -41,7 +42,7 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It lints the RTL of both images, checks the pin plan and constraints, runs the
-model tests, every unit bench and the short top-level runs of both images,
+model tests and the floorplan script tests, every unit bench and the short top-level runs of both images,
 runs the four-state reset run of both images in Icarus, synthesizes both
 images, packs them with `nextpnr-ecp5 --pack-only`, places and routes a small
 two-clock design and a shell-only design to test the crossing check and the
@@ -53,7 +54,7 @@ Full-size runs, outside CI:
 
 | Command | Run |
 |---|---|
-| `make pnr` | place and route of both images on seeds 1 to 4, each followed by the routed hold check, with a summary that fails unless every clock meets its target and hold, and the crossing check (`syn/check_crossings.py`) of every routed seed |
+| `make pnr` | place and route of both images on seeds 1 to 4 with the floorplan, each followed by the routed hold check and the crossing check (`syn/check_crossings.py`), and a summary that fails unless every clock meets its target and hold, every run has a floorplan report without violations and the shell netlists of both images are the same |
 | `make accuracy` | 10,000 reports per image against the reference |
 | `make model` | the ordering protocol model check |
 | `make formal` | the SymbiYosys check of the asynchronous FIFO's paired flush |
