@@ -287,9 +287,10 @@ the review of the ingress close that answers row R4.
        decode of the three ingress state registers) and ``rx_alive`` (a
        compare of the quiet counter) reach the same synchronizer through LUTs.
      - minor
-     - ``rx_in_reset``, ``rx_alive`` and ``rx_aligned`` pass a core_clk
-       register in the top level before the STATUS synchronizer, so that each
-       synchronizer bit starts at a flip-flop.
+     - ``rx_in_reset``, ``rx_alive`` and ``rx_aligned`` leave core_clk
+       registers in the link receiver, so that each synchronizer bit starts at
+       a flip-flop and each decode stays in the ingress region with its
+       register.
      - The crossing check lists the paths of row STATUS bits of the core and
        ingress. It does not yet fail on a LUT ahead of a synchronizer, and no
        test shows the pulse.

@@ -511,10 +511,10 @@ A single bit into an ``adp_sync`` is bounded by one period of its destination
 clock: 8.14 ns into core_clk and rx_clk, 10.85 ns into engine_clk and 16.3 ns
 into bus_clk. The synchronizer then adds the two or three destination cycles
 that the flush, relock and STATUS latencies assume. ``rx_in_reset``,
-``rx_alive`` and ``rx_aligned`` are formed in LUTs from several core_clk
-registers, so they pass one more core_clk register before the STATUS
-synchronizer. Without it a change of those registers could show for one
-bus_clk cycle as a pulse (design review row X2).
+``rx_alive`` and ``rx_aligned`` are decoded from several core_clk registers,
+so the link receiver registers each decode once more before the STATUS
+synchronizer. Without that register a change of the decoded state could show
+for one bus_clk cycle as a pulse (design review row X2).
 
 The grid and pair-list FIFOs keep their words in LUT RAM. A word is written on
 the same edge that advances the write pointer, and the read side cannot fetch

@@ -193,12 +193,6 @@ module adp_top #(
     .tx_clk_p, .tx_lane_p
   );
 
-  // status bits leave a core_clk register, so no LUT glitch reaches the bus synchronizer
-  logic rx_in_reset_status, rx_alive_status, rx_aligned_status;
-
-  always_ff @(posedge core_clk)
-    {rx_in_reset_status, rx_alive_status, rx_aligned_status} <= {rx_in_reset, rx_alive, rx_aligned};
-
   // host port and registers
   logic [3:0] qspi_io_out;
   logic       qspi_io_oe;
@@ -210,7 +204,7 @@ module adp_top #(
     .irq_n,
     .rx_soft_reset, .core_soft_reset, .engine_soft_reset, .stop_shift,
     .core_in_reset(core_rst), .engine_in_reset(engine_rst),
-    .rx_in_reset(rx_in_reset_status), .rx_alive(rx_alive_status), .rx_aligned(rx_aligned_status), .pll_lock,
+    .rx_in_reset, .rx_alive, .rx_aligned, .pll_lock,
     .image_nh(8'(NH)), .image_bins(8'(BINS)),
     .core_clk, .core_rst,
     .core_counters({results_sent, merged, early_starts, junk_runs, lost, refused,

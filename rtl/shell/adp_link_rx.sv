@@ -79,8 +79,10 @@ module adp_link_rx
     activity_gray <= activity_next ^ (activity_next >> 1);
   end
 
-  // ingress reset
+  // ingress reset, also sampled as data by the aligned status
+  // verilator lint_off SYNCASYNCNET
   logic ingress_hold;
+  // verilator lint_on SYNCASYNCNET
   logic rx_rst;
 
   adp_reset_sync ingress_reset_sync (.clk(rx_clk), .rst_in(ingress_hold), .rst(rx_rst));
@@ -247,6 +249,7 @@ module adp_link_rx
   logic [3:0] gray_seen, gray_last;
   logic       activity_change, gray_change;
   logic [6:0] quiet;
+  logic       alive;
   logic [4:0] still;
 
   adp_sync #(.WIDTH(4)) gray_sync (.clk(core_clk), .d(activity_gray), .q(gray_seen));
@@ -267,7 +270,7 @@ module adp_link_rx
       else if (still != 5'(STILL_CYCLES)) still <= still + 1'b1;
     end
 
-  assign rx_alive = quiet != 7'(QUIET_CYCLES);
+  assign alive = quiet != 7'(QUIET_CYCLES);
 
   // ingress sequence
   typedef enum logic [3:0] {
@@ -324,7 +327,7 @@ module adp_link_rx
           end
         RUN: begin
           step <= '0;
-          if (rx_reset_request || core_rst || !rx_alive) begin
+          if (rx_reset_request || core_rst || !alive) begin
             ingress <= CLOSE;
             closing <= 1'b1;
           end
@@ -507,8 +510,18 @@ module adp_link_rx
     rx_data <= ingress == REPLAY ? replay_state.event_data : fifo_data[63:0];
   end
 
-  assign rx_in_reset = ingress == FLUSH || ingress == WAIT_CLOCK || ingress == RESYNC || ingress == WAIT_RUN;
-  assign rx_aligned = aligned_seen && !ingress_hold;
+  // the bus samples the status in bus_clk, so it leaves registers, and the floorplan
+  // needs each decode and its register in the same region
+  always_ff @(posedge core_clk or posedge board_core_rst)
+    if (board_core_rst) begin
+      rx_alive <= 1'b0;
+      rx_aligned <= 1'b0;
+      rx_in_reset <= 1'b1;
+    end else begin
+      rx_alive <= alive;
+      rx_aligned <= aligned_seen && !ingress_hold;
+      rx_in_reset <= ingress == FLUSH || ingress == WAIT_CLOCK || ingress == RESYNC || ingress == WAIT_RUN;
+    end
 
 `ifndef SYNTHESIS
   /* verilator lint_off BLKSEQ */
