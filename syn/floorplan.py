@@ -6,7 +6,7 @@ SHELL_UNITS = ("link_rx", "link_tx", "clocks", "bus")
 
 # shell regions in tiles (x0, y0, x1, y1, inclusive), the same in both images
 SHELL_REGIONS = {
-    "ingress": ((2, 44, 19, 57), ("link_rx",)),
+    "ingress": ((2, 35, 30, 57), ("link_rx",)),
     "egress": ((120, 44, 124, 75), ("link_tx",)),
     "host": ((74, 2, 98, 9), ("bus", "clocks")),
 }
@@ -27,6 +27,7 @@ CORE_REGIONS = {
 CORE_DEFAULT = "transform_multipliers"
 
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
+MAX_FILL = 0.75
 
 
 class FloorplanError(Exception):
@@ -131,12 +132,15 @@ def constrain(ctx):
     for name in ("core", *regions):
         ctx.createRectangularRegion(name, 1, 1, 0, 0)
     shell_rects = [rect for rect, _ in SHELL_REGIONS.values()]
+    sites = {}
     for bel in ctx.getBels():
         cell_type = ctx.getBelType(bel)
         if cell_type not in FABRIC:
             continue
         location = ctx.getBelLocation(bel)
-        if any(inside(rect, location.x, location.y) for rect in shell_rects):
+        shell = [name for name, (rect, _) in SHELL_REGIONS.items() if inside(rect, location.x, location.y)]
+        if shell:
+            sites[shell[0], cell_type] = sites.get((shell[0], cell_type), 0) + 1
             continue
         ctx.addBelToRegion("core", bel)
         for name, (rect, _, types) in regions.items():
@@ -144,7 +148,7 @@ def constrain(ctx):
                 ctx.addBelToRegion(name, bel)
 
     count = {name: 0 for name in (*SHELL_REGIONS, "core", *regions)}
-    region_of, unassigned = {}, []
+    region_of, unassigned, used = {}, [], {}
     for name, cell in ctx.cells:
         path = path_of(cell)
         if name.startswith("$nextpnr_CCU2C") and path is None:
@@ -157,6 +161,7 @@ def constrain(ctx):
         ctx.constrainCellToRegion(name, region)
         region_of[name] = region
         count[region] += 1
+        used[region, cell.type] = used.get((region, cell.type), 0) + 1
 
     if unassigned:
         raise FloorplanError(f"{len(unassigned)} carry cells belong to no unit, e.g. {unassigned[0]}")
@@ -173,8 +178,21 @@ def constrain(ctx):
     empty = [name for name, cells in count.items() if cells == 0]
     if empty:
         raise FloorplanError(f"regions without cells: {', '.join(empty)}")
+    # the placer does not legalise logic filled much beyond the 60% that the regions are sized for
+    full = []
+    for region in SHELL_REGIONS:
+        for cell_type in FABRIC:
+            cells = used.get((region, cell_type), 0)
+            limit = MAX_FILL if cell_type in ("TRELLIS_COMB", "TRELLIS_FF") else 1
+            if cells > limit * sites.get((region, cell_type), 0):
+                full.append(f"{region} {cell_type} {cells} of {sites.get((region, cell_type), 0)}")
+    if full:
+        raise FloorplanError(f"shell regions too small: {', '.join(full)}")
     for name, cells in count.items():
         print(f"floorplan: {cells} cells constrained to {name}")
+    for region in SHELL_REGIONS:
+        lut = used.get((region, "TRELLIS_COMB"), 0)
+        print(f"floorplan: {region} TRELLIS_COMB {lut} of {sites.get((region, 'TRELLIS_COMB'), 0)}")
 
 
 if __name__ == "__main__":
