@@ -9,9 +9,12 @@ NH_img64 := 8
 IMAGES := img32 img64
 
 .PHONY: test pins mutation lint model-test syn-test sta-test unit top-short xcheck synth pack pnr ooc accuracy model cases top-long \
-  coverage rates netlist-smoke formal
+  coverage rates netlist-smoke formal full
 
 test: lint pins model-test syn-test sta-test unit top-short xcheck synth pack mutation
+
+# every full-size run of a release, in turn; make -k full keeps going past a failed run
+full: pnr accuracy model formal top-long rates netlist-smoke coverage
 
 lint:
 	syn/lint.sh 4 $(BINS)

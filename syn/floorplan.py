@@ -171,7 +171,9 @@ def constrain(ctx):
     for name, cell in ctx.cells:
         for port_name, port in cell.ports:
             driver = port.net.driver.cell if port_name == "DI" and port.net is not None else None
-            if driver is not None and region_of.get(driver.name) != region_of.get(name):
+            # the packer's constant cells feed many slices and pair with none
+            if driver is not None and not driver.name.startswith("$PACKER_") and \
+                    region_of.get(driver.name) != region_of.get(name):
                 split.append(f"{driver.name} ({region_of.get(driver.name)}) drives {name} ({region_of.get(name)})")
     if split:
         raise FloorplanError(f"{len(split)} LUT and register pairs span two regions, e.g. {split[0]}")

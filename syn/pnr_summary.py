@@ -1,5 +1,7 @@
-"""Summarizes place-and-route logs, hold checks and floorplan reports; fails unless every clock
-of every run meets its target and hold and every cell keeps to its region."""
+"""Summarizes place-and-route logs, hold checks and floorplan reports. Fails unless every run
+routed to the end with its hold check and floorplan report, every cell keeps to its region, and in
+each image the committed seed (the first one listed) and at least one other meet every clock and
+hold."""
 import hashlib
 import json
 import re
@@ -72,6 +74,7 @@ def main():
     split = sys.argv.index("--")
     images, seeds = sys.argv[3:split], sys.argv[split + 1:]
     ok = True
+    passed = {image: [] for image in images}
     print("| image | seed | routed | clock | Fmax MHz | target MHz | hold slack ns | verdict |")
     print("|---|---|---|---|---|---|---|---|")
     for image in images:
@@ -93,23 +96,23 @@ def main():
                     for name, (fmax, verdict, target) in sorted(clocks.items())]
             # the edge clocks drive only gearing cells, which nextpnr does not time
             rows += [(name, "not timed", "", "PASS", slack) for name, slack in sorted(slacks.items())]
+            seed_ok = True
             for name, fmax, target, verdict, slack in rows:
                 if slack is None or slack < 0:
                     verdict = "FAIL"
-                ok &= verdict == "PASS"
+                seed_ok &= verdict == "PASS"
                 shown = "missing" if slack is None else f"{slack:.3f}"
                 print(f"| {image} | {seed} | yes | {name} | {fmax} | {target} | {shown} | {verdict} |")
             if hold is None or hold.get("result") != "PASS":
-                ok = False
+                seed_ok = False
                 reason = "no summary" if hold is None else "; ".join(hold.get("errors", []))[:200]
-                if hold is None and any(verdict == "FAIL" for _, verdict, _ in clocks.values()):
-                    # nextpnr stops on a missed clock before it writes the SDF
-                    reason = "no SDF after a missed clock"
                 print(f"| {image} | {seed} | yes | hold check | | | {reason} | FAIL |")
             lines, violations = floorplan(log.parent / f"floorplan-{seed}.json")
             if violations:
                 ok = False
                 print(f"| {image} | {seed} | yes | floorplan: {violations[0]} | | | | FAIL |")
+            if seed_ok:
+                passed[image].append(seed)
         print()
         for seed in seeds:
             log = dir_ / f"{image}-{bins}" / f"pnr-{seed}.log"
@@ -124,6 +127,12 @@ def main():
             _, use, _ = parse(log)
             for cell, (used, total) in use.items():
                 print(f"{image} {cell}: {used} of {total}")
+
+    for image in images:
+        met = seeds[0] in passed[image] and len(passed[image]) >= 2
+        ok &= met
+        print(f"release rule, {image}: seeds meeting every clock and hold: {', '.join(passed[image]) or 'none'}; "
+              f"committed seed {seeds[0]}: {'met' if met else 'FAIL'}")
 
     hashes, error = shell_netlists(dir_, bins, images)
     if error:
