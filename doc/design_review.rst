@@ -135,10 +135,11 @@ the review of the ingress close that answers row R4.
      - syn/check_shell.py in make test, which shows that no image parameter
        reaches a shell unit, and syn/pnr_summary.py in make pnr, which fails
        unless the shell modules of both synthesized netlists are the same.
-       The shell lies in the same locked regions in both images, but the
-       placer places it inside them for each image, so its link timing is not
-       yet compared between the routed images.
-     - open
+       The shell lies in the same locked regions in both images, and make
+       pnr writes the worst link paths of every routed seed side by side
+       (syn/sta/links.py). In run 10 they differ by at most 0.133 ns between
+       the images on seed 1 (runs/pnr-10-floorplan.md).
+     - covered
 
    * - R10
      - A shell strip along bank 6 or bank 3 that crosses multiplier row 58
@@ -148,8 +149,10 @@ the review of the ingress close that answers row R4.
        pair moves to row 71.
      - make pnr, where syn/floorplan_check.py reports each region's use and
        the site of every engine multiplier in both images and fails when a
-       shell region holds a multiplier site
-     - open
+       shell region holds a multiplier site. Run 10 has no violation on any
+       seed and all 51 engine multipliers placed in both images
+       (runs/pnr-10-floorplan.md).
+     - covered
 
    * - R11
      - Three 64-element results need 3,897 words, 16 EBR rather than 14, and
@@ -355,10 +358,11 @@ the review of the ingress close that answers row R4.
      - The check decides on the live comparison and runs for six cycles after
        the copy. The bound on the watch count path includes clock to output,
        setup and hold, and it is a row of the crossing table.
-     - crossing check on the routed images (row watch count), so far run only
-       on the receiver routed alone. The simulation assertion in adp_link_rx
-       on every accepted copy fails when the check ignores the watch count.
-     - open until the crossing check runs on both routed images
+     - crossing check on the routed images (row watch count), which passes on
+       all four seeds of both images in run 10 (runs/pnr-10-floorplan.md).
+       The simulation assertion in adp_link_rx on every accepted copy fails
+       when the check ignores the watch count.
+     - covered
 
    * - I5
      - The core reset starts after the SYNC of a frame has reached the order

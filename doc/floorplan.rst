@@ -36,7 +36,7 @@ Shell regions
 ===========  ================  ================  ======================================
 Region       Columns           Rows              Contents
 ===========  ================  ================  ======================================
-ingress      2 to 19           44 to 57          ``link_rx``, its elastic FIFO in row 46
+ingress      2 to 30           35 to 57          ``link_rx``, its elastic FIFO in row 46
 egress       120 to 124        44 to 75          ``link_tx``, its FIFO at (120, 46) and
                                                  (120, 70)
 host         74 to 98          2 to 9            ``bus`` and ``clocks``
@@ -48,8 +48,8 @@ the same because the shell modules synthesize identically (see Checks).
 ===========  ==========  =====  ========  ========  =====  =============  =========
 Region       Logic rows  Tiles  LUT4 use  capacity  fill   registers      DP16KD
 ===========  ==========  =====  ========  ========  =====  =============  =========
-ingress      13          234    1,106     1,872     59%    630 of 1,872   2 of 8
-egress       29          145    641       1,160     55%    458 of 1,160   2 of 2
+ingress      22          638    3,003     5,104     59%    1,360 of 5,104 2 of 12
+egress       29          145    650       1,160     56%    458 of 1,160   2 of 2
 host         8           200    953       1,600     60%    639 of 1,600   none
 ===========  ==========  =====  ========  ========  =====  =============  =========
 
@@ -61,9 +61,13 @@ holds the unit at no more than 60% LUT fill:
 ``columns = ceil(LUT4 / (8 x logic rows x 0.6))``
 
 The ingress pins (``rx_clk_p`` and the four lanes) use pairs in rows 47 to 56
-of bank 6, so the region spans rows 44 to 57, which holds 13 logic rows around
-block RAM row 46. 1,106 LUT4 need 18 columns, which start at column 2 beside
-the pins and include the eight block RAM sites of row 46 in columns 4 to 19.
+of bank 6. The link receiver holds 3,003 LUT4 with the ingress close, so the
+region takes all 22 logic rows between multiplier rows 34 and 58 (rows 35 to
+57, around block RAM row 46) and needs 29 columns. They start at column 2
+beside the pins and include the 12 block RAM sites of row 46 in columns 4 to
+30. A first rectangle of rows 44 to 57 and columns 2 to 19 had been sized for
+the receiver before the close (1,106 LUT4). It held 3,003 LUT4 on 1,872 sites,
+and the static placer gave up legalising after about ten minutes.
 
 The egress pairs lie in rows 47 to 71 of bank 3. Columns 120 to 124 are the
 logic columns to the right of the last multiplier column, so a strip there
@@ -173,7 +177,10 @@ Checks
 
 ``syn/floorplan.py`` stops the run when a shell unit is not a separate module
 of the netlist, when a region receives no cell, when a carry cell belongs to no
-unit, or when a LUT and the register it feeds on DI lie in different regions.
+unit, when a LUT and the register it feeds on DI lie in different regions, or
+when a shell region holds more than 75% of its LUT or register sites or more
+block RAMs or multipliers than sites. The rectangle of rows 44 to 57 fails the
+last check (3,003 LUT4 on 1,872 sites) within the three minutes of packing.
 
 ``syn/floorplan_check.py`` writes ``floorplan-SEED.json`` beside the routing
 report and then fails the run on any violation.

@@ -215,11 +215,9 @@ routed figure replaces them.
 Routed figures
 ^^^^^^^^^^^^^^
 
-The figures below are routed. They come from the routed timing check on seed 1
-of full place and route run 8 of both 48-bin images, built from commit 0281916,
-whose routed netlists and SDF files are kept in
-``build/exp/r1`` (``img32-1`` and ``img64-1``). The
-64-element run misses core_clk there (117.58 MHz). The check
+The figures below are routed. They come from the routed timing check of full
+place and route run 10 of both 48-bin images, built from commit cc055a9, on
+the committed seed 1, where both images meet every clock. The check
 takes every delay from nextpnr-ecp5's SDF and the gearing cells' own arcs from
 the Trellis database. nextpnr gives the global and edge clock networks, the pad
 buffers, ECLKSYNCB, CLKDIVF and the DELAYG taps no delay, so the clock figures
@@ -234,8 +232,10 @@ rx_clk_p pin to IDDRX2F CLK (divided clock)                     0.500 ns        
 PLL CLKOP to ODDRX2F ECLK and to CLKDIVF input                  0.250 ns        0.250 ns
 PLL CLKOP to ODDRX2F CLK (core_clk)                             0.400 ns        0.400 ns
 divided clock after edge clock at every gearing cell            0.150 ns        0.150 ns
-IDDRX2F RXDATA to its first register, routing                   0.906-1.705 ns  1.046-1.652 ns
-last register to ODDRX2F TXDATA, routing                        0.957-2.525 ns  0.979-2.998 ns
+IDDRX2F clock to RXDATA                                         0.353-0.500 ns  0.353-0.500 ns
+IDDRX2F RXDATA to its first register, routing                   0.417-1.293 ns  0.294-1.346 ns
+last register clock to output                                   0.329-0.395 ns  0.329-0.395 ns
+last register to ODDRX2F TXDATA, routing                        0.390-1.443 ns  0.529-1.552 ns
 tx_eclk to the forwarded clock pin and to every lane pin        1.073-1.077 ns  1.073-1.077 ns
 lane pin to IDDRX2F DI, outside the DELAYG                      0.150 ns        0.150 ns
 ==============================================================  ==============  ==============
@@ -250,20 +250,27 @@ lanes leave through identical cells with no routed skew between them, because
 nextpnr's model has none in the edge clock network. The egress skew item
 therefore stays assumed.
 
-The worst routed setup paths of the shell's link units differ between the two
-images, because the shell is not yet placed in locked regions. The delay runs
-from the launching clock pin and holds the clock to output time.
+The shell lies in the same locked regions in both images (Floorplan), but the
+placer places its cells freely inside them, so the worst routed setup paths of
+the link units still differ a little. The delay runs from the launching clock
+pin and holds the clock to output time.
 
 ===============================================  ===============  ===============  ==========
 Worst path, delay and slack                      32-element       64-element       Difference
 ===============================================  ===============  ===============  ==========
-ingress gearing, RXDATA to first register        2.205, 5.933 ns  2.152, 5.986 ns  0.053 ns
-elastic FIFO, into or out of its cells           5.548, 2.303 ns  5.825, 2.313 ns  0.277 ns
-elastic FIFO, rx_clk to core_clk or back         1.164, 6.974 ns  1.427, 6.711 ns  0.263 ns
-egress gearing, last register to TXDATA          2.920, 5.118 ns  3.393, 4.645 ns  0.473 ns
+ingress gearing, RXDATA to first register        1.793, 6.345 ns  1.846, 6.292 ns  0.053 ns
+elastic FIFO, into or out of its cells           5.826, 2.312 ns  5.872, 2.266 ns  0.046 ns
+elastic FIFO, rx_clk to core_clk or back         2.326, 5.812 ns  2.193, 5.945 ns  0.133 ns
+egress gearing, last register to TXDATA          1.838, 6.200 ns  1.947, 6.091 ns  0.109 ns
 ===============================================  ===============  ===============  ==========
 
-The largest difference is 0.473 ns, on the egress gearing. A crossing of the
+The largest difference is 0.133 ns, against 0.473 ns in run 8 without regions.
+Over all eight seeds of run 10 the same paths spread by up to 0.640 ns, and the
+smallest slack among them is 2.266 ns. Every figure at the pins (edge and
+divided clocks, gearing cells, pads) is the same in both images and on every
+seed, because those cells have one site each. The paths that differ are
+internal register paths of one clock, with at least 2.2 ns of slack, so the
+shell's cells are not fixed to one image's placement. A crossing of the
 elastic FIFO is bounded by one core_clk period (8.138 ns), and its slack is
 taken against that bound.
 
@@ -581,12 +588,13 @@ registers therefore fails in CI without a full place and route. The rows of
 the grid and pair-list FIFOs, the register bus and ``stop_shift`` are checked
 by ``make pnr`` only.
 
-In both images routed on seed 1 at commit bcfeb0b, every crossing of the
-netlist matches its row and every bounded row meets its bound. The longest Gray
-pointer bit is 1.43 ns (elastic FIFO write pointer, 64-element image), the
-largest pointer skew 0.64 ns and the longest counter snapshot path 5.61 ns. The
-run record Crossing check of full run 8 keeps the figures of every row. Seeds 2
-to 4 have not been checked.
+In both images of full run 10 (commit cc055a9), on all four seeds, every
+crossing of the netlist matches its row and every bounded row meets its bound
+(1,351 paths in 42 rows in the 32-element image, 1,352 in the 64-element one).
+The longest Gray pointer bit is 1.72 ns, the largest pointer skew 0.93 ns, the
+longest counter snapshot path 5.31 ns against 16.3 ns, and the longest path
+into the copy of the registers held at the cut 3.99 ns against 8.14 ns. The
+run record of run 10 keeps the figures of each seed.
 
 The registers held at the cut are the gearing history, the alignment state,
 every framer register (the receive word not yet written to the elastic FIFO

@@ -27,4 +27,14 @@ for image in $images; do
     tail -n 1 "$dir/$image-$bins/crossings-$seed.md"
   done
 done
+# the shell's link timing of every run side by side
+links=()
+for image in $images; do
+  for seed in $seeds; do
+    links+=("$image-$seed=$dir/$image-$bins/hold-$seed")
+  done
+done
+python3 syn/sta/links.py "${links[@]}" > "$dir/links.md" || status=1
+grep -A6 "^| Worst setup path" "$dir/links.md" | cut -c1-160
+
 exit $status

@@ -50,7 +50,8 @@ routed hold check on them and on planted faults, runs the crossing check on the
 shell-only design against the shell rows of `doc/crossings.csv`, and checks
 that every planted fault in `tests/mutation/table.csv` is caught.
 
-Full-size runs, outside CI:
+Full-size runs, outside CI, are all made by `make full` (`make -k full` goes
+on past a failed run), or one at a time:
 
 | Command | Run |
 |---|---|
@@ -70,94 +71,91 @@ last run's.
 ## Targets
 
 Figures name the run and commit that made them. `runs/` keeps each record.
+The place-and-route figures come from run 10 at cc055a9, the others from the
+commits named in each row. A release run of every full-size target from a
+clean checkout has not been made yet (known issue 1).
 
 | Target | Measured | Run |
 |---|---|---|
-| Two images from one source, 48 bins | both synthesize, place and route and pass every bench | `make test`; `runs/pnr-08-committed-seed.md`, 0281916 |
+| Two images from one source, 48 bins | both synthesize, place and route with the shell in the same locked regions, and pass every bench | `make test`; `runs/pnr-10-floorplan.md`, cc055a9 |
+| Release timing rule: every clock met on the committed seed and one of three others, all four routed and reported | met in both images: seeds 1, 3 and 4 of the 32-element image and 1, 2 and 4 of the 64-element image meet every clock and hold; seed 2 and seed 3 miss core_clk | `make pnr`, `runs/pnr-10-floorplan.md`, cc055a9 |
+| core_clk 122.88 MHz | committed seed 1: 143.04 MHz (32-element) and 124.70 MHz (64-element); over four seeds 107.56 to 145.45 and 117.61 to 148.08 | `runs/pnr-10-floorplan.md`, cc055a9 |
+| engine_clk 92.16 MHz | met on every seed: 119.46 to 146.48 MHz | `runs/pnr-10-floorplan.md`, cc055a9 |
+| rx_clk 122.88 MHz, bus_clk 61.44 MHz | met on every seed: rx_clk 165.89 to 179.95 MHz, bus_clk 171.26 to 194.44 MHz | `runs/pnr-10-floorplan.md`, cc055a9 |
+| Hold on every clock | met on every clock of all eight seeds; worst 0.263 ns in the fabric, 0.150 ns from divided to edge clock at every gearing cell | `syn/sta/hold.sh` in `make pnr`, `runs/pnr-10-floorplan.md`, cc055a9 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | all eight seeds: 1,351 and 1,352 crossing paths, each in one of 42 table rows and within its bound; longest Gray pointer bit 1.72 ns and largest skew 0.93 ns against 8.14, counter snapshot 5.31 ns against 16.3, copy at the ingress cut 3.99 ns against 8.14 | `syn/check_crossings.py` in `make pnr`, `runs/pnr-10-floorplan.md`, cc055a9 |
+| Shell in locked regions, the same in both images | three rectangles from `syn/floorplan.py`, no violation on any seed; shell netlists identical; worst link paths differ by at most 0.133 ns between the images on seed 1 | `doc/floorplan.rst`, `runs/pnr-10-floorplan.md`, cc055a9 |
 | Results bit-exact with the model | every result word equal in the top-level runs of both images; unit benches equal word for word | `tb/top` smoke and error scenarios, `tb/unit/*` |
-| core_clk 122.88 MHz | met in the 32-element image on the committed seed 1 (124.46 MHz), missed by a rounding digit on seed 4; not met in the 64-element image (117.58 MHz on seed 1) | `runs/pnr-08-committed-seed.md`, 0281916 |
-| engine_clk 92.16 MHz | met in every routed seed since run 2: 120.21 and 135.63 MHz on seed 1 | `runs/pnr-08-committed-seed.md`, 0281916 |
-| rx_clk 122.88 MHz, bus_clk 61.44 MHz | met in every routed seed: 175.75 / 162.79 and 178.22 / 162.79 MHz on seed 1 | `runs/pnr-08-committed-seed.md`, 0281916 |
-| Hold on every clock | met on seed 1 of both images, worst 0.317 ns (core_clk); divided clock 0.150 ns after the edge clock at every gearing cell; other seeds not checked | `runs/hold-01-run8-seed1.md`, 0281916 checked at bf3594a |
 | 12,000 and 6,000 reports a second | 1,000 reports of 16 passes at the pacing limit and +100 ppm in each image, every result exact, none refused, no early start, engines busy 72.7% and 71.8%; 1,000 frames with early stops, CRC errors and clock stops at -100 ppm, every result in order with its tag | `runs/rates.md`, d86f67c |
 | Latency within 1 ms of the last word | worst 304.1 us (32-element) and 585.2 us (64-element) over 1,000 reports at the pacing limit | `runs/rates.md`, d86f67c |
+| Every report yields a result, also across a clock stop | `clock_stop_sweep` passes at all 96 stop positions in both images under the ingress close rule; `reset_core_flush_sweep` passes in both | `runs/clock_stop_sweep.md`, 187a565 |
 | Relock within 100 us | 0.44 to 0.51 us after the clock returns | `tb/unit/link`, `tb/top` clock_stop |
 | Strongest eight pairs in the reference's cells, 97% | 99.54% and 99.60% of 10,000 reports | `runs/accuracy.md`, c4e8c02 |
 | Median beamformed power within 0.3 dB | +0.00003 dB and -0.00000 dB | `runs/accuracy.md`, c4e8c02 |
-| Units out of context a third above their clock | engine domain 147.9 MHz at 123; transforms 182.8, order 182.9 and result 174.3 at 163 | `runs/ooc_*.md` |
-| Smoke test passes on the synthesized netlist | both images, every result word equal, 1,183 and 1,455 checks; 336 s for both with synthesis, 266 and 290 s without | `make netlist-smoke`, `runs/netlist-smoke.md`, 7d5fb33 |
-| No unknown control output after reset (four-state run) | no X or Z on the control outputs or on 322 control signals in each of ten snapshots around the board reset and each domain reset, both images, 103 s | `make xcheck`, `runs/xcheck-01.md`, 79b01e5 |
-| Testbench covers 90% of the RTL's lines | 98.7% (2,219 of 2,248 lines of `rtl/`) over the 21 top-level scenarios of both images at 48 bins; the table package is not measured | `make coverage`, `runs/coverage.md`, 05fa9c2 |
+| Units out of context a third above their clock | engine domain 147.9 MHz at 123; transforms 182.8, order 182.9 and result 174.3 at 163; link receiver with the ingress close 167 to 174 MHz at 163 | `runs/ooc_*.md` |
+| Smoke test passes on the synthesized netlist | both images, every result word equal, 1,183 and 1,455 checks | `make netlist-smoke`, `runs/netlist-smoke.md`, 7d5fb33 |
+| No unknown control output after reset (four-state run) | no X or Z on the control outputs or on 322 control signals in each of ten snapshots around the board reset and each domain reset, both images | `make xcheck`, `runs/xcheck-01.md`, 79b01e5 |
+| Testbench covers 90% of the RTL's lines | COVERAGE_ROW | `make coverage`, `runs/coverage.md` |
 | Ordering protocol model-checked | five configurations pass, five earlier rules fail as they must | `make model`, `doc/ordering.rst` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | seed 1 of both images: 741 and 742 crossing paths, each in a row of the crossing table and within its bound; longest Gray pointer bit 1.43 ns against 8.14, counter snapshot 5.61 ns against 16.3; seeds 2 to 4 not checked | `runs/crossings-08.md`, bcfeb0b |
-| Resources, about 47,000 LUTs (estimate) | TRELLIS_COMB 26,060 and 26,749 of 83,640; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | `runs/pnr-08-committed-seed.md`, 0281916 |
+| Resources, about 47,000 LUTs (estimate) | TRELLIS_COMB 27,738 and 28,550 of 83,640; TRELLIS_FF 25,139 and 25,801; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | `runs/pnr-10-floorplan.md`, cc055a9 |
 | 104 PRBs (52 bins) | unit benches, the top-level smoke and the full-load runs (`runs/rates.md`) pass at 52 bins, and both images synthesize with the same block RAM and multiplier counts; not placed and routed | `tb/unit/*`, `tb/top` smoke |
+| CI near twenty minutes | CI_ROW | `.ci/run` |
 
 ## Known issues
 
 Each item stands until its reason is gone.
 
-1. core_clk is not met in the 64-element image (117.58 MHz on seed 1), and in
-   the 32-element image it is met on the committed seed 1 (124.46 MHz) but on
-   no other routed seed yet (seed 4 falls short by a rounding digit), so the
-   release rule of the committed seed and one other is met in neither image.
-   Every unit meets 163 MHz out of context, but the full device spreads the
-   control paths between units across it. Each of eight full runs cut the
-   worst path (`runs/pnr-0*.md`). The next two, the grid FIFO's full test and
-   the core reset into the order unit's registers, are named in
-   `runs/pnr-08-committed-seed.md` and not yet fixed. Seeds 2 and 3 of the
-   32-element image and 2 to 4 of the 64-element image of run 8 had not
-   finished routing when the record was written.
-2. The shell is not placed in locked regions, and no floorplan constrains the
-   engines to the multiplier row at tile row 58 (review rows R9 placement part
-   and R10). Link timing is therefore not characterized once for both images,
-   and the worst routed link paths differ by up to 0.473 ns between them
-   (egress gearing, run 8, seed 1).
-3. Hold is checked in nextpnr-ecp5's delay model, which gives the clock
-   networks, CLKDIVF, ECLKSYNCB, the pad buffers and the DELAYG taps no delay.
-   The worst hold slack (0.317 ns) is thus also the clock skew that the design
-   tolerates, and no figure for the real skew is at hand. Only seed 1 of run 8
-   was checked. A run that misses a clock gets no SDF from nextpnr-ecp5, so
-   `make pnr` reports its hold as missing.
-4. The clock crossings are checked in the routed delays of seed 1 only. The
-   figures of the LUT RAM rows leave out the RAM's write time, which the SDF
-   does not give.
-5. Line coverage was measured at 48 bins only, and Verilator places no
-   coverage point in package functions, so the table package is outside the
-   figure. Of the 29 lines not run, the bus unit's waiting-read abort and
-   timeout need a core clock that stops or a PLL that unlocks, which no clock
-   model does, and the link receiver's lane skew and drain paths are not yet
-   tested (`runs/coverage.md`). The netlist smoke run simulates the
-   synthesized netlist without delays and with the same primitive models as
-   the RTL run, so it checks synthesis but neither timing nor those models.
-6. The four-state run sees a missing reset as X only while the board reset is
+1. Release 1.0 has not been made. Every full-size target (`make full`) has run
+   at some commit, but not together from one clean checkout, so the figures
+   above come from several commits.
+2. core_clk has little margin in the full device. In run 10 seed 2 of the
+   32-element image (107.56 MHz) and seed 3 of the 64-element image (117.61
+   MHz) miss it, and the committed seed of the 64-element image meets it by
+   1.4% (124.70 MHz). On every seed the worst path is the order unit's frame
+   close: five LUTs from the frame state through the close decode to the slot
+   release take 1.5 ns, and the routing between them 5.5 to 7.8 ns, because the
+   order unit's 2,846 LUTs spread over about 50 columns between the ingress
+   region, the report buffer and the result unit. Holding the order unit's
+   logic to a rectangle of its own did not help (`doc/floorplan.rst`, Core
+   constraints). A register stage inside the close decode would change the
+   order unit's cycle timing against its bench and has not been tried.
+3. The shell's cells are placed freely inside their regions, so its internal
+   link paths differ slightly between images and seeds (up to 0.133 ns between
+   the images on seed 1, 0.640 ns over all eight seeds, at least 2.266 ns of
+   slack). The pin figures are the same on every seed.
+4. Hold and the link figures are taken in nextpnr-ecp5's delay model, which
+   gives the clock networks, CLKDIVF, ECLKSYNCB, the pad buffers and the DELAYG
+   taps no delay. The worst hold slack (0.263 ns) is thus also the clock skew
+   that the design tolerates, no figure for the real skew is at hand, and the
+   model shows no skew between the egress lanes. The link budgets use the
+   routed figures where they exist; the sender's, the precoder's, the board's
+   and the DELAYG tap figures stay assumed, marked as such in
+   `doc/interface.rst`, and so do the quad-SPI figures in `doc/registers.rst`.
+5. The crossing figures of the LUT RAM rows leave out the RAM's write time,
+   which the SDF does not give.
+6. COVERAGE_ISSUE
+7. The four-state run sees a missing reset as X only while the board reset is
    held, because a domain reset leaves such a register at its last value, and
    it checks only the signals under its name rule and list
    (`tb/xcheck/README.rst`). It runs at 48 bins only.
-7. The 52-bin images are not placed and routed, and the accuracy run and the
+8. The 52-bin images are not placed and routed, and the accuracy run and the
    `make top-long` runs were made at 48 bins only. `make rates` passed at 52
    bins as well, but with the `wide` case alone its mixed stream has no early
    stops.
-8. The ingress close gives every frame start before the cut its result, but
+9. The ingress close gives every frame start before the cut its result, but
    the sender-side bound (11 bit times) rests on an assumed 8 bits held in
-   the IDDRX2F at a clock stop, and the simulation models hold 4 to 7. A clock
-   that returns within about 1 us of stopping can add one junk run or turn a
-   truncation into a CRC error (`doc/interface.rst`, Ingress close). The two
-   crossing rows of the close (watch count and the copy of the held registers)
-   have been checked only on the receiver routed alone, not in a routed
-   image (`runs/ooc_link_rx.md`). The close adds about 1,700 to 1,800 LUTs and
-   730 flip-flops to each image.
-   The top-level scenario `clock_stop_sweep` applies this rule at each of its
-   96 stop positions and passes in both images. Because the models hold 4 to 7
-   bits, the outcomes it sees lie inside the rule's margins (a cut sync word
-   gave a result at 5, 6 and 8 to 10 of its bits and none at 1 to 4 or 7, and a
-   header gave its tag from 6 bit times after its last bit), so the 8-bit case
-   of the bound is not simulated.
-9. The timing budgets of both links and of the quad-SPI port rest on assumed
-   figures, marked as such in `doc/interface.rst` and `doc/registers.rst`.
-10. Only one seed was routed to the end for several out-of-context runs; seeds
+   the IDDRX2F at a clock stop, and the simulation models hold 4 to 7, so the
+   8-bit case of the bound is not simulated. A clock that returns within about
+   1 us of stopping can add one junk run or turn a truncation into a CRC error
+   (`doc/interface.rst`, Ingress close). The close adds about 1,700 to 1,800
+   LUTs and 730 flip-flops to each image, and the ingress region had to grow
+   to 29 by 22 tiles for it.
+10. Design review row X2 stays open. The ingress status bits now leave
+    registers, but the crossing check does not fail on a LUT ahead of a
+    synchronizer, and no test shows the pulse that the row describes.
+11. Only one seed was routed to the end for several out-of-context runs; seeds
     that did not converge within 25 minutes were stopped (`runs/ooc_engine.md`).
-11. The static placer stalled on block RAM overlap for some units out of
+    The static placer stalled on block RAM overlap for some units out of
     context, which were then placed with the heap placer (`runs/ooc_core.md`).
 12. The report buffer takes 16 EBR in the 64-element image and 8 in the
     32-element one, against 12 and 6 in the architecture's table, because a
@@ -167,22 +165,8 @@ Each item stands until its reason is gone.
     allows either outcome there.
 14. The engine's report takes 33,140 to 33,163 cycles against a bound of
     33,232, a margin of under 0.3%.
-15. nextpnr-ecp5 does not time the gearing cells on the edge clocks. The
-    routed timing check takes their arcs from the Trellis database and checks
-    the divided clock against the edge clock at each of them, but the pin
-    budgets still rest on assumed figures (item 9), and the model shows no
-    skew between the egress lanes because its edge clock network has no delay.
-16. The specification does not say whether the buffer half of a frame cut by a
+15. The specification does not say whether the buffer half of a frame cut by a
     sync word is free at that sync word. The design refuses the cutting frame
     when the other half is still busy.
-17. The formal check of the asynchronous FIFO's paired flush (`make formal`)
-    fails its bmc, ports and order tasks, while its separate and occupancy
-    proofs and its covers pass (`runs/afifo-flush.md`). Each counterexample is
-    a reset on one side in the last cycles of the other side's flush. That
-    side's flag falls for one cycle and rises again once the new busy is seen,
-    but the harness counts the side as already flushed for the reset. The
-    random FIFO bench passes and design review row R14 stays open.
-18. The planted-fault table has no row for the routed hold check, because no
-    fault in the design is known to make it fail in nextpnr-ecp5's delay model
-    (Routed timing check, section Tests). Rows of the crossing table outside
-    the shell are checked by `make pnr` only, so none is drawn for CI.
+16. FORMAL_ISSUE
+17. HOLDROW_ISSUE
