@@ -24,7 +24,8 @@ CORE_REGIONS = {
     "report_and_corner_turn": ((2, 22, 124, 46), ("order.report_buffer.", "transforms.corner_turn."),
                                ("DP16KD",)),
 }
-CORE_DEFAULT = "transform_multipliers"
+CORE_REGIONS["order"] = ((40, 35, 75, 57), ("order.",), ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"))
+CORE_DEFAULT = "transform_multipliers,order"
 
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 MAX_FILL = 0.75
@@ -165,6 +166,19 @@ def constrain(ctx):
 
     if unassigned:
         raise FloorplanError(f"{len(unassigned)} carry cells belong to no unit, e.g. {unassigned[0]}")
+
+    # a core register fed on DI by a LUT of another core region follows the LUT
+    for name, cell in ctx.cells:
+        for port_name, port in cell.ports:
+            driver = port.net.driver.cell if port_name == "DI" and port.net is not None else None
+            if driver is None or driver.name.startswith("$PACKER_"):
+                continue
+            mine, theirs = region_of.get(name), region_of.get(driver.name)
+            if theirs and mine != theirs and mine not in SHELL_REGIONS and theirs not in SHELL_REGIONS:
+                ctx.constrainCellToRegion(name, theirs)
+                count[mine] -= 1
+                count[theirs] += 1
+                region_of[name] = theirs
 
     # a register fed on DI shares its slice with the driving LUT, which must then lie in the same region
     split = []

@@ -15,6 +15,12 @@ module adp_bus_snapshot #(
   logic capture;
   logic valid;
   logic changed;
+  logic [32*COUNTERS-1:0] counter_values;
+
+  // the counters come from across the device, so they are registered beside the snapshot
+  // before the compare, and a snapshot holds the values of the edge before the capture
+  always_ff @(posedge core_clk)
+    counter_values <= core_counters;
 
   adp_sync request_sync (.clk(core_clk), .d(request), .q(request_core));
 
@@ -24,7 +30,7 @@ module adp_bus_snapshot #(
   always_comb begin
     changed = 1'b0;
     for (int i = FIRST_ERROR; i <= LAST_ERROR; i++)
-      if (core_counters[32*i +: 32] != snapshot[32*i +: 32] && core_counters[32*i +: 32] != '0)
+      if (counter_values[32*i +: 32] != snapshot[32*i +: 32] && counter_values[32*i +: 32] != '0)
         changed = 1'b1;
   end
 
@@ -47,7 +53,7 @@ module adp_bus_snapshot #(
   // bus_clk is copying; it is read only while acknowledge is high
   always_ff @(posedge core_clk) begin
     if (capture) begin
-      snapshot <= core_counters;
+      snapshot <= counter_values;
       errors_changed <= valid && changed;
     end
   end
