@@ -181,8 +181,9 @@ Counter snapshots
 
 The register bus requests snapshots back to back while the core domain is out
 of reset and the PLL is locked. Each request is a four-phase handshake. The
-core side captures all twelve counters on one core_clk edge and raises its
-acknowledge, and bus_clk copies the word it needs in the cycle where the
+core side registers all twelve counters beside the snapshot on every core_clk
+edge, captures those registers on one edge, so a snapshot holds the counts of
+the edge before, and raises its acknowledge, and bus_clk copies the word it needs in the cycle where the
 synchronized acknowledge is first seen. A full handshake takes about eight
 bus_clk cycles. A counter read is answered from the first snapshot requested
 after the read was issued, so the value is never older than the read, and the

@@ -123,6 +123,31 @@ def inside(rect, x, y):
     return x0 <= x <= x1 and y0 <= y <= y1
 
 
+def assign(ctx, regions):
+    """Region of every fabric cell, and the carry cells that belong to no unit."""
+    region_of, unassigned = {}, []
+    for name, cell in ctx.cells:
+        path = path_of(cell)
+        if name.startswith("$nextpnr_CCU2C") and path is None:
+            unassigned.append(name)
+            continue
+        if cell.type not in FABRIC:
+            # i/o, clock and pll cells sit on their own sites outside the fabric
+            continue
+        region_of[name] = shell_region(path) or core_region(path, cell.type, regions) or "core"
+
+    # a core register fed on DI by a LUT of another core region follows the LUT
+    for name, cell in ctx.cells:
+        for port_name, port in cell.ports:
+            driver = port.net.driver.cell if port_name == "DI" and port.net is not None else None
+            if driver is None or driver.name.startswith("$PACKER_"):
+                continue
+            mine, theirs = region_of.get(name), region_of.get(driver.name)
+            if theirs and mine != theirs and mine not in SHELL_REGIONS and theirs not in SHELL_REGIONS:
+                region_of[name] = theirs
+    return region_of, unassigned
+
+
 def constrain(ctx):
     check_hierarchy(ctx)
     regions = core_regions()
@@ -148,37 +173,16 @@ def constrain(ctx):
             if cell_type in types and inside(rect, location.x, location.y):
                 ctx.addBelToRegion(name, bel)
 
-    count = {name: 0 for name in (*SHELL_REGIONS, "core", *regions)}
-    region_of, unassigned, used = {}, [], {}
-    for name, cell in ctx.cells:
-        path = path_of(cell)
-        if name.startswith("$nextpnr_CCU2C") and path is None:
-            unassigned.append(name)
-            continue
-        if cell.type not in FABRIC:
-            # i/o, clock and pll cells sit on their own sites outside the fabric
-            continue
-        region = shell_region(path) or core_region(path, cell.type, regions) or "core"
-        ctx.constrainCellToRegion(name, region)
-        region_of[name] = region
-        count[region] += 1
-        used[region, cell.type] = used.get((region, cell.type), 0) + 1
-
+    region_of, unassigned = assign(ctx, regions)
     if unassigned:
         raise FloorplanError(f"{len(unassigned)} carry cells belong to no unit, e.g. {unassigned[0]}")
-
-    # a core register fed on DI by a LUT of another core region follows the LUT
-    for name, cell in ctx.cells:
-        for port_name, port in cell.ports:
-            driver = port.net.driver.cell if port_name == "DI" and port.net is not None else None
-            if driver is None or driver.name.startswith("$PACKER_"):
-                continue
-            mine, theirs = region_of.get(name), region_of.get(driver.name)
-            if theirs and mine != theirs and mine not in SHELL_REGIONS and theirs not in SHELL_REGIONS:
-                ctx.constrainCellToRegion(name, theirs)
-                count[mine] -= 1
-                count[theirs] += 1
-                region_of[name] = theirs
+    count = {name: 0 for name in (*SHELL_REGIONS, "core", *regions)}
+    used = {}
+    types = {name: cell.type for name, cell in ctx.cells}
+    for name, region in region_of.items():
+        ctx.constrainCellToRegion(name, region)
+        count[region] += 1
+        used[region, types[name]] = used.get((region, types[name]), 0) + 1
 
     # a register fed on DI shares its slice with the driving LUT, which must then lie in the same region
     split = []

@@ -40,6 +40,7 @@ def check(ctx, report_path):
             if floorplan.inside(rect, location.x, location.y):
                 capacity[(name, cell_type)] += 1
 
+    assigned, _ = floorplan.assign(ctx, core)
     use = collections.Counter()
     tiles = collections.defaultdict(collections.Counter)
     fixed, multipliers, violations = [], [], []
@@ -61,8 +62,9 @@ def check(ctx, report_path):
         if own is not None and cell.type not in floorplan.FABRIC:
             fixed.append({"cell": name, "type": cell.type, "site": str(cell.bel)})
             own = None
-        elif own is None:
-            own = floorplan.core_region(path, cell.type, core)
+        elif cell.type in floorplan.FABRIC:
+            own = assigned.get(name)
+            own = None if own == "core" else own
         if own is not None and not floorplan.inside(regions[own][0], x, y):
             violations.append(f"{name} lies at ({x}, {y}), outside region {own}")
         for region, (rect, _) in floorplan.SHELL_REGIONS.items():
