@@ -178,7 +178,9 @@ def constrain(ctx):
         raise FloorplanError(f"{len(unassigned)} carry cells belong to no unit, e.g. {unassigned[0]}")
     count = {name: 0 for name in (*SHELL_REGIONS, "core", *regions)}
     used = {}
-    types = {name: cell.type for name, cell in ctx.cells}
+    types = {}
+    for name, cell in ctx.cells:
+        types[name] = cell.type
     for name, region in region_of.items():
         ctx.constrainCellToRegion(name, region)
         count[region] += 1
