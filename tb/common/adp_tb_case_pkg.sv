@@ -115,4 +115,18 @@ package adp_tb_case_pkg;
     return words.size();
   endfunction
 
+  typedef logic [63:0] words_t[$];
+
+  // frame file as link words, at least four of them
+  function automatic bit load_words(string path, output words_t words);
+    logic [143:0] raw[$];
+    words.delete();
+    if (read_hex(path, raw) < 4) begin
+      fail_check($sformatf("%s holds no frame", path));
+      return 0;
+    end
+    foreach (raw[i]) words.push_back(raw[i][63:0]);
+    return 1;
+  endfunction
+
 endpackage

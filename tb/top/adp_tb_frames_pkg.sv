@@ -13,8 +13,6 @@ package adp_tb_frames_pkg;
   localparam logic [3:0] LOST = 4'd6;
   localparam logic [3:0] JUNK = 4'd7;
 
-  typedef logic [63:0] words_t[$];
-
   // one model case of the image
   typedef struct {
     string name;
@@ -81,17 +79,6 @@ package adp_tb_frames_pkg;
   endfunction
 
   // cases
-
-  function automatic bit load_words(string path, output words_t words);
-    logic [143:0] raw[$];
-    words.delete();
-    if (read_hex(path, raw) < 4) begin
-      fail_check($sformatf("%s holds no frame", path));
-      return 0;
-    end
-    foreach (raw[i]) words.push_back(raw[i][63:0]);
-    return 1;
-  endfunction
 
   // the bench checks must agree with the model frames, or nothing else can be trusted
   function automatic void check_frame(words_t frame, string what);

@@ -2,6 +2,7 @@ module adp_tb_sender (
   output logic       rx_clk_p,
   output logic [3:0] rx_lane_p
 );
+  import adp_tb_case_pkg::*;
   import adp_tb_frames_pkg::*;
 
   // 491.52 Mb/s from the 30.72 MHz reference period of 32,552 ps used by the bench

@@ -17,8 +17,6 @@ module adp_tb_link #(
   localparam logic [2:0] KIND_JUNK = 3'd6;
   localparam logic [2:0] KIND_STOP = 3'd7;
 
-  typedef logic [63:0] words_t[$];
-
   typedef struct {
     logic [2:0] kind;
     logic [63:0] data;
@@ -106,17 +104,6 @@ module adp_tb_link #(
     for (int i = path.len() - 1; i > 0; i--)
       if (path[i] == "/") return path.substr(0, i - 1);
     return ".";
-  endfunction
-
-  function automatic bit load_words(string path, output words_t words);
-    logic [143:0] raw[$];
-    words.delete();
-    if (read_hex(path, raw) < 4) begin
-      fail_check($sformatf("%s holds no frame", path));
-      return 0;
-    end
-    foreach (raw[i]) words.push_back(raw[i][63:0]);
-    return 1;
   endfunction
 
   // the bench's own checks must agree with the model's frames
