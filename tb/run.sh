@@ -54,13 +54,13 @@ case "$kind/$name" in
     ;;
   unit/bus)
     top=adp_tb_bus time_limit=600
-    files="$(packages rtl/*_pkg.sv rtl/bus/*_pkg.sv) rtl/bus/adp_bus.sv tb/common/adp_tb_case_pkg.sv tb/unit/bus/adp_tb_bus.sv"
+    files="$(packages rtl/*_pkg.sv rtl/bus/*_pkg.sv) rtl/bus/adp_bus.sv tb/common/adp_tb_case_pkg.sv tb/common/adp_tb_host.sv tb/unit/bus/adp_tb_bus.sv"
     ;;
   top/*)
     top=adp_tb_top time_limit=${TB_TIME_LIMIT:-3600}
     [ -x syn/files.sh ] || fail "syn/files.sh missing"
     [ -n "$(ls sim/ecp5/*.v 2>/dev/null)" ] || fail "no simulation models in sim/ecp5"
-    files="$(syn/files.sh) $(ls sim/ecp5/*.v) tb/common/adp_tb_case_pkg.sv $(ls tb/top/*.sv | grep -v adp_tb_top.sv) tb/top/adp_tb_top.sv"
+    files="$(syn/files.sh) $(ls sim/ecp5/*.v) tb/common/adp_tb_case_pkg.sv tb/common/adp_tb_host.sv $(ls tb/top/*.sv | grep -v adp_tb_top.sv) tb/top/adp_tb_top.sv"
     ;;
   netlist/*)
     top=adp_tb_top time_limit=1800
@@ -69,7 +69,7 @@ case "$kind/$name" in
     cells=$(yosys-config --datdir)
     netlist=${NETLIST:-build/syn/img$((nh * 8))-$bins/adp_top.v}
     files="$netlist $cells/ecp5/common_sim.vh $cells/ecp5/ccu2c_sim.vh $(ls sim/ecp5/*.v) $cells/simcells.v \
-      tb/common/adp_tb_case_pkg.sv $(ls tb/top/*.sv | grep -v adp_tb_top.sv) tb/top/adp_tb_top.sv"
+      tb/common/adp_tb_case_pkg.sv tb/common/adp_tb_host.sv $(ls tb/top/*.sv | grep -v adp_tb_top.sv) tb/top/adp_tb_top.sv"
     ;;
   *) fail "unknown bench $kind/$name" ;;
 esac

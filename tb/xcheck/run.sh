@@ -23,7 +23,7 @@ done
 
 work=build/xcheck
 mkdir -p "$work"
-files="tb/xcheck/adp_tb_xcheck.sv $(syn/files.sh) $(ls sim/ecp5/*.v) tb/top/adp_tb_host.sv"
+files="tb/xcheck/adp_tb_xcheck.sv $(syn/files.sh) $(ls sim/ecp5/*.v) tb/common/adp_tb_host.sv"
 for f in $files; do [ -f "$f" ] || fail "missing source $f"; done
 
 # iverilog-vpi writes next to where it is started

@@ -6,6 +6,7 @@ module adp_tb_bus #(
 
   localparam int BUS_HALF = 8138;
   localparam int CORE_HALF = 4069;
+  // 7.58 MHz, nearer the port's limit than the top-level host
   localparam int SCK_HALF = 66000;
   localparam logic [31:0] ERROR_VALUE = 32'hDEAD_DEAD;
 
@@ -24,8 +25,8 @@ module adp_tb_bus #(
 
   logic bus_clk = 0, core_clk = 0;
   logic bus_rst = 0, core_rst = 0;
-  logic qspi_sck = 0, qspi_cs_n = 1;
-  logic [3:0] qspi_io_in;
+  logic qspi_sck, qspi_cs_n;
+  wire [3:0] qspi_io;
   logic [3:0] qspi_io_out;
   logic qspi_io_oe;
   logic irq_n;
@@ -37,7 +38,7 @@ module adp_tb_bus #(
   logic [383:0] core_counters;
 
   adp_bus dut (
-    .bus_clk, .bus_rst, .qspi_sck, .qspi_cs_n, .qspi_io_in, .qspi_io_out, .qspi_io_oe, .irq_n,
+    .bus_clk, .bus_rst, .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out, .qspi_io_oe, .irq_n,
     .rx_soft_reset, .core_soft_reset, .engine_soft_reset, .stop_shift,
     .core_in_reset, .engine_in_reset, .rx_in_reset, .rx_alive, .rx_aligned, .pll_lock,
     .image_nh(8'(NH)), .image_bins(8'(BINS)),
@@ -53,71 +54,27 @@ module adp_tb_bus #(
 
   bit flip_expected = $test$plusargs("flip_expected");
 
-  // pins, with pull-ups where nobody drives
+  // host model on the pins, with its pull-ups
 
-  logic host_oe = 0;
-  logic [3:0] host_io = '0;
+  adp_tb_host #(.SCK_HALF(SCK_HALF)) host (.qspi_sck, .qspi_cs_n, .qspi_io);
 
-  assign qspi_io_in = host_oe ? host_io : qspi_io_oe ? qspi_io_out : 4'hF;
+  assign qspi_io = qspi_io_oe ? qspi_io_out : 4'bz;
 
   always @(posedge bus_clk)
-    if (host_oe && qspi_io_oe) fail_check("host and slave drive qspi_io together");
-
-  // host, one 20-cycle transaction in spi mode 0
-
-  int transfers = 0;
-
-  task automatic transfer(bit write, logic [15:0] address, logic [31:0] data, output logic [7:0] status,
-                          output logic [31:0] value);
-    logic [3:0] nibbles[20];
-    logic [3:0] seen[20];
-    logic [7:0] command = write ? 8'h02 : 8'h0B;
-    int host_cycles = write ? 14 : 6;
-
-    nibbles[0] = command[7:4];
-    nibbles[1] = command[3:0];
-    for (int i = 0; i < 4; i++) nibbles[2 + i] = address[15 - 4 * i -: 4];
-    for (int i = 0; i < 8; i++) nibbles[6 + i] = write ? data[31 - 4 * i -: 4] : 4'h0;
-
-    qspi_cs_n = 0;
-    host_oe = 1;
-    host_io = nibbles[0];
-    #(SCK_HALF);
-    for (int c = 0; c < 20; c++) begin
-      seen[c] = qspi_io_in;
-      qspi_sck = 1;
-      #(SCK_HALF);
-      qspi_sck = 0;
-      if (c + 1 < host_cycles) host_io = nibbles[c + 1];
-      else host_oe = 0;
-      #(SCK_HALF);
-    end
-    qspi_cs_n = 1;
-    #(120000);
-    transfers++;
-
-    if (write) begin
-      status = {seen[18], seen[19]};
-      value = '0;
-    end else begin
-      status = {seen[10], seen[11]};
-      value = {seen[12], seen[13], seen[14], seen[15], seen[16], seen[17], seen[18], seen[19]};
-    end
-  endtask
+    if (host.host_oe && qspi_io_oe) fail_check("host and slave drive qspi_io together");
 
   task automatic read_check(logic [15:0] address, logic [7:0] status, logic [31:0] value, string what);
     logic [7:0] got_status;
     logic [31:0] got;
-    transfer(0, address, '0, got_status, got);
-    if (flip_expected && transfers == 1) value[0] = ~value[0];
+    host.read(address, got_status, got);
+    if (flip_expected && host.transfers == 1) value[0] = ~value[0];
     check(got_status == status && got == value, $sformatf("%s: read %h gave status %h value %h, expected %h %h",
                                                            what, address, got_status, got, status, value));
   endtask
 
   task automatic write_check(logic [15:0] address, logic [31:0] data, logic [7:0] status, string what);
     logic [7:0] got_status;
-    logic [31:0] got;
-    transfer(1, address, data, got_status, got);
+    host.write(address, data, got_status);
     check(got_status == status, $sformatf("%s: write %h to %h gave status %h, expected %h", what, data, address,
                                           got_status, status));
   endtask
@@ -147,7 +104,7 @@ module adp_tb_bus #(
 
     // the read is issued on the rising edge of cycle 5, timed to the cycle the reset ends
     fork
-      transfer(0, COUNTERS + 16'd12, '0, status, value);
+      host.read(COUNTERS + 16'd12, status, value);
       begin
         #(SCK_HALF + 5 * 2 * SCK_HALF);
         @(posedge bus_clk);
@@ -193,7 +150,7 @@ module adp_tb_bus #(
       read_check(COUNTERS + 16'(4 * i), OK, counters[i], $sformatf("counter %0d", i));
     counting = 1;
     low_value = counters[0];
-    transfer(0, COUNTERS, '0, status, value);
+    host.read(COUNTERS, status, value);
     high_value = counters[0];
     counting = 0;
     check(status == OK && value >= low_value && value <= high_value,
@@ -225,7 +182,7 @@ module adp_tb_bus #(
     rx_alive = 0;
     bus_cycles(6);
     check(!irq_n, "irq_n high after the sender's clock stopped");
-    transfer(0, IRQ_STATUS, '0, status, value);
+    host.read(IRQ_STATUS, status, value);
     check(status == OK && value[1], $sformatf("irq status %h status %h, expected bit 1", value, status));
     rx_alive = 1;
     write_check(IRQ_STATUS, 32'h2, OK, "clear clock stop");
@@ -236,10 +193,10 @@ module adp_tb_bus #(
     // core reset alone
     core_reset_alone();
 
-    // bus reset in mid-transaction, then a transaction in the first cycle high_value release
+    // bus reset in mid-transaction, then a transaction in the first cycle after the release
     write_check(CONTROL, 32'h0000_1002, OK, "core soft reset before bus reset");
     fork
-      transfer(0, ID, '0, status, value);
+      host.read(ID, status, value);
       begin
         #(SCK_HALF + 8 * 2 * SCK_HALF);
         @(posedge bus_clk);
@@ -256,7 +213,7 @@ module adp_tb_bus #(
     read_check(CONTROL, OK, 32'h0000_1000, "control in the first transaction after bus reset");
     read_check(ID, OK, 32'h4144_5058, "identification after bus reset");
 
-    $display("tb: %0d transactions", transfers);
+    $display("tb: %0d transactions", host.transfers);
     finish_bench();
   endtask
 

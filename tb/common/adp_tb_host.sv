@@ -1,17 +1,19 @@
-module adp_tb_host (
+module adp_tb_host #(
+  // in ps, 7.5 MHz is just under the port's limit of 7.68 MHz
+  parameter int SCK_HALF = 66_667
+) (
   output logic       qspi_sck,
   output logic       qspi_cs_n,
   inout  wire  [3:0] qspi_io
 );
 
-  // 7.5 MHz, just under the port's limit of 7.68 MHz
-  localparam int SCK_HALF = 66_667;
   localparam int CS_HIGH = 120_000;
 
   logic       host_oe = 0;
   logic [3:0] host_io = '0;
   bit         busy = 0;
   int         cycle = -1;
+  int         transfers = 0;
 
   assign qspi_io = host_oe ? host_io : 4'bz;
 
@@ -59,6 +61,7 @@ module adp_tb_host (
     qspi_cs_n = 1;
     cycle = -1;
     #(CS_HIGH);
+    transfers++;
     busy = 0;
 
     if (write) begin

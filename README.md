@@ -26,7 +26,7 @@ at 6,000. Every result is bit-exact with the fixed-point model in `model/adp`.
 | `rtl/` | design: `adp_top.sv`, `shell/` (clocks, resets, links, FIFOs), `core/` (order, result), `transform/`, `engine/`, `bus/`, `common/` |
 | `sim/ecp5/` | the project's own simulation models of the ECP5 primitives it instantiates, and of the block RAM for netlist runs |
 | `model/` | bit-exact model, double-precision reference, channel generator, link codecs, case generator, accuracy run, ordering model (Murphi) |
-| `tb/` | unit benches (`tb/unit/<unit>`) and the top-level bench (`tb/top`), run by `tb/run.sh`, and the four-state reset run (`tb/xcheck`) |
+| `tb/` | unit benches (`tb/unit/<unit>`) and the top-level bench (`tb/top`), run by `tb/run.sh`, the four-state reset run (`tb/xcheck`), and the case package and quad-SPI host model that they share (`tb/common`) |
 | `tests/` | model tests, generated cases (`tests/cases`), planted-fault check (`tests/mutation`) |
 | `syn/` | synthesis, place and route, constraint and pin checks, `adp.lpf`, routed hold and link timing check (`syn/sta`) |
 
