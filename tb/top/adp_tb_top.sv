@@ -672,6 +672,8 @@ module adp_tb_top #(
   realtime engine_period = 0;
   realtime engine_edge = 0;
 
+  // a netlist keeps none of these names, so the crossing and full-load scenarios fail on it
+`ifndef NETLIST
   always @(posedge dut.engine_clk) begin
     if (engine_edge > 0) engine_period = $realtime - engine_edge;
     engine_edge = $realtime;
@@ -685,6 +687,7 @@ module adp_tb_top #(
 
   always @(dut.stop_shift_engine)
     if (watching) shift_changes.push_back('{dut.stop_shift_engine, $realtime});
+`endif
 
   // the time of a pass decision, or 0 when none came within limit_us
   task automatic find_decision(inout int engine, input int pass, input real limit_us, output realtime at);
@@ -1240,6 +1243,7 @@ module adp_tb_top #(
   int engine_runs[3] = '{0, 0, 0};
   int engine_run_longest = 0;
 
+`ifndef NETLIST
   always @(posedge dut.engine_clk) if (occupancy_on) begin
     engine_clock_count++;
     if (dut.engine_busy != 3'b0) begin
@@ -1258,6 +1262,7 @@ module adp_tb_top #(
     end
     for (int g = 0; g < 4; g++) if (dut.grid_busy[g]) grid_busy_cycles[g]++;
   end
+`endif
 
   function automatic void occupancy_report(string what);
     longint window = window_last - window_first + 1;
