@@ -206,10 +206,14 @@ module adp_tb_precoder #(
       return;
     end
 
-    // a cut result is sent again whole, lost to the core reset
+    // a cut result is sent again whole, a normal one as lost to the core reset and an error one with its status
     $display("tb: %s cut after %0d words on the pins, %s", expected[0].name, frame_words.size(),
              describe(frame_words[1]));
-    expected[0].allowed = 8'b1 << LOST;
+    if (frame_words[1][31:28] != NORMAL && !accepts(expected[0], frame_words[1])) begin
+      fail_check($sformatf("%s: cut result %s not expected", expected[0].name, describe(frame_words[1])));
+      return;
+    end
+    expected[0].allowed = frame_words[1][31:28] == NORMAL ? 8'b1 << LOST : 8'b1 << frame_words[1][30:28];
     expected[0].may_cut = 0;
     if (expected[0].id >= 0) result_cut[expected[0].id] = 1;
     pass_check();

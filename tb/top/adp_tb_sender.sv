@@ -31,6 +31,18 @@ module adp_tb_sender (
   bit go = 0;
   frame_t frames[$];
 
+  // lane delays in bit times, a lane with a larger lag than lane 0 lags it
+  int lane_lag[4] = '{0, 0, 0, 0};
+  logic [3:0] lane_history[4] = '{4'h0, 4'h0, 4'h0, 4'h0};
+
+  // a stop in the next idle word, and a clock that then runs for a few bits and stops once more
+  real idle_stop_us = 0.0;
+  int idle_stop_bit = 0;
+  int burst_bits = 0;
+  real burst_stop_us = 0.0;
+  int stops = 0;
+  realtime restart_at = 0;
+
   // idle words owed after the clock starts, a little over 10 us
   int restart_idle = 330;
 
@@ -96,6 +108,30 @@ module adp_tb_sender (
   endtask
   /* verilator lint_on ZERODLY */
 
+  // bit j of a word on every lane, each lane delayed by its lag
+  task automatic send_bit(logic [63:0] word, int j);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_history[lane] = {lane_history[lane][2:0], word[16 * lane + 15 - j]};
+      rx_lane_p[lane] = lane_history[lane][lane_lag[lane]];
+    end
+    half_wait();
+    rx_clk_p = ~rx_clk_p;
+    half_wait();
+    bits_sent++;
+    last_bit = $realtime;
+  endtask
+
+  // clock and lanes freeze
+  task automatic stop_clock(real stop_us);
+    stops++;
+    restart_at = $realtime + stop_us * 1.0e6;
+    stopped = 1;
+    wait_ps(stop_us * 1.0e6);
+    stopped_time += stop_us * 1.0e6;
+    stopped = 0;
+    edge_time = $realtime;
+  endtask
+
   // mean offset of the words sent so far against the nominal rate
   function automatic real measured_ppm();
     realtime running = last_bit - clock_start - stopped_time;
@@ -149,23 +185,28 @@ module adp_tb_sender (
       // bits most significant first, clock edge in the middle of each bit
       cut = 0;
       for (int j = 0; j < 16 && !cut; j++) begin
-        for (int lane = 0; lane < 4; lane++) rx_lane_p[lane] = word[16 * lane + 15 - j];
-        half_wait();
-        rx_clk_p = ~rx_clk_p;
-        half_wait();
-        bits_sent++;
-        last_bit = $realtime;
+        automatic real stop_us = 0.0;
+        send_bit(word, j);
 
         // a reboot freezes clock and lanes and loses the rest of the frame
-        if (stop_ahead && j == frames[0].stop_bit
-            || current != null && index == current.stop_word && j == current.stop_bit) begin
-          automatic real stop_us = current != null ? current.stop_us : frames[0].stop_us;
-          if (current == null) frames[0].stop_before = 0;
-          stopped = 1;
-          wait_ps(stop_us * 1.0e6);
-          stopped_time += stop_us * 1.0e6;
-          stopped = 0;
-          edge_time = $realtime;
+        if (current != null && index == current.stop_word && j == current.stop_bit) begin
+          stop_us = current.stop_us;
+        end else if (current == null && idle_stop_us > 0.0 && j == idle_stop_bit) begin
+          stop_us = idle_stop_us;
+          idle_stop_us = 0.0;
+        end else if (stop_ahead && j == frames[0].stop_bit) begin
+          stop_us = frames[0].stop_us;
+          frames[0].stop_before = 0;
+        end
+        if (stop_us > 0.0) begin
+          stop_clock(stop_us);
+
+          // the restarted clock runs for a few bits of idle word and stops again
+          if (burst_bits > 0) begin
+            for (int b = 0; b < burst_bits; b++) send_bit(IDLE, b % 16);
+            burst_bits = 0;
+            stop_clock(burst_stop_us);
+          end
           current = null;
           idle_run = 0;
           restart_owed = restart_idle;
