@@ -1021,6 +1021,220 @@ module adp_tb_top #(
     counter_check(FRAMES, 32'(expected_sequence), "frames");
   endtask
 
+  // once no sequence number waits for its result, every frame start is counted by the status of its result
+  task automatic counter_balance(string what);
+    logic [31:0] frames, value, closed = '0;
+    read_counter(FRAMES, frames);
+    for (int index = RESULTS_NORMAL; index <= JUNK_RUNS; index++) begin
+      read_counter(index, value);
+      closed += value;
+    end
+    check(frames == closed, $sformatf("%s: frames %0d, results_normal and the error counters add up to %0d", what,
+                                      frames, closed));
+  endtask
+
+  // Clock stops of 0.5 to 1.0 us after the last bit of a word, from below the stop declaration to past the end
+  // of the close. The restarted sender's first word is whole on the link whether or not the close has taken its
+  // copy, so a frame cut in its payload ends with status 3 and its tag, and a frame cut ahead of its crc word
+  // ends so or with a failed crc.
+  localparam int RETURN_TRIALS = 126;
+  localparam real RETURN_FIRST_US = 0.5;
+  localparam real RETURN_STEP_US = 0.004;
+  localparam int STUTTER_TRIALS = 20;
+
+  task automatic clock_return();
+    int ids[$];
+    int gap = INTERVAL_WORDS;
+    int truncated_seen = 0, crc_seen = 0, stops;
+    real taken;
+
+    for (int trial = 0; trial < RETURN_TRIALS; trial++) begin
+      bit at_crc = trial % 4 == 3;
+      real stop_us = RETURN_FIRST_US + trial * RETURN_STEP_US;
+      int stop_word = at_crc ? FRAME_WORDS - 2 : 3 + trial % 3;
+      words_t frame = case_frame("single");
+      logic [15:0] tag = next_tag;
+      int id = queue(frame, gap, 0, 2, stop_word, 15, stop_us);
+      void'(precoder.expect_error($sformatf("stop of %0.3f us after word %0d tag %h", stop_us, stop_word, tag), id,
+                                  tag, 1, TRUNCATED, known_info(frame)));
+      if (at_crc) precoder.relax_last(8'b1 << CRC);
+      ids.push_back(id);
+      gap = at_crc ? FRAME_WORDS + 340 : 420;
+    end
+    wait_results(RETURN_TRIALS * 80.0 + latency_us, "clock_return");
+    foreach (ids[i]) begin
+      if (!precoder.result_header.exists(ids[i])) continue;
+      if (precoder.result_header[ids[i]][31:28] == TRUNCATED) truncated_seen++;
+      if (precoder.result_header[ids[i]][31:28] == CRC) crc_seen++;
+    end
+    $display("tb: %0d frames cut in the payload or ahead of the crc word, %0d ended with status 3 and %0d with status 2",
+             RETURN_TRIALS, truncated_seen, crc_seen);
+
+    // the restarted clock stops again after 24 to 480 bits, before or after the link has aligned
+    for (int trial = 0; trial < STUTTER_TRIALS; trial++) begin
+      stops = sender.stops;
+      sender.burst_bits = 24 * (trial + 1);
+      sender.burst_stop_us = 3.0;
+      sender.idle_stop_bit = 7;
+      sender.idle_stop_us = 3.0;
+      while (sender.stops < stops + 2 || sender.stopped) wait_us(0.1);
+      wait_status(32'h19, 32'h18, 100.0, $sformatf("relock after a return of %0d bits", 24 * (trial + 1)), taken);
+    end
+
+    void'(send_report("single"));
+    void'(send_report("zero"));
+    wait_results(2 * interval_us + latency_us, "after the returns");
+    counter_check(TRUNCATED_COUNT, 32'(truncated_seen), "truncated");
+    counter_check(CRC_ERRORS, 32'(crc_seen), "crc_errors");
+    counter_check(FRAMES, 32'(RETURN_TRIALS + 2), "frames");
+    counter_check(RESULTS_NORMAL, 2, "results_normal");
+    counter_check(EARLY_STARTS, 32'(RETURN_TRIALS - 1), "early_starts");
+    counter_balance("clock_return");
+  endtask
+
+  // core resets swept across the return of the sender's clock, so that one meets the ingress while it waits for
+  // the clock, restarts the edge clock and divider, and waits to run. Each stop cuts a frame, which ends with
+  // status 3 and its tag before the reset.
+  localparam int RELOCK_TRIALS = 40;
+  localparam real RELOCK_FIRST_US = -0.2;
+  localparam real RELOCK_STEP_US = 0.015;
+  localparam real RELOCK_STOP_US = 6.0;
+
+  task automatic reset_core_relock();
+    for (int trial = 0; trial < RELOCK_TRIALS; trial++) begin
+      real offset_us = RELOCK_FIRST_US + trial * RELOCK_STEP_US;
+      words_t frame = case_frame("single");
+      logic [15:0] tag = next_tag;
+      int id = queue(frame, trial == 0 ? INTERVAL_WORDS : 0, 0, 2, FRAME_WORDS / 8, 5, RELOCK_STOP_US);
+      real reset_us;
+      sender.hold_last();
+      sender.go = 1;
+      void'(precoder.expect_error($sformatf("relock trial %0d tag %h", trial, tag), id, tag, 1, TRUNCATED,
+                                  known_info(frame)));
+      precoder.relax_last(8'h0, 0, 1);
+
+      while (!sender.stopped) wait_us(0.05);
+      wait_until_us(sender.restart_at / 1.0e6 + offset_us - WRITE_LEAD_US);
+      soft_reset(1, 2.0);
+      reset_us = (reset_time - sender.restart_at) / 1.0e6;
+      $display("tb: relock trial %0d, core reset %0.3f us after the clock returned (planned %0.3f)", trial, reset_us,
+               offset_us);
+      check(reset_us > offset_us - 0.05 && reset_us < offset_us + 0.05,
+            $sformatf("relock trial %0d: reset %0.3f us after the return, planned %0.3f", trial, reset_us, offset_us));
+    end
+
+    void'(send_report("single"));
+    void'(send_report("zero"));
+    wait_results(2 * interval_us + latency_us, "reset_core_relock");
+    counter_check(TRUNCATED_COUNT, 32'(RELOCK_TRIALS), "truncated");
+    counter_check(LOST_COUNT, 0, "lost");
+    counter_check(FRAMES, 32'(RELOCK_TRIALS + 2), "frames");
+    counter_check(RESULTS_NORMAL, 2, "results_normal");
+    counter_check(RESULTS_SENT, 32'(precoder.results), "results_sent");
+    counter_balance("reset_core_relock");
+  endtask
+
+  // Clock stops in the first two words of junk runs, after 1 to 16 bits of the first word and a few bits of the
+  // second. A cut junk word starts a run as a cut sync word starts a frame, from its first bit on and certainly
+  // once its first 11 bits have left the sender, and the run gives one untagged result. A report follows every
+  // restart, so that each junk result is matched to its own run.
+  task automatic clock_stop_junk();
+    int sent_bits[$];
+    int ids[$];
+    int report_ids[$];
+    int junk_seen = 0;
+    logic [15:0] expected_sequence = '0;
+    real taken;
+
+    for (int n = 1; n <= 16; n++) sent_bits.push_back(n);
+    sent_bits.push_back(18);
+    sent_bits.push_back(22);
+    sent_bits.push_back(26);
+    sent_bits.push_back(30);
+    foreach (sent_bits[i]) begin
+      // first bits 1, 1, 0, 0 on lanes 0 to 3, unlike the idle and sync lane words
+      words_t junk = '{64'h0123_4567_89AB_CDEF ^ 64'(i), 64'hFEDC_BA98_7654_3210 ^ 64'(i)};
+      int sent = sent_bits[i];
+      string where = $sformatf("junk run cut after %0d bits", sent);
+      int id = queue(junk, 0, 0, 2, (sent - 1) / 16, (sent - 1) % 16, SWEEP_STOP_US);
+      ids.push_back(id);
+      void'(precoder.expect_error(where, id, '0, 0, JUNK));
+      if (sent < CERTAIN_BITS) precoder.relax_last(8'h0, 1);
+
+      while (!sender.stopped) wait_us(0.1);
+      wait_status(32'h09, 32'h01, 5.0, {where, ", stop seen"}, taken);
+      while (sender.stopped) wait_us(0.1);
+      wait_status(32'h19, 32'h18, 100.0, {where, ", relock"}, taken);
+      report_ids.push_back(send_report("single", INTERVAL_WORDS, 1, {"after the ", where, ", "}));
+    end
+    wait_results(sent_bits.size() * 1.5 * interval_us + latency_us, "clock_stop_junk");
+
+    foreach (ids[i]) begin
+      $display("tb: junk run cut after %0d bits: %s", sent_bits[i], outcome_text(ids[i]));
+      if (precoder.result_header.exists(ids[i])) junk_seen++;
+      sequence_step($sformatf("junk run cut after %0d bits", sent_bits[i]), ids[i], expected_sequence);
+      sequence_step($sformatf("report after the junk run cut after %0d bits", sent_bits[i]), report_ids[i],
+                    expected_sequence);
+    end
+    counter_check(JUNK_RUNS, 32'(junk_seen), "junk_runs");
+    counter_check(FRAMES, 32'(junk_seen + report_ids.size()), "frames");
+    counter_check(RESULTS_NORMAL, 32'(report_ids.size()), "results_normal");
+    counter_check(TRUNCATED_COUNT, 0, "truncated");
+    counter_balance("clock_stop_junk");
+  endtask
+
+  // Lane 1 leads lane 0 by a bit and lane 2 lags it by one, which alignment accepts. Reports must be exact and
+  // clock stops must end as without skew, judged two bit times past each 11-bit bound. The lanes then come back
+  // from a stop with lane 1 two bits behind lane 0, so the link must stay unaligned until the next stop puts the
+  // accepted skew back.
+  localparam int LEGAL_LAG[4] = '{1, 0, 2, 1};
+
+  task automatic lane_skew();
+    words_t frame;
+    int stops;
+    real taken;
+    logic [31:0] value;
+    bit aligned_seen = 0;
+
+    void'(send_report("multipath"));
+    frame = case_frame("weak");
+    void'(send_failing("skewed stop in the payload", frame, TRUNCATED, 1, INTERVAL_WORDS, FRAME_WORDS / 2, 7, 8.0));
+    void'(send_report("single", 0));
+    frame = case_frame("zero");
+    void'(send_failing("skewed stop 13 bits into the sync word", frame, TRUNCATED, 0, INTERVAL_WORDS, 0, 12, 8.0));
+    void'(send_report("single", 0));
+    frame = case_frame("close");
+    void'(send_failing("skewed stop 13 bit times after the header", frame, TRUNCATED, 1, INTERVAL_WORDS, 2, 12, 8.0));
+    void'(send_report("single", 0));
+    wait_results(6 * interval_us + latency_us, "lane_skew");
+
+    // a spread of two bits
+    stops = sender.stops;
+    sender.idle_stop_bit = 3;
+    sender.idle_stop_us = 5.0;
+    while (!sender.stopped) wait_us(0.1);
+    sender.lane_lag = '{0, 2, 0, 0};
+    while (sender.stopped) wait_us(0.1);
+    wait_status(32'h19, 32'h08, 20.0, "clock back with two bits of spread", taken);
+    for (int poll = 0; poll < 10; poll++) begin
+      read_status(value);
+      if (value[4]) aligned_seen = 1;
+    end
+    check(!aligned_seen, "link aligned with lane 1 two bits behind lane 0");
+
+    sender.idle_stop_bit = 9;
+    sender.idle_stop_us = 5.0;
+    while (!sender.stopped) wait_us(0.1);
+    sender.lane_lag = LEGAL_LAG;
+    while (sender.stopped) wait_us(0.1);
+    wait_status(32'h19, 32'h18, 100.0, "relock with the accepted skew", taken);
+    void'(send_report("multipath", 0));
+    void'(send_report("zero"));
+    wait_results(2 * interval_us + latency_us, "lane_skew after the spread");
+    counter_check(TRUNCATED_COUNT, 3, "truncated");
+    counter_balance("lane_skew");
+  endtask
+
   // core resets from ahead of a frame's sync word to past its result, the report before it still in flight
 
   localparam real WORD_US = 0.032552;
@@ -1394,6 +1608,7 @@ module adp_tb_top #(
     case (scenario)
       "drift_plus", "stop_shift_crossing": sender.ppm = 100.0;
       "drift_minus": sender.ppm = -100.0;
+      "lane_skew": sender.lane_lag = LEGAL_LAG;
       "full_load": sender.ppm = 100.0;
       "full_load_mixed": sender.ppm = -100.0;
       default: sender.ppm = 0.0;
@@ -1419,6 +1634,10 @@ module adp_tb_top #(
       "reset_rx_sweep": reset_sweep(0, 40);
       "reset_core_sweep": reset_sweep(1, 40);
       "clock_stop_sweep": clock_stop_sweep();
+      "clock_return": clock_return();
+      "reset_core_relock": reset_core_relock();
+      "clock_stop_junk": clock_stop_junk();
+      "lane_skew": lane_skew();
       "reset_core_flush_sweep": reset_core_flush_sweep();
       "pacing": pacing(12);
       "drift_plus", "drift_minus", "drift_zero": pacing(16);
