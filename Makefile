@@ -40,9 +40,9 @@ unit:
 	$(foreach u,$(UNITS),tb/run.sh unit $(u) 4 $(BINS) && tb/run.sh unit $(u) 8 $(BINS) && ) true
 
 TOP_SHORT := smoke early_stop crc_error header_error clock_stop reset_rx reset_core reset_engine burst register_access flood_long \
-	clock_stop_junk lane_skew
+	clock_stop_junk lane_skew clock_return
 TOP_LONG := pacing drift_plus drift_minus drift_zero flood table_reuse stop_shift reset_rx_sweep reset_core_sweep overload \
-	clock_stop_sweep reset_core_flush_sweep clock_return reset_core_relock
+	clock_stop_sweep reset_core_flush_sweep reset_core_relock
 
 top-short:
 	tb/run.sh top "$(TOP_SHORT)" 4 $(BINS)
