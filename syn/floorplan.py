@@ -116,6 +116,16 @@ def check_hierarchy(ctx):
         raise FloorplanError(f"shell units without a region: {sorted(set(SHELL_UNITS) - covered)}")
 
 
+def check_pins(ctx):
+    # every pin of the design is a shell pin, so its glue must follow it into a region
+    loose = []
+    for name, cell in ctx.cells:
+        if cell.type == "TRELLIS_IO" and shell_region(path_of(cell)) is None:
+            loose.append(name)
+    if loose:
+        raise FloorplanError(f"pins without a shell region: {', '.join(sorted(loose))}")
+
+
 def inside(rect, x, y):
     x0, y0, x1, y1 = rect
     return x0 <= x <= x1 and y0 <= y <= y1
@@ -123,6 +133,7 @@ def inside(rect, x, y):
 
 def constrain(ctx):
     check_hierarchy(ctx)
+    check_pins(ctx)
     regions = core_regions()
     for name, (rect, _) in SHELL_REGIONS.items():
         ctx.createRectangularRegion(name, *rect)
@@ -143,10 +154,20 @@ def constrain(ctx):
             if cell_type in types and inside(rect, location.x, location.y):
                 ctx.addBelToRegion(name, bel)
 
+    # a constant driver of the packer shares its slice with the register it feeds on DI, so it takes the
+    # register's region
+    packed_with = {}
+    for name, cell in ctx.cells:
+        for port_name, port in cell.ports:
+            if port_name == "DI" and port.net is not None and port.net.driver.cell is not None:
+                packed_with[port.net.driver.cell.name] = cell
+
     count = {name: 0 for name in (*SHELL_REGIONS, "core", *regions)}
     region_of, unassigned = {}, []
     for name, cell in ctx.cells:
         path = path_of(cell)
+        if name.startswith("$PACKER_") and name in packed_with:
+            path = path_of(packed_with[name])
         if name.startswith("$nextpnr_CCU2C") and path is None:
             unassigned.append(name)
             continue

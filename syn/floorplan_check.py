@@ -22,14 +22,7 @@ def unit_of(path):
     return "other"
 
 
-def check(ctx, report_path):
-    regions = dict(floorplan.SHELL_REGIONS)
-    core = floorplan.core_regions()
-    kinds = {name: "shell" for name in regions}
-    for name, (rect, prefixes, _) in core.items():
-        regions[name] = (rect, prefixes)
-        kinds[name] = "core"
-
+def region_sites(ctx, regions):
     capacity = collections.Counter()
     for bel in ctx.getBels():
         cell_type = ctx.getBelType(bel)
@@ -39,13 +32,28 @@ def check(ctx, report_path):
         for name, (rect, _) in regions.items():
             if floorplan.inside(rect, location.x, location.y):
                 capacity[(name, cell_type)] += 1
+    return capacity
 
+
+def site_violations(capacity):
+    """Faults of the rectangles themselves, known before placement."""
+    return [f"shell region {name} takes {capacity[(name, 'MULT18X18D')]} multiplier sites"
+            for name in floorplan.SHELL_REGIONS if capacity[(name, "MULT18X18D")]]
+
+
+def check(ctx, report_path):
+    regions = dict(floorplan.SHELL_REGIONS)
+    core = floorplan.core_regions()
+    kinds = {name: "shell" for name in regions}
+    for name, (rect, prefixes, _) in core.items():
+        regions[name] = (rect, prefixes)
+        kinds[name] = "core"
+
+    capacity = region_sites(ctx, regions)
     use = collections.Counter()
     tiles = collections.defaultdict(collections.Counter)
-    fixed, multipliers, violations = [], [], []
-    for name in floorplan.SHELL_REGIONS:
-        if capacity[(name, "MULT18X18D")]:
-            violations.append(f"shell region {name} takes {capacity[(name, 'MULT18X18D')]} multiplier sites")
+    fixed, multipliers = [], []
+    violations = site_violations(capacity)
 
     for name, cell in ctx.cells:
         path = floorplan.path_of(cell)

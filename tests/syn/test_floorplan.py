@@ -168,3 +168,23 @@ def test_lut_and_register_pair_across_regions_fails(monkeypatch):
     register.ports.append(("DI", SimpleNamespace(net=net)))
     with pytest.raises(floorplan.FloorplanError, match="pairs span two regions, e.g. link_rx.rx_alive_LUT4_Z"):
         floorplan.constrain(Context(cells + [lut, register]))
+
+
+def test_pin_without_region_fails(monkeypatch):
+    monkeypatch.setenv("FLOORPLAN_CORE", "none")
+    cells = shell_design() + [Cell("rst_n$tr_io", "TRELLIS_IO"), Cell("spare_p$tr_io", "TRELLIS_IO")]
+    with pytest.raises(floorplan.FloorplanError, match=r"pins without a shell region: spare_p\$tr_io$"):
+        floorplan.constrain(Context(cells))
+
+
+def test_constant_driver_follows_its_register(monkeypatch):
+    monkeypatch.setenv("FLOORPLAN_CORE", "none")
+    ground, register = Cell("$PACKER_GND"), Cell("link_rx.unseen_held[3]_TRELLIS_FF_Q_1", "TRELLIS_FF")
+    net = Net()
+    net.driver.cell = ground
+    net.users.append(SimpleNamespace(cell=register, port="DI"))
+    ground.ports.append(("F", SimpleNamespace(net=net)))
+    register.ports.append(("DI", SimpleNamespace(net=net)))
+    ctx = Context(shell_design() + [ground, register])
+    floorplan.constrain(ctx)
+    assert ctx.constrained["$PACKER_GND"] == "ingress"
