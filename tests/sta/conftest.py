@@ -10,20 +10,37 @@ import pytest
 ROOT = Path(__file__).resolve().parents[2]
 TOP = "tests/cases/sta/sta_shell_top.sv"
 OUTPUTS = ("synth.log", "top.json", "pnr-1.log", "top.sdf", "routed.json")
+SHELL_MODULES = ("adp_link_rx", "adp_link_tx", "adp_clocks", "adp_bus")
 
 
-def run(*command):
+def run(*command, env=None):
     return subprocess.run([str(c) for c in command], cwd=ROOT, capture_output=True, text=True,
-                          env={**os.environ, "TMPDIR": "/tmp"})
+                          env={**os.environ, "TMPDIR": "/tmp", **(env or {})})
 
 
-def route(work, shell):
+def shell_sources():
+    shell = [f for f in run("syn/files.sh").stdout.split() if f.startswith(("rtl/shell/", "rtl/bus/"))]
+    assert shell, "syn/files.sh names no shell source"
+    return shell
+
+
+def synthesize(work, shell, hierarchy):
     cells = run("yosys-config", "--datdir").stdout.strip() + "/ecp5/cells_bb.v"
-    script = (f"read_slang {' '.join(shell)} {TOP} -v {cells} --top sta_shell_top; "
-              f"synth_ecp5 -top sta_shell_top -nowidelut -json {work}/top.json")
+    if hierarchy:
+        # as syn/synth.sh does, so the shell cells are named after their units
+        keep = " ".join(f"{module}$*" for module in SHELL_MODULES)
+        script = (f"read_slang --keep-hierarchy {' '.join(shell)} {TOP} -v {cells} --top sta_shell_top; "
+                  f"setattr -mod -set keep_hierarchy 1 {keep}; ")
+    else:
+        script = f"read_slang {' '.join(shell)} {TOP} -v {cells} --top sta_shell_top; "
+    script += f"synth_ecp5 -top sta_shell_top -nowidelut -json {work}/top.json"
     result = run("yosys", "-q", "-l", work / "synth.log", "-p", script)
     if result.returncode != 0:
         pytest.fail(f"sta: FAIL build of {TOP} in yosys\n{result.stderr}")
+
+
+def route(work, shell):
+    synthesize(work, shell, hierarchy=False)
     result = run("nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--lpf", "syn/adp.lpf",
                  "--json", work / "top.json", "--placer", "static", "--seed", "1", "--threads", "2",
                  "--sdf", work / "top.sdf", "--write", work / "routed.json", "--log", work / "pnr-1.log", "-q")
@@ -31,16 +48,10 @@ def route(work, shell):
         pytest.fail(f"sta: FAIL build of {TOP} in nextpnr-ecp5\n{result.stderr}")
 
 
-@pytest.fixture(scope="session")
-def routed(tmp_path_factory):
-    for tool in ("yosys", "nextpnr-ecp5", "sta", "ecppack"):
-        assert shutil.which(tool), f"{tool} is not installed"
-    work = tmp_path_factory.mktemp("sta")
-    shell = [f for f in run("syn/files.sh").stdout.split() if f.startswith("rtl/shell/")]
-    assert shell, "syn/files.sh names no shell source"
-
-    # a routed design is reused only for the same sources, constraints, flow and tools
-    key = hashlib.sha256()
+def cached(work, name, outputs, build, shell):
+    """Copies the outputs of build into work, from the cache when the same inputs built them before."""
+    # a result is reused only for the same sources, constraints, flow and tools
+    key = hashlib.sha256(name.encode())
     for path in [*shell, TOP, "syn/adp.lpf", "tests/sta/conftest.py"]:
         key.update(path.encode() + b"\0" + (ROOT / path).read_bytes())
     for tool in ("yosys -V", "nextpnr-ecp5 --version"):
@@ -50,16 +61,35 @@ def routed(tmp_path_factory):
     folder = cache / key.hexdigest()[:16]
     cache.mkdir(parents=True, exist_ok=True)
 
-    # the mutation runner routes copies side by side, so one of them routes and the others wait
+    # the mutation runner builds copies side by side, so one of them builds and the others wait
     with open(f"{folder}.lock", "w") as lock:
         fcntl.flock(lock, fcntl.LOCK_EX)
-        if not all((folder / name).is_file() for name in OUTPUTS):
+        if not all((folder / output).is_file() for output in outputs):
             shutil.rmtree(folder, ignore_errors=True)
             building = Path(f"{folder}.partial")
             shutil.rmtree(building, ignore_errors=True)
             building.mkdir()
-            route(building, shell)
+            build(building, shell)
             building.rename(folder)
-    for name in OUTPUTS:
-        shutil.copy(folder / name, work / name)
+    for output in outputs:
+        shutil.copy(folder / output, work / output)
     return work
+
+
+def tools(*names):
+    for tool in names:
+        assert shutil.which(tool), f"{tool} is not installed"
+
+
+@pytest.fixture(scope="session")
+def routed(tmp_path_factory):
+    tools("yosys", "nextpnr-ecp5", "sta", "ecppack")
+    return cached(tmp_path_factory.mktemp("sta"), "routed", OUTPUTS, route, shell_sources())
+
+
+@pytest.fixture(scope="session")
+def hierarchy(tmp_path_factory):
+    """The shell-only design synthesized with its shell units kept, as the floorplan needs it."""
+    tools("yosys", "nextpnr-ecp5")
+    return cached(tmp_path_factory.mktemp("hierarchy"), "hierarchy", ("synth.log", "top.json"),
+                  lambda work, shell: synthesize(work, shell, hierarchy=True), shell_sources())

@@ -8,12 +8,12 @@ COLUMNS = ["From", "To", "Carries", "Structure", "Source", "Destination", "Check
 
 
 def shell_names(root):
-    """Instances and ports of the shell-only top, and the modules of the shell."""
+    """Instances and ports of the shell-only top, and the modules of the shell and its register bus."""
     text = (Path(root) / TOP).read_text()
     names = set(re.findall(r"^\s*adp_\w+\s+(?:#\(.*?\)\s*)?(\w+)\s*\(", text, re.M))
     names |= set(re.findall(r"\b(?:input|output|inout)\s+wire\s*(?:\[[^\]]*\])?\s*(\w+)", text))
     modules = set()
-    for path in sorted((Path(root) / "rtl/shell").glob("*.sv")):
+    for path in sorted([*(Path(root) / "rtl/shell").glob("*.sv"), *(Path(root) / "rtl/bus").glob("*.sv")]):
         modules |= set(re.findall(r"^module\s+(\w+)", path.read_text(), re.M))
     return names, modules
 

@@ -148,11 +148,17 @@ def test_clock_without_hold_path_fails(routed, passing):
     assert "clock bus_clk has no hold path" in result.stdout
 
 
-def test_pnr_summary_takes_hold(routed, passing):
+def test_pnr_summary_takes_hold(routed, passing, hierarchy):
     run_dir = routed / "runs" / "img32-48"
     (run_dir / "hold-1").mkdir(parents=True)
     shutil.copy(routed / "pnr-1.log", run_dir / "pnr-1.log")
     shutil.copy(routed / "pass" / "summary.json", run_dir / "hold-1" / "summary.json")
+
+    # the summary also wants a floorplan report and the synthesized shell units, which the routed
+    # shell-only design lacks, so an empty report and the design's own netlist stand in
+    floorplan = {"regions": {}, "engine_multiplier_rows": {}, "violations": []}
+    (run_dir / "floorplan-1.json").write_text(json.dumps(floorplan))
+    shutil.copy(hierarchy / "top.json", run_dir / "adp_top.json")
     result = run("python3", "syn/pnr_summary.py", routed / "runs", "48", "img32", "--", "1")
     assert result.returncode == 0, result.stdout
     assert "| tx_eclk | not timed |  | 0.150 | PASS |" in result.stdout
@@ -163,6 +169,12 @@ def test_pnr_summary_takes_hold(routed, passing):
     result = run("python3", "syn/pnr_summary.py", routed / "runs", "48", "img32", "--", "1")
     assert result.returncode != 0
     assert re.search(r"\$glbnet\$engine_clk \| [0-9.]+ \| [0-9.]+ \| -0.010 \| FAIL", result.stdout)
+
+    floorplan["violations"] = ["link_rx.word_TRELLIS_FF_Q lies at (10, 60), outside region ingress"]
+    (run_dir / "floorplan-1.json").write_text(json.dumps(floorplan))
+    result = run("python3", "syn/pnr_summary.py", routed / "runs", "48", "img32", "--", "1")
+    assert result.returncode != 0
+    assert "| floorplan: link_rx.word_TRELLIS_FF_Q lies at (10, 60), outside region ingress |" in result.stdout
 
     (run_dir / "hold-1" / "summary.json").unlink()
     result = run("python3", "syn/pnr_summary.py", routed / "runs", "48", "img32", "--", "1")

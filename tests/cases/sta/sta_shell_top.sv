@@ -13,10 +13,11 @@ module sta_shell_top (
 
   logic tx_eclk, core_clk, engine_clk, bus_clk, pll_lock;
   logic board_core_rst, core_rst, engine_rst, bus_rst, rx_reset_request;
+  logic rx_soft_reset, core_soft_reset, engine_soft_reset;
 
   adp_clocks clocks (
     .ref_clk, .rst_n,
-    .rx_soft_reset(1'b0), .core_soft_reset(1'b0), .engine_soft_reset(1'b0),
+    .rx_soft_reset, .core_soft_reset, .engine_soft_reset,
     .tx_eclk, .core_clk, .engine_clk, .bus_clk, .pll_lock,
     .board_core_rst, .core_rst, .engine_rst, .bus_rst, .rx_reset_request
   );
@@ -41,11 +42,34 @@ module sta_shell_top (
     .tx_clk_p, .tx_lane_p
   );
 
+  // register bus, with the sent frames in every counter
+  logic [31:0] frames_sent;
+  logic [3:0]  table_word;
+  logic [3:0]  qspi_io_out;
+  logic        qspi_io_oe;
+  logic [5:0]  stop_shift;
+
+  always_ff @(posedge core_clk)
+    if (frame_sent) frames_sent <= frames_sent + 1'b1;
+
+  adp_bus bus (
+    .bus_clk, .bus_rst,
+    .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out, .qspi_io_oe,
+    .irq_n,
+    .rx_soft_reset, .core_soft_reset, .engine_soft_reset, .stop_shift,
+    .core_in_reset(core_rst), .engine_in_reset(engine_rst),
+    .rx_in_reset, .rx_alive, .rx_aligned, .pll_lock,
+    .image_nh(8'(table_word)), .image_bins(8'd48),
+    .core_clk, .core_rst,
+    .core_counters({12{frames_sent}})
+  );
+
+  assign qspi_io = qspi_io_oe ? qspi_io_out : 4'bz;
+
   // engine and bus registers, with a lut ram in the bus domain
   logic       sent_at_engine, count_top_at_bus;
   logic [7:0] engine_count, bus_count;
   logic [3:0] table_memory [16];
-  logic [3:0] table_word;
 
   adp_sync sent_sync (.clk(engine_clk), .d(frame_sent), .q(sent_at_engine));
   adp_sync count_sync (.clk(bus_clk), .d(engine_count[7]), .q(count_top_at_bus));
@@ -62,8 +86,5 @@ module sta_shell_top (
     table_memory[bus_count[3:0]] <= bus_count[7:4];
     table_word <= table_memory[bus_count[7:4]];
   end
-
-  assign irq_n = ^table_word ^ rx_alive ^ rx_aligned ^ rx_in_reset ^ tx_ready ^ pll_lock ^ board_core_rst;
-  assign qspi_io = 4'bz;
 
 endmodule
