@@ -9,8 +9,15 @@ seed = 20240
 
 tables = {'doc/crossings.csv': 'crossings', 'doc/pins.rst': 'plan'}
 
+# files that only named operators draw from, so a draw without them sees the files it saw before
+HOLD_DESIGN = 'tests/cases/sta/sta_shell_top.sv'
+FLOORPLAN = 'syn/floorplan.py'
+named_only = {HOLD_DESIGN, FLOORPLAN}
 
-def is_design(path):
+
+def is_design(path, named=False):
+    if named and path in named_only:
+        return True
     if path.startswith('rtl/') and path.endswith('.sv'):
         return path != 'rtl/adp_tables_pkg.sv'
     return path == 'syn/adp.lpf' or path in tables or re.fullmatch(r'syn/[^/]+\.sh', path) is not None
@@ -19,6 +26,8 @@ def is_design(path):
 def kind(path):
     if path in tables:
         return tables[path]
+    if path == FLOORPLAN:
+        return 'floorplan'
     return 'rtl' if path.endswith('.sv') else 'lpf' if path.endswith('.lpf') else 'flow'
 
 
@@ -131,6 +140,15 @@ def reset_drop(code):
     return sites
 
 
+def clock_gate(code):
+    # the clock passes through a LUT and reaches its registers later than the ungated clock
+    sites = []
+    for m in re.finditer(r'@\(\s*posedge\s+(\w+)\s+or\s+(posedge|negedge)\s+(\w+)\s*\)', code):
+        enable = f'!{m[3]}' if m[2] == 'posedge' else m[3]
+        sites.append((m.start(1), m.end(1), f'({m[1]} & {enable})'))
+    return sites
+
+
 def reset_branches(lines):
     """Indices of the lines inside the branch of an if on a reset signal."""
     text = '\n'.join(line.split('//', 1)[0] for line in lines)
@@ -228,6 +246,34 @@ def swap_ends(code):
     return [(a, d, f'{code[c:d]},{code[a:b]}')] if code[a:b] != code[c:d] else []
 
 
+# floorplan operators
+
+def unit_drop(code):
+    m = re.fullmatch(r'\s*"\w+": \(\(\d+, \d+, \d+, \d+\), \(((?:"\w+",? ?)+)\)\),', code.rstrip())
+    if not m:
+        return []
+    units = re.findall(r'"\w+"', m[1])
+    sites = []
+    for unit in units:
+        rest = [u for u in units if u != unit]
+        sites.append((m.start(1), m.end(1), ', '.join(rest) + (',' if len(rest) == 1 else '')))
+    return sites
+
+
+def pin_drop(code):
+    if not re.fullmatch(r'\s*(?:PIN_REGIONS = \()?(?:\("[^"]*", "\w+"\)(?:, |,$|\)$))+', code.rstrip()):
+        return []
+    sites = []
+    for m in re.finditer(r'\("[^"]*", "\w+"\)', code):
+        after = re.match(r', ?', code[m.end():])
+        before = re.search(r', $', code[:m.start()])
+        if after:
+            sites.append((m.start(), m.end() + after.end(), ''))
+        elif before:
+            sites.append((before.start(), m.end(), ''))
+    return sites
+
+
 # pin plan operators
 
 def in_column(code, start, end, text):
@@ -262,7 +308,8 @@ operators = {
 
 # added after the first draws, and drawn only when named, so a draw without them picks as before
 extra = {
-    'rtl': [reset_drop],
+    'rtl': [reset_drop, clock_gate],
+    'floorplan': [unit_drop, pin_drop],
     'crossings': [row_drop, swap_clocks, swap_ends],
     'plan': [plan_ball, plan_standard, plan_pull],
 }
@@ -271,7 +318,7 @@ kind_of = {f.__name__: name for name, group in [*operators.items(), *extra.items
 
 
 def code_part(path, line):
-    comment = {'rtl': '//', 'lpf': '#', 'flow': '#'}.get(kind(path))
+    comment = {'rtl': '//', 'lpf': '#', 'flow': '#', 'floorplan': '#'}.get(kind(path))
     return line.split(comment, 1)[0] if comment else line
 
 
@@ -303,6 +350,12 @@ def check_for(path, operator=None, line=None):
         return 'python3 -m pytest -q tests/sta/test_shell_crossings.py::test_shell_crossings_pass' if present else None
     if kind(path) == 'plan':
         return 'python3 syn/check_pins.py doc/pins.rst syn/adp.lpf rtl/adp_top.sv'
+    if kind(path) == 'floorplan':
+        return 'python3 -m pytest -q tests/sta/test_shell_floorplan.py::test_shell_floorplan_pass'
+    if path == HOLD_DESIGN or operator == 'clock_gate':
+        # only the routed shell-only design meets the hold check in CI
+        hold = path == HOLD_DESIGN and operator == 'clock_gate'
+        return 'python3 -m pytest -q tests/sta/test_hold.py::test_routed_shell_meets_hold' if hold else None
     if operator == 'reset_drop':
         return 'tb/xcheck/run.sh 4'
     if kind(path) != 'rtl':
@@ -340,7 +393,7 @@ def main():
     # lines are drawn from the last commit, never from work in progress
     git = lambda *args: subprocess.run(['git', *args], cwd=root, capture_output=True, text=True, check=True).stdout
     tracked = git('ls-tree', '-r', '--name-only', 'HEAD').split()
-    files = [p for p in tracked if is_design(p) and any(p.startswith(s) for s in scope)]
+    files = [p for p in tracked if is_design(p, bool(args.operator)) and any(p.startswith(s) for s in scope)]
     taken = {(r['file'], normal(r['original'])) for r in rows}
 
     # lines with a site, unique in their file and not drawn before

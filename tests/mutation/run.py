@@ -77,7 +77,7 @@ def main():
     listed = subprocess.run(['git', 'ls-files', '--cached', '--others', '--exclude-standard'],
                             cwd=root, capture_output=True, text=True, check=True).stdout.split()
     files = [p for p in listed if (root / p).is_file()]
-    design = [p for p in files if is_design(p)]
+    design = [p for p in files if is_design(p, named=True)]
     active = [r for r in rows if r['row'] not in equivalent]
     passed = failed = 0
 
