@@ -148,7 +148,8 @@ the review of the ingress close that answers row R4.
        pair moves to row 71.
      - make pnr, where syn/floorplan_check.py reports each region's use and
        the site of every engine multiplier in both images and fails when a
-       shell region holds a multiplier site
+       shell region holds a multiplier site, and make sta-test, which runs
+       the same site check on the device with the packed shell-only design
      - open
 
    * - R11

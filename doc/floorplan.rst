@@ -166,14 +166,21 @@ because synthesis keeps the four shell units as separate modules
 it drives, so 88 cells of the order unit's sequence queue carried ``link_tx``
 names and two shell registers had top-level names. Carry cells added by the
 packer take the unit of their chain, and the tristate inverters of the host
-pins go to the host region.
+pins go to the host region. The packer's constant drivers (``$PACKER_GND`` and
+``$PACKER_VCC``) belong to no unit and are placed in the core, except that a
+driver which feeds a register on DI shares that register's slice and takes its
+region. In the shell-only test design the packer ties one bit of
+``link_rx.unseen_held`` to the ground driver on DI, where the images' netlists
+use the M input.
 
 Checks
 ------
 
 ``syn/floorplan.py`` stops the run when a shell unit is not a separate module
-of the netlist, when a region receives no cell, when a carry cell belongs to no
-unit, or when a LUT and the register it feeds on DI lie in different regions.
+of the netlist or has no region, when a pin of the design matches no pin
+prefix of a region, when a region receives no cell, when a carry cell belongs
+to no unit, or when a LUT and the register it feeds on DI lie in different
+regions.
 
 ``syn/floorplan_check.py`` writes ``floorplan-SEED.json`` beside the routing
 report and then fails the run on any violation.
@@ -191,6 +198,33 @@ Report field                Content
                             other cell inside a shell region, every unplaced cell and
                             every multiplier site inside a shell region
 ==========================  ==========================================================
+
+``make sta-test`` runs both scripts' checks that need no placement on the
+device, without a full place and route. It packs the shell-only test design
+(``tests/cases/sta``), which holds the four shell units and the pins of
+``adp_top``, applies ``syn/floorplan.py`` with no core region
+(``FLOORPLAN_CORE=none``, because the design has no core hard blocks) and
+then checks the shell rectangles for multiplier sites as
+``syn/floorplan_check.py`` does. It passes when every cell of each shell unit
+is constrained to that unit's region and each shell region takes no other
+cells than the pin glue and the packer's constant drivers. These copies of the
+scripts with one planted fault each must fail it:
+
+=====================================  ===========================================
+Planted fault                          Reported as
+=====================================  ===========================================
+host region extended to row 10        shell region host takes multiplier sites
+``bus`` dropped from the host region   shell units without a region
+``rst_n`` pin prefix dropped           pins without a shell region
+no netlist                             nextpnr-ecp5 fails and writes no report
+=====================================  ===========================================
+
+The planted-fault table adds rows that drop a pin prefix or a unit. A
+rectangle that is moved or resized without taking a multiplier site passes
+these checks, and so does any fault of the checks after routing
+(``syn/floorplan_check.py`` on placed cells), which run in ``make pnr`` only.
+The netlist of the test design is kept in ``build/sta-cache`` under a hash of
+its sources and tools, so each run of the checks costs one pack of a few seconds.
 
 ``syn/pnr_summary.py`` prints each region's use and the engine multiplier rows,
 fails when a run has no floorplan report or a violation, and fails unless the

@@ -575,11 +575,11 @@ not model, and a driven input that has no arc or check in the SDF.
 ``make sta-test`` also runs it on the shell-only test design of
 ``tests/cases/sta``. Its table holds the rows of ``doc/crossings.csv`` whose
 every source and destination is an instance or port of that design or a
-module of ``rtl/shell``, followed by the rows of the test design's own
-registers. A crossing of the shell that loses its row or changes its clocks or
-registers therefore fails in CI without a full place and route. The rows of
-the grid and pair-list FIFOs, the register bus and ``stop_shift`` are checked
-by ``make pnr`` only.
+module of ``rtl/shell`` or ``rtl/bus``, followed by the rows of the test
+design's own registers. A crossing of the shell that loses its row or changes
+its clocks or registers therefore fails in CI without a full place and route.
+The rows of the grid and pair-list FIFOs and ``stop_shift`` are checked by
+``make pnr`` only.
 
 In both images routed on seed 1 at commit bcfeb0b, every crossing of the
 netlist matches its row and every bounded row meets its bound. The longest Gray
