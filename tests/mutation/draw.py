@@ -10,9 +10,9 @@ seed = 20240
 tables = {'doc/crossings.csv': 'crossings', 'doc/pins.rst': 'plan'}
 
 # files that only named operators draw from, so a draw without them sees the files it saw before
-HOLD_DESIGN = 'tests/cases/sta/sta_shell_top.sv'
-FLOORPLAN = 'syn/floorplan.py'
-named_only = {HOLD_DESIGN, FLOORPLAN}
+hold_design = 'tests/cases/sta/sta_shell_top.sv'
+floorplan_script = 'syn/floorplan.py'
+named_only = {hold_design, floorplan_script}
 
 
 def is_design(path, named=False):
@@ -26,7 +26,7 @@ def is_design(path, named=False):
 def kind(path):
     if path in tables:
         return tables[path]
-    if path == FLOORPLAN:
+    if path == floorplan_script:
         return 'floorplan'
     return 'rtl' if path.endswith('.sv') else 'lpf' if path.endswith('.lpf') else 'flow'
 
@@ -352,9 +352,9 @@ def check_for(path, operator=None, line=None):
         return 'python3 syn/check_pins.py doc/pins.rst syn/adp.lpf rtl/adp_top.sv'
     if kind(path) == 'floorplan':
         return 'python3 -m pytest -q tests/sta/test_shell_floorplan.py::test_shell_floorplan_pass'
-    if path == HOLD_DESIGN or operator == 'clock_gate':
+    if path == hold_design or operator == 'clock_gate':
         # only the routed shell-only design meets the hold check in CI
-        hold = path == HOLD_DESIGN and operator == 'clock_gate'
+        hold = path == hold_design and operator == 'clock_gate'
         return 'python3 -m pytest -q tests/sta/test_hold.py::test_routed_shell_meets_hold' if hold else None
     if operator == 'reset_drop':
         return 'tb/xcheck/run.sh 4'
