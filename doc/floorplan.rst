@@ -167,11 +167,10 @@ it drives, so 88 cells of the order unit's sequence queue carried ``link_tx``
 names and two shell registers had top-level names. Carry cells added by the
 packer take the unit of their chain, and the tristate inverters of the host
 pins go to the host region. The packer's constant drivers (``$PACKER_GND`` and
-``$PACKER_VCC``) belong to no unit and are placed in the core, except that a
-driver which feeds a register on DI shares that register's slice and takes its
-region. In the shell-only test design the packer ties one bit of
-``link_rx.unseen_held`` to the ground driver on DI, where the images' netlists
-use the M input.
+``$PACKER_VCC``) belong to no unit and go to the core. They feed many slices,
+so the pairing check passes a register that one of them feeds on DI, as the
+packer does for one bit of ``link_rx.unseen_held`` in the shell-only test
+design.
 
 Checks
 ------
@@ -207,7 +206,7 @@ device, without a full place and route. It packs the shell-only test design
 then checks the shell rectangles for multiplier sites as
 ``syn/floorplan_check.py`` does. It passes when every cell of each shell unit
 is constrained to that unit's region and each shell region takes no other
-cells than the pin glue and the packer's constant drivers. These copies of the
+cells than the tristate inverters of the host pins. These copies of the
 scripts with one planted fault each must fail it:
 
 =====================================  ===========================================

@@ -154,20 +154,10 @@ def constrain(ctx):
             if cell_type in types and inside(rect, location.x, location.y):
                 ctx.addBelToRegion(name, bel)
 
-    # a constant driver of the packer shares its slice with the register it feeds on DI, so it takes the
-    # register's region
-    packed_with = {}
-    for name, cell in ctx.cells:
-        for port_name, port in cell.ports:
-            if port_name == "DI" and port.net is not None and port.net.driver.cell is not None:
-                packed_with[port.net.driver.cell.name] = cell
-
     count = {name: 0 for name in (*SHELL_REGIONS, "core", *regions)}
     region_of, unassigned = {}, []
     for name, cell in ctx.cells:
         path = path_of(cell)
-        if name.startswith("$PACKER_") and name in packed_with:
-            path = path_of(packed_with[name])
         if name.startswith("$nextpnr_CCU2C") and path is None:
             unassigned.append(name)
             continue
@@ -187,7 +177,9 @@ def constrain(ctx):
     for name, cell in ctx.cells:
         for port_name, port in cell.ports:
             driver = port.net.driver.cell if port_name == "DI" and port.net is not None else None
-            if driver is not None and region_of.get(driver.name) != region_of.get(name):
+            # the packer's constant cells feed many slices and pair with none
+            if driver is not None and not driver.name.startswith("$PACKER_") and \
+                    region_of.get(driver.name) != region_of.get(name):
                 split.append(f"{driver.name} ({region_of.get(driver.name)}) drives {name} ({region_of.get(name)})")
     if split:
         raise FloorplanError(f"{len(split)} LUT and register pairs span two regions, e.g. {split[0]}")

@@ -37,10 +37,8 @@ def test_shell_floorplan_pass(hierarchy):
     assert units == {"ingress": {"link_rx"}, "egress": {"link_tx"}, "host": {"bus", "clocks"}, "core": set()}
     assert report["regions"]["core"]["other"] > 0
 
-    # shell regions take no other cells than the pin glue and the constant drivers packed with their registers
-    others = [name for names in report["other"].values() for name in names]
-    assert others and all("$tr_io" in name or name.startswith("$PACKER_") for name in others)
-    assert all("$tr_io" not in name for name in report["other"].get("ingress", []))
+    # shell regions take no other cells than the glue of the host pins
+    assert report["other"] == {"host": [f"qspi_io[{bit}]$tr_io$invert_T" for bit in range(4)]}
 
 
 def test_multiplier_site_fails(hierarchy):

@@ -177,7 +177,7 @@ def test_pin_without_region_fails(monkeypatch):
         floorplan.constrain(Context(cells))
 
 
-def test_constant_driver_follows_its_register(monkeypatch):
+def test_constant_driver_pairs_with_no_region(monkeypatch):
     monkeypatch.setenv("FLOORPLAN_CORE", "none")
     ground, register = Cell("$PACKER_GND"), Cell("link_rx.unseen_held[3]_TRELLIS_FF_Q_1", "TRELLIS_FF")
     net = Net()
@@ -187,4 +187,4 @@ def test_constant_driver_follows_its_register(monkeypatch):
     register.ports.append(("DI", SimpleNamespace(net=net)))
     ctx = Context(shell_design() + [ground, register])
     floorplan.constrain(ctx)
-    assert ctx.constrained["$PACKER_GND"] == "ingress"
+    assert ctx.constrained["$PACKER_GND"] == "core" and ctx.constrained[register.name] == "ingress"
