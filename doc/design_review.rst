@@ -149,9 +149,10 @@ the review of the ingress close that answers row R4.
        pair moves to row 71.
      - make pnr, where syn/floorplan_check.py reports each region's use and
        the site of every engine multiplier in both images and fails when a
-       shell region holds a multiplier site. Run 10 has no violation on any
-       seed and all 51 engine multipliers placed in both images
-       (runs/pnr-10-floorplan.md).
+       shell region holds a multiplier site, and make sta-test, which runs
+       the same site check on the device with the packed shell-only design.
+       Run 10 has no violation on any seed and all 51 engine multipliers
+       placed in both images (runs/pnr-10-floorplan.md).
      - covered
 
    * - R11

@@ -117,6 +117,16 @@ def check_hierarchy(ctx):
         raise FloorplanError(f"shell units without a region: {sorted(set(SHELL_UNITS) - covered)}")
 
 
+def check_pins(ctx):
+    # every pin of the design is a shell pin, so its glue must follow it into a region
+    loose = []
+    for name, cell in ctx.cells:
+        if cell.type == "TRELLIS_IO" and shell_region(path_of(cell)) is None:
+            loose.append(name)
+    if loose:
+        raise FloorplanError(f"pins without a shell region: {', '.join(sorted(loose))}")
+
+
 def inside(rect, x, y):
     x0, y0, x1, y1 = rect
     return x0 <= x <= x1 and y0 <= y <= y1
@@ -124,6 +134,7 @@ def inside(rect, x, y):
 
 def constrain(ctx):
     check_hierarchy(ctx)
+    check_pins(ctx)
     regions = core_regions()
     for name, (rect, _) in SHELL_REGIONS.items():
         ctx.createRectangularRegion(name, *rect)

@@ -42,20 +42,23 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It lints the RTL of both images, checks the pin plan and constraints, runs the
-model tests and the floorplan script tests, every unit bench and the short top-level runs of both images,
-runs the four-state reset run of both images in Icarus, synthesizes both
-images, packs them with `nextpnr-ecp5 --pack-only`, places and routes a small
-two-clock design and a shell-only design to test the crossing check and the
-routed hold check on them and on planted faults, runs the crossing check on the
-shell-only design against the shell rows of `doc/crossings.csv`, and checks
-that every planted fault in `tests/mutation/table.csv` is caught.
+model tests and the floorplan script tests, every unit bench and the short
+top-level runs of both images, and the four-state reset run of both images in
+Icarus. It synthesizes both images and packs them with `nextpnr-ecp5
+--pack-only`. It places and routes a small two-clock design and a shell-only
+design (the four shell units with the pins of `adp_top`) to test the crossing
+check and the routed hold check on them and on planted faults, runs the
+crossing check on the shell-only design against the shell rows of
+`doc/crossings.csv`, and runs the floorplan's checks on the packed shell-only
+design. Last it checks that every planted fault in `tests/mutation/table.csv`
+is caught.
 
 Full-size runs, outside CI, are all made by `make full` (`make -k full` goes
 on past a failed run), or one at a time:
 
 | Command | Run |
 |---|---|
-| `make pnr` | place and route of both images on seeds 1 to 4 with the floorplan, each followed by the routed hold check and the crossing check (`syn/check_crossings.py`), and a summary that fails unless every clock meets its target and hold, every run has a floorplan report without violations and the shell netlists of both images are the same |
+| `make pnr` | place and route of both images on seeds 1 to 4 with the floorplan, each followed by the routed hold check and the crossing check (`syn/check_crossings.py`), the link timing of every seed side by side, and a summary that fails unless every seed routed with a floorplan report without violations, the committed seed 1 and one other meet every clock and hold in each image, and the shell netlists of both images are the same |
 | `make accuracy` | 10,000 reports per image against the reference |
 | `make model` | the ordering protocol model check |
 | `make formal` | the SymbiYosys check of the asynchronous FIFO's paired flush |
@@ -93,9 +96,9 @@ clean checkout has not been made yet (known issue 1).
 | Strongest eight pairs in the reference's cells, 97% | 99.54% and 99.60% of 10,000 reports | `runs/accuracy.md`, c4e8c02 |
 | Median beamformed power within 0.3 dB | +0.00003 dB and -0.00000 dB | `runs/accuracy.md`, c4e8c02 |
 | Units out of context a third above their clock | engine domain 147.9 MHz at 123; transforms 182.8, order 182.9 and result 174.3 at 163; link receiver with the ingress close 167 to 174 MHz at 163 | `runs/ooc_*.md` |
-| Smoke test passes on the synthesized netlist | both images, every result word equal, 1,183 and 1,455 checks | `make netlist-smoke`, `runs/netlist-smoke.md`, 7d5fb33 |
+| Smoke test passes on the synthesized netlist | both images, every result word equal, 1,189 and 1,461 checks | `make netlist-smoke` at 742864d, `runs/netlist-smoke.md` |
 | No unknown control output after reset (four-state run) | no X or Z on the control outputs or on 322 control signals in each of ten snapshots around the board reset and each domain reset, both images | `make xcheck`, `runs/xcheck-01.md`, 79b01e5 |
-| Testbench covers 90% of the RTL's lines | COVERAGE_ROW | `make coverage`, `runs/coverage.md` |
+| Testbench covers 90% of the RTL's lines | 98.8% (2,384 of 2,412 lines of `rtl/`) over the 27 top-level scenarios of both images at 48 bins; the table package is not measured | `make coverage`, `runs/coverage.md`, 2811209 |
 | Ordering protocol model-checked | five configurations pass, five earlier rules fail as they must | `make model`, `doc/ordering.rst` |
 | Resources, about 47,000 LUTs (estimate) | TRELLIS_COMB 27,738 and 28,550 of 83,640; TRELLIS_FF 25,139 and 25,801; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | `runs/pnr-10-floorplan.md`, cc055a9 |
 | 104 PRBs (52 bins) | unit benches, the top-level smoke and the full-load runs (`runs/rates.md`) pass at 52 bins, and both images synthesize with the same block RAM and multiplier counts; not placed and routed | `tb/unit/*`, `tb/top` smoke |
@@ -133,7 +136,18 @@ Each item stands until its reason is gone.
    `doc/interface.rst`, and so do the quad-SPI figures in `doc/registers.rst`.
 5. The crossing figures of the LUT RAM rows leave out the RAM's write time,
    which the SDF does not give.
-6. COVERAGE_ISSUE
+6. Line coverage was measured at 48 bins only, and Verilator places no
+   coverage point in package functions, so the table package is outside the
+   figure. Of the 28 lines not run, the bus unit's waiting-read abort and
+   timeout need a core clock that stops or a PLL that unlocks, which no clock
+   model does, the egress framer's stray-word and underflow paths are
+   forbidden to the core by the interface, and the link receiver's FIFO
+   branches in the drain and copy states cannot be reached
+   (`runs/coverage.md`). The netlist smoke run simulates the synthesized
+   netlist without delays and with the same primitive models as the RTL run,
+   so it checks synthesis but neither timing nor those models, and on a
+   netlist the scenarios that read engine signals (`stop_shift_crossing`,
+   `full_load`, `full_load_mixed`) fail by design.
 7. The four-state run sees a missing reset as X only while the board reset is
    held, because a domain reset leaves such a register at its last value, and
    it checks only the signals under its name rule and list
@@ -149,7 +163,13 @@ Each item stands until its reason is gone.
    1 us of stopping can add one junk run or turn a truncation into a CRC error
    (`doc/interface.rst`, Ingress close). The close adds about 1,700 to 1,800
    LUTs and 730 flip-flops to each image, and the ingress region had to grow
-   to 29 by 22 tiles for it.
+   to 29 by 22 tiles for it. In `clock_return` all 126 fast returns ended as
+   truncated (status 3), so the CRC error that the rule allows was not seen,
+   and the precoder model's rule for a cut error result sent again was never
+   used. A pause of the sender's clock inside a word, shorter than the stop
+   declaration (about 0.5 us), that loses the rest of the word would shift
+   the receiver's word boundary until the next ingress reset. The
+   specification does not cover that case and no scenario makes it.
 10. Design review row X2 stays open. The ingress status bits now leave
     registers, but the crossing check does not fail on a LUT ahead of a
     synchronizer, and no test shows the pulse that the row describes.
@@ -169,4 +189,14 @@ Each item stands until its reason is gone.
     sync word is free at that sync word. The design refuses the cutting frame
     when the other half is still busy.
 16. FORMAL_ISSUE
-17. HOLDROW_ISSUE
+17. The planted-fault table has one row for the routed hold check (row 13, a
+    bus_clk of the shell-only test design gated in a LUT), because a clock
+    through the fabric is the only design fault known to make that check fail
+    in nextpnr-ecp5's delay model (`syn/sta/README.rst`), and a gated clock
+    with no short path from its ungated clock would pass it. In CI the
+    floorplan's checks run only before placement, on the packed shell-only
+    design, and their rows (14 and 15) drop pin prefixes. A rectangle that is
+    moved or resized without taking a multiplier site, and any fault of the
+    checks after routing, are caught by `make pnr` only. Rows of the crossing
+    table outside the shell-only design (the grid and pair-list FIFOs and
+    `stop_shift`) are checked by `make pnr` only, so none is drawn for CI.
