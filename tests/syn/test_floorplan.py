@@ -55,7 +55,9 @@ class Context:
 
     # one logic tile per location, one multiplier site per column of row 58
     def getBels(self):
-        bels = [("TRELLIS_COMB", x, y) for x in range(2, 125) for y in (2, 5, 45, 50, 60)]
+        bels = [(kind, x, y) for kind in ("TRELLIS_COMB", "TRELLIS_FF") for x in range(2, 125)
+                for y in (2, 5, 45, 50, 60)]
+        bels += [("DP16KD", x, 46) for x in (4, 10, 120)]
         return bels + [("MULT18X18D", x, 58) for x in (4, 5, 8)]
 
     def getBelType(self, bel):
@@ -89,7 +91,7 @@ def test_shell_cells_follow_their_instance(monkeypatch):
         "engines.engine[0].core.cancel[0].multiplier.mult": "engine_multipliers"}
     assert ctx.regions["ingress"] == floorplan.SHELL_REGIONS["ingress"][0]
     assert ctx.bels["engine_multipliers"] == {("MULT18X18D", x, 58) for x in (4, 5, 8)}
-    assert ("TRELLIS_COMB", 10, 50) not in ctx.bels["core"] and ("TRELLIS_COMB", 30, 50) in ctx.bels["core"]
+    assert ("TRELLIS_COMB", 10, 50) not in ctx.bels["core"] and ("TRELLIS_COMB", 31, 50) in ctx.bels["core"]
 
 
 def test_flat_netlist_fails():
@@ -117,7 +119,7 @@ def test_lost_carry_cell_fails(monkeypatch):
         floorplan.constrain(Context(cells))
 
 
-def placed(inside_ingress, order_x=30):
+def placed(inside_ingress, order_x=31):
     cells = [Cell("link_rx.word_TRELLIS_FF_Q", "TRELLIS_COMB", ("TRELLIS_COMB", 10, 50 if inside_ingress else 60)),
              Cell("link_tx.push_LUT4_Z", "TRELLIS_COMB", ("TRELLIS_COMB", 122, 50)),
              Cell("bus.host.state_LUT4_Z", "TRELLIS_COMB", ("TRELLIS_COMB", 80, 5)),
@@ -134,11 +136,11 @@ def test_report_of_a_legal_placement(monkeypatch, tmp_path):
 
     report = json.loads(report_path.read_text())
     assert report["violations"] == []
-    assert report["regions"]["ingress"]["use"]["TRELLIS_COMB"] == {"own": 1, "other": 0, "capacity": 36}
+    assert report["regions"]["ingress"]["use"]["TRELLIS_COMB"] == {"own": 1, "other": 0, "capacity": 58}
     assert report["regions"]["engine_multipliers"]["use"]["MULT18X18D"] == {"own": 1, "other": 0, "capacity": 3}
     assert report["engine_multiplier_rows"] == {"58": 1}
     assert report["fixed_sites"][0]["cell"] == "link_rx.rx_eclk_CLKDIVF"
-    assert report["tiles"]["order"] == [[30, 45, 1]]
+    assert report["tiles"]["order"] == [[31, 45, 1]]
 
 
 def test_shell_cell_outside_its_region_fails(monkeypatch, tmp_path):
