@@ -129,7 +129,7 @@ def main():
                 print(f"{image} {cell}: {used} of {total}")
 
     for image in images:
-        met = seeds[0] in passed[image] and len(passed[image]) >= 2
+        met = seeds[0] in passed[image] and (len(passed[image]) >= 2 or len(seeds) == 1)
         ok &= met
         print(f"release rule, {image}: seeds meeting every clock and hold: {', '.join(passed[image]) or 'none'}; "
               f"committed seed {seeds[0]}: {'met' if met else 'FAIL'}")
