@@ -29,6 +29,7 @@ CORE_DEFAULT = "transform_multipliers,order"
 
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 MAX_FILL = 0.75
+REGION_ATTRIBUTE = "FLOORPLAN_REGION"
 
 
 class FloorplanError(Exception):
@@ -118,6 +119,16 @@ def check_hierarchy(ctx):
         raise FloorplanError(f"shell units without a region: {sorted(set(SHELL_UNITS) - covered)}")
 
 
+def check_pins(ctx):
+    # every pin of the design is a shell pin, so its glue must follow it into a region
+    loose = []
+    for name, cell in ctx.cells:
+        if cell.type == "TRELLIS_IO" and shell_region(path_of(cell)) is None:
+            loose.append(name)
+    if loose:
+        raise FloorplanError(f"pins without a shell region: {', '.join(sorted(loose))}")
+
+
 def inside(rect, x, y):
     x0, y0, x1, y1 = rect
     return x0 <= x <= x1 and y0 <= y <= y1
@@ -148,8 +159,16 @@ def assign(ctx, regions):
     return region_of, unassigned
 
 
+def region_attribute(cell):
+    try:
+        return cell.attrs[REGION_ATTRIBUTE]
+    except (KeyError, IndexError):
+        return None
+
+
 def constrain(ctx):
     check_hierarchy(ctx)
+    check_pins(ctx)
     regions = core_regions()
     for name, (rect, _) in SHELL_REGIONS.items():
         ctx.createRectangularRegion(name, *rect)
@@ -177,14 +196,16 @@ def constrain(ctx):
     if unassigned:
         raise FloorplanError(f"{len(unassigned)} carry cells belong to no unit, e.g. {unassigned[0]}")
     count = {name: 0 for name in (*SHELL_REGIONS, "core", *regions)}
+    # the region travels with the cell, so the check after routing sees the same assignment
     used = {}
-    types = {}
     for name, cell in ctx.cells:
-        types[name] = cell.type
-    for name, region in region_of.items():
+        region = region_of.get(name)
+        if region is None:
+            continue
         ctx.constrainCellToRegion(name, region)
+        cell.setAttr(REGION_ATTRIBUTE, region)
         count[region] += 1
-        used[region, types[name]] = used.get((region, types[name]), 0) + 1
+        used[region, cell.type] = used.get((region, cell.type), 0) + 1
 
     # a register fed on DI shares its slice with the driving LUT, which must then lie in the same region
     split = []

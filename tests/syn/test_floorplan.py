@@ -20,6 +20,10 @@ class Cell:
     def __init__(self, name, cell_type="TRELLIS_COMB", bel=None):
         self.name, self.type, self.bel = name, cell_type, bel
         self.ports = []
+        self.attrs = {}
+
+    def setAttr(self, name, value):
+        self.attrs[name] = value
 
 
 def carry(driver, user):
@@ -55,7 +59,9 @@ class Context:
 
     # one logic tile per location, one multiplier site per column of row 58
     def getBels(self):
-        bels = [("TRELLIS_COMB", x, y) for x in range(2, 125) for y in (2, 5, 45, 50, 60)]
+        bels = [(kind, x, y) for kind in ("TRELLIS_COMB", "TRELLIS_FF") for x in range(2, 125)
+                for y in (2, 5, 45, 50, 60)]
+        bels += [("DP16KD", x, 46) for x in (4, 10, 120)]
         return bels + [("MULT18X18D", x, 58) for x in (4, 5, 8)]
 
     def getBelType(self, bel):
@@ -89,7 +95,7 @@ def test_shell_cells_follow_their_instance(monkeypatch):
         "engines.engine[0].core.cancel[0].multiplier.mult": "engine_multipliers"}
     assert ctx.regions["ingress"] == floorplan.SHELL_REGIONS["ingress"][0]
     assert ctx.bels["engine_multipliers"] == {("MULT18X18D", x, 58) for x in (4, 5, 8)}
-    assert ("TRELLIS_COMB", 10, 50) not in ctx.bels["core"] and ("TRELLIS_COMB", 30, 50) in ctx.bels["core"]
+    assert ("TRELLIS_COMB", 10, 50) not in ctx.bels["core"] and ("TRELLIS_COMB", 31, 50) in ctx.bels["core"]
 
 
 def test_flat_netlist_fails():
@@ -117,7 +123,7 @@ def test_lost_carry_cell_fails(monkeypatch):
         floorplan.constrain(Context(cells))
 
 
-def placed(inside_ingress, order_x=30):
+def placed(inside_ingress, order_x=31):
     cells = [Cell("link_rx.word_TRELLIS_FF_Q", "TRELLIS_COMB", ("TRELLIS_COMB", 10, 50 if inside_ingress else 60)),
              Cell("link_tx.push_LUT4_Z", "TRELLIS_COMB", ("TRELLIS_COMB", 122, 50)),
              Cell("bus.host.state_LUT4_Z", "TRELLIS_COMB", ("TRELLIS_COMB", 80, 5)),
@@ -134,11 +140,11 @@ def test_report_of_a_legal_placement(monkeypatch, tmp_path):
 
     report = json.loads(report_path.read_text())
     assert report["violations"] == []
-    assert report["regions"]["ingress"]["use"]["TRELLIS_COMB"] == {"own": 1, "other": 0, "capacity": 36}
+    assert report["regions"]["ingress"]["use"]["TRELLIS_COMB"] == {"own": 1, "other": 0, "capacity": 58}
     assert report["regions"]["engine_multipliers"]["use"]["MULT18X18D"] == {"own": 1, "other": 0, "capacity": 3}
     assert report["engine_multiplier_rows"] == {"58": 1}
     assert report["fixed_sites"][0]["cell"] == "link_rx.rx_eclk_CLKDIVF"
-    assert report["tiles"]["order"] == [[30, 45, 1]]
+    assert report["tiles"]["order"] == [[31, 45, 1]]
 
 
 def test_shell_cell_outside_its_region_fails(monkeypatch, tmp_path):
@@ -168,3 +174,23 @@ def test_lut_and_register_pair_across_regions_fails(monkeypatch):
     register.ports.append(("DI", SimpleNamespace(net=net)))
     with pytest.raises(floorplan.FloorplanError, match="pairs span two regions, e.g. link_rx.rx_alive_LUT4_Z"):
         floorplan.constrain(Context(cells + [lut, register]))
+
+
+def test_pin_without_region_fails(monkeypatch):
+    monkeypatch.setenv("FLOORPLAN_CORE", "none")
+    cells = shell_design() + [Cell("rst_n$tr_io", "TRELLIS_IO"), Cell("spare_p$tr_io", "TRELLIS_IO")]
+    with pytest.raises(floorplan.FloorplanError, match=r"pins without a shell region: spare_p\$tr_io$"):
+        floorplan.constrain(Context(cells))
+
+
+def test_constant_driver_pairs_with_no_region(monkeypatch):
+    monkeypatch.setenv("FLOORPLAN_CORE", "none")
+    ground, register = Cell("$PACKER_GND"), Cell("link_rx.unseen_held[3]_TRELLIS_FF_Q_1", "TRELLIS_FF")
+    net = Net()
+    net.driver.cell = ground
+    net.users.append(SimpleNamespace(cell=register, port="DI"))
+    ground.ports.append(("F", SimpleNamespace(net=net)))
+    register.ports.append(("DI", SimpleNamespace(net=net)))
+    ctx = Context(shell_design() + [ground, register])
+    floorplan.constrain(ctx)
+    assert ctx.constrained["$PACKER_GND"] == "core" and ctx.constrained[register.name] == "ingress"
