@@ -98,8 +98,9 @@ Core constraints
 
 The core is placed freely outside the shell regions, except that the 64
 multipliers of the delay transform and the array DFT are held to multiplier
-rows 10 and 34. The other placements of the architecture were tried one at a
-time, each against the same netlists and seeds, and none is kept. The table
+rows 10 and 34, and the order unit's logic to a region of its own. The other
+placements of the architecture were tried one at a time, each against the same
+netlists and seeds, and none is kept. The table
 gives core_clk and engine_clk after routing in MHz and the router's time, for
 seed 1 and, where a second figure is given, seed 2. The targets are 122.94 and
 92.17 MHz.
@@ -134,6 +135,43 @@ by 17 and 43 MHz, and the report buffer and corner turn by 21 MHz. None showed a
 gain in core_clk, so none is kept. Left free, the engine multipliers take the
 sites of rows 58 and 34 that the transforms leave, 33 and 18 of them in the
 64-element image on seed 1.
+
+The order unit
+~~~~~~~~~~~~~~
+
+===========  ================  ================  ==========================================
+Region       Columns           Rows              Contents
+===========  ================  ================  ==========================================
+order        40 to 75          35 to 57          LUTs, registers and LUT RAM of ``order``
+===========  ================  ================  ==========================================
+
+The order unit decides the close of every frame from registers of its own and
+the ingress events, and releases the frame's slot and buffer half in the same
+cycle. Left free, its 2,846 LUTs spread over about 50 columns between the
+ingress region, the report buffer and the result unit, and this path was the
+worst core_clk path of every seed of run 10, with 5.5 to 7.8 ns of routing
+between five LUTs. It missed core_clk on one seed of each image (107.56 and
+117.61 MHz).
+
+The region takes the 22 logic rows between multiplier rows 34 and 58, beside
+the ingress region, and 36 columns, so the unit fills it to 45% of its LUTs and
+leaves room for the core logic that passes through. Its block RAMs (the
+report buffer) stay free, because the 16 of the 64-element image do not fit in
+the block RAM sites of row 46 inside it. A register of the order unit that is
+packed with a LUT of another unit on DI, such as the pair-list FIFO's LUT RAM
+output, follows that LUT's region. The pre-place script marks every fabric
+cell with its region (attribute ``FLOORPLAN_REGION``) and the check after
+routing reads the mark, because a placed register no longer shows which LUT it
+was packed with.
+
+On the run 10 netlists the region lifted the two failing seeds to 124.72 and
+124.21 MHz, and the worst path became the error counters' path from the order
+unit to the counter snapshot in the host region (3.3 to 3.8 ns of routing, then
+five LUTs of the compare). The counter values are therefore registered beside
+the snapshot before the compare. One of four trial seeds (32-element seed 1)
+did not leave the static placer's legalisation in 50 minutes with a region of
+31 columns. Run 11 has the region and the registered counter values
+(runs/pnr-11-order-region.md).
 
 The regions lengthen two kinds of core_clk path. In four of the runs (the
 shell alone on seed 1 in both images, and the engine or the report buffer

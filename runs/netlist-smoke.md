@@ -93,3 +93,19 @@ READBEFOREWRITE mode). The other scenarios, the 52-bin images and a time-out
 of the netlist run were not run. Synthesis skips an image on the hash of its
 sources, so it does not notice a netlist that was changed after it was
 written.
+
+## Second run
+
+After the ingress close and the clean-ups of the benches, `make netlist-smoke`
+at 742864d failed to build the bench at first, because the bench read engine
+signals by their RTL names, which the netlist does not keep. The bench now
+leaves those probes out when it is built on a netlist (`NETLIST`), and the
+smoke scenario passes on both netlists with every result word equal:
+
+```
+tb: PASS top smoke NH=4 BINS=48 (1189 passed, 0 failed)
+tb: PASS top smoke NH=8 BINS=48 (1461 passed, 0 failed)
+```
+
+The scenarios that read engine signals (`stop_shift_crossing`, `full_load` and
+`full_load_mixed`) fail through their own checks on a netlist.
