@@ -103,8 +103,8 @@ leaves those probes out when it is built on a netlist (`NETLIST`), and the
 smoke scenario passes on both netlists with every result word equal:
 
 ```
-tb: PASS top smoke NH=4 BINS=48 (1189 passed, 0 failed)
-tb: PASS top smoke NH=8 BINS=48 (1461 passed, 0 failed)
+tb: PASS netlist smoke NH=4 BINS=48 (1189 passed, 0 failed)
+tb: PASS netlist smoke NH=8 BINS=48 (1461 passed, 0 failed)
 ```
 
 The scenarios that read engine signals (`stop_shift_crossing`, `full_load` and
