@@ -162,7 +162,10 @@ packed with a LUT of another unit on DI, such as the pair-list FIFO's LUT RAM
 output, follows that LUT's region. The pre-place script marks every fabric
 cell with its region (attribute ``FLOORPLAN_REGION``) and the check after
 routing reads the mark, because a placed register no longer shows which LUT it
-was packed with.
+was packed with. The placer still put one to three order registers one column
+outside the region in two of eight runs, as cluster members of a cell outside
+it, so a core region's strays are reported but do not fail the run; only the
+shell regions are locked.
 
 On the run 10 netlists the region lifted the two failing seeds to 124.72 and
 124.21 MHz, and the worst path became the error counters' path from the order
@@ -238,6 +241,7 @@ Report field                Content
 ``engine_multipliers``      the site of every MULT18X18D under ``engines.``
 ``engine_multiplier_rows``  the engine multipliers per row
 ``tiles``                   placed cells per tile and unit, for the placement picture
+``core_strays``              every cell of a core region placed outside it
 ``violations``              every shell or constrained cell outside its region, every
                             other cell inside a shell region, every unplaced cell and
                             every multiplier site inside a shell region

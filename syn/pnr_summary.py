@@ -51,6 +51,7 @@ def floorplan(path):
         lines.append(f"{name} {region['rect']}: {use}")
     rows = ", ".join(f"row {row}: {count}" for row, count in sorted(report["engine_multiplier_rows"].items()))
     lines.append(f"engine multipliers: {rows}")
+    lines.append(f"core region cells placed outside their region: {len(report.get('core_strays', []))}")
     return lines, report["violations"]
 
 
