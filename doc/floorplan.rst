@@ -241,7 +241,7 @@ Report field                Content
 ``engine_multipliers``      the site of every MULT18X18D under ``engines.``
 ``engine_multiplier_rows``  the engine multipliers per row
 ``tiles``                   placed cells per tile and unit, for the placement picture
-``core_strays``              every cell of a core region placed outside it
+``core_strays``             every cell of a core region placed outside it
 ``violations``              every shell or constrained cell outside its region, every
                             other cell inside a shell region, every unplaced cell and
                             every multiplier site inside a shell region
