@@ -45,13 +45,13 @@ host         74 to 98          2 to 9            ``bus`` and ``clocks``
 The cells of each unit come from the packed netlist of either image, which are
 the same because the shell modules synthesize identically (see Checks).
 
-===========  ==========  =====  ========  ========  =====  =============  =========
-Region       Logic rows  Tiles  LUT4 use  capacity  fill   registers      DP16KD
-===========  ==========  =====  ========  ========  =====  =============  =========
-ingress      22          638    3,003     5,104     59%    1,360 of 5,104 2 of 12
-egress       29          145    650       1,160     56%    458 of 1,160   2 of 2
-host         8           200    953       1,600     60%    639 of 1,600   none
-===========  ==========  =====  ========  ========  =====  =============  =========
+===========  ==========  =====  ========  ========  =====  ==============  =========
+Region       Logic rows  Tiles  LUT4 use  capacity  fill   registers       DP16KD
+===========  ==========  =====  ========  ========  =====  ==============  =========
+ingress      22          638    3,003     5,104     59%    1,360 of 5,104  2 of 12
+egress       29          145    650       1,160     56%    458 of 1,160    2 of 2
+host         8           200    943       1,600     59%    1,023 of 1,600  none
+===========  ==========  =====  ========  ========  =====  ==============  =========
 
 The LUT4 counts include the carry cells that nextpnr adds at the ends of carry
 chains and the tristate inverters of the host pins. Each region is derived in
@@ -261,7 +261,7 @@ scripts with one planted fault each must fail it:
 =====================================  ===========================================
 Planted fault                          Reported as
 =====================================  ===========================================
-host region extended to row 10        shell region host takes multiplier sites
+host region extended to row 10         shell region host takes multiplier sites
 ``bus`` dropped from the host region   shell units without a region
 ``rst_n`` pin prefix dropped           pins without a shell region
 no netlist                             nextpnr-ecp5 fails and writes no report
