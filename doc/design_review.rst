@@ -137,8 +137,9 @@ the review of the ingress close that answers row R4.
        unless the shell modules of both synthesized netlists are the same.
        The shell lies in the same locked regions in both images, and make
        pnr writes the worst link paths of every routed seed side by side
-       (syn/sta/links.py). In run 10 they differ by at most 0.133 ns between
-       the images on seed 1 (runs/pnr-10-floorplan.md).
+       (syn/sta/links.py). In run 11 they differ by at most 0.406 ns between
+       the images on seed 1, with at least 2.2 ns of slack
+       (runs/pnr-11-order-region.md).
      - covered
 
    * - R10
@@ -151,8 +152,8 @@ the review of the ingress close that answers row R4.
        the site of every engine multiplier in both images and fails when a
        shell region holds a multiplier site, and make sta-test, which runs
        the same site check on the device with the packed shell-only design.
-       Run 10 has no violation on any seed and all 51 engine multipliers
-       placed in both images (runs/pnr-10-floorplan.md).
+       Runs 10 and 11 have no violation on any seed and all 51 engine
+       multipliers placed in both images (runs/pnr-11-order-region.md).
      - covered
 
    * - R11
@@ -360,7 +361,8 @@ the review of the ingress close that answers row R4.
        the copy. The bound on the watch count path includes clock to output,
        setup and hold, and it is a row of the crossing table.
      - crossing check on the routed images (row watch count), which passes on
-       all four seeds of both images in run 10 (runs/pnr-10-floorplan.md).
+       all four seeds of both images in runs 10 and 11
+       (runs/pnr-11-order-region.md).
        The simulation assertion in adp_link_rx on every accepted copy fails
        when the check ignores the watch count.
      - covered

@@ -173,7 +173,8 @@ unit to the counter snapshot in the host region (3.3 to 3.8 ns of routing, then
 five LUTs of the compare). The counter values are therefore registered beside
 the snapshot before the compare. One of four trial seeds (32-element seed 1)
 did not leave the static placer's legalisation in 50 minutes with a region of
-31 columns. Run 11 has the region and the registered counter values
+31 columns. Run 11 has the region of 36 columns and the registered counter
+values, and all eight of its seeds meet core_clk at 143.00 to 151.08 MHz
 (runs/pnr-11-order-region.md).
 
 The regions lengthen two kinds of core_clk path. In four of the runs (the

@@ -216,7 +216,7 @@ Routed figures
 ^^^^^^^^^^^^^^
 
 The figures below are routed. They come from the routed timing check of full
-place and route run 10 of both 48-bin images, built from commit cc055a9, on
+place and route run 11 of both 48-bin images, built from commit b7b7576, on
 the committed seed 1, where both images meet every clock. The check
 takes every delay from nextpnr-ecp5's SDF and the gearing cells' own arcs from
 the Trellis database. nextpnr gives the global and edge clock networks, the pad
@@ -233,9 +233,9 @@ PLL CLKOP to ODDRX2F ECLK and to CLKDIVF input                  0.250 ns        
 PLL CLKOP to ODDRX2F CLK (core_clk)                             0.400 ns        0.400 ns
 divided clock after edge clock at every gearing cell            0.150 ns        0.150 ns
 IDDRX2F clock to RXDATA                                         0.353-0.500 ns  0.353-0.500 ns
-IDDRX2F RXDATA to its first register, routing                   0.417-1.293 ns  0.294-1.346 ns
+IDDRX2F RXDATA to its first register, routing                   0.526-1.706 ns  0.477-1.300 ns
 last register clock to output                                   0.329-0.395 ns  0.329-0.395 ns
-last register to ODDRX2F TXDATA, routing                        0.390-1.443 ns  0.529-1.552 ns
+last register to ODDRX2F TXDATA, routing                        0.718-1.248 ns  0.399-1.375 ns
 tx_eclk to the forwarded clock pin and to every lane pin        1.073-1.077 ns  1.073-1.077 ns
 lane pin to IDDRX2F DI, outside the DELAYG                      0.150 ns        0.150 ns
 ==============================================================  ==============  ==============
@@ -258,18 +258,19 @@ pin and holds the clock to output time.
 ===============================================  ===============  ===============  ==========
 Worst path, delay and slack                      32-element       64-element       Difference
 ===============================================  ===============  ===============  ==========
-ingress gearing, RXDATA to first register        1.793, 6.345 ns  1.846, 6.292 ns  0.053 ns
-elastic FIFO, into or out of its cells           5.826, 2.312 ns  5.872, 2.266 ns  0.046 ns
-elastic FIFO, rx_clk to core_clk or back         2.326, 5.812 ns  2.193, 5.945 ns  0.133 ns
-egress gearing, last register to TXDATA          1.838, 6.200 ns  1.947, 6.091 ns  0.109 ns
+ingress gearing, RXDATA to first register        2.206, 5.932 ns  1.800, 6.338 ns  0.406 ns
+elastic FIFO, into or out of its cells           5.916, 2.222 ns  5.921, 2.217 ns  0.005 ns
+elastic FIFO, rx_clk to core_clk or back         1.790, 6.348 ns  2.037, 6.101 ns  0.247 ns
+egress gearing, last register to TXDATA          1.643, 6.395 ns  1.770, 6.268 ns  0.127 ns
 ===============================================  ===============  ===============  ==========
 
-The largest difference is 0.133 ns, against 0.473 ns in run 8 without regions.
-Over all eight seeds of run 10 the same paths spread by up to 0.640 ns, and the
-smallest slack among them is 2.266 ns. Every figure at the pins (edge and
+The largest difference is 0.406 ns, on the ingress gearing, against 0.473 ns
+in run 8 without regions and 0.133 ns in run 10. Over the routed seeds of run
+11 the same paths spread by up to 0.830 ns, and the smallest slack among them
+is 2.098 ns. Every figure at the pins (edge and
 divided clocks, gearing cells, pads) is the same in both images and on every
 seed, because those cells have one site each. The paths that differ are
-internal register paths of one clock, with at least 2.2 ns of slack, so the
+internal register paths of one clock, with at least 2.0 ns of slack, so the
 shell's cells are not fixed to one image's placement. A crossing of the
 elastic FIFO is bounded by one core_clk period (8.138 ns), and its slack is
 taken against that bound.
@@ -588,13 +589,13 @@ its clocks or registers therefore fails in CI without a full place and route.
 The rows of the grid and pair-list FIFOs and ``stop_shift`` are checked by
 ``make pnr`` only.
 
-In both images of full run 10 (commit cc055a9), on all four seeds, every
+In both images of full run 11 (commit b7b7576), on all four seeds, every
 crossing of the netlist matches its row and every bounded row meets its bound
 (1,351 paths in 42 rows in the 32-element image, 1,352 in the 64-element one).
-The longest Gray pointer bit is 1.72 ns, the largest pointer skew 0.93 ns, the
+The longest Gray pointer bit is 1.76 ns, the largest pointer skew 1.01 ns, the
 longest counter snapshot path 5.31 ns against 16.3 ns, and the longest path
-into the copy of the registers held at the cut 3.99 ns against 8.14 ns. The
-run record of run 10 keeps the figures of each seed.
+into the copy of the registers held at the cut 4.13 ns against 8.14 ns. The
+run record of run 11 keeps the figures of each seed.
 
 The registers held at the cut are the gearing history, the alignment state,
 every framer register (the receive word not yet written to the elastic FIFO

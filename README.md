@@ -74,20 +74,20 @@ last run's.
 ## Targets
 
 Figures name the run and commit that made them. `runs/` keeps each record.
-The place-and-route figures come from run 10 at cc055a9, the others from the
+The place-and-route figures come from run 11 at b7b7576, the others from the
 commits named in each row. A release run of every full-size target from a
 clean checkout has not been made yet (known issue 1).
 
 | Target | Measured | Run |
 |---|---|---|
-| Two images from one source, 48 bins | both synthesize, place and route with the shell in the same locked regions, and pass every bench | `make test`; `runs/pnr-10-floorplan.md`, cc055a9 |
-| Release timing rule: every clock met on the committed seed and one of three others, all four routed and reported | met in both images: seeds 1, 3 and 4 of the 32-element image and 1, 2 and 4 of the 64-element image meet every clock and hold; seed 2 and seed 3 miss core_clk | `make pnr`, `runs/pnr-10-floorplan.md`, cc055a9 |
-| core_clk 122.88 MHz | committed seed 1: 143.04 MHz (32-element) and 124.70 MHz (64-element); over four seeds 107.56 to 145.45 and 117.61 to 148.08 | `runs/pnr-10-floorplan.md`, cc055a9 |
-| engine_clk 92.16 MHz | met on every seed: 119.46 to 146.48 MHz | `runs/pnr-10-floorplan.md`, cc055a9 |
-| rx_clk 122.88 MHz, bus_clk 61.44 MHz | met on every seed: rx_clk 165.89 to 179.95 MHz, bus_clk 171.26 to 194.44 MHz | `runs/pnr-10-floorplan.md`, cc055a9 |
-| Hold on every clock | met on every clock of all eight seeds; worst 0.263 ns in the fabric, 0.150 ns from divided to edge clock at every gearing cell | `syn/sta/hold.sh` in `make pnr`, `runs/pnr-10-floorplan.md`, cc055a9 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | all eight seeds: 1,351 and 1,352 crossing paths, each in one of 42 table rows and within its bound; longest Gray pointer bit 1.72 ns and largest skew 0.93 ns against 8.14, counter snapshot 5.31 ns against 16.3, copy at the ingress cut 3.99 ns against 8.14 | `syn/check_crossings.py` in `make pnr`, `runs/pnr-10-floorplan.md`, cc055a9 |
-| Shell in locked regions, the same in both images | three rectangles from `syn/floorplan.py`, no violation on any seed; shell netlists identical; worst link paths differ by at most 0.133 ns between the images on seed 1 | `doc/floorplan.rst`, `runs/pnr-10-floorplan.md`, cc055a9 |
+| Two images from one source, 48 bins | both synthesize, place and route with the shell in the same locked regions, and pass every bench | `make test`; `runs/pnr-11-order-region.md`, b7b7576 |
+| Release timing rule: every clock met on the committed seed and one of three others, all four routed and reported | met in both images: all four seeds of each image meet every clock and hold | `make pnr`, `runs/pnr-11-order-region.md`, b7b7576 |
+| core_clk 122.88 MHz | committed seed 1: 151.08 MHz (32-element) and 148.43 MHz (64-element); over four seeds 150.01 to 151.08 and 143.00 to 148.43 | `runs/pnr-11-order-region.md`, b7b7576 |
+| engine_clk 92.16 MHz | met on every seed: 112.93 to 136.44 MHz | `runs/pnr-11-order-region.md`, b7b7576 |
+| rx_clk 122.88 MHz, bus_clk 61.44 MHz | met on every seed: rx_clk 173.04 to 184.91 MHz, bus_clk 172.41 to 187.20 MHz | `runs/pnr-11-order-region.md`, b7b7576 |
+| Hold on every clock | met on every clock of all eight seeds; worst 0.317 ns in the fabric, 0.150 ns from divided to edge clock at every gearing cell | `syn/sta/hold.sh` in `make pnr`, `runs/pnr-11-order-region.md`, b7b7576 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | all eight seeds: 1,351 and 1,352 crossing paths, each in one of 42 table rows and within its bound; longest Gray pointer bit 1.76 ns and largest skew 1.01 ns against 8.14, counter snapshot 5.31 ns against 16.3, copy at the ingress cut 4.13 ns against 8.14 | `syn/check_crossings.py` in `make pnr`, `runs/pnr-11-order-region.md`, b7b7576 |
+| Shell in locked regions, the same in both images | three rectangles from `syn/floorplan.py`, no violation on any seed; shell netlists identical; worst link paths differ by at most 0.406 ns between the images on seed 1, with at least 2.2 ns of slack | `doc/floorplan.rst`, `runs/pnr-11-order-region.md`, b7b7576 |
 | Results bit-exact with the model | every result word equal in the top-level runs of both images; unit benches equal word for word | `tb/top` smoke and error scenarios, `tb/unit/*` |
 | 12,000 and 6,000 reports a second | 1,000 reports of 16 passes at the pacing limit and +100 ppm in each image, every result exact, none refused, no early start, engines busy 72.7% and 71.8%; 1,000 frames with early stops, CRC errors and clock stops at -100 ppm, every result in order with its tag | `runs/rates.md`, d86f67c |
 | Latency within 1 ms of the last word | worst 304.1 us (32-element) and 585.2 us (64-element) over 1,000 reports at the pacing limit | `runs/rates.md`, d86f67c |
@@ -100,7 +100,7 @@ clean checkout has not been made yet (known issue 1).
 | No unknown control output after reset (four-state run) | no X or Z on the control outputs or on 322 control signals in each of ten snapshots around the board reset and each domain reset, both images | `make xcheck`, `runs/xcheck-01.md`, 79b01e5 |
 | Testbench covers 90% of the RTL's lines | 98.8% (2,384 of 2,412 lines of `rtl/`) over the 27 top-level scenarios of both images at 48 bins; the table package is not measured | `make coverage`, `runs/coverage.md`, 2811209 |
 | Ordering protocol model-checked | five configurations pass, five earlier rules fail as they must | `make model`, `doc/ordering.rst` |
-| Resources, about 47,000 LUTs (estimate) | TRELLIS_COMB 27,738 and 28,550 of 83,640; TRELLIS_FF 25,139 and 25,801; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | `runs/pnr-10-floorplan.md`, cc055a9 |
+| Resources, about 47,000 LUTs (estimate) | TRELLIS_COMB 27,728 and 28,540 of 83,640; TRELLIS_FF 25,523 and 26,185; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | `runs/pnr-11-order-region.md`, b7b7576 |
 | 104 PRBs (52 bins) | unit benches, the top-level smoke and the full-load runs (`runs/rates.md`) pass at 52 bins, and both images synthesize with the same block RAM and multiplier counts; not placed and routed | `tb/unit/*`, `tb/top` smoke |
 | CI near twenty minutes | CI_ROW | `.ci/run` |
 
@@ -111,24 +111,20 @@ Each item stands until its reason is gone.
 1. Release 1.0 has not been made. Every full-size target (`make full`) has run
    at some commit, but not together from one clean checkout, so the figures
    above come from several commits.
-2. core_clk has little margin in the full device. In run 10 seed 2 of the
-   32-element image (107.56 MHz) and seed 3 of the 64-element image (117.61
-   MHz) miss it, and the committed seed of the 64-element image meets it by
-   1.4% (124.70 MHz). On every seed the worst path is the order unit's frame
-   close: five LUTs from the frame state through the close decode to the slot
-   release take 1.5 ns, and the routing between them 5.5 to 7.8 ns, because the
-   order unit's 2,846 LUTs spread over about 50 columns between the ingress
-   region, the report buffer and the result unit. Holding the order unit's
-   logic to a rectangle of its own did not help (`doc/floorplan.rst`, Core
-   constraints). A register stage inside the close decode would change the
-   order unit's cycle timing against its bench and has not been tried.
+2. The order unit's region is a timing aid, not a locked region. The placer
+   left one to three order registers a column outside it on two of eight runs,
+   and the check reports such strays without failing (`doc/floorplan.rst`).
+   core_clk is met on every seed of run 11 with 16 to 23% of margin; the worst
+   paths that remain cross the device (the core reset into the link receiver
+   and `frame_sent` into the order unit) and are named in
+   `runs/pnr-11-order-region.md`.
 3. The shell's cells are placed freely inside their regions, so its internal
-   link paths differ slightly between images and seeds (up to 0.133 ns between
-   the images on seed 1, 0.640 ns over all eight seeds, at least 2.266 ns of
-   slack). The pin figures are the same on every seed.
+   link paths differ slightly between images and seeds (up to 0.406 ns between
+   the images on seed 1 of run 11, 0.830 ns over all eight seeds, at least
+   2.098 ns of slack). The pin figures are the same on every seed.
 4. Hold and the link figures are taken in nextpnr-ecp5's delay model, which
    gives the clock networks, CLKDIVF, ECLKSYNCB, the pad buffers and the DELAYG
-   taps no delay. The worst hold slack (0.263 ns) is thus also the clock skew
+   taps no delay. The worst hold slack (0.317 ns) is thus also the clock skew
    that the design tolerates, no figure for the real skew is at hand, and the
    model shows no skew between the egress lanes. The link budgets use the
    routed figures where they exist; the sender's, the precoder's, the board's

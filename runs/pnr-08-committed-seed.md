@@ -57,5 +57,5 @@ Info:      setup  0.29  8.13 Source order.report_buffer.write_..._TRELLIS_FF_Q.L
 - A local copy of the core reset in each core unit, released in step, so that
   no reset net crosses the device into a LUT.
 
-The placement picture of this run was replaced by those of run 10
-(`pnr-10-img32-seed1.png`, `pnr-10-img64-seed1.png`).
+The placement picture of this run was replaced by those of run 11
+(`pnr-11-img32-seed1.png`, `pnr-11-img64-seed1.png`).

@@ -71,11 +71,9 @@ img32 seed 1 engine multipliers: row 10: 7, row 34: 17, row 58: 27
 img64 seed 1 engine multipliers: row 34: 1, row 58: 50
 ```
 
-The pictures `pnr-10-img32-seed1.png` and `pnr-10-img64-seed1.png` show seed 1
-with one color per unit (`syn/placement_png.py`): link receiver dark blue,
-link transmitter light blue, bus green, order amber, transforms orange,
-engines pink, grid pool purple, result yellow, crossing FIFOs dark gray. The
-shell regions are outlined in black and the transform multiplier rows in red.
+The placement pictures of this run were replaced by those of run 11
+(`pnr-11-img32-seed1.png`, `pnr-11-img64-seed1.png`), which add the order
+unit's region.
 
 ## Remaining paths
 
