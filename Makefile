@@ -39,8 +39,14 @@ sta-test:
 
 UNITS := engine transforms order result link bus afifo
 
+# the two images side by side, each printed whole once both are done
+SIDE_BY_SIDE = mkdir -p $(BUILD)/logs; pids=""; \
+	for nh in 4 8; do ($(1)) > $(BUILD)/logs/$(2)-$$nh.log 2>&1 & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(BUILD)/logs/$(2)-4.log $(BUILD)/logs/$(2)-8.log; exit $$status
+
 unit:
-	$(foreach u,$(UNITS),tb/run.sh unit $(u) 4 $(BINS) && tb/run.sh unit $(u) 8 $(BINS) && ) true
+	$(call SIDE_BY_SIDE,set -e; for unit in $(UNITS); do tb/run.sh unit $$unit $$nh $(BINS); done,unit)
 
 TOP_SHORT := smoke early_stop crc_error header_error clock_stop reset_rx reset_core reset_engine burst register_access flood_long \
 	clock_stop_junk lane_skew clock_return
@@ -48,14 +54,15 @@ TOP_LONG := pacing drift_plus drift_minus drift_zero flood table_reuse stop_shif
 	clock_stop_sweep reset_core_flush_sweep reset_core_relock
 
 top-short:
-	tb/run.sh top "$(TOP_SHORT)" 4 $(BINS)
-	tb/run.sh top "$(TOP_SHORT)" 8 $(BINS)
+	$(call SIDE_BY_SIDE,tb/run.sh top "$(TOP_SHORT)" $$nh $(BINS),top-short)
 
 xcheck:
 	tb/xcheck/run.sh 4 8
 
+# both images side by side, each yosys run taking one core
 synth:
-	$(foreach i,$(IMAGES),syn/synth.sh $(BUILD)/syn/$(i)-$(BINS) $(NH_$(i)) $(BINS) && ) true
+	pids=""; $(foreach i,$(IMAGES),syn/synth.sh $(BUILD)/syn/$(i)-$(BINS) $(NH_$(i)) $(BINS) & pids="$$pids $$!";) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
 pack: synth
 	$(foreach i,$(IMAGES),syn/pnr.sh $(BUILD)/syn/$(i)-$(BINS) $(SEED) --pack-only && ) true

@@ -28,20 +28,30 @@ module adp_tb_host #(
     qspi_cs_n = 1;
   end
 
+  // one process drives every transaction, so a call site holds only the request
+  // and the bench does not inline the pin sequence at each of its many accesses
+  bit          request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
+  logic [7:0]  response_status;
+  logic [31:0] response_value;
+  int          requested = 0;
+  int          served = 0;
+
   // one 20-cycle transaction in mode 0, data changes after each falling edge
-  task automatic transfer(bit write, logic [15:0] address, logic [31:0] data, output logic [7:0] status,
-                          output logic [31:0] value);
+  initial forever begin
     logic [3:0] nibbles[20];
     logic [3:0] seen[20];
-    logic [7:0] command = write ? 8'h02 : 8'h0B;
-    int host_cycles = write ? 14 : 6;
+    logic [7:0] command;
+    int host_cycles;
 
-    wait (!busy);
-    busy = 1;
+    wait (requested != served);
+    command = request_write ? 8'h02 : 8'h0B;
+    host_cycles = request_write ? 14 : 6;
     nibbles[0] = command[7:4];
     nibbles[1] = command[3:0];
-    for (int i = 0; i < 4; i++) nibbles[2 + i] = address[15 - 4 * i -: 4];
-    for (int i = 0; i < 8; i++) nibbles[6 + i] = write ? data[31 - 4 * i -: 4] : 4'h0;
+    for (int i = 0; i < 4; i++) nibbles[2 + i] = request_address[15 - 4 * i -: 4];
+    for (int i = 0; i < 8; i++) nibbles[6 + i] = request_write ? request_data[31 - 4 * i -: 4] : 4'h0;
     for (int i = 14; i < 20; i++) nibbles[i] = 4'h0;
 
     qspi_cs_n = 0;
@@ -62,15 +72,29 @@ module adp_tb_host #(
     cycle = -1;
     #(CS_HIGH);
     transfers++;
-    busy = 0;
 
-    if (write) begin
-      status = {seen[18], seen[19]};
-      value = '0;
+    if (request_write) begin
+      response_status = {seen[18], seen[19]};
+      response_value = '0;
     end else begin
-      status = {seen[10], seen[11]};
-      value = {seen[12], seen[13], seen[14], seen[15], seen[16], seen[17], seen[18], seen[19]};
+      response_status = {seen[10], seen[11]};
+      response_value = {seen[12], seen[13], seen[14], seen[15], seen[16], seen[17], seen[18], seen[19]};
     end
+    served++;
+  end
+
+  task automatic transfer(bit write, logic [15:0] address, logic [31:0] data, output logic [7:0] status,
+                          output logic [31:0] value);
+    wait (!busy);
+    busy = 1;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    requested++;
+    wait (served == requested);
+    status = response_status;
+    value = response_value;
+    busy = 0;
   endtask
 
   task automatic read(logic [15:0] address, output logic [7:0] status, output logic [31:0] value);
