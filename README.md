@@ -196,3 +196,9 @@ Each item stands until its reason is gone.
     checks after routing, are caught by `make pnr` only. Rows of the crossing
     table outside the shell-only design (the grid and pair-list FIFOs and
     `stop_shift`) are checked by `make pnr` only, so none is drawn for CI.
+18. The top-level bench's scenario runner compiles into one C++ coroutine of
+    about 15 MB, which g++ takes about five minutes to build at -O2 for each
+    image and which sets most of the CI time. Built at -O0, the bench
+    reported `unknown scenario clock_return` for a scenario that the -O2 build
+    runs and passes. The cause was not looked into, and the netlist runs, which
+    are built at -O0, run only the smoke scenario.
