@@ -389,12 +389,15 @@ whose clock still runs while the write clock is stopped. The side that was
 reset leaves its flush one edge after its busy falls, and the other side
 leaves when it sees that busy low. The other side therefore samples the
 cleared pointer only after it has stopped changing. Words in the FIFO when the
-reset is asserted are lost, apart from those that the other side reads in the
-cycles before it sees busy. Words that the other side writes in those cycles
-are lost as well. This holds even when the other side was still flushing for
-an earlier reset. Its flag can then fall for one cycle before the new busy
-arrives, take a word and rise again, because a reset asserted in the last
-cycles of a flush cannot yet be seen through the synchronizer.
+reset is asserted are lost, apart from those that the other side reads before
+its flag register takes the busy level. That is the third edge of its clock
+after the assertion, or the fourth if the first synchronizer flop resolves
+late. Words that the other side writes up to that edge are lost as well. This
+holds even when the other side was still flushing for an earlier reset. Its
+flag can then fall before the new busy arrives and rise again at that edge,
+because a reset asserted in the last cycles of a flush cannot yet be seen
+through the synchronizer. The flag is low for at most two cycles (three with a
+late first flop), and the side can take a word at the end of each of them.
 
 The request of a new handshake waits for the acknowledge of the previous one
 to drop, so the other side always sees it rise. Busy is separate from the
@@ -412,10 +415,14 @@ Event                                       Outcome
 ==========================================  ====================================================
 reset while busy and before the request     no change, the request waits as before
 reset while the request is high             the request drops and rises again once the
-                                            acknowledge is seen low. If B never saw the short
-                                            low, its acknowledge stays high and answers the new
-                                            request, but B has then been flushing without a
-                                            break since before the reset.
+                                            acknowledge is seen low. B's acknowledge of the
+                                            dropped request answers the new request if it is
+                                            still on its way to A, or if it stays high because
+                                            B never saw the short low. B's acknowledge of the
+                                            new request can then answer the next handshake in
+                                            the same way. A can leave its flush before B's flag
+                                            has taken the new busy, but B is then still
+                                            flushing, so no word crosses between the flushes.
 reset while closing, with B's acknowledge   the new request waits until the stale acknowledge
 still high                                  has dropped, so B sees a new rise (design review
                                             row R14)
@@ -428,7 +435,8 @@ reset while A's clock is stopped            busy is set at once and B flushes wi
                                             and A's handshake ends. A's pointer is cleared on
                                             A's edges while closing.
 B's clock stops during A's handshake        A waits for the acknowledge and stays flushing
-                                            until B's clock returns
+                                            until B's clock returns, unless an acknowledge
+                                            already on its way answers the request as above
 reset held                                  busy stays set, so B flushes for the whole reset,
                                             and the handshake starts at the release
 ==========================================  ====================================================

@@ -72,23 +72,62 @@ module afifo_flush_harness #(
   assign write = wr_clk && !wr_clk_past && wr_valid_past && wr_ready_past;
   assign read = rd_clk && !rd_clk_past && rd_valid_past && rd_ready_past;
 
+  // busy as each side sees it
+  // the other side's busy as taken by each of a side's last three edges, newest in bit 0, and
+  // the edges since the latest reset. the flag register holds what the oldest of the three
+  // edges took, because the synchronizer has two flops and metastability is not modelled.
+  logic wr_busy_past = 1'b0, rd_busy_past = 1'b0;
+  logic [2:0] wr_busy_at_rd = '0, rd_busy_at_wr = '0;
+  logic [1:0] wr_edges = '0, rd_edges = '0;
+  logic [2:0] wr_busy_at_rd_now, rd_busy_at_wr_now;
+  logic [1:0] wr_edges_now, rd_edges_now;
+  logic wr_edge, rd_edge, reset_start;
+
+  assign wr_edge = wr_clk && !wr_clk_past;
+  assign rd_edge = rd_clk && !rd_clk_past;
+  assign reset_start = (wr_rst && !wr_rst_past) || (rd_rst && !rd_rst_past);
+
+  assign wr_busy_at_rd_now = rd_edge ? {wr_busy_at_rd[1:0], wr_busy_past} : wr_busy_at_rd;
+  assign rd_busy_at_wr_now = wr_edge ? {rd_busy_at_wr[1:0], rd_busy_past} : rd_busy_at_wr;
+
+  // an edge in the step of the reset takes the value from before it
+  assign wr_edges_now = reset_start ? '0 : wr_edges + (wr_edge && wr_edges != 3);
+  assign rd_edges_now = reset_start ? '0 : rd_edges + (rd_edge && rd_edges != 3);
+
+  always_ff @(posedge formal_clock) begin
+    wr_busy_past <= dut.wr_busy;
+    rd_busy_past <= dut.rd_busy;
+    wr_busy_at_rd <= wr_busy_at_rd_now;
+    rd_busy_at_wr <= rd_busy_at_wr_now;
+    wr_edges <= wr_edges_now;
+    rd_edges <= rd_edges_now;
+  end
+
   // scoreboard
-  // every reset opens an epoch, which each side enters at the first step it is seen
-  // flushing. a word carries the writer's epoch and its index in it. both wrap, so a
-  // word 16 resets or 16 writes old passes for a new one.
+  // every reset opens an epoch. the reset side enters it at once. the other side enters it
+  // when it sees the busy that the reset set: when its flag register holds busy as taken by
+  // an edge after the reset, or earlier if its last three edges took busy high, since busy
+  // then reads high without a break across the reset. a word carries the writer's epoch and
+  // its index in it. both wrap, so a word 16 resets or 16 writes old passes for a new one.
   epoch_t epoch = 1, wr_epoch = 1, rd_epoch = 1;
   index_t wr_index = '0, rd_index = '0;
   logic wr_pending = 1'b0, rd_pending = 1'b0;
   count_t wr_written = '0, unread = '0;
 
-  logic reset_start, wr_enters, rd_enters, write_to_reader;
+  logic wr_waiting, rd_waiting, wr_seen, rd_seen, wr_enters, rd_enters;
+  logic write_to_reader;
   epoch_t epoch_now, wr_epoch_next;
   count_t wr_written_next;
 
-  assign reset_start = (wr_rst && !wr_rst_past) || (rd_rst && !rd_rst_past);
   assign epoch_now = epoch + reset_start;
-  assign wr_enters = (wr_pending || reset_start) && wr_flushing;
-  assign rd_enters = (rd_pending || reset_start) && rd_flushing;
+
+  assign wr_waiting = wr_pending || reset_start;
+  assign rd_waiting = rd_pending || reset_start;
+  assign wr_seen = wr_rst || wr_edges_now == 3;
+  assign rd_seen = rd_rst || rd_edges_now == 3;
+  assign wr_enters = wr_waiting && wr_seen;
+  assign rd_enters = rd_waiting && rd_seen;
+
   assign wr_epoch_next = wr_enters ? epoch_now : wr_epoch;
   assign wr_written_next = wr_enters ? '0 : wr_written + (write && wr_written != COUNT_MAX);
   assign write_to_reader = write && wr_data_past[INDEX_BITS +: EPOCH_BITS] == rd_epoch;
@@ -97,8 +136,8 @@ module afifo_flush_harness #(
 
   always_ff @(posedge formal_clock) begin
     epoch <= epoch_now;
-    wr_pending <= (wr_pending || reset_start) && !wr_flushing;
-    rd_pending <= (rd_pending || reset_start) && !rd_flushing;
+    wr_pending <= wr_waiting && !wr_enters;
+    rd_pending <= rd_waiting && !rd_enters;
     wr_epoch <= wr_epoch_next;
     wr_index <= wr_enters ? '0 : wr_index + write;
     wr_written <= wr_written_next;
@@ -124,13 +163,17 @@ module afifo_flush_harness #(
       if (wr_ready) assert (!wr_rst && !wr_flushing);
       if (rd_valid) assert (!rd_rst && !rd_flushing);
 
+      // flushing during the own reset and while the other side's busy is seen
+      if (wr_rst || rd_busy_at_wr_now[2]) assert (wr_flushing);
+      if (rd_rst || wr_busy_at_rd_now[2]) assert (rd_flushing);
+
       // a flush starts only for a reset that the side has not yet flushed for
-      if (wr_flushing && !wr_flushing_past) assert (wr_pending || reset_start);
-      if (rd_flushing && !rd_flushing_past) assert (rd_pending || reset_start);
+      if (wr_flushing && !wr_flushing_past) assert (wr_waiting);
+      if (rd_flushing && !rd_flushing_past) assert (rd_waiting);
 
       // a side that has flushed for the latest reset transfers only once the other side has too
-      if (write) assert (wr_pending || !rd_pending);
-      if (read) assert (rd_pending || !wr_pending);
+      if (write) assert (wr_pending || !rd_pending || rd_flushing);
+      if (read) assert (rd_pending || !wr_pending || wr_flushing);
     end
 
     if (CHECK_ORDER && read) begin
@@ -147,6 +190,8 @@ module afifo_flush_harness #(
 
   // reachability
   logic traffic_seen = 1'b0, wr_reset_seen = 1'b0, rd_reset_seen = 1'b0, overlap_seen = 1'b0;
+  logic wr_late = 1'b0;
+  logic [1:0] late_writes = '0;
 
   always_ff @(posedge formal_clock) begin
     if (read) traffic_seen <= 1'b1;
@@ -154,6 +199,8 @@ module afifo_flush_harness #(
     if (traffic_seen && rd_rst && !rd_rst_past) rd_reset_seen <= 1'b1;
     if (reset_start && (wr_flushing_past || rd_flushing_past) && !wr_rst_past && !rd_rst_past)
       overlap_seen <= 1'b1;
+    if (reset_start) wr_late <= wr_flushing && !wr_rst;
+    late_writes <= reset_start ? '0 : late_writes + (write && wr_pending && wr_late && late_writes != 3);
   end
 
   // the second word after a flush that both sides have taken
@@ -166,6 +213,12 @@ module afifo_flush_harness #(
     cover (second_word && rd_reset_seen && !wr_reset_seen);
     if (!SEPARATE_RESETS) cover (second_word && overlap_seen);
     cover (!wr_flushing && !rd_flushing && occupancy == DEPTH);
+
+    // two words written between the end of a flush and the flag of a reset that came late in it
+    if (!SEPARATE_RESETS) cover (late_writes == 2);
+
+    // a write after the own flush while the read side still waits for the busy
+    if (!SEPARATE_RESETS) cover (write && !wr_pending && rd_pending);
   end
 
 endmodule

@@ -5,11 +5,14 @@ import argparse
 import sys
 
 DEFAULT_SIGNALS = [
-    "wr_reset_request", "wr_clk", "wr_rst", "dut.wr_request", "dut.rd_acknowledge_at_wr",
-    "dut.rd_request_at_wr", "wr_flushing", "wr_valid", "wr_ready", "wr_data", "dut.wr_binary",
-    "rd_reset_request", "rd_clk", "rd_rst", "dut.rd_request", "dut.wr_acknowledge_at_rd",
-    "dut.wr_request_at_rd", "rd_flushing", "rd_valid", "rd_ready", "rd_data", "dut.rd_binary",
-    "occupancy", "epoch", "wr_epoch", "rd_epoch", "rd_index", "unread",
+    "wr_reset_request", "wr_clk", "wr_rst", "dut.wr_busy", "dut.wr_request", "dut.wr_closing",
+    "dut.rd_acknowledge_at_wr", "dut.rd_busy_at_wr", "wr_flushing", "wr_valid", "wr_ready",
+    "wr_data", "dut.wr_binary",
+    "rd_reset_request", "rd_clk", "rd_rst", "dut.rd_busy", "dut.rd_request", "dut.rd_closing",
+    "dut.wr_acknowledge_at_rd", "dut.wr_busy_at_rd", "rd_flushing", "rd_valid", "rd_ready",
+    "rd_data", "dut.rd_binary",
+    "occupancy", "epoch", "wr_epoch", "wr_pending", "wr_edges", "rd_epoch", "rd_pending",
+    "rd_edges", "rd_index", "unread",
 ]
 
 
