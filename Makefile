@@ -75,7 +75,7 @@ model:
 	model/ordering/run.sh
 
 formal:
-	cd tests/formal/afifo && TMPDIR=/tmp sby -f -j 2 --prefix $(abspath $(BUILD))/formal/afifo afifo_flush.sby
+	cd tests/formal/afifo && TMPDIR=/tmp sby -f -j 3 --prefix $(abspath $(BUILD))/formal/afifo afifo_flush.sby
 	TMPDIR=/tmp tests/formal/afifo/plant.sh $(BUILD)/formal/plant
 
 top-long:

@@ -2,6 +2,7 @@ module afifo_flush_harness #(
   parameter int DEPTH_LOG2 = 2,
   parameter bit CHECK_PORTS = 1'b1,
   parameter bit CHECK_ORDER = 1'b1,
+  parameter bit CHECK_UNREAD = 1'b1,
   parameter bit CHECK_OCCUPANCY = 1'b1,
   parameter bit SEPARATE_RESETS = 1'b0
 ) (
@@ -176,10 +177,8 @@ module afifo_flush_harness #(
       if (read) assert (rd_pending || !wr_pending || wr_flushing);
     end
 
-    if (CHECK_ORDER && read) begin
-      assert (rd_data_past == {rd_epoch, rd_index});
-      assert (unread != 0);
-    end
+    if (CHECK_ORDER && read) assert (rd_data_past == {rd_epoch, rd_index});
+    if (CHECK_UNREAD && read) assert (unread != 0);
 
     if (CHECK_OCCUPANCY && !wr_flushing && !rd_flushing) assert (occupancy <= DEPTH);
   end
