@@ -217,7 +217,7 @@ module afifo_flush_harness #(
     if (!SEPARATE_RESETS) cover (late_writes == 2);
 
     // a write after the own flush while the read side still waits for the busy
-    if (!SEPARATE_RESETS) cover (write && !wr_pending && rd_pending);
+    if (!SEPARATE_RESETS) cover (write && !wr_pending && rd_pending && !rd_enters);
   end
 
 endmodule
