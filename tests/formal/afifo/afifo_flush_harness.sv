@@ -4,7 +4,9 @@ module afifo_flush_harness #(
   parameter bit CHECK_ORDER = 1'b1,
   parameter bit CHECK_UNREAD = 1'b1,
   parameter bit CHECK_OCCUPANCY = 1'b1,
-  parameter bit SEPARATE_RESETS = 1'b0
+  parameter bit SEPARATE_RESETS = 1'b0,
+  parameter bit ASSUME_PORTS = 1'b0,
+  parameter bit ASSUME_OCCUPANCY = 1'b0
 ) (
   input logic formal_clock,
   input logic wr_clk,
@@ -159,28 +161,31 @@ module afifo_flush_harness #(
   assign occupancy = dut.wr_binary - dut.rd_binary;
 
   // properties
+  // a group can be assumed instead, by a task that relies on what another task proves
+  `define FLUSH_PROPERTY(check, assumed, condition) \
+    if (check) assert (condition); else if (assumed) assume (condition);
+
   always_comb begin
-    if (CHECK_PORTS) begin
-      if (wr_ready) assert (!wr_rst && !wr_flushing);
-      if (rd_valid) assert (!rd_rst && !rd_flushing);
+    if (wr_ready) `FLUSH_PROPERTY(CHECK_PORTS, ASSUME_PORTS, !wr_rst && !wr_flushing)
+    if (rd_valid) `FLUSH_PROPERTY(CHECK_PORTS, ASSUME_PORTS, !rd_rst && !rd_flushing)
 
-      // flushing during the own reset and while the other side's busy is seen
-      if (wr_rst || rd_busy_at_wr_now[2]) assert (wr_flushing);
-      if (rd_rst || wr_busy_at_rd_now[2]) assert (rd_flushing);
+    // flushing during the own reset and while the other side's busy is seen
+    if (wr_rst || rd_busy_at_wr_now[2]) `FLUSH_PROPERTY(CHECK_PORTS, ASSUME_PORTS, wr_flushing)
+    if (rd_rst || wr_busy_at_rd_now[2]) `FLUSH_PROPERTY(CHECK_PORTS, ASSUME_PORTS, rd_flushing)
 
-      // a flush starts only for a reset that the side has not yet flushed for
-      if (wr_flushing && !wr_flushing_past) assert (wr_waiting);
-      if (rd_flushing && !rd_flushing_past) assert (rd_waiting);
+    // a flush starts only for a reset that the side has not yet flushed for
+    if (wr_flushing && !wr_flushing_past) `FLUSH_PROPERTY(CHECK_PORTS, ASSUME_PORTS, wr_waiting)
+    if (rd_flushing && !rd_flushing_past) `FLUSH_PROPERTY(CHECK_PORTS, ASSUME_PORTS, rd_waiting)
 
-      // a side that has flushed for the latest reset transfers only once the other side has too
-      if (write) assert (wr_pending || !rd_pending || rd_flushing);
-      if (read) assert (rd_pending || !wr_pending || wr_flushing);
-    end
+    // a side that has flushed for the latest reset transfers only once the other side has too,
+    // or while the other side is still flushing
+    if (write) `FLUSH_PROPERTY(CHECK_PORTS, ASSUME_PORTS, wr_pending || !rd_pending || rd_flushing)
+    if (read) `FLUSH_PROPERTY(CHECK_PORTS, ASSUME_PORTS, rd_pending || !wr_pending || wr_flushing)
 
-    if (CHECK_ORDER && read) assert (rd_data_past == {rd_epoch, rd_index});
-    if (CHECK_UNREAD && read) assert (unread != 0);
+    if (read) `FLUSH_PROPERTY(CHECK_ORDER, 1'b0, rd_data_past == {rd_epoch, rd_index})
+    if (read) `FLUSH_PROPERTY(CHECK_UNREAD, 1'b0, unread != 0)
 
-    if (CHECK_OCCUPANCY && !wr_flushing && !rd_flushing) assert (occupancy <= DEPTH);
+    if (!wr_flushing && !rd_flushing) `FLUSH_PROPERTY(CHECK_OCCUPANCY, ASSUME_OCCUPANCY, occupancy <= DEPTH)
   end
 
   // a reset starts only while both sides are idle
