@@ -194,14 +194,11 @@ the review of the ingress close that answers row R4.
        sees busy or its own acknowledge is high, so it also flushes while the
        reset is held or the reset side's clock is stopped.
      - tb/unit/afifo (resets in every handshake phase, both sides, clock
-       stops). tests/formal/afifo (make formal): the proofs of separate,
-       in which a reset starts only while both flags are low, and of
-       occupancy pass, and so do the covers. bmc, ports and order fail on a
-       reset that comes in the last cycles of the other side's flush. The
-       harness counts that side as flushed for the new reset, but its flag
-       falls for one cycle and rises again when the busy arrives (interface
-       section Paired flush).
-     - open until the formal check passes
+       stops). make formal (tests/formal/afifo): bmc to 40 steps, the proofs
+       of ports, order, unread, occupancy and separate, and the covers pass,
+       with overlapping resets on both sides and free clocks. bmc fails on
+       the FIFO before this fix and on a copy without the busy term.
+     - covered
    * - R15
      - A side reset cleared that side's Gray pointer on its first clock edge.
        With a write clock faster than the read clock, or a request that

@@ -99,35 +99,102 @@ crossing check flags them as undeclared against the table before.
 
 ## Formal check
 
-`make formal` (the SymbiYosys harness in `tests/formal/afifo`, 4824a06) on
-c92ff44:
+The first run of `make formal` (the harness of 4824a06, on c92ff44) failed
+bmc, ports and order. Every counterexample was a reset on one side in the last
+cycles of the other side's flush. In the bmc trace the read reset is asserted
+at step 17, while the write side is closing its own handshake. The write
+side's busy falls at 18 and its flag at 20, the edge at which `rd_busy_at_wr`
+first shows the read side's busy, and the flag rises again at 22. The harness
+counted the write side as flushed for the new reset from step 17, because its
+flag was high then. In the order trace the write side takes a word in that
+cycle, the second flush drops it, and the reader's next word has the index
+after it.
 
-| Task | Result |
-|---|---|
-| separate (proof, resets only while both flags are low) | pass |
-| occupancy (proof) | pass |
-| cover, cover_separate | pass |
-| bmc | fail, step 22, a flushing flag rises for no pending reset |
-| ports (proof) | fail, step 31, same property |
-| order (proof) | fail, step 51, a word read with the index after the expected one |
+The interface (section Paired flush) allows exactly this. The other side
+reads old words and loses the words that it writes until its flag register
+takes the new busy, also when it was still flushing for an earlier reset. The
+failures were therefore in the harness, and the RTL is unchanged. The harness
+now enters the side that was not reset into the reset's epoch at the third
+edge of its own clock after the assertion, which is the edge at which its flag
+register takes busy as the first edge sampled it. It also checks that a flag
+is high after every edge whose second edge before sampled the other side's
+busy high.
 
-Every counterexample has the same shape. In the bmc trace the read reset is
-asserted at step 17, while the write side is closing its own handshake. Its
-busy falls at 18 and its flag at the edge of step 20, the edge at which
-`rd_busy_at_wr` first shows the read side's busy. The flag rises again at 22.
-The harness counts the write side as flushed for the new reset from step 17,
-because its flag was high then. In the order trace the write side takes a word
-in that cycle, which the second flush drops, and the reader's next word has
-the index after it. No side can see a reset on the other side sooner than its
-synchronizer allows, so the interface now states this outcome. On the FIFO
-before the fix, bmc fails first on the same property (step 17) and separate
-passes too, so the harness does not yet tell the two apart. A scratch copy of
-the harness, in which the write side joins a read reset only once it sees the
-read side busy, still failed on the same shape, with a short gap between two
-read-side busy periods. The harness is unchanged.
+Two more counterexamples came up while the harness was corrected, both
+outcomes that the interface did not yet state and now does:
+
+- The flag can be low for two cycles, not one, when the reset misses the edge
+  at which the other side's own busy falls. The new cover of two words
+  written in such a gap is reached.
+- An acknowledge can still be on its way when a new request rises, and it
+  then answers that request. In one bmc trace the write side is reset at step
+  19, its new request rises at 25 and meets the read side's acknowledge of the
+  request of the previous handshake, its busy falls at 29, and it writes at
+  33. The read side has had two edges since the reset, its clock has stopped
+  and its flag is high. The transfer property of the ports group therefore
+  accepts the other side still flushing, and a cover of such a write is
+  reached.
+
+With the order and unread properties in one pdr task, the task ran into its
+timeout of 3,600 s with neither decided (TIMEOUT, rc=8), so 0cdad12 gives each
+its own task. In `make formal` on 0cdad12 every task passed apart from unread,
+which again ran into the timeout:
+
+```
+SBY 19:21:39 [build/formal/afifo_order] DONE (PASS, rc=0)
+SBY 19:57:54 [build/formal/afifo_unread] DONE (TIMEOUT, rc=8)
+```
+
+In a scratch run that assumed the ports and occupancy groups, the unread
+property was proved in 21 minutes, so d524eb2 runs the unread task that way.
+Both groups are proved by their own tasks without any assumption.
+
+`make formal` on d524eb2:
+
+| Task | 4824a06 harness, c92ff44 | d524eb2 | Time |
+|---|---|---|---|
+| bmc (40 steps) | fail, step 22, a flag rises for no pending reset | pass | 848 s |
+| ports (proof) | fail, step 31, same property | pass | 1 s |
+| order (proof) | fail, step 51, a word read with the index after the expected one | pass | 1,340 s |
+| unread (proof, ports and occupancy assumed) | in order | pass | 806 s |
+| occupancy (proof) | pass | pass | 31 s |
+| separate (proof) | pass | pass | 699 s |
+| cover | pass | pass, last cover at step 37 | 8 s |
+| cover_separate | pass | pass, last cover at step 53 | 14 s |
+
+Each time runs from the start of the task's engine to its result. The tasks
+ran three at a time on the shared machine, and `make formal` took 1,556 s in
+all, the planted faults included. Every proof converged:
+
+```
+[build/formal/afifo_order] summary: engine_0 (abc pdr) returned PASS
+[build/formal/afifo_unread] summary: engine_0 (abc pdr) returned PASS
+[build/formal/afifo_separate] summary: engine_0 (abc pdr) returned PASS
+plant: 2 of 2 planted faults caught
+```
+
+`plant.sh` runs bmc on two copies of the FIFO in the build folder:
+
+| Copy | bmc | Time |
+|---|---|---|
+| FIFO of b4238cc, before the handshake fix | fail, step 22, the write side's flag rises again with no pending reset | 4 s |
+| current FIFO without the other side's busy in the flag terms | fail, step 5, the flag is low although busy was seen | 1 s |
+
+A scratch run of the order task on the b4238cc copy fails at step 44, where
+the read side takes the word of epoch 4, index 0 after its flush for the
+reset of epoch 5. The write side's flag fell at step 30 and never rose for
+that reset, so the word that it wrote at its third edge after the reset was
+kept. This is the missed flush of design review row R14.
 
 ## Not checked
 
 The full design was not synthesized or placed and routed, so the crossing
 check has not seen the busy bits in the routed images. The bench simulates
 the Gray pointer synchronizers without late resolution.
+
+The formal check covers one size (DEPTH_LOG2 2) and does not model
+metastability, so the fourth-edge case of a late first flop is not checked.
+It proves safety only. That every flush ends, and the bounds of section Flush
+time, are not proved. The interface sentences on the two-cycle gap and on the
+acknowledge on its way rest on the formal traces above and were not run in the
+random bench.
