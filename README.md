@@ -61,7 +61,7 @@ on past a failed run), or one at a time:
 | `make pnr` | place and route of both images on seeds 1 to 4 with the floorplan, each followed by the routed hold check and the crossing check (`syn/check_crossings.py`), the link timing of every seed side by side, and a summary that fails unless every seed routed with a floorplan report without violations, the committed seed 1 and one other meet every clock and hold in each image, and the shell netlists of both images are the same |
 | `make accuracy` | 10,000 reports per image against the reference |
 | `make model` | the ordering protocol model check |
-| `make formal` | the SymbiYosys check of the asynchronous FIFO's paired flush |
+| `make formal` | the SymbiYosys check of the asynchronous FIFO's paired flush, and its planted faults (`tests/formal/afifo/plant.sh`) |
 | `make top-long` | the top-level pacing runs with the latency of every report |
 | `make rates` | the full-load runs of both images side by side, 1,000 frames each of 16-pass reports at +100 ppm and of a mixed stream at -100 ppm, with the latency histogram, engine occupancy and run time |
 | `make netlist-smoke` | the top-level smoke scenario on the synthesized netlist of both images |
@@ -99,6 +99,7 @@ clean checkout has not been made yet (known issue 1).
 | Smoke test passes on the synthesized netlist | both images, every result word equal, 1,189 and 1,461 checks | `make netlist-smoke` at 742864d, `runs/netlist-smoke.md` |
 | No unknown control output after reset (four-state run) | no X or Z on the control outputs or on 322 control signals in each of ten snapshots around the board reset and each domain reset, both images | `make xcheck`, `runs/xcheck-01.md`, 79b01e5 |
 | Testbench covers 90% of the RTL's lines | 98.8% (2,384 of 2,412 lines of `rtl/`) over the 27 top-level scenarios of both images at 48 bins; the table package is not measured | `make coverage`, `runs/coverage.md`, 2811209 |
+| Paired flush of the asynchronous FIFO formally checked | every task passes (bmc to 40 steps, the port, order, unread, occupancy and separate proofs, covers); bmc fails on the FIFO before the handshake fix and on a copy without the busy term | `make formal`, `runs/afifo-flush.md`, d524eb2 |
 | Ordering protocol model-checked | five configurations pass, five earlier rules fail as they must | `make model`, `doc/ordering.rst` |
 | Resources, about 47,000 LUTs (estimate) | TRELLIS_COMB 27,728 and 28,540 of 83,640; TRELLIS_FF 25,523 and 26,185; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | `runs/pnr-11-order-region.md`, b7b7576 |
 | 104 PRBs (52 bins) | unit benches, the top-level smoke and the full-load runs (`runs/rates.md`) pass at 52 bins, and both images synthesize with the same block RAM and multiplier counts; not placed and routed | `tb/unit/*`, `tb/top` smoke |
@@ -184,7 +185,14 @@ Each item stands until its reason is gone.
 15. The specification does not say whether the buffer half of a frame cut by a
     sync word is free at that sync word. The design refuses the cutting frame
     when the other half is still busy.
-16. FORMAL_ISSUE
+16. The formal check of the asynchronous FIFO's paired flush (`make formal`,
+    about 26 minutes) passes every task at d524eb2 and fails, as it must, on
+    the FIFO before the handshake fix and on a copy without the busy term
+    (`runs/afifo-flush.md`). It checks one FIFO size (depth 4) without
+    metastability and proves safety only, so neither the end of every flush
+    nor the flush-time bounds are proved. Its unread task assumes the ports and
+    occupancy groups, which their own tasks prove, and it reads the FIFO's
+    internal registers by name.
 17. The planted-fault table has one row for the routed hold check (row 13, a
     bus_clk of the shell-only test design gated in a LUT), because a clock
     through the fabric is the only design fault known to make that check fail
