@@ -95,7 +95,7 @@ module adp_tb_engine #(
     names.push_back(name);
   endfunction
 
-  // stimulus helpers
+  // stimulus tasks
 
   // tasks move just after an edge and learn of a transfer from g_taken,
   // because a task woken by the edge may already see the registers' new values

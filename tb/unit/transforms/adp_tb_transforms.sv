@@ -339,7 +339,7 @@ module adp_tb_transforms #(
       end
     end
 
-  // plan helpers
+  // plan functions
 
   function automatic bit resolved();
     if (pending.size() > 0 || offering >= 0) return 0;
