@@ -34,8 +34,8 @@ at 6,000. Every result is bit-exact with the fixed-point model in `model/adp`.
 
 The tools are Yosys with read_slang, nextpnr-ecp5, ecppack with its Trellis
 database, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13 with iverilog-vpi and
-a C compiler, Python 3.11 with numpy
-and pytest, and rumur for the ordering model.
+a C compiler, Python 3.11 with numpy and pytest, rumur for the ordering model
+and SymbiYosys for the formal check.
 
 The test command, which CI runs through `.ci/run`:
 
@@ -51,7 +51,8 @@ check and the routed hold check on them and on planted faults, runs the
 crossing check on the shell-only design against the shell rows of
 `doc/crossings.csv`, and runs the floorplan's checks on the packed shell-only
 design. Last it checks that every planted fault in `tests/mutation/table.csv`
-is caught.
+is caught. The benches of the two images run side by side, and `.ci/run` sets
+`TB_JOBS=4` so that four top-level scenarios of an image run at a time.
 
 Full-size runs, outside CI, are all made by `make full` (`make -k full` goes
 on past a failed run), or one at a time:
@@ -103,7 +104,7 @@ clean checkout has not been made yet (known issue 1).
 | Ordering protocol model-checked | five configurations pass, five earlier rules fail as they must | `make model`, `doc/ordering.rst` |
 | Resources, about 47,000 LUTs (estimate) | TRELLIS_COMB 27,728 and 28,540 of 83,640; TRELLIS_FF 25,523 and 26,185; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | `runs/pnr-11-order-region.md`, b7b7576 |
 | 104 PRBs (52 bins) | unit benches, the top-level smoke and the full-load runs (`runs/rates.md`) pass at 52 bins, and both images synthesize with the same block RAM and multiplier counts; not placed and routed | `tb/unit/*`, `tb/top` smoke |
-| CI near twenty minutes | CI_ROW | `.ci/run` |
+| CI near twenty minutes | 18 min 56 s for `.ci/run` on a clean clone with an empty HOME, every step passing (14 planted faults caught) | `.ci/run` at 00a7d12 |
 
 ## Known issues
 
