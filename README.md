@@ -104,7 +104,7 @@ clean checkout has not been made yet (known issue 1).
 | Ordering protocol model-checked | five configurations pass, five earlier rules fail as they must | `make model`, `doc/ordering.rst` |
 | Resources, about 47,000 LUTs (estimate) | TRELLIS_COMB 27,728 and 28,540 of 83,640; TRELLIS_FF 25,523 and 26,185; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | `runs/pnr-11-order-region.md`, b7b7576 |
 | 104 PRBs (52 bins) | unit benches, the top-level smoke and the full-load runs (`runs/rates.md`) pass at 52 bins, and both images synthesize with the same block RAM and multiplier counts; not placed and routed | `tb/unit/*`, `tb/top` smoke |
-| CI near twenty minutes | 18 min 56 s for `.ci/run` on a clean clone with an empty HOME, every step passing (14 planted faults caught) | `.ci/run` at 00a7d12 |
+| CI near twenty minutes | 13 min 46 s for `.ci/run` on a clean clone with an empty HOME, every step passing (14 planted faults caught); 18 min 56 s at 00a7d12 with other jobs on the machine | `.ci/run` at ce5854f |
 
 ## Known issues
 
