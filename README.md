@@ -97,7 +97,7 @@ clean checkout has not been made yet (known issue 1).
 | Strongest eight pairs in the reference's cells, 97% | 99.54% and 99.60% of 10,000 reports | `runs/accuracy.md`, c4e8c02 |
 | Median beamformed power within 0.3 dB | +0.00003 dB and -0.00000 dB | `runs/accuracy.md`, c4e8c02 |
 | Units out of context a third above their clock | engine domain 147.9 MHz at 123; transforms 182.8, order 182.9 and result 174.3 at 163; link receiver with the ingress close 167 to 174 MHz at 163 | `runs/ooc_*.md` |
-| Smoke test passes on the synthesized netlist | both images, every result word equal, 1,189 and 1,461 checks | `make netlist-smoke` at 742864d, `runs/netlist-smoke.md` |
+| Smoke test passes on the synthesized netlist | both images, every result word equal, 1,189 and 1,461 checks, 300 s with synthesis | `make netlist-smoke` at b77b08b, `runs/netlist-smoke.md` |
 | No unknown control output after reset (four-state run) | no X or Z on the control outputs or on 322 control signals in each of ten snapshots around the board reset and each domain reset, both images | `make xcheck`, `runs/xcheck-01.md`, 79b01e5 |
 | Testbench covers 90% of the RTL's lines | 98.8% (2,384 of 2,412 lines of `rtl/`) over the 27 top-level scenarios of both images at 48 bins; the table package is not measured | `make coverage`, `runs/coverage.md`, 2811209 |
 | Paired flush of the asynchronous FIFO formally checked | every task passes (bmc to 40 steps, the port, order, unread, occupancy and separate proofs, covers); bmc fails on the FIFO before the handshake fix and on a copy without the busy term | `make formal`, `runs/afifo-flush.md`, d524eb2 |

@@ -109,3 +109,7 @@ tb: PASS netlist smoke NH=8 BINS=48 (1461 passed, 0 failed)
 
 The scenarios that read engine signals (`stop_shift_crossing`, `full_load` and
 `full_load_mixed`) fail through their own checks on a netlist.
+
+At b77b08b, with the counter values registered at the snapshot and the host
+model's single transaction process, `make netlist-smoke` passed again with the
+same counts in 300 s, synthesis included.
