@@ -134,6 +134,16 @@ def inside(rect, x, y):
     return x0 <= x <= x1 and y0 <= y <= y1
 
 
+def di_drivers(ctx):
+    """Each register fed on DI with the cell that drives it, which the packer puts in its slice."""
+    for name, cell in ctx.cells:
+        for port_name, port in cell.ports:
+            driver = port.net.driver.cell if port_name == "DI" and port.net is not None else None
+            # the packer's constant cells feed many slices and pair with none
+            if driver is not None and not driver.name.startswith("$PACKER_"):
+                yield name, driver.name
+
+
 def assign(ctx, regions):
     """Region of every fabric cell, and the carry cells that belong to no unit."""
     region_of, unassigned = {}, []
@@ -148,14 +158,10 @@ def assign(ctx, regions):
         region_of[name] = shell_region(path) or core_region(path, cell.type, regions) or "core"
 
     # a core register fed on DI by a LUT of another core region follows the LUT
-    for name, cell in ctx.cells:
-        for port_name, port in cell.ports:
-            driver = port.net.driver.cell if port_name == "DI" and port.net is not None else None
-            if driver is None or driver.name.startswith("$PACKER_"):
-                continue
-            mine, theirs = region_of.get(name), region_of.get(driver.name)
-            if theirs and mine != theirs and mine not in SHELL_REGIONS and theirs not in SHELL_REGIONS:
-                region_of[name] = theirs
+    for name, driver in di_drivers(ctx):
+        mine, theirs = region_of.get(name), region_of.get(driver)
+        if theirs and mine != theirs and mine not in SHELL_REGIONS and theirs not in SHELL_REGIONS:
+            region_of[name] = theirs
     return region_of, unassigned
 
 
@@ -208,14 +214,8 @@ def constrain(ctx):
         used[region, cell.type] = used.get((region, cell.type), 0) + 1
 
     # a register fed on DI shares its slice with the driving LUT, which must then lie in the same region
-    split = []
-    for name, cell in ctx.cells:
-        for port_name, port in cell.ports:
-            driver = port.net.driver.cell if port_name == "DI" and port.net is not None else None
-            # the packer's constant cells feed many slices and pair with none
-            if driver is not None and not driver.name.startswith("$PACKER_") and \
-                    region_of.get(driver.name) != region_of.get(name):
-                split.append(f"{driver.name} ({region_of.get(driver.name)}) drives {name} ({region_of.get(name)})")
+    split = [f"{driver} ({region_of.get(driver)}) drives {name} ({region_of.get(name)})"
+             for name, driver in di_drivers(ctx) if region_of.get(driver) != region_of.get(name)]
     if split:
         raise FloorplanError(f"{len(split)} LUT and register pairs span two regions, e.g. {split[0]}")
     empty = [name for name, cells in count.items() if cells == 0]

@@ -26,6 +26,14 @@ class Cell:
         self.attrs[name] = value
 
 
+def feed(driver, register):
+    net = Net()
+    net.driver.cell = driver
+    net.users.append(SimpleNamespace(cell=register, port="DI"))
+    driver.ports.append(("F", SimpleNamespace(net=net)))
+    register.ports.append(("DI", SimpleNamespace(net=net)))
+
+
 def carry(driver, user):
     net = Net()
     net.driver.cell = driver
@@ -167,11 +175,7 @@ def test_lut_and_register_pair_across_regions_fails(monkeypatch):
     monkeypatch.setenv("FLOORPLAN_CORE", "none")
     cells = shell_design()
     lut, register = Cell("link_rx.rx_alive_LUT4_Z"), Cell("bus.status_sync.meta_TRELLIS_FF_Q_2", "TRELLIS_FF")
-    net = Net()
-    net.driver.cell = lut
-    net.users.append(SimpleNamespace(cell=register, port="DI"))
-    lut.ports.append(("F", SimpleNamespace(net=net)))
-    register.ports.append(("DI", SimpleNamespace(net=net)))
+    feed(lut, register)
     with pytest.raises(floorplan.FloorplanError, match="pairs span two regions, e.g. link_rx.rx_alive_LUT4_Z"):
         floorplan.constrain(Context(cells + [lut, register]))
 
@@ -186,11 +190,7 @@ def test_pin_without_region_fails(monkeypatch):
 def test_constant_driver_pairs_with_no_region(monkeypatch):
     monkeypatch.setenv("FLOORPLAN_CORE", "none")
     ground, register = Cell("$PACKER_GND"), Cell("link_rx.unseen_held[3]_TRELLIS_FF_Q_1", "TRELLIS_FF")
-    net = Net()
-    net.driver.cell = ground
-    net.users.append(SimpleNamespace(cell=register, port="DI"))
-    ground.ports.append(("F", SimpleNamespace(net=net)))
-    register.ports.append(("DI", SimpleNamespace(net=net)))
+    feed(ground, register)
     ctx = Context(shell_design() + [ground, register])
     floorplan.constrain(ctx)
     assert ctx.constrained["$PACKER_GND"] == "core" and ctx.constrained[register.name] == "ingress"
