@@ -13,7 +13,8 @@ IMAGES := img32 img64
 
 test: lint pins model-test syn-test sta-test unit top-short xcheck synth pack mutation
 
-# every full-size run of a release, in turn; make -k full keeps going past a failed run
+# every full-size run of a release; make -k full keeps going past a failed run, and make -j full
+# runs them side by side, each in its own build folder, the netlist smoke after synthesis
 full: pnr accuracy model formal top-long rates netlist-smoke coverage
 
 lint:
@@ -89,11 +90,9 @@ formal:
 	cd tests/formal/afifo && TMPDIR=/tmp sby -f -j 3 --prefix $(abspath $(BUILD))/formal/afifo afifo_flush.sby
 	TMPDIR=/tmp tests/formal/afifo/plant.sh $(BUILD)/formal/plant
 
+# both images side by side, three scenarios of each at a time unless TB_JOBS says otherwise
 top-long:
-	tb/run.sh top "$(TOP_LONG)" 4 $(BINS)
-	tb/run.sh top "$(TOP_LONG)" 8 $(BINS)
-	tb/run.sh top stop_shift_crossing 4 $(BINS)
-	tb/run.sh top stop_shift_crossing 8 $(BINS)
+	$(call SIDE_BY_SIDE,set -e; TB_JOBS=$${TB_JOBS:-3} tb/run.sh top "$(TOP_LONG)" $$nh $(BINS); tb/run.sh top stop_shift_crossing $$nh $(BINS),top-long)
 
 coverage:
 	tb/coverage.sh "$(TOP_SHORT) $(TOP_LONG)" $(BINS)
@@ -103,5 +102,5 @@ REPORTS ?= 1000
 rates:
 	tb/rates.sh $(BINS) $(REPORTS)
 
-netlist-smoke:
+netlist-smoke: synth
 	tb/netlist/run.sh $(BINS)

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: tb/rates.sh [BINS [REPORTS]]
-# runs full_load and full_load_mixed in both images at once, four simulations in all
+# runs full_load and full_load_mixed in both images at once, four simulations in all, each image
+# built in its own folder under build/rates
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,7 +19,7 @@ pids=()
 for nh in 4 8; do
   (
     start=$(date +%s)
-    tb/run.sh top "full_load full_load_mixed" "$nh" "$bins" >"$out/nh$nh.log" 2>&1
+    TB_WORK=$out/top-$nh-$bins tb/run.sh top "full_load full_load_mixed" "$nh" "$bins" >"$out/nh$nh.log" 2>&1
     status=$?
     echo "tb: NH=$nh BINS=$bins took $(($(date +%s) - start)) s with its build" >>"$out/nh$nh.log"
     exit $status
@@ -33,7 +34,7 @@ for nh in 4 8; do
   index=$((index + 1))
   cat "$out/nh$nh.log"
   for scenario in full_load full_load_mixed; do
-    log=build/tb/top-$nh-$bins/sim-$scenario.log
+    log=$out/top-$nh-$bins/sim-$scenario.log
     speed=$(grep -h 'walltime' "$log" 2>/dev/null)
     [ -n "$speed" ] || { echo "tb: FAIL no run time in $log"; misses=$((misses + 1)); continue; }
     echo "tb: $scenario NH=$nh BINS=$bins ${speed#*: }"
