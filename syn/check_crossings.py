@@ -1,4 +1,5 @@
-"""Finds every clock crossing of a routed design, matches it to the crossing table and bounds it from the SDF."""
+"""Finds every clock crossing of a routed design, matches it to the crossing table, bounds it from the SDF and
+fails on logic ahead of a synchronizer."""
 import argparse
 import csv
 import fnmatch
@@ -22,6 +23,18 @@ BUFFERS = {'DCCA': 'CLKI', 'TRELLIS_ECLKBUF': 'ECLKI'}
 RAM_WRITE = {'WD', 'WAD0', 'WAD1', 'WAD2', 'WAD3', 'WRE'}
 FF_INPUTS = {'M', 'DI', 'CE', 'LSR'}
 ASYNCHRONOUS = {'pins', 'pll_lock'}
+
+# structures whose first flop must take one register of the source clock through routing only, and
+# structures that may have logic ahead of the capture register
+REGISTERED = {'adp_sync', 'Gray code into two flops', '4-bit Gray count into adp_sync', 'ECLKSYNCB STOP',
+              'CLKDIVF RST', 'CLKDIVF and IDDRX2F RST'}
+LOGIC_ALLOWED = {'LUT RAM read behind the write pointer', 'block RAM read behind the write pointer',
+                 'held under the snapshot handshake', 'held under the stop_shift handshake (adp_sync_value)',
+                 'copied under the watch count check', 'adp_reset_sync', 'adp_afifo side reset',
+                 'IDDRX2F (ingress timing budget)', 'none'}
+SOURCE_TYPES = {'TRELLIS_FF'}
+ASYNCHRONOUS_SOURCE_TYPES = {'TRELLIS_IO', 'EHXPLLL'}
+DATA_PINS = {'TRELLIS_FF': {'M', 'DI'}}
 
 
 class CheckError(Exception):
@@ -112,11 +125,14 @@ def read_table(path):
                     bound = float(bound)
                 except ValueError:
                     raise CheckError(f'{where}: bound {bound!r} is not a number') from None
+            structure = row['Structure'].strip()
+            if structure not in REGISTERED | LOGIC_ALLOWED:
+                raise CheckError(f'{where}: structure {structure!r} is not known to the check')
             sources, destinations = row['Source'].split(), row['Destination'].split()
             if not sources or not destinations:
                 raise CheckError(f'{where}: no source or destination')
             rows.append(dict(row, line=number, check=check, bound=bound, sources=sources,
-                             destinations=destinations))
+                             destinations=destinations, registered=structure in REGISTERED))
     if not rows:
         raise CheckError(f'{path}: no rows')
     return rows
@@ -319,11 +335,12 @@ class Timing:
         return reach
 
     def paths(self, capture, clock):
-        """Launch pins of one clock that reach a capture pin, with the (min, max) delay from each."""
+        """Launch pins of one clock that reach a capture pin, each with its (min, max) delay and the cells
+        that its paths pass through."""
         memo = {}
 
         def arrival(output, depth):
-            # {launch pin: (min, max)} at an output pin, through combinational cells only
+            # {launch pin: (min, max, cells)} at an output pin, through combinational cells only
             if output in memo:
                 return memo[output]
             if depth > 100:
@@ -333,10 +350,10 @@ class Timing:
                 clock_to_output = self.launch[output][1]
                 if clock_to_output is None:
                     raise CheckError(f'no clock to output delay for {"/".join(output)} in the SDF')
-                result[output] = clock_to_output
+                result[output] = (*clock_to_output, frozenset())
             for sink, arc in self.back.get(output, []):
-                for launch, delay in through_net(sink, depth).items():
-                    merge(result, launch, (delay[0] + arc[0], delay[1] + arc[1]))
+                for launch, (low, high, cells) in through_net(sink, depth).items():
+                    merge(result, launch, (low + arc[0], high + arc[1], cells | {output[0]}))
             memo[output] = result
             return result
 
@@ -347,17 +364,17 @@ class Timing:
                 return {}
             wire = None
             result = {}
-            for launch, delay in arrival(driver, depth + 1).items():
+            for launch, (low, high, cells) in arrival(driver, depth + 1).items():
                 wire = wire or self.wire(driver, sink)
-                result[launch] = (delay[0] + wire[0], delay[1] + wire[1])
+                result[launch] = (low + wire[0], high + wire[1], cells)
             return result
 
-        def merge(table, key, delay):
+        def merge(table, key, found):
             old = table.get(key)
-            table[key] = delay if old is None else (min(old[0], delay[0]), max(old[1], delay[1]))
+            table[key] = found if old is None else (min(old[0], found[0]), max(old[1], found[1]), old[2] | found[2])
 
         setup = self.setups.get(capture, (0.0, None))[0]
-        return {launch: (low, high + setup) for launch, (low, high) in through_net(capture, 0).items()}
+        return {launch: ((low, high + setup), cells) for launch, (low, high, cells) in through_net(capture, 0).items()}
 
 
 def ram_crossings(design, timing):
@@ -371,6 +388,36 @@ def ram_crossings(design, timing):
                  if c == name and design.sinks.get(design.net(c, port))}
         found += [(name, write, read) for write in sorted(writes) for read in sorted(reads) if write != read]
     return found
+
+
+def describe(design, name):
+    cell = design.cells[name]
+    if cell['type'] != 'TRELLIS_COMB':
+        return f'{name} ({cell["type"]})'
+    mode = cell['parameters'].get('MODE', 'LOGIC')
+    return f'{name} ({ {"LOGIC": "LUT4", "CCU2": "CCU2C", "DPRAM": "LUT RAM read"}.get(mode, mode)})'
+
+
+def register_faults(design, members):
+    """Paths of a row with a register source that start at another cell, pass through a cell, enter the
+    capture register at another pin or meet a second path there."""
+    faults = []
+    launches = defaultdict(set)
+    for source_clock, _, _, _, launch, capture, _, cells in members:
+        path = f'{"/".join(launch)} to {"/".join(capture)}'
+        allowed = ASYNCHRONOUS_SOURCE_TYPES if source_clock in ASYNCHRONOUS else SOURCE_TYPES
+        if design.cells[launch[0]]['type'] not in allowed:
+            faults.append(f'{path} starts at {describe(design, launch[0])}, not a register')
+        if cells:
+            faults.append(f'{path} passes through {", ".join(describe(design, cell) for cell in cells)}')
+        data = DATA_PINS.get(design.cells[capture[0]]['type'])
+        if data is not None and capture[1] not in data:
+            faults.append(f'{path} enters at {capture[1]}, not at the data input')
+        launches[capture[0]].add(launch)
+    for capture, found in sorted(launches.items()):
+        if len(found) > 1:
+            faults.append(f'{len(found)} paths meet in {capture}: from {", ".join("/".join(l) for l in sorted(found))}')
+    return faults
 
 
 def matches(names, patterns):
@@ -396,12 +443,12 @@ def main():
         found = []
         for capture, clocks in sorted(timing.find().items()):
             for clock in sorted(clocks):
-                for launch, delay in sorted(timing.paths(capture, clock).items()):
+                for launch, (delay, cells) in sorted(timing.paths(capture, clock).items()):
                     found.append((clock, timing.capture[capture], design.register(launch[0]),
-                                  design.register(capture[0]), launch, capture, delay))
+                                  design.register(capture[0]), launch, capture, delay, sorted(cells)))
         for name, write_clock, read_clock in ram_crossings(design, timing):
             register = design.register(name)
-            found.append((write_clock, read_clock, register, register, (name, 'write'), (name, 'read'), None))
+            found.append((write_clock, read_clock, register, register, (name, 'write'), (name, 'read'), None, []))
     except (CheckError, OSError, ValueError, KeyError, csv.Error) as error:
         print(f'ERROR {error}')
         return 1
@@ -419,6 +466,8 @@ def main():
             undeclared[source_clock, clock, source[0], destination[0]].append(crossing)
 
     failures = 0
+    faults = {row['line']: register_faults(design, groups.get(row['line'], []))
+              for row in rows if row['registered']}
     print()
     print('| From | To | Carries | Structure | Paths | Worst delay ns | Skew ns | Bound ns | Worst path | Run | Verdict |')
     print('|---|---|---|---|---|---|---|---|---|---|---|')
@@ -434,6 +483,8 @@ def main():
             skew = f'{skew_value:.2f}'
         if not members:
             verdict = 'FAIL, not in the netlist'
+        elif faults.get(row['line']):
+            verdict = 'FAIL, not one register through routing'
         elif row['check'] == 'none':
             verdict = 'listed'
         elif not timed:
@@ -445,6 +496,10 @@ def main():
         bound = f'{row["bound"]:.2f}' if row['bound'] is not None else '-'
         print(f'| {row["From"]} | {row["To"]} | {row["Carries"]} | {row["Structure"]} | {len(members)} | '
               f'{delay} | {skew} | {bound} | {path} | {run} | {verdict} |')
+
+    for row in rows:
+        for fault in faults.get(row['line'], []):
+            print(f'ERROR {row["From"]} to {row["To"]} {row["Carries"]} ({row["Structure"]}): {fault}')
 
     for (source_clock, clock, source, destination), members in sorted(undeclared.items()):
         worst = max((c[6][1] for c in members if c[6] is not None), default=None)

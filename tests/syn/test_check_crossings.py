@@ -78,3 +78,23 @@ def test_bad_inputs_fail(routed, tmp_path):
         handle.write("(INTERCONNECT a/B\n")
     code, output = check(routed / "routed.json", tmp_path / "odd.sdf")
     assert code == 1 and "unparsed line" in output
+
+
+def test_unknown_structure_fails(routed, tmp_path):
+    table = tmp_path / "crossings.csv"
+    table.write_text((CASE / "crossings.csv").read_text().replace(",marker,adp_sync,", ",marker,two flops,"))
+    code, output = check(routed / "routed.json", routed / "routed.sdf", table)
+    assert code == 1
+    assert "structure 'two flops' is not known to the check" in output
+
+
+def test_synchronized_ram_read_fails(routed, tmp_path):
+    # the words leave LUT RAM, which an adp_sync row does not take as a source
+    table = tmp_path / "crossings.csv"
+    table.write_text((CASE / "crossings.csv").read_text().replace(",words,LUT RAM read behind the write pointer,",
+                                                                  ",words,adp_sync,"))
+    code, output = check(routed / "routed.json", routed / "routed.sdf", table)
+    assert code == 1
+    assert re.search(r"\| words \| adp_sync \|.*\| FAIL, not one register through routing \|", output)
+    assert re.search(r"ERROR a_clk to b_clk words \(adp_sync\): fifo\.memory\S*/F to fifo\.rd_data\S* "
+                     r"starts at \S+ \(LUT RAM read\), not a register", output)
