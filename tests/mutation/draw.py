@@ -149,6 +149,15 @@ def clock_gate(code):
     return sites
 
 
+def sync_logic(code):
+    # an AND of two source bits ahead of the first synchronizer flop, which can pulse when both change
+    sites = []
+    for m in re.finditer(r'\badp_sync\b.*\.d\(\s*(\w+)\[(\d+)\]\s*\)', code):
+        if int(m[2]) > 0:
+            sites.append((m.start(1), m.end(2) + 1, f'{m[1]}[{m[2]}] & {m[1]}[{int(m[2]) - 1}]'))
+    return sites
+
+
 def reset_branches(lines):
     """Indices of the lines inside the branch of an if on a reset signal."""
     text = '\n'.join(line.split('//', 1)[0] for line in lines)
@@ -308,7 +317,7 @@ operators = {
 
 # added after the first draws, and drawn only when named, so a draw without them picks as before
 extra = {
-    'rtl': [reset_drop, clock_gate],
+    'rtl': [reset_drop, clock_gate, sync_logic],
     'floorplan': [unit_drop, pin_drop],
     'crossings': [row_drop, swap_clocks, swap_ends],
     'plan': [plan_ball, plan_standard, plan_pull],
@@ -352,8 +361,10 @@ def check_for(path, operator=None, line=None):
         return 'python3 syn/check_pins.py doc/pins.rst syn/adp.lpf rtl/adp_top.sv'
     if kind(path) == 'floorplan':
         return 'python3 -m pytest -q tests/sta/test_shell_floorplan.py::test_shell_floorplan_pass'
-    if path == hold_design or operator == 'clock_gate':
-        # only the routed shell-only design meets the hold check in CI
+    if path == hold_design and operator == 'sync_logic':
+        return 'python3 -m pytest -q tests/sta/test_shell_crossings.py::test_shell_crossings_pass'
+    if path == hold_design or operator in ('clock_gate', 'sync_logic'):
+        # only the routed shell-only design meets the hold and crossing checks in CI
         hold = path == hold_design and operator == 'clock_gate'
         return 'python3 -m pytest -q tests/sta/test_hold.py::test_routed_shell_meets_hold' if hold else None
     if operator == 'reset_drop':
