@@ -585,8 +585,65 @@ corner less the earliest at the fast corner. The check prints the worst path
 of every row with its bound, the netlist folder and the commit, and fails on an
 undeclared crossing, a row that the netlist does not contain, a bound that is
 not met, a line of either file that it cannot parse, a cell type that it does
-not model, and a driven input that has no arc or check in the SDF.
+not model, a driven input that has no arc or check in the SDF, a structure
+that it does not know, and a path that breaks the register rule below.
 ``syn/pnr_all.sh`` runs it on every routed seed.
+
+A synchronizer must take its input from one register of the source clock
+through routing only. A LUT ahead of the first flop can pulse for a fraction of
+a nanosecond when two of its inputs change on one source edge, and a
+destination edge inside the pulse captures a value that the source never held
+(design review row X2). The check therefore fails a row whose structure takes
+a register source when any path of the row starts at a cell other than a fabric
+flip-flop, passes through any cell, enters the capture flip-flop at a pin other
+than M or DI, or meets a second crossing path in the same capture cell. The
+cells of a path are those whose SDF arcs the check follows back from the
+capture pin, so every LUT4, CCU2C, LUT RAM read, multiplier or I/O cell on the
+way is counted, and the failure names each one with its type. Routing has no
+cells in the netlist of nextpnr-ecp5, and no other cell is exempt. Where the
+source is a pin or the PLL lock output, the I/O cell or the PLL stands in for
+the flip-flop.
+
+The rule follows the Structure column. Logic ahead of the capture register is
+allowed only where the value is stable whenever it can be captured, or where a
+pulse does no harm:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Structure
+     - Logic ahead of the capture register
+   * - ``adp_sync``, ``Gray code into two flops``, ``4-bit Gray count into
+       adp_sync``
+     - never, because the level or pointer bit can change at any source edge
+       and the first flop samples it at any time
+   * - ``ECLKSYNCB STOP``, ``CLKDIVF RST``, ``CLKDIVF and IDDRX2F RST``
+     - never, because a pulse would drop edge clock cycles or restart the
+       divider
+   * - ``LUT RAM read behind the write pointer``
+     - allowed, because the read side addresses a word only after the write
+       pointer has passed its synchronizer
+   * - ``block RAM read behind the write pointer``
+     - no routed path, because the crossing lies inside the block
+   * - ``held under the snapshot handshake``, ``held under the stop_shift
+       handshake (adp_sync_value)``
+     - allowed, because the source holds the word from the request until the
+       acknowledge returns, so a multiplexer ahead of the capture register
+       sees stable inputs
+   * - ``copied under the watch count check``
+     - allowed, because the copy is used only when no rx_clk edge came near it
+   * - ``adp_reset_sync``
+     - allowed, because the request is an OR of reset requests taken
+       asynchronously. It can pulse only toward release while another request
+       holds it, and a release passes both stages before the domain sees it.
+   * - ``IDDRX2F (ingress timing budget)``
+     - allowed, because the input delay lies on the path and the ingress
+       timing budget covers it
+   * - ``adp_afifo side reset``, ``none``
+     - allowed, in the test designs only
+
+A structure that is not in this table fails the check.
 
 ``make sta-test`` also runs it on the shell-only test design of
 ``tests/cases/sta``. Its table holds the rows of ``doc/crossings.csv`` whose
@@ -595,7 +652,11 @@ module of ``rtl/shell`` or ``rtl/bus``, followed by the rows of the test
 design's own registers. A crossing of the shell that loses its row or changes
 its clocks or registers therefore fails in CI without a full place and route.
 The rows of the grid and pair-list FIFOs and ``stop_shift`` are checked by
-``make pnr`` only.
+``make pnr`` only. ``make sta-test`` also routes a copy of the crossing check
+case in which ``marker_sync`` takes the AND of two a_clk registers, and the
+check must fail it on the register rule and on nothing else. The planted-fault
+table puts the same kind of AND ahead of ``count_sync`` in the shell-only
+design (operator ``sync_logic``).
 
 In both images of full run 11 (commit b7b7576), on all four seeds, every
 crossing of the netlist matches its row and every bounded row meets its bound
