@@ -596,7 +596,8 @@ destination edge inside the pulse captures a value that the source never held
 (design review row X2). The check therefore fails a row whose structure takes
 a register source when any path of the row starts at a cell other than a fabric
 flip-flop, passes through any cell, enters the capture flip-flop at a pin other
-than M or DI, or meets a second crossing path in the same capture cell. The
+than M or DI, or shares its capture flip-flop (or the capture pin of a clock or
+I/O cell) with any other crossing path, declared or not. The
 cells of a path are those whose SDF arcs the check follows back from the
 capture pin, so every LUT4, CCU2C, LUT RAM read, multiplier or I/O cell on the
 way is counted, and the failure names each one with its type. Routing has no

@@ -398,11 +398,15 @@ def describe(design, name):
     return f'{name} ({ {"LOGIC": "LUT4", "CCU2": "CCU2C", "DPRAM": "LUT RAM read"}.get(mode, mode)})'
 
 
-def register_faults(design, members):
+def capture_key(design, pin):
+    # a flip-flop holds one bit whatever pin a path enters at, and the pins of a hard block count one by one
+    return pin[:1] if design.cells[pin[0]]['type'] == 'TRELLIS_FF' else pin
+
+
+def register_faults(design, members, launches):
     """Paths of a row with a register source that start at another cell, pass through a cell, enter the
-    capture register at another pin or meet a second path there."""
+    capture register at another pin, or share the capture flip-flop or pin with another crossing path."""
     faults = []
-    launches = defaultdict(set)
     for source_clock, _, _, _, launch, capture, _, cells in members:
         path = f'{"/".join(launch)} to {"/".join(capture)}'
         allowed = ASYNCHRONOUS_SOURCE_TYPES if source_clock in ASYNCHRONOUS else SOURCE_TYPES
@@ -413,10 +417,11 @@ def register_faults(design, members):
         data = DATA_PINS.get(design.cells[capture[0]]['type'])
         if data is not None and capture[1] not in data:
             faults.append(f'{path} enters at {capture[1]}, not at the data input')
-        launches[capture[0]].add(launch)
-    for capture, found in sorted(launches.items()):
+    for capture in sorted({capture_key(design, member[5]) for member in members}):
+        found = launches[capture]
         if len(found) > 1:
-            faults.append(f'{len(found)} paths meet in {capture}: from {", ".join("/".join(l) for l in sorted(found))}')
+            faults.append(f'{len(found)} paths meet in {"/".join(capture)}: '
+                          f'from {", ".join("/".join(l) for l in sorted(found))}')
     return faults
 
 
@@ -466,7 +471,10 @@ def main():
             undeclared[source_clock, clock, source[0], destination[0]].append(crossing)
 
     failures = 0
-    faults = {row['line']: register_faults(design, groups.get(row['line'], []))
+    launches = defaultdict(set)
+    for crossing in found:
+        launches[capture_key(design, crossing[5])].add(crossing[4])
+    faults = {row['line']: register_faults(design, groups.get(row['line'], []), launches)
               for row in rows if row['registered']}
     print()
     print('| From | To | Carries | Structure | Paths | Worst delay ns | Skew ns | Bound ns | Worst path | Run | Verdict |')

@@ -98,3 +98,27 @@ def test_synchronized_ram_read_fails(routed, tmp_path):
     assert re.search(r"\| words \| adp_sync \|.*\| FAIL, not one register through routing \|", output)
     assert re.search(r"ERROR a_clk to b_clk words \(adp_sync\): fifo\.memory\S*/F to fifo\.rd_data\S* "
                      r"starts at \S+ \(LUT RAM read\), not a register", output)
+
+
+def test_second_path_into_synchronizer_fails(routed, tmp_path):
+    # a word register of a_clk also drives the reset of the first marker flop
+    netlist = json.loads((routed / "routed.json").read_text())
+    cells = next(iter(netlist["modules"].values()))["cells"]
+    word = next(n for n, c in cells.items() if n.startswith("word_TRELLIS_FF_Q") and c["type"] == "TRELLIS_FF")
+    meta = next(n for n, c in cells.items()
+                if n.startswith("marker_sync.meta_TRELLIS_FF_Q") and c["type"] == "TRELLIS_FF")
+    cells[meta]["connections"]["LSR"] = cells[word]["connections"]["Q"]
+    (tmp_path / "lsr.json").write_text(json.dumps(netlist))
+    text = (routed / "routed.sdf").read_text()
+    wire = f"(INTERCONNECT {word}/Q {meta}/LSR (100:100:100) (100:100:100))\n"
+    first = text.index("(INTERCONNECT ")
+    (tmp_path / "lsr.sdf").write_text(text[:first] + wire + text[first:])
+    table = tmp_path / "crossings.csv"
+    table.write_text((CASE / "crossings.csv").read_text().replace(",marker marker_sync.d,",
+                                                                  ",marker marker_sync.d word,"))
+
+    code, output = check(tmp_path / "lsr.json", tmp_path / "lsr.sdf", table)
+    assert code == 1
+    assert f"(adp_sync): {word}/Q to {meta}/LSR enters at LSR, not at the data input" in output
+    assert f"2 paths meet in {meta}: from " in output
+    assert output.rstrip().endswith(", 1 failures")
