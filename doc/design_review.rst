@@ -297,10 +297,16 @@ the review of the ingress close that answers row R4.
        registers in the link receiver, so that each synchronizer bit starts at
        a flip-flop and each decode stays in the ingress region with its
        register.
-     - The crossing check lists the paths of row STATUS bits of the core and
-       ingress. It does not yet fail on a LUT ahead of a synchronizer, and no
-       test shows the pulse.
-     - open
+     - ``syn/check_crossings.py`` fails a synchronizer, Gray pointer or edge
+       clock control row when a path into its first flop does not come from
+       one fabric flip-flop through routing only, and names the cells on the
+       path. ``make sta-test`` routes the crossing check case with
+       ``marker_sync`` taking the AND of two a_clk registers, and planted-fault
+       row 16 puts such an AND ahead of ``count_sync`` in the shell-only
+       design. The check fails both on this rule alone. Both images of a clean
+       full run at fda5bec pass it on all four seeds. No test shows the pulse
+       itself.
+     - covered
 
    * - I1
      - Lane 1 leads lane 0 by one bit and lane 2 lags it by one. The clock

@@ -665,7 +665,9 @@ crossing of the netlist matches its row and every bounded row meets its bound
 The longest Gray pointer bit is 1.76 ns, the largest pointer skew 1.01 ns, the
 longest counter snapshot path 5.31 ns against 16.3 ns, and the longest path
 into the copy of the registers held at the cut 4.13 ns against 8.14 ns. The
-run record of run 11 keeps the figures of each seed.
+run record of run 11 keeps the figures of each seed. The register rule, run at
+commit 9ec9d0b on a clean full run of fda5bec, passes on all four seeds of both
+images, with 90 paths in 29 rows under the rule in each image.
 
 The registers held at the cut are the gearing history, the alignment state,
 every framer register (the receive word not yet written to the elastic FIFO
