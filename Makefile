@@ -78,7 +78,7 @@ ooc:
 	syn/ooc.sh $(BUILD)/ooc/elastic_fifo adp_afifo 163 $(SEED) "WIDTH=67 DEPTH_LOG2=9" rtl/shell/adp_afifo.sv rtl/shell/adp_sync.sv
 
 accuracy:
-	$(PYTHON) model/accuracy.py
+	$(PYTHON) model/accuracy.py --bins $(BINS)
 
 cases:
 	$(PYTHON) model/make_cases.py
