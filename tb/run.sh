@@ -8,8 +8,8 @@
 # TB_DEFINES replaces the defines that the scenarios ask for
 # TB_TIME_LIMIT sets the wall-clock limit of a top-level run in seconds, and
 # TB_PARALLEL=1 runs every scenario of one call at the same time after the build
-# TB_BUILD_JOBS sets the build jobs (2), and NETLIST the netlist file
-# (build/syn/img<8 NH>-<BINS>/adp_top.v)
+# TB_BUILD_JOBS sets the build jobs (2), TB_OPTIMIZE the C++ optimization (-O2, -O0 for a
+# netlist), and NETLIST the netlist file (build/syn/img<8 NH>-<BINS>/adp_top.v)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -96,6 +96,16 @@ case " $name " in *" stop_shift_crossing "*) defines=ADP_SYNC_JITTER ;; esac
 defines=${TB_DEFINES-$defines}
 define_flags=""
 for d in $defines; do define_flags="$define_flags +define+$d"; work=$work-$d; done
+
+# a netlist compiles at -O0 in a fifth of the time and runs about three times
+# slower. Another level than the usual one builds in its own folder.
+optimize=-O2
+[ "$kind" = netlist ] && optimize=-O0
+if [ -n "${TB_OPTIMIZE:-}" ] && [ "$TB_OPTIMIZE" != "$optimize" ]; then
+  case "$TB_OPTIMIZE" in -O0|-O1|-O2|-O3|-Og|-Os) ;; *) fail "TB_OPTIMIZE must be -O0, -O1, -O2, -O3, -Og or -Os" ;; esac
+  optimize=$TB_OPTIMIZE
+  work=$work$optimize
+fi
 mkdir -p "$work"
 
 # runs of one bench and size share a folder, so they take turns
@@ -103,16 +113,13 @@ exec 9>"$work/lock"
 flock 9 || fail "cannot lock $work"
 library=""
 for d in rtl/*/ sim/ecp5/; do [ -d "$d" ] && library="$library -y $d"; done
-optimize=-O2
 
 # a netlist is built from its own file and the cell models alone, so no RTL
 # module can stand in for a missing cell. Its warnings come from the yosys
 # cell library (unconnected pins, specify blocks, widths) and from vectors
-# whose bits feed each other through LUTs. At -O0 it compiles in a fifth of
-# the time and runs about three times slower.
+# whose bits feed each other through LUTs.
 if [ "$kind" = netlist ]; then
   library="-DNETLIST -DNO_INCLUDES -Wno-PINMISSING -Wno-SPECIFYIGN -Wno-WIDTHEXPAND -Wno-UNOPTFLAT"
-  optimize=-O0
 fi
 
 # bench-only warnings, the design itself must build with none
