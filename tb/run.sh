@@ -76,6 +76,9 @@ esac
 
 for f in $files; do [ -f "$f" ] || fail "missing source $f"; done
 
+# the bench checks that its binary was built from these sources
+sources=$(cat $files | sha256sum | cut -c1-12)
+
 cases=tests/cases/nh${nh}_bins${bins}
 [ -d "$cases" ] || fail "no case folder $cases"
 case_list=$(cd "$cases" && ls -d */ 2>/dev/null | tr -d / | paste -sd, -)
@@ -123,10 +126,10 @@ if [ "$kind" = netlist ]; then
 fi
 
 # bench-only warnings, the design itself must build with none
-echo "tb: building $work"
+echo "tb: building $work from sources $sources"
 verilator --binary --timing --timescale-override 1ps/1ps -j "${TB_BUILD_JOBS:-2}" -O3 -CFLAGS $optimize --x-assign unique --x-initial unique \
   -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-INITIALDLY \
-  --top-module "$top" -GNH="$nh" -GBINS="$bins" +libext+.sv+.v $library $define_flags \
+  --top-module "$top" -GNH="$nh" -GBINS="$bins" +libext+.sv+.v $library $define_flags +define+TB_SOURCES=\"$sources\" \
   ${VERILATOR_FLAGS:-} --Mdir "$work/obj" -o sim $files >"$work/build.log" 2>&1 \
   || { tail -40 "$work/build.log"; fail "build of $top"; }
 
@@ -137,7 +140,7 @@ run_one() {
 
   # a build without coverage writes no file, so a stale one must not outlive its run
   rm -f "$work/coverage-$name.dat"
-  timeout "$time_limit" "$work/obj/sim" +cases="$cases" +case_list="$case_list" +scenario="$name" +verilator+seed+1 +verilator+rand+reset+2 \
+  timeout "$time_limit" "$work/obj/sim" +cases="$cases" +case_list="$case_list" +scenario="$name" +sources="$sources" +verilator+seed+1 +verilator+rand+reset+2 \
     +verilator+coverage+file+"$work/coverage-$name.dat" ${TB_PLUSARGS:-} $plusargs >"$log" 2>&1
   status=$?
   grep -E '^(tb|ERROR|FAIL|PASS|%)|passed, [0-9]+ failed' "$log" | tail -60

@@ -1604,12 +1604,25 @@ module adp_tb_top #(
     full_load_counters("full_load_mixed", full_load_reports, normal, crc_errors, truncated);
   endtask
 
+  // tb/run.sh stamps each build with a hash of its sources
+`ifndef TB_SOURCES
+`define TB_SOURCES "unstamped"
+`endif
+
   task automatic run();
+    string sources;
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "smoke";
     void'($value$plusargs("sweep_cycle=%d", sweep_cycle));
     void'($value$plusargs("sweep_step_ns=%d", sweep_step_ns));
     void'($value$plusargs("reports=%d", full_load_reports));
-    $display("tb: scenario %s NH=%0d BINS=%0d", scenario, NH, BINS);
+    $display("tb: scenario %s NH=%0d BINS=%0d, sources %s", scenario, NH, BINS, `TB_SOURCES);
+
+    // a binary left from older sources lacks the newer scenarios, so it stops here instead
+    if ($value$plusargs("sources=%s", sources) && sources != `TB_SOURCES) begin
+      fail_check($sformatf("binary built from sources %s, the run expects %s", `TB_SOURCES, sources));
+      finish_bench();
+      return;
+    end
     case (scenario)
       "drift_plus", "stop_shift_crossing": sender.ppm = 100.0;
       "drift_minus": sender.ppm = -100.0;
@@ -1648,7 +1661,7 @@ module adp_tb_top #(
       "drift_plus", "drift_minus", "drift_zero": pacing(16);
       "full_load": full_load_rate();
       "full_load_mixed": full_load_mixed();
-      default: fail_check($sformatf("unknown scenario %s", scenario));
+      default: fail_check($sformatf("unknown scenario %s in the binary built from sources %s", scenario, `TB_SOURCES));
     endcase
     check_latency();
 
