@@ -14,12 +14,18 @@ fi
 # a missed clock still writes the routed netlist and SDF, so hold is checked before the run fails
 export FLOORPLAN_REPORT="$out/floorplan-$seed.json"
 status=0
-rm -f "$out/adp_top-$seed.sdf" "$out/routed-$seed.json" "$out/floorplan-$seed.json"
+rm -f "$out/adp_top-$seed.sdf" "$out/routed-$seed.json" "$out/floorplan-$seed.json" "$out/adp_top-$seed.config" \
+  "$out/adp_top-$seed.bit"
 nextpnr-ecp5 "${device[@]}" --placer static --seed "$seed" \
   --pre-place syn/floorplan.py --post-route syn/floorplan_check.py \
   --report "$out/report-$seed.json" --placed-svg "$out/placed-$seed.svg" \
   --textcfg "$out/adp_top-$seed.config" --log "$out/pnr-$seed.log" -q \
   --sdf "$out/adp_top-$seed.sdf" --write "$out/routed-$seed.json" || status=$?
+
+# bitstream
+if [ -s "$out/adp_top-$seed.config" ]; then
+  ecppack --compress "$out/adp_top-$seed.config" "$out/adp_top-$seed.bit" || status=1
+fi
 
 # nextpnr-ecp5 reports no hold, so the routed delays go through OpenSTA
 syn/sta/hold.sh "$out/routed-$seed.json" "$out/adp_top-$seed.sdf" "$out/hold-$seed" > "$out/hold-$seed.log"

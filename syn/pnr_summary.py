@@ -1,7 +1,7 @@
 """Summarizes place-and-route logs, hold checks and floorplan reports. Fails unless every run
 routed to the end with its hold check and floorplan report, every cell keeps to its region, and in
 each image the committed seed (the first one listed) and at least one other meet every clock and
-hold."""
+hold and pack into a bitstream."""
 import hashlib
 import json
 import re
@@ -108,6 +108,10 @@ def main():
                 seed_ok = False
                 reason = "no summary" if hold is None else "; ".join(hold.get("errors", []))[:200]
                 print(f"| {image} | {seed} | yes | hold check | | | {reason} | FAIL |")
+            bitstream = log.parent / f"adp_top-{seed}.bit"
+            if not bitstream.exists() or bitstream.stat().st_size == 0:
+                seed_ok = False
+                print(f"| {image} | {seed} | yes | bitstream | | | missing | FAIL |")
             lines, violations = floorplan(log.parent / f"floorplan-{seed}.json")
             if violations:
                 ok = False

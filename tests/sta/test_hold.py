@@ -159,9 +159,17 @@ def test_pnr_summary_takes_hold(routed, passing, hierarchy):
     floorplan = {"regions": {}, "engine_multiplier_rows": {}, "violations": []}
     (run_dir / "floorplan-1.json").write_text(json.dumps(floorplan))
     shutil.copy(hierarchy / "top.json", run_dir / "adp_top.json")
+    bitstream = run_dir / "adp_top-1.bit"
+    bitstream.write_bytes(b"\xff")
     result = run("python3", "syn/pnr_summary.py", routed / "runs", "48", "img32", "--", "1")
     assert result.returncode == 0, result.stdout
     assert "| tx_eclk | not timed |  | 0.150 | PASS |" in result.stdout
+
+    bitstream.unlink()
+    result = run("python3", "syn/pnr_summary.py", routed / "runs", "48", "img32", "--", "1")
+    assert result.returncode != 0
+    assert "| img32 | 1 | yes | bitstream | | | missing | FAIL |" in result.stdout
+    bitstream.write_bytes(b"\xff")
 
     summary = json.loads((run_dir / "hold-1" / "summary.json").read_text())
     summary["clocks"]["engine_clk"]["slack_ns"] = -0.01
