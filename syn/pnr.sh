@@ -16,11 +16,15 @@ export FLOORPLAN_REPORT="$out/floorplan-$seed.json"
 status=0
 rm -f "$out/adp_top-$seed.sdf" "$out/routed-$seed.json" "$out/floorplan-$seed.json" "$out/adp_top-$seed.config" \
   "$out/adp_top-$seed.bit"
-nextpnr-ecp5 "${device[@]}" --placer static --seed "$seed" \
+
+# a seed that stalls in the placer's legalisation or the router is stopped and counts as not routed
+limit=${PNR_TIME_LIMIT:-4500}
+timeout "$limit" nextpnr-ecp5 "${device[@]}" --placer static --seed "$seed" \
   --pre-place syn/floorplan.py --post-route syn/floorplan_check.py \
   --report "$out/report-$seed.json" --placed-svg "$out/placed-$seed.svg" \
   --textcfg "$out/adp_top-$seed.config" --log "$out/pnr-$seed.log" -q \
   --sdf "$out/adp_top-$seed.sdf" --write "$out/routed-$seed.json" || status=$?
+[ "$status" -ne 124 ] || echo "pnr: $out seed $seed stopped after $limit s" | tee -a "$out/pnr-$seed.log"
 
 # bitstream
 if [ -s "$out/adp_top-$seed.config" ]; then
