@@ -24,8 +24,15 @@ CORE_REGIONS = {
     "report_and_corner_turn": ((2, 22, 124, 46), ("order.report_buffer.", "transforms.corner_turn."),
                                ("DP16KD",)),
 }
-CORE_REGIONS["order"] = ((40, 35, 75, 57), ("order.",), ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"))
-CORE_DEFAULT = "transform_multipliers,order"
+LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+CORE_REGIONS["order_lut_ram"] = ((56, 35, 61, 57), ("order.",), LOGIC)
+CORE_REGIONS["order"] = ((40, 35, 75, 57), ("order.",), LOGIC)
+CORE_DEFAULT = "transform_multipliers,order_lut_ram,order"
+
+# lut ram is given whole tiles of its own. The static placer puts it only on a tile whose lower three
+# slices hold no other cluster and never stops looking, so a region that runs out of such tiles hangs it.
+LUT_RAM_REGIONS = ("order_lut_ram",)
+LUT_RAM_MODES = ("DPRAM", "RAMW_BLOCK")
 
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 MAX_FILL = 0.75
@@ -53,7 +60,8 @@ def core_regions():
     for name in chosen:
         if name not in CORE_REGIONS:
             raise FloorplanError(f"FLOORPLAN_CORE names no core region {name}")
-    return {name: CORE_REGIONS[name] for name in chosen}
+    # a cell takes the first region that matches, so the lut ram regions go ahead of their unit's region
+    return {name: region for name, region in CORE_REGIONS.items() if name in chosen}
 
 
 def carry_owner(cell):
@@ -99,10 +107,22 @@ def shell_region(path):
     return None
 
 
-def core_region(path, cell_type, regions):
+def is_lut_ram(cell):
+    if cell.type == "TRELLIS_RAMW":
+        return True
+    try:
+        mode = str(cell.params["MODE"])
+    except (KeyError, IndexError):
+        return False
+    return cell.type == "TRELLIS_COMB" and mode in LUT_RAM_MODES
+
+
+def core_region(path, cell_type, regions, lut_ram=False):
     if path is None:
         return None
     for region, (_, prefixes, types) in regions.items():
+        if region in LUT_RAM_REGIONS and not lut_ram:
+            continue
         if cell_type in types and path.startswith(prefixes):
             return region
     return None
@@ -155,7 +175,8 @@ def assign(ctx, regions):
         if cell.type not in FABRIC:
             # i/o, clock and pll cells sit on their own sites outside the fabric
             continue
-        region_of[name] = shell_region(path) or core_region(path, cell.type, regions) or "core"
+        core = core_region(path, cell.type, regions, is_lut_ram(cell))
+        region_of[name] = shell_region(path) or core or "core"
 
     # a core register fed on DI by a LUT of another core region follows the LUT
     for name, driver in di_drivers(ctx):
@@ -192,6 +213,12 @@ def constrain(ctx):
         shell = [name for name, (rect, _) in SHELL_REGIONS.items() if inside(rect, location.x, location.y)]
         if shell:
             sites[shell[0], cell_type] = sites.get((shell[0], cell_type), 0) + 1
+            continue
+        lut_ram = [name for name in LUT_RAM_REGIONS
+                   if name in regions and inside(regions[name][0], location.x, location.y)]
+        if lut_ram:
+            sites[lut_ram[0], cell_type] = sites.get((lut_ram[0], cell_type), 0) + 1
+            ctx.addBelToRegion(lut_ram[0], bel)
             continue
         ctx.addBelToRegion("core", bel)
         for name, (rect, _, types) in regions.items():
@@ -231,6 +258,11 @@ def constrain(ctx):
                 full.append(f"{region} {cell_type} {cells} of {sites.get((region, cell_type), 0)}")
     if full:
         raise FloorplanError(f"shell regions too small: {', '.join(full)}")
+    short = [f"{region} {used.get((region, 'TRELLIS_RAMW'), 0)} of {sites.get((region, 'TRELLIS_RAMW'), 0)}"
+             for region in LUT_RAM_REGIONS if region in regions
+             and used.get((region, "TRELLIS_RAMW"), 0) > sites.get((region, "TRELLIS_RAMW"), 0)]
+    if short:
+        raise FloorplanError(f"lut ram regions too small: {', '.join(short)}")
     for name, cells in count.items():
         print(f"floorplan: {cells} cells constrained to {name}")
     for region in SHELL_REGIONS:

@@ -17,10 +17,11 @@ class Net:
 
 
 class Cell:
-    def __init__(self, name, cell_type="TRELLIS_COMB", bel=None):
+    def __init__(self, name, cell_type="TRELLIS_COMB", bel=None, mode=None):
         self.name, self.type, self.bel = name, cell_type, bel
         self.ports = []
         self.attrs = {}
+        self.params = {"MODE": mode} if mode else {}
 
     def setAttr(self, name, value):
         self.attrs[name] = value
@@ -67,7 +68,7 @@ class Context:
 
     # one logic tile per location, one multiplier site per column of row 58
     def getBels(self):
-        bels = [(kind, x, y) for kind in ("TRELLIS_COMB", "TRELLIS_FF") for x in range(2, 125)
+        bels = [(kind, x, y) for kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW") for x in range(2, 125)
                 for y in (2, 5, 45, 50, 60)]
         bels += [("DP16KD", x, 46) for x in (4, 10, 120)]
         return bels + [("MULT18X18D", x, 58) for x in (4, 5, 8)]
@@ -194,3 +195,41 @@ def test_constant_driver_pairs_with_no_region(monkeypatch):
     ctx = Context(shell_design() + [ground, register])
     floorplan.constrain(ctx)
     assert ctx.constrained["$PACKER_GND"] == "core" and ctx.constrained[register.name] == "ingress"
+
+
+def lut_ram(name):
+    return [Cell(f"{name}$RAMW_SLICE", "TRELLIS_RAMW"), Cell(f"{name}$DPRAM_COMB0", mode="DPRAM"),
+            Cell(f"{name}$RAMW_BLOCK0", mode="RAMW_BLOCK")]
+
+
+def order_design(memories=1):
+    cells = shell_design() + [Cell("transforms.delay_transform.lane[0].product.mult", "MULT18X18D"),
+                              Cell("order.queue.head_TRELLIS_FF_Q", "TRELLIS_FF"),
+                              Cell("engines.pool.bank_wr_data[3]_TRELLIS_FF_Q_DI_LUT4_Z")]
+    for index in range(memories):
+        cells += lut_ram(f"order.queue.entries.0.{index}")
+    return cells + lut_ram("list_fifo.memory.0.0")
+
+
+def test_order_lut_ram_has_tiles_of_its_own(monkeypatch):
+    monkeypatch.delenv("FLOORPLAN_CORE", raising=False)
+    ctx = Context(order_design())
+    floorplan.constrain(ctx)
+
+    for suffix in ("$RAMW_SLICE", "$DPRAM_COMB0", "$RAMW_BLOCK0"):
+        assert ctx.constrained["order.queue.entries.0.0" + suffix] == "order_lut_ram"
+        assert ctx.constrained["list_fifo.memory.0.0" + suffix] == "core"
+    assert ctx.constrained["order.queue.head_TRELLIS_FF_Q"] == "order"
+    assert ctx.constrained["engines.pool.bank_wr_data[3]_TRELLIS_FF_Q_DI_LUT4_Z"] == "core"
+
+    # other cells may not take a bel of the lut ram tiles, or the lut ram can find no tile
+    block = {bel for bel in ctx.getBels() if bel[0] in floorplan.LOGIC and 56 <= bel[1] <= 61 and 35 <= bel[2] <= 57}
+    assert block and ctx.bels["order_lut_ram"] == block
+    assert not block & ctx.bels["core"] and not block & ctx.bels["order"]
+    assert ("TRELLIS_COMB", 55, 45) in ctx.bels["order"] and ("TRELLIS_COMB", 62, 50) in ctx.bels["order"]
+
+
+def test_lut_ram_beyond_its_tiles_fails(monkeypatch):
+    monkeypatch.delenv("FLOORPLAN_CORE", raising=False)
+    with pytest.raises(floorplan.FloorplanError, match="lut ram regions too small: order_lut_ram 13 of 12"):
+        floorplan.constrain(Context(order_design(memories=13)))
