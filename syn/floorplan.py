@@ -25,7 +25,7 @@ CORE_REGIONS = {
                                ("DP16KD",)),
 }
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
-CORE_REGIONS["order_lut_ram"] = ((56, 35, 61, 57), ("order.",), LOGIC)
+CORE_REGIONS["order_lut_ram"] = ((40, 54, 75, 57), ("order.",), LOGIC)
 CORE_REGIONS["order"] = ((40, 35, 75, 57), ("order.",), LOGIC)
 CORE_DEFAULT = "transform_multipliers,order_lut_ram,order"
 

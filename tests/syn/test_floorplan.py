@@ -70,6 +70,7 @@ class Context:
     def getBels(self):
         bels = [(kind, x, y) for kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW") for x in range(2, 125)
                 for y in (2, 5, 45, 50, 60)]
+        bels += [(kind, x, 55) for kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW") for x in range(36, 80)]
         bels += [("DP16KD", x, 46) for x in (4, 10, 120)]
         return bels + [("MULT18X18D", x, 58) for x in (4, 5, 8)]
 
@@ -223,13 +224,13 @@ def test_order_lut_ram_has_tiles_of_its_own(monkeypatch):
     assert ctx.constrained["engines.pool.bank_wr_data[3]_TRELLIS_FF_Q_DI_LUT4_Z"] == "core"
 
     # other cells may not take a bel of the lut ram tiles, or the lut ram can find no tile
-    block = {bel for bel in ctx.getBels() if bel[0] in floorplan.LOGIC and 56 <= bel[1] <= 61 and 35 <= bel[2] <= 57}
+    block = {bel for bel in ctx.getBels() if bel[0] in floorplan.LOGIC and 40 <= bel[1] <= 75 and 54 <= bel[2] <= 57}
     assert block and ctx.bels["order_lut_ram"] == block
     assert not block & ctx.bels["core"] and not block & ctx.bels["order"]
-    assert ("TRELLIS_COMB", 55, 45) in ctx.bels["order"] and ("TRELLIS_COMB", 62, 50) in ctx.bels["order"]
+    assert ("TRELLIS_COMB", 58, 50) in ctx.bels["order"] and ("TRELLIS_COMB", 76, 55) in ctx.bels["core"]
 
 
 def test_lut_ram_beyond_its_tiles_fails(monkeypatch):
     monkeypatch.delenv("FLOORPLAN_CORE", raising=False)
-    with pytest.raises(floorplan.FloorplanError, match="lut ram regions too small: order_lut_ram 13 of 12"):
-        floorplan.constrain(Context(order_design(memories=13)))
+    with pytest.raises(floorplan.FloorplanError, match="lut ram regions too small: order_lut_ram 37 of 36"):
+        floorplan.constrain(Context(order_design(memories=37)))
