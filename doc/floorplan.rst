@@ -98,7 +98,8 @@ Core constraints
 
 The core is placed freely outside the shell regions, except that the 64
 multipliers of the delay transform and the array DFT are held to multiplier
-rows 10 and 34, and the order unit's logic to a region of its own. The other
+rows 10 and 34, the order unit's logic to a region of its own, and the order
+unit's LUT RAM to a block of tiles inside that region. The other
 placements of the architecture were tried one at a time, each against the same
 netlists and seeds, and none is kept. The table
 gives core_clk and engine_clk after routing in MHz and the router's time, for
@@ -139,11 +140,12 @@ sites of rows 58 and 34 that the transforms leave, 33 and 18 of them in the
 The order unit
 ~~~~~~~~~~~~~~
 
-===========  ================  ================  ==========================================
-Region       Columns           Rows              Contents
-===========  ================  ================  ==========================================
-order        40 to 75          35 to 57          LUTs, registers and LUT RAM of ``order``
-===========  ================  ================  ==========================================
+=============  ================  ================  ==========================================
+Region         Columns           Rows              Contents
+=============  ================  ================  ==========================================
+order          40 to 75          35 to 57          LUTs and registers of ``order``
+order_lut_ram  40 to 75          54 to 57          LUT RAM of ``order``, whole tiles
+=============  ================  ================  ==========================================
 
 The order unit decides the close of every frame from registers of its own and
 the ingress events, and releases the frame's slot and buffer half in the same
@@ -176,6 +178,27 @@ did not leave the static placer's legalisation in 50 minutes with a region of
 31 columns. Run 11 has the region of 36 columns and the registered counter
 values, and all eight of its seeds meet core_clk at 143.00 to 151.08 MHz
 (runs/pnr-11-order-region.md).
+
+The order unit's LUT RAM (the sequence queue, 100 blocks of 16 x 4 bits in both
+images) takes the bottom four logic rows of the order region, and no other cell
+may use these tiles. The static placer puts a LUT RAM block only on a tile
+whose lower three slices hold no cell of another cluster (a carry chain, a LUT
+with the register it feeds, or another LUT RAM block). It places every cluster
+before the single cells, never moves a placed cluster, and does not stop
+searching while a cluster has no such tile. On the 52-bin 32-element image and
+seed 2 the order unit's clusters and those of core logic passing through had
+used all 792 tiles of the order region, with nine of its LUT RAM blocks still
+unplaced, and the placer searched for over an hour (run record *Static placer
+stall on the 52-bin 32-element image*). The block has room for one LUT RAM
+block in each of its 144 tiles, and ``syn/floorplan.py`` stops a run that has
+more blocks than that. The registers and the fourth slice of these tiles stay
+unused.
+
+The block lies along an edge of the region so that it does not split the order
+logic. A block of columns 56 to 61 across all rows, where the placer had put
+most of the blocks, left the free buffer logic on both sides of it. That path
+then crossed the block twice and lowered core_clk by 16.7 and 17.6 MHz on the
+two seeds that had run without it.
 
 The regions lengthen two kinds of core_clk path. In four of the runs (the
 shell alone on seed 1 in both images, and the engine or the report buffer
@@ -212,11 +235,13 @@ because synthesis keeps the four shell units as separate modules
 it drives, so 88 cells of the order unit's sequence queue carried ``link_tx``
 names and two shell registers had top-level names. Carry cells added by the
 packer take the unit of their chain, and the tristate inverters of the host
-pins go to the host region. The packer's constant drivers (``$PACKER_GND`` and
-``$PACKER_VCC``) belong to no unit and go to the core. They feed many slices,
-so the pairing check passes a register that one of them feeds on DI, as the
-packer does for one bit of ``link_rx.unseen_held`` in the shell-only test
-design.
+pins go to the host region. A LUT RAM block is packed as a write port cell
+(``TRELLIS_RAMW``) and six LUT cells in mode ``DPRAM`` or ``RAMW_BLOCK``, and
+all seven go to the LUT RAM region of their unit. The packer's constant drivers
+(``$PACKER_GND`` and ``$PACKER_VCC``) belong to no unit and go to the core.
+They feed many slices, so the pairing check passes a register that one of them
+feeds on DI, as the packer does for one bit of ``link_rx.unseen_held`` in the
+shell-only test design.
 
 Checks
 ------
@@ -225,10 +250,11 @@ Checks
 of the netlist or has no region, when a pin of the design matches no pin
 prefix of a region, when a region receives no cell, when a carry cell belongs
 to no unit, when a LUT and the register it feeds on DI lie in different
-regions, or when a shell region holds more than 75% of its LUT or register
-sites or more block RAMs or multipliers than sites. The rectangle of rows 44
-to 57 fails the last check (3,003 LUT4 on 1,872 sites) within the three
-minutes of packing.
+regions, when a shell region holds more than 75% of its LUT or register
+sites or more block RAMs or multipliers than sites, or when a LUT RAM region
+receives more LUT RAM blocks than it has tiles. The rectangle of rows 44 to 57
+fails the shell check (3,003 LUT4 on 1,872 sites) within the three minutes of
+packing.
 
 ``syn/floorplan_check.py`` writes ``floorplan-SEED.json`` beside the routing
 report and then fails the run on any violation.
