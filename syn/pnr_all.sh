@@ -34,7 +34,7 @@ for image in $images; do
     links+=("$image-$seed=$dir/$image-$bins/hold-$seed")
   done
 done
-python3 syn/sta/links.py "${links[@]}" > "$dir/links.md" || status=1
-grep -A6 "^| Worst setup path" "$dir/links.md" | cut -c1-160
+python3 syn/sta/links.py "${links[@]}" > "$dir/links-$bins.md" || status=1
+grep -A6 "^| Worst setup path" "$dir/links-$bins.md" | cut -c1-160
 
 exit $status
