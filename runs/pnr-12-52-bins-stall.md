@@ -154,16 +154,49 @@ floorplan: 0 cells of core regions placed outside them
 MHz below its run without the block and the router done in about half the
 time.
 
+## Full run 12
+
+After the merge, a clean clone of 4e1fb63 with an empty build folder ran
+`make pnr` and `make pnr BINS=52` side by side, 16 seeds on 15 cores. Both
+passed: every seed of every image met every clock and hold, packed into a
+bitstream and passed the crossing check (1,351 and 1,352 paths, 0 failures),
+with no floorplan violation and the same shell netlist in both images.
+
+| Image, bins | core_clk | engine_clk | rx_clk | bus_clk | Worst fabric hold | Longest routing |
+|---|---|---|---|---|---|---|
+| 32-element, 48 | 138.54 to 151.91 (seed 1 147.84) | 120.83 to 134.73 | 159.85 to 188.89 | 170.94 to 182.48 | 0.317 | 2,248 s (seed 4) |
+| 64-element, 48 | 139.72 to 147.97 (seed 1 142.55) | 109.76 to 138.60 | 171.76 to 186.12 | 175.69 to 185.08 | 0.263 | 493 s |
+| 32-element, 52 | 143.00 to 149.19 (seed 1 147.47) | 133.05 to 137.67 | 179.15 to 190.44 | 181.06 to 189.47 | 0.317 | 2,876 s (seed 4) |
+| 64-element, 52 | 145.88 to 154.44 (seed 1 154.44) | 112.15 to 146.39 | 163.27 to 182.55 | 165.29 to 185.91 | 0.317 | 363 s |
+
+```
+release rule, img32: seeds meeting every clock and hold: 1, 2, 3, 4; committed seed 1: met
+release rule, img64: seeds meeting every clock and hold: 1, 2, 3, 4; committed seed 1: met
+shell netlists: the same in img32, img64 (9d0829e63a0e3977)
+```
+
+The two lines are the same at 48 and at 52 bins. The 48-bin run took 2,941 s
+and the 52-bin run 3,576 s of wall time. Against release 1.0 the 48-bin
+core_clk range widened from 143.00 to 151.08 MHz to 138.54 to 151.91 MHz, and
+the 32-element routers of seeds 3 and 4 took 1,634 and 2,248 s against 265 and
+376 s. At 52 bins 32-element seed 4 still needed 2,876 s, the congestion that
+the release run stopped at 4,500 s. The crossing figures stay well inside
+their bounds (longest Gray pointer bit 1.81 ns, skew 1.04 ns, snapshot
+5.30 ns, copy at the cut 4.06 ns), and the worst link paths of seed 1 differ
+between the images by up to 0.255 ns at 48 bins and 0.404 ns at 52 bins, with
+at least 2.063 ns of slack. One or two order registers strayed from their
+region on five of the eight 48-bin seeds and on none at 52 bins.
+`runs/pnr-12-img32-52-seed2.png` shows seed 2 of the 52-bin 32-element image,
+the seed that had stalled, with the LUT RAM band along the lower edge of the
+order region.
+
 ## Not done
 
-Only the seeds in the table were run. Seeds 1 and 4 of the 52-bin 32-element
-image, seeds 2 to 4 of the 64-element images, the 48-bin 64-element image and
-`make pnr` as a whole were not rerun with the fix, and the crossing and link
-checks of `make pnr` were not run on these seeds. The router congestion of
-52-bin 32-element seed 4 is a separate problem and was not looked at. The
-centre block's router stall on 48-bin seed 1 was not investigated beyond
-stopping it. Single cells can still be placed among the other clusters,
-because they rip up other single cells, but a region whose tiles are all taken
-by clusters would hang the placer again. The core's own 345 LUT RAM blocks get
-no tiles of their own and rely on the size of the core region. The probe that
-read the stalled process is not part of the repository.
+The router congestion of 32-element seed 4 was not looked into; it routed at
+both sizes in run 12, but in 2,248 and 2,876 s. The centre block's router
+stall on 48-bin seed 1 was not investigated beyond stopping it. Single cells
+can still be placed among the other clusters, because they rip up other
+single cells, but a region whose tiles are all taken by clusters would hang
+the placer again. The core's own 345 LUT RAM blocks get no tiles of their own
+and rely on the size of the core region. The probe that read the stalled
+process is not part of the repository.
