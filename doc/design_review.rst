@@ -300,7 +300,7 @@ the review of the ingress close that answers row R4.
      - ``syn/check_crossings.py`` fails a synchronizer, Gray pointer or edge
        clock control row when a path into its first flop does not come from
        one fabric flip-flop through routing only, and names the cells on the
-       path. ``make sta-test`` routes the crossing check case with
+       path. ``make syn-test`` routes the crossing check case with
        ``marker_sync`` taking the AND of two a_clk registers, and planted-fault
        row 16 puts such an AND ahead of ``count_sync`` in the shell-only
        design. The check fails both on this rule alone. Both images of a clean

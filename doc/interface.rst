@@ -653,7 +653,7 @@ module of ``rtl/shell`` or ``rtl/bus``, followed by the rows of the test
 design's own registers. A crossing of the shell that loses its row or changes
 its clocks or registers therefore fails in CI without a full place and route.
 The rows of the grid and pair-list FIFOs and ``stop_shift`` are checked by
-``make pnr`` only. ``make sta-test`` also routes a copy of the crossing check
+``make pnr`` only. ``make syn-test`` also routes a copy of the crossing check
 case in which ``marker_sync`` takes the AND of two a_clk registers, and the
 check must fail it on the register rule and on nothing else. The planted-fault
 table puts the same kind of AND ahead of ``count_sync`` in the shell-only

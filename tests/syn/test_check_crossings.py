@@ -13,10 +13,8 @@ CASE = ROOT / "tests/cases/crossings"
 CHECK = [sys.executable, str(ROOT / "syn/check_crossings.py")]
 
 
-@pytest.fixture(scope="module")
-def routed(tmp_path_factory):
-    folder = tmp_path_factory.mktemp("pair")
-    sources = [ROOT / "rtl/shell/adp_afifo.sv", ROOT / "rtl/shell/adp_sync.sv", CASE / "pair.sv"]
+def route_pair(folder, design=CASE / "pair.sv"):
+    sources = [ROOT / "rtl/shell/adp_afifo.sv", ROOT / "rtl/shell/adp_sync.sv", design]
     environment = dict(os.environ, TMPDIR="/tmp")
     subprocess.run(["yosys", "-q", "-p", f"read_slang {' '.join(map(str, sources))} --top pair; "
                     f"synth_ecp5 -top pair -json {folder}/pair.json"], check=True, env=environment)
@@ -25,6 +23,11 @@ def routed(tmp_path_factory):
                     "--write", str(folder / "routed.json"), "--sdf", str(folder / "routed.sdf"),
                     "--log", str(folder / "pnr.log")], check=True)
     return folder
+
+
+@pytest.fixture(scope="module")
+def routed(tmp_path_factory):
+    return route_pair(tmp_path_factory.mktemp("pair"))
 
 
 def check(netlist, sdf, table=CASE / "crossings.csv"):
@@ -121,4 +124,29 @@ def test_second_path_into_synchronizer_fails(routed, tmp_path):
     assert code == 1
     assert f"(adp_sync): {word}/Q to {meta}/LSR enters at LSR, not at the data input" in output
     assert f"2 paths meet in {meta}: from " in output
+    assert output.rstrip().endswith(", 1 failures")
+
+
+def test_logic_ahead_of_synchronizer_fails(tmp_path):
+    # marker_sync takes an AND of two a_clk registers, which pulses when both change on one edge
+    text = (CASE / "pair.sv").read_text()
+    variant = text.replace(".d(marker)", ".d(marker & word[2])")
+    assert variant != text, "pair.sv has no .d(marker)"
+    (tmp_path / "pair.sv").write_text(variant)
+    route_pair(tmp_path, tmp_path / "pair.sv")
+
+    # word joins the row's sources, so that the LUT is the only fault
+    table = (CASE / "crossings.csv").read_text()
+    assert ",marker marker_sync.d," in table
+    (tmp_path / "crossings.csv").write_text(table.replace(",marker marker_sync.d,", ",marker marker_sync.d word,"))
+
+    code, output = check(tmp_path / "routed.json", tmp_path / "routed.sdf", tmp_path / "crossings.csv")
+    assert code == 1
+    assert re.search(r"\| a_clk \| b_clk \| marker \| adp_sync \|.*\| FAIL, not one register through routing \|",
+                     output)
+    for source in ("marker", "word"):
+        assert re.search(rf"ERROR a_clk to b_clk marker \(adp_sync\): {source}\S*/Q to marker_sync\.meta\S*/\w+ "
+                         r"passes through \S+ \(LUT4\)", output)
+    assert "paths meet in marker_sync.meta" in output
+    assert "undeclared" not in output
     assert output.rstrip().endswith(", 1 failures")
