@@ -27,6 +27,14 @@ def close_paths(sizes):
             channel.Path(*channel.on_grid(sizes, bh + 1, bv + 1, d + 1), (0.9, 0.9))]
 
 
+def opposed_paths(sizes):
+    # As close_paths but in antiphase, so each path cuts the other's cell. The cancel of the first pick leaves
+    # the second cell stronger than the first pick, and the engine must sort the second pick in above it.
+    bh, bv, d = sizes.nh - 1, 3, 10
+    return [channel.Path(*channel.on_grid(sizes, bh, bv, d), (1.0, 1.0)),
+            channel.Path(*channel.on_grid(sizes, bh + 1, bv + 1, d + 1), (-0.9, -0.9))]
+
+
 def single_path(sizes):
     return [channel.Path(*channel.on_grid(sizes, sizes.nh + 2, 5, 6), (1.0, -0.5 + 0.5j))]
 
@@ -48,6 +56,9 @@ def make_report(name, sizes, rng):
     elif name == "close":
         report = channel.generate(sizes.nh, sizes.bins, rng, paths=close_paths(sizes), backoff_db=3.0,
                                   noise=False)
+    elif name == "opposed":
+        report = channel.generate(sizes.nh, sizes.bins, rng, paths=opposed_paths(sizes), backoff_db=3.0,
+                                  noise=False)
     elif name == "single":
         report = channel.generate(sizes.nh, sizes.bins, rng, paths=single_path(sizes), backoff_db=3.0,
                                   noise=False)
@@ -56,19 +67,28 @@ def make_report(name, sizes, rng):
     return report.xi, report.xq
 
 
-CASES = [(nh, 48, name) for nh in (4, 8)
-         for name in ("multipath", "weak", "saturated", "zero", "edges", "close", "single")]
+NAMES = ("multipath", "weak", "saturated", "zero", "edges", "close", "single")
+CASES = [(nh, 48, name) for nh in (4, 8) for name in NAMES]
 CASES += [(4, 52, "wide"), (8, 52, "wide")]
 
 # the same report frame as another case of the image, under a lower stop_shift
-VARIANTS = {(4, 48): ("saturated", 7), (8, 48): ("saturated", 7), (4, 52): ("wide", 6), (8, 52): ("wide", 7)}
-CASES += [(nh, bins, f"{base}_shift{shift}") for (nh, bins), (base, shift) in VARIANTS.items()]
+VARIANTS = [(4, 48, "saturated", 7), (8, 48, "saturated", 7), (4, 52, "wide", 6), (8, 52, "wide", 7)]
+CASES += [(nh, bins, f"{base}_shift{shift}") for nh, bins, base, shift in VARIANTS]
+
+# Later cases are added at the end, because a case's place in CASES seeds its
+# report and sets its tag, and the older cases must not change. At 52 bins the
+# saturated report takes all 16 picks under stop_shift 7 in both images, so its
+# _shift case there uses stop_shift 4.
+CASES += [(nh, 52, name) for nh in (4, 8) for name in NAMES]
+VARIANTS += [(4, 52, "saturated", 4), (8, 52, "saturated", 4)]
+CASES += [(nh, bins, f"{base}_shift{shift}") for nh, bins, base, shift in VARIANTS[-2:]]
+CASES += [(nh, bins, "opposed") for bins in (48, 52) for nh in (4, 8)]
 
 
 def base_case(nh, bins, name):
-    base, shift = VARIANTS.get((nh, bins), (None, None))
-    if name == f"{base}_shift{shift}":
-        return base, shift
+    for image_nh, image_bins, base, shift in VARIANTS:
+        if (image_nh, image_bins) == (nh, bins) and name == f"{base}_shift{shift}":
+            return base, shift
     return name, fixed.STOP_SHIFT
 
 

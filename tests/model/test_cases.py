@@ -56,9 +56,8 @@ def meta(folder):
     return dict(line.split(" = ") for line in lines if not line.startswith("#"))
 
 
-@pytest.mark.parametrize("nh,bins", list(make_cases.VARIANTS))
-def test_stop_shift_variant(nh, bins):
-    base, shift = make_cases.VARIANTS[(nh, bins)]
+@pytest.mark.parametrize("nh,bins,base,shift", make_cases.VARIANTS)
+def test_stop_shift_variant(nh, bins, base, shift):
     base_folder = make_cases.case_folder(CASES, nh, bins, base)
     folder = make_cases.case_folder(CASES, nh, bins, f"{base}_shift{shift}")
     assert (folder / "report.hex").read_bytes() == (base_folder / "report.hex").read_bytes()
@@ -74,8 +73,7 @@ def test_stop_shift_variant(nh, bins):
 
 
 # the cases that the full_load scenario of the top-level bench repeats
-FULL_LOAD = [(nh, 48, name) for nh in (4, 8) for name in ("multipath", "weak", "saturated")]
-FULL_LOAD += [(4, 52, "wide"), (8, 52, "wide")]
+FULL_LOAD = [(nh, bins, name) for nh in (4, 8) for bins in (48, 52) for name in ("multipath", "weak", "saturated")]
 
 
 @pytest.mark.parametrize("nh,bins,name", FULL_LOAD)
@@ -87,3 +85,33 @@ def test_full_load_case_takes_every_pass(nh, bins, name):
     passes = extraction.search.passes
     assert len(passes) == 16 and all(step.taken for step in passes)
     assert len(extraction.pairs) == 16
+
+
+def taken_powers(folder):
+    lines = (folder / "picks.txt").read_text().splitlines()
+    return [int(line.split()[9]) for line in lines if not line.startswith("#") and line.split()[10] == "1"]
+
+
+# what the benches expect of the named cases in every image
+IMAGES = sorted({(nh, bins) for nh, bins, _ in make_cases.CASES})
+
+
+@pytest.mark.parametrize("nh,bins", IMAGES)
+def test_named_cases(nh, bins):
+    def folder(name):
+        return make_cases.case_folder(CASES, nh, bins, name)
+
+    names = {name for image_nh, image_bins, name in make_cases.CASES if (image_nh, image_bins) == (nh, bins)}
+    assert names >= set(make_cases.NAMES) | {"opposed"}
+
+    assert int(meta(folder("zero"))["pairs"]) == 0
+    assert (int(meta(folder("single"))["passes"]), int(meta(folder("single"))["pairs"])) == (2, 1)
+
+    # the sorted insert moves a pick above an earlier one
+    powers = taken_powers(folder("opposed"))
+    assert any(powers[k] > min(powers[:k]) for k in range(1, len(powers)))
+
+    report = link.decode_report([int(w, 16) for w in read_hex(folder("saturated") / "report.hex")], nh, bins)
+    assert sum(abs(int(x)) == fixed.SAMPLE_MAX for part in (report.xi, report.xq) for x in part.flat) > 1000
+    report = link.decode_report([int(w, 16) for w in read_hex(folder("weak") / "report.hex")], nh, bins)
+    assert max(abs(int(x)) for part in (report.xi, report.xq) for x in part.flat) < 64
