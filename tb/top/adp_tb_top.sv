@@ -79,12 +79,6 @@ module adp_tb_top #(
       if (load_case(names[i], loaded)) cases[names[i]] = loaded;
   endfunction
 
-  // the 52-bin images have one case, which stands in for every other
-  function automatic string image_case(string name);
-    if (BINS == 52 && !cases.exists(name) && cases.exists("wide")) return "wide";
-    return name;
-  endfunction
-
   function automatic bit have_case(string name);
     if (cases.exists(name)) return 1;
     fail_check($sformatf("case %s missing", name));
@@ -96,7 +90,6 @@ module adp_tb_top #(
   bit paced[int];
 
   function automatic words_t case_frame(string name);
-    name = image_case(name);
     if (!have_case(name)) return '{};
     return retag_report(cases[name].report, next_tag);
   endfunction
@@ -118,7 +111,6 @@ module adp_tb_top #(
     words_t frame = case_frame(name);
     logic [15:0] tag = next_tag;
     int id;
-    name = image_case(name);
     if (frame.size() == 0) return -1;
     id = queue(frame, gap, is_paced);
     void'(precoder.expect_normal($sformatf("%s%s tag %h", label, name, tag), id, tag, cases[name].result,
@@ -462,7 +454,7 @@ module adp_tb_top #(
     tag = next_tag;
     id = queue(frame, 0, 0, 0);
     void'(precoder.expect_normal($sformatf("single after the cut tag %h", tag), id, tag,
-                                 cases[image_case("single")].result, known_info(frame)));
+                                 cases["single"].result, known_info(frame)));
     void'(send_report("zero"));
     wait_results(2 * interval_us + latency_us, "table_reuse");
   endtask
@@ -539,7 +531,7 @@ module adp_tb_top #(
                                     known_info(frame)));
       end else begin
         void'(precoder.expect_normal($sformatf("burst frame %0d tag %h", i, tag), id, tag,
-                                     cases[image_case(i % 2 == 0 ? "multipath" : "weak")].result,
+                                     cases[i % 2 == 0 ? "multipath" : "weak"].result,
                                      known_info(frame)));
         if (i > 2) precoder.relax_last(8'b1 << REFUSED);
       end
@@ -561,7 +553,7 @@ module adp_tb_top #(
   task automatic overload(int reports);
     int refused_seen = 0;
     for (int i = 0; i < reports; i++) begin
-      string name = image_case(i % 2 == 0 ? "multipath" : "weak");
+      string name = i % 2 == 0 ? "multipath" : "weak";
       words_t frame = case_frame(name);
       logic [15:0] tag = next_tag;
       int id;
@@ -633,7 +625,7 @@ module adp_tb_top #(
     soft_reset(2, 2.0);
     read_check(CONTROL, OK, control(0, 0, 0), "stop_shift 0");
     foreach (names_with_pairs[i]) begin
-      string name = image_case(names_with_pairs[i]);
+      string name = names_with_pairs[i];
       words_t frame = case_frame(name);
       logic [15:0] tag = next_tag;
       int id;
@@ -736,11 +728,11 @@ module adp_tb_top #(
 `endif
     void'($value$plusargs("crossing_reports=%d", reports));
 
-    // the report and its two stop_shift values
-    foreach (cases[name]) if (cases[name].stop_shift != 16) variant = name;
-    base = strip_shift(variant);
+    // the saturated report and its two stop_shift values, in every image
+    base = "saturated";
+    foreach (cases[name]) if (cases[name].stop_shift != 16 && strip_shift(name) == base) variant = name;
     if (variant == "" || !cases.exists(base)) begin
-      fail_check("no case pair of one report under two stop_shift values");
+      fail_check("no saturated case under a second stop_shift value");
       return;
     end
     check(same_words(cases[base].report, cases[variant].report),
@@ -959,7 +951,7 @@ module adp_tb_top #(
         frame_id[position] = queue(frame, INTERVAL_WORDS, 1);
         sender.stop_before_last(stop_bit, SWEEP_STOP_US);
         void'(precoder.expect_normal($sformatf("%s, single tag %h", where, tag), frame_id[position], tag,
-                                     cases[image_case("single")].result, known_info(frame)));
+                                     cases["single"].result, known_info(frame)));
       end else begin
         frame_id[position] = queue(frame, INTERVAL_WORDS, 0, 2, stop_word, stop_bit, SWEEP_STOP_US);
 
@@ -1279,7 +1271,7 @@ module adp_tb_top #(
 
   function automatic void expect_after_reset(string what, int id, logic [15:0] tag, words_t frame, allowed_t a);
     if (a.normal) begin
-      void'(precoder.expect_normal(what, id, tag, cases[image_case("multipath")].result, known_info(frame)));
+      void'(precoder.expect_normal(what, id, tag, cases["multipath"].result, known_info(frame)));
       precoder.relax_last(a.lost_tagged || a.lost_untagged ? 8'b1 << LOST : 8'h0, a.none, a.may_cut,
                           a.lost_untagged);
     end else if (a.lost_tagged || a.lost_untagged) begin
@@ -1313,7 +1305,7 @@ module adp_tb_top #(
   real previous_start = 0, previous_end = 0, frame_result_start = 0, frame_result_end = 0;
 
   task automatic flush_trial(int trial, real offset_us, bit with_reset);
-    string result_name = image_case("multipath");
+    string result_name = "multipath";
     real result_us = cases.exists(result_name) ? cases[result_name].result.size() * WORD_US : 0.0;
     words_t previous_frame, frame;
     logic [15:0] previous_tag, tag;
@@ -1544,7 +1536,7 @@ module adp_tb_top #(
   task automatic full_load_rate();
     int first_id = -1, id;
     foreach (full_pass_cases[i]) begin
-      string name = image_case(full_pass_cases[i]);
+      string name = full_pass_cases[i];
       if (have_case(name))
         check(cases[name].pairs == 16, $sformatf("case %s takes %0d picks, not 16", name, cases[name].pairs));
     end

@@ -137,7 +137,6 @@ module adp_tb_link #(
     folder = parent_folder(folder);
     foreach (others[i]) begin
       string path = {folder, "/", others[i], "/report.hex"};
-      if (!file_exists(path)) continue;
       if (!load_words(path, words)) continue;
       check_frame_checks(words, {others[i], " report"});
       reports.push_back(words);

@@ -134,6 +134,7 @@ module adp_tb_order #(
 
   function automatic int find_case(string name);
     foreach (cases[i]) if (cases[i].name == name) return i;
+    fail_check($sformatf("case %s missing", name));
     return 0;
   endfunction
 
