@@ -711,6 +711,7 @@ module adp_tb_top #(
     int window_first = -8, window_last = 2, steps = 4;
     int positions = (window_last - window_first + 2) * steps + 1;
     int low, high, last_pass, trial = 0;
+    logic [5:0] start_value;
     int arrivals[int];
     int outcome[int];
     int ids[$];
@@ -762,6 +763,14 @@ module adp_tb_top #(
       int engine = -1;
       int id;
       realtime first, previous, pass_length;
+
+      // A report that takes 16 passes gets an even number of writes, so every later report would start with the
+      // same value. One more write between reports makes them start with the two values in turn.
+      if (report > 0 && stop_shift == start_value) begin
+        stop_shift = stop_shift == 6'(low) ? 6'(high) : 6'(low);
+        write_check(CONTROL, control(0, 0, 0), "stop_shift write between reports");
+      end
+      start_value = stop_shift;
 
       decisions.delete();
       id = queue(frame, INTERVAL_WORDS, 1);
