@@ -96,12 +96,13 @@ except place and route of the 32-element image, where seed 2 stalled in the
 placer and seed 4 in the router until the 4,500 s limit.
 
 After the release, the floorplan gave the order unit's LUT RAM tiles of its
-own (cbe6ea5), which ended the stall (`runs/pnr-12-52-bins-stall.md`). The
-RTL, benches and models of main are those of the release. Run 12 placed and
-routed both sizes from a clean clone of 4e1fb63, and all four seeds of every
-image met every clock and hold at 48 and at 52 bins. Its figures replace the
-release's in the place-and-route rows below, so the 104-PRB images are closed
-as well.
+own (cbe6ea5), which ended the stall (`runs/pnr-12-52-bins-stall.md`). The RTL
+and the fixed-point model of main are those of the release. The 52-bin images
+have since gained every named case, and all four images the case `opposed`
+(`tests/cases/README.rst`). Run 12 placed and routed both sizes from a clean
+clone of 4e1fb63, and all four seeds of every image met every clock and hold
+at 48 and at 52 bins. Its figures replace the release's in the place-and-route
+rows below, so the 104-PRB images are closed as well.
 
 Open: no target is missed. The known issues below are limits of the checks,
 assumed figures and caveats of the runs.
@@ -137,19 +138,22 @@ and the rest from release 1.0 at 16c0524 unless a row names another run.
 | Paired flush of the asynchronous FIFO formally checked | every task passes (bmc to 40 steps, the port, order, unread, occupancy and separate proofs, covers); bmc fails on the FIFO before the handshake fix and on a copy without the busy term | `make formal`, release 1.0, 16c0524; `runs/afifo-flush.md` |
 | Ordering protocol model-checked | five configurations pass, six earlier rules fail as they must | `make model`, release 1.0, 16c0524; `doc/ordering.rst` |
 | Resources, about 47,000 LUTs (estimate) | TRELLIS_COMB 27,728 and 28,540 of 83,640; TRELLIS_FF 25,523 and 26,185; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | release 1.0 and run 12 |
-| 104 PRBs (52 bins), closed again | all four seeds of both images meet every clock and hold, core_clk 143.00 to 149.19 MHz (32-element) and 145.88 to 154.44 MHz (64-element), engine_clk 112.15 to 146.39; 1,351 and 1,352 crossing paths within their bounds; bitstreams; accuracy 99.58% and 99.74% with medians within 0.00003 dB; top-level long runs, full-load runs (worst latency 311.0 and 596.3 us, none refused) and netlist smoke pass; coverage 98.5% | `make pnr BINS=52`, run 12, 4e1fb63; the other 52-bin targets on release 1.0, 16c0524 (`runs/release-1.0.md`, `runs/accuracy-52.md`) |
+| 104 PRBs (52 bins), closed again | all four seeds of both images meet every clock and hold, core_clk 143.00 to 149.19 MHz (32-element) and 145.88 to 154.44 MHz (64-element), engine_clk 112.15 to 146.39; 1,351 and 1,352 crossing paths within their bounds; bitstreams; accuracy 99.58% and 99.74% with medians within 0.00003 dB; top-level long runs, full-load runs (worst latency 311.0 and 596.3 us, none refused) and netlist smoke pass; coverage 98.8% with every named case (98.5% at the release with `wide` alone) | `make pnr BINS=52`, run 12, 4e1fb63; coverage, long, crossing and full-load runs with every named case at 0977b66 and 036e76d (`runs/coverage-52.md`, `runs/cases-52.md`); the other 52-bin targets on release 1.0, 16c0524 (`runs/release-1.0.md`, `runs/accuracy-52.md`) |
 | CI near twenty minutes | 15 min 22 s for `.ci/run` on a clean clone with an empty HOME, every step passing (15 planted faults caught and row 3 shown equivalent), with three place-and-route runs on the machine beside it | `.ci/run` at 4e1fb63 |
 
 ## Known issues
 
 Each item stands until its reason is gone.
 
-1. At 52 bins the generated cases hold only the `wide` case, so the mixed
-   full-load stream has no early stops and line coverage is 98.5% (the empty
-   pair list and the sorted insert are not reached). The four-state run and
-   the netlist runs beyond smoke are made at 48 bins only. The 52-bin images
-   were placed and routed at 4e1fb63 (run 12), after release 1.0, while their
-   other targets ran on the release commit, whose RTL is the same.
+1. At release 1.0 the 52-bin images had only the `wide` case, which stood in
+   for every named case. They now have every named case, and line coverage at
+   52 bins is 98.8%, as at 48 bins (`runs/coverage-52.md`). The netlist smoke
+   run at 52 bins has not been repeated with them, and the long scenarios at
+   52 bins ran with them only in the coverage build (`runs/cases-52.md`). The
+   four-state run and the netlist runs beyond smoke are made at 48 bins only.
+   The 52-bin images were placed and routed at 4e1fb63 (run 12), after release
+   1.0, while their other targets ran on the release commit, whose RTL is the
+   same.
 2. The order unit's region is a timing aid, not a locked region. The placer
    left one or two order registers a column outside it on five of the eight
    48-bin seeds of run 12, and the check reports such strays without failing
@@ -185,18 +189,18 @@ Each item stands until its reason is gone.
    into `adp_reset_sync` are taken to be ORs of requests, which is not
    checked, and no simulation shows the pulse of design review row X2
    (`runs/crossings-register-rule.md`).
-6. Line coverage was measured at 48 bins only, and Verilator places no
-   coverage point in package functions, so the table package is outside the
-   figure. Of the 28 lines not run, the bus unit's waiting-read abort and
-   timeout need a core clock that stops or a PLL that unlocks, which no clock
-   model does, the egress framer's stray-word and underflow paths are
-   forbidden to the core by the interface, and the link receiver's FIFO
-   branches in the drain and copy states cannot be reached
-   (`runs/coverage.md`). The netlist smoke run simulates the synthesized
-   netlist without delays and with the same primitive models as the RTL run,
-   so it checks synthesis but neither timing nor those models, and on a
-   netlist the scenarios that read engine signals (`stop_shift_crossing`,
-   `full_load`, `full_load_mixed`) fail by design.
+6. Verilator places no coverage point in package functions, so the table
+   package is outside the line coverage figure. Of the 28 lines not run at
+   either bin count, the bus unit's waiting-read abort and timeout need a core
+   clock that stops or a PLL that unlocks, which no clock model does, the
+   egress framer's stray-word and underflow paths are forbidden to the core by
+   the interface, and the link receiver's FIFO branches in the drain and copy
+   states cannot be reached (`runs/coverage.md`, `runs/coverage-52.md`). The
+   netlist smoke run simulates the synthesized netlist without delays and with
+   the same primitive models as the RTL run, so it checks synthesis but
+   neither timing nor those models, and on a netlist the scenarios that read
+   engine signals (`stop_shift_crossing`, `full_load`, `full_load_mixed`) fail
+   by design.
 7. The four-state run sees a missing reset as X only while the board reset is
    held, because a domain reset leaves such a register at its last value, and
    it checks only the signals under its name rule and list
