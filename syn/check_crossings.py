@@ -140,9 +140,10 @@ def read_table(path):
 
 class Design:
     def __init__(self, path):
-        modules = json.loads(Path(path).read_text())['modules']
-        if len(modules) != 1:
-            raise CheckError(f'{path}: {len(modules)} modules, expected one routed top')
+        netlist = json.loads(Path(path).read_text())
+        modules = netlist.get('modules') if isinstance(netlist, dict) else None
+        if not isinstance(modules, dict) or len(modules) != 1:
+            raise CheckError(f'{path}: {len(modules or [])} modules, expected one routed top')
         top = next(iter(modules.values()))
         self.cells = top['cells']
         self.net_name = {}
@@ -438,6 +439,11 @@ def main():
     args = parser.parse_args()
 
     netlist, sdf = Path(args.netlist), Path(args.sdf)
+    # a seed stopped at the time limit or failed in nextpnr leaves no routed result
+    for path, what in ((netlist, 'routed netlist'), (sdf, 'SDF')):
+        if not path.is_file() or path.stat().st_size == 0:
+            print(f'crossings: FAIL, no {what} {path}')
+            return 1
     run = f'{netlist.resolve().parent.name}/{netlist.name} at {args.commit}'
     print(f'run: folder {netlist.parent.resolve()}, netlist {netlist.name}, delays {sdf.name}, commit {args.commit}')
     print(f'table: {args.table}')

@@ -150,3 +150,31 @@ def test_logic_ahead_of_synchronizer_fails(tmp_path):
     assert "paths meet in marker_sync.meta" in output
     assert "undeclared" not in output
     assert output.rstrip().endswith(", 1 failures")
+
+
+def test_no_routed_result_fails_plainly(tmp_path):
+    # a seed stopped at the time limit leaves no routed netlist or SDF, or empty ones
+    netlist, sdf = tmp_path / "img32-52" / "routed-3.json", tmp_path / "img32-52" / "adp_top-3.sdf"
+    netlist.parent.mkdir()
+    cases = [(None, None, f"no routed netlist {netlist}"), ("", "", f"no routed netlist {netlist}"),
+             ("{}", None, f"no SDF {sdf}"), ("{}", "", f"no SDF {sdf}")]
+    for netlist_text, sdf_text, reason in cases:
+        for path, text in ((netlist, netlist_text), (sdf, sdf_text)):
+            path.unlink(missing_ok=True)
+            if text is not None:
+                path.write_text(text)
+        result = subprocess.run(CHECK + [str(netlist), str(sdf), "--commit", "test"], capture_output=True, text=True)
+        assert result.returncode == 1
+        assert result.stdout == f"crossings: FAIL, {reason}\n"
+        assert result.stderr == ""
+
+
+def test_netlist_without_modules_fails(tmp_path):
+    for text in ("[]", '{"modules": []}', '{"creator": "nextpnr"}'):
+        (tmp_path / "routed.json").write_text(text)
+        (tmp_path / "routed.sdf").write_text("(DELAYFILE\n)\n")
+        result = subprocess.run(CHECK + [str(tmp_path / "routed.json"), str(tmp_path / "routed.sdf"), "--commit",
+                                         "test"], capture_output=True, text=True)
+        assert result.returncode == 1
+        assert "Traceback" not in result.stderr
+        assert "0 modules, expected one routed top" in result.stdout
