@@ -9,7 +9,7 @@ NH_img64 := 8
 IMAGES := img32 img64
 
 .PHONY: test pins mutation lint model-test syn-test sta-test unit top-short xcheck synth pack pnr ooc accuracy model cases top-long \
-  coverage rates netlist-smoke formal full
+  coverage rates netlist-smoke formal full shell-netlists
 
 test: lint pins model-test syn-test sta-test unit top-short xcheck synth pack mutation
 
@@ -70,6 +70,14 @@ pack: synth
 
 pnr: synth
 	syn/pnr_all.sh $(BUILD)/syn "$(IMAGES)" $(BINS) "$(SEEDS)"
+
+WIDTHS := 48 52
+
+# the shell netlist of both images at both widths
+shell-netlists:
+	$(MAKE) synth BINS=48
+	$(MAKE) synth BINS=52
+	$(PYTHON) syn/check_shell_netlists.py $(foreach bins,$(WIDTHS),$(foreach i,$(IMAGES),$(BUILD)/syn/$(i)-$(bins)/adp_top.json))
 
 ooc:
 	syn/ooc.sh $(BUILD)/ooc/engine adp_engine_domain 123 $(SEED) "NH=8 BINS=$(BINS)" rtl/adp_tables_pkg.sv rtl/common/*.sv rtl/engine/*.sv

@@ -304,5 +304,8 @@ its sources and tools, so each run of the checks costs one pack of a few seconds
 ``syn/pnr_summary.py`` prints each region's use and the engine multiplier rows,
 fails when a run has no floorplan report or a violation, and fails unless the
 shell modules of the synthesized netlists are the same in all images.
+``make shell-netlists`` synthesizes both images at 48 and at 52 bins and runs
+``syn/check_shell_netlists.py`` on the four netlists, which fails unless every
+shell module is the same in all of them and names the module that differs.
 ``syn/placement_png.py`` draws the report as a picture with one color per unit
 and the regions outlined.

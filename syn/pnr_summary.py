@@ -2,16 +2,16 @@
 routed to the end with its hold check and floorplan report, every cell keeps to its region, and in
 each image the committed seed (the first one listed) and at least one other meet every clock and
 hold and pack into a bitstream."""
-import hashlib
 import json
 import re
 import sys
 from pathlib import Path
 
+from check_shell_netlists import shell_hashes
+
 CLOCK = re.compile(r"Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 USE = re.compile(r"^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO|EHXPLLL):\s+(\d+)/\s*(\d+)")
 ROUTER = re.compile(r"Router\d time ([0-9.]+)s")
-SHELL_MODULES = ("adp_link_rx$", "adp_link_tx$", "adp_clocks$", "adp_bus$")
 
 
 def parse(log):
@@ -56,17 +56,13 @@ def floorplan(path):
 
 
 def shell_netlists(dir_, bins, images):
-    """Hash of every shell module in each image's synthesized netlist."""
+    """Hash of the shell modules in each image's synthesized netlist."""
     hashes = {}
     for image in images:
-        netlist = dir_ / f"{image}-{bins}" / "adp_top.json"
-        if not netlist.exists():
-            return None, f"no netlist {netlist}"
-        modules = json.loads(netlist.read_text())["modules"]
-        shell = {name: modules[name] for name in modules if name.startswith(SHELL_MODULES)}
-        if len(shell) != len(SHELL_MODULES):
-            return None, f"{image}: {len(shell)} shell modules in the netlist, expected {len(SHELL_MODULES)}"
-        hashes[image] = hashlib.sha256(json.dumps(shell, sort_keys=True).encode()).hexdigest()[:16]
+        whole, _, error = shell_hashes(dir_ / f"{image}-{bins}" / "adp_top.json")
+        if error:
+            return None, error
+        hashes[image] = whole
     return hashes, None
 
 
