@@ -307,5 +307,19 @@ shell modules of the synthesized netlists are the same in all images.
 ``make shell-netlists`` synthesizes both images at 48 and at 52 bins and runs
 ``syn/check_shell_netlists.py`` on the four netlists, which fails unless every
 shell module is the same in all of them and names the module that differs.
+
+A seed must place and route within half of ``PNR_TIME_LIMIT`` (4,500 s unless
+set), so that a placer or router near a stall is seen before the limit stops
+it. ``syn/pnr.sh`` writes ``time-SEED.txt`` beside the log. It holds the
+seconds from the start of nextpnr-ecp5 at which placement and routing began
+(``place_start`` and ``route_start``, stamped by ``syn/pnr_stamp.py`` from the
+pre-place and pre-route hooks), the wall time of the whole run (``wall``) and
+its exit status (``status``, 124 when the limit stopped it). The summary
+prints the packing, placement, routing and wall time of every seed with the
+limit that it read, and fails a seed whose wall time exceeds half the limit or
+whose record is missing or incomplete. The routing time includes the
+post-route check and the writing of the outputs. The log is not used, because
+the static placer reports no time of its own and ``SA placement time`` covers
+only the refinement.
 ``syn/placement_png.py`` draws the report as a picture with one color per unit
 and the regions outlined.

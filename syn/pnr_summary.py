@@ -1,8 +1,9 @@
-"""Summarizes place-and-route logs, hold checks and floorplan reports. Fails unless every run
-routed to the end with its hold check and floorplan report, every cell keeps to its region, and in
-each image the committed seed (the first one listed) and at least one other meet every clock and
-hold and pack into a bitstream."""
+"""Summarizes place-and-route logs, hold checks, floorplan reports and run times. Fails unless every run
+routed to the end with its hold check and floorplan report, every cell keeps to its region, every nextpnr run
+took at most half of PNR_TIME_LIMIT, and in each image the committed seed (the first one listed) and at
+least one other meet every clock and hold and pack into a bitstream."""
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -11,7 +12,10 @@ from check_shell_netlists import shell_hashes
 
 CLOCK = re.compile(r"Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 USE = re.compile(r"^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO|EHXPLLL):\s+(\d+)/\s*(\d+)")
-ROUTER = re.compile(r"Router\d time ([0-9.]+)s")
+DURATION = re.compile(r"([0-9]+(?:\.[0-9]*)?|\.[0-9]+)([smhd]?)")
+SECONDS = {"": 1, "s": 1, "m": 60, "h": 3600, "d": 86400}
+STAGES = ("packing", "placement", "routing", "wall")
+STAMP = re.compile(r"(place_start|route_start|wall|status) (-?[0-9]+(?:\.[0-9]+)?)")
 
 
 def parse(log):
@@ -66,6 +70,52 @@ def shell_netlists(dir_, bins, images):
     return hashes, None
 
 
+def time_limit():
+    """PNR_TIME_LIMIT in seconds, read as syn/pnr.sh hands it to timeout, or the reason it cannot be used."""
+    text = os.environ.get("PNR_TIME_LIMIT") or "4500"
+    match = DURATION.fullmatch(text)
+    if not match:
+        return None, f"PNR_TIME_LIMIT={text!r} is not a duration"
+    seconds = float(match[1]) * SECONDS[match[2]]
+    # timeout takes a duration of 0 as no limit at all
+    if seconds <= 0:
+        return None, f"PNR_TIME_LIMIT={text!r} sets no limit"
+    return seconds, None
+
+
+def run_times(path):
+    """Seconds of packing, placement, routing and the whole nextpnr run from the stamps of syn/pnr.sh, and the
+    reason when any of them is missing."""
+    if not path.is_file():
+        return {}, f"no time record {path.name}"
+    stamps = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        match = STAMP.fullmatch(line)
+        if not match or match[1] in stamps:
+            return {}, f"{path.name}:{number}: unreadable line {line!r}"
+        stamps[match[1]] = float(match[2])
+
+    times = {}
+    if "place_start" in stamps:
+        times["packing"] = stamps["place_start"]
+        if "route_start" in stamps:
+            times["placement"] = stamps["route_start"] - stamps["place_start"]
+    if "wall" in stamps:
+        times["wall"] = stamps["wall"]
+        if "route_start" in stamps:
+            times["routing"] = stamps["wall"] - stamps["route_start"]
+    if min(times.values(), default=0) < 0:
+        return {}, f"{path.name}: stamps out of order"
+    if "wall" not in stamps or "status" not in stamps:
+        return times, f"{path.name}: no wall time"
+    if stamps["status"] == 124:
+        return times, "stopped at the limit"
+    missing = [stage for stage in STAGES if stage not in times]
+    if missing:
+        return times, f"no {' or '.join(missing)} time"
+    return times, None
+
+
 def main():
     dir_, bins = Path(sys.argv[1]), sys.argv[2]
     split = sys.argv.index("--")
@@ -115,11 +165,6 @@ def main():
             if seed_ok:
                 passed[image].append(seed)
         print()
-        for seed in seeds:
-            log = dir_ / f"{image}-{bins}" / f"pnr-{seed}.log"
-            router = ROUTER.search(log.read_text(errors="replace")) if log.exists() else None
-            if router:
-                print(f"{image} seed {seed} routing time: {float(router.group(1)):.0f} s")
         lines, _ = floorplan(dir_ / f"{image}-{bins}" / f"floorplan-{seeds[0]}.json")
         for line in lines or []:
             print(f"{image} seed {seeds[0]} {line}")
@@ -128,6 +173,35 @@ def main():
             _, use, _ = parse(log)
             for cell, (used, total) in use.items():
                 print(f"{image} {cell}: {used} of {total}")
+
+    # every seed must finish well inside the limit that stops it
+    limit, error = time_limit()
+    bound = limit / 2 if limit else None
+    print()
+    if error:
+        print(f"place-and-route time limit: FAIL, {error}")
+    else:
+        print(f"place-and-route time limit {limit:.0f} s (PNR_TIME_LIMIT), release bound {bound:.0f} s")
+    print("| image | seed | packing s | placement s | routing and outputs s | nextpnr s | verdict |")
+    print("|---|---|---|---|---|---|---|")
+    slow = []
+    for image in images:
+        for seed in seeds:
+            times, reason = run_times(dir_ / f"{image}-{bins}" / f"time-{seed}.txt")
+            figures = " | ".join(f"{times[stage]:.0f}" if stage in times else "-" for stage in STAGES)
+            wall = times.get("wall")
+            if wall is not None and bound is not None and wall > bound:
+                reason = f"over {bound:.0f} s" + (f", {reason}" if reason else "")
+            if reason:
+                slow.append(f"{image} seed {seed}" + (f" ({wall:.0f} s)" if wall is not None else ""))
+            verdict = f"FAIL, {reason}" if reason else "FAIL, no limit" if bound is None else "PASS"
+            print(f"| {image} | {seed} | {figures} | {verdict} |")
+    if error or slow:
+        ok = False
+        print(f"time rule: FAIL, not placed and routed within half the limit: {', '.join(slow) or error}")
+    else:
+        print(f"time rule: every seed placed and routed within {bound:.0f} s")
+    print()
 
     for image in images:
         met = seeds[0] in passed[image] and (len(passed[image]) >= 2 or len(seeds) == 1)

@@ -161,6 +161,7 @@ def test_pnr_summary_takes_hold(routed, passing, hierarchy):
     shutil.copy(hierarchy / "top.json", run_dir / "adp_top.json")
     bitstream = run_dir / "adp_top-1.bit"
     bitstream.write_bytes(b"\xff")
+    (run_dir / "time-1.txt").write_text("place_start 5.0\nroute_start 60.0\nwall 120.0\nstatus 0\n")
     result = run("python3", "syn/pnr_summary.py", routed / "runs", "48", "img32", "--", "1")
     assert result.returncode == 0, result.stdout
     assert "| tx_eclk | not timed |  | 0.150 | PASS |" in result.stdout
