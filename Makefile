@@ -9,7 +9,7 @@ NH_img64 := 8
 IMAGES := img32 img64
 
 .PHONY: test pins mutation lint model-test syn-test sta-test unit top-short xcheck synth pack pnr ooc accuracy model cases top-long \
-  coverage rates netlist-smoke formal full shell-netlists
+  coverage rates netlist-smoke formal full shell-netlists links-widths
 
 test: lint pins model-test syn-test sta-test unit top-short xcheck synth pack mutation
 
@@ -78,6 +78,11 @@ shell-netlists:
 	$(MAKE) synth BINS=48
 	$(MAKE) synth BINS=52
 	$(PYTHON) syn/check_shell_netlists.py $(foreach bins,$(WIDTHS),$(foreach i,$(IMAGES),$(BUILD)/syn/$(i)-$(bins)/adp_top.json))
+
+# link timing of both widths side by side, from the hold folders of make pnr at each width
+links-widths:
+	$(PYTHON) syn/sta/links.py --widths $(BUILD)/syn "$(IMAGES)" "$(SEEDS)" $(WIDTHS) > $(BUILD)/syn/links-widths.md
+	cat $(BUILD)/syn/links-widths.md
 
 ooc:
 	syn/ooc.sh $(BUILD)/ooc/engine adp_engine_domain 123 $(SEED) "NH=8 BINS=$(BINS)" rtl/adp_tables_pkg.sv rtl/common/*.sv rtl/engine/*.sv

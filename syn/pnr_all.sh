@@ -37,4 +37,19 @@ done
 python3 syn/sta/links.py "${links[@]}" > "$dir/links-$bins.md" || status=1
 grep -A6 "^| Worst setup path" "$dir/links-$bins.md" | cut -c1-160
 
+# both widths side by side, once the other width has a hold folder for every run
+case $bins in 48 | 52) widths="48 52" ;; *) widths= ;; esac
+complete=${widths:+yes}
+for width in $widths; do
+  for image in $images; do
+    for seed in $seeds; do
+      [ -d "$dir/$image-$width/hold-$seed" ] || complete=
+    done
+  done
+done
+if [ -n "$complete" ]; then
+  python3 syn/sta/links.py --widths "$dir" "$images" "$seeds" $widths > "$dir/links-widths.md" || status=1
+  tail -n 1 "$dir/links-widths.md"
+fi
+
 exit $status

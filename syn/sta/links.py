@@ -1,10 +1,13 @@
 """Tabulates the routed link timing of one or more runs side by side.
 
 usage: links.py NAME=STA_DIR [NAME=STA_DIR ...]
+       links.py --widths SYN_DIR "IMAGES" "SEEDS" BINS BINS [BINS ...]
 
 Each STA_DIR is a folder written by syn/sta/hold.sh. Every figure is in ns and
 comes from the routed SDF as OpenSTA annotated it, with the gearing cell arcs
-from the Trellis database.
+from the Trellis database. With --widths, the runs of every image and seed in
+SYN_DIR/IMAGE-BINS/hold-SEED are read for each BINS, and each width shows the
+first seed of every image and the worst over all its runs.
 """
 import json
 import re
@@ -45,10 +48,10 @@ def clock_rows(folder):
         edge = [arrival(c["target_clock_path"], r"/ECLK$") for c in found]
         divider = [arrival(c["source_clock_path"], r"/CDIVX$") for c in found]
         divided = [arrival(c["source_path"], r"/CLK$") for c in found]
-        rows[f"{side} edge clock, source to gearing ECLK"] = span(edge)
-        rows[f"{side} edge clock, source to CLKDIVF output"] = span(divider)
-        rows[f"{side} divided clock, source to gearing CLK"] = span(divided)
-        rows[f"{side} divided clock after edge clock at the gearing"] = span([d - e for d, e in zip(divided, edge)])
+        rows[f"{side} edge clock, source to gearing ECLK"] = edge
+        rows[f"{side} edge clock, source to CLKDIVF output"] = divider
+        rows[f"{side} divided clock, source to gearing CLK"] = divided
+        rows[f"{side} divided clock after edge clock at the gearing"] = [d - e for d, e in zip(divided, edge)]
     first = {c["source_clock"] for c in boundary if c["target_clock"] == "rx_eclk"}
     if first != {"rx_clk"}:
         raise SystemExit(f"links: ingress gearing checked from {first}")
@@ -71,11 +74,11 @@ def data_rows(folder):
                     routes.append((at["arrival"] - before["arrival"]) * 1e9)
                     outputs.append((before["arrival"] - check["source_clock_path"][-1]["arrival"]) * 1e9)
         if side == "ingress":
-            rows["IDDRX2F clock to RXDATA"] = span(outputs)
-            rows["RXDATA to first register, routing"] = span(routes)
+            rows["IDDRX2F clock to RXDATA"] = outputs
+            rows["RXDATA to first register, routing"] = routes
         else:
-            rows["last register clock to output"] = span(outputs)
-            rows["last register to TXDATA, routing"] = span(routes)
+            rows["last register clock to output"] = outputs
+            rows["last register to TXDATA, routing"] = routes
 
     pins = [c for kind in ("min", "max") for c in checks(folder, f"pins_{kind}.json")]
     clock = [c for c in pins if c["endpoint"] == "tx_clk_p"]
@@ -83,15 +86,15 @@ def data_rows(folder):
     if not clock or not lanes:
         raise SystemExit(f"links: no egress pin path in {folder}")
     to_pin = lambda c: (c["source_path"][-1]["arrival"] - c["source_clock_path"][-1]["arrival"]) * 1e9
-    rows["tx edge clock to forwarded clock pin"] = span([to_pin(c) for c in clock])
-    rows["tx edge clock to lane pins"] = span([to_pin(c) for c in lanes])
+    rows["tx edge clock to forwarded clock pin"] = [to_pin(c) for c in clock]
+    rows["tx edge clock to lane pins"] = [to_pin(c) for c in lanes]
 
     sdf = (folder / "routed.sdf").read_text()
     pad = [float(v) / 1000 for v in re.findall(r"INTERCONNECT rx_lane_p\\\[\d\\\]\\\$tr_io/O \S+/PADDI \((\d+):", sdf)]
     delay = [float(v) / 1000 for v in re.findall(r"INTERCONNECT \S+/INDD \S+/DI \((\d+):", sdf)]
     if len(pad) != 4 or len(delay) != 4:
         raise SystemExit(f"links: expected four ingress lanes in {folder}/routed.sdf")
-    rows["lane pin to gearing DI, routing outside the DELAYG"] = span([p + d for p, d in zip(pad, delay)])
+    rows["lane pin to gearing DI, routing outside the DELAYG"] = [p + d for p, d in zip(pad, delay)]
     return rows
 
 
@@ -114,9 +117,56 @@ def worst_rows(folder):
     return rows
 
 
+def widths(syn, images, seeds, bins):
+    """The first seed of every image and the worst over all runs, for each width side by side."""
+    runs = {(width, image, seed): syn / f"{image}-{width}" / f"hold-{seed}"
+            for width in bins for image in images for seed in seeds}
+    fixed = {run: {**clock_rows(folder), **data_rows(folder)} for run, folder in runs.items()}
+    worst = {run: worst_rows(folder) for run, folder in runs.items()}
+    first = next(iter(runs))
+
+    # a column is a list of runs: one seed of one image, or every run of the width
+    columns = {}
+    for width in bins:
+        for image in images:
+            columns[f"{width} bins, {image}-{seeds[0]}"] = [(width, image, seeds[0])]
+        columns[f"{width} bins, worst"] = [run for run in runs if run[0] == width]
+
+    print("| Routed figure, ns | " + " | ".join(columns) + " |")
+    print("|---|" + "---|" * len(columns))
+    for key in fixed[first]:
+        cells = [span([value for run in members for value in fixed[run][key]]) for members in columns.values()]
+        print(f"| {key} | " + " | ".join(cells) + " |")
+    print()
+
+    print("| Worst setup path, delay / slack ns | " + " | ".join(columns) + " | largest difference |")
+    print("|---|" + "---|" * len(columns) + "---|")
+    largest, notes = (0.0, ""), []
+    for key in worst[first]:
+        cells = []
+        for name, members in columns.items():
+            run = min(members, key=lambda member: worst[member][key][1])
+            cells.append(f"{worst[run][key][0]:.3f} / {worst[run][key][1]:.3f}")
+            if len(members) > 1:
+                notes.append(f"- {name}, {key}: {run[1]}-{run[2]}, {worst[run][key][2]}")
+        delays = [found[key][0] for found in worst.values()]
+        difference = max(delays) - min(delays)
+        largest = max(largest, (difference, key))
+        print(f"| {key} | " + " | ".join(cells) + f" | {difference:.3f} |")
+    print()
+    print("\n".join(notes))
+    print()
+    print(f"largest difference over all {len(runs)} runs: {largest[0]:.3f} ns, {largest[1]}")
+    return 0
+
+
 def main():
+    if len(sys.argv) >= 7 and sys.argv[1] == "--widths":
+        images, seeds = sys.argv[3].split(), sys.argv[4].split()
+        if images and seeds:
+            return widths(Path(sys.argv[2]), images, seeds, sys.argv[5:])
     if len(sys.argv) < 2 or any("=" not in a for a in sys.argv[1:]):
-        print(__doc__.strip().splitlines()[2], file=sys.stderr)
+        print("\n".join(__doc__.strip().splitlines()[2:4]), file=sys.stderr)
         return 2
     runs = [(a.split("=", 1)[0], Path(a.split("=", 1)[1])) for a in sys.argv[1:]]
     names = [name for name, _ in runs]
@@ -125,7 +175,7 @@ def main():
     print("| Routed figure, ns | " + " | ".join(names) + " |")
     print("|---|" + "---|" * len(names))
     for key in fixed[names[0]]:
-        print(f"| {key} | " + " | ".join(fixed[name][key] for name in names) + " |")
+        print(f"| {key} | " + " | ".join(span(fixed[name][key]) for name in names) + " |")
     print()
 
     worst = {name: worst_rows(folder) for name, folder in runs}
