@@ -142,22 +142,80 @@ for number, (name, stated, *_) in clock_rows:
         errors.append(f'{plan_path.name}:{number}: {name} at {stated}, the rtl and constraints give {clock[name]:.3f} MHz')
 
 # device and timing options of every place and route call
-calls = 0
-for script in sorted((root / 'syn').glob('*.sh')):
-    lines = script.read_text().replace('\\\n', ' ').splitlines()
-    arrays = dict(m.groups() for line in lines if (m := re.match(r'\s*(\w+)=\((.*)\)\s*$', line)))
-    for command in lines:
-        if not re.match(r'\s*nextpnr-ecp5\b', command):
+def code_of(text):
+    # the script without its comments, line breaks kept
+    out, quote, i = [], None, 0
+    while i < len(text):
+        c = text[i]
+        if c == '\\' and quote != "'":
+            out.append(text[i:i + 2])
+            i += 2
             continue
+        if quote:
+            quote = None if c == quote else quote
+        elif c in '"\'':
+            quote = c
+        elif c == '#' and (i == 0 or text[i - 1] in ' \t\n;&|('):
+            i = text.find('\n', i)
+            if i < 0:
+                break
+            continue
+        out.append(c)
+        i += 1
+    return ''.join(out)
+
+
+def command_from(code, start):
+    # up to the end of the simple command, over continuation lines and through $(...)
+    depth, quote, i = 0, None, start
+    while i < len(code):
+        c = code[i]
+        if c == '\\' and quote != "'":
+            i += 2
+            continue
+        if quote:
+            quote = None if c == quote else quote
+        elif c in '"\'':
+            quote = c
+        elif c == '(':
+            depth += 1
+        elif c == ')' and depth:
+            depth -= 1
+        elif c in '\n;|`)' or c == '&' and code[i - 1] not in '<>':
+            break
+        i += 1
+    return code[start:i].replace('\\\n', ' ')
+
+
+# every mention of the tool outside a comment is taken as a call, wherever it sits on its line
+# (after timeout, time or assignments, inside $(...), in a condition), so a message naming the
+# tool fails the check instead of hiding a call
+calls = 0
+routed_calls = 0
+for script in sorted((root / 'syn').rglob('*.sh')):
+    code = code_of(script.read_text())
+    values = {}
+    for m in re.finditer(r'(?<![\w$-])(\w+)\+?=(\([^)]*\)|"[^"]*"|\'[^\']*\'|[^\s;&|)]*)', code):
+        values.setdefault(m[1], []).append(m[2].strip('()'))
+    for m in re.finditer(r'(?<![\w.-])nextpnr-ecp5(?![\w.-])', code):
         calls += 1
-        command = re.sub(r'"?\$\{(\w+)\[@\]\}"?', lambda m: arrays.get(m[1], m[0]), command)
-        options = ' '.join(command.split())
-        errors += [f'{script.name}: nextpnr-ecp5 without {d}' for d in device if f' {d} ' not in options + ' ']
-        errors += [f'{script.name}: nextpnr-ecp5 with {o}' for o in re.findall(r'--\S*allow\S*', options)]
+        line = code.count('\n', 0, m.start()) + 1
+        where = f'{script.relative_to(root / "syn")}:{line}'
+        command = command_from(code, m.start())
+
+        # variables of the same script, with every value of a name that is set more than once
+        for _ in range(4):
+            command = re.sub(r'\$\{?(\w+)(?:\[[@*]\])?\}?', lambda v: ' '.join(values.get(v[1], [v[0]])), command)
+        options = ' '.join(command.replace('"', ' ').replace("'", ' ').split())
+
+        errors += [f'{where}: nextpnr-ecp5 without {d}' for d in device if f' {d} ' not in options + ' ']
+        errors += [f'{where}: nextpnr-ecp5 with {o}' for o in re.findall(r'--\S*allow\S*', options)]
         if '--out-of-context' not in options and ' --lpf syn/adp.lpf ' not in options + ' ':
-            errors.append(f'{script.name}: nextpnr-ecp5 without --lpf syn/adp.lpf')
-if not calls:
-    errors.append('no nextpnr-ecp5 call in syn/*.sh')
+            errors.append(f'{where}: nextpnr-ecp5 without --lpf syn/adp.lpf')
+        if script == root / 'syn/pnr.sh' and '--pack-only' not in options:
+            routed_calls += 1
+if not routed_calls:
+    errors.append('syn/pnr.sh: no nextpnr-ecp5 call that places and routes')
 
 for e in errors:
     print('ERROR', e)

@@ -107,3 +107,54 @@ def test_feedback_from_another_output_fails(tree):
     code, output = check_constraints(tree)
     assert code == 1
     assert "EHXPLLL feedback from pll_clkop, FEEDBK_PATH names CLKOS" in output
+
+
+def line_of(path, text):
+    content = path.read_text()
+    return content[:content.index(text)].count("\n") + 1
+
+
+@pytest.mark.parametrize("old, new", [
+    ('timeout "$limit" nextpnr-ecp5 ', 'timeout "$limit" nextpnr-ecp5 --timing-allow-fail '),
+    ("  --post-route syn/floorplan_check.py \\\n", "  --post-route syn/floorplan_check.py --timing-allow-fail \\\n"),
+], ids=["first line", "continuation line"])
+def test_allow_fail_in_the_routed_call_fails(tree, old, new):
+    # the routed call follows timeout and runs over several lines
+    script = tree / "syn/pnr.sh"
+    edit(script, old, new)
+    code, output = check_constraints(tree)
+    assert code == 1
+    line = line_of(script, 'timeout "$limit" nextpnr-ecp5')
+    assert f"ERROR pnr.sh:{line}: nextpnr-ecp5 with --timing-allow-fail\n" in output
+    assert ", 1 errors" in output
+
+
+def test_calls_anywhere_on_a_line_are_checked(tree):
+    (tree / "syn/extra.sh").write_text("""\
+device=(--85k --package CABGA554 --speed 8 --lpf syn/adp.lpf)
+extra="--lpf-allow-unconstrained"
+# nextpnr-ecp5 --timing-allow-fail in a comment
+time nextpnr-ecp5 "${device[@]}" --timing-allow-fail -q
+NEXTPNR_THREADS=2 nice -n 5 nextpnr-ecp5 "${device[@]}" \\
+  --timing-allow-fail
+log=$(nextpnr-ecp5 "${device[@]}" --timing-allow-fail 2>&1) || exit 1
+if nextpnr-ecp5 "${device[@]}" $extra; then echo routed; fi
+true && /usr/bin/nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf syn/adp.lpf --timing-allow-fail
+nextpnr-ecp5 "${device[@]}" -q; echo "don't" >&2  # a quote in a comment isn't one
+""")
+    code, output = check_constraints(tree)
+    assert code == 1
+    found = [line for line in output.splitlines() if line.startswith("ERROR extra.sh")]
+    assert found == ["ERROR extra.sh:4: nextpnr-ecp5 with --timing-allow-fail",
+                     "ERROR extra.sh:5: nextpnr-ecp5 with --timing-allow-fail",
+                     "ERROR extra.sh:7: nextpnr-ecp5 with --timing-allow-fail",
+                     "ERROR extra.sh:8: nextpnr-ecp5 with --lpf-allow-unconstrained",
+                     "ERROR extra.sh:9: nextpnr-ecp5 with --timing-allow-fail"]
+    assert "9 place and route calls checked, 5 errors" in output
+
+
+def test_no_routed_call_fails(tree):
+    edit(tree / "syn/pnr.sh", 'timeout "$limit" nextpnr-ecp5', '# timeout "$limit" nextpnr-ecp5')
+    code, output = check_constraints(tree)
+    assert code == 1
+    assert "ERROR syn/pnr.sh: no nextpnr-ecp5 call that places and routes" in output
