@@ -4,6 +4,10 @@
 set -euo pipefail
 routed=$1 sdf=$2 out=$3
 rm -rf -- "$out"
+
+# a seed stopped at the time limit or failed in nextpnr leaves no routed netlist or SDF
+[ -f "$routed" ] && [ -s "$routed" ] || { echo "hold: FAIL, no routed netlist $routed" >&2; exit 1; }
+[ -f "$sdf" ] && [ -s "$sdf" ] || { echo "hold: FAIL, no SDF $sdf" >&2; exit 1; }
 mkdir -p "$out"
 
 python3 syn/sta/prepare.py "$routed" "$sdf" "$out"

@@ -189,3 +189,24 @@ def test_pnr_summary_takes_hold(routed, passing, hierarchy):
     result = run("python3", "syn/pnr_summary.py", routed / "runs", "48", "img32", "--", "1")
     assert result.returncode != 0
     assert "| missing | FAIL |" in result.stdout
+
+
+def test_no_routed_result_fails_plainly(tmp_path):
+    # a seed stopped at the time limit leaves no routed netlist or SDF, or empty ones, and the
+    # hold folder of an earlier run must not outlive it
+    netlist, sdf = tmp_path / "img32-52" / "routed-3.json", tmp_path / "img32-52" / "adp_top-3.sdf"
+    out = tmp_path / "img32-52" / "hold-3"
+    cases = [(None, None, f"no routed netlist {netlist}"), ("", "", f"no routed netlist {netlist}"),
+             ("{}", None, f"no SDF {sdf}"), ("{}", "", f"no SDF {sdf}")]
+    for netlist_text, sdf_text, reason in cases:
+        out.mkdir(parents=True, exist_ok=True)
+        (out / "summary.json").write_text('{"result": "PASS"}')
+        for path, text in ((netlist, netlist_text), (sdf, sdf_text)):
+            path.unlink(missing_ok=True)
+            if text is not None:
+                path.write_text(text)
+        result = run("syn/sta/hold.sh", netlist, sdf, out)
+        assert result.returncode == 1
+        assert result.stderr == f"hold: FAIL, {reason}\n"
+        assert result.stdout == ""
+        assert not out.exists()
