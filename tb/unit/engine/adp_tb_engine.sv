@@ -446,7 +446,7 @@ module adp_tb_engine #(
     for (int trial = 0; trial < 2; trial++) begin
       engine_case_t c = cases[names[trial % names.size()]];
       engine_case_t next = cases[names[(trial + 1) % names.size()]];
-      stop_shift <= 6'd16;
+      stop_shift <= 6'(c.stop_shift);
       expect_list(c, slot);
       drop_done = 0;
       fork
@@ -455,6 +455,7 @@ module adp_tb_engine #(
       send_report(c, slot, 1, 0, complete);
       wait (drop_done);
       slot = (slot + 1) % 16;
+      stop_shift <= 6'(next.stop_shift);
       expect_list(next, slot);
       send_report(next, slot, 0, 0, complete);
       slot = (slot + 1) % 16;
