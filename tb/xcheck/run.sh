@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# usage: tb/xcheck/run.sh [NH ...]
-# four-state run of the whole top in icarus, both images by default, at 48 bins
+# usage: [BINS=48|52] tb/xcheck/run.sh [NH ...]
+# four-state run of the whole top in icarus, both images by default, at 52 bins unless BINS is set
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 root=$PWD
@@ -8,7 +8,14 @@ root=$PWD
 fail() { echo "xcheck: FAIL $*" >&2; exit 1; }
 
 images=${*:-4 8}
-bins=48
+bins=${BINS:-52}
+
+# every report is cut by a reset, so the 52-bin images, which have no single case, take the wide one
+case "$bins" in
+  48) report_case=single ;;
+  52) report_case=wide ;;
+  *) fail "BINS must be 48 or 52" ;;
+esac
 labels="board_held board_reset engine_held engine_reset ingress_held ingress_reset core_held core_reset bus_held bus_reset"
 
 for tool in iverilog vvp iverilog-vpi python3; do
@@ -16,12 +23,12 @@ for tool in iverilog vvp iverilog-vpi python3; do
 done
 for nh in $images; do
   case "$nh" in 4|8) ;; *) fail "NH must be 4 or 8" ;; esac
-  [ -f tests/cases/nh${nh}_bins${bins}/single/report.hex ] || fail "no report case for NH=$nh"
+  [ -f tests/cases/nh${nh}_bins${bins}/$report_case/report.hex ] || fail "no $report_case case for NH=$nh BINS=$bins"
 done
 [ -x syn/files.sh ] || fail "syn/files.sh missing"
 [ -n "$(ls sim/ecp5/*.v 2>/dev/null)" ] || fail "no simulation models in sim/ecp5"
 
-work=build/xcheck
+work=build/xcheck-$bins
 mkdir -p "$work"
 files="tb/xcheck/adp_tb_xcheck.sv $(syn/files.sh) $(ls sim/ecp5/*.v) tb/common/adp_tb_host.sv"
 for f in $files; do [ -f "$f" ] || fail "missing source $f"; done
@@ -37,7 +44,7 @@ run_image() {
     -o "$work/nh$nh.vvp" $files >"$work/nh$nh.build.log" 2>&1 \
     || { cat "$work/nh$nh.build.log"; echo "xcheck: FAIL build NH=$nh"; return 1; }
   timeout 600 vvp -n -M "$work" -m adp_snapshot "$work/nh$nh.vvp" \
-    +report="$root/tests/cases/nh${nh}_bins${bins}/single/report.hex" +snapshot="$snapshot" >"$log" 2>&1
+    +report="$root/tests/cases/nh${nh}_bins${bins}/$report_case/report.hex" +snapshot="$snapshot" >"$log" 2>&1
   local status=$? result=0
   grep -E "^(tb:|ERROR)" "$log" | head -40
   if [ $status -eq 124 ]; then
@@ -70,10 +77,10 @@ misses=0
 set -- $images
 for pid in $pids; do
   wait $pid || misses=$((misses + 1))
-  echo "xcheck: NH=$1"
+  echo "xcheck: NH=$1 BINS=$bins"
   cat "$work/nh$1.result"
   shift
 done
 echo "xcheck: $(( $(date +%s) - start )) s"
 [ $misses -eq 0 ] || fail "$misses of $(echo $images | wc -w) images"
-echo "xcheck: PASS"
+echo "xcheck: PASS BINS=$bins"
