@@ -1,5 +1,5 @@
 BUILD := build
-BINS ?= 48
+BINS ?= 52
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 PYTHON ?= python3
@@ -8,10 +8,44 @@ NH_img32 := 4
 NH_img64 := 8
 IMAGES := img32 img64
 
-.PHONY: test pins mutation lint model-test syn-test sta-test unit top-short xcheck synth pack pnr ooc accuracy model cases top-long \
-  coverage rates netlist-smoke formal full
+.PHONY: test test-benches-52 test-benches-48 test-images-checks pins mutation lint model-test syn-test sta-test unit \
+  top-short xcheck synth pack pnr ooc accuracy model cases top-long coverage rates netlist-smoke formal full
 
-test: lint pins model-test syn-test sta-test unit top-short xcheck synth pack mutation
+# the parts of make test side by side, each printed whole when it ends; a failed part fails the test
+TEST_PARTS := benches-52 benches-48 images-checks
+
+test:
+	@mkdir -p $(BUILD)/logs; start=$$(date +%s); pids=""; \
+	for part in $(TEST_PARTS); do \
+	  ( begin=$$(date +%s); log=$(BUILD)/logs/test-$$part.log; \
+	    $(MAKE) --no-print-directory test-$$part > $$log 2>&1; status=$$?; \
+	    result=passed; [ $$status -eq 0 ] || result=FAILED; \
+	    echo "test: part $$part $$result in $$(( $$(date +%s) - begin )) s" >> $$log; \
+	    flock $(BUILD)/logs/test.lock cat $$log || status=1; exit $$status ) & pids="$$pids $$!"; \
+	done; \
+	misses=0; for pid in $$pids; do wait $$pid || misses=$$((misses + 1)); done; \
+	[ $$misses -eq 0 ] || { echo "test: FAIL, $$misses of $(words $(TEST_PARTS)) parts"; exit 1; }; \
+	echo "test: PASS, $(words $(TEST_PARTS)) parts in $$(( $$(date +%s) - start )) s"
+
+# steps of one part in order at width $(1), stopping at the first failure
+STEPS = for step in $(2); do \
+	  begin=$$(date +%s); \
+	  $(MAKE) --no-print-directory $(if $(1),BINS=$(1)) $$step || { echo "test: FAIL $$step$(if $(1), at $(1) bins)"; exit 1; }; \
+	  echo "test: $$step$(if $(1), at $(1) bins) took $$(( $$(date +%s) - begin )) s"; \
+	done
+
+# the two bench parts start with different steps, so their top-level builds overlap less
+test-benches-52:
+	@$(call STEPS,52,lint top-short xcheck unit)
+
+test-benches-48:
+	@$(call STEPS,48,lint unit xcheck top-short)
+
+# the images of both widths, then the checks that do not depend on the width
+test-images-checks:
+	@$(call STEPS,52,synth pack)
+	@$(call STEPS,48,synth pack)
+	@$(call STEPS,,pins model-test syn-test sta-test mutation)
 
 # every full-size run of a release; make -k full keeps going past a failed run, and make -j full
 # runs them side by side, each in its own build folder, the netlist smoke after synthesis
@@ -42,9 +76,9 @@ UNITS := engine transforms order result link bus afifo
 
 # the two images side by side, each printed whole once both are done
 SIDE_BY_SIDE = mkdir -p $(BUILD)/logs; pids=""; \
-	for nh in 4 8; do ($(1)) > $(BUILD)/logs/$(2)-$$nh.log 2>&1 & pids="$$pids $$!"; done; \
+	for nh in 4 8; do ($(1)) > $(BUILD)/logs/$(2)-$$nh-$(BINS).log 2>&1 & pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	cat $(BUILD)/logs/$(2)-4.log $(BUILD)/logs/$(2)-8.log; exit $$status
+	cat $(BUILD)/logs/$(2)-4-$(BINS).log $(BUILD)/logs/$(2)-8-$(BINS).log; exit $$status
 
 unit:
 	$(call SIDE_BY_SIDE,set -e; for unit in $(UNITS); do tb/run.sh unit $$unit $$nh $(BINS); done,unit)
@@ -58,7 +92,7 @@ top-short:
 	$(call SIDE_BY_SIDE,tb/run.sh top "$(TOP_SHORT)" $$nh $(BINS),top-short)
 
 xcheck:
-	tb/xcheck/run.sh 4 8
+	BINS=$(BINS) tb/xcheck/run.sh 4 8
 
 # both images side by side, each yosys run taking one core
 synth:

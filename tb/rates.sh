@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-bins=${1:-48}
+bins=${1:-52}
 reports=${2:-1000}
 out=build/rates
 mkdir -p "$out"
@@ -19,9 +19,9 @@ pids=()
 for nh in 4 8; do
   (
     start=$(date +%s)
-    TB_WORK=$out/top-$nh-$bins tb/run.sh top "full_load full_load_mixed" "$nh" "$bins" >"$out/nh$nh.log" 2>&1
+    TB_WORK=$out/top-$nh-$bins tb/run.sh top "full_load full_load_mixed" "$nh" "$bins" >"$out/nh$nh-$bins.log" 2>&1
     status=$?
-    echo "tb: NH=$nh BINS=$bins took $(($(date +%s) - start)) s with its build" >>"$out/nh$nh.log"
+    echo "tb: NH=$nh BINS=$bins took $(($(date +%s) - start)) s with its build" >>"$out/nh$nh-$bins.log"
     exit $status
   ) &
   pids+=($!)
@@ -32,7 +32,7 @@ index=0
 for nh in 4 8; do
   wait "${pids[$index]}" || misses=$((misses + 1))
   index=$((index + 1))
-  cat "$out/nh$nh.log"
+  cat "$out/nh$nh-$bins.log"
   for scenario in full_load full_load_mixed; do
     log=$out/top-$nh-$bins/sim-$scenario.log
     speed=$(grep -h 'walltime' "$log" 2>/dev/null)

@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-bins=${1:-48}
+bins=${1:-52}
 case "$bins" in 48|52) ;; *) echo "netlist: FAIL BINS must be 48 or 52" >&2; exit 1 ;; esac
 mkdir -p build/tb
 start=$(date +%s)
