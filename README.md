@@ -37,26 +37,45 @@ database, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13 with iverilog-vpi and
 a C compiler, Python 3.11 with numpy and pytest, rumur for the ordering model
 and SymbiYosys for the formal check.
 
+`BINS` sets the width of every target: 52 bins (the 104-PRB images) unless
+set, and `BINS=48` for the 96-PRB images.
+
 The test command, which CI runs through `.ci/run`:
 
     make test
 
-It lints the RTL of both images, checks the pin plan and constraints, runs the
-model tests and the floorplan script tests, every unit bench and the short
-top-level runs of both images, and the four-state reset run of both images in
-Icarus. It synthesizes both images and packs them with `nextpnr-ecp5
---pack-only`. It places and routes a small two-clock design and a shell-only
-design (the four shell units with the pins of `adp_top`) to test the crossing
-check and the routed hold check on them and on planted faults, runs the
-crossing check on the shell-only design against the shell rows of
-`doc/crossings.csv`, and runs the floorplan's checks on the packed shell-only
-design. Last it checks that every planted fault in `tests/mutation/table.csv`
-is caught. The benches of the two images run side by side, and `.ci/run` sets
-`TB_JOBS=4` so that four top-level scenarios of an image run at a time.
+It tests both widths. At 52 and at 48 bins it lints the RTL of both images,
+runs every unit bench, the short top-level runs and the four-state reset run
+of both images in Icarus, and synthesizes both images and packs them with
+`nextpnr-ecp5 --pack-only`. Once, it checks the pin plan and constraints,
+runs the model tests and the floorplan script tests, places and routes a
+small two-clock design and a shell-only design (the four shell units with the
+pins of `adp_top`) to test the crossing check and the routed hold check on
+them and on planted faults, runs the crossing check on the shell-only design
+against the shell rows of `doc/crossings.csv`, runs the floorplan's checks on
+the packed shell-only design, and checks that every planted fault in
+`tests/mutation/table.csv` is caught.
+
+The steps are grouped in three parts, which run side by side:
+
+| Part | Steps, in order |
+|---|---|
+| `test-benches-52` | `lint`, `top-short`, `xcheck` and `unit` at 52 bins |
+| `test-benches-48` | `lint`, `unit`, `xcheck` and `top-short` at 48 bins |
+| `test-images-checks` | `synth` and `pack` at 52 bins, then at 48 bins, then `pins`, `model-test`, `syn-test`, `sta-test` and `mutation` |
+
+A part stops at its first failed step, and a failed part fails `make test`.
+Each part's log, with the time of every step, is printed whole when the part
+ends and is kept in `build/logs/test-<part>.log`. Within a step the two
+images run side by side. `.ci/run` sets `TB_JOBS=2`, so two top-level
+scenarios of an image run at a time and CI stays under 15 cores. On a clean
+clone of 6a0c31e CI took 13 min 41 s with other runs loading the machine
+(`runs/ci-both-widths.md`).
 
 Full-size runs, outside CI, are all made by `make -k -j8 full` (`-k` goes on
-past a failed run, `-j8` runs the targets side by side in about 30 minutes on
-15 cores), or one at a time. `BINS=52` makes the 104-PRB images.
+past a failed run and `-j8` runs the targets side by side), or one at a time.
+The release run of `make -k -j8 full` took 29 minutes at 48 bins on 15 cores,
+and place and route alone took 3,576 s at 52 bins in run 12.
 
 | Command | Run |
 |---|---|
@@ -68,7 +87,7 @@ past a failed run, `-j8` runs the targets side by side in about 30 minutes on
 | `make rates` | the full-load runs of both images side by side, 1,000 frames each of 16-pass reports at +100 ppm and of a mixed stream at -100 ppm, with the latency histogram, engine occupancy and run time |
 | `make netlist-smoke` | the top-level smoke scenario on the synthesized netlist of both images |
 | `make ooc` | out-of-context timing of the engine domain, the transform chain and the asynchronous FIFO in the shapes of the grid and elastic FIFOs |
-| `make coverage` | line coverage of `rtl/` over every top-level scenario of both images at `BINS` (48 unless set), with a per-file table; fails on a failed run, a missing coverage file or a total below 90% |
+| `make coverage` | line coverage of `rtl/` over every top-level scenario of both images at `BINS` (52 unless set), with a per-file table; fails on a failed run, a missing coverage file or a total below 90% |
 
 `build/` holds every output. Stages are skipped when their inputs hash to the
 last run's.
