@@ -66,7 +66,7 @@ The steps are grouped in three parts, which run side by side:
 
 A part stops at its first failed step, and a failed part fails `make test`.
 Each part's log, with the time of every step, is printed whole when the part
-ends and is kept in `build/logs/test-<part>.log`. Within a step the two
+ends and is kept in `build/logs/<part>.log`. Within a step the two
 images run side by side. `.ci/run` sets `TB_JOBS=2`, so two top-level
 scenarios of an image run at a time and CI stays under 15 cores. On a clean
 clone of 6a0c31e CI took 13 min 41 s with other runs loading the machine
