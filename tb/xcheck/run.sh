@@ -9,13 +9,8 @@ fail() { echo "xcheck: FAIL $*" >&2; exit 1; }
 
 images=${*:-4 8}
 bins=${BINS:-52}
-
-# every report is cut by a reset, so the 52-bin images, which have no single case, take the wide one
-case "$bins" in
-  48) report_case=single ;;
-  52) report_case=wide ;;
-  *) fail "BINS must be 48 or 52" ;;
-esac
+case "$bins" in 48|52) ;; *) fail "BINS must be 48 or 52" ;; esac
+report_case=single
 labels="board_held board_reset engine_held engine_reset ingress_held ingress_reset core_held core_reset bus_held bus_reset"
 
 for tool in iverilog vvp iverilog-vpi python3; do

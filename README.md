@@ -169,10 +169,9 @@ Each item stands until its reason is gone.
    52 bins is 98.8%, as at 48 bins (`runs/coverage-52.md`). The netlist smoke
    run at 52 bins has not been repeated with them, and the long scenarios at
    52 bins ran with them only in the coverage build (`runs/cases-52.md`). The
-   four-state run and the netlist runs beyond smoke are made at 48 bins only.
-   The 52-bin images were placed and routed at 4e1fb63 (run 12), after release
-   1.0, while their other targets ran on the release commit, whose RTL is the
-   same.
+   netlist runs beyond smoke are made at 48 bins only. The 52-bin images were
+   placed and routed at 4e1fb63 (run 12), after release 1.0, while their other
+   targets ran on the release commit, whose RTL is the same.
 2. The order unit's region is a timing aid, not a locked region. The placer
    left one or two order registers a column outside it on five of the eight
    48-bin seeds of run 12, and the check reports such strays without failing
@@ -223,7 +222,7 @@ Each item stands until its reason is gone.
 7. The four-state run sees a missing reset as X only while the board reset is
    held, because a domain reset leaves such a register at its last value, and
    it checks only the signals under its name rule and list
-   (`tb/xcheck/README.rst`). It runs at 48 bins only.
+   (`tb/xcheck/README.rst`).
 8. The ingress close gives every frame start before the cut its result, but
    the sender-side bound (11 bit times) rests on an assumed 8 bits held in
    the IDDRX2F at a clock stop, and the simulation models hold 4 to 7, so the

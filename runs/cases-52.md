@@ -100,11 +100,20 @@ jobs on a shared machine.
 The mixed stream's engine occupancy fell from 56% to 37%, the figure of the
 48-bin images, because its `single` and `zero` reports now stop early.
 
+## Four-state run
+
+The four-state run at 52 bins took `wide`, because the 52-bin images had no
+`single`, and it now takes `single` at both widths. `BINS=52 tb/xcheck/run.sh
+4 8` passed with 342 control signals and 0 unknown in every snapshot of both
+images, and so did `BINS=48`. Planted rows 9 and 10 were still caught by
+`tb/xcheck/run.sh 4`, run through `tests/mutation/run.py` on a table of those
+two rows. The engine bench with the reset-trial `stop_shift` of 5f1b0a1
+passed at 52 bins in both images (977 and 980 checks).
+
 ## Not run
 
-`make netlist-smoke` was not repeated at 52 bins. The four-state run is made
-at 48 bins only. At 48 bins only the short list, `pacing` and
-`stop_shift_crossing` ran on the new cases, and the other long scenarios and
-the full-load runs were not repeated. The long scenarios at 52 bins ran in
-the coverage build only, not in a build without coverage. `stop_shift_crossing`
-ran with one synchronizer seed (1) in each image.
+`make netlist-smoke` was not repeated at 52 bins. At 48 bins only the short
+list, `pacing` and `stop_shift_crossing` ran on the new cases, and the other
+long scenarios and the full-load runs were not repeated. The long scenarios at
+52 bins ran in the coverage build only, not in a build without coverage.
+`stop_shift_crossing` ran with one synchronizer seed (1) in each image.
