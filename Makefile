@@ -87,7 +87,14 @@ model:
 	model/ordering/run.sh
 
 formal:
-	cd tests/formal/afifo && TMPDIR=/tmp sby -f -j 3 --prefix $(abspath $(BUILD))/formal/afifo afifo_flush.sby
+	cd tests/formal/afifo && TMPDIR=/tmp sby -f -j 3 --prefix $(abspath $(BUILD))/formal/afifo afifo_flush.sby; \
+	status=$$?; line="formal tasks:"; \
+	for task in $$(sby --dumptasks afifo_flush.sby); do \
+	  result=$$(awk '{print $$1 " " $$3 " s"}' $(abspath $(BUILD))/formal/afifo_$$task/status 2>/dev/null); \
+	  line="$$line $$task $${result:-no status},"; \
+	  [ "$${result%% *}" = PASS ] || status=1; \
+	done; \
+	echo "$${line%,}"; exit $$status
 	TMPDIR=/tmp tests/formal/afifo/plant.sh $(BUILD)/formal/plant
 
 # both images side by side, three scenarios of each at a time unless TB_JOBS says otherwise
