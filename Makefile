@@ -90,9 +90,11 @@ formal:
 	cd tests/formal/afifo && TMPDIR=/tmp sby -f -j 3 --prefix $(abspath $(BUILD))/formal/afifo afifo_flush.sby; \
 	status=$$?; line="formal tasks:"; \
 	for task in $$(sby --dumptasks afifo_flush.sby); do \
-	  result=$$(awk '{print $$1 " " $$3 " s"}' $(abspath $(BUILD))/formal/afifo_$$task/status 2>/dev/null); \
-	  line="$$line $$task $${result:-no status},"; \
-	  [ "$${result%% *}" = PASS ] || status=1; \
+	  folder=$(abspath $(BUILD))/formal/afifo_$$task; \
+	  result=$$(cut -d' ' -f1 $$folder/status 2>/dev/null); \
+	  seconds=$$(sed -n 's/.*summary: Elapsed clock time.*(\([0-9]*\))$$/\1/p' $$folder/logfile.txt 2>/dev/null); \
+	  line="$$line $$task $${result:-no status} $${seconds:-?} s,"; \
+	  [ "$$result" = PASS ] || status=1; \
 	done; \
 	echo "$${line%,}"; exit $$status
 	TMPDIR=/tmp tests/formal/afifo/plant.sh $(BUILD)/formal/plant
