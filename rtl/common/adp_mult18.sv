@@ -5,6 +5,9 @@ module adp_mult18 (
   output logic signed [35:0] p
 );
 
+  // the clock, enable and reset pins that no register selects stay open, because every tied pin
+  // takes a branch of one device-wide constant net through the few wires that reach the block
+  // verilator lint_off PINCONNECTEMPTY
   // input and output registers sit in the multiplier block, so the routes to
   // and from a distant multiplier site each get a whole clock period
   MULT18X18D #(
@@ -19,14 +22,15 @@ module adp_mult18 (
     .B8(b[8]), .B9(b[9]), .B10(b[10]), .B11(b[11]), .B12(b[12]), .B13(b[13]), .B14(b[14]),
     .B15(b[15]), .B16(b[16]), .B17(b[17]),
     .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
-    .CLK0(clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
-    .CE0(1'b1), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
-    .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
+    .CLK0(clk), .CLK1(), .CLK2(), .CLK3(),
+    .CE0(1'b1), .CE1(), .CE2(), .CE3(),
+    .RST0(1'b0), .RST1(), .RST2(), .RST3(),
     .P0(p[0]), .P1(p[1]), .P2(p[2]), .P3(p[3]), .P4(p[4]), .P5(p[5]), .P6(p[6]), .P7(p[7]),
     .P8(p[8]), .P9(p[9]), .P10(p[10]), .P11(p[11]), .P12(p[12]), .P13(p[13]), .P14(p[14]),
     .P15(p[15]), .P16(p[16]), .P17(p[17]), .P18(p[18]), .P19(p[19]), .P20(p[20]), .P21(p[21]),
     .P22(p[22]), .P23(p[23]), .P24(p[24]), .P25(p[25]), .P26(p[26]), .P27(p[27]), .P28(p[28]),
     .P29(p[29]), .P30(p[30]), .P31(p[31]), .P32(p[32]), .P33(p[33]), .P34(p[34]), .P35(p[35])
   );
+  // verilator lint_on PINCONNECTEMPTY
 
 endmodule
