@@ -26,13 +26,17 @@ CORE_REGIONS = {
 }
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 CORE_REGIONS["order_lut_ram"] = ((40, 54, 75, 57), ("order.",), LOGIC)
+CORE_REGIONS["core_lut_ram"] = ((2, 2, 124, 93), ("",), LOGIC)
 CORE_REGIONS["order"] = ((40, 35, 75, 57), ("order.",), LOGIC)
-CORE_DEFAULT = "transform_multipliers,order_lut_ram,order"
+CORE_DEFAULT = "transform_multipliers,order_lut_ram,core_lut_ram,order"
 
 # lut ram is given whole tiles of its own. The static placer puts it only on a tile whose lower three
 # slices hold no other cluster and never stops looking, so a region that runs out of such tiles hangs it.
-LUT_RAM_REGIONS = ("order_lut_ram",)
+# The rest of the core's lut ram takes every other tile of every fourth row outside the shell and the
+# order rectangle, which leaves three rows in four whole for carry chains.
+LUT_RAM_REGIONS = ("order_lut_ram", "core_lut_ram")
 LUT_RAM_MODES = ("DPRAM", "RAMW_BLOCK")
+LATTICE = {"core_lut_ram": (4, 1, 2)}
 
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 MAX_FILL = 0.75
@@ -154,6 +158,20 @@ def inside(rect, x, y):
     return x0 <= x <= x1 and y0 <= y <= y1
 
 
+def holds(name, rect, x, y):
+    """Whether tile (x, y) belongs to a region, on its lattice where it has one."""
+    if not inside(rect, x, y):
+        return False
+    if name not in LATTICE:
+        return True
+    row_period, row_phase, column_period = LATTICE[name]
+    if y % row_period != row_phase or x % column_period:
+        return False
+    # the lattice leaves out the rectangles of the shell and of the other lut ram regions' units
+    return not any(inside(other, x, y) for other, _ in SHELL_REGIONS.values()) \
+        and not inside(CORE_REGIONS["order"][0], x, y)
+
+
 def di_drivers(ctx):
     """Each register fed on DI with the cell that drives it, which the packer puts in its slice."""
     for name, cell in ctx.cells:
@@ -215,14 +233,14 @@ def constrain(ctx):
             sites[shell[0], cell_type] = sites.get((shell[0], cell_type), 0) + 1
             continue
         lut_ram = [name for name in LUT_RAM_REGIONS
-                   if name in regions and inside(regions[name][0], location.x, location.y)]
+                   if name in regions and holds(name, regions[name][0], location.x, location.y)]
         if lut_ram:
             sites[lut_ram[0], cell_type] = sites.get((lut_ram[0], cell_type), 0) + 1
             ctx.addBelToRegion(lut_ram[0], bel)
             continue
         ctx.addBelToRegion("core", bel)
         for name, (rect, _, types) in regions.items():
-            if cell_type in types and inside(rect, location.x, location.y):
+            if name not in LUT_RAM_REGIONS and cell_type in types and inside(rect, location.x, location.y):
                 ctx.addBelToRegion(name, bel)
 
     region_of, unassigned = assign(ctx, regions)

@@ -30,7 +30,7 @@ def region_sites(ctx, regions):
             continue
         location = ctx.getBelLocation(bel)
         for name, (rect, _) in regions.items():
-            if floorplan.inside(rect, location.x, location.y):
+            if floorplan.holds(name, rect, location.x, location.y):
                 capacity[(name, cell_type)] += 1
     return capacity
 
@@ -74,7 +74,7 @@ def check(ctx, report_path):
             # a placed design carries the pre-place assignment, and a test design may not
             own = floorplan.region_attribute(cell) or assigned.get(name)
             own = None if own == "core" else own
-        if own is not None and not floorplan.inside(regions[own][0], x, y):
+        if own is not None and not floorplan.holds(own, regions[own][0], x, y):
             # a core region guides the placer for timing, and a few of its cells may sit on its edge
             if kinds[own] == "core":
                 strays.append(f"{name} lies at ({x}, {y}), outside region {own}")
@@ -85,7 +85,7 @@ def check(ctx, report_path):
                 violations.append(f"{name} lies at ({x}, {y}), inside shell region {region}")
 
         for region, (rect, _) in regions.items():
-            if cell.type in floorplan.FABRIC and floorplan.inside(rect, x, y):
+            if cell.type in floorplan.FABRIC and floorplan.holds(region, rect, x, y):
                 use[(region, cell.type, "own" if own == region else "other")] += 1
 
         if cell.type == "MULT18X18D" and path is not None and path.startswith("engines."):

@@ -5,8 +5,15 @@ module adp_mult18 (
   output logic signed [35:0] p
 );
 
-  // the clock, enable and reset pins that no register selects stay open, because every tied pin
-  // takes a branch of one device-wide constant net through the few wires that reach the block
+  // every tied control pin would take a branch of the one device-wide constant net through the few
+  // wires that reach the block, which stalls the router. So the pins that no register selects stay
+  // open, and the reset comes from a register of this instance that powers up low and never rises.
+  // verilator lint_off PROCASSINIT
+  logic hold_low = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) hold_low <= hold_low & a[0];
+
   // verilator lint_off PINCONNECTEMPTY
   // input and output registers sit in the multiplier block, so the routes to
   // and from a distant multiplier site each get a whole clock period
@@ -24,7 +31,7 @@ module adp_mult18 (
     .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
     .CLK0(clk), .CLK1(), .CLK2(), .CLK3(),
     .CE0(1'b1), .CE1(), .CE2(), .CE3(),
-    .RST0(1'b0), .RST1(), .RST2(), .RST3(),
+    .RST0(hold_low), .RST1(), .RST2(), .RST3(),
     .P0(p[0]), .P1(p[1]), .P2(p[2]), .P3(p[3]), .P4(p[4]), .P5(p[5]), .P6(p[6]), .P7(p[7]),
     .P8(p[8]), .P9(p[9]), .P10(p[10]), .P11(p[11]), .P12(p[12]), .P13(p[13]), .P14(p[14]),
     .P15(p[15]), .P16(p[16]), .P17(p[17]), .P18(p[18]), .P19(p[19]), .P20(p[20]), .P21(p[21]),

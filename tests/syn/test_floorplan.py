@@ -219,7 +219,7 @@ def test_order_lut_ram_has_tiles_of_its_own(monkeypatch):
 
     for suffix in ("$RAMW_SLICE", "$DPRAM_COMB0", "$RAMW_BLOCK0"):
         assert ctx.constrained["order.queue.entries.0.0" + suffix] == "order_lut_ram"
-        assert ctx.constrained["list_fifo.memory.0.0" + suffix] == "core"
+        assert ctx.constrained["list_fifo.memory.0.0" + suffix] == "core_lut_ram"
     assert ctx.constrained["order.queue.head_TRELLIS_FF_Q"] == "order"
     assert ctx.constrained["engines.pool.bank_wr_data[3]_TRELLIS_FF_Q_DI_LUT4_Z"] == "core"
 
@@ -234,3 +234,30 @@ def test_lut_ram_beyond_its_tiles_fails(monkeypatch):
     monkeypatch.delenv("FLOORPLAN_CORE", raising=False)
     with pytest.raises(floorplan.FloorplanError, match="lut ram regions too small: order_lut_ram 37 of 36"):
         floorplan.constrain(Context(order_design(memories=37)))
+
+
+def lattice_tiles():
+    tiles = {(x, 5) for x in range(2, 125, 2) if not 74 <= x <= 98}
+    return tiles | {(x, 45) for x in range(32, 120, 2) if not 40 <= x <= 75}
+
+
+def test_core_lut_ram_takes_its_lattice(monkeypatch):
+    monkeypatch.delenv("FLOORPLAN_CORE", raising=False)
+    ctx = Context(order_design())
+    floorplan.constrain(ctx)
+
+    # every other tile of rows 5 and 45 outside the shell and the order rectangle, and no other bel
+    lattice = {bel for bel in ctx.getBels() if bel[0] in floorplan.LOGIC and (bel[1], bel[2]) in lattice_tiles()}
+    assert len(lattice_tiles()) == 75 and ctx.bels["core_lut_ram"] == lattice
+    assert not lattice & ctx.bels["core"] and not lattice & ctx.bels["order"]
+    assert ("TRELLIS_COMB", 3, 5) in ctx.bels["core"] and ("TRELLIS_COMB", 4, 2) in ctx.bels["core"]
+    assert ("TRELLIS_COMB", 76, 5) not in ctx.bels["core_lut_ram"]
+
+
+def test_core_lut_ram_beyond_its_lattice_fails(monkeypatch):
+    monkeypatch.delenv("FLOORPLAN_CORE", raising=False)
+    cells = order_design()
+    for index in range(75):
+        cells += lut_ram(f"engines.engine[0].core.delay.{index}")
+    with pytest.raises(floorplan.FloorplanError, match="lut ram regions too small: core_lut_ram 76 of 75"):
+        floorplan.constrain(Context(cells))
