@@ -98,8 +98,9 @@ Core constraints
 
 The core is placed freely outside the shell regions, except that the 64
 multipliers of the delay transform and the array DFT are held to multiplier
-rows 10 and 34, the order unit's logic to a region of its own, and the order
-unit's LUT RAM to a block of tiles inside that region. The other
+rows 10 and 34, the order unit's logic to a region of its own, the order
+unit's LUT RAM to a block of tiles inside that region, and the rest of the
+core's LUT RAM to a lattice of tiles of its own. The other
 placements of the architecture were tried one at a time, each against the same
 netlists and seeds, and none is kept. The table
 gives core_clk and engine_clk after routing in MHz and the router's time, for
@@ -199,6 +200,37 @@ logic. A block of columns 56 to 61 across all rows, where the placer had put
 most of the blocks, left the free buffer logic on both sides of it. That path
 then crossed the block twice and lowered core_clk by 16.7 and 17.6 MHz on the
 two seeds that had run without it.
+
+The core's LUT RAM
+~~~~~~~~~~~~~~~~~~
+
+The other 345 LUT RAM blocks of the core (the engines' delay lines, the array
+DFT's column and beam memories, the grid and pair-list FIFOs) are placed on a
+lattice of tiles of their own, region ``core_lut_ram``. It takes every other
+tile (even columns) of every fourth logic row (rows 5, 9 and so on up to 93)
+outside the shell rectangles and the order rectangle, about 1,300 tiles, and no
+other cell may use them. Every block therefore finds a free tile within a column
+and two rows of any point of the core outside those rectangles, so no region of the core can run out of
+LUT RAM tiles and stall the static placer as the order region did. Three rows in
+four stay whole for carry chains, which run along a row.
+``syn/floorplan.py`` stops a run that has more blocks than lattice tiles. The
+lattice costs the core about 10% of its LUT and register sites, against a core
+that fills about a third of the device.
+
+Multiplier control pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr-ecp5 routes every pin tied to a constant from one device-wide net per
+value. The clock, enable and reset pins of a MULT18X18D are reached only through
+the few control wires of its tile, and ``adp_mult18`` tied ten of them to a
+constant in each of the 115 multipliers. On the 32-element image the router
+then spent most of its time ripping up and rerouting these arcs: on 52-bin seed
+4 of run 12, 765 arcs of the constant-0 net each visited more than 20,000 wires
+in the last 2,600 s of its 2,876 s. ``adp_mult18`` now leaves open the pins
+that no register selects, and drives the reset pin from a register of its own
+that powers up low and never rises. The constants left at the block are the
+enable and the sign and source selects (run record *Router congestion at the multiplier
+control pins*).
 
 The regions lengthen two kinds of core_clk path. In four of the runs (the
 shell alone on seed 1 in both images, and the engine or the report buffer

@@ -259,7 +259,13 @@ class Timing:
                 if source in clocks:
                     self.launch[name, sink] = (clock_of(source), delay)
             self.combinational(name, arcs, clocks)
+            # multipliers of one block share four clock, enable and reset lines, and nextpnr connects every
+            # line in use to every multiplier of the block. A line that no register of the cell selects feeds
+            # nothing in it.
+            selected = {v for k, v in cell['parameters'].items() if re.fullmatch(r'REG_\w+_(CLK|CE|RST)', k)}
             for port, clock_pin in checks.items():
+                if kind == 'MULT18X18D' and re.fullmatch(r'(CLK|CE|RST)\d', port) and port not in selected:
+                    continue
                 if port in inputs:
                     self.capture[name, port] = clock_of(clock_pin)
             if kind == 'IOLOGIC':

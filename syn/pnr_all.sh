@@ -37,13 +37,13 @@ done
 python3 syn/sta/links.py "${links[@]}" > "$dir/links-$bins.md" || status=1
 grep -A6 "^| Worst setup path" "$dir/links-$bins.md" | cut -c1-160
 
-# both widths side by side, once the other width has a hold folder for every run
+# both widths side by side, once every run of both widths has its hold results
 case $bins in 48 | 52) widths="48 52" ;; *) widths= ;; esac
 complete=${widths:+yes}
 for width in $widths; do
   for image in $images; do
     for seed in $seeds; do
-      [ -d "$dir/$image-$width/hold-$seed" ] || complete=
+      [ -s "$dir/$image-$width/hold-$seed/boundary_hold.json" ] || complete=
     done
   done
 done

@@ -178,3 +178,51 @@ def test_netlist_without_modules_fails(tmp_path):
         assert result.returncode == 1
         assert "Traceback" not in result.stderr
         assert "0 modules, expected one routed top" in result.stdout
+
+
+def shared_block(tmp_path, selected):
+    """Two flip-flops of engine_clk drive the RST0 and RST1 lines of one multiplier block; the multiplier
+    on core_clk has its registers on the line named by selected."""
+    sys.path.insert(0, str(ROOT / "syn"))
+    import check_crossings
+
+    def flop(clock, output):
+        return {"type": "TRELLIS_FF", "parameters": {}, "attributes": {},
+                "port_directions": {"CLK": "input", "DI": "input", "Q": "output"},
+                "connections": {"CLK": [clock], "DI": [output], "Q": [output]}}
+
+    registers = {f"REG_{stage}_{kind}": value for stage in ("INPUTA", "INPUTB", "OUTPUT")
+                 for kind, value in (("CLK", "CLK1"), ("RST", selected))}
+    multiplier = {"type": "MULT18X18D", "parameters": registers, "attributes": {},
+                  "port_directions": {"CLK0": "input", "CLK1": "input", "RST0": "input", "RST1": "input",
+                                      "P0": "output"},
+                  "connections": {"CLK0": [2], "CLK1": [3], "RST0": [4], "RST1": [5], "P0": [6]}}
+    sink = flop(3, 6)
+    sink["connections"]["DI"] = [6]
+    netlist = {"modules": {"top": {
+        "cells": {"zero_a": flop(2, 4), "zero_b": flop(2, 5), "multiplier": multiplier, "sink": sink},
+        "netnames": {"$glbnet$engine_clk": {"bits": [2]}, "$glbnet$core_clk": {"bits": [3]},
+                     "zero_a": {"bits": [4]}, "zero_b": {"bits": [5]}, "product": {"bits": [6]}}}}}
+    path = tmp_path / f"block-{selected}.json"
+    path.write_text(json.dumps(netlist))
+    design = check_crossings.Design(path)
+    wires = {(("zero_a", "Q"), ("multiplier", "RST0")): (0.5, 0.5),
+             (("zero_b", "Q"), ("multiplier", "RST1")): (0.5, 0.5),
+             (("multiplier", "P0"), ("sink", "DI")): (0.5, 0.5)}
+    arcs = {("zero_a", "CLK", "Q"): (0.4, 0.4), ("zero_b", "CLK", "Q"): (0.4, 0.4),
+            ("multiplier", "CLK0", "P0"): (1.0, 1.0)}
+    setups = {("multiplier", "RST0"): (None, "CLK0"), ("multiplier", "RST1"): (None, "CLK0"),
+              ("sink", "DI"): (None, "CLK")}
+    return check_crossings.Timing(design, (wires, arcs, setups))
+
+
+def test_unselected_multiplier_line_carries_nothing(tmp_path):
+    # the registers on RST1: only the line they select is captured, so zero_b's path is a crossing
+    timing = shared_block(tmp_path, "RST1")
+    assert ("multiplier", "RST0") not in timing.capture
+    assert timing.capture[("multiplier", "RST1")] == "core_clk"
+    assert set(timing.find()) == {("multiplier", "RST1")}
+
+    # with the registers on RST0 instead, zero_a's path is the crossing
+    timing = shared_block(tmp_path, "RST0")
+    assert set(timing.find()) == {("multiplier", "RST0")}
