@@ -79,7 +79,8 @@ and place and route alone took 3,576 s at 52 bins in run 12.
 
 | Command | Run |
 |---|---|
-| `make pnr` | place and route of both images on seeds 1 to 4 with the floorplan, each seed stopped after 4,500 s and followed by its bitstream (ecppack), the routed hold check and the crossing check (`syn/check_crossings.py`), the link timing of every seed side by side, and a summary that fails unless every seed routed with a floorplan report without violations, the committed seed 1 and one other meet every clock and hold and have a bitstream in each image, and the shell netlists of both images are the same |
+| `make pnr` | place and route of both images on seeds 1 to 4 with the floorplan, each seed stopped after 4,500 s (`PNR_TIME_LIMIT`) and followed by its bitstream (ecppack), the routed hold check and the crossing check (`syn/check_crossings.py`), the link timing of every seed side by side (and of both widths once both have run, `links-widths.md`), and a summary with each seed's packing, placement and routing time that fails unless every seed routed within half the limit with a floorplan report without violations, the committed seed 1 and one other meet every clock and hold and have a bitstream in each image, and the shell netlists of both images are the same |
+| `make shell-netlists` | synthesis of both images at both widths and a check that the four shell netlists are the same (also in `make test`) |
 | `make accuracy` | 10,000 reports per image against the reference (`model/accuracy.py --record` writes the record) |
 | `make model` | the ordering protocol model check |
 | `make formal` | the SymbiYosys check of the asynchronous FIFO's paired flush, and its planted faults (`tests/formal/afifo/plant.sh`) |
