@@ -215,9 +215,9 @@ routed figure replaces them.
 Routed figures
 ^^^^^^^^^^^^^^
 
-The figures below are routed. They come from the routed timing check of full
-place and route run 11 of both 48-bin images, built from commit b7b7576, on
-the committed seed 1, where both images meet every clock. The check
+The figures below are routed. They come from the routed timing check of the
+52-bin images of release 2.0, built from commit ba46bee, on the committed seed
+1, where both images meet every clock and hold. The check
 takes every delay from nextpnr-ecp5's SDF and the gearing cells' own arcs from
 the Trellis database. nextpnr gives the global and edge clock networks, the pad
 buffers, ECLKSYNCB, CLKDIVF and the DELAYG taps no delay, so the clock figures
@@ -233,9 +233,9 @@ PLL CLKOP to ODDRX2F ECLK and to CLKDIVF input                  0.250 ns        
 PLL CLKOP to ODDRX2F CLK (core_clk)                             0.400 ns        0.400 ns
 divided clock after edge clock at every gearing cell            0.150 ns        0.150 ns
 IDDRX2F clock to RXDATA                                         0.353-0.500 ns  0.353-0.500 ns
-IDDRX2F RXDATA to its first register, routing                   0.526-1.706 ns  0.477-1.300 ns
+IDDRX2F RXDATA to its first register, routing                   0.478-1.290 ns  0.526-1.517 ns
 last register clock to output                                   0.329-0.395 ns  0.329-0.395 ns
-last register to ODDRX2F TXDATA, routing                        0.718-1.248 ns  0.399-1.375 ns
+last register to ODDRX2F TXDATA, routing                        0.528-1.606 ns  0.745-1.301 ns
 tx_eclk to the forwarded clock pin and to every lane pin        1.073-1.077 ns  1.073-1.077 ns
 lane pin to IDDRX2F DI, outside the DELAYG                      0.150 ns        0.150 ns
 ==============================================================  ==============  ==============
@@ -258,20 +258,20 @@ pin and holds the clock to output time.
 ===============================================  ===============  ===============  ==========
 Worst path, delay and slack                      32-element       64-element       Difference
 ===============================================  ===============  ===============  ==========
-ingress gearing, RXDATA to first register        2.206, 5.932 ns  1.800, 6.338 ns  0.406 ns
-elastic FIFO, into or out of its cells           5.916, 2.222 ns  5.921, 2.217 ns  0.005 ns
-elastic FIFO, rx_clk to core_clk or back         1.790, 6.348 ns  2.037, 6.101 ns  0.247 ns
-egress gearing, last register to TXDATA          1.643, 6.395 ns  1.770, 6.268 ns  0.127 ns
+ingress gearing, RXDATA to first register        1.790, 6.348 ns  2.017, 6.121 ns  0.227 ns
+elastic FIFO, into or out of its cells           5.707, 2.431 ns  5.927, 2.211 ns  0.220 ns
+elastic FIFO, rx_clk to core_clk or back         2.248, 5.890 ns  2.314, 5.824 ns  0.066 ns
+egress gearing, last register to TXDATA          2.001, 6.037 ns  1.696, 6.342 ns  0.305 ns
 ===============================================  ===============  ===============  ==========
 
-The largest difference is 0.406 ns, on the ingress gearing, against 0.473 ns
-in run 8 without regions and 0.133 ns in run 10. Over the routed seeds of run
-11 the same paths spread by up to 0.830 ns, and the smallest slack among them
-is 2.098 ns. Every figure at the pins (edge and
+The largest difference is 0.305 ns, on the egress gearing, against 0.473 ns
+in run 8 without regions, 0.133 ns in run 10 and 0.406 ns in run 11. Over the
+eight seeds of release 2.0 the same paths spread by up to 0.853 ns, and the
+smallest slack among them is 1.927 ns. Every figure at the pins (edge and
 divided clocks, gearing cells, pads) is the same in both images and on every
 seed, because those cells have one site each. The paths that differ are
-internal register paths of one clock, with at least 2.0 ns of slack, so the
-shell's cells are not fixed to one image's placement. A crossing of the
+internal paths of the link units with at least 1.9 ns of slack, so the shell's
+cells are not fixed to one image's placement. A crossing of the
 elastic FIFO is bounded by one core_clk period (8.138 ns), and its slack is
 taken against that bound.
 
@@ -578,6 +578,14 @@ traced back through the global and edge clock buffers, so
 ``$glbnet$link_rx.rx_clk`` is rx_clk. Each path must match one row by its
 clocks and register names.
 
+A multiplier's clock, enable and reset pins are register inputs only where its
+``REG_*`` parameters select them. The multipliers of one block share four
+lines of each kind, and nextpnr-ecp5 connects every line in use to every
+multiplier of the block. An engine multiplier placed in a transform row
+therefore has its reset line wired to the transform multipliers of its block,
+where no register uses it, and that line is not a crossing (run record *Router
+congestion at the multiplier control pins*).
+
 The figure of a path is its clock to output delay, the interconnect and cell
 delays along it and the setup time of the capture pin, all at the slow corner.
 The skew of a Gray pointer is the latest arrival of any of its bits at the slow
@@ -659,15 +667,15 @@ check must fail it on the register rule and on nothing else. The planted-fault
 table puts the same kind of AND ahead of ``count_sync`` in the shell-only
 design (operator ``sync_logic``).
 
-In both images of full run 11 (commit b7b7576), on all four seeds, every
-crossing of the netlist matches its row and every bounded row meets its bound
-(1,351 paths in 42 rows in the 32-element image, 1,352 in the 64-element one).
-The longest Gray pointer bit is 1.76 ns, the largest pointer skew 1.01 ns, the
-longest counter snapshot path 5.31 ns against 16.3 ns, and the longest path
-into the copy of the registers held at the cut 4.13 ns against 8.14 ns. The
-run record of run 11 keeps the figures of each seed. The register rule, run at
-commit 9ec9d0b on a clean full run of fda5bec, passes on all four seeds of both
-images, with 90 paths in 29 rows under the rule in each image.
+In both 52-bin images of release 2.0 (commit ba46bee), on all four seeds,
+every crossing of the netlist matches its row and every bounded row meets its
+bound (1,351 paths in 42 rows in the 32-element image, 1,352 in the 64-element
+one). The longest Gray pointer bit is 1.81 ns, the largest pointer skew
+0.86 ns, the longest counter snapshot path 5.33 ns against 16.3 ns, and the
+longest path into the copy of the registers held at the cut 4.19 ns against
+8.14 ns. The register rule passes on every seed, with 90 paths in 29 rows
+under the rule in each image. The check writes the figures of each seed to
+``crossings-SEED.md`` beside the routing report.
 
 The registers held at the cut are the gearing history, the alignment state,
 every framer register (the receive word not yet written to the elastic FIFO
