@@ -43,7 +43,9 @@ host         74 to 98          2 to 9            ``bus`` and ``clocks``
 ===========  ================  ================  ======================================
 
 The cells of each unit come from the packed netlist of either image, which are
-the same because the shell modules synthesize identically (see Checks).
+the same because the shell modules synthesize identically (see Checks). The
+use below is that of every seed of both 52-bin images in release 2.0
+(ba46bee).
 
 ===========  ==========  =====  ========  ========  =====  ==============  =========
 Region       Logic rows  Tiles  LUT4 use  capacity  fill   registers       DP16KD
@@ -71,12 +73,12 @@ and the static placer gave up legalising after about ten minutes.
 
 The egress pairs lie in rows 47 to 71 of bank 3. Columns 120 to 124 are the
 logic columns to the right of the last multiplier column, so a strip there
-takes no multiplier site in row 58 whatever its height. 641 LUT4 need 27 logic
+takes no multiplier site in row 58 whatever its height. 650 LUT4 need 28 logic
 rows in five columns. Rows 44 to 75 cover every egress pin and give 29 logic
 rows, and they hold the block RAM sites at the right end of rows 46 and 70.
 
 The host region lies above multiplier row 10, which leaves eight logic rows.
-953 LUT4 need 25 columns, placed over the host pins in columns 71 to 96 of bank
+943 LUT4 need 25 columns, placed over the host pins in columns 71 to 96 of bank
 1. Its reset synchronizers drive core_rst and engine_rst across the device,
 and its counter snapshot takes 384 core_clk registers from the order unit.
 
@@ -134,9 +136,10 @@ The other three were tried on the 64-element image and seed 1 only. Each
 lowered core_clk against the same run without it: the engine multipliers by 16
 MHz beside the shell alone and beside the transform multipliers, the grid pool
 by 17 and 43 MHz, and the report buffer and corner turn by 21 MHz. None showed a
-gain in core_clk, so none is kept. Left free, the engine multipliers take the
-sites of rows 58 and 34 that the transforms leave, 33 and 18 of them in the
-64-element image on seed 1.
+gain in core_clk, so none is kept. Left free, the engine multipliers fill most
+of row 58 and take the rest from the sites of rows 34 and 10 that the
+transforms leave. On the eight 52-bin seeds of release 2.0 (ba46bee), 31 to 39
+of them lie in row 58, 11 to 20 in row 34 and up to two in row 10.
 
 The order unit
 ~~~~~~~~~~~~~~
@@ -165,10 +168,12 @@ packed with a LUT of another unit on DI, such as the pair-list FIFO's LUT RAM
 output, follows that LUT's region. The pre-place script marks every fabric
 cell with its region (attribute ``FLOORPLAN_REGION``) and the check after
 routing reads the mark, because a placed register no longer shows which LUT it
-was packed with. The placer still put one to three order registers one column
-outside the region in two of eight runs, as cluster members of a cell outside
-it, so a core region's strays are reported but do not fail the run; only the
-shell regions are locked.
+was packed with. The placer can still put a few order cells just outside the
+region although they carry its mark, so a core region's strays are reported
+but do not fail the run. Only the shell regions are locked. In release
+2.0 (ba46bee) two of the eight 52-bin seeds had strays, all of them LUTs: one
+a column to the right of the region on 32-element seed 1, and on 64-element
+seed 4 one there and one three rows above the region.
 
 On the run 10 netlists the region lifted the two failing seeds to 124.72 and
 124.21 MHz, and the worst path became the error counters' path from the order
@@ -208,14 +213,19 @@ The other 345 LUT RAM blocks of the core (the engines' delay lines, the array
 DFT's column and beam memories, the grid and pair-list FIFOs) are placed on a
 lattice of tiles of their own, region ``core_lut_ram``. It takes every other
 tile (even columns) of every fourth logic row (rows 5, 9 and so on up to 93)
-outside the shell rectangles and the order rectangle, about 1,300 tiles, and no
+outside the shell rectangles and the order rectangle, 1,178 tiles, and no
 other cell may use them. Every block therefore finds a free tile within a column
-and two rows of any point of the core outside those rectangles, so no region of the core can run out of
-LUT RAM tiles and stall the static placer as the order region did. Three rows in
-four stay whole for carry chains, which run along a row.
-``syn/floorplan.py`` stops a run that has more blocks than lattice tiles. The
-lattice costs the core about 10% of its LUT and register sites, against a core
-that fills about a third of the device.
+and two rows of any point of the core outside those rectangles, so no region of
+the core can run out of LUT RAM tiles and stall the static placer as the order
+region did. Three rows in four stay whole for carry chains, which run along a
+row. ``syn/floorplan.py`` stops a run that has more blocks than lattice tiles.
+
+The lattice reserves 9,424 LUT and as many register sites, 11% of the device's
+83,640. In release 2.0 (ba46bee) the 345 blocks took 345 of the 1,178 tiles on
+every 52-bin seed, and the only other cells on the lattice were the 520
+(32-element) and 521 (64-element) registers that their read outputs feed on
+DI. The blocks use 2,070 of the lattice's LUT sites, while the whole design
+fills about a third of the device (27,846 and 28,682 LUT4).
 
 Multiplier control pins
 ~~~~~~~~~~~~~~~~~~~~~~~
