@@ -137,9 +137,9 @@ the review of the ingress close that answers row R4.
        unless the shell modules of both synthesized netlists are the same.
        The shell lies in the same locked regions in both images, and make
        pnr writes the worst link paths of every routed seed side by side
-       (syn/sta/links.py). In run 11 they differ by at most 0.406 ns between
-       the images on seed 1, with at least 2.2 ns of slack
-       (runs/pnr-11-order-region.md).
+       (syn/sta/links.py). In release 2.0 (ba46bee) they differ by at most
+       0.305 ns between the 52-bin images on seed 1, with at least 2.2 ns of
+       slack.
      - covered
 
    * - R10
@@ -152,8 +152,8 @@ the review of the ingress close that answers row R4.
        the site of every engine multiplier in both images and fails when a
        shell region holds a multiplier site, and make sta-test, which runs
        the same site check on the device with the packed shell-only design.
-       Runs 10 and 11 have no violation on any seed and all 51 engine
-       multipliers placed in both images (runs/pnr-11-order-region.md).
+       Release 2.0 (ba46bee) has no violation on any seed and all 51 engine
+       multipliers placed in both 52-bin images.
      - covered
 
    * - R11
@@ -303,9 +303,9 @@ the review of the ingress close that answers row R4.
        path. ``make syn-test`` routes the crossing check case with
        ``marker_sync`` taking the AND of two a_clk registers, and planted-fault
        row 16 puts such an AND ahead of ``count_sync`` in the shell-only
-       design. The check fails both on this rule alone. Both images of a clean
-       full run at fda5bec pass it on all four seeds. No test shows the pulse
-       itself.
+       design. The check fails both on this rule alone. Both 52-bin images of
+       release 2.0 (ba46bee) pass it on all four seeds. No test shows the
+       pulse itself.
      - covered
 
    * - I1
@@ -364,8 +364,7 @@ the review of the ingress close that answers row R4.
        the copy. The bound on the watch count path includes clock to output,
        setup and hold, and it is a row of the crossing table.
      - crossing check on the routed images (row watch count), which passes on
-       all four seeds of both images in runs 10 and 11
-       (runs/pnr-11-order-region.md).
+       all four seeds of both 52-bin images in release 2.0 (ba46bee).
        The simulation assertion in adp_link_rx on every accepted copy fails
        when the check ignores the watch count.
      - covered

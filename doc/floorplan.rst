@@ -279,7 +279,9 @@ names and two shell registers had top-level names. Carry cells added by the
 packer take the unit of their chain, and the tristate inverters of the host
 pins go to the host region. A LUT RAM block is packed as a write port cell
 (``TRELLIS_RAMW``) and six LUT cells in mode ``DPRAM`` or ``RAMW_BLOCK``, and
-all seven go to the LUT RAM region of their unit. The packer's constant drivers
+all seven go to one LUT RAM region, ``order_lut_ram`` for the order unit's
+blocks and ``core_lut_ram`` for every other block. A register that a block
+feeds on DI follows it there. The packer's constant drivers
 (``$PACKER_GND`` and ``$PACKER_VCC``) belong to no unit and go to the core.
 They feed many slices, so the pairing check passes a register that one of them
 feeds on DI, as the packer does for one bit of ``link_rx.unseen_held`` in the
