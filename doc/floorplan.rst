@@ -213,19 +213,19 @@ The other 345 LUT RAM blocks of the core (the engines' delay lines, the array
 DFT's column and beam memories, the grid and pair-list FIFOs) are placed on a
 lattice of tiles of their own, region ``core_lut_ram``. It takes every other
 tile (even columns) of every fourth logic row (rows 5, 9 and so on up to 93)
-outside the shell rectangles and the order rectangle, 1,178 tiles, and no
-other cell may use them. Every block therefore finds a free tile within a column
-and two rows of any point of the core outside those rectangles, so no region of
-the core can run out of LUT RAM tiles and stall the static placer as the order
-region did. Three rows in four stay whole for carry chains, which run along a
-row. ``syn/floorplan.py`` stops a run that has more blocks than lattice tiles.
+outside the shell rectangles and the order rectangle, 1,178 tiles, and only
+the blocks and the registers that their read outputs feed on DI may use them.
+Every block therefore finds a free tile within a column and two rows of any
+point of the core outside those rectangles, so no region of the core can run
+out of LUT RAM tiles and stall the static placer as the order region did. Three
+rows in four stay whole for carry chains, which run along a row.
+``syn/floorplan.py`` stops a run that has more blocks than lattice tiles.
 
 The lattice reserves 9,424 LUT and as many register sites, 11% of the device's
 83,640. In release 2.0 (ba46bee) the 345 blocks took 345 of the 1,178 tiles on
-every 52-bin seed, and the only other cells on the lattice were the 520
-(32-element) and 521 (64-element) registers that their read outputs feed on
-DI. The blocks use 2,070 of the lattice's LUT sites, while the whole design
-fills about a third of the device (27,846 and 28,682 LUT4).
+every 52-bin seed, with 2,070 LUT cells and 520 (32-element) or 521
+(64-element) registers, while the whole design fills about a third of the
+device (27,846 and 28,682 LUT4).
 
 Multiplier control pins
 ~~~~~~~~~~~~~~~~~~~~~~~
