@@ -69,13 +69,13 @@ Each part's log, with the time of every step, is printed whole when the part
 ends and is kept in `build/logs/<part>.log`. Within a step the two
 images run side by side. `.ci/run` sets `TB_JOBS=2`, so two top-level
 scenarios of an image run at a time and CI stays under 15 cores. On a clean
-clone of 6a0c31e CI took 13 min 41 s with other runs loading the machine
-(`runs/ci-both-widths.md`).
+clone of bafae8f CI took 8 min 53 s on an otherwise idle machine
+(`runs/release-2.0.md`).
 
 Full-size runs, outside CI, are all made by `make -k -j8 full` (`-k` goes on
 past a failed run and `-j8` runs the targets side by side), or one at a time.
-The release run of `make -k -j8 full` took 29 minutes at 48 bins on 15 cores,
-and place and route alone took 3,576 s at 52 bins in run 12.
+In release 2.0 (ba46bee), `make -k -j8 full` took 18 min 56 s at 52 bins and
+18 min 9 s at 48 bins on 15 cores, from a clean clone and an empty build folder.
 
 | Command | Run |
 |---|---|
@@ -93,36 +93,38 @@ and place and route alone took 3,576 s at 52 bins in run 12.
 `build/` holds every output. Stages are skipped when their inputs hash to the
 last run's.
 
-## Release 1.0
+## Release 2.0
 
-Release 1.0 is commit 16c0524, at 48 bins. Every full-size target ran once on
-it from a clean checkout with an empty build folder (`make -k -j8 full`,
-29 min), and every one passed (`runs/release-1.0.md`). At the release:
+Release 2.0 is commit ba46bee. The 104-PRB (52-bin) images are the product,
+and the 96-PRB (48-bin) images a supported build. A clean clone of ba46bee
+with an empty build folder ran `make -k -j8 full` at 52 bins (18 min 56 s) and
+then `make -k -j8 full BINS=48` (18 min 9 s), and every target passed in both
+runs, `make formal` and all four seeds of each image included
+(`runs/release-2.0.md`). At the release, at both widths:
 
-- All four seeds of both images met every clock and hold, with the shell in
-  the same locked regions, and every seed packed into a bitstream.
+- All four seeds of both images placed and routed within 877 s, under half
+  the 4,500 s limit, and met every clock and hold, with the shell in the same
+  locked regions and the same shell netlist in all four builds. Every seed
+  packed into a bitstream.
 - Every clock crossing was listed, synchronized, bounded in the routed delays
   and started from a register.
 - Every result was bit-exact with the model, and the rate, latency and
   accuracy targets were met.
 - Every report was answered across the clock-stop and reset sweeps.
-- Line coverage and the netlist smoke run passed. The four-state run is part
-  of `make test` and passed in the CI run at 4e1fb63, whose RTL is the same.
+- Line coverage was 98.8% over every top-level scenario with the whole case
+  set, and the netlist smoke run passed. The four-state run is part of
+  `make test` at both widths and passed in the CI run of bafae8f, whose RTL is
+  that of the release.
+- Every formal task decided, the longest (bmc) in 258 s.
 - The hand-off documents are `doc/pins.rst`, `doc/clocks.rst`,
   `doc/floorplan.rst`, `doc/interface.rst` and `doc/registers.rst`.
 
-The same clone then ran the 104-PRB (52-bin) images. Everything passed there
-except place and route of the 32-element image, where seed 2 stalled in the
-placer and seed 4 in the router until the 4,500 s limit.
-
-After the release, the floorplan gave the order unit's LUT RAM tiles of its
-own (cbe6ea5), which ended the stall (`runs/pnr-12-52-bins-stall.md`). The RTL
-and the fixed-point model of main are those of the release. The 52-bin images
-have since gained every named case, and all four images the case `opposed`
-(`tests/cases/README.rst`). Run 12 placed and routed both sizes from a clean
-clone of 4e1fb63, and all four seeds of every image met every clock and hold
-at 48 and at 52 bins. Its figures replace the release's in the place-and-route
-rows below, so the 104-PRB images are closed as well.
+Release 1.0 (16c0524, 48 bins) is kept in `runs/release-1.0.md`. A clean
+`make -k -j8 full` of 9e0d05d after it took 91 minutes and failed, with two
+32-element seeds still routing at the limit and one formal task at its
+timeout. The router's slow tail came from the constant-0 net into the
+multiplier control pins (`runs/pnr-13-router-congestion.md`), and the proofs
+now close by induction (`runs/afifo-proof-time.md`).
 
 Open: no target is missed. The known issues below are limits of the checks,
 assumed figures and caveats of the runs.
@@ -130,72 +132,67 @@ assumed figures and caveats of the runs.
 ## Targets
 
 Figures name the run and commit that made them. `runs/` keeps each record.
-The place-and-route rows come from run 12 at 4e1fb63, the floorplan of main,
-and the rest from release 1.0 at 16c0524 unless a row names another run.
+Every row comes from release 2.0 at ba46bee, at 52 bins with the 48-bin figure
+after it, unless a row names another run.
 
 | Target | Measured | Run |
 |---|---|---|
-| Two images from one source, 48 bins | both synthesize, place and route with the shell in the same locked regions, and pass every bench | `make test`; run 12, 4e1fb63 |
-| Release timing rule: every clock met on the committed seed and one of three others, all four routed and reported | met in both images: all four seeds of each image meet every clock and hold (as at release 1.0) | `make pnr`, run 12, 4e1fb63 |
-| core_clk 122.88 MHz | committed seed 1: 147.84 MHz (32-element) and 142.55 MHz (64-element); over four seeds 138.54 to 151.91 and 139.72 to 147.97 (release 1.0: 150.01 to 151.08 and 143.00 to 148.43) | run 12, 4e1fb63 |
-| engine_clk 92.16 MHz | met on every seed: 109.76 to 138.60 MHz | run 12, 4e1fb63 |
-| rx_clk 122.88 MHz, bus_clk 61.44 MHz | met on every seed: rx_clk 159.85 to 188.89 MHz, bus_clk 170.94 to 185.08 MHz | run 12, 4e1fb63 |
-| Hold on every clock | met on every clock of all eight seeds; worst 0.263 ns in the fabric, 0.150 ns from divided to edge clock at every gearing cell | `syn/sta/hold.sh` in `make pnr`, run 12, 4e1fb63 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | all eight seeds: 1,351 and 1,352 crossing paths, each in one of 42 table rows and within its bound, and every path into a synchronizer, Gray pointer or clock control from one register through routing only; longest Gray pointer bit 1.71 ns and largest skew 0.95 ns against 8.14, counter snapshot 5.30 ns against 16.3, copy at the ingress cut 4.06 ns against 8.14 | `syn/check_crossings.py` in `make pnr`, run 12, 4e1fb63; `runs/crossings-register-rule.md` |
-| Shell in locked regions, the same in both images | three rectangles from `syn/floorplan.py`, no violation on any seed; shell netlists identical; worst link paths differ by at most 0.255 ns between the images on seed 1, with at least 2.144 ns of slack | `doc/floorplan.rst`, run 12, 4e1fb63 |
-| Bitstream packs | every seed of both images packs with ecppack; none has been loaded onto a board | `make pnr`, release 1.0 and run 12 |
-| Results bit-exact with the model | every result word equal in the top-level runs of both images; unit benches equal word for word | `make test`; `make top-long` and `make rates`, release 1.0, 16c0524 |
-| 12,000 and 6,000 reports a second | 1,000 reports of 16 passes at the pacing limit and +100 ppm in each image, every result exact, none refused, no early start, engines busy 72.7% and 71.8%; 1,000 frames with early stops, CRC errors and clock stops at -100 ppm, every result in order with its tag | `make rates`, release 1.0, 16c0524; `runs/rates.md` |
-| Latency within 1 ms of the last word | worst 304.1 us (32-element) and 585.2 us (64-element) over 1,000 reports at the pacing limit | `make rates`, release 1.0, 16c0524 |
-| Every report yields a result, also across a clock stop | `clock_stop_sweep` passes at all 96 stop positions in both images under the ingress close rule; `reset_core_flush_sweep` passes in both | `make top-long`, release 1.0, 16c0524; `runs/clock_stop_sweep.md` |
+| Two images from one source, at 52 and 48 bins | both synthesize, place and route with the shell in the same locked regions at both widths, and pass every bench | `make test`; release 2.0 |
+| Release timing rule: every clock met on the committed seed and one of three others, all four routed and reported | met in both images at both widths: all four seeds of each image meet every clock and hold | `make pnr`, release 2.0 |
+| Place and route within half the limit | every seed within 685 to 877 s at 52 bins and 626 to 844 s at 48 bins, against 2,250 s | `syn/pnr_summary.py` in `make pnr`, release 2.0 |
+| core_clk 122.88 MHz | committed seed 1 at 52 bins: 147.93 MHz (32-element) and 134.57 MHz (64-element); over four seeds 139.04 to 150.74 and 134.57 to 152.32; at 48 bins 145.07 to 157.53 and 143.39 to 147.73 | release 2.0 |
+| engine_clk 92.16 MHz | met on every seed: 117.18 to 132.29 MHz at 52 bins, 104.20 to 129.28 at 48 | release 2.0 |
+| rx_clk 122.88 MHz, bus_clk 61.44 MHz | met on every seed: rx_clk 171.73 to 186.88 MHz and bus_clk 166.28 to 192.27 at 52 bins, 174.19 to 186.46 and 170.13 to 189.07 at 48 | release 2.0 |
+| Hold on every clock | met on every clock of all 16 seeds; worst 0.317 ns in the fabric, 0.150 ns from divided to edge clock at every gearing cell | `syn/sta/hold.sh` in `make pnr`, release 2.0 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | all 16 seeds: 1,351 and 1,352 crossing paths, each in one of 42 table rows and within its bound, and every path into a synchronizer, Gray pointer or clock control from one register through routing only; worst Gray pointer bit 1.81 ns (2.11 at 48) and skew 0.86 ns (1.10) against 8.14, counter snapshot 5.33 ns (5.13) against 16.3, copy at the ingress cut 4.19 ns (4.06) against 8.14 | `syn/check_crossings.py` in `make pnr`, release 2.0; `runs/crossings-register-rule.md` |
+| Shell in locked regions, the same in all four builds | three rectangles from `syn/floorplan.py`, no violation on any seed; shell netlists of both images at both widths hash to 9d0829e63a0e3977; worst link paths differ by at most 0.853 ns over all 16 runs, with at least 1.927 ns of slack | `doc/floorplan.rst`, `make shell-netlists` in `make test`, `links-widths.md` of release 2.0 |
+| Bitstream packs | every seed of both images at both widths packs with ecppack; none has been loaded onto a board | `make pnr`, release 2.0 |
+| Results bit-exact with the model | every result word equal in the top-level runs of both images at both widths; unit benches equal word for word | `make test`; `make top-long` and `make rates`, release 2.0 |
+| 12,000 and 6,000 reports a second | 1,000 reports of 16 passes at the pacing limit and +100 ppm in each image, every result exact, none refused, no early start, engines busy 72.7% and 71.8% at both widths; 1,000 frames with early stops, CRC errors and clock stops at -100 ppm, every result in order with its tag | `make rates`, release 2.0; `runs/rates.md` |
+| Latency within 1 ms of the last word | worst 311.0 us (32-element) and 596.3 us (64-element) at 52 bins, 304.1 and 585.2 us at 48, over 1,000 reports at the pacing limit | `make rates`, release 2.0 |
+| Every report yields a result, also across a clock stop | `clock_stop_sweep` passes at all 96 stop positions in both images under the ingress close rule; `reset_core_flush_sweep` passes in both, at both widths | `make top-long`, release 2.0; `runs/clock_stop_sweep.md` |
 | Relock within 100 us | 0.44 to 0.51 us after the clock returns | `tb/unit/link`, `tb/top` clock_stop |
-| Strongest eight pairs in the reference's cells, 97% | 99.54% and 99.60% of 10,000 reports | `make accuracy`, release 1.0, 16c0524; `runs/accuracy.md` |
-| Median beamformed power within 0.3 dB | +0.00003 dB and -0.00000 dB | `runs/accuracy.md`, 16c0524 |
+| Strongest eight pairs in the reference's cells, 97% | 99.58% and 99.74% of 10,000 reports at 52 bins, 99.54% and 99.60% at 48 | `make accuracy`, release 2.0; `runs/accuracy-52.md`, `runs/accuracy.md` |
+| Median beamformed power within 0.3 dB | +0.0000 and -0.0000 dB in both images at both widths, as printed to four decimals | `make accuracy`, release 2.0 |
 | Units out of context a third above their clock | engine domain 147.9 MHz at 123; transforms 182.8, order 182.9 and result 174.3 at 163; link receiver with the ingress close 167 to 174 MHz at 163 | `runs/ooc_*.md` (not part of the release run) |
-| Smoke test passes on the synthesized netlist | both images, every result word equal, 1,189 and 1,461 checks | `make netlist-smoke`, release 1.0, 16c0524 |
-| No unknown control output after reset (four-state run) | no X or Z on the control outputs or on 322 control signals in each of ten snapshots around the board reset and each domain reset, both images | `make xcheck` in `make test`, 4e1fb63; `runs/xcheck-01.md` |
-| Testbench covers 90% of the RTL's lines | 98.8% (2,386 of 2,414 lines of `rtl/`) over the 27 top-level scenarios of both images at 48 bins; the table package is not measured | `make coverage`, release 1.0, 16c0524; `runs/coverage.md` |
-| Paired flush of the asynchronous FIFO formally checked | every task passes (bmc to 40 steps, the port, order, unread, occupancy and separate proofs, covers); bmc fails on the FIFO before the handshake fix and on a copy without the busy term | `make formal`, release 1.0, 16c0524; `runs/afifo-flush.md` |
-| Ordering protocol model-checked | five configurations pass, six earlier rules fail as they must | `make model`, release 1.0, 16c0524; `doc/ordering.rst` |
-| Resources, about 47,000 LUTs (estimate) | TRELLIS_COMB 27,728 and 28,540 of 83,640; TRELLIS_FF 25,523 and 26,185; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | release 1.0 and run 12 |
-| 104 PRBs (52 bins), closed again | all four seeds of both images meet every clock and hold, core_clk 143.00 to 149.19 MHz (32-element) and 145.88 to 154.44 MHz (64-element), engine_clk 112.15 to 146.39; 1,351 and 1,352 crossing paths within their bounds; bitstreams; accuracy 99.58% and 99.74% with medians within 0.00003 dB; top-level long runs, full-load runs (worst latency 311.0 and 596.3 us, none refused) and netlist smoke pass; coverage 98.8% with every named case (98.5% at the release with `wide` alone) | `make pnr BINS=52`, run 12, 4e1fb63; coverage, long, crossing and full-load runs with every named case at 0977b66 and 036e76d (`runs/coverage-52.md`, `runs/cases-52.md`); the other 52-bin targets on release 1.0, 16c0524 (`runs/release-1.0.md`, `runs/accuracy-52.md`) |
-| CI near twenty minutes | 15 min 22 s for `.ci/run` on a clean clone with an empty HOME, every step passing (15 planted faults caught and row 3 shown equivalent), with three place-and-route runs on the machine beside it | `.ci/run` at 4e1fb63 |
+| Smoke test passes on the synthesized netlist | both images, every result word equal, 1,275 and 1,547 checks at 52 bins, 1,195 and 1,467 at 48 | `make netlist-smoke`, release 2.0 |
+| No unknown control output after reset (four-state run) | no X or Z on the control outputs or on the listed control signals in each of ten snapshots around the board reset and each domain reset, both images at both widths | `make xcheck` in `make test`, CI run of bafae8f; `runs/xcheck-01.md` |
+| Testbench covers 90% of the RTL's lines | 98.8% (2,388 of 2,416 lines of `rtl/`) over the 27 top-level scenarios of both images, at 52 and at 48 bins; the table package is not measured | `make coverage`, release 2.0; `runs/coverage-52.md`, `runs/coverage.md` |
+| Paired flush of the asynchronous FIFO formally checked | every task decides and passes (bmc to 40 steps in 258 s and 245 s, the flush group by pdr, the port, order, unread, occupancy and separate proofs by induction, covers); bmc fails on the FIFO before the handshake fix and on a copy without the busy term | `make formal`, release 2.0; `runs/afifo-proof-time.md` |
+| Ordering protocol model-checked | five configurations pass, six earlier rules fail as they must | `make model`, release 2.0; `doc/ordering.rst` |
+| Resources, about 47,000 LUTs (estimate) | at 52 bins TRELLIS_COMB 27,846 and 28,682 of 83,640, TRELLIS_FF 25,638 and 26,300; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | release 2.0 |
+| CI near twenty minutes | 8 min 53 s for `.ci/run` on a clean clone with an empty HOME on an idle machine, every step passing at both widths (16 planted faults caught and row 3 shown equivalent) | `.ci/run` at bafae8f |
 
 ## Known issues
 
 Each item stands until its reason is gone.
 
-1. At release 1.0 the 52-bin images had only the `wide` case, which stood in
-   for every named case. They now have every named case, and line coverage at
-   52 bins is 98.8%, as at 48 bins (`runs/coverage-52.md`). The netlist smoke
-   run at 52 bins has not been repeated with them, and the long scenarios at
-   52 bins ran with them only in the coverage build (`runs/cases-52.md`). The
-   netlist runs beyond smoke are made at 48 bins only. The 52-bin images were
-   placed and routed at 4e1fb63 (run 12), after release 1.0, while their other
-   targets ran on the release commit, whose RTL is the same.
+1. Each multiplier's reset pin is held low by a register of its own that
+   powers up low and never rises, because a tied pin loads the device-wide
+   constant net that stalled the router (`runs/pnr-13-router-congestion.md`).
+   This rests on the registers' value after configuration, which no run on a
+   board has shown. The enable and the sign and source selects of each
+   multiplier are still tied to constants (575 pins). The core's LUT RAM
+   lattice reserves 1,178 whole tiles for 345 blocks, about a tenth of the
+   core's LUT and register sites.
 2. The order unit's region is a timing aid, not a locked region. The placer
-   left one or two order registers a column outside it on five of the eight
-   48-bin seeds of run 12, and the check reports such strays without failing
-   (`doc/floorplan.rst`). core_clk is met on every seed of run 12 with 12.7 to
-   25.6% of margin. The worst paths that remain cross the device (the core
-   reset into the link receiver and `frame_sent` into the order unit) or lie
-   in the ingress close, and are named in `runs/pnr-11-order-region.md`. The
-   order unit's LUT RAM block in the bottom four rows of the region leaves the
-   registers and fourth slice of its 144 tiles unused, and with it the router
-   of 32-element seeds 3 and 4 took 1,634 and 2,248 s at 48 bins (265 and
-   376 s at release 1.0) and seed 4 took 2,876 s at 52 bins, against the
-   4,500 s limit of `syn/pnr.sh`. The core's own 345 LUT RAM blocks get no
-   tiles of their own, so a region whose usable tiles are all taken by other
-   clusters can still stall the static placer, which the limit then ends as a
-   seed that is not reported (`runs/pnr-12-52-bins-stall.md`).
+   left order registers outside it on two of the eight 52-bin seeds of release
+   2.0, and the check reports such strays without failing
+   (`doc/floorplan.rst`). core_clk is met on every seed of release 2.0 with
+   9.5 to 28.1% of margin, the least on 64-element seed 1 at 52 bins. The
+   worst paths cross the device (the core reset into the link receiver and
+   `frame_sent` into the order unit) or lie in the ingress close, and are
+   named in `runs/pnr-11-order-region.md`. The order unit's LUT RAM block in
+   the bottom four rows of its region leaves the registers and fourth slice of
+   its 144 tiles unused.
 3. The shell's cells are placed freely inside their regions, so its internal
-   link paths differ slightly between images and seeds. In run 12 they differ
-   between the images on seed 1 by up to 0.255 ns at 48 bins and 0.404 ns at
-   52 bins, and over each set of eight seeds by up to 0.766 ns, with at least
-   2.063 ns of slack. The pin figures are the same on every seed.
+   link paths differ slightly between images and seeds. In release 2.0 they
+   differ between the 52-bin images on seed 1 by up to 0.305 ns, and over all
+   16 runs of both widths by up to 0.853 ns, with at least 1.927 ns of slack.
+   The pin figures are the same on every seed.
 4. Hold and the link figures are taken in nextpnr-ecp5's delay model, which
    gives the clock networks, CLKDIVF, ECLKSYNCB, the pad buffers and the DELAYG
-   taps no delay. The worst fabric hold slack (0.263 ns in run 12) is thus also the clock skew
+   taps no delay. The worst fabric hold slack (0.317 ns in release 2.0) is thus also the clock skew
    that the design tolerates, no figure for the real skew is at hand, and the
    model shows no skew between the egress lanes. The link budgets use the
    routed figures where they exist; the sender's, the precoder's, the board's
@@ -255,13 +252,15 @@ Each item stands until its reason is gone.
     sync word is free at that sync word. The design refuses the cutting frame
     when the other half is still busy.
 14. The formal check of the asynchronous FIFO's paired flush (`make formal`,
-    22 to 26 minutes) passes every task in release 1.0 and fails, as it must,
-    on the FIFO before the handshake fix and on a copy without the busy term
-    (`runs/afifo-flush.md`). It checks one FIFO size (depth 4) without
-    metastability and proves safety only, so neither the end of every flush
-    nor the flush-time bounds are proved. Its unread task assumes the ports and
-    occupancy groups, which their own tasks prove, and it reads the FIFO's
-    internal registers by name.
+    about 4 to 6 minutes) decides every task in release 2.0 and fails, as it
+    must, on the FIFO before the handshake fix and on a copy without the busy
+    term (`runs/afifo-proof-time.md`). It checks one FIFO size (depth 4)
+    without metastability and proves safety only, so neither the end of every
+    flush nor the flush-time bounds are proved. The order, unread, occupancy
+    and separate proofs are inductive only with the flush group and, for order
+    and unread, the ports group as assumptions, which their own tasks prove,
+    so a task run alone is no check. The harness reads the FIFO's internal
+    registers by name.
 15. The planted-fault table has one row for the routed hold check (row 13, a
     bus_clk of the shell-only test design gated in a LUT), because a clock
     through the fabric is the only design fault known to make that check fail
@@ -285,3 +284,11 @@ Each item stands until its reason is gone.
     other sources (`runs/top-bench-o0.md`). The netlist runs, built at -O0,
     run only the smoke scenario, although `clock_return` passes on both
     netlists as well.
+17. The crossing check treats a multiplier's clock, enable or reset line as
+    unused when no `REG_*` parameter of the cell names it, because nextpnr
+    connects every line of a multiplier block to each multiplier in it. This
+    relies on nextpnr writing the lines it assigns into those parameters,
+    which the release runs show but which is not checked separately.
+18. `syn/pnr_all.sh` writes the link table of both widths only when every
+    hold result of both widths is present, so when both widths run side by
+    side only the run that ends last writes it.

@@ -63,7 +63,7 @@ register of the receiving multiplier, so the check now captures only the
 lines that its `REG_*` parameters name, and a test shows the difference.
 
 The same change gives the core's 345 LUT RAM blocks a lattice of tiles of
-their own (every other tile of every fourth row, about 1,300 tiles), so that
+their own (every other tile of every fourth row, 1,178 tiles), so that
 no region of the core can run out of LUT RAM tiles and stall the static
 placer as the order region did in run 12 (`doc/floorplan.rst`, The core's LUT
 RAM).
