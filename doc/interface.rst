@@ -52,6 +52,30 @@ aligned when all four lanes are aligned and no lane is more than one bit away
 from lane 0. A larger spread clears the four lane counts and the search starts
 again. Alignment is kept until the next ingress reset.
 
+Loss-of-alignment watch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The alignment search compares each lane's history with the idle lane word at
+four bit offsets in every rx_clk cycle, so it sees all 16 offsets of a lane in
+each word period. Once aligned, the same compares feed the watch. For each lane
+and each word period it records whether the idle lane word stood at the
+locked offset and whether it stood at any other offset. A word period with the
+second and not the first adds one to the lane's count, and any other word
+period clears it. A second count adds one for every link word that is neither
+idle nor sync. Both counts run only while the framer's state is OUTSIDE,
+JUNK_RUN or DISCARD, and clear in any other state. A lane count of 4 or a
+junk count of 2,048 sets the declaration, which holds until the ingress
+reset, together with the lanes whose count had reached 4 and which rule
+fired. The declaration and these bits cross into core_clk through
+``adp_sync``, and the ingress sequence takes the declaration in RUN. The
+framer's state lags the link word by up to two word periods, which moves the
+start of a count by up to two words and does not change a declaration.
+
+The locked offsets of the four lanes cross into core_clk through ``adp_sync``
+as well. They change only during the search, at least 32 rx_clk cycles before
+the link is aligned, and the core side takes them only while ``rx_aligned`` is
+high, so it never holds a mix of two searches.
+
 Ingress framing
 ~~~~~~~~~~~~~~~
 
@@ -82,7 +106,9 @@ Ingress close
 ~~~~~~~~~~~~~
 
 The ingress is closed when the sender's clock stops, on an ingress reset
-request and on a core reset. A close ends the receive stream at one rx_clk
+request, on a core reset and on a loss-of-alignment declaration
+(specification, section Loss of alignment), which closes it as a request
+does. A close ends the receive stream at one rx_clk
 edge, the cut, and every frame start before the cut reaches the sequence
 block. The core_clk side raises ``closing`` at the start of every close, and
 ``closing`` is synchronized into rx_clk.
@@ -93,7 +119,8 @@ cut. The framer checks this last word as usual, then writes one STOP word into
 the elastic FIFO and writes nothing more. The core_clk side passes on every
 word from the elastic FIFO up to and including that STOP word, and then
 resets the ingress, which flushes the FIFO. The cut falls within 10 rx_clk
-cycles of the rise of ``core_rst`` or ``rx_reset_request``. When the link is
+cycles of the rise of ``core_rst`` or ``rx_reset_request``, or of the
+declaration. When the link is
 not aligned, the framer writes the STOP word at once.
 
 When rx_clk has stopped, the cut is its last edge, and the words that the
@@ -324,8 +351,9 @@ RESYNC      asserted       low        WAIT_RUN after 11 cycles, with the edge cl
                                       cycles 1 to 8 and the divider and gearing reset in cycles
                                       3 to 6
 WAIT_RUN    asserted       low        RUN when the watch bit changes again
-RUN         released       low        CLOSE on a request, on a core reset, or after 64 cycles
-                                      without a change of the watch bit
+RUN         released       low        CLOSE on a request, on a core reset, on a loss-of-alignment
+                                      declaration, or after 64 cycles without a change of the
+                                      watch bit
 CLOSE       released       high       FLUSH after the STOP word from the elastic FIFO, DRAIN
                                       once the watch count has not changed for 16 cycles
 DRAIN       released       high       COPY after 4 cycles with no word from the elastic FIFO,
@@ -888,6 +916,37 @@ outcome, and none means that no committed test does.
        WAIT_CLOCK. ``rx_in_reset`` is low for those two core_clk cycles, and
        a STATUS read can see it.
      - none
+   * - Loss-of-alignment declaration and a clock stop
+     - When both reach RUN in one cycle, or the clock stops during the close
+       of a realignment, the close goes on as at a clock stop, and the frame
+       open at the cut ends with status 3. A declaration in the same cycle as
+       the stop does not count as a realignment. The declaration is cleared by
+       the ingress reset that ends the close, and the search starts once the
+       clock runs again.
+     - tb/top realign_at_stop
+   * - Loss-of-alignment declaration and an ingress soft reset
+     - Whichever reaches RUN first starts the one close, and a request in the
+       same cycle makes it a reset, not a realignment. A request during the
+       close of a realignment holds the ingress in WAIT_CLOCK until the bit is
+       cleared, with one STOP word.
+     - tb/top realign_reset_rx
+   * - Loss-of-alignment declaration and a core reset
+     - The close runs as for a core reset, and the reports in flight end as
+       the specification's core reset table gives. A core reset during the
+       close of a realignment ends the frames of the close with status 6 as
+       for a frame open at the cut of a core reset, and the ingress waits in
+       WAIT_CLOCK until the core reset ends.
+     - tb/top realign_reset_core
+   * - Loss-of-alignment declaration and an engine soft reset
+     - Independent: the realignment touches only the ingress, and the engine
+       reset ends with status 6 the reports that it drops, each in its
+       sequence order.
+     - tb/top realign_reset_engine
+   * - Loss-of-alignment declaration with the sequence queue full
+     - The status 2 or 1 result of the open frame and the status 7 junk run
+       are errors like any other and merge as the specification states. The
+       realignment adds no message of its own.
+     - tb/top realign_flood
    * - Core reset and a result on the link
      - The result is cut and idle words follow. It is sent again whole with
        status 6 once the reset ends. ``frame_sent`` pulses only when the CRC

@@ -111,7 +111,7 @@ Address    Register    Bits   Field                Access  Reset       Effect
 0x0004     CONFIG      7:0    NH                   RO      4 or 8      image parameter
 \          \           15:8   BINS                 RO      48 or 52    image parameter
 \          \           17:16  size code            RO      0 to 3      ``{BINS == 52, NH == 8}``
-\          \           31:24  version              RO      1
+\          \           31:24  version              RO      2
 0x0008     CONTROL     0      rx_soft_reset        RW      0           holds the ingress domain in reset
 \          \           1      core_soft_reset      RW      0           holds the core domain in reset
 \          \           2      engine_soft_reset    RW      0           holds the engine domain in reset
@@ -126,7 +126,10 @@ Address    Register    Bits   Field                Access  Reset       Effect
 \          \           1      clock stop           RW1C    0           ``rx_alive`` fell
 \          \           2      link aligned         RW1C    0           ``rx_aligned`` rose
 \          \           3      alignment lost       RW1C    0           ``rx_aligned`` fell
-0x0014     IRQ_ENABLE  3:0    enable               RW      0           one bit per IRQ_STATUS bit
+\          \           4      realignment          RW1C    0           ``realignments`` changed
+0x0014     IRQ_ENABLE  4:0    enable               RW      0           one bit per IRQ_STATUS bit
+0x0018     LINK_CLEAR  0      clear                WO      0           writing 1 clears the link health
+\          \           \      \                    \       \           words, reads as 0
 0x0040     counters    31:0   see below            RO      \-          core domain, read as a snapshot
 =========  ==========  =====  ===================  ======  ==========  ======================================
 
@@ -140,9 +143,11 @@ lock drive.
 Counters
 --------
 
-The counters sit at 0x0040 plus four times their index. Addresses 0x0070 to
-0x007C and every other address outside the table answer ADDRESS. Every counter
-is 32 bits wide, wraps at 2**32 and is cleared by the board reset only.
+The counters sit at 0x0040 plus four times their index, indices 0 to 11
+below and the link health words 12 to 19 in section Link health. Addresses
+0x0090 to 0x00FC and every other address outside the tables answer ADDRESS.
+Every counter of the table below is 32 bits wide, wraps at 2**32 and is
+cleared by the board reset only.
 
 =====  =======  ==============  ===============  ===================================================
 Index  Address  Counter         Raises           Counts
@@ -176,12 +181,78 @@ that leaves whole, the one sent again included. Once no sequence number waits
 for its result, frames equals results_normal plus the seven counters from
 header_errors to junk_runs.
 
+Link health
+-----------
+
+The link health words describe the ingress link since the last clear. They are
+read like the counters, from the same snapshots, and are kept in core_clk by
+the link health unit, which watches the receive stream and the ingress. The
+board reset and a write of 1 to bit 0 of LINK_CLEAR clear every count and
+every sticky bit below. The locked offsets are not cleared, because they
+describe the current alignment.
+
+=====  =======  ===================  =========================================================
+Index  Address  Word                 Contents
+=====  =======  ===================  =========================================================
+12     0x0070   realignments         realignments, each a close that a loss-of-alignment
+                                     declaration alone started (specification, section Loss
+                                     of alignment), 32 bits, wraps
+13     0x0074   lost_reports         reports missing from the tag sequence: at each header
+                                     word that passes its check, the tags missing since the
+                                     previous such header, less the SYNC words between the
+                                     two, when that is positive; 32 bits, wraps
+14     0x0078   link_header_errors   HDR_BAD words of the receive stream, 32 bits, wraps
+15     0x007C   link_crc_errors      EOF words with a failed CRC, 32 bits, wraps
+16     0x0080   link_junk_runs       JUNK words, 32 bits, wraps
+17     0x0084   lane_realignments    one byte per lane, lane L in bits 8L+7 to 8L: the
+                                     realignments whose declaration named lane L, saturating
+                                     at 255
+18     0x0088   lane_status          one byte per lane, lane L in bits 8L+7 to 8L: 3:0 the
+                                     locked bit offset, 5:4 the position in the lane spread
+                                     (0 with lane 0, 1 one bit after lane 0, 3 one bit
+                                     before), 6 sticky: a declaration named the lane, 7 the
+                                     link was aligned at the snapshot
+19     0x008C   link_causes          0 sticky: a declaration by the slipped idle rule, 1
+                                     sticky: a declaration by the junk run rule, 7:4 the
+                                     lanes named by the last declaration, 15:8 the
+                                     declarations that a clock stop, a reset request or a
+                                     core reset in the same cycle took over, saturating at 255
+=====  =======  ===================  =========================================================
+
+The locked offset is the lane's bit offset in the receiver's four-cycle lane
+history, ``{cycle, position}``, as the alignment search found it. It and the
+spread are taken while ``rx_aligned`` is high and hold their last values while
+it is low, so after a realignment they show the new alignment once the link is
+aligned again. A declaration names the lanes whose slipped idle count reached
+4; a junk run declaration names none.
+
+The lost reports rest on the sender's tags, which count its frames. A sync word
+without a good header before the next one stands for one sent frame. A frame
+whose sync word a fault damaged is therefore counted both as a junk run and as
+a lost report, and a sender that restarts its tag count adds the gap that the
+restart makes. The first good header after the board reset sets the reference
+and adds nothing.
+
+A clear reaches core_clk through ``adp_sync`` and takes effect within 4
+core_clk cycles of the bus_clk edge that performs the write, about 50 ns. An
+event in the core_clk cycle of the clear counts into the new period. The next
+transaction starts at least 100 ns later, and a counter read is answered from a
+snapshot requested after it was issued, so every read after the write sees
+the clear. All twenty words of a snapshot come from one core_clk edge, but two
+reads take two snapshots, so the words of two reads can differ by the events
+between them. The link health unit is reset by the board reset only, so a core
+reset keeps its counts.
+
+``realignment`` in IRQ_STATUS is set, like ``error count``, when a snapshot
+shows ``realignments`` changed to a nonzero value from the previous snapshot.
+A snapshot taken while the core domain was in reset is not compared.
+
 Counter snapshots
 -----------------
 
 The register bus requests snapshots back to back while the core domain is out
 of reset and the PLL is locked. Each request is a four-phase handshake. The
-core side registers all twelve counters beside the snapshot on every core_clk
+core side registers all twenty words beside the snapshot on every core_clk
 edge, captures those registers on one edge, so a snapshot holds the counts of
 the edge before, and raises its acknowledge, and bus_clk copies the word it needs in the cycle where the
 synchronized acknowledge is first seen. A full handshake takes about eight
