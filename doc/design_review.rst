@@ -8,8 +8,9 @@ repository. Rows R1 to R13 come from the review of the architecture, rows R14
 and R15 from a random simulation of the asynchronous FIFO with overlapping
 resets, rows S1 to S3 from the review of the ordering protocol and the engine
 search, row S4 from the unit benches of the order unit and the transmitter,
-rows X1 and X2 from the listing of the clock crossings, and rows I1 to I7 from
-the review of the ingress close that answers row R4.
+rows X1 and X2 from the listing of the clock crossings, rows I1 to I7 from
+the review of the ingress close that answers row R4, and rows L1 to L14 from
+the review of the specification of loss of alignment and realignment.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +405,141 @@ the review of the ingress close that answers row R4.
        bound for the skew that alignment accepts, 11 bit times.
      - tb/unit/link clock stop sweeps with lane lag
      - covered
+
+   * - L1
+     - Lane 1 is locked one bit after lane 0 and lane 3 one bit before. Lane 0
+       then slips one bit late. After the realignment lane 3 is two bits
+       from lane 0, the search rejects the spread on every try, and the
+       link never aligns again.
+     - serious
+     - The specification keeps the one-bit spread, because the cut rules of the
+       ingress close rest on it, and states that such a slip cannot be
+       aligned again. rx_aligned stays low and link_causes bit 2 flags
+       the rejected spread. A search with a wider spread is not built.
+     - tb/top realign_slip (not yet built)
+     - open
+
+   * - L2
+     - Headers with tags 7 and 9 arrive and frame 8 is lost whole. Counting
+       every SYNC word between the two headers, frame 9's own included,
+       adds 0 lost reports. A resent tag gives 65,535.
+     - serious
+     - The count leaves out the sync word of the later header's own frame, and
+       a difference of 2**15 or more adds nothing.
+     - tb/unit/health (not yet built)
+     - open
+
+   * - L3
+     - The recovery steps sum to 1.79 us against the stated 1.7 us, without the
+       state lag of two words and the crossing of the declaration.
+     - minor
+     - The steps are listed in a table, 1.86 us in all, and the bounds are 1.9
+       us, 85.2 us and 168.6 us.
+     - tb/top realign_slip and realign_pause_sweep measure it (not yet built)
+     - open
+
+   * - L4
+     - An unshifted burst reaches the junk limit two words before a sync word,
+       which is taken before the cut and has no row in the fault table.
+     - minor
+     - A row gives such a frame status 3, with its tag only when its header
+       passed before the cut.
+     - tb/top realign_noise (not yet built)
+     - open
+
+   * - L5
+     - The watch description never clears the junk count outside a frame, so
+       two bursts 100 idle words apart add up, and single bit errors on
+       an idle link declare about every 12 days.
+     - minor
+     - An idle or sync word clears the junk count, in both documents.
+     - tb/unit/link junk run checks (not yet built)
+     - open
+
+   * - L6
+     - A refused frame or one of the other image's size keeps status 5 or 4 at
+       a fault, and a slip inside the CRC word's zero bits leaves the
+       CRC matching, against the table's status 2.
+     - minor
+     - The table gives the results by outcome: the normal result when the CRC
+       still matches, status 2 otherwise, and status 4 or 5 when decided
+       at the header.
+     - tb/top realign_slip (not yet built)
+     - open
+
+   * - L7
+     - A burst that leaves half its words clean gives about 25 junk runs, and a
+       burst of 6,000 words covers three frame starts, against at most
+       two reports and one junk run per fault.
+     - minor
+     - The bound is stated for faults that shift the stream and for bursts
+       shorter than one report interval.
+     - tb/top realign_noise (not yet built)
+     - open
+
+   * - L8
+     - A shift one to three words before a sync word hides the frame, whose
+       payload has no idle word, so the link aligns about 56 us after
+       the fault, against 1.7 us in the gap.
+     - minor
+     - The bound counts from the first idle word after the frame that the fault
+       touched or hid.
+     - tb/top realign_slip (not yet built)
+     - open
+
+   * - L9
+     - The host clears the link health words and a realignment follows within
+       one snapshot interval, so the realignment count shows 1 in both
+       snapshots and no interrupt is raised.
+     - minor
+     - The interrupt compares a realignment count in link_causes bits 31:24
+       that only the board reset clears, across core resets too.
+     - tb/unit/bus (not yet built)
+     - open
+
+   * - L10
+     - The snapshot crossing row counts 385 paths, the twelve-counter snapshot,
+       and twenty words add about 240.
+     - minor
+     - The crossing table and the interface figures are to be updated from the
+       first routed run with the link health words.
+     - make pnr (not yet run)
+     - open
+
+   * - L11
+     - The false declaration figures mix a rate per frame with a rate per
+       second, and the longest run outside a frame is 1,667 words, not
+       1,666.
+     - minor
+     - The paragraph gives 1.3 x 10**-10 a frame and 1.5 x 10**-6 a second, and
+       1,667 words.
+     - none, a derivation
+     - open
+
+   * - L12
+     - A pause that leaves its bits in the gearing model shifts nothing, and a
+       pause of 0.46 to 0.52 us can be declared a stop or not.
+     - minor
+     - The specification states that such a pause needs no realignment and
+       gives the band, never a stop below 0.44 us and always from 0.54
+       us.
+     - tb/top realign_pause_sweep (not yet built)
+     - open
+
+   * - L13
+     - A declaration and a stop cannot reach the ingress sequence in one cycle,
+       and a declaration seen while another close runs was not assigned
+       to any count.
+     - minor
+     - The specification says so, and such a declaration is counted nowhere.
+     - tb/unit/link (not yet built)
+     - open
+
+   * - L14
+     - A lane that slips after its own search has ended aligns at the old
+       offset and is declared again, so one fault can count two
+       realignments.
+     - minor
+     - The specification states the second declaration and its four idle words.
+     - tb/top realign_pause_sweep (not yet built)
+     - open

@@ -62,7 +62,7 @@ and each word period it records whether the idle lane word stood at the
 locked offset and whether it stood at any other offset. A word period with the
 second and not the first adds one to the lane's count, and any other word
 period clears it. A second count adds one for every link word that is neither
-idle nor sync. Both counts run only while the framer's state is OUTSIDE,
+idle nor sync, and an idle or sync word clears it. Both counts run only while the framer's state is OUTSIDE,
 JUNK_RUN or DISCARD, and clear in any other state. A lane count of 4 or a
 junk count of 2,048 sets the declaration, which holds until the ingress
 reset, together with the lanes whose count had reached 4 and which rule
@@ -119,8 +119,8 @@ cut. The framer checks this last word as usual, then writes one STOP word into
 the elastic FIFO and writes nothing more. The core_clk side passes on every
 word from the elastic FIFO up to and including that STOP word, and then
 resets the ingress, which flushes the FIFO. The cut falls within 10 rx_clk
-cycles of the rise of ``core_rst`` or ``rx_reset_request``, or of the
-declaration. When the link is
+cycles of the rise of ``core_rst`` or ``rx_reset_request``, and within 14
+rx_clk cycles of the declaration, which crosses into core_clk first. When the link is
 not aligned, the framer writes the STOP word at once.
 
 When rx_clk has stopped, the cut is its last edge, and the words that the

@@ -199,8 +199,9 @@ Index  Address  Word                 Contents
                                      of alignment), 32 bits, wraps
 13     0x0074   lost_reports         reports missing from the tag sequence: at each header
                                      word that passes its check, the tags missing since the
-                                     previous such header, less the SYNC words between the
-                                     two, when that is positive; 32 bits, wraps
+                                     previous such header, less the frames that started
+                                     between the two without a good header, when that is
+                                     positive; 32 bits, wraps
 14     0x0078   link_header_errors   HDR_BAD words of the receive stream, 32 bits, wraps
 15     0x007C   link_crc_errors      EOF words with a failed CRC, 32 bits, wraps
 16     0x0080   link_junk_runs       JUNK words, 32 bits, wraps
@@ -210,13 +211,16 @@ Index  Address  Word                 Contents
 18     0x0088   lane_status          one byte per lane, lane L in bits 8L+7 to 8L: 3:0 the
                                      locked bit offset, 5:4 the position in the lane spread
                                      (0 with lane 0, 1 one bit after lane 0, 3 one bit
-                                     before), 6 sticky: a declaration named the lane, 7 the
+                                     before), 6 sticky: a realignment named the lane, 7 the
                                      link was aligned at the snapshot
-19     0x008C   link_causes          0 sticky: a declaration by the slipped idle rule, 1
-                                     sticky: a declaration by the junk run rule, 7:4 the
-                                     lanes named by the last declaration, 15:8 the
-                                     declarations that a clock stop, a reset request or a
-                                     core reset in the same cycle took over, saturating at 255
+19     0x008C   link_causes          0 sticky: a realignment by the slipped idle rule, 1
+                                     sticky: a realignment by the junk run rule, 2 sticky:
+                                     the search rejected the lane spread, 7:4 the lanes
+                                     named by the last realignment, 15:8 the declarations
+                                     that a reset request or a core reset in the same cycle
+                                     took over, saturating at 255, 31:24 realignments since
+                                     the board reset, which LINK_CLEAR does not clear,
+                                     wrapping at 256
 =====  =======  ===================  =========================================================
 
 The locked offset is the lane's bit offset in the receiver's four-cycle lane
@@ -226,12 +230,14 @@ it is low, so after a realignment they show the new alignment once the link is
 aligned again. A declaration names the lanes whose slipped idle count reached
 4; a junk run declaration names none.
 
-The lost reports rest on the sender's tags, which count its frames. A sync word
-without a good header before the next one stands for one sent frame. A frame
+The lost reports rest on the sender's tags, which count its frames. A frame
+that started without a good header is a SYNC word of the receive stream that no
+HDR_OK word follows, and it stands for one sent frame. A frame
 whose sync word a fault damaged is therefore counted both as a junk run and as
-a lost report, and a sender that restarts its tag count adds the gap that the
-restart makes. The first good header after the board reset sets the reference
-and adds nothing.
+a lost report. The tags are 16 bits, so a difference of 2**15 or more, as a
+resent tag or a sender that restarts its count gives, adds nothing and only
+moves the reference. The first good header after the board reset sets the
+reference and adds nothing.
 
 A clear reaches core_clk through ``adp_sync`` and takes effect within 4
 core_clk cycles of the bus_clk edge that performs the write, about 50 ns. An
@@ -243,9 +249,11 @@ reads take two snapshots, so the words of two reads can differ by the events
 between them. The link health unit is reset by the board reset only, so a core
 reset keeps its counts.
 
-``realignment`` in IRQ_STATUS is set, like ``error count``, when a snapshot
-shows ``realignments`` changed to a nonzero value from the previous snapshot.
-A snapshot taken while the core domain was in reset is not compared.
+``realignment`` in IRQ_STATUS is set when a snapshot shows bits 31:24 of
+``link_causes`` changed from the previous snapshot since the board reset. That
+count is cleared by the board reset only, so neither a clear nor a core reset
+can hide a realignment. The reference tag and the frames started since it,
+which ``lost_reports`` uses, are not cleared either.
 
 Counter snapshots
 -----------------

@@ -232,9 +232,9 @@ Each item stands until its reason is gone.
    truncated (status 3), so the CRC error that the rule allows was not seen,
    and the precoder model's rule for a cut error result sent again was never
    used. A pause of the sender's clock inside a word, shorter than the stop
-   declaration (about 0.5 us), that loses the rest of the word would shift
-   the receiver's word boundary until the next ingress reset. The
-   specification does not cover that case and no scenario makes it.
+   declaration (about 0.5 us), that loses the rest of the word shifts the
+   receiver's word boundary until the next ingress reset in the RTL of
+   release 2.0 (see item 19).
 9. Only one seed was routed to the end for several out-of-context runs; seeds
    that did not converge within 25 minutes were stopped (`runs/ooc_engine.md`).
    The static placer stalled on block RAM overlap for some units out of
@@ -292,3 +292,17 @@ Each item stands until its reason is gone.
 18. `syn/pnr_all.sh` writes the link table of both widths only when every
     hold result of both widths is present, so when both widths run side by
     side only the run that ends last writes it.
+19. Loss of alignment and realignment are specified but not yet built. The
+    specification (sections Loss of alignment, Realignment and Reports
+    touched by a fault), the interface document (section Loss-of-alignment
+    watch, the RUN state and five rows of Link events that meet) and the
+    register document (section Link health, LINK_CLEAR, IRQ_STATUS bit 4 and
+    CONFIG version 2) describe the change, and its review rows L1 to L14 in
+    `doc/design_review.rst` are open. The RTL of this commit is that of
+    release 2.0: it has no loss-of-alignment watch, answers ADDRESS at 0x0070
+    and above and at 0x0018, and reads version 1. Until the change is built,
+    a slip or a pause that shifts the word boundary leaves every frame as a
+    junk run until the host resets the ingress. The specified design keeps
+    the one-bit lane spread, so a slip that moves one lane two bits from
+    lane 0 cannot be aligned again (row L1), and a slip of one lane by a
+    whole lane word is not seen.
