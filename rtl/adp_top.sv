@@ -37,12 +37,30 @@ module adp_top #(
   logic [2:0]  rx_kind;
   logic [63:0] rx_data;
   logic        rx_alive, rx_aligned, rx_in_reset;
+  logic        rx_realign, rx_realign_merged;
+  logic [3:0]  rx_realign_lanes;
+  logic [1:0]  rx_realign_rule;
+  logic        rx_spread_rejected;
+  logic [15:0] rx_lane_offsets;
 
   adp_link_rx link_rx (
     .rx_clk_p, .rx_lane_p,
     .core_clk, .board_core_rst, .core_rst, .rx_reset_request,
     .rx_valid, .rx_kind, .rx_data,
-    .rx_alive, .rx_aligned, .rx_in_reset
+    .rx_alive, .rx_aligned, .rx_in_reset,
+    .rx_realign, .rx_realign_merged, .rx_realign_lanes, .rx_realign_rule, .rx_spread_rejected,
+    .rx_lane_offsets
+  );
+
+  // link health
+  logic         link_clear;
+  logic [255:0] link_health;
+
+  adp_link_health link_health_unit (
+    .core_clk, .board_core_rst, .link_clear,
+    .rx_valid, .rx_kind, .rx_data, .rx_aligned,
+    .rx_realign, .rx_realign_merged, .rx_realign_lanes, .rx_realign_rule, .rx_spread_rejected,
+    .rx_lane_offsets, .health(link_health)
   );
 
   // report order and report buffer
@@ -202,12 +220,12 @@ module adp_top #(
     .bus_clk, .bus_rst,
     .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out, .qspi_io_oe,
     .irq_n,
-    .rx_soft_reset, .core_soft_reset, .engine_soft_reset, .stop_shift,
+    .rx_soft_reset, .core_soft_reset, .engine_soft_reset, .stop_shift, .link_clear,
     .core_in_reset(core_rst), .engine_in_reset(engine_rst),
     .rx_in_reset, .rx_alive, .rx_aligned, .pll_lock,
     .image_nh(8'(NH)), .image_bins(8'(BINS)),
-    .core_clk, .core_rst,
-    .core_counters({results_sent, merged, early_starts, junk_runs, lost, refused,
+    .core_clk, .core_rst, .board_core_rst,
+    .core_counters({link_health, results_sent, merged, early_starts, junk_runs, lost, refused,
                     size_errors, truncated, crc_errors, header_errors, results_normal, frames})
   );
 

@@ -11,6 +11,7 @@ module adp_bus (
   output logic         core_soft_reset,
   output logic         engine_soft_reset,
   output logic [5:0]   stop_shift,
+  output logic         link_clear,
   input  logic         core_in_reset,
   input  logic         engine_in_reset,
   input  logic         rx_in_reset,
@@ -21,10 +22,11 @@ module adp_bus (
   input  logic [7:0]   image_bins,
   input  logic         core_clk,
   input  logic         core_rst,
-  input  logic [383:0] core_counters
+  input  logic         board_core_rst,
+  input  logic [639:0] core_counters
 );
   localparam logic [31:0] IDENTIFICATION = 32'h4144_5058;
-  localparam logic [7:0] VERSION = 8'd1;
+  localparam logic [7:0] VERSION = 8'd2;
   localparam logic [31:0] ERROR_VALUE = 32'hDEAD_DEAD;
   localparam int TIMEOUT = 24;
 
@@ -41,6 +43,8 @@ module adp_bus (
   localparam logic [15:0] ADDRESS_IRQ_STATUS = 16'h0010;
   localparam logic [15:0] ADDRESS_IRQ_ENABLE = 16'h0014;
   localparam logic [15:0] ADDRESS_COUNTERS = 16'h0040;
+  localparam logic [15:0] ADDRESS_LINK_CLEAR = 16'h0018;
+  localparam int COUNTERS = 20;
 
   // domain state in bus_clk
   logic core_in_reset_bus;
@@ -92,17 +96,20 @@ module adp_bus (
   logic         snapshot_request;
   logic         snapshot_acknowledge;
   logic         acknowledge_bus;
-  logic [383:0] snapshot;
+  logic [639:0] snapshot;
   logic         errors_changed;
+  logic         realign_changed;
 
-  adp_bus_snapshot counters (
+  adp_bus_snapshot #(.COUNTERS(COUNTERS)) counters (
     .core_clk,
     .core_rst,
+    .board_core_rst,
     .core_counters,
     .request(snapshot_request),
     .acknowledge(snapshot_acknowledge),
     .snapshot,
-    .errors_changed
+    .errors_changed,
+    .realign_changed
   );
 
   adp_sync acknowledge_sync (.clk(bus_clk), .d(snapshot_acknowledge), .q(acknowledge_bus));
@@ -117,7 +124,7 @@ module adp_bus (
   logic        snap_done;
   logic        snap_fresh;
   logic        read_pending;
-  logic [3:0]  read_index;
+  logic [4:0]  read_index;
   logic [4:0]  read_timer;
 
   // snapshots run back to back so that new error counts raise the interrupt;
@@ -157,10 +164,10 @@ module adp_bus (
 
   // registers
   logic [2:0]  soft_reset;
-  logic [3:0]  irq_status;
-  logic [3:0]  irq_enable;
-  logic [3:0]  irq_set;
-  logic [3:0]  irq_clear;
+  logic [4:0]  irq_status;
+  logic [4:0]  irq_enable;
+  logic [4:0]  irq_set;
+  logic [4:0]  irq_clear;
   logic        rx_alive_last;
   logic        rx_aligned_last;
   logic [31:0] register_value;
@@ -172,8 +179,9 @@ module adp_bus (
   assign core_soft_reset = soft_reset[1];
   assign engine_soft_reset = soft_reset[2];
 
-  assign counter_address = (request_address[15:6] == ADDRESS_COUNTERS[15:6])
-                           && (request_address[5:2] < 4'd12) && (request_address[1:0] == 2'd0);
+  assign counter_address = request_address >= ADDRESS_COUNTERS
+                           && request_address < ADDRESS_COUNTERS + 16'(4 * COUNTERS)
+                           && request_address[1:0] == 2'd0;
 
   always_comb begin
     register_value = '0;
@@ -190,24 +198,26 @@ module adp_bus (
         register_value = {26'd0, pll_lock_bus, rx_aligned_bus, rx_alive_bus, engine_in_reset_bus,
                           core_in_reset_bus, rx_in_reset_bus};
       ADDRESS_IRQ_STATUS: begin
-        register_value = {28'd0, irq_status};
+        register_value = {27'd0, irq_status};
         register_writable = 1'b1;
       end
       ADDRESS_IRQ_ENABLE: begin
-        register_value = {28'd0, irq_enable};
+        register_value = {27'd0, irq_enable};
         register_writable = 1'b1;
       end
+      ADDRESS_LINK_CLEAR: register_writable = 1'b1;
       default: register_known = 1'b0;
     endcase
   end
 
   // interrupt sources
-  assign irq_set = {rx_aligned_last && !rx_aligned_bus,
+  assign irq_set = {snap_done && realign_changed,
+                    rx_aligned_last && !rx_aligned_bus,
                     !rx_aligned_last && rx_aligned_bus,
                     rx_alive_last && !rx_alive_bus,
                     snap_done && errors_changed};
   assign irq_clear = (request && request_write && request_address == ADDRESS_IRQ_STATUS)
-                     ? request_data[3:0] : 4'd0;
+                     ? request_data[4:0] : 5'd0;
 
   always_ff @(posedge bus_clk or posedge bus_rst) begin
     if (bus_rst) begin
@@ -228,6 +238,7 @@ module adp_bus (
     if (bus_rst) begin
       soft_reset <= '0;
       stop_shift <= 6'd16;
+      link_clear <= 1'b0;
       irq_enable <= '0;
       read_pending <= 1'b0;
       read_index <= '0;
@@ -252,7 +263,7 @@ module adp_bus (
           end else begin
             response <= 1'b0;
             read_pending <= 1'b1;
-            read_index <= request_address[5:2];
+            read_index <= 5'((request_address - ADDRESS_COUNTERS) >> 2);
             read_timer <= '0;
           end
         end else if (!register_known) begin
@@ -265,7 +276,9 @@ module adp_bus (
             soft_reset <= request_data[2:0];
             stop_shift <= request_data[13:8];
           end else if (request_address == ADDRESS_IRQ_ENABLE) begin
-            irq_enable <= request_data[3:0];
+            irq_enable <= request_data[4:0];
+          end else if (request_address == ADDRESS_LINK_CLEAR) begin
+            if (request_data[0]) link_clear <= !link_clear;
           end
         end
       end else if (read_pending) begin

@@ -1,19 +1,23 @@
 module adp_bus_snapshot #(
   parameter int COUNTERS = 12,
   parameter int FIRST_ERROR = 2,
-  parameter int LAST_ERROR = 10
+  parameter int LAST_ERROR = 10,
+  parameter int REALIGN_WORD = 19
 ) (
   input  logic                     core_clk,
   input  logic                     core_rst,
+  input  logic                     board_core_rst,
   input  logic [32*COUNTERS-1:0]   core_counters,
   input  logic                     request,
   output logic                     acknowledge,
   output logic [32*COUNTERS-1:0]   snapshot,
-  output logic                     errors_changed
+  output logic                     errors_changed,
+  output logic                     realign_changed
 );
   logic request_core;
   logic capture;
   logic valid;
+  logic board_valid;
   logic changed;
   logic [32*COUNTERS-1:0] counter_values;
 
@@ -49,12 +53,20 @@ module adp_bus_snapshot #(
     end
   end
 
+  // the realignment count in bits 31:24 of its word is cleared by the board reset only, so it is
+  // compared across core resets
+  always_ff @(posedge core_clk or posedge board_core_rst)
+    if (board_core_rst) board_valid <= 1'b0;
+    else if (capture) board_valid <= 1'b1;
+
   // the snapshot has no reset, so a core reset cannot disturb a word that
   // bus_clk is copying; it is read only while acknowledge is high
   always_ff @(posedge core_clk) begin
     if (capture) begin
       snapshot <= counter_values;
       errors_changed <= valid && changed;
+      realign_changed <= board_valid
+                         && counter_values[32*REALIGN_WORD+24 +: 8] != snapshot[32*REALIGN_WORD+24 +: 8];
     end
   end
 endmodule

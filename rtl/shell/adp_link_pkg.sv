@@ -36,6 +36,11 @@ package adp_link_pkg;
     endcase
   endfunction
 
+  // a lane's bit time from its locked offset {cycle, position}, a later lane at a larger value
+  function automatic logic [3:0] offset_time(logic [3:0] offset);
+    return {offset[3:2], 2'b00} - {2'b00, offset[1:0]};
+  endfunction
+
   typedef enum logic [2:0] {
     OUTSIDE, JUNK_RUN, HEADER, PAYLOAD, CHECK, DISCARD
   } frame_t;

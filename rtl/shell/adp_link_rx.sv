@@ -12,7 +12,13 @@ module adp_link_rx
   output logic [63:0] rx_data,
   output logic        rx_alive,
   output logic        rx_aligned,
-  output logic        rx_in_reset
+  output logic        rx_in_reset,
+  output logic        rx_realign,
+  output logic        rx_realign_merged,
+  output logic [3:0]  rx_realign_lanes,
+  output logic [1:0]  rx_realign_rule,
+  output logic        rx_spread_rejected,
+  output logic [15:0] rx_lane_offsets
 );
 
   localparam int ALIGN_WORDS = 8;
@@ -20,6 +26,8 @@ module adp_link_rx
   localparam int STILL_CYCLES = 16;
   localparam int CHECK_CYCLES = 6;
   localparam int FIFO_LOG2 = 9;
+  localparam int SLIP_WORDS = 4;
+  localparam int JUNK_WORDS = 2048;
 
   // forwarded clock, edge clock and divided clock
   logic rx_eclk, rx_clk;
@@ -94,7 +102,6 @@ module adp_link_rx
   logic [3:0]  lane_offset [4];
   logic [3:0]  lane_count [4];
   logic [3:0]  lane_done;
-  logic [3:0]  lane_time [4];
   logic [3:0]  lane_skew [4];
   logic        skew_ok;
   logic        lanes_done, skew_good;
@@ -113,14 +120,13 @@ module adp_link_rx
     for (int lane = 0; lane < 4; lane++) begin
       for (int k = 0; k < 4; k++) lane_match[lane][k] = history[lane][k +: 16] == IDLE_LANE;
       lane_done[lane] = lane_count[lane] == 4'(ALIGN_WORDS);
-      lane_time[lane] = {lane_offset[lane][3:2], 2'b00} - {2'b00, lane_offset[lane][1:0]};
     end
 
   // a lane may lag or lead lane 0 by one bit, any larger spread restarts the search
   always_comb begin
     skew_ok = 1'b1;
     for (int lane = 0; lane < 4; lane++) begin
-      lane_skew[lane] = lane_time[lane] - lane_time[0];
+      lane_skew[lane] = offset_time(lane_offset[lane]) - offset_time(lane_offset[0]);
       if (lane_skew[lane] != 4'd0 && lane_skew[lane] != 4'd1 && lane_skew[lane] != 4'd15) skew_ok = 1'b0;
     end
   end
@@ -211,6 +217,83 @@ module adp_link_rx
     .registers(framer_state)
   );
 
+  // loss-of-alignment watch
+  // the search compares reach every offset of a lane once in four cycles. a window of four cycles that
+  // found the idle lane word at another offset and not at the locked one counts as a slipped word.
+  logic [3:0]  match_held [4];
+  logic [1:0]  cycle_held;
+  logic        window_end;
+  logic        outside;
+  logic [3:0]  other_seen, locked_seen;
+  logic [3:0]  slipped;
+  logic [2:0]  slip_count [4];
+  logic [2:0]  slip_next [4];
+  logic [11:0] junk_count;
+  logic        junk_word, word_decided;
+  logic        declared;
+  logic [3:0]  declared_lanes;
+  logic [1:0]  declared_rule;
+  logic        spread_rejected;
+
+  always_ff @(posedge rx_clk) begin
+    for (int lane = 0; lane < 4; lane++) match_held[lane] <= lane_match[lane];
+    cycle_held <= cycle;
+    window_end <= word_valid;
+    outside <= framer_state.state == OUTSIDE || framer_state.state == JUNK_RUN || framer_state.state == DISCARD;
+  end
+
+  assign word_decided = framer_state.word_pending && framer_state.slot == 2'd3 && !framer_state.word_cut;
+  assign junk_word = !framer_state.is_sync && !framer_state.is_idle;
+
+  always_comb
+    for (int lane = 0; lane < 4; lane++) begin
+      slipped[lane] = other_seen[lane] && !locked_seen[lane];
+      slip_next[lane] = outside && slipped[lane] ? slip_count[lane] + 1'b1 : '0;
+    end
+
+  always_ff @(posedge rx_clk or posedge rx_rst)
+    if (rx_rst) begin
+      other_seen <= '0;
+      locked_seen <= '0;
+      junk_count <= '0;
+      declared <= 1'b0;
+      declared_lanes <= '0;
+      declared_rule <= '0;
+      spread_rejected <= 1'b0;
+      for (int lane = 0; lane < 4; lane++) slip_count[lane] <= '0;
+    end else if (!aligned) begin
+      if (lanes_done && !skew_good) spread_rejected <= 1'b1;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (window_end) begin
+          other_seen[lane] <= 1'b0;
+          locked_seen[lane] <= 1'b0;
+          if (!declared) slip_count[lane] <= slip_next[lane];
+        end
+        for (int k = 0; k < 4; k++)
+          if (match_held[lane][k]) begin
+            if (cycle_held == lane_offset[lane][3:2] && 2'(k) == lane_offset[lane][1:0]) locked_seen[lane] <= 1'b1;
+            else other_seen[lane] <= 1'b1;
+          end
+      end
+
+      if (word_decided && !declared) junk_count <= outside && junk_word ? junk_count + 1'b1 : '0;
+
+      if (!declared) begin
+        if (window_end)
+          for (int lane = 0; lane < 4; lane++)
+            if (slip_next[lane] == 3'(SLIP_WORDS)) begin
+              declared <= 1'b1;
+              declared_lanes[lane] <= 1'b1;
+              declared_rule[0] <= 1'b1;
+            end
+        if (junk_count == 12'(JUNK_WORDS)) begin
+          declared <= 1'b1;
+          declared_rule[1] <= 1'b1;
+        end
+      end
+    end
+
   // elastic fifo, its read side cleared by the board reset only so that a close can run through a
   // core reset
   logic        fifo_valid, fifo_flushing;
@@ -272,6 +355,29 @@ module adp_link_rx
 
   assign alive = quiet != 7'(QUIET_CYCLES);
 
+  // declaration and locked offsets in core_clk
+  // the lanes and rule are set on the same rx_clk edge as the declaration and are taken one cycle after
+  // it is seen, so every bit has settled
+  logic       declared_seen;
+  logic [3:0] declared_lanes_seen;
+  logic [1:0] declared_rule_seen;
+  logic       other_close;
+  logic       realign_start, merged_start;
+
+  adp_sync #(.WIDTH(8)) declared_sync (
+    .clk(core_clk),
+    .d({spread_rejected, declared, declared_lanes, declared_rule}),
+    .q({rx_spread_rejected, declared_seen, declared_lanes_seen, declared_rule_seen})
+  );
+
+  adp_sync #(.WIDTH(16)) offset_sync (
+    .clk(core_clk),
+    .d({lane_offset[3], lane_offset[2], lane_offset[1], lane_offset[0]}),
+    .q(rx_lane_offsets)
+  );
+
+  assign other_close = rx_reset_request || core_rst || !alive;
+
   // ingress sequence
   typedef enum logic [3:0] {
     WAIT_CLOCK, RESYNC, WAIT_RUN, RUN, CLOSE, DRAIN, COPY, REPLAY, FLUSH
@@ -327,7 +433,7 @@ module adp_link_rx
           end
         RUN: begin
           step <= '0;
-          if (rx_reset_request || core_rst || !alive) begin
+          if (other_close || declared_seen) begin
             ingress <= CLOSE;
             closing <= 1'b1;
           end
@@ -521,6 +627,25 @@ module adp_link_rx
       rx_alive <= alive;
       rx_aligned <= aligned_seen && !ingress_hold;
       rx_in_reset <= ingress == FLUSH || ingress == WAIT_CLOCK || ingress == RESYNC || ingress == WAIT_RUN;
+    end
+
+  always_ff @(posedge core_clk or posedge board_core_rst)
+    if (board_core_rst) begin
+      realign_start <= 1'b0;
+      merged_start <= 1'b0;
+      rx_realign <= 1'b0;
+      rx_realign_merged <= 1'b0;
+      rx_realign_lanes <= '0;
+      rx_realign_rule <= '0;
+    end else begin
+      realign_start <= ingress == RUN && declared_seen && !other_close;
+      merged_start <= ingress == RUN && declared_seen && other_close;
+      rx_realign <= realign_start;
+      rx_realign_merged <= merged_start;
+      if (realign_start || merged_start) begin
+        rx_realign_lanes <= declared_lanes_seen;
+        rx_realign_rule <= declared_rule_seen;
+      end
     end
 
 `ifndef SYNTHESIS

@@ -60,8 +60,8 @@ module sta_shell_top (
     .core_in_reset(core_rst), .engine_in_reset(engine_rst),
     .rx_in_reset, .rx_alive, .rx_aligned, .pll_lock,
     .image_nh(8'(table_word)), .image_bins(8'd48),
-    .core_clk, .core_rst,
-    .core_counters({12{frames_sent}})
+    .core_clk, .core_rst, .board_core_rst,
+    .core_counters({20{frames_sent}})
   );
 
   assign qspi_io = qspi_io_oe ? qspi_io_out : 4'bz;
