@@ -39,33 +39,34 @@ Region       Columns           Rows              Contents
 ingress      2 to 30           35 to 57          ``link_rx``, its elastic FIFO in row 46
 egress       120 to 124        44 to 75          ``link_tx``, its FIFO at (120, 46) and
                                                  (120, 70)
-host         74 to 98          2 to 9            ``bus`` and ``clocks``
+host         64 to 104         2 to 9            ``bus`` and ``clocks``
 ===========  ================  ================  ======================================
 
 The cells of each unit come from the packed netlist of either image, which are
 the same because the shell modules synthesize identically (see Checks). The
-use below is that of every seed of both 52-bin images in release 2.0
-(ba46bee).
+use below is that of the shell-only design of the link health change, packed
+as in ``make sta-test`` (commit a05d656 with this floorplan).
 
 ===========  ==========  =====  ========  ========  =====  ==============  =========
 Region       Logic rows  Tiles  LUT4 use  capacity  fill   registers       DP16KD
 ===========  ==========  =====  ========  ========  =====  ==============  =========
-ingress      22          638    3,003     5,104     59%    1,360 of 5,104  2 of 12
-egress       29          145    650       1,160     56%    458 of 1,160    2 of 2
-host         8           200    943       1,600     59%    1,023 of 1,600  none
+ingress      22          638    2,991     5,104     59%    1,478 of 5,104  2 of 12
+egress       29          145    664       1,160     57%    458 of 1,160    2 of 2
+host         8           328    1,189     2,624     45%    1,542 of 2,624  none
 ===========  ==========  =====  ========  ========  =====  ==============  =========
 
 The LUT4 counts include the carry cells that nextpnr adds at the ends of carry
 chains and the tristate inverters of the host pins. Each region is derived in
 the same way. Its rows follow the pins, and its width is the smallest that
-holds the unit at no more than 60% LUT fill:
+holds the unit at no more than 60% fill of its LUTs and of its registers:
 
-``columns = ceil(LUT4 / (8 x logic rows x 0.6))``
+``columns = ceil(max(LUT4, registers) / (8 x logic rows x 0.6))``
 
 The ingress pins (``rx_clk_p`` and the four lanes) use pairs in rows 47 to 56
-of bank 6. The link receiver holds 3,003 LUT4 with the ingress close, so the
-region takes all 22 logic rows between multiplier rows 34 and 58 (rows 35 to
-57, around block RAM row 46) and needs 29 columns. They start at column 2
+of bank 6. The link receiver holds 2,991 LUT4 with the ingress close and the
+loss-of-alignment watch, so the region takes all 22 logic rows between
+multiplier rows 34 and 58 (rows 35 to 57, around block RAM row 46) and needs
+29 columns. They start at column 2
 beside the pins and include the 12 block RAM sites of row 46 in columns 4 to
 30. A first rectangle of rows 44 to 57 and columns 2 to 19 had been sized for
 the receiver before the close (1,106 LUT4). It held 3,003 LUT4 on 1,872 sites,
@@ -78,9 +79,13 @@ rows in five columns. Rows 44 to 75 cover every egress pin and give 29 logic
 rows, and they hold the block RAM sites at the right end of rows 46 and 70.
 
 The host region lies above multiplier row 10, which leaves eight logic rows.
-943 LUT4 need 25 columns, placed over the host pins in columns 71 to 96 of bank
-1. Its reset synchronizers drive core_rst and engine_rst across the device,
-and its counter snapshot takes 384 core_clk registers from the order unit.
+Its registers set its width. The counter snapshot holds 20 words twice in
+core_clk, once as they arrive from the order and link health units across the
+device and once as the snapshot itself, so 1,542 registers need 41 columns,
+placed over the host pins in columns 71 to 96 of bank 1. Its reset
+synchronizers drive core_rst and engine_rst across the device. The region had
+25 columns (74 to 98) while the snapshot held 12 words and the unit 1,023
+registers.
 
 The PLL, the clock dividers and the I/O cells of the shell have one site each
 or are placed by the pins, so they are in no region. nextpnr-ecp5 puts them at

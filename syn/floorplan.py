@@ -8,7 +8,7 @@ SHELL_UNITS = ("link_rx", "link_tx", "clocks", "bus")
 SHELL_REGIONS = {
     "ingress": ((2, 35, 30, 57), ("link_rx",)),
     "egress": ((120, 44, 124, 75), ("link_tx",)),
-    "host": ((74, 2, 98, 9), ("bus", "clocks")),
+    "host": ((64, 2, 104, 9), ("bus", "clocks")),
 }
 
 # tristate and pin glue that the packer names after the port
@@ -284,8 +284,9 @@ def constrain(ctx):
     for name, cells in count.items():
         print(f"floorplan: {cells} cells constrained to {name}")
     for region in SHELL_REGIONS:
-        lut = used.get((region, "TRELLIS_COMB"), 0)
-        print(f"floorplan: {region} TRELLIS_COMB {lut} of {sites.get((region, 'TRELLIS_COMB'), 0)}")
+        for cell_type in ("TRELLIS_COMB", "TRELLIS_FF"):
+            print(f"floorplan: {region} {cell_type} {used.get((region, cell_type), 0)} of "
+                  f"{sites.get((region, cell_type), 0)}")
 
 
 if __name__ == "__main__":

@@ -192,7 +192,7 @@ module adp_tb_top #(
   task automatic identify();
     logic [7:0] code = size_code(NH, BINS);
     read_check(ID, OK, 32'h4144_5058, "identification");
-    read_check(CONFIG, OK, {8'd1, 6'd0, code[1:0], 8'(BINS), 8'(NH)}, "configuration");
+    read_check(CONFIG, OK, {8'd2, 6'd0, code[1:0], 8'(BINS), 8'(NH)}, "configuration");
   endtask
 
   // waits

@@ -42,7 +42,7 @@ def test_shell_floorplan_pass(hierarchy):
 
 
 def test_multiplier_site_fails(hierarchy):
-    result, report = planted(hierarchy, "multiplier", '"host": ((74, 2, 98, 9)', '"host": ((74, 2, 98, 10)')
+    result, report = planted(hierarchy, "multiplier", '"host": ((64, 2, 104, 9)', '"host": ((64, 2, 104, 10)')
     assert result.returncode != 0
     assert re.fullmatch(r"shell region host takes \d+ multiplier sites", report["violations"][0])
 

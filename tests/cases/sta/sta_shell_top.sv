@@ -27,12 +27,18 @@ module sta_shell_top (
   logic [2:0]  rx_kind;
   logic [63:0] rx_data;
   logic        tx_ready, frame_sent;
+  logic        rx_realign, rx_realign_merged, rx_spread_rejected;
+  logic [3:0]  rx_realign_lanes;
+  logic [1:0]  rx_realign_rule;
+  logic [15:0] rx_lane_offsets;
 
   adp_link_rx link_rx (
     .rx_clk_p, .rx_lane_p,
     .core_clk, .board_core_rst, .core_rst, .rx_reset_request,
     .rx_valid, .rx_kind, .rx_data,
-    .rx_alive, .rx_aligned, .rx_in_reset
+    .rx_alive, .rx_aligned, .rx_in_reset,
+    .rx_realign, .rx_realign_merged, .rx_realign_lanes, .rx_realign_rule, .rx_spread_rejected,
+    .rx_lane_offsets
   );
 
   adp_link_tx link_tx (
@@ -42,8 +48,8 @@ module sta_shell_top (
     .tx_clk_p, .tx_lane_p
   );
 
-  // register bus, with the sent frames in every counter
-  logic [31:0] frames_sent;
+  // register bus, with the sent frames in every counter and the link health outputs in the last
+  logic [31:0] frames_sent, link_word;
   logic [3:0]  table_word;
   logic [3:0]  qspi_io_out;
   logic        qspi_io_oe;
@@ -51,6 +57,10 @@ module sta_shell_top (
 
   always_ff @(posedge core_clk)
     if (frame_sent) frames_sent <= frames_sent + 1'b1;
+
+  always_ff @(posedge core_clk)
+    link_word <= {rx_lane_offsets, 7'd0, rx_realign, rx_realign_merged, rx_spread_rejected, rx_realign_lanes,
+                  rx_realign_rule};
 
   adp_bus bus (
     .bus_clk, .bus_rst,
@@ -61,7 +71,7 @@ module sta_shell_top (
     .rx_in_reset, .rx_alive, .rx_aligned, .pll_lock,
     .image_nh(8'(table_word)), .image_bins(8'd48),
     .core_clk, .core_rst, .board_core_rst,
-    .core_counters({20{frames_sent}})
+    .core_counters({link_word, {19{frames_sent}}})
   );
 
   assign qspi_io = qspi_io_oe ? qspi_io_out : 4'bz;
