@@ -27,28 +27,50 @@ module adp_link_health
 
   assign clear = clear_seen != clear_last;
 
-  // stream events
-  logic header_bad, crc_bad, junk, sync_word, header_good;
+  // stream events, registered because the receiver lies across the device
+  logic        header_bad, crc_bad, junk, sync_word, header_good;
+  logic [15:0] tag;
 
-  always_comb begin
-    sync_word = rx_valid && rx_kind == KIND_SYNC;
-    header_good = rx_valid && rx_kind == KIND_HDR_OK;
-    header_bad = rx_valid && rx_kind == KIND_HDR_BAD;
-    crc_bad = rx_valid && rx_kind == KIND_EOF && !rx_data[0];
-    junk = rx_valid && rx_kind == KIND_JUNK;
-  end
+  always_ff @(posedge core_clk or posedge board_core_rst)
+    if (board_core_rst) begin
+      sync_word <= 1'b0;
+      header_good <= 1'b0;
+      header_bad <= 1'b0;
+      crc_bad <= 1'b0;
+      junk <= 1'b0;
+    end else begin
+      sync_word <= rx_valid && rx_kind == KIND_SYNC;
+      header_good <= rx_valid && rx_kind == KIND_HDR_OK;
+      header_bad <= rx_valid && rx_kind == KIND_HDR_BAD;
+      crc_bad <= rx_valid && rx_kind == KIND_EOF && !rx_data[0];
+      junk <= rx_valid && rx_kind == KIND_JUNK;
+    end
+
+  always_ff @(posedge core_clk)
+    tag <= rx_data[63:48];
 
   // lost reports from the tag gap
-  // the sync word just ahead of a good header is that frame's own, so it is left out of the starts
-  logic [15:0] last_tag, tag, missing, starts, others;
-  logic        tag_known;
+  // the sync word just ahead of a good header is that frame's own, so it is left out of the starts.
+  // the gap and the starts are registered at the header and the lost count one cycle later, so that
+  // no carry chain feeds another in one cycle
+  logic [15:0] last_tag, missing, starts, others;
+  logic        tag_known, gap_valid;
   logic [15:0] lost_now;
 
-  assign tag = rx_data[63:48];
-  assign missing = tag - last_tag - 16'd1;
-  assign others = starts == '0 ? '0 : starts - 16'd1;
-  // a gap of half the tag range or more is a resent tag or a restarted sender, not lost reports
-  assign lost_now = header_good && tag_known && !missing[15] && missing > others ? missing - others : '0;
+  always_ff @(posedge core_clk or posedge board_core_rst)
+    if (board_core_rst) begin
+      gap_valid <= 1'b0;
+      lost_now <= '0;
+    end else begin
+      gap_valid <= header_good && tag_known;
+      // a gap of half the tag range or more is a resent tag or a restarted sender, not lost reports
+      lost_now <= gap_valid && !missing[15] && missing > others ? missing - others : '0;
+    end
+
+  always_ff @(posedge core_clk) begin
+    missing <= tag - last_tag - 16'd1;
+    others <= starts == '0 ? '0 : starts - 16'd1;
+  end
 
   always_ff @(posedge core_clk or posedge board_core_rst)
     if (board_core_rst) begin
