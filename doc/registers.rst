@@ -188,7 +188,8 @@ The link health words describe the ingress link since the last clear. They are
 read like the counters, from the same snapshots, and are kept in core_clk by
 the link health unit, which watches the receive stream and the ingress. The
 board reset and a write of 1 to bit 0 of LINK_CLEAR clear every count and
-every sticky bit below. The locked offsets are not cleared, because they
+every sticky bit below, and the lanes of the last realignment in
+``link_causes`` bits 7:4. The locked offsets are not cleared, because they
 describe the current alignment.
 
 =====  =======  ===================  =========================================================
@@ -224,11 +225,12 @@ Index  Address  Word                 Contents
 =====  =======  ===================  =========================================================
 
 The locked offset is the lane's bit offset in the receiver's four-cycle lane
-history, ``{cycle, position}``, as the alignment search found it. It and the
-spread are taken while ``rx_aligned`` is high and hold their last values while
-it is low, so after a realignment they show the new alignment once the link is
-aligned again. A declaration names the lanes whose slipped idle count reached
-4; a junk run declaration names none.
+history, ``{cycle, position}``, as the alignment search found it. The lane's
+bit time is ``4 x cycle - position``, and its spread is its bit time less that
+of lane 0, modulo 4. The offset and the spread are taken while ``rx_aligned``
+is high and hold their last values while it is low, so after a realignment they
+show the new alignment once the link is aligned again. A declaration names the
+lanes whose slipped idle count reached 4; a junk run declaration names none.
 
 The lost reports rest on the sender's tags, which count its frames. A frame
 that started without a good header is a SYNC word of the receive stream that no
@@ -236,12 +238,16 @@ HDR_OK word follows, and it stands for one sent frame. A frame
 whose sync word a fault damaged is therefore counted both as a junk run and as
 a lost report. The tags are 16 bits, so a difference of 2**15 or more, as a
 resent tag or a sender that restarts its count gives, adds nothing and only
-moves the reference. The first good header after the board reset sets the
+moves the reference. Exactly, the tags missing are ``(tag - reference - 1)``
+modulo 2**16, and they count only when below 2**15, so a tag equal to the
+reference adds nothing. The first good header after the board reset sets the
 reference and adds nothing.
 
 A clear reaches core_clk through ``adp_sync`` and takes effect within 4
-core_clk cycles of the bus_clk edge that performs the write, about 50 ns. An
-event in the core_clk cycle of the clear counts into the new period. The next
+core_clk cycles of the bus_clk edge that performs the write, about 50 ns. The
+unit counts a word of the receive stream one core_clk cycle after the word and
+the lost reports of a header three cycles after it, and an event that reaches
+the counts in the core_clk cycle of the clear counts into the new period. The next
 transaction starts at least 100 ns later, and a counter read is answered from a
 snapshot requested after it was issued, so every read after the write sees
 the clear. All twenty words of a snapshot come from one core_clk edge, but two
