@@ -238,9 +238,9 @@ HDR_OK word follows, and it stands for one sent frame. A frame
 whose sync word a fault damaged is therefore counted both as a junk run and as
 a lost report. The tags are 16 bits, so a difference of 2**15 or more, as a
 resent tag or a sender that restarts its count gives, adds nothing and only
-moves the reference. Exactly, the tags missing are ``(tag - reference - 1)``
-modulo 2**16, and they count only when below 2**15, so a tag equal to the
-reference adds nothing. The first good header after the board reset sets the
+moves the reference. Exactly, the difference is ``(tag - reference)`` modulo
+2**16, the tags missing are one less, and they count only when the difference
+is from 1 to 2**15 - 1, so a tag equal to the reference adds nothing. The first good header after the board reset sets the
 reference and adds nothing.
 
 A clear reaches core_clk through ``adp_sync`` and takes effect within 4

@@ -64,7 +64,7 @@ module adp_link_health
     end else begin
       gap_valid <= header_good && tag_known;
       // a gap of half the tag range or more is a resent tag or a restarted sender, not lost reports
-      lost_now <= gap_valid && !missing[15] && missing > others ? missing - others : '0;
+      lost_now <= gap_valid && missing < 16'h7FFF && missing > others ? missing - others : '0;
     end
 
   always_ff @(posedge core_clk) begin
