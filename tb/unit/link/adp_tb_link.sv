@@ -52,6 +52,10 @@ module adp_tb_link #(
   logic [2:0] rx_kind;
   logic [63:0] rx_data;
   logic rx_alive, rx_aligned, rx_in_reset;
+  logic rx_realign, rx_realign_merged, rx_spread_rejected;
+  logic [3:0] rx_realign_lanes;
+  logic [1:0] rx_realign_rule;
+  logic [15:0] rx_lane_offsets;
 
   logic tx_valid = 0;
   logic tx_ready;
@@ -63,7 +67,8 @@ module adp_tb_link #(
 
   adp_link_rx receiver (
     .rx_clk_p, .rx_lane_p, .core_clk, .board_core_rst, .core_rst, .rx_reset_request,
-    .rx_valid, .rx_kind, .rx_data, .rx_alive, .rx_aligned, .rx_in_reset
+    .rx_valid, .rx_kind, .rx_data, .rx_alive, .rx_aligned, .rx_in_reset, .rx_realign, .rx_realign_merged,
+    .rx_realign_lanes, .rx_realign_rule, .rx_spread_rejected, .rx_lane_offsets
   );
 
   adp_link_tx transmitter (
