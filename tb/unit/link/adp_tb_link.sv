@@ -171,6 +171,16 @@ module adp_tb_link #(
   bit restarted = 0;
   logic [1:0] lane_past[4] = '{2'b00, 2'b00, 2'b00, 2'b00};
 
+  // lane lags that change at the start of a given word, two bits a lane
+  typedef struct {
+    longint word;
+    logic [7:0] lags;
+  } lag_change_t;
+
+  lag_change_t lag_changes[$];
+  realtime lag_times[$];
+  longint lag_cycle = 0;
+
   task automatic sender_wait(inout real edge_time);
     edge_time += BIT_TIME / 2.0 / (1.0 + sender_ppm * 1.0e-6);
     /* verilator lint_off ZERODLY */
@@ -185,6 +195,12 @@ module adp_tb_link #(
       word = send_queue.size() > 0 ? send_queue.pop_front() : IDLE;
       words_sent++;
       if (words_sent == stop_mark_word) stop_at_bit = bits_sent + stop_mark_offset;
+      while (lag_changes.size() > 0 && lag_changes[0].word == words_sent) begin
+        for (int lane = 0; lane < 4; lane++) lane_lag[lane] = int'(lag_changes[0].lags[2 * lane +: 2]);
+        void'(lag_changes.pop_front());
+        lag_times.push_back($realtime);
+        lag_cycle = cycle;
+      end
       for (int j = restarted ? 16 - restart_bits : 0; j < 16; j++) begin
         restarted = 0;
         for (int lane = 0; lane < 4; lane++) begin
@@ -877,6 +893,492 @@ module adp_tb_link #(
     $display("tb: stop word at most %0d core cycles after the last rx_clk edge", stop_word_latest);
   endtask
 
+  // loss-of-alignment watch
+
+  localparam real REALIGN_LIMIT = 1_860_000.0;
+
+  bit allow_realign = 0;
+  bit allow_merged = 0;
+  int realign_count = 0;
+  int merged_count = 0;
+  realtime realign_time = 0;
+  longint realign_at = 0;
+  logic [3:0] realign_lanes = '0;
+  logic [1:0] realign_rule = '0;
+  bit spread_seen = 0;
+
+  always @(posedge core_clk)
+    if (!board_core_rst) begin
+      if (rx_realign) begin
+        realign_count++;
+        realign_time = $realtime;
+        realign_at = cycle;
+        realign_lanes = rx_realign_lanes;
+        realign_rule = rx_realign_rule;
+        if (!allow_realign)
+          fail_check($sformatf("realignment declared, lanes %b rule %b", rx_realign_lanes, rx_realign_rule));
+      end
+      if (rx_realign_merged) begin
+        merged_count++;
+        if (!allow_merged)
+          fail_check($sformatf("merged declaration, lanes %b rule %b", rx_realign_lanes, rx_realign_rule));
+      end
+      if (rx_realign && rx_realign_merged) fail_check("rx_realign and rx_realign_merged in one cycle");
+      if (rx_spread_rejected) spread_seen = 1;
+    end
+
+  function automatic logic [7:0] pack_lags(int lags[4]);
+    logic [7:0] packed_lags;
+    for (int lane = 0; lane < 4; lane++) packed_lags[2 * lane +: 2] = 2'(lags[lane]);
+    return packed_lags;
+  endfunction
+
+  // lags that change at the start of the word that many words after the queued ones
+  function automatic void change_lags(int lags[4], int ahead);
+    lag_changes.push_back('{word: words_sent + longint'(send_queue.size()) + longint'(ahead),
+                            lags: pack_lags(lags)});
+  endfunction
+
+  task automatic wait_lag_change(string what);
+    longint start = cycle;
+    while (lag_changes.size() > 0 && cycle - start < 200 * 123) @(posedge core_clk);
+    if (lag_changes.size() > 0) begin
+      fail_check($sformatf("%s: lag change not reached", what));
+      lag_changes.delete();
+    end
+  endtask
+
+  task automatic wait_aligned(int limit_us);
+    longint start = cycle;
+    while (!rx_aligned && cycle - start < longint'(limit_us) * 123) @(posedge core_clk);
+  endtask
+
+  function automatic void judge_captured(string what, rx_expect_t expected[$]);
+    if (captured.size() != expected.size()) begin
+      fail_check($sformatf("%s: %0d receive words, expected %0d, first kind %0d", what, captured.size(),
+                           expected.size(), captured.size() > 0 ? captured[0][66:64] : 0));
+      return;
+    end
+    foreach (expected[k])
+      if (captured[k][66:64] != expected[k].kind
+          || (captured[k][63:0] & expected[k].mask) != (expected[k].data & expected[k].mask)) begin
+        fail_check($sformatf("%s: receive word %0d is kind %0d data %h, expected kind %0d data %h", what, k,
+                             captured[k][66:64], captured[k][63:0], expected[k].kind, expected[k].data));
+        return;
+      end
+    pass_check();
+  endfunction
+
+  function automatic rx_expect_t expected_word(logic [2:0] kind, logic [63:0] data, logic [63:0] mask);
+    return '{kind: kind, data: data, mask: mask, cut: 0, what: ""};
+  endfunction
+
+  // a locked offset is {cycle, position}, and position 3 holds the earliest bit of a cycle, so a lane one
+  // bit later has a bit time one higher
+  function automatic logic [3:0] bit_time(logic [3:0] offset);
+    return {offset[3:2], 2'b11} - {2'b00, offset[1:0]};
+  endfunction
+
+  function automatic void check_offsets(string what, int lags[4]);
+    for (int lane = 1; lane < 4; lane++)
+      check(bit_time(rx_lane_offsets[4 * lane +: 4]) - bit_time(rx_lane_offsets[3:0]) == 4'(lags[lane] - lags[0]),
+            $sformatf("%s: lane offsets %h for lane lags %p", what, rx_lane_offsets, lags));
+  endfunction
+
+  longint declare_cycles = 0;
+
+  task automatic slip_once(string what, int lags[4], int undo_words = 0);
+    int lags_before[4];
+    logic [3:0] slipped = '0;
+    int realigns, merges;
+    bit was_low = 0;
+    realtime rose = 0, slipped_at;
+    longint start, slip_cycle;
+    rx_expect_t stop_only[$];
+
+    wait_sent();
+    repeat (20) @(posedge core_clk);
+    check(rx_aligned, $sformatf("%s: link not aligned before the slip", what));
+    lags_before = lane_lag;
+    check_offsets({what, ", before"}, lags_before);
+    foreach (lags[lane]) if (lags[lane] != lags_before[lane]) slipped[lane] = 1;
+    realigns = realign_count;
+    merges = merged_count;
+    captured.delete();
+    capture = 1;
+    allow_realign = 1;
+    lag_times.delete();
+    change_lags(lags, 4);
+    if (undo_words > 0) change_lags(lags_before, 4 + undo_words);
+    while (lag_times.size() == 0) @(posedge core_clk);
+    slipped_at = lag_times[0];
+    slip_cycle = lag_cycle;
+    start = cycle;
+    while (!was_low && cycle - start < 10 * 123) begin
+      @(posedge core_clk);
+      if (!rx_aligned) was_low = 1;
+    end
+    wait_aligned(20);
+    rose = $realtime;
+    wait_lag_change(what);
+    repeat (100) @(posedge core_clk);
+    capture = 0;
+    allow_realign = 0;
+
+    check(realign_count == realigns + 1 && merged_count == merges,
+          $sformatf("%s: %0d realignments and %0d merged declarations, expected one realignment", what,
+                    realign_count - realigns, merged_count - merges));
+    check(realign_lanes == slipped && realign_rule == 2'b01,
+          $sformatf("%s: declaration named lanes %b by rule %b, expected lanes %b by rule 01", what, realign_lanes,
+                    realign_rule, slipped));
+    check(realign_time - slipped_at >= 63.0 * BIT_TIME,
+          $sformatf("%s: declared %0.1f ns after the slip, before four slipped idle words", what,
+                    (realign_time - slipped_at) / 1000.0));
+    check(was_low && rx_aligned && rose - slipped_at <= REALIGN_LIMIT,
+          $sformatf("%s: rx_aligned fell %0d, aligned again %0.0f ns after the slip, limit %0.0f ns", what,
+                    was_low, (rose - slipped_at) / 1000.0, REALIGN_LIMIT / 1000.0));
+    // the shifted idle words outside a frame are one junk run, cut by the realignment
+    stop_only.push_back(expected_word(KIND_JUNK, '0, '0));
+    stop_only.push_back(expected_word(KIND_STOP, '0, '0));
+    judge_captured({what, ", receive stream"}, stop_only);
+    check_offsets({what, ", after"}, lane_lag);
+    declare_cycles = realign_at - slip_cycle;
+    $display("tb: %s declared %0.0f ns and aligned %0.0f ns after the slip", what,
+             (realign_time - slipped_at) / 1000.0, (rose - slipped_at) / 1000.0);
+  endtask
+
+  // a slip undone after fewer than four idle words
+  task automatic slip_brief(string what, int lags[4], int words);
+    int lags_before[4] = lane_lag;
+    int realigns = realign_count, merges = merged_count;
+    bit dropped = 0;
+    rx_expect_t junk_only[$];
+    longint start;
+
+    wait_sent();
+    repeat (20) @(posedge core_clk);
+    captured.delete();
+    capture = 1;
+    change_lags(lags, 4);
+    change_lags(lags_before, 4 + words);
+    start = cycle;
+    while ((lag_changes.size() > 0 || cycle - start < 300) && cycle - start < 50 * 123) begin
+      @(posedge core_clk);
+      if (!rx_aligned) dropped = 1;
+    end
+    capture = 0;
+    check(lag_changes.size() == 0 && realign_count == realigns && merged_count == merges && !dropped,
+          $sformatf("%s: %0d realignments, %0d merged declarations, rx_aligned fell %0d", what,
+                    realign_count - realigns, merged_count - merges, dropped));
+    junk_only.push_back(expected_word(KIND_JUNK, '0, '0));
+    judge_captured({what, ", receive stream"}, junk_only);
+  endtask
+
+  // junk words hold the idle lane word at no offset, alone or across the word before
+  function automatic bit idle_inside(logic [63:0] previous, logic [63:0] word);
+    for (int lane = 0; lane < 4; lane++) begin
+      automatic logic [31:0] pair = {previous[16 * lane +: 16], word[16 * lane +: 16]};
+      if (word[16 * lane +: 16] == SYNC[15:0]) return 1;
+      for (int k = 1; k <= 16; k++) if (pair[31 - k -: 16] == IDLE[15:0]) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic words_t junk_words(int count, logic [63:0] previous);
+    words_t words;
+    while (words.size() < count) begin
+      automatic logic [63:0] word = {$urandom, $urandom};
+      if (idle_inside(previous, word)) continue;
+      words.push_back(word);
+      previous = word;
+    end
+    return words;
+  endfunction
+
+  function automatic words_t build_frame(logic [15:0] tag, logic [7:0] size_code, words_t payload);
+    words_t body = '{with_check({tag, 16'h0, size_code, 8'h0, 16'h0})};
+    words_t frame = '{SYNC};
+    foreach (payload[i]) body.push_back(payload[i]);
+    foreach (body[i]) frame.push_back(body[i]);
+    frame.push_back({crc32(body), 32'h0});
+    return frame;
+  endfunction
+
+  // words sent outside the watch's reach or short of its limit, no declaration
+  task automatic send_quiet(string what, words_t words, rx_expect_t expected[$]);
+    int realigns = realign_count, merges = merged_count;
+    bit dropped = 0;
+    longint start;
+    wait_sent();
+    repeat (20) @(posedge core_clk);
+    captured.delete();
+    capture = 1;
+    send_words(words);
+    send_idle(40);
+    start = cycle;
+    while ((send_queue.size() > 0 || cycle - start < 300) && cycle - start < 400 * 123) begin
+      @(posedge core_clk);
+      if (!rx_aligned) dropped = 1;
+    end
+    capture = 0;
+    check(realign_count == realigns && merged_count == merges && !dropped,
+          $sformatf("%s: %0d realignments, %0d merged declarations, rx_aligned fell %0d", what,
+                    realign_count - realigns, merged_count - merges, dropped));
+    judge_captured({what, ", receive stream"}, expected);
+  endtask
+
+  // words that reach the junk limit, declared once the word at the limit has passed
+  task automatic send_declared(string what, words_t words, int limit_word, rx_expect_t expected[$]);
+    int realigns = realign_count, merges = merged_count;
+    realtime rose;
+    bit was_low = 0;
+    longint start;
+    wait_sent();
+    repeat (20) @(posedge core_clk);
+    captured.delete();
+    capture = 1;
+    allow_realign = 1;
+    lag_times.delete();
+    change_lags(lane_lag, limit_word + 2);
+    change_lags(lane_lag, words.size() + 1);
+    send_words(words);
+    send_idle(40);
+    wait_lag_change(what);
+    start = cycle;
+    while (!was_low && cycle - start < 10 * 123) begin
+      @(posedge core_clk);
+      if (!rx_aligned) was_low = 1;
+    end
+    wait_aligned(20);
+    rose = $realtime;
+    wait_sent();
+    repeat (100) @(posedge core_clk);
+    capture = 0;
+    allow_realign = 0;
+    if (lag_times.size() != 2) begin
+      fail_check($sformatf("%s: %0d word marks passed, expected 2", what, lag_times.size()));
+      return;
+    end
+    check(realign_count == realigns + 1 && merged_count == merges,
+          $sformatf("%s: %0d realignments and %0d merged declarations, expected one realignment", what,
+                    realign_count - realigns, merged_count - merges));
+    check(realign_lanes == 4'b0000 && realign_rule == 2'b10,
+          $sformatf("%s: declaration named lanes %b by rule %b, expected none by rule 10", what, realign_lanes,
+                    realign_rule));
+    check(realign_time > lag_times[0], $sformatf("%s: declared %0.1f ns before the word at the limit ended", what,
+                                                 (lag_times[0] - realign_time) / 1000.0));
+    check(was_low && rx_aligned && rose - lag_times[1] <= REALIGN_LIMIT,
+          $sformatf("%s: rx_aligned fell %0d, aligned again %0.0f ns after the first idle word, limit %0.0f ns",
+                    what, was_low, (rose - lag_times[1]) / 1000.0, REALIGN_LIMIT / 1000.0));
+    expected.push_back(expected_word(KIND_STOP, '0, '0));
+    judge_captured({what, ", receive stream"}, expected);
+    $display("tb: %s declared %0.0f ns after the word at the limit, aligned %0.0f ns after the first idle word",
+             what, (realign_time - lag_times[0]) / 1000.0, (rose - lag_times[1]) / 1000.0);
+  endtask
+
+  task automatic junk_scenarios();
+    words_t words, more, payload, frame;
+    rx_expect_t expected[$];
+    logic [63:0] header;
+
+    // one short of the limit, then an idle word between two runs short of it
+    words = junk_words(2047, IDLE);
+    expected = '{expected_word(KIND_JUNK, words[0], '1)};
+    send_quiet("2,047 junk words", words, expected);
+    more = junk_words(2047, IDLE);
+    expected.push_back(expected_word(KIND_JUNK, more[0], '1));
+    words.push_back(IDLE);
+    foreach (more[i]) words.push_back(more[i]);
+    send_quiet("2,047 junk words, an idle word and 2,047 more", words, expected);
+
+    // a sync word and a failed header end the run, the discard after it stays short
+    words = junk_words(2047, IDLE);
+    header = ~with_check(64'h1234_5678_0000_0000);
+    expected = '{expected_word(KIND_JUNK, words[0], '1), expected_word(KIND_SYNC, '0, '0),
+                 expected_word(KIND_HDR_BAD, header, '1)};
+    words.push_back(SYNC);
+    words.push_back(header);
+    more = junk_words(2045, header);
+    foreach (more[i]) words.push_back(more[i]);
+    send_quiet("2,047 junk words, sync word, failed header and 2,045 discarded words", words, expected);
+
+    // the limit itself, in a junk run and in the discard after a failed header
+    words = junk_words(2048, IDLE);
+    expected = '{expected_word(KIND_JUNK, words[0], '1)};
+    send_declared("2,048 junk words", words, 2047, expected);
+    words = '{SYNC, header};
+    more = junk_words(2052, header);
+    foreach (more[i]) words.push_back(more[i]);
+    expected = '{expected_word(KIND_SYNC, '0, '0), expected_word(KIND_HDR_BAD, header, '1)};
+    send_declared("sync word, failed header and 2,052 discarded words", words, 2048, expected);
+
+    // frame words never count: a junk payload with a junk run after its crc word, and a payload that
+    // holds the idle word one bit late on lane 2 or on every lane
+    payload = junk_words(1664, IDLE);
+    frame = build_frame(16'h0A01, 8'd3, payload);
+    more = junk_words(400, frame[frame.size() - 1]);
+    expected.delete();
+    expected.push_back(expected_word(KIND_SYNC, '0, '0));
+    expected.push_back(expected_word(KIND_HDR_OK, frame[1], '1));
+    foreach (payload[i]) expected.push_back(expected_word(KIND_DATA, payload[i], '1));
+    expected.push_back(expected_word(KIND_EOF, 64'd1, 64'd1));
+    expected.push_back(expected_word(KIND_JUNK, more[0], '1));
+    foreach (more[i]) frame.push_back(more[i]);
+    send_quiet("junk payload of 1,664 words and 400 junk words after the frame", frame, expected);
+    for (int setting = 0; setting < 2; setting++) begin
+      automatic logic [15:0] late = {IDLE[0], IDLE[15:1]};
+      payload.delete();
+      for (int i = 0; i < 768; i++)
+        payload.push_back(setting == 0 ? {IDLE[63:48], late, IDLE[31:0]} : {late, late, late, late});
+      frame = build_frame(16'(16'h0A02 + setting), 8'd0, payload);
+      expected.delete();
+      expected.push_back(expected_word(KIND_SYNC, '0, '0));
+      expected.push_back(expected_word(KIND_HDR_OK, frame[1], '1));
+      foreach (payload[i]) expected.push_back(expected_word(KIND_DATA, payload[i], '1));
+      expected.push_back(expected_word(KIND_EOF, 64'd1, 64'd1));
+      send_quiet(setting == 0 ? "payload with the idle word one bit late on lane 2"
+                              : "payload with the idle word one bit late on every lane", frame, expected);
+    end
+  endtask
+
+  // a slip that leaves lane 3 two bits before lane 0 cannot be aligned again
+  task automatic spread_slip();
+    int lags[4] = '{1, 2, 1, 0};
+    int slipped[4] = '{2, 2, 1, 0};
+    logic [15:0] offsets;
+    int realigns, merges;
+    bit rose = 0;
+    longint start;
+    rx_expect_t stop_only[$];
+
+    realign("lane 1 one bit after lane 0 and lane 3 one bit before", lags);
+    offsets = rx_lane_offsets;
+    check_offsets("lane 1 one bit after lane 0 and lane 3 one bit before", lags);
+    check(!rx_spread_rejected, "rx_spread_rejected high on an aligned link");
+    wait_sent();
+    repeat (20) @(posedge core_clk);
+    realigns = realign_count;
+    merges = merged_count;
+    spread_seen = 0;
+    captured.delete();
+    capture = 1;
+    allow_realign = 1;
+    change_lags(slipped, 4);
+    wait_lag_change("lane 0 one bit late");
+    start = cycle;
+    while (cycle - start < 20 * 123) begin
+      @(posedge core_clk);
+      if (rx_aligned && cycle - start > 2 * 123) rose = 1;
+    end
+    check(!rose && !rx_aligned, "lane 0 one bit late: the link aligned with lane 3 two bits before lane 0");
+    check(spread_seen, "lane 0 one bit late: rx_spread_rejected never raised in 20 us");
+    check(realign_count == realigns + 1 && merged_count == merges && realign_lanes == 4'b0001
+          && realign_rule == 2'b01,
+          $sformatf("lane 0 one bit late: %0d realignments, %0d merged, lanes %b rule %b", realign_count - realigns,
+                    merged_count - merges, realign_lanes, realign_rule));
+
+    // the sender takes the slip back, and the search finds the first alignment again
+    change_lags(lags, 4);
+    wait_lag_change("lane 0 back");
+    wait_aligned(20);
+    repeat (100) @(posedge core_clk);
+    capture = 0;
+    allow_realign = 0;
+    check(rx_aligned && rx_lane_offsets == offsets,
+          $sformatf("lane 0 back: aligned %0d, offsets %h, before the slip %h", rx_aligned, rx_lane_offsets, offsets));
+    stop_only.push_back(expected_word(KIND_JUNK, '0, '0));
+    stop_only.push_back(expected_word(KIND_STOP, '0, '0));
+    judge_captured("lane 0 one bit late, receive stream", stop_only);
+  endtask
+
+  // an ingress reset request swept across the declaration: a request in its cycle or ahead of it takes the
+  // close, later ones meet a realignment already running
+  task automatic merge_sweep();
+    int outcome[$];
+    int first_realign = -1;
+    int merges_total = 0;
+
+    for (int d = int'(declare_cycles) - 8; d <= int'(declare_cycles) + 3; d++) begin
+      automatic int realigns, merges;
+      automatic string what = $sformatf("reset request %0d core cycles after the slip", d);
+      automatic rx_expect_t stop_only[$];
+      allow_merged = 1;
+      realign("merge sweep start", '{0, 0, 0, 0});
+      realigns = realign_count;
+      merges = merged_count;
+      wait_sent();
+      repeat (20) @(posedge core_clk);
+      captured.delete();
+      capture = 1;
+      allow_realign = 1;
+      allow_merged = 1;
+      change_lags('{1, 0, 0, 0}, 4);
+      wait_lag_change(what);
+      while (cycle < lag_cycle + longint'(d)) @(posedge core_clk);
+      @(negedge core_clk);
+      rx_reset_request = 1;
+      repeat (40) @(posedge core_clk);
+      @(negedge core_clk);
+      rx_reset_request = 0;
+      wait_aligned(20);
+      repeat (100) @(posedge core_clk);
+      capture = 0;
+      allow_realign = 0;
+      allow_merged = 0;
+
+      realigns = realign_count - realigns;
+      merges = merged_count - merges;
+      check(realigns + merges <= 1 && rx_aligned,
+            $sformatf("%s: %0d realignments, %0d merged declarations, aligned %0d", what, realigns, merges,
+                      rx_aligned));
+      // the junk run of the shifted idle words starts only when the request comes late enough
+      if (captured.size() == 2) stop_only.push_back(expected_word(KIND_JUNK, '0, '0));
+      stop_only.push_back(expected_word(KIND_STOP, '0, '0));
+      judge_captured({what, ", receive stream"}, stop_only);
+      outcome.push_back(realigns > 0 ? 2 : merges > 0 ? 1 : 0);
+      merges_total += merges;
+      if (realigns > 0 && first_realign < 0) first_realign = outcome.size() - 1;
+      if (first_realign >= 0 && realigns == 0)
+        fail_check($sformatf("%s: no realignment after an earlier request found one", what));
+    end
+    $display("tb: reset request sweep outcomes %p (0 reset, 1 merged, 2 realignment)", outcome);
+    check(first_realign > 0 && outcome[first_realign - 1] == 1,
+          "no merged declaration just ahead of the first realignment of the reset request sweep");
+    check(merges_total > 0, "no merged declaration in the reset request sweep");
+  endtask
+
+  task automatic watch_scenarios();
+    int lags[4];
+    sender_ppm = 0.0;
+    allow_merged = 1;
+    realign("every lane one bit late", '{1, 1, 1, 1});
+    allow_merged = 0;
+
+    // one lane at a time late and back, early and back, then every lane
+    for (int lane = 0; lane < 4; lane++)
+      for (int step = 0; step < 4; step++) begin
+        lags = '{1, 1, 1, 1};
+        lags[lane] = step == 0 ? 2 : step == 2 ? 0 : 1;
+        slip_once($sformatf("lane %0d %s", lane, step == 0 ? "one bit late" : step == 2 ? "one bit early" : "back"),
+                  lags);
+      end
+    slip_once("every lane one bit late", '{2, 2, 2, 2});
+    slip_once("every lane one bit early", '{1, 1, 1, 1});
+    slip_once("every lane one bit early again", '{0, 0, 0, 0});
+
+    // from lag 0 a slip starts on the receiver's word boundary, so three slipped idle words are no
+    // declaration and four are
+    slip_brief("lane 2 one bit late for three words", '{0, 0, 1, 0}, 3);
+    slip_brief("every lane one bit late for three words", '{1, 1, 1, 1}, 3);
+    slip_once("lane 2 one bit late for four words", '{0, 0, 1, 0}, 4);
+
+    junk_scenarios();
+    merge_sweep();
+    allow_merged = 1;
+    spread_slip();
+    allow_merged = 0;
+  endtask
+
   // plan
 
   task automatic run_plan();
@@ -917,8 +1419,13 @@ module adp_tb_link #(
       wait_sent();
       wait_rx_done(100, $sformatf("at %0.0f ppm", ppm));
     end
+    check(realign_count == 0 && merged_count == 0,
+          $sformatf("%0d realignments and %0d merged declarations on a healthy link", realign_count, merged_count));
+    watch_scenarios();
     sender_ppm = 37.0;
+    allow_merged = 1;
     stop_sweeps();
+    allow_merged = 0;
     wait (tx_done);
     wait_tx_done(200);
 
