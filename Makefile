@@ -73,7 +73,7 @@ syn-test:
 sta-test:
 	$(PYTHON) -m pytest -q tests/sta
 
-UNITS := engine transforms order result link bus afifo
+UNITS := engine transforms order result link health bus afifo
 
 # the two images side by side, each printed whole once both are done
 SIDE_BY_SIDE = mkdir -p $(BUILD)/logs; pids=""; \

@@ -52,6 +52,10 @@ case "$kind/$name" in
     top=adp_tb_afifo time_limit=600
     files="$(packages rtl/*_pkg.sv) tb/unit/afifo/adp_sync_late.sv rtl/shell/adp_afifo.sv tb/common/adp_tb_case_pkg.sv tb/unit/afifo/adp_tb_afifo.sv"
     ;;
+  unit/health)
+    top=adp_tb_health time_limit=600
+    files="$(packages rtl/*_pkg.sv rtl/shell/*_pkg.sv rtl/core/*_pkg.sv) rtl/core/adp_link_health.sv tb/common/adp_tb_case_pkg.sv tb/unit/health/adp_tb_health.sv"
+    ;;
   unit/bus)
     top=adp_tb_bus time_limit=600
     files="$(packages rtl/*_pkg.sv rtl/bus/*_pkg.sv) rtl/bus/adp_bus.sv tb/common/adp_tb_case_pkg.sv tb/common/adp_tb_host.sv tb/unit/bus/adp_tb_bus.sv"
