@@ -21,10 +21,11 @@ module adp_tb_bus #(
   localparam logic [15:0] STATUS = 16'h000C;
   localparam logic [15:0] IRQ_STATUS = 16'h0010;
   localparam logic [15:0] IRQ_ENABLE = 16'h0014;
+  localparam logic [15:0] LINK_CLEAR = 16'h0018;
   localparam logic [15:0] COUNTERS = 16'h0040;
 
   logic bus_clk = 0, core_clk = 0;
-  logic bus_rst = 0, core_rst = 0;
+  logic bus_rst = 0, core_rst = 0, board_core_rst = 0;
   logic qspi_sck, qspi_cs_n;
   wire [3:0] qspi_io;
   logic [3:0] qspi_io_out;
@@ -32,23 +33,24 @@ module adp_tb_bus #(
   logic irq_n;
   logic rx_soft_reset, core_soft_reset, engine_soft_reset;
   logic [5:0] stop_shift;
+  logic link_clear;
   logic core_in_reset = 0, engine_in_reset = 0, rx_in_reset = 0;
   logic rx_alive = 1, rx_aligned = 1, pll_lock = 1;
-  logic [31:0] counters[12];
-  logic [383:0] core_counters;
+  logic [31:0] counters[20];
+  logic [639:0] core_counters;
 
   adp_bus dut (
     .bus_clk, .bus_rst, .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out, .qspi_io_oe, .irq_n,
-    .rx_soft_reset, .core_soft_reset, .engine_soft_reset, .stop_shift,
+    .rx_soft_reset, .core_soft_reset, .engine_soft_reset, .stop_shift, .link_clear,
     .core_in_reset, .engine_in_reset, .rx_in_reset, .rx_alive, .rx_aligned, .pll_lock,
     .image_nh(8'(NH)), .image_bins(8'(BINS)),
-    .core_clk, .core_rst, .core_counters
+    .core_clk, .core_rst, .board_core_rst, .core_counters
   );
 
   always #(BUS_HALF) bus_clk = ~bus_clk;
   always #(CORE_HALF) core_clk = ~core_clk;
 
-  for (genvar i = 0; i < 12; i++) begin : gen_counters
+  for (genvar i = 0; i < 20; i++) begin : gen_counters
     assign core_counters[32 * i +: 32] = counters[i];
   end
 
@@ -117,19 +119,131 @@ module adp_tb_bus #(
     read_check(COUNTERS + 16'd12, OK, counters[3], "counter 3 after core reset");
   endtask
 
+  // toggles of link_clear, counted in bus_clk
+  int clear_toggles = 0;
+  logic link_clear_before = 0;
+
+  always @(posedge bus_clk) begin
+    if (!bus_rst && link_clear !== link_clear_before) clear_toggles++;
+    link_clear_before <= link_clear;
+  end
+
+  task automatic clear_write(logic [31:0] data, int toggles, string what);
+    int toggles_before = clear_toggles;
+    write_check(LINK_CLEAR, data, OK, what);
+    bus_cycles(4);
+    check(clear_toggles == toggles_before + toggles,
+          $sformatf("%s: link_clear toggled %0d times, expected %0d", what, clear_toggles - toggles_before, toggles));
+  endtask
+
+  task automatic irq_status_check(logic [31:0] value, string what);
+    bus_cycles(40);
+    read_check(IRQ_STATUS, OK, value, what);
+  endtask
+
+  task automatic link_health();
+    logic [15:0] unmapped[6] = '{16'h0090, 16'h0094, 16'h00FC, 16'h003C, 16'h0100, 16'hFFFC};
+
+    // words 12 to 19, and nothing above them
+    for (int i = 12; i < 20; i++) counters[i] = 32'h1357_9BDF ^ 32'(i * 32'h0101_0101);
+    for (int i = 12; i < 20; i++)
+      read_check(COUNTERS + 16'(4 * i), OK, counters[i], $sformatf("link health word %0d", i));
+    foreach (unmapped[i]) begin
+      read_check(unmapped[i], ADDRESS, ERROR_VALUE, $sformatf("unmapped address %h", unmapped[i]));
+      write_check(unmapped[i], 32'h1, ADDRESS, $sformatf("write to unmapped address %h", unmapped[i]));
+    end
+    write_check(COUNTERS + 16'd48, 32'h1, READ_ONLY, "write to realignments");
+
+    // LINK_CLEAR toggles on a write of bit 0 and reads as 0
+    clear_write(32'h1, 1, "link clear");
+    clear_write(32'h0, 0, "link clear write of 0");
+    clear_write(32'hFFFF_FFFE, 0, "link clear write without bit 0");
+    clear_write(32'hFFFF_FFFF, 1, "link clear write of every bit");
+    clear_write(32'h1, 1, "second link clear");
+    read_check(LINK_CLEAR, OK, 32'h0, "link clear read");
+
+    // IRQ_ENABLE has five bits
+    write_check(IRQ_ENABLE, 32'hFFFF_FFFF, OK, "enable every interrupt");
+    read_check(IRQ_ENABLE, OK, 32'h1F, "irq enable of every bit");
+    write_check(IRQ_ENABLE, 32'h0, OK, "disable interrupts");
+    write_check(IRQ_STATUS, 32'h1F, OK, "clear interrupts before the realignment interrupt");
+    irq_status_check(32'h0, "irq status with steady link health words");
+
+    // only a change of the realignments since the board reset in link_causes 31:24 raises bit 4, and
+    // no link health word raises the error count
+    for (int i = 12; i < 20; i++) counters[i] = counters[i] + 32'h0000_1111;
+    irq_status_check(32'h0, "irq status after link health words other than link_causes 31:24 changed");
+    counters[19][31:24] = counters[19][31:24] + 8'd1;
+    irq_status_check(32'h10, "irq status after a realignment");
+    check(irq_n, "irq_n low with the realignment interrupt disabled");
+    write_check(IRQ_ENABLE, 32'h10, OK, "enable the realignment interrupt");
+    bus_cycles(1);
+    check(!irq_n, "irq_n high with the realignment interrupt set and enabled");
+    write_check(IRQ_STATUS, 32'h0F, OK, "clear every other interrupt");
+    read_check(IRQ_STATUS, OK, 32'h10, "realignment interrupt kept by a clear of the other bits");
+    write_check(IRQ_STATUS, 32'h10, OK, "clear the realignment interrupt");
+    bus_cycles(1);
+    check(irq_n, "irq_n low after clearing the realignment interrupt");
+    irq_status_check(32'h0, "realignment interrupt stays clear without a new realignment");
+
+    // the count wraps at 256 and only its change counts, whatever LINK_CLEAR did to the other words
+    counters[19][31:24] = 8'hFF;
+    bus_cycles(40);
+    write_check(IRQ_STATUS, 32'h10, OK, "clear the realignment interrupt before the wrap");
+    counters[12] = 0;
+    counters[19][23:0] = 0;
+    counters[19][31:24] = 8'h00;
+    irq_status_check(32'h10, "realignment count wrapping from 255 to 0");
+    check(!irq_n, "irq_n high after the realignment count wrapped");
+    write_check(IRQ_STATUS, 32'h10, OK, "clear the realignment interrupt after the wrap");
+
+    // a core reset cannot hide a realignment
+    @(posedge core_clk);
+    core_rst <= 1;
+    core_in_reset <= 1;
+    bus_cycles(8);
+    counters[19][31:24] = 8'h01;
+    bus_cycles(8);
+    @(posedge core_clk);
+    core_rst <= 0;
+    core_in_reset <= 0;
+    irq_status_check(32'h10, "realignment during a core reset");
+    write_check(IRQ_STATUS, 32'h10, OK, "clear the realignment interrupt after the core reset");
+
+    // the board reset clears the count, and the first snapshot after it raises nothing
+    @(posedge core_clk);
+    core_rst <= 1;
+    board_core_rst <= 1;
+    core_in_reset <= 1;
+    bus_cycles(8);
+    counters[19][31:24] = 8'h00;
+    bus_cycles(8);
+    @(posedge core_clk);
+    core_rst <= 0;
+    board_core_rst <= 0;
+    core_in_reset <= 0;
+    irq_status_check(32'h0, "realignment count cleared by the board reset");
+    counters[19][31:24] = 8'h01;
+    irq_status_check(32'h10, "first realignment after the board reset");
+    write_check(IRQ_STATUS, 32'h10, OK, "clear the realignment interrupt after the board reset");
+    write_check(IRQ_ENABLE, 32'h0, OK, "disable interrupts after the link health checks");
+  endtask
+
   task automatic run_plan();
     logic [7:0] status;
     logic [31:0] value;
     logic [31:0] low_value, high_value;
-    logic [31:0] config_word = {8'd1, 6'd0, BINS == 52, NH == 8, 8'(BINS), 8'(NH)};
+    logic [31:0] config_word = {8'd2, 6'd0, BINS == 52, NH == 8, 8'(BINS), 8'(NH)};
 
-    foreach (counters[i]) counters[i] = 32'h1000_0000 * (i % 16) + 32'(i * 1111);
+    foreach (counters[i]) counters[i] = 32'h1000_0000 * 32'(i % 16) + 32'(i * 1111);
 
     #1 bus_rst = 1;
     core_rst = 1;
+    board_core_rst = 1;
     bus_cycles(8);
     bus_rst <= 0;
     core_rst <= 0;
+    board_core_rst <= 0;
     bus_cycles(8);
 
     // identification, configuration and reset values
@@ -140,13 +254,12 @@ module adp_tb_bus #(
           "soft resets or stop_shift wrong after bus reset");
     read_check(STATUS, OK, 32'h0000_0038, "status");
     read_check(IRQ_ENABLE, OK, 32'h0, "irq enable after reset");
-    read_check(16'h0018, ADDRESS, ERROR_VALUE, "unmapped address");
-    read_check(16'h0070, ADDRESS, ERROR_VALUE, "address past the counters");
+    read_check(16'h001C, ADDRESS, ERROR_VALUE, "unmapped address");
     write_check(ID, 32'h1234_5678, READ_ONLY, "write to identification");
     read_check(ID, OK, 32'h4144_5058, "identification after a refused write");
 
     // every counter once, then one that moves during the read
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < 20; i++)
       read_check(COUNTERS + 16'(4 * i), OK, counters[i], $sformatf("counter %0d", i));
     counting = 1;
     low_value = counters[0];
@@ -192,6 +305,8 @@ module adp_tb_bus #(
 
     // core reset alone
     core_reset_alone();
+
+    link_health();
 
     // bus reset in mid-transaction, then a transaction in the first cycle after the release
     write_check(CONTROL, 32'h0000_1002, OK, "core soft reset before bus reset");
