@@ -81,8 +81,9 @@ SIDE_BY_SIDE = mkdir -p $(BUILD)/logs; pids=""; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	cat $(BUILD)/logs/$(2)-4-$(BINS).log $(BUILD)/logs/$(2)-8-$(BINS).log; exit $$status
 
+# every unit runs even when an earlier one fails
 unit:
-	$(call SIDE_BY_SIDE,set -e; for unit in $(UNITS); do tb/run.sh unit $$unit $$nh $(BINS); done,unit)
+	$(call SIDE_BY_SIDE,status=0; for unit in $(UNITS); do tb/run.sh unit $$unit $$nh $(BINS) || status=1; done; exit $$status,unit)
 
 TOP_SHORT := smoke early_stop crc_error header_error clock_stop reset_rx reset_core reset_engine burst register_access flood_long \
 	clock_stop_junk lane_skew clock_return

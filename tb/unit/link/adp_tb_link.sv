@@ -1042,7 +1042,7 @@ module adp_tb_link #(
     stop_only.push_back(expected_word(KIND_STOP, '0, '0));
     judge_captured({what, ", receive stream"}, stop_only);
     check_offsets({what, ", after"}, lane_lag);
-    declare_cycles = realign_at - slip_cycle;
+    if (realign_count > realigns) declare_cycles = realign_at - slip_cycle;
     $display("tb: %s declared %0.0f ns and aligned %0.0f ns after the slip", what,
              (realign_time - slipped_at) / 1000.0, (rose - slipped_at) / 1000.0);
   endtask
@@ -1297,6 +1297,12 @@ module adp_tb_link #(
     int outcome[$];
     int first_realign = -1;
     int merges_total = 0;
+
+    // the declaration time of the slip that the sweep repeats
+    allow_merged = 1;
+    realign("merge sweep start", '{0, 0, 0, 0});
+    allow_merged = 0;
+    slip_once("lane 0 one bit late ahead of the reset request sweep", '{1, 0, 0, 0});
 
     for (int d = int'(declare_cycles) - 8; d <= int'(declare_cycles) + 3; d++) begin
       automatic int realigns, merges;
