@@ -426,7 +426,7 @@ the review of the specification of loss of alignment and realignment.
      - serious
      - The count leaves out the sync word of the later header's own frame, and
        a difference of 2**15 or more adds nothing.
-     - tb/unit/health (not yet built)
+     - tb/unit/health (lost report steps; a difference of exactly 2**15 fails)
      - open
 
    * - L3
@@ -453,7 +453,7 @@ the review of the specification of loss of alignment and realignment.
        an idle link declare about every 12 days.
      - minor
      - An idle or sync word clears the junk count, in both documents.
-     - tb/unit/link junk run checks (not yet built)
+     - tb/unit/link junk run checks
      - open
 
    * - L6
@@ -494,7 +494,7 @@ the review of the specification of loss of alignment and realignment.
      - minor
      - The interrupt compares a realignment count in link_causes bits 31:24
        that only the board reset clears, across core resets too.
-     - tb/unit/bus (not yet built)
+     - tb/unit/bus (realignment interrupt checks)
      - open
 
    * - L10
@@ -532,7 +532,7 @@ the review of the specification of loss of alignment and realignment.
        to any count.
      - minor
      - The specification says so, and such a declaration is counted nowhere.
-     - tb/unit/link (not yet built)
+     - tb/unit/link (reset request sweep across the declaration)
      - open
 
    * - L14

@@ -306,3 +306,15 @@ Each item stands until its reason is gone.
     the one-bit lane spread, so a slip that moves one lane two bits from
     lane 0 cannot be aligned again (row L1), and a slip of one lane by a
     whole lane word is not seen.
+20. Two unit checks of the loss-of-alignment change fail. In `tb/unit/health`
+    a tag difference of exactly 2**15 adds 32,767 lost reports, where the
+    register document (section Link health) says that a difference of 2**15
+    or more adds nothing. In `tb/unit/link` at 32 elements a slip of one lane
+    for exactly four idle words, then taken back, is not declared, because
+    the watch judges four-cycle windows and the fourth shifted word ends one
+    bit into the window that holds the restored word. The documents do not
+    say where a word period falls against the locked offset, so this is a
+    miss under the reading that each of the four words the framer takes
+    counts. The 32-bit wrap of the realignment, header error, CRC error and
+    junk run counts is not simulated, and neither is a declaration that
+    meets a core reset.
