@@ -220,9 +220,11 @@ module adp_link_rx
   // loss-of-alignment watch
   // the search compares reach every offset of a lane once in four cycles. a window of four cycles that
   // found the idle lane word at another offset and not at the locked one counts as a slipped word.
+  // each lane's window holds its locked cycle third, so a word moved by a bit either way stays in the
+  // window of its unmoved place and a slip taken back after four words still shows four.
   logic [3:0]  match_held [4];
   logic [1:0]  cycle_held;
-  logic        window_end;
+  logic [3:0]  window_end;
   logic        outside;
   logic [3:0]  other_seen, locked_seen;
   logic [3:0]  slipped;
@@ -238,7 +240,7 @@ module adp_link_rx
   always_ff @(posedge rx_clk) begin
     for (int lane = 0; lane < 4; lane++) match_held[lane] <= lane_match[lane];
     cycle_held <= cycle;
-    window_end <= word_valid;
+    for (int lane = 0; lane < 4; lane++) window_end[lane] <= cycle == 2'(lane_offset[lane][3:2] + 2'd2);
     outside <= framer_state.state == OUTSIDE || framer_state.state == JUNK_RUN || framer_state.state == DISCARD;
   end
 
@@ -265,7 +267,7 @@ module adp_link_rx
       if (lanes_done && !skew_good) spread_rejected <= 1'b1;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (window_end) begin
+        if (window_end[lane]) begin
           other_seen[lane] <= 1'b0;
           locked_seen[lane] <= 1'b0;
           if (!declared) slip_count[lane] <= slip_next[lane];
@@ -280,13 +282,12 @@ module adp_link_rx
       if (word_decided && !declared) junk_count <= outside && junk_word ? junk_count + 1'b1 : '0;
 
       if (!declared) begin
-        if (window_end)
-          for (int lane = 0; lane < 4; lane++)
-            if (slip_next[lane] == 3'(SLIP_WORDS)) begin
-              declared <= 1'b1;
-              declared_lanes[lane] <= 1'b1;
-              declared_rule[0] <= 1'b1;
-            end
+        for (int lane = 0; lane < 4; lane++)
+          if (window_end[lane] && slip_next[lane] == 3'(SLIP_WORDS)) begin
+            declared <= 1'b1;
+            declared_lanes[lane] <= 1'b1;
+            declared_rule[0] <= 1'b1;
+          end
         if (junk_count == 12'(JUNK_WORDS)) begin
           declared <= 1'b1;
           declared_rule[1] <= 1'b1;
