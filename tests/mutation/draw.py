@@ -378,6 +378,7 @@ def check_for(path, operator=None, line=None):
         'engine': ['rtl/engine/'],
         'transforms': ['rtl/transform/'],
         'bus': ['rtl/bus/'],
+        'health': ['adp_link_health'],
     }
     for unit, members in units.items():
         if Path(path).stem in members or any(path.startswith(m) for m in members):
