@@ -426,8 +426,8 @@ the review of the specification of loss of alignment and realignment.
      - serious
      - The count leaves out the sync word of the later header's own frame, and
        a difference of 2**15 or more adds nothing.
-     - tb/unit/health (lost report steps; a difference of exactly 2**15 fails)
-     - open
+     - tb/unit/health (lost report steps, the boundary at 2**15)
+     - covered
 
    * - L3
      - The recovery steps sum to 1.79 us against the stated 1.7 us, without the
@@ -454,7 +454,7 @@ the review of the specification of loss of alignment and realignment.
      - minor
      - An idle or sync word clears the junk count, in both documents.
      - tb/unit/link junk run checks
-     - open
+     - covered
 
    * - L6
      - A refused frame or one of the other image's size keeps status 5 or 4 at
@@ -495,7 +495,7 @@ the review of the specification of loss of alignment and realignment.
      - The interrupt compares a realignment count in link_causes bits 31:24
        that only the board reset clears, across core resets too.
      - tb/unit/bus (realignment interrupt checks)
-     - open
+     - covered
 
    * - L10
      - The snapshot crossing row counts 385 paths, the twelve-counter snapshot,
@@ -503,8 +503,9 @@ the review of the specification of loss of alignment and realignment.
      - minor
      - The crossing table and the interface figures are to be updated from the
        first routed run with the link health words.
-     - make pnr (not yet run)
-     - open
+     - make pnr at d2f2f96: 640 snapshot paths, worst 5.46 ns against 16.3
+       (runs/pnr-14-link-health.md)
+     - covered
 
    * - L11
      - The false declaration figures mix a rate per frame with a rate per
@@ -514,7 +515,7 @@ the review of the specification of loss of alignment and realignment.
      - The paragraph gives 1.3 x 10**-10 a frame and 1.5 x 10**-6 a second, and
        1,667 words.
      - none, a derivation
-     - open
+     - covered
 
    * - L12
      - A pause that leaves its bits in the gearing model shifts nothing, and a
@@ -533,7 +534,7 @@ the review of the specification of loss of alignment and realignment.
      - minor
      - The specification says so, and such a declaration is counted nowhere.
      - tb/unit/link (reset request sweep across the declaration)
-     - open
+     - covered
 
    * - L14
      - A lane that slips after its own search has ended aligns at the old

@@ -287,7 +287,7 @@ cycles ends with TIMEOUT. The core side drops its acknowledge on its reset.
 The snapshot registers have no reset and change only on a capture, which
 happens only while the request is high and the acknowledge is low. bus_clk
 reads them while the acknowledge is high, at least two bus_clk cycles after
-the capture. The routed delay of these 385 paths from core_clk to bus_clk
+the capture. The routed delay of these 640 paths from core_clk to bus_clk
 must stay below one bus_clk period (16.3 ns).
 
 Requests that meet
