@@ -21,7 +21,7 @@ The tag gap (`tag - last_tag - 1`), its compare with the frames started, the
 subtraction and the 32-bit add were one cycle of four carry chains, starting
 from a register across the device. engine_clk, rx_clk and bus_clk were met.
 
-## Fix, d2f2f96
+## Fix, b192484
 
 The stream events are registered at the input of the unit, the gap and the
 frames started are registered at the header, and the lost count one cycle
@@ -29,7 +29,7 @@ later, so no carry chain feeds another in one cycle. The register document
 gives the new count latency (one cycle for a stream word, three for the lost
 reports of a header).
 
-## Second run, d2f2f96
+## Second run, b192484
 
 | Image | Seed | core_clk before | core_clk after | engine_clk after | nextpnr s |
 |---|---|---|---|---|---|
@@ -50,5 +50,19 @@ failure. On seed 1 of the 32-element image the 640 snapshot paths took at most
 5.46 ns against 16.3, the declaration 1.54 ns and the lane offsets 1.85 ns
 against 8.14.
 
-Not checked here: the 48-bin images, which the next run takes. The first run's
-figures are nextpnr's final report per seed. Its logs are not kept.
+## 48 bins, b192484
+
+`make pnr BINS=48` on the same RTL also met every clock and hold on all eight
+seeds, within 963 to 1,338 s, with the same shell netlist hash and 1,633 and
+1,634 crossing paths in 46 of 46 rows, none failing.
+
+| Image | core_clk MHz over four seeds | engine_clk MHz over four seeds |
+|---|---|---|
+| img32 | 146.93 to 150.31 | 109.67 to 128.07 |
+| img64 | 139.63 to 148.30 | 117.90 to 126.36 |
+
+The crossing reports name the commit checked out when each check ran (d2f2f96
+and db4165d), whose RTL is that of b192484 for these netlists. The first run's
+figures are nextpnr's final report per seed, and its logs are not kept. The
+later per-lane watch windows (4a13d43) change the link receiver, so the
+release run places and routes again.
