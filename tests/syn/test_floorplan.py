@@ -237,7 +237,7 @@ def test_lut_ram_beyond_its_tiles_fails(monkeypatch):
 
 
 def lattice_tiles():
-    tiles = {(x, 5) for x in range(2, 125, 2) if not 74 <= x <= 98}
+    tiles = {(x, 5) for x in range(2, 125, 2) if not 64 <= x <= 104}
     return tiles | {(x, 45) for x in range(32, 120, 2) if not 40 <= x <= 75}
 
 
@@ -248,7 +248,7 @@ def test_core_lut_ram_takes_its_lattice(monkeypatch):
 
     # every other tile of rows 5 and 45 outside the shell and the order rectangle, and no other bel
     lattice = {bel for bel in ctx.getBels() if bel[0] in floorplan.LOGIC and (bel[1], bel[2]) in lattice_tiles()}
-    assert len(lattice_tiles()) == 75 and ctx.bels["core_lut_ram"] == lattice
+    assert len(lattice_tiles()) == 67 and ctx.bels["core_lut_ram"] == lattice
     assert not lattice & ctx.bels["core"] and not lattice & ctx.bels["order"]
     assert ("TRELLIS_COMB", 3, 5) in ctx.bels["core"] and ("TRELLIS_COMB", 4, 2) in ctx.bels["core"]
     assert ("TRELLIS_COMB", 76, 5) not in ctx.bels["core_lut_ram"]
@@ -257,7 +257,7 @@ def test_core_lut_ram_takes_its_lattice(monkeypatch):
 def test_core_lut_ram_beyond_its_lattice_fails(monkeypatch):
     monkeypatch.delenv("FLOORPLAN_CORE", raising=False)
     cells = order_design()
-    for index in range(75):
+    for index in range(67):
         cells += lut_ram(f"engines.engine[0].core.delay.{index}")
-    with pytest.raises(floorplan.FloorplanError, match="lut ram regions too small: core_lut_ram 76 of 75"):
+    with pytest.raises(floorplan.FloorplanError, match="lut ram regions too small: core_lut_ram 68 of 67"):
         floorplan.constrain(Context(cells))
