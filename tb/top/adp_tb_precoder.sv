@@ -26,6 +26,7 @@ module adp_tb_precoder #(
     bit may_cut = 0;
     bit merge = 0;
     bit tag_unknown = 0;
+    bit [16:0] span[$];
   endclass
 
   expect_t expected[$];
@@ -91,6 +92,16 @@ module adp_tb_precoder #(
     expect_t e = expect_error(name, -1, '0, 0, status);
     e.count = count;
     e.merge = 1;
+  endfunction
+
+  // errors of the allowed statuses for a run of frame starts, merged in any way that the queue allows. Each
+  // start is its tag with bit 16 set, or 0 for a start without a tag, and a result with a valid tag must carry
+  // the tag of its first start.
+  function automatic void expect_span(string name, bit [16:0] starts[$], bit [7:0] allowed);
+    expect_t e = expect_error(name, -1, '0, 0, JUNK);
+    e.allowed = allowed;
+    e.span = starts;
+    e.count = starts.size();
   endfunction
 
   function automatic bit pending();
@@ -286,6 +297,17 @@ module adp_tb_precoder #(
         end
       end
       if (wrong > 0) $display("tb: %s: %0d of %0d words differ", e.name, wrong, model.size());
+    end else if (e.span.size() > 0) begin
+      int count = int'(header[26:16]);
+      error_results++;
+      check(count >= 1 && count <= e.span.size(), $sformatf("%s: result %s, expected a count up to %0d", e.name,
+                                                            describe(header), e.span.size()));
+      check(!header[27] || e.span[0] == {1'b1, header[63:48]},
+            $sformatf("%s: result %s, its first frame start has tag %h valid %0d", e.name, describe(header),
+                      e.span[0][15:0], e.span[0][16]));
+      check(words.size() == 4, $sformatf("%s: error result of %0d words", e.name, words.size()));
+      for (int n = 0; n < count && e.span.size() > 0; n++) void'(e.span.pop_front());
+      if (e.span.size() > 0) expected.push_front(e);
     end else if (e.merge) begin
       error_results++;
       check(int'(header[26:16]) >= 1 && int'(header[26:16]) <= e.count,

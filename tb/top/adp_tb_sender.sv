@@ -4,6 +4,7 @@ module adp_tb_sender (
 );
   import adp_tb_case_pkg::*;
   import adp_tb_frames_pkg::*;
+  import adp_tb_line_pkg::*;
 
   // 491.52 Mb/s from the 30.72 MHz reference period of 32,552 ps used by the bench
   localparam real BIT_TIME = 32552.0 / 16.0;
@@ -34,7 +35,17 @@ module adp_tb_sender (
 
   // lane delays in bit times, a lane with a larger lag than lane 0 lags it
   int lane_lag[4] = '{0, 0, 0, 0};
-  logic [3:0] lane_history[4] = '{4'h0, 4'h0, 4'h0, 4'h0};
+  logic [31:0] lane_history[4] = '{32'h0, 32'h0, 32'h0, 32'h0};
+
+
+  fault_t faults[$];
+  longint pushed = 0;
+  longint first_bit[int];
+  int noise_left = 0;
+  logic [3:0] noise_lanes = 4'h0;
+  logic [31:0] noise_state = 32'h1234_5679;
+  bit paused = 0;
+  fault_t noise_fault = null;
 
   // a stop in the next idle word, and a clock that then runs for a few bits and stops once more
   real idle_stop_us = 0.0;
@@ -90,6 +101,28 @@ module adp_tb_sender (
     f.stop_us = stop_us;
   endfunction
 
+  function automatic fault_t add_fault(string name, int ref_id, longint position, real pause_us = 0.0,
+                                      int shift = 0, logic [3:0] lanes = 4'hF, int noise_bits = 0);
+    fault_t f = new;
+    f.name = name;
+    f.ref_id = ref_id;
+    f.position = position;
+    f.pause_us = pause_us;
+    f.shift = shift;
+    f.lanes = lanes;
+    f.noise_bits = noise_bits;
+    faults.push_back(f);
+    return f;
+  endfunction
+
+  // a fault at the first bit that reaches the pins at or after a time
+  function automatic fault_t add_timed_fault(string name, realtime at_time, real pause_us = 0.0, int shift = 0,
+                                            logic [3:0] lanes = 4'hF, int noise_bits = 0);
+    fault_t f = add_fault(name, -1, 0, pause_us, shift, lanes, noise_bits);
+    f.at_time = at_time;
+    return f;
+  endfunction
+
   function automatic bit idle_now();
     return frames.size() == 0 && current_id == -1 && current_word < 0;
   endfunction
@@ -109,17 +142,66 @@ module adp_tb_sender (
   endtask
   /* verilator lint_on ZERODLY */
 
+  // a fault is due when the bit at its position is pushed, a pause or slip only once that bit has passed the lag
+  // of lane 0, so that it acts between two bits at the pins
+  task automatic line_faults(int j);
+    foreach (faults[i]) begin
+      fault_t f = faults[i];
+      if (f.done) continue;
+      if (f.ref_id < 0) begin
+        if ($realtime < f.at_time) continue;
+      end else begin
+        if (!first_bit.exists(f.ref_id)) continue;
+        if (pushed != first_bit[f.ref_id] + f.position + (f.noise_bits > 0 ? 64'sd0 : longint'(lane_lag[0]))) continue;
+      end
+      f.done = 1;
+      f.start_time = $realtime;
+      if (f.pause_us > 0.0) begin
+        paused = 1;
+        wait_ps(f.pause_us * 1.0e6);
+        stopped_time += f.pause_us * 1.0e6;
+        edge_time = $realtime;
+        paused = 0;
+      end
+      for (int lane = 0; lane < 4; lane++) if (f.lanes[lane]) lane_lag[lane] += f.shift;
+      if (f.stop_us > 0.0) begin
+        idle_stop_bit = j;
+        idle_stop_us = f.stop_us;
+      end
+      f.end_time = $realtime;
+      if (f.noise_bits > 0) begin
+        noise_left = f.noise_bits;
+        noise_lanes = f.lanes;
+        noise_fault = f;
+      end
+      $display("tb: sender fault %s at %0.3f us", f.name, $realtime / 1.0e6);
+    end
+    while (faults.size() > 0 && faults[0].done) void'(faults.pop_front());
+  endtask
+
   // bit j of a word on every lane, each lane delayed by its lag
   task automatic send_bit(logic [63:0] word, int j);
+    logic [3:0] flip = '0;
+    if (faults.size() > 0) line_faults(j);
+    if (noise_left > 0) begin
+      noise_state = {noise_state[30:0], noise_state[31] ^ noise_state[21] ^ noise_state[1] ^ noise_state[0]};
+      flip = (j % 8 == 5 ? 4'hF : noise_state[3:0]) & noise_lanes;
+      noise_left--;
+    end
     for (int lane = 0; lane < 4; lane++) begin
-      lane_history[lane] = {lane_history[lane][2:0], word[16 * lane + 15 - j]};
+      lane_history[lane] = {lane_history[lane][30:0], word[16 * lane + 15 - j] ^ flip[lane]};
       rx_lane_p[lane] = lane_history[lane][lane_lag[lane]];
     end
+    pushed++;
     half_wait();
     rx_clk_p = ~rx_clk_p;
     half_wait();
     bits_sent++;
     last_bit = $realtime;
+    if (noise_fault != null && noise_left == 0) begin
+      noise_fault.end_time = $realtime;
+      noise_fault = null;
+    end
   endtask
 
   // clock and lanes freeze
@@ -169,6 +251,7 @@ module adp_tb_sender (
         current = frames.pop_front();
         if (current.hold) go = 0;
         if (current.id >= 0) start_time[current.id] = $realtime;
+        if (current.id >= 0) first_bit[current.id] = pushed;
         index = 0;
         since_start = 0;
         restart_owed = 0;

@@ -4,6 +4,7 @@ module adp_tb_top #(
 );
   import adp_tb_case_pkg::*;
   import adp_tb_frames_pkg::*;
+  import adp_tb_line_pkg::*;
 
   localparam int REF_HALF = 16_276;
   localparam int INTERVAL_WORDS = NH == 4 ? 2560 : 5120;
@@ -192,7 +193,7 @@ module adp_tb_top #(
   task automatic identify();
     logic [7:0] code = size_code(NH, BINS);
     read_check(ID, OK, 32'h4144_5058, "identification");
-    read_check(CONFIG, OK, {8'd1, 6'd0, code[1:0], 8'(BINS), 8'(NH)}, "configuration");
+    read_check(CONFIG, OK, {8'd2, 6'd0, code[1:0], 8'(BINS), 8'(NH)}, "configuration");
   endtask
 
   // waits
@@ -578,10 +579,10 @@ module adp_tb_top #(
 
   // accesses that the register map refuses, each answered with its code and changing nothing
   task automatic register_access();
-    read_check(16'h0018, NO_REGISTER, 32'hDEAD_DEAD, "read of an unused address");
+    read_check(16'h001C, NO_REGISTER, 32'hDEAD_DEAD, "read of an unused address");
     read_check(16'h0042, NO_REGISTER, 32'hDEAD_DEAD, "read of a counter address that is not a multiple of 4");
-    read_check(COUNTERS + 16'd48, NO_REGISTER, 32'hDEAD_DEAD, "read past the last counter");
-    write_refused(16'h0018, 32'hFFFF_FFFF, NO_REGISTER, "write to an unused address");
+    read_check(COUNTERS + 16'd80, NO_REGISTER, 32'hDEAD_DEAD, "read past the last counter");
+    write_refused(16'h001C, 32'hFFFF_FFFF, NO_REGISTER, "write to an unused address");
     write_refused(ID, 32'h0, READ_ONLY, "write to ID");
     write_refused(CONFIG, 32'h0, READ_ONLY, "write to CONFIG");
     write_refused(STATUS, 32'hFFFF_FFFF, READ_ONLY, "write to STATUS");
@@ -593,7 +594,7 @@ module adp_tb_top #(
 
     // the writable registers read back what was written
     write_check(IRQ_ENABLE, 32'hFFFF_FFF5, "interrupt enables");
-    read_check(IRQ_ENABLE, OK, 32'h5, "interrupt enables");
+    read_check(IRQ_ENABLE, OK, 32'h15, "interrupt enables");
     write_check(IRQ_ENABLE, 32'h0, "interrupt enables cleared");
     void'(send_report("multipath"));
     wait_results(latency_us, "register_access");
@@ -1605,6 +1606,722 @@ module adp_tb_top #(
     full_load_counters("full_load_mixed", full_load_reports, normal, crc_errors, truncated);
   endtask
 
+  // loss of alignment and realignment
+
+  localparam int HEALTH_FIRST = 12;
+  localparam logic [15:0] LINK_CLEAR = 16'h0018;
+  localparam real REALIGN_BOUND_US = 1.9;
+  localparam real IRQ_LAG_US = 4 * REF_HALF / 1.0e6;
+  localparam int SETTLED_WORDS = 70;
+  localparam int BASE_LAG = 8;
+
+  typedef struct {
+    int realignments;
+    int lost_reports;
+    int header_errors;
+    int crc_errors;
+    int junk_runs;
+    int lane_realignments[4];
+    logic [3:0] named;
+    bit slipped_rule;
+    bit junk_rule;
+    bit spread_rejected;
+    logic [3:0] last_lanes;
+    int merged;
+    int total;
+  } health_t;
+
+  health_t health;
+  int junk_total = 0;
+  int header_total = 0;
+  realtime irq_fall = 0;
+  int previous_id = -1;
+  int previous_words = 0;
+  int n_names_index = 0;
+  string n_names[3] = '{"single", "zero", "multipath"};
+
+  // fault cases, for the bound of two reports a fault
+  int case_frames[$];
+  int case_junk[$];
+  int case_errors_expected = 0;
+
+  always @(negedge irq_n) irq_fall = $realtime;
+
+  function automatic void health_clear(bit all);
+    health.realignments = 0;
+    health.lost_reports = 0;
+    health.header_errors = 0;
+    health.crc_errors = 0;
+    health.junk_runs = 0;
+    health.lane_realignments = '{0, 0, 0, 0};
+    health.named = '0;
+    health.slipped_rule = 0;
+    health.junk_rule = 0;
+    health.spread_rejected = 0;
+    health.last_lanes = '0;
+    health.merged = 0;
+    if (all) health.total = 0;
+  endfunction
+
+  // the spread position of a lane from the sender's lane delays: 0 with lane 0, 1 one bit after, 3 one before
+  function automatic int spread_of(int lane);
+    int d = sender.lane_lag[lane] - sender.lane_lag[0];
+    return d == 0 ? 0 : d == 1 ? 1 : d == -1 ? 3 : 2;
+  endfunction
+
+  task automatic read_health(output logic [31:0] words[8]);
+    for (int i = 0; i < 8; i++) read_counter(HEALTH_FIRST + i, words[i]);
+  endtask
+
+  function automatic void realigned_by(logic [3:0] lanes, bit junk_rule);
+    health.realignments++;
+    health.total++;
+    health.last_lanes = lanes;
+    health.named |= lanes;
+    if (junk_rule) health.junk_rule = 1;
+    else health.slipped_rule = 1;
+    for (int lane = 0; lane < 4; lane++) if (lanes[lane] && health.lane_realignments[lane] < 255)
+      health.lane_realignments[lane]++;
+  endfunction
+
+  // words 12 to 19 against the expected counts, with the lane spread taken from the sender's lane delays
+  task automatic check_health(string what, bit aligned = 1);
+    logic [31:0] w[8];
+    logic [31:0] lanes_expected = '0, causes;
+    read_health(w);
+    check(w[0] == 32'(health.realignments), $sformatf("%s: realignments %0d, expected %0d", what, w[0],
+                                                      health.realignments));
+    check(w[1] == 32'(health.lost_reports), $sformatf("%s: lost_reports %0d, expected %0d", what, w[1],
+                                                      health.lost_reports));
+    check(w[2] == 32'(health.header_errors), $sformatf("%s: link_header_errors %0d, expected %0d", what, w[2],
+                                                       health.header_errors));
+    check(w[3] == 32'(health.crc_errors), $sformatf("%s: link_crc_errors %0d, expected %0d", what, w[3],
+                                                    health.crc_errors));
+    check(w[4] == 32'(health.junk_runs), $sformatf("%s: link_junk_runs %0d, expected %0d", what, w[4],
+                                                   health.junk_runs));
+    for (int lane = 0; lane < 4; lane++) lanes_expected[8 * lane +: 8] = 8'(health.lane_realignments[lane]);
+    check(w[5] == lanes_expected, $sformatf("%s: lane_realignments %h, expected %h", what, w[5], lanes_expected));
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [7:0] status = w[6][8 * lane +: 8];
+      logic [3:0] offset = status[3:0], offset0 = w[6][3:0];
+      check(status[7] == aligned && status[6] == health.named[lane],
+            $sformatf("%s: lane_status of lane %0d is %h, expected aligned %0d and named %0d", what, lane, status,
+                      aligned, health.named[lane]));
+      if (!aligned) continue;
+      check(int'(status[5:4]) == spread_of(lane) && (status[5:4] == 2'd0 ? offset == offset0 :
+                                                     offset == offset0 + 4'd1 || offset == offset0 - 4'd1),
+            $sformatf("%s: lane_status of lane %0d is %h against lane 0 %h, expected spread position %0d", what,
+                      lane, status, w[6][7:0], spread_of(lane)));
+    end
+    causes = {8'(health.total), 8'h0, 8'(health.merged), health.last_lanes, 1'b0, health.spread_rejected,
+              health.junk_rule, health.slipped_rule};
+    check(w[7] == causes, $sformatf("%s: link_causes %h, expected %h", what, w[7], causes));
+    $display("tb: %s: link health %h %h %h %h %h %h %h %h", what, w[0], w[1], w[2], w[3], w[4], w[5], w[6], w[7]);
+  endtask
+
+  // IRQ_STATUS after a fault: errors, and the alignment events with the realignment bit, never a stop
+  task automatic check_irq(string what, bit errors, bit realigned, bit stopped = 0);
+    logic [31:0] expected = {27'h0, realigned, realigned, realigned, stopped, errors};
+    read_check(IRQ_STATUS, OK, expected, {what, ", interrupt events"});
+    write_check(IRQ_STATUS, 32'h1F, {what, ", interrupt clear"});
+    irq_fall = 0;
+  endtask
+
+  // link aligned again within the bound of the reference time, seen at irq_n with only the link aligned event
+  // enabled, less the lag of STATUS and irq_n
+  function automatic void check_bound(string what, realtime fault_start, realtime reference);
+    real taken = (irq_fall - reference) / 1.0e6 - IRQ_LAG_US;
+    if (irq_fall <= fault_start) begin
+      fail_check($sformatf("%s: the link was not aligned again after the fault", what));
+      return;
+    end
+    $display("tb: %s: aligned %0.3f us after the reference", what, taken);
+    check(taken <= REALIGN_BOUND_US, $sformatf("%s: aligned again %0.3f us after the first idle word, bound %0.1f us",
+                                               what, taken, REALIGN_BOUND_US));
+  endfunction
+
+  function automatic string next_name();
+    string name = n_names[n_names_index % 3];
+    n_names_index++;
+    return name;
+  endfunction
+
+  // One fault around frame F, with the next frame N after it, both at the pacing limit. The view gives the results
+  // of F and of the junk run in order, and the case is checked once N's header is in.
+  task automatic fault_case(string what, words_t frame, words_t result, int id, fault_t f, line_view_t view,
+                            string after = "");
+    logic [15:0] tag = frame[1][63:48];
+    int next;
+    bit errors = 0, f_normal_after = 0;
+    realtime reference;
+
+    foreach (view.results[i]) begin
+      line_result_t r = view.results[i];
+      if (r.status == NORMAL) begin
+        check(r.tag == tag, $sformatf("%s: the line view took tag %h for %h", what, r.tag, tag));
+        void'(precoder.expect_normal($sformatf("%s tag %h", what, tag), id, tag, result, known_info(frame)));
+      end else if (r.status == JUNK) begin
+        void'(precoder.expect_error($sformatf("junk run of %s", what), -1, '0, 0, JUNK));
+        errors = 1;
+      end else begin
+        void'(precoder.expect_error($sformatf("%s tag %h", what, tag), id, r.tag, r.tag_valid, r.status,
+                                    known_info(frame)));
+        if (r.loose) precoder.relax_last(8'h0, 1, 0, 1);
+        errors = 1;
+      end
+    end
+
+    // declared ahead of F's sync word, F is received after the realignment when it comes late enough
+    if (view.declared && view.declared_word < 0) begin
+      f_normal_after = 1;
+      void'(precoder.expect_normal($sformatf("%s tag %h", what, tag), id, tag, result, known_info(frame)));
+      if (view.declared_word > -SETTLED_WORDS) precoder.relax_last(8'h0, 1);
+    end
+    if (after == "") after = next_name();
+    next = send_report(after, INTERVAL_WORDS, 1, {"after ", what, ", "});
+    case_frames.push_back(id);
+    case_frames.push_back(next);
+    case_junk.push_back(view.junk_runs);
+    previous_id = next;
+    previous_words = FRAME_WORDS;
+
+    while (!f.done) wait_us(0.1);
+    wait_word(next, 4);
+
+    $display("tb: %s: %0d results, %0d junk runs, declared %0d at word %0d naming lanes %b", what,
+             view.results.size(), view.junk_runs, view.declared, view.declared_word, view.lanes);
+    if (view.declared) begin
+      reference = view.declared_word < 0 ? f.end_time : sender.end_time[id];
+      if (f.end_time > reference) reference = f.end_time;
+      check_bound(what, f.start_time, reference);
+      check((f_normal_after ? sender.start_time[id] : sender.start_time[next]) - f.end_time
+            <= (interval_us + REALIGN_BOUND_US) * 1.0e6,
+            $sformatf("%s: no frame accepted within one interval and %0.1f us of the fault", what,
+                      REALIGN_BOUND_US));
+      realigned_by(view.lanes, view.junk_rule);
+    end else begin
+      check(irq_fall == 0, $sformatf("%s: the link was aligned again after a fault that needs no realignment", what));
+    end
+    if (view.maybe_lost) begin
+      if (!precoder.result_header.exists(id)) health.lost_reports++;
+    end else if (view.syncs == 0 && !f_normal_after) begin
+      health.lost_reports++;
+    end
+    health.header_errors += view.header_errors;
+    health.crc_errors += view.crc_errors;
+    health.junk_runs += view.junk_runs;
+    header_total += view.header_errors;
+    junk_total += view.junk_runs;
+    check_irq(what, errors, view.declared);
+    check_health(what);
+  endtask
+
+  // a slip or pause at a position counted from the first bit of F, ahead of it when negative
+  task automatic slip_case(string what, words_t frame, words_t result, longint position, int shift,
+                           logic [3:0] lanes, real pause_us = 0.0, string after = "", int gap = INTERVAL_WORDS);
+    line_view_t view;
+    int id;
+    fault_t f;
+    if (frame.size() == 0) return;
+    line_view(frame, size_code(NH, BINS), gap - previous_words, position, shift, lanes, view);
+    id = queue(frame, gap, 1);
+    if (position >= 0) f = sender.add_fault(what, id, position, pause_us, shift, lanes);
+    else f = sender.add_fault(what, previous_id, position + longint'(gap) * 16, pause_us, shift, lanes);
+    fault_case(what, frame, result, id, f, view, after);
+  endtask
+
+  function automatic longint at(int word, int bit_index);
+    return longint'(word) * 16 + longint'(bit_index);
+  endfunction
+
+  task automatic realign_start();
+    health_clear(1);
+  endtask
+
+  // start-up events cleared and the link aligned event alone on irq_n
+  task automatic realign_arm();
+    write_check(IRQ_STATUS, 32'h1F, "start-up events clear");
+    write_check(IRQ_ENABLE, 32'h4, "link aligned interrupt enable");
+    irq_fall = 0;
+    previous_id = send_report("multipath");
+    previous_words = FRAME_WORDS;
+    wait_word(previous_id, 4);
+    check_irq("first report", 0, 0);
+    check_health("first report");
+  endtask
+
+  // no frame was touched by more than one fault, at most two of a case's frames are touched, and at most one
+  // junk run comes with a fault
+  task automatic realign_finish(string what, real limit_us);
+    int touched = 0;
+    wait_results(limit_us, what);
+    for (int c = 0; c < case_frames.size() / 2; c++) begin
+      int affected = 0;
+      for (int k = 0; k < 2; k++) begin
+        int id = case_frames[2 * c + k];
+        if (!precoder.result_header.exists(id) || precoder.result_header[id][31:28] != NORMAL) affected++;
+      end
+      check(affected <= 2 && case_junk[c] <= 1, $sformatf("%s: case %0d affected %0d reports and %0d junk runs",
+                                                          what, c, affected, case_junk[c]));
+      touched += affected;
+    end
+    $display("tb: %s: %0d fault cases, %0d reports touched", what, case_frames.size() / 2, touched);
+    counter_check(JUNK_RUNS, 32'(junk_total), "junk_runs");
+    counter_check(HEADER_ERRORS, 32'(header_total), "header_errors");
+    counter_balance(what);
+  endtask
+
+  // LINK_CLEAR clears every count and sticky bit but the realignments since the board reset, raises no event,
+  // and leaves the offsets, spread and aligned bits
+  task automatic link_clear_check(string what);
+    logic [31:0] earlier[8], cleared[8];
+    logic [31:0] lanes_kept;
+    read_health(earlier);
+    write_check(LINK_CLEAR, 32'h1, {what, ", LINK_CLEAR"});
+    read_check(LINK_CLEAR, OK, 32'h0, {what, ", LINK_CLEAR reads 0"});
+    read_health(cleared);
+    for (int i = 0; i < 6; i++)
+      check(cleared[i] == 0, $sformatf("%s: word %0d is %h after LINK_CLEAR", what, HEALTH_FIRST + i, cleared[i]));
+    lanes_kept = earlier[6] & 32'hBFBF_BFBF;
+    check(cleared[6] == lanes_kept, $sformatf("%s: lane_status %h after LINK_CLEAR, before %h", what, cleared[6],
+                                            earlier[6]));
+    check(cleared[7] == {earlier[7][31:24], 24'h0}, $sformatf("%s: link_causes %h after LINK_CLEAR, before %h", what,
+                                                           cleared[7], earlier[7]));
+    read_check(IRQ_STATUS, OK, 32'h0, {what, ", no event from LINK_CLEAR"});
+    health_clear(0);
+  endtask
+
+  // slips of one lane and of every lane, both ways, in the idle gap and in each word of a frame
+  task automatic realign_slip();
+    words_t frame;
+    real taken;
+    logic [31:0] value, causes;
+    bit aligned_seen = 0;
+    int id, hidden;
+    fault_t f;
+    int gap_word = -(INTERVAL_WORDS - FRAME_WORDS) / 2;
+    int last = FRAME_WORDS - 1;
+
+    realign_start();
+    realign_arm();
+    slip_case("every lane one bit early in the gap", case_frame("weak"), cases["weak"].result, at(gap_word, 7), -1,
+              4'hF);
+    slip_case("every lane one bit late in the gap", case_frame("single"), cases["single"].result, at(gap_word, 0),
+              1, 4'hF);
+    slip_case("lane 2 one bit early in the gap", case_frame("zero"), cases["zero"].result, at(gap_word, 12), -1,
+              4'h4);
+    slip_case("lane 2 one bit late in the gap", case_frame("close"), cases["close"].result, at(gap_word, 3), 1,
+              4'h4);
+    slip_case("lane 1 one bit late in the payload", case_frame("multipath"), cases["multipath"].result,
+              at(FRAME_WORDS / 2, 5), 1, 4'h2);
+    slip_case("every lane one bit early in the payload", case_frame("weak"), cases["weak"].result, at(3, 0), -1,
+              4'hF);
+    slip_case("every lane one bit late in the header", case_frame("single"), cases["single"].result, at(1, 9), 1,
+              4'hF);
+    slip_case("lane 3 one bit late in the sync word", case_frame("edges"), cases["edges"].result, at(0, 4), 1,
+              4'h8);
+    slip_case("lane 1 one bit early in the crc word", case_frame("multipath"), cases["multipath"].result,
+              at(last, 6), -1, 4'h2);
+    slip_case("every lane one bit late in the crc word", case_frame("close"), cases["close"].result, at(last, 2), 1,
+              4'hF);
+    slip_case("every lane one bit late after the crc word", case_frame("zero"), cases["zero"].result,
+              at(last + 1, 0), 1, 4'hF);
+    slip_case("every lane one bit early two words ahead of the sync word", case_frame("single"),
+              cases["single"].result, at(-2, 11), -1, 4'hF);
+    slip_case("lane 3 one bit early in the payload of a frame of the other size", other_size_frame(), '{},
+              at(20, 14), -1, 4'h8);
+
+    // lane 1 one bit after lane 0 and lane 3 one bit before it, accepted
+    slip_case("lane 1 one bit late in the gap", case_frame("zero"), cases["zero"].result, at(gap_word, 1), 1, 4'h2);
+    slip_case("lane 3 one bit early in the gap", case_frame("single"), cases["single"].result, at(gap_word, 2), -1,
+              4'h8);
+
+    // lane 0 one bit late leaves lane 3 two bits before it, so the search rejects the spread and the frame after
+    // it is lost until lane 0 slips back
+    frame = case_frame("weak");
+    id = queue(frame, INTERVAL_WORDS, 1);
+    f = sender.add_fault("lane 0 one bit late, two bits of spread", previous_id,
+                         at(INTERVAL_WORDS + gap_word, 5), 0.0, 1, 4'h1);
+    void'(precoder.expect_error("junk run of the slip to two bits of spread", -1, '0, 0, JUNK));
+    while (!f.done) wait_us(0.1);
+    wait_us(5.0);
+    for (int poll = 0; poll < 6; poll++) begin
+      read_status(value);
+      if (value[4]) aligned_seen = 1;
+    end
+    check(!aligned_seen, "link aligned with lane 3 two bits before lane 0");
+    wait_sent(id);
+    realigned_by(4'h1, 0);
+    health.spread_rejected = 1;
+    health.junk_runs++;
+    junk_total++;
+    health.lost_reports++;
+    read_check(IRQ_STATUS, OK, 32'h19, "two bits of spread, interrupt events");
+    write_check(IRQ_STATUS, 32'h1F, "two bits of spread, interrupt clear");
+    irq_fall = 0;
+    read_counter(HEALTH_FIRST + 7, causes);
+    check(causes[2], $sformatf("link_causes %h does not flag the rejected spread", causes));
+    f = sender.add_fault("lane 0 one bit early, spread accepted", id, at(FRAME_WORDS + 40, 0), 0.0, -1, 4'h1);
+    while (!f.done) wait_us(0.1);
+    wait_status(32'h19, 32'h18, 10.0, "aligned once lane 0 slipped back", taken);
+    check(irq_fall > f.start_time, "irq_n did not show the alignment after lane 0 slipped back");
+    previous_id = send_report("multipath", INTERVAL_WORDS, 1, "after the spread, ");
+    previous_words = FRAME_WORDS;
+    wait_word(previous_id, 4);
+    read_check(IRQ_STATUS, OK, 32'h4, "spread accepted again, interrupt events");
+    write_check(IRQ_STATUS, 32'h1F, "spread accepted again, interrupt clear");
+    check_health("after the rejected spread");
+
+    link_clear_check("realign_slip");
+    void'(send_report("zero"));
+    realign_finish("realign_slip", 3 * interval_us + latency_us);
+  endtask
+
+  // a view with the given results of F, and a junk run ahead of or behind them
+  function automatic void noise_view(output line_view_t view, input int junk_ahead, int junk_behind,
+                                     logic [3:0] status, bit tag_valid);
+    view_clear(view);
+    for (int i = 0; i < junk_ahead; i++) view.results.push_back('{JUNK, 0, '0, 0});
+    if (status != 4'hF) view.results.push_back('{status, tag_valid, '0, 0});
+    for (int i = 0; i < junk_behind; i++) view.results.push_back('{JUNK, 0, '0, 0});
+    view.junk_runs = junk_ahead + junk_behind;
+    view.syncs = status != 4'hF ? 1 : 0;
+  endfunction
+
+  // a noise burst of bits bits from position, counted from the first bit of F, ahead of it when negative
+  task automatic noise_case(string what, string name, longint position, int bits, logic [3:0] lanes, line_view_t view,
+                            int gap = INTERVAL_WORDS);
+    words_t frame = case_frame(name);
+    int id;
+    fault_t f;
+    if (frame.size() == 0) return;
+    id = queue(frame, gap, 1);
+    if (position >= 0) f = sender.add_fault(what, id, position, 0.0, 0, lanes, bits);
+    else f = sender.add_fault(what, previous_id, position + longint'(gap) * 16, 0.0, 0, lanes, bits);
+    foreach (view.results[i]) if (view.results[i].status != JUNK) view.results[i].tag = frame[1][63:48];
+    fault_case(what, frame, cases[name].result, id, f, view);
+  endtask
+
+  // bursts of inverted bits without a shift, in the gap, over a frame's words and past the junk run limit
+  task automatic realign_noise();
+    line_view_t view;
+    int gap_word = -(INTERVAL_WORDS - FRAME_WORDS) / 2;
+    int long_gap = INTERVAL_WORDS + 1000;
+    int last = FRAME_WORDS - 1;
+    fault_t first;
+
+    realign_start();
+    realign_arm();
+
+    noise_view(view, 1, 0, NORMAL, 1);
+    noise_case("one bit of lane 2 in the gap", "weak", at(gap_word, 5), 1, 4'h4, view);
+    noise_case("one word in the gap", "single", at(gap_word, 0), 16, 4'hF, view);
+    noise_case("37 words of lanes 0 and 1 in the gap", "zero", at(gap_word, 0), 37 * 16, 4'h3, view);
+    noise_case("600 words in the gap", "close", at(-900, 0), 600 * 16, 4'hF, view);
+
+    // two bursts of 1,100 words 100 idle words apart stay two junk runs, because the idle words clear the count
+    noise_view(view, 2, 0, NORMAL, 1);
+    first = sender.add_fault("first of two bursts", previous_id, at(long_gap - 2600, 0), 0.0, 0, 4'hF, 1100 * 16);
+    noise_case("second of two bursts", "multipath", at(-1400, 0), 1100 * 16, 4'hF, view, long_gap);
+    check(first.done, "the first of two bursts was not sent");
+
+    // past the limit the junk run rule declares, and the frame after the burst is accepted
+    noise_view(view, 1, 0, 4'hF, 1);
+    view.declared = 1;
+    view.declared_word = -300;
+    view.junk_rule = 1;
+    noise_case("2,100 words in the gap", "single", at(-2400, 0), 2100 * 16, 4'hF, view, long_gap);
+
+    noise_view(view, 0, 0, CRC, 1);
+    view.crc_errors = 1;
+    noise_case("100 words of payload", "edges", at(50, 0), 100 * 16, 4'hF, view);
+    noise_view(view, 0, 0, HEADER, 0);
+    view.header_errors = 1;
+    noise_case("the header word", "weak", at(1, 0), 16, 4'hF, view);
+    noise_view(view, 1, 0, 4'hF, 0);
+    noise_case("the sync word", "zero", at(0, 0), 16, 4'h1, view);
+    noise_view(view, 0, 1, CRC, 1);
+    view.crc_errors = 1;
+    noise_case("20 words over the end of a frame", "single", at(last - 9, 0), 20 * 16, 4'hF, view);
+
+    // the limit reached just ahead of a sync word, which may be taken before the cut
+    noise_view(view, 1, 0, TRUNCATED, 1);
+    view.results[1].loose = 1;
+    view.declared = 1;
+    view.junk_rule = 1;
+    view.maybe_lost = 1;
+    noise_case("2,048 words ending at a sync word", "multipath", at(-2048, 0), 2048 * 16, 4'hF, view, long_gap);
+
+    void'(send_report("zero"));
+    realign_finish("realign_noise", 3 * interval_us + latency_us);
+  endtask
+
+  // pauses from one bit time to just under the stop declaration after every bit of a word, in a frame and in the
+  // gap, that keep the bits or lose or repeat up to three of them
+  localparam int PAUSE_LENGTHS = 8;
+  localparam real PAUSE_US[PAUSE_LENGTHS] = '{0.002035, 0.01, 0.05, 0.1, 0.2, 0.3, 0.4, 0.43};
+
+  task automatic realign_pause_sweep();
+    int shifts[6] = '{-1, 1, -2, 2, -3, 3};
+    int gap_word = -(INTERVAL_WORDS - FRAME_WORDS) / 2;
+    int trial = 0;
+    realign_start();
+    realign_arm();
+    for (int p = 0; p < 16; p++) begin
+      for (int place = 0; place < 2; place++) begin
+        longint position = place == 0 ? at(4 + 37 * p, p) : at(gap_word, p);
+        string where = place == 0 ? "in the payload" : "in the gap";
+        for (int kind = 0; kind < 2; kind++) begin
+          real pause_us = PAUSE_US[(trial + 3 * kind) % PAUSE_LENGTHS];
+          int shift = kind == 0 ? 0 : shifts[trial % 6];
+          string name = names_with_pairs[trial % 2];
+          slip_case($sformatf("pause of %0.3f us before bit %0d %s, shift %0d", pause_us, p, where, shift),
+                    case_frame(name), cases[name].result, position, shift, 4'hF, pause_us);
+        end
+        trial++;
+      end
+    end
+    void'(send_report("zero"));
+    realign_finish("realign_pause_sweep", 3 * interval_us + latency_us);
+  endtask
+
+  // faults in a stream of full-pass reports at the pacing limit with the sender at +100 ppm
+  task automatic realign_full_load();
+    int gap_word = -(INTERVAL_WORDS - FRAME_WORDS) / 2;
+    realign_start();
+    realign_arm();
+    for (int i = 0; i < 24; i++) begin
+      string name = full_pass_cases[i % 3];
+      string after = full_pass_cases[(i + 1) % 3];
+      case (i)
+        4: slip_case("every lane one bit early in the payload at full load", case_frame(name), cases[name].result,
+                     at(FRAME_WORDS / 3, 9), -1, 4'hF, 0.0, after);
+        10: slip_case("lane 2 one bit late in the gap at full load", case_frame(name), cases[name].result,
+                      at(gap_word, 4), 1, 4'h4, 0.0, after);
+        16: slip_case("pause repeating two bits in the payload at full load", case_frame(name), cases[name].result,
+                      at(FRAME_WORDS / 2, 13), 2, 4'hF, 0.3, after);
+        20: slip_case("lane 2 one bit early two words ahead of the sync word at full load", case_frame(name),
+                      cases[name].result, at(-2, 6), -1, 4'h4, 0.0, after);
+        default: begin
+          previous_id = send_report(name);
+          previous_words = FRAME_WORDS;
+        end
+      endcase
+      if (i == 4 || i == 10 || i == 16 || i == 20) i++;
+    end
+    realign_finish("realign_full_load", 3 * interval_us + latency_us);
+    counter_check(REFUSED_COUNT, 0, "refused");
+    counter_check(EARLY_STARTS, 0, "early_starts");
+  endtask
+
+  // link health deltas of a meeting, with the realignment allowed to be counted or not
+  task automatic meeting_health(string what, int junk_allowed, int realign_allowed, bit may_merge,
+                                logic [3:0] lanes, bit junk_rule, output int junk, output int realigned);
+    logic [31:0] w[8];
+    int merged;
+    read_health(w);
+    junk = int'(w[4] - 32'(health.junk_runs));
+    realigned = int'(w[0] - 32'(health.realignments));
+    merged = int'(w[7][15:8]) - health.merged;
+    check(junk_allowed == 2 ? junk == 0 || junk == 1 : junk == junk_allowed,
+          $sformatf("%s: %0d junk runs, expected %s", what, junk, junk_allowed == 2 ? "0 or 1" : $sformatf("%0d", junk_allowed)));
+    check(realign_allowed == 2 ? realigned == 0 || realigned == 1 : realigned == realign_allowed,
+          $sformatf("%s: %0d realignments, expected %s", what, realigned,
+                    realign_allowed == 2 ? "0 or 1" : $sformatf("%0d", realign_allowed)));
+    check(merged == 0 || may_merge && merged == 1 && realigned == 0,
+          $sformatf("%s: %0d declarations merged with %0d realignments", what, merged, realigned));
+    $display("tb: %s: %0d junk runs, %0d realignments, %0d merged", what, junk, realigned, merged);
+    health.junk_runs += junk;
+    junk_total += junk;
+    health.merged += merged;
+    if (realigned == 1) realigned_by(lanes, junk_rule);
+    check_health(what);
+  endtask
+
+  // the clock stops 0 to 13 words after a slip in the gap, before, at and after the declaration and during the
+  // close, and then in a frame taken after the junk run limit
+  task automatic realign_at_stop();
+    int gap_word = -(INTERVAL_WORDS - FRAME_WORDS) / 2;
+    int gap = INTERVAL_WORDS + 400;
+    int junk, realigned, id;
+    real taken;
+    fault_t slip, stop;
+    words_t frame;
+    logic [15:0] tag;
+
+    realign_start();
+    realign_arm();
+    for (int k = 0; k < 14; k++) begin
+      string what = $sformatf("clock stop %0d words after a slip", k);
+      string name = names_with_pairs[k % 2];
+      id = queue(case_frame(name), gap, 1);
+      void'(precoder.expect_error($sformatf("junk run of the %s", what), -1, '0, 0, JUNK));
+      void'(precoder.expect_normal($sformatf("%s tag %h", name, next_tag - 16'd1), id, next_tag - 16'd1,
+                                   cases[name].result, known_info(case_frame(name))));
+      slip = sender.add_fault(what, previous_id, at(gap + gap_word, 0), 0.0, k % 2 == 0 ? -1 : 1, 4'hF);
+      stop = sender.add_fault({what, ", stop"}, previous_id, at(gap + gap_word + k, 7));
+      stop.stop_us = 8.0;
+      previous_id = id;
+      while (!stop.done) wait_us(0.1);
+      wait_status(32'h09, 32'h01, 5.0, {what, ", stop seen"}, taken);
+      while (sender.stopped) wait_us(0.1);
+      wait_status(32'h19, 32'h18, 100.0, {what, ", relock"}, taken);
+      wait_word(id, 4);
+      meeting_health(what, 1, k <= 2 ? 0 : k >= 8 ? 1 : 2, 0, 4'hF, 0, junk, realigned);
+      read_check(IRQ_STATUS, OK, {27'h0, realigned == 1, 4'hF}, {what, ", interrupt events"});
+      write_check(IRQ_STATUS, 32'h1F, {what, ", interrupt clear"});
+    end
+
+    // a frame whose sync word follows the junk run limit, and a stop in its third word during the close
+    frame = case_frame("multipath");
+    tag = next_tag;
+    id = queue(frame, INTERVAL_WORDS + 2600, 1, 2, 3, 7, 8.0);
+    slip = sender.add_fault("2,048 words ending at a sync word", previous_id,
+                            at(INTERVAL_WORDS + 2600 - 2048, 0), 0.0, 0, 4'hF, 2048 * 16);
+    void'(precoder.expect_error("junk run at the limit", -1, '0, 0, JUNK));
+    void'(precoder.expect_error($sformatf("frame after the limit, stopped, tag %h", tag), id, tag, 1, TRUNCATED,
+                                known_info(frame)));
+    precoder.relax_last(8'h0, 1, 0, 1);
+    while (!sender.stopped) wait_us(0.1);
+    wait_status(32'h09, 32'h01, 5.0, "stop after the limit, stop seen", taken);
+    while (sender.stopped) wait_us(0.1);
+    wait_status(32'h19, 32'h18, 100.0, "stop after the limit, relock", taken);
+    previous_id = send_report("single", INTERVAL_WORDS, 1, "after the stop at the limit, ");
+    wait_word(previous_id, 4);
+    if (!precoder.result_header.exists(id)) health.lost_reports++;
+    meeting_health("stop after the limit", 1, 1, 0, 4'h0, 1, junk, realigned);
+    read_check(IRQ_STATUS, OK, 32'h1F, "stop after the limit, interrupt events");
+    write_check(IRQ_STATUS, 32'h1F, "stop after the limit, interrupt clear");
+    void'(send_report("zero"));
+    wait_results(3 * interval_us + latency_us, "realign_at_stop");
+    counter_check(JUNK_RUNS, 32'(junk_total), "junk_runs");
+    counter_balance("realign_at_stop");
+  endtask
+
+  // A soft reset of the ingress or core written from 0.8 us before to 2.05 us after a slip of every lane in the
+  // gap. The reset may close the ingress before the slip, meet the declaration or come during or after the
+  // close of the realignment. The core waits for each result first, so no report is in flight at its reset.
+  localparam real MEETING_FIRST_US = -0.8;
+  localparam real MEETING_STEP_US = 0.15;
+
+  task automatic realign_reset_sweep(int domain, int trials);
+    string name = domain == 0 ? "ingress" : "core";
+    int junk, realigned, id;
+    realign_start();
+    realign_arm();
+    for (int trial = 0; trial < trials; trial++) begin
+      real offset_us = MEETING_FIRST_US + trial * MEETING_STEP_US;
+      string what = $sformatf("%s reset %0.2f us from a slip", name, offset_us);
+      realtime slip_at;
+      real landed_us;
+      fault_t slip;
+      string case_name = names_with_pairs[trial % 2];
+
+      wait_sent(previous_id);
+      if (domain == 1) while (!precoder.result_header.exists(previous_id)) wait_us(1.0);
+      slip_at = $realtime + 8.0e6;
+      slip = sender.add_timed_fault(what, slip_at, 0.0, trial % 2 == 0 ? -1 : 1, 4'hF);
+      void'(precoder.expect_error($sformatf("junk run of the %s", what), -1, '0, 0, JUNK));
+      precoder.relax_last(8'h0, 1);
+      wait_until_us(slip_at / 1.0e6 + offset_us - WRITE_LEAD_US);
+      soft_reset(domain, 2.0);
+      landed_us = (reset_time - slip.start_time) / 1.0e6;
+      $display("tb: %s landed %0.3f us from the slip", what, landed_us);
+      check(slip.done && landed_us > offset_us - 0.05 && landed_us < offset_us + 0.05,
+            $sformatf("%s: reset %0.3f us from the slip, planned %0.3f", what, landed_us, offset_us));
+
+      id = send_report(case_name, INTERVAL_WORDS, 1, {"after the ", what, ", "});
+      previous_id = id;
+      wait_word(id, 4);
+      meeting_health(what, offset_us < -0.5 ? 0 : offset_us >= 0.2 ? 1 : 2,
+                     offset_us < -0.5 ? 0 : offset_us >= 0.6 ? 1 : 2, offset_us >= -0.5 && offset_us < 0.6,
+                     4'hF, 0, junk, realigned);
+      read_check(IRQ_STATUS, OK, {27'h0, realigned == 1, 2'b11, 1'b0, junk == 1}, {what, ", interrupt events"});
+      write_check(IRQ_STATUS, 32'h1F, {what, ", interrupt clear"});
+    end
+    void'(send_report("zero"));
+    wait_results(3 * interval_us + latency_us, {"realign_reset_", name == "ingress" ? "rx" : "core"});
+    counter_check(JUNK_RUNS, 32'(junk_total), "junk_runs");
+    counter_check(LOST_COUNT, 0, "lost");
+    counter_balance("realign_reset_sweep");
+  endtask
+
+  // an engine reset from 2 us before to 3 us after the end of a frame with a slip in its payload, while the
+  // report before it is in its engine
+  bit reset_done = 0;
+
+  task automatic realign_reset_engine();
+    real offsets[7] = '{-2.0, -0.5, 0.0, 0.3, 0.8, 1.5, 3.0};
+    realign_start();
+    realign_arm();
+    foreach (offsets[trial]) begin
+      string what = $sformatf("engine reset %0.1f us from the end of a slipped frame", offsets[trial]);
+      int frame_id;
+      int report = queue(case_frame("multipath"), INTERVAL_WORDS, 1);
+      void'(precoder.expect_error($sformatf("report in its engine at the %s tag %h", what, next_tag - 16'd1),
+                                  report, next_tag - 16'd1, 1, LOST, known_info(case_frame("multipath"))));
+      previous_id = report;
+      previous_words = FRAME_WORDS;
+      frame_id = next_id;
+      reset_done = 0;
+      fork
+        begin
+          real offset_us = offsets[trial];
+          while (!sender.end_time.exists(frame_id)) wait_us(0.05);
+          wait_until_us(sender.end_time[frame_id] / 1.0e6 + offset_us - WRITE_LEAD_US);
+          soft_reset(2, 2.0);
+          reset_done = 1;
+        end
+      join_none
+      slip_case(what, case_frame("weak"), cases["weak"].result, at(FRAME_WORDS / 2, 11), trial % 2 == 0 ? -1 : 1,
+                4'hF, 0.0, "", 2 * INTERVAL_WORDS);
+      while (!reset_done) wait_us(0.1);
+    end
+    void'(send_report("zero"));
+    realign_finish("realign_reset_engine", 3 * interval_us + latency_us);
+    counter_check(LOST_COUNT, 32'd7, "lost");
+  endtask
+
+  // 66 frames cut by the next sync word behind a report in its engine fill the sequence queue, and a frame with
+  // a slip in its payload follows them
+  task automatic realign_flood();
+    bit [16:0] starts[$];
+    words_t frame;
+    line_view_t view;
+    int id, next;
+    fault_t f;
+    realign_start();
+    realign_arm();
+    void'(send_report("multipath"));
+    for (int c = 0; c < 66; c++) begin
+      frame = case_frame("single");
+      starts.push_back({1'b1, next_tag});
+      void'(queue(frame[0:2], 0, 0, 0));
+    end
+    frame = case_frame("weak");
+    line_view(frame, size_code(NH, BINS), 0, at(FRAME_WORDS / 2, 3), -1, 4'hF, view);
+    starts.push_back({1'b1, next_tag});
+    for (int i = 0; i < view.junk_runs; i++) starts.push_back('0);
+    id = queue(frame, 0, 0, 0);
+    f = sender.add_fault("every lane one bit early behind the flood", id, at(FRAME_WORDS / 2, 3), 0.0, -1, 4'hF);
+    precoder.expect_span("flood with a realignment", starts, 8'b1010_1100);
+    next = send_report("single", INTERVAL_WORDS, 1, "after the flood, ");
+    while (!f.done) wait_us(0.1);
+    wait_word(next, 4);
+    check(view.declared && view.junk_runs == 1 && view.crc_errors == 1, "the line view of the flood frame");
+    check_bound("realignment behind the flood", f.start_time, sender.end_time[id]);
+    realigned_by(view.lanes, 0);
+    health.junk_runs += view.junk_runs;
+    health.crc_errors += view.crc_errors;
+    junk_total += view.junk_runs;
+    check_irq("realignment behind the flood", 1, 1);
+    check_health("realignment behind the flood");
+    void'(send_report("zero"));
+    wait_results(3 * interval_us + 2 * latency_us, "realign_flood");
+    counter_check(JUNK_RUNS, 32'(junk_total), "junk_runs");
+    counter_balance("realign_flood");
+  endtask
+
   // tb/run.sh stamps each build with a hash of its sources
 `ifndef TB_SOURCES
 `define TB_SOURCES "unstamped"
@@ -1630,8 +2347,12 @@ module adp_tb_top #(
       "lane_skew": sender.lane_lag = LEGAL_LAG;
       "full_load": sender.ppm = 100.0;
       "full_load_mixed": sender.ppm = -100.0;
+      "realign_full_load": sender.ppm = 100.0;
       default: sender.ppm = 0.0;
     endcase
+
+    // the slips need room to move a lane either way, so every lane starts with the same delay
+    if (scenario.len() > 8 && scenario.substr(0, 7) == "realign_") sender.lane_lag = '{BASE_LAG, BASE_LAG, BASE_LAG, BASE_LAG};
     start_up();
     case (scenario)
       "smoke": smoke();
@@ -1662,6 +2383,15 @@ module adp_tb_top #(
       "drift_plus", "drift_minus", "drift_zero": pacing(16);
       "full_load": full_load_rate();
       "full_load_mixed": full_load_mixed();
+      "realign_slip": realign_slip();
+      "realign_noise": realign_noise();
+      "realign_pause_sweep": realign_pause_sweep();
+      "realign_full_load": realign_full_load();
+      "realign_at_stop": realign_at_stop();
+      "realign_reset_rx": realign_reset_sweep(0, 20);
+      "realign_reset_core": realign_reset_sweep(1, 20);
+      "realign_reset_engine": realign_reset_engine();
+      "realign_flood": realign_flood();
       default: fail_check($sformatf("unknown scenario %s in the binary built from sources %s", scenario, `TB_SOURCES));
     endcase
     check_latency();
@@ -1683,7 +2413,8 @@ module adp_tb_top #(
   initial begin
     automatic longint limit_us = 20_000;
     automatic string name;
-    if ($value$plusargs("scenario=%s", name) && (name == "clock_stop_sweep" || name == "reset_core_flush_sweep"))
+    if ($value$plusargs("scenario=%s", name) && (name == "clock_stop_sweep" || name == "reset_core_flush_sweep"
+                                                 || name == "realign_pause_sweep" || name == "realign_reset_core"))
       limit_us = 60_000;
     void'($value$plusargs("limit_us=%d", limit_us));
     wait_us(real'(limit_us));
