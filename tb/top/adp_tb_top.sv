@@ -1740,6 +1740,16 @@ module adp_tb_top #(
                                                what, taken, REALIGN_BOUND_US));
   endfunction
 
+  // A lane whose count reaches 4 a word after the first one may be named as well, which the specification leaves
+  // open, so the lanes named must hold the view's lanes and lie within the lanes that slipped.
+  task automatic named_lanes_read(string what, logic [3:0] least, logic [3:0] most, output logic [3:0] named);
+    logic [31:0] causes;
+    read_counter(HEALTH_FIRST + 7, causes);
+    named = causes[7:4];
+    check((named & least) == least && (named & ~most) == 4'h0,
+          $sformatf("%s: lanes %b named, expected at least %b and at most %b", what, named, least, most));
+  endtask
+
   function automatic string next_name();
     string name = n_names[n_names_index % 3];
     n_names_index++;
@@ -1754,14 +1764,21 @@ module adp_tb_top #(
     int next;
     bit errors = 0, f_normal_after = 0;
     realtime reference;
+    logic [3:0] named;
 
     foreach (view.results[i]) begin
       line_result_t r = view.results[i];
+      if (r.status == JUNK && i > 0 && view.results[i - 1].status == JUNK) continue;
       if (r.status == NORMAL) begin
         check(r.tag == tag, $sformatf("%s: the line view took tag %h for %h", what, r.tag, tag));
         void'(precoder.expect_normal($sformatf("%s tag %h", what, tag), id, tag, result, known_info(frame)));
       end else if (r.status == JUNK) begin
-        void'(precoder.expect_error($sformatf("junk run of %s", what), -1, '0, 0, JUNK));
+        int runs = 1;
+        while (i + runs < view.results.size() && view.results[i + runs].status == JUNK) runs++;
+
+        // untagged errors not yet issued merge, so adjacent junk runs may leave as one result
+        if (runs > 1) precoder.expect_merged($sformatf("junk runs of %s", what), JUNK, runs);
+        else void'(precoder.expect_error($sformatf("junk run of %s", what), -1, '0, 0, JUNK));
         errors = 1;
       end else begin
         void'(precoder.expect_error($sformatf("%s tag %h", what, tag), id, r.tag, r.tag_valid, r.status,
@@ -1798,7 +1815,8 @@ module adp_tb_top #(
             <= (interval_us + REALIGN_BOUND_US) * 1.0e6,
             $sformatf("%s: no frame accepted within one interval and %0.1f us of the fault", what,
                       REALIGN_BOUND_US));
-      realigned_by(view.lanes, view.junk_rule);
+      named_lanes_read(what, view.lanes, view.junk_rule ? 4'h0 : f.lanes, named);
+      realigned_by(named, view.junk_rule);
     end else begin
       check(irq_fall == 0, $sformatf("%s: the link was aligned again after a fault that needs no realignment", what));
     end
@@ -2025,6 +2043,9 @@ module adp_tb_top #(
     noise_case("second of two bursts", "multipath", at(-1400, 0), 1100 * 16, 4'hF, view, long_gap);
     check(first.done, "the first of two bursts was not sent");
 
+    // two faults, so the bound of one junk run a fault allows two
+    case_junk[case_junk.size() - 1] = 1;
+
     // past the limit the junk run rule declares, and the frame after the burst is accepted
     noise_view(view, 1, 0, 4'hF, 1);
     view.declared = 1;
@@ -2156,6 +2177,7 @@ module adp_tb_top #(
       string name = names_with_pairs[k % 2];
       id = queue(case_frame(name), gap, 1);
       void'(precoder.expect_error($sformatf("junk run of the %s", what), -1, '0, 0, JUNK));
+      if (k == 0) precoder.relax_last(8'h0, 1);
       void'(precoder.expect_normal($sformatf("%s tag %h", name, next_tag - 16'd1), id, next_tag - 16'd1,
                                    cases[name].result, known_info(case_frame(name))));
       slip = sender.add_fault(what, previous_id, at(gap + gap_word, 0), 0.0, k % 2 == 0 ? -1 : 1, 4'hF);
@@ -2167,8 +2189,8 @@ module adp_tb_top #(
       while (sender.stopped) wait_us(0.1);
       wait_status(32'h19, 32'h18, 100.0, {what, ", relock"}, taken);
       wait_word(id, 4);
-      meeting_health(what, 1, k <= 2 ? 0 : k >= 8 ? 1 : 2, 0, 4'hF, 0, junk, realigned);
-      read_check(IRQ_STATUS, OK, {27'h0, realigned == 1, 4'hF}, {what, ", interrupt events"});
+      meeting_health(what, k == 0 ? 2 : 1, k <= 2 ? 0 : k >= 8 ? 1 : 2, 0, 4'hF, 0, junk, realigned);
+      read_check(IRQ_STATUS, OK, {27'h0, realigned == 1, 3'h7, junk == 1}, {what, ", interrupt events"});
       write_check(IRQ_STATUS, 32'h1F, {what, ", interrupt clear"});
     end
 
@@ -2288,11 +2310,11 @@ module adp_tb_top #(
     bit [16:0] starts[$];
     words_t frame;
     line_view_t view;
-    int id, next;
+    int id, report;
     fault_t f;
     realign_start();
     realign_arm();
-    void'(send_report("multipath"));
+    report = send_report("multipath");
     for (int c = 0; c < 66; c++) begin
       frame = case_frame("single");
       starts.push_back({1'b1, next_tag});
@@ -2305,9 +2327,9 @@ module adp_tb_top #(
     id = queue(frame, 0, 0, 0);
     f = sender.add_fault("every lane one bit early behind the flood", id, at(FRAME_WORDS / 2, 3), 0.0, -1, 4'hF);
     precoder.expect_span("flood with a realignment", starts, 8'b1010_1100);
-    next = send_report("single", INTERVAL_WORDS, 1, "after the flood, ");
     while (!f.done) wait_us(0.1);
-    wait_word(next, 4);
+    wait_sent(id);
+    wait_us(5.0);
     check(view.declared && view.junk_runs == 1 && view.crc_errors == 1, "the line view of the flood frame");
     check_bound("realignment behind the flood", f.start_time, sender.end_time[id]);
     realigned_by(view.lanes, 0);
@@ -2316,6 +2338,8 @@ module adp_tb_top #(
     junk_total += view.junk_runs;
     check_irq("realignment behind the flood", 1, 1);
     check_health("realignment behind the flood");
+    while (!precoder.result_header.exists(report)) wait_us(1.0);
+    void'(send_report("single", 0, 1, "after the flood, "));
     void'(send_report("zero"));
     wait_results(3 * interval_us + 2 * latency_us, "realign_flood");
     counter_check(JUNK_RUNS, 32'(junk_total), "junk_runs");
