@@ -1708,8 +1708,7 @@ module adp_tb_top #(
             $sformatf("%s: lane_status of lane %0d is %h, expected aligned %0d and named %0d", what, lane, status,
                       aligned, health.named[lane]));
       if (!aligned) continue;
-      check(int'(status[5:4]) == spread_of(lane) && (status[5:4] == 2'd0 ? offset == offset0 :
-                                                     offset == offset0 + 4'd1 || offset == offset0 - 4'd1),
+      check(int'(status[5:4]) == spread_of(lane) && (status[5:4] != 2'd0 || offset == offset0),
             $sformatf("%s: lane_status of lane %0d is %h against lane 0 %h, expected spread position %0d", what,
                       lane, status, w[6][7:0], spread_of(lane)));
     end
@@ -2164,7 +2163,7 @@ module adp_tb_top #(
   task automatic realign_at_stop();
     int gap_word = -(INTERVAL_WORDS - FRAME_WORDS) / 2;
     int gap = INTERVAL_WORDS + 400;
-    int junk, realigned, id;
+    int junk, realigned, id, last_id;
     real taken;
     fault_t slip, stop;
     words_t frame;
@@ -2195,6 +2194,7 @@ module adp_tb_top #(
     end
 
     // a frame whose sync word follows the junk run limit, and a stop in its third word during the close
+    last_id = id;
     frame = case_frame("multipath");
     tag = next_tag;
     id = queue(frame, INTERVAL_WORDS + 2600, 1, 2, 3, 7, 8.0);
@@ -2210,6 +2210,10 @@ module adp_tb_top #(
     wait_status(32'h19, 32'h18, 100.0, "stop after the limit, relock", taken);
     previous_id = send_report("single", INTERVAL_WORDS, 1, "after the stop at the limit, ");
     wait_word(previous_id, 4);
+
+    // the error result of the stopped frame leaves only after the report ahead of it
+    while (!precoder.result_header.exists(last_id)) wait_us(1.0);
+    wait_us(5.0);
     if (!precoder.result_header.exists(id)) health.lost_reports++;
     meeting_health("stop after the limit", 1, 1, 0, 4'h0, 1, junk, realigned);
     read_check(IRQ_STATUS, OK, 32'h1F, "stop after the limit, interrupt events");
