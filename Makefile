@@ -86,10 +86,10 @@ unit:
 	$(call SIDE_BY_SIDE,status=0; for unit in $(UNITS); do tb/run.sh unit $$unit $$nh $(BINS) || status=1; done; exit $$status,unit)
 
 TOP_SHORT := smoke early_stop crc_error header_error clock_stop reset_rx reset_core reset_engine burst register_access flood_long \
-	clock_stop_junk lane_skew clock_return realign_slip realign_noise realign_at_stop realign_flood
+	clock_stop_junk lane_skew clock_return realign_flood
 TOP_LONG := pacing drift_plus drift_minus drift_zero flood table_reuse stop_shift reset_rx_sweep reset_core_sweep overload \
-	clock_stop_sweep reset_core_flush_sweep reset_core_relock realign_pause_sweep realign_full_load realign_reset_rx \
-	realign_reset_core realign_reset_engine
+	clock_stop_sweep reset_core_flush_sweep reset_core_relock realign_slip realign_noise realign_at_stop realign_pause_sweep \
+	realign_full_load realign_reset_rx realign_reset_core realign_reset_engine
 
 top-short:
 	$(call SIDE_BY_SIDE,tb/run.sh top "$(TOP_SHORT)" $$nh $(BINS),top-short)

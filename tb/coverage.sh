@@ -19,7 +19,7 @@ rm -f "$out"/merged.dat "$out"/summary.md "$out"/uncovered.txt
 
 # both images side by side, each with half of the jobs
 for nh in 4 8; do
-  rm -f "$out/top-$nh-$bins"/coverage-*.dat
+  rm -f "$out/top-$nh-$bins"*/coverage-*.dat
   TB_WORK=$out/top-$nh-$bins TB_JOBS=$((jobs / 2)) VERILATOR_FLAGS="--coverage-line ${VERILATOR_FLAGS:-}" \
     tb/run.sh top "$scenarios" "$nh" "$bins" >"$out/run-$nh.log" 2>&1 &
   eval "pid_$nh=$!"
@@ -34,8 +34,9 @@ done
 files=""
 for nh in 4 8; do
   for s in $scenarios; do
-    f=$out/top-$nh-$bins/coverage-$s.dat
-    if [ -s "$f" ]; then files="$files $f"; else echo "coverage: $f missing" >&2; misses=$((misses + 1)); fi
+    # a scenario with defines writes into the folder of its build
+    f=$(ls "$out/top-$nh-$bins"*/coverage-$s.dat 2>/dev/null | head -1)
+    if [ -s "$f" ]; then files="$files $f"; else echo "coverage: no file for $s at NH=$nh" >&2; misses=$((misses + 1)); fi
   done
 done
 [ -n "$files" ] || fail "no coverage file written"

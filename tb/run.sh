@@ -21,6 +21,21 @@ case "$nh" in 4|8) ;; *) fail "NH must be 4 or 8" ;; esac
 case "$bins" in 48|52) ;; *) fail "BINS must be 48 or 52" ;; esac
 command -v verilator >/dev/null || fail "verilator not found"
 
+# the realignment scenarios are built without the others, because one binary with every scenario
+# took g++ over an hour at -O2, so a call with both kinds runs each kind in a build of its own
+if [ "$kind" != unit ] && [ -z "${TB_DEFINES+set}" ]; then
+  realign="" others=""
+  for scenario in $name; do
+    case "$scenario" in realign_*) realign="$realign $scenario" ;; *) others="$others $scenario" ;; esac
+  done
+  if [ -n "$realign" ] && [ -n "$others" ]; then
+    status=0
+    "$0" "$kind" "${others# }" "$nh" "$bins" || status=1
+    "$0" "$kind" "${realign# }" "$nh" "$bins" || status=1
+    exit $status
+  fi
+fi
+
 packages() { ls rtl/adp_tables_pkg.sv "$@" 2>/dev/null | grep '_pkg\.sv$' | awk '!seen[$0]++'; }
 sources() { ls "$@" 2>/dev/null | grep -v '_pkg\.sv$'; }
 
@@ -100,6 +115,7 @@ jobs=${TB_JOBS:-1}
 # the crossing scenario runs on the synchronizer model, built in its own folder
 defines=""
 case " $name " in *" stop_shift_crossing "*) defines=ADP_SYNC_JITTER ;; esac
+case " $name " in *" realign_"*) defines="$defines ADP_TB_REALIGN" ;; esac
 defines=${TB_DEFINES-$defines}
 define_flags=""
 for d in $defines; do define_flags="$define_flags +define+$d"; work=$work-$d; done
@@ -108,6 +124,9 @@ for d in $defines; do define_flags="$define_flags +define+$d"; work=$work-$d; do
 # slower. Another level than the usual one builds in its own folder.
 optimize=-O2
 [ "$kind" = netlist ] && optimize=-O0
+# the realignment bench takes g++ more than twenty minutes at -O1 or -O2 and under three at -O0,
+# where its short scenarios run in one to six minutes
+case " $defines " in *" ADP_TB_REALIGN "*) optimize=-O0 ;; esac
 if [ -n "${TB_OPTIMIZE:-}" ] && [ "$TB_OPTIMIZE" != "$optimize" ]; then
   case "$TB_OPTIMIZE" in -O0|-O1|-O2|-O3|-Og|-Os) ;; *) fail "TB_OPTIMIZE must be -O0, -O1, -O2, -O3, -Og or -Os" ;; esac
   optimize=$TB_OPTIMIZE

@@ -2383,6 +2383,7 @@ module adp_tb_top #(
     if (scenario.len() > 8 && scenario.substr(0, 7) == "realign_") sender.lane_lag = '{BASE_LAG, BASE_LAG, BASE_LAG, BASE_LAG};
     start_up();
     case (scenario)
+`ifndef ADP_TB_REALIGN
       "smoke": smoke();
       "early_stop": early_stop();
       "crc_error": crc_error();
@@ -2411,6 +2412,7 @@ module adp_tb_top #(
       "drift_plus", "drift_minus", "drift_zero": pacing(16);
       "full_load": full_load_rate();
       "full_load_mixed": full_load_mixed();
+`else
       "realign_slip": realign_slip();
       "realign_noise": realign_noise();
       "realign_pause_sweep": realign_pause_sweep();
@@ -2420,6 +2422,7 @@ module adp_tb_top #(
       "realign_reset_core": realign_reset_sweep(1, 20);
       "realign_reset_engine": realign_reset_engine();
       "realign_flood": realign_flood();
+`endif
       default: fail_check($sformatf("unknown scenario %s in the binary built from sources %s", scenario, `TB_SOURCES));
     endcase
     check_latency();
