@@ -126,8 +126,13 @@ timeout. The router's slow tail came from the constant-0 net into the
 multiplier control pins (`runs/pnr-13-router-congestion.md`), and the proofs
 now close by induction (`runs/afifo-proof-time.md`).
 
-Open: no target is missed. The known issues below are limits of the checks,
-assumed figures and caveats of the runs.
+Open: release 2.1, the ingress link's own recovery of its alignment with the
+link health registers, is built but not released. Its RTL met every clock and
+hold on all sixteen seeds at both widths (`runs/pnr-14-link-health.md`, before
+the per-lane watch windows of 4a13d43), its unit benches pass in `make test`,
+and most of its top-level scenarios have not yet run on it (known issue 19).
+The other known issues below are limits of the checks, assumed figures and
+caveats of the runs.
 
 ## Targets
 
@@ -160,7 +165,10 @@ after it, unless a row names another run.
 | Testbench covers 90% of the RTL's lines | 98.8% (2,388 of 2,416 lines of `rtl/`) over the 27 top-level scenarios of both images, at 52 and at 48 bins; the table package is not measured | `make coverage`, release 2.0; `runs/coverage-52.md`, `runs/coverage.md` |
 | Paired flush of the asynchronous FIFO formally checked | every task decides and passes (bmc to 40 steps in 258 s and 245 s, the flush group by pdr, the port, order, unread, occupancy and separate proofs by induction, covers); bmc fails on the FIFO before the handshake fix and on a copy without the busy term | `make formal`, release 2.0; `runs/afifo-proof-time.md` |
 | Ordering protocol model-checked | five configurations pass, six earlier rules fail as they must | `make model`, release 2.0; `doc/ordering.rst` |
-| Resources, about 47,000 LUTs (estimate) | at 52 bins TRELLIS_COMB 27,846 and 28,682 of 83,640, TRELLIS_FF 25,638 and 26,300; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | release 2.0 |
+| Resources, about 47,000 LUTs (estimate) | at 52 bins TRELLIS_COMB 27,846 and 28,682 of 83,640, TRELLIS_FF 25,638 and 26,300; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both; with the link health change TRELLIS_COMB 28,793 and 29,606, TRELLIS_FF 26,845 and 27,507 | release 2.0; seed 1 of `make pnr` at b192484 |
+| Ingress alignment recovered without the host (specification, Realignment: within 1.9 us) | one-bit slips of one lane and of every lane: aligned again 0.759 to 0.822 us after the reference at NH 8 in `realign_slip`; realign_flood, realign_noise and realign_at_stop pass at NH 4 and NH 8 on this RTL, five long ones have not run (known issue 19) | `tb/unit/link`; `tb/run.sh top` at -O0, sources b386ac136dfa (`runs/realign-scenarios.md`) |
+| Link health words, LINK_CLEAR and the realignment interrupt | every word 12 to 19, the clear, the lost-report count from the tag gap and IRQ_STATUS bit 4 as the register document gives them | `tb/unit/health` and `tb/unit/bus` in `make test` |
+| Timing with the link health change | all eight seeds of each width met every clock and hold within 1,465 s; core_clk 137.42 to 151.98 MHz at 52 bins and 139.63 to 150.31 at 48, engine_clk 109.67 to 132.49; 1,633 and 1,634 crossing paths in 46 of 46 rows | `make pnr` at b192484, `runs/pnr-14-link-health.md` |
 | CI near twenty minutes | 8 min 53 s for `.ci/run` on a clean clone with an empty HOME on an idle machine, every step passing at both widths (16 planted faults caught and row 3 shown equivalent) | `.ci/run` at bafae8f |
 
 ## Known issues
@@ -231,10 +239,10 @@ Each item stands until its reason is gone.
    to 29 by 22 tiles for it. In `clock_return` all 126 fast returns ended as
    truncated (status 3), so the CRC error that the rule allows was not seen,
    and the precoder model's rule for a cut error result sent again was never
-   used. A pause of the sender's clock inside a word, shorter than the stop
-   declaration (about 0.5 us), that loses the rest of the word shifts the
-   receiver's word boundary until the next ingress reset in the RTL of
-   release 2.0 (see item 19).
+   used. In release 2.0 a pause of the sender's clock inside a word, shorter
+   than the stop declaration (about 0.5 us), that loses the rest of the word
+   shifts the receiver's word boundary until the next ingress reset. The
+   loss-of-alignment watch now recovers from it (item 19).
 9. Only one seed was routed to the end for several out-of-context runs; seeds
    that did not converge within 25 minutes were stopped (`runs/ooc_engine.md`).
    The static placer stalled on block RAM overlap for some units out of
@@ -292,29 +300,36 @@ Each item stands until its reason is gone.
 18. `syn/pnr_all.sh` writes the link table of both widths only when every
     hold result of both widths is present, so when both widths run side by
     side only the run that ends last writes it.
-19. Loss of alignment and realignment are specified but not yet built. The
-    specification (sections Loss of alignment, Realignment and Reports
-    touched by a fault), the interface document (section Loss-of-alignment
-    watch, the RUN state and five rows of Link events that meet) and the
-    register document (section Link health, LINK_CLEAR, IRQ_STATUS bit 4 and
-    CONFIG version 2) describe the change, and its review rows L1 to L14 in
-    `doc/design_review.rst` are open. The RTL of this commit is that of
-    release 2.0: it has no loss-of-alignment watch, answers ADDRESS at 0x0070
-    and above and at 0x0018, and reads version 1. Until the change is built,
-    a slip or a pause that shifts the word boundary leaves every frame as a
-    junk run until the host resets the ingress. The specified design keeps
-    the one-bit lane spread, so a slip that moves one lane two bits from
-    lane 0 cannot be aligned again (row L1), and a slip of one lane by a
-    whole lane word is not seen.
-20. Two unit checks of the loss-of-alignment change fail. In `tb/unit/health`
-    a tag difference of exactly 2**15 adds 32,767 lost reports, where the
-    register document (section Link health) says that a difference of 2**15
-    or more adds nothing. In `tb/unit/link` at 32 elements a slip of one lane
-    for exactly four idle words, then taken back, is not declared, because
-    the watch judges four-cycle windows and the fourth shifted word ends one
-    bit into the window that holds the restored word. The documents do not
-    say where a word period falls against the locked offset, so this is a
-    miss under the reading that each of the four words the framer takes
-    counts. The 32-bit wrap of the realignment, header error, CRC error and
-    junk run counts is not simulated, and neither is a declaration that
-    meets a core reset.
+19. Loss of alignment and realignment are built but not released. The
+    receiver's watch, the link health unit, words 12 to 19, LINK_CLEAR and
+    IRQ_STATUS bit 4 are in the RTL. The link, health and bus unit benches
+    pass at both widths in `make test`. Of the nine top-level scenarios only
+    `realign_flood` is in the short list, because the realignment bench is
+    built at -O0 (`tb/top/README.rst`, Builds), where `realign_slip` takes
+    more than 17 minutes. On this RTL `realign_flood`, `realign_noise` and
+    `realign_at_stop` passed at NH 4 and NH 8 and 52 bins, and the runs of
+    `realign_slip` are listed in `runs/realign-scenarios.md`. The five
+    scenarios `realign_pause_sweep`, `realign_full_load`, `realign_reset_rx`,
+    `realign_reset_core` and `realign_reset_engine` have not run on it, and
+    only `realign_slip` was seen to fail on release 2.0
+    (`runs/realign-scenarios-release-2.0.md`). `make coverage`, the netlist
+    smoke run and the release runs of `make -k -j8 full` have not been made,
+    and the place and route figures come from b192484, before the watch
+    windows were made per lane. By design the one-bit lane spread is kept, so
+    a slip that moves one lane two bits from lane 0 cannot be aligned again
+    (review row L1), and a slip of one lane by a whole lane word is not seen.
+20. The realignment checks have known weak points. The top-level bench writes
+    the expected results of noise bursts by hand, decides whether a CRC still
+    matches after a slip with its own line model only, accepts as named any
+    set of lanes between the model's and the slipped ones, does not compare
+    the locked offsets of lanes one bit apart, times the alignment on
+    `irq_n` with an assumed lag of 4 bus_clk cycles, and judges the reset
+    sweeps with windows of 0.5 us of its own. No bench wraps the 32-bit
+    link counts, and the link unit bench has no declaration that meets a core
+    reset. The specification does not say which lanes a declaration names
+    when lanes reach four slipped words one word apart, how a one-bit lane
+    delay maps to the locked offset, how soon after a declaration the cut
+    falls (so a frame that starts right after the junk run limit may end with
+    status 3 or leave no result), that a stop in the first shifted word may
+    leave no junk run, or that junk runs of separate faults merge while a
+    report waits.
