@@ -416,7 +416,7 @@ the review of the specification of loss of alignment and realignment.
        ingress close rest on it, and states that such a slip cannot be
        aligned again. rx_aligned stays low and link_causes bit 2 flags
        the rejected spread. A search with a wider spread is not built.
-     - tb/top realign_slip (not yet built)
+     - tb/top realign_slip (built; its run times out at the rejected spread case, README known issue 19)
      - open
 
    * - L2
@@ -435,7 +435,7 @@ the review of the specification of loss of alignment and realignment.
      - minor
      - The steps are listed in a table, 1.86 us in all, and the bounds are 1.9
        us, 85.2 us and 168.6 us.
-     - tb/top realign_slip and realign_pause_sweep measure it (not yet built)
+     - tb/top realign_slip (0.759 to 0.822 us at NH 8 before its time-out) and realign_pause_sweep (not yet run)
      - open
 
    * - L4
@@ -444,8 +444,8 @@ the review of the specification of loss of alignment and realignment.
      - minor
      - A row gives such a frame status 3, with its tag only when its header
        passed before the cut.
-     - tb/top realign_noise (not yet built)
-     - open
+     - tb/top realign_noise, passing at NH 4 and NH 8 (runs/realign-scenarios.md)
+     - covered
 
    * - L5
      - The watch description never clears the junk count outside a frame, so
@@ -464,7 +464,7 @@ the review of the specification of loss of alignment and realignment.
      - The table gives the results by outcome: the normal result when the CRC
        still matches, status 2 otherwise, and status 4 or 5 when decided
        at the header.
-     - tb/top realign_slip (not yet built)
+     - tb/top realign_slip (built; its run times out at the rejected spread case, README known issue 19)
      - open
 
    * - L7
@@ -474,8 +474,8 @@ the review of the specification of loss of alignment and realignment.
      - minor
      - The bound is stated for faults that shift the stream and for bursts
        shorter than one report interval.
-     - tb/top realign_noise (not yet built)
-     - open
+     - tb/top realign_noise, passing at NH 4 and NH 8 (runs/realign-scenarios.md)
+     - covered
 
    * - L8
      - A shift one to three words before a sync word hides the frame, whose
@@ -484,7 +484,7 @@ the review of the specification of loss of alignment and realignment.
      - minor
      - The bound counts from the first idle word after the frame that the fault
        touched or hid.
-     - tb/top realign_slip (not yet built)
+     - tb/top realign_slip (built; its run times out at the rejected spread case, README known issue 19)
      - open
 
    * - L9
@@ -524,7 +524,7 @@ the review of the specification of loss of alignment and realignment.
      - The specification states that such a pause needs no realignment and
        gives the band, never a stop below 0.44 us and always from 0.54
        us.
-     - tb/top realign_pause_sweep (not yet built)
+     - tb/top realign_pause_sweep (built, not yet run on this RTL)
      - open
 
    * - L13
@@ -542,5 +542,5 @@ the review of the specification of loss of alignment and realignment.
        realignments.
      - minor
      - The specification states the second declaration and its four idle words.
-     - tb/top realign_pause_sweep (not yet built)
+     - tb/top realign_pause_sweep (built, not yet run on this RTL)
      - open

@@ -307,8 +307,12 @@ Each item stands until its reason is gone.
     `realign_flood` is in the short list, because the realignment bench is
     built at -O0 (`tb/top/README.rst`, Builds), where `realign_slip` takes
     more than 17 minutes. On this RTL `realign_flood`, `realign_noise` and
-    `realign_at_stop` passed at NH 4 and NH 8 and 52 bins, and the runs of
-    `realign_slip` are listed in `runs/realign-scenarios.md`. The five
+    `realign_at_stop` passed at NH 4 and NH 8 and 52 bins. `realign_slip`
+    fails at NH 8 (13,619 checks passed): every case up to the slip that
+    leaves lane 3 two bits from lane 0 passed, and the run then waited until
+    the bench's 20 ms limit, so that case (review row L1) and the cases after
+    it are unchecked and its cause, in the bench or the RTL, is not yet known
+    (`runs/realign-scenarios.md`). The five
     scenarios `realign_pause_sweep`, `realign_full_load`, `realign_reset_rx`,
     `realign_reset_core` and `realign_reset_engine` have not run on it, and
     only `realign_slip` was seen to fail on release 2.0
