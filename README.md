@@ -166,7 +166,7 @@ after it, unless a row names another run.
 | Paired flush of the asynchronous FIFO formally checked | every task decides and passes (bmc to 40 steps in 258 s and 245 s, the flush group by pdr, the port, order, unread, occupancy and separate proofs by induction, covers); bmc fails on the FIFO before the handshake fix and on a copy without the busy term | `make formal`, release 2.0; `runs/afifo-proof-time.md` |
 | Ordering protocol model-checked | five configurations pass, six earlier rules fail as they must | `make model`, release 2.0; `doc/ordering.rst` |
 | Resources, about 47,000 LUTs (estimate) | at 52 bins TRELLIS_COMB 27,846 and 28,682 of 83,640, TRELLIS_FF 25,638 and 26,300; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both; with the link health change TRELLIS_COMB 28,793 and 29,606, TRELLIS_FF 26,845 and 27,507 | release 2.0; seed 1 of `make pnr` at b192484 |
-| Ingress alignment recovered without the host (specification, Realignment: within 1.9 us) | one-bit slips of one lane and of every lane: aligned again 0.759 to 0.822 us after the reference at NH 8 in `realign_slip`; realign_flood, realign_noise and realign_at_stop pass at NH 4 and NH 8 on this RTL, five long ones have not run (known issue 19) | `tb/unit/link`; `tb/run.sh top` at -O0, sources b386ac136dfa (`runs/realign-scenarios.md`) |
+| Ingress alignment recovered without the host (specification, Realignment: within 1.9 us) | one-bit slips of one lane and of every lane: aligned again 0.759 to 0.832 us after the reference at NH 4 and NH 8 in `realign_slip`, which then times out (known issue 19); realign_flood, realign_noise and realign_at_stop pass at NH 4 and NH 8 on this RTL, five long ones have not run (known issue 19) | `tb/unit/link`; `tb/run.sh top` at -O0, sources b386ac136dfa (`runs/realign-scenarios.md`) |
 | Link health words, LINK_CLEAR and the realignment interrupt | every word 12 to 19, the clear, the lost-report count from the tag gap and IRQ_STATUS bit 4 as the register document gives them | `tb/unit/health` and `tb/unit/bus` in `make test` |
 | Timing with the link health change | all eight seeds of each width met every clock and hold within 1,465 s; core_clk 137.42 to 151.98 MHz at 52 bins and 139.63 to 150.31 at 48, engine_clk 109.67 to 132.49; 1,633 and 1,634 crossing paths in 46 of 46 rows | `make pnr` at b192484, `runs/pnr-14-link-health.md` |
 | CI near twenty minutes | 8 min 53 s for `.ci/run` on a clean clone with an empty HOME on an idle machine, every step passing at both widths (16 planted faults caught and row 3 shown equivalent) | `.ci/run` at bafae8f |
@@ -308,7 +308,7 @@ Each item stands until its reason is gone.
     built at -O0 (`tb/top/README.rst`, Builds), where `realign_slip` takes
     more than 17 minutes. On this RTL `realign_flood`, `realign_noise` and
     `realign_at_stop` passed at NH 4 and NH 8 and 52 bins. `realign_slip`
-    fails at NH 8 (13,619 checks passed): every case up to the slip that
+    fails at both sizes (11,219 and 13,619 checks passed): every case up to the slip that
     leaves lane 3 two bits from lane 0 passed, and the run then waited until
     the bench's 20 ms limit, so that case (review row L1) and the cases after
     it are unchecked and its cause, in the bench or the RTL, is not yet known

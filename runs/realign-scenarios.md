@@ -13,10 +13,10 @@ stopped and the realignment scenarios are now built on their own at -O0
 | realign_flood | 2,820 passed, 0 failed | 3,348 passed, 0 failed | 72 s |
 | realign_noise | 8,752 passed, 0 failed | 10,624 passed, 0 failed | 246 s |
 | realign_at_stop | 17,597 passed, 0 failed | 21,453 passed, 0 failed | 205 s |
-| realign_slip | running at the time of writing | 13,619 passed, 1 failed (bench time-out) | 1,111 s |
+| realign_slip | 11,219 passed, 1 failed (bench time-out) | 13,619 passed, 1 failed (bench time-out) | 1,111 s |
 | realign_pause_sweep, realign_full_load, realign_reset_rx, realign_reset_core, realign_reset_engine | not run | not run | |
 
-At NH 8 every case of `realign_slip` up to the slip of lane 0 that leaves
+At both sizes every case of `realign_slip` up to the slip of lane 0 that leaves
 lane 3 two bits before it passed. After that slip the run printed nothing more
 until the bench's limit of 20 ms of simulated time:
 
@@ -25,7 +25,7 @@ until the bench's limit of 20 ms of simulated time:
 
 So the rejected spread (review row L1), the slip back and LINK_CLEAR at the
 end of the scenario are unchecked, and whether the bench or the RTL waits is
-not yet known. The cases before it were each aligned again 0.759 to 0.822 us
+not yet known. The cases before it were each aligned again 0.759 to 0.832 us
 after the reference, against the 1.9 us of the specification:
 
     tb: every lane one bit early in the gap: aligned 0.808 us after the reference
