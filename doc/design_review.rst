@@ -435,7 +435,7 @@ the review of the specification of loss of alignment and realignment.
      - minor
      - The steps are listed in a table, 1.86 us in all, and the bounds are 1.9
        us, 85.2 us and 168.6 us.
-     - tb/top realign_slip (0.759 to 0.832 us at NH 8 before its time-out) and realign_pause_sweep (not yet run)
+     - tb/top realign_slip (0.759 to 0.832 us at NH 4 and NH 8 before its time-out) and realign_pause_sweep (not yet run)
      - open
 
    * - L4
