@@ -2343,6 +2343,9 @@ module adp_tb_top #(
     check_irq("realignment behind the flood", 1, 1);
     check_health("realignment behind the flood");
     while (!precoder.result_header.exists(report)) wait_us(1.0);
+
+    // a report interval after the last flood frame started, since an earlier frame may be refused
+    wait_us(interval_us);
     void'(send_report("single", 0, 1, "after the flood, "));
     void'(send_report("zero"));
     wait_results(3 * interval_us + 2 * latency_us, "realign_flood");
