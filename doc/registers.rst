@@ -231,6 +231,9 @@ of lane 0, modulo 4. The offset and the spread are taken while ``rx_aligned``
 is high and hold their last values while it is low, so after a realignment they
 show the new alignment once the link is aligned again. A declaration names the
 lanes whose slipped idle count reached 4; a junk run declaration names none.
+The receiver reports a rejected spread from the search that rejects it until a
+search accepts the lanes, so bit 2 of ``link_causes`` is set again at once by
+a clear while the link stays unaligned for that reason.
 
 The lost reports rest on the sender's tags, which count its frames. A frame
 that started without a good header is a SYNC word of the receive stream that no

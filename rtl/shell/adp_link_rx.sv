@@ -264,7 +264,8 @@ module adp_link_rx
       spread_rejected <= 1'b0;
       for (int lane = 0; lane < 4; lane++) slip_count[lane] <= '0;
     end else if (!aligned) begin
-      if (lanes_done && !skew_good) spread_rejected <= 1'b1;
+      // held from a rejected search until one is accepted
+      if (lanes_done) spread_rejected <= !skew_good;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         if (window_end[lane]) begin
