@@ -130,7 +130,8 @@ Open: release 2.1, the ingress link's own recovery of its alignment with the
 link health registers, is built but not released. Its RTL met every clock and
 hold on all sixteen seeds at both widths (`runs/pnr-14-link-health.md`, before
 the per-lane watch windows of 4a13d43), its unit benches pass in `make test`,
-and most of its top-level scenarios have not yet run on it (known issue 19).
+and two of its long top-level scenarios fail, while one had not ended when
+this was written (known issue 19).
 The other known issues below are limits of the checks, assumed figures and
 caveats of the runs.
 
@@ -166,7 +167,7 @@ after it, unless a row names another run.
 | Paired flush of the asynchronous FIFO formally checked | every task decides and passes (bmc to 40 steps in 258 s and 245 s, the flush group by pdr, the port, order, unread, occupancy and separate proofs by induction, covers); bmc fails on the FIFO before the handshake fix and on a copy without the busy term | `make formal`, release 2.0; `runs/afifo-proof-time.md` |
 | Ordering protocol model-checked | five configurations pass, six earlier rules fail as they must | `make model`, release 2.0; `doc/ordering.rst` |
 | Resources, about 47,000 LUTs (estimate) | at 52 bins TRELLIS_COMB 27,846 and 28,682 of 83,640, TRELLIS_FF 25,638 and 26,300; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both; with the link health change TRELLIS_COMB 28,793 and 29,606, TRELLIS_FF 26,845 and 27,507 | release 2.0; seed 1 of `make pnr` at b192484 |
-| Ingress alignment recovered without the host (specification, Realignment: within 1.9 us) | one-bit slips of one lane and of every lane: aligned again 0.759 to 0.832 us after the reference at NH 4 and NH 8 in `realign_slip`, which then times out (known issue 19); realign_flood, realign_noise and realign_at_stop pass at NH 4 and NH 8 on this RTL, five long ones have not run (known issue 19) | `tb/unit/link`; `tb/run.sh top` at -O0, sources b386ac136dfa (`runs/realign-scenarios.md`) |
+| Ingress alignment recovered without the host (specification, Realignment: within 1.9 us) | one-bit slips of one lane and of every lane: aligned again 0.759 to 0.832 us after the reference at NH 4 and NH 8 in `realign_slip`, which passes with `realign_noise`, `realign_at_stop` and `realign_flood` at both sizes; two long scenarios fail (known issue 19) | `tb/unit/link`; `tb/run.sh top` at -O0 at 6befc20 (`runs/realign-scenarios.md`) |
 | Link health words, LINK_CLEAR and the realignment interrupt | every word 12 to 19, the clear, the lost-report count from the tag gap and IRQ_STATUS bit 4 as the register document gives them | `tb/unit/health` and `tb/unit/bus` in `make test` |
 | Timing with the link health change | all eight seeds of each width met every clock and hold within 1,465 s; core_clk 137.42 to 151.98 MHz at 52 bins and 139.63 to 150.31 at 48, engine_clk 109.67 to 132.49; 1,633 and 1,634 crossing paths in 46 of 46 rows | `make pnr` at b192484, `runs/pnr-14-link-health.md` |
 | CI near twenty minutes | 8 min 53 s for `.ci/run` on a clean clone with an empty HOME on an idle machine, every step passing at both widths (16 planted faults caught and row 3 shown equivalent) | `.ci/run` at bafae8f |
@@ -305,23 +306,27 @@ Each item stands until its reason is gone.
     IRQ_STATUS bit 4 are in the RTL. The link, health and bus unit benches
     pass at both widths in `make test`. Of the nine top-level scenarios only
     `realign_flood` is in the short list, because the realignment bench is
-    built at -O0 (`tb/top/README.rst`, Builds), where `realign_slip` takes
-    more than 17 minutes. On this RTL `realign_flood`, `realign_noise` and
-    `realign_at_stop` passed at NH 4 and NH 8 and 52 bins. `realign_slip`
-    fails at both sizes (11,219 and 13,619 checks passed): every case up to the slip that
-    leaves lane 3 two bits from lane 0 passed, and the run then waited until
-    the bench's 20 ms limit, so that case (review row L1) and the cases after
-    it are unchecked and its cause, in the bench or the RTL, is not yet known
-    (`runs/realign-scenarios.md`). The five
-    scenarios `realign_pause_sweep`, `realign_full_load`, `realign_reset_rx`,
-    `realign_reset_core` and `realign_reset_engine` have not run on it, and
-    only `realign_slip` was seen to fail on release 2.0
-    (`runs/realign-scenarios-release-2.0.md`). `make coverage`, the netlist
-    smoke run and the release runs of `make -k -j8 full` have not been made,
-    and the place and route figures come from b192484, before the watch
-    windows were made per lane. By design the one-bit lane spread is kept, so
-    a slip that moves one lane two bits from lane 0 cannot be aligned again
-    (review row L1), and a slip of one lane by a whole lane word is not seen.
+    built at -O0 (`tb/top/README.rst`, Builds). At 52 bins `realign_slip`,
+    `realign_noise`, `realign_at_stop` and `realign_flood` pass at NH 4 and
+    NH 8, and `realign_full_load` and `realign_reset_rx` pass at NH 8.
+    `realign_reset_core` fails 3 checks at NH 8 (no error count event in
+    IRQ_STATUS for core resets 0.05 us before and 0.10 us after a slip, and a
+    result frame cut where none was expected), and `realign_reset_engine`
+    fails 4 (three reports ended by the engine reset with status 6 where the
+    bench expected their normal results, and a lost count of 10 against 7).
+    Whether the bench or the RTL is at fault in those two is not yet known.
+    They, `realign_full_load`, `realign_reset_rx` and `realign_pause_sweep`
+    ran on the RTL and bench before 6befc20, and `realign_pause_sweep` had
+    not ended when this was written. None of the long scenarios has run at
+    NH 4 or at 48 bins (`runs/realign-scenarios.md`). Only `realign_slip` was
+    seen to fail on release 2.0 (`runs/realign-scenarios-release-2.0.md`).
+    `make coverage`, the netlist smoke run and the release runs of
+    `make -k -j8 full` have not been made, and the place and route figures
+    come from b192484, before the watch windows were made per lane and the
+    spread rejection was held only until a search accepts. By design the
+    one-bit lane spread is kept, so a slip that moves one lane two bits from
+    lane 0 cannot be aligned again until the lane slips back (review row L1),
+    and a slip of one lane by a whole lane word is not seen.
 20. The realignment checks have known weak points. The top-level bench writes
     the expected results of noise bursts by hand, decides whether a CRC still
     matches after a slip with its own line model only, accepts as named any

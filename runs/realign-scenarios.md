@@ -1,44 +1,54 @@
 # Realignment scenarios on the loss-of-alignment RTL
 
-The top-level realignment scenarios were run on the RTL of 4a13d43 (the watch
-with per-lane windows and the pipelined link health unit), with the bench
-sources b386ac136dfa, at 52 bins and -O0. The bench with every scenario had
-not finished compiling at -O2 after an hour, and the realignment bench alone
-had not after 23 minutes at -O2 and 22 minutes at -O1, so those builds were
-stopped and the realignment scenarios are now built on their own at -O0
-(`tb/top/README.rst`, Builds).
+The top-level realignment scenarios were run at 52 bins on the RTL with the
+loss-of-alignment watch. The bench with every scenario had not finished
+compiling at -O2 after an hour, and the realignment bench alone had not after
+23 minutes at -O2 and 22 minutes at -O1, so those builds were stopped and the
+realignment scenarios are now built on their own at -O0 (`tb/top/README.rst`,
+Builds).
+
+## Short scenarios and realign_slip, 6befc20
 
 | Scenario | NH 4 | NH 8 | Wall time at NH 8 |
 |---|---|---|---|
+| realign_slip | 12,456 passed, 0 failed | 15,112 passed, 0 failed | 342 s |
 | realign_flood | 2,820 passed, 0 failed | 3,348 passed, 0 failed | 72 s |
 | realign_noise | 8,752 passed, 0 failed | 10,624 passed, 0 failed | 246 s |
 | realign_at_stop | 17,597 passed, 0 failed | 21,453 passed, 0 failed | 205 s |
-| realign_slip | 11,219 passed, 1 failed (bench time-out) | 13,619 passed, 1 failed (bench time-out) | 1,111 s |
-| realign_pause_sweep, realign_full_load, realign_reset_rx, realign_reset_core, realign_reset_engine | not run | not run | |
 
-At both sizes every case of `realign_slip` up to the slip of lane 0 that leaves
-lane 3 two bits before it passed. After that slip the run printed nothing more
-until the bench's limit of 20 ms of simulated time:
-
-    tb: sender fault lane 0 one bit late, two bits of spread at 5128.970 us
-    ERROR 20000000000 bench timeout after 20000 us
-
-So the rejected spread (review row L1), the slip back and LINK_CLEAR at the
-end of the scenario are unchecked, and whether the bench or the RTL waits is
-not yet known. The cases before it were each aligned again 0.759 to 0.832 us
-after the reference, against the 1.9 us of the specification:
+`realign_noise` and `realign_at_stop` ran on the bench and RTL of 4a13d43
+(sources b386ac136dfa), before the two fixes below, which touch neither
+scenario. Every slip of one lane or of every lane was aligned again 0.759 to
+0.832 us after the reference at both sizes, against the 1.9 us of the
+specification:
 
     tb: every lane one bit early in the gap: aligned 0.808 us after the reference
     tb: lane 2 one bit early in the gap: 1 results, 1 junk runs, declared 1 at word -1722 naming lanes 0100
-    tb: every lane one bit late in the crc word: aligned 0.822 us after the reference
 
-An earlier version of the scenarios (7cb18dd to 100fc21), run at NH 4 on the
-draft RTL of a05d656 with its shared watch window, failed on the lanes named
-after a slip of every lane in the header (the design named all four, the bench
-model two) and on a stop in the first shifted word that left no junk run. The
-bench now accepts any set of lanes between its model's and the slipped ones,
-and a stop in the first shifted word with or without a junk run, because the
-specification gives neither (README, known issue 20).
+## Faults found and fixed
 
-Not run: the five long scenarios, either width at 48 bins, `make coverage`
-with the new scenarios, and the netlist smoke run.
+| Run | Result | Cause | Fix |
+|---|---|---|---|
+| realign_slip at b386ac136dfa, both sizes | every case passed up to the slip that leaves lane 3 two bits before lane 0, then the bench timed out at 20 ms | the bench placed the slip back 40 words after the frame, a position that had passed during its register accesses, and a fault fires only at its exact position | c76936a places it 40 words after the bits already sent |
+| realign_slip at c76936a, both sizes | 1 failure: `link_causes 10000004 after LINK_CLEAR, before 10000015` | the receiver held its rejected spread flag until the next ingress reset, and the health unit set the sticky bit again every cycle | 6befc20 holds the flag only until a search accepts the lanes |
+| realign_flood at NH 4 and 48 bins in the CI dry run of 0ff37dc | the report after the flood ended with status 5 | the bench sent it without pacing, and a frame that starts early may be refused | c2a1f42 waits one report interval after the last flood frame |
+
+## Long scenarios, 4a13d43 (sources b386ac136dfa), NH 8
+
+| Scenario | Checks | Wall time |
+|---|---|---|
+| realign_full_load | 30,382 passed, 0 failed | 285 s |
+| realign_reset_rx | 29,895 passed, 0 failed | 243 s |
+| realign_reset_core | 29,934 passed, 3 failed | 840 s |
+| realign_reset_engine | 857 passed, 4 failed | 319 s |
+| realign_pause_sweep | no error after 30 minutes, not ended when this was written | |
+
+    ERROR 4158618936 core reset -0.05 us from a slip, interrupt events: read 0010 gave status a0 value 0000000c, expected a0 0000000d
+    ERROR 5452131436 result frame cut after 1 words with none expected
+    ERROR 574930380 multipath tag 5a00: result tag 5a00 sequence 0 status 6 tag valid 1 count 1, expected status 0 (allowed 00000001) tag 5a00 tag valid 1
+    ERROR 5143898088 counter lost is 10, expected 7
+
+Whether the bench or the RTL is at fault in `realign_reset_core` and
+`realign_reset_engine` has not been found. Not run: the long scenarios at
+NH 4, every realignment scenario at 48 bins except `realign_flood`,
+`make coverage` with the new scenarios, and the netlist smoke run.
