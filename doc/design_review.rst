@@ -416,8 +416,8 @@ the review of the specification of loss of alignment and realignment.
        ingress close rest on it, and states that such a slip cannot be
        aligned again. rx_aligned stays low and link_causes bit 2 flags
        the rejected spread. A search with a wider spread is not built.
-     - tb/top realign_slip (built; its run times out at the rejected spread case, README known issue 19)
-     - open
+     - tb/top realign_slip, passing at NH 4 and NH 8 (runs/realign-scenarios.md)
+     - covered
 
    * - L2
      - Headers with tags 7 and 9 arrive and frame 8 is lost whole. Counting
@@ -435,8 +435,8 @@ the review of the specification of loss of alignment and realignment.
      - minor
      - The steps are listed in a table, 1.86 us in all, and the bounds are 1.9
        us, 85.2 us and 168.6 us.
-     - tb/top realign_slip (0.759 to 0.832 us at NH 4 and NH 8 before its time-out) and realign_pause_sweep (not yet run)
-     - open
+     - tb/top realign_slip, 0.759 to 0.832 us at NH 4 and NH 8 (runs/realign-scenarios.md)
+     - covered
 
    * - L4
      - An unshifted burst reaches the junk limit two words before a sync word,
@@ -464,8 +464,8 @@ the review of the specification of loss of alignment and realignment.
      - The table gives the results by outcome: the normal result when the CRC
        still matches, status 2 otherwise, and status 4 or 5 when decided
        at the header.
-     - tb/top realign_slip (built; its run times out at the rejected spread case, README known issue 19)
-     - open
+     - tb/top realign_slip, passing at NH 4 and NH 8 (runs/realign-scenarios.md)
+     - covered
 
    * - L7
      - A burst that leaves half its words clean gives about 25 junk runs, and a
@@ -484,8 +484,8 @@ the review of the specification of loss of alignment and realignment.
      - minor
      - The bound counts from the first idle word after the frame that the fault
        touched or hid.
-     - tb/top realign_slip (built; its run times out at the rejected spread case, README known issue 19)
-     - open
+     - tb/top realign_slip, passing at NH 4 and NH 8 (runs/realign-scenarios.md)
+     - covered
 
    * - L9
      - The host clears the link health words and a realignment follows within
@@ -524,7 +524,7 @@ the review of the specification of loss of alignment and realignment.
      - The specification states that such a pause needs no realignment and
        gives the band, never a stop below 0.44 us and always from 0.54
        us.
-     - tb/top realign_pause_sweep (built, not yet run on this RTL)
+     - tb/top realign_pause_sweep (built, its run not ended, README known issue 19)
      - open
 
    * - L13
@@ -542,5 +542,5 @@ the review of the specification of loss of alignment and realignment.
        realignments.
      - minor
      - The specification states the second declaration and its four idle words.
-     - tb/top realign_pause_sweep (built, not yet run on this RTL)
+     - tb/top realign_pause_sweep (built, its run not ended, README known issue 19)
      - open
