@@ -524,8 +524,8 @@ the review of the specification of loss of alignment and realignment.
      - The specification states that such a pause needs no realignment and
        gives the band, never a stop below 0.44 us and always from 0.54
        us.
-     - tb/top realign_pause_sweep (built, its run not ended, README known issue 19)
-     - open
+     - tb/top realign_pause_sweep, passing at NH 8 (runs/realign-scenarios.md)
+     - covered
 
    * - L13
      - A declaration and a stop cannot reach the ingress sequence in one cycle,
@@ -542,5 +542,5 @@ the review of the specification of loss of alignment and realignment.
        realignments.
      - minor
      - The specification states the second declaration and its four idle words.
-     - tb/top realign_pause_sweep (built, its run not ended, README known issue 19)
-     - open
+     - tb/top realign_pause_sweep, passing at NH 8 (runs/realign-scenarios.md)
+     - covered

@@ -130,8 +130,7 @@ Open: release 2.1, the ingress link's own recovery of its alignment with the
 link health registers, is built but not released. Its RTL met every clock and
 hold on all sixteen seeds at both widths (`runs/pnr-14-link-health.md`, before
 the per-lane watch windows of 4a13d43), its unit benches pass in `make test`,
-and two of its long top-level scenarios fail, while one had not ended when
-this was written (known issue 19).
+and two of its long top-level scenarios fail (known issue 19).
 The other known issues below are limits of the checks, assumed figures and
 caveats of the runs.
 
@@ -308,7 +307,8 @@ Each item stands until its reason is gone.
     `realign_flood` is in the short list, because the realignment bench is
     built at -O0 (`tb/top/README.rst`, Builds). At 52 bins `realign_slip`,
     `realign_noise`, `realign_at_stop` and `realign_flood` pass at NH 4 and
-    NH 8, and `realign_full_load` and `realign_reset_rx` pass at NH 8.
+    NH 8, and `realign_pause_sweep`, `realign_full_load` and
+    `realign_reset_rx` pass at NH 8.
     `realign_reset_core` fails 3 checks at NH 8 (no error count event in
     IRQ_STATUS for core resets 0.05 us before and 0.10 us after a slip, and a
     result frame cut where none was expected), and `realign_reset_engine`
@@ -316,8 +316,8 @@ Each item stands until its reason is gone.
     bench expected their normal results, and a lost count of 10 against 7).
     Whether the bench or the RTL is at fault in those two is not yet known.
     They, `realign_full_load`, `realign_reset_rx` and `realign_pause_sweep`
-    ran on the RTL and bench before 6befc20, and `realign_pause_sweep` had
-    not ended when this was written. None of the long scenarios has run at
+    ran on the RTL and bench of 4a13d43, before the fixes of c2a1f42, c76936a
+    and 6befc20, which touch none of them. None of the long scenarios has run at
     NH 4 or at 48 bins (`runs/realign-scenarios.md`). Only `realign_slip` was
     seen to fail on release 2.0 (`runs/realign-scenarios-release-2.0.md`).
     `make coverage`, the netlist smoke run and the release runs of

@@ -41,7 +41,7 @@ specification:
 | realign_reset_rx | 29,895 passed, 0 failed | 243 s |
 | realign_reset_core | 29,934 passed, 3 failed | 840 s |
 | realign_reset_engine | 857 passed, 4 failed | 319 s |
-| realign_pause_sweep | no error after 30 minutes, not ended when this was written | |
+| realign_pause_sweep | 100,368 passed, 0 failed | 1,271 s |
 
     ERROR 4158618936 core reset -0.05 us from a slip, interrupt events: read 0010 gave status a0 value 0000000c, expected a0 0000000d
     ERROR 5452131436 result frame cut after 1 words with none expected
