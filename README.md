@@ -348,7 +348,6 @@ Each item stands until its reason is gone.
     status 3 or leave no result), that a stop in the first shifted word may
     leave no junk run, or that junk runs of separate faults merge while a
     report waits.
-
 21. CI took 22 min 43 s on a clean clone of 6befc20, above its aim of twenty
     minutes, with five long simulations sharing the machine for most of the
     run, and it has not been timed on an idle machine since the change. The
