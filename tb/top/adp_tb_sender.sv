@@ -37,9 +37,7 @@ module adp_tb_sender (
   int lane_lag[4] = '{0, 0, 0, 0};
   logic [31:0] lane_history[4] = '{32'h0, 32'h0, 32'h0, 32'h0};
 
-
   fault_t faults[$];
-  longint pushed = 0;
   longint first_bit[int];
   int noise_left = 0;
   logic [3:0] noise_lanes = 4'h0;
@@ -152,7 +150,7 @@ module adp_tb_sender (
         if ($realtime < f.at_time) continue;
       end else begin
         if (!first_bit.exists(f.ref_id)) continue;
-        if (pushed != first_bit[f.ref_id] + f.position + (f.noise_bits > 0 ? 64'sd0 : longint'(lane_lag[0]))) continue;
+        if (bits_sent != first_bit[f.ref_id] + f.position + (f.noise_bits > 0 ? 64'sd0 : longint'(lane_lag[0]))) continue;
       end
       f.done = 1;
       f.start_time = $realtime;
@@ -192,7 +190,6 @@ module adp_tb_sender (
       lane_history[lane] = {lane_history[lane][30:0], word[16 * lane + 15 - j] ^ flip[lane]};
       rx_lane_p[lane] = lane_history[lane][lane_lag[lane]];
     end
-    pushed++;
     half_wait();
     rx_clk_p = ~rx_clk_p;
     half_wait();
@@ -251,7 +248,7 @@ module adp_tb_sender (
         current = frames.pop_front();
         if (current.hold) go = 0;
         if (current.id >= 0) start_time[current.id] = $realtime;
-        if (current.id >= 0) first_bit[current.id] = pushed;
+        if (current.id >= 0) first_bit[current.id] = bits_sent;
         index = 0;
         since_start = 0;
         restart_owed = 0;

@@ -1982,7 +1982,7 @@ module adp_tb_top #(
     // the accesses since the frame ended take about 9 us, longer than 40 words, so the slip is placed 40 words
     // after the bits already sent
     f = sender.add_fault("lane 0 one bit early, spread accepted", id,
-                         at(int'((sender.pushed - sender.first_bit[id]) / 16) + 40, 0), 0.0, -1, 4'h1);
+                         at(int'((sender.bits_sent - sender.first_bit[id]) / 16) + 40, 0), 0.0, -1, 4'h1);
     while (!f.done) wait_us(0.1);
     wait_status(32'h19, 32'h18, 10.0, "aligned once lane 0 slipped back", taken);
     check(irq_fall > f.start_time, "irq_n did not show the alignment after lane 0 slipped back");

@@ -953,6 +953,18 @@ module adp_tb_link #(
     while (!rx_aligned && cycle - start < longint'(limit_us) * 123) @(posedge core_clk);
   endtask
 
+  // rx_aligned low within 10 us, then high again within 20 us
+  task automatic wait_realigned(output bit was_low, output realtime rose);
+    longint start = cycle;
+    was_low = 0;
+    while (!was_low && cycle - start < 10 * 123) begin
+      @(posedge core_clk);
+      if (!rx_aligned) was_low = 1;
+    end
+    wait_aligned(20);
+    rose = $realtime;
+  endtask
+
   function automatic void judge_captured(string what, rx_expect_t expected[$]);
     if (captured.size() != expected.size()) begin
       fail_check($sformatf("%s: %0d receive words, expected %0d, first kind %0d", what, captured.size(),
@@ -991,9 +1003,9 @@ module adp_tb_link #(
     int lags_before[4];
     logic [3:0] slipped = '0;
     int realigns, merges;
-    bit was_low = 0;
-    realtime rose = 0, slipped_at;
-    longint start, slip_cycle;
+    bit was_low;
+    realtime rose, slipped_at;
+    longint slip_cycle;
     rx_expect_t stop_only[$];
 
     wait_sent();
@@ -1013,13 +1025,7 @@ module adp_tb_link #(
     while (lag_times.size() == 0) @(posedge core_clk);
     slipped_at = lag_times[0];
     slip_cycle = lag_cycle;
-    start = cycle;
-    while (!was_low && cycle - start < 10 * 123) begin
-      @(posedge core_clk);
-      if (!rx_aligned) was_low = 1;
-    end
-    wait_aligned(20);
-    rose = $realtime;
+    wait_realigned(was_low, rose);
     wait_lag_change(what);
     repeat (100) @(posedge core_clk);
     capture = 0;
@@ -1131,8 +1137,7 @@ module adp_tb_link #(
   task automatic send_declared(string what, words_t words, int limit_word, rx_expect_t expected[$]);
     int realigns = realign_count, merges = merged_count;
     realtime rose;
-    bit was_low = 0;
-    longint start;
+    bit was_low;
     wait_sent();
     repeat (20) @(posedge core_clk);
     captured.delete();
@@ -1144,13 +1149,7 @@ module adp_tb_link #(
     send_words(words);
     send_idle(40);
     wait_lag_change(what);
-    start = cycle;
-    while (!was_low && cycle - start < 10 * 123) begin
-      @(posedge core_clk);
-      if (!rx_aligned) was_low = 1;
-    end
-    wait_aligned(20);
-    rose = $realtime;
+    wait_realigned(was_low, rose);
     wait_sent();
     repeat (100) @(posedge core_clk);
     capture = 0;
