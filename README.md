@@ -71,10 +71,11 @@ images run side by side. `.ci/run` sets `TB_JOBS=2`, so two top-level
 scenarios of an image run at a time and CI stays under 15 cores. The short
 list runs in two builds of the top-level bench, the realignment scenario
 `realign_flood` in a build of its own at -O0 (`tb/top/README.rst`, Builds).
-On a clean clone of 6befc20 with an empty HOME, CI took 22 min 43 s while
-five long realignment scenarios ran on the same machine for most of it. The
-benches parts set the time: the short list took 814 s and 823 s at the two
-widths and the unit benches 335 s and 361 s. On a clean clone of bafae8f,
+On a clean clone of 4057d34 with an empty HOME, CI took 21 min 42 s on an
+otherwise idle machine (22 min 43 s at 6befc20 with other simulations
+running). The benches parts set the time: the short list took 772 s and
+766 s at 52 and 48 bins and the unit benches 346 s and 337 s. On a clean
+clone of bafae8f,
 before the link health change, it took 8 min 53 s on an otherwise idle
 machine (`runs/release-2.0.md`).
 
@@ -175,7 +176,7 @@ after it, unless a row names another run.
 | Ingress alignment recovered without the host (specification, Realignment: within 1.9 us) | one-bit slips of one lane and of every lane: aligned again 0.759 to 0.832 us after the reference at NH 4 and NH 8 in `realign_slip`, which passes with `realign_noise`, `realign_at_stop` and `realign_flood` at both sizes; two long scenarios fail (known issue 19) | `tb/unit/link`; `tb/run.sh top` at -O0 at 6befc20 (`runs/realign-scenarios.md`) |
 | Link health words, LINK_CLEAR and the realignment interrupt | every word 12 to 19, the clear, the lost-report count from the tag gap and IRQ_STATUS bit 4 as the register document gives them | `tb/unit/health` and `tb/unit/bus` in `make test` |
 | Timing with the link health change | all eight seeds of each width met every clock and hold within 1,465 s; core_clk 137.42 to 151.98 MHz at 52 bins and 139.63 to 150.31 at 48, engine_clk 109.67 to 132.49; 1,633 and 1,634 crossing paths in 46 of 46 rows | `make pnr` at b192484, `runs/pnr-14-link-health.md` |
-| CI near twenty minutes | 22 min 43 s for `.ci/run` on a clean clone with an empty HOME, with other simulations on the machine, every step passing at both widths (17 planted faults caught and row 3 shown equivalent); 8 min 53 s at bafae8f before the change. Not met by 2 min 43 s on a shared machine, not measured idle | `.ci/run` at 6befc20 |
+| CI near twenty minutes | 21 min 42 s for `.ci/run` on a clean clone with an empty HOME on an otherwise idle machine, every step passing at both widths (17 planted faults caught and row 3 shown equivalent); 8 min 53 s at bafae8f before the change. Over the aim by 1 min 42 s | `.ci/run` at 4057d34 |
 
 ## Known issues
 
@@ -348,9 +349,8 @@ Each item stands until its reason is gone.
     status 3 or leave no result), that a stop in the first shifted word may
     leave no junk run, or that junk runs of separate faults merge while a
     report waits.
-21. CI took 22 min 43 s on a clean clone of 6befc20, above its aim of twenty
-    minutes, with five long simulations sharing the machine for most of the
-    run, and it has not been timed on an idle machine since the change. The
+21. CI took 21 min 42 s on a clean clone of 4057d34 on an otherwise idle
+    machine, above its aim of twenty minutes. The
     top-level short list, now in two builds, and the link unit bench, which
     grew with the watch checks, set the time. Eight of the nine realignment
     scenarios run only in `make top-long`.
