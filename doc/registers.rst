@@ -280,7 +280,10 @@ answer comes within about two handshakes.
 On every capture the core side compares each error counter with its value in
 the previous snapshot. A change to a nonzero value sets ``error count`` in
 IRQ_STATUS when the snapshot arrives. A counter that returns to zero was reset
-and raises nothing, and the first snapshot after a core reset raises nothing.
+and raises nothing, and the first snapshot after a board reset raises nothing.
+The counters are cleared by the board reset only, so the compare holds across
+a core reset, and a change made while the core domain was in reset raises
+``error count`` with the first snapshot after it.
 
 An access to the counters is answered DOMAIN at once while STATUS shows the
 core domain in reset or the PLL unlocked. A read that is waiting when either
@@ -356,9 +359,9 @@ outcome, and none means that no committed test does.
        race and the waiting read have none
    * - Error counter change and a core reset
      - A change between the last snapshot before the reset and the first one
-       after it sets no ``error count`` bit, because the first snapshot after
-       a core reset raises nothing. The counter keeps the count.
-     - none
+       after it sets ``error count`` when that snapshot arrives, because the
+       counters and the compare are cleared by the board reset only.
+     - tb/unit/bus, tb/top realign_reset_core
    * - New transaction while a counter read of the previous one waits
      - The waiting read is abandoned. Within the SCK limit this cannot
        happen, because a read is answered within 25 bus_clk cycles of its

@@ -16,7 +16,6 @@ module adp_bus_snapshot #(
 );
   logic request_core;
   logic capture;
-  logic valid;
   logic board_valid;
   logic changed;
   logic [32*COUNTERS-1:0] counter_values;
@@ -42,19 +41,18 @@ module adp_bus_snapshot #(
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       acknowledge <= 1'b0;
-      valid <= 1'b0;
     end else begin
       if (capture) begin
         acknowledge <= 1'b1;
-        valid <= 1'b1;
       end else if (!request_core) begin
         acknowledge <= 1'b0;
       end
     end
   end
 
-  // the realignment count in bits 31:24 of its word is cleared by the board reset only, so it is
-  // compared across core resets
+  // every counter is cleared by the board reset only, so the error counters and the realignment
+  // count in bits 31:24 of its word are compared across core resets, and a change during a core
+  // reset raises its event with the first snapshot after it
   always_ff @(posedge core_clk or posedge board_core_rst)
     if (board_core_rst) board_valid <= 1'b0;
     else if (capture) board_valid <= 1'b1;
@@ -64,7 +62,7 @@ module adp_bus_snapshot #(
   always_ff @(posedge core_clk) begin
     if (capture) begin
       snapshot <= counter_values;
-      errors_changed <= valid && changed;
+      errors_changed <= board_valid && changed;
       realign_changed <= board_valid
                          && counter_values[32*REALIGN_WORD+24 +: 8] != snapshot[32*REALIGN_WORD+24 +: 8];
     end

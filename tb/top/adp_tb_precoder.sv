@@ -208,8 +208,15 @@ module adp_tb_precoder #(
 
   function automatic void frame_cut();
     cuts++;
-    if (expected.size() == 0 || frame_words.size() < 2) begin
+    if (expected.size() == 0 || frame_words.size() < 2 && !expected[0].may_cut) begin
       fail_check($sformatf("result frame cut after %0d words with none expected", frame_words.size()));
+      return;
+    end
+
+    // cut ahead of its header: the frame sent again whole is checked against the same expectation
+    if (frame_words.size() < 2) begin
+      $display("tb: %s cut after %0d words on the pins, ahead of its header", expected[0].name, frame_words.size());
+      pass_check();
       return;
     end
     if (!expected[0].may_cut) begin

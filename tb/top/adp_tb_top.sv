@@ -2230,7 +2230,8 @@ module adp_tb_top #(
 
   // A soft reset of the ingress or core written from 0.8 us before to 2.05 us after a slip of every lane in the
   // gap. The reset may close the ingress before the slip, meet the declaration or come during or after the
-  // close of the realignment. The core waits for each result first, so no report is in flight at its reset.
+  // close of the realignment. The core waits for each result first, so no report is in flight at its reset, but
+  // the junk run's error result may be on the link and be cut, and is then sent again whole.
   localparam real MEETING_FIRST_US = -0.8;
   localparam real MEETING_STEP_US = 0.15;
 
@@ -2252,7 +2253,7 @@ module adp_tb_top #(
       slip_at = $realtime + 8.0e6;
       slip = sender.add_timed_fault(what, slip_at, 0.0, trial % 2 == 0 ? -1 : 1, 4'hF);
       void'(precoder.expect_error($sformatf("junk run of the %s", what), -1, '0, 0, JUNK));
-      precoder.relax_last(8'h0, 1);
+      precoder.relax_last(8'h0, 1, domain == 1);
       wait_until_us(slip_at / 1.0e6 + offset_us - WRITE_LEAD_US);
       soft_reset(domain, 2.0);
       landed_us = (reset_time - slip.start_time) / 1.0e6;
@@ -2287,7 +2288,10 @@ module adp_tb_top #(
     foreach (offsets[trial]) begin
       string what = $sformatf("engine reset %0.1f us from the end of a slipped frame", offsets[trial]);
       int frame_id;
-      int report = queue(case_frame("multipath"), INTERVAL_WORDS, 1);
+      int report;
+      // the results of the previous case are back first, so the one report in its engine is this case's
+      while (!precoder.result_header.exists(previous_id)) wait_us(1.0);
+      report = queue(case_frame("multipath"), INTERVAL_WORDS, 1);
       void'(precoder.expect_error($sformatf("report in its engine at the %s tag %h", what, next_tag - 16'd1),
                                   report, next_tag - 16'd1, 1, LOST, known_info(case_frame("multipath"))));
       previous_id = report;
