@@ -229,6 +229,53 @@ module adp_tb_bus #(
     write_check(IRQ_ENABLE, 32'h0, OK, "disable interrupts after the link health checks");
   endtask
 
+  task automatic core_reset_start(bit board);
+    @(posedge core_clk);
+    core_rst <= 1;
+    board_core_rst <= board;
+    core_in_reset <= 1;
+    bus_cycles(8);
+  endtask
+
+  task automatic core_reset_end();
+    bus_cycles(8);
+    @(posedge core_clk);
+    core_rst <= 0;
+    board_core_rst <= 0;
+    core_in_reset <= 0;
+  endtask
+
+  task automatic error_counts();
+    write_check(IRQ_STATUS, 32'h1F, OK, "clear interrupts before the error count checks");
+    irq_status_check(32'h0, "irq status with steady error counters");
+
+    // a core reset cannot hide an error
+    for (int i = 2; i <= 10; i++) begin
+      core_reset_start(0);
+      counters[i] = counters[i] + 1;
+      core_reset_end();
+      irq_status_check(32'h1, $sformatf("error counter %0d changed during a core reset", i));
+      write_check(IRQ_STATUS, 32'h1, OK, $sformatf("clear the error count after counter %0d", i));
+    end
+    irq_status_check(32'h0, "error count stays clear without a new error");
+
+    // board reset clears the counters
+    core_reset_start(1);
+    for (int i = 0; i < 12; i++) counters[i] = 0;
+    core_reset_end();
+    irq_status_check(32'h0, "error counters cleared by the board reset");
+
+    // a counter cleared to zero raises nothing in any snapshot, so errors are also counted ahead of
+    // the first snapshot after a second board reset, which must still raise nothing
+    core_reset_start(1);
+    core_reset_end();
+    for (int i = 2; i <= 10; i++) counters[i] = 32'(i);
+    irq_status_check(32'h0, "errors counted ahead of the first snapshot after a board reset");
+    counters[7] = counters[7] + 1;
+    irq_status_check(32'h1, "first error after the board reset");
+    write_check(IRQ_STATUS, 32'h1, OK, "clear the error count after the board reset");
+  endtask
+
   task automatic run_plan();
     logic [7:0] status;
     logic [31:0] value;
@@ -307,6 +354,7 @@ module adp_tb_bus #(
     core_reset_alone();
 
     link_health();
+    error_counts();
 
     // bus reset in mid-transaction, then a transaction in the first cycle after the release
     write_check(CONTROL, 32'h0000_1002, OK, "core soft reset before bus reset");
