@@ -95,8 +95,11 @@ esac
 
 for f in $files; do [ -f "$f" ] || fail "missing source $f"; done
 
-# the bench checks that its binary was built from these sources
-sources=$(cat $files | sha256sum | cut -c1-12)
+# the bench checks that its binary was built from these sources, and a unit bench's label also
+# covers the modules that Verilator finds in the library folders
+label_files=$files
+[ "$kind" = unit ] && label_files="$files $(ls rtl/*/*.sv sim/ecp5/*.v)"
+sources=$(cat $label_files | sha256sum | cut -c1-12)
 
 cases=tests/cases/nh${nh}_bins${bins}
 [ -d "$cases" ] || fail "no case folder $cases"
