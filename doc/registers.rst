@@ -283,7 +283,11 @@ IRQ_STATUS when the snapshot arrives. A counter that returns to zero was reset
 and raises nothing, and the first snapshot after a board reset raises nothing.
 The counters are cleared by the board reset only, so the compare holds across
 a core reset, and a change made while the core domain was in reset raises
-``error count`` with the first snapshot after it.
+``error count`` with the first snapshot after it. The core side holds each
+event it found until the handshake of its snapshot ends. A core reset that
+cuts the handshake drops the acknowledge, perhaps before bus_clk has seen it,
+so the event is raised again with the next snapshot. Such an event is never
+lost but can be raised twice. ``realignment`` is held in the same way.
 
 An access to the counters is answered DOMAIN at once while STATUS shows the
 core domain in reset or the PLL unlocked. A read that is waiting when either
@@ -360,7 +364,9 @@ outcome, and none means that no committed test does.
    * - Error counter change and a core reset
      - A change between the last snapshot before the reset and the first one
        after it sets ``error count`` when that snapshot arrives, because the
-       counters and the compare are cleared by the board reset only.
+       counters and the compare are cleared by the board reset only. A change
+       whose snapshot handshake the reset cuts is raised with the first
+       snapshot after the reset, so it may be raised twice.
      - tb/unit/bus, tb/top realign_reset_core
    * - New transaction while a counter read of the previous one waits
      - The waiting read is abandoned. Within the SCK limit this cannot

@@ -59,12 +59,21 @@ module adp_bus_snapshot #(
 
   // the snapshot has no reset, so a core reset cannot disturb a word that
   // bus_clk is copying; it is read only while acknowledge is high
-  always_ff @(posedge core_clk) begin
-    if (capture) begin
-      snapshot <= counter_values;
-      errors_changed <= board_valid && changed;
-      realign_changed <= board_valid
+  always_ff @(posedge core_clk)
+    if (capture) snapshot <= counter_values;
+
+  // an event stays set until its handshake ends, because a core reset that cuts the handshake
+  // drops the acknowledge before bus_clk may have seen it; the next snapshot then raises it
+  always_ff @(posedge core_clk or posedge board_core_rst)
+    if (board_core_rst) begin
+      errors_changed <= 1'b0;
+      realign_changed <= 1'b0;
+    end else if (capture) begin
+      errors_changed <= errors_changed || board_valid && changed;
+      realign_changed <= realign_changed || board_valid
                          && counter_values[32*REALIGN_WORD+24 +: 8] != snapshot[32*REALIGN_WORD+24 +: 8];
+    end else if (acknowledge && !request_core) begin
+      errors_changed <= 1'b0;
+      realign_changed <= 1'b0;
     end
-  end
 endmodule
