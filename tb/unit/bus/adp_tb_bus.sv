@@ -276,6 +276,87 @@ module adp_tb_bus #(
     write_check(IRQ_STATUS, 32'h1, OK, "clear the error count after the board reset");
   endtask
 
+  // handshakes on both sides, counted where their signals are steady
+  int snapshots_done = 0, captures = 0;
+
+  always @(negedge bus_clk) if (dut.snap_done) snapshots_done++;
+  always @(negedge core_clk) if (dut.counters.capture) captures++;
+
+  // one letter an offset: u cut before bus_clk saw the acknowledge, s cut after, w whole handshake
+  string cut_kinds[2];
+  int cuts_unseen = 0, cuts_seen = 0, whole = 0;
+
+  // core_rst rises just after the core_clk edge that is offset cycles after the capture, so at
+  // offset 0 the acknowledge has risen and falls at once
+  task automatic cut_snapshot(int word, logic [31:0] step, logic [4:0] mask, int offset, string what,
+                              output byte kind);
+    logic [7:0] status;
+    logic [31:0] irq_in_reset, irq_after_reset, target;
+    int done_at_capture, capture_number;
+    bit seen, cut;
+
+    @(negedge core_clk);
+    counters[word] = counters[word] + step;
+    target = counters[word];
+    do @(negedge core_clk);
+    while (!(dut.counters.capture && dut.counters.counter_values[32 * word +: 32] == target));
+    @(posedge core_clk);
+    capture_number = captures;
+    done_at_capture = snapshots_done;
+    repeat (offset) @(posedge core_clk);
+    #1 cut = dut.counters.acknowledge && captures == capture_number;
+    core_rst = 1;
+    core_in_reset = 1;
+    bus_cycles(8);
+    seen = snapshots_done != done_at_capture;
+    kind = !cut ? "w" : seen ? "s" : "u";
+
+    // the event raised by the cut snapshot is cleared while the core domain is in reset
+    host.read(IRQ_STATUS, status, irq_in_reset);
+    check(status == OK && irq_in_reset == (seen ? 32'(mask) : 32'h0),
+          $sformatf("%s, reset %0d cycles after the capture (%s): irq status %h status %h in the reset",
+                    what, offset, kind, irq_in_reset, status));
+    write_check(IRQ_STATUS, 32'(mask), OK, $sformatf("%s: clear in the reset at offset %0d", what, offset));
+    core_reset_end();
+
+    // a cut handshake raises its event again with the first snapshot after the reset
+    bus_cycles(40);
+    host.read(IRQ_STATUS, status, irq_after_reset);
+    check(status == OK && irq_after_reset == (cut ? 32'(mask) : 32'h0),
+          $sformatf("%s, reset %0d cycles after the capture (%s): irq status %h status %h after the reset",
+                    what, offset, kind, irq_after_reset, status));
+    write_check(IRQ_STATUS, 32'(mask), OK, $sformatf("%s: clear after the reset at offset %0d", what, offset));
+
+    if (!cut) whole++;
+    else if (seen) cuts_seen++;
+    else cuts_unseen++;
+  endtask
+
+  task automatic cut_handshakes();
+    byte kind;
+
+    write_check(IRQ_STATUS, 32'h1F, OK, "clear interrupts before the cut handshakes");
+    irq_status_check(32'h0, "irq status before the cut handshakes");
+
+    for (int i = 2; i <= 10; i++) begin
+      cut_kinds[0] = "";
+      for (int offset = 0; offset <= 12; offset++) begin
+        cut_snapshot(i, 32'h1, 5'h01, offset, $sformatf("error counter %0d", i), kind);
+        cut_kinds[0] = {cut_kinds[0], string'(kind)};
+      end
+    end
+    for (int offset = 0; offset <= 12; offset++) begin
+      cut_snapshot(19, 32'h0100_0000, 5'h10, offset, "realignment", kind);
+      cut_kinds[1] = {cut_kinds[1], string'(kind)};
+    end
+
+    $display("tb: core resets at offsets 0 to 12: %s for error counter 10, %s for realignment", cut_kinds[0],
+             cut_kinds[1]);
+    $display("tb: %0d handshakes cut before bus_clk saw the acknowledge, %0d cut after it, %0d whole",
+             cuts_unseen, cuts_seen, whole);
+    check(cuts_unseen > 0, "no core reset cut a snapshot handshake before bus_clk saw the acknowledge");
+  endtask
+
   task automatic run_plan();
     logic [7:0] status;
     logic [31:0] value;
@@ -355,6 +436,7 @@ module adp_tb_bus #(
 
     link_health();
     error_counts();
+    cut_handshakes();
 
     // bus reset in mid-transaction, then a transaction in the first cycle after the release
     write_check(CONTROL, 32'h0000_1002, OK, "core soft reset before bus reset");
