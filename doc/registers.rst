@@ -295,7 +295,10 @@ happens ends with DOMAIN, and a read that gets no snapshot within 24 bus_clk
 cycles ends with TIMEOUT. The core side drops its acknowledge on its reset.
 
 The snapshot registers have no reset and change only on a capture, which
-happens only while the request is high and the acknowledge is low. bus_clk
+happens only while the request is high, the acknowledge is low and the core
+domain is out of reset. A core reset drops the acknowledge at once, while
+bus_clk may still see it high for two or three cycles, so no capture may
+rewrite the words during the reset. bus_clk
 reads them while the acknowledge is high, at least two bus_clk cycles after
 the capture. The routed delay of these 640 paths from core_clk to bus_clk
 must stay below one bus_clk period (16.3 ns).

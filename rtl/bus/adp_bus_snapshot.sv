@@ -15,6 +15,7 @@ module adp_bus_snapshot #(
   output logic                     realign_changed
 );
   logic request_core;
+  logic running;
   logic capture;
   logic board_valid;
   logic changed;
@@ -27,7 +28,13 @@ module adp_bus_snapshot #(
 
   adp_sync request_sync (.clk(core_clk), .d(request), .q(request_core));
 
-  assign capture = request_core && !acknowledge;
+  // no capture in reset, because the reset drops the acknowledge while bus_clk may still be
+  // copying a word under it
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) running <= 1'b0;
+    else running <= 1'b1;
+
+  assign capture = running && request_core && !acknowledge;
 
   // an error counter that returns to zero was reset, not incremented
   always_comb begin
