@@ -11,9 +11,14 @@ within the time of this run (see below).
 | Scenario | Bench sources | Checks | Result |
 |---|---|---|---|
 | realign_slip | c6a17a10e706 (7cb18dd) | 1,315 passed, 366 failed | FAIL |
-| realign_noise | c6a17a10e706 | not finished | not run to the end |
-| realign_at_stop, realign_flood | c6a17a10e706 | not started | not run |
-| realign_pause_sweep, realign_full_load, realign_reset_rx, realign_reset_core, realign_reset_engine | | not started | not run |
+| realign_noise | e315686bbb9e (7450f1c) | 8,490 passed, 252 failed | FAIL |
+| realign_at_stop | e315686bbb9e | 17,109 passed, 488 failed | FAIL |
+| realign_flood | e315686bbb9e | 2,689 passed, 46 failed | FAIL |
+| realign_pause_sweep | e315686bbb9e | 3,295 passed, 1,520 failed | FAIL |
+| realign_full_load | e315686bbb9e | 5,701 passed, 116 failed | FAIL |
+| realign_reset_rx | e315686bbb9e | 23,886 passed, 633 failed | FAIL |
+| realign_reset_core | e315686bbb9e | 23,930 passed, 631 failed | FAIL |
+| realign_reset_engine | e315686bbb9e | 1,222 passed, 46 failed | FAIL |
 
 Release 2.0 fails `realign_slip` for the reasons the change addresses:
 
@@ -28,7 +33,16 @@ Release 2.0 fails `realign_slip` for the reasons the change addresses:
   the shifted word boundary, so the precoder sees junk runs and failed headers
   in place of the exact results that the scenario expects.
 
-The other eight scenarios rest on the same three facts (a realignment, the
-health words and the interrupt), so they cannot pass on release 2.0 either,
-but this was not seen: their runs did not complete in the time available and
-are listed as not run.
+The other eight scenarios were run later on the bench of 7450f1c with the
+same `rtl/` from 233852b, at NH 4 and 52 bins, and every one failed. Each
+fails first on the CONFIG version and the health words. `realign_flood`,
+`realign_full_load` and `realign_reset_engine` also report that the link was
+not aligned again after the fault:
+
+    ERROR 607350205 engine reset -2.0 us from the end of a slipped frame: the link was not aligned again after the fault
+
+The bench prints only its first failures, and in the other five those are
+register checks. Of those five only the summary of `realign_pause_sweep` was
+read for the lost alignment. It had 3 normal results among 98:
+
+    tb: 98 results (3 normal, 8 error, 0 cut), worst paced latency 4566.3 us, 11431.0 us simulated
