@@ -282,6 +282,24 @@ module adp_tb_bus #(
   always @(negedge bus_clk) if (dut.snap_done) snapshots_done++;
   always @(negedge core_clk) if (dut.counters.capture) captures++;
 
+  // snapshot held in core reset
+  // edges in reset with the request high are counted, and among them those where a capture would
+  // have moved the words, because only these can show a rewrite
+  int reset_request_edges = 0, reset_visible_edges = 0;
+  logic [639:0] snapshot_before;
+  logic reset_before = 0;
+
+  always @(posedge core_clk) begin
+    if (reset_before && dut.snapshot !== snapshot_before)
+      fail_check("snapshot words changed on a core_clk edge in core reset");
+    reset_before = core_rst;
+    snapshot_before = dut.snapshot;
+    if (core_rst && dut.counters.request_core) begin
+      reset_request_edges++;
+      if (dut.counters.counter_values !== dut.snapshot) reset_visible_edges++;
+    end
+  end
+
   // one letter an offset: u cut before bus_clk saw the acknowledge, s cut after, w whole handshake
   string cut_kinds[2];
   int cuts_unseen = 0, cuts_seen = 0, whole = 0;
@@ -307,6 +325,8 @@ module adp_tb_bus #(
     #1 cut = dut.counters.acknowledge && captures == capture_number;
     core_rst = 1;
     core_in_reset = 1;
+    // counter 0 raises no event, so it moves through the reset to make a capture in it visible
+    counting = 1;
     bus_cycles(8);
     seen = snapshots_done != done_at_capture;
     kind = !cut ? "w" : seen ? "s" : "u";
@@ -318,6 +338,7 @@ module adp_tb_bus #(
                     what, offset, kind, irq_in_reset, status));
     write_check(IRQ_STATUS, 32'(mask), OK, $sformatf("%s: clear in the reset at offset %0d", what, offset));
     core_reset_end();
+    counting = 0;
 
     // a cut handshake raises its event again with the first snapshot after the reset
     bus_cycles(40);
@@ -355,6 +376,9 @@ module adp_tb_bus #(
     $display("tb: %0d handshakes cut before bus_clk saw the acknowledge, %0d cut after it, %0d whole",
              cuts_unseen, cuts_seen, whole);
     check(cuts_unseen > 0, "no core reset cut a snapshot handshake before bus_clk saw the acknowledge");
+    $display("tb: %0d core_clk edges in core reset with the snapshot request high, %0d with the counters ahead",
+             reset_request_edges, reset_visible_edges);
+    check(reset_visible_edges > 0, "no core reset held the snapshot request high while the counters moved");
   endtask
 
   task automatic run_plan();
