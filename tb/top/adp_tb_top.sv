@@ -1740,9 +1740,14 @@ module adp_tb_top #(
   endfunction
 
   // A lane whose count reaches 4 a word after the first one may be named as well, which the specification leaves
-  // open, so the lanes named must hold the view's lanes and lie within the lanes that slipped.
+  // open, so the lanes named must lie within the lanes that slipped. The line view has no lane spread, so of the
+  // view's lanes only those with the least lag must be named: a lane one bit later can reach 4 a word later.
   task automatic named_lanes_read(string what, logic [3:0] least, logic [3:0] most, output logic [3:0] named);
     logic [31:0] causes;
+    int first_lag = 1 << 30;
+    for (int lane = 0; lane < 4; lane++) if (least[lane] && sender.lane_lag[lane] < first_lag)
+      first_lag = sender.lane_lag[lane];
+    for (int lane = 0; lane < 4; lane++) if (sender.lane_lag[lane] != first_lag) least[lane] = 1'b0;
     read_counter(HEALTH_FIRST + 7, causes);
     named = causes[7:4];
     check((named & least) == least && (named & ~most) == 4'h0,
