@@ -70,8 +70,10 @@ module adp_bus_snapshot #(
     if (capture) snapshot <= counter_values;
 
   // an event stays set until its handshake ends, because a core reset that cuts the handshake
-  // drops the acknowledge before bus_clk may have seen it; the next snapshot then raises it
-  always_ff @(posedge core_clk or posedge board_core_rst)
+  // drops the acknowledge before bus_clk may have seen it; the next snapshot then raises it.
+  // The board reset is taken synchronously here, because Yosys drops the names of these two
+  // registers when they have an asynchronous reset, and the crossing table finds them by name.
+  always_ff @(posedge core_clk)
     if (board_core_rst) begin
       errors_changed <= 1'b0;
       realign_changed <= 1'b0;
