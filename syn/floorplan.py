@@ -6,7 +6,7 @@ SHELL_UNITS = ("link_rx", "link_tx", "clocks", "bus")
 
 # shell regions in tiles (x0, y0, x1, y1, inclusive), the same in both images
 SHELL_REGIONS = {
-    "ingress": ((2, 35, 30, 57), ("link_rx",)),
+    "ingress": ((2, 35, 31, 57), ("link_rx",)),
     "egress": ((120, 44, 124, 75), ("link_tx",)),
     "host": ((64, 2, 104, 9), ("bus", "clocks")),
 }

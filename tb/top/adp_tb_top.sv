@@ -1852,6 +1852,15 @@ module adp_tb_top #(
     fault_case(what, frame, result, id, f, view, after);
   endtask
 
+  // bits by which the latest lane trails lane 0, as a fault position counts lane 0's bits
+  function automatic longint latest_lag();
+    int latest = sender.lane_lag[0];
+    int lag;
+    for (int lane = 1; lane < 4; lane++) if (sender.lane_lag[lane] > latest) latest = sender.lane_lag[lane];
+    lag = latest - sender.lane_lag[0];
+    return longint'(lag);
+  endfunction
+
   function automatic longint at(int word, int bit_index);
     return longint'(word) * 16 + longint'(bit_index);
   endfunction
@@ -1947,7 +1956,7 @@ module adp_tb_top #(
     slip_case("every lane one bit late in the crc word", case_frame("close"), cases["close"].result, at(last, 2), 1,
               4'hF);
     slip_case("every lane one bit late after the crc word", case_frame("zero"), cases["zero"].result,
-              at(last + 1, 0), 1, 4'hF);
+              at(last + 1, 0) + latest_lag(), 1, 4'hF);
     slip_case("every lane one bit early two words ahead of the sync word", case_frame("single"),
               cases["single"].result, at(-2, 11), -1, 4'hF);
     slip_case("lane 3 one bit early in the payload of a frame of the other size", other_size_frame(), '{},

@@ -105,7 +105,7 @@ def test_shell_cells_follow_their_instance(monkeypatch):
         "engines.engine[0].core.cancel[0].multiplier.mult": "engine_multipliers"}
     assert ctx.regions["ingress"] == floorplan.SHELL_REGIONS["ingress"][0]
     assert ctx.bels["engine_multipliers"] == {("MULT18X18D", x, 58) for x in (4, 5, 8)}
-    assert ("TRELLIS_COMB", 10, 50) not in ctx.bels["core"] and ("TRELLIS_COMB", 31, 50) in ctx.bels["core"]
+    assert ("TRELLIS_COMB", 10, 50) not in ctx.bels["core"] and ("TRELLIS_COMB", 32, 50) in ctx.bels["core"]
 
 
 def test_flat_netlist_fails():
@@ -133,7 +133,7 @@ def test_lost_carry_cell_fails(monkeypatch):
         floorplan.constrain(Context(cells))
 
 
-def placed(inside_ingress, order_x=31):
+def placed(inside_ingress, order_x=32):
     cells = [Cell("link_rx.word_TRELLIS_FF_Q", "TRELLIS_COMB", ("TRELLIS_COMB", 10, 50 if inside_ingress else 60)),
              Cell("link_tx.push_LUT4_Z", "TRELLIS_COMB", ("TRELLIS_COMB", 122, 50)),
              Cell("bus.host.state_LUT4_Z", "TRELLIS_COMB", ("TRELLIS_COMB", 80, 5)),
@@ -150,11 +150,11 @@ def test_report_of_a_legal_placement(monkeypatch, tmp_path):
 
     report = json.loads(report_path.read_text())
     assert report["violations"] == []
-    assert report["regions"]["ingress"]["use"]["TRELLIS_COMB"] == {"own": 1, "other": 0, "capacity": 58}
+    assert report["regions"]["ingress"]["use"]["TRELLIS_COMB"] == {"own": 1, "other": 0, "capacity": 60}
     assert report["regions"]["engine_multipliers"]["use"]["MULT18X18D"] == {"own": 1, "other": 0, "capacity": 3}
     assert report["engine_multiplier_rows"] == {"58": 1}
     assert report["fixed_sites"][0]["cell"] == "link_rx.rx_eclk_CLKDIVF"
-    assert report["tiles"]["order"] == [[31, 45, 1]]
+    assert report["tiles"]["order"] == [[32, 45, 1]]
 
 
 def test_shell_cell_outside_its_region_fails(monkeypatch, tmp_path):
