@@ -36,7 +36,7 @@ Shell regions
 ===========  ================  ================  ======================================
 Region       Columns           Rows              Contents
 ===========  ================  ================  ======================================
-ingress      2 to 30           35 to 57          ``link_rx``, its elastic FIFO in row 46
+ingress      2 to 31           35 to 57          ``link_rx``, its elastic FIFO in row 46
 egress       120 to 124        44 to 75          ``link_tx``, its FIFO at (120, 46) and
                                                  (120, 70)
 host         64 to 104         2 to 9            ``bus`` and ``clocks``
@@ -44,15 +44,15 @@ host         64 to 104         2 to 9            ``bus`` and ``clocks``
 
 The cells of each unit come from the packed netlist of either image, which are
 the same because the shell modules synthesize identically (see Checks). The
-use below is that of the shell-only design of the link health change, packed
-as in ``make sta-test`` (commit a05d656 with this floorplan).
+use below is that of seed 1 of both 52-bin images of release 2.1 (commit
+78351e2), as the floorplan check reports it.
 
 ===========  ==========  =====  ========  ========  =====  ==============  =========
 Region       Logic rows  Tiles  LUT4 use  capacity  fill   registers       DP16KD
 ===========  ==========  =====  ========  ========  =====  ==============  =========
-ingress      22          638    2,991     5,104     59%    1,478 of 5,104  2 of 12
-egress       29          145    664       1,160     57%    458 of 1,160    2 of 2
-host         8           328    1,189     2,624     45%    1,542 of 2,624  none
+ingress      22          660    3,132     5,280     59%    1,481 of 5,280  2 of 13
+egress       29          145    657       1,160     57%    458 of 1,160    2 of 2
+host         8           328    1,165     2,624     44%    1,542 of 2,624  none
 ===========  ==========  =====  ========  ========  =====  ==============  =========
 
 The LUT4 counts include the carry cells that nextpnr adds at the ends of carry
@@ -63,12 +63,13 @@ holds the unit at no more than 60% fill of its LUTs and of its registers:
 ``columns = ceil(max(LUT4, registers) / (8 x logic rows x 0.6))``
 
 The ingress pins (``rx_clk_p`` and the four lanes) use pairs in rows 47 to 56
-of bank 6. The link receiver holds 2,991 LUT4 with the ingress close and the
+of bank 6. The link receiver holds 3,132 LUT4 with the ingress close and the
 loss-of-alignment watch, so the region takes all 22 logic rows between
 multiplier rows 34 and 58 (rows 35 to 57, around block RAM row 46) and needs
-29 columns. They start at column 2
-beside the pins and include the 12 block RAM sites of row 46 in columns 4 to
-30. A first rectangle of rows 44 to 57 and columns 2 to 19 had been sized for
+30 columns. They start at column 2 beside the pins and include the 13 block
+RAM sites of row 46 in that span. The receiver held 2,991 LUT4 in the first
+version of the watch and 3,132 once each lane had a watch window of its own,
+61% of the 29 columns then given, so the region grew by one column. A first rectangle of rows 44 to 57 and columns 2 to 19 had been sized for
 the receiver before the close (1,106 LUT4). It held 3,003 LUT4 on 1,872 sites,
 and the static placer gave up legalising after about ten minutes.
 
@@ -218,7 +219,7 @@ The other 345 LUT RAM blocks of the core (the engines' delay lines, the array
 DFT's column and beam memories, the grid and pair-list FIFOs) are placed on a
 lattice of tiles of their own, region ``core_lut_ram``. It takes every other
 tile (even columns) of every fourth logic row (rows 5, 9 and so on up to 93)
-outside the shell rectangles and the order rectangle, 1,178 tiles, and only
+outside the shell rectangles and the order rectangle, 1,162 tiles, and only
 the blocks and the registers that their read outputs feed on DI may use them.
 Every block therefore finds a free tile within a column and two rows of any
 point of the core outside those rectangles, so no region of the core can run
@@ -226,11 +227,11 @@ out of LUT RAM tiles and stall the static placer as the order region did. Three
 rows in four stay whole for carry chains, which run along a row.
 ``syn/floorplan.py`` stops a run that has more blocks than lattice tiles.
 
-The lattice reserves 9,424 LUT and as many register sites, 11% of the device's
-83,640. In release 2.0 (ba46bee) the 345 blocks took 345 of the 1,178 tiles on
+The lattice reserves 9,296 LUT and as many register sites, 11% of the device's
+83,640. In release 2.1 (78351e2) the 345 blocks took 345 of the 1,162 tiles on
 every 52-bin seed, with 2,070 LUT cells and 520 (32-element) or 521
 (64-element) registers, while the whole design fills about a third of the
-device (27,846 and 28,682 LUT4).
+device (28,848 and 29,659 LUT4).
 
 Multiplier control pins
 ~~~~~~~~~~~~~~~~~~~~~~~
