@@ -77,8 +77,8 @@ set the time. Before the link health change, CI of bafae8f took 8 min 53 s
 
 Full-size runs, outside CI, are all made by `make -k -j8 full` (`-k` goes on
 past a failed run and `-j8` runs the targets side by side), or one at a time.
-In release 2.1 (78351e2), `make -k -j8 full` took REL52TIME at 52 bins and
-REL48TIME at 48 bins on 15 cores, from a clean clone and an empty build folder
+In release 2.1 (78351e2), `make -k -j8 full` took 57 min 13 s at 52 bins and
+58 min 58 s at 48 bins on 15 cores, from a clean clone and an empty build folder
 (18 min 56 s and 18 min 9 s in release 2.0, before the realignment scenarios,
 which run at -O0).
 
@@ -104,8 +104,8 @@ Release 2.1 is commit 78351e2. It adds to release 2.0 the ingress link's own
 recovery of its alignment (specification, section Loss of alignment), the
 link health words 12 to 19, LINK_CLEAR and the realignment interrupt. A clean
 clone of 78351e2 with an empty build folder ran `make -k -j8 full` at 52 bins
-(REL52TIME) and, from a second clean clone, `make -k -j8 full BINS=48`
-(REL48TIME), and every target passed in both runs (`runs/release-2.1.md`). At
+(57 min 13 s) and, from a second clean clone, `make -k -j8 full BINS=48`
+(58 min 58 s), and every target passed in both runs (`runs/release-2.1.md`). At
 the release, at both widths:
 
 - All four seeds of both images placed and routed within 2,200 s, under half
@@ -142,29 +142,29 @@ after it, unless a row names another run.
 |---|---|---|
 | Two images from one source, at 52 and 48 bins | both synthesize, place and route with the shell in the same locked regions at both widths, and pass every bench | `make test`; release 2.1 |
 | Release timing rule: every clock met on the committed seed and one of three others, all four routed and reported | met in both images at both widths: all four seeds of each image meet every clock and hold | `make pnr`, release 2.1 |
-| Place and route within half the limit | every seed within 1,534 to 2,200 s at 52 bins and @PNR48@ s at 48 bins, against 2,250 s, with the release's simulations running beside it (685 to 877 s in release 2.0) | `syn/pnr_summary.py` in `make pnr`, release 2.1 |
-| core_clk 122.88 MHz | committed seed 1 at 52 bins: 145.79 MHz (32-element) and 141.46 MHz (64-element); over four seeds 131.23 to 145.79 and 131.79 to 141.60; at 48 bins @CORE48@ | release 2.1 |
-| engine_clk 92.16 MHz | met on every seed: 111.77 to 128.19 MHz at 52 bins, @ENG48@ at 48 | release 2.1 |
-| rx_clk 122.88 MHz, bus_clk 61.44 MHz | met on every seed: rx_clk 174.13 to 186.95 MHz and bus_clk 148.43 to 170.47 at 52 bins, @RXBUS48@ at 48 | release 2.1 |
+| Place and route within half the limit | every seed within 1,534 to 2,200 s at 52 bins and 1,526 to 2,096 s at 48 bins, against 2,250 s, with the release's simulations running beside it (685 to 877 s in release 2.0) | `syn/pnr_summary.py` in `make pnr`, release 2.1 |
+| core_clk 122.88 MHz | committed seed 1 at 52 bins: 145.79 MHz (32-element) and 141.46 MHz (64-element); over four seeds 131.23 to 145.79 and 131.79 to 141.60; at 48 bins 145.07 and 141.80 on seed 1, 139.16 to 146.09 and 134.10 to 141.80 over four seeds | release 2.1 |
+| engine_clk 92.16 MHz | met on every seed: 111.77 to 128.19 MHz at 52 bins, 119.30 to 135.06 at 48 | release 2.1 |
+| rx_clk 122.88 MHz, bus_clk 61.44 MHz | met on every seed: rx_clk 174.13 to 186.95 MHz and bus_clk 148.43 to 170.47 at 52 bins, rx_clk 167.90 to 187.86 and bus_clk 148.59 to 166.22 at 48 | release 2.1 |
 | Hold on every clock | met on every clock of all 16 seeds; worst 0.317 ns in the fabric, 0.150 ns from divided to edge clock at every gearing cell | `syn/sta/hold.sh` in `make pnr`, release 2.1 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | all 16 seeds: 1,633 and 1,634 crossing paths, each in one of 46 table rows and within its bound, and every path into a synchronizer, Gray pointer or clock control from one register through routing only; worst Gray pointer bit 2.14 ns (@GRAY48@ at 48) and skew 1.19 ns (@SKEW48@) against 8.14, counter snapshot 5.52 ns (@SNAP48@) against 16.3, copy at the ingress cut 3.93 ns (@COPY48@) against 8.14 | `syn/check_crossings.py` in `make pnr`, release 2.1; `runs/crossings-register-rule.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | all 16 seeds: 1,633 and 1,634 crossing paths, each in one of 46 table rows and within its bound, and every path into a synchronizer, Gray pointer or clock control from one register through routing only; worst Gray pointer bit 2.14 ns (1.66 ns at 48) and skew 1.19 ns (0.89 ns) against 8.14, counter snapshot 5.52 ns (5.73 ns) against 16.3, copy at the ingress cut 3.93 ns (3.92 ns) against 8.14 | `syn/check_crossings.py` in `make pnr`, release 2.1; `runs/crossings-register-rule.md` |
 | Shell in locked regions, the same in all four builds | three rectangles from `syn/floorplan.py`, no violation on any seed; shell netlists of both images at both widths hash to a25b07a52b019245 | `doc/floorplan.rst`, `make shell-netlists` in `make test`, release 2.1 |
 | Bitstream packs | every seed of both images at both widths packs with ecppack; none has been loaded onto a board | `make pnr`, release 2.1 |
 | Results bit-exact with the model | every result word equal in the top-level runs of both images at both widths; unit benches equal word for word | `make test`; `make top-long` and `make rates`, release 2.1 |
 | 12,000 and 6,000 reports a second | 1,000 reports of 16 passes at the pacing limit and +100 ppm in each image, every result exact, none refused, no early start, engines busy 72.7% and 71.8%; 1,000 frames with early stops, CRC errors and clock stops at -100 ppm, every result in order with its tag | `make rates`, release 2.1; `runs/rates.md` |
-| Latency within 1 ms of the last word | worst 311.0 us (32-element) and 596.3 us (64-element) at 52 bins, @LAT48@ at 48, over 1,000 reports at the pacing limit | `make rates`, release 2.1 |
+| Latency within 1 ms of the last word | worst 311.0 us (32-element) and 596.3 us (64-element) at 52 bins, 304.1 and 585.2 us at 48, over 1,000 reports at the pacing limit | `make rates`, release 2.1 |
 | Every report yields a result, also across a clock stop | `clock_stop_sweep` passes at all 96 stop positions in both images under the ingress close rule; `reset_core_flush_sweep` passes in both, at both widths | `make top-long`, release 2.1; `runs/clock_stop_sweep.md` |
 | Relock within 100 us | 0.44 to 0.51 us after the clock returns | `tb/unit/link`, `tb/top` clock_stop |
-| Strongest eight pairs in the reference's cells, 97% | 99.58% and 99.74% of 10,000 reports at 52 bins, @ACC48@ at 48 | `make accuracy`, release 2.1; `runs/accuracy-52.md`, `runs/accuracy.md` |
+| Strongest eight pairs in the reference's cells, 97% | 99.58% and 99.74% of 10,000 reports at 52 bins, 99.54% and 99.60% at 48 | `make accuracy`, release 2.1; `runs/accuracy-52.md`, `runs/accuracy.md` |
 | Median beamformed power within 0.3 dB | +0.0000 and -0.0000 dB in both images at both widths, as printed to four decimals | `make accuracy`, release 2.1 |
 | Units out of context a third above their clock | engine domain 147.9 MHz at 123; transforms 182.8, order 182.9 and result 174.3 at 163; link receiver with the ingress close 167 to 174 MHz at 163 | `runs/ooc_*.md` (not part of the release run, and not rerun with the loss-of-alignment watch) |
-| Smoke test passes on the synthesized netlist | both images, every result word equal, 1,275 and 1,547 checks at 52 bins, @NS48@ at 48 | `make netlist-smoke`, release 2.1 |
+| Smoke test passes on the synthesized netlist | both images, every result word equal, 1,275 and 1,547 checks at 52 bins, 1,195 and 1,467 at 48 | `make netlist-smoke`, release 2.1 |
 | No unknown control output after reset (four-state run) | no X or Z on the control outputs or on the listed control signals in each of ten snapshots around the board reset and each domain reset, both images at both widths | `make xcheck` in `make test`; `runs/xcheck-01.md` |
-| Testbench covers 90% of the RTL's lines | 98.9% (2,555 of 2,583 lines of `rtl/`) over the 36 top-level scenarios of both images at 52 bins, @COV48@ at 48; the table package is not measured | `make coverage`, release 2.1; `runs/coverage-52.md`, `runs/coverage.md` |
-| Paired flush of the asynchronous FIFO formally checked | every task decides and passes (bmc to 40 steps in 446 s and @BMC48@ s, the flush group by pdr, the port, order, unread, occupancy and separate proofs by induction, covers); bmc fails on the FIFO before the handshake fix and on a copy without the busy term | `make formal`, release 2.1; `runs/afifo-proof-time.md` |
+| Testbench covers 90% of the RTL's lines | 98.9% (2,555 of 2,583 lines of `rtl/`) over the 36 top-level scenarios of both images at 52 bins, 98.9% (2,555 of 2,583) at 48; the table package is not measured | `make coverage`, release 2.1; `runs/coverage-52.md`, `runs/coverage.md` |
+| Paired flush of the asynchronous FIFO formally checked | every task decides and passes (bmc to 40 steps in 446 s and 479 s, the flush group by pdr, the port, order, unread, occupancy and separate proofs by induction, covers); bmc fails on the FIFO before the handshake fix and on a copy without the busy term | `make formal`, release 2.1; `runs/afifo-proof-time.md` |
 | Ordering protocol model-checked | five configurations pass, six earlier rules fail as they must | `make model`, release 2.1; `doc/ordering.rst` |
 | Resources, about 47,000 LUTs (estimate) | at 52 bins TRELLIS_COMB 28,848 and 29,659 of 83,640, TRELLIS_FF 26,848 and 27,510; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | release 2.1 |
-| Ingress alignment recovered without the host (specification, Loss of alignment: within 1.9 us) | one-bit slips of one lane and of every lane, pauses at every bit position up to the stop declaration, noise bursts, faults at full load and faults meeting every reset: aligned again 0.759 to 0.832 us after the reference; every report's result as specified | the nine `realign_*` scenarios in both images at both widths, release 2.1 (`realign_flood` also in `make test`); `runs/realign-scenarios.md` |
+| Ingress alignment recovered without the host (specification, Loss of alignment: within 1.9 us) | one-bit slips of one lane and of every lane, pauses at every bit position up to the stop declaration, noise bursts, faults at full load and faults meeting every reset: aligned again 0.317 to 0.849 us after the reference in each of the 120 checked faults at each width; every report's result as specified | the nine `realign_*` scenarios in both images at both widths, release 2.1 (`realign_flood` also in `make test`); `runs/realign-scenarios.md` |
 | Each realignment scenario fails on release 2.0 | all nine fail on the RTL of release 2.0 at NH 4 | `runs/realign-scenarios-release-2.0.md` |
 | Link health words, LINK_CLEAR and the realignment interrupt | every word 12 to 19, the clear, the lost-report count from the tag gap and IRQ_STATUS bit 4 as the register document gives them, and no error count or realignment event lost to a core reset | `tb/unit/health` and `tb/unit/bus` in `make test`, `realign_*` in release 2.1 |
 | CI near twenty minutes | @CI@ | `.ci/run` |
@@ -184,7 +184,7 @@ Each item stands until its reason is gone.
 2. The order unit's region is a timing aid, not a locked region, and the
    floorplan check reports order registers placed outside it without failing
    (`doc/floorplan.rst`). core_clk is met on every seed of release 2.1 with
-   6.7 to 18.6% of margin at 52 bins and @CORE48MARGIN@ at 48. On six of the
+   6.7 to 18.6% of margin at 52 bins and 9.1 to 18.8% at 48. On six of the
    eight 52-bin seeds the worst path is the compare of the nine error
    counters with the snapshot into the sticky `errors_changed` register of
    the bus unit, 7 to 8 LUT levels spread over the host region. Registering

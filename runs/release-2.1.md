@@ -8,8 +8,8 @@ ran `make -k -j8 full` at 52 bins and then, from a second clean clone,
 
 | Run | Started | Wall time | Result |
 |---|---|---|---|
-| `make -k -j8 full` (52 bins) | 03:51 | RESULT52 | every target passed |
-| `make -k -j8 full BINS=48` | 04:42 | RESULT48 | RESULTLINE48 |
+| `make -k -j8 full` (52 bins) | 03:51 | 57 min 13 s | every target passed |
+| `make -k -j8 full BINS=48` | 04:42 | 58 min 58 s | every target passed |
 
 ## Attempts before the release
 
@@ -52,13 +52,14 @@ shell netlists: the same in img32, img64 (a25b07a52b019245)
 ```
 
 The columns are packing, placement, routing with the outputs, and the whole
-nextpnr run, in seconds (52 bins). PNR48
+nextpnr run, in seconds (52 bins). At 48 bins the whole nextpnr runs took 1,526 to 1,767 s (32-element) and 1,560 to 2,096 s (64-element), with the same three lines at the end.
 
 | Image, bins | core_clk MHz (seed 1) | engine_clk MHz | rx_clk MHz | bus_clk MHz | nextpnr s |
 |---|---|---|---|---|---|
 | 32-element, 52 | 131.23 to 145.79 (145.79) | 116.24 to 128.19 | 175.47 to 186.95 | 148.43 to 160.49 | 1,534 to 1,974 |
 | 64-element, 52 | 131.79 to 141.60 (141.46) | 111.77 to 122.65 | 174.13 to 184.57 | 157.78 to 170.47 | 1,699 to 2,200 |
-TABLE48
+| 32-element, 48 | 139.16 to 146.09 (145.07) | 121.98 to 135.06 | 167.90 to 187.48 | 155.76 to 163.64 | 1,526 to 1,767 |
+| 64-element, 48 | 134.10 to 141.80 (141.80) | 119.30 to 128.50 | 169.03 to 187.86 | 148.59 to 166.22 | 1,560 to 2,096 |
 
 The targets are 122.94 MHz for core_clk and rx_clk, 92.17 for engine_clk and
 61.44 for bus_clk. The worst fabric hold slack was 0.317 ns, and 0.150 ns from
@@ -71,10 +72,10 @@ seed but is the reason for the lower core_clk figures against release 2.0
 
 | Crossing figure, worst over four seeds of both images | 52 bins | 48 bins | Bound |
 |---|---|---|---|
-| Gray pointer bit | 2.14 ns | GRAY48 | 8.14 ns |
-| Gray pointer skew | 1.19 ns | SKEW48 | 8.14 ns |
-| counter snapshot | 5.52 ns | SNAP48 | 16.30 ns |
-| copy held at the ingress cut | 3.93 ns | COPY48 | 8.14 ns |
+| Gray pointer bit | 2.14 ns | 1.66 ns | 8.14 ns |
+| Gray pointer skew | 1.19 ns | 0.89 ns | 8.14 ns |
+| counter snapshot | 5.52 ns | 5.73 ns | 16.30 ns |
+| copy held at the ingress cut | 3.93 ns | 3.92 ns | 8.14 ns |
 
 The check found 1,633 and 1,634 crossing paths in all 46 rows on every seed,
 each within its bound. The shell netlist hashes to a25b07a52b019245 in both
@@ -91,31 +92,31 @@ outlined.
 
 | Target | 32-element, 52 | 64-element, 52 | 32-element, 48 | 64-element, 48 |
 |---|---|---|---|---|
-| Accuracy, strongest eight pairs in the reference's cells (97%) | 99.58% | 99.74% | ACC32 | ACC64 |
-| Median beamformed power against the reference (0.3 dB) | +0.0000 dB | -0.0000 dB | MED32 | MED64 |
-| Full load, 1,000 reports of 16 passes at +100 ppm | none refused, worst latency 311.0 us, engines busy 72.7% | none refused, worst latency 596.3 us, engines busy 71.8% | FL32 | FL64 |
-| Mixed stream, 1,000 frames at -100 ppm | 780 normal and 220 error results in order, none refused | the same | MIX48 | the same |
-| Netlist smoke run | 1,275 checks | 1,547 checks | NS32 | NS64 |
+| Accuracy, strongest eight pairs in the reference's cells (97%) | 99.58% | 99.74% | 99.54% | 99.60% |
+| Median beamformed power against the reference (0.3 dB) | +0.0000 dB | -0.0000 dB | +0.0000 dB | -0.0000 dB |
+| Full load, 1,000 reports of 16 passes at +100 ppm | none refused, worst latency 311.0 us, engines busy 72.7% | none refused, worst latency 596.3 us, engines busy 71.8% | none refused, worst latency 304.1 us, engines busy 72.7% | none refused, worst latency 585.2 us, engines busy 71.8% |
+| Mixed stream, 1,000 frames at -100 ppm | 780 normal and 220 error results in order, none refused | the same | 780 normal and 220 error results in order, none refused | the same |
+| Netlist smoke run | 1,275 checks | 1,547 checks | 1,195 checks | 1,467 checks |
 
 `make top-long` passed all 21 scenarios and `stop_shift_crossing` in both
 images at both widths, eight of the nine realignment scenarios among them:
 
 | Scenario | NH 4, 52 | NH 8, 52 | NH 4, 48 | NH 8, 48 |
 |---|---|---|---|---|
-| realign_slip | 12,456 passed | 15,112 passed | realign_slip_4_48 | realign_slip_8_48 |
-| realign_noise | 8,752 passed | 10,624 passed | realign_noise_4_48 | realign_noise_8_48 |
-| realign_at_stop | 17,597 passed | 21,453 passed | realign_at_stop_4_48 | realign_at_stop_8_48 |
-| realign_pause_sweep | 82,096 passed | 100,368 passed | realign_pause_sweep_4_48 | realign_pause_sweep_8_48 |
-| realign_full_load | 24,750 passed | 30,382 passed | realign_full_load_4_48 | realign_full_load_8_48 |
-| realign_reset_rx | 24,519 passed | 29,895 passed | realign_reset_rx_4_48 | realign_reset_rx_8_48 |
-| realign_reset_core | 24,561 passed | 29,937 passed | realign_reset_core_4_48 | realign_reset_core_8_48 |
-| realign_reset_engine | 4,134 passed | 4,950 passed | realign_reset_engine_4_48 | realign_reset_engine_8_48 |
-| realign_flood (in `make test` and the coverage runs) | 2,820 passed | 3,348 passed | realign_flood_4_48 | realign_flood_8_48 |
+| realign_slip | 12,456 passed | 15,112 passed | 11,780 passed | 14,436 passed |
+| realign_noise | 8,752 passed | 10,624 passed | 8,272 passed | 10,144 passed |
+| realign_at_stop | 17,597 passed | 21,453 passed | 16,621 passed | 20,477 passed |
+| realign_pause_sweep | 82,096 passed | 100,368 passed | 77,516 passed | 95,788 passed |
+| realign_full_load | 24,750 passed | 30,382 passed | 23,330 passed | 28,962 passed |
+| realign_reset_rx | 24,519 passed | 29,895 passed | 23,163 passed | 28,539 passed |
+| realign_reset_core | 24,561 passed | 29,937 passed | 23,205 passed | 28,579 passed |
+| realign_reset_engine | 4,134 passed | 4,950 passed | 3,918 passed | 4,734 passed |
+| realign_flood (in `make test` and the coverage runs) | 2,820 passed | 3,348 passed | 2,676 passed | 3,204 passed |
 
 `make coverage` ran the 36 top-level scenarios of both images: 98.9%, 2,555
-of 2,583 lines of `rtl/` at 52 bins, COV48 at 48. `make model` passed every
+of 2,583 lines of `rtl/` at 52 bins, 98.9% (2,555 of 2,583) at 48. `make model` passed every
 configuration of the ordering model, and `make formal` decided every task
-(bmc 446 s at 52 bins, BMC48 s at 48) and caught both planted faults.
+(bmc 446 s at 52 bins, 479 s at 48) and caught both planted faults.
 
 Resources at 52 bins, from the placer: TRELLIS_COMB 28,848 and 29,659 of
 83,640, TRELLIS_FF 26,848 and 27,510, DP16KD 74 and 122 of 208, MULT18X18D 115
