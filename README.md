@@ -71,8 +71,10 @@ images run side by side. `.ci/run` sets `TB_JOBS=2`, so two top-level
 scenarios of an image run at a time and CI stays under 15 cores. The short
 list runs in two builds of the top-level bench, the realignment scenario
 `realign_flood` in a build of its own at -O0 (`tb/top/README.rst`, Builds).
-CI of 0691a1d took 1,192 s (19 min 52 s). CIDRYRUN The benches parts
-set the time. Before the link health change, CI of bafae8f took 8 min 53 s
+CI of 0691a1d took 1,192 s (19 min 52 s). A dry run of 65e1776, whose
+sources are those of release 2.1, on a clean clone with an empty HOME passed
+in 24 min 33 s beside the 48-bin release run. The benches parts set the
+time. Before the link health change, CI of bafae8f took 8 min 53 s
 (`runs/release-2.0.md`).
 
 Full-size runs, outside CI, are all made by `make -k -j8 full` (`-k` goes on
@@ -167,7 +169,7 @@ after it, unless a row names another run.
 | Ingress alignment recovered without the host (specification, Loss of alignment: within 1.9 us) | one-bit slips of one lane and of every lane, pauses at every bit position up to the stop declaration, noise bursts, faults at full load and faults meeting every reset: aligned again 0.317 to 0.849 us after the reference in each of the 120 checked faults at each width; every report's result as specified | the nine `realign_*` scenarios in both images at both widths, release 2.1 (`realign_flood` also in `make test`); `runs/realign-scenarios.md` |
 | Each realignment scenario fails on release 2.0 | all nine fail on the RTL of release 2.0 at NH 4 | `runs/realign-scenarios-release-2.0.md` |
 | Link health words, LINK_CLEAR and the realignment interrupt | every word 12 to 19, the clear, the lost-report count from the tag gap and IRQ_STATUS bit 4 as the register document gives them, and no error count or realignment event lost to a core reset | `tb/unit/health` and `tb/unit/bus` in `make test`, `realign_*` in release 2.1 |
-| CI near twenty minutes | @CI@ | `.ci/run` |
+| CI near twenty minutes | 19 min 52 s for the CI run of 0691a1d; a dry run of 65e1776 on a clean clone with an empty HOME passed every step in 24 min 33 s beside the 48-bin release run | `.ci/run` |
 
 ## Known issues
 
@@ -343,4 +345,6 @@ Each item stands until its reason is gone.
     The bus unit bench runs one phase of core_clk against bus_clk, without
     drift or metastability, drives the board reset only together with the
     core reset, and moves only counter 0 while it checks that the snapshot
-    is not rewritten during a core reset. @CIISSUE@
+    is not rewritten during a core reset.
+    CI of 0691a1d took 19 min 52 s, just within its twenty-minute aim, and CI
+    has not been timed on an idle machine since, so the aim has no room left.
