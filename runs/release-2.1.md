@@ -4,9 +4,10 @@ Release 2.1 is commit 78351e2. It adds the ingress link's own recovery of its
 alignment, the link health words 12 to 19, LINK_CLEAR and the realignment
 interrupt to release 2.0. A clean clone of 78351e2 with an empty build folder
 ran `make -k -j8 full` at 52 bins and then, from a second clean clone,
-`make -k -j8 full BINS=48`. The 52-bin run had the machine to itself. A CI
-dry run ran beside the 48-bin run from 05:22, after its place and route had
-ended.
+`make -k -j8 full BINS=48`. The 48-bin run started six minutes before the 52-bin
+run ended, while only the last top-level scenario of the 52-bin run was left.
+A CI dry run ran beside the 48-bin run from 05:22, after its place and route
+had ended.
 
 | Run | Started | Wall time | Result |
 |---|---|---|---|
