@@ -69,9 +69,10 @@ multiplier rows 34 and 58 (rows 35 to 57, around block RAM row 46) and needs
 30 columns. They start at column 2 beside the pins and include the 13 block
 RAM sites of row 46 in that span. The receiver held 2,991 LUT4 in the first
 version of the watch and 3,132 once each lane had a watch window of its own,
-61% of the 29 columns then given, so the region grew by one column. A first rectangle of rows 44 to 57 and columns 2 to 19 had been sized for
-the receiver before the close (1,106 LUT4). It held 3,003 LUT4 on 1,872 sites,
-and the static placer gave up legalising after about ten minutes.
+61% of the 29 columns then given, so the region grew by one column. A first
+rectangle of rows 44 to 57 and columns 2 to 19 had been sized for the receiver
+before the close (1,106 LUT4). It held 3,003 LUT4 on 1,872 sites, and the
+static placer gave up legalising after about ten minutes.
 
 The egress pairs lie in rows 47 to 71 of bank 3. Columns 120 to 124 are the
 logic columns to the right of the last multiplier column, so a strip there

@@ -1855,10 +1855,8 @@ module adp_tb_top #(
   // bits by which the latest lane trails lane 0, as a fault position counts lane 0's bits
   function automatic longint latest_lag();
     int latest = sender.lane_lag[0];
-    int lag;
     for (int lane = 1; lane < 4; lane++) if (sender.lane_lag[lane] > latest) latest = sender.lane_lag[lane];
-    lag = latest - sender.lane_lag[0];
-    return longint'(lag);
+    return longint'(latest) - longint'(sender.lane_lag[0]);
   endfunction
 
   function automatic longint at(int word, int bit_index);
