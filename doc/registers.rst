@@ -270,9 +270,11 @@ Counter snapshots
 The register bus requests snapshots back to back while the core domain is out
 of reset and the PLL is locked. Each request is a four-phase handshake. The
 core side registers all twenty words beside the snapshot on every core_clk
-edge, captures those registers on one edge, so a snapshot holds the counts of
-the edge before, and raises its acknowledge, and bus_clk copies the word it needs in the cycle where the
-synchronized acknowledge is first seen. A full handshake takes about eight
+edge and captures those registers on one edge, so a snapshot holds the counts
+of the edge before. On the same edge it registers the compares of the events
+below, and one edge later it sets the events and raises its acknowledge.
+bus_clk copies the word it needs in the cycle where the synchronized
+acknowledge is first seen. A full handshake takes about eight
 bus_clk cycles. A counter read is answered from the first snapshot requested
 after the read was issued, so the value is never older than the read, and the
 answer comes within about two handshakes.
@@ -284,9 +286,11 @@ and raises nothing, and the first snapshot after a board reset raises nothing.
 The counters are cleared by the board reset only, so the compare holds across
 a core reset, and a change made while the core domain was in reset raises
 ``error count`` with the first snapshot after it. The core side holds each
-event it found until the handshake of its snapshot ends. A core reset that
-cuts the handshake drops the acknowledge, perhaps before bus_clk has seen it,
-so the event is raised again with the next snapshot. Such an event is never
+event it found until the handshake of its snapshot ends, and a core reset
+between the capture and the next edge does not stop the events from being
+set on that edge. A core reset that cuts the handshake drops the
+acknowledge, perhaps before bus_clk has seen it, so the event is raised again
+with the next snapshot. Such an event is never
 lost but can be raised twice. ``realignment`` is held in the same way.
 
 An access to the counters is answered DOMAIN at once while STATUS shows the
@@ -295,8 +299,8 @@ happens ends with DOMAIN, and a read that gets no snapshot within 24 bus_clk
 cycles ends with TIMEOUT. The core side drops its acknowledge on its reset.
 
 The snapshot registers have no reset and change only on a capture, which
-happens only while the request is high, the acknowledge is low and the core
-domain is out of reset. A core reset drops the acknowledge at once, while
+happens only while the request is high, the acknowledge is low, the previous
+edge made no capture and the core domain is out of reset. A core reset drops the acknowledge at once, while
 bus_clk may still see it high for two or three cycles, so no capture may
 rewrite the words during the reset. bus_clk
 reads them while the acknowledge is high, at least two bus_clk cycles after

@@ -17,8 +17,10 @@ module adp_bus_snapshot #(
   logic request_core;
   logic running;
   logic capture;
+  logic captured;
   logic board_valid;
-  logic changed;
+  logic [LAST_ERROR:FIRST_ERROR] error_changed;
+  logic realign_word_changed;
   logic [32*COUNTERS-1:0] counter_values;
 
   // the counters come from across the device, so they are registered beside the snapshot
@@ -34,14 +36,19 @@ module adp_bus_snapshot #(
     if (core_rst) running <= 1'b0;
     else running <= 1'b1;
 
-  assign capture = running && request_core && !acknowledge;
+  assign capture = running && request_core && !acknowledge && !captured;
+
+  // the compares are registered on every edge, so on the capture edge they take the counts that
+  // the snapshot takes against the previous snapshot, and the events and the acknowledge follow
+  // one edge later; captured has no reset, so a core reset between the two edges loses no event
+  always_ff @(posedge core_clk)
+    captured <= capture;
 
   // an error counter that returns to zero was reset, not incremented
-  always_comb begin
-    changed = 1'b0;
+  always_ff @(posedge core_clk) begin
     for (int i = FIRST_ERROR; i <= LAST_ERROR; i++)
-      if (counter_values[32*i +: 32] != snapshot[32*i +: 32] && counter_values[32*i +: 32] != '0)
-        changed = 1'b1;
+      error_changed[i] <= counter_values[32*i +: 32] != snapshot[32*i +: 32] && counter_values[32*i +: 32] != '0;
+    realign_word_changed <= counter_values[32*REALIGN_WORD+24 +: 8] != snapshot[32*REALIGN_WORD+24 +: 8];
   end
 
   // four-phase handshake
@@ -49,7 +56,7 @@ module adp_bus_snapshot #(
     if (core_rst) begin
       acknowledge <= 1'b0;
     end else begin
-      if (capture) begin
+      if (captured) begin
         acknowledge <= 1'b1;
       end else if (!request_core) begin
         acknowledge <= 1'b0;
@@ -62,7 +69,7 @@ module adp_bus_snapshot #(
   // reset raises its event with the first snapshot after it
   always_ff @(posedge core_clk or posedge board_core_rst)
     if (board_core_rst) board_valid <= 1'b0;
-    else if (capture) board_valid <= 1'b1;
+    else if (captured) board_valid <= 1'b1;
 
   // the snapshot has no reset, so a core reset cannot disturb a word that
   // bus_clk is copying; it is read only while acknowledge is high
@@ -77,10 +84,9 @@ module adp_bus_snapshot #(
     if (board_core_rst) begin
       errors_changed <= 1'b0;
       realign_changed <= 1'b0;
-    end else if (capture) begin
-      errors_changed <= errors_changed || board_valid && changed;
-      realign_changed <= realign_changed || board_valid
-                         && counter_values[32*REALIGN_WORD+24 +: 8] != snapshot[32*REALIGN_WORD+24 +: 8];
+    end else if (captured) begin
+      errors_changed <= errors_changed || board_valid && |error_changed;
+      realign_changed <= realign_changed || board_valid && realign_word_changed;
     end else if (acknowledge && !request_core) begin
       errors_changed <= 1'b0;
       realign_changed <= 1'b0;

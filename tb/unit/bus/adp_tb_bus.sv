@@ -305,7 +305,8 @@ module adp_tb_bus #(
   int cuts_unseen = 0, cuts_seen = 0, whole = 0;
 
   // core_rst rises just after the core_clk edge that is offset cycles after the capture, so at
-  // offset 0 the acknowledge has risen and falls at once
+  // offset 0 the acknowledge has not risen yet, and the events of the capture are found on the
+  // next edge in the reset; a handshake is cut while its capture has begun and it has not ended
   task automatic cut_snapshot(int word, logic [31:0] step, logic [4:0] mask, int offset, string what,
                               output byte kind);
     logic [7:0] status;
@@ -322,7 +323,7 @@ module adp_tb_bus #(
     capture_number = captures;
     done_at_capture = snapshots_done;
     repeat (offset) @(posedge core_clk);
-    #1 cut = dut.counters.acknowledge && captures == capture_number;
+    #1 cut = (dut.counters.captured || dut.counters.acknowledge) && captures == capture_number;
     core_rst = 1;
     core_in_reset = 1;
     // counter 0 raises no event, so it moves through the reset to make a capture in it visible
