@@ -22,7 +22,8 @@ case "$bins" in 48|52) ;; *) fail "BINS must be 48 or 52" ;; esac
 command -v verilator >/dev/null || fail "verilator not found"
 
 # the realignment scenarios are built without the others, because one binary with every scenario
-# took g++ over an hour at -O2, so a call with both kinds runs each kind in a build of its own
+# took g++ over an hour at -O2, so a call with both kinds runs each kind in a build of its own;
+# the two run side by side, and the realignment output follows the others' output whole
 if [ "$kind" != unit ] && [ -z "${TB_DEFINES+set}" ]; then
   realign="" others=""
   for scenario in $name; do
@@ -30,8 +31,13 @@ if [ "$kind" != unit ] && [ -z "${TB_DEFINES+set}" ]; then
   done
   if [ -n "$realign" ] && [ -n "$others" ]; then
     status=0
+    realign_log=$(mktemp) || fail "no temporary file for the realignment output"
+    "$0" "$kind" "${realign# }" "$nh" "$bins" > "$realign_log" 2>&1 &
+    realign_pid=$!
     "$0" "$kind" "${others# }" "$nh" "$bins" || status=1
-    "$0" "$kind" "${realign# }" "$nh" "$bins" || status=1
+    wait $realign_pid || status=1
+    cat "$realign_log"
+    rm -f "$realign_log"
     exit $status
   fi
 fi
