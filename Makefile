@@ -52,6 +52,10 @@ test-images-checks:
 # runs them side by side, each in its own build folder, the netlist smoke after synthesis
 full: pnr accuracy model formal top-long rates netlist-smoke coverage
 
+# the simulations and proofs of make full run at a lower priority than place and route, whose
+# time rule they would otherwise eat into (release 2.1: nextpnr 2,200 of 2,250 s beside them)
+SIM_NICE ?= nice -n 10
+
 lint:
 	syn/lint.sh 4 $(BINS)
 	syn/lint.sh 8 $(BINS)
@@ -128,16 +132,16 @@ ooc:
 	syn/ooc.sh $(BUILD)/ooc/elastic_fifo adp_afifo 163 $(SEED) "WIDTH=67 DEPTH_LOG2=9" rtl/shell/adp_afifo.sv rtl/shell/adp_sync.sv
 
 accuracy:
-	$(PYTHON) model/accuracy.py --bins $(BINS)
+	$(SIM_NICE) $(PYTHON) model/accuracy.py --bins $(BINS)
 
 cases:
 	$(PYTHON) model/make_cases.py
 
 model:
-	model/ordering/run.sh
+	$(SIM_NICE) model/ordering/run.sh
 
 formal:
-	cd tests/formal/afifo && TMPDIR=/tmp sby -f -j 3 --prefix $(abspath $(BUILD))/formal/afifo afifo_flush.sby; \
+	cd tests/formal/afifo && TMPDIR=/tmp $(SIM_NICE) sby -f -j 3 --prefix $(abspath $(BUILD))/formal/afifo afifo_flush.sby; \
 	status=$$?; line="formal tasks:"; \
 	for task in $$(sby --dumptasks afifo_flush.sby); do \
 	  folder=$(abspath $(BUILD))/formal/afifo_$$task; \
@@ -147,19 +151,19 @@ formal:
 	  [ "$$result" = PASS ] || status=1; \
 	done; \
 	echo "$${line%,}"; exit $$status
-	TMPDIR=/tmp tests/formal/afifo/plant.sh $(BUILD)/formal/plant
+	TMPDIR=/tmp $(SIM_NICE) tests/formal/afifo/plant.sh $(BUILD)/formal/plant
 
 # both images side by side, three scenarios of each at a time unless TB_JOBS says otherwise
 top-long:
-	$(call SIDE_BY_SIDE,set -e; TB_JOBS=$${TB_JOBS:-3} tb/run.sh top "$(TOP_LONG)" $$nh $(BINS); tb/run.sh top stop_shift_crossing $$nh $(BINS),top-long)
+	$(call SIDE_BY_SIDE,set -e; TB_JOBS=$${TB_JOBS:-3} $(SIM_NICE) tb/run.sh top "$(TOP_LONG)" $$nh $(BINS); $(SIM_NICE) tb/run.sh top stop_shift_crossing $$nh $(BINS),top-long)
 
 coverage:
-	tb/coverage.sh "$(TOP_SHORT) $(TOP_LONG)" $(BINS)
+	$(SIM_NICE) tb/coverage.sh "$(TOP_SHORT) $(TOP_LONG)" $(BINS)
 
 REPORTS ?= 1000
 
 rates:
-	tb/rates.sh $(BINS) $(REPORTS)
+	$(SIM_NICE) tb/rates.sh $(BINS) $(REPORTS)
 
 netlist-smoke: synth
-	tb/netlist/run.sh $(BINS)
+	$(SIM_NICE) tb/netlist/run.sh $(BINS)
