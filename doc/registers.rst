@@ -225,15 +225,27 @@ Index  Address  Word                 Contents
 =====  =======  ===================  =========================================================
 
 The locked offset is the lane's bit offset in the receiver's four-cycle lane
-history, ``{cycle, position}``, as the alignment search found it. The lane's
-bit time is ``4 x cycle - position``, and its spread is its bit time less that
-of lane 0, modulo 4. The offset and the spread are taken while ``rx_aligned``
-is high and hold their last values while it is low, so after a realignment they
-show the new alignment once the link is aligned again. A declaration names the
-lanes whose slipped idle count reached 4; a junk run declaration names none.
-The receiver reports a rejected spread from the search that rejects it until a
-search accepts the lanes, so bit 2 of ``link_causes`` is set again at once by
-a clear while the link stays unaligned for that reason.
+history, ``{cycle, position}``, as the alignment search found it. In that cycle
+the idle lane word ended ``position`` bits before the newest bit of the
+history, so a later lane has a lower position or a later cycle. The lane's bit
+time is ``4 x cycle - position``, modulo 16, and its spread is its bit time
+less that of lane 0, modulo 4. A lane one bit after lane 0 has a bit time one
+higher, so its offset has lane 0's cycle and a position one lower, or the next
+cycle and position 3 when lane 0 is at position 0, and its spread reads 1. A
+lane one bit before lane 0 has lane 0's cycle and a position one higher, or the
+previous cycle and position 0 when lane 0 is at position 3, and its spread
+reads 3. With lane 0 at 0x8 (cycle 2, position 0), for example, a lane one bit
+late reads 0xF (cycle 3, position 3) and a lane one bit early 0x9. Only the
+differences between lanes carry meaning, because the cycle count restarts at
+every ingress reset at no fixed point of the sender's words.
+
+The offset and the spread are taken while ``rx_aligned`` is high and hold their
+last values while it is low, so after a realignment they show the new alignment
+once the link is aligned again. The lanes that a declaration names are given in
+the specification, section Loss of alignment. The receiver reports a rejected
+spread from the search that rejects it until a search accepts the lanes, so bit
+2 of ``link_causes`` is set again at once by a clear while the link stays
+unaligned for that reason.
 
 The lost reports rest on the sender's tags, which count its frames. A frame
 that started without a good header is a SYNC word of the receive stream that no
