@@ -87,6 +87,15 @@ A frame is always accepted with four or more entries free, always refused with
 fewer than two, and either accepted or refused with two or three, depending on
 the pushes in flight. The rule above holds in every case.
 
+The design also merges only into an entry that waits behind an older entry not
+yet issued, because the sequencer reads the oldest waiting entry a few cycles
+late and may already be issuing it. An error pushed while the newest entry is
+the oldest waiting one therefore takes an entry of its own, so the oldest
+waiting entry can have an untagged entry beside it, and the untagged entries
+and all entries of the table above can each be one more (15 and 31, 9 and 19).
+Only a full queue needs a merge, and the newest entry of a full queue waits
+behind at least 60 others, so every error still finds its place.
+
 Domain resets
 ~~~~~~~~~~~~~
 
