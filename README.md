@@ -69,13 +69,12 @@ Each part's log, with the time of every step, is printed whole when the part
 ends and is kept in `build/logs/<part>.log`. Within a step the two
 images run side by side. `.ci/run` sets `TB_JOBS=2`, so two top-level
 scenarios of an image run at a time and CI stays under 15 cores. The short
-list runs in two builds of the top-level bench, the realignment scenario
-`realign_flood` in a build of its own at -O0 (`tb/top/README.rst`, Builds).
-CI of 0691a1d took 1,192 s (19 min 52 s). A dry run of 65e1776, whose
-sources are those of release 2.1, on a clean clone with an empty HOME passed
-in 24 min 33 s beside the 48-bin release run. The benches parts set the
-time. Before the link health change, CI of bafae8f took 8 min 53 s
-(`runs/release-2.0.md`).
+list runs in two builds of the top-level bench side by side, the realignment
+scenario `realign_flood` in a build of its own at -O0 (`tb/top/README.rst`,
+Builds). CI of 347c740, with the two builds one after the other, took 1,339 s
+(22 min 19 s). With them side by side, a dry run of 3c25344 on a clean clone
+with an empty HOME passed in 1,093 s (18 min 13 s) on an otherwise idle
+machine, and its three parts took 1,040, 1,023 and 1,091 s.
 
 Full-size runs, outside CI, are all made by `make -k -j8 full` (`-k` goes on
 past a failed run and `-j8` runs the targets side by side), or one at a time.
@@ -169,7 +168,7 @@ after it, unless a row names another run.
 | Ingress alignment recovered without the host (specification, Loss of alignment: within 1.9 us) | one-bit slips of one lane and of every lane, pauses at every bit position up to the stop declaration, noise bursts, faults at full load and faults meeting every reset: aligned again 0.317 to 0.849 us after the reference in each of the 120 checked faults at each width; every report's result as specified | the nine `realign_*` scenarios in both images at both widths, release 2.1 (`realign_flood` also in `make test`); `runs/realign-scenarios.md` |
 | Each realignment scenario fails on release 2.0 | all nine fail on the RTL of release 2.0 at NH 4 | `runs/realign-scenarios-release-2.0.md` |
 | Link health words, LINK_CLEAR and the realignment interrupt | every word 12 to 19, the clear, the lost-report count from the tag gap and IRQ_STATUS bit 4 as the register document gives them, and no error count or realignment event lost to a core reset | `tb/unit/health` and `tb/unit/bus` in `make test`, `realign_*` in release 2.1 |
-| CI near twenty minutes | 19 min 52 s for the CI run of 0691a1d; a dry run of 65e1776 on a clean clone with an empty HOME passed every step in 24 min 33 s beside the 48-bin release run | `.ci/run` |
+| CI near twenty minutes | 18 min 13 s for a dry run of 3c25344 on a clean clone with an empty HOME on an idle machine; 22 min 19 s for the CI run of 347c740, before the two top-level builds ran side by side | `.ci/run` |
 
 ## Known issues
 
@@ -332,13 +331,14 @@ Each item stands until its reason is gone.
     that position has already passed, which ends only at the bench timeout.
     The health unit bench drives the rejected spread only as a pulse. No bench
     wraps the 32-bit link counts, and the link unit bench has no declaration
-    that meets a core reset. The specification does not say which lanes a
-    declaration names when lanes reach four slipped words one word apart, how
-    a one-bit lane delay maps to the locked offset, how soon after a
-    declaration the cut falls (so a frame that starts right after the junk run
-    limit may end with status 3 or leave no result), that a stop in the first
-    shifted word may leave no junk run, or that junk runs of separate faults
-    merge while a report waits.
+    that meets a core reset. The specification gives the frame whose sync
+    word comes in the first or second word after the 2,048th word of a junk
+    run status 3 with its tag, but `realign_noise` and `realign_at_stop`
+    accept status 3 or no result for it. The specification names the lanes
+    whose slipped idle count reaches four on the declaring edge, which the
+    bench's rule of the lanes of least lag matches only when every lane sees
+    the slip in the same word. These rules of the specification were derived
+    from the RTL and no bench checks them exactly.
 21. In `make -k -j8 full` the realignment scenarios at -O0 and the
     coverage builds run beside place and route, so nextpnr took up to 2,200 s
     of the 2,250 s that the time rule allows (685 to 877 s in release 2.0).
@@ -346,5 +346,6 @@ Each item stands until its reason is gone.
     drift or metastability, drives the board reset only together with the
     core reset, and moves only counter 0 while it checks that the snapshot
     is not rewritten during a core reset.
-    CI of 0691a1d took 19 min 52 s, just within its twenty-minute aim, and CI
-    has not been timed on an idle machine since, so the aim has no room left.
+    CI sits near its twenty-minute aim (18 min 13 s in the dry run of
+    3c25344), with all three parts within a minute of each other, so any
+    further step in `make test` goes over it.
