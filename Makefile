@@ -53,7 +53,8 @@ test-images-checks:
 full: pnr accuracy model formal top-long rates netlist-smoke coverage
 
 # the simulations and proofs of make full run at a lower priority than place and route, whose
-# time rule they would otherwise eat into (release 2.1: nextpnr 2,200 of 2,250 s beside them)
+# time rule they would otherwise eat into (release 2.1: nextpnr 2,200 of 2,250 s beside them);
+# the ordering model keeps its priority, because each of its configurations has a tight wall-clock limit
 SIM_NICE ?= nice -n 10
 
 lint:
@@ -138,7 +139,7 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 model:
-	$(SIM_NICE) model/ordering/run.sh
+	model/ordering/run.sh
 
 formal:
 	cd tests/formal/afifo && TMPDIR=/tmp $(SIM_NICE) sby -f -j 3 --prefix $(abspath $(BUILD))/formal/afifo afifo_flush.sby; \

@@ -195,8 +195,10 @@ Runs
 
 Each configuration is a copy of the model with some constants changed. The run
 script builds it with rumur, compiles it with ``cc -O2 -mcx16`` and runs it on
-two threads with a limit of 300 s. A configuration passes only if the checker
-reports no error. The six configurations with earlier rules must report the
+two threads with a limit of 900 s, because beside the other runs of
+``make full`` the core reset configuration takes up to twice its time alone
+(217 s in release 2.1) and more than 300 s at a lower priority. A
+configuration passes only if the checker reports no error. The six configurations with earlier rules must report the
 named error instead.
 
 Every configuration has two slots and FIFOs one word deep. The figures below
@@ -222,7 +224,7 @@ flush_at_once             ingress, two held         3          1,575       0 s  
 
 The in-flight column is the pacing limit on sequence numbers waiting for their
 results. The core reset configuration holds one reset, because two took longer
-than 300 s at this size, and the mixed configuration was cut to two sequence
+than 300 s alone at this size, and the mixed configuration was cut to two sequence
 numbers for the same reason.
 
 What the model leaves out

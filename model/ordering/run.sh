@@ -3,7 +3,7 @@ set -u -o pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 build=${MODEL_BUILD:-$here/../../build/murphi}
-limit=${MODEL_TIME_LIMIT:-300}
+limit=${MODEL_TIME_LIMIT:-900}
 
 for tool in rumur cc timeout sed grep; do
     if ! command -v "$tool" > /dev/null; then
