@@ -29,7 +29,6 @@ package adp_tb_line_pkg;
     logic [3:0] status;
     bit tag_valid;
     logic [15:0] tag;
-    bit loose;
   } line_result_t;
 
   typedef struct {
@@ -43,7 +42,6 @@ package adp_tb_line_pkg;
     int declared_word;
     logic [3:0] lanes;
     bit junk_rule;
-    bit maybe_lost;
   } line_view_t;
 
   typedef enum {OUTSIDE, JUNK_RUN, HEADER_WORD, PAYLOAD, CRC_WORD, DISCARD} framer_state_t;
@@ -79,7 +77,41 @@ package adp_tb_line_pkg;
     view.declared_word = 0;
     view.lanes = '0;
     view.junk_rule = 0;
-    view.maybe_lost = 0;
+  endfunction
+
+  // A run of non-idle words outside a frame, from word start for words words and counted from the sync word of the
+  // next frame, is declared by the junk run rule at its 2,048th word whatever lies between the run and the sync
+  // word. The framer takes the three words after that one, the third as the cut word. A sync word in the first two
+  // keeps its header, one in the third is cut, and a later one is taken as one that comes before the link is
+  // aligned again. header_status is what the frame's header decides (HEADER, SIZE, REFUSED or NORMAL).
+  localparam int JUNK_LIMIT = 2048;
+
+  function automatic void junk_limit_view(int start, int words, logic [3:0] header_status,
+                                          output line_view_t view);
+    int after = -(start + JUNK_LIMIT - 1);
+    if (words < JUNK_LIMIT || start + words > 0)
+      $fatal(1, "a run of %0d words from word %0d does not reach the junk run limit ahead of the sync word", words,
+             start);
+
+    view_clear(view);
+    view.results.push_back('{JUNK, 0, '0});
+    view.junk_runs = 1;
+    view.declared = 1;
+    view.junk_rule = 1;
+
+    if (after <= 2) begin
+      view.syncs = 1;
+      if (header_status == HEADER) begin
+        view.header_errors = 1;
+        view.results.push_back('{HEADER, 0, '0});
+      end else begin
+        view.good_header = 1;
+        view.results.push_back('{header_status == NORMAL ? TRUNCATED : header_status, 1, '0});
+      end
+    end else if (after == 3) begin
+      view.syncs = 1;
+      view.results.push_back('{header_status == REFUSED ? REFUSED : TRUNCATED, 0, '0});
+    end
   endfunction
 
   function automatic void line_view(words_t frame, logic [7:0] image_code, int idle_before, longint position,
@@ -136,8 +168,8 @@ package adp_tb_line_pkg;
       end
 
       if (word == SYNC) begin
-        if (state == HEADER_WORD) view.results.push_back('{TRUNCATED, 0, '0, 0});
-        if (state == PAYLOAD || state == CRC_WORD) view.results.push_back('{TRUNCATED, 1, tag, 0});
+        if (state == HEADER_WORD) view.results.push_back('{TRUNCATED, 0, '0});
+        if (state == PAYLOAD || state == CRC_WORD) view.results.push_back('{TRUNCATED, 1, tag});
         view.syncs++;
         state = HEADER_WORD;
         continue;
@@ -148,7 +180,7 @@ package adp_tb_line_pkg;
             state = OUTSIDE;
           end else if (state == OUTSIDE) begin
             view.junk_runs++;
-            view.results.push_back('{JUNK, 0, '0, 0});
+            view.results.push_back('{JUNK, 0, '0});
             state = JUNK_RUN;
           end
         end
@@ -163,7 +195,7 @@ package adp_tb_line_pkg;
             state = PAYLOAD;
           end else begin
             view.header_errors++;
-            view.results.push_back('{HEADER, 0, '0, 0});
+            view.results.push_back('{HEADER, 0, '0});
             state = DISCARD;
           end
         end
@@ -174,9 +206,9 @@ package adp_tb_line_pkg;
         end
         CRC_WORD: begin
           if (word[63:32] != crc) view.crc_errors++;
-          if (size_status != NORMAL) view.results.push_back('{size_status, 1, tag, 0});
-          else if (word[63:32] != crc) view.results.push_back('{CRC, 1, tag, 0});
-          else view.results.push_back('{NORMAL, 1, tag, 0});
+          if (size_status != NORMAL) view.results.push_back('{size_status, 1, tag});
+          else if (word[63:32] != crc) view.results.push_back('{CRC, 1, tag});
+          else view.results.push_back('{NORMAL, 1, tag});
           state = OUTSIDE;
         end
       endcase

@@ -1787,7 +1787,6 @@ module adp_tb_top #(
       end else begin
         void'(precoder.expect_error($sformatf("%s tag %h", what, tag), id, r.tag, r.tag_valid, r.status,
                                     known_info(frame)));
-        if (r.loose) precoder.relax_last(8'h0, 1, 0, 1);
         errors = 1;
       end
     end
@@ -1824,9 +1823,7 @@ module adp_tb_top #(
     end else begin
       check(irq_fall == 0, $sformatf("%s: the link was aligned again after a fault that needs no realignment", what));
     end
-    if (view.maybe_lost) begin
-      if (!precoder.result_header.exists(id)) health.lost_reports++;
-    end else if (view.syncs == 0 && !f_normal_after) begin
+    if (view.syncs == 0 && !f_normal_after) begin
       health.lost_reports++;
     end
     health.header_errors += view.header_errors;
@@ -2014,9 +2011,9 @@ module adp_tb_top #(
   function automatic void noise_view(output line_view_t view, input int junk_ahead, int junk_behind,
                                      logic [3:0] status, bit tag_valid);
     view_clear(view);
-    for (int i = 0; i < junk_ahead; i++) view.results.push_back('{JUNK, 0, '0, 0});
-    if (status != 4'hF) view.results.push_back('{status, tag_valid, '0, 0});
-    for (int i = 0; i < junk_behind; i++) view.results.push_back('{JUNK, 0, '0, 0});
+    for (int i = 0; i < junk_ahead; i++) view.results.push_back('{JUNK, 0, '0});
+    if (status != 4'hF) view.results.push_back('{status, tag_valid, '0});
+    for (int i = 0; i < junk_behind; i++) view.results.push_back('{JUNK, 0, '0});
     view.junk_runs = junk_ahead + junk_behind;
     view.syncs = status != 4'hF ? 1 : 0;
   endfunction
@@ -2080,13 +2077,23 @@ module adp_tb_top #(
     view.crc_errors = 1;
     noise_case("20 words over the end of a frame", "single", at(last - 9, 0), 20 * 16, 4'hF, view);
 
-    // the limit reached just ahead of a sync word, which may be taken before the cut
-    noise_view(view, 1, 0, TRUNCATED, 1);
-    view.results[1].loose = 1;
-    view.declared = 1;
-    view.junk_rule = 1;
-    view.maybe_lost = 1;
+    // the limit reached in the word ahead of a sync word and one to three words earlier, so that the sync word is
+    // the first to the fourth word after the 2,048th
+    junk_limit_view(-2048, 2048, NORMAL, view);
     noise_case("2,048 words ending at a sync word", "multipath", at(-2048, 0), 2048 * 16, 4'hF, view, long_gap);
+    junk_limit_view(-2049, 2048, NORMAL, view);
+    noise_case("2,048 words ending a word ahead of a sync word", "weak", at(-2049, 0), 2048 * 16, 4'hF, view,
+               long_gap);
+
+    // an untagged frame error joins the junk run ahead of it while an older report waits, so the earlier results
+    // have left before this run starts
+    while (!precoder.result_header.exists(previous_id)) wait_us(1.0);
+    junk_limit_view(-2050, 2048, NORMAL, view);
+    noise_case("2,048 words ending two words ahead of a sync word", "single", at(-2050, 0), 2048 * 16, 4'hF, view,
+               int'((sender.bits_sent - sender.first_bit[previous_id]) / 16) + 2100);
+    junk_limit_view(-2051, 2048, NORMAL, view);
+    noise_case("2,048 words ending three words ahead of a sync word", "zero", at(-2051, 0), 2048 * 16, 4'hF, view,
+               long_gap);
 
     void'(send_report("zero"));
     realign_finish("realign_noise", 3 * interval_us + latency_us);
@@ -2184,6 +2191,7 @@ module adp_tb_top #(
     fault_t slip, stop;
     words_t frame;
     logic [15:0] tag;
+    line_view_t view;
 
     realign_start();
     realign_arm();
@@ -2216,10 +2224,10 @@ module adp_tb_top #(
     id = queue(frame, INTERVAL_WORDS + 2600, 1, 2, 3, 7, 8.0);
     slip = sender.add_fault("2,048 words ending at a sync word", previous_id,
                             at(INTERVAL_WORDS + 2600 - 2048, 0), 0.0, 0, 4'hF, 2048 * 16);
+    junk_limit_view(-2048, 2048, NORMAL, view);
     void'(precoder.expect_error("junk run at the limit", -1, '0, 0, JUNK));
-    void'(precoder.expect_error($sformatf("frame after the limit, stopped, tag %h", tag), id, tag, 1, TRUNCATED,
-                                known_info(frame)));
-    precoder.relax_last(8'h0, 1, 0, 1);
+    void'(precoder.expect_error($sformatf("frame after the limit, stopped, tag %h", tag), id, tag,
+                                view.results[1].tag_valid, view.results[1].status, known_info(frame)));
     while (!sender.stopped) wait_us(0.1);
     wait_status(32'h09, 32'h01, 5.0, "stop after the limit, stop seen", taken);
     while (sender.stopped) wait_us(0.1);
@@ -2230,7 +2238,6 @@ module adp_tb_top #(
     // the error result of the stopped frame leaves only after the report ahead of it
     while (!precoder.result_header.exists(last_id)) wait_us(1.0);
     wait_us(5.0);
-    if (!precoder.result_header.exists(id)) health.lost_reports++;
     meeting_health("stop after the limit", 1, 1, 0, 4'h0, 1, junk, realigned);
     read_check(IRQ_STATUS, OK, 32'h1F, "stop after the limit, interrupt events");
     write_check(IRQ_STATUS, 32'h1F, "stop after the limit, interrupt clear");
