@@ -331,14 +331,13 @@ Each item stands until its reason is gone.
     that position has already passed, which ends only at the bench timeout.
     The health unit bench drives the rejected spread only as a pulse. No bench
     wraps the 32-bit link counts, and the link unit bench has no declaration
-    that meets a core reset. The specification gives the frame whose sync
-    word comes in the first or second word after the 2,048th word of a junk
-    run status 3 with its tag, but `realign_noise` and `realign_at_stop`
-    accept status 3 or no result for it. The specification names the lanes
-    whose slipped idle count reaches four on the declaring edge, which the
-    bench's rule of the lanes of least lag matches only when every lane sees
-    the slip in the same word. These rules of the specification were derived
-    from the RTL and no bench checks them exactly.
+    that meets a core reset. The frames placed after the 2,048th word of a
+    junk run all have good headers, so the status 1, 4 and 5 outcomes of the
+    specification's table for them are not run. The specification names the
+    lanes whose slipped idle count reaches four on the declaring edge, which
+    the bench's rule of the lanes of least lag matches only when every lane
+    sees the slip in the same word, and that rule was derived from the RTL
+    and is not checked exactly.
 21. In `make -k -j8 full` the realignment scenarios at -O0 and the
     coverage builds run beside place and route, so nextpnr took up to 2,200 s
     of the 2,250 s that the time rule allows (685 to 877 s in release 2.0).
