@@ -78,10 +78,13 @@ machine, and its three parts took 1,040, 1,023 and 1,091 s.
 
 Full-size runs, outside CI, are all made by `make -k -j8 full` (`-k` goes on
 past a failed run and `-j8` runs the targets side by side), or one at a time.
-In release 2.1 (78351e2), `make -k -j8 full` took 57 min 13 s at 52 bins and
-58 min 58 s at 48 bins on 15 cores, from a clean clone and an empty build folder
-(18 min 56 s and 18 min 9 s in release 2.0, before the realignment scenarios,
-which run at -O0).
+In release 2.2 (868d82f), `make -k -j8 full` took 56 min 6 s at 52 bins and
+80 min 6 s at 48 bins on 15 cores, from a clean clone and an empty build
+folder, with the two runs overlapping for 40 minutes (57 min 13 s and 58 min
+58 s one after the other in release 2.1, 18 min 56 s and 18 min 9 s in release
+2.0, before the realignment scenarios, which run at -O0). The simulations, the
+accuracy run and the proofs run at nice 10 (`SIM_NICE`), so that place and
+route keeps its cores.
 
 | Command | Run |
 |---|---|
@@ -99,20 +102,21 @@ which run at -O0).
 `build/` holds every output. Stages are skipped when their inputs hash to the
 last run's.
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 is commit 78351e2. It adds to release 2.0 the ingress link's own
-recovery of its alignment (specification, section Loss of alignment), the
-link health words 12 to 19, LINK_CLEAR and the realignment interrupt. A clean
-clone of 78351e2 with an empty build folder ran `make -k -j8 full` at 52 bins
-(57 min 13 s) and, from a second clean clone, `make -k -j8 full BINS=48`
-(58 min 58 s), and every target passed in both runs (`runs/release-2.1.md`). At
+Release 2.2 is commit 868d82f. It keeps the function of release 2.1 (the
+ingress link's own recovery of its alignment, specification, section Loss of
+alignment) and registers the counter snapshot's event compares, which were
+the worst core_clk path of release 2.1. A clean clone of 868d82f with an
+empty build folder ran `make -k -j8 full BINS=48` (80 min 6 s) and, from a
+second clean clone started 40 minutes later, `make -k -j8 full` at 52 bins
+(56 min 6 s), and every target passed in both runs (`runs/release-2.2.md`). At
 the release, at both widths:
 
-- All four seeds of both images placed and routed within 2,200 s, under half
-  the 4,500 s limit, and met every clock and hold, with the shell in the same
-  locked regions and the same shell netlist in all four builds. Every seed
-  packed into a bitstream.
+- All four seeds of both images placed and routed within 1,578 s, under half
+  the 4,500 s limit, and met every clock and hold with at least 13.0% of
+  margin on core_clk, with the shell in the same locked regions and the same
+  shell netlist in all four builds. Every seed packed into a bitstream.
 - Every clock crossing was listed, synchronized, bounded in the routed delays
   and started from a register.
 - Every result was bit-exact with the model, and the rate, latency and
@@ -124,11 +128,11 @@ the release, at both widths:
   smoke run passed.
 - Every formal task decided and both planted faults were caught.
 
-Release 2.0 (ba46bee) is kept in `runs/release-2.0.md` and release 1.0
-(16c0524, 48 bins) in `runs/release-1.0.md`. Two clean runs before release
-2.1 failed, one on the crossing rows of the snapshot events and one on a bench
-slip placed without the lane spread, and the ingress region was widened by
-one column after them (`runs/release-2.1.md`, Attempts before the release).
+Release 2.1 (78351e2) is kept in `runs/release-2.1.md`, release 2.0 (ba46bee)
+in `runs/release-2.0.md` and release 1.0 (16c0524, 48 bins) in
+`runs/release-1.0.md`. One clean run before release 2.2 failed, on the
+ordering model's time limit at a lower priority (`runs/release-2.2.md`,
+Attempt before the release).
 
 The known issues below are limits of the checks, assumed figures and caveats
 of the runs.
@@ -136,38 +140,38 @@ of the runs.
 ## Targets
 
 Figures name the run and commit that made them. `runs/` keeps each record.
-Every row comes from release 2.1 at 78351e2, at 52 bins with the 48-bin figure
+Every row comes from release 2.2 at 868d82f, at 52 bins with the 48-bin figure
 after it, unless a row names another run.
 
 | Target | Measured | Run |
 |---|---|---|
-| Two images from one source, at 52 and 48 bins | both synthesize, place and route with the shell in the same locked regions at both widths, and pass every bench | `make test`; release 2.1 |
-| Release timing rule: every clock met on the committed seed and one of three others, all four routed and reported | met in both images at both widths: all four seeds of each image meet every clock and hold | `make pnr`, release 2.1 |
-| Place and route within half the limit | every seed within 1,534 to 2,200 s at 52 bins and 1,526 to 2,096 s at 48 bins, against 2,250 s, with the release's simulations running beside it (685 to 877 s in release 2.0) | `syn/pnr_summary.py` in `make pnr`, release 2.1 |
-| core_clk 122.88 MHz | committed seed 1 at 52 bins: 145.79 MHz (32-element) and 141.46 MHz (64-element); over four seeds 131.23 to 145.79 and 131.79 to 141.60; at 48 bins 145.07 and 141.80 on seed 1, 139.16 to 146.09 and 134.10 to 141.80 over four seeds | release 2.1 |
-| engine_clk 92.16 MHz | met on every seed: 111.77 to 128.19 MHz at 52 bins, 119.30 to 135.06 at 48 | release 2.1 |
-| rx_clk 122.88 MHz, bus_clk 61.44 MHz | met on every seed: rx_clk 174.13 to 186.95 MHz and bus_clk 148.43 to 170.47 at 52 bins, rx_clk 167.90 to 187.86 and bus_clk 148.59 to 166.22 at 48 | release 2.1 |
-| Hold on every clock | met on every clock of all 16 seeds; worst 0.317 ns in the fabric, 0.150 ns from divided to edge clock at every gearing cell | `syn/sta/hold.sh` in `make pnr`, release 2.1 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | all 16 seeds: 1,633 and 1,634 crossing paths, each in one of 46 table rows and within its bound, and every path into a synchronizer, Gray pointer or clock control from one register through routing only; worst Gray pointer bit 2.14 ns (1.66 ns at 48) and skew 1.19 ns (0.89 ns) against 8.14, counter snapshot 5.52 ns (5.73 ns) against 16.3, copy at the ingress cut 3.93 ns (3.92 ns) against 8.14 | `syn/check_crossings.py` in `make pnr`, release 2.1; `runs/crossings-register-rule.md` |
-| Shell in locked regions, the same in all four builds | three rectangles from `syn/floorplan.py`, no violation on any seed; shell netlists of both images at both widths hash to a25b07a52b019245 | `doc/floorplan.rst`, `make shell-netlists` in `make test`, release 2.1 |
-| Bitstream packs | every seed of both images at both widths packs with ecppack; none has been loaded onto a board | `make pnr`, release 2.1 |
-| Results bit-exact with the model | every result word equal in the top-level runs of both images at both widths; unit benches equal word for word | `make test`; `make top-long` and `make rates`, release 2.1 |
-| 12,000 and 6,000 reports a second | 1,000 reports of 16 passes at the pacing limit and +100 ppm in each image, every result exact, none refused, no early start, engines busy 72.7% and 71.8%; 1,000 frames with early stops, CRC errors and clock stops at -100 ppm, every result in order with its tag | `make rates`, release 2.1; `runs/rates.md` |
-| Latency within 1 ms of the last word | worst 311.0 us (32-element) and 596.3 us (64-element) at 52 bins, 304.1 and 585.2 us at 48, over 1,000 reports at the pacing limit | `make rates`, release 2.1 |
-| Every report yields a result, also across a clock stop | `clock_stop_sweep` passes at all 96 stop positions in both images under the ingress close rule; `reset_core_flush_sweep` passes in both, at both widths | `make top-long`, release 2.1; `runs/clock_stop_sweep.md` |
+| Two images from one source, at 52 and 48 bins | both synthesize, place and route with the shell in the same locked regions at both widths, and pass every bench | `make test`; release 2.2 |
+| Release timing rule: every clock met on the committed seed and one of three others, all four routed and reported | met in both images at both widths: all four seeds of each image meet every clock and hold | `make pnr`, release 2.2 |
+| Place and route within half the limit | every seed within 988 to 1,427 s at 52 bins and 1,071 to 1,578 s at 48 bins, against 2,250 s, with the release's simulations at nice 10 beside it (1,526 to 2,200 s in release 2.1 without the lower priority) | `syn/pnr_summary.py` in `make pnr`, release 2.2 |
+| core_clk 122.88 MHz | committed seed 1 at 52 bins: 145.50 MHz (32-element) and 139.08 MHz (64-element); over four seeds 143.23 to 147.34 and 139.08 to 148.41; at 48 bins 149.41 and 139.66 on seed 1, 139.22 to 153.49 and 138.87 to 149.34 over four seeds | release 2.2 |
+| engine_clk 92.16 MHz | met on every seed: 120.28 to 133.96 MHz at 52 bins, 113.57 to 138.93 at 48 | release 2.2 |
+| rx_clk 122.88 MHz, bus_clk 61.44 MHz | met on every seed: rx_clk 168.18 to 188.47 MHz and bus_clk 176.90 to 189.39 at 52 bins, rx_clk 166.11 to 189.39 and bus_clk 175.10 to 189.14 at 48 | release 2.2 |
+| Hold on every clock | met on every clock of all 16 seeds; worst 0.317 ns in the fabric, 0.150 ns from divided to edge clock at every gearing cell | `syn/sta/hold.sh` in `make pnr`, release 2.2 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | all 16 seeds: 1,633 and 1,634 crossing paths, each in one of 46 table rows and within its bound, and every path into a synchronizer, Gray pointer or clock control from one register through routing only; worst Gray pointer bit 1.77 ns (1.74 ns at 48) and skew 0.85 ns (0.81 ns) against 8.14, counter snapshot 5.10 ns (5.15 ns) against 16.3, copy at the ingress cut 3.88 ns (4.03 ns) against 8.14 | `syn/check_crossings.py` in `make pnr`, release 2.2; `runs/crossings-register-rule.md` |
+| Shell in locked regions, the same in all four builds | three rectangles from `syn/floorplan.py`, no violation on any seed; shell netlists of both images at both widths hash to 96c3ad86487dda57 | `doc/floorplan.rst`, `make shell-netlists` in `make test`, release 2.2 |
+| Bitstream packs | every seed of both images at both widths packs with ecppack; none has been loaded onto a board | `make pnr`, release 2.2 |
+| Results bit-exact with the model | every result word equal in the top-level runs of both images at both widths; unit benches equal word for word | `make test`; `make top-long` and `make rates`, release 2.2 |
+| 12,000 and 6,000 reports a second | 1,000 reports of 16 passes at the pacing limit and +100 ppm in each image, every result exact, none refused, no early start, engines busy 72.7% and 71.8%; 1,000 frames with early stops, CRC errors and clock stops at -100 ppm, every result in order with its tag | `make rates`, release 2.2; `runs/rates.md` |
+| Latency within 1 ms of the last word | worst 311.0 us (32-element) and 596.3 us (64-element) at 52 bins, 304.1 and 585.2 us at 48, over 1,000 reports at the pacing limit | `make rates`, release 2.2 |
+| Every report yields a result, also across a clock stop | `clock_stop_sweep` passes at all 96 stop positions in both images under the ingress close rule; `reset_core_flush_sweep` passes in both, at both widths | `make top-long`, release 2.2; `runs/clock_stop_sweep.md` |
 | Relock within 100 us | 0.44 to 0.51 us after the clock returns | `tb/unit/link`, `tb/top` clock_stop |
-| Strongest eight pairs in the reference's cells, 97% | 99.58% and 99.74% of 10,000 reports at 52 bins, 99.54% and 99.60% at 48 | `make accuracy`, release 2.1; `runs/accuracy-52.md`, `runs/accuracy.md` |
-| Median beamformed power within 0.3 dB | +0.0000 and -0.0000 dB in both images at both widths, as printed to four decimals | `make accuracy`, release 2.1 |
+| Strongest eight pairs in the reference's cells, 97% | 99.58% and 99.74% of 10,000 reports at 52 bins, 99.54% and 99.60% at 48 | `make accuracy`, release 2.2; `runs/accuracy-52.md`, `runs/accuracy.md` |
+| Median beamformed power within 0.3 dB | +0.0000 and -0.0000 dB in both images at both widths, as printed to four decimals | `make accuracy`, release 2.2 |
 | Units out of context a third above their clock | engine domain 147.9 MHz at 123; transforms 182.8, order 182.9 and result 174.3 at 163; link receiver with the ingress close 167 to 174 MHz at 163 | `runs/ooc_*.md` (not part of the release run, and not rerun with the loss-of-alignment watch) |
-| Smoke test passes on the synthesized netlist | both images, every result word equal, 1,275 and 1,547 checks at 52 bins, 1,195 and 1,467 at 48 | `make netlist-smoke`, release 2.1 |
+| Smoke test passes on the synthesized netlist | both images, every result word equal, 1,275 and 1,547 checks at 52 bins, 1,195 and 1,467 at 48 | `make netlist-smoke`, release 2.2 |
 | No unknown control output after reset (four-state run) | no X or Z on the control outputs or on the listed control signals in each of ten snapshots around the board reset and each domain reset, both images at both widths | `make xcheck` in `make test`; `runs/xcheck-01.md` |
-| Testbench covers 90% of the RTL's lines | 98.9% (2,555 of 2,583 lines of `rtl/`) over the 36 top-level scenarios of both images at 52 bins, 98.9% (2,555 of 2,583) at 48; the table package is not measured | `make coverage`, release 2.1; `runs/coverage-52.md`, `runs/coverage.md` |
-| Paired flush of the asynchronous FIFO formally checked | every task decides and passes (bmc to 40 steps in 446 s and 479 s, the flush group by pdr, the port, order, unread, occupancy and separate proofs by induction, covers); bmc fails on the FIFO before the handshake fix and on a copy without the busy term | `make formal`, release 2.1; `runs/afifo-proof-time.md` |
-| Ordering protocol model-checked | five configurations pass, six earlier rules fail as they must | `make model`, release 2.1; `doc/ordering.rst` |
-| Resources, about 47,000 LUTs (estimate) | at 52 bins TRELLIS_COMB 28,848 and 29,659 of 83,640, TRELLIS_FF 26,848 and 27,510; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | release 2.1 |
-| Ingress alignment recovered without the host (specification, Loss of alignment: within 1.9 us) | one-bit slips of one lane and of every lane, pauses at every bit position up to the stop declaration, noise bursts, faults at full load and faults meeting every reset: aligned again 0.317 to 0.849 us after the reference in each of the 120 checked faults at each width; every report's result as specified | the nine `realign_*` scenarios in both images at both widths, release 2.1 (`realign_flood` also in `make test`); `runs/realign-scenarios.md` |
+| Testbench covers 90% of the RTL's lines | 98.9% (2,556 of 2,584 lines of `rtl/`) over the 36 top-level scenarios of both images at 52 bins, 98.9% (2,556 of 2,584) at 48; the table package is not measured | `make coverage`, release 2.2; `runs/coverage-52.md`, `runs/coverage.md` |
+| Paired flush of the asynchronous FIFO formally checked | every task decides and passes (bmc to 40 steps in 1,288 s and 1,440 s at nice 10 beside place and route, the flush group by pdr, the port, order, unread, occupancy and separate proofs by induction, covers); bmc fails on the FIFO before the handshake fix and on a copy without the busy term | `make formal`, release 2.2; `runs/afifo-proof-time.md` |
+| Ordering protocol model-checked | five configurations pass, six earlier rules fail as they must | `make model`, release 2.2; `doc/ordering.rst` |
+| Resources, about 47,000 LUTs (estimate) | at 52 bins TRELLIS_COMB 28,870 and 29,708 of 83,640, TRELLIS_FF 26,859 and 27,521; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | release 2.2 |
+| Ingress alignment recovered without the host (specification, Loss of alignment: within 1.9 us) | one-bit slips of one lane and of every lane, pauses at every bit position up to the stop declaration, noise bursts, faults at full load and faults meeting every reset: aligned again 0.317 to 0.843 us after the reference in each of the 74 timed faults at each width; every report's result as specified, and the frames after the junk run limit exactly as its table gives | the nine `realign_*` scenarios in both images at both widths, release 2.2 (`realign_flood` also in `make test`); `runs/realign-scenarios.md` |
 | Each realignment scenario fails on release 2.0 | all nine fail on the RTL of release 2.0 at NH 4 | `runs/realign-scenarios-release-2.0.md` |
-| Link health words, LINK_CLEAR and the realignment interrupt | every word 12 to 19, the clear, the lost-report count from the tag gap and IRQ_STATUS bit 4 as the register document gives them, and no error count or realignment event lost to a core reset | `tb/unit/health` and `tb/unit/bus` in `make test`, `realign_*` in release 2.1 |
+| Link health words, LINK_CLEAR and the realignment interrupt | every word 12 to 19, the clear, the lost-report count from the tag gap and IRQ_STATUS bit 4 as the register document gives them, and no error count or realignment event lost to a core reset | `tb/unit/health` and `tb/unit/bus` in `make test`, `realign_*` in release 2.2 |
 | CI near twenty minutes | 18 min 13 s for a dry run of 3c25344 on a clean clone with an empty HOME on an idle machine; 22 min 19 s for the CI run of 347c740, before the two top-level builds ran side by side | `.ci/run` |
 
 ## Known issues
@@ -184,26 +188,26 @@ Each item stands until its reason is gone.
    core's LUT and register sites.
 2. The order unit's region is a timing aid, not a locked region, and the
    floorplan check reports order registers placed outside it without failing
-   (`doc/floorplan.rst`). core_clk is met on every seed of release 2.1 with
-   6.7 to 18.6% of margin at 52 bins and 9.1 to 18.8% at 48. On six of the
-   eight 52-bin seeds the worst path is the compare of the nine error
-   counters with the snapshot into the sticky `errors_changed` register of
-   the bus unit, 7 to 8 LUT levels spread over the host region. Registering
-   the nine word compares at the capture edge and raising the acknowledge one
-   cycle later would shorten it, and has not been done. The other worst paths
-   cross the device (the core reset into the link receiver) or lie in the
-   result buffer (`runs/release-2.1.md`, `runs/pnr-11-order-region.md`). The order unit's LUT RAM block in
+   (`doc/floorplan.rst`). core_clk is met on every seed of release 2.2 with
+   13.1 to 20.7% of margin at 52 bins and 13.0 to 24.8% at 48. The worst
+   paths are spread over seven places, of which the core reset into the link
+   receiver's divider reset crosses the device and the others lie in the
+   order unit, the link health unit, the job stage, the link receiver, the
+   result buffer and the array DFT (`runs/release-2.2.md`,
+   `runs/pnr-11-order-region.md`). The order unit's LUT RAM block in
    the bottom four rows of its region leaves the registers and fourth slice of
    its 144 tiles unused.
 3. The shell's cells are placed freely inside their regions, so its internal
    link paths differ slightly between images and seeds. In release 2.0 they
    differ over all 16 runs of both widths by up to 0.853 ns, with at least
-   1.927 ns of slack. The two widths of release 2.1 ran in separate clones, so
-   the table of both widths (`links-widths.md`) was not written for it (item
-   18). The pin figures are the same on every seed.
+   1.927 ns of slack, and in release 2.2 by up to 0.813 ns, with at least
+   1.726 ns of slack. The two widths of release 2.2 ran in separate clones,
+   so their table of both widths was written by `syn/sta/links.py --widths`
+   over the two clones' folders (item 18). The pin figures are the same on
+   every seed.
 4. Hold and the link figures are taken in nextpnr-ecp5's delay model, which
    gives the clock networks, CLKDIVF, ECLKSYNCB, the pad buffers and the DELAYG
-   taps no delay. The worst fabric hold slack (0.317 ns in release 2.0) is thus also the clock skew
+   taps no delay. The worst fabric hold slack (0.317 ns in release 2.2) is thus also the clock skew
    that the design tolerates, no figure for the real skew is at hand, and the
    model shows no skew between the egress lanes. The link budgets use the
    routed figures where they exist; the sender's, the precoder's, the board's
@@ -305,7 +309,9 @@ Each item stands until its reason is gone.
     which the release runs show but which is not checked separately.
 18. `syn/pnr_all.sh` writes the link table of both widths only when every
     hold result of both widths is present, so when both widths run side by
-    side only the run that ends last writes it.
+    side only the run that ends last writes it, and widths built in separate
+    clones get it only from `syn/sta/links.py --widths` run by hand over
+    folders that hold both.
 19. By design the one-bit lane spread is kept, so a slip that moves one lane
     two bits from lane 0 cannot be aligned again until the lane slips back
     (review row L1), and a slip of one lane by a whole lane word is not seen.
@@ -339,8 +345,12 @@ Each item stands until its reason is gone.
     sees the slip in the same word, and that rule was derived from the RTL
     and is not checked exactly.
 21. In `make -k -j8 full` the realignment scenarios at -O0 and the
-    coverage builds run beside place and route, so nextpnr took up to 2,200 s
-    of the 2,250 s that the time rule allows (685 to 877 s in release 2.0).
+    coverage builds run beside place and route. At nice 10 they leave it its
+    cores, and nextpnr took up to 1,578 s of the 2,250 s that the time rule
+    allows (2,200 s in release 2.1 at normal priority), but the formal bmc
+    task then took 1,288 to 1,440 s instead of about 460 s. The ordering
+    model keeps normal priority, because its configurations have a 900 s
+    limit each.
     The bus unit bench runs one phase of core_clk against bus_clk, without
     drift or metastability, drives the board reset only together with the
     core reset, and moves only counter 0 while it checks that the snapshot
