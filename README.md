@@ -359,3 +359,13 @@ Each item stands until its reason is gone.
     CI sits near its twenty-minute aim (18 min 12 s in the dry run of
     0a314f0), with all three parts within two minutes of each other, so a
     few more minutes of steps in `make test` would go over it.
+22. An untagged status-3 frame that merges into the junk run ahead of it,
+    while an older report waits, leaves inside that run's status-7 result
+    with a count of 2, so the precoder sees the run's status for that report.
+    This is the merge rule that the ordering model checks (specification,
+    Reports touched by a fault). A frame whose sync word comes four or more
+    words after the junk run limit gets no result, and `lost_reports` counts
+    it only at the next good header, and not at all when the tag gap reaches
+    2**15. The interface document bounds the cut at 14 rx_clk cycles after a
+    declaration and 10 after a reset request, looser than the 5 to 9 and at
+    most 8 cycles derived in the specification.
