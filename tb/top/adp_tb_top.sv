@@ -2032,6 +2032,13 @@ module adp_tb_top #(
     fault_case(what, frame, cases[name].result, id, f, view);
   endtask
 
+  // a burst of exactly the junk run limit from word start ahead of F's sync word, judged by the limit's table
+  task automatic limit_case(string what, string name, int start, int gap);
+    line_view_t view;
+    junk_limit_view(start, JUNK_LIMIT, NORMAL, view);
+    noise_case(what, name, at(start, 0), JUNK_LIMIT * 16, 4'hF, view, gap);
+  endtask
+
   // bursts of inverted bits without a shift, in the gap, over a frame's words and past the junk run limit
   task automatic realign_noise();
     line_view_t view;
@@ -2079,21 +2086,15 @@ module adp_tb_top #(
 
     // the limit reached in the word ahead of a sync word and one to three words earlier, so that the sync word is
     // the first to the fourth word after the 2,048th
-    junk_limit_view(-2048, 2048, NORMAL, view);
-    noise_case("2,048 words ending at a sync word", "multipath", at(-2048, 0), 2048 * 16, 4'hF, view, long_gap);
-    junk_limit_view(-2049, 2048, NORMAL, view);
-    noise_case("2,048 words ending a word ahead of a sync word", "weak", at(-2049, 0), 2048 * 16, 4'hF, view,
-               long_gap);
+    limit_case("2,048 words ending at a sync word", "multipath", -2048, long_gap);
+    limit_case("2,048 words ending a word ahead of a sync word", "weak", -2049, long_gap);
 
     // an untagged frame error joins the junk run ahead of it while an older report waits, so the earlier results
     // have left before this run starts
     while (!precoder.result_header.exists(previous_id)) wait_us(1.0);
-    junk_limit_view(-2050, 2048, NORMAL, view);
-    noise_case("2,048 words ending two words ahead of a sync word", "single", at(-2050, 0), 2048 * 16, 4'hF, view,
+    limit_case("2,048 words ending two words ahead of a sync word", "single", -2050,
                int'((sender.bits_sent - sender.first_bit[previous_id]) / 16) + 2100);
-    junk_limit_view(-2051, 2048, NORMAL, view);
-    noise_case("2,048 words ending three words ahead of a sync word", "zero", at(-2051, 0), 2048 * 16, 4'hF, view,
-               long_gap);
+    limit_case("2,048 words ending three words ahead of a sync word", "zero", -2051, long_gap);
 
     void'(send_report("zero"));
     realign_finish("realign_noise", 3 * interval_us + latency_us);
