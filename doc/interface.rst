@@ -952,8 +952,10 @@ outcome, and none means that no committed test does.
        word entered the output register before the reset.
      - tb/top reset_core and reset_core_sweep, tb/unit/link, tb/unit/order
    * - Core reset and the ingress
-     - The ingress sequence restarts in WAIT_CLOCK without a STOP word. A
-       frame whose sync word is in the elastic FIFO gets no result.
+     - The ingress is closed as for an ingress reset, and the reports in
+       flight end as the specification's core reset table gives. A core reset
+       in RESYNC or WAIT_RUN returns the sequence to WAIT_CLOCK without a STOP
+       word.
      - tb/top reset_core_sweep
    * - Engine reset and the grids and pair lists
      - As the specification states: every report whose first grid word has

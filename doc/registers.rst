@@ -165,7 +165,9 @@ Index  Address  Counter         Raises           Counts
 8      0x0060   junk_runs       yes              junk runs, all closed with status 7
 9      0x0064   early_starts    yes              sync words that reached the sequence block less
                                                  than one report interval less 200 ppm, counted in
-                                                 core_clk, after the previous one
+                                                 core_clk, after the previous one (fewer than
+                                                 10,238 core_clk cycles in the 32-element image
+                                                 and 20,476 in the 64-element image)
 10     0x0068   merged          yes              errors merged into the newest queue entry
 11     0x006C   results_sent    no               result frames that left the link whole
 =====  =======  ==============  ===============  ===================================================

@@ -24,7 +24,7 @@ at 6,000. Every result is bit-exact with the fixed-point model in `model/adp`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | design: `adp_top.sv`, `shell/` (clocks, resets, links, FIFOs), `core/` (order, result), `transform/`, `engine/`, `bus/`, `common/` |
-| `sim/ecp5/` | the project's own simulation models of the ECP5 primitives it instantiates, and of the block RAM for netlist runs |
+| `sim/ecp5/` | the project's own simulation models of the ECP5 primitives it instantiates, and of the block RAM for netlist runs. Their delays are in picoseconds, so they are compiled with a 1 ps time unit. |
 | `model/` | bit-exact model, double-precision reference, channel generator, link codecs, case generator, accuracy run, ordering model (Murphi) |
 | `tb/` | unit benches (`tb/unit/<unit>`) and the top-level bench (`tb/top`), run by `tb/run.sh`, the four-state reset run (`tb/xcheck`), and the case package and quad-SPI host model that they share (`tb/common`) |
 | `tests/` | model tests, generated cases (`tests/cases`), planted-fault check (`tests/mutation`) |
@@ -204,7 +204,7 @@ Each item stands until its reason is gone.
    1.927 ns of slack, and in release 2.2 by up to 0.813 ns, with at least
    1.726 ns of slack. The two widths of release 2.2 ran in separate clones,
    so their table of both widths was written by `syn/sta/links.py --widths`
-   over the two clones' folders (item 18). The pin figures are the same on
+   over the two clones' folders (item 17). The pin figures are the same on
    every seed.
 4. Hold and the link figures are taken in nextpnr-ecp5's delay model, which
    gives the clock networks, CLKDIVF, ECLKSYNCB, the pad buffers and the DELAYG
@@ -267,10 +267,7 @@ Each item stands until its reason is gone.
     allows either outcome there.
 12. The engine's report takes 33,140 to 33,163 cycles against a bound of
     33,232, a margin of under 0.3%.
-13. The specification does not say whether the buffer half of a frame cut by a
-    sync word is free at that sync word. The design refuses the cutting frame
-    when the other half is still busy.
-14. The formal check of the asynchronous FIFO's paired flush (`make formal`,
+13. The formal check of the asynchronous FIFO's paired flush (`make formal`,
     about 4 to 6 minutes) decides every task in release 2.0 and fails, as it
     must, on the FIFO before the handshake fix and on a copy without the busy
     term (`runs/afifo-proof-time.md`). It checks one FIFO size (depth 4)
@@ -280,7 +277,7 @@ Each item stands until its reason is gone.
     and unread, the ports group as assumptions, which their own tasks prove,
     so a task run alone is no check. The harness reads the FIFO's internal
     registers by name.
-15. The planted-fault table has one row for the routed hold check (row 13, a
+14. The planted-fault table has one row for the routed hold check (row 13, a
     bus_clk of the shell-only test design gated in a LUT), because a clock
     through the fabric is the only design fault known to make that check fail
     in nextpnr-ecp5's delay model (`syn/sta/README.rst`), and a gated clock
@@ -293,7 +290,7 @@ Each item stands until its reason is gone.
     `stop_shift`) are checked by `make pnr` only, so none is drawn for CI.
     Row 16 (a LUT ahead of a synchronizer) relies on Yosys keeping the AND in
     a LUT rather than folding it into the register.
-16. The top-level bench's scenario runner compiles into one C++ coroutine of
+15. The top-level bench's scenario runner compiles into one C++ coroutine of
     about 15 MB, which g++ takes about five minutes to build at -O2 for each
     image and which sets most of the CI time. Built at -O0 (`TB_OPTIMIZE=-O0`)
     it compiles in about 36 s but runs the short scenarios about nine times
@@ -303,17 +300,17 @@ Each item stands until its reason is gone.
     other sources (`runs/top-bench-o0.md`). The netlist runs, built at -O0,
     run only the smoke scenario, although `clock_return` passes on both
     netlists as well.
-17. The crossing check treats a multiplier's clock, enable or reset line as
+16. The crossing check treats a multiplier's clock, enable or reset line as
     unused when no `REG_*` parameter of the cell names it, because nextpnr
     connects every line of a multiplier block to each multiplier in it. This
     relies on nextpnr writing the lines it assigns into those parameters,
     which the release runs show but which is not checked separately.
-18. `syn/pnr_all.sh` writes the link table of both widths only when every
+17. `syn/pnr_all.sh` writes the link table of both widths only when every
     hold result of both widths is present, so when both widths run side by
     side only the run that ends last writes it, and widths built in separate
     clones get it only from `syn/sta/links.py --widths` run by hand over
     folders that hold both.
-19. By design the one-bit lane spread is kept, so a slip that moves one lane
+18. By design the one-bit lane spread is kept, so a slip that moves one lane
     two bits from lane 0 cannot be aligned again until the lane slips back
     (review row L1), and a slip of one lane by a whole lane word is not seen.
     An error count or realignment event whose snapshot handshake a core reset
@@ -325,7 +322,7 @@ Each item stands until its reason is gone.
     -O0, because the -O2 build of the realignment bench did not finish within
     23 minutes (`tb/top/README.rst`, Builds), so eight of the nine run only in
     `make top-long`.
-20. The realignment checks have known weak points. The top-level bench writes
+19. The realignment checks have known weak points. The top-level bench writes
     the expected results of noise bursts by hand, models the line without the
     lane spread (so a declaration must name only the view's lanes of least
     lag, and the slip after the CRC word is placed after the latest lane's CRC
@@ -345,7 +342,7 @@ Each item stands until its reason is gone.
     the bench's rule of the lanes of least lag matches only when every lane
     sees the slip in the same word, and that rule was derived from the RTL
     and is not checked exactly.
-21. In `make -k -j8 full` the realignment scenarios at -O0 and the
+20. In `make -k -j8 full` the realignment scenarios at -O0 and the
     coverage builds run beside place and route. At nice 10 they leave it its
     cores, and nextpnr took up to 1,578 s of the 2,250 s that the time rule
     allows (2,200 s in release 2.1 at normal priority), but the formal bmc
@@ -359,7 +356,7 @@ Each item stands until its reason is gone.
     CI sits near its twenty-minute aim (18 min 12 s in the dry run of
     0a314f0), with all three parts within two minutes of each other, so a
     few more minutes of steps in `make test` would go over it.
-22. An untagged status-3 frame that merges into the junk run ahead of it,
+21. An untagged status-3 frame that merges into the junk run ahead of it,
     while an older report waits, leaves inside that run's status-7 result
     with a count of 2, so the precoder sees the run's status for that report.
     This is the merge rule that the ordering model checks (specification,
