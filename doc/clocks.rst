@@ -93,11 +93,12 @@ through the same steps in core_clk before each release of the ingress reset
 Resets
 ------
 
-Every domain reset is asserted asynchronously and released through the two
-flops of an ``adp_reset_sync`` on the second edge of its own clock after its
-last source is gone. Every unit of the core and engine domains registers its
-domain reset once more and leaves reset one edge later (interface document,
-section Resets).
+The board reset, the PLL lock and the transmit gearing start assert the domain
+resets asynchronously. Every domain reset is released through the two flops of
+an ``adp_reset_sync`` on the second edge of its own clock after its last source
+is gone. Every unit of the core and engine domains registers its domain reset
+once more and leaves reset one edge later (interface document, section
+Resets).
 
 ==============  ===========  ==========================================================  =======================
 Reset           Clock        Sources                                                     Synchronizer
@@ -109,9 +110,14 @@ core_rst        core_clk     the sources of board_core_rst, ``core_soft_reset`` 
 ingress reset   rx_clk       the ingress reset sequence in core_clk                      ingress_reset_sync
 ==============  ===========  ==========================================================  =======================
 
-The soft resets are the bits of the CONTROL register in bus_clk. The core and
-engine bits assert their domain resets as soon as the write is performed.
-``rx_soft_reset`` passes a two-flop synchronizer into core_clk and reaches the
+The soft resets are the bits of the CONTROL register in bus_clk. Each passes a
+two-flop ``adp_sync`` into its domain's clock first. The core and engine bits
+(``core_request_sync``, ``engine_request_sync``) then enter the flops of their
+reset synchronizer as a level of that clock, so core_rst and engine_rst rise
+and fall on an edge of their own clock, the fourth after the write, or the
+fifth when the first synchronizer flop resolves late. The ingress sequence and
+the order unit read core_rst as data, and an assertion between two edges could
+leave their registers in different states. ``rx_soft_reset`` reaches the
 ingress reset sequence as ``rx_reset_request``. That sequence also holds the
 ingress reset while core_rst is asserted and while the sender's clock is
 stopped, and it releases the reset only once that clock runs (interface

@@ -8,7 +8,7 @@ repository. Rows R1 to R13 come from the review of the architecture, rows R14
 and R15 from a random simulation of the asynchronous FIFO with overlapping
 resets, rows S1 to S3 from the review of the ordering protocol and the engine
 search, row S4 from the unit benches of the order unit and the transmitter,
-rows X1 and X2 from the listing of the clock crossings, rows I1 to I7 from
+rows X1 to X3 from the listing of the clock crossings, rows I1 to I7 from
 the review of the ingress close that answers row R4, and rows L1 to L14 from
 the review of the specification of loss of alignment and realignment.
 
@@ -307,6 +307,30 @@ the review of the specification of loss of alignment and realignment.
        design. The check fails both on this rule alone. Both 52-bin images of
        release 2.0 (ba46bee) pass it on all four seeds. No test shows the
        pulse itself.
+     - covered
+
+   * - X3
+     - The host writes ``core_soft_reset`` while reports flow. The bus_clk bit
+       set the core reset synchronizer at once, so core_rst rose at a point
+       of the core_clk cycle that only routing fixed, and the ingress
+       sequence, which only board_core_rst clears, reads core_rst through
+       several LUTs. An edge between two arrivals left ``ingress`` in CLOSE
+       with ``closing`` low, which never ends while the sender runs, or left
+       the edge clock stopped in WAIT_CLOCK. ``engine_soft_reset`` entered
+       engine_clk the same way.
+     - serious
+     - Both soft reset bits pass an ``adp_sync`` into their domain's clock
+       and enter the flops of the reset synchronizer as a level, so the
+       domain reset rises on an edge of its own clock and every path from it
+       is timed. The crossing check follows a reset that another clock
+       asserts through the flops that carry it and fails every register that
+       reads it and is not cleared by the same source.
+     - ``make syn-test`` (test_reset_read_as_data_fails) and ``make
+       sta-test`` (the shell-only design). With the crossing table of that
+       commit, the check fails the routed 32-element image of commit bb8decc
+       with 21 undeclared crossings, 12 of them from the two soft reset bits
+       (run record *Soft resets read as data*). No test shows the split
+       registers, because simulation has no delays.
      - covered
 
    * - I1

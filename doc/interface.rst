@@ -312,8 +312,11 @@ Clock and reset plan.
 Resets
 ------
 
-Every domain reset is asserted asynchronously and released after two edges of
-its own clock. The soft reset inputs are register levels in bus_clk.
+The board reset asserts every domain reset asynchronously. The soft reset
+inputs are register levels in bus_clk, and each is synchronized into its
+domain's clock before it asserts the domain reset, so core_rst and engine_rst
+rise on the fourth or fifth edge of their own clock after the write. Every
+domain reset is released after two edges of its own clock.
 
 Every unit of the core and engine domains registers its domain reset once more
 in its own ``adp_reset_copy`` and drives its reset pins from that flop, so all
@@ -583,10 +586,13 @@ cycle, two edge clock periods, remains after any difference in routing. On
 egress the stop covers ref_clk cycles 4 to 11 and the divider reset ends at
 cycle 8, and the bound is one ref_clk period (32.55 ns).
 
-Reset assertion and the asynchronous sources have no routed bound. A domain
-reset is asserted asynchronously and released through the two flops of its
-``adp_reset_sync``. The quad-SPI pins are covered by the SCK limit and the
-ingress lanes by the ingress timing budget.
+The asynchronous sources and the reset assertion of the board reset, the PLL
+lock and the transmit gearing start have no routed bound. Such an assertion is
+followed through the register that carries the reset (next section), and every
+register that reads the reset as data is either cleared by the same source or
+has a row of its own. The soft resets cross as levels into ``adp_sync`` and
+are bounded like any other level. The quad-SPI pins are covered by the SCK
+limit and the ingress lanes by the ingress timing budget.
 
 ``stop_shift`` crosses as one word under a request and acknowledge handshake
 (``adp_sync_value``, design review row X1). The source changes the held word
@@ -641,6 +647,20 @@ cells in the netlist of nextpnr-ecp5, and no other cell is exempt. Where the
 source is a pin or the PLL lock output, the I/O cell or the PLL stands in for
 the flip-flop.
 
+A reset that a register of another clock or a pin asserts through the
+asynchronous set or reset of a flip-flop changes that flop between two edges of
+its own clock. The check follows such an assertion through every flop that
+carries it, which is a flop whose output drives an asynchronous set or reset,
+and takes every other pin that the reset reaches as a crossing from the
+asserting register or pin. A register that the same source also sets or resets
+asynchronously is left out, because it is held while the reset changes. Such a
+crossing matches only a row of the structure ``domain reset into adp_sync``
+or ``synchronous reset held for two edges``, which take no other crossing, so
+it fails as undeclared unless such a row names it. ``make syn-test`` routes a copy
+of the crossing check case with a b_clk reset that an a_clk register asserts
+directly and another that it asserts through ``adp_sync``, each read by a
+register without a reset, and the check must fail the first alone.
+
 The rule follows the Structure column. Logic ahead of the capture register is
 allowed only where the value is stable whenever it can be captured, or where a
 pulse does no harm:
@@ -677,6 +697,13 @@ pulse does no harm:
    * - ``IDDRX2F (ingress timing budget)``
      - allowed, because the input delay lies on the path and the ingress
        timing budget covers it
+   * - ``domain reset into adp_sync``
+     - allowed, because the board reset reaches a STATUS synchronizer through
+       the reset's own flop, which the synchronizer takes at any time
+   * - ``synchronous reset held for two edges``
+     - allowed, because the board reset holds board_core_rst for at least two
+       core_clk edges after its source is gone, so the second edge clears a
+       flop that the first left undecided
    * - ``adp_afifo side reset``, ``none``
      - allowed, in the test designs only
 

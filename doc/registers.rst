@@ -400,12 +400,12 @@ outcome, and none means that no committed test does.
        must carry the current value of the others.
      - tb/unit/bus (each soft reset bit alone, ``stop_shift`` kept)
    * - Two or three soft reset bits in one write
-     - All bits change on the same bus_clk edge. The core and engine resets
-       are asserted at once, and the ingress request reaches core_clk two
-       edges later, when a core reset in the same write already holds the
-       ingress. When one
-       write clears them, each domain leaves reset on its own clock and the
-       order is free. The paired flushes hold the grid and pair-list FIFOs
+     - All bits change on the same bus_clk edge. The ingress request reaches
+       the ingress sequence two core_clk edges after the write, and core_rst
+       rises two edges later, so a core reset in the same write finds the
+       ingress already closing and holds it. The engine reset rises on the
+       fourth or fifth engine_clk edge. When one write clears them, each domain
+       leaves reset on its own clock and the order is free. The paired flushes hold the grid and pair-list FIFOs
        until both sides are out of reset, and every report still gets one
        result.
      - tb/unit/bus (outputs only); model/ordering mixed_resets (protocol

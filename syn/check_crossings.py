@@ -1,5 +1,6 @@
 """Finds every clock crossing of a routed design, matches it to the crossing table, bounds it from the SDF and
-fails on logic ahead of a synchronizer."""
+fails on logic ahead of a synchronizer. A reset that another clock asserts is followed through the registers that
+carry it, so logic that reads it and is not cleared by it is a crossing too."""
 import argparse
 import csv
 import fnmatch
@@ -32,6 +33,8 @@ LOGIC_ALLOWED = {'LUT RAM read behind the write pointer', 'block RAM read behind
                  'held under the snapshot handshake', 'held under the stop_shift handshake (adp_sync_value)',
                  'copied under the watch count check', 'adp_reset_sync', 'adp_afifo side reset',
                  'IDDRX2F (ingress timing budget)', 'none'}
+# structures of a reset read as data through the register that carries it, which take no other crossing
+RESET_READ = {'domain reset into adp_sync', 'synchronous reset held for two edges'}
 SOURCE_TYPES = {'TRELLIS_FF'}
 ASYNCHRONOUS_SOURCE_TYPES = {'TRELLIS_IO', 'EHXPLLL'}
 DATA_PINS = {'TRELLIS_FF': {'M', 'DI'}}
@@ -126,13 +129,14 @@ def read_table(path):
                 except ValueError:
                     raise CheckError(f'{where}: bound {bound!r} is not a number') from None
             structure = row['Structure'].strip()
-            if structure not in REGISTERED | LOGIC_ALLOWED:
+            if structure not in REGISTERED | LOGIC_ALLOWED | RESET_READ:
                 raise CheckError(f'{where}: structure {structure!r} is not known to the check')
             sources, destinations = row['Source'].split(), row['Destination'].split()
             if not sources or not destinations:
                 raise CheckError(f'{where}: no source or destination')
             rows.append(dict(row, line=number, check=check, bound=bound, sources=sources,
-                             destinations=destinations, registered=structure in REGISTERED))
+                             destinations=destinations, registered=structure in REGISTERED,
+                             reset_read=structure in RESET_READ))
     if not rows:
         raise CheckError(f'{path}: no rows')
     return rows
@@ -397,6 +401,60 @@ def ram_crossings(design, timing):
     return found
 
 
+def reset_crossings(design, timing, found):
+    """Pins that a domain reset reaches other than as the asynchronous reset of a register, where the reset is
+    asserted by a register of another clock or by a pin through an asynchronous set or reset. A pin of a register
+    that the same source clears asynchronously is left out, because that register is held while it changes."""
+    def asynchronous(cell):
+        cell = design.cells[cell]
+        return cell['type'] == 'TRELLIS_FF' and cell['parameters'].get('SRMODE') == 'ASYNC'
+
+    memo = {}
+
+    def reach(output):
+        # capture pins through combinational cells only
+        if output not in memo:
+            captures, stack, seen = [], [output], {output}
+            while stack:
+                for sink in timing.fanout(stack.pop()):
+                    if sink in timing.capture:
+                        captures.append(sink)
+                    for next_output, _ in timing.through.get(sink, []):
+                        if next_output not in seen:
+                            seen.add(next_output)
+                            stack.append(next_output)
+            memo[output] = captures
+        return memo[output]
+
+    def carrier(cell):
+        return any(pin == 'LSR' and asynchronous(sink) for sink, pin in reach((cell, 'Q')))
+
+    first = defaultdict(set)
+    for source_clock, _, _, _, launch, capture, _, _ in found:
+        if capture[1] == 'LSR' and asynchronous(capture[0]):
+            first[source_clock, launch].add(capture[0])
+
+    result = []
+    for (source_clock, launch), registers in sorted(first.items()):
+        cleared, stack, reads = set(registers), sorted(registers), {}
+        while stack:
+            cell = stack.pop()
+            if not carrier(cell):
+                continue
+            for sink in reach((cell, 'Q')):
+                if sink[1] == 'LSR' and asynchronous(sink[0]):
+                    if sink[0] not in cleared:
+                        cleared.add(sink[0])
+                        stack.append(sink[0])
+                else:
+                    reads.setdefault(sink, cell)
+        for sink, cell in sorted(reads.items()):
+            if sink[0] not in cleared:
+                result.append((source_clock, timing.capture[sink], design.register(launch[0]),
+                               design.register(sink[0]), launch, sink, None, [cell]))
+    return result
+
+
 def describe(design, name):
     cell = design.cells[name]
     if cell['type'] != 'TRELLIS_COMB':
@@ -463,6 +521,7 @@ def main():
                 for launch, (delay, cells) in sorted(timing.paths(capture, clock).items()):
                     found.append((clock, timing.capture[capture], design.register(launch[0]),
                                   design.register(capture[0]), launch, capture, delay, sorted(cells)))
+        found += reset_crossings(design, timing, found)
         for name, write_clock, read_clock in ram_crossings(design, timing):
             register = design.register(name)
             found.append((write_clock, read_clock, register, register, (name, 'write'), (name, 'read'), None, []))
@@ -474,7 +533,10 @@ def main():
     undeclared = defaultdict(list)
     for crossing in found:
         source_clock, clock, source, destination = crossing[:4]
+        carried = crossing[6] is None and bool(crossing[7])
         for row in rows:
+            if carried != row['reset_read']:
+                continue
             if (source_clock in row['From'].split() and clock in row['To'].split()
                     and matches(source, row['sources']) and matches(destination, row['destinations'])):
                 groups[row['line']].append(crossing)
@@ -485,7 +547,9 @@ def main():
     failures = 0
     launches = defaultdict(set)
     for crossing in found:
-        launches[capture_key(design, crossing[5])].add(crossing[4])
+        if crossing[6] is not None or not crossing[7]:
+            # a reset read as data takes the path of the reset's own register, which is counted once
+            launches[capture_key(design, crossing[5])].add(crossing[4])
     faults = {row['line']: register_faults(design, groups.get(row['line'], []), launches)
               for row in rows if row['registered']}
     print()
@@ -524,8 +588,10 @@ def main():
     for (source_clock, clock, source, destination), members in sorted(undeclared.items()):
         worst = max((c[6][1] for c in members if c[6] is not None), default=None)
         figure = f', worst {worst:.2f} ns' if worst is not None else ''
+        carried = members[0][7] if members[0][6] is None else []
+        through = f' through the reset from {carried[0]}' if carried else ''
         print(f'ERROR undeclared crossing {source_clock} to {clock}: {source} to {destination}, '
-              f'{len(members)} paths{figure}, first into {"/".join(members[0][5])}')
+              f'{len(members)} paths{figure}, first into {"/".join(members[0][5])}{through}')
         failures += 1
 
     print(f'{len(found)} crossing paths in {len(groups)} of {len(rows)} table rows, {failures} failures')

@@ -122,10 +122,21 @@ module adp_clocks (
   assign board_reset = !rst_n || !pll_lock;
   assign ready_reset = board_reset || !gearing_ready;
 
-  adp_reset_sync board_core_reset_sync (.clk(core_clk), .rst_in(ready_reset), .rst(board_core_rst));
-  adp_reset_sync core_reset_sync (.clk(core_clk), .rst_in(ready_reset || core_soft_reset), .rst(core_rst));
-  adp_reset_sync engine_reset_sync (.clk(engine_clk), .rst_in(board_reset || engine_soft_reset), .rst(engine_rst));
-  adp_reset_sync bus_reset_sync (.clk(bus_clk), .rst_in(board_reset), .rst(bus_rst));
+  adp_reset_sync board_core_reset_sync (.clk(core_clk), .rst_in(ready_reset), .request(1'b0), .rst(board_core_rst));
+  adp_reset_sync bus_reset_sync (.clk(bus_clk), .rst_in(board_reset), .request(1'b0), .rst(bus_rst));
+
+  // the soft resets enter their domain clocks through a synchronizer and assert on an edge, because the
+  // ingress sequence and the order unit read core_rst as data, and a rise between two edges could split
+  // the registers that read it
+  logic core_reset_request, engine_reset_request;
+
+  adp_sync core_request_sync (.clk(core_clk), .d(core_soft_reset), .q(core_reset_request));
+  adp_sync engine_request_sync (.clk(engine_clk), .d(engine_soft_reset), .q(engine_reset_request));
+
+  adp_reset_sync core_reset_sync (.clk(core_clk), .rst_in(ready_reset), .request(core_reset_request), .rst(core_rst));
+  adp_reset_sync engine_reset_sync (
+    .clk(engine_clk), .rst_in(board_reset), .request(engine_reset_request), .rst(engine_rst)
+  );
 
   adp_sync rx_request_sync (.clk(core_clk), .d(rx_soft_reset), .q(rx_reset_request));
 

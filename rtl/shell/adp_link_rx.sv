@@ -93,7 +93,7 @@ module adp_link_rx
   // verilator lint_on SYNCASYNCNET
   logic rx_rst;
 
-  adp_reset_sync ingress_reset_sync (.clk(rx_clk), .rst_in(ingress_hold), .rst(rx_rst));
+  adp_reset_sync ingress_reset_sync (.clk(rx_clk), .rst_in(ingress_hold), .request(1'b0), .rst(rx_rst));
 
   // bit and lane alignment
   logic [23:0] history [4];

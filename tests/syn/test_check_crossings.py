@@ -14,7 +14,8 @@ CHECK = [sys.executable, str(ROOT / "syn/check_crossings.py")]
 
 
 def route_pair(folder, design=CASE / "pair.sv"):
-    sources = [ROOT / "rtl/shell/adp_afifo.sv", ROOT / "rtl/shell/adp_sync.sv", design]
+    sources = [ROOT / "rtl/shell/adp_afifo.sv", ROOT / "rtl/shell/adp_sync.sv", ROOT / "rtl/shell/adp_reset_sync.sv",
+               design]
     environment = dict(os.environ, TMPDIR="/tmp")
     subprocess.run(["yosys", "-q", "-p", f"read_slang {' '.join(map(str, sources))} --top pair; "
                     f"synth_ecp5 -top pair -json {folder}/pair.json"], check=True, env=environment)
@@ -149,6 +150,51 @@ def test_logic_ahead_of_synchronizer_fails(tmp_path):
                          r"passes through \S+ \(LUT4\)", output)
     assert "paths meet in marker_sync.meta" in output
     assert "undeclared" not in output
+    assert output.rstrip().endswith(", 1 failures")
+
+
+def test_reset_read_as_data_fails(tmp_path):
+    # a_clk registers assert two b_clk resets, one at once and one through a synchronizer. each reset clears
+    # a register of its own and is read by a b_clk register without a reset.
+    text = (CASE / "pair.sv").read_text()
+    resets = """
+  adp_reset_sync direct_reset (.clk(b_clk), .rst_in(marker), .request(1'b0), .rst(direct_rst));
+  adp_sync request_sync (.clk(b_clk), .d(word[2]), .q(request_b));
+  adp_reset_sync synced_reset (.clk(b_clk), .rst_in(1'b0), .request(request_b), .rst(synced_rst));
+
+  always_ff @(posedge b_clk or posedge direct_rst)
+    if (direct_rst) direct_held <= 1'b0;
+    else direct_held <= marker_b;
+
+  always_ff @(posedge b_clk or posedge synced_rst)
+    if (synced_rst) synced_held <= 1'b0;
+    else synced_held <= marker_b;
+
+  always_ff @(posedge b_clk) begin
+    direct_seen <= direct_rst;
+    synced_seen <= synced_rst;
+  end
+
+endmodule"""
+    variant = text.replace("level <= marker_b;",
+                           "level <= marker_b ^ direct_seen ^ synced_seen ^ direct_held ^ synced_held;")
+    variant = variant.replace("logic       marker, marker_b;", "logic       marker, marker_b;\n"
+                              "  logic       direct_rst, synced_rst, request_b, direct_seen, synced_seen;\n"
+                              "  logic       direct_held, synced_held;")
+    variant = variant.replace("\nendmodule", resets)
+    assert variant.count("direct_seen") == 3, "pair.sv has no level <= marker_b, declaration or endmodule"
+    (tmp_path / "pair.sv").write_text(variant)
+    route_pair(tmp_path, tmp_path / "pair.sv")
+
+    table = (CASE / "crossings.csv").read_text()
+    table += ("a_clk,b_clk,reset request,adp_sync,word,request_sync.meta,delay,10.85\n"
+              "a_clk,b_clk,reset assertion,adp_reset_sync,marker,module:adp_reset_sync,none,-\n")
+    (tmp_path / "crossings.csv").write_text(table)
+    code, output = check(tmp_path / "routed.json", tmp_path / "routed.sdf", tmp_path / "crossings.csv")
+    assert code == 1
+    assert re.search(r"ERROR undeclared crossing a_clk to b_clk: marker to direct_seen, 1 paths, first into "
+                     r"direct_seen\S*/\w+ through the reset from direct_reset\S+", output)
+    assert "synced_seen" not in output.split("|---|")[-1]
     assert output.rstrip().endswith(", 1 failures")
 
 

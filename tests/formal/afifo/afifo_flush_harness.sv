@@ -33,8 +33,8 @@ module afifo_flush_harness #(
   // domain resets
   logic wr_rst, rd_rst;
 
-  adp_reset_sync wr_reset_sync (.clk(wr_clk), .rst_in(wr_reset_request), .rst(wr_rst));
-  adp_reset_sync rd_reset_sync (.clk(rd_clk), .rst_in(rd_reset_request), .rst(rd_rst));
+  adp_reset_sync wr_reset_sync (.clk(wr_clk), .rst_in(wr_reset_request), .request(1'b0), .rst(wr_rst));
+  adp_reset_sync rd_reset_sync (.clk(rd_clk), .rst_in(rd_reset_request), .request(1'b0), .rst(rd_rst));
 
   // design under test
   logic wr_ready, rd_valid, wr_flushing, rd_flushing;
