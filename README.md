@@ -220,7 +220,15 @@ Each item stands until its reason is gone.
    ahead of its capture register is not checked for it. The reset requests
    into `adp_reset_sync` are taken to be ORs of requests, which is not
    checked, and no simulation shows the pulse of design review row X2
-   (`runs/crossings-register-rule.md`).
+   (`runs/crossings-register-rule.md`). The check follows a reset that
+   another clock or a pin asserts only through flops that drive another
+   asynchronous set or reset. nextpnr-ecp5 times a path into an asynchronous
+   clear only up to the clear pin, so a path that leaves a register cleared by
+   a domain reset and enters a register without one (for example `running`
+   and `acknowledge` of the counter snapshot into `captured` and the snapshot
+   enable) is not bounded after the clear by any run, and no simulation shows
+   the split registers of design review row X3
+   (`runs/soft-reset-crossing.md`).
 6. Verilator places no coverage point in package functions, so the table
    package is outside the line coverage figure. Of the 28 lines not run at
    either bin count, the bus unit's waiting-read abort and timeout need a core
