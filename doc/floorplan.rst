@@ -44,15 +44,15 @@ host         64 to 104         2 to 9            ``bus`` and ``clocks``
 
 The cells of each unit come from the packed netlist of either image, which are
 the same because the shell modules synthesize identically (see Checks). The
-use below is that of seed 1 of both 52-bin images of release 2.1 (commit
-78351e2), as the floorplan check reports it.
+use below is that of seed 1 of both 52-bin images of release 2.3 (commit
+7448d9f), as the floorplan check reports it.
 
 ===========  ==========  =====  ========  ========  =====  ==============  =========
 Region       Logic rows  Tiles  LUT4 use  capacity  fill   registers       DP16KD
 ===========  ==========  =====  ========  ========  =====  ==============  =========
-ingress      22          660    3,132     5,280     59%    1,481 of 5,280  2 of 13
+ingress      22          660    3,131     5,280     59%    1,481 of 5,280  2 of 13
 egress       29          145    657       1,160     57%    458 of 1,160    2 of 2
-host         8           328    1,165     2,624     44%    1,542 of 2,624  none
+host         8           328    1,181     2,624     45%    1,557 of 2,624  none
 ===========  ==========  =====  ========  ========  =====  ==============  =========
 
 The LUT4 counts include the carry cells that nextpnr adds at the ends of carry
@@ -63,7 +63,7 @@ holds the unit at no more than 60% fill of its LUTs and of its registers:
 ``columns = ceil(max(LUT4, registers) / (8 x logic rows x 0.6))``
 
 The ingress pins (``rx_clk_p`` and the four lanes) use pairs in rows 47 to 56
-of bank 6. The link receiver holds 3,132 LUT4 with the ingress close and the
+of bank 6. The link receiver holds 3,131 LUT4 with the ingress close and the
 loss-of-alignment watch, so the region takes all 22 logic rows between
 multiplier rows 34 and 58 (rows 35 to 57, around block RAM row 46) and needs
 30 columns. They start at column 2 beside the pins and include the 13 block
@@ -83,7 +83,7 @@ rows, and they hold the block RAM sites at the right end of rows 46 and 70.
 The host region lies above multiplier row 10, which leaves eight logic rows.
 Its registers set its width. The counter snapshot holds 20 words twice in
 core_clk, once as they arrive from the order and link health units across the
-device and once as the snapshot itself, so 1,542 registers need 41 columns,
+device and once as the snapshot itself, so 1,557 registers need 41 columns,
 placed over the host pins in columns 71 to 96 of bank 1. Its reset
 synchronizers drive core_rst and engine_rst across the device. The region had
 25 columns (74 to 98) while the snapshot held 12 words and the unit 1,023

@@ -722,13 +722,14 @@ check must fail it on the register rule and on nothing else. The planted-fault
 table puts the same kind of AND ahead of ``count_sync`` in the shell-only
 design (operator ``sync_logic``).
 
-In both 52-bin images of release 2.1 (commit 78351e2), on all four seeds,
+In both 52-bin images of release 2.3 (commit 7448d9f), on all four seeds,
 every crossing of the netlist matches its row and every bounded row meets its
-bound (1,633 paths in 46 rows in the 32-element image, 1,634 in the 64-element
-one). The longest Gray pointer bit is 2.14 ns, the largest pointer skew
-1.19 ns, the longest counter snapshot path 5.52 ns against 16.3 ns, and the
-longest path into the copy of the registers held at the cut 3.93 ns against
-8.14 ns. The register rule passes on every seed. The check writes the
+bound (1,642 paths in 48 rows in the 32-element image, 1,643 in the 64-element
+one). The longest Gray pointer bit is 1.82 ns, the largest pointer skew
+1.02 ns, the longest counter snapshot path 5.25 ns against 16.3 ns, and the
+longest path into the copy of the registers held at the cut 4.25 ns against
+8.14 ns. The register rule passes on every seed, and no reset asserted from
+another clock or a pin reaches a register outside its rows. The check writes the
 figures of each seed to ``crossings-SEED.md`` beside the routing report.
 
 The registers held at the cut are the gearing history, the alignment state,

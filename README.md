@@ -79,11 +79,11 @@ and its record) on a clean clone with an empty HOME passed in 1,092 s (18 min
 
 Full-size runs, outside CI, are all made by `make -k -j8 full` (`-k` goes on
 past a failed run and `-j8` runs the targets side by side), or one at a time.
-In release 2.2 (868d82f), `make -k -j8 full` took 56 min 6 s at 52 bins and
-80 min 6 s at 48 bins on 15 cores, from a clean clone and an empty build
-folder, with the two runs overlapping for 40 minutes (57 min 13 s and 58 min
-58 s one after the other in release 2.1, 18 min 56 s and 18 min 9 s in release
-2.0, before the realignment scenarios, which run at -O0). The simulations, the
+In release 2.3 (7448d9f), `make -k -j8 full` took 43 min 41 s at 52 bins and
+57 min 51 s at 48 bins on 15 cores, from a clean clone and an empty build
+folder, with the two runs overlapping for 28 minutes (56 min 6 s and 80 min 6 s
+with 40 minutes of overlap in release 2.2, 18 min 56 s and 18 min 9 s in
+release 2.0, before the realignment scenarios, which run at -O0). The simulations, the
 accuracy run and the proofs run at nice 10 (`SIM_NICE`), so that place and
 route keeps its cores.
 
@@ -103,37 +103,43 @@ route keeps its cores.
 `build/` holds every output. Stages are skipped when their inputs hash to the
 last run's.
 
-## Release 2.2
+## Release 2.3
 
-Release 2.2 is commit 868d82f. It keeps the function of release 2.1 (the
-ingress link's own recovery of its alignment, specification, section Loss of
-alignment) and registers the counter snapshot's event compares, which were
-the worst core_clk path of release 2.1. A clean clone of 868d82f with an
-empty build folder ran `make -k -j8 full BINS=48` (80 min 6 s) and, from a
-second clean clone started 40 minutes later, `make -k -j8 full` at 52 bins
-(56 min 6 s), and every target passed in both runs (`runs/release-2.2.md`). At
-the release, at both widths:
+Release 2.3 is commit 7448d9f. It keeps the function of release 2.2 and
+synchronizes the core and engine soft resets into their own clocks before
+they assert the domain reset, because the ingress sequence reads core_rst as
+data and a reset that rose between two core_clk edges could leave it closed
+for good (design review row X3, `runs/soft-reset-crossing.md`). The crossing
+check now follows a reset asserted from another clock through the flops that
+carry it. A clean clone of 7448d9f with an empty build folder ran
+`make -k -j8 full BINS=48` (57 min 51 s) and, from a second clean clone
+started 30 minutes later, `make -k -j8 full` at 52 bins (43 min 41 s)
+(`runs/release-2.3.md`). Every target passed in both runs except `make model`,
+which stopped at once because rumur was not installed on this machine. After
+`apt-get install rumur` it passed in both clones. At the release, at both
+widths:
 
-- All four seeds of both images placed and routed within 1,578 s, under half
-  the 4,500 s limit, and met every clock and hold with at least 13.0% of
+- All four seeds of both images placed and routed within 1,299 s, under half
+  the 4,500 s limit, and met every clock and hold with at least 14.0% of
   margin on core_clk, with the shell in the same locked regions and the same
   shell netlist in all four builds. Every seed packed into a bitstream.
 - Every clock crossing was listed, synchronized, bounded in the routed delays
-  and started from a register.
+  and started from a register, and no reset asserted from another clock was
+  read as data outside its rows.
 - Every result was bit-exact with the model, and the rate, latency and
   accuracy targets were met.
 - Every report was answered across the clock-stop, reset and realignment
   sweeps, and the link was aligned again within the specification's 1.9 us
   after every slip, pause and noise burst.
-- Line coverage was 98.9% over the 36 top-level scenarios, and the netlist
+- Line coverage was 99.0% over the 36 top-level scenarios, and the netlist
   smoke run passed.
 - Every formal task decided and both planted faults were caught.
 
-Release 2.1 (78351e2) is kept in `runs/release-2.1.md`, release 2.0 (ba46bee)
-in `runs/release-2.0.md` and release 1.0 (16c0524, 48 bins) in
-`runs/release-1.0.md`. One clean run before release 2.2 failed, on the
-ordering model's time limit at a lower priority (`runs/release-2.2.md`,
-Attempt before the release).
+Release 2.2 (868d82f) is kept in `runs/release-2.2.md`, release 2.1 (78351e2)
+in `runs/release-2.1.md`, release 2.0 (ba46bee) in `runs/release-2.0.md` and
+release 1.0 (16c0524, 48 bins) in `runs/release-1.0.md`. One clean run before
+release 2.2 failed, on the ordering model's time limit at a lower priority
+(`runs/release-2.2.md`, Attempt before the release).
 
 The known issues below are limits of the checks, assumed figures and caveats
 of the runs.
@@ -141,38 +147,38 @@ of the runs.
 ## Targets
 
 Figures name the run and commit that made them. `runs/` keeps each record.
-Every row comes from release 2.2 at 868d82f, at 52 bins with the 48-bin figure
+Every row comes from release 2.3 at 7448d9f, at 52 bins with the 48-bin figure
 after it, unless a row names another run.
 
 | Target | Measured | Run |
 |---|---|---|
-| Two images from one source, at 52 and 48 bins | both synthesize, place and route with the shell in the same locked regions at both widths, and pass every bench | `make test`; release 2.2 |
-| Release timing rule: every clock met on the committed seed and one of three others, all four routed and reported | met in both images at both widths: all four seeds of each image meet every clock and hold | `make pnr`, release 2.2 |
-| Place and route within half the limit | every seed within 988 to 1,427 s at 52 bins and 1,071 to 1,578 s at 48 bins, against 2,250 s, with the release's simulations at nice 10 beside it (1,526 to 2,200 s in release 2.1 without the lower priority) | `syn/pnr_summary.py` in `make pnr`, release 2.2 |
-| core_clk 122.88 MHz | committed seed 1 at 52 bins: 145.50 MHz (32-element) and 139.08 MHz (64-element); over four seeds 143.23 to 147.34 and 139.08 to 148.41; at 48 bins 149.41 and 139.66 on seed 1, 139.22 to 153.49 and 138.87 to 149.34 over four seeds | release 2.2 |
-| engine_clk 92.16 MHz | met on every seed: 120.28 to 133.96 MHz at 52 bins, 113.57 to 138.93 at 48 | release 2.2 |
-| rx_clk 122.88 MHz, bus_clk 61.44 MHz | met on every seed: rx_clk 168.18 to 188.47 MHz and bus_clk 176.90 to 189.39 at 52 bins, rx_clk 166.11 to 189.39 and bus_clk 175.10 to 189.14 at 48 | release 2.2 |
-| Hold on every clock | met on every clock of all 16 seeds; worst 0.317 ns in the fabric, 0.150 ns from divided to edge clock at every gearing cell | `syn/sta/hold.sh` in `make pnr`, release 2.2 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | all 16 seeds: 1,633 and 1,634 crossing paths, each in one of 46 table rows and within its bound, and every path into a synchronizer, Gray pointer or clock control from one register through routing only; worst Gray pointer bit 1.77 ns (1.74 ns at 48) and skew 0.85 ns (0.81 ns) against 8.14, counter snapshot 5.10 ns (5.15 ns) against 16.3, copy at the ingress cut 3.88 ns (4.03 ns) against 8.14 | `syn/check_crossings.py` in `make pnr`, release 2.2; `runs/crossings-register-rule.md` |
-| Shell in locked regions, the same in all four builds | three rectangles from `syn/floorplan.py`, no violation on any seed; shell netlists of both images at both widths hash to 96c3ad86487dda57 | `doc/floorplan.rst`, `make shell-netlists` in `make test`, release 2.2 |
-| Bitstream packs | every seed of both images at both widths packs with ecppack; none has been loaded onto a board | `make pnr`, release 2.2 |
-| Results bit-exact with the model | every result word equal in the top-level runs of both images at both widths; unit benches equal word for word | `make test`; `make top-long` and `make rates`, release 2.2 |
-| 12,000 and 6,000 reports a second | 1,000 reports of 16 passes at the pacing limit and +100 ppm in each image, every result exact, none refused, no early start, engines busy 72.7% and 71.8%; 1,000 frames with early stops, CRC errors and clock stops at -100 ppm, every result in order with its tag | `make rates`, release 2.2; `runs/rates.md` |
-| Latency within 1 ms of the last word | worst 311.0 us (32-element) and 596.3 us (64-element) at 52 bins, 304.1 and 585.2 us at 48, over 1,000 reports at the pacing limit | `make rates`, release 2.2 |
-| Every report yields a result, also across a clock stop | `clock_stop_sweep` passes at all 96 stop positions in both images under the ingress close rule; `reset_core_flush_sweep` passes in both, at both widths | `make top-long`, release 2.2; `runs/clock_stop_sweep.md` |
+| Two images from one source, at 52 and 48 bins | both synthesize, place and route with the shell in the same locked regions at both widths, and pass every bench | `make test`; release 2.3 |
+| Release timing rule: every clock met on the committed seed and one of three others, all four routed and reported | met in both images at both widths: all four seeds of each image meet every clock and hold | `make pnr`, release 2.3 |
+| Place and route within half the limit | every seed within 862 to 1,160 s at 52 bins and 706 to 1,299 s at 48 bins, against 2,250 s, with the release's simulations at nice 10 beside it (988 to 1,578 s in release 2.2) | `syn/pnr_summary.py` in `make pnr`, release 2.3 |
+| core_clk 122.88 MHz | committed seed 1 at 52 bins: 144.72 MHz (32-element) and 144.59 MHz (64-element); over four seeds 144.72 to 150.35 and 140.11 to 146.18; at 48 bins 143.25 and 144.09 on seed 1, 140.98 to 144.18 and 142.43 to 152.58 over four seeds | release 2.3 |
+| engine_clk 92.16 MHz | met on every seed: 120.66 to 132.26 MHz at 52 bins, 118.81 to 134.16 at 48 | release 2.3 |
+| rx_clk 122.88 MHz, bus_clk 61.44 MHz | met on every seed: rx_clk 172.03 to 187.90 MHz and bus_clk 173.85 to 192.01 at 52 bins, rx_clk 159.57 to 183.25 and bus_clk 177.15 to 189.43 at 48 | release 2.3 |
+| Hold on every clock | met on every clock of all 16 seeds; worst 0.317 ns in the fabric, 0.150 ns from divided to edge clock at every gearing cell | `syn/sta/hold.sh` in `make pnr`, release 2.3 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | all 16 seeds: 1,642 and 1,643 crossing paths, each in one of 48 table rows and within its bound, every path into a synchronizer, Gray pointer or clock control from one register through routing only, and every register that reads a reset asserted from another clock or a pin cleared by the same source or in a row of its own; worst Gray pointer bit 1.82 ns (1.76 ns at 48) and skew 1.02 ns (0.96 ns) against 8.14, counter snapshot 5.25 ns (5.01 ns) against 16.3, copy at the ingress cut 4.25 ns (4.25 ns) against 8.14, soft reset into its synchronizer 0.98 ns (1.23 ns) against 8.14 | `syn/check_crossings.py` in `make pnr`, release 2.3; `runs/crossings-register-rule.md`, `runs/soft-reset-crossing.md` |
+| Shell in locked regions, the same in all four builds | three rectangles from `syn/floorplan.py`, no violation on any seed; shell netlists of both images at both widths hash to 817748f2f040eea3 | `doc/floorplan.rst`, `make shell-netlists` in `make test`, release 2.3 |
+| Bitstream packs | every seed of both images at both widths packs with ecppack; none has been loaded onto a board | `make pnr`, release 2.3 |
+| Results bit-exact with the model | every result word equal in the top-level runs of both images at both widths; unit benches equal word for word | `make test`; `make top-long` and `make rates`, release 2.3 |
+| 12,000 and 6,000 reports a second | 1,000 reports of 16 passes at the pacing limit and +100 ppm in each image, every result exact, none refused, no early start, engines busy 72.7% and 71.8%; 1,000 frames with early stops, CRC errors and clock stops at -100 ppm, every result in order with its tag | `make rates`, release 2.3; `runs/rates.md` |
+| Latency within 1 ms of the last word | worst 311.0 us (32-element) and 596.3 us (64-element) at 52 bins, 304.1 and 585.2 us at 48, over 1,000 reports at the pacing limit | `make rates`, release 2.3 |
+| Every report yields a result, also across a clock stop | `clock_stop_sweep` passes at all 96 stop positions in both images under the ingress close rule; `reset_core_flush_sweep` passes in both, at both widths | `make top-long`, release 2.3; `runs/clock_stop_sweep.md` |
 | Relock within 100 us | 0.44 to 0.51 us after the clock returns | `tb/unit/link`, `tb/top` clock_stop |
-| Strongest eight pairs in the reference's cells, 97% | 99.58% and 99.74% of 10,000 reports at 52 bins, 99.54% and 99.60% at 48 | `make accuracy`, release 2.2; `runs/accuracy-52.md`, `runs/accuracy.md` |
-| Median beamformed power within 0.3 dB | +0.0000 and -0.0000 dB in both images at both widths, as printed to four decimals | `make accuracy`, release 2.2 |
+| Strongest eight pairs in the reference's cells, 97% | 99.58% and 99.74% of 10,000 reports at 52 bins, 99.54% and 99.60% at 48 | `make accuracy`, release 2.3; `runs/accuracy-52.md`, `runs/accuracy.md` |
+| Median beamformed power within 0.3 dB | +0.0000 and -0.0000 dB in both images at both widths, as printed to four decimals | `make accuracy`, release 2.3 |
 | Units out of context a third above their clock | engine domain 147.9 MHz at 123; transforms 182.8, order 182.9 and result 174.3 at 163; link receiver with the ingress close 167 to 174 MHz at 163 | `runs/ooc_*.md` (not part of the release run, and not rerun with the loss-of-alignment watch) |
-| Smoke test passes on the synthesized netlist | both images, every result word equal, 1,275 and 1,547 checks at 52 bins, 1,195 and 1,467 at 48 | `make netlist-smoke`, release 2.2 |
+| Smoke test passes on the synthesized netlist | both images, every result word equal, 1,275 and 1,547 checks at 52 bins, 1,195 and 1,467 at 48 | `make netlist-smoke`, release 2.3 |
 | No unknown control output after reset (four-state run) | no X or Z on the control outputs or on the listed control signals in each of ten snapshots around the board reset and each domain reset, both images at both widths | `make xcheck` in `make test`; `runs/xcheck-01.md` |
-| Testbench covers 90% of the RTL's lines | 98.9% (2,556 of 2,584 lines of `rtl/`) over the 36 top-level scenarios of both images at 52 bins, 98.9% (2,556 of 2,584) at 48; the table package is not measured | `make coverage`, release 2.2; `runs/coverage-52.md`, `runs/coverage.md` |
-| Paired flush of the asynchronous FIFO formally checked | every task decides and passes (bmc to 40 steps in 1,288 s and 1,440 s at nice 10 beside place and route, the flush group by pdr, the port, order, unread, occupancy and separate proofs by induction, covers); bmc fails on the FIFO before the handshake fix and on a copy without the busy term | `make formal`, release 2.2; `runs/afifo-proof-time.md` |
-| Ordering protocol model-checked | five configurations pass, six earlier rules fail as they must | `make model`, release 2.2; `doc/ordering.rst` |
-| Resources, about 47,000 LUTs (estimate) | at 52 bins TRELLIS_COMB 28,870 and 29,708 of 83,640, TRELLIS_FF 26,859 and 27,521; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | release 2.2 |
-| Ingress alignment recovered without the host (specification, Loss of alignment: within 1.9 us) | one-bit slips of one lane and of every lane, pauses at every bit position up to the stop declaration, noise bursts, faults at full load and faults meeting every reset: aligned again 0.317 to 0.843 us after the reference in each of the 74 timed faults at each width; every report's result as specified, and the frames after the junk run limit exactly as its table gives | the nine `realign_*` scenarios in both images at both widths, release 2.2 (`realign_flood` also in `make test`); `runs/realign-scenarios.md` |
+| Testbench covers 90% of the RTL's lines | 99.0% (2,559 of 2,584 lines of `rtl/`) over the 36 top-level scenarios of both images at 52 bins, 99.0% (2,559 of 2,584) at 48; the table package is not measured | `make coverage`, release 2.3; `runs/coverage-52.md`, `runs/coverage.md` |
+| Paired flush of the asynchronous FIFO formally checked | every task decides and passes (bmc to 40 steps in 992 s and 612 s at nice 10 beside place and route, the flush group by pdr, the port, order, unread, occupancy and separate proofs by induction, covers); bmc fails on the FIFO before the handshake fix and on a copy without the busy term | `make formal`, release 2.3; `runs/afifo-proof-time.md` |
+| Ordering protocol model-checked | five configurations pass, six earlier rules fail as they must | `make model`, release 2.3 (run again in each clone once rumur was installed); `doc/ordering.rst` |
+| Resources, about 47,000 LUTs (estimate) | at 52 bins TRELLIS_COMB 28,867 and 29,705 of 83,640, TRELLIS_FF 26,863 and 27,525; DP16KD 74 and 122 of 208; MULT18X18D 115 of 156 in both | release 2.3 |
+| Ingress alignment recovered without the host (specification, Loss of alignment: within 1.9 us) | one-bit slips of one lane and of every lane, pauses at every bit position up to the stop declaration, noise bursts, faults at full load and faults meeting every reset: aligned again 0.317 to 0.843 us after the reference in each of the 74 timed faults at each width; every report's result as specified, and the frames after the junk run limit exactly as its table gives | the nine `realign_*` scenarios in both images at both widths, release 2.3 (`realign_flood` also in `make test`); `runs/realign-scenarios.md` |
 | Each realignment scenario fails on release 2.0 | all nine fail on the RTL of release 2.0 at NH 4 | `runs/realign-scenarios-release-2.0.md` |
-| Link health words, LINK_CLEAR and the realignment interrupt | every word 12 to 19, the clear, the lost-report count from the tag gap and IRQ_STATUS bit 4 as the register document gives them, and no error count or realignment event lost to a core reset | `tb/unit/health` and `tb/unit/bus` in `make test`, `realign_*` in release 2.2 |
+| Link health words, LINK_CLEAR and the realignment interrupt | every word 12 to 19, the clear, the lost-report count from the tag gap and IRQ_STATUS bit 4 as the register document gives them, and no error count or realignment event lost to a core reset | `tb/unit/health` and `tb/unit/bus` in `make test`, `realign_*` in release 2.3 |
 | CI near twenty minutes | 18 min 12 s for a dry run of 0a314f0 on a clean clone with an empty HOME on an idle machine; 22 min 19 s for the CI run of 347c740, before the two top-level builds ran side by side | `.ci/run` |
 
 ## Known issues
@@ -189,26 +195,26 @@ Each item stands until its reason is gone.
    core's LUT and register sites.
 2. The order unit's region is a timing aid, not a locked region, and the
    floorplan check reports order registers placed outside it without failing
-   (`doc/floorplan.rst`). core_clk is met on every seed of release 2.2 with
-   13.1 to 20.7% of margin at 52 bins and 13.0 to 24.8% at 48. The worst
-   paths are spread over seven places, of which the core reset into the link
+   (`doc/floorplan.rst`). core_clk is met on every seed of release 2.3 with
+   14.0 to 22.3% of margin at 52 bins and 14.7 to 24.1% at 48. The worst
+   paths are spread over five places, of which the core reset into the link
    receiver's divider reset crosses the device and the others lie in the
-   order unit, the link health unit, the job stage, the link receiver, the
-   result buffer and the array DFT (`runs/release-2.2.md`,
+   link health unit, the link receiver, the job stage and the result buffer
+   (`runs/release-2.3.md`,
    `runs/pnr-11-order-region.md`). The order unit's LUT RAM block in
    the bottom four rows of its region leaves the registers and fourth slice of
    its 144 tiles unused.
 3. The shell's cells are placed freely inside their regions, so its internal
    link paths differ slightly between images and seeds. In release 2.0 they
    differ over all 16 runs of both widths by up to 0.853 ns, with at least
-   1.927 ns of slack, and in release 2.2 by up to 0.813 ns, with at least
-   1.726 ns of slack. The two widths of release 2.2 ran in separate clones,
+   1.927 ns of slack, and in release 2.3 by up to 0.877 ns, with at least
+   2.129 ns of slack. The two widths of release 2.3 ran in separate clones,
    so their table of both widths was written by `syn/sta/links.py --widths`
    over the two clones' folders (item 17). The pin figures are the same on
    every seed.
 4. Hold and the link figures are taken in nextpnr-ecp5's delay model, which
    gives the clock networks, CLKDIVF, ECLKSYNCB, the pad buffers and the DELAYG
-   taps no delay. The worst fabric hold slack (0.317 ns in release 2.2) is thus also the clock skew
+   taps no delay. The worst fabric hold slack (0.317 ns in release 2.3) is thus also the clock skew
    that the design tolerates, no figure for the real skew is at hand, and the
    model shows no skew between the egress lanes. The link budgets use the
    routed figures where they exist; the sender's, the precoder's, the board's
@@ -352,9 +358,9 @@ Each item stands until its reason is gone.
     and is not checked exactly.
 20. In `make -k -j8 full` the realignment scenarios at -O0 and the
     coverage builds run beside place and route. At nice 10 they leave it its
-    cores, and nextpnr took up to 1,578 s of the 2,250 s that the time rule
-    allows (2,200 s in release 2.1 at normal priority), but the formal bmc
-    task then took 1,288 to 1,440 s instead of about 460 s. The ordering
+    cores, and nextpnr took up to 1,299 s of the 2,250 s that the time rule
+    allows in release 2.3 (2,200 s in release 2.1 at normal priority), but
+    the formal bmc task then took 612 to 992 s instead of about 460 s. The ordering
     model keeps normal priority, because its configurations have a 900 s
     limit each.
     The bus unit bench runs one phase of core_clk against bus_clk, without
