@@ -71,11 +71,10 @@ images run side by side. `.ci/run` sets `TB_JOBS=2`, so two top-level
 scenarios of an image run at a time and CI stays under 15 cores. The short
 list runs in two builds of the top-level bench side by side, the realignment
 scenario `realign_flood` in a build of its own at -O0 (`tb/top/README.rst`,
-Builds). CI of 347c740, with the two builds one after the other, took 1,339 s
-(22 min 19 s). With them side by side, a dry run of 0a314f0 (release 2.2
-and its record) on a clean clone with an empty HOME passed in 1,092 s (18 min
-12 s) on an otherwise idle machine, and its three parts took 1,018, 979 and
-1,090 s.
+Builds). A dry run of fc66971 (the sources of release 2.3) on a clean clone
+with an empty HOME passed in 709 s (11 min 49 s) on an otherwise idle
+machine, and its three parts took 632, 620 and 706 s. The same steps took
+1,092 s in a dry run of 0a314f0 on the machine that this one replaced.
 
 Full-size runs, outside CI, are all made by `make -k -j8 full` (`-k` goes on
 past a failed run and `-j8` runs the targets side by side), or one at a time.
@@ -179,7 +178,7 @@ after it, unless a row names another run.
 | Ingress alignment recovered without the host (specification, Loss of alignment: within 1.9 us) | one-bit slips of one lane and of every lane, pauses at every bit position up to the stop declaration, noise bursts, faults at full load and faults meeting every reset: aligned again 0.317 to 0.843 us after the reference in each of the 74 timed faults at each width; every report's result as specified, and the frames after the junk run limit exactly as its table gives | the nine `realign_*` scenarios in both images at both widths, release 2.3 (`realign_flood` also in `make test`); `runs/realign-scenarios.md` |
 | Each realignment scenario fails on release 2.0 | all nine fail on the RTL of release 2.0 at NH 4 | `runs/realign-scenarios-release-2.0.md` |
 | Link health words, LINK_CLEAR and the realignment interrupt | every word 12 to 19, the clear, the lost-report count from the tag gap and IRQ_STATUS bit 4 as the register document gives them, and no error count or realignment event lost to a core reset | `tb/unit/health` and `tb/unit/bus` in `make test`, `realign_*` in release 2.3 |
-| CI near twenty minutes | 18 min 12 s for a dry run of 0a314f0 on a clean clone with an empty HOME on an idle machine; 22 min 19 s for the CI run of 347c740, before the two top-level builds ran side by side | `.ci/run` |
+| CI near twenty minutes | 11 min 49 s for a dry run of fc66971 on a clean clone with an empty HOME on an idle machine; 18 min 12 s for a dry run of 0a314f0 on the machine before it | `.ci/run` |
 
 ## Known issues
 
@@ -367,9 +366,10 @@ Each item stands until its reason is gone.
     drift or metastability, drives the board reset only together with the
     core reset, and moves only counter 0 while it checks that the snapshot
     is not rewritten during a core reset.
-    CI sits near its twenty-minute aim (18 min 12 s in the dry run of
-    0a314f0), with all three parts within two minutes of each other, so a
-    few more minutes of steps in `make test` would go over it.
+    CI took 11 min 49 s in the dry run of fc66971 and 18 min 12 s in that of
+    0a314f0 on the machine before, with all three parts within two minutes
+    of each other, so its time depends on the machine more than on the
+    steps.
 21. An untagged status-3 frame that merges into the junk run ahead of it,
     while an older report waits, leaves inside that run's status-7 result
     with a count of 2, so the precoder sees the run's status for that report.
