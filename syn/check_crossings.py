@@ -455,6 +455,11 @@ def reset_crossings(design, timing, found):
     return result
 
 
+def carried(crossing):
+    """The register that carries the reset, for a crossing of a reset read as data, or None."""
+    return crossing[7][0] if crossing[6] is None and crossing[7] else None
+
+
 def describe(design, name):
     cell = design.cells[name]
     if cell['type'] != 'TRELLIS_COMB':
@@ -533,9 +538,8 @@ def main():
     undeclared = defaultdict(list)
     for crossing in found:
         source_clock, clock, source, destination = crossing[:4]
-        carried = crossing[6] is None and bool(crossing[7])
         for row in rows:
-            if carried != row['reset_read']:
+            if (carried(crossing) is not None) != row['reset_read']:
                 continue
             if (source_clock in row['From'].split() and clock in row['To'].split()
                     and matches(source, row['sources']) and matches(destination, row['destinations'])):
@@ -547,7 +551,7 @@ def main():
     failures = 0
     launches = defaultdict(set)
     for crossing in found:
-        if crossing[6] is not None or not crossing[7]:
+        if carried(crossing) is None:
             # a reset read as data takes the path of the reset's own register, which is counted once
             launches[capture_key(design, crossing[5])].add(crossing[4])
     faults = {row['line']: register_faults(design, groups.get(row['line'], []), launches)
@@ -588,8 +592,7 @@ def main():
     for (source_clock, clock, source, destination), members in sorted(undeclared.items()):
         worst = max((c[6][1] for c in members if c[6] is not None), default=None)
         figure = f', worst {worst:.2f} ns' if worst is not None else ''
-        carried = members[0][7] if members[0][6] is None else []
-        through = f' through the reset from {carried[0]}' if carried else ''
+        through = f' through the reset from {carried(members[0])}' if carried(members[0]) else ''
         print(f'ERROR undeclared crossing {source_clock} to {clock}: {source} to {destination}, '
               f'{len(members)} paths{figure}, first into {"/".join(members[0][5])}{through}')
         failures += 1
